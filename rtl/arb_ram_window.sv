@@ -1,0 +1,20 @@
+// Window RAM: 64 words of 256 bits behind one port.
+module arb_ram_window (
+  input  logic         clk,
+  input  logic         ce,
+  input  logic         we,
+  input  logic [5:0]   addr,
+  input  logic [255:0] wdata,
+  output logic [255:0] rdata
+);
+
+  fakeram7_64x256 u_ram (
+    .clk    (clk),
+    .ce_in  (ce),
+    .we_in  (we),
+    .addr_in(addr),
+    .wd_in  (wdata),
+    .rd_out (rdata)
+  );
+
+endmodule
