@@ -1,0 +1,35 @@
+source flow/settings.tcl
+source flow/setup.tcl
+read_db build/place/${design}_global.odb
+read_sdc constraints/func.sdc
+source $platform/setRC.tcl
+set_dont_use $dont_use
+
+# DETAILED PLACEMENT
+detailed_placement
+improve_placement
+check_placement -verbose
+
+# TIMING
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -group_path_count 3 -digits 1
+
+# THRESHOLD SHARES
+# SLVT may take at most a quarter of the cells.
+set counts [dict create R 0 L 0 SL 0]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> vt]} { dict incr counts $vt }
+}
+set total [tcl::mathop::+ {*}[dict values $counts]]
+dict for {vt count} $counts {
+  puts [format "vt %-2s %6d cells %5.1f%%" $vt $count [expr {100.0 * $count / $total}]]
+}
+if {[dict get $counts SL] > 0.25 * $total} { error "SLVT above a quarter of the cells" }
+
+# SAVE
+write_db build/place/$design.odb
+write_def build/place/$design.def
+write_verilog build/place/$design.v

@@ -1,0 +1,27 @@
+source flow/settings.tcl
+source flow/setup.tcl
+read_db build/floorplan/$design.odb
+read_sdc constraints/func.sdc
+source $platform/setRC.tcl
+set_dont_use $dont_use
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -density $place_density
+
+# SCAN CHAINS
+source flow/scan_stitch.tcl
+
+# DESIGN REPAIR
+# Case analysis on scan_en keeps its net out of repair, so it is lifted for
+# the repair to give the scan enable its buffer tree.
+estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+
+# CHECKS
+source flow/checks.tcl
+
+# SAVE
+write_db build/place/${design}_global.odb
+write_def build/place/${design}_global.def

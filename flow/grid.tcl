@@ -1,0 +1,33 @@
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+# M8 straps lie on every fourth M6 strap, so the two are joined by via stacks
+# through M7 and no M7 strap is needed.
+add_pdn_stripe -grid core -layer M8 -width 0.288 -spacing 0.096 -pitch 21.6 -offset 0.513
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 2.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# Cut pitches above M6 keep the via arrays within the deck's cut spacing.
+add_pdn_connect -grid core -layers {M6 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# MACRO GRIDS
+# Upright macros have horizontal M4 supply pins that M5 straps cross. The
+# turned descriptor table and free list have vertical M4 pins, reached from the
+# M6 straps by via stacks.
+define_pdn_grid -name macros_upright -voltage_domains CORE -macro -orient {R0 R180 MX MY} -halo $macro_halo -default
+add_pdn_connect -grid macros_upright -layers {M4 M5}
+define_pdn_grid -name macros_turned -voltage_domains CORE -macro -orient {R90 R270 MXR90 MYR90} -halo $macro_halo -default
+add_pdn_connect -grid macros_turned -layers {M4 M6}
+
+pdngen

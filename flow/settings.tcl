@@ -1,0 +1,48 @@
+# DESIGN
+set design amaryllis_arb
+set platform $::env(PLATFORM_DIR)
+set threads 4
+
+# LIBRARIES
+set vt_flavours {R L SL}
+set macro_masters {fakeram7_64x256 fakeram_256x128 fakeram7_2048x39 fakeram7_256x32}
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
+
+# FLOORPLAN
+set core_utilization 0.54
+set core_aspect 1.4                        ;# width over height
+set core_margin 1.08                       ;# core to die edge, four rows
+set site asap7sc7p5t
+set row_height 0.270
+set site_width 0.054
+
+# MACROS
+set macro_halo 2.0                         ;# rows kept clear around every macro
+set window_keepout 8.0                     ;# in front of the window RAM's pins
+set window_keepout_density 30              ;# percent
+set tracker_column 20.0                    ;# least room between the lane strip and the window keep-out
+set pair_channel 12.0                      ;# write register and read mux of a bank pair
+set pair_gap 8.0                           ;# between the two bank pairs
+set output_column 20.0                     ;# output packer along the east edge
+set free_list_offset 0.55                  ;# free list centre, as a share of the core width
+
+# LANE FENCES
+set lane_fence_density 0.60
+set lane_fence_min 20.0                    ;# least strip depth
+
+# PINS
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set pin_corner_share 0.15                  ;# scan pins within this share of the width from each corner
+
+# POWER GRID
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25                        ;# tap pitch along a row, inside the 30 um rule
+set supply_pin_layer M9
+
+# ROUTING
+set signal_layers M2-M7
+set supply_layers {M8 M9}
+
+# PLACEMENT
+set place_density 0.62
