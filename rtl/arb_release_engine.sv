@@ -1,0 +1,415 @@
+// Release order: ring entries, their runs and chains, and each packet's record.
+module arb_release_engine import arb_pkg::*; import arb_store_pkg::*; (
+  input  logic                           clk,
+  input  logic                           rst_n,
+
+  // heap
+  input  logic                           front_valid,
+  input  logic [CH_W-1:0]                front_channel,
+  output logic                           pop,
+
+  // slot manager
+  output logic [CH_W-1:0]                entry_channel,
+  input  ring_head_t                     entry,
+  input  logic                           resume_valid,
+  input  logic [CH_W-1:0]                resume_channel,
+  input  ring_head_t                     resume_entry,
+  output logic                           resume_ready,
+  input  logic                           direct_valid,
+  input  logic [CH_W-1:0]                direct_channel,
+  input  run_t                           direct_run,
+  output logic                           advance_valid,
+  output logic [CH_W-1:0]                advance_channel,
+  output logic                           capture_valid,
+  output logic [BLOCK_W-1:0]             capture_head,
+  input  logic                           chain_valid,
+  input  logic [BLOCK_W-1:0]             chain_head,
+  output logic [EARLY_SLOTS-1:0]         run_select,
+  output logic                           run_remove,
+  input  logic [BLOCK_W-1:0]             run_head,
+  input  logic [SEQ_LOW_W-1:0]           run_end,
+  output logic                           lookup_valid,
+  output logic [CH_W-1:0]                lookup_channel,
+  output logic [SEQ_LOW_W-1:0]           lookup_key,
+  input  logic                           lookup_grant,
+  input  logic [EARLY_SLOTS-1:0]         lookup_hit,
+
+  // writer
+  input  progress_t [LANES-1:0]          progress,
+  input  run_t [LANES-1:0]               current_run,
+  input  logic [LANES-1:0]               waiting_valid,
+  input  logic [LANES-1:0][BLOCK_W-1:0]  waiting_head,
+  input  run_t [LANES-1:0]               waiting_run,
+  input  end_event_t                     end_event,
+
+  // free-list RAM
+  output logic                           fetch_read,
+  output logic [BLOCK_W-1:0]             fetch_addr,
+  input  logic                           fetch_grant,
+  input  logic                           fetch_data_valid,
+  input  record_t                        read_data,
+
+  // line reader
+  output logic                           packet_valid,
+  output packet_t                        packet,
+  input  logic                           packet_take,
+  output logic                           idle
+);
+
+  typedef enum logic [2:0] {
+    SEQ_IDLE,     // take the next ring entry
+    SEQ_RUN,      // release the selected early entry
+    SEQ_LOOKUP,   // search for the next run member
+    SEQ_RESULT,
+    SEQ_CHAIN,    // follow the chain, or finish the entry
+    SEQ_WAIT      // run information of a chained packet
+  } sequence_e;
+
+  localparam int TOKEN_DEPTH  = 2;
+  localparam int PACKET_DEPTH = 3;
+
+  // TOKEN QUEUE
+  token_t [TOKEN_DEPTH-1:0] token_entry;
+  logic [1:0]               token_count;
+  logic                     token_push;
+  token_t                   token_in;
+  logic                     token_pop;
+  logic                     token_space;
+
+  assign token_space = token_count < 2'(TOKEN_DEPTH);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      token_count <= '0;
+    end else begin
+      token_count <= token_count + 2'(token_push) - 2'(token_pop);
+    end
+    if (token_pop) begin
+      token_entry[0] <= token_entry[1];
+    end
+    if (token_push) begin
+      token_entry[32'(token_count) - 32'(token_pop)] <= token_in;
+    end
+  end
+
+  // HELD ENTRY
+  // The heap's front, or a head that bypasses the heap, is taken into a register one cycle
+  // before it is sequenced, so the head cache and the chain table are read from flops.
+  logic                 held_valid;
+  logic [CH_W-1:0]      held_channel;
+  ring_head_t           held;
+  logic                 held_taken;
+
+  // SEQUENCER
+  sequence_e            state;
+  logic [CH_W-1:0]      channel;
+  logic                 saved_chain_valid;
+  logic [BLOCK_W-1:0]   saved_chain_head;
+  logic [EARLY_SLOTS-1:0] selected;
+  logic [SEQ_LOW_W-1:0] key;
+  logic                 chain_info_valid;
+  run_t                 chain_info;
+
+  function automatic logic [EARLY_SLOTS-1:0] one_hot(input logic [EARLY_W-1:0] index);
+    return EARLY_SLOTS'(1) << index;
+  endfunction
+
+  assign entry_channel  = front_channel;
+  assign run_select     = selected;
+  assign lookup_channel = channel;
+  assign lookup_key     = key;
+
+  assign held_taken = state == SEQ_IDLE && !direct_valid && held_valid && token_space;
+  assign pop          = front_valid && (!held_valid || held_taken);
+  assign resume_ready = !front_valid && (!held_valid || held_taken);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_valid <= 1'b0;
+    end else if (pop || resume_valid) begin
+      held_valid <= 1'b1;
+    end else if (held_taken) begin
+      held_valid <= 1'b0;
+    end
+    if (pop) begin
+      held_channel <= front_channel;
+      held         <= entry;
+    end else if (resume_valid) begin
+      held_channel <= resume_channel;
+      held         <= resume_entry;
+    end
+  end
+
+  always_comb begin
+    advance_valid   = 1'b0;
+    advance_channel = channel;
+    capture_valid   = 1'b0;
+    capture_head    = held.head;
+    run_remove      = 1'b0;
+    lookup_valid    = 1'b0;
+    token_push      = 1'b0;
+    token_in         = '0;
+    token_in.channel = channel;
+
+    case (state)
+      SEQ_IDLE: begin
+        if (direct_valid) begin
+          // the cut-through packet is already with the line reader
+          advance_channel = direct_channel;
+          advance_valid   = !direct_run.valid;
+        end else if (held_taken) begin
+          advance_channel    = held_channel;
+          token_in.channel   = held_channel;
+          token_in.head      = held.head;
+          token_in.queued_in = QUEUE_RING;
+          token_push         = !held.marker;
+          capture_valid      = !held.marker;
+          advance_valid      = !held.run.valid && !(!held.marker && chain_valid);
+        end
+      end
+      SEQ_RUN: begin
+        if (token_space) begin
+          token_in.head      = run_head;
+          token_in.queued_in = QUEUE_EARLY;
+          token_push         = 1'b1;
+          run_remove         = 1'b1;
+        end
+      end
+      SEQ_LOOKUP: begin
+        lookup_valid = 1'b1;
+      end
+      SEQ_CHAIN: begin
+        if (!saved_chain_valid) begin
+          advance_valid = 1'b1;
+        end else if (token_space) begin
+          token_in.head      = saved_chain_head;
+          token_in.queued_in = QUEUE_CHAIN;
+          token_push         = 1'b1;
+          capture_valid      = 1'b1;
+          capture_head       = saved_chain_head;
+        end
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= SEQ_IDLE;
+    end else begin
+      case (state)
+        SEQ_IDLE: begin
+          if (direct_valid) begin
+            channel           <= direct_channel;
+            saved_chain_valid <= 1'b0;
+            selected          <= one_hot(direct_run.index);
+            if (direct_run.valid) begin
+              state <= SEQ_RUN;
+            end
+          end else if (held_taken) begin
+            channel           <= held_channel;
+            saved_chain_valid <= !held.marker && chain_valid;
+            saved_chain_head  <= chain_head;
+            selected          <= one_hot(held.run.index);
+            if (held.run.valid) begin
+              state <= SEQ_RUN;
+            end else if (!held.marker && chain_valid) begin
+              state <= SEQ_CHAIN;
+            end
+          end
+        end
+        SEQ_RUN: begin
+          if (token_space) begin
+            key   <= run_end;
+            state <= SEQ_LOOKUP;
+          end
+        end
+        SEQ_LOOKUP: begin
+          if (lookup_grant) begin
+            state <= SEQ_RESULT;
+          end
+        end
+        SEQ_RESULT: begin
+          selected <= lookup_hit;
+          state    <= |lookup_hit ? SEQ_RUN : SEQ_CHAIN;
+        end
+        SEQ_CHAIN: begin
+          if (!saved_chain_valid) begin
+            state <= SEQ_IDLE;
+          end else if (token_space) begin
+            saved_chain_valid <= chain_valid;
+            saved_chain_head  <= chain_head;
+            state             <= SEQ_WAIT;
+          end
+        end
+        SEQ_WAIT: begin
+          if (chain_info_valid) begin
+            selected <= one_hot(chain_info.index);
+            state    <= chain_info.valid ? SEQ_RUN : SEQ_CHAIN;
+          end
+        end
+        default: begin
+          state <= SEQ_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // FETCH
+  // A token becomes a packet: in flight on a lane, ending this cycle, or complete with
+  // its record in the free-list RAM.
+  packet_t [PACKET_DEPTH-1:0] queue_entry;
+  logic [1:0]                 queue_count;
+  logic                       queue_push;
+  packet_t                    queue_in;
+  logic                       queue_pop;
+  token_t                     token_head;
+  logic                       token_valid;
+  logic                       reading;          // record read granted last cycle
+  token_t                     reading_token;
+  logic                       in_flight;
+  logic [1:0]                 flight_lane;
+  run_t                       flight_run;
+  logic                       ends_now;
+  logic                       room;
+
+  assign token_head  = token_entry[0];
+  assign token_valid = token_count != '0;
+  assign ends_now    = end_event.valid && !end_event.discard && end_event.head == token_head.head;
+  assign room        = 32'(queue_count) + 32'(reading) < PACKET_DEPTH;
+
+  always_comb begin
+    in_flight   = 1'b0;
+    flight_lane = '0;
+    flight_run  = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (progress[lane].valid && progress[lane].head == token_head.head) begin
+        in_flight   = 1'b1;
+        flight_lane = 2'(lane);
+        flight_run  = current_run[lane];
+      end
+      if (waiting_valid[lane] && waiting_head[lane] == token_head.head) begin
+        in_flight   = 1'b1;
+        flight_lane = 2'(lane);
+        flight_run  = waiting_run[lane];
+      end
+    end
+  end
+
+  always_comb begin
+    fetch_read       = 1'b0;
+    fetch_addr       = token_head.head;
+    token_pop        = 1'b0;
+    queue_push       = 1'b0;
+    queue_in         = '0;
+    chain_info_valid = 1'b0;
+    chain_info       = '0;
+
+    // record read last cycle
+    if (reading && fetch_data_valid) begin
+      queue_push          = 1'b1;
+      queue_in.early      = reading_token.queued_in == QUEUE_EARLY;
+      queue_in.lane       = read_data.lane;
+      queue_in.head       = reading_token.head;
+      queue_in.link       = read_data.link;
+      queue_in.lines      = read_data.lines;
+      queue_in.last_two   = read_data.last_two;
+      queue_in.last_empty = read_data.last_empty;
+      queue_in.error      = read_data.error;
+      chain_info_valid    = reading_token.queued_in == QUEUE_CHAIN;
+      chain_info          = read_data.run;
+    end
+
+    // next token, pushed now unless the read above takes the queue input
+    if (token_valid && room) begin
+      if (ends_now || in_flight) begin
+        if (!reading) begin
+          queue_push       = 1'b1;
+          token_pop        = 1'b1;
+          queue_in         = '0;
+          queue_in.early   = token_head.queued_in == QUEUE_EARLY;
+          queue_in.head    = token_head.head;
+          chain_info_valid = token_head.queued_in == QUEUE_CHAIN;
+          if (ends_now) begin
+            queue_in.lane       = end_event.lane;
+            queue_in.link       = end_event.link;
+            queue_in.lines      = end_event.lines;
+            queue_in.last_two   = end_event.last_two;
+            queue_in.last_empty = end_event.last_empty;
+            queue_in.error      = end_event.error;
+            chain_info          = end_event.run;
+          end else begin
+            queue_in.inflight = 1'b1;
+            queue_in.lane     = flight_lane;
+            chain_info        = flight_run;
+          end
+        end
+      end else begin
+        fetch_read = 1'b1;
+        token_pop  = fetch_grant;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reading <= 1'b0;
+    end else begin
+      reading <= fetch_read && fetch_grant;
+    end
+    if (fetch_read && fetch_grant) begin
+      reading_token <= token_head;
+    end
+  end
+
+  // PACKET QUEUE
+  // A packet still in flight takes its final length from the end event it sees here.
+  assign packet_valid = queue_count != '0;
+  assign packet       = snoop(queue_entry[0], end_event);
+  assign queue_pop    = packet_take;
+
+  function automatic packet_t snoop(input packet_t queued, input end_event_t ended);
+    packet_t result;
+    result = queued;
+    if (queued.inflight && ended.valid && !ended.discard && ended.head == queued.head) begin
+      result.inflight   = 1'b0;
+      result.link       = ended.link;
+      result.lines      = ended.lines;
+      result.last_two   = ended.last_two;
+      result.last_empty = ended.last_empty;
+      result.error      = ended.error;
+    end
+    return result;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_count <= '0;
+    end else begin
+      queue_count <= queue_count + 2'(queue_push) - 2'(queue_pop);
+    end
+    for (int i = 0; i < PACKET_DEPTH; i++) begin
+      if (queue_pop && i + 1 < PACKET_DEPTH) begin
+        queue_entry[i] <= snoop(queue_entry[i + 1], end_event);
+      end else begin
+        queue_entry[i] <= snoop(queue_entry[i], end_event);
+      end
+    end
+    if (queue_push) begin
+      queue_entry[32'(queue_count) - 32'(queue_pop)] <= queue_in;
+    end
+  end
+
+  assign idle = state == SEQ_IDLE && !held_valid && token_count == '0 && !reading && queue_count == '0;
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(queue_push && queue_count == 2'(PACKET_DEPTH) && !queue_pop)) else $error("packet queue overflow");
+      assert (!(direct_valid && state != SEQ_IDLE)) else $error("cut-through while the sequencer is busy");
+      assert (!(state == SEQ_RESULT && (lookup_hit & (lookup_hit - 1'b1)) != '0)) else $error("two run members");
+    end
+  end
+
+endmodule
