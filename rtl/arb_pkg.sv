@@ -2,7 +2,7 @@
 package arb_pkg;
 
   // SIZING
-  localparam int CHANNELS     = 64;               // sizing parameter, 48 to 64
+  localparam int CHANNELS     = 48;               // sizing parameter, 48 to 64, set by the first synthesis
   localparam int CH_W         = $clog2(CHANNELS);
   localparam int LANES        = 4;
   localparam int WINDOW       = 224;              // messages tracked above base
