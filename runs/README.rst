@@ -1,0 +1,21 @@
+Runs
+====
+
+Each run that decided something has a record beside this table. Slack and
+TNS are in picoseconds at the slow corner (SS, 0.63 V, 100 C) in the
+functional mode, with 5% derates and the specification's uncertainty.
+Placed figures use estimated parasitics and ideal clocks.
+
+=====  ============================  ===========  ========  ======  =========  ========  ====  =================
+Run    What                          Stage        WNS       TNS     Hold       Overflow  DRC   Area (cells, um2)
+=====  ============================  ===========  ========  ======  =========  ========  ====  =================
+1      First synthesis, 64 channels  synthesis    n/a       n/a     n/a        n/a       n/a   86,524 / 13,010
+2      Synthesis, 48 channels        synthesis    n/a       n/a     n/a        n/a       n/a   81,578 / 12,330
+3      Placement, 48 channels        detailed     +9.5      0       not run    n/a       n/a   92,629 placed
+=====  ============================  ===========  ========  ======  =========  ========  ====  =================
+
+Records
+-------
+
+* ``first_synthesis.rst``: runs 1 and 2, the cell count and the channel count.
+* ``placement.rst``: run 3, the placed design and its picture ``placed.png``.
