@@ -1,0 +1,267 @@
+AMARYLLIS-ARB design review
+===========================
+
+The plan was reviewed before any design work by readers who had only the
+requirements and the plan. They worked concrete cases through it and recomputed
+its budgets, and each finding below comes with the case that fails. A second
+review of the fixed plan found six more cases (S1 to S6). The protocol models then
+found five more (M1 to M5, Specification, section Protocol models). Every fix is
+now part of the Specification. Runs named ``+test=NAME`` are testbench runs.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Four full lanes of 5-beat packets, all kept, need 3 lines a packet, 937.5 M
+       lines/s or 1.10 per core cycle, at the writer, the banks, the release reads
+       and a one-line output. The lanes cannot be held, so the FIFOs overflow.
+     - serious
+     - Two line writes and two line reads per cycle, one per bank pair, and an
+       output word of two 64-bit segments with their own start, end and empty
+       count. Four full lanes then need at most 0.92 words per cycle.
+     - ``+test=rates`` (5-, 7- and 9-beat packets on distinct channels, no
+       capacity loss), ``+test=workload``
+   * - R2
+     - With ``base`` at 250 and P250 and P259 lost on A, the early P252, P255,
+       P257 and P260 were ordered by 8 low start bits, or against the ``base`` of
+       259 that B's P250 leaves, so P260 left before P259 arrived. Behind a
+       stalled output ``base`` can run 3,808 messages ahead, where 8-bit starts
+       alias.
+     - serious
+     - No scan at all. Each channel keeps a 16-bit release frontier, and after
+       each packet the engine looks up the exact (channel, frontier) pair in the
+       early table. An entry at the frontier can only exist once ``base`` has
+       passed it.
+     - ``+test=reorder`` (the case above, runs across multiples of 256 and of
+       65,536, two fills with the output stalled), release pipeline model
+   * - R3
+     - A lane reset in mid-packet after a fill had moved ``base`` past an early
+       packet: its bits no longer existed, its slot was freed while the run still
+       counted it, messages 105 to 109 never left and no error was raised. An
+       aborted in-order packet vanished silently from its queue.
+     - serious
+     - An aborted early packet that ``base`` has not reached is unmarked and
+       discarded. Every other aborted packet that was accepted keeps its place and
+       leaves truncated with ``dec_error``, and its messages are counted lost with
+       channel and sequence. A standby second copy was not taken, because an abort
+       is a fault or maintenance event that software sees.
+     - ``+test=aborts``, ``+test=resets``, feed protocol model
+   * - R4
+     - A single-block packet cost the free list four accesses and an early packet
+       the descriptor RAM three, 1.84 and up to 1.5 a cycle on single ports at four
+       lanes of 4-beat packets, so the readers stalled and the FIFOs overflowed.
+     - serious
+     - Freed blocks return through a flop queue and a free map. The packet record
+       is written once and read once. Only in-order packets take a descriptor,
+       written once and read once. Acceptance wins over release, and no RAM needs
+       more than 0.92 accesses a cycle.
+     - ``+test=rates`` (a 16-packet run released in the middle of a sustained
+       all-kept run)
+   * - R5
+     - The latency table left out the wait for a free window RAM cycle and the
+       central write register, so the worst case was 15 core plus 2 lane cycles
+       against 14 plus 2.
+     - serious
+     - A request may start on any cycle two after the previous start that is not
+       a write-back, and the first line goes from the pair's write register
+       straight into the output register. The worst case is 12 plus 2.
+     - ``+test=latency`` (many phases of the lane clocks against the core clock,
+       worst figure printed)
+   * - R6
+     - Sixteen channels with 16 early single-block packets each take all 256
+       blocks within 2.6 us. The retransmitted fillers find no space and nothing
+       is ever released.
+     - serious
+     - Early packets may hold or reserve at most 64 blocks, and every accepted
+       packet reserves 24 at its verdict, so 192 blocks always remain for in-order
+       packets and fillers.
+     - ``+test=exhaust`` (buffer filled with early packets, then the fillers, every
+       message leaves)
+   * - R7
+     - A's P101 (16 beats) is early and B's P100 fills two cycles later and cuts
+       through. The run reads P101's line 4 at cycle 28, three cycles before it is
+       written.
+     - serious
+     - Each lane keeps in-flight records with the lines written. A channel enters
+       the heap only with a complete head, and a run member still being written is
+       read behind its writer.
+     - ``+test=reorder`` (long early packet overtaken by a short filler on another
+       lane), release pipeline model
+   * - R8
+     - Every copy of seq 1000 with ``n`` 300 was dropped as beyond the window, and
+       every later packet of the channel then lay beyond it too.
+     - serious
+     - A count above 224 is a format error, because 192 beats cannot hold more
+       messages. It is dropped and counted, and the header rules are stated.
+     - ``+test=limits`` (``n`` 0, ``n`` above 224, partial overlap, unknown channel,
+       beyond the window, with their counters)
+   * - R9
+     - Every packet started in banks 0 and 1.
+     - minor
+     - Line ``i`` goes to bank ``(i + head block) mod 4``.
+     - ``+test=rates``, ``+test=workload``
+   * - R10
+     - With 16 ring and 16 early slots per channel, one hot channel with
+       ``dec_ready`` low drops its 17th packet while 240 blocks are free.
+     - minor
+     - Replaced by the fix of S1. The 32 slots form one ring of in-order packets,
+       further packets chain behind it, and early packets use the shared early
+       table.
+     - ``+test=chains`` (one hot channel with ``dec_ready`` low, packets chained
+       beyond 32, no loss while blocks last)
+   * - R11
+     - A coarse arrival stamp wraps in about 77 us, after which queued heads
+       compare as new.
+     - minor
+     - Replaced by the fix of S5.
+     - ``+test=stamps``
+   * - R12
+     - Four lanes of 3-beat packets send 521 M headers/s against the tracker's
+       425 M.
+     - minor
+     - Full rate is specified for packets of four beats or more, and the FIFO
+       overflows that shorter packets cause are counted per lane.
+     - ``+test=limits`` (a burst of 2-beat packets, overflow counter read)
+   * - R13
+     - The tracker's stage 1 has about 24 gate levels after the RAM's clock to
+       output, and core insertion from the north edge is estimated at 330 to
+       370 ps against 350.
+     - minor
+     - None yet. Both are kept as risks because only placed timing at the slow
+       corner and the first clock tree can settle them. The core trunk runs to the
+       centre of the block.
+     - placed timing and the first clock tree, recorded in ``runs/``
+   * - R14
+     - Scan outputs in ``func`` would need a budget against the functional clocks.
+     - minor
+     - They carry no functional data in ``func``, and the constraints say so with
+       the reason.
+     - ``signoff run --early`` in both modes
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - S1
+     - With ``dec_ready`` high, a 192-beat in-order packet cuts through at lane
+       speed for 492 ns while another lane brings 48 short in-order packets of the
+       same channel. The channel's ring fills behind the slow packet, and the rest
+       are dropped with the buffer nearly empty.
+     - serious
+     - Each channel's 32 descriptor slots form one ring of in-order packets. When
+       the ring is full, further packets chain behind the last one accepted
+       through a 256-entry next-packet table, so only buffer space limits a
+       channel.
+     - ``+test=chains`` (that case, none dropped)
+   * - S2
+     - The plan kept one maximum packet per lane (96 blocks) from early packets.
+       Six 192-beat early packets then hold 144 blocks, and four lanes of
+       back-to-back 192-beat in-order packets have eight accepted at once, needing
+       192. Fillers and in-order packets are refused while the early ones wait.
+     - serious
+     - Every accepted packet reserves 24 blocks at its verdict, and early packets
+       are capped at 64 blocks held or reserved, so 192 blocks are always kept for
+       in-order packets and fillers.
+     - ``+test=exhaust`` (that case, no filler or in-order packet refused)
+   * - S3
+     - After a core reset no rule set a channel's first ``base``, and a gap that no
+       replay ever fills stalled its channel for good.
+     - serious
+     - The first well-formed packet from the A or B line synchronizes a channel,
+       and replays on an unsynchronized channel are dropped. The SKIP command moves
+       ``base`` past the gap, or sets it on an empty window.
+     - ``+test=reorder`` (a channel synchronized by A or B and not by a replay, a
+       SKIP over a gap that nobody resends)
+   * - S4
+     - On one channel with every second packet early and then filled, each filler
+       made the recheck read up to 16 descriptors, far beyond the descriptor RAM's
+       one access a cycle.
+     - serious
+     - Early packets live in a 64-entry table in flops, and runs are found by one
+       exact-match lookup a packet, with no descriptor reads.
+     - ``+test=rates`` (that case, sustained, no loss)
+   * - S5
+     - A 9-bit time stamp wraps during a long output stall, and the oldest head
+       then compares as new.
+     - minor
+     - The stamp counts accepted packets in 12 bits and is compared modulo 4096.
+       A stall cannot wrap it, because the buffer holds at most 256 packets.
+     - ``+test=stamps`` (two channels, a stall that would wrap a 9-bit time stamp,
+       oldest head first)
+   * - S6
+     - A lane clock that stops in mid-packet leaves the packet open for ever. A
+       cut-through or run member behind it holds the release engine, and the
+       output stops.
+     - serious
+     - A reader whose FIFO stays empty in mid-packet for ``TIMEOUT`` core cycles
+       (4096 by default) aborts the packet as a lane reset does and discards beats
+       up to the next start beat.
+     - ``+test=aborts`` (a lane clock stopped in mid-packet, the other lanes keep
+       flowing)
+
+Protocol models
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - M1
+     - Two SKIPs fill a ring of two with markers, and the next in-order packet
+       chains behind a packet that has already left, or in a longer ring leaves
+       ahead of the marker.
+     - serious
+     - A SKIP is refused unless the ring has two free slots, so a marker is never
+       the last entry of a full ring.
+     - ``+test=chains``, both models
+   * - M2
+     - An aborted early packet is unmarked, and a replay of it is accepted before
+       the reader's discard reaches the store, so two early entries match one
+       start.
+     - serious
+     - The store removes the early entry on the unmark verdict and frees the blocks
+       on the discard.
+     - ``+test=aborts``, feed protocol model
+   * - M3
+     - A reader with lookahead gets a third packet accepted while the end of its
+       first still waits in the end handshake, and the store pairs lines and ends
+       with the wrong packet.
+     - serious
+     - A reader sends a header only while fewer than two of its accepted packets
+       are unfinished, counting an end still in the handshake.
+     - ``+test=rates``, feed protocol model
+   * - M4
+     - A cut-through packet is aborted after every line written so far has left
+       without an end, so no line is left to carry ``dec_eop`` and ``dec_error``.
+     - serious
+     - One extra zero beat with ``dec_eop``, ``dec_error`` and ``dec_empty`` 7
+       closes the packet.
+     - ``+test=aborts``, release pipeline model
+   * - M5
+     - In cut-through the last line leaves before the writer's end, and freeing
+       the head block then lets another packet take it while the end is pending.
+     - serious
+     - A block is freed only once it has been read and its packet has ended.
+     - ``+test=latency``, release pipeline model

@@ -1,0 +1,686 @@
+AMARYLLIS-ARB interface
+=======================
+
+The block takes four lanes of sequenced packets on its west side and sends one
+merged stream to the message decoder on its east side. Software reaches its
+configuration, commands and counters through a request and acknowledge register
+port on the north side. This document gives everything that is seen at those
+ports and registers. How the block is built is in the Specification.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 7 14 51
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - core clock, 850 MHz, north edge middle
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``laneN_clk``
+     - in
+     - 1
+     -
+     - forwarded clock of lane N, 390.625 MHz, west edge
+   * - ``laneN_rst_n``
+     - in
+     - 1
+     - async
+     - lane N reset, active low
+   * - ``laneN_valid``
+     - in
+     - 1
+     - ``laneN_clk``
+     - a beat is present
+   * - ``laneN_data``
+     - in
+     - 64
+     - ``laneN_clk``
+     - beat data
+   * - ``laneN_ctrl``
+     - in
+     - 8
+     - ``laneN_clk``
+     - beat control, see Lanes
+   * - ``dec_valid``
+     - out
+     - 1
+     - ``core_clk``
+     - an output word is present
+   * - ``dec_data``
+     - out
+     - 128
+     - ``core_clk``
+     - segment 0 in bits 63:0, segment 1 in bits 127:64
+   * - ``dec_sop``
+     - out
+     - 2
+     - ``core_clk``
+     - per segment, first beat of a packet
+   * - ``dec_eop``
+     - out
+     - 2
+     - ``core_clk``
+     - per segment, last beat of a packet
+   * - ``dec_empty``
+     - out
+     - 6
+     - ``core_clk``
+     - per segment (bits 2:0 and 5:3), unused bytes of a last beat
+   * - ``dec_error``
+     - out
+     - 2
+     - ``core_clk``
+     - per segment, the packet was truncated
+   * - ``dec_lane``
+     - out
+     - 4
+     - ``core_clk``
+     - per segment (bits 1:0 and 3:2), source lane of the packet
+   * - ``dec_ready``
+     - in
+     - 1
+     - ``core_clk``
+     - the decoder takes the word
+   * - ``mgmt_clk``
+     - in
+     - 1
+     -
+     - register port clock, 100 MHz
+   * - ``mgmt_rst_n``
+     - in
+     - 1
+     - async
+     - register port reset, active low
+   * - ``mgmt_req``
+     - in
+     - 1
+     - ``mgmt_clk``
+     - access request
+   * - ``mgmt_we``
+     - in
+     - 1
+     - ``mgmt_clk``
+     - write when 1
+   * - ``mgmt_addr``
+     - in
+     - 12
+     - ``mgmt_clk``
+     - word address
+   * - ``mgmt_wdata``
+     - in
+     - 32
+     - ``mgmt_clk``
+     - write data
+   * - ``mgmt_ack``
+     - out
+     - 1
+     - ``mgmt_clk``
+     - access done
+   * - ``mgmt_rdata``
+     - out
+     - 32
+     - ``mgmt_clk``
+     - read data, valid while ``mgmt_ack`` is high
+   * - ``scan_clk``
+     - in
+     - 1
+     -
+     - scan clock, 100 MHz
+   * - ``scan_mode``
+     - in
+     - 1
+     -
+     - 1 selects ``scan_clk`` for every domain
+   * - ``scan_en``
+     - in
+     - 1
+     - ``scan_clk``
+     - shift enable
+   * - ``scan_in``
+     - in
+     - 16
+     - ``scan_clk``
+     - chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - ``scan_clk``
+     - chain outputs
+
+Port timing
+~~~~~~~~~~~
+
+All figures hold at SS, 0.63 V, 100 C with OCV, and hold also closes at FF. Every
+input is driven by ``BUFx4_ASAP7_75t_R`` and every output drives 10 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Ports
+     - Mode
+     - Budget
+   * - ``laneN_valid``, ``laneN_data``, ``laneN_ctrl``
+     - ``func``
+     - change no earlier than 0.30 ns and settle by 1.28 ns after the rising edge of
+       ``laneN_clk`` at the pins, captured on the next rising edge
+   * - ``dec_*`` outputs
+     - ``func``
+     - output delay 470 ps from the core clock at the pins
+   * - ``dec_ready``
+     - ``func``
+     - input delay 590 ps
+   * - ``mgmt_*``
+     - ``func``
+     - input and output delay 4.5 ns
+   * - all ports
+     - ``shift``
+     - input and output delay 4.5 ns against ``scan_clk``
+
+``dec_ready`` drives only the enables of the skid buffer, so no output depends on
+it in the same cycle. ``scan_out`` carries no functional data in ``func``.
+
+Lanes
+-----
+
+A beat is taken on a rising edge of ``laneN_clk`` when ``laneN_valid`` is 1. The
+lanes have no backpressure. Bytes are numbered from the bottom, so byte ``k`` is
+``data[8k+7:8k]``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 72
+
+   * - Ctrl bits
+     - Name
+     - Meaning
+   * - 0
+     - start
+     - first beat of a packet (the header)
+   * - 1
+     - end
+     - last beat of a packet
+   * - 4:2
+     - empty
+     - on the end beat, unused bytes at the top: bytes 7 down to ``8-empty``
+       (``data[63:64-8*empty]``) carry nothing
+   * - 7:5
+     - frame
+     - on the start beat, the receive block's frame counter
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 72
+
+   * - Header bits
+     - Field
+     - Meaning
+   * - 31:0
+     - ``seq``
+     - sequence number of the first message
+   * - 47:32
+     - ``n``
+     - message count, the packet carries ``[seq, seq+n)``
+   * - 55:48
+     - channel
+     - valid below ``CHANNELS``
+   * - 63:56
+     -
+     - not used
+
+A packet is 1 to 192 beats, from a start beat to an end beat. A one-beat packet
+has both bits on one beat. The header beat is part of the packet and is delivered
+with it. Sequence arithmetic is modulo 2^32. The lanes are taken at full rate only
+for packets of four beats or more.
+
+Events counted per lane:
+
+* **Frame counter.** On each start beat after the first since a reset of the lane
+  or the core, ``(frame - previous - 1) mod 8`` is added to ``CNT_FRAMES_LOST[L]``.
+* **Overflow.** A beat that finds the lane FIFO full is dropped, and so is every
+  later beat until a start beat that finds room. Each such run adds one to
+  ``CNT_OVERFLOW[L]``. The packet that lost beats is then cut by the next start
+  beat.
+* **Abort.** A packet is cut by a lane reset, by a start beat inside it, by a 193rd
+  beat (the packet keeps 192 beats and the rest up to its end beat is discarded)
+  or by a stall: the lane sends no beat for ``TIMEOUT`` core cycles in mid-packet.
+  After a stall the lane's beats are discarded up to the next start beat. Each cut
+  packet adds one to ``CNT_ABORT[L]``, whatever its verdict.
+* **Orphan.** A beat outside any packet (no start beat before it) is dropped and
+  adds one to ``CNT_ORPHAN[L]``.
+
+Verdicts
+--------
+
+Each header gets one verdict from the window of its channel (``base`` and the set
+of messages seen in ``[base, base+224)``). The rules are tried in this order, with
+``offset = seq - base`` modulo 2^32, negative when bit 31 is set:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 39 20 34
+
+   * - Rule
+     - Condition
+     - Counter
+     - Effect
+   * - 1
+     - channel >= ``CHANNELS``
+     - ``CNT_BAD_CHANNEL``
+     - dropped
+   * - 2
+     - ``n == 0`` (heartbeat)
+     - ``CNT_HEARTBEAT``
+     - dropped
+   * - 3
+     - ``n > 224``
+     - ``CNT_TOO_LONG``
+     - dropped
+   * - 4
+     - channel not synchronized, lane 2 or 3
+     - ``CNT_UNSYNCED``
+     - dropped
+   * - 5
+     - channel not synchronized, lane 0 or 1, space for an in-order packet
+     - ``CNT_INORDER``
+     - accepted, synchronizes: ``base = seq + n``, nothing else seen
+   * - 6
+     - as 5 without space
+     - ``CNT_INORDER_FULL``
+     - dropped
+   * - 7
+     - ``offset + n <= 0`` (wholly below ``base``)
+     - ``CNT_DUPLICATE``
+     - dropped
+   * - 8
+     - ``offset < 0 < offset + n``
+     - ``CNT_PARTIAL``
+     - dropped
+   * - 9
+     - ``offset + n > 224``
+     - ``CNT_BEYOND``
+     - dropped
+   * - 10
+     - every message seen
+     - ``CNT_DUPLICATE``
+     - dropped
+   * - 11
+     - some messages seen
+     - ``CNT_PARTIAL``
+     - dropped
+   * - 12
+     - ``offset == 0``, space for an in-order packet
+     - ``CNT_INORDER``
+     - accepted, ``base`` moves past the packet and every seen message after it
+   * - 13
+     - ``offset == 0`` without space
+     - ``CNT_INORDER_FULL``
+     - dropped
+   * - 14
+     - ``offset > 0``, space for an early packet
+     - ``CNT_EARLY``
+     - accepted, its messages become seen
+   * - 15
+     - ``offset > 0`` without space
+     - ``CNT_EARLY_FULL``
+     - dropped
+
+A dropped packet changes no window, so a later copy can still fill its messages.
+Space for an in-order packet means at least 24 unreserved free blocks
+(``FREE_BLOCKS``), and every accepted packet reserves 24 until it ends. Space for an
+early packet needs, in addition, that the blocks held or reserved by early packets
+stay within 64 after this one and that fewer than 64 early packets wait. A channel's
+ring and chains take any number of in-order packets while blocks last.
+
+Headers of all lanes and the register port's channel requests are handled one at
+a time, round-robin between the requests that wait. Each verdict sees the effect
+of every verdict before it.
+
+A packet cut short after it was accepted leaves truncated (section Output) if it
+was in order or if ``base`` had already passed it. Otherwise it is discarded, its
+messages become unseen again and another copy can fill them.
+
+Lossless operation holds while each channel's packets stay within the window,
+while the early table and the buffer have room and while packets have four beats
+or more. A packet dropped for space or window is counted and not recovered by the
+block. A replay of it can fill the gap later, or software can skip it.
+
+Output
+------
+
+One word is transferred on each rising edge of ``core_clk`` with ``dec_valid`` and
+``dec_ready`` both high. While ``dec_valid`` is high and ``dec_ready`` low the word
+must not change. ``dec_valid`` does not wait for ``dec_ready``.
+
+A word has two segments of one beat each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 18 38
+
+   * - Segment
+     - ``dec_data``
+     - Flags bit
+     - ``dec_empty``, ``dec_lane``
+   * - 0
+     - 63:0
+     - 0
+     - 2:0, 1:0
+   * - 1
+     - 127:64
+     - 1
+     - 5:3, 3:2
+
+* Segment 0 always carries a beat.
+* Segment 1 carries a beat exactly when ``!dec_eop[0] || dec_sop[1]``. When it
+  carries none, its data and its other flags mean nothing.
+* Beats leave in packet order and every packet is contiguous. A packet may start in
+  either segment, so a word can end one packet in segment 0 and start the next in
+  segment 1.
+* ``dec_empty`` and ``dec_error`` mean something only on a segment with
+  ``dec_eop``. ``dec_lane`` gives the lane whose copy of the packet left, on every
+  segment of it.
+
+Packets of one channel leave strictly in sequence order, each message at most
+once. A packet can be followed by a later one of the same channel with a gap only
+where the gap was skipped by a SKIP command. Between channels, among heads whose
+packets are complete, the head accepted first goes first. That order is exact
+while the heads were accepted within 2047 packets of each other.
+
+A truncated packet leaves with the beats that the block took in before the cut,
+and its last
+segment has ``dec_eop`` and ``dec_error`` set. If its last beat had already left
+when the truncation became known, one extra beat closes it: zero data,
+``dec_eop``, ``dec_error`` and ``dec_empty`` 7. A truncated packet always has at
+least its header beat.
+
+Register port
+-------------
+
+The port is a four-phase handshake on ``mgmt_clk``:
+
+1. The master raises ``mgmt_req`` with ``mgmt_we``, ``mgmt_addr`` and
+   ``mgmt_wdata`` stable.
+2. The block performs the access and raises ``mgmt_ack``, with ``mgmt_rdata``
+   valid for a read.
+3. The master drops ``mgmt_req``.
+4. The block drops ``mgmt_ack``. Only then may the next request start.
+
+The inputs must stay stable from the rise of ``mgmt_req`` until ``mgmt_ack`` is
+seen. The block never
+acknowledges while the core or the management side is in reset. An access takes a
+few cycles of each clock, and a channel access or command waits in addition for
+its turn at the window tracker.
+
+Registers are 32 bits at word addresses. Reads of unlisted addresses return 0 and
+writes to them or to read-only registers are ignored. Every counter is 32 bits,
+wraps, clears on a core reset and never loses an increment to a read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 24 8 14 42
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Meaning
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x414D4131
+     - block identifier
+   * - 0x001
+     - ``CONFIG``
+     - RO
+     - 0x40200440
+     - [7:0] ``CHANNELS`` (64 in the reset value), [15:8] lanes (4), [23:16] ring
+       slots (32), [31:24] early table entries (64)
+   * - 0x002
+     - ``TIMEOUT``
+     - RW
+     - 4096
+     - [19:0] lane stall timeout in core cycles, 0 turns it off
+   * - 0x003
+     - ``COMMAND``
+     - WO
+     -
+     - write [7:0] channel and [8] skip, reads 0
+   * - 0x004
+     - ``COMMAND_VALUE``
+     - RW
+     - 0
+     - new ``base`` for a SKIP on an empty window
+   * - 0x005
+     - ``COMMAND_STATUS``
+     - RO
+     - 0
+     - [0] busy, [1] last command refused, [2] last command done
+   * - 0x006
+     - ``LOSS_CHANNEL``
+     - RO
+     - 0
+     - [7:0] channel of the last truncated packet, [31] valid
+   * - 0x007
+     - ``LOSS_SEQ``
+     - RO
+     - 0
+     - ``seq`` of the last truncated packet
+   * - 0x008
+     - ``FREE_BLOCKS``
+     - RO
+     - 256
+     - [8:0] free blocks that no packet has reserved
+   * - 0x010
+     - ``CNT_INORDER``
+     - RO
+     - 0
+     - packets accepted in order, synchronizing ones included
+   * - 0x011
+     - ``CNT_EARLY``
+     - RO
+     - 0
+     - packets accepted early
+   * - 0x012
+     - ``CNT_DUPLICATE``
+     - RO
+     - 0
+     - verdict rules 7 and 10
+   * - 0x013
+     - ``CNT_PARTIAL``
+     - RO
+     - 0
+     - verdict rules 8 and 11
+   * - 0x014
+     - ``CNT_HEARTBEAT``
+     - RO
+     - 0
+     - verdict rule 2
+   * - 0x015
+     - ``CNT_TOO_LONG``
+     - RO
+     - 0
+     - verdict rule 3
+   * - 0x016
+     - ``CNT_BEYOND``
+     - RO
+     - 0
+     - verdict rule 9
+   * - 0x017
+     - ``CNT_EARLY_FULL``
+     - RO
+     - 0
+     - verdict rule 15
+   * - 0x018
+     - ``CNT_INORDER_FULL``
+     - RO
+     - 0
+     - verdict rules 6 and 13
+   * - 0x019
+     - ``CNT_BAD_CHANNEL``
+     - RO
+     - 0
+     - verdict rule 1
+   * - 0x01A
+     - ``CNT_UNSYNCED``
+     - RO
+     - 0
+     - verdict rule 4
+   * - 0x01B
+     - ``CNT_OUTPUT``
+     - RO
+     - 0
+     - packets delivered, one per segment with ``dec_eop`` taken by the decoder,
+       truncated ones included
+   * - 0x01C
+     - ``CNT_LOST_MSGS``
+     - RO
+     - 0
+     - sum of ``n`` over truncated packets
+   * - 0x01D
+     - ``CNT_SKIPPED_MSGS``
+     - RO
+     - 0
+     - messages passed over by SKIP commands
+   * - 0x020 + L
+     - ``CNT_FRAMES_LOST[L]``
+     - RO
+     - 0
+     - summed frame counter gaps of lane L
+   * - 0x024 + L
+     - ``CNT_OVERFLOW[L]``
+     - RO
+     - 0
+     - FIFO overflow runs of lane L
+   * - 0x028 + L
+     - ``CNT_ABORT[L]``
+     - RO
+     - 0
+     - packets of lane L cut short
+   * - 0x02C + L
+     - ``CNT_ORPHAN[L]``
+     - RO
+     - 0
+     - beats of lane L outside any packet
+   * - 0x100 + ch
+     - ``CH_BASE[ch]``
+     - RO
+     - 0
+     - ``base`` of channel ``ch``, 0 while it is not synchronized
+   * - 0x200 + ch
+     - ``CH_STATE[ch]``
+     - RO
+     - 0
+     - [0] channel synchronized
+
+``CH_BASE`` and ``CH_STATE`` are read through the window tracker, so they return
+the state after every header that the tracker took before the read. Channels at
+or above ``CHANNELS`` read 0 there.
+
+Commands
+~~~~~~~~
+
+A write to ``COMMAND`` with bit 8 set is a SKIP on the channel in bits 7:0. A write
+with bit 8 clear changes nothing. The write is acknowledged after the tracker has
+acted, so ``COMMAND_STATUS`` shows its outcome at the next access and reads busy
+as 0.
+
+* On a channel with seen messages, ``base`` moves to the first seen message, the
+  messages passed over are added to ``CNT_SKIPPED_MSGS``, and ``base`` then moves
+  on over every seen message that follows. The packets behind the gap leave after
+  every packet accepted before the SKIP, in sequence.
+* On a channel with nothing seen, synchronized or not, ``base`` becomes
+  ``COMMAND_VALUE`` and the channel is synchronized. Nothing is counted as skipped.
+  ``COMMAND_VALUE`` should be the start of a packet and, on a synchronized channel,
+  at or above its ``base``, or messages can be cut or leave twice.
+* The SKIP is refused (status bit 1) when the channel does not exist or when its
+  ring has fewer than two free slots, that is, 31 or more in-order packets of the
+  channel wait in the ring. Nothing changes then. Otherwise status bit 2 is set.
+
+Loss record
+~~~~~~~~~~~
+
+When a truncated packet leaves, ``n`` is added to ``CNT_LOST_MSGS`` and
+``LOSS_CHANNEL`` and ``LOSS_SEQ`` take its channel and ``seq``, with the valid bit
+set. Its messages are lost even if another copy arrives later.
+
+Resets
+------
+
+The resets, their minimum lengths and what each does alone are in the
+Specification, section Resets. At the ports:
+
+* Every reset is asserted asynchronously. A domain leaves reset on the third or
+  fourth rising edge of its clock after its input rises.
+* During a core reset ``dec_valid`` is low, no lane takes beats and the register
+  port does not acknowledge. A packet in progress at the output stops without
+  ``dec_eop``.
+* After a core reset the block initializes its store. The lanes take beats again
+  at most 64 core cycles plus four lane cycles after ``core_rst_n`` rises, and may
+  ignore beats before that. An access that overlapped the core reset is carried
+  out once the store is ready and acknowledged then.
+* A lane takes beats from the fourth rising edge of ``laneN_clk`` after
+  ``laneN_rst_n`` rises and ignores beats before the third. Beats of a packet
+  whose start beat was ignored count as orphans.
+* ``mgmt_req`` must be low during a management reset. The port takes a request
+  from the fourth rising edge of ``mgmt_clk`` after ``mgmt_rst_n`` rises.
+
+In ``shift`` the reset synchronizers hold every domain out of reset.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Requests
+     - Outcome
+   * - copies of one packet on two lanes at once
+     - At most one is accepted and the others are duplicates. Which lane wins is
+       free, and ``dec_lane`` shows it.
+   * - headers of one channel on several lanes
+     - Order at the tracker is free. Each header's verdict follows from the window
+       left by the one before it.
+   * - SKIP and a header of the same channel
+     - Order is free. If the SKIP goes first, a filler for the skipped gap becomes a
+       duplicate or partial and is dropped. If the header goes first, the SKIP acts
+       on the window that it left.
+   * - ``CH_BASE`` or ``CH_STATE`` read and a header of the same channel
+     - Order is free, and the read shows the window before or after the header.
+   * - counter read and its increment in one cycle
+     - The read returns either value, and the increment is kept.
+   * - two truncations close together
+     - ``LOSS_CHANNEL`` and ``LOSS_SEQ`` hold the later one. Two reads may straddle
+       an update, so software reads ``LOSS_SEQ`` again to confirm.
+   * - abort of an early packet and the filler of its gap
+     - Order is free. If the filler goes first, the early packet leaves truncated
+       and its messages are counted lost. Otherwise it is discarded, ``base`` stops
+       at its start, and another copy can fill it.
+   * - abort while the header's verdict is outstanding
+     - The abort takes effect when the verdict arrives, as for an accepted,
+       early or dropped packet.
+   * - write to ``TIMEOUT`` during a lane stall
+     - Order is free. The stall is timed against the old or the new value, with the
+       cycles already counted.
+   * - heads of two channels ready at once
+     - The head accepted first leaves first. Stamps are never equal.
+   * - ``dec_ready`` held low
+     - Nothing is lost while the buffer has room. In-order packets then wait in
+       their rings and chains, and new packets are refused for space and counted.
+   * - output word and ``dec_ready`` in one cycle
+     - The word is taken on that edge, and the next word, if any, may follow on the
+       next edge.

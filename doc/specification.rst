@@ -1,0 +1,802 @@
+AMARYLLIS-ARB specification
+===========================
+
+AMARYLLIS-ARB merges the four sequenced market-data feeds that reach the gateway
+chip from the quad 25G receive block: the A line, the B line, the retransmission
+feed and the snapshot feed. It keeps the first copy of every message, puts each
+channel's packets back in sequence order and hands one merged stream to the
+message decoder. The block is one flat module, ``amaryllis_arb``, in ASAP7 at
+850 MHz, with about 50,000 placed instances and seven SRAM macros. The receive
+block sits on its west side and the decoder on its east side.
+
+The sizing parameter is the channel count ``CHANNELS``. We plan 64 channels and
+accept 48 to 64 once the first synthesis gives the area. Throughput does not
+depend on it. Everything seen at the ports and registers, including the verdict
+rules and their counters, is in the Interface document. This document covers how
+the block is built.
+
+Packets and sequence rules
+--------------------------
+
+A packet is 1 to 192 beats of 64 bits. Its first beat (the header) names the
+channel, the 32-bit sequence number of its first message and its message count
+``n``, so it carries messages ``[seq, seq+n)``. The A and B lines carry the same
+packets. The replay feeds (retransmission and snapshot) resend whole original
+packets with the same sequence and count, so every copy of a packet has the same
+boundaries. We treat the four lanes alike, except that only the A and B lines can
+synchronize a channel, and we record the source lane of every packet.
+
+Each channel has a window word: ``base``, the next message expected, and a
+224-bit map of the messages already seen in ``[base, base+224)``. Bit 0 of the map
+is ``base`` itself and is always clear.
+
+* A packet with ``seq == base`` is in order. It sets its bits and ``base`` moves
+  over them and over every further message already seen (find-first-missing), so
+  one header can release a whole run of early packets.
+* A packet inside the window that overlaps no seen message is early. It is
+  buffered and its bits are set.
+* A packet wholly below ``base`` or wholly on seen bits is a duplicate and is
+  dropped. Partial overlaps, heartbeats (``n = 0``), counts above 224, early
+  packets that end beyond ``base+224`` and unknown channels are dropped and
+  counted by kind. A well-formed packet has ``n <= 224``, because 192 beats cannot
+  hold more messages.
+* A dropped packet marks nothing, so a later copy can still fill its messages.
+* An in-order or early packet is refused for space (and counted) when the buffer
+  reserve of the section Buffer, slots and release order does not allow it.
+
+After a core reset every channel is unsynchronized. Its first well-formed packet
+from the A or B line (lanes 0 and 1) synchronizes it: ``base`` becomes
+``seq + n``, the map is cleared and the packet leaves in order. Replay packets on
+an unsynchronized channel are dropped. Messages below the synchronizing packet
+are never delivered. Software can also synchronize a channel, or move it past a
+gap that nobody will fill, with the SKIP command (Interface, section Commands).
+A SKIP on a window with seen messages moves ``base`` to the first seen message,
+counts the messages passed over as skipped and then runs find-first-missing. On
+an empty window it sets ``base`` to ``COMMAND_VALUE``, counts nothing as skipped
+and marks the channel synchronized.
+
+Output order per channel is strictly by sequence, each message at most once.
+Order between channels is by oldest head arrival. The block is lossless while
+every channel's packets fit the window, the early table and the buffer, and while
+the lanes send packets of four beats or more (section Latency and throughput).
+
+Units and pipeline
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Unit
+     - Clock
+     - Function
+   * - lane receiver (x4)
+     - laneN
+     - 73 capture flops at the pins, the write side of a 16 x 72-bit asynchronous
+       FIFO with a clock gate per entry, Gray write pointer
+   * - lane reader (x4)
+     - core
+     - FIFO read side, header requests, frame counter check, 128-bit lines of
+       accepted packets, aborts and the stall timeout
+   * - window tracker
+     - core
+     - one request every two cycles from the four readers and the register block,
+       read-modify-write of the window RAM with forwarding, verdicts
+   * - buffer writer
+     - core
+     - block allocation and reservation, up to two line writes per cycle (one per
+       bank pair) into four 256 x 128 banks, in-flight records
+   * - slot manager
+     - core
+     - per-channel descriptor rings, chain table, early table, arrival stamps,
+       release frontiers
+   * - release heap
+     - core
+     - pipelined heap of channels whose head packet can leave, keyed by stamp
+   * - release engine and output packer
+     - core
+     - up to two line reads per cycle, run lookup, two 64-bit output segments,
+       skid buffer
+   * - register port
+     - mgmt and core
+     - four-phase handshake across the clocks, configuration, commands, counters
+
+Intake works per lane at beat granularity, so four full lanes are taken in at any
+packet length of four beats or more. Only the headers share a unit, the window
+tracker, and the lines of a dropped packet do not reach the buffer. A reader sends a header's
+request as soon as it sees the start beat, and may do so while the lines of its
+previous packet are still going to the store. It keeps one request outstanding,
+and it sends a new header only while fewer than two of its accepted packets are
+unfinished in the store. A packet whose end is waiting in the reader-to-store
+handshake counts as unfinished, because the store pairs a lane's lines and ends
+with its own in-flight records, oldest first (section Protocol models, finding 3).
+
+Every kept packet is written to the reorder buffer. A packet accepted in order on
+a channel with nothing queued, while the heap is empty and the output idle, starts
+to leave as soon as its first line is written. Its first line goes from the pair's
+write register straight to the output register (read behind write). Otherwise the
+channel enters the heap when its head packet is complete, and the packet leaves
+at full output rate. Under contention the block runs store-and-forward, and the
+read-behind-write path sets the latency figure.
+
+Window tracker
+~~~~~~~~~~~~~~
+
+The tracker grants one of five requesters (four readers and the register block)
+round-robin and works through four cycles:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Cycle
+     - Work
+   * - 0
+     - grant, window RAM read, synchronized flag read
+   * - 1
+     - RAM word registered, or the word of the previous request forwarded when it
+       is the same channel; offset ``seq - base``, window checks, message mask,
+       overlap test, map OR, find-first-missing over 224 bits; registered
+   * - 2
+     - space checks, ``base`` advance, map shift, verdict; registered, broadcast
+       and forwarded to the next request
+   * - 3
+     - window RAM write-back
+
+The single-port RAM takes one read and one write per request, so a request may
+start on any cycle that is at least two after the previous start and is not a
+write-back cycle. Starts two cycles apart do not meet a write-back, so the tracker
+sustains one request every two cycles. A request on the same channel that starts
+two cycles after the previous one reads a stale word and takes the forwarded one
+instead. This is the two-cycle loop from the registered word through
+find-first-missing and the base advance.
+
+The store's space signals and ring flags are flops that reflect every verdict
+broadcast at least one cycle earlier, so the verdict in cycle 2 always sees the
+reservations of the request before it. The verdict goes to all readers, the store
+and the registers at once.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 18 46
+
+   * - Macro
+     - Words x bits
+     - Size (um)
+     - Use
+   * - ``fakeram7_64x256``
+     - 64 x 256
+     - 33.3 x 46.8
+     - window word per channel
+   * - ``fakeram_256x128`` (x4)
+     - 256 x 128
+     - 16.7 x 84.0
+     - reorder buffer banks, one line each per block
+   * - ``fakeram7_2048x39``
+     - 2048 x 39
+     - 20.3 x 166.6
+     - descriptor ring, address ``{channel, slot}``
+   * - ``fakeram7_256x32``
+     - 256 x 32
+     - 8.4 x 42.0
+     - free list: block links and packet records
+
+All four macros are single-port, with a registered read and write-through
+disabled. Their timing models are abstract and typical only (218 ps clock to
+output, 50 ps setup at every corner), so every SRAM path figure in this document
+is an estimate.
+
+Window word (window RAM)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Field
+   * - 31:0
+     - ``base``
+   * - 255:32
+     - map, bit ``32+i`` is message ``base+i``, bit 32 always clear
+
+The RAM is not initialized. A 64-bit flop vector in the tracker says which
+channels are synchronized, and a word is used only when its flag is set.
+
+Free-list word and packet record (free-list RAM)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each block owns one word. Bits 7:0 hold the link to the next block of the packet.
+The word of a packet's head block also holds the packet record, written once when
+the packet is complete:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Field
+   * - 7:0
+     - ``link``, next block of the packet
+   * - 15:8
+     - ``beats``, 1 to 192
+   * - 18:16
+     - ``empty``, unused bytes of the last beat
+   * - 19
+     - ``error``, the packet was truncated
+   * - 21:20
+     - ``lane``, source lane
+   * - 29:22
+     - ``count``, message count ``n``
+   * - 31:30
+     - zero
+
+Free blocks are not chained through the RAM. They are kept as a free map in flops
+with a small queue that recycles freed blocks straight into allocation, so a
+single-block packet costs the RAM one record write and one record read.
+
+Descriptor word (descriptor RAM)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Field
+   * - 38
+     - ``marker``, entry from a SKIP with no packet
+   * - 37:30
+     - ``head_block``
+   * - 29:18
+     - ``stamp``, arrival stamp
+   * - 17:2
+     - ``target``, release frontier after the entry (``seq + n`` modulo 2^16 for a
+       packet, the new frontier for a marker)
+   * - 1:0
+     - zero
+
+Tables in flops
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 62
+
+   * - Table
+     - Entries
+     - Entry
+   * - early table
+     - 64
+     - ``valid``, ``channel``, ``start[15:0]``, ``head_block[7:0]``
+   * - next-packet table
+     - 256
+     - ``next_valid``, ``next_head[7:0]``, indexed by head block
+   * - ring state
+     - per channel
+     - head slot, count (0 to 32, including the entry under release), chain tail
+       block
+   * - release frontier ``R[c]``
+     - per channel
+     - 16 bits, next message the channel releases
+   * - in-flight records
+     - 2 per lane
+     - channel, kind, head block, current block, lines written, ended
+
+Buffer, slots and release order
+-------------------------------
+
+Blocks
+~~~~~~
+
+A block is one address in all four banks, so it holds four 128-bit lines
+(64 bytes), and the buffer has 256 blocks. A packet of ``b`` beats takes
+``ceil(b/2)`` lines. Line ``i`` of a packet goes to bank ``(i + head_block) mod 4``
+at the address of the packet's ``i/4``-th block, so every bank shares the load.
+The writer takes up to two lines per cycle, one per pair, and writes win over
+release reads on a bank.
+
+Every accepted packet reserves 24 blocks (a 192-beat packet) at its verdict, and
+the unused part of the reservation returns when the packet ends. The tracker
+accepts an in-order packet only while at least 24 free blocks are unreserved. It
+accepts an early packet only if, in addition, the blocks held or reserved by early
+packets plus 24 stay within 64 and the early table has a free entry. Early packets
+therefore hold at most 64 blocks, and 192 blocks always remain for
+in-order packets and gap fillers. That covers the reservations of the eight
+packets that can be in flight at once (two per lane), so a packet that is marked
+seen is never cut for lack of space.
+
+A block is freed once its lines have been read and its packet has ended at the
+writer. In cut-through the last line can leave before the writer's end arrives.
+The head block is then freed at that end (finding 5).
+
+Ring and chains
+~~~~~~~~~~~~~~~
+
+Each channel owns 32 descriptor slots that form one ring of in-order packets.
+Release order is ring order. The descriptor is written once, when its packet is
+accepted. Early packets take no descriptor slot.
+
+When a channel's ring is full, further in-order packets of that channel are
+chained behind the last packet accepted, through the next-packet table, and the
+channel's chain tail register moves to the new packet. Only buffer space then
+limits a channel. The ring count includes the entry under release, so with 32
+slots the last ring entry is not the one under release, and no chain link is
+written to a packet that is leaving.
+
+Early table and the run lookup
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Early packets wait in the shared 64-entry early table. Runs are found by exact
+match: after a packet of channel ``c`` leaves, the release engine adds its message
+count to ``R[c]`` and looks up ``(c, R[c])`` in the early table. A hit is the next
+packet to leave, and its entry is removed. On a miss the engine follows the chain
+of the last in-order packet it released, and at the end of the chain it moves to
+the next ring entry.
+
+The lookup is exact because an early entry with ``start == R[c]`` can only exist
+once ``base`` has passed it. ``R[c]`` stays at or below ``base``. A packet accepted
+after the verdict of the packet that just left starts above the ``base`` of that
+verdict, which is at least ``R[c]``, so it cannot start at ``R[c]`` unless it is
+in order, and then it is in the ring. Sixteen bits suffice, because every message
+of a channel between ``R[c]`` and ``base`` lies in a buffered packet, and
+256 x 224 + 224 < 65,536.
+
+The chain links of the entry under release are final when the entry becomes the
+head. A chain grows only behind the last ring entry while the ring is full, and
+that entry is not the head. The engine therefore reads a packet's link once, when
+that packet starts to leave.
+
+Markers
+~~~~~~~
+
+A SKIP enqueues a marker descriptor in the channel's ring. When the marker
+reaches release, ``R[c]`` takes its target and the run lookup proceeds, so the
+early packets behind the skipped gap leave in order. A SKIP is refused when the
+ring has fewer than two free slots. A marker must not be the last entry of a
+full ring, because the next in-order packet would chain behind the last packet,
+which is ahead of the marker and may already have left (finding 1). The store
+sends this condition to the tracker as a ring-full flag per channel.
+
+Stamps and the heap
+~~~~~~~~~~~~~~~~~~~
+
+The arrival stamp is the count of accepted packets modulo 4096, taken at the
+verdict. The heap compares two stamps ``a`` and ``b`` modulo 4096: ``a`` is older
+when ``(a - b) mod 4096 >= 2048``. The order is exact while the heads it compares
+were accepted within 2047 packets of each other. A stalled output cannot break
+this, because no more than 256 packets fit the buffer. Only a head that waits for
+its own lane longer than about 2,000 accepted packets (a lane stall close to the
+timeout) can lose its place, and then only against other channels.
+
+Chained packets and run members leave right behind their ring entry and do not
+enter the heap. When a ring entry is done with its chain and runs, the channel
+enters the heap again with the stamp of its next ring entry, if that entry is
+complete.
+
+Aborts
+~~~~~~
+
+A packet is aborted by a lane reset, by the stall timeout (the FIFO stays empty in
+mid-packet for ``TIMEOUT`` core cycles), by a start beat inside it or by a 193rd
+beat. A lane reset flushes the FIFO and so aborts every packet of that lane whose
+end the store has not taken. The outcome depends on the verdict:
+
+* An in-order packet is truncated. It leaves with the lines written, with
+  ``dec_error`` on its last segment, and its messages are counted as lost with the
+  channel and sequence in ``LOSS_CHANNEL`` and ``LOSS_SEQ``.
+* An early packet goes back to the tracker as an unmark request. If ``base`` has
+  not reached it, its bits are cleared and it is discarded, so another copy can
+  fill its messages. If ``base`` has passed it, it is truncated as above.
+* A packet that was being dropped just stops.
+* An abort that comes while the header's verdict is outstanding takes effect when
+  the verdict arrives. The reader holds the header line until then, so a truncated
+  packet always has at least its first line.
+
+The store removes an unmarked packet's early entry on the verdict and frees its
+blocks on the reader's discard. The entry must go at once, because another copy of
+the packet can be accepted before the discard reaches the store (finding 2).
+
+A truncated packet whose written lines have all left before the abort was known
+is closed by one extra beat of zeros with ``dec_eop``, ``dec_error`` and a
+``dec_empty`` of 7 (finding 4). This can only happen to a packet that is read
+behind its writer, in cut-through or as a run member.
+
+A message whose accepted copy was truncated is counted lost even if another copy
+arrives intact later. That copy is a duplicate by then. We chose this over
+holding a second copy in standby, because an abort is a maintenance or fault event
+and the loss is visible to software.
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 24 46
+
+   * - Clock (SDC name = port)
+     - Frequency
+     - Domain
+   * - ``core_clk``
+     - 850 MHz (1.176 ns)
+     - everything from the FIFO read sides to the east port
+   * - ``lane0_clk`` .. ``lane3_clk``
+     - 390.625 MHz (2.56 ns)
+     - one lane's capture flops and FIFO write side
+   * - ``mgmt_clk``
+     - 100 MHz
+     - register port handshake
+   * - ``scan_clk``
+     - 100 MHz
+     - every domain in scan shift
+
+The six functional clocks are asynchronous to each other. Every crossing is one
+of these:
+
+* a Gray-pointer FIFO (lane data into the core), with two-flop synchronizers on
+  both pointers;
+* a four-phase request and acknowledge with held data (register port);
+* a toggle synchronizer for single events (FIFO overflow);
+* a reset synchronizer (resets, and ``store_ready`` into the lane clocks).
+
+No multicycle path is planned inside a clock. Each domain root has a clock
+multiplexer (``scan_mode`` selects ``scan_clk``) placed at its clock pin. Clock
+gates, multiplexers and synchronizers stand behind their own wrappers
+(``arb_clock_gate``, ``arb_clock_mux``, ``arb_sync``, ``arb_reset_sync``). Setup
+uncertainty is 3% of each period and hold uncertainty 10 ps. Port budgets are in
+the Interface document.
+
+Resets
+------
+
+Each domain has one reset input, asserted asynchronously and released through the
+domain's two-flop synchronizer. Flops take a synchronous reset from that
+synchronizer, because ASAP7 has no scan flop with an asynchronous reset. A domain
+therefore leaves reset on the third or fourth rising edge of its clock after its
+input rises. A lane's write side is also held in reset while the core is in reset
+and until the store reports ready. The lane FIFO carries each side's reset across
+to the other side with its own synchronizers, so a reset of either side alone
+leaves both sides empty.
+
+The minimum lengths cover the chain of synchronizers and handshakes that each
+reset must clear, with margin:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 62
+
+   * - Reset
+     - Minimum
+     - What it must clear
+   * - ``core_rst_n``
+     - 16 core cycles (18.8 ns)
+     - the core synchronizer and every core pipeline, two to four cycles. After
+       the reset ends, the lane write sides and the register handshake wait for
+       the store to be ready
+   * - ``laneN_rst_n``
+     - 8 lane cycles and 16 core cycles (20.5 ns)
+     - the write-side synchronizer (2 lane cycles), the read side's synchronizer
+       behind it (2 to 3 core cycles) and both pointer synchronizers (2 to 3
+       cycles each)
+   * - ``mgmt_rst_n``
+     - 8 mgmt cycles (80 ns), with ``mgmt_req`` low
+     - the mgmt side of the handshake, the request withdrawal seen by the core
+       (2 to 3 core cycles) and the core acknowledge returning low (2 to 3 mgmt
+       cycles)
+
+A reset of one domain alone does this:
+
+* **Core reset.** Every core flop returns to reset, every channel becomes
+  unsynchronized, the counters and ``TIMEOUT``, ``COMMAND_VALUE`` and the loss
+  registers return to their reset values, and the output stops where it is, so a
+  packet in progress at the east port gets no ``dec_eop``. The lane write sides are
+  held in reset until the store is ready, and beats that arrive meanwhile are
+  ignored. A register access in progress is carried out again once the store is
+  ready and is acknowledged then.
+* **Lane reset.** The lane's FIFO is flushed on both sides and its packets are
+  aborted as in section Aborts. The other lanes, the tracker and the store go on.
+  The frame counter check restarts, so the first start beat after the reset counts
+  no lost frames.
+* **Management reset.** The handshake returns to idle and ``mgmt_ack`` goes low.
+  Core registers and counters are untouched. An access that the core had already
+  started completes there, and its acknowledge is dropped.
+
+Modes
+-----
+
+There are two modes, ``func`` and ``shift``. In ``shift``, ``scan_mode = 1`` and
+``scan_en = 1`` are set by case analysis, every domain runs at 100 MHz from
+``scan_clk``, reset synchronizers hold their domains out of reset, and every clock
+gate is open. There are 16 scan chains, and none of them crosses a domain: one per
+lane, one for the management domain and eleven in the core. They are stitched by
+location after global placement. Synchronizer first stages stay off the ends of
+chains. The scan outputs carry no functional data in ``func``.
+
+Floorplan
+---------
+
+The core outline comes from the cell and macro areas at 54% starting utilization
+as a 1.4:1 rectangle. The cell area is the plan's estimate until the first
+synthesis replaces it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 56
+
+   * - Quantity
+     - Value
+   * - standard cells (estimate)
+     - 8,000 um2
+   * - macros
+     - 1,556 + 4 x 1,404 + 3,387 + 351 = 10,912 um2
+   * - core area at 54%
+     - (8,000 + 10,912) / 0.54 = 35,020 um2
+   * - core outline, 1.4:1
+     - 221.5 x 158.2 um (586 rows, 4,102 sites)
+   * - die, with a 1.08 um margin
+     - 223.7 x 160.4 um
+
+Rows, sites and macro corners snap to their grids, so the figures move by a site or
+a row. Each extra 1,000 um2 of cells widens the core by about 6 um.
+
+::
+
+     north: mgmt_*             core_clk             scan at both corners
+   +------+---------+----------+----------------------------------+--------+
+   | L0   |         |          | b0  pair  b1      b2  pair  b3   |        |
+   |      |         |          | MY  0-1   R0      MY  2-3   R0   |        |
+   | L1   | tracker | keep-out |                                  | output |
+   |      | readers | [window] | release heap, release engine     | packer |
+   | L2   |         | [ RAM  ] |                                  |        |
+   |      |         |          |      [free list]                 |        |
+   | L3   |         [======== descriptor table, pins north ===============]|
+   +------+---------+----------+----------------------------------+--------+
+     west: lane0 (north) .. lane3 (south)                     east: dec_*
+
+* **Lane strip.** Each lane has its own band of a quarter of the core height
+  (39.6 um) along the west edge, fenced at 50% density. A lane receiver is about
+  1,225 flops (73 capture flops and 16 x 72 FIFO bits) plus its pointers and read
+  multiplexer, roughly 490 um2, so the strip is 490 / (39.6 x 0.5) = 25 um deep.
+  The capture flops sit within a few microns of their pins.
+* **Banks.** The four banks stand against the north edge, 84 um tall, in two
+  facing pairs (mirrored and normal). Their pins face a 15 um channel that holds
+  the pair's write register, read multiplexer and scheduler. The pairs are 8 um
+  apart, and a 20 um column along the east edge holds the output packer.
+  The banks therefore start 20 + 4 x 16.7 + 2 x 15 + 8 = 125 um from the east edge.
+* **Window RAM.** It sits at mid-height just west of the first bank, with its pins
+  facing west to the tracker. Its 256 read pins share 12.3 um of edge, so an 8 um
+  area in front of its pins is kept at 30% density. Across the core width this
+  leaves 221.5 - 125 - 4 - 33.3 - 2.5 - 8 - 25 = 23.7 um for the tracker and
+  readers, after the banks, two halos, the RAM, its west halo with the row end caps,
+  the keep-out and the lane strip. They need 20 um, so the horizontal margin at the
+  estimated area is about 4 um.
+* **Descriptor table.** It lies along the south edge, flush east and turned so that
+  its pins face north. It is 166.6 um long and so sets the block's width. Its west
+  end lies 30 um east of the lane strip. Turned this way, its M4 supply pins run
+  north and south and are reached from the M6 straps through stacked vias.
+* **Free list.** It lies on top of the descriptor table near the middle of the
+  width, turned with its pins north.
+* **Middle band.** Between the free list (about 34 um from the south edge) and the
+  banks (74 um) lies a 40 um band for the release heap and engine, which feed the
+  output column.
+
+Every macro has a 2 um halo. Macros are placed by script from the data flow and
+found by master name. Lane pins are on the west edge in lane order, lane 0 to the
+north, with each lane's 75 pins spread over its band and its clock near the
+middle. The decoder pins are on the east edge, the management and core clock pins
+on the north edge (``core_clk`` at its middle) and the scan pins near the north
+and south corners. Signals route on M1 to M7, and M8 and M9 carry power only.
+
+Clock trees
+-----------
+
+* **Lane trees.** Each lane clock goes from its pin through the clock multiplexer
+  to one short branch for the 73 capture flops with no gate on it, and a separate
+  gated branch for the FIFO storage. The capture branch must meet 120 ps insertion
+  and 25 ps skew, and the data delay from pin to flop across the lane's 73 inputs
+  must spread by at most 60 ps. The multiplexer and the tree share the 120 ps, so
+  the multiplexer is placed at the pin and the FIFO storage stays at the west edge.
+* **Core tree.** The root pin is at the middle of the north edge, with a trunk to
+  the centre of the core, balanced to the flops, clock gates and SRAM clock pins
+  within 350 ps insertion and 80 ps skew. We estimate 330 to 370 ps from the north
+  edge, so the first clock tree decides whether the trunk needs a stronger driver.
+* **Management and scan trees.** Small trees at 100 MHz, balanced to their flops.
+
+Every unit has an architectural clock gate on its activity, and synthesis adds
+register-level gates. SRAM clocks are gated by their enables.
+
+Power and idle
+--------------
+
+The power grid has M1 and M2 rails, M5 and M6 straps, and M8 and M9 straps for
+power only, with the block's supply pins on M9. Static IR drop must stay within
+3% per rail. For the analysis the SRAMs draw their figures at 850 MHz: 2.2 mW per
+bank, 1.6 mW for the descriptor table, 1.8 mW for the window RAM and 0.6 mW for
+the free list, 12.8 mW in all.
+
+With the feeds idle, only these toggle: the four lanes' capture branches (the
+forwarded clocks keep running), the pointer synchronizers, and the core tree down to
+the unit clock gates. The arrival stamp is a packet count and stays still. No SRAM
+is enabled. Idle power must stay within 15% of standard-cell power under the
+sustained workload. We measure it from the workload run's idle window, whose
+activity the testbench marks.
+
+Flops and clock buffers are RVT. Synthesis uses LVT where timing asks and SLVT for
+at most 25% of cells.
+
+Latency and throughput
+----------------------
+
+An in-order packet's first beat must leave the east side within 14 core cycles
+plus two lane cycles of reaching the west pins, without contention:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - Cycles
+   * - capture at the pins, FIFO write
+     - 2 lane
+   * - write pointer synchronizer, including phase
+     - 2 to 3 core
+   * - reader registers the header and requests
+     - 1
+   * - tracker grant (one more on a write-back cycle), stage 1, stage 2
+     - 3 to 4
+   * - verdict to the reader, first line registered
+     - 1
+   * - central write register
+     - 1
+   * - pair write register, bypass into the output register at the pins
+     - 2
+   * - total
+     - 10 to 12 core + 2 lane
+
+This leaves two core cycles of margin. The figure assumes the packet's beats come
+on consecutive lane cycles, so its second beat is in the FIFO before the verdict
+returns.
+
+The rates behind the sustained figure, at four full lanes of ``b``-beat packets:
+
+* Lane payload is 64 bits at 390.625 MHz, 25 Gb/s a lane and 100 Gb/s for four.
+* Headers: 4 x 390.625 / ``b`` Mpackets/s against one request every two core
+  cycles (425 M/s). At ``b = 4`` that is 390.6 M/s (92% of the tracker). At
+  ``b = 3`` it is 520.8 M/s, which the tracker cannot take, so full rate needs
+  packets of four beats or more. Shorter packets fill the FIFOs, which then drop
+  beats and count overflows.
+* Lines: ``ceil(b/2)`` per packet, at most 1.10 per core cycle (``b = 5``), against
+  two written and two read per cycle.
+* Output: 4 x 390.625 / 850 = 1.84 beats per core cycle, or 0.92 words of two
+  segments, against one word per cycle while ``dec_ready`` is high.
+* Window RAM: one read and one write per header, 0.92 accesses per cycle at
+  ``b = 4``.
+* Descriptor RAM: one write and one read per in-order packet, at most 0.92 per
+  cycle. Early packets do not use it.
+* Free-list RAM: one record write and one record read per packet, plus a link
+  write and read for each further block, at most 0.92 per cycle (``b = 4``).
+  Acceptance wins over release on every RAM.
+
+The testbench prints ``FIGURE intake_gbps`` (lane payload taken in over the
+sustained window with no loss to capacity) and ``FIGURE latency_cycles`` (header
+beat at the west pins to the first output word at the east pins, minus two lane
+cycles, in core cycles). The limits hold them to at least 100 and at most 14.
+
+Protocol models
+---------------
+
+The ordering and replay rules are the block's main job, so we checked them with
+two Murphi models before the RTL, at the smallest sizes at which requests collide.
+``make model`` runs both outside CI (rumur, C built with ``-O2 -mcx16``).
+
+* ``murphi/feed_protocol.m`` models the messages between lanes, readers, tracker
+  and store: A/B copies with losses, replays, SKIP on both kinds of window,
+  aborts (lane reset, and cuts for timeout, a start inside a packet or an
+  overflow), reader lookahead with the end handshake, the window rules, the ring
+  with chains and markers, the early table and the run lookup. A message that a
+  state does not expect is an error.
+* ``murphi/release_pipeline.m`` models the tracker and release path cycle by cycle:
+  grant, RAM read, forwarding, write-back and the start rule, the space flags,
+  the ring with chains and markers, the early table, release frontier, in-flight
+  records with lines written, cut-through, read behind write, the run lookup, the
+  closing beat and a single output register with ``dec_ready`` free to stall.
+
+Both check ownership (one owner per block, early entry and chain link), data (a
+packet is read only from lines its writer has written, and only while it owns the
+block), order (each message at most once and in sequence per channel, with gaps
+only over skipped messages, which have no accepted copy) and deadlock. Deadlock is
+a liveness property: from every state the feed model can still deliver or skip
+every message, and the pipeline model can still drain its ring, engine, output and
+readers. Both report covers for the cases that must be reached.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 14 14 24
+
+   * - Model
+     - Size
+     - States
+     - Time
+     - Covers hit
+   * - feed protocol
+     - 1 channel, 2 lanes, 3 packets over 4 messages, window 3, ring 2, 4 blocks
+     - 1,901,456
+     - 102 to 109 s
+     - 5 of 5 (passed early packet cut, second copy beside an unmarked one,
+       chain, marker, two unfinished packets on a lane)
+   * - release pipeline
+     - 1 channel, 2 lanes, 4 packets, window 4, ring 2, 4 blocks, 2 early entries
+     - 441,709
+     - 163 to 166 s
+     - 5 of 5 (two fills with the output stalled, chain, marker, closing beat,
+       run member read behind its writer)
+
+Each model was also run with a rule removed or changed, and each such change was
+caught, except where noted in the findings below.
+
+Findings
+~~~~~~~~
+
+1. **Marker as the last entry of a full ring** (both models). Two SKIPs fill a
+   ring of two with markers, and the next in-order packet must chain behind the
+   last packet accepted, which has already left. In a larger ring the packet would
+   leave ahead of the marker. We now refuse a SKIP unless two ring slots are free.
+   Test ``chains``: queue 31 packets on one channel with ``dec_ready`` low, issue
+   a SKIP (refused), release one, issue it again (accepted), send more in-order
+   packets and check the order across the skipped gap.
+2. **Early entry kept until the discard** (feed model). An aborted early packet is
+   unmarked, and a replay of the same packet is accepted before the reader's
+   discard reaches the store, so two early entries match one start. The store now
+   removes the entry on the unmark verdict. The pipeline model cannot show this,
+   because its store takes every end at once. Test ``aborts``: a lane reset in an
+   early packet, the same packet from a replay lane a few cycles later at a sweep
+   of delays, then the filler, and the packet leaves exactly once.
+3. **Three accepted packets on one lane** (feed model). With lookahead, a reader
+   had a third packet accepted while the end of its first waited in the end
+   handshake, so the store's in-flight records overflowed. The reader now counts an
+   end still in the handshake as unfinished. Test ``rates``: back-to-back
+   four-beat packets on one lane while the other three keep the writer busy, with
+   the store's in-flight assertions on.
+4. **Truncation after the last written line left** (pipeline model). A cut-through
+   packet is aborted after every line written so far has already left without
+   ``dec_eop``. We close it with one extra zero beat carrying ``dec_eop`` and
+   ``dec_error``. Test ``aborts``: one 16-beat in-order packet on an idle block,
+   a lane reset after its fifth beat, and the packet ends with the closing beat.
+5. **Block freed under its writer** (found while writing the pipeline model, and
+   confirmed by it). In cut-through the last line, which carries its ``last`` flag,
+   can leave before the writer's end arrives, and freeing the head block then lets
+   a new packet take it while the old end is still pending. Blocks are now freed
+   only once read and ended. Test ``latency``: single packets over many clock
+   phases with the store's ownership assertions on.
+
+Two of the changed rules survived the pipeline model, because the cases need more
+than it holds: the early entry kept until the discard (finding 2) and the chain
+followed before the run lookup, which needs a ring entry with both a run and a
+chain, five packets in all. The feed model catches both.
+
+What we decided
+~~~~~~~~~~~~~~~
+
+* A SKIP on an empty window counts no skipped messages. Software gives a value at
+  or above the old base and at the start of a packet, or messages can leave twice
+  or be cut.
+* Messages below the synchronizing packet are not delivered.
+* An abort that meets an outstanding verdict waits for it, and a lane reset aborts
+  both packets of a lane whose ends are pending.
+* A replay lane's packet on an unsynchronized channel is dropped even if it would
+  be the first packet of the stream.
+
+What the models leave out
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The models leave out sequence wrap at 2^32 and the 16-bit frontier wrap, format
+errors (heartbeats, counts above 224, unknown channels) and partial overlaps
+(all copies share packet boundaries), the heap and stamps (one channel), blocks
+of more than one line group and their links, the bank and two-line scheduling,
+the FIFOs and every clock crossing, core and management resets, and the register
+port. The pipeline model also leaves out reader lookahead and synchronization,
+takes ``COMMAND_VALUE`` equal to ``base``, lets its lanes send only packets at or
+above ``base``, and uses packets of one message.
