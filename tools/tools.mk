@@ -24,3 +24,10 @@ tool_versions = $(SYNTH) --version; $(PNR) -version; $(SIM) --version; $(EQUIV) 
 
 # Commands the flow needs on the machine
 TOOL_COMMANDS := $(SYNTH) $(PNR) $(SIM) $(EQUIV)
+
+# SIMULATION
+# $(1) sources and options, $(2) top modules, $(3) seed.
+simulate = $(SIM) sim $(1) $(addprefix --top ,$(2)) --seed $(3) --threads $(THREADS)
+simulate_random_start = $(call simulate,$(1),$(2),$(3)) --two-state=random:$(3) \
+  $(addprefix --two-state-module ,$(4))
+record_activity = $(call simulate,$(1),$(2),$(3)) --activity $(4) --activity-scope $(5) --activity-from $(6)
