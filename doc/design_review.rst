@@ -5,8 +5,9 @@ The plan was reviewed before any design work by readers who had only the
 requirements and the plan. They worked concrete cases through it and recomputed
 its budgets, and each finding below comes with the case that fails. A second
 review of the fixed plan found six more cases (S1 to S6). The protocol models then
-found five more (M1 to M5, Specification, section Protocol models). Every fix is
-now part of the Specification. Runs named ``+test=NAME`` are testbench runs.
+found five more (M1 to M5, Specification, section Protocol models), and writing the
+RTL and the first synthesis four more (D1 to D4). Every fix is now part of the
+Specification. Runs named ``+test=NAME`` are testbench runs.
 
 First review
 ------------
@@ -25,9 +26,10 @@ First review
        lines/s or 1.10 per core cycle, at the writer, the banks, the release reads
        and a one-line output. The lanes cannot be held, so the FIFOs overflow.
      - serious
-     - Two line writes and two line reads per cycle, one per bank pair, and an
-       output word of two 64-bit segments with their own start, end and empty
-       count. Four full lanes then need at most 0.92 words per cycle.
+     - One line write per bank and cycle, up to four line reads per cycle from
+       one block, and an output word of two 64-bit segments with their own
+       start, end and empty count. Four full lanes then need at most 0.92 words
+       per cycle.
      - ``+test=rates`` (5-, 7- and 9-beat packets on distinct channels, no
        capacity loss), ``+test=workload``
    * - R2
@@ -37,12 +39,14 @@ First review
        stalled output ``base`` can run 3,808 messages ahead, where 8-bit starts
        alias.
      - serious
-     - No scan at all. Each channel keeps a 16-bit release frontier, and after
-       each packet the engine looks up the exact (channel, frontier) pair in the
-       early table. An entry at the frontier can only exist once ``base`` has
-       passed it.
+     - No scan at all. When an in-order packet or a marker is queued, the slot
+       manager looks up the exact pair of channel and packet end (16 bits) in the
+       early table and keeps the hit with the entry. At release each member's
+       end is looked up in turn. An entry at that key can only exist once
+       ``base`` has passed it.
      - ``+test=reorder`` (the case above, runs across multiples of 256 and of
-       65,536, two fills with the output stalled), release pipeline model
+       65,536, two fills with the output stalled), release pipeline model (in
+       its release frontier form)
    * - R3
      - A lane reset in mid-packet after a fill had moved ``base`` past an early
        packet: its bits no longer existed, its slot was freed while the run still
@@ -60,10 +64,10 @@ First review
        the descriptor RAM three, 1.84 and up to 1.5 a cycle on single ports at four
        lanes of 4-beat packets, so the readers stalled and the FIFOs overflowed.
      - serious
-     - Freed blocks return through a flop queue and a free map. The packet record
-       is written once and read once. Only in-order packets take a descriptor,
-       written once and read once. Acceptance wins over release, and no RAM needs
-       more than 0.92 accesses a cycle.
+     - Free blocks are kept in a map in flops with a four-block allocation
+       queue. The packet record is written once and read at most once. Only
+       in-order packets take a descriptor, written and read at most once.
+       Writes never wait, and no RAM needs more than 0.92 accesses a cycle.
      - ``+test=rates`` (a 16-packet run released in the middle of a sustained
        all-kept run)
    * - R5
@@ -72,8 +76,10 @@ First review
        against 14 plus 2.
      - serious
      - A request may start on any cycle two after the previous start that is not
-       a write-back, and the first line goes from the pair's write register
-       straight into the output register. The worst case is 12 plus 2.
+       a write-back, and the first line is copied from the store's lane input
+       register straight into the output packer. The stages add up to 13 core
+       plus 2 lane cycles, and the pointer synchronizer overlaps the second lane
+       cycle, so the worst case is 10.8 plus 2.
      - ``+test=latency`` (many phases of the lane clocks against the core clock,
        worst figure printed)
    * - R6
@@ -139,7 +145,9 @@ First review
      - None yet. Both are kept as risks because only placed timing at the slow
        corner and the first clock tree can settle them. The core trunk runs to the
        centre of the block.
-     - placed timing and the first clock tree, recorded in ``runs/``
+     - placed timing in ``runs/placement.rst`` (+9.5 ps worst slack, the
+       tracker's stage-1 paths next after a bounded reset crossing), and the
+       first clock tree, not yet run
    * - R14
      - Scan outputs in ``func`` would need a budget against the functional clocks.
      - minor
@@ -265,3 +273,53 @@ Protocol models
      - serious
      - A block is freed only once it has been read and its packet has ended.
      - ``+test=latency``, release pipeline model
+
+RTL and first synthesis
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - D1
+     - In the plan's pipelined heap the root lags the leaves by a cycle a level,
+       so a channel just taken still shows at the root in the next cycle and is
+       taken twice.
+     - serious
+     - The heap is an ordered list with one insert and one pop a cycle. An
+       arrival is compared with every entry in one cycle and placed in the next.
+     - ``+test=stamps``, the heap's assertions in every run
+   * - D2
+     - One busy channel of short packets with ``dec_ready`` high gets one ring
+       entry every eight cycles through the heap, below the full packet rate.
+     - serious
+     - A head that becomes releasable while no channel waits in the heap goes
+       straight to the release engine.
+     - ``+test=rates`` (one channel at full rate, no loss)
+   * - D3
+     - A 192-beat packet cut through while other lanes are busy holds the output
+       at lane speed for its whole length, and the buffer fills behind it.
+     - minor
+     - Cut-through only when the heap is empty, the release side is idle and no
+       other packet is being written or waits to be written.
+     - ``+test=latency``, ``+test=rates``
+   * - D4
+     - The first synthesis gave 86,524 cells at 64 channels against about 50,000
+       placed instances.
+     - serious
+     - ``CHANNELS`` is 48 (81,578 cells). The rest is function: lane FIFOs in
+       flops, the early and next-packet tables and the counters. The placed
+       block has 92,629 instances, so the target stays missed.
+     - ``runs/first_synthesis.rst``, ``runs/placement.rst``
+
+Two changes made while writing the RTL have no failing case of their own and
+keep the order that the plan gives. The run search moved from release time, with
+a release frontier per channel, to queueing time. The writer takes one line per
+bank and cycle instead of one per bank pair, and the reader up to four lines of a
+block per cycle. These changes and D1 to D3 have not yet been through a review by
+readers outside the design.

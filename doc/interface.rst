@@ -300,7 +300,7 @@ of messages seen in ``[base, base+224)``). The rules are tried in this order, wi
    * - 6
      - as 5 without space
      - ``CNT_INORDER_FULL``
-     - dropped
+     - dropped, the channel stays unsynchronized
    * - 7
      - ``offset + n <= 0`` (wholly below ``base``)
      - ``CNT_DUPLICATE``
@@ -401,9 +401,8 @@ packets are complete, the head accepted first goes first. That order is exact
 while the heads were accepted within 2047 packets of each other.
 
 A truncated packet leaves with the beats that the block took in before the cut,
-and its last
-segment has ``dec_eop`` and ``dec_error`` set. If its last beat had already left
-when the truncation became known, one extra beat closes it: zero data,
+and its last segment has ``dec_eop`` and ``dec_error`` set. If its last beat had
+already left when the truncation became known, one extra beat closes it: zero data,
 ``dec_eop``, ``dec_error`` and ``dec_empty`` 7. A truncated packet always has at
 least its header beat.
 
@@ -420,14 +419,16 @@ The port is a four-phase handshake on ``mgmt_clk``:
 4. The block drops ``mgmt_ack``. Only then may the next request start.
 
 The inputs must stay stable from the rise of ``mgmt_req`` until ``mgmt_ack`` is
-seen. The block never
-acknowledges while the core or the management side is in reset. An access takes a
-few cycles of each clock, and a channel access or command waits in addition for
-its turn at the window tracker.
+seen. The block never acknowledges while the core or the management side is in
+reset, and the core takes an access only once its store is ready. An access takes
+a few cycles of each clock, and a channel access or command waits in addition for
+its turn at the window tracker. A write returns ``mgmt_rdata`` 0.
 
 Registers are 32 bits at word addresses. Reads of unlisted addresses return 0 and
 writes to them or to read-only registers are ignored. Every counter is 32 bits,
-wraps, clears on a core reset and never loses an increment to a read.
+wraps, clears on a core reset and never loses an increment to a read. A counter
+shows an event two core cycles after the unit reports it, so a read that the core
+carries out within two cycles of the event may return the old value.
 
 .. list-table::
    :header-rows: 1
@@ -446,9 +447,9 @@ wraps, clears on a core reset and never loses an increment to a read.
    * - 0x001
      - ``CONFIG``
      - RO
-     - 0x40200440
-     - [7:0] ``CHANNELS`` (64 in the reset value), [15:8] lanes (4), [23:16] ring
-       slots (32), [31:24] early table entries (64)
+     - 0x40200430
+     - [7:0] ``CHANNELS`` (48), [15:8] lanes (4), [23:16] ring slots (32),
+       [31:24] early table entries (64)
    * - 0x002
      - ``TIMEOUT``
      - RW
@@ -468,7 +469,8 @@ wraps, clears on a core reset and never loses an increment to a read.
      - ``COMMAND_STATUS``
      - RO
      - 0
-     - [0] busy, [1] last command refused, [2] last command done
+     - [0] busy (reads 0, see Commands), [1] last SKIP refused, [2] last SKIP
+       done
    * - 0x006
      - ``LOSS_CHANNEL``
      - RO
@@ -543,7 +545,7 @@ wraps, clears on a core reset and never loses an increment to a read.
      - ``CNT_OUTPUT``
      - RO
      - 0
-     - packets delivered, one per segment with ``dec_eop`` taken by the decoder,
+     - packets delivered, counted as their last beat enters the output register,
        truncated ones included
    * - 0x01C
      - ``CNT_LOST_MSGS``
@@ -607,15 +609,17 @@ as 0.
   ``COMMAND_VALUE`` should be the start of a packet and, on a synchronized channel,
   at or above its ``base``, or messages can be cut or leave twice.
 * The SKIP is refused (status bit 1) when the channel does not exist or when its
-  ring has fewer than two free slots, that is, 31 or more in-order packets of the
-  channel wait in the ring. Nothing changes then. Otherwise status bit 2 is set.
+  ring has fewer than two free slots, that is, when it holds 31 or more entries
+  (in-order packets and markers, the one leaving included). Nothing changes then.
+  Otherwise status bit 2 is set. Both bits keep their value until the next SKIP.
 
 Loss record
 ~~~~~~~~~~~
 
-When a truncated packet leaves, ``n`` is added to ``CNT_LOST_MSGS`` and
-``LOSS_CHANNEL`` and ``LOSS_SEQ`` take its channel and ``seq``, with the valid bit
-set. Its messages are lost even if another copy arrives later.
+When the store takes the end of a truncated packet, ``n`` is added to
+``CNT_LOST_MSGS`` and ``LOSS_CHANNEL`` and ``LOSS_SEQ`` take its channel and
+``seq``, with the valid bit set. This can come before or after the packet
+leaves. Its messages are lost even if another copy arrives later.
 
 Resets
 ------
@@ -628,15 +632,18 @@ Specification, section Resets. At the ports:
 * During a core reset ``dec_valid`` is low, no lane takes beats and the register
   port does not acknowledge. A packet in progress at the output stops without
   ``dec_eop``.
-* After a core reset the block initializes its store. The lanes take beats again
-  at most 64 core cycles plus four lane cycles after ``core_rst_n`` rises, and may
-  ignore beats before that. An access that overlapped the core reset is carried
-  out once the store is ready and acknowledged then.
+* After a core reset the block initializes its store, which is ready on the
+  eighth or ninth rising edge of ``core_clk`` after ``core_rst_n`` rises. A lane
+  takes beats from the fourth rising edge of ``laneN_clk`` after that and ignores
+  beats before the third. An access that overlapped the core reset is carried out
+  once the store is ready and acknowledged then.
 * A lane takes beats from the fourth rising edge of ``laneN_clk`` after
   ``laneN_rst_n`` rises and ignores beats before the third. Beats of a packet
   whose start beat was ignored count as orphans.
 * ``mgmt_req`` must be low during a management reset. The port takes a request
-  from the fourth rising edge of ``mgmt_clk`` after ``mgmt_rst_n`` rises.
+  from the fourth rising edge of ``mgmt_clk`` after ``mgmt_rst_n`` rises. An
+  access that the core has already started when the management reset comes is
+  finished there without an acknowledge, so a write can still take effect.
 
 In ``shift`` the reset synchronizers hold every domain out of reset.
 

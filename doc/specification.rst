@@ -6,14 +6,14 @@ chip from the quad 25G receive block: the A line, the B line, the retransmission
 feed and the snapshot feed. It keeps the first copy of every message, puts each
 channel's packets back in sequence order and hands one merged stream to the
 message decoder. The block is one flat module, ``amaryllis_arb``, in ASAP7 at
-850 MHz, with about 50,000 placed instances and seven SRAM macros. The receive
-block sits on its west side and the decoder on its east side.
+850 MHz, with seven SRAM macros. The receive block sits on its west side and the
+decoder on its east side.
 
-The sizing parameter is the channel count ``CHANNELS``. We plan 64 channels and
-accept 48 to 64 once the first synthesis gives the area. Throughput does not
-depend on it. Everything seen at the ports and registers, including the verdict
-rules and their counters, is in the Interface document. This document covers how
-the block is built.
+The sizing parameter is the channel count ``CHANNELS``, which is 48. The range
+allowed was 48 to 64, and the first synthesis chose the low end (section Size).
+Throughput does not depend on it. Everything seen at the ports and registers,
+including the verdict rules and their counters, is in the Interface document.
+This document covers how the block is built.
 
 Packets and sequence rules
 --------------------------
@@ -76,48 +76,61 @@ Units and pipeline
        FIFO with a clock gate per entry, Gray write pointer
    * - lane reader (x4)
      - core
-     - FIFO read side, header requests, frame counter check, 128-bit lines of
-       accepted packets, aborts and the stall timeout
+     - FIFO read side, beat register, header requests, frame counter check,
+       128-bit lines of accepted packets, aborts and the stall timeout
    * - window tracker
      - core
      - one request every two cycles from the four readers and the register block,
        read-modify-write of the window RAM with forwarding, verdicts
+   * - free list
+     - core
+     - free block map, allocation queue, block reservations, the free-list RAM
+       and its port
    * - buffer writer
      - core
-     - block allocation and reservation, up to two line writes per cycle (one per
-       bank pair) into four 256 x 128 banks, in-flight records
+     - one line write per bank and cycle into four 256 x 128 banks, block links,
+       packet records, two in-flight records per lane
    * - slot manager
      - core
-     - per-channel descriptor rings, chain table, early table, arrival stamps,
-       release frontiers
+     - per-channel descriptor rings with a head cache, chain table, early table
+       and its search, arrival stamps
    * - release heap
      - core
-     - pipelined heap of channels whose head packet can leave, keyed by stamp
-   * - release engine and output packer
+     - ordered list of channels whose head packet can leave, by stamp
+   * - release engine
      - core
-     - up to two line reads per cycle, run lookup, two 64-bit output segments,
-       skid buffer
+     - sequencer over ring entries, their runs and chains, packet record fetch
+   * - release reader and output packer
+     - core
+     - up to four line reads per cycle from one block into a pool of seven lines,
+       two 64-bit output segments, skid buffer
    * - register port
      - mgmt and core
      - four-phase handshake across the clocks, configuration, commands, counters
 
 Intake works per lane at beat granularity, so four full lanes are taken in at any
 packet length of four beats or more. Only the headers share a unit, the window
-tracker, and the lines of a dropped packet do not reach the buffer. A reader sends a header's
-request as soon as it sees the start beat, and may do so while the lines of its
-previous packet are still going to the store. It keeps one request outstanding,
-and it sends a new header only while fewer than two of its accepted packets are
-unfinished in the store. A packet whose end is waiting in the reader-to-store
-handshake counts as unfinished, because the store pairs a lane's lines and ends
-with its own in-flight records, oldest first (section Protocol models, finding 3).
+tracker, and the lines of a dropped packet do not reach the buffer. A reader takes
+each beat from its FIFO into a beat register, and registers a header's request in
+the next cycle, so a header reaches the tracker two cycles after the FIFO offers
+it. The reader may request the next header while the lines of its previous packet
+are still going to the store. It keeps one request outstanding, and it sends a
+new header only while fewer than two of its accepted packets are unfinished in
+the store. A packet whose end is waiting in the reader-to-store handshake counts
+as unfinished, because the store keeps two in-flight records per lane and pairs a
+lane's lines and ends with them, oldest first (section Protocol models,
+finding 3).
 
 Every kept packet is written to the reorder buffer. A packet accepted in order on
-a channel with nothing queued, while the heap is empty and the output idle, starts
-to leave as soon as its first line is written. Its first line goes from the pair's
-write register straight to the output register (read behind write). Otherwise the
-channel enters the heap when its head packet is complete, and the packet leaves
-at full output rate. Under contention the block runs store-and-forward, and the
-read-behind-write path sets the latency figure.
+a channel with nothing queued leaves by cut-through when the heap is empty, the
+release side is idle and no lane is writing or holding another accepted packet.
+Its lines are read behind its writer, and a line still waiting in the store's
+lane input register is copied from there straight into the output packer.
+Cut-through is kept for an otherwise idle block, because a long packet holds the
+output at lane speed until its end and the buffer would fill behind it under load.
+Otherwise the channel enters the heap when its head packet is complete, and the
+packet leaves at full output rate. Under contention the block runs
+store-and-forward, and the cut-through path sets the latency figure.
 
 Window tracker
 ~~~~~~~~~~~~~~
@@ -132,16 +145,17 @@ round-robin and works through four cycles:
    * - Cycle
      - Work
    * - 0
-     - grant, window RAM read, synchronized flag read
+     - grant, window RAM read
    * - 1
-     - RAM word registered, or the word of the previous request forwarded when it
-       is the same channel; offset ``seq - base``, window checks, message mask,
-       overlap test, map OR, find-first-missing over 224 bits; registered
+     - RAM word, or the word of the previous request forwarded when it is the
+       same channel, synchronized flag, offset ``seq - base``, window checks,
+       message mask, overlap test, map OR, find-first-missing over 224 bits;
+       registered
    * - 2
-     - space checks, ``base`` advance, map shift, verdict; registered, broadcast
-       and forwarded to the next request
+     - space checks, ``base`` advance, map shift, verdict; registered
    * - 3
-     - window RAM write-back
+     - verdict broadcast, window RAM write-back, and the new word forwarded to a
+       request in its cycle 1
 
 The single-port RAM takes one read and one write per request, so a request may
 start on any cycle that is at least two after the previous start and is not a
@@ -155,6 +169,10 @@ The store's space signals and ring flags are flops that reflect every verdict
 broadcast at least one cycle earlier, so the verdict in cycle 2 always sees the
 reservations of the request before it. The verdict goes to all readers, the store
 and the registers at once.
+
+A SKIP for a channel at or above ``CHANNELS`` is refused by the register block
+before it reaches the tracker, and the tracker would refuse it too. An
+unsynchronized channel whose first packet finds no space stays unsynchronized.
 
 Memories
 --------
@@ -203,15 +221,15 @@ Window word (window RAM)
    * - 255:32
      - map, bit ``32+i`` is message ``base+i``, bit 32 always clear
 
-The RAM is not initialized. A 64-bit flop vector in the tracker says which
-channels are synchronized, and a word is used only when its flag is set.
+The RAM is not initialized. A flop vector of ``CHANNELS`` bits in the tracker says
+which channels are synchronized, and a word is used only when its flag is set.
 
 Free-list word and packet record (free-list RAM)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each block owns one word. Bits 7:0 hold the link to the next block of the packet.
-The word of a packet's head block also holds the packet record, written once when
-the packet is complete:
+Each block owns one word. Bits 7:0 hold the link to the next block of the packet,
+written when the writer opens that block. The word of a packet's head block also
+holds the packet record, written once when the writer takes the packet's end:
 
 .. list-table::
    :header-rows: 1
@@ -220,23 +238,29 @@ the packet is complete:
    * - Bits
      - Field
    * - 7:0
-     - ``link``, next block of the packet
-   * - 15:8
-     - ``beats``, 1 to 192
+     - ``link``, second block of the packet (the head block itself for a packet
+       of one block)
+   * - 14:8
+     - ``lines``, 128-bit lines written, 1 to 96
+   * - 15
+     - ``last_two``, the last line holds two beats
    * - 18:16
      - ``empty``, unused bytes of the last beat
    * - 19
      - ``error``, the packet was truncated
    * - 21:20
      - ``lane``, source lane
-   * - 29:22
-     - ``count``, message count ``n``
-   * - 31:30
+   * - 27:22
+     - ``run``, early table entry of the first run member
+   * - 28
+     - ``run`` valid
+   * - 31:29
      - zero
 
-Free blocks are not chained through the RAM. They are kept as a free map in flops
-with a small queue that recycles freed blocks straight into allocation, so a
-single-block packet costs the RAM one record write and one record read.
+The record holds no message count, because only run members need one and the
+early table keeps it. A packet still being written has no record yet. The release
+side then takes the same fields from the writer's in-flight record, or from the end
+event in the cycle the writer takes the end.
 
 Descriptor word (descriptor RAM)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -247,16 +271,15 @@ Descriptor word (descriptor RAM)
 
    * - Bits
      - Field
-   * - 38
-     - ``marker``, entry from a SKIP with no packet
-   * - 37:30
+   * - 6:0
+     - ``run``, valid bit 6 and early table entry 5:0 of the first run member
+   * - 14:7
      - ``head_block``
-   * - 29:18
+   * - 26:15
      - ``stamp``, arrival stamp
-   * - 17:2
-     - ``target``, release frontier after the entry (``seq + n`` modulo 2^16 for a
-       packet, the new frontier for a marker)
-   * - 1:0
+   * - 27
+     - ``marker``, entry from a SKIP with no packet
+   * - 38:28
      - zero
 
 Tables in flops
@@ -269,22 +292,33 @@ Tables in flops
    * - Table
      - Entries
      - Entry
+   * - free block map
+     - 256
+     - one bit a block, with a four-block allocation queue
    * - early table
      - 64
-     - ``valid``, ``channel``, ``start[15:0]``, ``head_block[7:0]``
+     - ``valid``, channel, ``start[15:0]``, ``head_block[7:0]``, ``count[7:0]``
    * - next-packet table
      - 256
      - ``next_valid``, ``next_head[7:0]``, indexed by head block
    * - ring state
      - per channel
      - head slot, count (0 to 32, including the entry under release), chain tail
-       block
-   * - release frontier ``R[c]``
+       block, refill flag
+   * - head cache
      - per channel
-     - 16 bits, next message the channel releases
+     - the ring head's ``marker``, ``head_block`` and ``run``
    * - in-flight records
      - 2 per lane
-     - channel, kind, head block, current block, lines written, ended
+     - channel, queue kind, head block, stamp, second block, block being filled,
+       blocks and lines written, flags of the newest line, run, ``seq``, ``n``
+
+Free blocks are not chained through the RAM. A search moves one free block a cycle
+from the map into the allocation queue, taken from the half of the map that the
+block now entering the queue is not in, so the search never sees a stale bit.
+Verdicts take head blocks and the writer takes further blocks from the queue, so
+neither taking nor freeing a block costs a RAM access. A single-block packet
+costs the RAM one record write and one record read.
 
 Buffer, slots and release order
 -------------------------------
@@ -296,8 +330,10 @@ A block is one address in all four banks, so it holds four 128-bit lines
 (64 bytes), and the buffer has 256 blocks. A packet of ``b`` beats takes
 ``ceil(b/2)`` lines. Line ``i`` of a packet goes to bank ``(i + head_block) mod 4``
 at the address of the packet's ``i/4``-th block, so every bank shares the load.
-The writer takes up to two lines per cycle, one per pair, and writes win over
-release reads on a bank.
+Each bank takes one line a cycle, chosen round-robin among the lanes whose next
+line falls in it, so up to four lines are written per cycle. Only one of them may
+open a new block, because the free list hands out one block and the free-list RAM
+takes one link a cycle. Writes win over release reads on a bank.
 
 Every accepted packet reserves 24 blocks (a 192-beat packet) at its verdict, and
 the unused part of the reservation returns when the packet ends. The tracker
@@ -310,15 +346,20 @@ packets that can be in flight at once (two per lane), so a packet that is marked
 seen is never cut for lack of space.
 
 A block is freed once its lines have been read and its packet has ended at the
-writer. In cut-through the last line can leave before the writer's end arrives.
-The head block is then freed at that end (finding 5).
+writer. In cut-through the last line can leave before the writer's end arrives,
+so the head block of a packet read behind its writer is held until that end
+(finding 5). The blocks of a discarded packet are freed by a walker that follows
+its links through the free-list RAM, one block a read.
 
 Ring and chains
 ~~~~~~~~~~~~~~~
 
 Each channel owns 32 descriptor slots that form one ring of in-order packets.
-Release order is ring order. The descriptor is written once, when its packet is
-accepted. Early packets take no descriptor slot.
+Release order is ring order. An entry is written to its slot the cycle after its
+verdict, unless the ring was empty, in which case it goes straight into the
+channel's head cache. The head cache holds each channel's ring head in flops. When
+the ring advances, the cache is refilled from the descriptor RAM in a cycle
+without a descriptor write. Early packets take no descriptor slot.
 
 When a channel's ring is full, further in-order packets of that channel are
 chained behind the last packet accepted, through the next-packet table, and the
@@ -327,55 +368,81 @@ limits a channel. The ring count includes the entry under release, so with 32
 slots the last ring entry is not the one under release, and no chain link is
 written to a packet that is leaving.
 
-Early table and the run lookup
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Early table and runs
+~~~~~~~~~~~~~~~~~~~~
 
-Early packets wait in the shared 64-entry early table. Runs are found by exact
-match: after a packet of channel ``c`` leaves, the release engine adds its message
-count to ``R[c]`` and looks up ``(c, R[c])`` in the early table. A hit is the next
-packet to leave, and its entry is removed. On a miss the engine follows the chain
-of the last in-order packet it released, and at the end of the chain it moves to
-the next ring entry.
+Early packets wait in the shared 64-entry early table. A run is found by exact
+match on channel and the low 16 bits of the start. When an in-order packet or a
+marker is queued, the cycle after its verdict, the slot manager searches the table
+for an entry of its channel that starts where the packet ends (``seq + n``) or at
+the marker's target. A hit is stored with the entry as its run: in the descriptor
+or head cache for a ring entry, and in the in-flight record and then the packet
+record for a chained packet.
 
-The lookup is exact because an early entry with ``start == R[c]`` can only exist
-once ``base`` has passed it. ``R[c]`` stays at or below ``base``. A packet accepted
-after the verdict of the packet that just left starts above the ``base`` of that
-verdict, which is at least ``R[c]``, so it cannot start at ``R[c]`` unless it is
-in order, and then it is in the ring. Sixteen bits suffice, because every message
-of a channel between ``R[c]`` and ``base`` lies in a buffered packet, and
-256 x 224 + 224 < 65,536.
+At release, the sequencer takes a ring entry, pushes its packet, then releases
+its run. It takes the first member by its table index, removes the entry, and
+searches the table for the member's end (start plus count). Each hit is the next
+member. On a miss it follows the chain: a chained packet leaves next, then its own
+run, and so on to the end of the chain. Then the ring advances.
+
+The search at queueing time gives the same packets as a search at release time,
+because the table cannot change at the key in between. At the verdict of a queued
+packet ``P``, ``base`` has moved to some ``B`` at or above the end of ``P``.
+Messages in ``[end of P, B)`` were seen, so they lie in early packets that are
+already in the table, and those stay there until they are released (an abort
+leaves them in place and truncates them). If ``B`` is the end of ``P``, no entry
+can start there, and any later packet that does is in order and goes to the ring.
+The same holds for each member's end. Sixteen bits suffice, because every message
+of a channel between the oldest unreleased packet and ``base`` lies in a buffered
+packet, and 256 x 224 + 224 < 65,536.
 
 The chain links of the entry under release are final when the entry becomes the
 head. A chain grows only behind the last ring entry while the ring is full, and
-that entry is not the head. The engine therefore reads a packet's link once, when
-that packet starts to leave.
+that entry is not the head. The sequencer reads a packet's link from the
+next-packet table once, when that packet starts to leave, and clears it.
 
 Markers
 ~~~~~~~
 
-A SKIP enqueues a marker descriptor in the channel's ring. When the marker
-reaches release, ``R[c]`` takes its target and the run lookup proceeds, so the
-early packets behind the skipped gap leave in order. A SKIP is refused when the
-ring has fewer than two free slots. A marker must not be the last entry of a
-full ring, because the next in-order packet would chain behind the last packet,
-which is ahead of the marker and may already have left (finding 1). The store
-sends this condition to the tracker as a ring-full flag per channel.
+A SKIP enqueues a marker in the channel's ring. Its target is the first seen
+message after the skipped gap, or ``COMMAND_VALUE`` on an empty window, and its
+run is searched at that target. When the marker reaches release, nothing leaves
+for the marker itself, and its run follows, so the early packets behind the
+skipped gap leave in order. A SKIP is refused while the ring holds 31 or more
+entries, so two slots are always free for it. A marker must not be the last
+entry of a full ring, because the next in-order packet would chain behind the
+last packet, which is ahead of the marker and may already have left (finding 1).
+The store sends this condition to the tracker as a ring-full flag per channel.
 
 Stamps and the heap
 ~~~~~~~~~~~~~~~~~~~
 
 The arrival stamp is the count of accepted packets modulo 4096, taken at the
-verdict. The heap compares two stamps ``a`` and ``b`` modulo 4096: ``a`` is older
+verdict. Two stamps ``a`` and ``b`` are compared modulo 4096: ``a`` is older
 when ``(a - b) mod 4096 >= 2048``. The order is exact while the heads it compares
 were accepted within 2047 packets of each other. A stalled output cannot break
 this, because no more than 256 packets fit the buffer. Only a head that waits for
 its own lane longer than about 2,000 accepted packets (a lane stall close to the
 timeout) can lose its place, and then only against other channels.
 
+The heap is an ordered list of up to ``CHANNELS`` entries rather than a tree. In
+a pipelined tree the root lags the leaves by a cycle a level, so a channel just
+taken would show again at the root. A channel whose ring head becomes releasable
+joins a six-entry arrival queue (at most two arrive in a cycle). One arrival a
+cycle is compared with every list entry and is placed in the next cycle, behind
+the entries that are not younger. The front of the list is popped in the same
+cycle if the engine takes it. The slot manager holds back new heads while the
+arrival queue has fewer than three free places.
+
+A head that becomes releasable while no channel waits in the heap goes straight
+to the sequencer. Through the heap, a busy channel would get only one ring entry
+every eight cycles. Two heads at once both go through the heap to keep their
+order.
+
 Chained packets and run members leave right behind their ring entry and do not
-enter the heap. When a ring entry is done with its chain and runs, the channel
+enter the heap. When a ring entry is done with its run and chain, the channel
 enters the heap again with the stamp of its next ring entry, if that entry is
-complete.
+complete, or when the writer takes its end.
 
 Aborts
 ~~~~~~
@@ -386,8 +453,9 @@ beat. A lane reset flushes the FIFO and so aborts every packet of that lane whos
 end the store has not taken. The outcome depends on the verdict:
 
 * An in-order packet is truncated. It leaves with the lines written, with
-  ``dec_error`` on its last segment, and its messages are counted as lost with the
-  channel and sequence in ``LOSS_CHANNEL`` and ``LOSS_SEQ``.
+  ``dec_error`` on its last segment. Its messages are counted as lost, with the
+  channel and sequence in ``LOSS_CHANNEL`` and ``LOSS_SEQ``, when the writer takes
+  its end, which is usually before it leaves.
 * An early packet goes back to the tracker as an unmark request. If ``base`` has
   not reached it, its bits are cleared and it is discarded, so another copy can
   fill its messages. If ``base`` has passed it, it is truncated as above.
@@ -395,6 +463,10 @@ end the store has not taken. The outcome depends on the verdict:
 * An abort that comes while the header's verdict is outstanding takes effect when
   the verdict arrives. The reader holds the header line until then, so a truncated
   packet always has at least its first line.
+
+The tracker answers an unmark request on a channel that is not synchronized as
+passed. This cannot happen from the ports, because only a core reset clears the
+synchronized flag and it also clears the readers.
 
 The store removes an unmarked packet's early entry on the verdict and frees its
 blocks on the reader's discard. The entry must go at once, because another copy of
@@ -474,8 +546,9 @@ reset must clear, with margin:
    * - ``core_rst_n``
      - 16 core cycles (18.8 ns)
      - the core synchronizer and every core pipeline, two to four cycles. After
-       the reset ends, the lane write sides and the register handshake wait for
-       the store to be ready
+       the reset ends, the free list fills its allocation queue, and the store
+       reports ready five cycles after the core leaves reset. The lane write sides
+       and the register block wait for it
    * - ``laneN_rst_n``
      - 8 lane cycles and 16 core cycles (20.5 ns)
      - the write-side synchronizer (2 lane cycles), the read side's synchronizer
@@ -515,12 +588,31 @@ lane, one for the management domain and eleven in the core. They are stitched by
 location after global placement. Synchronizer first stages stay off the ends of
 chains. The scan outputs carry no functional data in ``func``.
 
+Size
+----
+
+The first synthesis gave 86,524 cells at 64 channels and 81,578 at 48, against the
+50,000 placed instances of the plan (``runs/first_synthesis.rst``). We set
+``CHANNELS`` to 48, the lowest count allowed. The channel count moves only the
+per-channel state (ring state, head cache, chain tails, synchronized flags and the
+heap's list), about 5,000 cells. The rest of the excess is logic the function
+needs, so nothing was cut:
+
+* the four lane FIFOs of 16 x 72 bits in flops with a clock gate per entry, about
+  9,000 cells with the capture flops,
+* the early table (64 entries, searched by channel and start) and the next-packet
+  table (256 entries), about 15,000 cells together,
+* the 30 counters of the register map, about 5,000 cells.
+
+The placed block has 92,629 instances, 5,876 of them taps
+(``runs/placement.rst``), so the 50,000 of the requirements is not met.
+
 Floorplan
 ---------
 
 The core outline comes from the cell and macro areas at 54% starting utilization
-as a 1.4:1 rectangle. The cell area is the plan's estimate until the first
-synthesis replaces it.
+as a 1.4:1 rectangle, in whole rows and sites. The cell area is that of the
+synthesis at 48 channels.
 
 .. list-table::
    :header-rows: 1
@@ -528,67 +620,71 @@ synthesis replaces it.
 
    * - Quantity
      - Value
-   * - standard cells (estimate)
-     - 8,000 um2
+   * - standard cells
+     - 12,330 um2
    * - macros
      - 1,556 + 4 x 1,404 + 3,387 + 351 = 10,912 um2
    * - core area at 54%
-     - (8,000 + 10,912) / 0.54 = 35,020 um2
-   * - core outline, 1.4:1
-     - 221.5 x 158.2 um (586 rows, 4,102 sites)
+     - (12,330 + 10,912) / 0.54 = 43,041 um2
+   * - core height
+     - sqrt(43,041 / 1.4) = 175.3 um, 649 rows of 0.27 um = 175.23 um
+   * - core width
+     - 1.4 x 175.23 = 245.3 um, 4,543 sites of 0.054 um = 245.32 um
    * - die, with a 1.08 um margin
-     - 223.7 x 160.4 um
+     - 247.48 x 177.39 um
 
-Rows, sites and macro corners snap to their grids, so the figures move by a site or
-a row. Each extra 1,000 um2 of cells widens the core by about 6 um.
+Macro corners snap to 0.432 um in x and 2.16 um in y, so positions below move by
+up to one step. Each extra 1,000 um2 of cells widens the core by about 5 um.
 
 ::
 
-     north: mgmt_*             core_clk             scan at both corners
-   +------+---------+----------+----------------------------------+--------+
-   | L0   |         |          | b0  pair  b1      b2  pair  b3   |        |
-   |      |         |          | MY  0-1   R0      MY  2-3   R0   |        |
-   | L1   | tracker | keep-out |                                  | output |
-   |      | readers | [window] | release heap, release engine     | packer |
-   | L2   |         | [ RAM  ] |                                  |        |
-   |      |         |          |      [free list]                 |        |
-   | L3   |         [======== descriptor table, pins north ===============]|
-   +------+---------+----------+----------------------------------+--------+
-     west: lane0 (north) .. lane3 (south)                     east: dec_*
+     north: scan   mgmt_*           core_clk
+   +------+----------------+---------+-------------------------------+--------+
+   | L0   |                |         | b0  pair  b1     b2  pair  b3 |        |
+   |      |                |         | MY  0-1   R0     MY  2-3   R0 |        |
+   | L1   | tracker        |keep-out |                               | output |
+   |      | readers        |[window ]|                               | packer |
+   | L2   |                |[ RAM   ]| release heap, release engine  |        |
+   |      |                |         |    [free list]                |        |
+   | L3   |                [========= descriptor table, pins north ==========] |
+   +------+----------------+---------+-------------------------------+--------+
+     west: lane0 (north) .. lane3 (south), scan at the south-west   east: dec_*
 
 * **Lane strip.** Each lane has its own band of a quarter of the core height
-  (39.6 um) along the west edge, fenced at 50% density. A lane receiver is about
-  1,225 flops (73 capture flops and 16 x 72 FIFO bits) plus its pointers and read
-  multiplexer, roughly 490 um2, so the strip is 490 / (39.6 x 0.5) = 25 um deep.
-  The capture flops sit within a few microns of their pins.
+  (43.8 um) along the west edge, fenced at 60% density. The strip is as deep as
+  the largest lane receiver needs at that density, but at least 20 um. A receiver
+  is smaller than the 526 um2 that such a band holds, so the strip is 20.3 um deep
+  (20 um rounded up to the macro grid). The capture flops sit within a few
+  microns of their pins.
 * **Banks.** The four banks stand against the north edge, 84 um tall, in two
-  facing pairs (mirrored and normal). Their pins face a 15 um channel that holds
-  the pair's write register, read multiplexer and scheduler. The pairs are 8 um
-  apart, and a 20 um column along the east edge holds the output packer.
-  The banks therefore start 20 + 4 x 16.7 + 2 x 15 + 8 = 125 um from the east edge.
-* **Window RAM.** It sits at mid-height just west of the first bank, with its pins
-  facing west to the tracker. Its 256 read pins share 12.3 um of edge, so an 8 um
-  area in front of its pins is kept at 30% density. Across the core width this
-  leaves 221.5 - 125 - 4 - 33.3 - 2.5 - 8 - 25 = 23.7 um for the tracker and
-  readers, after the banks, two halos, the RAM, its west halo with the row end caps,
-  the keep-out and the lane strip. They need 20 um, so the horizontal margin at the
-  estimated area is about 4 um.
+  facing pairs (mirrored and normal). Their pins face a 12 um channel for the
+  bank write registers and the read data. The pairs are 8 um apart, and a 20 um
+  column along the east edge holds the output packer. The banks therefore start
+  20 + 4 x 16.72 + 2 x 12 + 8 = 118.9 um from the east edge.
+* **Window RAM.** It sits at mid-height, two halos west of the first bank, with
+  its pins facing west to the tracker. Its 256 read pins share 12.3 um of edge,
+  so an 8 um area in front of its pins is kept at 30% density. Across the core
+  width this leaves 245.3 - 118.9 - 4 - 33.25 - 2.5 - 8 - 20.3 = 58.4 um for the
+  tracker and readers, after the banks, two halos, the RAM, its west halo with
+  the row end caps, the keep-out and the lane strip. The script stops below
+  20 um.
 * **Descriptor table.** It lies along the south edge, flush east and turned so that
-  its pins face north. It is 166.6 um long and so sets the block's width. Its west
-  end lies 30 um east of the lane strip. Turned this way, its M4 supply pins run
-  north and south and are reached from the M6 straps through stacked vias.
-* **Free list.** It lies on top of the descriptor table near the middle of the
-  width, turned with its pins north.
-* **Middle band.** Between the free list (about 34 um from the south edge) and the
-  banks (74 um) lies a 40 um band for the release heap and engine, which feed the
-  output column.
+  its pins face north. It is 166.6 um long, so its west end lies 58 um east of the
+  lane strip. Turned this way, its M4 supply pins run north and south and are
+  reached from the M6 straps through stacked vias.
+* **Free list.** It lies on top of the descriptor table with its centre at 55% of
+  the core width, turned with its pins north.
+* **Middle band.** Between the free list (33 um above the core's south edge) and
+  the banks (90 um) lies a 56 um band for the release heap and engine, which feed
+  the output column.
 
 Every macro has a 2 um halo. Macros are placed by script from the data flow and
 found by master name. Lane pins are on the west edge in lane order, lane 0 to the
 north, with each lane's 75 pins spread over its band and its clock near the
-middle. The decoder pins are on the east edge, the management and core clock pins
-on the north edge (``core_clk`` at its middle) and the scan pins near the north
-and south corners. Signals route on M1 to M7, and M8 and M9 carry power only.
+middle. The decoder pins are on the east edge above the descriptor table, the
+management and core clock pins on the north edge (``core_clk`` at its middle) and
+the scan pins near the north-west and south-west corners. Signals route on M1 to
+M7, and M8 and M9 carry power only.
 
 Clock trees
 -----------
@@ -631,7 +727,8 @@ Latency and throughput
 ----------------------
 
 An in-order packet's first beat must leave the east side within 14 core cycles
-plus two lane cycles of reaching the west pins, without contention:
+plus two lane cycles of reaching the west pins, without contention. The path is
+the cut-through of section Units and pipeline:
 
 .. list-table::
    :header-rows: 1
@@ -643,22 +740,26 @@ plus two lane cycles of reaching the west pins, without contention:
      - 2 lane
    * - write pointer synchronizer, including phase
      - 2 to 3 core
-   * - reader registers the header and requests
+   * - reader beat register
+     - 1
+   * - reader request register
      - 1
    * - tracker grant (one more on a write-back cycle), stage 1, stage 2
      - 3 to 4
-   * - verdict to the reader, first line registered
+   * - verdict to the reader, line offered to the store
      - 1
-   * - central write register
+   * - store lane input register, copied into a packer slot
      - 1
-   * - pair write register, bypass into the output register at the pins
+   * - word into the output register, taken at the pins
      - 2
-   * - total
-     - 10 to 12 core + 2 lane
+   * - sum
+     - 11 to 13 core + 2 lane
 
-This leaves two core cycles of margin. The figure assumes the packet's beats come
-on consecutive lane cycles, so its second beat is in the FIFO before the verdict
-returns.
+The FIFO entry is written at the end of the first lane cycle, so the synchronizer
+runs during the second one (2.2 core cycles). The figure measured from the pins is
+therefore 8.8 to 10.8 core cycles after the two lane cycles, which leaves three
+cycles of margin. The figure assumes the packet's beats come on consecutive lane
+cycles, so its second beat is in the FIFO before the verdict returns.
 
 The rates behind the sustained figure, at four full lanes of ``b``-beat packets:
 
@@ -669,16 +770,18 @@ The rates behind the sustained figure, at four full lanes of ``b``-beat packets:
   packets of four beats or more. Shorter packets fill the FIFOs, which then drop
   beats and count overflows.
 * Lines: ``ceil(b/2)`` per packet, at most 1.10 per core cycle (``b = 5``), against
-  two written and two read per cycle.
+  one written per bank and cycle, and up to four read per cycle from one block.
 * Output: 4 x 390.625 / 850 = 1.84 beats per core cycle, or 0.92 words of two
   segments, against one word per cycle while ``dec_ready`` is high.
 * Window RAM: one read and one write per header, 0.92 accesses per cycle at
   ``b = 4``.
 * Descriptor RAM: one write and one read per in-order packet, at most 0.92 per
   cycle. Early packets do not use it.
-* Free-list RAM: one record write and one record read per packet, plus a link
-  write and read for each further block, at most 0.92 per cycle (``b = 4``).
-  Acceptance wins over release on every RAM.
+* Free-list RAM: one record write and at most one record read per packet, plus a
+  link write and read for each further block, at most 0.92 per cycle
+  (``b = 4``). A packet read behind its writer needs no record read.
+
+Writes never wait on any RAM, so acceptance wins over release.
 
 The testbench prints ``FIGURE intake_gbps`` (lane payload taken in over the
 sustained window with no loss to capacity) and ``FIGURE latency_cycles`` (header
@@ -792,11 +895,17 @@ What we decided
 What the models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The models leave out sequence wrap at 2^32 and the 16-bit frontier wrap, format
+The models leave out sequence wrap at 2^32 and the 16-bit start wrap, format
 errors (heartbeats, counts above 224, unknown channels) and partial overlaps
 (all copies share packet boundaries), the heap and stamps (one channel), blocks
-of more than one line group and their links, the bank and two-line scheduling,
+of more than one line group and their links, the bank and line scheduling,
 the FIFOs and every clock crossing, core and management resets, and the register
 port. The pipeline model also leaves out reader lookahead and synchronization,
 takes ``COMMAND_VALUE`` equal to ``base``, lets its lanes send only packets at or
 above ``base``, and uses packets of one message.
+
+Both models find runs at release time, from a release frontier that each packet
+leaving advances by its count. The RTL searches the early table when a packet is
+queued instead, with the packet's end as the key. Section Early table and runs
+shows that the two searches find the same entry, and the models were not changed
+for it.
