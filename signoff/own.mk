@@ -1,0 +1,113 @@
+# OWN SIGN-OFF CHECKS
+# Each target is named after its key in signoff/pending. The checks judge the
+# final layout unless CHECK_STAGE names another, such as place, whose
+# parasitics are then estimated from the placement.
+CHECK_STAGE   ?= final
+CHECK_DIR     := build/checks/$(CHECK_STAGE)
+CHECK_DEF     := build/$(CHECK_STAGE)/$(DESIGN).def
+CHECK_NETLIST := build/$(CHECK_STAGE)/$(DESIGN).v
+CHECK_SPEF    := $(if $(filter final,$(CHECK_STAGE)),build/final/$(DESIGN)_CORNER.spef)
+CHECK_SDC     := constraints/func.sdc
+OWN_CHECKS    := scan_shift reset_unknowns lane_clock_table core_clock_tree floorplan_outline slvt_share \
+  idle_power_ratio
+
+SRAM_MODELS := $(addprefix models/,$(addsuffix .sv,$(MACROS)))
+BENCH_FILES := tb/arb_packet.sv tb/arb_ref_model.sv tb/arb_scoreboard.sv tb/arb_tb.sv
+CELL_LIBERTY := $(foreach vt,RVT LVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA, \
+  $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*)))
+LAYOUT_ENV = LAYOUT_DEF=$(CHECK_DEF) LAYOUT_SDC=$(CHECK_SDC) LAYOUT_SPEF=$(CHECK_SPEF)
+
+.PHONY: own-checks $(OWN_CHECKS)
+
+own-checks:
+	@failed=; for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi
+
+# CELL MODELS
+# Simulation models of the netlist's cells, made from the Liberty files. The
+# netlist is read as it stands, so that no check starts a layout run.
+make_cell_models = mkdir -p $(CHECK_DIR) && python3 signoff/checks/cell_models.py --netlist $(CHECK_NETLIST) \
+  --empty 'TAPCELL*' --empty 'FILLER*' --empty 'DECAP*' --out $(CHECK_DIR)/cells.v $(CELL_LIBERTY)
+
+# SCAN SHIFT
+# Every chain shifts a random stream in shift mode, starting from unknown.
+SCAN_SOURCES := $(CHECK_DIR)/cells.v $(SRAM_MODELS) $(CHECK_NETLIST) $(CHECK_DIR)/scan/scan_shift_tb.sv
+
+scan_shift:
+	@$(make_cell_models)
+	@python3 signoff/checks/scan_shift.py prepare $(CHECK_NETLIST) $(CHECK_DIR)/scan
+	@$(call simulate,$(SCAN_SOURCES),scan_shift_tb,1) > $(CHECK_DIR)/scan/scan_shift.log 2>&1 || { tail -5 $(CHECK_DIR)/scan/scan_shift.log; exit 1; }
+	@python3 signoff/checks/scan_shift.py judge $(CHECK_DIR)/scan
+
+# CONTROL OUTPUTS AFTER RESET
+# One run with every register unknown, then three with the SRAM contents
+# drawn at random instead.
+RESET_SOURCES := $(RTL_FILES) $(wildcard models/*.sv) signoff/checks/reset_unknowns_tb.sv
+
+reset_unknowns:
+	@mkdir -p build/checks/rtl
+	@$(call simulate,$(RESET_SOURCES),reset_unknowns_tb,1) > build/checks/rtl/reset_unknowns.log 2>&1 \
+	  || { grep -E "unknown|ERROR|rror" build/checks/rtl/reset_unknowns.log | head -12; exit 1; }
+	@grep "^reset_unknowns:" build/checks/rtl/reset_unknowns.log
+	@for seed in 2 3 4; do \
+	  $(call simulate_random_start,$(RESET_SOURCES),reset_unknowns_tb,$$seed,$(MACROS)) \
+	    > build/checks/rtl/reset_unknowns_$$seed.log 2>&1 \
+	    || { grep -E "unknown|ERROR|rror" build/checks/rtl/reset_unknowns_$$seed.log | head -12; exit 1; }; \
+	  grep "samples" build/checks/rtl/reset_unknowns_$$seed.log; \
+	done
+
+# LANE CLOCKS AND INPUTS
+lane_clock_table:
+	@mkdir -p $(CHECK_DIR)
+	@CHECK_CORNERS="slow fast" TABLE=$(CHECK_DIR)/lane_clock_table.rst $(LAYOUT_ENV) \
+	  $(call pnr_script,signoff/checks/lane_clock_table.tcl) > $(CHECK_DIR)/lane_clock_table.log 2>&1; \
+	  status=$$?; grep -E "^lane_clock_table|^FIGURE|rror" $(CHECK_DIR)/lane_clock_table.log; \
+	  cat $(CHECK_DIR)/lane_clock_table.rst 2> /dev/null; exit $$status
+
+# CORE CLOCK
+core_clock_tree:
+	@mkdir -p $(CHECK_DIR)
+	@CHECK_CORNERS=slow $(LAYOUT_ENV) $(call pnr_script,signoff/checks/core_clock_tree.tcl) \
+	  > $(CHECK_DIR)/core_clock_tree.log 2>&1; \
+	  status=$$?; grep -E "^core_clock_tree|^FIGURE|rror" $(CHECK_DIR)/core_clock_tree.log; exit $$status
+
+# FLOORPLAN
+floorplan_outline:
+	@mkdir -p build/checks
+	@FLOORPLAN_DEF=build/floorplan/$(DESIGN).def $(call pnr_script,signoff/checks/floorplan_outline.tcl) \
+	  > build/checks/floorplan_outline.log 2>&1; \
+	  status=$$?; grep -E "^floorplan_outline|^FIGURE|rror" build/checks/floorplan_outline.log; exit $$status
+
+# THRESHOLD VOLTAGES
+slvt_share:
+	@python3 signoff/checks/slvt_share.py $(CHECK_NETLIST)
+
+# IDLE POWER
+# The workload runs on the netlist three times: once to find its load and
+# idle windows, then once for each window, recording the activity from the
+# window's start and ending the run at its close. Power is taken at the slow
+# corner from the layout with each window's activity.
+POWER_DIR := $(CHECK_DIR)/power
+WORKLOAD_SOURCES := -Itb $(CHECK_DIR)/cells.v $(SRAM_MODELS) $(CHECK_NETLIST) $(BENCH_FILES) \
+  signoff/checks/activity_window.sv
+WORKLOAD_ARGS := +test=workload +seed=1
+
+idle_power_ratio:
+	@$(make_cell_models)
+	@rm -rf $(POWER_DIR) && mkdir -p $(POWER_DIR)
+	@$(call simulate,$(WORKLOAD_SOURCES),arb_tb activity_window,1) $(WORKLOAD_ARGS) \
+	  > $(POWER_DIR)/workload.log 2>&1; grep "^BENCH" $(POWER_DIR)/workload.log
+	@for window in load idle; do \
+	  limits=$$(python3 signoff/checks/idle_power_ratio.py window $$window $(POWER_DIR)/workload.log) \
+	    || { echo "$$limits"; exit 1; }; \
+	  set -- $$limits; \
+	  $(call record_activity,$(WORKLOAD_SOURCES),arb_tb activity_window,1,$(POWER_DIR)/$$window.saif,arb_tb.dut,$$1) \
+	    $(WORKLOAD_ARGS) +activity_to_ns=$$2 > $(POWER_DIR)/$$window.log 2>&1; \
+	  test -s $(POWER_DIR)/$$window.saif || { echo "idle_power_ratio: FAIL no activity for $$window"; exit 1; }; \
+	  CHECK_CORNERS=slow ACTIVITY_SCOPE=arb_tb/dut ACTIVITY_FILE=$(POWER_DIR)/$$window.saif \
+	    POWER_JSON=$(POWER_DIR)/$$window.json $(LAYOUT_ENV) $(call pnr_script,signoff/checks/window_power.tcl) \
+	    > $(POWER_DIR)/$${window}_power.log 2>&1 || { tail -5 $(POWER_DIR)/$${window}_power.log; exit 1; }; \
+	done
+	@python3 signoff/checks/idle_power_ratio.py ratio $(POWER_DIR)
