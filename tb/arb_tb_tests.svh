@@ -1,0 +1,1485 @@
+  // TEST SELECTION
+  task automatic run_test();
+    case (test_name)
+      "workload":  begin start_run(); test_workload();  end
+      "latency":   begin start_run(); test_latency();   end
+      "reorder":   begin start_run(); test_reorder();   end
+      "sustained": begin start_run(); test_sustained(); end
+      "errors":    begin start_run(); test_errors();    end
+      "stall":     begin start_run(); test_stall();     end
+      "aborts":    begin start_run(); test_aborts();    end
+      "sync":      begin start_run(); test_sync();      end
+      "registers": begin start_run(); test_registers(); end
+      "resets":    test_resets();
+      default:     fail($sformatf("no test named %s", test_name));
+    endcase
+  endtask
+
+  // LOOSE PHASES
+  // Reads every counter back as the new expectation, after a phase whose counts only the test can judge.
+  task automatic rebase_counters();
+    bit [31:0] value;
+    for (int address = 'h10; address < 'h30; address++) begin
+      if (address == 'h1E || address == 'h1F) begin
+        continue;
+      end
+      read_register(12'(address), value);
+      model.low[address]  = value;
+      model.high[address] = value;
+    end
+  endtask
+
+  task automatic adopt_channel(int channel);
+    bit [31:0] state;
+    bit [31:0] value;
+    read_register(REG_CH_STATE + 12'(channel), state);
+    read_register(REG_CH_BASE + 12'(channel), value);
+    model.forget(channel);
+    model.adopt(channel, state[0], value);
+    model.loose[channel] = 0;
+    next_seq[channel]    = value;
+  endtask
+
+  function automatic int outcomes_of(int channel, int from);
+    int total = 0;
+    for (int index = from; index < scoreboard.outcomes.size(); index++) begin
+      total += scoreboard.outcomes[index].channel == channel;
+    end
+    return total;
+  endfunction
+
+  task automatic wait_quiet(int cycles = 200);
+    wait_lanes();
+    output_quiet = 0;
+    while (output_quiet < cycles || scoreboard.in_packet) begin
+      @(posedge core_clk);
+    end
+  endtask
+
+  task automatic read_counter(int address, output bit [31:0] value);
+    read_register(12'(address), value);
+  endtask
+
+  // WORKLOAD
+  arb_packet work_stream  [$];
+  bit [1:0]  work_lost    [$];        // bit 0 lost on the A line, bit 1 on the B line
+  bit        work_first   [$];        // first packet of its channel, never lost
+  int        work_copies  [$];
+  int        work_position[2] = '{default: 0};
+  int        work_fills   [$];        // lost on both lines
+  bit        work_feeding [4] = '{default: 0};
+  bit        work_started [256] = '{default: 0};
+  int        work_last_channel = 0;
+
+  function automatic void work_extend();
+    int        channel = random_below(100) < 40 ? work_last_channel : int'(random_below(channels));
+    arb_packet packet  = make(channel, next_seq[channel], random_range(1, 8), random_range(4, 16));
+    bit        first   = !work_started[channel];
+    bit        both    = !first && random_below(1000) < 8;
+    work_started[channel] = 1;
+    next_seq[channel] += packet.count;
+    if (both) begin
+      work_fills.push_back(work_stream.size());
+    end
+    work_stream.push_back(packet);
+    work_lost.push_back(both ? 2'b11 : 2'b00);
+    work_first.push_back(first);
+    work_copies.push_back(0);
+    work_last_channel = channel;
+  endfunction
+
+  // The lines lose packets at random but never the same one, and the losses keep B two to eight packets
+  // behind A.
+  task automatic work_line(int line);
+    int other = 1 - line;
+    while (work_feeding[line]) begin
+      if (lane_queue[line].size() < 2) begin
+        int index;
+        int lag;
+        int chance;
+        forever begin
+          index = work_position[line];
+          while (index >= work_stream.size()) begin
+            work_extend();
+          end
+          work_position[line]++;
+          if (work_lost[index][line]) begin
+            next_frame[line] = (next_frame[line] + 1) % 8;
+            continue;
+          end
+          lag    = work_position[0] - work_position[1];
+          chance = 50;
+          if ((line == 0 && lag > 8) || (line == 1 && lag < 2)) begin
+            chance = 0;
+          end else if ((line == 0 && lag < 2) || (line == 1 && lag > 8)) begin
+            chance = 100;
+          end
+          if (!work_first[index] && !work_lost[index][other] && random_below(1000) < chance) begin
+            work_lost[index][line] = 1;
+            next_frame[line] = (next_frame[line] + 1) % 8;
+            continue;
+          end
+          break;
+        end
+        send(line, work_stream[index].copy(line));
+        work_copies[index]++;
+      end else begin
+        @(posedge lane_clk[line]);
+      end
+    end
+  endtask
+
+  // Replay lanes fill what both lines lost and otherwise resend old packets.
+  task automatic work_replay(int lane);
+    while (work_feeding[lane]) begin
+      int behind = work_position[0] < work_position[1] ? work_position[0] : work_position[1];
+      int index  = -1;
+      if (lane_queue[lane].size() < 2) begin
+        if (work_fills.size() > 0 && work_fills[0] < behind - 1) begin
+          index = work_fills.pop_front();
+        end else if (behind > 40) begin
+          index = random_range(behind > 300 ? behind - 300 : 0, behind - 30);
+        end
+      end
+      if (index >= 0) begin
+        send(lane, work_stream[index].copy(lane));
+        work_copies[index]++;
+      end else begin
+        @(posedge lane_clk[lane]);
+      end
+    end
+  endtask
+
+  task automatic test_workload();
+    int        load_cycles = 6000;
+    realtime   idle_start;
+    realtime   idle_end;
+    int        ahead;
+    int        distinct = 0;
+    bit [31:0] inorder;
+    bit [31:0] early;
+    bit [31:0] lost_capacity = 0;
+    bit [31:0] value;
+    real       intake;
+    void'($value$plusargs("load_cycles=%d", load_cycles));
+    model.space_checks = 0;
+    scoreboard.strict  = 0;
+    for (int channel = 0; channel < channels; channel++) begin
+      next_seq[channel] = channel == 3 ? 32'hFFFF_FF00 : 32'(random_word());
+    end
+    ready_percent = 90;
+
+    // Load
+    work_feeding = '{1, 1, 1, 1};
+    fork
+      work_line(0);
+      begin
+        wait_lane_cycles(1, 24);
+        work_line(1);
+      end
+      work_replay(2);
+      work_replay(3);
+    join_none
+    while (work_position[1] < 60) begin
+      @(posedge lane_clk[0]);
+    end
+    @(posedge lane_clk[0]);
+    window_start = $realtime + 0.0005;
+    window_end   = window_start + load_cycles * LANE_PERIOD;
+    while ($realtime < window_end) begin
+      @(posedge lane_clk[0]);
+    end
+    work_feeding = '{0, 0, 0, 0};
+    wait_lanes();
+
+    // Whatever only one line had sent, or nobody, is resent before the feeds go idle.
+    ahead = work_position[0] > work_position[1] ? work_position[0] : work_position[1];
+    for (int index = 0; index < ahead; index++) begin
+      if (work_copies[index] == 0) begin
+        send(2 + index % 2, work_stream[index].copy(2 + index % 2));
+        work_copies[index]++;
+      end
+    end
+    for (int index = 0; index < work_stream.size(); index++) begin
+      distinct += work_copies[index] > 0;
+    end
+    ready_percent = 100;
+    drain("workload");
+
+    // Idle
+    idle_start = $realtime;
+    wait_core(int'(2000.0 / core_period));
+    idle_end = $realtime;
+
+    // Every packet is taken exactly once, whichever copy arrives first.
+    read_counter('h10, inorder);
+    read_counter('h11, early);
+    if (inorder + early != distinct) begin
+      fail($sformatf("%0d packets accepted in order and %0d early, %0d sent", inorder, early, distinct));
+    end
+    model.low['h10]  = 0;
+    model.high['h10] = distinct;
+    model.low['h11]  = 0;
+    model.high['h11] = distinct;
+    check_counters("workload");
+    check_free_blocks("workload");
+    for (int channel = 0; channel < channels; channel++) begin
+      check_channel(channel, "workload");
+    end
+    foreach (model.frontier[channel]) begin
+      if (model.started[channel] && model.frontier[channel] != next_seq[channel]
+          && work_position[0] >= work_stream.size() - 1) begin
+        fail($sformatf("channel %0d delivered up to %0d of %0d", channel, model.frontier[channel], next_seq[channel]));
+      end
+    end
+
+    // A beat counts as taken only while nothing was refused for space or lost to overflow.
+    for (int lane = 0; lane < 4; lane++) begin
+      read_counter('h24 + lane, value);
+      lost_capacity += value;
+    end
+    read_counter('h17, value);
+    lost_capacity += value;
+    read_counter('h18, value);
+    lost_capacity += value;
+    intake = lost_capacity == 0 ? window_beats * 64.0 / (window_end - window_start) : 0.0;
+    $display("workload: %0d packets, %0d beats in the load window, %0d in order, %0d early", distinct,
+             window_beats, inorder, early);
+    $display("FIGURE intake_gbps %.1f", intake);
+    $display("FIGURE load_start_ns %.1f", window_start);
+    $display("FIGURE load_end_ns %.1f", window_end);
+    $display("FIGURE idle_start_ns %.1f", idle_start);
+    $display("FIGURE idle_end_ns %.1f", idle_end);
+  endtask
+
+  // LATENCY
+  task automatic test_latency();
+    int        cases = 240;
+    longint    worst_ps = 0;
+    longint    best_ps = 1 << 40;
+    longint    period_ps = longint'(core_period * 1000.0 + 0.5);
+    longint    delay_ps;
+    int        channel = 7;
+    arb_packet packet;
+    sync_channel(channel, 1000, 0);
+    drain("latency sync");
+    for (int index = 0; index < cases; index++) begin
+      int delivered_before = scoreboard.outcomes.size();
+      packet = send_next(index % 4, channel, random_range(1, 4), random_range(4, 8), random_range(0, 5));
+      while (scoreboard.outcomes.size() == delivered_before) begin
+        @(posedge core_clk);
+        if (core_cycles > 4000000) begin
+          break;
+        end
+      end
+      drain("latency");
+      if (scoreboard.outcomes.size() > delivered_before) begin
+        delay_ps = longint'((scoreboard.outcomes[delivered_before].start_time - packet.header_time) * 1000.0 + 0.5)
+                   - 2 * 2560;
+        worst_ps = delay_ps > worst_ps ? delay_ps : worst_ps;
+        best_ps  = delay_ps < best_ps ? delay_ps : best_ps;
+      end
+      wait_core(random_range(0, 3));
+    end
+    check_counters("latency");
+    $display("latency: %0d cases, %.2f to %.2f core cycles after two lane cycles", cases,
+             real'(best_ps) / period_ps, real'(worst_ps) / period_ps);
+    $display("FIGURE latency_cycles %0d", (worst_ps + period_ps - 1) / period_ps);
+  endtask
+
+  // REORDER AND GAP FILL
+  task automatic test_reorder();
+    int        run_lengths[] = '{1, 2, 3, 4, 5, 6, 7, 8, 9, 15, 16, 17, 31, 32, 33, 47, 63, 64, 65, 95, 96, 97, 111,
+                                 127, 128, 129, 143, 159, 160, 161, 175, 191, 192, 193, 200, 207, 215, 221, 222};
+    int        line_starts[6] = '{250, 252, 255, 257, 259, 260};
+    int        line_counts[6] = '{2, 3, 2, 2, 1, 3};
+    int        line_beats [6] = '{4, 4, 5, 6, 4, 7};
+    bit [31:0] boundaries [3] = '{32'd480, 32'd65500, 32'hFFFF_FFE8};
+    arb_packet early_packets[$];
+    arb_packet packet;
+    arb_packet fill;
+    int        swaps;
+
+    // A loses P250 and P259, B fills both.
+    sync_channel(10, 240, 0, 10);
+    foreach (line_starts[index]) begin
+      if (line_starts[index] != 250 && line_starts[index] != 259) begin
+        send(0, make(10, line_starts[index], line_counts[index], line_beats[index]));
+      end
+    end
+    wait_lanes();
+    wait_core(40);
+    foreach (line_starts[index]) begin
+      send(1, make(10, line_starts[index], line_counts[index], line_beats[index]));
+    end
+    check_all("R2 example");
+
+    // Runs across 256, 65536 and the 32-bit wrap
+    foreach (boundaries[index]) begin
+      int        channel = 11 + index;
+      bit [31:0] base    = boundaries[index] + 20;
+      sync_channel(channel, boundaries[index], 0, 20);
+      send(0, make(channel, base + 3, 4, 5));
+      send(0, make(channel, base + 7, 8, 6));
+      send(0, make(channel, base + 15, 5, 9));
+      send(0, make(channel, base + 20, 10, 4));
+      wait_lanes();
+      wait_core(40);
+      send(2, make(channel, base, 3, 4));
+      next_seq[channel] = base + 30;
+      drain("run across a boundary");
+      send_next(3, channel, 2, 4);
+    end
+    check_all("runs across boundaries");
+
+    // Two fills with the output stalled, the second run 512 messages above the first
+    ready_percent = 0;
+    sync_channel(14, 1000, 0, 8);
+    send(0, make(14, 1048, 4, 4));
+    wait_lanes();
+    wait_core(40);
+    send(1, make(14, 1008, 40, 6));
+    next_seq[14] = 1052;
+    for (int index = 0; index < 20; index++) begin
+      send_next(0, 14, 16, 4);
+    end
+    wait_lanes();
+    send(2, make(14, 1560, 4, 5));
+    wait_lanes();
+    wait_core(40);
+    send(3, make(14, 1372, 188, 6));
+    next_seq[14] = 1564;
+    wait_lanes();
+    wait_core(200);
+    ready_percent = 100;
+    check_all("two fills with the output stalled");
+
+    // A long early packet overtaken by a short filler on another lane
+    for (int trial = 0; trial < 4; trial++) begin
+      int channel = 15;
+      if (trial == 0) begin
+        sync_channel(channel, 90, 0, 10);
+      end
+      packet = make(channel, next_seq[channel] + 1, 1, trial % 2 ? 32 : 16);
+      fill   = make(channel, next_seq[channel], 1, 2);
+      send(trial % 2, packet);
+      send(1 - trial % 2, fill, 4);
+      next_seq[channel] += 2;
+      drain("long early packet overtaken");
+    end
+    check_all("long early packet overtaken");
+
+    // Early packets alternating with their fillers on one lane, then on two lanes
+    sync_channel(16, 0, 0, 2);
+    for (int index = 0; index < 60; index++) begin
+      bit [31:0] start = 2 + 4 * index;
+      send(0, make(16, start + 2, 2, 4));
+      send(0, make(16, start, 2, 4));
+    end
+    next_seq[16] = 242;
+    drain("alternating on one lane");
+    sync_channel(17, 0, 0, 2);
+    swaps = 0;
+    for (int index = 0; index < 60; index++) begin
+      bit [31:0] start = 2 + 4 * index;
+      send(0, make(17, start + 2, 2, 4));
+      send(1, make(17, start, 2, 4), index == 0 ? 2 : 0);
+      swaps++;
+    end
+    next_seq[17] = 242;
+    drain("alternating on two lanes");
+    // Headers two lane cycles apart may reach the tracker in either order.
+    model.low['h11]  -= swaps;
+    model.high['h10] += swaps;
+    check_all("alternating early packets and fillers");
+
+    // Two run members still being written on two lanes when their filler arrives
+    sync_channel(8, 100, 0, 1);
+    for (int trial = 0; trial < 3; trial++) begin
+      bit [31:0] start = next_seq[8];
+      send(trial % 2, make(8, start + 1, 1, 24 + 8 * trial));
+      send(1 - trial % 2, make(8, start + 2, 1, 31 + 8 * trial));
+      send(2, make(8, start, 1, 2), 6);
+      next_seq[8] = start + 3;
+      drain("two run members in flight");
+    end
+    check_all("two run members in flight");
+
+    // Find-first-missing at every scale: a gap after a run of length, with seen messages beyond the gap
+    sync_channel(19, 10000, 0, 1);
+    foreach (run_lengths[index]) begin
+      int        length = run_lengths[index];
+      bit [31:0] start  = next_seq[19];
+      send(0, make(19, start + 1, length, 4));
+      if (length < 222) begin
+        send(0, make(19, start + length + 2, 222 - length, 5), 2);
+      end
+      wait_lanes();
+      wait_core(40);
+      send(1, make(19, start, 1, 2));
+      wait_lanes();
+      wait_core(40);
+      check_channel(19, "window sweep");
+      send(2, make(19, start + length + 1, 1, 3));
+      next_seq[19] = start + 224;
+      drain("window sweep");
+    end
+    check_all("window sweep");
+    check_channel(19, "window sweep");
+
+    // Single-beat packets: the header is the whole packet
+    sync_channel(18, 700, 0, 1);
+    send(0, make(18, 702, 1, 1));
+    send(0, make(18, 703, 3, 3));
+    wait_lanes();
+    wait_core(40);
+    send(1, make(18, 701, 1, 1));
+    next_seq[18] = 706;
+    for (int index = 0; index < 12; index++) begin
+      send_next(index % 4, 18, 1, 1, 12);
+    end
+    check_all("single-beat packets");
+
+    // Early packets take all the space they may, then the fillers come
+    for (int channel = 20; channel < 36; channel++) begin
+      sync_channel(channel, 5000 + channel * 100, channel % 2, 4);
+    end
+    drain("sixteen channels");
+    early_packets.delete();
+    for (int round = 0; round < 3; round++) begin
+      for (int channel = 20; channel < 36; channel++) begin
+        packet = make(channel, next_seq[channel] + 4 + 4 * round, 4, 4);
+        send(0, packet, 24);
+        early_packets.push_back(packet);
+      end
+    end
+    wait_lanes();
+    wait_core(100);
+    check_free_blocks("early packets waiting");
+    check_counters("early packets waiting");
+    for (int channel = 20; channel < 36; channel++) begin
+      send(2, make(channel, next_seq[channel], 4, 4), 4);
+    end
+    drain("fillers");
+    foreach (early_packets[index]) begin
+      if (early_packets[index].verdict == arb_ref_model::V_EARLY_FULL) begin
+        send(3, early_packets[index].copy(3), 2);
+      end
+    end
+    for (int channel = 20; channel < 36; channel++) begin
+      next_seq[channel] += 16;
+      send_next(1, channel, 1, 4);
+    end
+    check_all("early packets refused and resent");
+    for (int channel = 10; channel < 36; channel++) begin
+      check_channel(channel, "reorder");
+    end
+  endtask
+
+  // SUSTAINED FULL LANES
+  task automatic test_sustained();
+    int        lengths[4] = '{4, 5, 7, 9};
+    arb_packet packet;
+    arb_packet early_packets[$];
+    int        filler_at;
+    for (int channel = 0; channel < 32; channel++) begin
+      send_next(channel % 2, channel, 1, 4);
+    end
+    for (int channel = 32; channel < 42; channel++) begin
+      sync_channel(channel, 100 * channel, 0, 4);
+    end
+    drain("sync");
+
+    // Four full lanes of 4, 5, 7 and 9 beats, all kept, with a 16-packet run in the 7-beat part
+    foreach (lengths[size]) begin
+      int length  = lengths[size];
+      int packets = 1200 / length;
+      filler_at = -1;
+      for (int lane = 0; lane < 4; lane++) begin
+        for (int index = 0; index < packets; index++) begin
+          if (length == 7 && lane == 0 && index >= 20 && index < 36) begin
+            packet = make(32, next_seq[32] + 2 + 2 * (index - 20), 2, length);
+            send(lane, packet);
+          end else if (length == 7 && lane == 1 && index == 80) begin
+            send(lane, make(32, next_seq[32], 2, length));
+          end else begin
+            send_next(lane, lane * 8 + index % 8, random_range(1, 6), length);
+          end
+        end
+      end
+      if (length == 7) begin
+        next_seq[32] += 34;
+      end
+      drain($sformatf("four full lanes of %0d beats", length));
+      check_counters($sformatf("four full lanes of %0d beats", length));
+    end
+
+    // A 192-beat packet leaving at lane speed while another lane brings 48 short packets of one channel
+    send_next(0, 33, 10, 192);
+    for (int index = 0; index < 48; index++) begin
+      send_next(1, 34, 1, 4);
+    end
+    check_all("long packet against 48 short ones");
+
+    // Six 192-beat early packets against four lanes of back-to-back 192-beat packets
+    early_packets.delete();
+    for (int channel = 35; channel < 41; channel++) begin
+      packet = make(channel, next_seq[channel] + 5, 20, 192);
+      send(0, packet, 24);
+      early_packets.push_back(packet);
+    end
+    wait_lanes();
+    wait_core(100);
+    check_counters("six long early packets");
+    model.space_checks = 0;
+    for (int round = 0; round < 4; round++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        send_next(lane, lane * 8 + round, 30, 192);
+      end
+    end
+    wait_quiet();
+    model.space_checks = 1;
+    for (int channel = 35; channel < 41; channel++) begin
+      send(2, make(channel, next_seq[channel], 5, 4));
+    end
+    drain("fillers for long early packets");
+    foreach (early_packets[index]) begin
+      if (early_packets[index].verdict == arb_ref_model::V_EARLY_FULL) begin
+        send(3, early_packets[index].copy(3));
+      end
+    end
+    check_all("long early packets resent");
+  endtask
+
+  // FORMAT ERRORS, ORPHANS, FRAMES AND OVERFLOW
+  task automatic test_errors();
+    bit [31:0] before_low [int];
+    bit [31:0] value;
+    arb_packet packet;
+    sync_channel(30, 490, 0, 10);
+    sync_channel(31, 70, 1, 10);
+    sync_channel(32, 900, 0, 10);
+    sync_channel(33, 1900, 1, 10);
+
+    // Header rules, one packet at a time so the verdicts come in this order
+    send(0, make(30, 500, 0, 4), 20);
+    send(0, make(30, 500, 225, 8), 20);
+    send(0, make(30, 500, 300, 8), 20);
+    send(0, make(30, 510, 5, 5), 20);
+    send(0, make(30, 512, 8, 4), 20);
+    send(0, make(30, 495, 10, 4), 20);
+    send(0, make(30, 485, 10, 6), 20);
+    send(0, make(30, 500 - 32'h8000_0000 + 5, 3, 4), 20);
+    send(1, make(30, 510, 5, 5), 60);
+    send(0, make(channels, 500, 1, 4), 20);
+    send(0, make(255, 500, 0, 4), 20);
+    send(0, make(30, 720, 10, 4), 20);
+    send(0, make(30, 100500, 1, 4), 20);
+    send(2, make(40, 100, 0, 4), 20);
+    wait_lanes();
+    wait_core(40);
+    send(1, make(30, 500, 10, 7));
+    next_seq[30] = 515;
+    send_next(0, 30, 4, 4, 10);
+    check_all("header rules");
+    check_channel(30, "header rules");
+
+    // Orphan beats and frame counter jumps
+    send_orphans(2, 5, 4);
+    send_orphans(2, 1, 9);
+    next_frame[1] = (next_frame[1] + 3) % 8;
+    send_next(1, 31, 2, 4, 4);
+    next_frame[1] = (next_frame[1] + 6) % 8;
+    send_next(1, 31, 2, 5, 4);
+    wait_lanes();
+    wait_core(40);
+    model.count(arb_ref_model::CNT_ORPHAN + 2, 6);
+    check_all("orphans and frames");
+
+    // A start beat inside an accepted packet and inside a dropped one
+    packet = send_next(3, 31, 6, 12, 4);
+    packet.send_beats = 6;
+    send_next(3, 31, 3, 5);
+    packet = make(31, 60, 10, 9);
+    packet.send_beats = 4;
+    send(3, packet, 10);
+    send_next(3, 31, 3, 4);
+    check_all("start inside a packet");
+    check_loss("start inside a packet");
+
+    // A packet over 192 beats is cut at its 193rd beat and the rest is dropped
+    packet = send_next(0, 32, 7, 200, 4);
+    send_next(0, 32, 2, 4, 4);
+    model.allow(arb_ref_model::CNT_ORPHAN, 7);
+    check_all("packet over 192 beats");
+    check_loss("packet over 192 beats");
+
+    // Four lanes of 2-beat packets overrun the header rate, so the lane FIFOs overflow
+    foreach (model.low[address]) begin
+      before_low[address] = model.low[address];
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int index = 0; index < 200; index++) begin
+        send(lane, make(30, 480 + 32'(index % 5), index % 3 == 0 ? 0 : 10, 2));
+      end
+    end
+    wait_lanes();
+    wait_quiet();
+    // Dropped beats hide frames and cut packets, so only bounds are known.
+    foreach (model.low[address]) begin
+      if (address >= 'h20 && address < 'h2C || address == 'h12 || address == 'h14) begin
+        model.low[address] = before_low[address];
+      end
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      model.low['h24 + lane]  = before_low['h24 + lane] + 1;
+      model.high['h24 + lane] = before_low['h24 + lane] + 200;
+      model.high['h20 + lane] = before_low['h20 + lane] + 200;
+      model.high['h28 + lane] = before_low['h28 + lane] + 200;
+    end
+    check_counters("overflow");
+    rebase_counters();
+    for (int lane = 0; lane < 4; lane++) begin
+      model.allow(arb_ref_model::CNT_FRAMES_LOST + lane, 7);
+      send_next(lane, 30 + lane, 1, 6, 10);
+    end
+    check_all("after overflow");
+  endtask
+
+  // OUTPUT STALLS
+  task automatic test_stall();
+    bit [31:0] value;
+    bit [31:0] inorder;
+    bit [31:0] early;
+    int        needed;
+    int        first;
+    int        order[$];
+    int        accepted;
+    int        refused;
+    int        expected;
+
+    // One hot channel with dec_ready low: the ring fills and packets chain behind it
+    // The ring is cycled past its end first, so its pointers wrap before the stall.
+    sync_channel(40, 0, 0, 1);
+    for (int index = 0; index < 45; index++) begin
+      send_next(0, 40, 1, 4);
+    end
+    drain("hot channel ring wrap");
+    ready_percent = 0;
+    for (int index = 0; index < 200; index++) begin
+      send_next(0, 40, 1, 4);
+    end
+    wait_lanes();
+    wait_core(100);
+    // The release side may already hold a few packets' lines, whose blocks are then free.
+    read_register(REG_FREE_BLOCKS, value);
+    if (value < model.unreserved() || value > model.unreserved() + 8) begin
+      fail($sformatf("FREE_BLOCKS is %0d with 200 packets waiting, expected %0d to %0d", value, model.unreserved(),
+                     model.unreserved() + 8));
+    end
+
+    // SKIP needs a ring slot for its marker
+    write_register(REG_COMMAND_VALUE, 5000);
+    void'(model.skip(40, 5000));
+    write_register(REG_COMMAND, 32'h100 | 40);
+    wait_command("SKIP on a full ring", 1);
+    ready_percent = 100;
+    check_all("hot channel");
+    check_channel(40, "hot channel");
+
+    // Fill the buffer to the reserve: only the blocks for one more packet are kept
+    ready_percent = 0;
+    model.loose[41] = 1;
+    sync_channel(41, 0, 0, 1);
+    first = scoreboard.outcomes.size();
+    for (int index = 0; index < 240; index++) begin
+      send_next(0, 41, 1, 4, 8);
+    end
+    wait_lanes();
+    wait_core(100);
+    ready_percent = 100;
+    wait_quiet();
+    accepted = outcomes_of(41, first);
+    read_counter('h18, value);
+    refused = value;
+    read_counter('h17, value);
+    refused += value;
+    if (accepted < 233 || accepted > 241 || refused == 0 || accepted + refused != 241) begin
+      fail($sformatf("buffer limit: %0d packets left and %0d were refused of 241", accepted, refused));
+    end
+    expected = 0;
+    for (int index = first; index < scoreboard.outcomes.size(); index++) begin
+      if (scoreboard.outcomes[index].channel == 41) begin
+        if (scoreboard.outcomes[index].seq != expected || scoreboard.outcomes[index].error) begin
+          fail($sformatf("buffer limit: seq %0d left where %0d was due", scoreboard.outcomes[index].seq, expected));
+        end
+        expected++;
+      end
+    end
+    adopt_channel(41);
+    rebase_counters();
+    for (int index = 0; index < 241 - accepted; index++) begin
+      send_next(2, 41, 1, 4);
+    end
+    check_all("buffer limit resent");
+    check_channel(41, "buffer limit");
+
+    // Stamps wrap at 4096: bring the accepted count some way short of a multiple of it
+    for (int channel = 0; channel < channels; channel++) begin
+      if (!model.synced[channel]) begin
+        sync_channel(channel, 0, channel % 2, 1);
+      end
+    end
+    drain("heap channels");
+    order.delete();
+    for (int channel = 0; channel < channels; channel++) begin
+      order.insert(random_below(order.size() + 1), channel);
+    end
+    // A channel's second head comes at least four places after its first, so its re-entry into the heap
+    // is never the only thing between two releases.
+    for (int repeat_index = 0; repeat_index < 8; repeat_index++) begin
+      int place = random_range(0, channels - 1);
+      order.insert(random_range(place + 4, order.size()), order[place]);
+    end
+    read_counter('h10, inorder);
+    read_counter('h11, early);
+    needed = (4096 - int'((inorder + early) % 4096) - order.size() / 2 + 8192) % 4096;
+    for (int index = 0; index < needed; index++) begin
+      send_next(index % 4, 42 + index % 4, 1, 4);
+    end
+    check_all("stamp wrap approach");
+
+    // Heads of every channel queued across the wrap leave oldest first after a stall of 80 us
+    ready_percent = 0;
+    first = scoreboard.outcomes.size();
+    foreach (order[index]) begin
+      arb_packet packet = send_next(index % 4, order[index], 1, 4, 4);
+      wait_taken(packet, 20);
+    end
+    wait_core(int'(80000.0 / core_period));
+    ready_percent = 100;
+    check_all("heap order after a long stall");
+    // Every first head leaves in age order. A second head waits for its channel to re-enter the heap,
+    // which may let younger heads pass it, but it never passes an older first head.
+    if (scoreboard.outcomes.size() - first != order.size()) begin
+      fail($sformatf("heap order: %0d of %0d heads left", scoreboard.outcomes.size() - first, order.size()));
+    end else begin
+      int next_first = 0;
+      bit seen_channel[256];
+      bit is_first[$];
+      foreach (order[index]) begin
+        is_first.push_back(!seen_channel[order[index]]);
+        seen_channel[order[index]] = 1;
+      end
+      for (int index = first; index < scoreboard.outcomes.size(); index++) begin
+        int channel = scoreboard.outcomes[index].channel;
+        while (next_first < order.size() && !is_first[next_first]) begin
+          next_first++;
+        end
+        if (seen_channel[channel]) begin
+          seen_channel[channel] = 0;
+          if (order[next_first] != channel) begin
+            fail($sformatf("heap order: channel %0d left, the oldest head is on channel %0d", channel,
+                           order[next_first]));
+            break;
+          end
+          next_first++;
+        end else begin
+          int place = -1;
+          foreach (order[sent]) begin
+            if (order[sent] == channel && !is_first[sent]) begin
+              place = sent;
+            end
+          end
+          if (place > next_first) begin
+            fail($sformatf("heap order: the second head of channel %0d passed the older head of channel %0d",
+                           channel, order[next_first]));
+            break;
+          end
+        end
+      end
+    end
+  endtask
+
+  task automatic wait_command(string where, bit refused);
+    bit [31:0] value;
+    int        tries = 0;
+    do begin
+      read_register(REG_COMMAND_STATUS, value);
+      tries++;
+    end while (value[0] && tries < 50);
+    if (value[0] || value[1] != refused || (!refused && !value[2])) begin
+      fail($sformatf("%s: COMMAND_STATUS reads %h", where, value));
+    end
+  endtask
+
+  // ABORTS AND TIMEOUTS
+  task automatic test_aborts();
+    arb_packet packet;
+    arb_packet fill;
+    bit [31:0] value;
+
+    // Lane 1: an early packet reset delivered_before its fill is unmarked and can come again
+    sync_channel(20, 1000, 0, 10);
+    packet = make(20, 1020, 5, 24);
+    send(1, packet);
+    while (packet.beats_sampled < 10) begin
+      @(posedge core_clk);
+    end
+    lane_reset(1);
+    send(0, make(20, 1010, 10, 4), 4);
+    wait_lanes();
+    wait_core(40);
+    send(2, packet.copy(2));
+    next_seq[20] = 1025;
+    send_next(1, 20, 2, 4, 4);
+    check_all("early packet reset delivered_before its fill");
+
+    // Early packets cut at each beat count from 6 to 13, unmarked, then filled and resent. Fewer beats could
+    // cut the header itself before the tracker sees it.
+    for (int cut = 6; cut <= 13; cut++) begin
+      int lane = cut % 4;
+      sync_channel(29, 3000 * cut, 0, 1);
+      packet = make(29, next_seq[29] + 2, 4, 6 * cut);
+      send(lane, packet);
+      send_next((lane + 1) % 4, 30, 1, 8, 2);
+      send_next((lane + 1) % 4, 30, 1, 8);
+      while (packet.beats_sampled < cut) begin
+        @(posedge core_clk);
+      end
+      lane_reset(lane);
+      send((lane + 2) % 4, make(29, next_seq[29], 2, 4), 4);
+      wait_lanes();
+      wait_core(40);
+      send((lane + 3) % 4, packet.copy((lane + 3) % 4));
+      next_seq[29] += 6;
+      drain("early packet cut");
+    end
+    check_all("early packets cut at each beat count");
+
+    // Lane 2: an early packet whose fill came first leaves truncated
+    sync_channel(21, 2000, 0, 10);
+    packet = make(21, 2015, 5, 40);
+    fill   = make(21, 2010, 5, 2);
+    send(2, packet);
+    send(0, fill, 3);
+    while (packet.beats_sampled < 20) begin
+      @(posedge core_clk);
+    end
+    lane_reset(2);
+    next_seq[21] = 2020;
+    send_next(3, 21, 3, 4, 4);
+    check_all("early packet reset after its fill");
+    check_loss("early packet reset after its fill");
+
+    // Lane 3: an in-order packet queued behind a stalled output
+    ready_percent = 0;
+    sync_channel(22, 3000, 0, 10);
+    packet = send_next(3, 22, 7, 40);
+    while (packet.beats_sampled < 20) begin
+      @(posedge core_clk);
+    end
+    lane_reset(3);
+    send_next(1, 22, 3, 4, 4);
+    wait_lanes();
+    wait_core(100);
+    ready_percent = 100;
+    check_all("in-order packet reset while queued");
+    check_loss("in-order packet reset while queued");
+
+    // Lane 0: an in-order packet reset while it leaves
+    sync_channel(23, 4000, 1, 10);
+    packet = send_next(0, 23, 9, 96);
+    while (packet.beats_sampled < 50) begin
+      @(posedge core_clk);
+    end
+    lane_reset(0);
+    send_next(0, 23, 3, 4, 4);
+    check_all("in-order packet reset while leaving");
+    check_loss("in-order packet reset while leaving");
+
+    // A lane clock stops in mid-packet while its packet cuts through to the output. The default timeout
+    // aborts it, the other lanes go on, and their packets wait behind it within the buffer.
+    expect_register(REG_TIMEOUT, 4096, "TIMEOUT");
+    for (int channel = 24; channel < 28; channel++) begin
+      sync_channel(channel, 100, channel % 2, 1);
+    end
+    drain("lane clock stop sync");
+    packet = send_next(2, 24, 5, 30);
+    while (packet.beats_sampled < 10) begin
+      @(posedge core_clk);
+    end
+    lane_running[2] = 0;
+    for (int index = 0; index < 30; index++) begin
+      send_next(0, 25, 1, 8);
+      send_next(1, 26, 1, 8);
+      send_next(3, 27, 1, 8);
+    end
+    stop_lane(2, 4096 + 400, 1);
+    model.allow(arb_ref_model::CNT_ORPHAN + 2, 20);
+    send_next(2, 24, 2, 4, 2);
+    check_all("lane clock stopped");
+    check_loss("lane clock stopped");
+
+    // Timeout off, then a short one
+    write_register(REG_TIMEOUT, 0);
+    packet = send_next(1, 26, 4, 30);
+    while (packet.beats_sampled < 12) begin
+      @(posedge core_clk);
+    end
+    stop_lane(1, 6000, 0);
+    check_all("lane clock stopped with the timeout off");
+    write_register(REG_TIMEOUT, 200);
+    packet = send_next(3, 27, 4, 30);
+    while (packet.beats_sampled < 7) begin
+      @(posedge core_clk);
+    end
+    stop_lane(3, 500, 1);
+    model.allow(arb_ref_model::CNT_ORPHAN + 3, 23);
+    send_next(3, 27, 2, 4, 2);
+    check_all("lane clock stopped with a short timeout");
+    expect_register(REG_TIMEOUT, 200, "TIMEOUT");
+  endtask
+
+  // Holds a lane clock low in mid-packet. The packet is lost only when the timeout must have struck.
+  task automatic stop_lane(int lane, int cycles, bit aborts);
+    lane_running[lane] = 0;
+    if (aborts && open_packet[lane] != null) begin
+      void'(model.abort(open_packet[lane]));
+      open_packet[lane] = null;
+    end
+    wait_core(cycles);
+    lane_running[lane] = 1;
+  endtask
+
+  // SYNCHRONIZATION AND SKIP
+  task automatic test_sync();
+    bit [31:0] value;
+
+    // Replays never synchronize a channel, the A and B lines do
+    send(2, make(33, 100, 5, 4), 4);
+    send(3, make(33, 105, 5, 6), 4);
+    wait_lanes();
+    wait_core(40);
+    check_channel(33, "replay on an unsynchronized channel");
+    send(0, make(33, 110, 5, 5), 4);
+    wait_lanes();
+    wait_core(40);
+    send(3, make(33, 115, 5, 4));
+    send(2, make(33, 100, 5, 4), 10);
+    next_seq[33] = 120;
+    send(1, make(34, 7000, 3, 4), 4);
+    next_seq[34] = 7003;
+    send_next(2, 34, 3, 4, 20);
+    check_all("synchronization by A and B only");
+    check_channel(33, "synchronized by A");
+    check_channel(34, "synchronized by B");
+
+    // SKIP over a gap nobody resends
+    sync_channel(35, 990, 0, 10);
+    send(0, make(35, 1010, 5, 4), 4);
+    send(0, make(35, 1015, 5, 5), 4);
+    wait_lanes();
+    wait_core(40);
+    void'(model.skip(35, 0));
+    write_register(REG_COMMAND, 32'h100 | 35);
+    wait_command("SKIP over a gap", 0);
+    next_seq[35] = 1020;
+    send_next(3, 35, 2, 4, 4);
+    check_all("SKIP over a gap");
+    check_channel(35, "SKIP over a gap");
+
+    // SKIP on an empty window moves base to COMMAND_VALUE
+    sync_channel(36, 2000, 1, 5);
+    write_register(REG_COMMAND_VALUE, 5000);
+    void'(model.skip(36, 5000));
+    write_register(REG_COMMAND, 32'h100 | 36);
+    wait_command("SKIP on an empty window", 0);
+    next_seq[36] = 5000;
+    send_next(2, 36, 3, 4, 4);
+    check_all("SKIP on an empty window");
+    check_channel(36, "SKIP on an empty window");
+
+    // SKIP synchronizes a channel, after which the replay lanes are taken
+    write_register(REG_COMMAND_VALUE, 777);
+    void'(model.skip(37, 777));
+    write_register(REG_COMMAND, 32'h100 | 37);
+    wait_command("SKIP on an unsynchronized channel", 0);
+    check_channel(37, "SKIP on an unsynchronized channel");
+    next_seq[37] = 777;
+    send_next(2, 37, 3, 4, 4);
+    send_next(3, 37, 3, 6, 30);
+    check_all("SKIP on an unsynchronized channel");
+
+    // SKIP on a channel the block does not have changes nothing that can be read back
+    write_register(REG_COMMAND, 32'h100 | 32'(channels));
+    write_register(REG_COMMAND, 32'h1FF);
+    repeat (2) begin
+      read_register(REG_COMMAND_STATUS, value);
+    end
+    check_all("SKIP on a missing channel");
+    for (int channel = 33; channel < 38; channel++) begin
+      check_channel(channel, "SKIP on a missing channel");
+    end
+
+    // The marker waits behind the in-order packets already queued
+    ready_percent = 0;
+    sync_channel(38, 300, 0, 5);
+    send_next(0, 38, 5, 6);
+    send(1, make(38, 320, 5, 4), 10);
+    wait_lanes();
+    wait_core(40);
+    void'(model.skip(38, 0));
+    write_register(REG_COMMAND, 32'h100 | 38);
+    wait_command("SKIP behind queued packets", 0);
+    next_seq[38] = 325;
+    send_next(0, 38, 2, 4, 4);
+    wait_lanes();
+    wait_core(100);
+    ready_percent = 100;
+    check_all("SKIP behind queued packets");
+    check_channel(38, "SKIP behind queued packets");
+  endtask
+
+  // REGISTER PORT
+  task automatic test_registers();
+    bit [11:0] unlisted[$] = '{'h009, 'h00F, 'h01E, 'h01F, 'h030, 'h03F, 'h0FF, 'h1FF, 'h2FF, 'h300, 'h400,
+                               'h7FF, 'h800, 'h802, 'h904, 'hFFF};
+    bit [11:0] read_only[$] = '{REG_ID, REG_CONFIG, REG_COMMAND_STATUS, REG_LOSS_CHANNEL, REG_LOSS_SEQ,
+                                REG_FREE_BLOCKS};
+    bit [31:0] value;
+    bit [31:0] bases[$];
+    arb_packet packet;
+    unlisted.push_back(REG_CH_BASE + 12'(channels));
+    unlisted.push_back(REG_CH_STATE + 12'(channels));
+
+    // Reset values
+    expect_register(REG_ID, 32'h414D_4131, "ID");
+    expect_register(REG_CONFIG, {8'd64, 8'd32, 8'd4, 8'(channels)}, "CONFIG");
+    expect_register(REG_TIMEOUT, 4096, "TIMEOUT");
+    expect_register(REG_COMMAND, 0, "COMMAND");
+    expect_register(REG_COMMAND_VALUE, 0, "COMMAND_VALUE");
+    expect_register(REG_COMMAND_STATUS, 0, "COMMAND_STATUS");
+    expect_register(REG_LOSS_CHANNEL, 0, "LOSS_CHANNEL");
+    expect_register(REG_LOSS_SEQ, 0, "LOSS_SEQ");
+    expect_register(REG_FREE_BLOCKS, 256, "FREE_BLOCKS");
+    check_counters("reset values");
+    for (int channel = 0; channel < channels; channel++) begin
+      expect_register(REG_CH_STATE + 12'(channel), 0, "CH_STATE");
+    end
+
+    // Read and write
+    write_register(REG_TIMEOUT, 32'h0001_2345);
+    expect_register(REG_TIMEOUT, 32'h0001_2345, "TIMEOUT");
+    write_register(REG_TIMEOUT, 32'hFFFF_FFFF);
+    expect_register(REG_TIMEOUT, 32'h000F_FFFF, "TIMEOUT");
+    write_register(REG_TIMEOUT, 32'hFFF0_0001);
+    expect_register(REG_TIMEOUT, 32'h0000_0001, "TIMEOUT");
+    write_register(REG_COMMAND_VALUE, 32'hDEAD_BEEF);
+    expect_register(REG_COMMAND_VALUE, 32'hDEAD_BEEF, "COMMAND_VALUE");
+    write_register(REG_COMMAND_VALUE, 32'h2152_4110);
+    expect_register(REG_COMMAND_VALUE, 32'h2152_4110, "COMMAND_VALUE");
+    write_register(REG_COMMAND, 32'h0000_0005);
+    expect_register(REG_COMMAND, 0, "COMMAND");
+    expect_register(REG_COMMAND_STATUS, 0, "COMMAND_STATUS");
+
+    // Writes to read-only and unlisted addresses change nothing
+    foreach (read_only[index]) begin
+      write_register(read_only[index], 32'hFFFF_FFFF);
+    end
+    for (int address = 'h10; address < 'h30; address++) begin
+      write_register(12'(address), 32'h5A5A_5A5A);
+    end
+    write_register(REG_CH_BASE + 3, 32'h1234);
+    write_register(REG_CH_STATE + 3, 32'h1);
+    foreach (unlisted[index]) begin
+      write_register(unlisted[index], 32'hFFFF_FFFF);
+      expect_register(unlisted[index], 0, $sformatf("unlisted address %h", unlisted[index]));
+    end
+    expect_register(REG_ID, 32'h414D_4131, "ID");
+    expect_register(REG_CONFIG, {8'd64, 8'd32, 8'd4, 8'(channels)}, "CONFIG");
+    expect_register(REG_TIMEOUT, 32'h0000_0001, "TIMEOUT");
+    expect_register(REG_COMMAND_VALUE, 32'h2152_4110, "COMMAND_VALUE");
+    expect_register(REG_COMMAND_STATUS, 0, "COMMAND_STATUS");
+    expect_register(REG_LOSS_CHANNEL, 0, "LOSS_CHANNEL");
+    expect_register(REG_FREE_BLOCKS, 256, "FREE_BLOCKS");
+    expect_register(REG_CH_STATE + 3, 0, "CH_STATE");
+    check_counters("after writes to read-only registers");
+    write_register(REG_TIMEOUT, 4096);
+
+    // Accesses of every timing while headers meet them in the tracker
+    for (int channel = 12; channel < 16; channel++) begin
+      sync_channel(channel, 64, channel % 2, 4);
+    end
+    bases.push_back(next_seq[12]);
+    for (int index = 0; index < 150; index++) begin
+      packet = send_next(0, 12, random_range(1, 9), random_range(4, 10));
+      bases.push_back(next_seq[12]);
+      for (int lane = 1; lane < 4; lane++) begin
+        send_next(lane, 12 + lane, random_range(1, 9), random_range(4, 10));
+      end
+    end
+    while (lane_busy(0) || lane_busy(1) || lane_busy(2) || lane_busy(3)) begin
+      master_hold = random_range(0, 3);
+      read_register(REG_CH_BASE + 12, value);
+      if (!(value inside {bases})) begin
+        fail($sformatf("CH_BASE[12] read %0d during traffic, never a base of the channel", value));
+      end
+      read_register(12'(random_range('h10, 'h1D)), value);
+    end
+    master_hold = 0;
+    check_all("registers during traffic");
+    for (int channel = 0; channel < channels; channel++) begin
+      check_channel(channel, "channel registers");
+    end
+  endtask
+
+  // RESETS
+  // In-order packets on four channels, one lane each, for about cycles lane cycles.
+  function automatic void start_traffic(int first_channel, int cycles, int beats = 8);
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int index = 0; index < cycles / beats; index++) begin
+        send_next(lane, first_channel + lane, random_range(1, 5), beats);
+      end
+    end
+  endfunction
+
+  task automatic sync_four(int first_channel);
+    for (int lane = 0; lane < 4; lane++) begin
+      sync_channel(first_channel + lane, 32'(random_word()), lane % 2, 2);
+    end
+  endtask
+
+  task automatic traffic_check(string where, int first_channel);
+    sync_four(first_channel);
+    start_traffic(first_channel, 120);
+    check_all(where);
+  endtask
+
+  // The register master is reset with the port, so it drops a request still open.
+  task automatic access_until_reset(bit write, bit [11:0] address, bit [31:0] value, output bit [31:0] data,
+                                    output bit completed);
+    completed = 0;
+    @(posedge mgmt_clk);
+    mgmt_req   <= 1'b1;
+    mgmt_we    <= write;
+    mgmt_addr  <= address;
+    mgmt_wdata <= value;
+    do begin
+      @(posedge mgmt_clk or negedge mgmt_rst_n);
+    end while (mgmt_ack !== 1'b1 && mgmt_rst_n === 1'b1);
+    if (mgmt_rst_n !== 1'b1) begin
+      mgmt_req = 1'b0;
+      return;
+    end
+    data = mgmt_rdata;
+    mgmt_req <= 1'b0;
+    do begin
+      @(posedge mgmt_clk or negedge mgmt_rst_n);
+    end while (mgmt_ack !== 1'b0 && mgmt_rst_n === 1'b1);
+    mgmt_req  = 1'b0;
+    completed = 1;
+  endtask
+
+  task automatic mgmt_reset(int length = 8);
+    mgmt_rst_n = 1'b0;
+    repeat (length) @(posedge mgmt_clk);
+    mgmt_rst_n = 1'b1;
+  endtask
+
+  task automatic test_resets();
+    bit [31:0] value;
+    bit [31:0] written;
+    bit [31:0] before_lost;
+    bit [31:0] before_abort;
+    bit        completed;
+    arb_packet packet;
+    arb_packet packets[$];
+    int        first;
+    int        truncated;
+
+    // Random start: every input but the resets toggles at random, then the resets release together after
+    // their minimum lengths. Only the ports can be randomized from here, the flops start as the simulator
+    // sets them.
+    random_inputs = 1;
+    for (int step = 0; step < 60; step++) begin
+      {mgmt_req, mgmt_we} = 2'(random_below(4));
+      mgmt_addr  = 12'(random_below(4096));
+      mgmt_wdata = 32'(random_word());
+      scan_mode  = 1'b0;
+      scan_en    = 1'(random_below(2));
+      scan_in    = 16'(random_below(65536));
+      #(1.3);
+    end
+    random_inputs = 0;
+    scan_en  = 1'b0;
+    scan_in  = '0;
+    mgmt_req = 1'b0;
+    mgmt_we  = 1'b0;
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_running[lane] = 1;
+    end
+    hold_resets(16, 8, 8);
+    model.reset_core();
+    forget_lanes();
+    wait_ready("random start");
+    read_register(REG_CONFIG, value);
+    channels       = value[7:0];
+    model.channels = channels;
+    expect_register(REG_ID, 32'h414D_4131, "ID after the random start");
+    check_counters("random start");
+    traffic_check("random start", 0);
+
+    // Core reset alone in mid-traffic, at its minimum length
+    write_register(REG_TIMEOUT, 1234);
+    start_traffic(0, 400);
+    wait_core(300);
+    core_reset(16);
+    wait_ready("core reset");
+    expect_register(REG_TIMEOUT, 4096, "TIMEOUT after core reset");
+    check_counters("core reset");
+    for (int channel = 0; channel < 4; channel++) begin
+      check_channel(channel, "core reset");
+    end
+    traffic_check("after core reset", 4);
+
+    // Each lane reset alone in mid-traffic, inside a packet whose header has been taken
+    for (int lane = 0; lane < 4; lane++) begin
+      start_traffic(4, 500, 12);
+      wait_core(100 + 50 * lane);
+      while (open_packet[lane] == null || open_packet[lane].beats_sampled < 6 || open_packet[lane].beats_sampled > 9) begin
+        @(posedge lane_clk[lane]);
+      end
+      lane_reset(lane, 8);
+      check_all($sformatf("lane %0d reset in mid-traffic", lane));
+      check_loss($sformatf("lane %0d reset in mid-traffic", lane));
+    end
+
+    // Management reset alone in mid-traffic and in mid-access
+    write_register(REG_TIMEOUT, 1234);
+    start_traffic(4, 600);
+    wait_core(200);
+    fork
+      access_until_reset(0, 'h1B, 0, value, completed);
+      begin
+        wait (mgmt_req === 1'b1);
+        repeat (2) @(posedge mgmt_clk);
+        mgmt_reset(8);
+      end
+    join
+    expect_register(REG_TIMEOUT, 1234, "TIMEOUT after mgmt reset");
+    check_all("mgmt reset in mid-traffic");
+
+    // All resets together in mid-traffic
+    start_traffic(4, 600);
+    wait_core(400);
+    core_rst_n = 1'b0;
+    model.reset_core();
+    forget_lanes();
+    hold_resets(16, 8, 8);
+    wait_ready("all resets");
+    check_counters("all resets");
+    traffic_check("after all resets", 8);
+
+    // Core reset swept over a register access
+    for (int offset = 0; offset < 64; offset += 3) begin
+      written = 32'h0100_0000 + offset;
+      fork
+        if (offset % 2 == 0) begin
+          write_register(REG_COMMAND_VALUE, written);
+        end else begin
+          expect_register(REG_ID, 32'h414D_4131, "ID read across a core reset");
+        end
+        begin
+          wait (mgmt_req === 1'b1);
+          wait_core(offset);
+          core_reset(16);
+        end
+      join
+      wait_ready("core reset across an access");
+      read_register(REG_COMMAND_VALUE, value);
+      if (!(value inside {0, written}) || (offset % 2 && value != 0)) begin
+        fail($sformatf("COMMAND_VALUE is %h after a core reset %0d cycles into a write of %h", value, offset, written));
+      end
+    end
+
+    // Management reset swept over a register access
+    write_register(REG_COMMAND_VALUE, 32'h55);
+    value = 32'h55;
+    for (int offset = 0; offset < 10; offset++) begin
+      bit [31:0] previous = value;
+      written = 32'h0200_0000 + offset;
+      fork
+        access_until_reset(1, REG_COMMAND_VALUE, written, value, completed);
+        begin
+          wait (mgmt_req === 1'b1);
+          repeat (offset) @(posedge mgmt_clk);
+          mgmt_reset(8);
+        end
+      join
+      read_register(REG_COMMAND_VALUE, value);
+      if (!(value inside {previous, written})) begin
+        fail($sformatf("COMMAND_VALUE is %h after a mgmt reset %0d cycles into a write of %h", value, offset, written));
+      end
+    end
+
+    // Lane reset swept over the crossing of a header beat
+    for (int channel = 20; channel < 32; channel++) begin
+      sync_channel(channel, 32'(channel * 1000), channel % 2, 2);
+    end
+    drain("sync for the lane sweep");
+    read_counter('h1C, before_lost);
+    read_counter('h2A, before_abort);
+    first = scoreboard.outcomes.size();
+    for (int offset = 0; offset < 12; offset++) begin
+      int channel = 20 + offset;
+      model.loose[channel] = 1;
+      packet = send_next(2, channel, 3, 4);
+      packets.push_back(packet);
+      while (packet.beats_sampled == 0) begin
+        @(posedge core_clk);
+      end
+      wait_core(offset);
+      lane_reset(2, 8);
+      send(3, packet.copy(3), 4);
+      send_next(3, channel, 2, 5);
+      wait_lanes();
+    end
+    wait_quiet();
+    truncated = 0;
+    foreach (packets[index]) begin
+      int seen = 0;
+      for (int result = first; result < scoreboard.outcomes.size(); result++) begin
+        if (scoreboard.outcomes[result].channel == packets[index].channel) begin
+          if (seen == 0 && scoreboard.outcomes[result].seq != packets[index].seq
+              || seen == 1 && (scoreboard.outcomes[result].seq != packets[index].seq + 3
+                               || scoreboard.outcomes[result].error)) begin
+            fail($sformatf("lane reset sweep: channel %0d sent seq %0d out of place", packets[index].channel,
+                           scoreboard.outcomes[result].seq));
+          end
+          truncated += seen == 0 && scoreboard.outcomes[result].error;
+          seen++;
+        end
+      end
+      if (seen != 2) begin
+        fail($sformatf("lane reset sweep: %0d packets left on channel %0d, expected 2", seen, packets[index].channel));
+      end
+      adopt_channel(packets[index].channel);
+    end
+    read_counter('h1C, value);
+    if (value - before_lost != 3 * truncated) begin
+      fail($sformatf("lane reset sweep: %0d messages lost with %0d packets truncated", value - before_lost, truncated));
+    end
+    read_counter('h2A, value);
+    if (value - before_abort < truncated || value - before_abort > 12) begin
+      fail($sformatf("lane reset sweep: %0d aborts with %0d packets truncated", value - before_abort, truncated));
+    end
+    rebase_counters();
+    note($sformatf("lane reset sweep: %0d of 12 packets truncated", truncated));
+
+    // Core reset swept over the crossing of a header beat
+    for (int offset = 0; offset < 12; offset++) begin
+      sync_channel(40, 32'(offset * 1000), 0, 2);
+      drain("sync for the core sweep");
+      packet = send_next(1, 40, 3, 6);
+      while (packet.beats_sampled == 0) begin
+        @(posedge core_clk);
+      end
+      wait_core(offset);
+      core_reset(16);
+      wait_ready("core reset across a header");
+      expect_register('h10, 0, "CNT_INORDER after a core reset");
+      expect_register('h1B, 0, "CNT_OUTPUT after a core reset");
+      expect_register('h2D, 0, "CNT_ORPHAN[1] after a core reset");
+      expect_register(REG_CH_STATE + 40, 0, "CH_STATE after a core reset");
+    end
+    traffic_check("after the core sweep", 12);
+
+    // An access in the first cycle after each reset ends
+    @(posedge mgmt_clk);
+    mgmt_rst_n = 1'b0;
+    repeat (8) @(posedge mgmt_clk);
+    mgmt_rst_n = 1'b1;
+    expect_register(REG_ID, 32'h414D_4131, "ID right after mgmt reset");
+    core_rst_n = 1'b0;
+    model.reset_core();
+    forget_lanes();
+    wait_core(16);
+    @(posedge mgmt_clk);
+    core_rst_n = 1'b1;
+    expect_register(REG_ID, 32'h414D_4131, "ID right after core reset");
+    wait_ready("access right after core reset");
+    sync_four(16);
+    drain("sync after core reset");
+    for (int lane = 0; lane < 4; lane++) begin
+      model.loose[16 + lane] = 1;
+    end
+    first = scoreboard.outcomes.size();
+    packets.delete();
+    // The header is on the pins while the reset releases, so the first edge after the release samples it.
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_rst_n[lane] = 1'b0;
+      lane_hold[lane]  = 1;
+      repeat (8) @(posedge lane_clk[lane]);
+      @(negedge lane_clk[lane]);
+      packet = send_next(lane, 16 + lane, 2, 4);
+      packets.push_back(packet);
+      lane_hold[lane] = 0;
+      @(posedge lane_clk[lane]);
+      #(0.1);
+      lane_rst_n[lane] = 1'b1;
+      send_next(lane, 16 + lane, 2, 4, 4);
+      wait_lanes();
+      wait_core(60);
+      send((lane + 2) % 4, packet.copy((lane + 2) % 4), 2);
+    end
+    wait_quiet();
+    foreach (packets[index]) begin
+      int seen = 0;
+      for (int result = first; result < scoreboard.outcomes.size(); result++) begin
+        if (scoreboard.outcomes[result].channel == packets[index].channel) begin
+          if (scoreboard.outcomes[result].error || scoreboard.outcomes[result].seq != packets[index].seq + 2 * seen) begin
+            fail($sformatf("after a lane reset, channel %0d sent seq %0d%s", packets[index].channel,
+                           scoreboard.outcomes[result].seq, scoreboard.outcomes[result].error ? " truncated" : ""));
+          end
+          seen++;
+        end
+      end
+      if (seen != 2) begin
+        fail($sformatf("%0d packets left on channel %0d after a lane reset, expected 2", seen, packets[index].channel));
+      end
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      adopt_channel(16 + lane);
+    end
+    rebase_counters();
+
+    // Header in the first lane cycle after a core reset: the lanes are still held
+    core_rst_n = 1'b0;
+    model.reset_core();
+    forget_lanes();
+    model.loose[20] = 1;
+    wait_core(16);
+    @(negedge lane_clk[0]);
+    send_new(0, 20, 500, 2, 4);
+    @(posedge lane_clk[0]);
+    #(0.1);
+    core_rst_n = 1'b1;
+    wait_ready("header right after core reset");
+    wait_lanes();
+    wait_quiet();
+    model.reset_core();
+    model.allow(arb_ref_model::CNT_ORPHAN, 3);
+    model.allow(arb_ref_model::CNT_INORDER, 1);
+    model.allow(arb_ref_model::CNT_OUTPUT, 1);
+    check_counters("header right after core reset");
+    rebase_counters();
+    for (int channel = 0; channel < 4; channel++) begin
+      model.loose[20 + channel] = 1;
+    end
+    wait_core(100);
+    for (int channel = 0; channel < 4; channel++) begin
+      adopt_channel(20 + channel);
+    end
+    traffic_check("end of resets", 24);
+  endtask
