@@ -8,10 +8,12 @@ FLOW_HOME ?= /opt/orfs/flow
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
 include tools/tools.mk
+include signoff/own.mk
 
 SIGNOFF := signoff run signoff/$(DESIGN).toml
 
-.PHONY: tools-present all synth floorplan place early equiv check-floorplan ci clean versions FORCE
+.PHONY: tools-present all synth floorplan place cts route final gds views picture signoff early equiv check-floorplan ci \
+  clean versions FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -75,6 +77,86 @@ $(PLACED) $(PLACED_DEF) $(PLACED_NETLIST) &: $(call stamp,$(GLOBAL_PLACED) $(FLO
 
 place: $(PLACED)
 
+# CLOCK TREES
+# From here on every stage times the slow and the fast corner.
+LAYOUT_COMMON := $(FLOW_COMMON) flow/corners.tcl
+CTS := build/cts/$(DESIGN).odb
+
+$(CTS) build/cts/$(DESIGN).def &: $(call stamp,$(PLACED) $(LAYOUT_COMMON) flow/cts.tcl flow/lane_fences.tcl)
+	$(call run_stage,cts,flow/cts.tcl)
+
+cts: $(CTS)
+
+# ROUTING
+ROUTED := build/route/$(DESIGN).odb
+
+$(ROUTED) build/route/$(DESIGN).def &: $(call stamp,$(CTS) $(LAYOUT_COMMON) flow/route.tcl flow/lane_fences.tcl)
+	$(call run_stage,route,flow/route.tcl)
+
+route: $(ROUTED)
+
+# FINAL LAYOUT
+FINAL     := build/final/$(DESIGN).odb
+FINAL_DEF := build/final/$(DESIGN).def
+FINAL_OUT := $(FINAL_DEF) build/final/$(DESIGN).v build/final/$(DESIGN).sdc \
+  build/final/$(DESIGN)_slow.spef build/final/$(DESIGN)_fast.spef
+
+$(FINAL) $(FINAL_OUT) &: $(call stamp,$(ROUTED) $(LAYOUT_COMMON) flow/finish.tcl)
+	$(call run_stage,final,flow/finish.tcl)
+
+final: $(FINAL)
+
+# GDS
+# Standard cells take their layout from the platform's GDS, streamed with its
+# layer map. The SRAMs stay black boxes.
+GDS := build/final/$(DESIGN).gds
+
+$(GDS): $(call stamp,$(FINAL_DEF) flow/gds.py)
+	@echo flow/gds.py
+	@MACROS="$(MACROS)" klayout -zz -r flow/gds.py -rd def_file=$(FINAL_DEF) -rd gds_file=$@ \
+	  > build/final/gds.log 2>&1 || { tail -25 build/final/gds.log; exit 1; }
+	@tail -1 build/final/gds.log
+
+gds: $(GDS)
+
+# HAND-OFF VIEWS
+# A LEF abstract and a Liberty model for each corner, each corner in a session
+# of its own, so that no view takes another corner's delays.
+VIEWS := build/views/$(DESIGN).lef build/views/$(DESIGN)_slow.lib build/views/$(DESIGN)_fast.lib
+
+$(VIEWS) &: $(call stamp,$(FINAL) $(FINAL_OUT) $(LAYOUT_COMMON) flow/views.tcl)
+	@mkdir -p build/views
+	@echo flow/views.tcl
+	@for corner in slow fast; do \
+	  CORNER=$$corner $(call pnr_stage,flow/views.tcl) > build/views/views_$$corner.log 2>&1 \
+	    || { tail -25 build/views/views_$$corner.log; exit 1; }; \
+	done
+
+views: $(VIEWS)
+
+# PICTURE
+PICTURE := build/final/$(DESIGN).png
+
+$(PICTURE): $(call stamp,$(GDS) flow/picture.py)
+	@QT_QPA_PLATFORM=offscreen klayout -zz -r flow/picture.py -rd gds_file=$(GDS) -rd png_file=$@ \
+	  > build/final/picture.log 2>&1 || { tail -25 build/final/picture.log; exit 1; }
+	@tail -1 build/final/picture.log
+
+picture: $(PICTURE)
+
+# SIGN-OFF
+# From a clean checkout this builds everything up to the GDS and the views,
+# judges the final layout, and then runs the project's own checks, which are
+# the make targets named in SIGNOFF_CHECKS.
+SIGNOFF_OUT := build/signoff/final
+SIGNOFF_CHECKS := $(OWN_CHECKS)
+
+signoff: $(GDS) $(VIEWS) $(PICTURE)
+	$(SIGNOFF) --out $(SIGNOFF_OUT)
+	@for check in $(SIGNOFF_CHECKS); do \
+	  echo $$check; $(MAKE) --no-print-directory $$check || exit 1; \
+	done
+
 # CHECKS
 early: $(PLACED_DEF)
 	$(SIGNOFF) --early $(PLACED_DEF)
@@ -105,4 +187,25 @@ versions:
 	@$(tool_versions)
 
 clean:
-	rm -rf build/stamps build/synth build/floorplan build/place build/equiv build/signoff build/*.log
+	rm -rf build/stamps build/synth build/floorplan build/place build/cts build/route build/final build/views \
+	  build/libs build/equiv build/signoff build/*.log
+
+# MODELS
+# Murphi models of the feed protocol and the release pipeline. They run by
+# hand, outside CI, in about two and three minutes on four threads.
+MODELS := feed_protocol release_pipeline
+
+.PHONY: model
+model: $(MODELS:%=build/model/%.log)
+
+build/model/%: murphi/%.m
+	@mkdir -p $(@D)
+	rumur --quiet --threads $(THREADS) --pack-state off --output $@.c $<
+	cc -O2 -mcx16 -o $@ $@.c -lpthread
+
+build/model/%.log: build/model/%
+	@echo "model $*"
+	@$< > $@.run 2>&1 || { grep -E -m1 -A2 "error trace for|violated|not hit" $@.run; \
+	  echo "model $* failed, full trace in $@.run"; exit 1; }
+	@mv $@.run $@
+	@grep -E "states,|cover" $@

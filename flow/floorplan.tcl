@@ -67,18 +67,23 @@ proc master_size {master} {
   list [microns [$cell getWidth]] [microns [$cell getHeight]]
 }
 
-# Descriptor table along the south edge, flush east, turned so its pins face north.
+# Descriptor table standing one output column in from the east edge, pins
+# facing west to the slot manager and the release logic. The SRAM abstracts
+# block M1 to M4 over the whole outline, so a pin turned to face north or south
+# can only be reached through the blockage: every SRAM stands upright, with
+# its pins on a side edge, on the M4 tracks. Only the output packer's inputs
+# cross over it, on M6.
 set descriptor [macros_of fakeram7_2048x39]
-lassign [master_size fakeram7_2048x39] descriptor_depth descriptor_length
-set descriptor_x [expr {floor(($core_right - $descriptor_length) / 0.432) * 0.432}]
-place_macro -macro_name $descriptor -location [list $descriptor_x $core_bottom] -orientation R270 -exact
-set descriptor_top [expr {$core_bottom + $descriptor_depth}]
+lassign [master_size fakeram7_2048x39] descriptor_width descriptor_height
+set descriptor_x [expr {floor(($core_right - $output_column - $descriptor_width) / 0.432) * 0.432}]
+set descriptor_y [expr {ceil($core_bottom / 2.16) * 2.16}]
+place_macro -macro_name $descriptor -location [list $descriptor_x $descriptor_y] -orientation R0 -exact
 
 # Four banks at the north edge in two facing pairs, pins into each pair channel.
 set banks [macros_of fakeram_256x128]
 lassign [master_size fakeram_256x128] bank_width bank_height
 set bank_y [expr {floor(($core_top - $bank_height) / 2.16) * 2.16}]
-set banks_left [expr {$core_right - $output_column - 4 * $bank_width - 2 * $pair_channel - $pair_gap}]
+set banks_left [expr {$descriptor_x - 2 * $macro_halo - 4 * $bank_width - 2 * $pair_channel - $pair_gap}]
 set bank_x $banks_left
 foreach bank $banks orientation {MY R0 MY R0} step [list $pair_channel $pair_gap $pair_channel 0] {
   place_macro -macro_name $bank -location [list [snap $bank_x 0.432] $bank_y] -orientation $orientation -exact
@@ -134,21 +139,19 @@ set window_x [expr {floor(($banks_left - 2 * $macro_halo - $window_width) / 0.43
 set window_y [snap [expr {$core_bottom + ($core_height - $window_height) / 2}] 2.16]
 place_macro -macro_name $window -location [list $window_x $window_y] -orientation R0 -exact
 
-# Free list lying on top of the descriptor table, pins facing north.
+# Free list standing on the south edge between the slot manager and the
+# release logic, pins facing east.
 set free_list [macros_of fakeram7_256x32]
-lassign [master_size fakeram7_256x32] free_list_depth free_list_length
-set free_list_x [snap [expr {$core_left + $free_list_offset * $core_width - $free_list_length / 2}] 0.432]
-set free_list_y [expr {ceil(($descriptor_top + 2 * $macro_halo) / 2.16) * 2.16}]
-place_macro -macro_name $free_list -location [list $free_list_x $free_list_y] -orientation R270 -exact
+lassign [master_size fakeram7_256x32] free_list_width free_list_height
+set free_list_x [snap [expr {$core_left + $free_list_offset * $core_width - $free_list_width / 2}] 0.432]
+set free_list_y [expr {ceil($core_bottom / 2.16) * 2.16}]
+place_macro -macro_name $free_list -location [list $free_list_x $free_list_y] -orientation MY -exact
 
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} { $inst setPlacementStatus FIRM }
 }
 
 # Room
-if {$descriptor_x < $strip_right + 2 * $macro_halo} {
-  error "descriptor table reaches into the lane strip: core too narrow"
-}
 if {$window_x - $window_keepout < $strip_right + $tracker_column} {
   error "window RAM leaves less than $tracker_column um to the tracker"
 }
@@ -200,11 +203,10 @@ set middle [expr {$core_left + $core_width / 2}]
 place_pin -pin_name core_clk -layer $pin_layer_vertical -location [list [snap $middle 0.048] $die_top] -force_to_die_boundary
 place_pin -pin_name core_rst_n -layer $pin_layer_vertical -location [list [snap [expr {$middle + 1.0}] 0.048] $die_top] -force_to_die_boundary
 
-# Decoder port on the east edge above the descriptor table, register port and
-# half the scan pins at the north-west corner, the other half at the south-west corner.
+# Decoder port on the east edge, register port and half the scan pins at the
+# north-west corner, the other half at the south-west corner.
 set corner [expr {$pin_corner_share * $core_width}]
-set decoder_bottom [expr {$descriptor_top + $macro_halo}]
-set_io_pin_constraint -pin_names [get_ports dec_*] -region right:$decoder_bottom-$core_top
+set_io_pin_constraint -pin_names [get_ports dec_*] -region right:$core_bottom-$core_top
 set_io_pin_constraint -pin_names [get_ports mgmt_*] -region top:$corner-[expr {$middle - 2.0}]
 set north_scan {scan_clk scan_mode scan_en}
 set south_scan {}
@@ -219,6 +221,24 @@ place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 # TAPS
 tapcell -tapcell_master $tap_cell -endcap_master $tap_cell -distance $tap_distance \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# The legalizer refuses fixed cells under a placement blockage, so a tap that
+# lands under the window keep-out moves to the keep-out's west edge. The row
+# then has taps at most a keep-out width further apart, inside the 30 um rule.
+set keepout_left [expr {round(($keepout_right - $window_keepout) * $dbu)}]
+set keepout_right_dbu [expr {round($keepout_right * $dbu)}]
+set site_step [expr {round($site_width * $dbu)}]
+set row_start [expr {round($core_left * $dbu)}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $tap_cell} continue
+  set box [$inst getBBox]
+  if {[$box xMax] <= $keepout_left || [$box xMin] >= $keepout_right_dbu} continue
+  if {[$box yMax] <= round($window_y * $dbu) || [$box yMin] >= round(($window_y + $window_height) * $dbu)} continue
+  set x [expr {(($keepout_left - [$box dx] - $row_start) / $site_step) * $site_step + $row_start}]
+  $inst setPlacementStatus PLACED
+  $inst setLocation $x [$box yMin]
+  $inst setPlacementStatus FIRM
+}
 
 # POWER GRID
 source flow/grid.tcl

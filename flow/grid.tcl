@@ -21,13 +21,10 @@ add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# MACRO GRIDS
-# Upright macros have horizontal M4 supply pins that M5 straps cross. The
-# turned descriptor table and free list have vertical M4 pins, reached from the
-# M6 straps by via stacks.
-define_pdn_grid -name macros_upright -voltage_domains CORE -macro -orient {R0 R180 MX MY} -halo $macro_halo -default
-add_pdn_connect -grid macros_upright -layers {M4 M5}
-define_pdn_grid -name macros_turned -voltage_domains CORE -macro -orient {R90 R270 MXR90 MYR90} -halo $macro_halo -default
-add_pdn_connect -grid macros_turned -layers {M4 M6}
+# MACRO GRID
+# Every SRAM stands upright, with horizontal M4 supply pins that the M5
+# straps cross.
+define_pdn_grid -name macros -voltage_domains CORE -macro -orient {R0 R180 MX MY} -halo $macro_halo -default
+add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen

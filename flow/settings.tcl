@@ -21,13 +21,13 @@ set macro_halo 2.0                         ;# rows kept clear around every macro
 set window_keepout 8.0                     ;# in front of the window RAM's pins
 set window_keepout_density 30              ;# percent
 set tracker_column 20.0                    ;# least room between the lane strip and the window keep-out
-set pair_channel 12.0                      ;# write register and read mux of a bank pair
+set pair_channel 15.0                      ;# write register and read mux of a bank pair
 set pair_gap 8.0                           ;# between the two bank pairs
 set output_column 20.0                     ;# output packer along the east edge
 set free_list_offset 0.55                  ;# free list centre, as a share of the core width
 
 # LANE FENCES
-set lane_fence_density 0.60
+set lane_fence_density 0.35
 set lane_fence_min 20.0                    ;# least strip depth
 
 # PINS

@@ -19,6 +19,41 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# POWER
+# The block is fed as a flip-chip die would feed it: bumps on a 43.2 um grid
+# for each rail, on every other M9 strap of that rail, with the two rails
+# interleaved 21.6 um apart. Each bump is a 12 um pad, fed at three points
+# along its strap.
+[power]
+sources.VDD = [
+  ["M9", 5.68, 15.6], ["M9", 5.68, 21.6], ["M9", 5.68, 27.6], ["M9", 48.88, 15.6], ["M9", 48.88, 21.6], ["M9", 48.88, 27.6],
+  ["M9", 92.08, 15.6], ["M9", 92.08, 21.6], ["M9", 92.08, 27.6], ["M9", 135.28, 15.6], ["M9", 135.28, 21.6], ["M9", 135.28, 27.6],
+  ["M9", 178.48, 15.6], ["M9", 178.48, 21.6], ["M9", 178.48, 27.6], ["M9", 221.68, 15.6], ["M9", 221.68, 21.6], ["M9", 221.68, 27.6],
+  ["M9", 5.68, 58.8], ["M9", 5.68, 64.8], ["M9", 5.68, 70.8], ["M9", 48.88, 58.8], ["M9", 48.88, 64.8], ["M9", 48.88, 70.8],
+  ["M9", 92.08, 58.8], ["M9", 92.08, 64.8], ["M9", 92.08, 70.8], ["M9", 135.28, 58.8], ["M9", 135.28, 64.8], ["M9", 135.28, 70.8],
+  ["M9", 178.48, 58.8], ["M9", 178.48, 64.8], ["M9", 178.48, 70.8], ["M9", 221.68, 58.8], ["M9", 221.68, 64.8], ["M9", 221.68, 70.8],
+  ["M9", 5.68, 102.0], ["M9", 5.68, 108.0], ["M9", 5.68, 114.0], ["M9", 48.88, 102.0], ["M9", 48.88, 108.0], ["M9", 48.88, 114.0],
+  ["M9", 92.08, 102.0], ["M9", 92.08, 108.0], ["M9", 92.08, 114.0], ["M9", 135.28, 102.0], ["M9", 135.28, 108.0], ["M9", 135.28, 114.0],
+  ["M9", 178.48, 102.0], ["M9", 178.48, 108.0], ["M9", 178.48, 114.0], ["M9", 221.68, 102.0], ["M9", 221.68, 108.0], ["M9", 221.68, 114.0],
+  ["M9", 5.68, 145.2], ["M9", 5.68, 151.2], ["M9", 5.68, 157.2], ["M9", 48.88, 145.2], ["M9", 48.88, 151.2], ["M9", 48.88, 157.2],
+  ["M9", 92.08, 145.2], ["M9", 92.08, 151.2], ["M9", 92.08, 157.2], ["M9", 135.28, 145.2], ["M9", 135.28, 151.2], ["M9", 135.28, 157.2],
+  ["M9", 178.48, 145.2], ["M9", 178.48, 151.2], ["M9", 178.48, 157.2], ["M9", 221.68, 145.2], ["M9", 221.68, 151.2], ["M9", 221.68, 157.2],
+]
+sources.VSS = [
+  ["M9", 24.68, 15.6], ["M9", 24.68, 21.6], ["M9", 24.68, 27.6], ["M9", 67.88, 15.6], ["M9", 67.88, 21.6], ["M9", 67.88, 27.6],
+  ["M9", 111.08, 15.6], ["M9", 111.08, 21.6], ["M9", 111.08, 27.6], ["M9", 154.28, 15.6], ["M9", 154.28, 21.6], ["M9", 154.28, 27.6],
+  ["M9", 197.48, 15.6], ["M9", 197.48, 21.6], ["M9", 197.48, 27.6], ["M9", 240.68, 15.6], ["M9", 240.68, 21.6], ["M9", 240.68, 27.6],
+  ["M9", 24.68, 58.8], ["M9", 24.68, 64.8], ["M9", 24.68, 70.8], ["M9", 67.88, 58.8], ["M9", 67.88, 64.8], ["M9", 67.88, 70.8],
+  ["M9", 111.08, 58.8], ["M9", 111.08, 64.8], ["M9", 111.08, 70.8], ["M9", 154.28, 58.8], ["M9", 154.28, 64.8], ["M9", 154.28, 70.8],
+  ["M9", 197.48, 58.8], ["M9", 197.48, 64.8], ["M9", 197.48, 70.8], ["M9", 240.68, 58.8], ["M9", 240.68, 64.8], ["M9", 240.68, 70.8],
+  ["M9", 24.68, 102.0], ["M9", 24.68, 108.0], ["M9", 24.68, 114.0], ["M9", 67.88, 102.0], ["M9", 67.88, 108.0], ["M9", 67.88, 114.0],
+  ["M9", 111.08, 102.0], ["M9", 111.08, 108.0], ["M9", 111.08, 114.0], ["M9", 154.28, 102.0], ["M9", 154.28, 108.0], ["M9", 154.28, 114.0],
+  ["M9", 197.48, 102.0], ["M9", 197.48, 108.0], ["M9", 197.48, 114.0], ["M9", 240.68, 102.0], ["M9", 240.68, 108.0], ["M9", 240.68, 114.0],
+  ["M9", 24.68, 145.2], ["M9", 24.68, 151.2], ["M9", 24.68, 157.2], ["M9", 67.88, 145.2], ["M9", 67.88, 151.2], ["M9", 67.88, 157.2],
+  ["M9", 111.08, 145.2], ["M9", 111.08, 151.2], ["M9", 111.08, 157.2], ["M9", 154.28, 145.2], ["M9", 154.28, 151.2], ["M9", 154.28, 157.2],
+  ["M9", 197.48, 145.2], ["M9", 197.48, 151.2], ["M9", 197.48, 157.2], ["M9", 240.68, 145.2], ["M9", 240.68, 151.2], ["M9", 240.68, 157.2],
+]
+
 # MACROS
 [[macro]]
 name = "fakeram7_64x256"

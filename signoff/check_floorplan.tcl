@@ -84,10 +84,10 @@ proc macros_of {master} {
   lmap name [lsort -dictionary $names] { $::block findInst $name }
 }
 set expected {
-  fakeram7_2048x39 {{R270 north}}
+  fakeram7_2048x39 {{R0 west}}
   fakeram_256x128 {{MY east} {R0 west} {MY east} {R0 west}}
   fakeram7_64x256 {{R0 west}}
-  fakeram7_256x32 {{R270 north}}
+  fakeram7_256x32 {{MY east}}
 }
 foreach {master wanted} $expected {
   set found [macros_of $master]
@@ -100,7 +100,9 @@ foreach {master wanted} $expected {
   }
 }
 set descriptor [lindex [macros_of fakeram7_2048x39] 0]
-judge [expr {[[$descriptor getBBox] yMin] == [$core yMin]}] "descriptor table on the south edge"
+set east_gap [expr {[$core xMax] - [[$descriptor getBBox] xMax]}]
+judge [expr {abs($east_gap - round($output_column * $dbu)) <= round(0.432 * $dbu)}] \
+  "descriptor table one output column from the east edge"
 foreach bank [macros_of fakeram_256x128] {
   judge [expr {[$core yMax] - [[$bank getBBox] yMax] < 2.16 * $dbu}] "[$bank getName] on the north edge"
 }

@@ -1,0 +1,247 @@
+source flow/settings.tcl
+set threads 8
+source flow/corners.tcl
+read_db build/place/$design.odb
+read_sdc constraints/func.sdc
+source $platform/setRC.tcl
+set_dont_use $dont_use
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+
+# PORT BUFFERS
+# Every port that switches in some mode gets a buffer of its own. The scan
+# ports, which the functional mode holds constant, are left out by the command
+# and get theirs one by one, kept from later repair.
+buffer_ports -inputs -outputs
+foreach port [get_ports {scan_mode scan_en scan_clk scan_in* scan_out*}] {
+  set net [[$block findBTerm [get_full_name $port]] getNet]
+  set cells [lmap iterm [$net getITerms] { [[$iterm getInst] getMaster] getName }]
+  if {[llength $cells] == 1 && [string match BUF* [lindex $cells 0]]} continue
+  set name [regsub -all {[][]} [get_full_name $port] _]
+  set_dont_touch [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets -of_objects $port] \
+    -buffer_name ${name}_port -net_name ${name}_port]
+}
+
+# CLOCK ROOTS
+# Each domain's clock mux stands at its clock pin behind the pin's own buffer,
+# and the wires from the pin to the mux are kept as they are, so every tree
+# starts at the edge. A lane's mux and pin buffer join the lane's fence.
+set roots {core_clk mgmt_clk lane0_clk lane1_clk lane2_clk lane3_clk}
+foreach port $roots {
+  set pin [[$block findBTerm $port] getBBox]
+  set mux [[lindex [[[$block findBTerm $port] getNet] getITerms] 0] getInst]
+  set x [expr {max([$core xMin], min([$pin xMin], [$core xMax] - [[$mux getMaster] getWidth]))}]
+  set y [expr {max([$core yMin], min([$pin yMin], [$core yMax] - [[$mux getMaster] getHeight]))}]
+  $mux setLocation $x $y
+  set buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -net [get_nets $port] \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name ${port}_input -net_name ${port}_buffered]
+  if {[regexp {^lane(\d)_clk$} $port -> lane]} {
+    [$block findGroup lane${lane}_receiver] addInst $mux
+    [$block findGroup lane${lane}_receiver] addInst [$block findInst [get_full_name $buffer]]
+  }
+  dict set clock_mux $port $mux
+  set_dont_touch [get_nets -of_objects [get_pins -of_objects $buffer]]
+}
+
+# LANE FENCES
+source flow/lane_fences.tcl
+join_lane_fences
+
+# CLOCK GATES
+# The RTL's clock gates are the library's weakest, and every gated branch
+# then needs more levels below its gate than the free branches have. A
+# stronger gate of the same function shortens those branches, and so the
+# whole tree that is balanced to them.
+set strong_gate [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R"} {
+    $inst swapMaster $strong_gate
+  }
+}
+detailed_placement
+
+# LANE CAPTURE BRANCHES
+# The 73 capture flops of a lane hang from two buffers right behind the mux,
+# one for each half of the band, with no gate and no tree between. The rest
+# of the lane (FIFO storage behind its entry gates, pointers, synchronizers)
+# gets its tree below a third buffer. The mux net and the capture branches
+# are kept out of the tree build, so the storage tree is not balanced against
+# the capture flops and they keep the short insertion.
+proc cell_y {pin} {
+  lindex [[$::block findInst [get_full_name [get_property $pin instance]]] getLocation] 1
+}
+foreach lane {0 1 2 3} {
+  set mux [dict get $clock_mux lane${lane}_clk]
+  lassign [$mux getLocation] mux_x mux_y
+  set lane_net [[$mux getFirstOutput] getNet]
+  set group [$block findGroup lane${lane}_receiver]
+
+  set capture [lsort -integer -index 1 [lmap pin [get_pins [format {g_lane\[%d\].u_rx.capture_*/CLK} $lane]] {
+    list $pin [cell_y $pin]
+  }]]
+  set half [expr {[llength $capture] / 2}]
+  foreach part [list [lrange $capture 0 $half-1] [lrange $capture $half end]] side {south north} {
+    set rows [lmap entry $part { lindex $entry 1 }]
+    set middle [expr {[tcl::mathop::+ {*}$rows] / [llength $rows] / double($dbu)}]
+    set buffer [insert_buffer -buffer_cell BUFx16f_ASAP7_75t_SL -load_pins [lmap entry $part { lindex $entry 0 }] \
+      -location [list [expr {$mux_x / double($dbu) + 3.0}] $middle] \
+      -buffer_name lane${lane}_capture_${side} -net_name lane${lane}_capture_${side}]
+    $group addInst [$block findInst [get_full_name $buffer]]
+    set_dont_touch $buffer
+    set_dont_touch [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]
+  }
+
+  set storage_loads {}
+  foreach pin [get_pins -of_objects [get_nets [$lane_net getName]] -filter "direction == input"] {
+    if {![string match lane${lane}_capture_* [get_full_name [get_property $pin instance]]]} {
+      lappend storage_loads $pin
+    }
+  }
+  set buffer [insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -load_pins $storage_loads \
+    -location [list [expr {$mux_x / double($dbu) + 3.0}] [expr {$mux_y / double($dbu)}]] \
+    -buffer_name lane${lane}_storage -net_name lane${lane}_storage]
+  $group addInst [$block findInst [get_full_name $buffer]]
+  set_dont_touch $buffer
+  set_dont_touch [get_nets [$lane_net getName]]
+}
+detailed_placement
+
+# CLOCK TREE
+# Clock wires are estimated on M5, where the trunks are routed. The core
+# tree's gated branches run eight to ten levels deep, and with LVT buffers its
+# mean insertion came to 372 ps against the 350 ps budget, so the trees are
+# built of SLVT buffers. SRAM clock pins stay on their enable gates, which the
+# tree balances with the flops.
+set_wire_rc -clock -layer M5
+clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_SL -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
+  -max_skew 70
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# MANAGEMENT TREE
+# In shift mode every domain runs on the scan clock, and the management
+# registers, whose tree is short, would launch into the core's registers far
+# ahead of the core's capture edge. Buffers at the management root bring its
+# mean arrival to within 20 ps of the core's. The register port's own budgets
+# are 4.5 ns, and its crossings are bounded without clock latency.
+proc mean_arrival {pins} {
+  set times [lmap pin $pins { get_property $pin arrival_max_rise }]
+  expr {[tcl::mathop::+ {*}$times] / [llength $times]}
+}
+set core_pins [lmap pin [all_registers -clock core_clk -clock_pins] {
+  expr {[string match fakeram* [get_property [get_property $pin instance] ref_name]] ? [continue] : $pin}
+}]
+set management_pins [all_registers -clock mgmt_clk -clock_pins]
+set core_mean [mean_arrival $core_pins]
+set management_net [[[dict get $clock_mux mgmt_clk] getFirstOutput] getNet]
+lassign [[dict get $clock_mux mgmt_clk] getLocation] x y
+set delays {}
+while {[llength $delays] < 30 && [mean_arrival $management_pins] < $core_mean - 20.0} {
+  lappend delays [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets [$management_net getName]] \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) - 0.27}]] \
+    -buffer_name mgmt_clk_delay -net_name mgmt_clk_delayed]
+  estimate_parasitics -placement
+}
+foreach buffer $delays {
+  set_dont_touch $buffer
+}
+puts [format "management tree: %d buffers, mean %.1f ps against the core's %.1f ps" \
+  [llength $delays] [mean_arrival $management_pins] $core_mean]
+
+# SRAM CLOCKS
+# The SRAMs ask 50 ps of hold at their inputs, which are written from
+# registers close by, and give their read data 218 ps after the clock. Each
+# SRAM, or the gate in front of it, is therefore hung higher up the tree,
+# where the clock arrives 80 ps ahead of the mean of the registers. A buffer
+# left without a load is removed.
+proc parent_net {net} {
+  set driver [$net getFirstOutput]
+  if {![string match BUF* [[[$driver getInst] getMaster] getName]]} { return NULL }
+  foreach iterm [[$driver getInst] getITerms] {
+    if {[$iterm isInputSignal]} { return [$iterm getNet] }
+  }
+  return NULL
+}
+proc net_arrival {net} {
+  set driver [$net getFirstOutput]
+  get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise
+}
+set sram_target [expr {[mean_arrival $core_pins] - 80.0}]
+set srams [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }]
+foreach inst $srams {
+  set pin [$inst findITerm clk]
+  set steps 0
+  while {[net_arrival [$pin getNet]] > $sram_target} {
+    set net [$pin getNet]
+    set driver [[$net getFirstOutput] getInst]
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      set pin [$driver findITerm CLK]
+      continue
+    }
+    set parent [parent_net $net]
+    if {$parent eq "NULL"} break
+    $pin disconnect
+    $pin connect $parent
+    incr steps
+    if {[llength [$net getITerms]] == 1} {
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+    }
+  }
+  puts [format "sram clock: %s up %d buffers, clock at %.1f ps against %.1f" \
+    [$inst getName] $steps [net_arrival [$pin getNet]] $sram_target]
+}
+
+# PORT BUDGETS
+# The SDC is read again with the tree built, so port delays count from the
+# mean clock arrival of the registers.
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# TREE REPORT
+proc report_insertion {label pins} {
+  set times [lsort -real [lmap pin $pins { get_property $pin arrival_max_rise }]]
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  puts [format "insertion %-16s %5d pins  min %5.1f  mean %5.1f  max %5.1f  spread %5.1f" \
+    $label [llength $times] [lindex $times 0] $mean [lindex $times end] [expr {[lindex $times end] - [lindex $times 0]}]]
+}
+report_insertion core_clk $core_pins
+foreach clock {lane0_clk lane1_clk lane2_clk lane3_clk mgmt_clk} {
+  report_insertion $clock [all_registers -clock $clock -clock_pins]
+}
+foreach lane {0 1 2 3} {
+  report_insertion lane${lane}_capture [get_pins [format {g_lane\[%d\].u_rx.capture_*/CLK} $lane]]
+}
+report_clock_skew -corner slow -digits 1
+report_clock_skew -hold -corner fast -digits 1
+
+# TIMING REPAIR
+# Setup is repaired at the slow corner and hold at the fast one. Hold is
+# repaired with scan_en free, so the shift paths from each flop to the next
+# scan input are padded too.
+repair_timing -setup -setup_margin 10
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 5
+set_case_analysis 0 [get_ports scan_en]
+join_lane_fences
+detailed_placement
+check_placement -verbose
+
+# TIMING
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -group_path_count 3 -digits 1
+report_design_area
+
+# SAVE
+write_db build/cts/$design.odb
+write_def build/cts/$design.def

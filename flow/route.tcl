@@ -1,0 +1,57 @@
+source flow/settings.tcl
+set threads 8
+source flow/corners.tcl
+read_db build/cts/$design.odb
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set_dont_use $dont_use
+
+# GLOBAL ROUTE
+# Signals route on M2 to M7 and clock trunks on M5 to M7. M8 and M9 carry
+# only the supply straps.
+set_routing_layers -signal $signal_layers -clock M5-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -congestion_report_file build/route/congestion.rpt -verbose
+
+# REPAIR ON GLOBAL ROUTES
+# Slew is repaired with the scan ports free, so the scan enable and scan mode
+# trees are held to the limits too, and with a margin for the extracted wires.
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+global_route -start_incremental
+set scan_ports [get_ports {scan_mode scan_en scan_clk scan_in*}]
+unset_case_analysis $scan_ports
+repair_design -slew_margin 10
+set_case_analysis 0 $scan_ports
+repair_timing -setup -setup_margin 5
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 5
+set_case_analysis 0 [get_ports scan_en]
+source flow/lane_fences.tcl
+join_lane_fences
+detailed_placement
+global_route -end_incremental -congestion_report_file build/route/congestion_repaired.rpt
+
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1
+
+# DETAILED ROUTE
+# The router stops after ninety minutes, with markers left, rather than running
+# on where it no longer converges.
+detailed_route -output_drc build/route/drc.rpt -droute_end_iter 64 -droute_time_limit 5400 -verbose 1
+
+# ANTENNAS
+# The ASAP7 technology LEF states no antenna rules, so the check finds
+# nothing there. It stays so that a kit with rules stops here.
+check_antennas -report_file build/route/antenna.rpt
+
+# SAVE
+write_db build/route/$design.odb
+write_def build/route/$design.def
