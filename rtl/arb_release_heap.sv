@@ -26,20 +26,24 @@ module arb_release_heap import arb_pkg::*; import arb_store_pkg::*; (
   endfunction
 
   // ARRIVALS
-  // A channel arrives when its ring head becomes releasable, at most two in a cycle. They
-  // wait in a short queue; one a cycle is compared with the list in the next cycle and
-  // placed in the cycle after. New heads are held back by the slot manager while the queue
-  // has fewer than three free places, so it never overflows.
+  // A channel arrives when its ring head becomes releasable, at most two in a cycle. While
+  // the queue is empty the first of them goes straight to the compare stage; the others
+  // wait here and go one a cycle. New heads are held back by the slot manager while the
+  // queue has fewer than three free places, so it never overflows.
   localparam int ARRIVALS = 6;
 
   ready_t [ARRIVALS-1:0]      arrival;
   logic [$clog2(ARRIVALS+1)-1:0] arrival_count;
   logic                       arrival_take;
+  logic                       arrival_direct;
+  ready_t                     arrival_first;
   logic [1:0]                 arrival_adds;
 
-  assign arrival_take = arrival_count != '0;
-  assign arrival_adds = 2'(head_ready.valid) + 2'(head_ended.valid);
-  assign room         = arrival_count <= $bits(arrival_count)'(ARRIVALS - 3);
+  assign arrival_take   = arrival_count != '0;
+  assign arrival_direct = arrival_count == '0 && (head_ready.valid || head_ended.valid);
+  assign arrival_first  = head_ready.valid ? head_ready : head_ended;
+  assign arrival_adds   = 2'(head_ready.valid) + 2'(head_ended.valid) - 2'(arrival_direct);
+  assign room           = arrival_count <= $bits(arrival_count)'(ARRIVALS - 3);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -52,10 +56,13 @@ module arb_release_heap import arb_pkg::*; import arb_store_pkg::*; (
       if (arrival_take && i + 1 < ARRIVALS) begin
         arrival[i] <= arrival[i + 1];
       end
-      if (head_ready.valid && i == kept) begin
+      if (head_ready.valid && !arrival_direct && i == kept) begin
         arrival[i] <= head_ready;
       end
-      if (head_ended.valid && i == kept + 32'(head_ready.valid)) begin
+      if (head_ended.valid && head_ready.valid && arrival_direct && i == 0) begin
+        arrival[i] <= head_ended;
+      end
+      if (head_ended.valid && !arrival_direct && i == kept + 32'(head_ready.valid)) begin
         arrival[i] <= head_ended;
       end
     end
@@ -74,11 +81,11 @@ module arb_release_heap import arb_pkg::*; import arb_store_pkg::*; (
       compare_valid <= 1'b0;
       place_valid   <= 1'b0;
     end else begin
-      compare_valid <= arrival_take;
+      compare_valid <= arrival_take || arrival_direct;
       place_valid   <= compare_valid;
     end
-    compare_channel <= arrival[0].channel;
-    compare_stamp   <= arrival[0].stamp;
+    compare_channel <= arrival_take ? arrival[0].channel : arrival_first.channel;
+    compare_stamp   <= arrival_take ? arrival[0].stamp : arrival_first.stamp;
     place_channel   <= compare_channel;
     place_stamp     <= compare_stamp;
   end
@@ -100,7 +107,10 @@ module arb_release_heap import arb_pkg::*; import arb_store_pkg::*; (
   logic                              after_placed;
   logic                              list_change;
 
-  assign front_valid   = list_valid[0];
+  // A head in the place stage that goes ahead of the front holds the pop for one cycle.
+  // Without it a channel that re-enters right behind its own release would lose its turn
+  // to the younger head now at the front.
+  assign front_valid   = list_valid[0] && !(place_valid && !list_after[0]);
   assign front_channel = list_channel[0];
   assign busy          = list_valid[0] || place_valid || compare_valid || arrival_count != '0;
 
