@@ -12,10 +12,20 @@ Run    What                          Stage        WNS       TNS     Hold       O
 1      First synthesis, 64 channels  synthesis    n/a       n/a     n/a        n/a       n/a   86,524 / 13,010
 2      Synthesis, 48 channels        synthesis    n/a       n/a     n/a        n/a       n/a   81,578 / 12,330
 3      Placement, 48 channels        detailed     +9.5      0       not run    n/a       n/a   92,629 placed
+4      Turned descriptor table       detailed rt  n/a       n/a     n/a        n/a       361   stopped
+5      First routed layout           final        +44.8     0       +6.9 func  3,296     0 rt  97,673 / 15,310
 =====  ============================  ===========  ========  ======  =========  ========  ====  =================
+
+Run 5's hold figure is the worst of func at the three corners; shift mode
+misses hold by up to 91 ps and reset removal by up to 100 ps (see
+``routing.rst``). Overflow is global routing's, which detailed routing
+then cleared; DRC is the router's own check (``rt``), the kit deck's
+markers are in the record.
 
 Records
 -------
 
 * ``first_synthesis.rst``: runs 1 and 2, the cell count and the channel count.
 * ``placement.rst``: run 3, the placed design and its picture ``placed.png``.
+* ``routing.rst``: runs 4 and 5, the back end to GDS, the first whole
+  sign-off run and the picture ``routed.png``.
