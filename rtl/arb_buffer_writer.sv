@@ -80,6 +80,17 @@ module arb_buffer_writer import arb_pkg::*; import arb_store_pkg::*; (
     logic [BLOCK_W-1:0] link_block;
   } slot_t;
 
+  // UNIT CLOCK
+  logic unit_wake;
+  logic clk_unit;
+
+  arb_clock_gate u_unit_gate (
+    .clk        (clk),
+    .enable     (unit_wake),
+    .test_enable(test_enable),
+    .clk_gated  (clk_unit)
+  );
+
   // LANE INPUT REGISTERS
   logic [LANES-1:0] in_valid;
   line_t            in_line [LANES];
@@ -89,7 +100,7 @@ module arb_buffer_writer import arb_pkg::*; import arb_store_pkg::*; (
   assign line_ready = ~in_valid;
   assign capture    = line_valid & line_ready;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_unit) begin
     if (!rst_n) begin
       in_valid <= '0;
     end else begin
@@ -180,7 +191,7 @@ module arb_buffer_writer import arb_pkg::*; import arb_store_pkg::*; (
     alloc_take = |(bank_grant & bank_opens);
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_unit) begin
     if (!rst_n) begin
       pointer <= '0;
       favour  <= '0;
@@ -214,7 +225,7 @@ module arb_buffer_writer import arb_pkg::*; import arb_store_pkg::*; (
   slot_t [BANKS-1:0]       slot;
   logic [BANKS-1:0][127:0] slot_data;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_unit) begin
     if (!rst_n) begin
       slot <= '0;
     end else begin
@@ -318,7 +329,7 @@ module arb_buffer_writer import arb_pkg::*; import arb_store_pkg::*; (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_unit) begin
     if (!rst_n) begin
       end_pointer <= '0;
     end else if (end_found) begin
@@ -370,7 +381,7 @@ module arb_buffer_writer import arb_pkg::*; import arb_store_pkg::*; (
   end
 
   // LOSS REPORT
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_unit) begin
     if (!rst_n) begin
       loss_valid <= 1'b0;
     end else begin
@@ -384,7 +395,7 @@ module arb_buffer_writer import arb_pkg::*; import arb_store_pkg::*; (
   end
 
   // RECORD UPDATE
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_unit) begin
     if (!rst_n) begin
       for (int lane = 0; lane < LANES; lane++) begin
         current[lane].valid <= 1'b0;
@@ -474,6 +485,19 @@ module arb_buffer_writer import arb_pkg::*; import arb_store_pkg::*; (
       waiting_run[lane]           = waiting[lane].run;
     end
   end
+
+  // UNIT ACTIVITY
+  // A line, an accepted packet or a lane record keeps the writer clocked. The bank write
+  // registers and the loss pulse need one more cycle to clear.
+  logic [LANES-1:0] lane_busy;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_busy[lane] = line_valid[lane] || in_valid[lane] || current[lane].valid;
+    end
+  end
+
+  assign unit_wake = !rst_n || |lane_busy || accepted.valid || |bank_writing || loss_valid;
 
   // CHECKS
   always_ff @(posedge clk) begin

@@ -53,6 +53,17 @@ module arb_free_list import arb_pkg::*; import arb_store_pkg::*; (
   // block a cycle into a short queue that the verdicts and the writer take from, so neither
   // taking nor freeing a block costs a RAM access.
 
+  // UNIT CLOCK
+  logic unit_wake;
+  logic clk_unit;
+
+  arb_clock_gate u_unit_gate (
+    .clk        (clk),
+    .enable     (unit_wake),
+    .test_enable(test_enable),
+    .clk_gated  (clk_unit)
+  );
+
   // FREE BITMAP AND ALLOCATION QUEUE
   logic [BLOCKS-1:0]                        free_map;
   logic [QUEUE_DEPTH-1:0][BLOCK_W-1:0]      queue_block;
@@ -99,7 +110,7 @@ module arb_free_list import arb_pkg::*; import arb_store_pkg::*; (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_unit) begin
     if (!rst_n) begin
       candidate_valid <= 1'b0;
     end else begin
@@ -124,7 +135,7 @@ module arb_free_list import arb_pkg::*; import arb_store_pkg::*; (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_unit) begin
     if (!rst_n) begin
       free_map    <= '1;
       queue_count <= '0;
@@ -142,7 +153,7 @@ module arb_free_list import arb_pkg::*; import arb_store_pkg::*; (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_unit) begin
     if (!rst_n) begin
       store_ready <= 1'b0;
     end else if (queue_count == $bits(queue_count)'(QUEUE_DEPTH)) begin
@@ -177,20 +188,28 @@ module arb_free_list import arb_pkg::*; import arb_store_pkg::*; (
     early_next      = early_blocks + (head_take && head_early ? RESERVE : '0) - early_returned;
   end
 
+  always_ff @(posedge clk_unit) begin
+    if (!rst_n) begin
+      unreserved     <= RESERVE_W'(BLOCKS);
+      early_blocks   <= '0;
+      returned       <= '0;
+      early_returned <= '0;
+    end else begin
+      unreserved     <= RESERVE_W'(unreserved_next);
+      early_blocks   <= early_next;
+      returned       <= RESERVE_W'(freed_count) + (end_event.valid ? unused : '0);
+      early_returned <= RESERVE_W'(early_freed) + (end_event.valid && end_early ? unused : '0);
+    end
+  end
+
+  // The space flags stay on the free clock, because the early table's room can change
+  // while this unit is idle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      unreserved       <= RESERVE_W'(BLOCKS);
-      early_blocks     <= '0;
-      returned         <= '0;
-      early_returned   <= '0;
       inorder_space_ok <= 1'b0;
       early_space_ok   <= 1'b0;
       free_blocks      <= '0;
     end else begin
-      unreserved       <= RESERVE_W'(unreserved_next);
-      early_blocks     <= early_next;
-      returned         <= RESERVE_W'(freed_count) + (end_event.valid ? unused : '0);
-      early_returned   <= RESERVE_W'(early_freed) + (end_event.valid && end_early ? unused : '0);
       inorder_space_ok <= unreserved_next >= (RESERVE_W + 1)'(RESERVE);
       early_space_ok   <= unreserved_next >= (RESERVE_W + 1)'(RESERVE)
                           && early_next + RESERVE <= RESERVE_W'(EARLY_BLOCKS) && early_room_next;
@@ -216,7 +235,7 @@ module arb_free_list import arb_pkg::*; import arb_store_pkg::*; (
   assign walker_free       = walker_grant || (walker_active && !walker_wait && walker_at_last);
   assign walker_free_block = walker_current;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_unit) begin
     if (!rst_n) begin
       walker_active <= 1'b0;
       walker_wait   <= 1'b0;
@@ -266,7 +285,7 @@ module arb_free_list import arb_pkg::*; import arb_store_pkg::*; (
     .rdata      (ram_rdata)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_unit) begin
     if (!rst_n) begin
       read_owner <= '0;
     end else begin
@@ -278,6 +297,13 @@ module arb_free_list import arb_pkg::*; import arb_store_pkg::*; (
   assign reader_data_valid = read_owner[0];
   assign fetch_data_valid  = read_owner[1];
   assign walker_data_valid = read_owner[2];
+
+  // UNIT ACTIVITY
+  // The list is still once its queue is full and no block is taken, freed or returned. The
+  // search then only swaps between the halves of the map, so stopping it loses nothing.
+  assign unit_wake = !rst_n || !store_ready || queue_count != $bits(queue_count)'(QUEUE_DEPTH) || head_take
+                     || alloc_take || end_event.valid || |release_free || walker_active || returned != '0
+                     || reader_read || fetch_read || read_owner != '0;
 
   // CHECKS
   always_ff @(posedge clk) begin

@@ -122,6 +122,17 @@ module arb_slot_manager import arb_pkg::*; import arb_store_pkg::*; (
     end
   end
 
+  // UNIT CLOCK
+  logic          unit_wake;
+  logic          clk_unit;
+
+  arb_clock_gate u_unit_gate (
+    .clk        (clk),
+    .enable     (unit_wake),
+    .test_enable(test_enable),
+    .clk_gated  (clk_unit)
+  );
+
   // VERDICT STAGE
   logic          take_inorder;
   logic          take_early;
@@ -153,7 +164,7 @@ module arb_slot_manager import arb_pkg::*; import arb_store_pkg::*; (
   assign cut_lane  = verdict.lane;
   assign cut_head  = head_block;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_unit) begin
     if (!rst_n) begin
       stage.valid <= 1'b0;
     end else begin
@@ -207,7 +218,7 @@ module arb_slot_manager import arb_pkg::*; import arb_store_pkg::*; (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_unit) begin
     if (!rst_n) begin
       lookup_hit <= '0;
     end else begin
@@ -238,7 +249,7 @@ module arb_slot_manager import arb_pkg::*; import arb_store_pkg::*; (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_unit) begin
     if (!rst_n) begin
       early_valid <= '0;
     end else begin
@@ -294,7 +305,7 @@ module arb_slot_manager import arb_pkg::*; import arb_store_pkg::*; (
 
   assign early_room_next = early_count_next < (EARLY_W + 1)'(EARLY_SLOTS);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_unit) begin
     if (!rst_n) begin
       early_count <= '0;
     end else begin
@@ -325,7 +336,7 @@ module arb_slot_manager import arb_pkg::*; import arb_store_pkg::*; (
   assign chain_valid = next_valid[capture_head];
   assign chain_head  = next_head[capture_head];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_unit) begin
     if (!rst_n) begin
       next_valid <= '0;
     end else begin
@@ -351,7 +362,7 @@ module arb_slot_manager import arb_pkg::*; import arb_store_pkg::*; (
     next_head[stage.chain_tail] <= stage.head;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_unit) begin
     if (stage.valid && stage.queued_in != QUEUE_EARLY && !stage.marker) begin
       chain_tail[stage.channel] <= stage.head;
     end
@@ -399,7 +410,7 @@ module arb_slot_manager import arb_pkg::*; import arb_store_pkg::*; (
     .rdata      (desc_rdata)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_unit) begin
     if (!rst_n) begin
       refill_landing <= 1'b0;
     end else begin
@@ -509,7 +520,7 @@ module arb_slot_manager import arb_pkg::*; import arb_store_pkg::*; (
   end
 
   // RING UPDATE
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_unit) begin
     if (!rst_n) begin
       advancing <= 1'b0;
     end else begin
@@ -518,7 +529,7 @@ module arb_slot_manager import arb_pkg::*; import arb_store_pkg::*; (
     advancing_channel <= advance_channel;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_unit) begin
     if (!rst_n) begin
       ring_count     <= '0;
       ring_head      <= '0;
@@ -556,7 +567,7 @@ module arb_slot_manager import arb_pkg::*; import arb_store_pkg::*; (
   // RING SPACE
   // A marker never takes the last slot, so a full ring always ends in a packet that a chain
   // can hang from.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_unit) begin
     if (!rst_n) begin
       ring_full <= '0;
     end else begin
@@ -566,6 +577,12 @@ module arb_slot_manager import arb_pkg::*; import arb_store_pkg::*; (
       end
     end
   end
+
+  // UNIT ACTIVITY
+  // Ring, early and chain state moves only on a verdict, a sequencer step or a ring refill.
+  // The stage, advance, refill and lookup flags keep the clock for the cycle that clears them.
+  assign unit_wake = !rst_n || verdict_valid || stage.valid || advance_valid || advancing || |refill_pending
+                     || refill_landing || capture_valid || run_remove || lookup_valid || |lookup_hit;
 
   // CHECKS
   always_ff @(posedge clk) begin
