@@ -270,12 +270,10 @@ class arb_ref_model;
   function verdict_e abort(arb_packet packet);
     int        c = packet.channel;
     bit [31:0] offset;
-    // A packet that was being dropped just stops, and whether that counts as an abort is left open.
+    count(CNT_ABORT + packet.lane);
     if (packet.state != arb_packet::STATE_WRITING) begin
-      allow(CNT_ABORT + packet.lane);
       return verdict_e'(packet.verdict);
     end
-    count(CNT_ABORT + packet.lane);
     if (!packet.early) begin
       truncate(packet);
       return V_PASSED;
@@ -302,10 +300,6 @@ class arb_ref_model;
       return V_REFUSED;
     end
     if (!synced[c] || seen[c] == 0) begin
-      // Whether an empty-window jump counts its messages as skipped is left open.
-      if (synced[c] && $signed(value - base[c]) > 0) begin
-        allow(CNT_SKIPPED_MSGS, value - base[c]);
-      end
       synced[c] = 1;
       base[c]   = value;
       seen[c]   = 0;

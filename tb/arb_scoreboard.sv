@@ -17,14 +17,13 @@ class arb_scoreboard;
   bit [3:0]  sent_lanes[bit [55:0]];
 
   // CHECKING MODES
-  bit strict = 1;                       // lane of the accepted copy and verdict order as the model has them
+  bit strict = 1;                       // lane of the copy taken must match the model
 
   // ASSEMBLY
   bit          in_packet = 0;
   logic [63:0] beats[$];
   int          packet_lane = 0;
   realtime     packet_start;
-  realtime     last_start;
 
   // RESULTS
   int       errors = 0;
@@ -88,7 +87,6 @@ class arb_scoreboard;
       beats.delete();
       packet_lane  = lane;
       packet_start = now;
-      last_start   = now;
     end else if (!in_packet) begin
       fail("beat outside a packet");
       return;
@@ -105,6 +103,7 @@ class arb_scoreboard;
   function void finish(logic [2:0] empty, logic error);
     logic [63:0] header = beats[0];
     bit [55:0]   key;
+    int          taken;
     arb_packet   definition;
     arb_packet   accepted;
     outcome_t    outcome;
@@ -123,10 +122,15 @@ class arb_scoreboard;
     definition = catalogue[key];
     packets++;
 
-    // Content and length
+    // Content and length. A truncated packet whose last beat had already left is closed by one extra beat
+    // of zero data with 7 unused bytes.
+    taken = beats.size();
+    if (error && taken > 1 && beats[taken - 1] === 64'h0 && empty === 3'd7) begin
+      taken--;
+    end
     if (error) begin
-      if (beats.size() > definition.beats) begin
-        fail($sformatf("truncated %s has %0d beats", definition.name(), beats.size()));
+      if (taken > definition.beats) begin
+        fail($sformatf("truncated %s has %0d beats", definition.name(), taken));
       end
     end else begin
       if (beats.size() != definition.beats) begin
@@ -136,7 +140,7 @@ class arb_scoreboard;
         fail($sformatf("%s left with %0d unused bytes, sent %0d", definition.name(), empty, definition.empty));
       end
     end
-    for (int index = 0; index < beats.size() && index < definition.beats; index++) begin
+    for (int index = 0; index < taken && index < definition.beats; index++) begin
       bit [63:0] mask = error ? 64'hFFFF_FFFF_FFFF_FFFF : definition.used_mask(index);
       if ((beats[index] & mask) !== (definition.beat(index) & mask)) begin
         fail($sformatf("%s beat %0d is %h, sent %h", definition.name(), index, beats[index], definition.beat(index)));
@@ -150,7 +154,7 @@ class arb_scoreboard;
     outcome.key        = key;
     outcome.channel    = channel;
     outcome.seq        = header[31:0];
-    outcome.length     = beats.size();
+    outcome.length     = taken;
     outcome.error      = error;
     outcome.lane       = packet_lane;
     outcome.start_time = packet_start;
@@ -172,8 +176,8 @@ class arb_scoreboard;
     if (error != accepted.truncated) begin
       fail($sformatf("%s left with dec_error %0d", definition.name(), error));
     end
-    if (error && beats.size() > accepted.beats_sampled) begin
-      fail($sformatf("%s left with %0d beats, its lane took %0d", definition.name(), beats.size(),
+    if (error && taken > accepted.beats_sampled) begin
+      fail($sformatf("%s left with %0d beats, its lane took %0d", definition.name(), taken,
                      accepted.beats_sampled));
     end
     model.delivered(accepted);

@@ -632,6 +632,7 @@ module arb_tb;
     lane_rst_n[lane] = 1'b0;
     lane_hold[lane]  = 1;
     current[lane]    = null;
+    model.frame_valid[lane] = 0;
     if (open_packet[lane] != null) begin
       note($sformatf("lane %0d reset inside %s", lane, open_packet[lane].name()));
       void'(model.abort(open_packet[lane]));

@@ -56,10 +56,6 @@
     end
   endtask
 
-  task automatic read_counter(int address, output bit [31:0] value);
-    read_register(12'(address), value);
-  endtask
-
   // WORKLOAD
   arb_packet work_stream  [$];
   bit [1:0]  work_lost    [$];        // bit 0 lost on the A line, bit 1 on the B line
@@ -212,8 +208,8 @@
     idle_end = $realtime;
 
     // Every packet is taken exactly once, whichever copy arrives first.
-    read_counter('h10, inorder);
-    read_counter('h11, early);
+    read_register('h10, inorder);
+    read_register('h11, early);
     if (inorder + early != distinct) begin
       fail($sformatf("%0d packets accepted in order and %0d early, %0d sent", inorder, early, distinct));
     end
@@ -235,12 +231,12 @@
 
     // A beat counts as taken only while nothing was refused for space or lost to overflow.
     for (int lane = 0; lane < 4; lane++) begin
-      read_counter('h24 + lane, value);
+      read_register(12'('h24 + lane), value);
       lost_capacity += value;
     end
-    read_counter('h17, value);
+    read_register('h17, value);
     lost_capacity += value;
-    read_counter('h18, value);
+    read_register('h18, value);
     lost_capacity += value;
     intake = lost_capacity == 0 ? window_beats * 64.0 / (window_end - window_start) : 0.0;
     $display("workload: %0d packets, %0d beats in the load window, %0d in order, %0d early", distinct,
@@ -289,8 +285,6 @@
 
   // REORDER AND GAP FILL
   task automatic test_reorder();
-    int        run_lengths[] = '{1, 2, 3, 4, 5, 6, 7, 8, 9, 15, 16, 17, 31, 32, 33, 47, 63, 64, 65, 95, 96, 97, 111,
-                                 127, 128, 129, 143, 159, 160, 161, 175, 191, 192, 193, 200, 207, 215, 221, 222};
     int        line_starts[6] = '{250, 252, 255, 257, 259, 260};
     int        line_counts[6] = '{2, 3, 2, 2, 1, 3};
     int        line_beats [6] = '{4, 4, 5, 6, 4, 7};
@@ -405,27 +399,37 @@
     end
     check_all("two run members in flight");
 
-    // Find-first-missing at every scale: a gap after a run of length, with seen messages beyond the gap
+    // Find-first-missing at every position of the window: a gap at offset position, messages seen on both
+    // sides of it, then the two fillers. A wrong advance shows as a message lost or left twice.
     sync_channel(19, 10000, 0, 1);
-    foreach (run_lengths[index]) begin
-      int        length = run_lengths[index];
-      bit [31:0] start  = next_seq[19];
-      send(0, make(19, start + 1, length, 4));
-      if (length < 222) begin
-        send(0, make(19, start + length + 2, 222 - length, 5), 2);
+    for (int position = 1; position < 224; position++) begin
+      bit [31:0] start = next_seq[19];
+      if (position > 1) begin
+        send(0, make(19, start + 1, position - 1, 4));
       end
-      wait_lanes();
-      wait_core(40);
-      send(1, make(19, start, 1, 2));
-      wait_lanes();
-      wait_core(40);
-      check_channel(19, "window sweep");
-      send(2, make(19, start + length + 1, 1, 3));
+      if (position < 223) begin
+        send(0, make(19, start + position + 1, 223 - position, 5));
+      end
+      send(0, make(19, start, 1, 2));
+      send(0, make(19, start + position, 1, 3));
       next_seq[19] = start + 224;
-      drain("window sweep");
     end
     check_all("window sweep");
     check_channel(19, "window sweep");
+
+    // In-order packets of every count with the next gap eight messages above their end
+    for (int count = 1; count < 216; count++) begin
+      bit [31:0] start = next_seq[19];
+      send(0, make(19, start + count, 8, 4));
+      if (count < 215) begin
+        send(0, make(19, start + count + 9, 215 - count, 5));
+      end
+      send(0, make(19, start, count, 6));
+      send(0, make(19, start + count + 8, 1, 2));
+      next_seq[19] = start + 224;
+    end
+    check_all("count sweep");
+    check_channel(19, "count sweep");
 
     // Single-beat packets: the header is the whole packet
     sync_channel(18, 700, 0, 1);
@@ -481,7 +485,6 @@
     int        lengths[4] = '{4, 5, 7, 9};
     arb_packet packet;
     arb_packet early_packets[$];
-    int        filler_at;
     for (int channel = 0; channel < 32; channel++) begin
       send_next(channel % 2, channel, 1, 4);
     end
@@ -494,7 +497,6 @@
     foreach (lengths[size]) begin
       int length  = lengths[size];
       int packets = 1200 / length;
-      filler_at = -1;
       for (int lane = 0; lane < 4; lane++) begin
         for (int index = 0; index < packets; index++) begin
           if (length == 7 && lane == 0 && index >= 20 && index < 36) begin
@@ -513,6 +515,39 @@
       drain($sformatf("four full lanes of %0d beats", length));
       check_counters($sformatf("four full lanes of %0d beats", length));
     end
+
+    // Every channel queues twelve packets behind a stalled output, so each ring pointer wraps as they leave
+    for (int batch = 0; batch < channels; batch += 12) begin
+      ready_percent = 0;
+      for (int index = 0; index < 12; index++) begin
+        for (int channel = batch; channel < batch + 12 && channel < channels; channel++) begin
+          if (channel < 32) begin
+            send_next(channel % 4, channel, 1, 4);
+          end
+        end
+      end
+      for (int channel = batch; channel < batch + 12 && channel < channels; channel++) begin
+        if (channel >= 32) begin
+          for (int index = 0; index < 12; index++) begin
+            send_next(channel % 4, channel, 1, 4);
+          end
+        end
+      end
+      wait_lanes();
+      wait_core(100);
+      ready_percent = 100;
+      drain("ring sweep");
+    end
+    check_all("ring sweep");
+
+    // Seven 2-beat packets on each lane at once: the headers outrun the tracker and the lane FIFOs fill to
+    // fourteen of sixteen entries, without overflow
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int index = 0; index < 7; index++) begin
+        send_next(lane, lane * 8 + index, 1, 2);
+      end
+    end
+    check_all("lane FIFOs filled");
 
     // A 192-beat packet leaving at lane speed while another lane brings 48 short packets of one channel
     send_next(0, 33, 10, 192);
@@ -555,6 +590,8 @@
   task automatic test_errors();
     bit [31:0] before_low [int];
     bit [31:0] value;
+    bit [31:0] loss_seq;
+    arb_packet cut_packets[$];
     arb_packet packet;
     sync_channel(30, 490, 0, 10);
     sync_channel(31, 70, 1, 10);
@@ -610,9 +647,52 @@
     // A packet over 192 beats is cut at its 193rd beat and the rest is dropped
     packet = send_next(0, 32, 7, 200, 4);
     send_next(0, 32, 2, 4, 4);
-    model.allow(arb_ref_model::CNT_ORPHAN, 7);
     check_all("packet over 192 beats");
     check_loss("packet over 192 beats");
+
+    // On every lane the next header follows the 193rd beat at once, while the cut packet still drains
+    cut_packets.delete();
+    for (int lane = 0; lane < 4; lane++) begin
+      packet = send_next(lane, 30 + lane, 5, 200, 4);
+      packet.send_beats = 193;
+      cut_packets.push_back(packet);
+      send_next(lane, 30 + lane, 3, 6);
+    end
+    drain("header right after a packet over 192 beats");
+    check_counters("header right after a packet over 192 beats");
+    check_free_blocks("header right after a packet over 192 beats");
+
+    // The four lanes cut their packets at nearly the same time, so any of them may be the last loss.
+    read_register(REG_LOSS_CHANNEL, value);
+    read_register(REG_LOSS_SEQ, loss_seq);
+    model.loss_valid = 0;
+    foreach (cut_packets[index]) begin
+      if (value == {1'b1, 23'd0, 8'(cut_packets[index].channel)} && loss_seq == cut_packets[index].seq) begin
+        model.loss_valid   = 1;
+        model.loss_channel = 8'(cut_packets[index].channel);
+        model.loss_seq     = loss_seq;
+      end
+    end
+    if (!model.loss_valid) begin
+      fail($sformatf("LOSS_CHANNEL %h and LOSS_SEQ %0d name none of the cut packets", value, loss_seq));
+    end
+
+    // An early packet over 192 beats is unmarked while the next header already waits behind it
+    for (int lane = 0; lane < 4; lane++) begin
+      bit [31:0] start = next_seq[30 + lane];
+      packet = make(30 + lane, start + 5, 5, 200);
+      packet.send_beats = 193;
+      send(lane, packet, 4);
+      send(lane, make(30 + lane, start, 5, 4));
+      wait_lanes();
+      wait_core(60);
+      send(lane, make(30 + lane, start + 5, 2, 4));
+      send(lane, make(30 + lane, start + 7, 3, 5));
+      next_seq[30 + lane] = start + 10;
+      drain("early packet over 192 beats");
+    end
+    check_counters("early packets over 192 beats");
+    check_free_blocks("early packets over 192 beats");
 
     // Four lanes of 2-beat packets overrun the header rate, so the lane FIFOs overflow
     foreach (model.low[address]) begin
@@ -700,9 +780,9 @@
     ready_percent = 100;
     wait_quiet();
     accepted = outcomes_of(41, first);
-    read_counter('h18, value);
+    read_register('h18, value);
     refused = value;
-    read_counter('h17, value);
+    read_register('h17, value);
     refused += value;
     if (accepted < 233 || accepted > 241 || refused == 0 || accepted + refused != 241) begin
       fail($sformatf("buffer limit: %0d packets left and %0d were refused of 241", accepted, refused));
@@ -735,15 +815,16 @@
     for (int channel = 0; channel < channels; channel++) begin
       order.insert(random_below(order.size() + 1), channel);
     end
-    // A channel's second head comes at least four places after its first, so its re-entry into the heap
-    // is never the only thing between two releases.
+    // A channel's second head comes at least four places after its first. Its channel re-enters the heap
+    // only once the first has left, so younger heads may pass it, but no more than eight.
     for (int repeat_index = 0; repeat_index < 8; repeat_index++) begin
-      int place = random_range(0, channels - 1);
+      int place = random_range(0, channels - 12);
       order.insert(random_range(place + 4, order.size()), order[place]);
     end
-    read_counter('h10, inorder);
-    read_counter('h11, early);
-    needed = (4096 - int'((inorder + early) % 4096) - order.size() / 2 + 8192) % 4096;
+    read_register('h10, inorder);
+    read_register('h11, early);
+    // Most heads then carry stamps just below the wrap, with bit 10 set, and the last few wrap to zero.
+    needed = (4096 - int'((inorder + early) % 4096) - order.size() + 6 + 8192) % 4096;
     for (int index = 0; index < needed; index++) begin
       send_next(index % 4, 42 + index % 4, 1, 4);
     end
@@ -767,8 +848,10 @@
       int next_first = 0;
       bit seen_channel[256];
       bit is_first[$];
+      bit left[$];
       foreach (order[index]) begin
         is_first.push_back(!seen_channel[order[index]]);
+        left.push_back(0);
         seen_channel[order[index]] = 1;
       end
       for (int index = first; index < scoreboard.outcomes.size(); index++) begin
@@ -787,13 +870,21 @@
         end else begin
           int place = -1;
           foreach (order[sent]) begin
-            if (order[sent] == channel && !is_first[sent]) begin
+            if (place < 0 && order[sent] == channel && !is_first[sent] && !left[sent]) begin
               place = sent;
             end
+          end
+          if (place >= 0) begin
+            left[place] = 1;
           end
           if (place > next_first) begin
             fail($sformatf("heap order: the second head of channel %0d passed the older head of channel %0d",
                            channel, order[next_first]));
+            break;
+          end
+          if (next_first > place + 8) begin
+            fail($sformatf("heap order: the second head of channel %0d left %0d heads late", channel,
+                           next_first - place));
             break;
           end
         end
@@ -916,7 +1007,6 @@
       send_next(3, 27, 1, 8);
     end
     stop_lane(2, 4096 + 400, 1);
-    model.allow(arb_ref_model::CNT_ORPHAN + 2, 20);
     send_next(2, 24, 2, 4, 2);
     check_all("lane clock stopped");
     check_loss("lane clock stopped");
@@ -935,7 +1025,6 @@
       @(posedge core_clk);
     end
     stop_lane(3, 500, 1);
-    model.allow(arb_ref_model::CNT_ORPHAN + 3, 23);
     send_next(3, 27, 2, 4, 2);
     check_all("lane clock stopped with a short timeout");
     expect_register(REG_TIMEOUT, 200, "TIMEOUT");
@@ -1011,12 +1100,11 @@
     send_next(3, 37, 3, 6, 30);
     check_all("SKIP on an unsynchronized channel");
 
-    // SKIP on a channel the block does not have changes nothing that can be read back
+    // SKIP on a channel the block does not have is refused and changes nothing
     write_register(REG_COMMAND, 32'h100 | 32'(channels));
+    wait_command("SKIP on a missing channel", 1);
     write_register(REG_COMMAND, 32'h1FF);
-    repeat (2) begin
-      read_register(REG_COMMAND_STATUS, value);
-    end
+    wait_command("SKIP on channel 255", 1);
     check_all("SKIP on a missing channel");
     for (int channel = 33; channel < 38; channel++) begin
       check_channel(channel, "SKIP on a missing channel");
@@ -1189,6 +1277,7 @@
 
   task automatic test_resets();
     bit [31:0] value;
+    bit [31:0] orphans_before[4];
     bit [31:0] written;
     bit [31:0] before_lost;
     bit [31:0] before_abort;
@@ -1198,12 +1287,13 @@
     int        first;
     int        truncated;
 
-    // Random start: every input but the resets toggles at random, then the resets release together after
-    // their minimum lengths. Only the ports can be randomized from here, the flops start as the simulator
+    // Random start: every input but the resets and mgmt_req toggles at random, then the resets release
+    // together after their minimum lengths. Only the ports can be randomized from here, the flops start as the simulator
     // sets them.
     random_inputs = 1;
     for (int step = 0; step < 60; step++) begin
-      {mgmt_req, mgmt_we} = 2'(random_below(4));
+      mgmt_req   = 1'b0;
+      mgmt_we    = 1'(random_below(2));
       mgmt_addr  = 12'(random_below(4096));
       mgmt_wdata = 32'(random_word());
       scan_mode  = 1'b0;
@@ -1328,8 +1418,8 @@
       sync_channel(channel, 32'(channel * 1000), channel % 2, 2);
     end
     drain("sync for the lane sweep");
-    read_counter('h1C, before_lost);
-    read_counter('h2A, before_abort);
+    read_register('h1C, before_lost);
+    read_register('h2A, before_abort);
     first = scoreboard.outcomes.size();
     for (int offset = 0; offset < 12; offset++) begin
       int channel = 20 + offset;
@@ -1366,11 +1456,11 @@
       end
       adopt_channel(packets[index].channel);
     end
-    read_counter('h1C, value);
+    read_register('h1C, value);
     if (value - before_lost != 3 * truncated) begin
       fail($sformatf("lane reset sweep: %0d messages lost with %0d packets truncated", value - before_lost, truncated));
     end
-    read_counter('h2A, value);
+    read_register('h2A, value);
     if (value - before_abort < truncated || value - before_abort > 12) begin
       fail($sformatf("lane reset sweep: %0d aborts with %0d packets truncated", value - before_abort, truncated));
     end
@@ -1395,6 +1485,48 @@
     end
     traffic_check("after the core sweep", 12);
 
+    // A single-beat packet is never cut: a lane reset right behind it either drops it or lets it through
+    for (int channel = 20; channel < 32; channel++) begin
+      sync_channel(channel, 32'(channel * 1000 + 500), channel % 2, 1);
+    end
+    drain("sync for the single-beat sweep");
+    first = scoreboard.outcomes.size();
+    packets.delete();
+    for (int offset = 0; offset < 12; offset++) begin
+      int channel = 20 + offset;
+      int lane    = offset % 4;
+      model.loose[channel] = 1;
+      packet = send_next(lane, channel, 1, 1);
+      packets.push_back(packet);
+      while (packet.beats_sampled == 0) begin
+        @(posedge core_clk);
+      end
+      wait_core(offset / 2);
+      lane_reset(lane, 8);
+      send((lane + 1) % 4, packet.copy((lane + 1) % 4), 4);
+      send_next((lane + 1) % 4, channel, 2, 5);
+      wait_lanes();
+    end
+    wait_quiet();
+    foreach (packets[index]) begin
+      int seen = 0;
+      for (int result = first; result < scoreboard.outcomes.size(); result++) begin
+        if (scoreboard.outcomes[result].channel == packets[index].channel) begin
+          if (scoreboard.outcomes[result].error || scoreboard.outcomes[result].seq != packets[index].seq + seen) begin
+            fail($sformatf("single-beat sweep: channel %0d sent seq %0d%s", packets[index].channel,
+                           scoreboard.outcomes[result].seq, scoreboard.outcomes[result].error ? " truncated" : ""));
+          end
+          seen++;
+        end
+      end
+      if (seen != 2) begin
+        fail($sformatf("single-beat sweep: %0d packets left on channel %0d, expected 2", seen,
+                       packets[index].channel));
+      end
+      adopt_channel(packets[index].channel);
+    end
+    rebase_counters();
+
     // An access in the first cycle after each reset ends
     @(posedge mgmt_clk);
     mgmt_rst_n = 1'b0;
@@ -1417,6 +1549,11 @@
     first = scoreboard.outcomes.size();
     packets.delete();
     // The header is on the pins while the reset releases, so the first edge after the release samples it.
+    // A lane ignores beats before the third edge, so the packet is lost and its later beats are orphans.
+    for (int lane = 0; lane < 4; lane++) begin
+      read_register(12'('h2C + lane), value);
+      orphans_before[lane] = value;
+    end
     for (int lane = 0; lane < 4; lane++) begin
       lane_rst_n[lane] = 1'b0;
       lane_hold[lane]  = 1;
@@ -1438,7 +1575,8 @@
       int seen = 0;
       for (int result = first; result < scoreboard.outcomes.size(); result++) begin
         if (scoreboard.outcomes[result].channel == packets[index].channel) begin
-          if (scoreboard.outcomes[result].error || scoreboard.outcomes[result].seq != packets[index].seq + 2 * seen) begin
+          if (scoreboard.outcomes[result].error || scoreboard.outcomes[result].seq != packets[index].seq + 2 * seen
+              || (seen == 0 && scoreboard.outcomes[result].lane == packets[index].lane)) begin
             fail($sformatf("after a lane reset, channel %0d sent seq %0d%s", packets[index].channel,
                            scoreboard.outcomes[result].seq, scoreboard.outcomes[result].error ? " truncated" : ""));
           end
@@ -1450,6 +1588,11 @@
       end
     end
     for (int lane = 0; lane < 4; lane++) begin
+      read_register(12'('h2C + lane), value);
+      if (value - orphans_before[lane] < 1 || value - orphans_before[lane] > 2) begin
+        fail($sformatf("lane %0d counted %0d orphans after its reset, expected 1 or 2", lane,
+                       value - orphans_before[lane]));
+      end
       adopt_channel(16 + lane);
     end
     rebase_counters();
@@ -1469,9 +1612,6 @@
     wait_lanes();
     wait_quiet();
     model.reset_core();
-    model.allow(arb_ref_model::CNT_ORPHAN, 3);
-    model.allow(arb_ref_model::CNT_INORDER, 1);
-    model.allow(arb_ref_model::CNT_OUTPUT, 1);
     check_counters("header right after core reset");
     rebase_counters();
     for (int channel = 0; channel < 4; channel++) begin
