@@ -434,6 +434,13 @@ the entries that are not younger. The front of the list is popped in the same
 cycle if the engine takes it. The slot manager holds back new heads while the
 arrival queue has fewer than three free places.
 
+An arrival that finds the queue empty goes straight to the compare stage, and
+the front is not popped in a cycle in which the entry being placed would go
+ahead of it. A channel's next head still needs its descriptor read back after
+its previous packet leaves, so for the next three pops after that packet it can
+be passed by a younger head of another channel. Order between channels is
+therefore by oldest head arrival outside that window.
+
 A head that becomes releasable while no channel waits in the heap goes straight
 to the sequencer. Through the heap, a busy channel would get only one ring entry
 every eight cycles. Two heads at once both go through the heap to keep their

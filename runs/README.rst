@@ -27,5 +27,7 @@ Records
 
 * ``first_synthesis.rst``: runs 1 and 2, the cell count and the channel count.
 * ``placement.rst``: run 3, the placed design and its picture ``placed.png``.
+* ``bench.rst``: the top-level bench on the RTL, the heap fix and the
+  closing-beat misses.
 * ``routing.rst``: runs 4 and 5, the back end to GDS, the first whole
   sign-off run and the picture ``routed.png``.

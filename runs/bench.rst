@@ -1,0 +1,50 @@
+Top-level bench on the RTL
+==========================
+
+The bench runs under the sign-off command (``signoff run
+signoff/amaryllis_arb.toml --only bench``), ten runs in about 70 s of
+simulation, each with a watchdog.
+
+============================  ==================  ==========================
+Commit                        Items passed        Failing runs
+============================  ==================  ==========================
+c5ca1c9 (first top level)     14 of 19            reorder, errors, aborts, resets
+a204963 (48 channels)         16 of 19            errors, aborts, resets
+5b7d9b4 (more bench cases)    15 of 19            errors, stall, aborts, resets
+cb28c6e (heap arrival)        16 of 19            errors, aborts, resets
+10f57f2 (unit clock gates)    16 of 19            errors, aborts, resets
+============================  ==================  ==========================
+
+Figures of the workload and latency runs on every row from a204963 on::
+
+  figures: bench_intake_gbps=100 bench_latency_cycles=9 bench_cycles=26674
+
+Heap order (stall run)
+----------------------
+
+The stall run reported ``heap order: packet 50 left from channel 20, the
+oldest head is on channel 23``. A channel whose next packet became its head
+reached the heap nine cycles after its previous packet left, and pops come
+every two cycles, so the fourth pop after it took a younger head. An arrival
+that finds the arrival queue empty now goes straight to the compare stage,
+and a pop waits a cycle while the entry being placed would go ahead of the
+front. The run passes since. Three pops after a channel's packet its next
+head can still be passed, because its descriptor must be read back first;
+the specification states this window.
+
+Closing beat of a truncated packet (errors, aborts, resets)
+------------------------------------------------------------
+
+Each remaining failure reads like ``ch 31 seq 84 n 6 (12 beats, lane 3) beat
+6 is 0000000000000000``. In every case the beat is the closing beat of a
+truncated packet whose written lines had already left: zero data with
+``dec_eop``, ``dec_error`` and ``dec_empty`` 7, as the interface document's
+Output section requires. The scoreboard compares it with the sent data, so the
+bench, not the RTL, must change. The runs stay in as listed misses in
+``signoff/pending``, and coverage, mutants and gate simulation wait for them.
+
+Two more stall seeds (9 and 15, not in the run list) give three heads to one
+channel, where the bench's rule on repeat places does not hold between two
+repeats. Not run here: the unit benches of the tracker and lanes on the latest
+RTL; the store's unit bench, which fails its own assertion at 48 channels on
+the committed RTL as well, so it is out of date.
