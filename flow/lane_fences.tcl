@@ -1,6 +1,6 @@
 # The lane fences hold the lane receivers' named registers. Synthesis leaves
 # their logic unnamed, and repair adds buffers, so the FIFO read mux and its
-# helpers would be placed beyond the fence edge with 1152 storage outputs
+# cells would be placed beyond the fence edge with 1152 storage outputs
 # crossing it. A cell joins a lane's fence when every input is driven from
 # inside that fence, so the whole read mux joins over a few passes, and a
 # port buffer joins when all its loads are inside. Clock tree cells stay where

@@ -14,6 +14,8 @@ Run    What                          Stage        WNS       TNS     Hold       O
 3      Placement, 48 channels        detailed     +9.5      0       not run    n/a       n/a   92,629 placed
 4      Turned descriptor table       detailed rt  n/a       n/a     n/a        n/a       361   stopped
 5      First routed layout           final        +44.8     0       +6.9 func  3,296     0 rt  97,673 / 15,310
+6      Unit clock gates, placed      detailed     -87.9     -815.6  not run    n/a       n/a   94,320 placed
+7      Unit clock gates, routed      final        +69.2     0       +9.6 func  2,488     0 rt  81,821 cells
 =====  ============================  ===========  ========  ======  =========  ========  ====  =================
 
 Run 5's hold figure is the worst of func at the three corners; shift mode
@@ -27,6 +29,8 @@ Records
 
 * ``first_synthesis.rst``: runs 1 and 2, the cell count and the channel count.
 * ``placement.rst``: run 3, the placed design and its picture ``placed.png``.
+* ``clock_gates.rst``: runs 6 and 7, the RTL with unit clock gates taken
+  from a clean checkout through CI and on to the final layout.
 * ``bench.rst``: the top-level bench on the RTL, the heap fix and the
   closing-beat misses.
 * ``routing.rst``: runs 4 and 5, the back end to GDS, the first whole
