@@ -4,7 +4,7 @@ Unit clock gates through CI and the back end
 Commit 10f57f2 put one clock gate on the state registers of each of the
 slot manager, buffer writer and free list, after the idle power script had
 measured 46% on run 5's layout. We ran ``.ci/run`` on a clean clone of
-commit 5d3c0b6 with an empty HOME (10 min 51 s, exit 0), then
+commit 093a82d with an empty HOME (10 min 51 s, exit 0), then
 ``make route final`` in a copy of that clone (2 min for the clock trees and
 routing on eight threads).
 

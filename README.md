@@ -22,7 +22,7 @@ first routed layout (RTL of commit a204963, flow of commit 413ccdd), judged by o
 
 | Target (specification) | Limit | Measured | Source | Status |
 |---|---|---|---|---|
-| Core clock, slow corner, func | 850 MHz | setup +44.8 ps, hold +22.2 ps | run 5, sign-off slack | met |
+| Core clock, slow corner, func | 850 MHz | setup +44.8 ps, hold +22.2 ps (run 5); +69.2 ps setup on the current RTL (run 7, flow's report) | run 5 sign-off slack, run 7 | met |
 | Hold at the fast corner, func | 0 ps | +6.9 ps | run 5, sign-off slack | met |
 | Shift mode, hold and removal | 0 ps | -91 ps hold, -100 ps removal | run 5, sign-off slack | open |
 | Intake, four full lanes | 100 Gb/s at least | 100.0 Gb/s | bench run `workload`, commit 7fe3261 | met |
