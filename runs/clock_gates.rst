@@ -27,5 +27,15 @@ to spare. Global routing left 2,488 tracks of overflow on eleven nets around
 the lane fences, which detailed routing cleared (0 violations).
 
 The whole sign-off run was not repeated on this layout; run 5's record holds
-the last one. The idle power script on it is recorded below where it
-finished.
+the last one. The own scripts on run 7::
+
+  FIGURE core_insertion_ps 335.2
+  FIGURE core_skew_ps 127.3
+  core_clock_tree: FAIL skew 127.3 ps over 80 ps
+  FIGURE start_utilization_pct 57.72
+  floorplan_outline: FAIL utilization 57.72%, not 54.0%
+  idle_power_ratio: BENCH FAIL 366 errors (the workload on the final netlist)
+
+The workload fails on the final netlist, as it did on the first final layout,
+so the idle-to-load ratio could not be taken and the gates' effect on idle
+power is not measured. The cause of the gate-level failure is not found.

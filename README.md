@@ -28,11 +28,11 @@ first routed layout (RTL of commit a204963, flow of commit 413ccdd), judged by o
 | Intake, four full lanes | 100 Gb/s at least | 100.0 Gb/s | bench run `workload`, commit 7fe3261 | met |
 | Latency, header to first word | 14 core cycles at most | 9 | bench run `latency`, commit 7fe3261 | met |
 | Lane insertion / skew / data spread | 120 / 25 / 60 ps | 111-117 / 5 / 14.9 ps | run 5 and the lane clock table script | met |
-| Core insertion / skew | 350 / 80 ps | 287-330 / 39 ps | run 5 | met, script not rerun |
-| Idle to load standard-cell power | 15% at most | 46.0% | idle power script, first final layout | open |
+| Core insertion / skew | 350 / 80 ps | 335.2 / 127.3 ps | run 7, core clock script | open (skew) |
+| Idle to load standard-cell power | 15% at most | 46.0% before the unit gates; not taken on run 7 | idle power script | open |
 | SLVT share of cells | 25% at most | 1.9% | SLVT script, first final layout | met |
 | Outline | 1.4:1 | 1.40:1, core 245.32 x 175.23 um | run 3 | met |
-| Starting utilization | 54% | 54.1% of synthesized area, 57.6% with scan flops | run 3, outline script | open |
+| Starting utilization | 54% | 54.1% of synthesized area, 57.72% with scan flops | runs 3 and 7, outline script | open |
 | Static IR drop per rail | 3% | 0.95% VDD, 0.86% VSS | run 5, sign-off ir | met |
 | Signal layers | M1 to M7, M8 and M9 power | as required | run 5, sign-off routing | met |
 | DRC, LVS | clean | LVS clean, DRC grid via spacing open | run 5 | open |
@@ -75,7 +75,10 @@ Each item is a row of `signoff/pending` with its figure.
 * Idle power was 46% of load power against 15% on the first final layout,
   with the slot manager, buffer writer and free list clocking with no
   packets. Unit clock gates for these three are in the RTL since commit
-  10f57f2, which has not been laid out and measured yet; run 5 predates it.
+  10f57f2. On run 7 the workload run on the final netlist fails with 366
+  errors, so the ratio could not be taken; the gate-level workload is not
+  diagnosed yet.
+* Core clock skew is 127.3 ps against 80 ps on run 7 (insertion 335.2 ps).
 * Equivalence takes an x of the RTL reference as don't-care: with 48
   channels a 6-bit channel index can read past the end of the per-channel
   arrays, and the tracker refuses such channels. This rests on that
