@@ -13,7 +13,17 @@ a204963 (48 channels)         16 of 19            errors, aborts, resets
 5b7d9b4 (more bench cases)    15 of 19            errors, stall, aborts, resets
 cb28c6e (heap arrival)        16 of 19            errors, aborts, resets
 10f57f2 (unit clock gates)    16 of 19            errors, aborts, resets
+7fe3261 (closing beat taken)  18 of 19            resets
+this commit (heap test)       18 of 19            resets
 ============================  ==================  ==========================
+
+From 7fe3261 the scoreboard takes the closing beat, and the errors and aborts
+runs pass. The resets run shows two RTL faults, neither fixed yet: after a
+lane 0 reset drops a one-beat packet right behind its header, the next packet
+on lane 1, never reset, leaves after 4 of 5 beats with ``dec_error`` (about
+71.6 us into ``+test=resets +seed=1``, in both simulators); and the beats of a
+header ignored at the first lane edge after a reset are discarded as the tail
+of a cut packet instead of being counted as orphans.
 
 Figures of the workload and latency runs on every row from a204963 on::
 

@@ -833,8 +833,15 @@
     // Heads of every channel queued across the wrap leave oldest first after a stall of 80 us
     ready_percent = 0;
     first = scoreboard.outcomes.size();
+    // A channel with a second head sends a long first packet, so its re-entry comes while the output is busy
+    // and no head is being taken from the heap.
     foreach (order[index]) begin
-      arb_packet packet = send_next(index % 4, order[index], 1, 4, 4);
+      bit        again = 0;
+      arb_packet packet;
+      for (int later = index + 1; later < order.size(); later++) begin
+        again |= order[later] == order[index];
+      end
+      packet = send_next(index % 4, order[index], 1, again ? 48 : 4, 4);
       wait_taken(packet, 20);
     end
     wait_core(int'(80000.0 / core_period));

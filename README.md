@@ -63,12 +63,16 @@ the project has no flat-timing script.
 
 Each item is a row of `signoff/pending` with its figure.
 
-* The resets bench run fails: a one-beat packet whose end the store had not
-  taken is truncated by a lane reset (the specification allows it, the bench
-  does not expect it), and no orphan beat is counted after a lane reset where
-  the bench expects one or two; the second is not diagnosed yet. Coverage,
+* The resets bench run fails on two RTL findings: after a lane 0 reset drops
+  a one-beat packet right behind its header, the next packet on lane 1, which
+  was never reset, leaves after 4 of its 5 beats with `dec_error`; and the
+  beats of a header ignored at the first lane edge after a reset are not
+  counted as orphans, as the interface document says they are. Coverage,
   mutants and gate simulation cannot run until the bench passes, so RTL
   freeze is not declared.
+* If the packet whose lane clock stops is the one cutting through to the
+  output, every other packet waits for the stall timeout (4096 core cycles
+  by default) and the buffer can fill. The bench does not test this case.
 * Shift-mode hold and reset removal miss by up to 91 and 100 ps: the flow
   repairs hold in the functional mode only.
 * DRC: the power grid's via stacks between M6 and M8 break V6.S.1-2-3.
