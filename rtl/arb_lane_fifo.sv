@@ -33,6 +33,7 @@ module arb_lane_fifo import arb_pkg::*; (
   logic [PTR_W-1:0] write_gray;
   logic [PTR_W-1:0] write_gray_core;      // write pointer seen in the core clock
   logic             full;
+  logic             write_open;
   logic             dropping;
   logic             write;
   logic             overflow_start;
@@ -70,19 +71,23 @@ module arb_lane_fifo import arb_pkg::*; (
   assign rd_flush   = !read_rst_n;
 
   // WRITE POINTER AND OVERFLOW
+  // Writes open one lane cycle after the write side leaves reset. The capture flops then hold the beat
+  // of the second edge after the reset input rose, and beats before the third edge must be ignored.
   // After an overflow, beats are dropped up to the next start beat that finds room, so the core side
   // sees the cut packet followed by a whole one.
   assign full           = write_gray == {~read_gray_lane[PTR_W-1:PTR_W-2], read_gray_lane[PTR_W-3:0]};
-  assign write          = wr_valid && !full && (!dropping || wr_data[64 + CTRL_START]);
-  assign overflow_start = wr_valid && full && !dropping;
+  assign write          = write_open && wr_valid && !full && (!dropping || wr_data[64 + CTRL_START]);
+  assign overflow_start = write_open && wr_valid && full && !dropping;
   assign write_bin_next = write_bin + 1'b1;
 
   always_ff @(posedge wr_clk) begin
     if (!write_rst_n) begin
+      write_open <= 1'b0;
       write_bin  <= '0;
       write_gray <= '0;
       dropping   <= 1'b0;
     end else begin
+      write_open <= 1'b1;
       if (write) begin
         write_bin  <= write_bin_next;
         write_gray <= write_bin_next ^ (write_bin_next >> 1);

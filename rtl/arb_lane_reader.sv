@@ -37,7 +37,7 @@ module arb_lane_reader import arb_pkg::*; #(parameter logic [1:0] LANE = 2'd0) (
   typedef enum logic [1:0] {
     IN_IDLE,        // between packets, a beat without start is an orphan
     IN_BODY,        // inside the current packet
-    IN_SKIP         // after an abort, up to the next end or start beat
+    IN_SKIP         // after a stall or a 193rd beat, up to the next end or start beat
   } input_state_e;
 
   typedef enum logic [2:0] {
@@ -117,6 +117,8 @@ module arb_lane_reader import arb_pkg::*; #(parameter logic [1:0] LANE = 2'd0) (
   logic            packet_settled;
   logic            settled_by_verdict;
   logic            request_free;
+  logic            packet_recorded;
+  logic            record_room;
   logic            header_here;
   logic            request_header;
   logic            consume_header;
@@ -169,6 +171,14 @@ module arb_lane_reader import arb_pkg::*; #(parameter logic [1:0] LANE = 2'd0) (
                              packet_verdict != PV_UNMARK_WAIT && !unmark_due);
   assign request_free      = !req_valid && !pending;
 
+  // STORE RECORDS
+  // The store keeps two records a lane, and a packet holds its record until the store takes its end. A new
+  // header may go out only while at most one of the finishing packet, the end in the handshake and the
+  // current packet holds a record, so a third accepted packet never reaches the store.
+  assign packet_recorded = packet_live && packet_verdict != PV_DROP;
+  assign record_room     = !(finish_live && end_valid) && !(finish_live && packet_recorded) &&
+                           !(end_valid && packet_recorded);
+
   // The verdict that settles the packet also lets the next header go in the same cycle.
   assign settled_by_verdict = (verdict_header && !next_requested &&
                                !(packet_aborted && verdict.kind == V_EARLY)) || verdict_unmark;
@@ -177,10 +187,10 @@ module arb_lane_reader import arb_pkg::*; #(parameter logic [1:0] LANE = 2'd0) (
   // A header may be requested while the previous packet's lines still leave, once that packet's verdict
   // is settled. It joins the line assembly once the previous packet has handed its last line over.
   assign header_here    = beat_valid && beat_start && input_state != IN_BODY;
-  assign request_header = header_here && !next_requested && !req_valid && !lane_flush &&
+  assign request_header = header_here && !next_requested && !req_valid && !lane_flush && record_room &&
                           ((!pending && packet_settled) || settled_by_verdict);
   assign consume_header = header_here && (!packet_live || handoff) &&
-                          (next_requested || (request_free && !lane_flush));
+                          (next_requested || (request_free && !lane_flush && record_room));
   assign abort_start    = beat_valid && beat_start && input_state == IN_BODY && !lane_flush;
   assign body_beat      = beat_valid && !beat_start && input_state == IN_BODY && !lane_flush;
   assign oversize       = body_beat && packet_beats == 8'(MAX_BEATS);
@@ -297,12 +307,16 @@ module arb_lane_reader import arb_pkg::*; #(parameter logic [1:0] LANE = 2'd0) (
   end
 
   // INPUT STATE
+  // A flush leaves only beats sent after the lane reset, so a beat without a start beat before it is an
+  // orphan, not the tail of the cut packet.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       input_state <= IN_IDLE;
     end else if (consume_header) begin
-      input_state <= beat_end ? IN_IDLE : (header_cut ? IN_SKIP : IN_BODY);
-    end else if (lane_flush || timeout_fire) begin
+      input_state <= beat_end || header_cut ? IN_IDLE : IN_BODY;
+    end else if (lane_flush) begin
+      input_state <= IN_IDLE;
+    end else if (timeout_fire) begin
       input_state <= IN_SKIP;
     end else if (abort_start) begin
       input_state <= IN_IDLE;
