@@ -257,7 +257,8 @@ Events counted per lane:
 * **Abort.** A packet is cut by a lane reset, by a start beat inside it, by a 193rd
   beat (the packet keeps 192 beats and the rest up to its end beat is discarded)
   or by a stall: the lane sends no beat for ``TIMEOUT`` core cycles in mid-packet.
-  After a stall the lane's beats are discarded up to the next start beat. Each cut
+  After a stall the rest of the packet is discarded, up to its end beat or the
+  next start beat, whichever comes first. Each cut
   packet adds one to ``CNT_ABORT[L]``, whatever its verdict.
 * **Orphan.** A beat outside any packet (no start beat before it) is dropped and
   adds one to ``CNT_ORPHAN[L]``.
@@ -640,6 +641,10 @@ Specification, section Resets. At the ports:
 * A lane takes beats from the fourth rising edge of ``laneN_clk`` after
   ``laneN_rst_n`` rises and ignores beats before the third. Beats of a packet
   whose start beat was ignored count as orphans.
+* A lane reset cuts every packet of the lane whose end the store has not taken.
+  The store takes an end after the FIFO crossing and, for a short packet under
+  load, after the packet's verdict, so a packet whose end beat passed the pins
+  shortly before the reset may leave whole or cut. Either outcome is correct.
 * ``mgmt_req`` must be low during a management reset. The port takes a request
   from the fourth rising edge of ``mgmt_clk`` after ``mgmt_rst_n`` rises. An
   access that the core has already started when the management reset comes is

@@ -708,8 +708,10 @@ Clock trees
   edge, so the first clock tree decides whether the trunk needs a stronger driver.
 * **Management and scan trees.** Small trees at 100 MHz, balanced to their flops.
 
-Every unit has an architectural clock gate on its activity, and synthesis adds
-register-level gates. SRAM clocks are gated by their enables.
+The slot manager, the buffer writer and the free list each have a clock gate on
+their activity, which is low with the feeds idle. Synthesis adds no gates of its
+own. Each lane FIFO entry has a gate on its write, and the SRAMs are idle while
+their enables are low.
 
 Power and idle
 --------------
@@ -727,8 +729,9 @@ is enabled. Idle power must stay within 15% of standard-cell power under the
 sustained workload. We measure it from the workload run's idle window, whose
 activity the testbench marks.
 
-Flops and clock buffers are RVT. Synthesis uses LVT where timing asks and SLVT for
-at most 25% of cells.
+Flops are RVT. Synthesis uses LVT where timing asks and SLVT for at most 25% of
+cells, and the clock trees are built of SLVT buffers to keep the core insertion
+within 350 ps.
 
 Latency and throughput
 ----------------------
