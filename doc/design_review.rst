@@ -7,7 +7,8 @@ its budgets, and each finding below comes with the case that fails. A second
 review of the fixed plan found six more cases (S1 to S6). The protocol models then
 found five more (M1 to M5, Specification, section Protocol models), and writing the
 RTL and the first synthesis four more (D1 to D4). Every fix is now part of the
-Specification. Runs named ``+test=NAME`` are testbench runs.
+Specification. Runs named ``+test=NAME`` are testbench runs, and the words in
+parentheses name a case within the run.
 
 First review
 ------------
@@ -30,8 +31,10 @@ First review
        one block, and an output word of two 64-bit segments with their own
        start, end and empty count. Four full lanes then need at most 0.92 words
        per cycle.
-     - ``+test=rates`` (5-, 7- and 9-beat packets on distinct channels, no
-       capacity loss), ``+test=workload``
+     - ``+test=sustained`` (four full lanes of 4-, 5-, 7- and 9-beat packets,
+       all kept, each lane on its own eight channels, with the refusal and
+       overflow counters read after each length), ``+test=workload`` (four
+       full lanes of 4- to 16-beat packets, intake figure)
    * - R2
      - With ``base`` at 250 and P250 and P259 lost on A, the early P252, P255,
        P257 and P260 were ordered by 8 low start bits, or against the ``base`` of
@@ -44,9 +47,9 @@ First review
        early table and keeps the hit with the entry. At release each member's
        end is looked up in turn. An entry at that key can only exist once
        ``base`` has passed it.
-     - ``+test=reorder`` (the case above, runs across multiples of 256 and of
-       65,536, two fills with the output stalled), release pipeline model (in
-       its release frontier form)
+     - ``+test=reorder`` (A loses P250 and P259 and B fills both, runs across
+       512, 65,536 and the 32-bit wrap, two fills with the output stalled whose
+       runs lie 512 messages apart), release pipeline model (in its release frontier form)
    * - R3
      - A lane reset in mid-packet after a fill had moved ``base`` past an early
        packet: its bits no longer existed, its slot was freed while the run still
@@ -58,7 +61,9 @@ First review
        leaves truncated with ``dec_error``, and its messages are counted lost with
        channel and sequence. A standby second copy was not taken, because an abort
        is a fault or maintenance event that software sees.
-     - ``+test=aborts``, ``+test=resets``, feed protocol model
+     - ``+test=aborts`` (a lane reset in an early packet before its fill and
+       after it, in an in-order packet queued behind a stalled output and in
+       one leaving, one lane each), feed protocol model
    * - R4
      - A single-block packet cost the free list four accesses and an early packet
        the descriptor RAM three, 1.84 and up to 1.5 a cycle on single ports at four
@@ -68,8 +73,9 @@ First review
        queue. The packet record is written once and read at most once. Only
        in-order packets take a descriptor, written and read at most once.
        Writes never wait, and no RAM needs more than 0.92 accesses a cycle.
-     - ``+test=rates`` (a 16-packet run released in the middle of a sustained
-       all-kept run)
+     - ``+test=sustained`` (four full lanes of 4-beat packets, all kept, and a
+       16-packet run released among four full lanes of 7-beat packets, with no
+       refusal or overflow)
    * - R5
      - The latency table left out the wait for a free window RAM cycle and the
        central write register, so the worst case was 15 core plus 2 lane cycles
@@ -80,8 +86,8 @@ First review
        register straight into the output packer. The stages add up to 13 core
        plus 2 lane cycles, and the pointer synchronizer overlaps the second lane
        cycle, so the worst case is 10.8 plus 2.
-     - ``+test=latency`` (many phases of the lane clocks against the core clock,
-       worst figure printed)
+     - ``+test=latency`` (240 packets, each alone on an idle block, over all
+       four lanes and many phases of the lane clocks, worst figure printed)
    * - R6
      - Sixteen channels with 16 early single-block packets each take all 256
        blocks within 2.6 us. The retransmitted fillers find no space and nothing
@@ -90,8 +96,8 @@ First review
      - Early packets may hold or reserve at most 64 blocks, and every accepted
        packet reserves 24 at its verdict, so 192 blocks always remain for in-order
        packets and fillers.
-     - ``+test=exhaust`` (buffer filled with early packets, then the fillers, every
-       message leaves)
+     - ``+test=reorder`` (early packets on 16 channels up to the early limit,
+       then the fillers and the refused packets again, every message leaves)
    * - R7
      - A's P101 (16 beats) is early and B's P100 fills two cycles later and cuts
        through. The run reads P101's line 4 at cycle 28, three cycles before it is
@@ -100,21 +106,23 @@ First review
      - Each lane keeps in-flight records with the lines written. A channel enters
        the heap only with a complete head, and a run member still being written is
        read behind its writer.
-     - ``+test=reorder`` (long early packet overtaken by a short filler on another
-       lane), release pipeline model
+     - ``+test=reorder`` (a long early packet overtaken by a short filler on
+       another lane, two run members still being written on two lanes when
+       their filler arrives), release pipeline model
    * - R8
      - Every copy of seq 1000 with ``n`` 300 was dropped as beyond the window, and
        every later packet of the channel then lay beyond it too.
      - serious
      - A count above 224 is a format error, because 192 beats cannot hold more
        messages. It is dropped and counted, and the header rules are stated.
-     - ``+test=limits`` (``n`` 0, ``n`` above 224, partial overlap, unknown channel,
-       beyond the window, with their counters)
+     - ``+test=errors`` (header rules one packet at a time: ``n`` of 0, 225 and
+       300, partial overlaps, unknown channels and beyond the window, with
+       their counters, then the channel goes on in order)
    * - R9
      - Every packet started in banks 0 and 1.
      - minor
      - Line ``i`` goes to bank ``(i + head block) mod 4``.
-     - ``+test=rates``, ``+test=workload``
+     - ``+test=sustained``, ``+test=workload``
    * - R10
      - With 16 ring and 16 early slots per channel, one hot channel with
        ``dec_ready`` low drops its 17th packet while 240 blocks are free.
@@ -122,21 +130,22 @@ First review
      - Replaced by the fix of S1. The 32 slots form one ring of in-order packets,
        further packets chain behind it, and early packets use the shared early
        table.
-     - ``+test=chains`` (one hot channel with ``dec_ready`` low, packets chained
-       beyond 32, no loss while blocks last)
+     - ``+test=stall`` (one hot channel with ``dec_ready`` low, 200 packets
+       queued, most of them chained behind a full ring, none dropped)
    * - R11
      - A coarse arrival stamp wraps in about 77 us, after which queued heads
        compare as new.
      - minor
      - Replaced by the fix of S5.
-     - ``+test=stamps``
+     - ``+test=stall`` (the case of S5)
    * - R12
      - Four lanes of 3-beat packets send 521 M headers/s against the tracker's
        425 M.
      - minor
      - Full rate is specified for packets of four beats or more, and the FIFO
        overflows that shorter packets cause are counted per lane.
-     - ``+test=limits`` (a burst of 2-beat packets, overflow counter read)
+     - ``+test=errors`` (200 2-beat packets on each lane, overflow counted on
+       every lane)
    * - R13
      - The tracker's stage 1 has about 24 gate levels after the RAM's clock to
        output, and core insertion from the north edge is estimated at 330 to
@@ -145,9 +154,11 @@ First review
      - None yet. Both are kept as risks because only placed timing at the slow
        corner and the first clock tree can settle them. The core trunk runs to the
        centre of the block.
-     - placed timing in ``runs/placement.rst`` (+9.5 ps worst slack, the
-       tracker's stage-1 paths next after a bounded reset crossing), and the
-       first clock tree, not yet run
+     - placed and routed timing in ``runs/placement.rst`` (+9.5 ps) and
+       ``runs/clock_gates.rst`` (the stage-1 path is the worst placed path at
+       -87.9 ps with ideal clocks, and the routed layout has +69.2 ps), and
+       the core clock tree in the same record (335.2 ps insertion, 127.3 ps
+       skew against 80 ps, still open)
    * - R14
      - Scan outputs in ``func`` would need a budget against the functional clocks.
      - minor
@@ -177,7 +188,11 @@ Second review
        the ring is full, further packets chain behind the last one accepted
        through a 256-entry next-packet table, so only buffer space limits a
        channel.
-     - ``+test=chains`` (that case, none dropped)
+     - ``+test=sustained`` (at the run's seed a 192-beat packet cuts through
+       while another lane brings 48 short packets, which fill their own
+       channel's ring and chain behind it with ``dec_ready`` high, none
+       dropped), ``+test=stall`` (the case of R10). No case sends the short
+       packets on the long packet's channel.
    * - S2
      - The plan kept one maximum packet per lane (96 blocks) from early packets.
        Six 192-beat early packets then hold 144 blocks, and four lanes of
@@ -187,7 +202,9 @@ Second review
      - Every accepted packet reserves 24 blocks at its verdict, and early packets
        are capped at 64 blocks held or reserved, so 192 blocks are always kept for
        in-order packets and fillers.
-     - ``+test=exhaust`` (that case, no filler or in-order packet refused)
+     - ``+test=sustained`` (six 192-beat early packets, of which the early
+       limit takes two, against four lanes of back-to-back 192-beat in-order
+       packets, none refused, then the fillers and the refused packets again)
    * - S3
      - After a core reset no rule set a channel's first ``base``, and a gap that no
        replay ever fills stalled its channel for good.
@@ -195,8 +212,9 @@ Second review
      - The first well-formed packet from the A or B line synchronizes a channel,
        and replays on an unsynchronized channel are dropped. The SKIP command moves
        ``base`` past the gap, or sets it on an empty window.
-     - ``+test=reorder`` (a channel synchronized by A or B and not by a replay, a
-       SKIP over a gap that nobody resends)
+     - ``+test=sync`` (replays dropped on an unsynchronized channel, channels
+       synchronized by A and by B, a SKIP over a gap that nobody resends, a
+       SKIP on an empty window)
    * - S4
      - On one channel with every second packet early and then filled, each filler
        made the recheck read up to 16 descriptors, far beyond the descriptor RAM's
@@ -204,15 +222,18 @@ Second review
      - serious
      - Early packets live in a 64-entry table in flops, and runs are found by one
        exact-match lookup a packet, with no descriptor reads.
-     - ``+test=rates`` (that case, sustained, no loss)
+     - ``+test=reorder`` (60 early packets alternating with their fillers at
+       full rate on one lane, then on two lanes), ``+test=sustained`` (the
+       16-packet run of R4)
    * - S5
      - A 9-bit time stamp wraps during a long output stall, and the oldest head
        then compares as new.
      - minor
      - The stamp counts accepted packets in 12 bits and is compared modulo 4096.
        A stall cannot wrap it, because the buffer holds at most 256 packets.
-     - ``+test=stamps`` (two channels, a stall that would wrap a 9-bit time stamp,
-       oldest head first)
+     - ``+test=stall`` (the stamp brought close to the 4096 wrap, then a head
+       on every channel queued across it during an 80 us output stall, oldest
+       first)
    * - S6
      - A lane clock that stops in mid-packet leaves the packet open for ever. A
        cut-through or run member behind it holds the release engine, and the
@@ -221,8 +242,9 @@ Second review
      - A reader whose FIFO stays empty in mid-packet for ``TIMEOUT`` core cycles
        (4096 by default) aborts the packet as a lane reset does and discards beats
        up to the next start beat.
-     - ``+test=aborts`` (a lane clock stopped in mid-packet, the other lanes keep
-       flowing)
+     - ``+test=aborts`` (a lane clock stopped in a packet that cuts through,
+       cut by the default timeout while three other lanes keep sending, then
+       with the timeout off and at 200 core cycles)
 
 Protocol models
 ---------------
@@ -243,7 +265,10 @@ Protocol models
      - serious
      - A SKIP is refused unless the ring has two free slots, so a marker is never
        the last entry of a full ring.
-     - ``+test=chains``, both models
+     - ``+test=stall`` (a SKIP refused on a full ring of the hot channel),
+       ``+test=sync`` (a marker queued behind in-order packets), both models.
+       No bench case yet holds a ring at 30 or 31 entries, where the rule
+       decides.
    * - M2
      - An aborted early packet is unmarked, and a replay of it is accepted before
        the reader's discard reaches the store, so two early entries match one
@@ -251,7 +276,8 @@ Protocol models
      - serious
      - The store removes the early entry on the unmark verdict and frees the blocks
        on the discard.
-     - ``+test=aborts``, feed protocol model
+     - Feed protocol model. No bench case yet: ``+test=aborts`` sends the
+       replay of an aborted early packet only after its filler.
    * - M3
      - A reader with lookahead gets a third packet accepted while the end of its
        first still waits in the end handshake, and the store pairs lines and ends
@@ -259,20 +285,26 @@ Protocol models
      - serious
      - A reader sends a header only while fewer than two of its accepted packets
        are unfinished, counting an end still in the handshake.
-     - ``+test=rates``, feed protocol model
+     - ``+test=sustained`` (four full lanes of 4-beat packets, and seven
+       2-beat packets on each lane at once, while the writer asserts that no
+       lane has a third accepted packet), feed protocol model
    * - M4
      - A cut-through packet is aborted after every line written so far has left
        without an end, so no line is left to carry ``dec_eop`` and ``dec_error``.
      - serious
      - One extra zero beat with ``dec_eop``, ``dec_error`` and ``dec_empty`` 7
        closes the packet.
-     - ``+test=aborts``, release pipeline model
+     - ``+test=aborts`` (an in-order packet reset after 50 of its 96 beats while
+       it cuts through, closed by the extra beat at the run's seed), release
+       pipeline model
    * - M5
      - In cut-through the last line leaves before the writer's end, and freeing
        the head block then lets another packet take it while the end is pending.
      - serious
      - A block is freed only once it has been read and its packet has ended.
-     - ``+test=latency``, release pipeline model
+     - ``+test=latency`` (240 packets, each cut through an idle block, while
+       the free list asserts that no block is freed twice or while it waits in
+       the allocation queue), release pipeline model
 
 RTL and first synthesis
 -----------------------
@@ -293,21 +325,25 @@ RTL and first synthesis
      - serious
      - The heap is an ordered list with one insert and one pop a cycle. An
        arrival is compared with every entry in one cycle and placed in the next.
-     - ``+test=stamps``, the heap's assertions in every run
+     - ``+test=stall`` (heads of every channel queued behind a stalled output
+       leave oldest first), the heap's assertions in every run
    * - D2
      - One busy channel of short packets with ``dec_ready`` high gets one ring
        entry every eight cycles through the heap, below the full packet rate.
      - serious
      - A head that becomes releasable while no channel waits in the heap goes
        straight to the release engine.
-     - ``+test=rates`` (one channel at full rate, no loss)
+     - No bench case yet. The nearest, ``+test=reorder`` (one channel on two
+       full lanes, early packets alternating with their fillers), gives one
+       ring entry about every nine cycles, which the heap alone could carry.
    * - D3
      - A 192-beat packet cut through while other lanes are busy holds the output
        at lane speed for its whole length, and the buffer fills behind it.
      - minor
      - Cut-through only when the heap is empty, the release side is idle and no
        other packet is being written or waits to be written.
-     - ``+test=latency``, ``+test=rates``
+     - ``+test=sustained`` (four lanes of back-to-back 192-beat packets, none
+       refused), ``+test=latency`` (each packet cuts through an idle block)
    * - D4
      - The first synthesis gave 86,524 cells at 64 channels against about 50,000
        placed instances.

@@ -793,10 +793,11 @@ The rates behind the sustained figure, at four full lanes of ``b``-beat packets:
 
 Writes never wait on any RAM, so acceptance wins over release.
 
-The testbench prints ``FIGURE intake_gbps`` (lane payload taken in over the
-sustained window with no loss to capacity) and ``FIGURE latency_cycles`` (header
-beat at the west pins to the first output word at the east pins, minus two lane
-cycles, in core cycles). The limits hold them to at least 100 and at most 14.
+The testbench's ``workload`` run prints ``FIGURE intake_gbps`` (lane payload
+taken in over its load window with no loss to capacity), and its ``latency`` run
+prints ``FIGURE latency_cycles`` (header beat at the west pins to the first output
+word at the east pins, minus two lane cycles, in core cycles). The limits hold
+them to at least 100 and at most 14.
 
 Protocol models
 ---------------
@@ -857,33 +858,35 @@ Findings
    ring of two with markers, and the next in-order packet must chain behind the
    last packet accepted, which has already left. In a larger ring the packet would
    leave ahead of the marker. We now refuse a SKIP unless two ring slots are free.
-   Test ``chains``: queue 31 packets on one channel with ``dec_ready`` low, issue
-   a SKIP (refused), release one, issue it again (accepted), send more in-order
-   packets and check the order across the skipped gap.
+   Test ``stall``: a SKIP on a channel with 200 packets queued behind a stalled
+   output is refused, and they all leave in order. No bench case yet holds a
+   ring at 30 or 31 entries, where the rule decides.
 2. **Early entry kept until the discard** (feed model). An aborted early packet is
    unmarked, and a replay of the same packet is accepted before the reader's
    discard reaches the store, so two early entries match one start. The store now
    removes the entry on the unmark verdict. The pipeline model cannot show this,
-   because its store takes every end at once. Test ``aborts``: a lane reset in an
-   early packet, the same packet from a replay lane a few cycles later at a sweep
-   of delays, then the filler, and the packet leaves exactly once.
+   because its store takes every end at once. No bench case yet sends the replay
+   before the filler. The ``aborts`` run resets a lane in an early packet and
+   sends the replay only after the filler.
 3. **Three accepted packets on one lane** (feed model). With lookahead, a reader
    had a third packet accepted while the end of its first waited in the end
    handshake, so the store's in-flight records overflowed. The reader now counts an
-   end still in the handshake as unfinished. Test ``rates``: back-to-back
-   four-beat packets on one lane while the other three keep the writer busy, with
-   the store's in-flight assertions on.
+   end still in the handshake as unfinished. Test ``sustained``: four full lanes
+   of four-beat packets, and seven two-beat packets on each lane at once, while
+   the writer asserts that no lane has a third accepted packet.
 4. **Truncation after the last written line left** (pipeline model). A cut-through
    packet is aborted after every line written so far has already left without
    ``dec_eop``. We close it with one extra zero beat carrying ``dec_eop`` and
-   ``dec_error``. Test ``aborts``: one 16-beat in-order packet on an idle block,
-   a lane reset after its fifth beat, and the packet ends with the closing beat.
+   ``dec_error``. Test ``aborts``: a 96-beat in-order packet cuts through an
+   idle block and its lane is reset after 50 beats. At the run's seed it ends
+   with the closing beat.
 5. **Block freed under its writer** (found while writing the pipeline model, and
    confirmed by it). In cut-through the last line, which carries its ``last`` flag,
    can leave before the writer's end arrives, and freeing the head block then lets
    a new packet take it while the old end is still pending. Blocks are now freed
-   only once read and ended. Test ``latency``: single packets over many clock
-   phases with the store's ownership assertions on.
+   only once read and ended. Test ``latency``: 240 packets, each cut through an
+   idle block over many clock phases, while the free list asserts that no block
+   is freed twice or while it waits in the allocation queue.
 
 Two of the changed rules survived the pipeline model, because the cases need more
 than it holds: the early entry kept until the discard (finding 2) and the chain
