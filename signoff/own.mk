@@ -13,6 +13,8 @@ OWN_CHECKS    := scan_shift reset_unknowns lane_clock_table core_clock_tree floo
 
 SRAM_MODELS := $(addprefix models/,$(addsuffix .sv,$(MACROS)))
 BENCH_FILES := tb/arb_packet.sv tb/arb_ref_model.sv tb/arb_scoreboard.sv tb/arb_tb.sv
+# Bench timescale from design.json
+BENCH_TIMESCALE := $(shell python3 -c "import json; print(json.load(open('design.json'))['bench']['timescale'])")
 CELL_LIBERTY := $(foreach vt,RVT LVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA, \
   $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*)))
 LAYOUT_ENV = LAYOUT_DEF=$(CHECK_DEF) LAYOUT_SDC=$(CHECK_SDC) LAYOUT_SPEF=$(CHECK_SPEF)

@@ -5,7 +5,9 @@ import gzip
 import re
 import sys
 
-CELL_START = re.compile(r'^\s*cell\s*\(\s*"?([\w$]+)"?\s*\)\s*\{', re.M)
+# A cell's text starts at its own line. Matching across a blank line before it
+# would open the cell as a group inside itself and lose every pin.
+CELL_START = re.compile(r'^[ \t]*cell\s*\(\s*"?([\w$]+)"?\s*\)\s*\{', re.M)
 GROUP = re.compile(r'^\s*(\w+)\s*\((.*)\)\s*\{')
 ATTRIBUTE = re.compile(r'^\s*(\w+)\s*:\s*"?([^";]*)"?\s*;')
 
@@ -203,6 +205,8 @@ def storage_lines(storage, rename):
 
 
 def model_of(cell):
+    if not any(pin.get("direction") == "output" for pin in cell["pins"].values()):
+        raise LibertyError(f"{cell['name']}: no output pin read")
     rename = lambda name: name if name in cell["pins"] else f"{name}_state"
     ports = []
     body = []
