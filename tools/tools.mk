@@ -26,8 +26,10 @@ tool_versions = $(SYNTH) --version; $(PNR) -version; $(SIM) --version; $(EQUIV) 
 TOOL_COMMANDS := $(SYNTH) $(PNR) $(SIM) $(EQUIV)
 
 # SIMULATION
-# $(1) sources and options, $(2) top modules, $(3) seed.
-simulate = $(SIM) sim $(1) $(addprefix --top ,$(2)) --seed $(3) --threads $(THREADS)
+# $(1) sources and options, $(2) top modules, $(3) seed. Files without a
+# timescale of their own (the testbench, RTL and netlists) take the bench's,
+# because the simulator's default of whole nanoseconds rounds every clock.
+simulate = $(SIM) sim --timescale $(BENCH_TIMESCALE) $(1) $(addprefix --top ,$(2)) --seed $(3) --threads $(THREADS)
 simulate_random_start = $(call simulate,$(1),$(2),$(3)) --two-state=random:$(3) \
   $(addprefix --two-state-module ,$(4))
 record_activity = $(call simulate,$(1),$(2),$(3)) --activity $(4) --activity-scope $(5) --activity-from $(6)
