@@ -34,6 +34,21 @@ def next_stage(netlist, net, chain, depth=0):
     return found
 
 
+# Port buffers may stand between the scan_mode gate and its output port.
+def to_port(netlist, net, port, depth=0):
+    if net == port:
+        return 0
+    if depth >= 8:
+        return None
+    for instance, pin in netlist.connected(net):
+        master = netlist.masters[instance]
+        if pin == "A" and PASS_THROUGH.match(master):
+            passed = to_port(netlist, netlist.pin_net(instance, "Y"), port, depth + 1)
+            if passed is not None:
+                return passed + master.startswith(("INV", "CKINV"))
+    return None
+
+
 def trace(netlist, chain):
     net = netlist.net(f"scan_in[{chain}]")
     flops = []
@@ -45,9 +60,10 @@ def trace(netlist, chain):
         kind, instance, passed = stages[0]
         inverters += passed
         if kind == "end":
-            if netlist.pin_net(instance, "Y") != netlist.net(f"scan_out[{chain}]"):
+            passed = to_port(netlist, netlist.pin_net(instance, "Y"), netlist.net(f"scan_out[{chain}]"))
+            if passed is None:
                 return None, f"chain {chain}: {instance} does not drive scan_out[{chain}]"
-            return (flops, inverters), None
+            return (flops, inverters + passed), None
         if instance in flops or len(flops) > len(netlist.masters):
             return None, f"chain {chain} loops at {instance}"
         flops.append(instance)
