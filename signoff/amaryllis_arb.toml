@@ -115,3 +115,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain flops after the floorplan and are stitched after global placement"
+
+# COVERAGE
+[[coverage.exclude]]
+module = "arb_registers"
+text = ["default: state <= IDLE;"]
+reason = "the access state takes five of its eight codes, and no input leads from reset to the other three"
+
+[[coverage.exclude]]
+module = "arb_release_engine"
+text = ["default: begin"]
+reason = "the sequencer state takes six of its eight codes, and no input leads from reset to the other two"

@@ -23,6 +23,7 @@ class arb_packet;
   int        beats_sampled = 0;        // beats the lane has taken so far
   int        stamp = 0;
   realtime   header_time;
+  realtime   last_time;                // last beat taken by the lane
 
   localparam int STATE_NEW       = 0;
   localparam int STATE_WRITING   = 1;

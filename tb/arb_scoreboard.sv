@@ -8,6 +8,7 @@ class arb_scoreboard;
     bit        error;
     int        lane;
     realtime   start_time;
+    realtime   end_time;
   } outcome_t;
 
   arb_ref_model model;
@@ -95,12 +96,12 @@ class arb_scoreboard;
     end
     beats.push_back(data);
     if (eop) begin
-      finish(empty, error);
+      finish(empty, error, now);
       in_packet = 0;
     end
   endfunction
 
-  function void finish(logic [2:0] empty, logic error);
+  function void finish(logic [2:0] empty, logic error, realtime now);
     logic [63:0] header = beats[0];
     bit [55:0]   key;
     int          taken;
@@ -158,6 +159,7 @@ class arb_scoreboard;
     outcome.error      = error;
     outcome.lane       = packet_lane;
     outcome.start_time = packet_start;
+    outcome.end_time   = now;
     outcomes.push_back(outcome);
     if (model.loose[channel]) begin
       return;

@@ -210,6 +210,7 @@ module arb_tb;
       return;
     end
     packet.beats_sampled = index + 1;
+    packet.last_time     = $realtime;
     if (index == 0) begin
       if (open_packet[lane] != null) begin
         void'(model.abort(open_packet[lane]));

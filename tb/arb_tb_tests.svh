@@ -15,6 +15,15 @@
     endcase
   endtask
 
+  // Packets of a channel that have left since outcome number from
+  function automatic int outcomes_on(int channel, int from);
+    int count = 0;
+    for (int result = from; result < scoreboard.outcomes.size(); result++) begin
+      count += scoreboard.outcomes[result].channel == channel;
+    end
+    return count;
+  endfunction
+
   // LOOSE PHASES
   // Reads every counter back as the new expectation, after a phase whose counts only the test can judge.
   task automatic rebase_counters();
@@ -541,13 +550,50 @@
     check_all("ring sweep");
 
     // Seven 2-beat packets on each lane at once: the headers outrun the tracker and the lane FIFOs fill to
-    // fourteen of sixteen entries, without overflow
-    for (int lane = 0; lane < 4; lane++) begin
-      for (int index = 0; index < 7; index++) begin
-        send_next(lane, lane * 8 + index, 1, 2);
+    // fourteen of sixteen entries, without overflow. A lead-in packet moves the FIFO pointers before each
+    // burst, so the bursts start from eight pointer values.
+    for (int phase = 0; phase < 8; phase++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        if (phase > 0) begin
+          send_next(lane, lane * 8 + 7, 1, phase);
+        end
+        for (int index = 0; index < 7; index++) begin
+          send_next(lane, lane * 8 + index, 1, 2, index == 0 ? 12 : 0);
+        end
       end
+      drain("lane FIFOs filled");
     end
     check_all("lane FIFOs filled");
+
+    // Back-to-back short packets on lane 0 while the store holds back their ends: lanes 1 to 3 write long
+    // packets that open a block every four lines, so lane 0's ends meet link writes and other lanes' ends
+    for (int round = 0; round < 6; round++) begin
+      for (int lane = 1; lane < 4; lane++) begin
+        send_next(lane, 8 * lane + round, random_range(1, 6), random_range(33, 64));
+      end
+      for (int index = 0; index < 24; index++) begin
+        send_next(0, index % 3, 1, random_range(1, 3));
+      end
+      drain("short packets against long ones");
+    end
+    check_all("short packets against long ones");
+
+    // An early packet cut on lane 0 waits for the discard walker, which frees the blocks of a long early
+    // packet cut just before it, while one-beat packets follow at once
+    sync_channel(44, 1000, 0, 1);
+    for (int round = 0; round < 8; round++) begin
+      packet = make(44, next_seq[44] + 40, 10, 150);
+      packet.send_beats = 96 + 4 * round;
+      send(0, packet, 4);
+      packet = make(44, next_seq[44] + 60, 2, 3);
+      packet.send_beats = 2;
+      send(0, packet);
+      for (int index = 0; index < 4; index++) begin
+        send_next(0, 45 + index % 2, 1, 1);
+      end
+      drain("cut early packets ahead of one-beat packets");
+    end
+    check_all("cut early packets ahead of one-beat packets");
 
     // A 192-beat packet leaving at lane speed while another lane brings 48 short packets of one channel
     send_next(0, 33, 10, 192);
@@ -644,6 +690,15 @@
     check_all("start inside a packet");
     check_loss("start inside a packet");
 
+    // Ten packets of 220 messages, each cut by the next start beat, take CNT_LOST_MSGS past 2048
+    for (int index = 0; index < 10; index++) begin
+      packet = send_next(2, 33, 220, 14, index == 0 ? 4 : 0);
+      packet.send_beats = 3 + index;
+    end
+    send_next(2, 33, 4, 5);
+    check_all("large truncated packets");
+    check_loss("large truncated packets");
+
     // A packet over 192 beats is cut at its 193rd beat and the rest is dropped
     packet = send_next(0, 32, 7, 200, 4);
     send_next(0, 32, 2, 4, 4);
@@ -737,6 +792,8 @@
     int        accepted;
     int        refused;
     int        expected;
+    int        group_beats[5] = '{64, 40, 24, 4, 4};
+    arb_packet accepted_order[$];
 
     // One hot channel with dec_ready low: the ring fills and packets chain behind it
     // The ring is cycled past its end first, so its pointers wrap before the stall.
@@ -749,12 +806,18 @@
     for (int index = 0; index < 200; index++) begin
       send_next(0, 40, 1, 4);
     end
+
+    // Two early packets wait, and their filler joins the chain with them as its run
+    send(0, make(40, next_seq[40] + 1, 3, 6));
+    send(0, make(40, next_seq[40] + 4, 2, 5));
+    send_next(0, 40, 1, 4);
+    next_seq[40] += 5;
     wait_lanes();
     wait_core(100);
     // The release side may already hold a few packets' lines, whose blocks are then free.
     read_register(REG_FREE_BLOCKS, value);
     if (value < model.unreserved() || value > model.unreserved() + 8) begin
-      fail($sformatf("FREE_BLOCKS is %0d with 200 packets waiting, expected %0d to %0d", value, model.unreserved(),
+      fail($sformatf("FREE_BLOCKS is %0d with 203 packets waiting, expected %0d to %0d", value, model.unreserved(),
                      model.unreserved() + 8));
     end
 
@@ -763,9 +826,13 @@
     void'(model.skip(40, 5000));
     write_register(REG_COMMAND, 32'h100 | 40);
     wait_command("SKIP on a full ring", 1);
-    ready_percent = 100;
+
+    // The decoder takes about one word in three while the chain drains, so the sequencer also waits for
+    // room in its token queue between chained packets and run members.
+    ready_percent = 30;
     check_all("hot channel");
     check_channel(40, "hot channel");
+    ready_percent = 100;
 
     // Fill the buffer to the reserve: only the blocks for one more packet are kept
     ready_percent = 0;
@@ -777,15 +844,28 @@
     end
     wait_lanes();
     wait_core(100);
+    // The first packet of a channel that is not synchronized finds no space either, and the channel stays
+    // unsynchronized.
+    model.loose[47] = 1;
+    send_new(1, 47, 300, 2, 4);
+    wait_lanes();
+    wait_core(40);
+    read_register(REG_CH_STATE + 47, value);
+    if (value != 0) begin
+      fail($sformatf("buffer limit: CH_STATE[47] reads %h after a refused first packet", value));
+    end
     ready_percent = 100;
     wait_quiet();
     accepted = outcomes_of(41, first);
+    if (outcomes_of(47, first) != 0) begin
+      fail("buffer limit: the refused first packet of channel 47 left");
+    end
     read_register('h18, value);
     refused = value;
     read_register('h17, value);
     refused += value;
-    if (accepted < 233 || accepted > 241 || refused == 0 || accepted + refused != 241) begin
-      fail($sformatf("buffer limit: %0d packets left and %0d were refused of 241", accepted, refused));
+    if (accepted < 233 || accepted > 241 || refused < 2 || accepted + refused != 242) begin
+      fail($sformatf("buffer limit: %0d packets left and %0d were refused of 242", accepted, refused));
     end
     expected = 0;
     for (int index = first; index < scoreboard.outcomes.size(); index++) begin
@@ -797,6 +877,7 @@
       end
     end
     adopt_channel(41);
+    adopt_channel(47);
     rebase_counters();
     for (int index = 0; index < 241 - accepted; index++) begin
       send_next(2, 41, 1, 4);
@@ -824,11 +905,49 @@
     read_register('h10, inorder);
     read_register('h11, early);
     // Most heads then carry stamps just below the wrap, with bit 10 set, and the last few wrap to zero.
-    needed = (4096 - int'((inorder + early) % 4096) - order.size() + 6 + 8192) % 4096;
+    // The heads of the next case take 17 stamps ahead of them.
+    needed = (4096 - int'((inorder + early) % 4096) - order.size() + 6 - 17 + 8192) % 4096;
     for (int index = 0; index < needed; index++) begin
       send_next(index % 4, 42 + index % 4, 1, 4);
     end
     check_all("stamp wrap approach");
+
+    // Heads that complete out of stamp order while the output is stalled. Twelve short heads fill the
+    // release side and the heap ahead of them, then five heads are accepted oldest first and complete
+    // youngest first, so each one is placed ahead of entries already in the list. Every stamp has bit 10
+    // set. All seventeen must leave in the order they were accepted.
+    ready_percent = 0;
+    first = scoreboard.outcomes.size();
+    accepted_order.delete();
+    for (int index = 0; index < 17; index++) begin
+      arb_packet packet;
+      if (index < 12) begin
+        packet = send_next(index % 4, index, 1, 4);
+      end else begin
+        packet = send_next(index < 15 ? index - 12 : 3, index, 1, group_beats[index - 12]);
+      end
+      accepted_order.push_back(packet);
+      while (packet.beats_sampled == 0) begin
+        @(posedge core_clk);
+      end
+      wait_core(20);
+    end
+    wait_lanes();
+    wait_core(100);
+    ready_percent = 100;
+    check_all("heads completed out of stamp order");
+    foreach (accepted_order[index]) begin
+      if (first + index >= scoreboard.outcomes.size()) begin
+        fail($sformatf("heads out of stamp order: %0d of %0d left", index, accepted_order.size()));
+        break;
+      end
+      if (scoreboard.outcomes[first + index].key != accepted_order[index].key()) begin
+        fail($sformatf("heads out of stamp order: place %0d went to ch %0d seq %0d, due was %s", index,
+                       scoreboard.outcomes[first + index].channel, scoreboard.outcomes[first + index].seq,
+                       accepted_order[index].name()));
+        break;
+      end
+    end
 
     // Heads of every channel queued across the wrap leave oldest first after a stall of 80 us
     ready_percent = 0;
@@ -912,6 +1031,11 @@
   endtask
 
   // ABORTS AND TIMEOUTS
+  // The pointer crossing and the reader add about 8 cycles between the last beat and the first stall
+  // cycle, and the cut line takes about as long again to the pins.
+  localparam int STALL_CLOSE  = 24;     // core cycles after TIMEOUT to the cut packet's last word
+  localparam int STALL_FOLLOW = 12;     // core cycles from that word to the next packet
+
   task automatic test_aborts();
     arb_packet packet;
     arb_packet fill;
@@ -1035,6 +1159,54 @@
     send_next(3, 27, 2, 4, 2);
     check_all("lane clock stopped with a short timeout");
     expect_register(REG_TIMEOUT, 200, "TIMEOUT");
+
+    // The lane clock stops under the one packet that is cutting through to the output. The timeout may cut
+    // it no sooner than TIMEOUT cycles after its last beat, and the packets that the other lanes send during
+    // the stall must follow it out at once.
+    write_register(REG_TIMEOUT, 300);
+    for (int trial = 0; trial < 4; trial++) begin
+      int        lane = (trial + 1) % 4;
+      int        first = scoreboard.outcomes.size();
+      realtime   cut_ns;
+      realtime   stopped_ns;
+      drain("cut-through stall");
+      packet = send_next(lane, 24 + lane, 6, 64, 2);
+      while (packet.beats_sampled < 20 + 3 * trial) begin
+        @(posedge core_clk);
+      end
+      lane_running[lane] = 0;
+      if (scoreboard.in_packet !== 1'b1) begin
+        fail($sformatf("cut-through stall: %s is not leaving while its lane sends", packet.name()));
+      end
+      wait_core(4);
+      stopped_ns = packet.last_time;
+      for (int other = 1; other < 4; other++) begin
+        send_next((lane + other) % 4, 24 + (lane + other) % 4, 2, 6, 4);
+      end
+      stop_lane(lane, 300 + 200, 1);
+      send_next(lane, 24 + lane, 2, 4, 2);
+      drain("cut-through stall");
+      if (scoreboard.outcomes.size() < first + 4) begin
+        fail("cut-through stall: packets missing");
+        continue;
+      end
+      cut_ns = scoreboard.outcomes[first].end_time - stopped_ns;
+      $display("cut-through stall on lane %0d: closed %.1f cycles after the last beat, next start %.1f later", lane,
+               cut_ns / core_period,
+               (scoreboard.outcomes[first + 1].start_time - scoreboard.outcomes[first].end_time) / core_period);
+      if (scoreboard.outcomes[first].key != packet.key() || !scoreboard.outcomes[first].error
+          || cut_ns < 300 * core_period || cut_ns > (300 + STALL_CLOSE) * core_period) begin
+        fail($sformatf("cut-through stall: %s closed %.1f ns after its last beat, error %0d", packet.name(),
+                       cut_ns, scoreboard.outcomes[first].error));
+      end
+      if (scoreboard.outcomes[first + 1].start_time - scoreboard.outcomes[first].end_time
+          > STALL_FOLLOW * core_period) begin
+        fail($sformatf("cut-through stall: the output stayed idle %.1f ns after the cut",
+                       scoreboard.outcomes[first + 1].start_time - scoreboard.outcomes[first].end_time));
+      end
+    end
+    check_all("cut-through stall");
+    check_loss("cut-through stall");
   endtask
 
   // Holds a lane clock low in mid-packet. The packet is lost only when the timeout must have struck.
@@ -1295,15 +1467,15 @@
     int        truncated;
 
     // Random start: every input but the resets and mgmt_req toggles at random, then the resets release
-    // together after their minimum lengths. Only the ports can be randomized from here, the flops start as the simulator
-    // sets them.
+    // together after their minimum lengths. For a while scan_mode is high, which holds every domain out of
+    // reset on scan_clk, so the flops take random values from the inputs as well as from the simulator.
     random_inputs = 1;
     for (int step = 0; step < 60; step++) begin
       mgmt_req   = 1'b0;
       mgmt_we    = 1'(random_below(2));
       mgmt_addr  = 12'(random_below(4096));
       mgmt_wdata = 32'(random_word());
-      scan_mode  = 1'b0;
+      scan_mode  = step >= 10 && step < 45;
       scan_en    = 1'(random_below(2));
       scan_in    = 16'(random_below(65536));
       #(1.3);
@@ -1492,7 +1664,8 @@
     end
     traffic_check("after the core sweep", 12);
 
-    // A single-beat packet is never cut: a lane reset right behind it either drops it or lets it through
+    // A lane reset right behind a single-beat packet either drops it before its verdict, cuts it or lets it
+    // through. Only a dropped one can be filled by its copy, so the channel never loses its place.
     for (int channel = 20; channel < 32; channel++) begin
       sync_channel(channel, 32'(channel * 1000 + 500), channel % 2, 1);
     end
@@ -1513,13 +1686,18 @@
       send((lane + 1) % 4, packet.copy((lane + 1) % 4), 4);
       send_next((lane + 1) % 4, channel, 2, 5);
       wait_lanes();
+      // The next pass resets the lane that carried this filler, so its end must have reached the store.
+      for (int cycle = 0; cycle < 2000 && outcomes_on(channel, first) < 2; cycle++) begin
+        @(posedge core_clk);
+      end
     end
     wait_quiet();
     foreach (packets[index]) begin
       int seen = 0;
       for (int result = first; result < scoreboard.outcomes.size(); result++) begin
         if (scoreboard.outcomes[result].channel == packets[index].channel) begin
-          if (scoreboard.outcomes[result].error || scoreboard.outcomes[result].seq != packets[index].seq + seen) begin
+          if ((seen > 0 && scoreboard.outcomes[result].error)
+              || scoreboard.outcomes[result].seq != packets[index].seq + seen) begin
             fail($sformatf("single-beat sweep: channel %0d sent seq %0d%s", packets[index].channel,
                            scoreboard.outcomes[result].seq, scoreboard.outcomes[result].error ? " truncated" : ""));
           end
@@ -1531,6 +1709,48 @@
                        packets[index].channel));
       end
       adopt_channel(packets[index].channel);
+    end
+    rebase_counters();
+
+    // A one-beat packet right behind an 8-beat one on lane 0, so the reader requests its header while the
+    // first packet still hands over its lines, and the lane resets across that window. Either packet may be
+    // cut, and the packet after them follows in sequence.
+    for (int offset = 0; offset < 16; offset++) begin
+      int        channel = 20 + offset % 12;
+      arb_packet longer;
+      bit [31:0] due[3];
+      model.loose[channel] = 1;
+      first  = scoreboard.outcomes.size();
+      longer = send_next(0, channel, 2, 8);
+      packet = send_next(0, channel, 1, 1);
+      due    = '{longer.seq, packet.seq, packet.seq + 1};
+      while (packet.beats_sampled == 0) begin
+        @(posedge core_clk);
+      end
+      wait_core(offset);
+      lane_reset(0, 8);
+      send(1, longer.copy(1), 4);
+      send(1, packet.copy(1));
+      send_next(1, channel, 2, 5);
+      wait_quiet();
+      if (outcomes_of(channel, first) != 3) begin
+        fail($sformatf("lookahead sweep: %0d packets left on channel %0d, expected 3", outcomes_of(channel, first),
+                       channel));
+      end else begin
+        int place = 0;
+        for (int result = first; result < scoreboard.outcomes.size(); result++) begin
+          if (scoreboard.outcomes[result].channel == channel) begin
+            if (scoreboard.outcomes[result].seq != due[place]
+                || (place == 2 && scoreboard.outcomes[result].error)) begin
+              fail($sformatf("lookahead sweep: channel %0d sent seq %0d%s in place %0d", channel,
+                             scoreboard.outcomes[result].seq, scoreboard.outcomes[result].error ? " truncated" : "",
+                             place));
+            end
+            place++;
+          end
+        end
+      end
+      adopt_channel(channel);
     end
     rebase_counters();
 
@@ -1555,49 +1775,61 @@
     end
     first = scoreboard.outcomes.size();
     packets.delete();
-    // The header is on the pins while the reset releases, so the first edge after the release samples it.
-    // A lane ignores beats before the third edge, so the packet is lost and its later beats are orphans.
+    // The header is on the pins while the reset releases, so the first edge after the release samples it,
+    // and in a second round the second edge. A lane ignores beats before the third edge, so the packet is
+    // lost and its later beats are orphans.
     for (int lane = 0; lane < 4; lane++) begin
       read_register(12'('h2C + lane), value);
       orphans_before[lane] = value;
     end
-    for (int lane = 0; lane < 4; lane++) begin
-      lane_rst_n[lane] = 1'b0;
-      lane_hold[lane]  = 1;
-      repeat (8) @(posedge lane_clk[lane]);
-      @(negedge lane_clk[lane]);
-      packet = send_next(lane, 16 + lane, 2, 4);
-      packets.push_back(packet);
-      lane_hold[lane] = 0;
-      @(posedge lane_clk[lane]);
-      #(0.1);
-      lane_rst_n[lane] = 1'b1;
-      send_next(lane, 16 + lane, 2, 4, 4);
-      wait_lanes();
-      wait_core(60);
-      send((lane + 2) % 4, packet.copy((lane + 2) % 4), 2);
-    end
-    wait_quiet();
-    foreach (packets[index]) begin
-      int seen = 0;
-      for (int result = first; result < scoreboard.outcomes.size(); result++) begin
-        if (scoreboard.outcomes[result].channel == packets[index].channel) begin
-          if (scoreboard.outcomes[result].error || scoreboard.outcomes[result].seq != packets[index].seq + 2 * seen
-              || (seen == 0 && scoreboard.outcomes[result].lane == packets[index].lane)) begin
-            fail($sformatf("after a lane reset, channel %0d sent seq %0d%s", packets[index].channel,
-                           scoreboard.outcomes[result].seq, scoreboard.outcomes[result].error ? " truncated" : ""));
-          end
-          seen++;
+    for (int round = 0; round < 2; round++) begin
+      first = scoreboard.outcomes.size();
+      packets.delete();
+      for (int lane = 0; lane < 4; lane++) begin
+        lane_rst_n[lane] = 1'b0;
+        lane_hold[lane]  = 1;
+        repeat (8) @(posedge lane_clk[lane]);
+        if (round == 1) begin
+          @(posedge lane_clk[lane]);
+          #(0.1);
+          lane_rst_n[lane] = 1'b1;
         end
+        @(negedge lane_clk[lane]);
+        packet = send_next(lane, 16 + lane, 2, 4);
+        packets.push_back(packet);
+        lane_hold[lane] = 0;
+        @(posedge lane_clk[lane]);
+        #(0.1);
+        lane_rst_n[lane] = 1'b1;
+        send_next(lane, 16 + lane, 2, 4, 4);
+        wait_lanes();
+        wait_core(60);
+        send((lane + 2) % 4, packet.copy((lane + 2) % 4), 2);
       end
-      if (seen != 2) begin
-        fail($sformatf("%0d packets left on channel %0d after a lane reset, expected 2", seen, packets[index].channel));
+      wait_quiet();
+      foreach (packets[index]) begin
+        int seen = 0;
+        for (int result = first; result < scoreboard.outcomes.size(); result++) begin
+          if (scoreboard.outcomes[result].channel == packets[index].channel) begin
+            if (scoreboard.outcomes[result].error || scoreboard.outcomes[result].seq != packets[index].seq + 2 * seen
+                || (seen == 0 && scoreboard.outcomes[result].lane == packets[index].lane)) begin
+              fail($sformatf("after a lane reset at edge %0d, channel %0d sent seq %0d%s", round + 1,
+                             packets[index].channel, scoreboard.outcomes[result].seq,
+                             scoreboard.outcomes[result].error ? " truncated" : ""));
+            end
+            seen++;
+          end
+        end
+        if (seen != 2) begin
+          fail($sformatf("%0d packets left on channel %0d after a lane reset at edge %0d, expected 2", seen,
+                         packets[index].channel, round + 1));
+        end
       end
     end
     for (int lane = 0; lane < 4; lane++) begin
       read_register(12'('h2C + lane), value);
-      if (value - orphans_before[lane] < 1 || value - orphans_before[lane] > 2) begin
-        fail($sformatf("lane %0d counted %0d orphans after its reset, expected 1 or 2", lane,
+      if (value - orphans_before[lane] < 3 || value - orphans_before[lane] > 5) begin
+        fail($sformatf("lane %0d counted %0d orphans after its resets, expected 3 to 5", lane,
                        value - orphans_before[lane]));
       end
       adopt_channel(16 + lane);
