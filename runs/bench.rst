@@ -14,7 +14,9 @@ a204963 (48 channels)         16 of 19            errors, aborts, resets
 cb28c6e (heap arrival)        16 of 19            errors, aborts, resets
 10f57f2 (unit clock gates)    16 of 19            errors, aborts, resets
 7fe3261 (closing beat taken)  18 of 19            resets
-this commit (heap test)       18 of 19            resets
+a331301 (heap test)           18 of 19            resets
+82a07a2 (lane reset orphans)  18 of 19            resets (bench)
+45ca92d (new cases)           19 of 19            none
 ============================  ==================  ==========================
 
 From 7fe3261 the scoreboard takes the closing beat, and the errors and aborts
@@ -24,6 +26,21 @@ on lane 1, never reset, leaves after 4 of 5 beats with ``dec_error`` (about
 71.6 us into ``+test=resets +seed=1``, in both simulators); and the beats of a
 header ignored at the first lane edge after a reset are discarded as the tail
 of a cut packet instead of being counted as orphans.
+
+The resets run's two misses were not what they first seemed. The orphan
+count was an RTL fault, with two causes: a flush sent the lane reader to its
+skip state, so the beats after a lane reset were dropped as the tail of the
+cut packet, and the lane FIFO took beats from the second lane edge after the
+reset where the interface document ignores beats before the third. Commit
+82a07a2 fixes both, and the reader now also holds a header while two of the
+lane's packets hold store records. The truncated packet was a bench fault:
+the single-beat sweep resets lane ``(k+1) mod 4`` in pass ``k+1``, and that
+lane had carried pass ``k``'s 5-beat filler, whose end beat passed the pins
+6.0 ns before the reset, still inside the FIFO crossing. The specification
+(section Aborts) has a lane reset abort every packet whose end the store has
+not taken, and the interface document now says so at the ports. The sweep
+waits for the filler's packets to leave before the next pass. All ten runs
+pass on 45ca92d, and the resets run also passes with seeds 1 to 8.
 
 Figures of the workload and latency runs on every row from a204963 on::
 
