@@ -173,8 +173,9 @@ check-floorplan: $(PLACED_DEF) $(SYNTH_NETLIST)
 	@grep -E "^(pass|FAIL)|check:" build/check_floorplan.log
 
 # CONTINUOUS INTEGRATION
+# Mutants repeat the bench about a hundred times, so they get eight cores.
 ci:
-	$(SIGNOFF) --only lock,design,bench,mutants
+	$(SIGNOFF) -j 8 --only lock,design,bench,coverage,mutants
 	$(MAKE) place
 	$(MAKE) equiv early check-floorplan
 
