@@ -72,14 +72,15 @@ $(GLOBAL_PLACED) build/place/$(DESIGN)_global.def &: $(call stamp,$(FLOORPLAN) $
 	$(call run_stage,place,flow/global_place.tcl)
 
 # Later stages take $(PLACED) as their input.
-$(PLACED) $(PLACED_DEF) $(PLACED_NETLIST) &: $(call stamp,$(GLOBAL_PLACED) $(FLOW_COMMON) flow/detail_place.tcl)
+$(PLACED) $(PLACED_DEF) $(PLACED_NETLIST) &: $(call stamp,$(GLOBAL_PLACED) $(FLOW_COMMON) flow/detail_place.tcl \
+    flow/lane_fences.tcl)
 	$(call run_stage,place,flow/detail_place.tcl)
 
 place: $(PLACED)
 
 # CLOCK TREES
-# From here on every stage times the slow and the fast corner.
-LAYOUT_COMMON := $(FLOW_COMMON) flow/corners.tcl
+# From here on every stage times the slow and the fast corner, in both modes.
+LAYOUT_COMMON := $(FLOW_COMMON) flow/corners.tcl flow/modes.tcl constraints/shift.sdc
 CTS := build/cts/$(DESIGN).odb
 
 $(CTS) build/cts/$(DESIGN).def &: $(call stamp,$(PLACED) $(LAYOUT_COMMON) flow/cts.tcl flow/lane_fences.tcl)

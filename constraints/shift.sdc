@@ -8,6 +8,9 @@ set_clock_uncertainty -hold 10 [get_clocks scan_clk]
 set_case_analysis 1 [get_ports scan_mode]
 # Shift mode: every scan flop takes its scan input.
 set_case_analysis 1 [get_ports scan_en]
+# The tester holds the functional clock inputs low in scan shift, so the clock
+# muxes pass scan_clk alone and no functional clock gates it.
+set_case_analysis 0 [get_ports {core_clk lane0_clk lane1_clk lane2_clk lane3_clk mgmt_clk}]
 
 # PORT DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

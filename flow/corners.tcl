@@ -18,19 +18,24 @@ if {![info exists corners]} {
   set corners {slow fast}
 }
 define_corners {*}$corners
+set corner_libraries [dict create]
 foreach corner $corners {
   set process [dict get {slow SS fast FF} $corner]
+  set files {}
   foreach vt $vt_flavours {
     set flavour [dict get {R RVT L LVT SL SLVT} $vt]
-    read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SEQ_${flavour}_${process}_nldm_220123.lib
-    read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_INVBUF_${flavour}_${process}_nldm_220122.lib.gz
+    lappend files $platform/lib/NLDM/asap7sc7p5t_SEQ_${flavour}_${process}_nldm_220123.lib
+    lappend files $platform/lib/NLDM/asap7sc7p5t_INVBUF_${flavour}_${process}_nldm_220122.lib.gz
     foreach group {SIMPLE AO OA} {
-      read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${process}_nldm_211120.lib.gz
+      lappend files $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${process}_nldm_211120.lib.gz
     }
   }
   foreach macro $macro_masters {
-    read_liberty -corner $corner [dict get [list slow $platform/lib/NLDM/$macro.lib fast build/libs/${macro}_fast.lib] $corner]
+    lappend files [dict get [list slow $platform/lib/NLDM/$macro.lib fast build/libs/${macro}_fast.lib] $corner]
   }
+  foreach file $files {
+    read_liberty -corner $corner $file
+  }
+  dict set corner_libraries $corner $files
 }
 
-set_thread_count $threads

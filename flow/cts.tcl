@@ -1,7 +1,7 @@
 source flow/settings.tcl
-set threads 8
 source flow/corners.tcl
 read_db build/place/$design.odb
+set_mode func
 read_sdc constraints/func.sdc
 source $platform/setRC.tcl
 set_dont_use $dont_use
@@ -54,10 +54,16 @@ join_lane_fences
 # The RTL's clock gates are the library's weakest, and every gated branch
 # then needs more levels below its gate than the free branches have. A
 # stronger gate of the same function shortens those branches, and so the
-# whole tree that is balanced to them.
+# whole tree that is balanced to them. A gate in front of an SRAM drives its
+# 25 fF clock pin alone, and gets the strongest gate.
 set strong_gate [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+set sram_gate [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_L]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R"} {
+  if {[[$inst getMaster] getName] ne "ICGx1_ASAP7_75t_R"} continue
+  set loads [[[$inst findITerm GCLK] getNet] getITerms]
+  if {[lsearch -exact [lmap iterm $loads { [[$iterm getInst] getMaster] isBlock }] 1] >= 0} {
+    $inst swapMaster $sram_gate
+  } else {
     $inst swapMaster $strong_gate
   }
 }
@@ -113,11 +119,13 @@ detailed_placement
 # Clock wires are estimated on M5, where the trunks are routed. The core
 # tree's gated branches run eight to ten levels deep, and with LVT buffers its
 # mean insertion came to 372 ps against the 350 ps budget, so the trees are
-# built of SLVT buffers. SRAM clock pins stay on their enable gates, which the
-# tree balances with the flops.
+# built of SLVT buffers. SRAM clock pins stay on their enable gates, and the
+# tree balances them with the registers. Hanging the SRAMs higher up the tree
+# for an early read loaded the upper nets with their 25 fF pins and pushed the
+# registers below those nets past the 350 ps insertion budget.
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_SL -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
-  -max_skew 70
+  -max_skew $tree_max_skew
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -151,58 +159,6 @@ foreach buffer $delays {
 puts [format "management tree: %d buffers, mean %.1f ps against the core's %.1f ps" \
   [llength $delays] [mean_arrival $management_pins] $core_mean]
 
-# SRAM CLOCKS
-# The SRAMs ask 50 ps of hold at their inputs, which are written from
-# registers close by, and give their read data 218 ps after the clock. Each
-# SRAM, or the gate in front of it, is therefore hung higher up the tree,
-# where the clock arrives 80 ps ahead of the mean of the registers. A buffer
-# left without a load is removed.
-proc parent_net {net} {
-  set driver [$net getFirstOutput]
-  if {![string match BUF* [[[$driver getInst] getMaster] getName]]} { return NULL }
-  foreach iterm [[$driver getInst] getITerms] {
-    if {[$iterm isInputSignal]} { return [$iterm getNet] }
-  }
-  return NULL
-}
-proc net_arrival {net} {
-  set driver [$net getFirstOutput]
-  get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise
-}
-set sram_target [expr {[mean_arrival $core_pins] - 80.0}]
-set srams [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }]
-foreach inst $srams {
-  set pin [$inst findITerm clk]
-  set steps 0
-  while {[net_arrival [$pin getNet]] > $sram_target} {
-    set net [$pin getNet]
-    set driver [[$net getFirstOutput] getInst]
-    if {[string match ICG* [[$driver getMaster] getName]]} {
-      set pin [$driver findITerm CLK]
-      continue
-    }
-    set parent [parent_net $net]
-    if {$parent eq "NULL"} break
-    $pin disconnect
-    $pin connect $parent
-    incr steps
-    if {[llength [$net getITerms]] == 1} {
-      odb::dbInst_destroy $driver
-      odb::dbNet_destroy $net
-    }
-  }
-  puts [format "sram clock: %s up %d buffers, clock at %.1f ps against %.1f" \
-    [$inst getName] $steps [net_arrival [$pin getNet]] $sram_target]
-}
-
-# PORT BUDGETS
-# The SDC is read again with the tree built, so port delays count from the
-# mean clock arrival of the registers.
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-
 # TREE REPORT
 proc report_insertion {label pins} {
   set times [lsort -real [lmap pin $pins { get_property $pin arrival_max_rise }]]
@@ -220,14 +176,17 @@ foreach lane {0 1 2 3} {
 report_clock_skew -corner slow -digits 1
 report_clock_skew -hold -corner fast -digits 1
 
+# MODES
+# The constraints are read again with the trees built, so port delays count
+# from the mean clock arrival of the registers, and scan shift joins.
+source flow/modes.tcl
+estimate_parasitics -placement
+
 # TIMING REPAIR
-# Setup is repaired at the slow corner and hold at the fast one. Hold is
-# repaired with scan_en free, so the shift paths from each flop to the next
-# scan input are padded too.
+# Setup is repaired at the slow corner and hold at the fast one, in both
+# modes. The shift scenes pad the paths from each flop to the next scan input.
 repair_timing -setup -setup_margin 10
-unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 5
-set_case_analysis 0 [get_ports scan_en]
 join_lane_fences
 detailed_placement
 check_placement -verbose

@@ -7,6 +7,18 @@ set_dont_use $dont_use
 
 # DETAILED PLACEMENT
 detailed_placement
+
+# TIMING REPAIR
+# The window tracker's stage-1 compare is a ripple chain of some thirty
+# cells behind the window RAM's read data. Its cells sit within a few microns
+# of each other, so wires cost little and only cell choice and sizing close it.
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+repair_timing -setup -setup_margin 10
+source flow/lane_fences.tcl
+join_lane_fences
+detailed_placement
 improve_placement
 check_placement -verbose
 

@@ -1,10 +1,7 @@
 source flow/settings.tcl
-set threads 8
 source flow/corners.tcl
 read_db build/route/$design.odb
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
-set_propagated_clock [all_clocks]
+source flow/modes.tcl
 source $platform/setRC.tcl
 
 # FILL
@@ -20,6 +17,18 @@ check_power_grid -net VDD
 check_power_grid -net VSS
 check_antennas -report_file build/final/antenna.rpt
 drt::check_drc -output_file build/final/drc.rpt
+
+# SUPPLY DROP
+# The platform gives M8 and M9 no resistance, which stops the drop analysis.
+# They take the sheet values of the extraction rules. This is the flow's own
+# estimate, fed at bumps over the whole top layer. The SRAM views state 0.7 V,
+# so the slow corner's 0.63 V is named.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+set_pdnsim_net_voltage -net VDD -voltage 0.63
+set_pdnsim_net_voltage -net VSS -voltage 0.0
+analyze_power_grid -net VDD -corner slow -source_type BUMPS
+analyze_power_grid -net VSS -corner slow -source_type BUMPS
 
 # SAVE
 # The database and DEF are written before extraction, which drops the
@@ -38,8 +47,9 @@ extract_parasitics -for_timing
 foreach corner {slow fast} {
   write_spef build/final/${design}_$corner.spef
 }
-foreach corner {slow fast} {
+foreach corner $corners {
   read_spef -corner $corner build/final/${design}_$corner.spef
+  read_spef -corner shift_$corner build/final/${design}_$corner.spef
 }
 
 # TIMING
@@ -52,4 +62,7 @@ report_checks -path_delay min -group_path_count 5 -corner fast -digits 1
 report_check_types -violators -max_slew -max_capacitance -max_fanout
 report_clock_skew -corner slow -digits 1
 report_clock_skew -hold -corner fast -digits 1
+foreach scene {shift_slow shift_fast} {
+  report_checks -path_delay min -scene $scene -group_path_count 3 -digits 1
+}
 report_design_area

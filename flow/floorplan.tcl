@@ -19,6 +19,11 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 proc microns {value} { expr {double($value) / $::dbu} }
 
+# SCAN FLOPS
+# The flops are swapped before the core is sized, so the starting
+# utilization counts the larger scan flops that will be placed.
+source flow/scan_swap.tcl
+
 # CORE SIZE
 # core area = (standard cell area + macro area) / core_utilization, as a
 # rectangle core_aspect times wider than tall, in whole rows and sites.
@@ -242,9 +247,6 @@ foreach inst [$block getInsts] {
 
 # POWER GRID
 source flow/grid.tcl
-
-# SCAN FLOPS
-source flow/scan_swap.tcl
 
 # SAVE
 write_db build/floorplan/$design.odb

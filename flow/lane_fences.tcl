@@ -7,6 +7,26 @@
 # the tree put them.
 proc join_lane_fences {} {
   set block [ord::get_db_block]
+
+  # Membership is worked out afresh each time from the registers and the
+  # clock cells, because repair restructures nets after a cell has joined. A
+  # scan enable buffer left in a fence drove flops 100 um away and broke the
+  # slew limit.
+  set released 0
+  foreach inst [$block getInsts] {
+    set group [$inst getGroup]
+    if {$group eq "NULL" || ![string match lane*_receiver [$group getName]]} continue
+    if {[[$inst getMaster] isSequential] || [$inst isDoNotTouch]} continue
+    set kept 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ([$net getSigType] eq "CLOCK" || [$net isDoNotTouch])} { set kept 1 }
+    }
+    if {$kept} continue
+    $group removeInst $inst
+    incr released
+  }
+
   set joined 0
   for {set pass 0} {$pass < 12} {incr pass} {
     set found 0
@@ -50,5 +70,5 @@ proc join_lane_fences {} {
     incr joined $found
     if {$found == 0} break
   }
-  puts "lane fences: $joined cells joined"
+  puts "lane fences: $released cells released, $joined cells joined"
 }

@@ -1,10 +1,7 @@
 source flow/settings.tcl
-set threads 8
 source flow/corners.tcl
 read_db build/cts/$design.odb
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
-set_propagated_clock [all_clocks]
+source flow/modes.tcl
 source $platform/setRC.tcl
 set_dont_use $dont_use
 
@@ -27,9 +24,7 @@ unset_case_analysis $scan_ports
 repair_design -slew_margin 10
 set_case_analysis 0 $scan_ports
 repair_timing -setup -setup_margin 5
-unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 5
-set_case_analysis 0 [get_ports scan_en]
 source flow/lane_fences.tcl
 join_lane_fences
 detailed_placement

@@ -24,5 +24,4 @@ foreach inst [$block getInsts] {
   if {$group ne "NULL"} { $group addInst $scan_inst }
   incr swapped
 }
-global_connect
 puts "scan: $swapped flops swapped"

@@ -1,7 +1,6 @@
 # DESIGN
 set design amaryllis_arb
 set platform $::env(PLATFORM_DIR)
-set threads 4
 
 # LIBRARIES
 set vt_flavours {R L SL}
@@ -39,6 +38,9 @@ set pin_corner_share 0.15                  ;# scan pins within this share of the
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25                        ;# tap pitch along a row, inside the 30 um rule
 set supply_pin_layer M9
+
+# CLOCK TREE
+set tree_max_skew 70                       ;# ps, registers of one clock
 
 # ROUTING
 set signal_layers M2-M7

@@ -11,5 +11,3 @@ foreach vt $vt_flavours {
 foreach macro $macro_masters {
   read_liberty $platform/lib/NLDM/$macro.lib
 }
-
-set_thread_count $threads

@@ -1,5 +1,4 @@
 source flow/settings.tcl
-set threads 8
 set corners [list $::env(CORNER)]
 source flow/corners.tcl
 read_db build/final/$design.odb

@@ -38,11 +38,13 @@ set aspect [expr {$core_width / $core_height}]
 judge [expr {abs($aspect - $target_aspect) < 0.01}] [format "core %.2f x %.2f um, aspect %.3f (%.1f)" $core_width $core_height $aspect $target_aspect]
 
 # START UTILIZATION
-# The synthesized netlist's own cells, with the macros as placed.
+# The synthesized netlist's own cells, each plain flop counted as the scan
+# flop that replaces it, with the macros as placed.
 set cell_area 0.0
 set netlist [open $::env(SYNTH_NETLIST)]
 while {[gets $netlist line] >= 0} {
   if {[regexp {^\s*(\S+_ASAP7_75t_\S+)\s} $line -> name]} {
+    regsub {^DFFHQNx(\d)_} $name {SDFHx\1_} name
     set master [[ord::get_db] findMaster $name]
     set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
   }
@@ -234,18 +236,23 @@ judge [expr {![llength $plain]}] "$scan scan flops, [llength $plain] plain [lran
 judge [expr {$floating == 0}] "scan enables connected ($floating open)"
 
 # Each chain runs from its scan input through SI and QN pins, and any buffers
-# that repair put between them, to the scan_mode gate of its scan output.
-proc next_scan_flop {net} {
-  for {set depth 0} {$depth < 8} {incr depth} {
-    set buffer ""
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getName] eq "SI"} { return [$iterm getInst] }
-      if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
-        set buffer [$iterm getInst]
-      }
-    }
-    if {$buffer eq ""} { return "" }
-    set net [[$buffer getFirstOutput] getNet]
+# or inverter pairs that repair put between them, to the scan_mode gate of its
+# scan output. Every branch of buffers is followed, since repair may split a
+# flop's loads over several.
+proc next_scan_flop {net {depth 0} {inverted 0}} {
+  if {$depth > 8} { return "" }
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SI" && !$inverted} { return [$iterm getInst] }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[[$iterm getInst] getMaster] getName]
+    if {![regexp {^(BUF|HB|INV)} $master]} continue
+    set output [[$iterm getInst] getFirstOutput]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    set flip [expr {[string match INV* $master] ? !$inverted : $inverted}]
+    set flop [next_scan_flop [$output getNet] [expr {$depth + 1}] $flip]
+    if {$flop ne ""} { return $flop }
   }
   return ""
 }
