@@ -18,7 +18,8 @@ def fail(text):
 
 # CHAIN TRACE
 # From each scan input through SI and QN pins, and any buffers or inverters
-# that repair put between them, to the scan_mode gate of the scan output.
+# that repair put between them (hold repair strings up to a few tens), to
+# the scan_mode gate of the scan output.
 def next_stage(netlist, net, chain, depth=0):
     found = []
     for instance, pin in netlist.connected(net):
@@ -27,7 +28,7 @@ def next_stage(netlist, net, chain, depth=0):
             found.append(("flop", instance, 0))
         elif pin == "A" and instance == f"scan_out_gate_{chain}":
             found.append(("end", instance, 0))
-        elif pin == "A" and PASS_THROUGH.match(master) and depth < 8:
+        elif pin == "A" and PASS_THROUGH.match(master) and depth < 32:
             output = netlist.pin_net(instance, "Y")
             for kind, target, inverters in next_stage(netlist, output, chain, depth + 1):
                 found.append((kind, target, inverters + master.startswith(("INV", "CKINV"))))
@@ -38,7 +39,7 @@ def next_stage(netlist, net, chain, depth=0):
 def to_port(netlist, net, port, depth=0):
     if net == port:
         return 0
-    if depth >= 8:
+    if depth >= 32:
         return None
     for instance, pin in netlist.connected(net):
         master = netlist.masters[instance]
