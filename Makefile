@@ -91,7 +91,8 @@ cts: $(CTS)
 # ROUTING
 ROUTED := build/route/$(DESIGN).odb
 
-$(ROUTED) build/route/$(DESIGN).def &: $(call stamp,$(CTS) $(LAYOUT_COMMON) flow/route.tcl flow/lane_fences.tcl)
+$(ROUTED) build/route/$(DESIGN).def &: $(call stamp,$(CTS) $(LAYOUT_COMMON) flow/route.tcl flow/vt_recovery.tcl \
+    flow/lane_fences.tcl)
 	$(call run_stage,route,flow/route.tcl)
 
 route: $(ROUTED)

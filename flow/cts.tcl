@@ -116,18 +116,64 @@ foreach lane {0 1 2 3} {
 detailed_placement
 
 # CLOCK TREE
-# Clock wires are estimated on M5, where the trunks are routed. The core
-# tree's gated branches run eight to ten levels deep, and with LVT buffers its
-# mean insertion came to 372 ps against the 350 ps budget, so the trees are
-# built of SLVT buffers. SRAM clock pins stay on their enable gates, and the
-# tree balances them with the registers. Hanging the SRAMs higher up the tree
-# for an early read loaded the upper nets with their 25 fF pins and pushed the
+# Clock wires are estimated on M5, where the trunks are routed. The trees are
+# built of LVT buffers, which leak about a sixth as much as SLVT ones at the
+# slow corner. SRAM clock pins stay on their enable gates, and the tree
+# balances them with the registers. Hanging the SRAMs higher up the tree for
+# an early read loaded the upper nets with their 25 fF pins and pushed the
 # registers below those nets past the 350 ps insertion budget.
 set_wire_rc -clock -layer M5
-clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_SL -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
+clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -max_skew $tree_max_skew
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# CORE TRUNK
+# The core tree's gated branches run eight to ten levels deep, and built of
+# LVT alone its latest register came to 363 ps against the 350 ps budget.
+# The buffers on the way to the latest register therefore turn SLVT, the one
+# nearest the root first, since it also moves the rest of its branch, until
+# no register is later than the target. The estimate here reads 5 to 8 ps
+# later than the extracted tree, and the target stays well under the budget
+# so that the latest registers also come closer to the mean.
+set core_target 338.0                      ;# ps, latest core register
+set core_sinks [all_registers -clock core_clk -clock_pins]
+proc latest_pin {pins} {
+  set latest [lindex $pins 0]
+  set time [get_property $latest arrival_max_rise]
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival > $time} {
+      set latest $pin
+      set time $arrival
+    }
+  }
+  return [list $latest $time]
+}
+set trunk_swaps 0
+while {1} {
+  lassign [latest_pin $core_sinks] pin time
+  if {$time <= $core_target} break
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  set first NULL
+  while {[$net getFirstOutput] ne "NULL"} {
+    set driver [[$net getFirstOutput] getInst]
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$driver findITerm CLK] getNet]
+      continue
+    }
+    if {![string match BUF* $master]} break
+    if {[string match *_L $master] && ![$driver isDoNotTouch]} {
+      set first $driver
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  if {$first eq "NULL"} break
+  replace_cell [$first getName] [regsub {_L$} [[$first getMaster] getName] _SL]
+  incr trunk_swaps
+}
+puts [format "core trunk: %d buffers to SLVT, latest register at %.1f ps" $trunk_swaps $time]
 
 # MANAGEMENT TREE
 # In shift mode every domain runs on the scan clock, and the management

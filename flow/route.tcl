@@ -37,6 +37,11 @@ report_worst_slack -min -digits 1
 report_tns -min -digits 1
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1
 
+# THRESHOLD RECOVERY
+source flow/vt_recovery.tcl
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
 # DETAILED ROUTE
 # The router stops after ninety minutes, with markers left, rather than running
 # on where it no longer converges.
