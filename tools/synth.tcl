@@ -17,7 +17,11 @@ read_lef -library [list $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef \
   $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
 
 # DONT USE
-# DFFHQx4 is the only flop with a Q output and has no scan twin.
+# DFFHQx4 is the only flop with a Q output and has no scan twin. Clock gates
+# stay barred because gatesyn takes no register enable into a gate where the
+# clock reaches the registers through logic, and every register here is
+# clocked through its domain's scan clock mux (SEQ-011: no enable can be
+# taken). Register-level gates are written in the RTL instead.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
 set_tie_cells -low {TIELOx1_ASAP7_75t_R L} -high {TIEHIx1_ASAP7_75t_R H}
 
