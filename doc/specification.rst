@@ -611,15 +611,17 @@ needs, so nothing was cut:
   table (256 entries), about 15,000 cells together,
 * the 30 counters of the register map, about 5,000 cells.
 
-The placed block has 92,629 instances, 5,876 of them taps
-(``runs/placement.rst``), so the 50,000 of the requirements is not met.
+The placed block of run 8 has 94,378 instances, 6,969 of them taps, and the
+final layout 103,195 cells, of which about 11,600 are hold buffers
+(``runs/routing.rst``), so the 50,000 of the requirements is not met.
 
 Floorplan
 ---------
 
 The core outline comes from the cell and macro areas at 54% starting utilization
 as a 1.4:1 rectangle, in whole rows and sites. The cell area is that of the
-synthesis at 48 channels.
+synthesis at 48 channels with the scan flops swapped in, because the scan flops
+are larger than the plain ones and take their place before any cell is placed.
 
 .. list-table::
    :header-rows: 1
@@ -627,63 +629,60 @@ synthesis at 48 channels.
 
    * - Quantity
      - Value
-   * - standard cells
-     - 12,330 um2
+   * - standard cells, with scan flops
+     - 13,902 um2
    * - macros
      - 1,556 + 4 x 1,404 + 3,387 + 351 = 10,912 um2
    * - core area at 54%
-     - (12,330 + 10,912) / 0.54 = 43,041 um2
+     - (13,902 + 10,912) / 0.54 = 45,952 um2
    * - core height
-     - sqrt(43,041 / 1.4) = 175.3 um, 649 rows of 0.27 um = 175.23 um
+     - sqrt(45,952 / 1.4) = 181.2 um, 671 rows of 0.27 um = 181.17 um
    * - core width
-     - 1.4 x 175.23 = 245.3 um, 4,543 sites of 0.054 um = 245.32 um
+     - 1.4 x 181.17 = 253.6 um, 4,697 sites of 0.054 um = 253.64 um
    * - die, with a 1.08 um margin
-     - 247.48 x 177.39 um
+     - 255.80 x 183.33 um (46,895 um2)
 
 Macro corners snap to 0.432 um in x and 2.16 um in y, so positions below move by
 up to one step. Each extra 1,000 um2 of cells widens the core by about 5 um.
 
 ::
 
-     north: scan   mgmt_*           core_clk
-   +------+----------------+---------+-------------------------------+--------+
-   | L0   |                |         | b0  pair  b1     b2  pair  b3 |        |
-   |      |                |         | MY  0-1   R0     MY  2-3   R0 |        |
-   | L1   | tracker        |keep-out |                               | output |
-   |      | readers        |[window ]|                               | packer |
-   | L2   |                |[ RAM   ]| release heap, release engine  |        |
-   |      |                |         |    [free list]                |        |
-   | L3   |                [========= descriptor table, pins north ==========] |
-   +------+----------------+---------+-------------------------------+--------+
+     north: scan   mgmt_*            core_clk
+   +------+------------+---------+-------------------------------+------+------+
+   | L0   |            |         | b0  pair  b1     b2  pair  b3 |      |      |
+   |      |            |         | MY  0-1   R0     MY  2-3   R0 | des- |      |
+   | L1   | tracker    |keep-out |                               | crip-|output|
+   |      | readers    |[window ]|                               | tor  |packer|
+   | L2   |            |[ RAM   ]| release heap, release engine  | table|      |
+   |      |            |         |        [free ]                | pins |      |
+   | L3   |            |         |        [list ] slot manager   | west |      |
+   +------+------------+---------+-------------------------------+------+------+
      west: lane0 (north) .. lane3 (south), scan at the south-west   east: dec_*
 
 * **Lane strip.** Each lane has its own band of a quarter of the core height
-  (43.8 um) along the west edge, fenced at 60% density. The strip is as deep as
-  the largest lane receiver needs at that density, but at least 20 um. A receiver
-  is smaller than the 526 um2 that such a band holds, so the strip is 20.3 um deep
-  (20 um rounded up to the macro grid). The capture flops sit within a few
-  microns of their pins.
+  along the west edge, fenced at 35% density. The strip is as deep as the
+  largest lane receiver needs at that density, but at least 20 um. The capture
+  flops sit within a few microns of their pins.
 * **Banks.** The four banks stand against the north edge, 84 um tall, in two
-  facing pairs (mirrored and normal). Their pins face a 12 um channel for the
-  bank write registers and the read data. The pairs are 8 um apart, and a 20 um
-  column along the east edge holds the output packer. The banks therefore start
-  20 + 4 x 16.72 + 2 x 12 + 8 = 118.9 um from the east edge.
+  facing pairs (mirrored and normal). Their pins face a 15 um channel for the
+  bank write registers and the read data, and the pairs are 8 um apart. The
+  banks end two halos west of the descriptor table.
+* **Descriptor table.** It stands upright on the south edge, one 20 um output
+  column in from the east edge, with its pins facing west to the slot manager
+  and the release logic. It is 166.6 um tall, so the output packer's inputs
+  cross over it on M6. The plan turned it to lie along the south edge with its
+  pins north, but the SRAM abstracts block M1 to M4 over the whole outline, and
+  the M4 landing of a via (0.046 um) is wider than the 0.024 um pin, so a
+  turned pin column has no legal access.
 * **Window RAM.** It sits at mid-height, two halos west of the first bank, with
   its pins facing west to the tracker. Its 256 read pins share 12.3 um of edge,
-  so an 8 um area in front of its pins is kept at 30% density. Across the core
-  width this leaves 245.3 - 118.9 - 4 - 33.25 - 2.5 - 8 - 20.3 = 58.4 um for the
-  tracker and readers, after the banks, two halos, the RAM, its west halo with
-  the row end caps, the keep-out and the lane strip. The script stops below
-  20 um.
-* **Descriptor table.** It lies along the south edge, flush east and turned so that
-  its pins face north. It is 166.6 um long, so its west end lies 58 um east of the
-  lane strip. Turned this way, its M4 supply pins run north and south and are
-  reached from the M6 straps through stacked vias.
-* **Free list.** It lies on top of the descriptor table with its centre at 55% of
-  the core width, turned with its pins north.
-* **Middle band.** Between the free list (33 um above the core's south edge) and
-  the banks (90 um) lies a 56 um band for the release heap and engine, which feed
-  the output column.
+  so an 8 um area in front of its pins is kept at 30% density. The floorplan
+  script stops if less than 20 um is left between the lane strip and that area
+  for the tracker and readers.
+* **Free list.** It stands on the south edge with its centre at 55% of the core
+  width, mirrored so that its pins face east to the slot manager.
+* **Middle band.** Between the free list and the banks lies the band for the
+  release heap and engine, which feed the output column.
 
 Every macro has a 2 um halo. Macros are placed by script from the data flow and
 found by master name. Lane pins are on the west edge in lane order, lane 0 to the
