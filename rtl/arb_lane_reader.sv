@@ -293,8 +293,27 @@ module arb_lane_reader import arb_pkg::*; #(parameter logic [1:0] LANE = 2'd0) (
     out_data <= {asm_high, asm_low};
   end
 
+  // CONTROL CLOCK
+  // With the lane idle and nothing owed to the tracker or the store, no control
+  // register can change, so they share one gated clock. The event pulses and a
+  // running stall count keep it open until they return to zero.
+  logic control_clk;
+  logic control_active;
+
+  assign control_active = lane_flush || fifo_valid || beat_valid || input_state != IN_IDLE ||
+                          req_valid || pending || packet_live || asm_beats != 2'd0 || out_valid ||
+                          finish_live || end_valid || frames_lost_valid || abort_event || orphan_event ||
+                          stall_count != '0;
+
+  arb_clock_gate u_control_gate (
+    .clk        (clk),
+    .enable     (!rst_n || control_active),
+    .test_enable(test_enable),
+    .clk_gated  (control_clk)
+  );
+
   // BEAT REGISTER CONTROL
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (!rst_n) begin
       beat_valid <= 1'b0;
     end else if (lane_flush && !next_requested) begin
@@ -309,7 +328,7 @@ module arb_lane_reader import arb_pkg::*; #(parameter logic [1:0] LANE = 2'd0) (
   // INPUT STATE
   // A flush leaves only beats sent after the lane reset, so a beat without a start beat before it is an
   // orphan, not the tail of the cut packet.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (!rst_n) begin
       input_state <= IN_IDLE;
     end else if (consume_header) begin
@@ -328,7 +347,7 @@ module arb_lane_reader import arb_pkg::*; #(parameter logic [1:0] LANE = 2'd0) (
   end
 
   // REQUEST AND VERDICT
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (!rst_n) begin
       req_valid <= 1'b0;
       req_op    <= OP_HEADER;
@@ -360,7 +379,7 @@ module arb_lane_reader import arb_pkg::*; #(parameter logic [1:0] LANE = 2'd0) (
   assign req.count   = req_count;
 
   // PACKET STATE
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (!rst_n) begin
       packet_live    <= 1'b0;
       packet_closed  <= 1'b0;
@@ -421,7 +440,7 @@ module arb_lane_reader import arb_pkg::*; #(parameter logic [1:0] LANE = 2'd0) (
 
   // LINE ASSEMBLY CONTROL
   // A cut packet's half-filled line becomes its last line with the error flag.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (!rst_n) begin
       asm_beats <= '0;
       asm_first <= 1'b0;
@@ -446,7 +465,7 @@ module arb_lane_reader import arb_pkg::*; #(parameter logic [1:0] LANE = 2'd0) (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
       out_first <= 1'b0;
@@ -474,7 +493,7 @@ module arb_lane_reader import arb_pkg::*; #(parameter logic [1:0] LANE = 2'd0) (
   assign line.error = out_error;
 
   // PACKET END
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (!rst_n) begin
       finish_live   <= 1'b0;
       finish_kind   <= END_NONE;
@@ -500,7 +519,7 @@ module arb_lane_reader import arb_pkg::*; #(parameter logic [1:0] LANE = 2'd0) (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (!rst_n) begin
       end_valid <= 1'b0;
       end_kind  <= END_NONE;
@@ -516,7 +535,7 @@ module arb_lane_reader import arb_pkg::*; #(parameter logic [1:0] LANE = 2'd0) (
   // The first header after a reset or a flush only sets the reference.
   assign frame_gap = beat_frame - frame_last - 3'd1;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (!rst_n) begin
       frame_seen        <= 1'b0;
       frame_last        <= '0;
@@ -535,7 +554,7 @@ module arb_lane_reader import arb_pkg::*; #(parameter logic [1:0] LANE = 2'd0) (
   end
 
   // TIMEOUT COUNTER AND EVENTS
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (!rst_n) begin
       stall_count  <= '0;
       abort_event  <= 1'b0;

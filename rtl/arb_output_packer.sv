@@ -198,6 +198,9 @@ module arb_output_packer import arb_pkg::*; import arb_store_pkg::*; (
   logic [63:0]  carry_next_data;
   logic         push;
   logic         skid_valid;
+  logic         clk_words;
+  word_t        out_word;
+  logic [7:0]   delivered;
 
   function automatic beat_t first_beat(input line_meta_t meta);
     beat_t beat;
@@ -278,7 +281,16 @@ module arb_output_packer import arb_pkg::*; import arb_store_pkg::*; (
   assign push  = formed && !skid_valid;
   assign taken = push ? 2'(take[0]) + 2'(take[1]) : 2'd0;
 
-  always_ff @(posedge clk) begin
+  // The word control runs only while lines wait or words and packet counts are
+  // still on their way out. An empty out_word is all zero, so it holds too.
+  arb_clock_gate u_word_gate (
+    .clk        (clk),
+    .enable     (!rst_n || count != '0 || carry_valid || out_word.valid || skid_valid || delivered != '0 || packet_out),
+    .test_enable(test_enable),
+    .clk_gated  (clk_words)
+  );
+
+  always_ff @(posedge clk_words) begin
     if (!rst_n) begin
       carry_valid <= 1'b0;
     end else if (push) begin
@@ -304,7 +316,6 @@ module arb_output_packer import arb_pkg::*; import arb_store_pkg::*; (
 
   // OUTPUT REGISTER AND SKID BUFFER
   // dec_ready only selects which register loads; the word at the pins comes from a flop.
-  word_t        out_word;
   logic [127:0] out_data;
   word_t        skid_word;
   logic [127:0] skid_data;
@@ -314,7 +325,7 @@ module arb_output_packer import arb_pkg::*; import arb_store_pkg::*; (
   assign out_load  = !out_word.valid || dec_ready;
   assign skid_load = !out_load && push;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_words) begin
     if (!rst_n) begin
       out_word   <= '0;
       skid_word  <= '0;
@@ -367,12 +378,11 @@ module arb_output_packer import arb_pkg::*; import arb_store_pkg::*; (
   // Packets are counted as their last beat enters the output registers, so that dec_ready
   // drives nothing but register enables. A word can end two packets, so the pulses are
   // counted out one a cycle.
-  logic [7:0] delivered;
   logic [1:0] ended;
 
   assign ended = push ? 2'(word.beat[0].eop) + 2'(word.beat[1].eop) : 2'd0;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_words) begin
     if (!rst_n) begin
       delivered  <= '0;
       packet_out <= 1'b0;

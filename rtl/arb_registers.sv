@@ -102,9 +102,21 @@ module arb_registers import arb_pkg::*; (
     .q    (request_seen)
   );
 
+  // ACCESS CLOCK
+  // Everything below up to the loss record holds still while the sequence is idle
+  // and no request is seen, so it runs on a gated clock. Reset must still reach it.
+  logic access_clk;
+
+  arb_clock_gate u_access_gate (
+    .clk        (clk),
+    .enable     (!rst_n || request_seen || state != IDLE),
+    .test_enable(test_enable),
+    .clk_gated  (access_clk)
+  );
+
   // The fields were written before access_req rose and stay put until the
   // acknowledge returns, so they are captured only behind the synchronized request.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge access_clk) begin
     if (!rst_n) begin
       command_we    <= 1'b0;
       command_addr  <= 12'd0;
@@ -141,7 +153,7 @@ module arb_registers import arb_pkg::*; (
                   (state == WAIT_VERDICT && verdict_valid &&
                    (verdict.kind == V_SKIPPED || verdict.kind == V_REFUSED || verdict.kind == V_READ));
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge access_clk) begin
     if (!rst_n) begin
       state             <= IDLE;
       withdrawn         <= 1'b0;
@@ -195,7 +207,7 @@ module arb_registers import arb_pkg::*; (
   // READ DATA
   // No reset here: a core reset can drop the acknowledge while the management
   // side is still sampling this register, so it changes only when an access ends.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge access_clk) begin
     if (finish) begin
       if (command_we) begin
         access_rdata <= 32'd0;
@@ -208,7 +220,7 @@ module arb_registers import arb_pkg::*; (
   end
 
   // CONFIGURATION AND COMMAND STATUS
-  always_ff @(posedge clk) begin
+  always_ff @(posedge access_clk) begin
     if (!rst_n) begin
       timeout_cycles  <= TIMEOUT_RESET;
       command_value   <= 32'd0;
@@ -242,8 +254,38 @@ module arb_registers import arb_pkg::*; (
     end
   end
 
+  // EVENT FLAGS
+  logic [VERDICT_COUNTERS-1:0] verdict_event;
+  logic                        skipped_event;
+  logic [31:0]                 skipped_amount;
+  logic                        output_event;
+  logic                        lost_event;
+  logic [15:0]                 lost_amount;
+  logic [LANES-1:0]            frames_event;
+  logic [LANES-1:0][2:0]       frames_amount;
+  logic [LANES-1:0]            overflow_seen;
+  logic [LANES-1:0]            abort_seen;
+  logic [LANES-1:0]            orphan_seen;
+  logic [COUNTERS-1:0]         bump;
+
+  // EVENT CLOCK
+  // The loss record and the event flags move only on an event input or while a
+  // flag is still set.
+  logic event_clk;
+  logic event_input;
+
+  assign event_input = verdict_valid || packet_out || loss_valid || |frames_lost_valid ||
+                       |overflow_event || |abort_event || |orphan_event;
+
+  arb_clock_gate u_event_gate (
+    .clk        (clk),
+    .enable     (!rst_n || event_input || |bump),
+    .test_enable(test_enable),
+    .clk_gated  (event_clk)
+  );
+
   // LOSS RECORD
-  always_ff @(posedge clk) begin
+  always_ff @(posedge event_clk) begin
     if (!rst_n) begin
       loss_seen         <= 1'b0;
       loss_channel_held <= 8'd0;
@@ -258,19 +300,7 @@ module arb_registers import arb_pkg::*; (
   // EVENT CAPTURE
   // Events are registered once before the adders because they arrive from
   // units spread over the whole block.
-  logic [VERDICT_COUNTERS-1:0] verdict_event;
-  logic                        skipped_event;
-  logic [31:0]                 skipped_amount;
-  logic                        output_event;
-  logic                        lost_event;
-  logic [15:0]                 lost_amount;
-  logic [LANES-1:0]            frames_event;
-  logic [LANES-1:0][2:0]       frames_amount;
-  logic [LANES-1:0]            overflow_seen;
-  logic [LANES-1:0]            abort_seen;
-  logic [LANES-1:0]            orphan_seen;
-
-  always_ff @(posedge clk) begin
+  always_ff @(posedge event_clk) begin
     if (!rst_n) begin
       verdict_event  <= '0;
       skipped_event  <= 1'b0;
@@ -312,7 +342,6 @@ module arb_registers import arb_pkg::*; (
   end
 
   // COUNTERS
-  logic [COUNTERS-1:0]       bump;
   logic [COUNTERS-1:0][31:0] amount;
   logic [COUNTERS-1:0][31:0] counter;
   logic                      counter_clk;

@@ -38,6 +38,9 @@ module arb_release_heap import arb_pkg::*; import arb_store_pkg::*; (
   logic                       arrival_direct;
   ready_t                     arrival_first;
   logic [1:0]                 arrival_adds;
+  logic                       compare_valid;
+  logic                       place_valid;
+  logic                       clk_arrival;
 
   assign arrival_take   = arrival_count != '0;
   assign arrival_direct = arrival_count == '0 && (head_ready.valid || head_ended.valid);
@@ -45,7 +48,16 @@ module arb_release_heap import arb_pkg::*; import arb_store_pkg::*; (
   assign arrival_adds   = 2'(head_ready.valid) + 2'(head_ended.valid) - 2'(arrival_direct);
   assign room           = arrival_count <= $bits(arrival_count)'(ARRIVALS - 3);
 
-  always_ff @(posedge clk) begin
+  // The arrival queue and both stages stand still once the last arrival has been
+  // placed. The stage data are read only behind their valid bits.
+  arb_clock_gate u_arrival_gate (
+    .clk        (clk),
+    .enable     (!rst_n || head_ready.valid || head_ended.valid || arrival_count != '0 || compare_valid || place_valid),
+    .test_enable(test_enable),
+    .clk_gated  (clk_arrival)
+  );
+
+  always_ff @(posedge clk_arrival) begin
     if (!rst_n) begin
       arrival_count <= '0;
     end else begin
@@ -69,14 +81,12 @@ module arb_release_heap import arb_pkg::*; import arb_store_pkg::*; (
   end
 
   // COMPARE AND PLACE STAGES
-  logic                compare_valid;
   logic [CH_W-1:0]     compare_channel;
   logic [STAMP_W-1:0]  compare_stamp;
-  logic                place_valid;
   logic [CH_W-1:0]     place_channel;
   logic [STAMP_W-1:0]  place_stamp;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_arrival) begin
     if (!rst_n) begin
       compare_valid <= 1'b0;
       place_valid   <= 1'b0;
@@ -188,25 +198,24 @@ module arb_release_heap import arb_pkg::*; import arb_store_pkg::*; (
 
   assign list_change = pop || place_valid;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      list_valid <= '0;
-    end else if (list_change) begin
-      list_valid <= next_valid;
-    end
-    list_after <= next_after;
-  end
-
+  // The list clock also runs in the compare stage, because list_after is read only
+  // while place_valid is set and must hold the compare made the cycle before.
   logic clk_list;
 
   arb_clock_gate u_gate (
     .clk        (clk),
-    .enable     (list_change),
+    .enable     (!rst_n || list_change || compare_valid),
     .test_enable(test_enable),
     .clk_gated  (clk_list)
   );
 
   always_ff @(posedge clk_list) begin
+    if (!rst_n) begin
+      list_valid <= '0;
+    end else if (list_change) begin
+      list_valid <= next_valid;
+    end
+    list_after   <= next_after;
     list_channel <= next_channel;
     list_stamp   <= next_stamp;
   end

@@ -66,6 +66,8 @@ module arb_window_tracker import arb_pkg::*; (
   logic [CHANNELS-1:0] synced;
 
   // CLOCK GATES
+  // Stage 1 and stage 3 also clock in reset, because last_grant and synced share
+  // their gates.
   logic start;
   logic clk_stage1;
   logic clk_stage2;
@@ -73,7 +75,7 @@ module arb_window_tracker import arb_pkg::*; (
 
   arb_clock_gate u_gate_stage1 (
     .clk        (clk),
-    .enable     (start),
+    .enable     (!rst_n || start),
     .test_enable(test_enable),
     .clk_gated  (clk_stage1)
   );
@@ -87,7 +89,7 @@ module arb_window_tracker import arb_pkg::*; (
 
   arb_clock_gate u_gate_stage3 (
     .clk        (clk),
-    .enable     (s2_valid),
+    .enable     (!rst_n || s2_valid),
     .test_enable(test_enable),
     .clk_gated  (clk_stage3)
   );
@@ -128,7 +130,7 @@ module arb_window_tracker import arb_pkg::*; (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_stage1) begin
     if (!rst_n) begin
       last_grant <= '0;
     end else if (start) begin
@@ -371,7 +373,7 @@ module arb_window_tracker import arb_pkg::*; (
     endcase
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_stage3) begin
     if (!rst_n) begin
       synced <= '0;
     end else if (s2_valid && update == RESTART) begin
