@@ -116,6 +116,7 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=latency +seed=2",
+      "+test=single_channel +seed=11",
       "+test=reorder +seed=3",
       "+test=sustained +seed=4",
       "+test=errors +seed=5",

@@ -191,8 +191,8 @@ Second review
      - ``+test=sustained`` (at the run's seed a 192-beat packet cuts through
        while another lane brings 48 short packets, which fill their own
        channel's ring and chain behind it with ``dec_ready`` high, none
-       dropped), ``+test=stall`` (the case of R10). No case sends the short
-       packets on the long packet's channel.
+       dropped), the same case with the 48 short packets on the long packet's
+       channel, ``+test=stall`` (the case of R10).
    * - S2
      - The plan kept one maximum packet per lane (96 blocks) from early packets.
        Six 192-beat early packets then hold 144 blocks, and four lanes of
@@ -266,9 +266,9 @@ Protocol models
      - A SKIP is refused unless the ring has two free slots, so a marker is never
        the last entry of a full ring.
      - ``+test=stall`` (a SKIP refused on a full ring of the hot channel),
-       ``+test=sync`` (a marker queued behind in-order packets), both models.
-       No bench case yet holds a ring at 30 or 31 entries, where the rule
-       decides.
+       ``+test=sync`` (a marker queued behind in-order packets, and a ring held
+       at 30 and 31 entries: the SKIP is taken at 30 and refused at 31, and the
+       packets after the gap chain in order), both models.
    * - M2
      - An aborted early packet is unmarked, and a replay of it is accepted before
        the reader's discard reaches the store, so two early entries match one
@@ -276,8 +276,9 @@ Protocol models
      - serious
      - The store removes the early entry on the unmark verdict and frees the blocks
        on the discard.
-     - Feed protocol model. No bench case yet: ``+test=aborts`` sends the
-       replay of an aborted early packet only after its filler.
+     - Feed protocol model, ``+test=aborts`` (a lane reset inside an early
+       packet, its replay on another lane 0 to 20 core cycles after the reset
+       and before its filler, the packet leaving exactly once).
    * - M3
      - A reader with lookahead gets a third packet accepted while the end of its
        first still waits in the end handshake, and the store pairs lines and ends
@@ -333,9 +334,11 @@ RTL and first synthesis
      - serious
      - A head that becomes releasable while no channel waits in the heap goes
        straight to the release engine.
-     - No bench case yet. The nearest, ``+test=reorder`` (one channel on two
-       full lanes, early packets alternating with their fillers), gives one
-       ring entry about every nine cycles, which the heap alone could carry.
+     - ``+test=single_channel`` (one channel on four full lanes, 2,400 packets
+       of 4 beats, ``dec_ready`` high) fails: the output carries about 0.51
+       words a cycle against 0.92, 61 packets are refused for space and 2,032
+       fall beyond the window. Each ring entry of the channel waits for its
+       descriptor to be read back and re-enters the heap. Open.
    * - D3
      - A 192-beat packet cut through while other lanes are busy holds the output
        at lane speed for its whole length, and the buffer fills behind it.

@@ -649,6 +649,7 @@ Specification, section Resets. At the ports:
   from the fourth rising edge of ``mgmt_clk`` after ``mgmt_rst_n`` rises. An
   access that the core has already started when the management reset comes is
   finished there without an acknowledge, so a write can still take effect.
+  ``mgmt_rdata`` reads 0 from a management reset until the next acknowledge.
 
 In ``shift`` the reset synchronizers hold every domain out of reset.
 

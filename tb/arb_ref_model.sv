@@ -296,7 +296,8 @@ class arb_ref_model;
   function verdict_e skip(int c, bit [31:0] value);
     bit [31:0] target;
     int        first = 0;
-    if (ring_count[c] >= RING_SLOTS) begin
+    // Two free slots are needed, so a marker never becomes the last entry of a full ring.
+    if (ring_count[c] >= RING_SLOTS - 1) begin
       return V_REFUSED;
     end
     if (!synced[c] || seen[c] == 0) begin

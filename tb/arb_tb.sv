@@ -417,6 +417,7 @@ module arb_tb;
   logic [31:0] rdata_seen;
   int  mgmt_settle = 4;
   int  mgmt_reset_cycles = 0;
+  bit  mgmt_fresh = 0;                // no acknowledge since the last mgmt reset
   int  core_reset_mgmt_cycles = 0;
 
   task automatic register_access(input bit write, input bit [11:0] address, input bit [31:0] value,
@@ -477,6 +478,7 @@ module arb_tb;
     if (mgmt_rst_n !== 1'b1) begin
       mgmt_reset_cycles++;
       mgmt_settle = 2;
+      mgmt_fresh  = 1;
       assert (mgmt_reset_cycles <= 2 || mgmt_ack === 1'b0)
         else fail("mgmt_ack not low during mgmt reset");
     end else begin
@@ -494,6 +496,11 @@ module arb_tb;
           else fail("mgmt_rdata changed while acknowledged");
         assert (!(mgmt_ack === 1'b1 && !ack_seen && core_reset_mgmt_cycles > 3))
           else fail("register access acknowledged while the core was in reset");
+        if (mgmt_ack === 1'b1) begin
+          mgmt_fresh = 0;
+        end
+        assert (!mgmt_fresh || mgmt_rdata === 32'd0)
+          else fail($sformatf("mgmt_rdata is %h after a mgmt reset, before any access", mgmt_rdata));
       end
     end
     req_seen   = mgmt_req === 1'b1;
@@ -702,6 +709,13 @@ module arb_tb;
     for (int lane = 0; lane < 4; lane++) begin
       lane_phase[lane]   = real'(random_below(2560)) / 1000.0;
       lane_running[lane] = 1;
+    end
+    // One channel fed from all four lanes in turn keeps its sequence order at the tracker only while the
+    // lane clocks run nearly in phase.
+    if (test_name == "single_channel") begin
+      for (int lane = 1; lane < 4; lane++) begin
+        lane_phase[lane] = lane_phase[0] + 0.05 * lane;
+      end
     end
 
     // The resets fall before the first clock edge, so every synchronizer clears from whatever state it

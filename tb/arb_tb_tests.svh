@@ -1,17 +1,18 @@
   // TEST SELECTION
   task automatic run_test();
     case (test_name)
-      "workload":  begin start_run(); test_workload();  end
-      "latency":   begin start_run(); test_latency();   end
-      "reorder":   begin start_run(); test_reorder();   end
-      "sustained": begin start_run(); test_sustained(); end
-      "errors":    begin start_run(); test_errors();    end
-      "stall":     begin start_run(); test_stall();     end
-      "aborts":    begin start_run(); test_aborts();    end
-      "sync":      begin start_run(); test_sync();      end
-      "registers": begin start_run(); test_registers(); end
-      "resets":    test_resets();
-      default:     fail($sformatf("no test named %s", test_name));
+      "workload":       begin start_run(); test_workload();        end
+      "latency":        begin start_run(); test_latency();         end
+      "single_channel": begin start_run(); test_single_channel();  end
+      "reorder":        begin start_run(); test_reorder();         end
+      "sustained":      begin start_run(); test_sustained();       end
+      "errors":         begin start_run(); test_errors();          end
+      "stall":          begin start_run(); test_stall();           end
+      "aborts":         begin start_run(); test_aborts();          end
+      "sync":           begin start_run(); test_sync();            end
+      "registers":      begin start_run(); test_registers();       end
+      "resets":         test_resets();
+      default:          fail($sformatf("no test named %s", test_name));
     endcase
   endtask
 
@@ -292,6 +293,58 @@
     $display("FIGURE latency_cycles %0d", (worst_ps + period_ps - 1) / period_ps);
   endtask
 
+  // ONE CHANNEL ON FOUR LANES
+  // Lane L carries every fourth packet from the L-th, and the lane clocks of this run are aligned, so the
+  // headers reach the tracker in sequence order. Nothing may be refused or lost to overflow.
+  localparam int ONE_CHANNEL_PACKETS = 2400;
+
+  task automatic test_single_channel();
+    bit [31:0] inorder;
+    bit [31:0] early;
+    bit [31:0] value;
+    bit [31:0] beyond;
+    int        refused = 0;
+    int        overflows = 0;
+    sync_channel(9, 32'hFFFF_F000, 1, 3);
+    drain("one channel on four lanes sync");
+    for (int index = 0; index < ONE_CHANNEL_PACKETS; index++) begin
+      send_next(index % 4, 9, random_range(1, 4), 4, index < 4 ? index : 0);
+    end
+    wait_lanes();
+    wait_core(200);
+
+    // A refused packet leaves a gap that nothing fills, so the rest of the checks would only repeat it.
+    read_register('h16, beyond);
+    for (int address = 'h17; address <= 'h18; address++) begin
+      read_register(12'(address), value);
+      refused += value;
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      read_register(12'('h24 + lane), value);
+      overflows += value;
+    end
+    if (refused != 0 || overflows != 0 || beyond != 0) begin
+      fail($sformatf("one channel on four lanes: %0d packets refused for space, %0d beyond the window, %0d overflows",
+                     refused, beyond, overflows));
+      return;
+    end
+
+    drain("one channel on four lanes");
+    read_register('h10, inorder);
+    read_register('h11, early);
+    if (inorder + early != model.low['h10] + model.low['h11]) begin
+      fail($sformatf("one channel on four lanes: %0d accepted in order and %0d early, %0d sent", inorder, early,
+                     model.low['h10] + model.low['h11]));
+    end
+    model.low['h10]  = inorder;
+    model.high['h10] = inorder;
+    model.low['h11]  = early;
+    model.high['h11] = early;
+    $display("one channel on four lanes: %0d packets, %0d taken early", ONE_CHANNEL_PACKETS, early);
+    check_all("one channel on four lanes");
+    check_channel(9, "one channel on four lanes");
+  endtask
+
   // REORDER AND GAP FILL
   task automatic test_reorder();
     int        line_starts[6] = '{250, 252, 255, 257, 259, 260};
@@ -490,6 +543,8 @@
   endtask
 
   // SUSTAINED FULL LANES
+  localparam int FIFO_PHASES = 16;
+
   task automatic test_sustained();
     int        lengths[4] = '{4, 5, 7, 9};
     arb_packet packet;
@@ -551,8 +606,8 @@
 
     // Seven 2-beat packets on each lane at once: the headers outrun the tracker and the lane FIFOs fill to
     // fourteen of sixteen entries, without overflow. A lead-in packet moves the FIFO pointers before each
-    // burst, so the bursts start from eight pointer values.
-    for (int phase = 0; phase < 8; phase++) begin
+    // burst, so the bursts start from sixteen pointer values.
+    for (int phase = 0; phase < FIFO_PHASES; phase++) begin
       for (int lane = 0; lane < 4; lane++) begin
         if (phase > 0) begin
           send_next(lane, lane * 8 + 7, 1, phase);
@@ -564,6 +619,21 @@
       drain("lane FIFOs filled");
     end
     check_all("lane FIFOs filled");
+
+    // A long packet's header waits at the tracker behind bursts of one-beat packets on the other three
+    // lanes, so its reader holds a full line and a full assembly while the verdict is outstanding. Its
+    // start moves against the bursts to meet every position of the round-robin grant.
+    for (int trial = 0; trial < 16; trial++) begin
+      int lane = trial % 4;
+      for (int other = 1; other < 4; other++) begin
+        for (int index = 0; index < 7; index++) begin
+          send_next((lane + other) % 4, ((lane + other) % 4) * 8 + index, 1, 1, index == 0 ? 12 : 0);
+        end
+      end
+      send_next(lane, lane * 8 + 7, 1, 14, 13 + trial / 4);
+      drain("long header behind short bursts");
+    end
+    check_all("long header behind short bursts");
 
     // Back-to-back short packets on lane 0 while the store holds back their ends: lanes 1 to 3 write long
     // packets that open a block every four lines, so lane 0's ends meet link writes and other lanes' ends
@@ -601,6 +671,14 @@
       send_next(1, 34, 1, 4);
     end
     check_all("long packet against 48 short ones");
+
+    // The same on one channel: the short packets queue behind the long one as it cuts through, fill its ring
+    // and chain, and none is refused
+    send_next(0, 33, 10, 192);
+    for (int index = 0; index < 48; index++) begin
+      send_next(1, 33, 1, 4, index == 0 ? 4 : 0);
+    end
+    check_all("long packet and 48 short ones on one channel");
 
     // Six 192-beat early packets against four lanes of back-to-back 192-beat packets
     early_packets.delete();
@@ -794,6 +872,7 @@
     int        expected;
     int        group_beats[5] = '{64, 40, 24, 4, 4};
     arb_packet accepted_order[$];
+    arb_packet chained;
 
     // One hot channel with dec_ready low: the ring fills and packets chain behind it
     // The ring is cycled past its end first, so its pointers wrap before the stall.
@@ -936,18 +1015,7 @@
     wait_core(100);
     ready_percent = 100;
     check_all("heads completed out of stamp order");
-    foreach (accepted_order[index]) begin
-      if (first + index >= scoreboard.outcomes.size()) begin
-        fail($sformatf("heads out of stamp order: %0d of %0d left", index, accepted_order.size()));
-        break;
-      end
-      if (scoreboard.outcomes[first + index].key != accepted_order[index].key()) begin
-        fail($sformatf("heads out of stamp order: place %0d went to ch %0d seq %0d, due was %s", index,
-                       scoreboard.outcomes[first + index].channel, scoreboard.outcomes[first + index].seq,
-                       accepted_order[index].name()));
-        break;
-      end
-    end
+    expect_release_order("heads out of stamp order", first, accepted_order);
 
     // Heads of every channel queued across the wrap leave oldest first after a stall of 80 us
     ready_percent = 0;
@@ -1016,6 +1084,93 @@
         end
       end
     end
+
+    // Heads of random length behind a stalled output, first with stamps that have bit 10 clear, then with
+    // stamps from 1100 on, where it is set
+    random_heads("heads of random length");
+    read_register('h10, inorder);
+    read_register('h11, early);
+    needed = (1100 - int'((inorder + early) % 4096) + 4096) % 4096;
+    for (int index = 0; index < needed; index++) begin
+      send_next(index % 4, 42 + index % 4, 1, 4);
+    end
+    check_all("stamps to 1100");
+    random_heads("heads of random length from stamp 1100");
+
+    // A chained packet still being written when the sequencer reaches it, with an early packet as its run.
+    // Fifty short packets fill the ring behind a stalled output, a long one chains behind them, and the
+    // output opens as soon as its header is taken.
+    ready_percent = 0;
+    for (int index = 0; index < 50; index++) begin
+      send_next(0, 45, 1, 4);
+    end
+    chained = make(45, next_seq[45], 2, 150);
+    send(1, make(45, next_seq[45] + 2, 3, 5), 8);
+    send(0, chained);
+    next_seq[45] += 5;
+    while (chained.beats_sampled == 0) begin
+      @(posedge core_clk);
+    end
+    wait_core(30);
+    ready_percent = 100;
+    check_all("chained packet in flight");
+  endtask
+
+  // Every channel but one sends a head of random length behind a stalled output, so the heads complete out
+  // of stamp order and each is placed at some depth of a list that grows to nearly every channel. The
+  // remaining channel comes first with a filler and a run of eleven early packets, which keeps the release
+  // side busy without entering the list again. The first head after it is short, so it is the one that the
+  // sequencer holds ready. All must leave in the order they were accepted.
+  task automatic random_heads(string where);
+    int        order[$];
+    int        first = scoreboard.outcomes.size();
+    arb_packet accepted_order[$];
+    arb_packet filler;
+    bit [31:0] start;
+    ready_percent = 0;
+    for (int channel = 0; channel < channels; channel++) begin
+      order.insert(random_below(order.size() + 1), channel);
+    end
+    start  = next_seq[order[0]];
+    filler = make(order[0], start, 1, 4);
+    accepted_order.push_back(filler);
+    for (int index = 1; index < 12; index++) begin
+      arb_packet member = make(order[0], start + index, 1, 4);
+      send(0, member);
+      accepted_order.push_back(member);
+    end
+    send(0, filler);
+    next_seq[order[0]] = start + 12;
+    wait_taken(filler, 20);
+    for (int index = 1; index < order.size(); index++) begin
+      arb_packet head = send_next(index % 4, order[index], 1, index == 1 ? 4 : random_range(1, 40));
+      accepted_order.push_back(head);
+      while (head.beats_sampled == 0) begin
+        @(posedge core_clk);
+      end
+      wait_core(20);
+    end
+    wait_lanes();
+    wait_core(100);
+    ready_percent = 100;
+    check_all(where);
+    expect_release_order(where, first, accepted_order);
+  endtask
+
+  // Heads that were all complete behind a stalled output leave exactly in the order they were accepted.
+  task automatic expect_release_order(string where, int first, arb_packet expected[$]);
+    foreach (expected[index]) begin
+      if (first + index >= scoreboard.outcomes.size()) begin
+        fail($sformatf("%s: %0d of %0d heads left", where, index, expected.size()));
+        break;
+      end
+      if (scoreboard.outcomes[first + index].key != expected[index].key()) begin
+        fail($sformatf("%s: place %0d went to ch %0d seq %0d, due was %s", where, index,
+                       scoreboard.outcomes[first + index].channel, scoreboard.outcomes[first + index].seq,
+                       expected[index].name()));
+        break;
+      end
+    end
   endtask
 
   task automatic wait_command(string where, bit refused);
@@ -1035,13 +1190,14 @@
   // cycle, and the cut line takes about as long again to the pins.
   localparam int STALL_CLOSE  = 24;     // core cycles after TIMEOUT to the cut packet's last word
   localparam int STALL_FOLLOW = 12;     // core cycles from that word to the next packet
+  localparam int REPLAY_SWEEP = 20;     // core cycles from the lane reset to the replay's header
 
   task automatic test_aborts();
     arb_packet packet;
     arb_packet fill;
     bit [31:0] value;
 
-    // Lane 1: an early packet reset delivered_before its fill is unmarked and can come again
+    // Lane 1: an early packet reset before its fill is unmarked and can come again
     sync_channel(20, 1000, 0, 10);
     packet = make(20, 1020, 5, 24);
     send(1, packet);
@@ -1055,7 +1211,7 @@
     send(2, packet.copy(2));
     next_seq[20] = 1025;
     send_next(1, 20, 2, 4, 4);
-    check_all("early packet reset delivered_before its fill");
+    check_all("early packet reset before its fill");
 
     // Early packets cut at each beat count from 6 to 13, unmarked, then filled and resent. Fewer beats could
     // cut the header itself before the tracker sees it.
@@ -1078,6 +1234,39 @@
       drain("early packet cut");
     end
     check_all("early packets cut at each beat count");
+
+    // A replay of a cut early packet arrives at a sweep of delays after the unmark verdict and before the
+    // filler. The store must hold only the replay's early entry, so the packet leaves exactly once. The
+    // unmark verdict comes about seven cycles after the reset falls and a header's verdict about ten after
+    // its pins, so the sweep covers about 3 to 25 cycles after the unmark.
+    sync_channel(28, 7000, 0, 2);
+    for (int delay = 0; delay <= REPLAY_SWEEP; delay++) begin
+      int        lane  = delay % 2;
+      int        first = scoreboard.outcomes.size();
+      arb_packet replay;
+      packet = make(28, next_seq[28] + 4, 3, 24);
+      fill   = make(28, next_seq[28], 4, 4);
+      send(lane, packet);
+      while (packet.beats_sampled < 10) begin
+        @(posedge core_clk);
+      end
+      fork
+        lane_reset(lane);
+      join_none
+      wait_core(delay);
+      replay = packet.copy(2);
+      send(2, replay);
+      wait_taken(replay, 20);
+      send(3, fill);
+      next_seq[28] += 7;
+      drain("replay after an unmark");
+      if (outcomes_of(28, first) != 2 || scoreboard.outcomes[scoreboard.outcomes.size() - 1].key != packet.key()
+          || scoreboard.outcomes[scoreboard.outcomes.size() - 1].error) begin
+        fail($sformatf("replay %0d cycles after a lane reset: %0d packets left on channel 28", delay,
+                       outcomes_of(28, first)));
+      end
+    end
+    check_all("replays after an unmark");
 
     // Lane 2: an early packet whose fill came first leaves truncated
     sync_channel(21, 2000, 0, 10);
@@ -1306,6 +1495,42 @@
     ready_percent = 100;
     check_all("SKIP behind queued packets");
     check_channel(38, "SKIP behind queued packets");
+
+    // SKIP at the ring limit. Twenty heads of other channels fill the release side first, so the sequencer
+    // takes nothing from channel 39 and its ring holds exactly the packets sent. A SKIP is taken at 30
+    // entries and refused at 31, and the packets after the gap fill the last slot and then chain.
+    sync_channel(39, 600, 1, 2);
+    drain("ring limit sync");
+    ready_percent = 0;
+    for (int channel = 0; channel < 20; channel++) begin
+      send_new(channel % 2, channel, 32'(channel * 100), 1, 4);
+    end
+    wait_lanes();
+    wait_core(100);
+    for (int index = 0; index < 30; index++) begin
+      send_next(0, 39, 1, 4);
+    end
+    send(2, make(39, next_seq[39] + 5, 3, 4), 4);
+    wait_lanes();
+    wait_core(100);
+    void'(model.skip(39, 0));
+    write_register(REG_COMMAND, 32'h100 | 39);
+    wait_command("SKIP at 30 ring entries", 0);
+    if (model.skip(39, 0) != arb_ref_model::V_REFUSED) begin
+      fail("ring limit: the model takes a SKIP at 31 ring entries");
+    end
+    write_register(REG_COMMAND, 32'h100 | 39);
+    wait_command("SKIP at 31 ring entries", 1);
+    check_channel(39, "SKIP at 31 ring entries");
+    next_seq[39] += 8;
+    for (int index = 0; index < 6; index++) begin
+      send_next(0, 39, 2, 4);
+    end
+    wait_lanes();
+    wait_core(100);
+    ready_percent = 100;
+    check_all("SKIP at the ring limit");
+    check_channel(39, "SKIP at the ring limit");
   endtask
 
   // REGISTER PORT
