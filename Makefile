@@ -91,7 +91,7 @@ cts: $(CTS)
 # ROUTING
 ROUTED := build/route/$(DESIGN).odb
 
-$(ROUTED) build/route/$(DESIGN).def &: $(call stamp,$(CTS) $(LAYOUT_COMMON) flow/route.tcl flow/vt_recovery.tcl \
+$(ROUTED) build/route/$(DESIGN).def &: $(call stamp,$(CTS) $(LAYOUT_COMMON) flow/route.tcl flow/vt_recovery.tcl flow/lane_balance.tcl \
     flow/lane_fences.tcl)
 	$(call run_stage,route,flow/route.tcl)
 

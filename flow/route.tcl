@@ -25,6 +25,7 @@ repair_design -slew_margin 10
 set_case_analysis 0 $scan_ports
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 5
+source flow/lane_balance.tcl
 source flow/lane_fences.tcl
 join_lane_fences
 detailed_placement
