@@ -630,15 +630,17 @@ are larger than the plain ones and take their place before any cell is placed.
    * - Quantity
      - Value
    * - standard cells, with scan flops
-     - 13,902 um2
+     - 13,921 um2
    * - macros
      - 1,556 + 4 x 1,404 + 3,387 + 351 = 10,912 um2
    * - core area at 54%
-     - (13,902 + 10,912) / 0.54 = 45,952 um2
+     - (13,921 + 10,912) / 0.54 = 45,987 um2
    * - core height
-     - sqrt(45,952 / 1.4) = 181.2 um, 671 rows of 0.27 um = 181.17 um
+     - sqrt(45,987 / 1.4) = 181.2 um, 671 rows of 0.27 um = 181.17 um
    * - core width
      - 1.4 x 181.17 = 253.6 um, 4,697 sites of 0.054 um = 253.64 um
+   * - core, in whole rows and sites
+     - 253.64 x 181.17 um (45,952 um2), 54.04% starting utilization
    * - die, with a 1.08 um margin
      - 255.80 x 183.33 um (46,895 um2)
 
@@ -707,16 +709,19 @@ Clock trees
   edge, so the first clock tree decides whether the trunk needs a stronger driver.
 * **Management and scan trees.** Small trees at 100 MHz, balanced to their flops.
 
-The slot manager, the buffer writer and the free list each have a clock gate on
-their activity, which is low with the feeds idle. Synthesis adds no gates of its
-own. Each lane FIFO entry has a gate on its write, and the SRAMs are idle while
-their enables are low.
+The slot manager, buffer writer, free list, heap, output packer, each lane
+reader and the register block's access and event groups have clock gates on
+their activity, which is low with the feeds idle. The tracker's stages are
+gated by their valid bits. Synthesis adds no gates of its own, because every
+register is clocked through its domain's clock multiplexer. Each lane FIFO
+entry has a gate on its write, and the SRAMs are idle while their enables are
+low.
 
 Power and idle
 --------------
 
-The power grid has M1 and M2 rails, M5 and M6 straps, and M8 and M9 straps for
-power only, with the block's supply pins on M9. Static IR drop must stay within
+The power grid has M1 and M2 rails, M5, M6 and M7 straps, and M8 and M9 straps
+for power only, with the block's supply pins on M9. Static IR drop must stay within
 3% per rail. For the analysis the SRAMs draw their figures at 850 MHz: 2.2 mW per
 bank, 1.6 mW for the descriptor table, 1.8 mW for the window RAM and 0.6 mW for
 the free list, 12.8 mW in all.
@@ -729,7 +734,10 @@ sustained workload. We measure it from the workload run's idle window, whose
 activity the testbench marks.
 
 Flops are RVT. Synthesis uses LVT where timing asks and SLVT for at most 25% of
-cells, and the clock trees are built of SLVT buffers to keep the core insertion
+cells. After routing, logic cells with setup slack to spare move to a slower
+threshold, since an SLVT cell leaks about six times as much as its LVT twin at
+the slow corner. The clock trees are built of LVT buffers, and only the buffers
+on the way to the latest core register are SLVT, to keep the core insertion
 within 350 ps.
 
 Latency and throughput
