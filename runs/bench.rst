@@ -17,6 +17,8 @@ cb28c6e (heap arrival)        16 of 19            errors, aborts, resets
 a331301 (heap test)           18 of 19            resets
 82a07a2 (lane reset orphans)  18 of 19            resets (bench)
 45ca92d (new cases)           19 of 19            none
+2f473c1 (clock gates)         19 of 19            none
+9b049c0 (review cases)        19 of 20            single_channel (RTL)
 ============================  ==================  ==========================
 
 From 7fe3261 the scoreboard takes the closing beat, and the errors and aborts
@@ -75,3 +77,51 @@ channel, where the bench's rule on repeat places does not hold between two
 repeats. Not run here: the unit benches of the tracker and lanes on the latest
 RTL; the store's unit bench, which fails its own assertion at 48 channels on
 the committed RTL as well, so it is out of date.
+
+One channel on four lanes (design review D2)
+--------------------------------------------
+
+Commit 9b049c0 added the review's missing cases: a ring held at 30 and 31
+entries for SKIP (the reference model now refuses at 31, as the interface
+document says), a replay of an aborted early packet 0 to 20 core cycles
+after the lane reset and before its filler, the 48 short packets on the long
+packet's own channel, and a new run, ``single_channel``, which feeds one
+channel in order from all four lanes at full rate (2,400 packets of 4 beats,
+``dec_ready`` high). That run fails on the frozen RTL::
+
+  ERROR single_channel: one channel on four lanes: 61 packets refused for
+  space, 2032 beyond the window, 0 overflows
+
+The output carries about 0.51 words a cycle against the 0.92 of the
+specification's rates. Each ring entry of the channel waits for its
+descriptor to be read back and re-enters the heap, so one channel gets a
+packet about every four cycles. The buffer fills, in-order packets are
+refused, and the gaps they leave push later packets beyond the window. The
+run stays in as a listed miss. Because every run must pass with no mutant
+on, sign-off's coverage, mutants and gate simulation cannot be judged while
+it fails.
+
+Coverage and mutants without the single-channel run
+---------------------------------------------------
+
+In a copy of commit 9b049c0 whose run list leaves out ``single_channel``::
+
+  PASS  coverage     5 of 5 items passed (98.4% of lines, 98.5% of branches)
+  PASS  mutants      2 of 2 items passed (27 of 30 overall, 16 of 20 in control logic)
+
+On the second draw (``--seed 2``), measured before the last bench cases and
+the RTL clock gates, 22 of 30 were caught overall (bar 26) and 16 of 20 in
+control logic. Its survivors, with what we found:
+
+* caught since by new cases: the heap's channel bit 2, a chained packet in
+  flight, and the management read data's reset value;
+* no input at the ports can show them: clock-gate enables held on (power
+  only), bit 7 of the early-block sum (early blocks never pass 64), an
+  inverted FIFO entry clock (writes the same data half a lane cycle early),
+  a synchronizer reset value replaced on the edge at which writes open, a
+  redundant unmark check and an unused lane index read behind the bank
+  grant;
+* not caught yet: two that only cost a cycle per header or fewer line reads
+  a cycle, one that shows only with ``scan_mode`` high, one that needs the
+  free-block queue to run low while blocks remain in the map, and one at a
+  heap list position that the cases never reach.

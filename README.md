@@ -17,27 +17,40 @@ registers is `doc/interface.rst`, and the design review table is
 
 ## Targets against results
 
-Figures come from the runs named; `runs/` has their records. "Run 5" is the
-first routed layout (RTL of commit a204963, flow of commit 413ccdd), judged by one whole sign-off run.
+Figures come from the runs named; `runs/` has their records. Run 10 is the
+frozen RTL (commit 2f473c1) laid out with the flow of commit cdd3b75 and
+judged by one whole `make signoff`; its sign-off report excerpt is
+`runs/signoff.rst`.
 
 | Target (specification) | Limit | Measured | Source | Status |
 |---|---|---|---|---|
-| Core clock, slow corner, func | 850 MHz | setup +44.8 ps, hold +22.2 ps (run 5); +69.2 ps setup on the current RTL (run 7, flow's report) | run 5 sign-off slack, run 7 | met |
-| Hold at the fast corner, func | 0 ps | +6.9 ps | run 5, sign-off slack | met |
-| Shift mode, hold and removal | 0 ps | -91 ps hold, -100 ps removal | run 5, sign-off slack | open |
-| Intake, four full lanes | 100 Gb/s at least | 100.0 Gb/s | bench run `workload`, commit 7fe3261 | met |
-| Latency, header to first word | 14 core cycles at most | 9 | bench run `latency`, commit 7fe3261 | met |
-| Lane insertion / skew / data spread | 120 / 25 / 60 ps | 111-117 / 5 / 14.9 ps | run 5 and the lane clock table script | met |
-| Core insertion / skew | 350 / 80 ps | 335.2 / 127.3 ps | run 7, core clock script | open (skew) |
-| Idle to load standard-cell power | 15% at most | 46.0% before the unit gates; not taken on run 7 | idle power script | open |
-| SLVT share of cells | 25% at most | 1.9% | SLVT script, first final layout | met |
-| Outline | 1.4:1 | 1.40:1, core 245.32 x 175.23 um | run 3 | met |
-| Starting utilization | 54% | 54.1% of synthesized area, 57.72% with scan flops | runs 3 and 7, outline script | open |
-| Static IR drop per rail | 3% | 0.95% VDD, 0.86% VSS | run 5, sign-off ir | met |
-| Signal layers | M1 to M7, M8 and M9 power | as required | run 5, sign-off routing | met |
-| DRC, LVS | clean | LVS clean, DRC grid via spacing open | run 5 | open |
-| Size | about 50,000 instances | 81,578 cells, 97,673 placed | runs 2 and 5 | missed, see `runs/first_synthesis.rst` |
-| Sign-off verdict | SIGNOFF PASS | not reached | run 5 | open |
+| Core clock, slow corner, func | 850 MHz | setup SETUP_SS | run 10, sign-off slack | SETUP_STATUS |
+| Hold at the fast corner, func | 0 ps | HOLD_FF | run 10, sign-off slack | HOLD_STATUS |
+| Shift mode, hold and removal | 0 ps | SHIFT_FIG | run 10, sign-off slack | SHIFT_STATUS |
+| Intake, four full lanes | 100 Gb/s at least | 100.0 Gb/s | bench run `workload`, run 10 | met |
+| Latency, header to first word | 14 core cycles at most | 9 | bench run `latency`, run 10 | met |
+| One channel on four full lanes | 0.92 words a cycle (specification's rates) | about 0.51 | bench run `single_channel` | open |
+| Lane insertion / skew / data spread | 120 / 25 / 60 ps | 113.5 to 114.2 / 2.9 / 42.3 ps at SS | run 10, lane clock table script | met |
+| Core insertion / skew | 350 / 80 ps | CORE_FIG | run 10, core clock script | met |
+| Idle to load standard-cell power | 15% at most | 18.64% (1.590 of 8.530 mW) | run 10, idle power script | open |
+| SLVT share of cells | 25% at most | SLVT_FIG | run 10, SLVT script | met |
+| Outline | 1.4:1 | 1.400:1, core 253.64 x 181.17 um, die 255.80 x 183.33 um | run 10, outline script | met |
+| Starting utilization | 54% | 54.04% with the scan flops | run 10, outline script | met |
+| Static IR drop per rail | 3% | IR_FIG | run 10, sign-off ir | IR_STATUS |
+| Signal layers | M1 to M7, M8 and M9 power | as required | run 10, sign-off routing | ROUTING_STATUS |
+| DRC, LVS | clean | DRC_FIG | run 10 | DRC_STATUS |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 98.4% lines, 98.5% branches; 27 of 30 and 16 of 20 (first draw), on the ten runs without `single_channel` | copy of commit 9b049c0 without that run | open while `single_channel` fails |
+| Size | about 50,000 instances | 81,964 cells after synthesis, 94,553 placed instances | run 10 | missed, see `runs/first_synthesis.rst` |
+| Sign-off verdict | SIGNOFF PASS | VERDICT | run 10 | open |
+
+## RTL freeze
+
+The RTL is frozen at commit 2f473c1. The outline at 54% starting
+utilization with the scan flops is a core of 253.64 x 181.17 um (45,952 um2)
+in a die of 255.80 x 183.33 um (46,895 um2). From here on an RTL change
+names, in its commit, the report, review finding or failing test that asks
+for it. The first such change waits: the `single_channel` run fails on the
+frozen RTL (design review D2).
 
 ## Building
 
@@ -48,7 +61,7 @@ project; `signoff/amaryllis_arb.toml` is its configuration and
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench and mutant checks, the flow through placement, equivalence of the placed netlist with the RTL, the early sign-off on the placed layout and the floorplan check |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the flow through placement, equivalence of the placed netlist with the RTL, the early sign-off on the placed layout and the floorplan check |
 | `make synth`, `floorplan`, `place` | synthesis and the layout stages, each saving a database under `build/` |
 | `make cts`, `route`, `final`, `gds`, `views`, `picture` | clock trees, routing, final layout, GDS, LEF and Liberty views, layout picture |
 | `make signoff` | everything from a clean checkout to GDS, then the whole sign-off run and the own checks of `signoff/own.mk` |
@@ -56,42 +69,33 @@ project; `signoff/amaryllis_arb.toml` is its configuration and
 | `make model` | the two Murphi protocol models (outside CI; needs the Debian package rumur) |
 
 `build/` may be a link to a cache folder; every result is rebuilt from the
-committed files. A single level has no flat timing across a hierarchy, so
-the project has no flat-timing script.
+committed files.
 
 ## Open items
 
 Each item is a row of `signoff/pending` with its figure.
 
-* The resets bench run fails on two RTL findings: after a lane 0 reset drops
-  a one-beat packet right behind its header, the next packet on lane 1, which
-  was never reset, leaves after 4 of its 5 beats with `dec_error`; and the
-  beats of a header ignored at the first lane edge after a reset are not
-  counted as orphans, as the interface document says they are. Coverage,
-  mutants and gate simulation cannot run until the bench passes, so RTL
-  freeze is not declared.
-* If the packet whose lane clock stops is the one cutting through to the
-  output, every other packet waits for the stall timeout (4096 core cycles
-  by default) and the buffer can fill. The bench does not test this case.
-* Shift-mode hold and reset removal miss by up to 91 and 100 ps: the flow
-  repairs hold in the functional mode only.
-* DRC: the power grid's via stacks between M6 and M8 break V6.S.1-2-3.
-* Idle power was 46% of load power against 15% on the first final layout,
-  with the slot manager, buffer writer and free list clocking with no
-  packets. Unit clock gates for these three are in the RTL since commit
-  10f57f2. On run 7 the workload run on the final netlist fails with 366
-  errors, so the ratio could not be taken; the gate-level workload is not
-  diagnosed yet.
-* Core clock skew is 127.3 ps against 80 ps on run 7 (insertion 335.2 ps).
+* One channel fed in order from all four lanes at full rate leaves at about
+  0.51 output words a cycle, against the 0.92 that the specification's rates
+  need: each ring entry of the channel waits for its descriptor to be read
+  back and re-enters the heap. The bench run `single_channel` fails on it
+  (61 packets refused for space, 2,032 beyond the window). While it fails,
+  sign-off's coverage, mutants and gate simulation cannot be judged; on the
+  other ten runs coverage and the first mutant draw pass.
+* Idle power is 18.64% of load power against 15% on run 10. What remains is
+  mostly the core clock trunk down to the unit gates, the lane capture
+  branches that the forwarded clocks keep running, and leakage at the slow
+  corner. Synthesis cannot add register-level gates, because every register
+  is clocked through its domain's clock multiplexer.
+* The second mutant draw (`--seed 2`) caught 22 of 30 before the last bench
+  cases, under the 26 of the bar; its survivors are listed in
+  `runs/bench.rst`.
 * Equivalence takes an x of the RTL reference as don't-care: with 48
   channels a 6-bit channel index can read past the end of the per-channel
   arrays, and the tracker refuses such channels. This rests on that
   argument, not on a proof.
-* Starting utilization is sized before the scan flops are swapped in.
-* The planned turned descriptor table could not be routed (its turned pins
-  have no access), so it and the free list stand upright; the specification's
-  floorplan section still shows the plan.
-* The lane reader may request a third packet's header while the first one's
-  end is still in its handshake, which the store's two records per lane do not
-  cover. This was found by reading the RTL and is not shown by a test yet.
 * The size is far over the planned 50,000 instances with `CHANNELS` at 48.
+* Hold at the fast corner has little margin in both modes, and about 11,600
+  hold buffers pad the shift-mode paths between domains and from `scan_in`.
+* A single level has no flat timing across a hierarchy, so the project has no
+  flat-timing script.
