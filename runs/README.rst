@@ -16,13 +16,24 @@ Run    What                          Stage        WNS       TNS     Hold       O
 5      First routed layout           final        +44.8     0       +6.9 func  3,296     0 rt  97,673 / 15,310
 6      Unit clock gates, placed      detailed     -87.9     -815.6  not run    n/a       n/a   94,320 placed
 7      Unit clock gates, routed      final        +69.2     0       +9.6 func  2,488     0 rt  81,821 cells
+8      Shift repair, grid, core      final        +63.7     0       +8.1       1,325     0     103,195 / 15,708
+9      LVT trees, threshold swap     final        +34.6     0       +8.5       1,362     0 rt  103,147 cells
+10     Frozen RTL, more clock gates  final        +45.1     0       +8.1       3,275     0     104,436 / 15,918
 =====  ============================  ===========  ========  ======  =========  ========  ====  =================
 
 Run 5's hold figure is the worst of func at the three corners; shift mode
 misses hold by up to 91 ps and reset removal by up to 100 ps (see
-``routing.rst``). Overflow is global routing's, which detailed routing
-then cleared; DRC is the router's own check (``rt``), the kit deck's
-markers are in the record.
+``routing.rst``). From run 8 on, hold is the worst of both modes at the fast
+corner, on extracted parasitics, and sign-off's except on run 9, whose
+figures are the flow's own report. Overflow is global
+routing's last report, which detailed routing then cleared; DRC is the
+router's own check (``rt``) or the kit deck's markers outside the classes
+that stock blocks break too.
+
+The RTL is frozen at commit 2f473c1 (run 10), with a core of 253.64 x
+181.17 um (45,952 um2) and a die of 255.80 x 183.33 um (46,895 um2) at
+54% starting utilization with the scan flops. An RTL change from here on
+names the report, review finding or failing test that asks for it.
 
 Records
 -------
@@ -33,5 +44,9 @@ Records
   from a clean checkout through CI and on to the final layout.
 * ``bench.rst``: the top-level bench on the RTL, the heap fix and the
   closing-beat misses.
-* ``routing.rst``: runs 4 and 5, the back end to GDS, the first whole
-  sign-off run and the picture ``routed.png``.
+* ``routing.rst``: runs 4 and 5, the back end to GDS and the first whole
+  sign-off run.
+* ``closure.rst``: runs 8 to 10, shift-mode repair, the core size, the grid
+  vias, the clock trees, idle power and the lane input balance.
+* ``signoff.rst``: excerpts of run 10's whole sign-off report, the own
+  scripts' figures and the picture ``routed.png``.

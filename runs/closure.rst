@@ -102,21 +102,28 @@ After repair on the global routes, an input that arrives more than 15 ps
 ahead of its lane's median now gets a buffer like repair's. Two went in, and
 the widest spread is 42.3 ps (lane 2).
 
-==============================  ===============  ===============  ===============
-Figure                          Run 7            Run 8            Run 9
-==============================  ===============  ===============  ===============
-Placed WNS, func, SS            -87.9 ps (6)     +80.2 ps         +80.2 ps
-Setup, func, SS                 +69.2 ps (flow)  +63.7 ps         see below
-Hold, func, FF                  +9.6 ps (flow)   +8.1 ps          see below
-Hold, shift                     -91 ps (run 5)   +8.1 ps          see below
-Removal, shift                  -100 ps (run 5)  +45.1 ps         see below
-Core insertion / skew           335.2 / 127.3    322.1 / 36.5     327.1 / 39.7
-Lane insertion, SS              111 to 117       113.7 to 115.9   113.5 to 116.2
-Starting utilization            57.72%           54.00%           54.00%
-SLVT share                      1.9%             2.58%            0.52%
-Idle power ratio                34.15%           not taken        28.41%
-Final cells                     81,821 (synth)   103,195          103,147
-Global route overflow           2,488            424              see below
-Non-stock DRC markers           10,672 (run 5)   0                see below
-==============================  ===============  ===============  ===============
+===============================  ===============  ===============  ===============  ===============
+Figure                           Run 7            Run 8            Run 9            Run 10
+===============================  ===============  ===============  ===============  ===============
+Placed WNS, func, SS             -87.9 ps (6)     +80.2 ps         +80.2 ps         +73.3 ps
+Setup, func, SS                  +69.2 ps (flow)  +63.7 ps         +34.6 ps (flow)  +45.1 ps
+Hold, func, FF                   +9.6 ps (flow)   +8.1 ps          +8.5 ps (flow)   +9.5 ps
+Hold, shift, FF                  -89 ps (run 5)   +8.1 ps          not taken        +8.1 ps
+Removal, shift                   -100 ps (run 5)  +45.1 ps         not taken        +40.2 ps
+Core insertion / skew, ps        335.2 / 127.3    322.1 / 36.5     327.1 / 39.7     335.8 / 39.9
+Lane insertion, SS, ps           111 to 117       113.7 to 115.9   113.5 to 116.2   113.5 to 114.2
+Lane data spread, SS, ps         14.9 (run 5)     49.9             40.3             42.3
+Starting utilization             57.72%           54.00%           54.00%           54.04%
+SLVT share                       1.9%             2.58%            0.52%            0.85%
+Idle power ratio                 34.15%           not taken        28.41%           18.64%
+Final cells                      81,821 (synth)   103,195          103,147          104,436
+Global route overflow            2,488            1,325            1,362            3,275
+Non-stock DRC markers            10,672 (run 5)   0                not run          0
+===============================  ===============  ===============  ===============  ===============
 
+Figures of runs 8 and 10 are sign-off's on extracted parasitics, except the
+placed WNS (the flow's, after placement repair; run 10 read -45.8 ps before
+it), the clock, spread, utilization, SLVT and idle figures, which are the own
+scripts', and the overflow, which is global routing's last report before
+detailed routing cleared it. Run 10's whole sign-off report is in
+``signoff.rst``.

@@ -24,24 +24,24 @@ judged by one whole `make signoff`; its sign-off report excerpt is
 
 | Target (specification) | Limit | Measured | Source | Status |
 |---|---|---|---|---|
-| Core clock, slow corner, func | 850 MHz | setup SETUP_SS | run 10, sign-off slack | SETUP_STATUS |
-| Hold at the fast corner, func | 0 ps | HOLD_FF | run 10, sign-off slack | HOLD_STATUS |
-| Shift mode, hold and removal | 0 ps | SHIFT_FIG | run 10, sign-off slack | SHIFT_STATUS |
+| Core clock, slow corner, func | 850 MHz | setup +45.1 ps, hold +40.5 ps at SS; setup +303 ps at FF | run 10, sign-off slack | met |
+| Hold at the fast corner, func | 0 ps | +9.5 ps | run 10, sign-off slack | met |
+| Shift mode, hold and removal | 0 ps | hold +8.1 ps, removal +40.2 ps (both at FF) | run 10, sign-off slack | met |
 | Intake, four full lanes | 100 Gb/s at least | 100.0 Gb/s | bench run `workload`, run 10 | met |
 | Latency, header to first word | 14 core cycles at most | 9 | bench run `latency`, run 10 | met |
 | One channel on four full lanes | 0.92 words a cycle (specification's rates) | about 0.51 | bench run `single_channel` | open |
 | Lane insertion / skew / data spread | 120 / 25 / 60 ps | 113.5 to 114.2 / 2.9 / 42.3 ps at SS | run 10, lane clock table script | met |
-| Core insertion / skew | 350 / 80 ps | CORE_FIG | run 10, core clock script | met |
+| Core insertion / skew | 350 / 80 ps | 335.8 / 39.9 ps at SS | run 10, core clock script | met |
 | Idle to load standard-cell power | 15% at most | 18.64% (1.590 of 8.530 mW) | run 10, idle power script | open |
-| SLVT share of cells | 25% at most | SLVT_FIG | run 10, SLVT script | met |
+| SLVT share of cells | 25% at most | 0.85% | run 10, SLVT script | met |
 | Outline | 1.4:1 | 1.400:1, core 253.64 x 181.17 um, die 255.80 x 183.33 um | run 10, outline script | met |
 | Starting utilization | 54% | 54.04% with the scan flops | run 10, outline script | met |
-| Static IR drop per rail | 3% | IR_FIG | run 10, sign-off ir | IR_STATUS |
-| Signal layers | M1 to M7, M8 and M9 power | as required | run 10, sign-off routing | ROUTING_STATUS |
-| DRC, LVS | clean | DRC_FIG | run 10 | DRC_STATUS |
+| Static IR drop per rail | 3% | 1.60% VDD, 1.68% VSS | run 10, sign-off ir | met |
+| Signal layers | M1 to M7, M8 and M9 power | as required | run 10, sign-off routing | met |
+| DRC, LVS | clean | LVS clean; no DRC marker outside the classes that stock blocks break, on 99 of 494 windows | run 10, sign-off lvs and drc | met |
 | Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 98.4% lines, 98.5% branches; 27 of 30 and 16 of 20 (first draw), on the ten runs without `single_channel` | copy of commit 9b049c0 without that run | open while `single_channel` fails |
 | Size | about 50,000 instances | 81,964 cells after synthesis, 94,553 placed instances | run 10 | missed, see `runs/first_synthesis.rst` |
-| Sign-off verdict | SIGNOFF PASS | VERDICT | run 10 | open |
+| Sign-off verdict | SIGNOFF PASS | not reached: bench, coverage, mutants and gate simulation open | run 10 | open |
 
 ## RTL freeze
 
@@ -82,6 +82,10 @@ Each item is a row of `signoff/pending` with its figure.
   (61 packets refused for space, 2,032 beyond the window). While it fails,
   sign-off's coverage, mutants and gate simulation cannot be judged; on the
   other ten runs coverage and the first mutant draw pass.
+* Gate simulation: the resets run fails on the final netlist during its
+  random start (3 to 45 ns), where `dec_valid` stays high with
+  `core_rst_n` low; it passes on the RTL and the synthesis netlist. The
+  cause is not found (`runs/signoff.rst`).
 * Idle power is 18.64% of load power against 15% on run 10. What remains is
   mostly the core clock trunk down to the unit gates, the lane capture
   branches that the forwarded clocks keep running, and leakage at the slow
