@@ -41,7 +41,7 @@ judged by one whole `make signoff`; its sign-off report excerpt is
 | DRC, LVS | clean | LVS clean; no DRC marker outside the classes that stock blocks break, on 99 of 494 windows | run 10, sign-off lvs and drc | met |
 | Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 98.4% lines, 98.5% branches; 27 of 30 and 16 of 20 (first draw), on the ten runs without `single_channel` | copy of commit 9b049c0 without that run | open while `single_channel` fails |
 | Size | about 50,000 instances | 81,964 cells after synthesis, 94,553 placed instances | run 10 | missed, see `runs/first_synthesis.rst` |
-| Sign-off verdict | SIGNOFF PASS | not reached: bench, coverage, mutants, gate simulation and the record row open | run 10 | open |
+| Sign-off verdict | SIGNOFF PASS | not reached: bench, coverage, mutants and gate simulation open | run 10 | open |
 
 ## RTL freeze
 
