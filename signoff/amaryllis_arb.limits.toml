@@ -77,3 +77,8 @@ min = 100.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 14
+
+# Frozen outline: 1.4:1 at 54% starting utilization, die 255.80 x 183.33 um.
+[[goal]]
+figure = "die_area_um2"
+max = 46900
