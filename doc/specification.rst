@@ -56,7 +56,8 @@ an empty window it sets ``base`` to ``COMMAND_VALUE``, counts nothing as skipped
 and marks the channel synchronized.
 
 Output order per channel is strictly by sequence, each message at most once.
-Order between channels is by oldest head arrival. The block is lossless while
+Order between channels is by oldest head arrival, outside the short windows of
+section Order between channels. The block is lossless while
 every channel's packets fit the window, the early table and the buffer, and while
 the lanes send packets of four beats or more (section Latency and throughput).
 
@@ -93,13 +94,15 @@ Units and pipeline
    * - slot manager
      - core
      - per-channel descriptor rings with a head cache, chain table, early table
-       and its search, arrival stamps
+       and its search, arrival stamps, prefetch of the next ring entries of one
+       channel
    * - release heap
      - core
      - ordered list of channels whose head packet can leave, by stamp
    * - release engine
      - core
-     - sequencer over ring entries, their runs and chains, packet record fetch
+     - selection of the next ring head, sequencer over ring entries, their runs
+       and chains, packet record fetch
    * - release reader and output packer
      - core
      - up to four line reads per cycle from one block into a pool of seven lines,
@@ -129,7 +132,9 @@ lane input register is copied from there straight into the output packer.
 Cut-through is kept for an otherwise idle block, because a long packet holds the
 output at lane speed until its end and the buffer would fill behind it under load.
 Otherwise the channel enters the heap when its head packet is complete, and the
-packet leaves at full output rate. Under contention the block runs
+packet leaves at full output rate. A channel whose next ring entry is ready when
+the previous one is done keeps the output without going back through the heap,
+unless an older head of another channel waits (section Release selection). Under contention the block runs
 store-and-forward, and the cut-through path sets the latency figure.
 
 Window tracker
@@ -308,6 +313,9 @@ Tables in flops
    * - head cache
      - per channel
      - the ring head's ``marker``, ``head_block`` and ``run``
+   * - prefetch queue
+     - 2
+     - descriptor word of a ring entry behind the head of the prefetch channel
    * - in-flight records
      - 2 per lane
      - channel, queue kind, head block, stamp, second block, block being filled,
@@ -359,7 +367,8 @@ Release order is ring order. An entry is written to its slot the cycle after its
 verdict, unless the ring was empty, in which case it goes straight into the
 channel's head cache. The head cache holds each channel's ring head in flops. When
 the ring advances, the cache is refilled from the descriptor RAM in a cycle
-without a descriptor write. Early packets take no descriptor slot.
+without a descriptor write, unless the new head came from the prefetch queue of
+section Prefetch of the next ring entries. Early packets take no descriptor slot.
 
 When a channel's ring is full, further in-order packets of that channel are
 chained behind the last packet accepted, through the next-packet table, and the
@@ -436,20 +445,159 @@ arrival queue has fewer than three free places.
 
 An arrival that finds the queue empty goes straight to the compare stage, and
 the front is not popped in a cycle in which the entry being placed would go
-ahead of it. A channel's next head still needs its descriptor read back after
-its previous packet leaves, so for the next three pops after that packet it can
-be passed by a younger head of another channel. Order between channels is
-therefore by oldest head arrival outside that window.
+ahead of it. The heap also offers the engine the stamp of its oldest visible
+head (``order_stamp``): the entry in the place stage if it goes ahead of the
+front or the list is empty, and otherwise the front.
 
-A head that becomes releasable while no channel waits in the heap goes straight
-to the sequencer. Through the heap, a busy channel would get only one ring entry
-every eight cycles. Two heads at once both go through the heap to keep their
-order.
+Release selection
+~~~~~~~~~~~~~~~~~
 
-Chained packets and run members leave right behind their ring entry and do not
-enter the heap. When a ring entry is done with its run and chain, the channel
-enters the heap again with the stamp of its next ring entry, if that entry is
-complete, or when the writer takes its end.
+The engine takes a new ring head into its held register, and from there into
+the sequencer, only at two points:
+
+* when the sequencer is idle and the held register is empty, and
+* in the cycle in which the sequencer finishes a ring entry, that is, the cycle
+  of its ring advance after the packet, its run and its chain have been queued.
+
+At a finish the engine chooses, in this order:
+
+1. Keep the channel. The next ring entry of the channel is taken from the
+   prefetch queue (below) if it is there, it is a marker or a complete packet,
+   and its stamp is not younger than ``order_stamp`` (or the heap holds no
+   visible head). The held register must be free in that cycle.
+2. Pop the heap's front.
+3. Take a head that became releasable in this cycle while the heap is empty
+   (the heap bypass).
+
+If the channel is not kept, it leaves the engine and its next head goes through
+the heap as any other channel's head does. Chained packets and run members leave
+right behind their ring entry and do not count as selections.
+
+The held register is not loaded while the sequencer works through a run or a
+chain, so no head is chosen before the next head of the channel in the
+sequencer is known. A finish and the take of a head without run or chain fall
+in the same cycle, so one channel can keep the sequencer for one ring entry a
+cycle while the prefetch keeps up, and the output, not the sequencer, then sets
+the rate.
+
+The heap bypass stays for a channel whose next head was not ready when it was
+released: through the heap a busy channel would get only one ring entry every
+eight cycles. Two heads at once both go through the heap to keep their order.
+
+Prefetch of the next ring entries
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slot manager keeps a prefetch queue of two descriptor words for one channel,
+the prefetch channel. It becomes the channel of every head that the engine takes
+from the heap or the bypass. A new channel clears the queue, and the same channel
+again leaves it as it is. The queue always holds the ring entries right behind
+the channel's ring head, in ring order, so the first is the entry that becomes the
+head at the next ring advance.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Register
+     - Content
+   * - ``follow_channel``
+     - the prefetch channel, channel 0 after a core reset
+   * - ``follow_entry[0:1]``
+     - descriptor words (``marker``, ``stamp``, ``head_block``, ``run``)
+   * - ``follow_count``
+     - words held, 0 to 2
+   * - ``follow_landing``
+     - a prefetch read was issued last cycle and its word lands now
+
+A prefetch read is issued in a cycle with no descriptor write, while
+``follow_count + follow_landing`` is below 2, for the slot
+``ring_head + a + 1 + follow_count + follow_landing`` of the prefetch channel,
+where ``a`` is 1 while that channel's last ring advance has not yet reached
+its ring state and 0 otherwise. The read is made only if
+``a + 1 + follow_count + follow_landing`` is below the channel's ring count, so
+the slot holds an entry, and that entry was written at least a cycle earlier,
+because its own write held the port in the cycle after its verdict. An entry
+that goes straight into the head cache is the ring head and is never a prefetch
+target. Slots wrap modulo 32. The port serves, in order, the entry write, the
+prefetch read and the head cache refill. The landed word is appended to the
+queue in the cycle after the read.
+
+A prefetched entry is ready when it is a marker or when no lane has its packet
+in flight: no lane's write progress or waiting line has its head block, except a
+lane whose end the writer takes in this cycle. The test is made in the cycle of
+the finish, on the queue's first word.
+
+At the finish of a ring entry of the prefetch channel, the queue does this:
+
+* **Kept.** The first word goes to the engine's held register and the queue
+  moves up one word. The ring advance then clears the head cache entry of the
+  channel and requests no refill, since the new head is already in the engine.
+* **Released with a word.** The first word goes into the head cache in the same
+  cycle, and if it is ready it joins the heap as a new head with its stamp. The
+  queue moves up one word, and the ring advance requests no refill. This is not
+  done in a cycle with another head cache fill (a new entry that becomes the
+  head at once, or a refill landing) or while the heap's arrival queue has fewer
+  than three free places. The queue is then cleared instead.
+* **Released with no word.** The queue is cleared, and the word of a read in
+  flight is dropped. The ring advance requests a refill from the RAM as before.
+
+A finish of a channel that is not the prefetch channel leaves the queue alone,
+and its ring advance requests a refill as before. A core reset clears the queue.
+
+Special cases:
+
+* **Run or chain behind the entry.** The finish comes after the last run member
+  or chained packet has been queued. The prefetch goes on meanwhile, and the keep
+  test is made at the finish against the heap as it stands then.
+* **Output stalled** (``dec_ready`` low, also in mid-packet). The token queue
+  fills and the sequencer takes no new entry, so no finish happens. The prefetch
+  queue keeps its words, and readiness and ``order_stamp`` are tested at the
+  finish that follows the stall.
+* **Truncated packet.** A packet aborted by a lane reset, a timeout, a start
+  beat or a 193rd beat stays a ring entry. It becomes ready when the writer takes
+  its end and leaves truncated as in section Aborts. The prefetched word does
+  not change, because only the packet's lines and record do.
+* **Unmark.** An unmarked packet is an early packet, which has no ring entry,
+  so it never reaches the queue. A run member removed from the early table is
+  missed by the run lookup at release, as before.
+* **Lane reset.** Aborted packets end at the writer and become ready. Nothing
+  in the queue is cleared.
+* **Core reset.** The queue, the held register and the sequencer clear with
+  every other core register.
+* **Marker.** A marker is always ready, so it can be kept like a packet. Nothing
+  leaves for it, and its run follows it.
+* **Ring wrap and a full ring.** Slot numbers wrap modulo 32. A ring slot is not
+  written again before the ring head has passed it, so a prefetched word cannot
+  go stale. A chain hangs from the last ring entry of a full ring, never from the
+  first two behind the head, so the chain link of a kept entry is final when it
+  is taken.
+* **Cut-through.** A packet that cuts through had an empty ring, so the queue
+  is empty for its channel and the packet is never kept from it. Its finish
+  follows the rules above.
+
+Order between channels
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every selection takes the oldest head among the heads that are visible to it:
+the heap's list, its place stage, and at a finish the next head of the channel
+that finishes. A head that is releasable but not yet visible can be passed by a
+younger head of another channel. This happens only in these cases:
+
+* **Arrival path.** A head becomes visible in the place stage two cycles after
+  its arrival event (the head cache fill, the writer's end, or a release with a
+  word), plus one cycle for each arrival queued ahead of it, at most six.
+  Selections in those cycles do not see it.
+* **Read back.** A channel released with no word in its prefetch queue, or whose
+  released word could not go into the head cache, joins the heap only when its
+  next head has been read back from the RAM. That is three cycles after the
+  finish at the earliest, and later while entry writes, prefetch reads, refills
+  of lower-numbered channels or a filling arrival queue hold the read back.
+  Then the arrival path follows.
+
+Outside these windows order between channels is by oldest head arrival. In
+particular, a channel that finishes a ring entry keeps the output for its next
+entry only if no visible head is older, and a head in the place stage stops
+both the pop and the keep.
 
 Aborts
 ~~~~~~
@@ -793,7 +941,13 @@ The rates behind the sustained figure, at four full lanes of ``b``-beat packets:
 * Window RAM: one read and one write per header, 0.92 accesses per cycle at
   ``b = 4``.
 * Descriptor RAM: one write and one read per in-order packet, at most 0.92 per
-  cycle. Early packets do not use it.
+  cycle. Early packets do not use it. The read is a prefetch or a refill, and a
+  word that the prefetch queue holds when its channel is released is not read
+  again. Writes come at most every other cycle, so a prefetch read waits at most
+  one cycle for the port.
+* Release selection: one ring entry a cycle for a kept channel while the
+  prefetch queue holds a ready word, and one pop a cycle from the heap. Four-beat
+  packets need one selection every 2.18 cycles.
 * Free-list RAM: one record write and at most one record read per packet, plus a
   link write and read for each further block, at most 0.92 per cycle
   (``b = 4``). A packet read behind its writer needs no record read.
