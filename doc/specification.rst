@@ -518,9 +518,16 @@ its ring state and 0 otherwise. The read is made only if
 the slot holds an entry, and that entry was written at least a cycle earlier,
 because its own write held the port in the cycle after its verdict. An entry
 that goes straight into the head cache is the ring head and is never a prefetch
-target. Slots wrap modulo 32. The port serves, in order, the entry write, the
-prefetch read and the head cache refill. The landed word is appended to the
-queue in the cycle after the read.
+target. Slots wrap modulo 32. The port serves, in order, the entry write, a head
+cache refill and the prefetch read, so a prefetch read uses only a cycle in
+which no refill can be made. The landed word is appended to the queue in the
+cycle after the read.
+
+The queue is cleared when the prefetch channel changes, at a release with no
+word, and at a release with a word that cannot go into the head cache. A clear
+wins over everything else in its cycle: the word landing in that cycle is
+dropped, and so is the word of a read issued in that cycle. A read issued in a
+clearing cycle may address the new ring head, which the refill reads.
 
 A prefetched entry is ready when it is a marker or when no lane has its packet
 in flight: no lane's write progress or waiting line has its head block, except a
@@ -530,16 +537,19 @@ the finish, on the queue's first word.
 At the finish of a ring entry of the prefetch channel, the queue does this:
 
 * **Kept.** The first word goes to the engine's held register and the queue
-  moves up one word. The ring advance then clears the head cache entry of the
-  channel and requests no refill, since the new head is already in the engine.
+  moves up one word. The ring advance, registered in the next cycle, then clears
+  the head cache entry of the channel and requests no refill, since the new head
+  is already in the engine. If the kept entry finishes in that next cycle and is
+  released with a word, the fill of the head cache wins over the clear, because
+  it carries the newer head.
 * **Released with a word.** The first word goes into the head cache in the same
   cycle, and if it is ready it joins the heap as a new head with its stamp. The
   queue moves up one word, and the ring advance requests no refill. This is not
   done in a cycle with another head cache fill (a new entry that becomes the
   head at once, or a refill landing) or while the heap's arrival queue has fewer
   than three free places. The queue is then cleared instead.
-* **Released with no word.** The queue is cleared, and the word of a read in
-  flight is dropped. The ring advance requests a refill from the RAM as before.
+* **Released with no word.** The queue is cleared. The ring advance requests a
+  refill from the RAM as before.
 
 A finish of a channel that is not the prefetch channel leaves the queue alone,
 and its ring advance requests a refill as before. A core reset clears the queue.
@@ -550,9 +560,11 @@ Special cases:
   or chained packet has been queued. The prefetch goes on meanwhile, and the keep
   test is made at the finish against the heap as it stands then.
 * **Output stalled** (``dec_ready`` low, also in mid-packet). The token queue
-  fills and the sequencer takes no new entry, so no finish happens. The prefetch
-  queue keeps its words, and readiness and ``order_stamp`` are tested at the
-  finish that follows the stall.
+  fills and the sequencer takes no new entry, so no finish happens. The held
+  register keeps the head chosen at the last finish before the stall, and that
+  head is taken first when the output moves again. The prefetch queue keeps its
+  words, and readiness and ``order_stamp`` are tested at the first finish after
+  that.
 * **Truncated packet.** A packet aborted by a lane reset, a timeout, a start
   beat or a 193rd beat stays a ring entry. It becomes ready when the writer takes
   its end and leaves truncated as in section Aborts. The prefetched word does
@@ -571,9 +583,9 @@ Special cases:
   go stale. A chain hangs from the last ring entry of a full ring, never from the
   first two behind the head, so the chain link of a kept entry is final when it
   is taken.
-* **Cut-through.** A packet that cuts through had an empty ring, so the queue
-  is empty for its channel and the packet is never kept from it. Its finish
-  follows the rules above.
+* **Cut-through.** A packet that cuts through is a ring entry, so its finish is
+  a selection point like any other. Entries queued behind it can be prefetched
+  if its channel is the prefetch channel, and its next entry can then be kept.
 
 Order between channels
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -589,10 +601,20 @@ younger head of another channel. This happens only in these cases:
   Selections in those cycles do not see it.
 * **Read back.** A channel released with no word in its prefetch queue, or whose
   released word could not go into the head cache, joins the heap only when its
-  next head has been read back from the RAM. That is three cycles after the
-  finish at the earliest, and later while entry writes, prefetch reads, refills
-  of lower-numbered channels or a filling arrival queue hold the read back.
-  Then the arrival path follows.
+  next head has been read back from the RAM. The refill is requested in the
+  cycle after the finish, read in the cycle after that at the earliest and lands
+  one cycle later, so the head's arrival event is three cycles after the finish.
+  The read waits one cycle more for an entry write or for a new entry that goes
+  straight into the head cache, one cycle for each pending refill of a
+  lower-numbered channel, and while the heap's arrival queue has fewer than
+  three free places. Prefetch reads never delay it. Then the arrival path
+  follows.
+* **Selected ahead.** Selection is made ahead of the output. A head that becomes
+  releasable after a ring entry was selected leaves after that entry, its run
+  and its chain, whatever their stamps. Between selection and the east port
+  there are at most the held register, two tokens, one record read, three
+  packets in the packet queue and the line reader's next and current packet.
+  Behind a stalled output this holds for as long as the stall lasts.
 
 Outside these windows order between channels is by oldest head arrival. In
 particular, a channel that finishes a ring entry keeps the output for its next
@@ -977,7 +999,8 @@ two Murphi models before the RTL, at the smallest sizes at which requests collid
   grant, RAM read, forwarding, write-back and the start rule, the space flags,
   the ring with chains and markers, the early table, release frontier, in-flight
   records with lines written, cut-through, read behind write, the run lookup, the
-  closing beat and a single output register with ``dec_ready`` free to stall.
+  closing beat, a single output register with ``dec_ready`` free to stall, and
+  the prefetch of the entry behind the ring head with the keep at a finish.
 
 Both check ownership (one owner per block, early entry and chain link), data (a
 packet is read only from lines its writer has written, and only while it owns the
@@ -1004,10 +1027,10 @@ readers. Both report covers for the cases that must be reached.
        chain, marker, two unfinished packets on a lane)
    * - release pipeline
      - 1 channel, 2 lanes, 4 packets, window 4, ring 2, 4 blocks, 2 early entries
-     - 441,709
-     - 163 to 166 s
-     - 5 of 5 (two fills with the output stalled, chain, marker, closing beat,
-       run member read behind its writer)
+     - 446,174
+     - 203 s on two threads
+     - 6 of 6 (two fills with the output stalled, chain, marker, closing beat,
+       kept entry, run member read behind its writer)
 
 Each model was also run with a rule removed or changed, and each such change was
 caught, except where noted in the findings below.
@@ -1048,6 +1071,17 @@ Findings
    only once read and ended. Test ``latency``: 240 packets, each cut through an
    idle block over many clock phases, while the free list asserts that no block
    is freed twice or while it waits in the allocation queue.
+
+The prefetch was added to the pipeline model later. The model holds one
+prefetched word, because its ring of two slots has one entry behind the head,
+and it checks that the word always equals that entry. The word is read in a
+cycle without a ring write and is usable two cycles later. At a finish the engine
+takes it if its packet is complete or it is a marker, and otherwise clears it.
+Two changes were each caught by that check: keeping the word at a release, and
+reading when the head has no entry behind it. A marker cannot stand behind the
+head of a ring of two, because a SKIP needs two free slots, so a kept marker is
+not reached. Reads in the cycle of a clear, a second word and the order against
+other channels are outside the model.
 
 Two of the changed rules survived the pipeline model, because the cases need more
 than it holds: the early entry kept until the discard (finding 2) and the chain

@@ -105,7 +105,11 @@ type
     block: block_t;
     packet: packet_t;
     line: line_count_t;
+    kept: boolean;           -- the ring entry came from the prefetch
   end;
+
+  -- one prefetched word, because the ring behind its head holds one entry here
+  prefetch_e: enum { P_NONE, P_READING, P_HELD };
 
   output_t: record
     valid: boolean;
@@ -138,6 +142,8 @@ var
   active: boolean;
   cursor: link_t;
   engine: engine_t;
+  prefetch: prefetch_e;
+  prefetched: ring_entry_t;      -- descriptor word read for ring[1]
   output: output_t;
 
   -- observer
@@ -446,6 +452,66 @@ begin
   output.closing := closing;
 end;
 
+-- PREFETCH
+
+procedure clear_prefetch();
+begin
+  prefetch := P_NONE;
+  undefine prefetched;
+end;
+
+function prefetch_ready(): boolean;
+begin
+  if prefetched.marker then return true; endif;
+  return blocks[prefetched.block].state = B_COMPLETE | blocks[prefetched.block].state = B_TRUNCATED;
+end;
+
+function prefetch_matches(): boolean;
+begin
+  if prefetch = P_NONE then return true; endif;
+  if ring_count < 2 then return false; endif;
+  if prefetched.marker != ring[1].marker then return false; endif;
+  if prefetched.marker then
+    return prefetched.from = ring[1].from & prefetched.target = ring[1].target;
+  endif;
+  return prefetched.block = ring[1].block;
+end;
+
+-- The entry is taken from the copy, so a stale copy shows as a wrong packet.
+procedure take_prefetched();
+var h: block_t;
+begin
+  active := true;
+  engine.kept := true;
+  if prefetched.marker then
+    assert frontier = prefetched.from "kept marker reached before the packets ahead of it left";
+    frontier := prefetched.target;
+    cursor.valid := false;
+    undefine cursor.block;
+    engine.state := G_LOOKUP;
+  else
+    h := prefetched.block;
+    cursor := next[h];
+    next[h].valid := false;
+    undefine next[h].block;
+    start_read(h);
+  endif;
+  clear_prefetch();
+end;
+
+-- A read lands in the cycle after it was issued and is usable from the next. It is
+-- issued only in a cycle without a descriptor write, and not in a cycle that
+-- cleared the queue.
+procedure prefetch_step(writing: boolean; cleared: boolean);
+begin
+  if prefetch = P_READING then
+    prefetch := P_HELD;
+  elsif prefetch = P_NONE & !writing & !cleared & ring_count >= 2 then
+    prefetch := P_READING;
+    prefetched := ring[1];
+  endif;
+end;
+
 -- One cycle. Lines written in this cycle are read from the next.
 procedure engine_step(output_free: boolean);
 var b: block_t; h: block_t; eop: boolean; found: boolean;
@@ -457,6 +523,7 @@ begin
           assert frontier = ring[0].from "marker reached before the packets ahead of it left";
           frontier := ring[0].target;
           active := true;
+          engine.kept := false;
           cursor.valid := false;
           undefine cursor.block;
           engine.state := G_LOOKUP;
@@ -466,6 +533,7 @@ begin
           if blocks[h].state = B_COMPLETE | blocks[h].state = B_TRUNCATED
              | (ring_count = 1 & !output.valid & blocks[h].written >= 1) then
             active := true;
+            engine.kept := false;
             cursor := next[h];
             next[h].valid := false;
             undefine next[h].block;
@@ -493,10 +561,17 @@ begin
         undefine next[b].block;
         start_read(b);
       else
-        active := false;
-        undefine cursor;
+        -- finish: keep the channel with its prefetched next entry if that is ready
         ring_pop();
-        engine.state := G_IDLE;
+        undefine cursor;
+        if prefetch = P_HELD & prefetch_ready() then
+          take_prefetched();
+        else
+          active := false;
+          engine.state := G_IDLE;
+          undefine engine.kept;
+          clear_prefetch();
+        endif;
       endif;
 
     case G_READ:
@@ -684,6 +759,7 @@ ruleset a0: 0..PACKETS+2; a1: 0..PACKETS+2; ready: boolean; skip: boolean; g: re
   ==>
   var broadcast: broadcast_t; next_stage2: broadcast_t; old_stage0: request_t; l: lane_t;
       space_inorder: boolean; space_early: boolean; full: boolean; output_free: boolean;
+      writing: boolean; was_active: boolean;
   begin
     -- sample registered status
     broadcast := stage2;
@@ -695,7 +771,11 @@ ruleset a0: 0..PACKETS+2; a1: 0..PACKETS+2; ready: boolean; skip: boolean; g: re
     -- output
     if output.valid & ready then take_output(); endif;
     output_free := !output.valid;
+    writing := broadcast.valid
+               & (broadcast.verdict = V_SKIPPED | broadcast.verdict = V_INORDER & ring_count < RING_SLOTS);
+    was_active := active;
     engine_step(output_free);
+    prefetch_step(writing, was_active & !active);
 
     -- tracker stage 2
     next_stage2.valid := stage1.valid;
@@ -839,6 +919,8 @@ begin
   undefine engine.block;
   undefine engine.packet;
   undefine engine.line;
+  undefine engine.kept;
+  clear_prefetch();
   undefine output;
   output.valid := false;
   next_out := 0;
@@ -882,6 +964,9 @@ invariant "one live copy of a packet"
 invariant "frontier never passes base"
   frontier <= ram.base | stage2.valid;
 
+invariant "prefetched word is the entry behind the head"
+  prefetch_matches();
+
 -- Every state can drain, so nothing waits on a line, an end or a link that never comes.
 liveness "pipeline drains"
   ring_count = 0 & !output.valid & engine.state = G_IDLE
@@ -895,5 +980,7 @@ cover "two fills with the output stalled"
 cover "packet chained behind a full ring" exists b: block_t do next[b].valid end;
 cover "marker released" active & ring[0].marker & engine.state = G_LOOKUP;
 cover "truncated packet closed by an extra beat" output.valid & output.closing;
+cover "next ring entry kept from the prefetch"
+  engine.state = G_READ & engine.kept & next_out < engine.packet;
 cover "run member read behind its writer"
   engine.state = G_READ & blocks[engine.block].early & blocks[engine.block].state = B_WRITING;
