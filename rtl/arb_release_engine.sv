@@ -7,6 +7,8 @@ module arb_release_engine import arb_pkg::*; import arb_store_pkg::*; (
   input  logic                           front_valid,
   input  logic [CH_W-1:0]                front_channel,
   output logic                           pop,
+  input  logic                           order_valid,
+  input  logic [STAMP_W-1:0]             order_stamp,
 
   // slot manager
   output logic [CH_W-1:0]                entry_channel,
@@ -20,6 +22,11 @@ module arb_release_engine import arb_pkg::*; import arb_store_pkg::*; (
   input  run_t                           direct_run,
   output logic                           advance_valid,
   output logic [CH_W-1:0]                advance_channel,
+  output logic                           advance_keep,
+  input  logic                           follow_valid,
+  input  logic                           follow_wait,
+  input  logic [CH_W-1:0]                follow_channel,
+  input  entry_t                         follow_entry,
   output logic                           capture_valid,
   output logic [BLOCK_W-1:0]             capture_head,
   input  logic                           chain_valid,
@@ -93,12 +100,16 @@ module arb_release_engine import arb_pkg::*; import arb_store_pkg::*; (
   end
 
   // HELD ENTRY
-  // The heap's front, or a head that bypasses the heap, is taken into a register one cycle
-  // before it is sequenced, so the head cache and the chain table are read from flops.
+  // The heap's front, a head that bypasses the heap, or the prefetched next entry of the
+  // channel just finished is taken into a register one cycle before it is sequenced, so
+  // the head cache and the chain table are read from flops.
   logic                 held_valid;
   logic [CH_W-1:0]      held_channel;
   ring_head_t           held;
   logic                 held_taken;
+  logic                 held_free;
+  logic                 load_allowed;
+  logic                 keep;
 
   // SEQUENCER
   sequence_e            state;
@@ -119,19 +130,40 @@ module arb_release_engine import arb_pkg::*; import arb_store_pkg::*; (
   assign lookup_channel = channel;
   assign lookup_key     = key;
 
-  assign held_taken = state == SEQ_IDLE && !direct_valid && held_valid && token_space;
-  assign pop          = front_valid && (!held_valid || held_taken);
-  assign resume_ready = !front_valid && (!held_valid || held_taken);
+  // Stamps are compared modulo 2^12 as in the heap.
+  function automatic logic older(input logic [STAMP_W-1:0] a, input logic [STAMP_W-1:0] b);
+    logic [STAMP_W-1:0] difference;
+    difference = a - b;
+    return difference[STAMP_W-1];
+  endfunction
+
+  // SELECTION
+  // A new head is loaded only with the sequencer idle or in the cycle it finishes a ring
+  // entry, never during a run or a chain, so the finishing channel's next entry is always
+  // weighed against the heap. It keeps the output while no visible head is older.
+  assign held_taken   = state == SEQ_IDLE && !direct_valid && held_valid && token_space;
+  assign held_free    = !held_valid || held_taken;
+  assign load_allowed = (state == SEQ_IDLE && !held_valid) || (advance_valid && held_free);
+  assign keep         = advance_valid && held_free && follow_valid && follow_channel == advance_channel
+                        && !(order_valid && older(order_stamp, follow_entry.stamp));
+  assign advance_keep = keep;
+  assign pop          = front_valid && load_allowed && !keep;
+  assign resume_ready = !front_valid && load_allowed && !keep;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       held_valid <= 1'b0;
-    end else if (pop || resume_valid) begin
+    end else if (keep || pop || resume_valid) begin
       held_valid <= 1'b1;
     end else if (held_taken) begin
       held_valid <= 1'b0;
     end
-    if (pop) begin
+    if (keep) begin
+      held_channel <= follow_channel;
+      held.marker  <= follow_entry.marker;
+      held.head    <= follow_entry.head;
+      held.run     <= follow_entry.run;
+    end else if (pop) begin
       held_channel <= front_channel;
       held         <= entry;
     end else if (resume_valid) begin
@@ -164,7 +196,8 @@ module arb_release_engine import arb_pkg::*; import arb_store_pkg::*; (
           token_in.queued_in = QUEUE_RING;
           token_push         = !held.marker;
           capture_valid      = !held.marker;
-          advance_valid      = !held.run.valid && !(!held.marker && chain_valid);
+          advance_valid      = !held.run.valid && !(!held.marker && chain_valid)
+                               && !(follow_wait && follow_channel == held_channel);
         end
       end
       SEQ_RUN: begin
@@ -180,7 +213,7 @@ module arb_release_engine import arb_pkg::*; import arb_store_pkg::*; (
       end
       SEQ_CHAIN: begin
         if (!saved_chain_valid) begin
-          advance_valid = 1'b1;
+          advance_valid = !(follow_wait && follow_channel == channel);
         end else if (token_space) begin
           token_in.head      = saved_chain_head;
           token_in.queued_in = QUEUE_CHAIN;
@@ -214,7 +247,7 @@ module arb_release_engine import arb_pkg::*; import arb_store_pkg::*; (
             selected          <= one_hot(held.run.index);
             if (held.run.valid) begin
               state <= SEQ_RUN;
-            end else if (!held.marker && chain_valid) begin
+            end else if ((!held.marker && chain_valid) || (follow_wait && follow_channel == held_channel)) begin
               state <= SEQ_CHAIN;
             end
           end
@@ -236,7 +269,9 @@ module arb_release_engine import arb_pkg::*; import arb_store_pkg::*; (
         end
         SEQ_CHAIN: begin
           if (!saved_chain_valid) begin
-            state <= SEQ_IDLE;
+            if (advance_valid) begin
+              state <= SEQ_IDLE;
+            end
           end else if (token_space) begin
             saved_chain_valid <= chain_valid;
             saved_chain_head  <= chain_head;
@@ -409,6 +444,7 @@ module arb_release_engine import arb_pkg::*; import arb_store_pkg::*; (
       assert (!(queue_push && queue_count == 2'(PACKET_DEPTH) && !queue_pop)) else $error("packet queue overflow");
       assert (!(direct_valid && state != SEQ_IDLE)) else $error("cut-through while the sequencer is busy");
       assert (!(state == SEQ_RESULT && (lookup_hit & (lookup_hit - 1'b1)) != '0)) else $error("two run members");
+      assert (!(resume_valid && !resume_ready)) else $error("bypass head with no room");
     end
   end
 

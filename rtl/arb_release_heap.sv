@@ -11,6 +11,8 @@ module arb_release_heap import arb_pkg::*; import arb_store_pkg::*; (
   output logic                              front_valid,
   output logic [CH_W-1:0]                   front_channel,
   input  logic                              pop,
+  output logic                              order_valid,
+  output logic [STAMP_W-1:0]                order_stamp,
   output logic                              busy
 );
 
@@ -123,6 +125,10 @@ module arb_release_heap import arb_pkg::*; import arb_store_pkg::*; (
   assign front_valid   = list_valid[0] && !(place_valid && !list_after[0]);
   assign front_channel = list_channel[0];
   assign busy          = list_valid[0] || place_valid || compare_valid || arrival_count != '0;
+
+  // oldest visible head, for the engine's keep test
+  assign order_valid = list_valid[0] || place_valid;
+  assign order_stamp = place_valid && !(list_valid[0] && list_after[0]) ? place_stamp : list_stamp[0];
 
   // compare stage against the list as it stands
   always_comb begin

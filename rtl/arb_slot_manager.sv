@@ -42,10 +42,16 @@ module arb_slot_manager import arb_pkg::*; import arb_store_pkg::*; (
   output ring_head_t                           resume_entry,
 
   // sequencer
+  input  logic                                 pop,
   input  logic [CH_W-1:0]                      entry_channel,
   output ring_head_t                           entry,
   input  logic                                 advance_valid,
   input  logic [CH_W-1:0]                      advance_channel,
+  input  logic                                 advance_keep,
+  output logic                                 follow_valid,
+  output logic                                 follow_wait,
+  output logic [CH_W-1:0]                      follow_channel,
+  output entry_t                               follow_entry,
   input  logic                                 capture_valid,
   input  logic [BLOCK_W-1:0]                   capture_head,
   output logic                                 chain_valid,
@@ -95,6 +101,8 @@ module arb_slot_manager import arb_pkg::*; import arb_store_pkg::*; (
   // by one cycle. That only keeps ring_full set a cycle longer.
   logic                             advancing;
   logic [CH_W-1:0]                  advancing_channel;
+  logic                             advancing_kept;     // new head already in the engine
+  logic                             advancing_filled;   // new head put into the cache at the finish
   logic [CHANNELS-1:0][COUNT_W-1:0] ring_count;   // includes the entry being released
   logic [CHANNELS-1:0][SLOT_W-1:0]  ring_head;
   logic [CHANNELS-1:0]              cache_valid;
@@ -379,6 +387,10 @@ module arb_slot_manager import arb_pkg::*; import arb_store_pkg::*; (
   logic [CH_W-1:0]    landing_channel;
   logic [38:0]        desc_rdata;
   entry_t             landing_entry;
+  logic               cache_fill;
+  logic [CH_W-1:0]    fill_channel;
+  entry_t             fill_entry;
+  logic               stage_fill;
 
   assign stage_entry.marker = stage.marker;
   assign stage_entry.stamp  = stage.stamp;
@@ -400,12 +412,112 @@ module arb_slot_manager import arb_pkg::*; import arb_store_pkg::*; (
   // waits while the heap's input queue is filling.
   assign refill_read = !desc_write && !(enqueue && direct && !cut) && heap_room && |refill_pending;
 
+  // PREFETCH QUEUE
+  // Two descriptor words behind the ring head of one channel. The channel's ring head and
+  // count lag its last advance by one cycle, and both lag the same way, so the slot offset
+  // counts that advance once and the compare with the count stays exact.
+  entry_t [1:0]        follow_word;
+  logic [1:0]          follow_count;
+  logic                follow_landing;
+  logic [SLOT_W-1:0]   follow_ring_head;
+  logic [COUNT_W-1:0]  follow_ring_count;
+  logic [2:0]          follow_offset;
+  logic                prefetch_read;
+  logic                select_valid;
+  logic [CH_W-1:0]     select_channel;
+  logic                follow_finish;
+  logic                release_fill;
+  logic                follow_clear;
+  logic                follow_shift;
+  logic                follow_in_flight;
+
+  always_comb begin
+    follow_ring_head  = '0;
+    follow_ring_count = '0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (follow_channel == CH_W'(c)) begin
+        follow_ring_head  = ring_head[c];
+        follow_ring_count = ring_count[c];
+      end
+    end
+  end
+
+  assign follow_offset = 3'(advancing && advancing_channel == follow_channel) + 3'd1
+                         + 3'(follow_count) + 3'(follow_landing);
+  assign prefetch_read = !desc_write && !refill_read && 2'(follow_count) + 2'(follow_landing) < 2'd2
+                         && COUNT_W'(follow_offset) < follow_ring_count;
+
+  // Each head the engine takes from the heap or the bypass makes its channel the prefetch
+  // channel. A clear drops the word landing now and the read issued now: that read may
+  // address the new ring head, which the refill reads.
+  assign select_valid   = pop || resume_valid;
+  assign select_channel = pop ? entry_channel : resume_channel;
+  assign follow_finish  = advance_valid && advance_channel == follow_channel;
+  assign release_fill   = follow_finish && !advance_keep && follow_count != '0
+                          && !stage_fill && !refill_landing && heap_room;
+  assign follow_clear   = (select_valid && select_channel != follow_channel)
+                          || (follow_finish && !advance_keep && !release_fill);
+  assign follow_shift   = follow_finish && (advance_keep || release_fill);
+
+  always_comb begin
+    follow_in_flight = 1'b0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if ((progress[lane].valid && progress[lane].head == follow_word[0].head
+           && !(end_event.valid && end_event.lane == 2'(lane)))
+          || (waiting_valid[lane] && waiting_head[lane] == follow_word[0].head)) begin
+        follow_in_flight = 1'b1;
+      end
+    end
+  end
+
+  assign follow_valid = follow_count != '0 && (follow_word[0].marker || !follow_in_flight);
+  assign follow_entry = follow_word[0];
+
+  // The engine holds a finish for one cycle when the next word lands now, which is
+  // cheaper than a release and its read back.
+  assign follow_wait  = follow_count == '0 && follow_landing;
+
+  logic clk_follow;
+
+  arb_clock_gate u_follow_gate (
+    .clk        (clk),
+    .enable     (!rst_n || prefetch_read || follow_landing || follow_clear || follow_shift),
+    .test_enable(test_enable),
+    .clk_gated  (clk_follow)
+  );
+
+  always_ff @(posedge clk_follow) begin
+    if (!rst_n) begin
+      follow_channel <= '0;
+      follow_count   <= '0;
+      follow_landing <= 1'b0;
+    end else begin
+      follow_landing <= prefetch_read && !follow_clear;
+      if (select_valid && select_channel != follow_channel) begin
+        follow_channel <= select_channel;
+      end
+      if (follow_clear) begin
+        follow_count <= '0;
+      end else begin
+        follow_count <= follow_count - 2'(follow_shift) + 2'(follow_landing);
+      end
+    end
+    if (follow_shift) begin
+      follow_word[0] <= follow_word[1];
+    end
+    if (follow_landing && !follow_clear) begin
+      follow_word[follow_count - 2'(follow_shift)] <= landing_entry;
+    end
+  end
+
   arb_ram_desc u_desc (
     .clk        (clk),
     .test_enable(test_enable),
-    .ce         (desc_write || refill_read),
+    .ce         (desc_write || refill_read || prefetch_read),
     .we         (desc_write),
-    .addr       (desc_write ? {stage.channel, stage.slot} : {refill_channel, ring_head[refill_channel]}),
+    .addr       (desc_write ? {stage.channel, stage.slot}
+                 : refill_read ? {refill_channel, ring_head[refill_channel]}
+                 : {follow_channel, follow_ring_head + SLOT_W'(follow_offset)}),
     .wdata      (39'(stage_entry)),
     .rdata      (desc_rdata)
   );
@@ -436,15 +548,10 @@ module arb_slot_manager import arb_pkg::*; import arb_store_pkg::*; (
   end
 
   // HEAD CACHE
-  logic            cache_fill;
-  logic [CH_W-1:0] fill_channel;
-  entry_t          fill_entry;
-  logic            stage_fill;
-
   assign stage_fill   = stage.valid && stage.queued_in == QUEUE_RING && stage.direct && !stage.cut;
-  assign cache_fill   = stage_fill || refill_landing;
-  assign fill_channel = stage_fill ? stage.channel : landing_channel;
-  assign fill_entry   = stage_fill ? stage_entry : landing_entry;
+  assign cache_fill   = stage_fill || refill_landing || release_fill;
+  assign fill_channel = stage_fill ? stage.channel : (refill_landing ? landing_channel : follow_channel);
+  assign fill_entry   = stage_fill ? stage_entry : (refill_landing ? landing_entry : follow_word[0]);
 
   logic clk_cache;
 
@@ -471,7 +578,8 @@ module arb_slot_manager import arb_pkg::*; import arb_store_pkg::*; (
   logic   resume_landing;
 
   always_comb begin
-    ready_event.valid   = cache_fill && (fill_entry.marker || (!stage_fill && !landing_in_flight));
+    ready_event.valid   = cache_fill && (fill_entry.marker
+                                         || (!stage_fill && !(refill_landing ? landing_in_flight : follow_in_flight)));
     ready_event.channel = fill_channel;
     ready_event.stamp   = fill_entry.stamp;
     ended_event.valid   = end_event.valid && !end_event.discard && end_event.queued_in == QUEUE_RING
@@ -485,9 +593,11 @@ module arb_slot_manager import arb_pkg::*; import arb_store_pkg::*; (
   // A head that becomes releasable while no other channel is waiting goes straight back to
   // the sequencer. Through the heap, a busy channel would get only one ring entry every
   // eight cycles. Two heads at once both go through the heap to keep their order.
-  assign resume_landing = ready_event.valid && !stage_fill;
+  // A head put into the cache at a release goes through the heap, since an older head
+  // stopped its channel from keeping the output.
+  assign resume_landing = ready_event.valid && refill_landing;
   assign resume_valid   = resume_ready && !heap_busy && !cut && (ready_event.valid ^ ended_event.valid)
-                          && !(ready_event.valid && stage_fill);
+                          && !(ready_event.valid && !refill_landing);
   assign resume_channel = resume_landing ? landing_channel : end_event.channel;
 
   always_comb begin
@@ -522,9 +632,13 @@ module arb_slot_manager import arb_pkg::*; import arb_store_pkg::*; (
   // RING UPDATE
   always_ff @(posedge clk_unit) begin
     if (!rst_n) begin
-      advancing <= 1'b0;
+      advancing        <= 1'b0;
+      advancing_kept   <= 1'b0;
+      advancing_filled <= 1'b0;
     end else begin
-      advancing <= advance_valid;
+      advancing        <= advance_valid;
+      advancing_kept   <= advance_valid && advance_keep;
+      advancing_filled <= release_fill;
     end
     advancing_channel <= advance_channel;
   end
@@ -546,12 +660,15 @@ module arb_slot_manager import arb_pkg::*; import arb_store_pkg::*; (
         ring_count[c] <= adds ? count_added[c] : count_kept[c];
         if (advances) begin
           ring_head[c]      <= ring_head[c] + 1'b1;
-          cache_valid[c]    <= 1'b0;
-          refill_pending[c] <= ring_count[c] > 1;
+          refill_pending[c] <= ring_count[c] > 1 && !advancing_kept && !advancing_filled;
+          if (!advancing_filled) begin
+            cache_valid[c] <= 1'b0;
+          end
         end
         if (refill_read && refill_channel == CH_W'(c)) begin
           refill_pending[c] <= 1'b0;
         end
+        // a fill at the next finish wins over a kept advance's clear
         if (cache_fill && fill_channel == CH_W'(c)) begin
           cache_valid[c] <= 1'b1;
         end
@@ -601,6 +718,10 @@ module arb_slot_manager import arb_pkg::*; import arb_store_pkg::*; (
       assert (!(verdict_valid && stage.valid)) else $error("verdicts closer than two cycles");
       assert (!(stage.valid && stage.unmark && match == '0)) else $error("unmarked packet not in the early table");
       assert (!(stage_fill && refill_landing)) else $error("two head cache fills");
+      assert (!(release_fill && (stage_fill || refill_landing))) else $error("release fill beside another fill");
+      assert (!(advance_keep && !(advance_valid && follow_finish && follow_valid))) else $error("keep without a prefetched word");
+      assert (!(prefetch_read && (desc_write || refill_read))) else $error("prefetch read on a busy port");
+      assert (!(advancing && advancing_filled && !cache_valid[advancing_channel])) else $error("filled head cache lost");
     end
   end
 

@@ -177,6 +177,13 @@ module arb_store import arb_pkg::*; import arb_store_pkg::*; (
   logic                             front_valid;
   logic                             advance_valid;
   logic [CH_W-1:0]                  advance_channel;
+  logic                             advance_keep;
+  logic                             follow_valid;
+  logic                             follow_wait;
+  logic [CH_W-1:0]                  follow_channel;
+  entry_t                           follow_entry;
+  logic                             order_valid;
+  logic [STAMP_W-1:0]               order_stamp;
   logic                             capture_valid;
   logic [BLOCK_W-1:0]               capture_head;
   logic                             chain_valid;
@@ -222,10 +229,16 @@ module arb_store import arb_pkg::*; import arb_store_pkg::*; (
     .resume_valid   (resume_valid),
     .resume_channel (resume_channel),
     .resume_entry   (resume_entry),
+    .pop            (pop),
     .entry_channel  (entry_channel),
     .entry          (entry),
     .advance_valid  (advance_valid),
     .advance_channel(advance_channel),
+    .advance_keep   (advance_keep),
+    .follow_valid   (follow_valid),
+    .follow_wait    (follow_wait),
+    .follow_channel (follow_channel),
+    .follow_entry   (follow_entry),
     .capture_valid  (capture_valid),
     .capture_head   (capture_head),
     .chain_valid    (chain_valid),
@@ -252,6 +265,8 @@ module arb_store import arb_pkg::*; import arb_store_pkg::*; (
     .front_valid  (front_valid),
     .front_channel(front_channel),
     .pop          (pop),
+    .order_valid  (order_valid),
+    .order_stamp  (order_stamp),
     .busy         (heap_busy)
   );
 
@@ -293,6 +308,8 @@ module arb_store import arb_pkg::*; import arb_store_pkg::*; (
     .front_valid     (front_valid),
     .front_channel   (front_channel),
     .pop             (pop),
+    .order_valid     (order_valid),
+    .order_stamp     (order_stamp),
     .entry_channel   (entry_channel),
     .entry           (entry),
     .resume_valid    (resume_valid),
@@ -304,6 +321,11 @@ module arb_store import arb_pkg::*; import arb_store_pkg::*; (
     .direct_run      (direct_run),
     .advance_valid   (advance_valid),
     .advance_channel (advance_channel),
+    .advance_keep    (advance_keep),
+    .follow_valid    (follow_valid),
+    .follow_wait     (follow_wait),
+    .follow_channel  (follow_channel),
+    .follow_entry    (follow_entry),
     .capture_valid   (capture_valid),
     .capture_head    (capture_head),
     .chain_valid     (chain_valid),
