@@ -534,6 +534,12 @@ in flight: no lane's write progress or waiting line has its head block, except a
 lane whose end the writer takes in this cycle. The test is made in the cycle of
 the finish, on the queue's first word.
 
+A finish of the prefetch channel is held back by one cycle when the queue is
+empty and a word lands in that cycle (``follow_wait``). The word is then tested
+in the next cycle instead of being dropped by a release and read back. Without
+this hold a channel that was kept on every cycle would drain its queue and fall
+back to the read back about once in three packets.
+
 At the finish of a ring entry of the prefetch channel, the queue does this:
 
 * **Kept.** The first word goes to the engine's held register and the queue
