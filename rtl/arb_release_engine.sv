@@ -141,11 +141,25 @@ module arb_release_engine import arb_pkg::*; import arb_store_pkg::*; (
   // A new head is loaded only with the sequencer idle or in the cycle it finishes a ring
   // entry, never during a run or a chain, so the finishing channel's next entry is always
   // weighed against the heap. It keeps the output while no visible head is older.
-  assign held_taken   = state == SEQ_IDLE && !direct_valid && held_valid && token_space;
-  assign held_free    = !held_valid || held_taken;
-  assign load_allowed = (state == SEQ_IDLE && !held_valid) || (advance_valid && held_free);
-  assign keep         = advance_valid && held_free && follow_valid && follow_channel == advance_channel
-                        && !(order_valid && older(order_stamp, follow_entry.stamp));
+  // The finish terms repeat advance_valid per state, with the channel compares taken
+  // from flops, so that the pop to the heap list sees only the take itself.
+  logic follow_older;
+  logic finish_held;
+  logic finish_direct;
+  logic finish_chain;
+
+  assign held_taken    = state == SEQ_IDLE && !direct_valid && held_valid && token_space;
+  assign held_free     = !held_valid || held_taken;
+  assign follow_older  = follow_valid && !(order_valid && older(order_stamp, follow_entry.stamp));
+  assign finish_held   = held_taken && !held.run.valid && !(!held.marker && chain_valid)
+                         && !(follow_wait && follow_channel == held_channel);
+  assign finish_direct = state == SEQ_IDLE && direct_valid && !direct_run.valid && !held_valid;
+  assign finish_chain  = state == SEQ_CHAIN && !saved_chain_valid && !held_valid
+                         && !(follow_wait && follow_channel == channel);
+  assign load_allowed  = (state == SEQ_IDLE && !held_valid) || finish_held || finish_chain;
+  assign keep          = follow_older && ((finish_held && follow_channel == held_channel)
+                                          || (finish_direct && follow_channel == direct_channel)
+                                          || (finish_chain && follow_channel == channel));
   assign advance_keep = keep;
   assign pop          = front_valid && load_allowed && !keep;
   assign resume_ready = !front_valid && load_allowed && !keep;
@@ -445,6 +459,9 @@ module arb_release_engine import arb_pkg::*; import arb_store_pkg::*; (
       assert (!(direct_valid && state != SEQ_IDLE)) else $error("cut-through while the sequencer is busy");
       assert (!(state == SEQ_RESULT && (lookup_hit & (lookup_hit - 1'b1)) != '0)) else $error("two run members");
       assert (!(resume_valid && !resume_ready)) else $error("bypass head with no room");
+      assert (!(keep && !advance_valid)) else $error("keep without a finish");
+      assert (!(advance_valid && held_free && !(finish_held || finish_direct || finish_chain)))
+        else $error("finish terms disagree with the advance");
     end
   end
 

@@ -42,6 +42,7 @@ module arb_slot_manager import arb_pkg::*; import arb_store_pkg::*; (
   output ring_head_t                           resume_entry,
 
   // sequencer
+  input  logic                                 front_valid,
   input  logic                                 pop,
   input  logic [CH_W-1:0]                      entry_channel,
   output ring_head_t                           entry,
@@ -422,6 +423,7 @@ module arb_slot_manager import arb_pkg::*; import arb_store_pkg::*; (
   logic [SLOT_W-1:0]   follow_ring_head;
   logic [COUNT_W-1:0]  follow_ring_count;
   logic [2:0]          follow_offset;
+  logic                prefetch_due;
   logic                prefetch_read;
   logic                select_valid;
   logic [CH_W-1:0]     select_channel;
@@ -444,8 +446,8 @@ module arb_slot_manager import arb_pkg::*; import arb_store_pkg::*; (
 
   assign follow_offset = 3'(advancing && advancing_channel == follow_channel) + 3'd1
                          + 3'(follow_count) + 3'(follow_landing);
-  assign prefetch_read = !desc_write && !refill_read && 2'(follow_count) + 2'(follow_landing) < 2'd2
-                         && COUNT_W'(follow_offset) < follow_ring_count;
+  assign prefetch_due  = 2'(follow_count) + 2'(follow_landing) < 2'd2 && COUNT_W'(follow_offset) < follow_ring_count;
+  assign prefetch_read = !desc_write && !refill_read && prefetch_due;
 
   // Each head the engine takes from the heap or the bypass makes its channel the prefetch
   // channel. A clear drops the word landing now and the read issued now: that read may
@@ -477,11 +479,14 @@ module arb_slot_manager import arb_pkg::*; import arb_store_pkg::*; (
   // cheaper than a release and its read back.
   assign follow_wait  = follow_count == '0 && follow_landing;
 
+  // The gate opens on a wider condition taken from flops. The exact one passes through the
+  // engine's keep decision and the port arbitration, too late for the gate's enable.
   logic clk_follow;
 
   arb_clock_gate u_follow_gate (
     .clk        (clk),
-    .enable     (!rst_n || prefetch_read || follow_landing || follow_clear || follow_shift),
+    .enable     (!rst_n || prefetch_due || follow_landing || follow_count != '0 || front_valid
+                 || refill_landing || end_event.valid),
     .test_enable(test_enable),
     .clk_gated  (clk_follow)
   );

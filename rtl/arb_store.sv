@@ -229,6 +229,7 @@ module arb_store import arb_pkg::*; import arb_store_pkg::*; (
     .resume_valid   (resume_valid),
     .resume_channel (resume_channel),
     .resume_entry   (resume_entry),
+    .front_valid    (front_valid),
     .pop            (pop),
     .entry_channel  (entry_channel),
     .entry          (entry),
