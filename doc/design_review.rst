@@ -333,12 +333,16 @@ RTL and first synthesis
        entry every eight cycles through the heap, below the full packet rate.
      - serious
      - A head that becomes releasable while no channel waits in the heap goes
-       straight to the release engine.
+       straight to the release engine. That alone left one ring entry every
+       four cycles, because each entry waited for its descriptor to be read
+       back. The slot manager now prefetches the next two ring entries of the
+       channel in the engine, and at each finish the channel keeps the output
+       while its next entry is ready and no visible head is older.
      - ``+test=single_channel`` (one channel on four full lanes, 2,400 packets
-       of 4 beats, ``dec_ready`` high) fails: the output carries about 0.51
-       words a cycle against 0.92, 61 packets are refused for space and 2,032
-       fall beyond the window. Each ring entry of the channel waits for its
-       descriptor to be read back and re-enters the heap. Open.
+       of 4 beats, ``dec_ready`` high) passes, at 0.920 output words a cycle
+       (``runs/bench.rst``). Before the change it carried about 0.51 words a
+       cycle, and 61 packets were refused for space and 2,032 fell beyond the
+       window.
    * - D3
      - A 192-beat packet cut through while other lanes are busy holds the output
        at lane speed for its whole length, and the buffer fills behind it.

@@ -19,6 +19,7 @@ a331301 (heap test)           18 of 19            resets
 45ca92d (new cases)           19 of 19            none
 2f473c1 (clock gates)         19 of 19            none
 9b049c0 (review cases)        19 of 20            single_channel (RTL)
+a5c9dba (release prefetch)    20 of 20            none
 ============================  ==================  ==========================
 
 From 7fe3261 the scoreboard takes the closing beat, and the errors and aborts
@@ -125,3 +126,65 @@ control logic. Its survivors, with what we found:
   a cycle, one that shows only with ``scan_mode`` high, one that needs the
   free-block queue to run low while blocks remain in the map, and one at a
   heap list position that the cases never reach.
+
+Release prefetch and keep (design review D2)
+--------------------------------------------
+
+The single-channel run failed because every ring entry of a busy channel went
+round a four-cycle loop: ring advance, advance registered, head read back from
+the descriptor RAM, bypass into the held register, take. The release side now
+reads the next two ring entries of the channel in the engine ahead of time, and
+at each finish the channel keeps the output while its next entry is ready and
+no visible head of another channel is older (Specification, sections Release
+selection, Prefetch of the next ring entries and Order between channels).
+
+The first RTL of the change (9801145 without its finish hold) still failed::
+
+  ERROR single_channel: one channel on four lanes: 62 packets refused for
+  space, 1853 beyond the window, 0 overflows
+
+The sequencer kept the channel on consecutive cycles, emptied the two-word
+queue and then released the channel in the cycle in which the next word was
+landing. The word was dropped and the head read back, about once in three
+packets. A finish of the prefetch channel now waits one cycle for a word that
+lands in an empty queue. The run then passes, and a probe on the output port
+(outside the repository) counted 4,802 words from cycle 356 to 5,551, 0.920
+words a cycle, against 0.51 before. The channel's ring reached 21 entries
+early in the load and drained.
+
+===========================  =================  ==================
+Run                          5baf0f4 (frozen)   a5c9dba
+===========================  =================  ==================
+single_channel, seed 11      fail (61 refused,  pass
+                             2,032 beyond)
+output words a cycle         about 0.51         0.920
+the other ten runs           pass               pass
+sign-off bench               19 of 20           20 of 20
+sign-off coverage            not judged         98.44% of lines,
+                                                98.73% of branches
+===========================  =================  ==================
+
+The simulator also passed all eleven runs on a5c9dba, the single-channel run
+with seeds 1 to 3, the resets run with seeds 1 and 2 and the stall run with
+seed 9. The review's run ``+test=release`` (seeds 12, 1 and 2), with its order
+check between channels, passes on this RTL with the review's testbench files
+placed beside it, and every other run passes there too.
+
+Synthesis of a5c9dba gives 82,797 cells (area 23,227 um2) against 81,964 for
+the frozen RTL synthesized the same day (+833 cells, 1.0%). The synthesis
+estimate of the layout meets the 1,176 ps clock with 13 ps to spare (1 ps for
+the frozen RTL), and its latest path is still the tracker's, from
+``s1_forward`` to ``s2_within``. Its ideal-clock figures before repair are
+worse: worst slack -340.8 ps against -187.1 ps and total -245.0 ns against
+-43.3 ns. The first synthesis of the change had its latest path into the
+prefetch clock gate's enable (-278.1 ps), which now opens on flop terms only.
+The second had it from the stage register into the heap list (-384.4 ps),
+which only the pop reaches. After the keep terms were rewritten per sequencer
+state, with their channel compares on flops, it is no longer the latest. The longest release
+path in the estimate is now the stage register to the prefetch words, 18 ps
+to spare. Not checked yet: placement and the sign-off slack, mutants (eight
+cores) and gate simulation.
+
+One branch is not covered: a finish held in the chain state for a landing word
+after a run or a chain. It needs a run member or chained packet to end in the
+cycle in which the next word of an empty queue lands.
