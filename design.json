@@ -124,7 +124,8 @@
       "+test=aborts +seed=7",
       "+test=sync +seed=8",
       "+test=registers +seed=9",
-      "+test=resets +seed=10"
+      "+test=resets +seed=10",
+      "+test=release +seed=12"
     ],
     "timescale": "1ns/1ps"
   },

@@ -11,6 +11,7 @@
       "aborts":         begin start_run(); test_aborts();          end
       "sync":           begin start_run(); test_sync();            end
       "registers":      begin start_run(); test_registers();       end
+      "release":        begin start_run(); test_release();         end
       "resets":         test_resets();
       default:          fail($sformatf("no test named %s", test_name));
     endcase
@@ -2087,3 +2088,5 @@
     end
     traffic_check("end of resets", 24);
   endtask
+
+  `include "arb_tb_release_cases.svh"
