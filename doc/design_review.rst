@@ -362,3 +362,101 @@ a release frontier per channel, to queueing time. The writer takes one line per
 bank and cycle instead of one per bank pair, and the reader up to four lines of a
 block per cycle. These changes and D1 to D3 have not yet been through a review by
 readers outside the design.
+
+Release selection
+-----------------
+
+The fix of D2 prefetches the ring entries behind the head of one channel and
+lets that channel keep the release engine while its next entry is ready and no
+older head is visible (Specification, sections Release selection, Prefetch of
+the next ring entries and Order between channels). It was reviewed before its
+RTL was written, from outside the change, with the specification and the frozen
+RTL as input. The cases were worked by hand, cycle by cycle, and five faults
+came out (P1 to P5). These cases showed none: back-to-back packets on one
+channel with an older head of another channel in the heap, a recheck run in
+the middle of the kept channel's stream, ``dec_ready`` low in mid-packet and
+for long stretches, a lane reset cutting an in-order packet whose descriptor was
+prefetched, an early packet unmarked, core and lane resets with a prefetch read
+in flight, a SKIP marker as the next ring entry, the 32-slot ring wrapping with
+a chain behind it, and cut-through with the heap empty.
+
+The release run drives each case through the ports. Its check of order between
+channels flags a ring entry that leaves ahead of an older ring entry of another
+channel when the younger one was selected at least 60 core cycles after the
+heap could show the older one, so it bounds the windows below without timing
+them. With both margins set to zero the check fires on the frozen RTL's
+read-back window, and the exact order of the kept-channel case fails there too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - P1
+     - Channel X is released with a word and an older head of channel Z is
+       popped in the same finish cycle, while a prefetch read of X's next slot
+       is issued in that cycle. The word lands after the switch and becomes the
+       first word of Z's queue. Z's head finishes in the next cycle, X's own
+       head is not visible yet, and X's packet is kept as Z's next ring entry.
+       It leaves ahead of X's older packet, and Z's ring advances past an entry
+       it never sent.
+     - serious
+     - A clear of the queue, also at a change of the prefetch channel, wins over
+       everything in its cycle: the word landing then and the word of a read
+       issued then are both dropped.
+     - ``+test=release`` (channels 3 and 4 alternating behind a stall, so the
+       channel changes at every finish, then four channels with ``dec_ready``
+       dropping in mid-packet). Whether the cycle pattern is reached is not
+       known until the RTL exists.
+   * - P2
+     - One channel, heap empty. A finish with an empty queue falls in the cycle
+       after the next entry was written, so a prefetch read of that entry is
+       issued in the clearing cycle while the ring advance asks for its refill.
+       The entry is refilled as the head and also kept from the queue at its own
+       finish, so it leaves twice and the entry behind it never leaves.
+     - serious
+     - As P1: the word of a read issued in a clearing cycle is dropped.
+     - ``+test=single_channel``, ``+test=release`` (a busy channel with
+       ``dec_ready`` dropping for 10 to 40 cycles). The per-channel order and
+       the drain check catch a second copy or a missing packet.
+   * - P3
+     - A kept entry is a marker, or is taken while the token queue has room, and
+       finishes in the cycle after the keep. Its successor is still being written
+       and goes into the head cache at the edge at which the earlier kept advance
+       clears that entry. If the clear wins, the writer's end never brings the
+       channel back to the heap and every later packet of it waits for ever.
+     - serious
+     - The fill of the head cache wins over the kept advance's clear.
+     - ``+test=release`` (a marker with a run, a packet kept behind it and a
+       48-beat packet still being written, with the output opening at eight
+       points). Whether the same edge is reached depends on the token queue and
+       is not known until the RTL exists.
+   * - P4
+     - A channel released with no word waits for its refill, while the port
+       served entry writes and then prefetch reads first. At four full lanes of
+       4-beat packets only about 8% of cycles were left for it, and at one header
+       every two cycles none, so a kept channel could pass that channel's older
+       head for as long as its own traffic lasted.
+     - moderate
+     - A refill goes ahead of a prefetch read, so the read-back waits only for
+       an entry write, a direct entry, refills of lower-numbered channels and a
+       filling arrival queue. The specification states the window.
+     - ``+test=release`` (order check between channels in every phase with
+       traffic). No case holds the tracker at one header every two cycles on a
+       kept channel, so the old starvation pattern is not driven.
+   * - P5
+     - The order windows of the change left out heads selected before a stall.
+       The held register keeps the head chosen at the last finish, and the
+       packets already selected leave first when the output moves again, even
+       though an older head of another channel completed during the stall.
+     - minor
+     - A window for heads selected ahead is stated, with its depth: the held
+       register, two tokens, one record read, three packets and the line
+       reader's next and current packet. The frozen design behaves the same.
+     - ``+test=stall`` (heads completed out of stamp order behind a stalled
+       output), ``+test=release`` (the order check allows 16 packets selected
+       ahead of the first word at the pins)
