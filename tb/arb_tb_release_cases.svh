@@ -27,7 +27,8 @@
       return null;
     end
     for (int index = 0; index < release_copies[key].size(); index++) begin
-      int verdict = release_copies[key][index].verdict;
+      int verdict;
+      verdict = release_copies[key][index].verdict;
       if (verdict == int'(arb_ref_model::V_INORDER) || verdict == int'(arb_ref_model::V_EARLY)) begin
         return release_copies[key][index];
       end
@@ -53,25 +54,37 @@
       last_end[channel] = scoreboard.outcomes[index].end_time;
     end
 
+    // The simulators may evaluate every operand of a condition, so null packets are tested on their own.
     foreach (packets[later]) begin
-      arb_packet older = packets[later];
+      arb_packet older;
       realtime   shown;
-      if (older == null || !older.ring || older.early || older.truncated) begin
+      older = packets[later];
+      if (older == null) begin
+        continue;
+      end
+      if (!older.ring || older.early || older.truncated) begin
         continue;
       end
       shown = older.last_time > head_from[later] ? older.last_time : head_from[later];
       shown += HEAD_MARGIN * core_period;
       for (int earlier = 0; earlier < later && reported < 5; earlier++) begin
-        arb_packet younger = packets[earlier];
+        arb_packet younger;
         realtime   selected;
-        int        ahead = first + earlier - RELEASE_DEPTH - 1;
-        if (younger == null || !younger.ring || younger.early || younger.channel == older.channel
+        int        ahead;
+        younger = packets[earlier];
+        ahead   = first + earlier - RELEASE_DEPTH - 1;
+        if (younger == null) begin
+          continue;
+        end
+        if (!younger.ring || younger.early || younger.channel == older.channel
             || younger.header_time <= older.header_time + 20.0) begin
           continue;
         end
         selected = younger.last_time;
-        if (ahead >= 0 && scoreboard.outcomes[ahead].start_time > selected) begin
-          selected = scoreboard.outcomes[ahead].start_time;
+        if (ahead >= 0) begin
+          if (scoreboard.outcomes[ahead].start_time > selected) begin
+            selected = scoreboard.outcomes[ahead].start_time;
+          end
         end
         if (selected > shown) begin
           fail($sformatf("%s: %s left ahead of the older head %s, which showed %.1f ns before", where,
@@ -187,7 +200,8 @@
 
   // BUSY CHANNEL WITH OLDER HEADS WAITING
   // Channel 7 sends back to back on lane 0 while dec_ready drops in stretches, so its ring holds a backlog
-  // that it can keep. Lanes 1 to 3 bring heads of other channels, short and long, that become the oldest
+  // that it can keep, and every sixth packet is long, so a finish often meets a next entry still being
+  // written. Lanes 1 to 3 bring heads of other channels, short and long, that become the oldest
   // while channel 7 has the output. dec_ready also drops in mid-packet.
   task automatic release_busy_channel();
     int first;
@@ -200,7 +214,7 @@
     for (int round = 0; round < 3; round++) begin
       release_bursts();
       for (int index = 0; index < 60; index++) begin
-        void'(release_send(0, 7, random_range(1, 4), 4));
+        void'(release_send(0, 7, random_range(1, 4), index % 6 == 5 ? random_range(16, 40) : 4));
         if (index % 3 == 0) begin
           void'(release_send(1, 8 + index % 2, 1, 4, random_range(0, 6)));
         end
@@ -293,6 +307,38 @@
       drain($sformatf("markers, pass %0d", pass));
     end
     check_all("marker with a run");
+  endtask
+
+  // ONE-LINE PACKETS KEPT, THEN A PACKET STILL BEING WRITTEN
+  // Two-beat packets behind a stall, about fourteen of which fill the release side, then a packet still
+  // being written when the output opens. In every second pass two markers stand between them. A marker
+  // takes no token, so the second marker is taken and finishes in the cycle after the first one's keep,
+  // and the packet behind it goes to the head cache at the same edge as the first marker's advance. Only
+  // its end can then bring its channel back to the heap.
+  task automatic release_short_then_long();
+    arb_packet long_packet;
+    sync_channel(27, 85000, 1, 1);
+    drain("short then long, sync");
+
+    for (int pass = 0; pass < 8; pass++) begin
+      ready_percent = 0;
+      for (int index = 0; index < 26 + pass; index++) begin
+        void'(release_send(0, 27, 1, 2));
+      end
+      if (pass % 2 == 1) begin
+        wait_lanes();
+        release_skip(27, next_seq[27], "SKIP on an empty window");
+        release_skip(27, next_seq[27], "second SKIP on an empty window");
+      end
+      long_packet = release_send(0, 27, 2, 40);
+      while (long_packet.beats_sampled < 2 + 2 * pass) begin
+        @(posedge core_clk);
+      end
+      ready_percent = 100;
+      void'(release_send(0, 27, 1, 4));
+      drain($sformatf("short then long, pass %0d", pass));
+    end
+    check_all("one-line packets kept, then a packet being written");
   endtask
 
   // ABORTS
@@ -452,6 +498,7 @@
     release_busy_channel();
     release_recheck();
     release_markers();
+    release_short_then_long();
     release_aborts();
     release_ring_wrap();
     release_cut_through();
