@@ -380,12 +380,19 @@ prefetched, an early packet unmarked, core and lane resets with a prefetch read
 in flight, a SKIP marker as the next ring entry, the 32-slot ring wrapping with
 a chain behind it, and cut-through with the heap empty.
 
-The release run drives each case through the ports. Its check of order between
-channels flags a ring entry that leaves ahead of an older ring entry of another
-channel when the younger one was selected at least 60 core cycles after the
-heap could show the older one, so it bounds the windows below without timing
-them. With both margins set to zero the check fires on the frozen RTL's
-read-back window, and the exact order of the kept-channel case fails there too.
+The release run (``+test=release``) drives each case through the ports. Its
+check of order between channels flags a ring entry that leaves ahead of an older
+ring entry of another channel when the younger one was selected at least 60
+core cycles after the heap could show the older one, so it bounds the windows
+below without timing them. With both margins set to zero the check fires on the
+frozen RTL's read-back window. The exact order of the kept-channel case fails on
+the frozen RTL (channel 2 leaves at place 12 of 31) and passes on the change.
+
+To see that the cases reach the faults, each fix was taken out of a copy of the
+change's RTL in turn and the release, single-channel and workload runs were
+repeated. The Covered by column gives what failed. A copy in which a kept
+channel ignores older heads fails only the kept-channel case of the release
+run.
 
 .. list-table::
    :header-rows: 1
@@ -410,8 +417,8 @@ read-back window, and the exact order of the kept-channel case fails there too.
        issued then are both dropped.
      - ``+test=release`` (channels 3 and 4 alternating behind a stall, so the
        channel changes at every finish, then four channels with ``dec_ready``
-       dropping in mid-packet). Whether the cycle pattern is reached is not
-       known until the RTL exists.
+       dropping in mid-packet). Only this run fails when a change of channel
+       keeps the landing word.
    * - P2
      - One channel, heap empty. A finish with an empty queue falls in the cycle
        after the next entry was written, so a prefetch read of that entry is
@@ -420,9 +427,9 @@ read-back window, and the exact order of the kept-channel case fails there too.
        finish, so it leaves twice and the entry behind it never leaves.
      - serious
      - As P1: the word of a read issued in a clearing cycle is dropped.
-     - ``+test=single_channel``, ``+test=release`` (a busy channel with
-       ``dec_ready`` dropping for 10 to 40 cycles). The per-channel order and
-       the drain check catch a second copy or a missing packet.
+     - ``+test=single_channel``, ``+test=workload``, ``+test=release``. All
+       three fail when a clearing finish keeps its read, on a second copy of a
+       packet or a block freed twice.
    * - P3
      - A kept entry is a marker, or is taken while the token queue has room, and
        finishes in the cycle after the keep. Its successor is still being written
@@ -431,10 +438,10 @@ read-back window, and the exact order of the kept-channel case fails there too.
        channel back to the heap and every later packet of it waits for ever.
      - serious
      - The fill of the head cache wins over the kept advance's clear.
-     - ``+test=release`` (a marker with a run, a packet kept behind it and a
-       48-beat packet still being written, with the output opening at eight
-       points). Whether the same edge is reached depends on the token queue and
-       is not known until the RTL exists.
+     - ``+test=release`` (two-beat packets kept behind a stall, then two
+       markers and a 40-beat packet still being written). With the clear
+       winning, channel 27 stops in the second pass. ``+test=single_channel``
+       also fails then, and the slot manager asserts on a lost fill.
    * - P4
      - A channel released with no word waits for its refill, while the port
        served entry writes and then prefetch reads first. At four full lanes of
@@ -445,9 +452,10 @@ read-back window, and the exact order of the kept-channel case fails there too.
      - A refill goes ahead of a prefetch read, so the read-back waits only for
        an entry write, a direct entry, refills of lower-numbered channels and a
        filling arrival queue. The specification states the window.
-     - ``+test=release`` (order check between channels in every phase with
-       traffic). No case holds the tracker at one header every two cycles on a
-       kept channel, so the old starvation pattern is not driven.
+     - Not covered. With the prefetch read put back ahead of the refill,
+       ``+test=release``, ``+test=single_channel`` and ``+test=workload`` all
+       pass, because no case holds the tracker at one header every two cycles
+       on a kept channel and the order check allows 60 cycles.
    * - P5
      - The order windows of the change left out heads selected before a stall.
        The held register keeps the head chosen at the last finish, and the
