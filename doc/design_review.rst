@@ -386,7 +386,10 @@ ring entry of another channel when the younger one was selected at least 60
 core cycles after the heap could show the older one, so it bounds the windows
 below without timing them. With both margins set to zero the check fires on the
 frozen RTL's read-back window. The exact order of the kept-channel case fails on
-the frozen RTL (channel 2 leaves at place 12 of 31) and passes on the change.
+the frozen RTL of commit 5baf0f4 (channel 2 leaves at place 12 of 31). The
+change's RTL of commit 35ed9f3 carries the fixes of P1 to P4, and on it every run
+passes in the sign-off bench, the release run included (73 us of simulation,
+2.4 s).
 
 To see that the cases reach the faults, each fix was taken out of a copy of the
 change's RTL in turn and the release, single-channel and workload runs were
