@@ -12,7 +12,7 @@ include signoff/own.mk
 
 SIGNOFF := signoff run signoff/$(DESIGN).toml
 
-.PHONY: tools-present all synth floorplan place cts route final gds views picture signoff early equiv check-floorplan ci \
+.PHONY: tools-present all synth floorplan place cts route final gds views handoff picture signoff early equiv check-floorplan ci \
   clean versions FORCE
 .DELETE_ON_ERROR:
 
@@ -123,8 +123,11 @@ gds: $(GDS)
 
 # HAND-OFF VIEWS
 # A LEF abstract and a Liberty model for each corner, each corner in a session
-# of its own, so that no view takes another corner's delays.
+# of its own, so that no view takes another corner's delays. The delivered
+# constraints of both modes come from one session with both corners, so that
+# each port budget names a register near the mean arrival at either corner.
 VIEWS := build/views/$(DESIGN).lef build/views/$(DESIGN)_slow.lib build/views/$(DESIGN)_fast.lib
+DELIVERED_SDC := build/views/$(DESIGN)_func.sdc build/views/$(DESIGN)_shift.sdc
 
 $(VIEWS) &: $(call stamp,$(FINAL) $(FINAL_OUT) $(LAYOUT_COMMON) flow/views.tcl)
 	@mkdir -p build/views
@@ -134,7 +137,30 @@ $(VIEWS) &: $(call stamp,$(FINAL) $(FINAL_OUT) $(LAYOUT_COMMON) flow/views.tcl)
 	    || { tail -25 build/views/views_$$corner.log; exit 1; }; \
 	done
 
-views: $(VIEWS)
+$(DELIVERED_SDC) &: $(call stamp,$(FINAL) $(FINAL_OUT) $(LAYOUT_COMMON) flow/delivered_sdc.tcl)
+	@mkdir -p build/views
+	@echo flow/delivered_sdc.tcl
+	@$(call pnr_script,flow/delivered_sdc.tcl) > build/views/delivered_sdc.log 2>&1 \
+	  || { tail -25 build/views/delivered_sdc.log; exit 1; }
+
+views: $(VIEWS) $(DELIVERED_SDC)
+
+# HAND-OFF
+# Everything the chip needs to place, connect and time the block, in one
+# folder. The two SPEF files come from one extraction, because ASAP7 has one
+# set of rules.
+HANDOFF_DIR := build/handoff
+HANDOFF_FILES := $(GDS) $(VIEWS) $(DELIVERED_SDC) build/final/$(DESIGN).v \
+  build/final/$(DESIGN)_slow.spef build/final/$(DESIGN)_fast.spef
+
+$(HANDOFF_DIR)/MANIFEST: $(HANDOFF_FILES)
+	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
+	@cp $^ $(HANDOFF_DIR)/
+	@{ echo "commit $$(git rev-parse HEAD)$$(git diff --quiet HEAD -- . ':!runs' ':!doc' || echo ' with local changes')"; \
+	  (cd $(HANDOFF_DIR) && sha256sum $(notdir $^)); } > $@.tmp && mv $@.tmp $@
+	@echo "hand-off: $(words $^) files in $(HANDOFF_DIR)"
+
+handoff: $(HANDOFF_DIR)/MANIFEST
 
 # PICTURE
 PICTURE := build/final/$(DESIGN).png
@@ -190,7 +216,7 @@ versions:
 	@$(tool_versions)
 
 clean:
-	rm -rf build/stamps build/synth build/floorplan build/place build/cts build/route build/final build/views \
+	rm -rf build/stamps build/synth build/floorplan build/place build/cts build/route build/final build/views build/handoff \
 	  build/libs build/equiv build/signoff build/*.log
 
 # MODELS
