@@ -12,7 +12,7 @@ include signoff/own.mk
 
 SIGNOFF := signoff run signoff/$(DESIGN).toml
 
-.PHONY: tools-present all synth floorplan place cts route final gds views handoff picture signoff early equiv check-floorplan ci \
+.PHONY: tools-present all synth floorplan place cts route final gds views handoff handoff-check picture signoff early equiv check-floorplan ci \
   clean versions FORCE
 .DELETE_ON_ERROR:
 
@@ -161,6 +161,33 @@ $(HANDOFF_DIR)/MANIFEST: $(HANDOFF_FILES)
 	@echo "hand-off: $(words $^) files in $(HANDOFF_DIR)"
 
 handoff: $(HANDOFF_DIR)/MANIFEST
+
+# HAND-OFF CHECK
+# The views are read as the chip would read them: the LEF for its size, pin
+# sides and supply pins, and each corner's Liberty model in a parent that
+# wires every pin to a port, with the block's budgets moved to its pins. The
+# parent's slacks and clock arrivals are compared with the block's own timing
+# of the final layout, one corner a session.
+HANDOFF_CHECK_DIR := build/checks/handoff
+BLOCK_TIMING_ENV = LAYOUT_DEF=$(FINAL_DEF) LAYOUT_SDC=constraints/func.sdc LAYOUT_SPEF=build/final/$(DESIGN)_CORNER.spef
+
+handoff-check: $(HANDOFF_DIR)/MANIFEST
+	@rm -rf $(HANDOFF_CHECK_DIR) && mkdir -p $(HANDOFF_CHECK_DIR)
+	@failed=; \
+	HANDOFF_DIR=$(HANDOFF_DIR) $(call pnr_script,signoff/checks/handoff_lef.tcl) > $(HANDOFF_CHECK_DIR)/lef.log 2>&1 \
+	  || failed="$$failed lef"; \
+	grep -E "^handoff_lef|^FIGURE|rror" $(HANDOFF_CHECK_DIR)/lef.log; \
+	for corner in slow fast; do \
+	  CHECK_CORNERS=$$corner FIGURES=$(HANDOFF_CHECK_DIR)/block_$$corner.tsv PIN_SDC=$(HANDOFF_CHECK_DIR)/pins_$$corner.sdc \
+	    $(BLOCK_TIMING_ENV) $(call pnr_script,signoff/checks/handoff_block_timing.tcl) \
+	    > $(HANDOFF_CHECK_DIR)/block_$$corner.log 2>&1 || { failed="$$failed block_$$corner"; tail -3 $(HANDOFF_CHECK_DIR)/block_$$corner.log; }; \
+	  CHECK_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) FIGURES=$(HANDOFF_CHECK_DIR)/model_$$corner.tsv \
+	    PIN_SDC=$(HANDOFF_CHECK_DIR)/pins_$$corner.sdc $(call pnr_script,signoff/checks/handoff_model_timing.tcl) \
+	    > $(HANDOFF_CHECK_DIR)/model_$$corner.log 2>&1 || { failed="$$failed model_$$corner"; tail -3 $(HANDOFF_CHECK_DIR)/model_$$corner.log; }; \
+	done; \
+	python3 signoff/checks/handoff_compare.py --dir $(HANDOFF_CHECK_DIR) --out $(HANDOFF_CHECK_DIR)/handoff_views.rst \
+	  || failed="$$failed compare"; \
+	if [ -n "$$failed" ]; then echo "handoff-check failed:$$failed"; exit 1; fi
 
 # PICTURE
 PICTURE := build/final/$(DESIGN).png
