@@ -12,7 +12,7 @@ include signoff/own.mk
 
 SIGNOFF := signoff run signoff/$(DESIGN).toml
 
-.PHONY: tools-present all synth floorplan place cts route final gds views handoff handoff-check picture signoff early equiv check-floorplan ci \
+.PHONY: tools-present all synth floorplan place cts route final gds views handoff handoff-check lane-report picture signoff early equiv check-floorplan ci \
   clean versions FORCE
 .DELETE_ON_ERROR:
 
@@ -188,6 +188,23 @@ handoff-check: $(HANDOFF_DIR)/MANIFEST
 	python3 signoff/checks/handoff_compare.py --dir $(HANDOFF_CHECK_DIR) --out $(HANDOFF_CHECK_DIR)/handoff_views.rst \
 	  || failed="$$failed compare"; \
 	if [ -n "$$failed" ]; then echo "handoff-check failed:$$failed"; exit 1; fi
+
+# LANE REPORT
+# The lane clock table of the final layout, one corner a session, written
+# to runs/ with the run number given here.
+RUN ?= 10
+LANE_REPORT := runs/lane_clocks.rst
+LANE_REPORT_DIR := build/checks/lane_report
+
+lane-report: $(FINAL_OUT)
+	@rm -rf $(LANE_REPORT_DIR) && mkdir -p $(LANE_REPORT_DIR)
+	@for corner in slow fast; do \
+	  CHECK_CORNERS=$$corner TABLE=$(LANE_REPORT_DIR)/lane_clock_table_$$corner.rst $(BLOCK_TIMING_ENV) \
+	    $(call pnr_script,signoff/checks/lane_clock_table.tcl) > $(LANE_REPORT_DIR)/lane_clock_table_$$corner.log 2>&1 \
+	    || { grep -E "^lane_clock_table|rror" $(LANE_REPORT_DIR)/lane_clock_table_$$corner.log; exit 1; }; \
+	done
+	@python3 signoff/checks/lane_report.py --run $(RUN) --out $(LANE_REPORT) \
+	  $(LANE_REPORT_DIR)/lane_clock_table_slow.log $(LANE_REPORT_DIR)/lane_clock_table_fast.log
 
 # PICTURE
 PICTURE := build/final/$(DESIGN).png

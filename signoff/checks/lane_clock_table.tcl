@@ -30,15 +30,18 @@ foreach lane {0 1 2 3} {
   foreach corner $corners {
     set clock_arrivals {}
     set data_arrivals {}
+    set data_delays {}
     set setup_slack 1e30
     set hold_slack 1e30
 
     # A path end lasts only until the next search, so each is read at once.
     set flops {}
     foreach path_end [lane_paths $ports max $corner] {
-      set start [[[$path_end path] start_path] pin]
+      set start_path [[$path_end path] start_path]
+      set start [$start_path pin]
       dict set flops [get_full_name [[$path_end vertex] pin]] [get_full_name $start]
       lappend data_arrivals [sta::time_sta_ui [$path_end data_arrival_time]]
+      lappend data_delays [expr {[sta::time_sta_ui [$path_end data_arrival_time]] - [sta::time_sta_ui [$start_path arrival]]}]
       set setup_slack [expr {min($setup_slack, [sta::time_sta_ui [$path_end slack]])}]
     }
     set inputs [lsort -unique [dict values $flops]]
@@ -70,6 +73,11 @@ foreach lane {0 1 2 3} {
     puts [format "FIGURE lane%d_%s_insertion_ps %.1f" $lane $corner $insertion]
     puts [format "FIGURE lane%d_%s_skew_ps %.1f" $lane $corner $skew]
     puts [format "FIGURE lane%d_%s_spread_ps %.1f" $lane $corner $spread]
+    puts [format "FIGURE lane%d_%s_earliest_clock_ps %.1f" $lane $corner [tcl::mathfunc::min {*}$clock_arrivals]]
+    puts [format "FIGURE lane%d_%s_shortest_data_ps %.1f" $lane $corner [tcl::mathfunc::min {*}$data_delays]]
+    puts [format "FIGURE lane%d_%s_longest_data_ps %.1f" $lane $corner [tcl::mathfunc::max {*}$data_delays]]
+    puts [format "FIGURE lane%d_%s_setup_slack_ps %.1f" $lane $corner $setup_slack]
+    puts [format "FIGURE lane%d_%s_hold_slack_ps %.1f" $lane $corner $hold_slack]
     lappend rows $row
   }
 
