@@ -12,7 +12,7 @@ include signoff/own.mk
 
 SIGNOFF := signoff run signoff/$(DESIGN).toml
 
-.PHONY: tools-present all synth floorplan place cts route final gds views handoff handoff-check lane-report picture signoff early equiv check-floorplan ci \
+.PHONY: tools-present all synth floorplan place cts route final gds views handoff handoff-check lane-report picture signoff release-run early equiv check-floorplan ci \
   clean versions FORCE
 .DELETE_ON_ERROR:
 
@@ -218,16 +218,41 @@ picture: $(PICTURE)
 
 # SIGN-OFF
 # From a clean checkout this builds everything up to the GDS and the views,
-# judges the final layout, and then runs the project's own checks, which are
-# the make targets named in SIGNOFF_CHECKS.
+# runs the whole sign-off with --record, so that runs/signoff.csv takes this
+# run's figures, and then every own check of signoff/own.mk. A failure of
+# either part never stops the other: each exit status is kept and the target
+# fails at the end.
 SIGNOFF_OUT := build/signoff/final
-SIGNOFF_CHECKS := $(OWN_CHECKS)
+SIGNOFF_LOG := build/signoff_final.log
+SIGNOFF_JOBS ?= 8
 
-signoff: $(GDS) $(VIEWS) $(PICTURE)
-	$(SIGNOFF) --out $(SIGNOFF_OUT)
-	@for check in $(SIGNOFF_CHECKS); do \
-	  echo $$check; $(MAKE) --no-print-directory $$check || exit 1; \
-	done
+signoff: $(GDS) $(VIEWS) $(DELIVERED_SDC) $(PICTURE)
+	@mkdir -p build
+	@{ $(SIGNOFF) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT) 2>&1; echo $$? > $(SIGNOFF_LOG).status; } \
+	  | tee $(SIGNOFF_LOG); \
+	signoff_status=$$(cat $(SIGNOFF_LOG).status); \
+	$(MAKE) --no-print-directory own-checks; own_status=$$?; \
+	echo "sign-off exit $$signoff_status, own checks exit $$own_status"; \
+	[ $$signoff_status -eq 0 ] && [ $$own_status -eq 0 ]
+
+# RELEASE RUN
+# Sign-off, the hand-off and its check, and the lane report, in one run. The
+# start, the end and the verdict lines go to build/release_run.log.
+RELEASE_LOG := build/release_run.log
+
+release-run:
+	@mkdir -p build
+	@rm -f $(SIGNOFF_LOG) $(SIGNOFF_LOG).status
+	@echo "release run start $$(date -u '+%Y-%m-%d %H:%M:%S') UTC, commit $$(git rev-parse --short HEAD)" | tee $(RELEASE_LOG)
+	@failed=; \
+	for target in signoff handoff-check lane-report; do \
+	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	verdict=$$(grep -E "^SIGNOFF " $(SIGNOFF_LOG) 2> /dev/null | tail -1); \
+	{ echo "release run end $$(date -u '+%Y-%m-%d %H:%M:%S') UTC"; \
+	  echo "sign-off verdict: $${verdict:-none, the sign-off log has no verdict line}"; \
+	  echo "failed targets:$${failed:- none}"; } | tee -a $(RELEASE_LOG); \
+	[ -z "$$failed" ]
 
 # CHECKS
 early: $(PLACED_DEF)
