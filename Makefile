@@ -164,10 +164,11 @@ handoff: $(HANDOFF_DIR)/MANIFEST
 
 # HAND-OFF CHECK
 # The views are read as the chip would read them: the LEF for its size, pin
-# sides and supply pins, and each corner's Liberty model in a parent that
-# wires every pin to a port, with the block's budgets moved to its pins. The
-# parent's slacks and clock arrivals are compared with the block's own timing
-# of the final layout, one corner a session.
+# sides and supply pins, the GDS for its outline, each corner's Liberty model
+# in a parent that wires every pin to a port, with the block's budgets moved
+# to its pins, and the netlist with its SPEF and delivered SDC. The slacks and
+# clock arrivals are compared with the block's own timing of the final
+# layout, one corner a session.
 HANDOFF_CHECK_DIR := build/checks/handoff
 BLOCK_TIMING_ENV = LAYOUT_DEF=$(FINAL_DEF) LAYOUT_SDC=constraints/func.sdc LAYOUT_SPEF=build/final/$(DESIGN)_CORNER.spef
 
@@ -177,6 +178,9 @@ handoff-check: $(HANDOFF_DIR)/MANIFEST
 	HANDOFF_DIR=$(HANDOFF_DIR) $(call pnr_script,signoff/checks/handoff_lef.tcl) > $(HANDOFF_CHECK_DIR)/lef.log 2>&1 \
 	  || failed="$$failed lef"; \
 	grep -E "^handoff_lef|^FIGURE|rror" $(HANDOFF_CHECK_DIR)/lef.log; \
+	klayout -zz -r signoff/checks/handoff_gds.py -rd gds_file=$(HANDOFF_DIR)/$(DESIGN).gds -rd design=$(DESIGN) \
+	  > $(HANDOFF_CHECK_DIR)/gds.log 2>&1 || failed="$$failed gds"; \
+	grep -E "^handoff_gds|^FIGURE|rror" $(HANDOFF_CHECK_DIR)/gds.log; \
 	for corner in slow fast; do \
 	  CHECK_CORNERS=$$corner FIGURES=$(HANDOFF_CHECK_DIR)/block_$$corner.tsv PIN_SDC=$(HANDOFF_CHECK_DIR)/pins_$$corner.sdc \
 	    $(BLOCK_TIMING_ENV) $(call pnr_script,signoff/checks/handoff_block_timing.tcl) \
@@ -184,6 +188,9 @@ handoff-check: $(HANDOFF_DIR)/MANIFEST
 	  CHECK_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) FIGURES=$(HANDOFF_CHECK_DIR)/model_$$corner.tsv \
 	    PIN_SDC=$(HANDOFF_CHECK_DIR)/pins_$$corner.sdc $(call pnr_script,signoff/checks/handoff_model_timing.tcl) \
 	    > $(HANDOFF_CHECK_DIR)/model_$$corner.log 2>&1 || { failed="$$failed model_$$corner"; tail -3 $(HANDOFF_CHECK_DIR)/model_$$corner.log; }; \
+	  CHECK_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) FIGURES=$(HANDOFF_CHECK_DIR)/netlist_$$corner.tsv \
+	    $(call pnr_script,signoff/checks/handoff_netlist_timing.tcl) \
+	    > $(HANDOFF_CHECK_DIR)/netlist_$$corner.log 2>&1 || { failed="$$failed netlist_$$corner"; tail -3 $(HANDOFF_CHECK_DIR)/netlist_$$corner.log; }; \
 	done; \
 	python3 signoff/checks/handoff_compare.py --dir $(HANDOFF_CHECK_DIR) --out $(HANDOFF_CHECK_DIR)/handoff_views.rst \
 	  || failed="$$failed compare"; \

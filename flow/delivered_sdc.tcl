@@ -8,15 +8,20 @@ foreach corner $corners {
 # The port budgets count from the mean clock arrival at the registers, which
 # the committed SDC finds on the layout. The written SDC names the register
 # that it chose at both corners, so it needs no helper script. Its driving
-# cells name no library, so that each corner takes its own.
+# cells and derated SRAMs name no library, so that each corner, and the
+# chip's own copies of the views, take their own.
 proc write_mode_sdc {mode file} {
   write_sdc -mode $mode -digits 4 $file.tmp
   set source [open $file.tmp]
   set copy [open $file w]
+  set written {}
   while {[gets $source line] >= 0} {
     if {[string match set_driving_cell* $line]} {
       regsub { -library \S+} $line {} line
     }
+    regsub {get_lib_cells \{[^/ ]+/(\S+)\}} $line {get_lib_cells {*/\1}} line
+    if {[string match set_timing_derate* $line] && [dict exists $written $line]} continue
+    dict set written $line 1
     puts $copy $line
   }
   close $source

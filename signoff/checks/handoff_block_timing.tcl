@@ -22,6 +22,10 @@ foreach clock $port_clocks {
   dict set figures ${clock}_mean [mean_clock_arrival $clock]
 }
 
+# WHOLE BLOCK
+dict set figures worst_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+dict set figures worst_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+
 # PORTS
 dict for {group names} $port_groups {
   foreach {check delay} {setup max hold min} {
