@@ -290,6 +290,9 @@ Open items
   and the SRAMs have no layout in the GDS.
 * DRC ran on 99 of the die's 494 windows.
 * A capture cycle in scan is not timed.
+* The pin budgets above come from the flow's own timing. Sign-off's timing
+  of the same layout reads the decoder and register port slacks up to 40 ps
+  higher, for a reason not yet found (``runs/handoff.rst``).
 * Run 10's layout was built from commit cdd3b75. The views above were
   written from it at a later commit and will be rewritten by the closing
   run.

@@ -12,7 +12,8 @@ signed off yet**: the open items are listed below and in `signoff/pending`.
 ![routed layout](runs/routed.png)
 
 The specification is `doc/specification.rst`, what is seen at the ports and
-registers is `doc/interface.rst`, and the design review table is
+registers is `doc/interface.rst`, what the chip needs to integrate the block
+is `doc/integration.rst`, and the design review table is
 `doc/design_review.rst`. Runs and their records are in `runs/`.
 
 ## Targets against results
@@ -64,7 +65,10 @@ project; `signoff/amaryllis_arb.toml` is its configuration and
 | `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the flow through placement, equivalence of the placed netlist with the RTL, the early sign-off on the placed layout and the floorplan check |
 | `make synth`, `floorplan`, `place` | synthesis and the layout stages, each saving a database under `build/` |
 | `make cts`, `route`, `final`, `gds`, `views`, `picture` | clock trees, routing, final layout, GDS, LEF and Liberty views, layout picture |
-| `make signoff` | everything from a clean checkout to GDS, then the whole sign-off run and the own checks of `signoff/own.mk` |
+| `make handoff` | the GDS, LEF, Liberty models, netlist, SPEF and delivered SDCs in `build/handoff/` |
+| `make handoff-check`, `lane-report` | the views read back as the chip would (`runs/handoff.rst`), the lane clock table (`runs/lane_clocks.rst`) |
+| `make signoff` | everything from a clean checkout to GDS, then the whole sign-off run with `--record` and every own check of `signoff/own.mk`; fails at the end if either failed |
+| `make release-run` | `signoff`, `handoff-check` and `lane-report` in one run, with start, end and verdict in `build/release_run.log` |
 | `make own-checks` | the own checks alone on the final layout |
 | `make model` | the two Murphi protocol models (outside CI; needs the Debian package rumur) |
 
