@@ -198,20 +198,24 @@ handoff-check: $(HANDOFF_DIR)/MANIFEST
 
 # LANE REPORT
 # The lane clock table of the final layout, one corner a session, written
-# to runs/ with the run number given here.
+# to runs/ with the run number given here. A figure over its limit fails the
+# target after the report is written.
 RUN ?= 10
 LANE_REPORT := runs/lane_clocks.rst
 LANE_REPORT_DIR := build/checks/lane_report
 
 lane-report: $(FINAL_OUT)
 	@rm -rf $(LANE_REPORT_DIR) && mkdir -p $(LANE_REPORT_DIR)
-	@for corner in slow fast; do \
+	@failed=; \
+	for corner in slow fast; do \
 	  CHECK_CORNERS=$$corner TABLE=$(LANE_REPORT_DIR)/lane_clock_table_$$corner.rst $(BLOCK_TIMING_ENV) \
 	    $(call pnr_script,signoff/checks/lane_clock_table.tcl) > $(LANE_REPORT_DIR)/lane_clock_table_$$corner.log 2>&1 \
-	    || { grep -E "^lane_clock_table|rror" $(LANE_REPORT_DIR)/lane_clock_table_$$corner.log; exit 1; }; \
-	done
-	@python3 signoff/checks/lane_report.py --run $(RUN) --out $(LANE_REPORT) \
-	  $(LANE_REPORT_DIR)/lane_clock_table_slow.log $(LANE_REPORT_DIR)/lane_clock_table_fast.log
+	    || failed="$$failed $$corner"; \
+	  grep -E "^lane_clock_table|rror" $(LANE_REPORT_DIR)/lane_clock_table_$$corner.log; \
+	done; \
+	python3 signoff/checks/lane_report.py --run $(RUN) --out $(LANE_REPORT) \
+	  $(LANE_REPORT_DIR)/lane_clock_table_slow.log $(LANE_REPORT_DIR)/lane_clock_table_fast.log || failed="$$failed report"; \
+	if [ -n "$$failed" ]; then echo "lane-report failed:$$failed"; exit 1; fi
 
 # PICTURE
 PICTURE := build/final/$(DESIGN).png
