@@ -76,16 +76,16 @@ Pins                                      Side   Position (um, from the south-we
 
 The lanes are in lane order from north to south, and each lane's pins spread
 over its quarter of the core height with the data bits above and below the
-clock, reset, valid and control pins. The receive block therefore lines up
-its four lanes along the west edge in the same order. The decoder pins run
+clock, reset, valid and control pins. The receive block must line up its
+four lanes along the west edge in the same order. The decoder pins run
 the whole east edge, beside the descriptor table.
 
 Clocks
 ------
 
 The six functional clocks are asynchronous to each other. Every functional
-clock pin drives a clock multiplexer placed at the pin, which ``scan_mode`` switches to
-``scan_clk``. The block's constraints allow 3% of each period as setup
+clock pin drives a clock multiplexer placed at the pin, which ``scan_mode``
+switches to ``scan_clk``. The block's constraints allow 3% of each period as setup
 uncertainty and 10 ps as hold uncertainty, so the chip's jitter and its own
 skew to the sending or receiving block must fit inside those.
 
@@ -93,8 +93,8 @@ skew to the sending or receiving block must fit inside those.
 Clock            Frequency     Source                      What the block expects
 ===============  ============  ==========================  =========================================
 ``core_clk``     850 MHz       chip clock tree             free-running in ``func``, low in ``shift``
-``laneN_clk``    390.625 MHz   receive block, forwarded    edge-aligned with its lane's data, see below
-                               with its lane's data
+``laneN_clk``    390.625 MHz   receive block, forwarded    launches its lane's data on the rising edge,
+                               with its lane's data        see Port budgets
 ``mgmt_clk``     100 MHz       management clock            free-running while the register port is used
 ``scan_clk``     100 MHz       tester                      low in ``func``
 ===============  ============  ==========================  =========================================
@@ -204,8 +204,8 @@ clock gate is open. All port budgets in ``shift`` are 4.5 ns against
 ``scan_clk``.
 
 ``scan_mode`` selects the clock of every domain and must be static during a
-test. ``scan_en`` selects the scan input of every flop. A capture cycle (``scan_mode`` high, ``scan_en`` low)
-is not a timed mode of the block.
+test. ``scan_en`` selects the scan input of every flop. A capture cycle
+(``scan_mode`` high, ``scan_en`` low) is not a timed mode of the block.
 
 There are 16 chains of SDFH flops, stitched by location after placement, and
 none crosses a domain. SDFH has only an inverting output, so a chain passes
@@ -231,14 +231,15 @@ Power
 ``VDD`` and ``VSS`` are the only supplies. The block's grid has M1 and M2
 rails, M5, M6 and M7 straps, and M8 and M9 straps for power only. The supply
 pins are the twelve M9 straps of each rail, 1.6 um wide and running the full
-core height, with the rails interleaved at a 21.6 um pitch (``VDD`` at x =
-242.48 um and every 21.6 um westwards, ``VSS`` 2.6 um to the west of each).
+core height, each rail's straps at a 21.6 um pitch (``VDD`` from x = 242.48
+um westwards, ``VSS`` 2.6 um to the west of each ``VDD`` strap).
 
 Sign-off's static IR analysis assumed a flip-chip feed: a 12 um bump for each
 rail on a 43.2 um grid, on every other M9 strap of that rail, each bump
-feeding its strap at three points, 24 bumps a rail in all. ``VDD`` bumps stand at x = 5.68 um and every 43.2 um to 221.68 um,
-``VSS`` bumps at x = 24.68 um and every 43.2 um to 240.68 um, both at y =
-21.6, 64.8, 108.0 and 151.2 um (the feed points 6 um above and below). The
+feeding its strap at three points, 24 bumps a rail in all. ``VDD`` bumps
+stand at x = 5.68 um and every 43.2 um to 221.68 um, ``VSS`` bumps at x =
+24.68 um and every 43.2 um to 240.68 um, both at y = 21.6, 64.8, 108.0 and
+151.2 um, with the outer feed points 6 um above and below. The
 analysis fed 0.7 V with the workload's power of every instance and found a
 worst static drop of 1.60% on ``VDD`` and 1.68% on ``VSS``, against a limit
 of 3%. A chip that feeds the block more sparsely must repeat the analysis.
