@@ -12,7 +12,7 @@ include signoff/own.mk
 
 SIGNOFF := signoff run signoff/$(DESIGN).toml
 
-.PHONY: tools-present all synth floorplan place cts route final gds views picture signoff early equiv check-floorplan ci \
+.PHONY: tools-present all synth floorplan place cts route final gds views handoff handoff-check lane-report picture signoff release-run early equiv check-floorplan ci \
   clean versions FORCE
 .DELETE_ON_ERROR:
 
@@ -123,8 +123,11 @@ gds: $(GDS)
 
 # HAND-OFF VIEWS
 # A LEF abstract and a Liberty model for each corner, each corner in a session
-# of its own, so that no view takes another corner's delays.
+# of its own, so that no view takes another corner's delays. The delivered
+# constraints of both modes come from one session with both corners, so that
+# each port budget names a register near the mean arrival at either corner.
 VIEWS := build/views/$(DESIGN).lef build/views/$(DESIGN)_slow.lib build/views/$(DESIGN)_fast.lib
+DELIVERED_SDC := build/views/$(DESIGN)_func.sdc build/views/$(DESIGN)_shift.sdc
 
 $(VIEWS) &: $(call stamp,$(FINAL) $(FINAL_OUT) $(LAYOUT_COMMON) flow/views.tcl)
 	@mkdir -p build/views
@@ -134,7 +137,85 @@ $(VIEWS) &: $(call stamp,$(FINAL) $(FINAL_OUT) $(LAYOUT_COMMON) flow/views.tcl)
 	    || { tail -25 build/views/views_$$corner.log; exit 1; }; \
 	done
 
-views: $(VIEWS)
+$(DELIVERED_SDC) &: $(call stamp,$(FINAL) $(FINAL_OUT) $(LAYOUT_COMMON) flow/delivered_sdc.tcl)
+	@mkdir -p build/views
+	@echo flow/delivered_sdc.tcl
+	@$(call pnr_script,flow/delivered_sdc.tcl) > build/views/delivered_sdc.log 2>&1 \
+	  || { tail -25 build/views/delivered_sdc.log; exit 1; }
+
+views: $(VIEWS) $(DELIVERED_SDC)
+
+# HAND-OFF
+# Everything the chip needs to place, connect and time the block, in one
+# folder. The two SPEF files come from one extraction, because ASAP7 has one
+# set of rules.
+HANDOFF_DIR := build/handoff
+HANDOFF_FILES := $(GDS) $(VIEWS) $(DELIVERED_SDC) build/final/$(DESIGN).v \
+  build/final/$(DESIGN)_slow.spef build/final/$(DESIGN)_fast.spef
+
+$(HANDOFF_DIR)/MANIFEST: $(HANDOFF_FILES)
+	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
+	@cp $^ $(HANDOFF_DIR)/
+	@{ echo "commit $$(git rev-parse HEAD)$$(git diff --quiet HEAD -- . ':!runs' ':!doc' || echo ' with local changes')"; \
+	  (cd $(HANDOFF_DIR) && sha256sum $(notdir $^)); } > $@.tmp && mv $@.tmp $@
+	@echo "hand-off: $(words $^) files in $(HANDOFF_DIR)"
+
+handoff: $(HANDOFF_DIR)/MANIFEST
+
+# HAND-OFF CHECK
+# The views are read as the chip would read them: the LEF for its size, pin
+# sides and supply pins, the GDS for its outline, each corner's Liberty model
+# in a parent that wires every pin to a port, with the block's budgets moved
+# to its pins, and the netlist with its SPEF and delivered SDC. The slacks and
+# clock arrivals are compared with the block's own timing of the final
+# layout, one corner a session.
+HANDOFF_CHECK_DIR := build/checks/handoff
+BLOCK_TIMING_ENV = LAYOUT_DEF=$(FINAL_DEF) LAYOUT_SDC=constraints/func.sdc LAYOUT_SPEF=build/final/$(DESIGN)_CORNER.spef
+
+handoff-check: $(HANDOFF_DIR)/MANIFEST
+	@rm -rf $(HANDOFF_CHECK_DIR) && mkdir -p $(HANDOFF_CHECK_DIR)
+	@failed=; \
+	HANDOFF_DIR=$(HANDOFF_DIR) $(call pnr_script,signoff/checks/handoff_lef.tcl) > $(HANDOFF_CHECK_DIR)/lef.log 2>&1 \
+	  || failed="$$failed lef"; \
+	grep -E "^handoff_lef|^FIGURE|rror" $(HANDOFF_CHECK_DIR)/lef.log; \
+	klayout -zz -r signoff/checks/handoff_gds.py -rd gds_file=$(HANDOFF_DIR)/$(DESIGN).gds -rd design=$(DESIGN) \
+	  > $(HANDOFF_CHECK_DIR)/gds.log 2>&1 || failed="$$failed gds"; \
+	grep -E "^handoff_gds|^FIGURE|rror" $(HANDOFF_CHECK_DIR)/gds.log; \
+	for corner in slow fast; do \
+	  CHECK_CORNERS=$$corner FIGURES=$(HANDOFF_CHECK_DIR)/block_$$corner.tsv PIN_SDC=$(HANDOFF_CHECK_DIR)/pins_$$corner.sdc \
+	    $(BLOCK_TIMING_ENV) $(call pnr_script,signoff/checks/handoff_block_timing.tcl) \
+	    > $(HANDOFF_CHECK_DIR)/block_$$corner.log 2>&1 || { failed="$$failed block_$$corner"; tail -3 $(HANDOFF_CHECK_DIR)/block_$$corner.log; }; \
+	  CHECK_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) FIGURES=$(HANDOFF_CHECK_DIR)/model_$$corner.tsv \
+	    PIN_SDC=$(HANDOFF_CHECK_DIR)/pins_$$corner.sdc $(call pnr_script,signoff/checks/handoff_model_timing.tcl) \
+	    > $(HANDOFF_CHECK_DIR)/model_$$corner.log 2>&1 || { failed="$$failed model_$$corner"; tail -3 $(HANDOFF_CHECK_DIR)/model_$$corner.log; }; \
+	  CHECK_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) FIGURES=$(HANDOFF_CHECK_DIR)/netlist_$$corner.tsv \
+	    $(call pnr_script,signoff/checks/handoff_netlist_timing.tcl) \
+	    > $(HANDOFF_CHECK_DIR)/netlist_$$corner.log 2>&1 || { failed="$$failed netlist_$$corner"; tail -3 $(HANDOFF_CHECK_DIR)/netlist_$$corner.log; }; \
+	done; \
+	python3 signoff/checks/handoff_compare.py --dir $(HANDOFF_CHECK_DIR) --out $(HANDOFF_CHECK_DIR)/handoff_views.rst \
+	  || failed="$$failed compare"; \
+	if [ -n "$$failed" ]; then echo "handoff-check failed:$$failed"; exit 1; fi
+
+# LANE REPORT
+# The lane clock table of the final layout, one corner a session, written
+# to runs/ with the run number given here. A figure over its limit fails the
+# target after the report is written.
+RUN ?= 10
+LANE_REPORT := runs/lane_clocks.rst
+LANE_REPORT_DIR := build/checks/lane_report
+
+lane-report: $(FINAL_OUT)
+	@rm -rf $(LANE_REPORT_DIR) && mkdir -p $(LANE_REPORT_DIR)
+	@failed=; \
+	for corner in slow fast; do \
+	  CHECK_CORNERS=$$corner TABLE=$(LANE_REPORT_DIR)/lane_clock_table_$$corner.rst $(BLOCK_TIMING_ENV) \
+	    $(call pnr_script,signoff/checks/lane_clock_table.tcl) > $(LANE_REPORT_DIR)/lane_clock_table_$$corner.log 2>&1 \
+	    || failed="$$failed $$corner"; \
+	  grep -E "^lane_clock_table|rror" $(LANE_REPORT_DIR)/lane_clock_table_$$corner.log; \
+	done; \
+	python3 signoff/checks/lane_report.py --run $(RUN) --out $(LANE_REPORT) \
+	  $(LANE_REPORT_DIR)/lane_clock_table_slow.log $(LANE_REPORT_DIR)/lane_clock_table_fast.log || failed="$$failed report"; \
+	if [ -n "$$failed" ]; then echo "lane-report failed:$$failed"; exit 1; fi
 
 # PICTURE
 PICTURE := build/final/$(DESIGN).png
@@ -148,16 +229,41 @@ picture: $(PICTURE)
 
 # SIGN-OFF
 # From a clean checkout this builds everything up to the GDS and the views,
-# judges the final layout, and then runs the project's own checks, which are
-# the make targets named in SIGNOFF_CHECKS.
+# runs the whole sign-off with --record, so that runs/signoff.csv takes this
+# run's figures, and then every own check of signoff/own.mk. A failure of
+# either part never stops the other: each exit status is kept and the target
+# fails at the end.
 SIGNOFF_OUT := build/signoff/final
-SIGNOFF_CHECKS := $(OWN_CHECKS)
+SIGNOFF_LOG := build/signoff_final.log
+SIGNOFF_JOBS ?= 8
 
-signoff: $(GDS) $(VIEWS) $(PICTURE)
-	$(SIGNOFF) --out $(SIGNOFF_OUT)
-	@for check in $(SIGNOFF_CHECKS); do \
-	  echo $$check; $(MAKE) --no-print-directory $$check || exit 1; \
-	done
+signoff: $(GDS) $(VIEWS) $(DELIVERED_SDC) $(PICTURE)
+	@mkdir -p build
+	@{ $(SIGNOFF) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT) 2>&1; echo $$? > $(SIGNOFF_LOG).status; } \
+	  | tee $(SIGNOFF_LOG); \
+	signoff_status=$$(cat $(SIGNOFF_LOG).status); \
+	$(MAKE) --no-print-directory own-checks; own_status=$$?; \
+	echo "sign-off exit $$signoff_status, own checks exit $$own_status"; \
+	[ $$signoff_status -eq 0 ] && [ $$own_status -eq 0 ]
+
+# RELEASE RUN
+# Sign-off, the hand-off and its check, and the lane report, in one run. The
+# start, the end and the verdict lines go to build/release_run.log.
+RELEASE_LOG := build/release_run.log
+
+release-run:
+	@mkdir -p build
+	@rm -f $(SIGNOFF_LOG) $(SIGNOFF_LOG).status
+	@echo "release run start $$(date -u '+%Y-%m-%d %H:%M:%S') UTC, commit $$(git rev-parse --short HEAD)" | tee $(RELEASE_LOG)
+	@failed=; \
+	for target in signoff handoff-check lane-report; do \
+	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	verdict=$$(grep -E "^SIGNOFF " $(SIGNOFF_LOG) 2> /dev/null | tail -1); \
+	{ echo "release run end $$(date -u '+%Y-%m-%d %H:%M:%S') UTC"; \
+	  echo "sign-off verdict: $${verdict:-none, the sign-off log has no verdict line}"; \
+	  echo "failed targets:$${failed:- none}"; } | tee -a $(RELEASE_LOG); \
+	[ -z "$$failed" ]
 
 # CHECKS
 early: $(PLACED_DEF)
@@ -190,7 +296,7 @@ versions:
 	@$(tool_versions)
 
 clean:
-	rm -rf build/stamps build/synth build/floorplan build/place build/cts build/route build/final build/views \
+	rm -rf build/stamps build/synth build/floorplan build/place build/cts build/route build/final build/views build/handoff \
 	  build/libs build/equiv build/signoff build/*.log
 
 # MODELS
