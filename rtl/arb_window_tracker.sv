@@ -65,6 +65,19 @@ module arb_window_tracker import arb_pkg::*; (
 
   logic [CHANNELS-1:0] synced;
 
+  // PER-CHANNEL FLAGS
+  // A request carries an 8-bit channel, and its low bits can name a channel past the
+  // last one. Such a lookup reads 0 and such an update is dropped, so no flag is read
+  // or written out of range.
+  function automatic logic channel_flag(input logic [CHANNELS-1:0] flags, input logic [7:0] channel);
+    channel_flag = 1'b0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (channel == 8'(c)) begin
+        channel_flag = flags[c];
+      end
+    end
+  endfunction
+
   // CLOCK GATES
   // Stage 1 and stage 3 also clock in reset, because last_grant and synced share
   // their gates.
@@ -188,7 +201,7 @@ module arb_window_tracker import arb_pkg::*; (
 
   assign word       = s1_forward ? s3_word : ram_rdata;
   assign bad        = s1_request.channel >= 8'(CHANNELS);
-  assign synced_now = ~bad & synced[s1_request.channel[CH_W-1:0]];
+  assign synced_now = channel_flag(synced, s1_request.channel);
   assign offset     = s1_request.seq - word.base;
   assign end_offset = s1_seq_end - word.base;
 
@@ -274,7 +287,7 @@ module arb_window_tracker import arb_pkg::*; (
   assign heartbeat     = s2_request.count == '0;
   assign too_long      = s2_request.count > 16'(WINDOW);
   assign from_line     = ~s2_request.lane[1];
-  assign ring_full_now = ~s2_bad & ring_full[s2_request.channel[CH_W-1:0]];
+  assign ring_full_now = channel_flag(ring_full, s2_request.channel);
 
   always_comb begin
     kind   = V_READ;
@@ -377,7 +390,11 @@ module arb_window_tracker import arb_pkg::*; (
     if (!rst_n) begin
       synced <= '0;
     end else if (s2_valid && update == RESTART) begin
-      synced[s2_request.channel[CH_W-1:0]] <= 1'b1;
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (s2_request.channel == 8'(c)) begin
+          synced[c] <= 1'b1;
+        end
+      end
     end
   end
 
