@@ -48,8 +48,8 @@ module arb_tb;
   logic        mgmt_ack;
   logic [31:0] mgmt_rdata;
   logic        scan_clk = 0;
-  logic        scan_mode;
-  logic        scan_en;
+  logic        scan_mode = 1'b0;
+  logic        scan_en = 1'b0;
   logic [15:0] scan_in;
   logic [15:0] scan_out;
 
@@ -506,6 +506,13 @@ module arb_tb;
     req_seen   = mgmt_req === 1'b1;
     ack_seen   = mgmt_ack === 1'b1;
     rdata_seen = mgmt_rdata;
+  end
+
+  // SCAN CONTROLS
+  // The bench has no scan test, so scan_en must stay low whenever scan_mode is low.
+  always @(scan_mode or scan_en) begin
+    assert (!(scan_en !== 1'b0 && scan_mode !== 1'b1))
+      else fail($sformatf("scan_en is %b while scan_mode is %b", scan_en, scan_mode));
   end
 
   // CHECK HELPERS

@@ -1694,14 +1694,17 @@
     // Random start: every input but the resets and mgmt_req toggles at random, then the resets release
     // together after their minimum lengths. For a while scan_mode is high, which holds every domain out of
     // reset on scan_clk, so the flops take random values from the inputs as well as from the simulator.
+    // scan_en moves only while scan_mode is high, as in the chip. Held high outside scan mode it would open
+    // every clock gate and hide a register that cannot clear behind a closed gate.
     random_inputs = 1;
     for (int step = 0; step < 60; step++) begin
       mgmt_req   = 1'b0;
       mgmt_we    = 1'(random_below(2));
       mgmt_addr  = 12'(random_below(4096));
       mgmt_wdata = 32'(random_word());
+      scan_en    = 1'b0;
       scan_mode  = step >= 10 && step < 45;
-      scan_en    = 1'(random_below(2));
+      scan_en    = scan_mode & 1'(random_below(2));
       scan_in    = 16'(random_below(65536));
       #(1.3);
     end
