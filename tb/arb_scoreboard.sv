@@ -11,6 +11,8 @@ class arb_scoreboard;
     realtime   end_time;
   } outcome_t;
 
+  localparam int MAX_BEATS = 192;
+
   arb_ref_model model;
 
   // SENT PACKETS
@@ -132,6 +134,10 @@ class arb_scoreboard;
     if (error) begin
       if (taken > definition.beats) begin
         fail($sformatf("truncated %s has %0d beats", definition.name(), taken));
+      end
+      if (taken > MAX_BEATS) begin
+        fail($sformatf("truncated %s kept %0d beats, more than the %0d a packet may have", definition.name(),
+                       taken, MAX_BEATS));
       end
     end else begin
       if (beats.size() != definition.beats) begin

@@ -620,6 +620,17 @@
     end
     check_all("lane FIFOs filled");
 
+    // One lane alone carries back-to-back 2-beat packets, one header every 4.35 core cycles. The reader
+    // requests the next header in the cycle the verdict returns, which keeps up, so no beat may be lost to
+    // overflow. A cycle lost per header would fill the FIFO within about 60 packets.
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int index = 0; index < 120; index++) begin
+        send_next(lane, lane * 8 + index % 4, 1, 2);
+      end
+      drain($sformatf("lane %0d alone with 2-beat packets", lane));
+    end
+    check_all("one lane of 2-beat packets");
+
     // A long packet's header waits at the tracker behind bursts of one-beat packets on the other three
     // lanes, so its reader holds a full line and a full assembly while the verdict is outstanding. Its
     // start moves against the bursts to meet every position of the round-robin grant.
