@@ -155,15 +155,24 @@ module arb_tb;
     core_cycles++;
   end
 
+  // In the scan capture case every domain runs on scan_clk, so the lane and scan clocks copy core_clk
+  // there and the bench keeps driving and sampling on the edges the block uses.
+  bit  clocks_follow_core = 0;
+
   for (genvar lane = 0; lane < 4; lane++) begin : lane_clocks
     initial begin
       lane_clk[lane] = 0;
       #(0.2);
       #(lane_phase[lane]);
       forever begin
-        #(LANE_PERIOD / 2);
-        if (lane_running[lane] || lane_clk[lane]) begin
-          lane_clk[lane] = ~lane_clk[lane];
+        if (clocks_follow_core) begin
+          @(core_clk);
+          lane_clk[lane] = core_clk;
+        end else begin
+          #(LANE_PERIOD / 2);
+          if (lane_running[lane] || lane_clk[lane]) begin
+            lane_clk[lane] = ~lane_clk[lane];
+          end
         end
       end
     end
@@ -180,8 +189,13 @@ module arb_tb;
   initial begin
     #(1.7);
     forever begin
-      #(SCAN_PERIOD / 2);
-      scan_clk = ~scan_clk;
+      if (clocks_follow_core) begin
+        @(core_clk);
+        scan_clk = core_clk;
+      end else begin
+        #(SCAN_PERIOD / 2);
+        scan_clk = ~scan_clk;
+      end
     end
   end
 
@@ -236,7 +250,7 @@ module arb_tb;
 
   for (genvar lane = 0; lane < 4; lane++) begin : feeds
     always @(posedge lane_clk[lane]) begin
-      if (driving[lane] != null && lane_rst_n[lane] === 1'b1) begin
+      if (driving[lane] != null && (lane_rst_n[lane] === 1'b1 || scan_mode === 1'b1)) begin
         beat_taken(lane, driving[lane], driving_index[lane]);
       end
       if (lane_valid[lane] === 1'b1 && $realtime >= window_start && $realtime < window_end) begin
@@ -354,8 +368,9 @@ module arb_tb;
     dec_ready <= random_inputs ? 1'(random_below(2)) : (random_below(100) < ready_percent);
   end
 
+  // Scan mode holds every domain out of reset, whatever the reset pins say.
   always @(posedge core_clk) begin
-    if (core_rst_n !== 1'b1) begin
+    if (core_rst_n !== 1'b1 && scan_mode !== 1'b1) begin
       core_reset_cycles++;
       core_settle = 2;
       scoreboard.reset();

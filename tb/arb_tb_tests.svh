@@ -2100,4 +2100,33 @@
       adopt_channel(20 + channel);
     end
     traffic_check("end of resets", 24);
+
+    // Scan capture: with scan_mode high and scan_en low every domain runs on scan_clk and stays out of
+    // reset, so packets cross each lane to the output while all reset pins but mgmt_rst_n are low
+    clocks_follow_core = 1;
+    wait_core(4);
+    scan_mode  = 1'b1;
+    wait_core(2);
+    core_rst_n = 1'b0;
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_rst_n[lane] = 1'b0;
+    end
+    wait_core(8);
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int index = 0; index < 6; index++) begin
+        send_next(lane, 24 + lane, random_range(1, 4), 8, index == 0 ? 4 : 0);
+      end
+      drain($sformatf("scan capture on lane %0d", lane));
+    end
+
+    // Leaving scan mode with the pins still low resets every domain at once
+    scan_mode = 1'b0;
+    model.reset_core();
+    forget_lanes();
+    wait_core(8);
+    clocks_follow_core = 0;
+    hold_resets(16, 8, 8);
+    wait_ready("after scan capture");
+    check_counters("after scan capture");
+    traffic_check("after scan capture", 28);
   endtask
