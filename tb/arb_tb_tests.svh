@@ -621,6 +621,17 @@
     end
     check_all("lane FIFOs filled");
 
+    // One lane alone carries back-to-back 2-beat packets, one header every 4.35 core cycles. The reader
+    // requests the next header in the cycle the verdict returns, which keeps up, so no beat may be lost to
+    // overflow. A cycle lost per header would fill the FIFO within about 60 packets.
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int index = 0; index < 120; index++) begin
+        send_next(lane, lane * 8 + index % 4, 1, 2);
+      end
+      drain($sformatf("lane %0d alone with 2-beat packets", lane));
+    end
+    check_all("one lane of 2-beat packets");
+
     // A long packet's header waits at the tracker behind bursts of one-beat packets on the other three
     // lanes, so its reader holds a full line and a full assembly while the verdict is outstanding. Its
     // start moves against the bursts to meet every position of the round-robin grant.
@@ -1695,14 +1706,17 @@
     // Random start: every input but the resets and mgmt_req toggles at random, then the resets release
     // together after their minimum lengths. For a while scan_mode is high, which holds every domain out of
     // reset on scan_clk, so the flops take random values from the inputs as well as from the simulator.
+    // scan_en moves only while scan_mode is high, as in the chip. Held high outside scan mode it would open
+    // every clock gate and hide a register that cannot clear behind a closed gate.
     random_inputs = 1;
     for (int step = 0; step < 60; step++) begin
       mgmt_req   = 1'b0;
       mgmt_we    = 1'(random_below(2));
       mgmt_addr  = 12'(random_below(4096));
       mgmt_wdata = 32'(random_word());
+      scan_en    = 1'b0;
       scan_mode  = step >= 10 && step < 45;
-      scan_en    = 1'(random_below(2));
+      scan_en    = scan_mode & 1'(random_below(2));
       scan_in    = 16'(random_below(65536));
       #(1.3);
     end
@@ -2087,6 +2101,35 @@
       adopt_channel(20 + channel);
     end
     traffic_check("end of resets", 24);
+
+    // Scan capture: with scan_mode high and scan_en low every domain runs on scan_clk and stays out of
+    // reset, so packets cross each lane to the output while all reset pins but mgmt_rst_n are low
+    clocks_follow_core = 1;
+    wait_core(4);
+    scan_mode  = 1'b1;
+    wait_core(2);
+    core_rst_n = 1'b0;
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_rst_n[lane] = 1'b0;
+    end
+    wait_core(8);
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int index = 0; index < 6; index++) begin
+        send_next(lane, 24 + lane, random_range(1, 4), 8, index == 0 ? 4 : 0);
+      end
+      drain($sformatf("scan capture on lane %0d", lane));
+    end
+
+    // Leaving scan mode with the pins still low resets every domain at once
+    scan_mode = 1'b0;
+    model.reset_core();
+    forget_lanes();
+    wait_core(8);
+    clocks_follow_core = 0;
+    hold_resets(16, 8, 8);
+    wait_ready("after scan capture");
+    check_counters("after scan capture");
+    traffic_check("after scan capture", 28);
   endtask
 
   `include "arb_tb_release_cases.svh"
