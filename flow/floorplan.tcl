@@ -25,8 +25,8 @@ proc microns {value} { expr {double($value) / $::dbu} }
 source flow/scan_swap.tcl
 
 # CORE SIZE
-# core area = (standard cell area + macro area) / core_utilization, as a
-# rectangle core_aspect times wider than tall, in whole rows and sites.
+set core_width [expr {$core_sites * $site_width}]
+set core_height [expr {$core_rows * $row_height}]
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -38,13 +38,13 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set rows [expr {round(sqrt($core_area / $core_aspect) / $row_height)}]
-set sites [expr {round($core_aspect * $rows * $row_height / $site_width)}]
-set core_width [expr {$sites * $site_width}]
-set core_height [expr {$rows * $row_height}]
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" \
-  $cell_area $macro_area $core_width $core_height]
+set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, starting utilization %.2f%%" \
+  $cell_area $macro_area $core_width $core_height $utilization]
+if {abs($utilization - 100.0 * $core_utilization) > $utilization_drift} {
+  puts [format "floorplan: starting utilization %.2f%% is more than %.1f points from the outline's %.0f%%, record it" \
+    $utilization $utilization_drift [expr {100.0 * $core_utilization}]]
+}
 
 set core_left $core_margin
 set core_bottom $core_margin

@@ -8,9 +8,16 @@ set macro_masters {fakeram7_64x256 fakeram_256x128 fakeram7_2048x39 fakeram7_256
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
 
 # FLOORPLAN
-set core_utilization 0.54
-set core_aspect 1.4                        ;# width over height
+# The outline is frozen. The RTL of commit 2f473c1 synthesizes to 13,921 um2
+# of cells with the scan flops and 10,912 um2 of macros, which at 54% and 1.4:1
+# gives 671 rows of 4,697 sites: a core of 253.64 x 181.17 um in a die of
+# 255.80 x 183.33 um (46,895 um2).
+set core_rows 671
+set core_sites 4697
 set core_margin 1.08                       ;# core to die edge, four rows
+set core_utilization 0.54                  ;# what the outline was sized for
+set core_aspect 1.4                        ;# width over height, likewise
+set utilization_drift 1.0                  ;# points from it that the floorplan reports
 set site asap7sc7p5t
 set row_height 0.270
 set site_width 0.054
