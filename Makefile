@@ -68,7 +68,7 @@ PLACED_DEF    := build/place/$(DESIGN).def
 PLACED_NETLIST := build/place/$(DESIGN).v
 
 $(GLOBAL_PLACED) build/place/$(DESIGN)_global.def &: $(call stamp,$(FLOORPLAN) $(FLOW_COMMON) \
-    flow/global_place.tcl flow/scan_stitch.tcl flow/checks.tcl)
+    flow/global_place.tcl flow/scan_stitch.tcl flow/scan_domains.tcl flow/checks.tcl)
 	$(call run_stage,place,flow/global_place.tcl)
 
 # Later stages take $(PLACED) as their input.
@@ -83,7 +83,8 @@ place: $(PLACED)
 LAYOUT_COMMON := $(FLOW_COMMON) flow/corners.tcl flow/modes.tcl constraints/shift.sdc
 CTS := build/cts/$(DESIGN).odb
 
-$(CTS) build/cts/$(DESIGN).def &: $(call stamp,$(PLACED) $(LAYOUT_COMMON) flow/cts.tcl flow/lane_fences.tcl)
+$(CTS) build/cts/$(DESIGN).def &: $(call stamp,$(PLACED) $(LAYOUT_COMMON) flow/cts.tcl flow/lane_fences.tcl \
+    flow/scan_restitch.tcl flow/scan_domains.tcl)
 	$(call run_stage,cts,flow/cts.tcl)
 
 cts: $(CTS)
@@ -92,7 +93,7 @@ cts: $(CTS)
 ROUTED := build/route/$(DESIGN).odb
 
 $(ROUTED) build/route/$(DESIGN).def &: $(call stamp,$(CTS) $(LAYOUT_COMMON) flow/route.tcl flow/vt_recovery.tcl flow/lane_balance.tcl \
-    flow/lane_fences.tcl)
+    flow/lane_fences.tcl flow/hold_classes.tcl)
 	$(call run_stage,route,flow/route.tcl)
 
 route: $(ROUTED)

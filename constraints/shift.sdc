@@ -12,6 +12,16 @@ set_case_analysis 1 [get_ports scan_en]
 # muxes pass scan_clk alone and no functional clock gates it.
 set_case_analysis 0 [get_ports {core_clk lane0_clk lane1_clk lane2_clk lane3_clk mgmt_clk}]
 
+# SCAN FLOP DATA PINS
+# With scan_en at 1 every scan flop loads its scan input: the cell's next state
+# is SI whenever SE is 1, so nothing that reaches a functional data pin is
+# captured in this mode. The library keeps an unconditional hold arc on D
+# beside its arcs conditioned on SE, and that arc alone would pad the data
+# paths within and between domains for shift. Hold to these pins is therefore
+# not checked in this mode. The layout flow checks at routing that every SE pin
+# is held at 1 here.
+set_false_path -hold -to [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "lib_pin_name == D"]
+
 # PORT DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]

@@ -222,6 +222,9 @@ foreach lane {0 1 2 3} {
 report_clock_skew -corner slow -digits 1
 report_clock_skew -hold -corner fast -digits 1
 
+# SCAN CHAINS
+source flow/scan_restitch.tcl
+
 # MODES
 # The constraints are read again with the trees built, so port delays count
 # from the mean clock arrival of the registers, and scan shift joins.

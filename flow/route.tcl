@@ -5,6 +5,15 @@ source flow/modes.tcl
 source $platform/setRC.tcl
 set_dont_use $dont_use
 
+# SCAN ENABLE
+# The shift-mode exception on the scan flops' data pins holds only while
+# scan_en reaches every SE pin at 1 in that mode.
+set_mode shift
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "lib_pin_name == SE"] {
+  if {[sta::pin_sim_logic_value $pin] ne "1"} { error "[get_full_name $pin] is not held at 1 in shift mode" }
+}
+set_mode func
+
 # GLOBAL ROUTE
 # Signals route on M2 to M7 and clock trunks on M5 to M7. M8 and M9 carry
 # only the supply straps.
@@ -42,6 +51,9 @@ report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -dig
 source flow/vt_recovery.tcl
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+
+# HOLD BUFFERS
+source flow/hold_classes.tcl
 
 # DETAILED ROUTE
 # The router stops after ninety minutes, with markers left, rather than running

@@ -1,19 +1,11 @@
 # Sixteen chains that never cross a clock domain: one for each lane, one for
-# the register port and eleven for the core, each ordered by location. SDFH has
+# the register port and eleven for the core, each ordered by location until
+# the clock trees are built and it is stitched again (scan_restitch.tcl). SDFH has
 # only QN, so every stage passes on the complement: a bit shifted in at a chain
 # of n flops leaves at scan_out inverted n times.
 set block [ord::get_db_block]
 
-# DOMAINS
-set domain [dict create]
-set chain_flops [dict create]
-foreach clock {lane0_clk lane1_clk lane2_clk lane3_clk mgmt_clk core_clk} {
-  foreach cell [all_registers -clock $clock -cells] {
-    set inst [$block findInst [get_full_name $cell]]
-    dict set domain [$inst getName] $clock
-    if {[string match SDFH* [[$inst getMaster] getName]]} { dict lappend chain_flops $clock $inst }
-  }
-}
+source flow/scan_domains.tcl
 
 # ORDER
 # A chain runs down one half of its area and back up the other, so both of
@@ -26,32 +18,6 @@ proc chain_order {flops edge} {
   set order [lsort -integer $away -index 2 [lrange $by_x 0 $half-1]]
   lappend order {*}[lsort -integer $back -index 2 [lrange $by_x $half end]]
   lmap entry $order { lindex $entry 0 }
-}
-
-# A synchronizer's first stage takes its data from another domain, at most a
-# few buffers or inverters away. It must not end a chain.
-proc first_stage {flop} {
-  set net [[$flop findITerm D] getNet]
-  for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} { return 0 }
-    set inst [$driver getInst]
-    if {[dict exists $::domain [$inst getName]]} {
-      return [expr {[dict get $::domain [$inst getName]] ne [dict get $::domain [$flop getName]]}]
-    }
-    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} { return 0 }
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal]} { set net [$iterm getNet] }
-    }
-  }
-  return 0
-}
-
-proc keep_ends_clear {flops} {
-  for {set index [expr {[llength $flops] - 1}]} {[first_stage [lindex $flops $index]]} {incr index -1} {}
-  set flops [linsert [lreplace $flops $index $index] end [lindex $flops $index]]
-  for {set index 0} {[first_stage [lindex $flops $index]]} {incr index} {}
-  linsert [lreplace $flops $index $index] 0 [lindex $flops $index]
 }
 
 # CHAINS
