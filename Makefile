@@ -68,7 +68,7 @@ PLACED_DEF    := build/place/$(DESIGN).def
 PLACED_NETLIST := build/place/$(DESIGN).v
 
 $(GLOBAL_PLACED) build/place/$(DESIGN)_global.def &: $(call stamp,$(FLOORPLAN) $(FLOW_COMMON) \
-    flow/global_place.tcl flow/scan_stitch.tcl flow/scan_domains.tcl flow/checks.tcl)
+    flow/global_place.tcl flow/scan_stitch.tcl flow/scan_domains.tcl flow/checks.tcl flow/lane_fences.tcl)
 	$(call run_stage,place,flow/global_place.tcl)
 
 # Later stages take $(PLACED) as their input.

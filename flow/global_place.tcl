@@ -6,6 +6,11 @@ source $platform/setRC.tcl
 set_dont_use $dont_use
 
 # GLOBAL PLACEMENT
+# The lane FIFO read muxes join their fences before placement. Joined only
+# after it, they were legalized against the fence's east edge at full density,
+# and global routing overflowed along that edge.
+source flow/lane_fences.tcl
+join_lane_fences
 global_placement -timing_driven -density $place_density
 
 # SCAN CHAINS
