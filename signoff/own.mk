@@ -90,8 +90,11 @@ slvt_share:
 # The workload runs on the netlist three times: once to find its load and
 # idle windows, then once for each window, recording the activity from the
 # window's start and ending the run at its close. Power is taken at the slow
-# corner from the layout with each window's activity.
+# corner from the layout with each window's activity, and broken down by
+# clock tree, register unit, hold buffers, logic and threshold flavour.
 POWER_DIR := $(CHECK_DIR)/power
+POWER_RUN ?= build/$(CHECK_STAGE)
+POWER_COMMIT := $(shell git describe --always --dirty --abbrev=7 2>/dev/null)
 WORKLOAD_SOURCES := -Itb $(CHECK_DIR)/cells.v $(SRAM_MODELS) $(CHECK_NETLIST) $(BENCH_FILES) \
   signoff/checks/activity_window.sv
 WORKLOAD_ARGS := +test=workload +seed=1
@@ -109,7 +112,9 @@ idle_power_ratio:
 	    $(WORKLOAD_ARGS) +activity_to_ns=$$2 > $(POWER_DIR)/$$window.log 2>&1; \
 	  test -s $(POWER_DIR)/$$window.saif || { echo "idle_power_ratio: FAIL no activity for $$window"; exit 1; }; \
 	  CHECK_CORNERS=slow ACTIVITY_SCOPE=arb_tb/dut ACTIVITY_FILE=$(POWER_DIR)/$$window.saif \
-	    POWER_JSON=$(POWER_DIR)/$$window.json $(LAYOUT_ENV) $(call pnr_script,signoff/checks/window_power.tcl) \
+	    POWER_JSON=$(POWER_DIR)/$$window.json POWER_CELLS=$(POWER_DIR)/$${window}_cells.json \
+	    POWER_GROUPS=$(POWER_DIR)/groups.tsv $(LAYOUT_ENV) $(call pnr_script,signoff/checks/window_power.tcl) \
 	    > $(POWER_DIR)/$${window}_power.log 2>&1 || { tail -5 $(POWER_DIR)/$${window}_power.log; exit 1; }; \
 	done
+	@python3 signoff/checks/idle_power_ratio.py breakdown $(POWER_DIR) "$(POWER_RUN)" "$(POWER_COMMIT)"
 	@python3 signoff/checks/idle_power_ratio.py ratio $(POWER_DIR)

@@ -2,10 +2,16 @@
 import json
 import re
 import sys
+from collections import defaultdict
 
 LIMIT_PCT = 15.0
 LEAST_ANNOTATED_PCT = 95.0
 WINDOWS = {"load": ("load_start_ns", "load_end_ns"), "idle": ("idle_start_ns", "idle_end_ns")}
+DOMAINS = ["core", "lane0", "lane1", "lane2", "lane3", "mgmt", "scan"]
+LEVELS = ["above gates", "gates", "below gates"]
+FLAVOURS = {"R": "RVT", "L": "LVT", "SL": "SLVT"}
+# The groups' sum may differ from the report's total by rounding only.
+SUM_TOLERANCE_PCT = 0.5
 
 
 def fail(text):
@@ -74,13 +80,169 @@ def ratio(folder):
     print("idle_power_ratio: pass")
 
 
+# BREAKDOWN
+# A register's unit is its RTL instance path, with the four lanes taken
+# together and the reset synchronizers in one row.
+def register_unit(name):
+    parts = name.split(".")[:-1]
+    if not parts:
+        return "top level"
+    if re.match(r"g_lane_reset\[\d+\]$", parts[0]) or parts[0] in ("u_core_reset", "u_mgmt_reset"):
+        return "reset synchronizers"
+    if re.match(r"g_lane\[\d+\]$", parts[0]) and len(parts) > 1:
+        if parts[1] == "u_rx" and len(parts) > 2 and parts[2] == "u_fifo":
+            return "g_lane[*].u_rx.u_fifo"
+        return f"g_lane[*].{parts[1]}"
+    if parts[0] == "u_store" and len(parts) > 1:
+        return f"u_store.{parts[1]}"
+    return parts[0]
+
+
+def read_groups(path):
+    groups = {}
+    for number, line in enumerate(read(path).splitlines(), 1):
+        fields = line.split("\t")
+        if len(fields) != 5:
+            fail(f"{path}:{number}: unparsed line")
+        name, group, flavour, domain, level = fields
+        groups[name.replace("\\", "")] = (group, flavour, domain, level)
+    if not groups:
+        fail(f"{path} lists no cells")
+    return groups
+
+
+def group_rows(group, name):
+    if group.startswith("clock "):
+        return ["clock", group[len("clock "):]]
+    if group == "registers":
+        return ["registers", register_unit(name)]
+    return [group, group]
+
+
+def breakdown(folder):
+    groups = read_groups(f"{folder}/groups.tsv")
+    table = {}
+    for window_name in WINDOWS:
+        report = json.loads(read(f"{folder}/{window_name}.json"))
+        cells = json.loads(read(f"{folder}/{window_name}_cells.json"))
+        rows = defaultdict(lambda: {"cells": 0, "dynamic": 0.0, "leakage": 0.0, "free": 0})
+        leakage = defaultdict(lambda: {"cells": 0, "leakage": 0.0, "clock": 0.0})
+        seen = set()
+        for cell in cells:
+            name = cell["name"].replace("\\", "")
+            if name not in groups:
+                fail(f"{name} has no group in {folder}/groups.tsv")
+            seen.add(name)
+            group, flavour, domain, level = groups[name]
+            kind, row = group_rows(group, name)
+            entry = rows[(kind, row)]
+            entry["cells"] += 1
+            entry["dynamic"] += cell["internal"] + cell["switching"]
+            entry["leakage"] += cell["leakage"]
+            if kind == "registers" and level == "above":
+                entry["free"] += 1
+            if kind != "sram":
+                if flavour not in FLAVOURS:
+                    fail(f"{name}: unknown threshold flavour {flavour}")
+                leakage[flavour]["cells"] += 1
+                leakage[flavour]["leakage"] += cell["leakage"]
+                if kind == "clock":
+                    leakage[flavour]["clock"] += cell["leakage"]
+        missing = set(groups) - seen
+        if missing:
+            fail(f"{len(missing)} grouped cells have no power in {window_name}, such as {sorted(missing)[0]}")
+        cell_sum = sum(e["dynamic"] + e["leakage"] for (kind, _), e in rows.items() if kind != "sram")
+        reported = report["Total"]["total"] - report["Macro"]["total"] - report["Pad"]["total"]
+        if abs(cell_sum - reported) > SUM_TOLERANCE_PCT / 100 * reported:
+            fail(f"{window_name}: groups add up to {cell_sum * 1e3:.3f} mW against the report's {reported * 1e3:.3f} mW")
+        table[window_name] = {"rows": rows, "leakage": leakage, "cells": cell_sum, "reported": reported,
+                              "sram": report["Macro"]["total"],
+                              "sram_leakage": report["Macro"]["leakage"]}
+    return table
+
+
+def row_order(table):
+    keys = set(table["load"]["rows"]) | set(table["idle"]["rows"])
+    order = []
+    for domain in DOMAINS:
+        for level in LEVELS:
+            if ("clock", f"{domain} {level}") in keys:
+                order.append(("clock", f"{domain} {level}"))
+    units = [key for key in keys if key[0] == "registers"]
+    units.sort(key=lambda key: -table["idle"]["rows"][key]["dynamic"] - table["idle"]["rows"][key]["leakage"])
+    order += units
+    order += [key for key in (("hold buffers", "hold buffers"), ("logic", "logic")) if key in keys]
+    return order
+
+
+def row_label(key):
+    kind, row = key
+    if kind == "clock":
+        return f"clock tree, {row}"
+    if kind == "registers":
+        return f"registers, {row}"
+    return row
+
+
+def rst_table(header, rows):
+    widths = [max(len(str(cell)) for cell in column) for column in zip(header, *rows)]
+    rule = "  ".join("=" * width for width in widths)
+    line = lambda cells: "  ".join(str(cell).ljust(width) for cell, width in zip(cells, widths)).rstrip()
+    return "\n".join([rule, line(header), rule] + [line(row) for row in rows] + [rule])
+
+
+def breakdown_tables(table):
+    uw = lambda watts: f"{watts * 1e6:.1f}"
+    load, idle = table["load"], table["idle"]
+    rows = []
+    for key in row_order(table):
+        entry_load = load["rows"].get(key, {"cells": 0, "dynamic": 0.0, "leakage": 0.0, "free": 0})
+        entry_idle = idle["rows"].get(key, {"cells": 0, "dynamic": 0.0, "leakage": 0.0, "free": 0})
+        idle_total = entry_idle["dynamic"] + entry_idle["leakage"]
+        free = entry_idle["free"] if key[0] == "registers" else ""
+        rows.append([row_label(key), entry_idle["cells"], free,
+                     uw(entry_load["dynamic"] + entry_load["leakage"]), uw(entry_idle["dynamic"]),
+                     uw(entry_idle["leakage"]), uw(idle_total), f"{100 * idle_total / idle['cells']:.1f}"])
+    rows.append(["standard cells", sum(e["cells"] for k, e in idle["rows"].items() if k[0] != "sram"), "",
+                 uw(load["cells"]), uw(sum(e["dynamic"] for k, e in idle["rows"].items() if k[0] != "sram")),
+                 uw(sum(e["leakage"] for k, e in idle["rows"].items() if k[0] != "sram")), uw(idle["cells"]),
+                 "100.0"])
+    groups = rst_table(["Group", "Cells", "Free", "Load uW", "Idle dynamic uW", "Idle leakage uW", "Idle uW",
+                        "Idle share %"], rows)
+
+    flavour_rows = []
+    for flavour, label in FLAVOURS.items():
+        entry_load = load["leakage"].get(flavour, {"cells": 0, "leakage": 0.0, "clock": 0.0})
+        entry_idle = idle["leakage"].get(flavour, {"cells": 0, "leakage": 0.0, "clock": 0.0})
+        flavour_rows.append([label, entry_idle["cells"], uw(entry_load["leakage"]), uw(entry_idle["leakage"]),
+                             uw(entry_idle["clock"])])
+    flavours = rst_table(["Threshold", "Cells", "Load leakage uW", "Idle leakage uW", "Idle, clock networks uW"],
+                         flavour_rows)
+    return groups, flavours
+
+
+def print_breakdown(folder, run, commit):
+    table = breakdown(folder)
+    groups, flavours = breakdown_tables(table)
+    text = (f"Generated by signoff/checks/idle_power_ratio.py from the layout of {run} "
+            f"(commit {commit}), at the slow corner (SS).\n\n{groups}\n\n{flavours}\n")
+    with open(f"{folder}/breakdown.rst", "w") as handle:
+        handle.write(text)
+    print(text, end="")
+    ratio_pct = 100.0 * table["idle"]["cells"] / table["load"]["cells"]
+    print(f"idle_power_ratio: groups add up to {table['load']['cells'] * 1e3:.3f} mW under load and "
+          f"{table['idle']['cells'] * 1e3:.3f} mW idle ({ratio_pct:.2f}%)")
+
+
 def main():
     if len(sys.argv) == 4 and sys.argv[1] == "window" and sys.argv[2] in WINDOWS:
         window(sys.argv[2], sys.argv[3])
     elif len(sys.argv) == 3 and sys.argv[1] == "ratio":
         ratio(sys.argv[2])
+    elif len(sys.argv) == 5 and sys.argv[1] == "breakdown":
+        print_breakdown(*sys.argv[2:])
     else:
-        sys.exit("usage: idle_power_ratio.py window load|idle WORKLOAD_LOG | ratio FOLDER")
+        sys.exit("usage: idle_power_ratio.py window load|idle WORKLOAD_LOG | ratio FOLDER | breakdown FOLDER RUN COMMIT")
 
 
 if __name__ == "__main__":
