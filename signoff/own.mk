@@ -99,7 +99,9 @@ WORKLOAD_SOURCES := -Itb $(CHECK_DIR)/cells.v $(SRAM_MODELS) $(CHECK_NETLIST) $(
   signoff/checks/activity_window.sv
 WORKLOAD_ARGS := +test=workload +seed=1
 
-idle_power_ratio:
+.PHONY: idle_power_windows power-report
+
+idle_power_windows:
 	@$(make_cell_models)
 	@rm -rf $(POWER_DIR) && mkdir -p $(POWER_DIR)
 	@$(call simulate,$(WORKLOAD_SOURCES),arb_tb activity_window,1) $(WORKLOAD_ARGS) \
@@ -116,5 +118,14 @@ idle_power_ratio:
 	    POWER_GROUPS=$(POWER_DIR)/groups.tsv $(LAYOUT_ENV) $(call pnr_script,signoff/checks/window_power.tcl) \
 	    > $(POWER_DIR)/$${window}_power.log 2>&1 || { tail -5 $(POWER_DIR)/$${window}_power.log; exit 1; }; \
 	done
+
+idle_power_ratio: idle_power_windows
 	@python3 signoff/checks/idle_power_ratio.py breakdown $(POWER_DIR) "$(POWER_RUN)" "$(POWER_COMMIT)"
 	@python3 signoff/checks/idle_power_ratio.py ratio $(POWER_DIR)
+
+# IDLE AND LOAD POWER REPORT
+# The same windows written up as a record, with the SRAMs apart.
+POWER_REPORT ?= runs/idle_power_report.rst
+
+power-report: idle_power_windows
+	@python3 signoff/checks/power_report.py $(POWER_DIR) $(POWER_REPORT) "$(POWER_RUN)" "$(POWER_COMMIT)"

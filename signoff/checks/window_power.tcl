@@ -6,7 +6,7 @@ report_activity_annotation
 
 # POWER
 report_power -corner [lindex $corners 0]
-report_power -corner [lindex $corners 0] -format json > $::env(POWER_JSON)
+report_power -corner [lindex $corners 0] -digits 4 -format json > $::env(POWER_JSON)
 
 # POWER BY CELL
 # Every placed cell but fill, taps and decaps, with four digits so that
