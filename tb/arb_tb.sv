@@ -485,12 +485,12 @@ module arb_tb;
 
   // The values sampled at the previous edge stand for what the block saw when it last moved mgmt_ack.
   always @(posedge mgmt_clk) begin
-    if (core_rst_n !== 1'b1) begin
+    if (core_rst_n !== 1'b1 && scan_mode !== 1'b1) begin
       core_reset_mgmt_cycles++;
     end else begin
       core_reset_mgmt_cycles = 0;
     end
-    if (mgmt_rst_n !== 1'b1) begin
+    if (mgmt_rst_n !== 1'b1 && scan_mode !== 1'b1) begin
       mgmt_reset_cycles++;
       mgmt_settle = 2;
       mgmt_fresh  = 1;
