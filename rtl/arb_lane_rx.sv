@@ -30,40 +30,8 @@ module arb_lane_rx (
   // ignores capture_valid while its write side is in reset.
   always_ff @(posedge lane_clk) begin
     capture_valid <= lane_valid;
-  end
-
-  // Data and control load only on valid beats, so the forwarded clock stops at them through idles.
-  // Each data byte and the control byte has its own gate, which is placed beside its flops in the
-  // lane's band to keep within the capture branch's insertion budget.
-  for (genvar b = 0; b < 8; b++) begin : capture_byte
-    logic       clk_byte;
-    logic [7:0] data;
-
-    arb_clock_gate u_gate (
-      .clk        (lane_clk),
-      .enable     (lane_valid),
-      .test_enable(test_enable),
-      .clk_gated  (clk_byte)
-    );
-
-    always_ff @(posedge clk_byte) begin
-      data <= lane_data[8*b +: 8];
-    end
-
-    assign capture_data[8*b +: 8] = data;
-  end
-
-  logic clk_ctrl;
-
-  arb_clock_gate u_ctrl_gate (
-    .clk        (lane_clk),
-    .enable     (lane_valid),
-    .test_enable(test_enable),
-    .clk_gated  (clk_ctrl)
-  );
-
-  always_ff @(posedge clk_ctrl) begin
-    capture_ctrl <= lane_ctrl;
+    capture_data  <= lane_data;
+    capture_ctrl  <= lane_ctrl;
   end
 
   // FIFO
