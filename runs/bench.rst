@@ -125,3 +125,84 @@ control logic. Its survivors, with what we found:
   a cycle, one that shows only with ``scan_mode`` high, one that needs the
   free-block queue to run low while blocks remain in the map, and one at a
   heap list position that the cases never reach.
+
+Scan controls in the bench
+--------------------------
+
+``scan_en`` opens every clock gate through its test enable. The resets run's
+random start used to drive it at random with ``scan_mode`` low, which hid any
+register that cannot clear behind a closed gate, while sign-off holds
+``scan_en`` at 0 on the final netlist. It now moves only while ``scan_mode`` is
+high, and a bench assertion fails when ``scan_en`` is not 0 while
+``scan_mode`` is low (there is no scan shift test). With the old stimulus put
+back in a copy, the assertion fires (``scan_en is 1 while scan_mode is 0``,
+first at 1.35 ns). On the frozen RTL the resets run still passes, for seeds 1
+to 6 and 10 with zero, all-ones and random starts, so the
+``dec_valid not low during core reset`` failure of the final netlist does not
+show on the RTL.
+
+Mutant survivors and new cases
+------------------------------
+
+Both draws were run on a copy of the branch whose run list leaves out
+``single_channel``, on the frozen RTL::
+
+  signoff run signoff/amaryllis_arb.toml --only mutants -j 3 --out build/mut1b
+  signoff run signoff/amaryllis_arb.toml --only mutants -j 3 --seed 2 --out build/mut2b
+
+=====================  ==================  ==================  ==========
+Draw                   Overall (bar 26)    Control (bar 14)    Verdict
+=====================  ==================  ==================  ==========
+1, before (ddc0a00)    27 of 30            16 of 20            pass
+1, after               27 of 30            18 of 20            pass
+2, before (ddc0a00)    22 of 30            16 of 20            fail
+2, after               25 of 30            16 of 20            fail
+=====================  ==================  ==================  ==========
+
+The new cases are these:
+
+* The scoreboard fails a truncated packet that keeps more than 192 beats. A
+  lane reader whose beat count never reaches 192 (draw 1, ``packet_beats[6]``
+  stuck at 0) let the 193rd beat into the packet, and the old check only
+  compared with the beats the lane had taken. Caught in ``errors``.
+* The ``sustained`` run sends 120 back-to-back 2-beat packets on each lane
+  alone. The reader asks for the next header in the cycle its verdict returns,
+  which keeps up with one header every 4.35 core cycles. A reader that loses a
+  cycle there (draw 2, ``settled_by_verdict``) overflows its FIFO. Note that
+  the specification only promises full rate from four beats on, so this case
+  holds the design to what it reaches on one lane. It also catches the draw 1
+  survivor in ``body_room``.
+* The ``resets`` run ends with a scan capture case. The lane and scan clocks
+  copy ``core_clk``, ``scan_mode`` is high with ``scan_en`` low, the core and
+  lane reset pins are low, and six packets must cross each lane. A lane reset
+  synchronizer that ignores ``scan_mode`` (draw 2) keeps its lane in reset.
+  The case also catches draw 2's pointer synchronizer whose reset value was
+  stuck at 1.
+
+What still survives, and why:
+
+* No input at the ports can show them: draw 2's bit 7 of the early-block sum
+  (the sum never passes 88), its inverted FIFO entry clock (the entry takes the
+  same beat half a lane cycle early, before the pointer says it is there), and
+  draw 1's end pointer reset to 1 (only the first end arbitration after reset
+  changes, and a lane's end order does not reach the output).
+* Power only: draw 2's release reader clock held on (``reader_wake``), draw 1's
+  free-list clock held on and its reader clock held on during reset. A test on
+  the gated clocks would need the bench to look inside the block, which the
+  sign-off bench rules forbid, and the mutant netlist has no such names, so
+  these are listed rather than tested.
+* Not caught yet: draw 2's candidate line 2 of the release reader (at most two
+  line reservations a cycle). Probes of 1 to 9-beat packets behind a stalled
+  output left at one word a cycle either way, because the output never needs
+  more than two lines a cycle. Draw 2's heap pop hold (``list_after[0]``):
+  probes over 28 lengths of the first and second packet found no case where a
+  channel's second head was passed by more than the three heads the
+  specification allows, with or without the hold. Draw 1's lane 3 read-pointer
+  synchronizer held in reset, which needs the FIFO within three entries of
+  full at particular pointer values, and its one-beat header held across a
+  flush, which needs the flush to arrive between request and take.
+
+Draw 2 therefore stays under its bar (25 of 30). Not run: the draws on the RTL
+of the release and lane capture changes, and coverage with all eleven runs on
+that RTL. The probes ran in the simulator on sign-off's mutated netlists and
+are not committed.
