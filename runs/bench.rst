@@ -170,14 +170,14 @@ The new cases are these:
   which keeps up with one header every 4.35 core cycles. A reader that loses a
   cycle there (draw 2, ``settled_by_verdict``) overflows its FIFO. Note that
   the specification only promises full rate from four beats on, so this case
-  holds the design to what it reaches on one lane. It also catches the draw 1
-  survivor in ``body_room``.
+  holds the design to what it reaches on one lane.
 * The ``resets`` run ends with a scan capture case. The lane and scan clocks
   copy ``core_clk``, ``scan_mode`` is high with ``scan_en`` low, the core and
   lane reset pins are low, and six packets must cross each lane. A lane reset
   synchronizer that ignores ``scan_mode`` (draw 2) keeps its lane in reset.
   The case also catches draw 2's pointer synchronizer whose reset value was
-  stuck at 1.
+  stuck at 1, and draw 1's inverted ``body_room`` term in the lane reader,
+  because the lane runs at the core rate there and fills the line assembly.
 
 What still survives, and why:
 
@@ -186,11 +186,14 @@ What still survives, and why:
   same beat half a lane cycle early, before the pointer says it is there), and
   draw 1's end pointer reset to 1 (only the first end arbitration after reset
   changes, and a lane's end order does not reach the output).
-* Power only: draw 2's release reader clock held on (``reader_wake``), draw 1's
-  free-list clock held on and its reader clock held on during reset. A test on
-  the gated clocks would need the bench to look inside the block, which the
-  sign-off bench rules forbid, and the mutant netlist has no such names, so
-  these are listed rather than tested.
+* Power only: draw 2's release reader clock held on (``reader_wake``) and
+  draw 1's free-list clock held on. A test on the gated clocks would need the
+  bench to look inside the block, which the sign-off bench rules forbid, and
+  the mutant netlist has no such names, so these are listed rather than tested.
+* Draw 1's release reader clock no longer forced on during reset. The reader
+  then clears only if it is busy when reset comes. From the all-ones start of
+  the mutant runs it is busy, and after traffic it is idle and already clear,
+  so no case shows it yet.
 * Not caught yet: draw 2's candidate line 2 of the release reader (at most two
   line reservations a cycle). Probes of 1 to 9-beat packets behind a stalled
   output left at one word a cycle either way, because the output never needs
