@@ -188,6 +188,7 @@ cores) and gate simulation.
 One branch is not covered: a finish held in the chain state for a landing word
 after a run or a chain. It needs a run member or chained packet to end in the
 cycle in which the next word of an empty queue lands.
+
 Scan controls in the bench
 --------------------------
 
