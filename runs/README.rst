@@ -19,6 +19,9 @@ Run    What                          Stage        WNS       TNS     Hold       O
 8      Shift repair, grid, core      final        +63.7     0       +8.1       1,325     0     103,195 / 15,708
 9      LVT trees, threshold swap     final        +34.6     0       +8.5       1,362     0 rt  103,147 cells
 10     Frozen RTL, more clock gates  final        +45.1     0       +8.1       3,275     0     104,436 / 15,918
+11a    Restitch, shift D exception   global rt    +20.4     0       +14.6      743       n/a   not taken
+11b    11a, read muxes in fences     final        +45.6     0       +5.4       4         0 rt  95,250 / 15,150
+11c    11b, M6 derating 0.2          global rt    +5.5      0       +13.2      0         n/a   not kept
 =====  ============================  ===========  ========  ======  =========  ========  ====  =================
 
 Run 5's hold figure is the worst of func at the three corners; shift mode
@@ -28,7 +31,9 @@ corner, on extracted parasitics, and sign-off's except on run 9, whose
 figures are the flow's own report. Overflow is global
 routing's last report, which detailed routing then cleared; DRC is the
 router's own check (``rt``) or the kit deck's markers outside the classes
-that stock blocks break too.
+that stock blocks break too. Runs 11a and 11c stop at global routing, with
+the flow's own slack after threshold recovery; run 11b's slack is sign-off's
+``--only slack``.
 
 The RTL is frozen at commit 2f473c1 (run 10), with a core of 253.64 x
 181.17 um (45,952 um2) and a die of 255.80 x 183.33 um (46,895 um2) at
@@ -50,3 +55,6 @@ Records
   vias, the clock trees, idle power and the lane input balance.
 * ``signoff.rst``: excerpts of run 10's whole sign-off report, the own
   scripts' figures and the picture ``routed.png``.
+* ``hold_congestion.rst``: runs 11a to 11c, the fixed outline, hold buffers by
+  class, the restitched scan chains, the shift-mode exception on data pins and
+  the fence congestion.
