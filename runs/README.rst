@@ -19,6 +19,10 @@ Run    What                          Stage        WNS       TNS     Hold       O
 8      Shift repair, grid, core      final        +63.7     0       +8.1       1,325     0     103,195 / 15,708
 9      LVT trees, threshold swap     final        +34.6     0       +8.5       1,362     0 rt  103,147 cells
 10     Frozen RTL, more clock gates  final        +45.1     0       +8.1       3,275     0     104,436 / 15,918
+12a    Core gates at the root        final        +25.0     0       +2.2 flow  n/a       0 rt  102,933 cells
+12b    Root gates held, 349 ps core  final        +40.1     0       +7.7 flow  n/a       0 rt  106,984 cells
+12c    Recovery from 15 ps           final        +28.9     0       +2.7 flow  n/a       0 rt  104,397 cells
+12d    SLVT below gates first        final        n/a       n/a     n/a        n/a       0 rt  104,412 cells
 =====  ============================  ===========  ========  ======  =========  ========  ====  =================
 
 Run 5's hold figure is the worst of func at the three corners; shift mode
@@ -50,3 +54,5 @@ Records
   vias, the clock trees, idle power and the lane input balance.
 * ``signoff.rst``: excerpts of run 10's whole sign-off report, the own
   scripts' figures and the picture ``routed.png``.
+* ``idle_power.rst``: runs 12a to 12d, the idle power breakdown and the
+  fixes tried against it; ``idle_power_report.rst`` is generated from run 10.
