@@ -368,10 +368,12 @@ module arb_tb;
     dec_ready <= random_inputs ? 1'(random_below(2)) : (random_below(100) < ready_percent);
   end
 
-  // Scan mode holds every domain out of reset, whatever the reset pins say.
+  // Scan mode holds every domain out of reset, whatever the reset pins say. In the random start a
+  // netlist also shifts random bits into the output flops while scan_mode is high, so the output is
+  // not judged there until the resets release.
   always @(posedge core_clk) begin
-    if (core_rst_n !== 1'b1 && scan_mode !== 1'b1) begin
-      core_reset_cycles++;
+    if (core_rst_n !== 1'b1 && (scan_mode !== 1'b1 || random_inputs)) begin
+      core_reset_cycles = scan_mode === 1'b1 ? 0 : core_reset_cycles + 1;
       core_settle = 2;
       scoreboard.reset();
       held_valid = 0;
