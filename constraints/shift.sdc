@@ -18,9 +18,10 @@ set_case_analysis 0 [get_ports {core_clk lane0_clk lane1_clk lane2_clk lane3_clk
 # captured in this mode. The library keeps an unconditional hold arc on D
 # beside its arcs conditioned on SE, and that arc alone would pad the data
 # paths within and between domains for shift. Hold to these pins is therefore
-# not checked in this mode. The layout flow checks at routing that every SE pin
-# is held at 1 here.
-set_false_path -hold -to [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "lib_pin_name == D"]
+# not checked in this mode on paths that registers launch. Paths from the
+# ports keep their hold check, so every input stays timed at both edges. The
+# layout flow checks at routing that every SE pin is held at 1 here.
+set_false_path -hold -from [all_registers] -to [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "lib_pin_name == D"]
 
 # PORT DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
