@@ -1,0 +1,101 @@
+Closing runs
+============
+
+Runs 13 and 14 take the whole design from a clean clone of main through
+``make release-run THREADS=8``: synthesis, the layout to GDS, the whole
+sign-off run with ``--record``, every own check, the hand-off views read back
+and the lane report. Both carry the release prefetch and keep of the
+single-channel fix, the window tracker's bounded channel flags, the fixed
+outline, the chains restitched after the trees, the fenced FIFO read muxes,
+and the bench's scan controls.
+
+Run 13
+------
+
+Run 13 is commit 5889e45. It ran from 14:03 to 15:05 UTC, 62 minutes, and gave::
+
+  SIGNOFF FAIL amaryllis_arb (not signed off): 25 passed; failed: gatesim,
+  constrained; not applicable: lock, frozen, antenna, rebuilt, levels,
+  faults, record
+
+Bench, coverage and mutants pass for the first time on every run, with
+``single_channel`` and the new ``release`` run among them::
+
+  PASS  bench        21 of 21 items passed
+  PASS  coverage     98.448 % lines (1713 of 1740), 98.736 % branches (703 of 712)
+  PASS  mutants      27 of 30 caught (90 %), 18 of 20 in control logic
+
+The two failures were both ours:
+
+* ``gatesim``: the resets run failed on the final netlist from every start
+  (``27736 ERROR output: packet never sent: ch 16 ...``, 18 errors). Its
+  random start holds ``scan_mode`` high for 45 ns with random inputs. The
+  bench had stopped clearing its scoreboard while ``scan_mode`` was high,
+  and on the netlist the scan chains shift random words into the output
+  flops there, which the RTL and the synthesis netlist (both pass) do not
+  have. Commit 31726ff clears the scoreboard while the random start holds
+  ``scan_mode`` high; the reset checks still count while it is low.
+* ``constrained``: 338 lane, decoder and register input ports were timed
+  for setup in shift mode with their hold cut. The shift-mode hold exception
+  on scan flop data pins (run 11a) also caught the paths from the ports,
+  whose only endpoints are such pins. Commit 92ebe44 limits it to paths that
+  registers launch.
+
+The own checks passed except the idle power ratio (19.09%, below). The lane
+capture gates of the RTL (commit 5b3f042) were taken back before the run
+(commit 5889e45): the clock tree stage took their clock pins for capture
+flops and stopped with ODB-1200 in ``insert_buffer``, and the lane input
+balance expects ``lane_valid`` to reach a single flop. They return with a
+tree stage that builds a branch per gate.
+
+Figures
+-------
+
+Sign-off's figures except where an own check is named. Hold is the worst
+endpoint at the fast corner.
+
+==================================  ================  ================
+Figure                              Run 10            Run 13
+==================================  ================  ================
+Setup, func, SS                     +45.1 ps          +40.4 ps
+Hold, func, FF                      +9.5 ps           +10.5 ps
+Hold, shift, FF                     +8.1 ps           +10.5 ps
+Removal, shift, FF                  +40.2 ps          +34.6 ps
+Core insertion / skew (own)         335.8 / 39.9 ps   335.5 / 32.9 ps
+Lane insertion, SS (own)            113.5 to 114.2    116.1 to 116.9 ps
+Lane data spread, SS (own)          at most 42.3 ps   at most 17.2 ps
+Hold buffers (route stage)          14,830            6,508 (537 um2)
+Global-route overflow, last pass    3,275             25
+Router violations, final            0                 0
+IR drop VDD / VSS                   1.60 / 1.68%      1.56 / 1.71%
+Idle power ratio (own)              18.64%            19.09%
+SLVT share (own)                    0.85%             0.52%
+Starting utilization (own)          54.04%            54.39%
+Cells after synthesis (sign-off)    81,957            83,238
+Placed cells (sign-off)             94,553            97,567
+==================================  ================  ================
+
+Run 10's hold buffer count is the route-stage classification of its
+database (``hold_congestion.rst``). The lane insertion is 2 to 3 ps later
+than run 10's and stays inside the 120 ps budget. Starting utilization
+moved by 0.35 points with the release change, inside the one point that
+needs a record.
+
+What is open after run 13
+-------------------------
+
+* Idle power: 19.09% against 15% (1.493 mW idle, 7.818 mW under load). The
+  hold buffers that run 11 removed drew power under load only, so the ratio
+  rose. ``idle_power.rst`` gives the breakdown: the core trunk above the
+  unit gates is 41% of idle power.
+* Global routing ends with 25 overflows on M6 above the banks, so detailed
+  routing does not start from none. Run 11c's M6 derating cleared them at a
+  cost of 40 ps of setup and was not kept.
+* Equivalence without the don't-care on x: on run 13's placed netlist the
+  equivalence run without ``golden_x`` came back inconclusive (exit 2)
+  after 15 minutes, with 16 differing points in the writer's slot data and
+  the slot manager's ring counts. The slot manager still indexes its
+  48-entry arrays with 6-bit channels (ring count, ring head, chain tail,
+  head cache), so the argument stays.
+* Shift capture cycles (``scan_en`` at 0 with every domain on ``scan_clk``)
+  are not timed in any mode.

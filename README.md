@@ -18,40 +18,49 @@ is `doc/integration.rst`, and the design review table is
 
 ## Targets against results
 
-Figures come from the runs named; `runs/` has their records. Run 10 is the
-frozen RTL (commit 2f473c1) laid out with the flow of commit cdd3b75 and
-judged by one whole `make signoff`; its sign-off report excerpt is
-`runs/signoff.rst`.
+Figures come from the runs named; `runs/` has their records. Run 13 is
+commit 5889e45 taken from a clean clone through `make release-run`: the
+layout to GDS, one whole sign-off run with `--record`, every own check, the
+hand-off views read back and the lane report (`runs/closing.rst`).
 
 | Target (specification) | Limit | Measured | Source | Status |
 |---|---|---|---|---|
-| Core clock, slow corner, func | 850 MHz | setup +45.1 ps, hold +40.5 ps at SS; setup +303 ps at FF | run 10, sign-off slack | met |
-| Hold at the fast corner, func | 0 ps | +9.5 ps | run 10, sign-off slack | met |
-| Shift mode, hold and removal | 0 ps | hold +8.1 ps, removal +40.2 ps (both at FF) | run 10, sign-off slack | met |
-| Intake, four full lanes | 100 Gb/s at least | 100.0 Gb/s | bench run `workload`, run 10 | met |
-| Latency, header to first word | 14 core cycles at most | 9 | bench run `latency`, run 10 | met |
-| One channel on four full lanes | 0.92 words a cycle (specification's rates) | about 0.51 | bench run `single_channel` | open |
-| Lane insertion / skew / data spread | 120 / 25 / 60 ps | 113.5 to 114.2 / 2.9 / 42.3 ps at SS | run 10, lane clock table script | met |
-| Core insertion / skew | 350 / 80 ps | 335.8 / 39.9 ps at SS | run 10, core clock script | met |
-| Idle to load standard-cell power | 15% at most | 18.64% (1.590 of 8.530 mW) | run 10, idle power script | open |
-| SLVT share of cells | 25% at most | 0.85% | run 10, SLVT script | met |
-| Outline | 1.4:1 | 1.400:1, core 253.64 x 181.17 um, die 255.80 x 183.33 um | run 10, outline script | met |
-| Starting utilization | 54% | 54.04% with the scan flops | run 10, outline script | met |
-| Static IR drop per rail | 3% | 1.60% VDD, 1.68% VSS | run 10, sign-off ir | met |
-| Signal layers | M1 to M7, M8 and M9 power | as required | run 10, sign-off routing | met |
-| DRC, LVS | clean | LVS clean; no DRC marker outside the classes that stock blocks break, on 99 of 494 windows | run 10, sign-off lvs and drc | met |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 98.4% lines, 98.5% branches; 27 of 30 and 16 of 20 (first draw), on the ten runs without `single_channel` | copy of commit 9b049c0 without that run | open while `single_channel` fails |
-| Size | about 50,000 instances | 81,964 cells after synthesis, 94,553 placed instances | run 10 | missed, see `runs/first_synthesis.rst` |
-| Sign-off verdict | SIGNOFF PASS | not reached: bench, coverage, mutants and gate simulation open | run 10 | open |
+| Core clock, slow corner, func | 850 MHz | setup +40.4 ps, hold +39.2 ps at SS | run 13, sign-off slack | met |
+| Hold at the fast corner, func | 0 ps | +10.5 ps | run 13, sign-off slack | met |
+| Shift mode, hold and removal | 0 ps | hold +10.5 ps, removal +34.6 ps (both at FF) | run 13, sign-off slack | met |
+| Intake, four full lanes | 100 Gb/s at least | 100.0 Gb/s | run 13, bench run `workload` | met |
+| Latency, header to first word | 14 core cycles at most | 9 | run 13, bench | met |
+| One channel on four full lanes | 0.92 words a cycle | 0.920 | bench run `single_channel`, commit a5c9dba (`runs/bench.rst`) | met |
+| Lane insertion / skew / data spread | 120 / 25 / 60 ps | 116.1 to 116.9 / at most 3.4 / at most 17.2 ps at SS | run 13, lane clock table (`runs/lane_clocks.rst`) | met |
+| Core insertion / skew | 350 / 80 ps | 335.5 / 32.9 ps at SS | run 13, core clock script | met |
+| Idle to load standard-cell power | 15% at most | 19.09% (1.493 of 7.818 mW) | run 13, idle power script (`runs/idle_power.rst`) | open |
+| SLVT share of cells | 25% at most | 0.52% | run 13, SLVT script | met |
+| Outline | 1.4:1, die at most 46,900 um2 | 1.400:1, die 255.80 x 183.33 um (46,895 um2) | run 13, outline script and sign-off goals | met |
+| Starting utilization | 54% | 54.39% with the scan flops | run 13, floorplan | met |
+| Static IR drop per rail | 3% | 1.56% VDD, 1.71% VSS | run 13, sign-off ir | met |
+| Signal layers | M1 to M7, M8 and M9 power | as required | run 13, sign-off routing | met |
+| DRC, LVS | clean | LVS clean; no DRC marker outside the classes that stock blocks break, on 99 of 494 windows | run 13, sign-off lvs and drc | met |
+| Coverage | 90% of lines and branches | 98.45% lines, 98.74% branches, all runs | run 13, sign-off coverage | met |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 (first draw); second draw 25 of 30 on the frozen RTL | run 13; `runs/bench.rst` | first draw met, second open |
+| Size | about 50,000 instances | 83,238 cells after synthesis, 97,567 placed | run 13, sign-off size | missed, see `runs/first_synthesis.rst` |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: gatesim and constrained, both fixed since (commits 31726ff, 92ebe44) | run 13 | open |
 
 ## RTL freeze
 
-The RTL is frozen at commit 2f473c1. The outline at 54% starting
+The RTL was frozen at commit 2f473c1. The outline at 54% starting
 utilization with the scan flops is a core of 253.64 x 181.17 um (45,952 um2)
-in a die of 255.80 x 183.33 um (46,895 um2). From here on an RTL change
-names, in its commit, the report, review finding or failing test that asks
-for it. The first such change waits: the `single_channel` run fails on the
-frozen RTL (design review D2).
+in a die of 255.80 x 183.33 um (46,895 um2), which the floorplan now keeps
+as fixed rows. Each RTL change since names what asks for it:
+
+* the release prefetch and keep (commits 9801145, a5c9dba) for the bench run
+  `single_channel` (design review D2), with the review findings P1 to P5 in
+  `doc/design_review.rst`;
+* the window tracker's channel flags bounded to the channel count (commit
+  19c9568) for the equivalence argument on x;
+* the lane capture gates (commit 5b3f042) for the idle power ratio, taken
+  back in commit 5889e45 until the clock tree stage can build around them.
+
+Starting utilization moved from 54.04% to 54.39%.
 
 ## Building
 
@@ -77,33 +86,30 @@ committed files.
 
 ## Open items
 
-Each item is a row of `signoff/pending` with its figure.
+Each sign-off miss is a row of `signoff/pending` with its figure.
 
-* One channel fed in order from all four lanes at full rate leaves at about
-  0.51 output words a cycle, against the 0.92 that the specification's rates
-  need: each ring entry of the channel waits for its descriptor to be read
-  back and re-enters the heap. The bench run `single_channel` fails on it
-  (61 packets refused for space, 2,032 beyond the window). While it fails,
-  sign-off's coverage, mutants and gate simulation cannot be judged; on the
-  other ten runs coverage and the first mutant draw pass.
-* Gate simulation: the resets run fails on the final netlist during its
-  random start (3 to 45 ns), where `dec_valid` stays high with
-  `core_rst_n` low; it passes on the RTL and the synthesis netlist. The
-  cause is not found (`runs/signoff.rst`).
-* Idle power is 18.64% of load power against 15% on run 10. What remains is
-  mostly the core clock trunk down to the unit gates, the lane capture
-  branches that the forwarded clocks keep running, and leakage at the slow
-  corner. Synthesis cannot add register-level gates, because every register
-  is clocked through its domain's clock multiplexer.
-* The second mutant draw (`--seed 2`) caught 22 of 30 before the last bench
-  cases, under the 26 of the bar; its survivors are listed in
-  `runs/bench.rst`.
-* Equivalence takes an x of the RTL reference as don't-care: with 48
-  channels a 6-bit channel index can read past the end of the per-channel
-  arrays, and the tracker refuses such channels. This rests on that
-  argument, not on a proof.
+* Idle power is 19.09% of load power against 15% on run 13, after four
+  attempts (unit gates; LVT trees with threshold recovery; RTL gates on five
+  units; runs 12a to 12d on the core gates and the trunk). The core clock
+  trunk above the unit gates is 41% of idle power, the lane trees 14%, and
+  leakage about a quarter (`runs/idle_power.rst`). The lane capture gates
+  are written but wait for the clock tree stage.
+* The second mutant draw (`--seed 2`) caught 25 of 30 on the frozen RTL
+  with the new cases, under the 26 of the bar, and was not repeated on the
+  changed RTL; sign-off runs the first draw, which passes. Its survivors and
+  why each stands are in `runs/bench.rst`.
+* Equivalence still takes an x of the RTL reference as don't-care. The
+  tracker's flags are bounded, but the slot manager indexes its 48-entry
+  arrays with 6-bit channels, and a run without the don't-care was
+  inconclusive (`runs/closing.rst`).
+* Global routing ends with 25 overflows on M6 above the banks on run 13,
+  down from 3,275 on run 10, so detailed routing does not start from none.
+* The lane insertion is 116.1 to 116.9 ps on run 13 against 113.5 to 114.2
+  on run 10, inside the 120 ps budget.
+* A shift capture cycle (`scan_en` at 0, every domain on `scan_clk`) is not
+  timed in any mode, and shift hold to scan flop data pins is not checked on
+  register-launched paths (`constraints/shift.sdc`, with its reason).
+* The SRAM timing views are typical only and the SRAMs are empty in the GDS.
 * The size is far over the planned 50,000 instances with `CHANNELS` at 48.
-* Hold at the fast corner has little margin in both modes, and about 11,600
-  hold buffers pad the shift-mode paths between domains and from `scan_in`.
 * A single level has no flat timing across a hierarchy, so the project has no
   flat-timing script.
