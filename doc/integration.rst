@@ -5,9 +5,13 @@ AMARYLLIS-ARB integration notes
 ASAP7, with its supply pins on M9 and signal pins on M4 and M5 at its edges.
 These notes give what the chip needs to place, connect, clock and test it.
 The behaviour at the ports is in the Interface document and the design in the
-Specification. Unless a line says otherwise, every figure comes from run 10,
-the frozen RTL of commit 2f473c1 laid out with the flow of commit cdd3b75 and
-judged by one whole sign-off run (``runs/signoff.rst``).
+Specification. The sign-off figures and the open items come from run 14,
+release 1.0 (commit 92ebe44), built from a clean checkout and judged by one
+whole sign-off run (``runs/closing.rst``). The pin, clock and budget tables
+were measured on run 10 (the frozen RTL of commit 2f473c1, flow of commit
+cdd3b75), whose outline and pins run 14 keeps; the views of run 14 were
+read back against its own timing in ``runs/handoff.rst`` and
+``runs/lane_clocks.rst``.
 
 Views
 -----
@@ -264,36 +268,34 @@ of which 16.88 mW in the SRAMs.
 Sign-off
 --------
 
-Run 10 was judged by one whole sign-off run with timing at SS, TT and FF in
+Run 14 was judged by one whole sign-off run with timing at SS, TT and FF in
 both modes, on parasitics extracted afresh, and by the project's own checks.
+The verdict was ``SIGNOFF PASS amaryllis_arb: 27 passed``.
 
 ===============================  ==========================================
-Item                             Run 10
+Item                             Run 14
 ===============================  ==========================================
-setup, ``func``                  +45.1 ps at SS, +303 ps at FF
-hold, ``func``                   +40.5 ps at SS, +9.5 ps at FF
-hold and removal, ``shift``      +8.1 ps and +40.2 ps at FF
-static IR drop                   1.60% ``VDD``, 1.68% ``VSS`` (limit 3%)
+setup, ``func``                  +44.0 ps at SS, +311 ps at FF
+hold, ``func``                   +40.9 ps at SS, +9.7 ps at FF
+hold and removal, ``shift``      +9.7 ps and +34.9 ps at FF
+static IR drop                   1.56% ``VDD``, 1.71% ``VSS`` (limit 3%)
 LVS                              clean
 DRC                              no marker outside the classes that stock
                                  blocks break, on 99 of 494 windows
 routing                          M2 to M7 for signals, M8 and M9 power only
+gate simulation                  every bench run on the synthesis and the
+                                 final netlist
 ===============================  ==========================================
 
 Open items
 ----------
 
-* The sign-off verdict is not PASS. The bench run ``single_channel`` fails
-  on the RTL, so coverage, mutants and gate simulation cannot be judged, and
-  the resets run fails on the final netlist during its random start.
-* Idle power is 18.64% of load power, against 15%.
+* The block is not signed off: the idle power check gives 19.15% of load
+  power against 15% on run 14.
 * The SRAM timing views are typical only, so every SRAM path is an estimate,
   and the SRAMs have no layout in the GDS.
 * DRC ran on 99 of the die's 494 windows.
 * A capture cycle in scan is not timed.
-* The pin budgets above come from the flow's own timing. Sign-off's timing
-  of the same layout reads the decoder and register port slacks up to 40 ps
-  higher, for a reason not yet found (``runs/handoff.rst``).
-* Run 10's layout was built from commit cdd3b75. The views above were
-  written from it at a later commit and will be rewritten by the closing
-  run.
+* The pin budgets above come from the flow's own timing of run 10. Sign-off's
+  timing of that layout read the decoder and register port slacks up to
+  40 ps higher, for a reason not yet found.

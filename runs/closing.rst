@@ -48,47 +48,80 @@ flops and stopped with ODB-1200 in ``insert_buffer``, and the lane input
 balance expects ``lane_valid`` to reach a single flop. They return with a
 tree stage that builds a branch per gate.
 
+Run 14
+------
+
+Run 14 is commit 92ebe44, run 13's commit with the two fixes, again from a
+clean clone. It ran from 15:05 to 16:13 UTC, 68 minutes, and gave::
+
+  SIGNOFF PASS amaryllis_arb: 27 passed; not applicable: lock, frozen,
+  antenna, rebuilt, levels, faults, record
+
+``lock`` is not applicable in the clone, which has no lock folder beside
+it; in the working tree ``signoff lock`` passes. The gate simulation passes
+24 of 24 (every run on the synthesis and the final netlist, the resets run
+from all four starts), and ``constrained`` 19 of 19. Every own check passes
+except the idle power ratio::
+
+  scan_shift: pass, 16 chains
+  reset_unknowns: pass
+  lane_clock_table: pass
+  core_clock_tree: pass            FIGURE core_insertion_ps 337.0
+  floorplan_outline: pass          FIGURE start_utilization_pct 54.39
+  slvt_share: pass                 FIGURE slvt_share_pct 0.72
+  idle_power_ratio: FAIL idle power is 19.15% of the power under load, over 15%
+  handoff_compare: pass, 60 figures within 3.0 ps
+
+So ``make signoff`` and ``make release-run`` end with the failed target
+``signoff`` on the own check alone. The hand-off check and the lane report
+(``lane_clocks.rst``, regenerated with ``RUN=14``) pass.
+
 Figures
 -------
 
 Sign-off's figures except where an own check is named. Hold is the worst
 endpoint at the fast corner.
 
-==================================  ================  ================
-Figure                              Run 10            Run 13
-==================================  ================  ================
-Setup, func, SS                     +45.1 ps          +40.4 ps
-Hold, func, FF                      +9.5 ps           +10.5 ps
-Hold, shift, FF                     +8.1 ps           +10.5 ps
-Removal, shift, FF                  +40.2 ps          +34.6 ps
-Core insertion / skew (own)         335.8 / 39.9 ps   335.5 / 32.9 ps
-Lane insertion, SS (own)            113.5 to 114.2    116.1 to 116.9 ps
-Lane data spread, SS (own)          at most 42.3 ps   at most 17.2 ps
-Hold buffers (route stage)          14,830            6,508 (537 um2)
-Global-route overflow, last pass    3,275             25
-Router violations, final            0                 0
-IR drop VDD / VSS                   1.60 / 1.68%      1.56 / 1.71%
-Idle power ratio (own)              18.64%            19.09%
-SLVT share (own)                    0.85%             0.52%
-Starting utilization (own)          54.04%            54.39%
-Cells after synthesis (sign-off)    81,957            83,238
-Placed cells (sign-off)             94,553            97,567
-==================================  ================  ================
+==================================  ================  ================  ================
+Figure                              Run 10            Run 13            Run 14
+==================================  ================  ================  ================
+Verdict                             not PASS          FAIL (2 checks)   PASS
+Setup, func, SS                     +45.1 ps          +40.4 ps          +44.0 ps
+Hold, func, FF                      +9.5 ps           +10.5 ps          +9.7 ps
+Hold, shift, FF                     +8.1 ps           +10.5 ps          +9.7 ps
+Removal, shift, FF                  +40.2 ps          +34.6 ps          +34.9 ps
+Core insertion / skew (own)         335.8 / 39.9 ps   335.5 / 32.9 ps   337.0 / 32.6 ps
+Lane insertion, SS (own)            113.5 to 114.2    116.1 to 116.9    115.3 to 118.3
+Lane data spread, SS (own)          at most 42.3 ps   at most 17.2 ps   at most 51.6 ps
+Hold buffers (route stage)          14,830            6,508 (537 um2)   6,201 (498 um2)
+Global-route overflow, last pass    3,275             25                29
+Router violations, final            0                 0                 0
+IR drop VDD / VSS                   1.60 / 1.68%      1.56 / 1.71%      1.56 / 1.71%
+Idle power ratio (own)              18.64%            19.09%            19.15%
+SLVT share (own)                    0.85%             0.52%             0.72%
+Starting utilization (own)          54.04%            54.39%            54.39%
+Cells after synthesis (sign-off)    81,957            83,238            83,238
+Placed cells (sign-off)             94,553            97,567            96,815
+Coverage, lines / branches          not judged        98.45 / 98.74%    98.45 / 98.74%
+Mutants, first draw                 not judged        27/30, 18/20      27/30, 18/20
+==================================  ================  ================  ================
 
 Run 10's hold buffer count is the route-stage classification of its
-database (``hold_congestion.rst``). The lane insertion is 2 to 3 ps later
-than run 10's and stays inside the 120 ps budget. Starting utilization
+database (``hold_congestion.rst``). The lane insertion is up to 4 ps later
+than run 10's and lane 3's data spread is 51.6 ps on run 14, both inside
+their budgets of 120 and 60 ps. Starting utilization
 moved by 0.35 points with the release change, inside the one point that
 needs a record.
 
-What is open after run 13
+What is open after run 14
 -------------------------
 
-* Idle power: 19.09% against 15% (1.493 mW idle, 7.818 mW under load). The
-  hold buffers that run 11 removed drew power under load only, so the ratio
-  rose. ``idle_power.rst`` gives the breakdown: the core trunk above the
+* Idle power: 19.15% against 15% on run 14 (1.510 mW idle, 7.881 mW under
+  load). The hold buffers that run 11 removed drew power under load only, so
+  the ratio rose. ``idle_power.rst`` gives the breakdown: the core trunk above the
   unit gates is 41% of idle power.
-* Global routing ends with 25 overflows on M6 above the banks, so detailed
+* Global routing ends with 29 overflows (run 14; 25 on run 13) on M6 above
+  the banks, so detailed
   routing does not start from none. Run 11c's M6 derating cleared them at a
   cost of 40 ps of setup and was not kept.
 * Equivalence without the don't-care on x: on run 13's placed netlist the

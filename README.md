@@ -6,8 +6,10 @@ side (the A line, the B line, the retransmission feed and the snapshot feed),
 keeps the first copy of every message, puts each channel's packets back in
 sequence order with the replays filling the gaps, and hands one merged 128-bit
 stream to the message decoder on its east side. It is one flat block,
-`amaryllis_arb`, in ASAP7 at 850 MHz with seven SRAM macros, and it is **not
-signed off yet**: the open items are listed below and in `signoff/pending`.
+`amaryllis_arb`, in ASAP7 at 850 MHz with seven SRAM macros. Release 1.0
+(run 14) passes the sign-off command, but it is **not signed off**: the
+idle power check misses its limit, and the open items are listed below and
+in `signoff/pending`.
 
 ![routed layout](runs/routed.png)
 
@@ -18,32 +20,46 @@ is `doc/integration.rst`, and the design review table is
 
 ## Targets against results
 
-Figures come from the runs named; `runs/` has their records. Run 13 is
-commit 5889e45 taken from a clean clone through `make release-run`: the
-layout to GDS, one whole sign-off run with `--record`, every own check, the
-hand-off views read back and the lane report (`runs/closing.rst`).
+Figures come from the runs named; `runs/` has their records. Run 14 is the
+release run: commit 92ebe44 (tag `v1.0`) taken from a clean clone through
+`make release-run`, that is the layout to GDS, one whole sign-off run with
+`--record`, every own check, the hand-off views read back and the lane report
+(`runs/closing.rst`). It gave `SIGNOFF PASS amaryllis_arb: 27 passed` and
+every own check passed except the idle power ratio.
 
 | Target (specification) | Limit | Measured | Source | Status |
 |---|---|---|---|---|
-| Core clock, slow corner, func | 850 MHz | setup +40.4 ps, hold +39.2 ps at SS | run 13, sign-off slack | met |
-| Hold at the fast corner, func | 0 ps | +10.5 ps | run 13, sign-off slack | met |
-| Shift mode, hold and removal | 0 ps | hold +10.5 ps, removal +34.6 ps (both at FF) | run 13, sign-off slack | met |
-| Intake, four full lanes | 100 Gb/s at least | 100.0 Gb/s | run 13, bench run `workload` | met |
-| Latency, header to first word | 14 core cycles at most | 9 | run 13, bench | met |
-| One channel on four full lanes | 0.92 words a cycle | 0.920 | bench run `single_channel`, commit a5c9dba (`runs/bench.rst`) | met |
-| Lane insertion / skew / data spread | 120 / 25 / 60 ps | 116.1 to 116.9 / at most 3.4 / at most 17.2 ps at SS | run 13, lane clock table (`runs/lane_clocks.rst`) | met |
-| Core insertion / skew | 350 / 80 ps | 335.5 / 32.9 ps at SS | run 13, core clock script | met |
-| Idle to load standard-cell power | 15% at most | 19.09% (1.493 of 7.818 mW) | run 13, idle power script (`runs/idle_power.rst`) | open |
-| SLVT share of cells | 25% at most | 0.52% | run 13, SLVT script | met |
-| Outline | 1.4:1, die at most 46,900 um2 | 1.400:1, die 255.80 x 183.33 um (46,895 um2) | run 13, outline script and sign-off goals | met |
-| Starting utilization | 54% | 54.39% with the scan flops | run 13, floorplan | met |
-| Static IR drop per rail | 3% | 1.56% VDD, 1.71% VSS | run 13, sign-off ir | met |
-| Signal layers | M1 to M7, M8 and M9 power | as required | run 13, sign-off routing | met |
-| DRC, LVS | clean | LVS clean; no DRC marker outside the classes that stock blocks break, on 99 of 494 windows | run 13, sign-off lvs and drc | met |
-| Coverage | 90% of lines and branches | 98.45% lines, 98.74% branches, all runs | run 13, sign-off coverage | met |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 (first draw); second draw 25 of 30 on the frozen RTL | run 13; `runs/bench.rst` | first draw met, second open |
-| Size | about 50,000 instances | 83,238 cells after synthesis, 97,567 placed | run 13, sign-off size | missed, see `runs/first_synthesis.rst` |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: gatesim and constrained, both fixed since (commits 31726ff, 92ebe44) | run 13 | open |
+| Core clock, slow corner, func | 850 MHz | setup +44.0 ps, hold +40.9 ps at SS | run 14, sign-off slack | met |
+| Hold at the fast corner, func | 0 ps | +9.7 ps | run 14, sign-off slack | met |
+| Shift mode, hold and removal | 0 ps | hold +9.7 ps, removal +34.9 ps (both at FF) | run 14, sign-off slack | met |
+| Intake, four full lanes | 100 Gb/s at least | 100.0 Gb/s | run 14, bench run `workload` | met |
+| Latency, header to first word | 14 core cycles at most | 9 | run 14, bench | met |
+| One channel on four full lanes | 0.92 words a cycle | 0.920, bench run `single_channel` passes | run 14 (rate measured at commit a5c9dba, `runs/bench.rst`) | met |
+| Lane insertion / skew / data spread | 120 / 25 / 60 ps | 115.3 to 118.3 / at most 3.6 / at most 51.6 ps at SS | run 14, `runs/lane_clocks.rst` | met |
+| Core insertion / skew | 350 / 80 ps | 337.0 / 32.6 ps at SS | run 14, core clock script | met |
+| Idle to load standard-cell power | 15% at most | 19.15% (1.510 of 7.881 mW) | run 14, idle power script (`runs/idle_power_report.rst`) | open |
+| SLVT share of cells | 25% at most | 0.72% | run 14, SLVT script | met |
+| Outline | 1.4:1, die at most 46,900 um2 | 1.400:1, die 255.80 x 183.33 um (46,895 um2) | run 14, outline script and sign-off goals | met |
+| Starting utilization | 54% | 54.39% with the scan flops | run 14, outline script | met |
+| Static IR drop per rail | 3% | 1.56% VDD, 1.71% VSS | run 14, sign-off ir | met |
+| Signal layers | M1 to M7, M8 and M9 power | as required | run 14, sign-off routing | met |
+| DRC, LVS | clean | LVS clean; no DRC marker outside the classes that stock blocks break, on 99 of 494 windows | run 14, sign-off lvs and drc | met |
+| Coverage | 90% of lines and branches | 98.45% lines, 98.74% branches, all runs | run 14, sign-off coverage | met |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 (first draw); second draw 25 of 30 on the frozen RTL | run 14; `runs/bench.rst` | first draw met, second open |
+| Size | about 50,000 instances | 83,238 cells after synthesis, 96,815 placed | run 14, sign-off size | missed, see `runs/first_synthesis.rst` |
+| Sign-off verdict | SIGNOFF PASS and every own check | SIGNOFF PASS; own check `idle_power_ratio` fails | run 14 | open |
+
+## Release 1.0
+
+Release 1.0 is commit 92ebe44, tagged `v1.0`, with the results of run 14
+above. **The block is not signed off**: sign-off passes, but the project's
+own idle power check does not, and that item stays in `signoff/pending`
+with its best figure. The views are built by `make handoff` from a clean
+checkout (GDS, abstract LEF, Liberty models at SS and FF, netlist, SPEF at
+both corners, delivered `func` and `shift` constraints); `doc/integration.rst`
+gives what the chip needs, and `runs/handoff.rst` compares the views with
+the block's own timing (60 figures within 3 ps on run 14). The release run
+took 68 minutes on 8 threads.
 
 ## RTL freeze
 
@@ -88,7 +104,7 @@ committed files.
 
 Each sign-off miss is a row of `signoff/pending` with its figure.
 
-* Idle power is 19.09% of load power against 15% on run 13, after four
+* Idle power is 19.15% of load power against 15% on run 14, after four
   attempts (unit gates; LVT trees with threshold recovery; RTL gates on five
   units; runs 12a to 12d on the core gates and the trunk). The core clock
   trunk above the unit gates is 41% of idle power, the lane trees 14%, and
@@ -102,10 +118,11 @@ Each sign-off miss is a row of `signoff/pending` with its figure.
   tracker's flags are bounded, but the slot manager indexes its 48-entry
   arrays with 6-bit channels, and a run without the don't-care was
   inconclusive (`runs/closing.rst`).
-* Global routing ends with 25 overflows on M6 above the banks on run 13,
+* Global routing ends with 29 overflows on M6 above the banks on run 14,
   down from 3,275 on run 10, so detailed routing does not start from none.
-* The lane insertion is 116.1 to 116.9 ps on run 13 against 113.5 to 114.2
-  on run 10, inside the 120 ps budget.
+* The lane insertion is 115.3 to 118.3 ps on run 14 against 113.5 to 114.2
+  on run 10, and lane 3's data spread 51.6 ps against 42.3, inside the 120
+  and 60 ps budgets. Removal in shift mode fell from +40.2 to +34.9 ps.
 * A shift capture cycle (`scan_en` at 0, every domain on `scan_clk`) is not
   timed in any mode, and shift hold to scan flop data pins is not checked on
   register-launched paths (`constraints/shift.sdc`, with its reason).
