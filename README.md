@@ -126,9 +126,10 @@ Each sign-off miss is a row of `signoff/pending` with its figure.
 * A shift capture cycle (`scan_en` at 0, every domain on `scan_clk`) is not
   timed in any mode, and shift hold to scan flop data pins is not checked on
   register-launched paths (`constraints/shift.sdc`, with its reason).
-* One change to the release RTL came after the review of the prefetch and
-  keep (commit 35ed9f3: a finish waits one cycle for a word landing in an
-  empty prefetch queue). It is covered by the bench runs but was not
+* Two details of the release change came after its review: a finish waits
+  one cycle for a word landing in an empty prefetch queue (written in
+  commit 35ed9f3), and the keep terms and prefetch gate were reworked for
+  timing (commit a5c9dba). The bench runs pass on them, but they were not
   reviewed.
 * The SRAM timing views are typical only and the SRAMs are empty in the GDS.
 * The size is far over the planned 50,000 instances with `CHANNELS` at 48.
