@@ -704,6 +704,126 @@ gates, multiplexers and synchronizers stand behind their own wrappers
 uncertainty is 3% of each period and hold uncertainty 10 ps. Port budgets are in
 the Interface document.
 
+Core activity gate
+~~~~~~~~~~~~~~~~~~
+
+With the feeds idle every core unit gate is closed, but the core tree above
+those gates still runs at 850 MHz: in run 14 it was 123 cells and 626 uW of the
+1,510 uW idle power. The core clock therefore has one more gate, the activity
+gate ``u_core_gate`` (an ``arb_clock_gate``), right behind the core clock
+multiplexer. Everything of the core hangs below it except a small free branch.
+
+**Free branch.** These core flops see every edge, on ``core_clock`` from the
+multiplexer, because they are synchronizers or because they have no gate of their
+own and change in cycles in which no unit gate is open:
+
+* per lane, the read side of the FIFO: the write-pointer synchronizers (10
+  flops), the read pointer (10), the overflow toggle synchronizer and its edge
+  flop (3) and the read-side reset synchronizer (2);
+* the core reset synchronizer (2) and the register-request synchronizer (2);
+* the free list's space flags and free-block count (11), the output packer's slot
+  ring (head, count, landed, pending, 29) and the tracker's three stage valids;
+* the wake flops below.
+
+That is 147 flops of the frozen design and about 20 wake flops. Nothing else
+hangs on ``core_clock``: the window RAM gets its own gate (below).
+
+**Gated branch.** The activity gate's output drives the clock pins of every unit
+gate of the core (73) and the window RAM's new gate, and nothing else.
+
+**Enable.** A unit gate's enable cannot be ORed into the activity gate in the same
+cycle: the activity gate is clocked about 150 to 250 ps before the unit gates,
+and the latest unit enables (the buffer banks' RAM gates) have only 46 ps of
+slack at their own gates (run 14, slow corner). The enable is therefore built
+from flops, plus a few early terms:
+
+``core_active = |wake_q | !core_reset_n | (|lane_flush) | (dec_ready != dec_ready_q) | scan_en``
+
+* Each unit with gates (each lane reader, the register block, the store, the
+  tracker) has one wake flop on the free branch. It captures, at every edge,
+  the OR of the unit's own gate enables, and the OR over the unit's free flops of
+  "its next state differs from its state" (the changes that the flop takes at this
+  edge). A synchronizer counts only its last stage and a toggle synchronizer only
+  its level and edge flops, so no wake flop samples an asynchronous input.
+* ``!core_reset_n`` and each lane's ``fifo_flush`` (the read side held in reset)
+  are asserted asynchronously, between edges, and enter directly.
+* ``dec_ready`` is the one port that reaches a core gate enable directly (the
+  packer's output and skid gates). ``dec_ready_q`` samples it on the free branch,
+  and a change opens the gate in the same cycle.
+* ``scan_en`` is the gate's test enable, as at every other gate.
+
+**Why no register misses an edge.** Let ``E(t)`` be the OR of all unit gate
+enables before edge ``t``. A gated register gets edge ``t`` exactly when its unit
+gate's latched enable is 1, and that gate now passes the edge only if the activity
+gate does; so the block behaves as before if ``E(t) = 1`` implies
+``core_active = 1`` before edge ``t``. If ``E(t-1) = 1``, the wake flop of that
+unit holds 1 after edge ``t-1``. If ``E(t-1) = 0``, no gated register changed at
+edge ``t-1``, so ``E(t)`` can differ from ``E(t-1)`` only through a free flop that
+changed at edge ``t-1`` (its unit's wake flop holds 1), a port (``dec_ready``,
+compared with its sample), or an asynchronous reset (entered directly). The free
+flops see every edge as before. The function, cycle by cycle, is therefore that of
+the frozen design, and no wake-up cycle enters the latency: the first edge that
+any unit needs is passed. The activity gate is closed only in cycles in which no
+unit gate would have opened. It stays open one cycle longer than the last unit
+enable, which costs nothing in the idle window.
+
+Cases:
+
+* A first beat in the cycle the gate closes: the beat is written in the lane
+  clock, and the write pointer reaches the free synchronizer two or three core
+  edges later. The edge at which the last stage changes loads that lane reader's
+  wake flop, so the gate is open at the next edge, at which the reader first
+  sees ``fifo_valid`` through its enable. The latency is that of the frozen
+  design.
+* A recheck, timeout or release pending while the lanes are idle: these are
+  state of gated units, whose enables are then high at every edge they need, so
+  their wake flops keep the gate open. A pending packet is buffered, so the
+  block is not idle.
+* A register read during idle: the request synchronizer is free; its last stage
+  changes, the register block's wake flop opens the gate at the next edge, the
+  edge at which the access gate's enable first reads the request.
+* Resets: ``core_rst_n`` opens the gate as soon as it asserts and the gate stays
+  open through reset, since every gated unit's enable holds the reset. A lane
+  reset reaches the core as ``fifo_flush``, which enters directly. The
+  management reset stays in the management domain; its effect in the core is a
+  request withdrawal through the free synchronizer.
+* ``dec_ready`` low when the gate would close: the packer's output gate is then
+  closed as well; the rise of ``dec_ready`` opens both in the same cycle.
+* Scan: in shift, ``scan_en`` opens every gate, this one included, so every
+  chain shifts on every edge. In capture, the activity gate follows its
+  functional enable from the wake flops' scanned-in values; the unit gates
+  follow theirs. No test patterns are generated for the block (the faults check
+  is not applicable), so no capture pattern is constrained by this.
+
+The design keeps a simulation assertion at the gate: at every edge of
+``core_clock`` outside scan mode, the OR of the unit gate enables implies
+``core_active``.
+
+**Window RAM gate.** The window RAM's clock pin moves from ``core_clock`` to its
+own gate, enabled by the RAM's chip enable, as the other six macros are. It joins
+the tracker's gate enables, and so its wake flop.
+
+**Why a gate at the root.** The other way, moving the 73 unit gates up to the
+multiplexer and building each gated branch below its gate, would stop the same
+network, but it moves each unit enable as far forward as the activity gate's
+enable, without the wake flops to carry it, and the late enables above do not
+fit. It would also leave the free flops on a tree of their own, as here.
+
+**Tree.** The multiplexer and the activity gate stand at the core clock pin. The
+free branch is a small tree of its own, balanced to the registers of the gated
+branch within the skew limit; the delay that balances it runs in the idle window,
+so it is built of small LVT buffers. Every delay that balances a short gated
+branch goes below the activity gate. The trunk below the activity gate is LVT,
+and SLVT only where the core insertion needs it: it stops in the idle window, so
+only its leakage counts there.
+
+**Budget.** From run 14 (load 7,881 uW, idle 1,510 uW), idle power without the
+tree above the unit gates (626 uW) and without the switching at the unit gates'
+clock pins (27 uW) is 857 uW, which includes every free flop's own clock pin.
+At 15% of load (1,182 uW) the network that still runs in the idle window (free
+tree buffers and wires, the activity gate, the wake flops) may draw 325 uW, and at
+14% 246 uW. The design target is 120 uW, which gives about 12.4%.
+
 Resets
 ------
 
