@@ -475,3 +475,183 @@ run.
      - ``+test=stall`` (heads completed out of stamp order behind a stalled
        output), ``+test=release`` (the order check allows 16 packets selected
        ahead of the first word at the pins)
+
+Core activity gate
+------------------
+
+The subsection Core activity gate of the Specification (section Clocking) puts
+one more gate, ``u_core_gate``, behind the core clock multiplexer. It was
+reviewed before its RTL was written, against the rest of the Specification, the
+requirements and the frozen RTL, which does not contain it yet. We worked these
+cases by hand, cycle by cycle, with the frozen RTL's signals: a first beat in the
+cycle the gate closes, a recheck, timeout or release pending while the lanes are
+idle, a counter read during idle, each reset alone during idle and at wake,
+``dec_ready`` low when the gate would close, and scan shift and capture. We also
+counted the free flops and unit gates in the RTL and recomputed the budget from
+run 14. Nothing was simulated.
+
+The list of free flops matches the RTL exactly. There are 147: per lane 10
+write-pointer synchronizer flops, 10 read-pointer flops, 3 flops of the overflow
+toggle synchronizer and 2 of the read-side reset synchronizer, then 2 for the
+core reset, 2 for the register request, 11 in the free list, 29 in the packer
+(``pending_slot`` included) and the tracker's 3 stage valids. Every other core
+flop sits behind one of the 73 unit gates, and the window RAM is the one other
+load on the ungated clock. The cases below fail or are left open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - G1
+     - Core reset released at edge r, when ``u_core_reset`` stage 2 rises. The
+       wake rule names the lane readers, the register block, the store and the
+       tracker, but the two flops of ``u_core_reset`` are in the top and the 25
+       read-side flops of each lane are in ``arb_lane_fifo``, so no wake flop is
+       defined to see them. If the wake flops are cleared by ``core_reset_n``, as
+       every other core flop is, they hold 0 after edge r. The free list needs
+       edge r+1 (``unit_wake`` holds ``!store_ready``), and the gate passes it
+       only because every ``fifo_flush`` is still high while the lane write sides
+       wait for ``store_ready``. The argument in the subsection does not say
+       this, and no run can show the gap because the flush always covers it.
+       The reset synchronizers also clear asynchronously, so a change term over
+       them samples an asynchronous change, which the subsection rules out.
+     - moderate
+     - Wake flops take no clear, or are set by the core reset, so that they load
+       the reset terms at edge r. The read-side flops of a lane go to its
+       reader's wake flop and ``u_core_reset`` to the register block's. A reset
+       synchronizer counts only its release (stage 1 high, stage 2 low), which
+       is synchronous, and its assertion enters through the direct terms. The
+       checks written on ``clk`` in each unit stay on ``core_clock``, because
+       the tracker's ``$past`` properties count edges.
+     - New activity gate bench, case ``reset_release_lanes_open`` (core reset
+       with the lane write sides held out of reset, so ``fifo_flush`` is low at
+       edge r+1), with the gate assertion on. ``+test=resets`` with the
+       assertion.
+   * - G2
+     - ``dec_ready`` reaches only ``u_out_gate`` (``out_load && (skid_valid ||
+       push)``) and ``u_skid_gate`` (``!out_load && push``). Both are 0 unless
+       ``skid_valid``, ``carry_valid`` or ``count != 0`` holds, and each of those
+       held ``u_word_gate`` open at the edge before, so the store's wake flop is
+       already 1 whenever a change of ``dec_ready`` matters. With a word at the
+       pins ``out_word.valid`` keeps ``u_word_gate`` open at every edge, so the
+       gate never closes during a stall, unlike the case in the subsection. The
+       term itself adds a path from a port with 590 ps of input delay to the
+       earliest clocked cell of the core, 150 to 250 ps ahead of the packer's
+       gates, where run 14 has 83.6 ps of setup slack on ``dec_ready`` at SS.
+     - moderate
+     - Drop the term and ``dec_ready_q``. The case text should say that a
+       stalled word keeps the gate open.
+     - ``+test=stall`` and ``+test=release`` (``dec_ready`` dropping in
+       mid-packet and long stalls) with the gate assertion on. The port's setup
+       slack in sign-off timing.
+   * - G3
+     - The store's wake flop takes the OR of 43 gate enables, the four
+       ``bank_ce`` terms among them with 46 ps of slack at their gates, and 40
+       change terms (free list 11, packer 29), gathered from the banks to the
+       packer. That adds four to six gate levels and a wire across the store
+       behind the latest enables, while the wake flop's clock arrives only the
+       gate-to-leaf branch later than the bank RAM gates. The subsection gives
+       no slack for this path. It also speaks of about 20 wake flops, while its
+       rule gives seven and ``dec_ready_q``.
+     - moderate
+     - Place a wake flop beside each late gate group (each bank RAM gate, the
+       descriptor and link RAM gates, the packer) and OR after the flops. From a
+       wake flop at 337 ps insertion to the activity gate at the root there is
+       about 800 ps before setup and uncertainty. State the count and that
+       slack in the subsection.
+     - SS setup of the wake flops' data pins in the first synthesis and layout
+       with the gate.
+   * - G4
+     - The Specification keeps the core insertion within 350 ps. Run 14 has
+       337.0 ps with an SLVT trunk (32 BUFx12f). A gate in series at the root
+       adds at least one stage: run 12b, which held 57 gates at the root,
+       reached 349.4 ps from run 10's 335.8 ps and added about 2,400 hold
+       buffers. The subsection puts the gate there, makes the trunk below it LVT
+       and gives no insertion figure, with 13 ps of room left.
+     - moderate
+     - Budget the insertion in the subsection. The activity gate takes the
+       place of the first trunk buffer at a drive the wrapper must allow
+       (``arb_clock_gate`` is fixed at ICGx1), and SLVT stays on the path to the
+       latest register. Check it with a clock tree run on run 14's placement
+       before the RTL.
+     - ``core_clock_tree`` in sign-off (``core_insertion_ps``) on that run.
+   * - G5
+     - ``ram_ce`` is ``(start & ~forward_next) | write_now``, and
+       ``forward_next`` compares ``s2_request.channel`` with the grant-muxed
+       ``granted.channel``, so ``ram_ce`` ends the path from ``req_valid``
+       through the round-robin pick and the request mux. Today it is timed at
+       the macro's ``ce_in`` at the RAM clock pin. As the gate's enable it is
+       captured one branch earlier, and run 14 gives no slack for it. The
+       function holds: ``start`` opens ``u_gate_stage1``, and ``write_now``
+       needs ``s3_valid``, which follows the stage 3 enable ``s2_valid`` of the
+       edge before. The RAM model returns X after an idle edge, and behind a
+       gate it never sees one, so the bench loses that check.
+     - minor
+     - Open the RAM gate on ``(|req_valid & ~s1_valid) | write_now``, all from
+       flops, and keep ``ram_ce`` on ``ce_in``. A forwarded start then clocks
+       the macro with its chip enable low, and its data is not used. Give
+       ``arb_ram_window`` the ``test_enable`` port of the other RAM wrappers.
+     - SS setup of the RAM gate's enable. ``+test=sustained`` (one header every
+       two cycles on one channel, so forwarded starts occur).
+   * - G6
+     - The budget gives 1,509.6 - 625.9 - 26.8 = 856.9 uW, but the 625.9 uW of
+       the tree above the gates includes 9.8 uW of leakage, which stays because
+       the trunk below the activity gate still leaks in the idle window. The
+       base is 866.7 uW, the room is 315 uW at 15% and 237 uW at 14%, and the
+       120 uW target gives 12.5%. No estimate backs the 120 uW. The free branch
+       must reach the FIFOs at the west edge, the tracker and the packer at the
+       full core insertion, where the trunk drew 626 uW.
+     - minor
+     - Correct the figures and estimate the free branch from the clock tree run
+       of G4 before the RTL.
+     - ``make power-report`` on the first layout with the gate.
+   * - G7
+     - A feed is down through the overnight session with its ``lane_rst_n``
+       held low. That lane's ``fifo_flush`` stays high, and its reader's
+       ``control_active`` contains ``lane_flush``, so both ``core_active`` and
+       ``u_control_gate``'s enable are 1 at every edge. The activity gate never
+       closes, and idle power stays at run 14's figure.
+     - minor
+     - Qualify the flush with a free flop per lane that is set at the first edge
+       with ``fifo_flush`` high. ``core_active`` and the reader's
+       ``control_active`` then take the flush only until that edge, and the
+       assertion still enters directly.
+     - New activity gate bench, case ``lane_held_in_reset`` (one lane held in
+       reset through the idle window, counting edges of the gated branch).
+
+These cases showed no fault. A first beat in the closing cycle reaches the free
+write-pointer synchronizer, whose last stage loads the reader's wake flop, and
+``fifo_valid`` opens ``u_control_gate`` at the next passed edge. A pending
+recheck, timeout or release holds its unit's enable (``input_state``,
+``stage.valid``, ``refill_pending``, ``front_valid``) at every edge. A counter
+read opens ``u_access_gate`` at the edge after ``request_seen`` changes. A lane
+reset enters through ``fifo_flush``, and a management reset reaches the core only
+as a request withdrawal through the free synchronizer. Behind a closed activity
+gate a unit gate's latch is transparent, so it holds the enable present at the
+next passed edge. An asynchronous reset that asserts near an edge can shorten a
+pulse only at gates whose own enable changes with it, as in the frozen design.
+Scan shift opens every gate through ``scan_en``, and capture needs no pattern.
+
+Release details after the last review
+-------------------------------------
+
+We worked the two release details that followed the last review, the finish held
+for a landing word (``follow_wait``) and the keep terms and prefetch gate of
+commit a5c9dba, against the sections Release selection, Prefetch of the next ring
+entries and Order between channels. A held finish in ``SEQ_IDLE`` moves to
+``SEQ_CHAIN`` and finishes at the next edge, because ``load_allowed`` is 0 in the
+held cycle, so no selection can clear the queue, and the landed word makes
+``follow_count`` 1. A head that reaches the place stage in the held cycle is
+seen by the keep at the delayed finish. The direct finish has no hold term, but
+a cut needs an empty ring at its verdict, so no prefetch read of its channel can
+be in flight. The new ``load_allowed``, ``keep`` and ``pop`` equal the old terms
+in each state. The wider ``u_follow_gate`` enable covers every change of the
+prefetch registers, since a change of ``follow_channel`` needs ``pop`` (with
+``front_valid``) or ``resume_valid`` (with ``refill_landing`` or
+``end_event.valid``). With the rings empty it is 0, so it does not hold the
+activity gate open. No fault was found.
