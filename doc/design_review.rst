@@ -542,7 +542,7 @@ load on the ungated clock. The cases below fail or are left open.
        gate never closes during a stall, unlike the case in the subsection. The
        term itself adds a path from a port with 590 ps of input delay to the
        earliest clocked cell of the core, 150 to 250 ps ahead of the packer's
-       gates, where run 14 has 83.6 ps of setup slack on ``dec_ready`` at SS.
+       gates, where run 14 has 92.1 ps of setup slack on ``dec_ready`` at SS.
      - moderate
      - Drop the term and ``dec_ready_q``. The case text should say that a
        stalled word keeps the gate open.
@@ -568,7 +568,7 @@ load on the ungated clock. The cases below fail or are left open.
        with the gate.
    * - G4
      - The Specification keeps the core insertion within 350 ps. Run 14 has
-       337.0 ps with an SLVT trunk (32 BUFx12f). A gate in series at the root
+       337.0 ps, with SLVT buffers on the trunk. A gate in series at the root
        adds at least one stage: run 12b, which held 57 gates at the root,
        reached 349.4 ps from run 10's 335.8 ps and added about 2,400 hold
        buffers. The subsection puts the gate there, makes the trunk below it LVT
