@@ -133,6 +133,39 @@ module amaryllis_arb import arb_pkg::*; (
     );
   end
 
+  // CORE ACTIVITY GATE
+  // Every core unit runs below this gate. Its enable is the OR of each unit's
+  // wake, which holds that unit's gate enables of the edge before, any change
+  // of its free flops at that edge and the free flops that reach its enables
+  // directly. The synchronizers, the FIFO read sides and the wake flops stay
+  // on core_clock.
+  logic             core_clock_gated;
+  logic             core_active;
+  logic [LANES-1:0] reader_wake;
+  logic [LANES-1:0] reader_clock_request;
+  logic             tracker_wake;
+  logic             tracker_clock_request;
+  logic             store_wake;
+  logic             store_clock_request;
+  logic             registers_wake;
+  logic             registers_clock_request;
+
+  assign core_active = !core_reset_n || |reader_wake || tracker_wake || store_wake || registers_wake;
+
+  arb_clock_gate u_core_gate (
+    .clk        (core_clock),
+    .enable     (core_active),
+    .test_enable(scan_en),
+    .clk_gated  (core_clock_gated)
+  );
+
+  always_ff @(posedge core_clock) begin
+    if (!scan_mode) begin
+      assert (!(|reader_clock_request || tracker_clock_request || store_clock_request || registers_clock_request)
+              || core_active) else $error("a unit gate opens behind a closed activity gate");
+    end
+  end
+
   // CONFIGURATION AND EVENTS
   logic [19:0]            timeout_cycles;
   logic [LANES-1:0]       frames_lost_valid;
@@ -184,7 +217,8 @@ module amaryllis_arb import arb_pkg::*; (
     );
 
     arb_lane_reader #(.LANE(2'(lane))) u_reader (
-      .clk              (core_clock),
+      .clk              (core_clock_gated),
+      .clk_free         (core_clock),
       .rst_n            (core_reset_n),
       .lane_flush       (fifo_flush),
       .store_ready      (store_ready),
@@ -207,13 +241,16 @@ module amaryllis_arb import arb_pkg::*; (
       .frames_lost_valid(frames_lost_valid[lane]),
       .abort_event      (abort_event[lane]),
       .orphan_event     (orphan_event[lane]),
+      .clock_request    (reader_clock_request[lane]),
+      .wake             (reader_wake[lane]),
       .test_enable      (scan_en)
     );
   end
 
   // WINDOW TRACKER
   arb_window_tracker u_tracker (
-    .clk             (core_clock),
+    .clk             (core_clock_gated),
+    .clk_free        (core_clock),
     .rst_n           (core_reset_n),
     .req_valid       (tracker_req_valid),
     .req             (tracker_req),
@@ -223,6 +260,8 @@ module amaryllis_arb import arb_pkg::*; (
     .inorder_space_ok(inorder_space_ok),
     .early_space_ok  (early_space_ok),
     .ring_full       (ring_full),
+    .clock_request   (tracker_clock_request),
+    .wake            (tracker_wake),
     .test_enable     (scan_en)
   );
 
@@ -235,7 +274,8 @@ module amaryllis_arb import arb_pkg::*; (
   logic [8:0]       free_blocks;
 
   arb_store u_store (
-    .clk             (core_clock),
+    .clk             (core_clock_gated),
+    .clk_free        (core_clock),
     .rst_n           (core_reset_n),
     .store_ready     (store_ready),
     .verdict_valid   (verdict_valid),
@@ -263,6 +303,8 @@ module amaryllis_arb import arb_pkg::*; (
     .loss_seq        (loss_seq),
     .loss_count      (loss_count),
     .free_blocks     (free_blocks),
+    .clock_request   (store_clock_request),
+    .wake            (store_wake),
     .test_enable     (scan_en)
   );
 
@@ -292,7 +334,8 @@ module amaryllis_arb import arb_pkg::*; (
   );
 
   arb_registers u_registers (
-    .clk              (core_clock),
+    .clk              (core_clock_gated),
+    .clk_free         (core_clock),
     .rst_n            (core_reset_n),
     .store_ready      (store_ready),
     .test_enable      (scan_en),
@@ -318,7 +361,9 @@ module amaryllis_arb import arb_pkg::*; (
     .frames_lost      (frames_lost),
     .overflow_event   (overflow_event),
     .abort_event      (abort_event),
-    .orphan_event     (orphan_event)
+    .orphan_event     (orphan_event),
+    .clock_request    (registers_clock_request),
+    .wake             (registers_wake)
   );
 
 endmodule

@@ -1,8 +1,11 @@
 // Lane lines into the four buffer banks, and the end of each packet.
 module arb_buffer_writer import arb_pkg::*; import arb_store_pkg::*; (
   input  logic                          clk,
+  input  logic                          clk_free,
   input  logic                          rst_n,
   input  logic                          test_enable,
+  output logic                          clock_request,
+  output logic                          wake,
 
   // lane readers
   input  logic [LANES-1:0]              line_valid,
@@ -499,8 +502,22 @@ module arb_buffer_writer import arb_pkg::*; import arb_store_pkg::*; (
 
   assign unit_wake = !rst_n || |lane_busy || accepted.valid || |bank_writing || loss_valid;
 
+  // CORE ACTIVITY
+  // Each bank's RAM enable is late, so each bank has a wake flop of its own.
+  logic             wake_unit;
+  logic [BANKS-1:0] wake_bank;
+
+  assign clock_request = unit_wake || |capture || |bank_grant || |bank_ce;
+
+  always_ff @(posedge clk_free) begin
+    wake_unit <= unit_wake || |capture;
+    wake_bank <= bank_grant | bank_ce;
+  end
+
+  assign wake = wake_unit || |wake_bank;
+
   // CHECKS
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_free) begin
     if (rst_n) begin
       for (int lane = 0; lane < LANES; lane++) begin
         assert (!granted[lane] || current[lane].lines < LINE_W'(MAX_LINES)) else $error("packet longer than the buffer allows");

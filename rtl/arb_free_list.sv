@@ -1,8 +1,11 @@
 // Free blocks, block reservations and the port of the free-list RAM.
 module arb_free_list import arb_pkg::*; import arb_store_pkg::*; (
   input  logic                       clk,
+  input  logic                       clk_free,
   input  logic                       rst_n,
   input  logic                       test_enable,
+  output logic                       clock_request,
+  output logic                       wake,
   output logic                       store_ready,
 
   // head block of a packet at its verdict
@@ -204,16 +207,24 @@ module arb_free_list import arb_pkg::*; import arb_store_pkg::*; (
 
   // The space flags stay on the free clock, because the early table's room can change
   // while this unit is idle.
-  always_ff @(posedge clk) begin
+  logic                 inorder_space_next;
+  logic                 early_space_next;
+  logic [RESERVE_W-1:0] free_blocks_next;
+
+  assign inorder_space_next = unreserved_next >= (RESERVE_W + 1)'(RESERVE);
+  assign early_space_next   = unreserved_next >= (RESERVE_W + 1)'(RESERVE)
+                              && early_next + RESERVE <= RESERVE_W'(EARLY_BLOCKS) && early_room_next;
+  assign free_blocks_next   = RESERVE_W'(unreserved_next);
+
+  always_ff @(posedge clk_free) begin
     if (!rst_n) begin
       inorder_space_ok <= 1'b0;
       early_space_ok   <= 1'b0;
       free_blocks      <= '0;
     end else begin
-      inorder_space_ok <= unreserved_next >= (RESERVE_W + 1)'(RESERVE);
-      early_space_ok   <= unreserved_next >= (RESERVE_W + 1)'(RESERVE)
-                          && early_next + RESERVE <= RESERVE_W'(EARLY_BLOCKS) && early_room_next;
-      free_blocks      <= RESERVE_W'(unreserved_next);
+      inorder_space_ok <= inorder_space_next;
+      early_space_ok   <= early_space_next;
+      free_blocks      <= free_blocks_next;
     end
   end
 
@@ -306,7 +317,21 @@ module arb_free_list import arb_pkg::*; import arb_store_pkg::*; (
                      || reader_read || fetch_read || read_owner != '0;
 
   // CHECKS
-  always_ff @(posedge clk) begin
+  // CORE ACTIVITY
+  // The space flags are free flops read by other units' gate enables, so a
+  // change of one wakes the core at the edge after.
+  logic wake_seen;
+
+  assign clock_request = unit_wake || ram_ce;
+
+  always_ff @(posedge clk_free) begin
+    wake_seen <= clock_request || !rst_n || inorder_space_next != inorder_space_ok
+                 || early_space_next != early_space_ok || free_blocks_next != free_blocks;
+  end
+
+  assign wake = wake_seen;
+
+  always_ff @(posedge clk_free) begin
     if (rst_n) begin
       assert (!head_take || head_available) else $error("head block taken from an empty queue");
       assert (!alloc_take || alloc_available) else $error("block taken from an empty queue");

@@ -1,6 +1,7 @@
 // Lane reader: turns one lane's beats into header requests and the lines of kept packets.
 module arb_lane_reader import arb_pkg::*; #(parameter logic [1:0] LANE = 2'd0) (
   input  logic         clk,
+  input  logic         clk_free,            // ahead of the core activity gate
   input  logic         rst_n,
   input  logic         lane_flush,          // core side of the lane FIFO is in reset
   input  logic         store_ready,
@@ -31,6 +32,10 @@ module arb_lane_reader import arb_pkg::*; #(parameter logic [1:0] LANE = 2'd0) (
   output logic         frames_lost_valid,
   output logic         abort_event,
   output logic         orphan_event,
+
+  // CORE ACTIVITY
+  output logic         clock_request,       // some gate of this unit opens at the coming edge
+  output logic         wake,                // for the core activity gate
   input  logic         test_enable
 );
 
@@ -567,7 +572,21 @@ module arb_lane_reader import arb_pkg::*; #(parameter logic [1:0] LANE = 2'd0) (
   end
 
   // CHECKS
-  always_ff @(posedge clk) begin
+  // CORE ACTIVITY
+  // The FIFO's read side runs on the free clock, and its valid and flush reach
+  // the control gate directly, so they wake the core in the same cycle.
+  logic wake_seen;
+
+  assign clock_request = fifo_read || request_header || load_low || load_high || asm_move ||
+                         !rst_n || control_active;
+
+  always_ff @(posedge clk_free) begin
+    wake_seen <= clock_request;
+  end
+
+  assign wake = wake_seen || fifo_valid || lane_flush;
+
+  always_ff @(posedge clk_free) begin
     if (rst_n) begin
       assert (!(verdict_ours && !verdict_header && !verdict_unmark && verdict.kind <= V_PASSED));
     end

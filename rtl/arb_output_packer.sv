@@ -1,8 +1,11 @@
 // Lines into two 64-bit output segments, registered, with a skid buffer on dec_ready.
 module arb_output_packer import arb_pkg::*; import arb_store_pkg::*; (
   input  logic                        clk,
+  input  logic                        clk_free,
   input  logic                        rst_n,
   input  logic                        test_enable,
+  output logic                        clock_request,
+  output logic                        wake,
 
   // line slots taken in order by the reader, filled by reads in any order
   input  logic [2:0]                  reserve_count,
@@ -102,24 +105,35 @@ module arb_output_packer import arb_pkg::*; import arb_store_pkg::*; (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The slot ring runs on the free clock, ahead of the activity gate.
+  logic [$bits(head)-1:0]   head_next;
+  logic [$bits(count)-1:0]  count_next;
+  logic [$bits(landed)-1:0] landed_next;
+
+  always_comb begin
+    head_next   = slot_at(head, 3'(taken));
+    count_next  = count + reserve_count - 3'(taken);
+    landed_next = (landed & ~fill_meta) | fill_read | fill_now;
+    for (int k = 0; k < SLOTS; k++) begin
+      if (32'(taken) > 0 && slot_at(head, 3'd0) == 3'(k)) begin
+        landed_next[k] = 1'b0;
+      end
+      if (32'(taken) > 1 && slot_at(head, 3'd1) == 3'(k)) begin
+        landed_next[k] = 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_free) begin
     if (!rst_n) begin
       head    <= '0;
       count   <= '0;
       landed  <= '0;
       pending <= '0;
     end else begin
-      head   <= slot_at(head, 3'(taken));
-      count  <= count + reserve_count - 3'(taken);
-      landed <= (landed & ~fill_meta) | fill_read | fill_now;
-      for (int k = 0; k < SLOTS; k++) begin
-        if (32'(taken) > 0 && slot_at(head, 3'd0) == 3'(k)) begin
-          landed[k] <= 1'b0;
-        end
-        if (32'(taken) > 1 && slot_at(head, 3'd1) == 3'(k)) begin
-          landed[k] <= 1'b0;
-        end
-      end
+      head         <= head_next;
+      count        <= count_next;
+      landed       <= landed_next;
       pending      <= read_enable;
       pending_slot <= read_slot;
     end
@@ -392,8 +406,24 @@ module arb_output_packer import arb_pkg::*; import arb_store_pkg::*; (
     end
   end
 
+  // CORE ACTIVITY
+  // The slot ring's flops are read by the gate enables, so a change of one
+  // wakes the core at the edge after.
+  logic wake_seen;
+
+  assign clock_request = |fill_meta || |fill_read || |fill_now || !rst_n || count != '0 || carry_valid
+                         || out_word.valid || skid_valid || delivered != '0 || packet_out
+                         || (push && carry_next_valid) || (out_load && (skid_valid || push)) || skid_load;
+
+  always_ff @(posedge clk_free) begin
+    wake_seen <= clock_request || head_next != head || count_next != count || landed_next != landed
+                 || read_enable != pending || read_slot != pending_slot;
+  end
+
+  assign wake = wake_seen;
+
   // CHECKS
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_free) begin
     if (rst_n) begin
       assert (!(carry_valid && !carry.eop && line_valid[0] && line_meta[0].first)) else $error("packet starts inside another");
       assert (32'(reserve_count) <= 32'(space)) else $error("line slots overfilled");

@@ -1,6 +1,7 @@
 // Core side of the register port: configuration, status, counters and channel commands.
 module arb_registers import arb_pkg::*; (
-  input  logic                  clk,                // core clock after the scan mux
+  input  logic                  clk,                // core clock after the activity gate
+  input  logic                  clk_free,           // core clock ahead of the activity gate
   input  logic                  rst_n,              // synchronized core reset
   input  logic                  store_ready,
   input  logic                  test_enable,
@@ -31,7 +32,10 @@ module arb_registers import arb_pkg::*; (
   input  logic [LANES-1:0][2:0] frames_lost,
   input  logic [LANES-1:0]      overflow_event,
   input  logic [LANES-1:0]      abort_event,
-  input  logic [LANES-1:0]      orphan_event
+  input  logic [LANES-1:0]      orphan_event,
+
+  output logic                  clock_request,      // some gate of this unit opens at the coming edge
+  output logic                  wake                // for the core activity gate
 );
 
   // ADDRESS MAP
@@ -96,7 +100,7 @@ module arb_registers import arb_pkg::*; (
 
   // REQUEST FROM THE MANAGEMENT DOMAIN
   arb_sync u_request_sync (
-    .clk  (clk),
+    .clk  (clk_free),
     .rst_n(rst_n),
     .d    (access_req),
     .q    (request_seen)
@@ -418,8 +422,22 @@ module arb_registers import arb_pkg::*; (
     end
   end
 
+  // CORE ACTIVITY
+  // The request synchronizer and the lanes' overflow synchronizers are free
+  // flops whose outputs reach the gate enables directly, so they wake the
+  // core in the same cycle.
+  logic wake_seen;
+
+  assign clock_request = !rst_n || request_seen || state != IDLE || event_input || |bump;
+
+  always_ff @(posedge clk_free) begin
+    wake_seen <= clock_request;
+  end
+
+  assign wake = wake_seen || request_seen || |overflow_event;
+
   // CHECKS
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_free) begin
     if (rst_n) begin
       assert (!(verdict_valid && (verdict.kind == V_SKIPPED || verdict.kind == V_REFUSED || verdict.kind == V_READ)) ||
               state == WAIT_VERDICT);

@@ -1,8 +1,11 @@
 // Channels with a releasable head, kept in order of head arrival stamp.
 module arb_release_heap import arb_pkg::*; import arb_store_pkg::*; (
   input  logic                              clk,
+  input  logic                              clk_free,
   input  logic                              rst_n,
   input  logic                              test_enable,
+  output logic                              clock_request,
+  output logic                              wake,
 
   input  ready_t                            head_ready,
   input  ready_t                            head_ended,
@@ -52,9 +55,14 @@ module arb_release_heap import arb_pkg::*; import arb_store_pkg::*; (
 
   // The arrival queue and both stages stand still once the last arrival has been
   // placed. The stage data are read only behind their valid bits.
+  logic arrival_wake;
+
+  assign arrival_wake = !rst_n || head_ready.valid || head_ended.valid || arrival_count != '0 || compare_valid
+                        || place_valid;
+
   arb_clock_gate u_arrival_gate (
     .clk        (clk),
-    .enable     (!rst_n || head_ready.valid || head_ended.valid || arrival_count != '0 || compare_valid || place_valid),
+    .enable     (arrival_wake),
     .test_enable(test_enable),
     .clk_gated  (clk_arrival)
   );
@@ -226,8 +234,19 @@ module arb_release_heap import arb_pkg::*; import arb_store_pkg::*; (
     list_stamp   <= next_stamp;
   end
 
+  // CORE ACTIVITY
+  logic wake_seen;
+
+  assign clock_request = arrival_wake || list_change || compare_valid;
+
+  always_ff @(posedge clk_free) begin
+    wake_seen <= clock_request;
+  end
+
+  assign wake = wake_seen;
+
   // CHECKS
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_free) begin
     if (rst_n) begin
       assert (!pop || front_valid) else $error("pop of an empty heap");
       assert (!(place_valid && list_valid[CHANNELS-1] && !pop)) else $error("heap overflow");

@@ -1,8 +1,11 @@
 // Per-channel rings, chains and the early table that fix the release order.
 module arb_slot_manager import arb_pkg::*; import arb_store_pkg::*; (
   input  logic                                 clk,
+  input  logic                                 clk_free,
   input  logic                                 rst_n,
   input  logic                                 test_enable,
+  output logic                                 clock_request,
+  output logic                                 wake,
 
   // window tracker
   input  logic                                 verdict_valid,
@@ -482,11 +485,14 @@ module arb_slot_manager import arb_pkg::*; import arb_store_pkg::*; (
   // The gate opens on a wider condition taken from flops. The exact one passes through the
   // engine's keep decision and the port arbitration, too late for the gate's enable.
   logic clk_follow;
+  logic follow_wake;
+
+  assign follow_wake = !rst_n || prefetch_due || follow_landing || follow_count != '0 || front_valid
+                       || refill_landing || end_event.valid;
 
   arb_clock_gate u_follow_gate (
     .clk        (clk),
-    .enable     (!rst_n || prefetch_due || follow_landing || follow_count != '0 || front_valid
-                 || refill_landing || end_event.valid),
+    .enable     (follow_wake),
     .test_enable(test_enable),
     .clk_gated  (clk_follow)
   );
@@ -706,8 +712,23 @@ module arb_slot_manager import arb_pkg::*; import arb_store_pkg::*; (
   assign unit_wake = !rst_n || verdict_valid || stage.valid || advance_valid || advancing || |refill_pending
                      || refill_landing || capture_valid || run_remove || lookup_valid || |lookup_hit;
 
+  // CORE ACTIVITY
+  // The descriptor RAM's enable is late, so it has a wake flop of its own.
+  logic wake_unit;
+  logic wake_desc;
+
+  assign clock_request = unit_wake || early_insert || chain_link || follow_wake || cache_fill
+                         || desc_write || refill_read || prefetch_read;
+
+  always_ff @(posedge clk_free) begin
+    wake_unit <= unit_wake || early_insert || chain_link || follow_wake || cache_fill;
+    wake_desc <= desc_write || refill_read || prefetch_read;
+  end
+
+  assign wake = wake_unit || wake_desc;
+
   // CHECKS
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_free) begin
     if (rst_n) begin
       assert (!take_marker || ring_count[channel] <= COUNT_W'(RING_SLOTS - 2)) else $error("marker into a full ring");
       assert (!(advancing && ring_count[advancing_channel] == '0)) else $error("advance of an empty ring %0d", advancing_channel);

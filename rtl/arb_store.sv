@@ -1,6 +1,7 @@
 // Buffer and release side: accepted packets from the lanes to the decoder port.
 module arb_store import arb_pkg::*; import arb_store_pkg::*; (
-  input  logic                 clk,
+  input  logic                 clk,                // core clock after the activity gate
+  input  logic                 clk_free,           // core clock ahead of the activity gate
   input  logic                 rst_n,
   output logic                 store_ready,
 
@@ -37,8 +38,25 @@ module arb_store import arb_pkg::*; import arb_store_pkg::*; (
   output logic [15:0]          loss_count,
   output logic [8:0]           free_blocks,
 
+  // core activity
+  output logic                 clock_request,      // some gate of the store opens at the coming edge
+  output logic                 wake,
+
   input  logic                 test_enable
 );
+
+  // CORE ACTIVITY
+  logic clock_request_free_list;
+  logic clock_request_writer;
+  logic clock_request_slots;
+  logic clock_request_heap;
+  logic clock_request_packer;
+  logic wake_free_list;
+  logic wake_writer;
+  logic wake_slots;
+  logic wake_heap;
+  logic wake_packer;
+  logic wake_release;
 
   // FREE LIST
   logic [BLOCK_W-1:0]      head_block;
@@ -69,6 +87,9 @@ module arb_store import arb_pkg::*; import arb_store_pkg::*; (
 
   arb_free_list u_free_list (
     .clk              (clk),
+    .clk_free         (clk_free),
+    .clock_request    (clock_request_free_list),
+    .wake             (wake_free_list),
     .rst_n            (rst_n),
     .test_enable      (test_enable),
     .store_ready      (store_ready),
@@ -119,6 +140,9 @@ module arb_store import arb_pkg::*; import arb_store_pkg::*; (
 
   arb_buffer_writer u_writer (
     .clk            (clk),
+    .clk_free       (clk_free),
+    .clock_request  (clock_request_writer),
+    .wake           (wake_writer),
     .rst_n          (rst_n),
     .test_enable    (test_enable),
     .line_valid     (line_valid),
@@ -200,6 +224,9 @@ module arb_store import arb_pkg::*; import arb_store_pkg::*; (
 
   arb_slot_manager u_slots (
     .clk            (clk),
+    .clk_free       (clk_free),
+    .clock_request  (clock_request_slots),
+    .wake           (wake_slots),
     .rst_n          (rst_n),
     .test_enable    (test_enable),
     .verdict_valid  (verdict_valid),
@@ -258,6 +285,9 @@ module arb_store import arb_pkg::*; import arb_store_pkg::*; (
   // HEAP
   arb_release_heap u_heap (
     .clk          (clk),
+    .clk_free     (clk_free),
+    .clock_request(clock_request_heap),
+    .wake         (wake_heap),
     .rst_n        (rst_n),
     .test_enable  (test_enable),
     .head_ready   (head_ready),
@@ -403,6 +433,9 @@ module arb_store import arb_pkg::*; import arb_store_pkg::*; (
   // OUTPUT
   arb_output_packer u_packer (
     .clk        (clk),
+    .clk_free     (clk_free),
+    .clock_request(clock_request_packer),
+    .wake         (wake_packer),
     .rst_n      (rst_n),
     .test_enable(test_enable),
     .reserve_count(reserve_count),
@@ -427,8 +460,17 @@ module arb_store import arb_pkg::*; import arb_store_pkg::*; (
     .packet_out (packet_out)
   );
 
+  // CORE ACTIVITY
+  always_ff @(posedge clk_free) begin
+    wake_release <= engine_wake || reader_wake;
+  end
+
+  assign clock_request = engine_wake || reader_wake || clock_request_free_list || clock_request_writer
+                         || clock_request_slots || clock_request_heap || clock_request_packer;
+  assign wake          = wake_release || wake_free_list || wake_writer || wake_slots || wake_heap || wake_packer;
+
   // CHECKS
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_free) begin
     if (rst_n) begin
       assert (!(verdict_valid && (verdict.kind == V_INORDER || verdict.kind == V_EARLY) && !head_available))
         else $error("no free block for an accepted packet");

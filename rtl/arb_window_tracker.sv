@@ -1,6 +1,7 @@
 // Window tracker: judges every header against its channel's window and keeps the windows in one RAM.
 module arb_window_tracker import arb_pkg::*; (
-  input  logic                clk,
+  input  logic                clk,                // core clock after the activity gate
+  input  logic                clk_free,           // core clock ahead of the activity gate
   input  logic                rst_n,
   input  logic [LANES:0]      req_valid,          // requesters 0..3 are the lane readers, 4 is the register block
   input  tracker_req_t        req [LANES+1],
@@ -10,6 +11,8 @@ module arb_window_tracker import arb_pkg::*; (
   input  logic                inorder_space_ok,
   input  logic                early_space_ok,
   input  logic [CHANNELS-1:0] ring_full,
+  output logic                clock_request,      // some gate of this unit opens at the coming edge
+  output logic                wake,               // for the core activity gate
   input  logic                test_enable         // clock gate test enable
 );
 
@@ -165,17 +168,26 @@ module arb_window_tracker import arb_pkg::*; (
   assign ram_ce       = ram_read | write_now;
   assign ram_address  = write_now ? 6'(s3_channel) : granted.channel[5:0];
 
+  // The RAM's gate opens on any request that may start, which the grant and the
+  // forwarding compare behind it would make too late for the gate. A start that
+  // forwards then clocks the RAM with its chip enable low.
+  logic ram_clock_enable;
+
+  assign ram_clock_enable = (|req_valid && !s1_valid) || write_now;
+
   arb_ram_window u_ram (
-    .clk  (clk),
-    .ce   (ram_ce),
-    .we   (write_now),
-    .addr (ram_address),
-    .wdata(s3_word),
-    .rdata(ram_rdata)
+    .clk         (clk),
+    .test_enable (test_enable),
+    .clock_enable(ram_clock_enable),
+    .ce          (ram_ce),
+    .we          (write_now),
+    .addr        (ram_address),
+    .wdata       (s3_word),
+    .rdata       (ram_rdata)
   );
 
   // STAGE 1 REGISTERS
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_free) begin
     if (!rst_n) begin
       s1_valid <= 1'b0;
     end else begin
@@ -248,7 +260,7 @@ module arb_window_tracker import arb_pkg::*; (
   );
 
   // STAGE 2 REGISTERS
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_free) begin
     if (!rst_n) begin
       s2_valid <= 1'b0;
     end else begin
@@ -399,7 +411,7 @@ module arb_window_tracker import arb_pkg::*; (
   end
 
   // WRITE-BACK AND VERDICT REGISTERS
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_free) begin
     if (!rst_n) begin
       s3_valid <= 1'b0;
     end else begin
@@ -435,19 +447,33 @@ module arb_window_tracker import arb_pkg::*; (
 
   assign verdict_valid = s3_valid;
 
+  // CORE ACTIVITY
+  // The stage valids are free flops that open the next stage's gate, so a
+  // change of one also wakes the core at the edge after.
+  logic wake_seen;
+
+  assign clock_request = !rst_n || start || s1_valid || s2_valid || ram_clock_enable;
+
+  always_ff @(posedge clk_free) begin
+    wake_seen <= clock_request || start != s1_valid || s1_valid != s2_valid || s2_valid != s3_valid;
+  end
+
+  assign wake = wake_seen;
+
   // ASSERTIONS
   // RAM port and grants
-  assert property (@(posedge clk) disable iff (!rst_n) !(ram_read && write_now));
-  assert property (@(posedge clk) disable iff (!rst_n) (grant & ~req_valid) == '0);
-  assert property (@(posedge clk) disable iff (!rst_n) (grant & (grant - 1'b1)) == '0);
+  assert property (@(posedge clk_free) disable iff (!rst_n) !(ram_read && write_now));
+  assert property (@(posedge clk_free) disable iff (!rst_n) !ram_ce || ram_clock_enable);
+  assert property (@(posedge clk_free) disable iff (!rst_n) (grant & ~req_valid) == '0);
+  assert property (@(posedge clk_free) disable iff (!rst_n) (grant & (grant - 1'b1)) == '0);
 
   // one verdict per grant
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk_free) disable iff (!rst_n)
                    verdict_valid == ($past(start, 3) && $past(rst_n, 2) && $past(rst_n, 1)));
 
   // window words
-  assert property (@(posedge clk) disable iff (!rst_n) !s1_valid || stop_found);
-  assert property (@(posedge clk) disable iff (!rst_n) !(s2_valid && s2_synced) || !s2_word.bitmap[0]);
-  assert property (@(posedge clk) disable iff (!rst_n) !(s3_valid && s3_write) || !s3_word.bitmap[0]);
+  assert property (@(posedge clk_free) disable iff (!rst_n) !s1_valid || stop_found);
+  assert property (@(posedge clk_free) disable iff (!rst_n) !(s2_valid && s2_synced) || !s2_word.bitmap[0]);
+  assert property (@(posedge clk_free) disable iff (!rst_n) !(s3_valid && s3_write) || !s3_word.bitmap[0]);
 
 endmodule
