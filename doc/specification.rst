@@ -725,7 +725,7 @@ own and change in cycles in which no unit gate is open:
   ring (head, count, landed, pending, 29) and the tracker's three stage valids;
 * the wake flops below.
 
-That is 147 flops of the frozen design and about 20 wake flops. Nothing else
+That is 147 flops of the frozen design and the 16 wake flops. Nothing else
 hangs on ``core_clock``: the window RAM gets its own gate (below).
 
 **Gated branch.** The activity gate's output drives the clock pins of every unit
@@ -734,23 +734,50 @@ gate of the core (73) and the window RAM's new gate, and nothing else.
 **Enable.** A unit gate's enable cannot be ORed into the activity gate in the same
 cycle: the activity gate is clocked about 150 to 250 ps before the unit gates,
 and the latest unit enables (the buffer banks' RAM gates) have only 46 ps of
-slack at their own gates (run 14, slow corner). The enable is therefore built
-from flops, plus a few early terms:
+slack at their own gates (run 14, slow corner). Each unit therefore gives the
+activity gate a ``wake`` built from flops, plus the few free flops that reach
+its enables directly:
 
-``core_active = |wake_q | !core_reset_n | (|lane_flush) | (dec_ready != dec_ready_q) | scan_en``
+``core_active = !core_reset_n | wake (each lane reader, tracker, store, register block)``
 
-* Each unit with gates (each lane reader, the register block, the store, the
-  tracker) has one wake flop on the free branch. It captures, at every edge,
-  the OR of the unit's own gate enables, and the OR over the unit's free flops of
-  "its next state differs from its state" (the changes that the flop takes at this
-  edge). A synchronizer counts only its last stage and a toggle synchronizer only
-  its level and edge flops, so no wake flop samples an asynchronous input.
-* ``!core_reset_n`` and each lane's ``fifo_flush`` (the read side held in reset)
-  are asserted asynchronously, between edges, and enter directly.
-* ``dec_ready`` is the one port that reaches a core gate enable directly (the
-  packer's output and skid gates). ``dec_ready_q`` samples it on the free branch,
-  and a change opens the gate in the same cycle.
-* ``scan_en`` is the gate's test enable, as at every other gate.
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Unit
+     - Wake flops (free branch, no reset), loaded at every edge with
+     - Direct terms
+   * - lane reader
+     - its six gate enables
+     - ``fifo_valid``, ``lane_flush``
+   * - register block
+     - its three gate enables
+     - ``request_seen``, each lane's ``overflow_event``
+   * - tracker
+     - its three stage enables, the window RAM gate's enable, and any change of
+       a stage valid at this edge
+     -
+   * - store
+     - one flop for the engine and release reader gates, one for the free list
+       (its gates and any change of its space flags), one for the writer's input
+       and unit gates and one for each bank's two gates, one for the slot
+       manager's gates and one for its descriptor RAM, one for the heap, and one
+       for the packer (its gates and any change of its slot ring)
+     -
+
+That is 16 wake flops. A wake flop beside each late group keeps the path from
+the latest enables to a local flop, and from a wake flop at the leaves to the
+activity gate at the root there are about 800 ps. The change terms compare a
+free flop's next state with its state. No wake flop samples a synchronizer's
+first stage or an asynchronously cleared flop: a synchronizer's last stage
+reaches the enables as a direct term (``fifo_valid``, ``request_seen``, the
+overflow toggle), and the reset synchronizers' assertion enters as
+``!core_reset_n`` and ``lane_flush``. The wake flops have no reset, so at the
+edge at which the core leaves reset they load the reset terms of the enables and
+pass the edge after. ``dec_ready`` needs no term: the packer's output and skid
+gates can only open while ``u_word_gate`` was open at the edge before, so a word
+held at the pins keeps the activity gate open through a stall. ``scan_en`` is the
+gate's test enable, as at every other gate.
 
 **Why no register misses an edge.** Let ``E(t)`` be the OR of all unit gate
 enables before edge ``t``. A gated register gets edge ``t`` exactly when its unit
@@ -759,49 +786,22 @@ gate does; so the block behaves as before if ``E(t) = 1`` implies
 ``core_active = 1`` before edge ``t``. If ``E(t-1) = 1``, the wake flop of that
 unit holds 1 after edge ``t-1``. If ``E(t-1) = 0``, no gated register changed at
 edge ``t-1``, so ``E(t)`` can differ from ``E(t-1)`` only through a free flop that
-changed at edge ``t-1`` (its unit's wake flop holds 1), a port (``dec_ready``,
-compared with its sample), or an asynchronous reset (entered directly). The free
-flops see every edge as before. The function, cycle by cycle, is therefore that of
-the frozen design, and no wake-up cycle enters the latency: the first edge that
-any unit needs is passed. The activity gate is closed only in cycles in which no
-unit gate would have opened. It stays open one cycle longer than the last unit
-enable, which costs nothing in the idle window.
-
-Cases:
-
-* A first beat in the cycle the gate closes: the beat is written in the lane
-  clock, and the write pointer reaches the free synchronizer two or three core
-  edges later. The edge at which the last stage changes loads that lane reader's
-  wake flop, so the gate is open at the next edge, at which the reader first
-  sees ``fifo_valid`` through its enable. The latency is that of the frozen
-  design.
-* A recheck, timeout or release pending while the lanes are idle: these are
-  state of gated units, whose enables are then high at every edge they need, so
-  their wake flops keep the gate open. A pending packet is buffered, so the
-  block is not idle.
-* A register read during idle: the request synchronizer is free; its last stage
-  changes, the register block's wake flop opens the gate at the next edge, the
-  edge at which the access gate's enable first reads the request.
-* Resets: ``core_rst_n`` opens the gate as soon as it asserts and the gate stays
-  open through reset, since every gated unit's enable holds the reset. A lane
-  reset reaches the core as ``fifo_flush``, which enters directly. The
-  management reset stays in the management domain; its effect in the core is a
-  request withdrawal through the free synchronizer.
-* ``dec_ready`` low when the gate would close: the packer's output gate is then
-  closed as well; the rise of ``dec_ready`` opens both in the same cycle.
-* Scan: in shift, ``scan_en`` opens every gate, this one included, so every
-  chain shifts on every edge. In capture, the activity gate follows its
-  functional enable from the wake flops' scanned-in values; the unit gates
-  follow theirs. No test patterns are generated for the block (the faults check
-  is not applicable), so no capture pattern is constrained by this.
-
-The design keeps a simulation assertion at the gate: at every edge of
-``core_clock`` outside scan mode, the OR of the unit gate enables implies
-``core_active``.
+changed at edge ``t-1`` (a change term loaded its wake flop, or it is a direct
+term) or through an asynchronous reset (a direct term). The free flops see every
+edge as before. The function, cycle by cycle, is therefore that of the frozen
+design, and no wake-up cycle enters the latency: the first edge that any unit
+needs is passed. While a unit gate's latch sits behind a closed activity gate,
+its clock input is low and the latch follows the enable, exactly as it does in
+the low phase of a running clock. The activity gate stays open one cycle longer
+than the last unit enable, which costs nothing in the idle window.
 
 **Window RAM gate.** The window RAM's clock pin moves from ``core_clock`` to its
-own gate, enabled by the RAM's chip enable, as the other six macros are. It joins
-the tracker's gate enables, and so its wake flop.
+own gate, as the other six macros have. The chip enable passes the round-robin
+grant and the forwarding compare, too late for a gate, so the gate opens on any
+request that may start or a write-back (``|req_valid & !s1_valid | write_now``),
+all from flops, and the chip enable stays on the macro's pin. A start that
+forwards then clocks the macro with its chip enable low. The gate's enable
+joins the tracker's wake.
 
 **Why a gate at the root.** The other way, moving the 73 unit gates up to the
 multiplexer and building each gated branch below its gate, would stop the same
@@ -818,11 +818,21 @@ and SLVT only where the core insertion needs it: it stops in the idle window, so
 only its leakage counts there.
 
 **Budget.** From run 14 (load 7,881 uW, idle 1,510 uW), idle power without the
-tree above the unit gates (626 uW) and without the switching at the unit gates'
-clock pins (27 uW) is 857 uW, which includes every free flop's own clock pin.
-At 15% of load (1,182 uW) the network that still runs in the idle window (free
-tree buffers and wires, the activity gate, the wake flops) may draw 325 uW, and at
-14% 246 uW. The design target is 120 uW, which gives about 12.4%.
+switching of the tree above the unit gates (616 uW, its 9.8 uW of leakage stays)
+and of the unit gates' clock pins (27 uW) is 867 uW, which includes every free
+flop's own clock pin. At 15% of load (1,182 uW) the network that still runs in
+the idle window (free tree buffers and wires, the activity gate, the wake flops)
+may draw 315 uW, and at 14% 237 uW. The design target is 120 uW, which gives
+about 12.5%. The clock tree stage judges it first, with the idle power breakdown
+on estimated parasitics (``make idle_power_ratio CHECK_STAGE=cts``), which read
+19.88% on run 14's tree against 19.15% on its final layout.
+
+**Insertion.** The activity gate adds a stage in series with the trunk, and run
+14's latest register was at 337.0 ps of the 350 ps budget. The gate takes the
+place of the trunk's root buffer (the flow gives it the strongest clock gate of
+the library), and the trunk buffers below it that lie on the way to the latest
+registers may still turn SLVT. They stop in the idle window, so only their
+leakage counts there.
 
 Resets
 ------
