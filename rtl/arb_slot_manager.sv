@@ -117,6 +117,58 @@ module arb_slot_manager import arb_pkg::*; import arb_store_pkg::*; (
   logic [CHANNELS-1:0]              full_added;
   logic [CHANNELS-1:0]              ring_at_max;
 
+  // CHANNEL LOOKUPS
+  // A channel number has CH_W bits, so below 64 channels it can name an entry past the
+  // last channel. Such a lookup reads 0 and such a write is dropped, so no per-channel
+  // array is read or written out of range. Channels below CHANNELS are unchanged.
+  function automatic logic flag_of(input logic [CHANNELS-1:0] flags, input logic [CH_W-1:0] number);
+    flag_of = 1'b0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (number == CH_W'(c)) begin
+        flag_of = flags[c];
+      end
+    end
+  endfunction
+
+  function automatic logic [COUNT_W-1:0] count_of(input logic [CHANNELS-1:0][COUNT_W-1:0] counts,
+                                                  input logic [CH_W-1:0] number);
+    count_of = '0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (number == CH_W'(c)) begin
+        count_of = counts[c];
+      end
+    end
+  endfunction
+
+  function automatic logic [SLOT_W-1:0] slot_of(input logic [CHANNELS-1:0][SLOT_W-1:0] slots,
+                                                input logic [CH_W-1:0] number);
+    slot_of = '0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (number == CH_W'(c)) begin
+        slot_of = slots[c];
+      end
+    end
+  endfunction
+
+  function automatic logic [BLOCK_W-1:0] block_of(input logic [CHANNELS-1:0][BLOCK_W-1:0] blocks,
+                                                  input logic [CH_W-1:0] number);
+    block_of = '0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (number == CH_W'(c)) begin
+        block_of = blocks[c];
+      end
+    end
+  endfunction
+
+  function automatic ring_head_t entry_of(input ring_head_t entries [CHANNELS], input logic [CH_W-1:0] number);
+    entry_of = '0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (number == CH_W'(c)) begin
+        entry_of = entries[c];
+      end
+    end
+  endfunction
+
   // A packet leaves by cut-through only when nothing else is buffered or being written,
   // because it holds the output at lane speed until its end: a long one cut through under
   // load would let the buffer fill behind it.
@@ -163,11 +215,11 @@ module arb_slot_manager import arb_pkg::*; import arb_store_pkg::*; (
   assign head_early   = take_early;
 
   // A full ring sends in-order packets to the chain behind its last packet.
-  assign to_chain = ring_at_max[channel];
+  assign to_chain = flag_of(ring_at_max, channel);
   assign enqueue  = (take_inorder && !to_chain) || take_marker;
-  assign direct   = ring_count[channel] == '0
-                    || (ring_count[channel] == 1 && advancing && advancing_channel == channel);
-  assign cut      = take_inorder && ring_count[channel] == '0 && release_idle && !heap_busy && lanes_idle;
+  assign direct   = count_of(ring_count, channel) == '0
+                    || (count_of(ring_count, channel) == 1 && advancing && advancing_channel == channel);
+  assign cut      = take_inorder && count_of(ring_count, channel) == '0 && release_idle && !heap_busy && lanes_idle;
 
   assign cut_valid = cut;
   assign cut_lane  = verdict.lane;
@@ -188,10 +240,10 @@ module arb_slot_manager import arb_pkg::*; import arb_store_pkg::*; (
     stage.stamp      <= stamp_count;
     stage.target     <= take_marker || take_unmark ? verdict.seq[SEQ_LOW_W-1:0]
                                                   : verdict.seq[SEQ_LOW_W-1:0] + verdict.count[SEQ_LOW_W-1:0];
-    stage.slot       <= ring_head[channel] + SLOT_W'(ring_count[channel]);
+    stage.slot       <= slot_of(ring_head, channel) + SLOT_W'(count_of(ring_count, channel));
     stage.direct     <= direct;
     stage.cut        <= cut;
-    stage.chain_tail <= chain_tail[channel];
+    stage.chain_tail <= block_of(chain_tail, channel);
     stage.seq        <= verdict.seq;
     stage.count      <= verdict.count[7:0];
   end
@@ -372,8 +424,10 @@ module arb_slot_manager import arb_pkg::*; import arb_store_pkg::*; (
   end
 
   always_ff @(posedge clk_unit) begin
-    if (stage.valid && stage.queued_in != QUEUE_EARLY && !stage.marker) begin
-      chain_tail[stage.channel] <= stage.head;
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (stage.valid && stage.queued_in != QUEUE_EARLY && !stage.marker && stage.channel == CH_W'(c)) begin
+        chain_tail[c] <= stage.head;
+      end
     end
   end
 
@@ -521,7 +575,7 @@ module arb_slot_manager import arb_pkg::*; import arb_store_pkg::*; (
     .ce         (desc_write || refill_read || prefetch_read),
     .we         (desc_write),
     .addr       (desc_write ? {stage.channel, stage.slot}
-                 : refill_read ? {refill_channel, ring_head[refill_channel]}
+                 : refill_read ? {refill_channel, slot_of(ring_head, refill_channel)}
                  : {follow_channel, follow_ring_head + SLOT_W'(follow_offset)}),
     .wdata      (39'(stage_entry)),
     .rdata      (desc_rdata)
@@ -568,19 +622,26 @@ module arb_slot_manager import arb_pkg::*; import arb_store_pkg::*; (
   );
 
   always_ff @(posedge clk_cache) begin
-    cache[fill_channel].marker <= fill_entry.marker;
-    cache[fill_channel].head   <= fill_entry.head;
-    cache[fill_channel].run    <= fill_entry.run;
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (fill_channel == CH_W'(c)) begin
+        cache[c].marker <= fill_entry.marker;
+        cache[c].head   <= fill_entry.head;
+        cache[c].run    <= fill_entry.run;
+      end
+    end
   end
 
-  assign entry = cache[entry_channel];
+  assign entry = entry_of(cache, entry_channel);
 
   // RELEASABLE HEADS
   // A new head that is a marker or a complete packet goes to the heap at once; a head still
   // being written goes when its end event comes.
-  ready_t ready_event;
-  ready_t ended_event;
-  logic   resume_landing;
+  ready_t     ready_event;
+  ready_t     ended_event;
+  logic       resume_landing;
+  ring_head_t ended_entry;
+
+  assign ended_entry = entry_of(cache, end_event.channel);
 
   always_comb begin
     ready_event.valid   = cache_fill && (fill_entry.marker
@@ -588,8 +649,8 @@ module arb_slot_manager import arb_pkg::*; import arb_store_pkg::*; (
     ready_event.channel = fill_channel;
     ready_event.stamp   = fill_entry.stamp;
     ended_event.valid   = end_event.valid && !end_event.discard && end_event.queued_in == QUEUE_RING
-                          && cache_valid[end_event.channel] && !cache[end_event.channel].marker
-                          && cache[end_event.channel].head == end_event.head;
+                          && flag_of(cache_valid, end_event.channel) && !ended_entry.marker
+                          && ended_entry.head == end_event.head;
     ended_event.channel = end_event.channel;
     ended_event.stamp   = end_event.stamp;
   end
@@ -606,7 +667,7 @@ module arb_slot_manager import arb_pkg::*; import arb_store_pkg::*; (
   assign resume_channel = resume_landing ? landing_channel : end_event.channel;
 
   always_comb begin
-    resume_entry = cache[end_event.channel];
+    resume_entry = ended_entry;
     if (resume_landing) begin
       resume_entry.marker = landing_entry.marker;
       resume_entry.head   = landing_entry.head;
@@ -709,14 +770,14 @@ module arb_slot_manager import arb_pkg::*; import arb_store_pkg::*; (
   // CHECKS
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!take_marker || ring_count[channel] <= COUNT_W'(RING_SLOTS - 2)) else $error("marker into a full ring");
-      assert (!(advancing && ring_count[advancing_channel] == '0)) else $error("advance of an empty ring %0d", advancing_channel);
+      assert (!take_marker || count_of(ring_count, channel) <= COUNT_W'(RING_SLOTS - 2)) else $error("marker into a full ring");
+      assert (!(advancing && count_of(ring_count, advancing_channel) == '0)) else $error("advance of an empty ring %0d", advancing_channel);
       assert (!(run_remove && (run_select == '0 || (run_select & (run_select - 1'b1)) != '0)))
         else $error("run member not one entry");
       assert (!(stage_search || lookup_grant) || (match & (match - 1'b1)) == '0)
         else $error("two early entries with one start");
       assert (!(chain_link && capture_valid && capture_head == stage.chain_tail)) else $error("link to a packet under release");
-      assert (!(stage.valid && stage.queued_in == QUEUE_CHAIN && !(ring_count[stage.channel] != '0)))
+      assert (!(stage.valid && stage.queued_in == QUEUE_CHAIN && !(count_of(ring_count, stage.channel) != '0)))
         else $error("chain without a ring");
       assert (!(early_insert && early_valid[early_free])) else $error("early table full");
       assert (!(head_take && next_valid[head_block])) else $error("stale link on a new head block");
@@ -726,7 +787,7 @@ module arb_slot_manager import arb_pkg::*; import arb_store_pkg::*; (
       assert (!(release_fill && (stage_fill || refill_landing))) else $error("release fill beside another fill");
       assert (!(advance_keep && !(advance_valid && follow_finish && follow_valid))) else $error("keep without a prefetched word");
       assert (!(prefetch_read && (desc_write || refill_read))) else $error("prefetch read on a busy port");
-      assert (!(advancing && advancing_filled && !cache_valid[advancing_channel])) else $error("filled head cache lost");
+      assert (!(advancing && advancing_filled && !flag_of(cache_valid, advancing_channel))) else $error("filled head cache lost");
     end
   end
 
