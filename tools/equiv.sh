@@ -44,10 +44,6 @@ clocks="core_clk, lane0_clk, lane1_clk, lane2_clk, lane3_clk, mgmt_clk, scan_clk
   echo "verilog_design2_top: '$TOP'"
   echo "liberty_files: [$(printf "'%s', " "${libraries[@]}" | sed 's/, $//')]"
   echo "mode: replace"
-  # With 48 channels a 6-bit channel index can read past the end of a
-  # per-channel array, which the reference gives as x; such channels are
-  # refused at the tracker, so those reads never choose an outcome.
-  echo "golden_x: dont_care"
   echo "coarse_cells: true"
   echo "clock: [$clocks]"
   echo "constants: {scan_en: 0}"
