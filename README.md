@@ -73,6 +73,9 @@ as fixed rows. Each RTL change since names what asks for it:
   `doc/design_review.rst`;
 * the window tracker's channel flags bounded to the channel count (commit
   19c9568) for the equivalence argument on x;
+* the slot manager's per-channel lookups bounded the same way (commit
+  75f33d4), so that equivalence no longer takes x as don't-care
+  (`runs/equivalence.rst`);
 * the lane capture gates (commit 5b3f042) for the idle power ratio, taken
   back in commit 5889e45 until the clock tree stage can build around them.
 
@@ -114,10 +117,9 @@ Each sign-off miss is a row of `signoff/pending` with its figure.
   with the new cases, under the 26 of the bar, and was not repeated on the
   changed RTL; sign-off runs the first draw, which passes. Its survivors and
   why each stands are in `runs/bench.rst`.
-* Equivalence still takes an x of the RTL reference as don't-care. The
-  tracker's flags are bounded, but the slot manager indexes its 48-entry
-  arrays with 6-bit channels, and a run without the don't-care was
-  inconclusive (`runs/closing.rst`).
+* Equivalence no longer takes x as don't-care and proves the placed
+  netlist in 25 s (`runs/equivalence.rst`), but run 14's layout was built
+  before the slot manager change and has not been rebuilt since.
 * Global routing ends with 29 overflows on M6 above the banks on run 14,
   down from 3,275 on run 10, so detailed routing does not start from none.
 * The lane insertion is 115.3 to 118.3 ps on run 14 against 113.5 to 114.2
