@@ -116,6 +116,11 @@ needs a record.
 What is open after run 14
 -------------------------
 
+* The pass did not repeat. A clean ``make signoff THREADS=8`` of commit
+  ee09ac9, which has run 14's design, failed ``clocks``, ``sdc``,
+  ``constrained`` and ``exceptions`` because the constraint audit at SS ran
+  out of time (55 minutes for ``func``, unfinished after 60 for ``shift``).
+  The README gives the run in its section Release 1.0.
 * Idle power: 19.15% against 15% on run 14 (1.510 mW idle, 7.881 mW under
   load). The hold buffers that run 11 removed drew power under load only, so
   the ratio rose. ``idle_power.rst`` gives the breakdown: the core trunk above the

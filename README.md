@@ -7,9 +7,10 @@ keeps the first copy of every message, puts each channel's packets back in
 sequence order with the replays filling the gaps, and hands one merged 128-bit
 stream to the message decoder on its east side. It is one flat block,
 `amaryllis_arb`, in ASAP7 at 850 MHz with seven SRAM macros. Release 1.0
-(run 14) passes the sign-off command, but it is **not signed off**: the
-idle power check misses its limit, and the open items are listed below and
-in `signoff/pending`.
+(commit 92ebe44, run 14) passed the sign-off command, but it is **not
+signed off**. The idle power check misses its limit, and the pass did not
+repeat on a later clean run. The open items are listed below and in
+`signoff/pending`.
 
 ![routed layout](runs/routed.png)
 
@@ -21,7 +22,7 @@ is `doc/integration.rst`, and the design review table is
 ## Targets against results
 
 Figures come from the runs named; `runs/` has their records. Run 14 is the
-release run: commit 92ebe44 (tag `v1.0`) taken from a clean clone through
+release run: commit 92ebe44 taken from a clean clone through
 `make release-run`, that is the layout to GDS, one whole sign-off run with
 `--record`, every own check, the hand-off views read back and the lane report
 (`runs/closing.rst`). It gave `SIGNOFF PASS amaryllis_arb: 27 passed` and
@@ -47,19 +48,45 @@ every own check passed except the idle power ratio.
 | Coverage | 90% of lines and branches | 98.45% lines, 98.74% branches, all runs | run 14, sign-off coverage | met |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 (first draw); second draw 25 of 30 on the frozen RTL | run 14; `runs/bench.rst` | first draw met, second open |
 | Size | about 50,000 instances | 83,238 cells after synthesis, 96,815 placed | run 14, sign-off size | missed, see `runs/first_synthesis.rst` |
-| Sign-off verdict | SIGNOFF PASS and every own check | SIGNOFF PASS; own check `idle_power_ratio` fails | run 14 | open |
+| Sign-off verdict | SIGNOFF PASS and every own check | SIGNOFF PASS; own check `idle_power_ratio` fails. The clean run of ee09ac9 gave SIGNOFF FAIL (see Release 1.0) | run 14 | open |
 
 ## Release 1.0
 
-Release 1.0 is commit 92ebe44, tagged `v1.0`, with the results of run 14
-above. **The block is not signed off**: sign-off passes, but the project's
-own idle power check does not, and that item stays in `signoff/pending`
-with its best figure. The views are built by `make handoff` from a clean
-checkout (GDS, abstract LEF, Liberty models at SS and FF, netlist, SPEF at
-both corners, delivered `func` and `shift` constraints); `doc/integration.rst`
-gives what the chip needs, and `runs/handoff.rst` compares the views with
+A release is named by its commit and the run that judged it.
+
+| Release | Commit | Run | Verdict |
+|---|---|---|---|
+| 1.0 | 92ebe44 | 14 | SIGNOFF PASS with idle power ratio open (19.15%); did not repeat on a clean run (see below) |
+
+Release 1.0 carries the results of run 14 above. **The block is not signed
+off**. Sign-off passed on run 14, but the project's own idle power check
+failed, and that item stays in `signoff/pending` with its best figure. The
+views are built by `make handoff` from a clean checkout (GDS, abstract
+LEF, Liberty models at SS and FF, netlist, SPEF at both corners, delivered
+`func` and `shift` constraints); `doc/integration.rst` gives what the chip needs, and `runs/handoff.rst` compares the views with
 the block's own timing (60 figures within 3 ps on run 14). The release run
 took 68 minutes on 8 threads.
+
+### Clean run of ee09ac9
+
+Run 14's SIGNOFF PASS did not repeat. We ran `make signoff THREADS=8` on a
+clean clone of main at commit ee09ac9, with the lock folder beside the
+clone. Between 92ebe44 and ee09ac9 only the records, the README, the
+integration notes and `signoff/pending` changed. The run ended with this
+verdict:
+
+    SIGNOFF FAIL amaryllis_arb (not signed off): 24 passed; failed: clocks, sdc, constrained, exceptions
+
+All four failures have one cause. The constraint audit at SS did not finish
+within the time that sign-off allows it. The `func` audit took 55 minutes,
+and the `shift` audit had not finished after 60. The effective SDC of
+`shift` is 3.2 MB against 0.2 MB for `func`, because the hold exception on
+the scan flop data pins (`constraints/shift.sdc`) expands to a list of
+43,079 pins. Every figure that finished matched run 14, and `lock`, which
+was not applicable in run 14's clone, passed.
+
+A fix is in progress and has no result yet. Until a clean run passes
+again, release 1.0 rests on run 14 alone.
 
 ## RTL freeze
 
@@ -104,6 +131,8 @@ committed files.
 
 Each sign-off miss is a row of `signoff/pending` with its figure.
 
+* Run 14's sign-off pass did not repeat on the clean run of ee09ac9, where
+  the constraint audit at SS ran out of time (section Release 1.0).
 * Idle power is 19.15% of load power against 15% on run 14, after four
   attempts (unit gates; LVT trees with threshold recovery; RTL gates on five
   units; runs 12a to 12d on the core gates and the trunk). The core clock
