@@ -9,8 +9,8 @@ and the tree below them, registers by RTL unit, hold buffers, other logic
 and leakage by threshold flavour. ``make idle_power_ratio`` prints the
 breakdown and writes it to ``build/checks/final/power/breakdown.rst``, and
 ``make power-report`` writes ``runs/idle_power_report.rst`` from the same
-windows, with the SRAMs listed apart as an estimate. The committed report is
-run 10's.
+windows, with the SRAMs listed apart as an estimate. The committed report was
+run 10's when these runs were made and is now run 14's.
 
 The totals are now read to four digits. With three, the load total of
 13.3 mW had a step of 0.1 mW, and run 10 read 18.64% where the groups give
