@@ -208,8 +208,7 @@ clock gate is open. All port budgets in ``shift`` are 4.5 ns against
 ``scan_clk``.
 
 ``scan_mode`` selects the clock of every domain and must be static during a
-test. ``scan_en`` selects the scan input of every flop. A capture cycle
-(``scan_mode`` high, ``scan_en`` low) is not a timed mode of the block.
+test. ``scan_en`` selects the scan input of every flop.
 
 There are 16 chains of SDFH flops, stitched by location after placement, and
 none crosses a domain. SDFH has only an inverting output, so a chain passes
@@ -228,6 +227,52 @@ Chains                 Domain                     Flops   Output inverted
 Chains 0 to 7 enter and leave at the north-west pins and chains 8 to 15 at
 the south-west pins. The 21,462 flops were shifted end to end with a random
 stream on the final netlist by the own check ``scan_shift`` of run 10.
+
+A capture cycle (``scan_mode`` high, ``scan_en`` low) is not a timed mode of
+the block. Every clock multiplexer passes ``scan_clk`` while ``scan_mode`` is
+high, so each capture pulse clocks all six domains together, and the block
+has no clock enable that would let one domain capture while another holds.
+The tester keeps the functional clock inputs low in capture, as in shift. A
+path inside one domain is covered by the functional timing, which has the
+same tree below the multiplexer and a shorter period. A path between two
+domains is timed in neither mode, and the insertion of the domains' trees
+differs by far more than a flop's hold time (section Clocks). On the capture
+pulse its endpoint can therefore take either the old or the new value of its
+source.
+
+Every crossing between domains ends in a synchronizer or is read from a lane
+FIFO, and the registers in the table below are the only scan flops that
+capture from another domain. The rule for pattern generation is:
+
+* Every pattern may capture in all six domains at once. The tester cannot
+  pulse one domain alone.
+* The pattern generator must treat each register in the table as unknown
+  after every capture pulse, and let that unknown propagate through any
+  later pulse of the same pattern.
+* The tester must not compare these registers when the chains are unloaded.
+
+No pattern then depends on a path between domains. The reset synchronizers
+are not in the chains, and ``scan_mode`` holds their outputs, so they need
+no mask.
+
+=======================================================  ==========  ==========  =====
+Register                                                 Domain      Source      Flops
+=======================================================  ==========  ==========  =====
+``g_lane[N].u_rx.u_fifo.g_sync[*].u_write_gray.stage1``  core        lane N      5
+``g_lane[N].u_rx.u_fifo.u_overflow.u_sync.stage1``       core        lane N      1
+``g_lane[N].u_reader.beat``                              core        lane N      72
+``g_lane[N].u_rx.u_fifo.g_sync[*].u_read_gray.stage1``   lane N      core        5
+``u_registers.u_request_sync.stage1``                    core        management  1
+``u_registers.command_we``                               core        management  1
+``u_registers.command_addr``                             core        management  12
+``u_registers.command_wdata``                            core        management  32
+``u_reg_port.u_ack_sync.stage1``                         management  core        1
+``u_reg_port.mgmt_rdata``                                management  core        32
+=======================================================  ==========  ==========  =====
+
+The first four rows are repeated for each lane, so 411 flops are masked in
+all. The names are those of the final netlist, which keeps the RTL
+hierarchy in its instance names.
 
 Power
 -----
@@ -295,7 +340,11 @@ Open items
 * The SRAM timing views are typical only, so every SRAM path is an estimate,
   and the SRAMs have no layout in the GDS.
 * DRC ran on 99 of the die's 494 windows.
-* A capture cycle in scan is not timed.
+* A capture cycle in scan is not timed, and the patterns rely on the masks
+  of section Scan.
+* Run 14's sign-off pass did not repeat on a clean run of a later commit
+  with the same design, because the constraint audit at SS ran out of time
+  (the README, section Release 1.0).
 * The pin budgets above come from the flow's own timing of run 10. Sign-off's
   timing of that layout read the decoder and register port slacks up to
   40 ps higher, for a reason not yet found.

@@ -153,8 +153,10 @@ Each sign-off miss is a row of `signoff/pending` with its figure.
   on run 10, and lane 3's data spread 51.6 ps against 42.3, inside the 120
   and 60 ps budgets. Removal in shift mode fell from +40.2 to +34.9 ps.
 * A shift capture cycle (`scan_en` at 0, every domain on `scan_clk`) is not
-  timed in any mode, and shift hold to scan flop data pins is not checked on
-  register-launched paths (`constraints/shift.sdc`, with its reason).
+  timed in any mode, so the patterns must mask the registers that capture
+  from another domain (`doc/integration.rst`, section Scan). Shift hold to
+  scan flop data pins is not checked on register-launched paths
+  (`constraints/shift.sdc`, with its reason).
 * Two details of the release change came after its review: a finish waits
   one cycle for a word landing in an empty prefetch queue (written in
   commit 35ed9f3), and the keep terms and prefetch gate were reworked for
