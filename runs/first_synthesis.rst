@@ -6,12 +6,12 @@ c5ca1c9 with the channel count as stated), with RVT first, then LVT and
 SLVT, the four SRAM kinds last, every register kept under its own name, and
 the instantiated clock gates kept.
 
-=============  ======  ========  ==================  ===========
+=============  ======  ========  ===================  ============
 ``CHANNELS``   Cells   Area um2  of which macros um2  Vt R/L/SL %
-=============  ======  ========  ==================  ===========
-64             86,524  23,729    10,719              91.7/5.2/3.2
-48             81,578  23,049    10,719              92.5/4.4/3.1
-=============  ======  ========  ==================  ===========
+=============  ======  ========  ===================  ============
+64             86,524  23,729    10,719               91.7/5.2/3.2
+48             81,578  23,049    10,719               92.5/4.4/3.1
+=============  ======  ========  ===================  ============
 
 The plan expected about 50,000 placed instances. Forty-eight channels come
 nearest, so ``CHANNELS`` is 48 from commit a204963 on. The channel count

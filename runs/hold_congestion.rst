@@ -25,20 +25,20 @@ through each buffer in each mode, keeps the mode whose slack is lower, and
 classes the path by its endpoint. On run 10's routed database, with
 placement parasitics:
 
-============================  ==========  ===============  ==========
-Class                         Run 10      Run 11b (route)  Area, run 10
-============================  ==========  ===============  ==========
-scan_in, shift                59          70               4.7 um2
-scan link, shift              4,829       722              373.8 um2
-scan link, func               3,033       467              229.2 um2
-crossing, shift               2,114       0                180.2 um2
-data pin of own domain, shift 1,792       3                147.8 um2
-reset, shift                  34          31               3.0 um2
-other, shift                  882         702              74.4 um2
-data pin, func                523         2,430            39.0 um2
-other, func                   1,564       1,678            135.0 um2
-total                         14,830      6,103            1,187 um2
-============================  ==========  ===============  ==========
+=============================  ==========  ===============  ==========
+Class                          Run 10      Run 11b (route)  Area, run 10
+=============================  ==========  ===============  ==========
+scan_in, shift                 59          70               4.7 um2
+scan link, shift               4,829       722              373.8 um2
+scan link, func                3,033       467              229.2 um2
+crossing, shift                2,114       0                180.2 um2
+data pin of own domain, shift  1,792       3                147.8 um2
+reset, shift                   34          31               3.0 um2
+other, shift                   882         702              74.4 um2
+data pin, func                 523         2,430            39.0 um2
+other, func                    1,564       1,678            135.0 um2
+total                          14,830      6,103            1,187 um2
+=============================  ==========  ===============  ==========
 
 The run 11b column is the route stage's own report before detailed routing,
 on global-route parasitics. Data pins in func rise because the functional
