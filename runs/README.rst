@@ -70,10 +70,10 @@ Records
   through ``make release-run``, with run 10 beside them.
 * ``handoff.rst``: the hand-off views of run 10 read back as the chip would
   read them, against the block's own timing, and the same check on run 14.
-* ``gatesim_resets.rst``: the resets run on run 10's final netlist, the
-  scan enable in its random start.
 * ``equivalence.rst``: equivalence without the don't-care on x, the slot
   manager's bounded lookups.
+* ``gate_bench.rst``: the bench of the core activity gate, its cases and
+  the faults that each one catches.
 * ``bench.rst``: the top-level bench on the RTL by commit, up to the release
   change, with the heap fix, the closing-beat misses, the scan controls and
   both mutant draws.
