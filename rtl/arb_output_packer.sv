@@ -297,9 +297,14 @@ module arb_output_packer import arb_pkg::*; import arb_store_pkg::*; (
 
   // The word control runs only while lines wait or words and packet counts are
   // still on their way out. An empty out_word is all zero, so it holds too.
+  logic word_wake;
+
+  assign word_wake = !rst_n || count != '0 || carry_valid || out_word.valid || skid_valid || delivered != '0
+                     || packet_out;
+
   arb_clock_gate u_word_gate (
     .clk        (clk),
-    .enable     (!rst_n || count != '0 || carry_valid || out_word.valid || skid_valid || delivered != '0 || packet_out),
+    .enable     (word_wake),
     .test_enable(test_enable),
     .clk_gated  (clk_words)
   );
@@ -408,16 +413,19 @@ module arb_output_packer import arb_pkg::*; import arb_store_pkg::*; (
 
   // CORE ACTIVITY
   // The slot ring's flops are read by the gate enables, so a change of one
-  // wakes the core at the edge after.
+  // wakes the core at the edge after. The carry, output and skid gates open
+  // only on push or a held skid word, so the wake flop takes push in their
+  // place and stays clear of dec_ready, whose input budget leaves no room for
+  // the path.
   logic wake_seen;
 
-  assign clock_request = |fill_meta || |fill_read || |fill_now || !rst_n || count != '0 || carry_valid
-                         || out_word.valid || skid_valid || delivered != '0 || packet_out
-                         || (push && carry_next_valid) || (out_load && (skid_valid || push)) || skid_load;
+  assign clock_request = |fill_meta || |fill_read || |fill_now || word_wake || (push && carry_next_valid)
+                         || (out_load && (skid_valid || push)) || skid_load;
 
   always_ff @(posedge clk_free) begin
-    wake_seen <= clock_request || head_next != head || count_next != count || landed_next != landed
-                 || read_enable != pending || read_slot != pending_slot;
+    wake_seen <= |fill_meta || |fill_read || |fill_now || word_wake || push || head_next != head
+                 || count_next != count || landed_next != landed || read_enable != pending
+                 || read_slot != pending_slot;
   end
 
   assign wake = wake_seen;
