@@ -46,6 +46,33 @@ foreach port $roots {
   set_dont_touch [get_nets -of_objects [get_pins -of_objects $buffer]]
 }
 
+# CORE ACTIVITY GATE
+# The gate stands beside the core clock mux, where it takes the place of the
+# trunk's root buffer, so it gets the strongest clock gate of the library.
+set core_gate [$block findInst u_core_gate.u_icg]
+$core_gate swapMaster [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_SL]
+set core_mux [dict get $clock_mux core_clk]
+lassign [$core_mux getLocation] x y
+$core_gate setLocation [expr {$x + [[$core_mux getMaster] getWidth]}] $y
+
+# FREE BRANCH
+# The flops ahead of the activity gate hang from a buffer of their own beside
+# it, and the mux net keeps just the two loads, so the tree builder puts no
+# buffer in front of the gate. The free branch is balanced to the gated one
+# after the tree is built.
+set core_net [[$core_mux getFirstOutput] getNet]
+set free_loads {}
+foreach pin [get_pins -of_objects [get_nets [$core_net getName]] -filter "direction == input"] {
+  if {[get_full_name $pin] ne "u_core_gate.u_icg/CLK"} {
+    lappend free_loads $pin
+  }
+}
+set free_root [insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins $free_loads \
+  -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) - 0.27}]] \
+  -buffer_name core_free_root -net_name core_free]
+set_dont_touch $free_root
+set_dont_touch [get_nets [$core_net getName]]
+
 # LANE FENCES
 source flow/lane_fences.tcl
 join_lane_fences
@@ -175,16 +202,69 @@ while {1} {
 }
 puts [format "core trunk: %d buffers to SLVT, latest register at %.1f ps" $trunk_swaps $time]
 
+# FREE BRANCH BALANCE
+# Small buffers right behind the free branch's root bring its mean arrival to
+# that of the gated registers. They run in the idle window, so they are the
+# weakest that hold the slew.
+proc tree_registers {net} {
+  set pins {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isSequential] || [$master isBlock]} {
+        lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      } elseif {[string match BUF* [$master getName]] || [string match INV* [$master getName]]} {
+        lappend queue [[$inst getFirstOutput] getNet]
+      }
+    }
+  }
+  return $pins
+}
+proc mean_arrival {pins} {
+  set times [lmap pin $pins { get_property $pin arrival_max_rise }]
+  expr {[tcl::mathop::+ {*}$times] / [llength $times]}
+}
+set free_net [[[$block findInst [get_full_name $free_root]] getFirstOutput] getNet]
+set free_pins [tree_registers $free_net]
+set gated_pins [lmap pin [all_registers -clock core_clk -clock_pins] {
+  expr {[lsearch -exact $free_pins $pin] >= 0 || [string match fakeram* [get_property [get_property $pin instance] ref_name]] ? [continue] : $pin}
+}]
+set gated_mean [mean_arrival $gated_pins]
+set free_delays {}
+while {[llength $free_delays] < 40 && [mean_arrival $free_pins] < $gated_mean - 5.0} {
+  set loads [get_pins -of_objects [get_nets [$free_net getName]] -filter "direction == input"]
+  set delay [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $loads \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) - 0.54}]] \
+    -buffer_name core_free_delay -net_name core_free_delayed]
+  estimate_parasitics -placement
+  foreach cell {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} {
+    if {[mean_arrival $free_pins] <= $gated_mean + 5.0} break
+    replace_cell [get_full_name $delay] $cell
+    estimate_parasitics -placement
+  }
+  if {[mean_arrival $free_pins] > $gated_mean + 5.0} {
+    remove_buffers [get_full_name $delay]
+    estimate_parasitics -placement
+    break
+  }
+  lappend free_delays $delay
+}
+foreach buffer $free_delays {
+  set_dont_touch $buffer
+}
+puts [format "free branch: %d registers, %d buffers, mean %.1f ps against the gated registers' %.1f ps" \
+  [llength $free_pins] [llength $free_delays] [mean_arrival $free_pins] $gated_mean]
+
 # MANAGEMENT TREE
 # In shift mode every domain runs on the scan clock, and the management
 # registers, whose tree is short, would launch into the core's registers far
 # ahead of the core's capture edge. Buffers at the management root bring its
 # mean arrival to within 20 ps of the core's. The register port's own budgets
 # are 4.5 ns, and its crossings are bounded without clock latency.
-proc mean_arrival {pins} {
-  set times [lmap pin $pins { get_property $pin arrival_max_rise }]
-  expr {[tcl::mathop::+ {*}$times] / [llength $times]}
-}
 set core_pins [lmap pin [all_registers -clock core_clk -clock_pins] {
   expr {[string match fakeram* [get_property [get_property $pin instance] ref_name]] ? [continue] : $pin}
 }]
@@ -253,3 +333,4 @@ report_design_area
 # SAVE
 write_db build/cts/$design.odb
 write_def build/cts/$design.def
+write_verilog build/cts/$design.v
