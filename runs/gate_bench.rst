@@ -164,22 +164,16 @@ nothing; the pins now fall inside scan mode.
 Gate enable check
 -----------------
 
-``tests/arb_gate_enable_check.sv`` holds a check for the RTL with the gate, and
-a ``bind`` into ``amaryllis_arb`` that connects it. At every edge of
-``core_clock`` outside scan mode, it reports an error where any unit's
-``clock_request`` is high while ``core_active`` is low. It runs only with the
-plusarg ``+gate_check`` and is off by default. The file is not listed in the
-configuration, because the current RTL has neither signal. To wire it once the
-gate is in, list the file in the bench's ``files`` and add ``+gate_check`` to
-one run, with the unit output names as the RTL gives them.
-
-The check itself was tried on the current RTL with stand-in connections
-(three existing unit gate enables). With ``core_active`` as their OR it passed
-(53,432 edges, no miss), and with ``core_active`` one core edge behind them it
-failed at the first edge with an enable high (0.688 ns, the tracker's first
-stage gate, which is open in reset). Both simulators took the
-``bind`` and its references into the design. Without ``+gate_check`` the
-failing stand-in passed.
+The RTL carries the check itself. At every edge of ``core_clock`` outside scan
+mode, an assertion in ``amaryllis_arb`` reports an error where any unit's
+``clock_request`` (the OR of its gate enables) is high while ``core_active`` is
+low, so it runs in every run of both benches. It was seen to fail once: with the
+lane readers' wakes taken out of ``core_active`` in a scratch copy of the RTL,
+``+test=latency +seed=2`` failed with "a unit gate opens behind a closed
+activity gate" from the first packet on. With the tracker's wake taken out
+instead, the same run passed without an error, because the lane readers' wakes
+cover every cycle in which the tracker's gates open in that run. A mutant of
+that term can therefore survive.
 
 Not checked
 -----------
