@@ -10,7 +10,7 @@ set lane_balance_cell BUFx2_ASAP7_75t_R
 
 proc capture_pin {port} {
   set net [get_nets -of_objects [get_ports $port]]
-  for {set depth 0} {$depth < 6} {incr depth} {
+  for {set depth 0} {$depth < 16} {incr depth} {
     set loads [get_pins -of_objects $net -filter "direction == input"]
     if {[llength $loads] != 1} { error "lane balance: $port fans out before its capture flop" }
     set cell [get_cells -of_objects $loads]
