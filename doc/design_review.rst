@@ -637,6 +637,60 @@ next passed edge. An asynchronous reset that asserts near an edge can shorten a
 pulse only at gates whose own enable changes with it, as in the frozen design.
 Scan shift opens every gate through ``scan_en``, and capture needs no pattern.
 
+The RTL was written after this review, and each finding was settled as
+follows. The layout figures are those of run 15 (``runs/activity_gate.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 62 30
+
+   * - ID
+     - What the RTL does
+     - Shown by
+   * - G1
+     - Wake flops have no reset, so they load the reset terms of the enables at
+       the edge at which the core leaves reset. Synchronizer last stages that
+       reach enables directly (``fifo_valid``, ``request_seen``, the overflow
+       toggle) are direct terms, and the reset synchronizers' assertion enters
+       as ``!core_reset_n`` and ``lane_flush``. No wake flop samples a first
+       stage or an asynchronously cleared flop.
+     - The gate assertion in every bench run, including ``+test=resets`` and
+       the activity gate bench's ``resets`` case. The case
+       ``reset_release_lanes_open`` was not written.
+   * - G2
+     - No ``dec_ready`` term. The packer's wake flop also leaves out the output
+       and skid gate enables, which read ``dec_ready``, and takes ``push`` in
+       their place, since those gates open only on ``push`` or a held skid
+       word. With them in, the first clock tree run had 9.1 ps of setup slack
+       from ``dec_ready`` to the wake flop.
+     - The gate assertion, which checks the packer's full ``clock_request``,
+       in ``+test=stall``, ``+test=release`` and the ``ready`` case.
+   * - G3
+     - Sixteen wake flops: one per lane reader, register block, tracker, free
+       list, heap, packer and release pair, two for the writer's unit and
+       inputs and the slot manager's unit and descriptor RAM, and one per
+       bank.
+     - Setup met at every corner in run 15.
+   * - G4
+     - The activity gate drives the trunk from the mux, and the free branch
+       hangs from a buffer of its own beside it. Core insertion 330.8 ps and
+       skew 46.5 ps on run 15's final layout.
+     - ``core_clock_tree`` on run 15.
+   * - G5
+     - The RAM gate opens on ``|req_valid & !s1_valid | write_now``, and
+       ``ram_ce`` stays on the macro's pin. An assertion checks that the chip
+       enable never rises with the gate closed.
+     - Every bench run. Setup met in run 15.
+   * - G6
+     - The figures in the Specification are corrected. The free branch drew
+       153 uW on run 15 against the 120 uW aimed at.
+     - ``idle_power_ratio`` on run 15.
+   * - G7
+     - Not changed. A lane held in reset keeps its reader's control gate open
+       in the frozen design too, and the idle limit assumes the feeds send
+       idles with their resets released. It stays a listed weakness.
+     - Not covered.
+
 Release details after the last review
 -------------------------------------
 

@@ -1009,9 +1009,12 @@ Clock trees
   and 25 ps skew, and the data delay from pin to flop across the lane's 73 inputs
   must spread by at most 60 ps. The multiplexer and the tree share the 120 ps, so
   the multiplexer is placed at the pin and the FIFO storage stays at the west edge.
-* **Core tree.** The root pin is at the middle of the north edge, with a trunk to
-  the centre of the core, balanced to the flops, clock gates and SRAM clock pins
-  within 350 ps insertion and 80 ps skew. We estimate 330 to 370 ps from the north
+* **Core tree.** The root pin is at the middle of the north edge, where the
+  clock multiplexer and the activity gate stand. The trunk runs from the
+  activity gate to the centre of the core, balanced to the flops, clock gates
+  and SRAM clock pins within 350 ps insertion and 80 ps skew. The free branch
+  hangs from a buffer of its own beside the gate and is balanced to the mean
+  of the gated registers. We estimate 330 to 370 ps from the north
   edge, so the first clock tree decides whether the trunk needs a stronger driver.
 * **Management and scan trees.** Small trees at 100 MHz, balanced to their flops.
 
@@ -1033,8 +1036,8 @@ bank, 1.6 mW for the descriptor table, 1.8 mW for the window RAM and 0.6 mW for
 the free list, 12.8 mW in all.
 
 With the feeds idle, only these toggle: the four lanes' capture branches (the
-forwarded clocks keep running), the pointer synchronizers, and the core tree down to
-the unit clock gates. The arrival stamp is a packet count and stays still. No SRAM
+forwarded clocks keep running), the lane trees down to their entry gates, and the
+core clock's free branch ahead of the activity gate (section Clocking). The arrival stamp is a packet count and stays still. No SRAM
 is enabled. Idle power must stay within 15% of standard-cell power under the
 sustained workload. We measure it from the workload run's idle window, whose
 activity the testbench marks.
