@@ -28,6 +28,17 @@ Run    What                          Stage        WNS       TNS     Hold       O
 12d    SLVT below gates first        final        n/a       n/a     n/a        n/a       0 rt  104,412 cells
 13     Closing run, release change   final        +40.4     0       +10.5      25        0     97,567 placed
 14     Release run, v1.0             final        +44.0     0       +9.7       29        0     96,815 placed
+15a    Run 14's flow, four threads   route        +20.5     0       +11.7      29        0 rt  not taken
+15b    Routability-driven placement  route        +20.5     0       +11.7      29        0 rt  not taken
+15c    Placement aim 0.9             route        +20.0     0       +13.1      29        0 rt  not taken
+15d    Placement aim 0.8             route        +20.2     0       +12.5      108       0 rt  not taken
+15e    Placement aim 0.7             route        +21.1     0       +13.7      73        0 rt  not taken
+15f    Empty gap between pairs       route        +20.0     0       +13.2      36        0 rt  not taken
+15g    Bank channels at 40%          global rt    n/a       n/a     n/a        2,972     n/a   not taken
+15h    Write input below banks       route        +19.4     0       +13.4      97        0 rt  not taken
+15i    15h with 15f                  global rt    n/a       n/a     n/a        120       n/a   not taken
+15j    15a, placement seed 2         route        +15.8     0       +12.4      21        0 rt  not taken
+15k    15a, placement seed 3         route        +20.3     0       +13.0      4         0 rt  not taken
 =====  ============================  ===========  ========  ======  =========  ========  ====  =================
 
 Run 5's hold figure is the worst of func at the three corners; shift mode
@@ -39,7 +50,9 @@ routing's last report, which detailed routing then cleared; DRC is the
 router's own check (``rt``) or the kit deck's markers outside the classes
 that stock blocks break too. Runs 11a and 11c stop at global routing, with
 the flow's own slack after threshold recovery; run 11b's slack is sign-off's
-``--only slack``.
+``--only slack``. Runs 15a to 15k give the route stage's own slack at
+the slow corner, setup after threshold recovery and hold after repair, and the
+first pass of global routing as overflow.
 
 The RTL is frozen at commit 2f473c1 (run 10), with a core of 253.64 x
 181.17 um (45,952 um2) and a die of 255.80 x 183.33 um (46,895 um2) at
@@ -72,5 +85,8 @@ Records
   through ``make release-run``.
 * ``gatesim_resets.rst``: the resets run on run 10's final netlist, the
   scan enable in its random start.
+* ``congestion.rst``: runs 15a to 15k, the global routing overflow over the
+  bank row, its cause and the placement and routing trials against it, with
+  the M6 demand map ``congestion.png``.
 * ``idle_power.rst``: runs 12a to 12d, the idle power breakdown and the
   fixes tried against it; ``idle_power_report.rst`` is generated from run 10.
