@@ -39,6 +39,8 @@ Run    What                          Stage        WNS       TNS     Hold       O
 15i    15h with 15f                  global rt    n/a       n/a     n/a        120       n/a   not taken
 15j    15a, placement seed 2         route        +15.8     0       +12.4      21        0 rt  not taken
 15k    15a, placement seed 3         route        +20.3     0       +13.0      4         0 rt  not taken
+15l    15a, placement seed 4         route        +20.5     0       +13.0      37        0 rt  not taken
+15m    15a, placement seed 5         route        +13.2     0       +14.1      9         0 rt  not taken
 =====  ============================  ===========  ========  ======  =========  ========  ====  =================
 
 Run 5's hold figure is the worst of func at the three corners; shift mode
@@ -50,7 +52,7 @@ routing's last report, which detailed routing then cleared; DRC is the
 router's own check (``rt``) or the kit deck's markers outside the classes
 that stock blocks break too. Runs 11a and 11c stop at global routing, with
 the flow's own slack after threshold recovery; run 11b's slack is sign-off's
-``--only slack``. Runs 15a to 15k give the route stage's own slack at
+``--only slack``. Runs 15a to 15m give the route stage's own slack at
 the slow corner, setup after threshold recovery and hold after repair, and the
 first pass of global routing as overflow.
 
@@ -85,7 +87,7 @@ Records
   through ``make release-run``.
 * ``gatesim_resets.rst``: the resets run on run 10's final netlist, the
   scan enable in its random start.
-* ``congestion.rst``: runs 15a to 15k, the global routing overflow over the
+* ``congestion.rst``: runs 15a to 15m, the global routing overflow over the
   bank row, its cause and the placement and routing trials against it, with
   the M6 demand map ``congestion.png``.
 * ``idle_power.rst``: runs 12a to 12d, the idle power breakdown and the

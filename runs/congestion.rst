@@ -102,6 +102,8 @@ Run    Change                                                First pass by layer
                                                              M6 90 (120)
 15j    15a with placement seed 2                             M6 21 (21)           14         +15.8   +12.4   0
 15k    15a with placement seed 3                             M6 4 (4)             4          +20.3   +13.0   0
+15l    15a with placement seed 4                             M4 1, M6 36 (37)     34         +20.5   +13.0   0
+15m    15a with placement seed 5                             M6 9 (9)             3          +13.2   +14.1   0
 =====  ====================================================  ===================  =========  ======  ======  ========
 
 Route-only trials on run 15a's clock tree:
@@ -118,8 +120,8 @@ more congestion rounds (100 against 50)                             29
 
 What the trials taught us:
 
-* The placement seed alone moves the first pass between 4 and 29 overflows
-  (15a, 15j, 15k), always at the same bank edges. The placement aims (15c to
+* The placement seed alone moves the first pass between 4 and 37 overflows
+  (15a and 15j to 15m), nearly all at the same macro edges. The placement aims (15c to
   15e) move the count either way without moving the data flow, and run 15c's
   22 repaired overflows are within what a changed placement gives by chance.
 * The blockage of run 15f covered the middle of the gap only, because the
