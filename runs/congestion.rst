@@ -19,7 +19,8 @@ What the map shows
 ------------------
 
 Of the 29 overflowing gcell edges, 28 are on M6 and one is on M3 in the
-tracker column west of the window RAM. All 28 on M6 lie on the east or west edge of a macro:
+tracker column west of the window RAM. All 28 on M6 lie on the east or west
+edge of a macro:
 
 =================================  =========
 Edge                               Overflows
@@ -53,8 +54,8 @@ bank 0, 83% over bank 2, 61% over bank 3 and 63% to 68% in the channels and
 the gap. The gcells over a macro hold 9 of 9 tracks without counting as
 overflow, so as far as we can see the 25% derating of M6 is not applied over
 the SRAMs. The gcells at a macro edge are derated like any other (6 or 7 of 9
-tracks), and every wire that crosses the bank must pass through them. The overflow therefore sits on the edges
-and not over the banks.
+tracks), and every wire that crosses the bank must pass through them. The
+overflow therefore sits on the edges and not over the banks.
 
 We counted the routes that cross bank 1 on M6 at x = 145 um in the global
 routing guides of run 15a: 656 nets.
@@ -78,10 +79,11 @@ Trials
 ------
 
 Each trial took run 15a's synthesized netlist from the floorplan through
-the route stage on four threads, unless it is marked as a route-only trial. Route-only trials took run 15a's
-clock-tree database through global routing alone. The slacks are the route
-stage's own reports in the functional mode at the slow corner (setup after
-threshold recovery, hold after repair), not sign-off's.
+the route stage on four threads, unless it is marked as a route-only trial.
+Route-only trials took run 15a's clock-tree database through global routing
+alone. The slacks are the route stage's own reports in the functional mode at
+the slow corner (setup after threshold recovery, hold after repair), not
+sign-off's.
 
 =====  ====================================================  ===================  =========  ======  ======  ========
 Run    Change                                                First pass by layer  Repaired   Setup   Hold    Router
@@ -121,9 +123,10 @@ more congestion rounds (100 against 50)                             29
 What the trials taught us:
 
 * The placement seed alone moves the first pass between 4 and 37 overflows
-  (15a and 15j to 15m), nearly all at the same macro edges. The placement aims (15c to
-  15e) move the count either way without moving the data flow, and run 15c's
-  22 repaired overflows are within what a changed placement gives by chance.
+  (15a and 15j to 15m), nearly all at the same macro edges. The placement
+  aims (15c to 15e) move the count either way without moving the data flow,
+  and run 15c's 22 repaired overflows are within what a changed placement
+  gives by chance.
 * The blockage of run 15f covered the middle of the gap only, because the
   end caps of its rows must stay free. It cut the nets that cross bank 1
   from 656 to 580, about 70 of them lane lines now running on to channel
