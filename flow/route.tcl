@@ -19,6 +19,10 @@ set_mode func
 # only the supply straps.
 set_routing_layers -signal $signal_layers -clock M5-M7
 set_global_routing_layer_adjustment M2-M7 0.25
+# M6 is the one horizontal layer that crosses the bank row, and every crossing
+# wire passes the derated gcells at a bank's edge. At 0.25 about 650 wires over
+# bank 1 left one track short on 28 such edges; M6 is derated less.
+set_global_routing_layer_adjustment M6 0.10
 global_route -congestion_report_file build/route/congestion.rpt -verbose
 
 # REPAIR ON GLOBAL ROUTES
