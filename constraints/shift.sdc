@@ -21,7 +21,28 @@ set_case_analysis 0 [get_ports {core_clk lane0_clk lane1_clk lane2_clk lane3_clk
 # not checked in this mode on paths that registers launch. Paths from the
 # ports keep their hold check, so every input stays timed at both edges. The
 # layout flow checks at routing that every SE pin is held at 1 here.
-set_false_path -hold -from [all_registers] -to [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "lib_pin_name == D"]
+set data_pins [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "lib_pin_name == D"]
+set input_reached {}
+foreach pin [get_fanout -from [all_inputs] -flat -endpoints_only] { dict set input_reached $pin 1 }
+set register_only {}
+set shared {}
+foreach pin $data_pins {
+  if {[dict exists $input_reached $pin]} { lappend shared $pin } else { lappend register_only $pin }
+}
+# Data pins that no input reaches see only register-launched paths, so they
+# are named without -from. A -from over every register would make each search
+# over this exception's paths start from all of them.
+set_false_path -hold -to $register_only
+set registers {}
+foreach cell [all_registers] { dict set registers $cell 1 }
+set launching {}
+foreach cell [get_fanin -to $shared -flat -startpoints_only -only_cells] {
+  if {[dict exists $registers $cell]} { lappend launching $cell }
+}
+# Data pins that inputs also reach: only the registers in their fan-in are
+# excepted. The fan-in query also returns the top cell for the ports, and that
+# would except the port paths too.
+set_false_path -hold -from $launching -to $shared
 
 # PORT DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
