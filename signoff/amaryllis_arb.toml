@@ -1,6 +1,13 @@
 include = "signoff/amaryllis_arb.limits.toml"
 design = "design.json"
 
+# The constraint audit is one single-threaded timer session a mode, against a
+# time-out of 60 minutes a tool. On run 14's layout it took 32 minutes (func)
+# and 38 (shift) in a timing-only run, and 55 (func) in a whole run beside
+# other jobs, where shift passed 60. Three times the time-out leaves twice the
+# slowest finished session with room to spare.
+patience = 3
+
 # A stage's layout can be judged early with -D stage=place.
 [vars]
 stage = "final"
