@@ -90,6 +90,10 @@ Records
 * ``congestion.rst``: runs 15a to 15m, the global routing overflow over the
   bank row, its cause and the placement and routing trials against it, with
   the M6 demand map ``congestion.png``.
+* ``audit_time.rst``: the constraint audit's time on run 14's layout, the
+  split shift-mode exception on data pins and the sign-off patience.
+* ``activity_gate.rst``: runs 16a to 16c and 16, the core activity gate from
+  the clock tree trials to the final layout.
 * ``gate_bench.rst``: the bench of the core activity gate, its cases and
   the faults that each one catches.
 * ``bench.rst``: the top-level bench on the RTL by commit, up to the release
