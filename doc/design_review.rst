@@ -666,10 +666,11 @@ follows. The layout figures are those of run 15 (``runs/activity_gate.rst``).
      - The gate assertion, which checks the packer's full ``clock_request``,
        in ``+test=stall``, ``+test=release`` and the ``ready`` case.
    * - G3
-     - Sixteen wake flops: one per lane reader, register block, tracker, free
-       list, heap, packer and release pair, two for the writer's unit and
-       inputs and the slot manager's unit and descriptor RAM, and one per
-       bank.
+     - Seventeen wake flops: one per lane reader, register block, tracker,
+       free list, heap, packer and release pair, one for the writer's unit and
+       inputs, one per bank, and two for the slot manager's unit and
+       descriptor RAM. With the 147 free flops, the free branch has 164
+       registers.
      - Setup met at every corner in run 15.
    * - G4
      - The activity gate drives the trunk from the mux, and the free branch

@@ -725,7 +725,7 @@ own and change in cycles in which no unit gate is open:
   ring (head, count, landed, pending, 29) and the tracker's three stage valids;
 * the wake flops below.
 
-That is 147 flops of the frozen design and the 16 wake flops. Nothing else
+That is 147 flops of the frozen design and the 17 wake flops. Nothing else
 hangs on ``core_clock``: the window RAM gets its own gate (below).
 
 **Gated branch.** The activity gate's output drives the clock pins of every unit
@@ -765,7 +765,7 @@ its enables directly:
        for the packer (its gates and any change of its slot ring)
      -
 
-That is 16 wake flops. A wake flop beside each late group keeps the path from
+That is 17 wake flops. A wake flop beside each late group keeps the path from
 the latest enables to a local flop, and from a wake flop at the leaves to the
 activity gate at the root there are about 800 ps. The change terms compare a
 free flop's next state with its state. No wake flop samples a synchronizer's
