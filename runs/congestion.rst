@@ -156,11 +156,33 @@ detailed routing clears them. Seed 3 gives the lowest count (4) but is not
 taken, because any change to the netlist or the settings draws the placement
 anew.
 
+Fix on the activity gate layout
+-------------------------------
+
+Run 16's layout, with the activity gate, ended global routing with 61
+overflows at M6 derated 0.25. On its clock tree database we then routed with
+M6 alone derated less, since M6 is the one horizontal layer that crosses the
+bank row and each crossing wire must pass a derated gcell at a bank's edge:
+
+===========  ===============================  ===============  ==========
+M6 derating  Global route, last pass          Route-stage      Detailed
+                                              setup / hold ps  violations
+===========  ===============================  ===============  ==========
+0.25         61 (run 16)                      +20.0 / +13.9    0
+0.15         2, one on M4 and one on M6       +20.5 / +13.1    0
+0.10         0 after 11 extra passes          +20.4 / +13.1    0
+===========  ===============================  ===============  ==========
+
+``flow/route.tcl`` now derates M6 by 0.10 and the other signal layers by 0.25.
+The lighter derating costs no slack here, unlike run 11c, where the M6
+derating was raised. The release run's figure is in the run table.
+
 Open
 ----
 
-* The overflow is limited by the wires that cross bank 1 on M6, about 650
-  of them, more than the derated gcells at its edges take. Clearing it
+* At the stock derating the overflow is limited by the wires that cross
+  bank 1 on M6, about 650 of them, more than the derated gcells at its edges
+  take. The lighter M6 derating leaves those gcells full. Clearing it
   needs the far pair's write data and the near pair's read data to reach
   their channels from the south. We see two ways that have not been tried: a fence per pair channel
   that holds that pair's write multiplexers and slot registers, with the
