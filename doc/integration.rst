@@ -5,13 +5,16 @@ AMARYLLIS-ARB integration notes
 ASAP7, with its supply pins on M9 and signal pins on M4 and M5 at its edges.
 These notes give what the chip needs to place, connect, clock and test it.
 The behaviour at the ports is in the Interface document and the design in the
-Specification. The sign-off figures and the open items come from run 14,
-release 1.0 (commit 92ebe44), built from a clean checkout and judged by one
+Specification. The sign-off figures and the open items come from run 19,
+release 1.1 (commit 76d8af7), built from a clean checkout and judged by one
 whole sign-off run (``runs/closing.rst``). The pin, clock and budget tables
 were measured on run 10 (the frozen RTL of commit 2f473c1, flow of commit
-cdd3b75), whose outline and pins run 14 keeps; the views of run 14 were
+cdd3b75), whose outline and pins run 19 keeps; the views of run 19 were
 read back against its own timing in ``runs/handoff.rst`` and
-``runs/lane_clocks.rst``.
+``runs/lane_clocks.rst``. Since run 10 the core clock passes an activity gate
+behind its mux (Specification, section Clocking), which needs nothing from the
+chip: the clock at the pin and its budgets are as before, and the arrivals of
+run 19 are in the hand-off check.
 
 Views
 -----
@@ -313,38 +316,43 @@ of which 16.88 mW in the SRAMs.
 Sign-off
 --------
 
-Run 14 was judged by one whole sign-off run with timing at SS, TT and FF in
+Run 19 was judged by one whole sign-off run with timing at SS, TT and FF in
 both modes, on parasitics extracted afresh, and by the project's own checks.
-The verdict was ``SIGNOFF PASS amaryllis_arb: 27 passed``.
+The verdict was ``SIGNOFF OPEN amaryllis_arb (not signed off): 27 passed;
+open: gatesim``, and every own check passed.
 
 ===============================  ==========================================
-Item                             Run 14
+Item                             Run 19
 ===============================  ==========================================
-setup, ``func``                  +44.0 ps at SS, +311 ps at FF
-hold, ``func``                   +40.9 ps at SS, +9.7 ps at FF
-hold and removal, ``shift``      +9.7 ps and +34.9 ps at FF
-static IR drop                   1.56% ``VDD``, 1.71% ``VSS`` (limit 3%)
+setup, ``func``                  +36.3 ps at SS, +304 ps at FF
+hold, ``func``                   +40.1 ps at SS, +11.1 ps at FF
+hold and removal, ``shift``      +11.1 ps and +34.8 ps at FF
+static IR drop                   1.37% ``VDD``, 1.46% ``VSS`` (limit 3%)
+idle power                       14.13% of load power (limit 15%)
 LVS                              clean
 DRC                              no marker outside the classes that stock
                                  blocks break, on 99 of 494 windows
 routing                          M2 to M7 for signals, M8 and M9 power only
-gate simulation                  every bench run on the synthesis and the
-                                 final netlist
+gate simulation                  23 of 24 runs on the final netlist; the
+                                 resets run fails on the testbench's check
+                                 in scan mode (see Open items)
 ===============================  ==========================================
 
 Open items
 ----------
 
-* The block is not signed off: the idle power check gives 19.15% of load
-  power against 15% on run 14.
+* The block is not signed off: the resets run on the final netlist fails
+  because the locked testbench judges ``mgmt_rdata`` while its random start
+  holds ``scan_mode`` high, when the management chain shifts bits into it
+  (``runs/activity_gate.rst``). Everything else passes.
 * The SRAM timing views are typical only, so every SRAM path is an estimate,
   and the SRAMs have no layout in the GDS.
 * DRC ran on 99 of the die's 494 windows.
 * A capture cycle in scan is not timed, and the patterns rely on the masks
   of section Scan.
-* Run 14's sign-off pass did not repeat on a clean run of a later commit
-  with the same design, because the constraint audit at SS ran out of time
-  (the README, section Release 1.0).
+* The power and IR figures of section Power come from run 10's analysis.
+  Run 19's sign-off gave 20.62 mW in all at TT and a static drop of 1.37% on
+  ``VDD`` and 1.46% on ``VSS``.
 * The pin budgets above come from the flow's own timing of run 10. Sign-off's
   timing of that layout read the decoder and register port slacks up to
   40 ps higher, for a reason not yet found.

@@ -62,6 +62,10 @@ Window RAM, idle (estimate)      2,417 uW        129 uW
 Core insertion / skew            337.0 / 32.6    330.8 / 46.5
 ===============================  ==============  ==============
 
+The release run of the same design, run 19 (``closing.rst``), gave 14.13%
+(1,136 uW idle against 8,040 uW under load), with 154 uW in the free branch
+and a core insertion of 335.6 ps.
+
 In run 16 the group above the gates is the free branch: ``core_free_root``,
 20 buffers of the tree builder and the clock input buffer. It drew 153 uW,
 against the 120 uW aimed at, mostly in the wires to the lane FIFOs at the west
@@ -72,6 +76,31 @@ Global routing of run 16 ended with 61 overflows with M6 derated 0.25. With
 M6 at 0.10, the route stage of the same clock tree database ended global
 routing with none and detailed routing with no violation, at +20.4 / +13.1 ps
 of route-stage slack against +20.0 / +13.9 ps (``congestion.rst``).
+
+Gate simulation of the resets run
+---------------------------------
+
+Run 16's whole sign-off run failed one gate run, ``+test=resets +seed=10`` on
+the final netlist, from the random starts seed2, seed3 and ones (run 19: also
+seed1). The bench reported ``mgmt_rdata is ffffffff after a mgmt reset,
+before any access`` at 38.3, 48.3 and 58.3 ns. We ran the same case in the
+simulator on run 16's final netlist with a random start and recorded the
+bench's ports. In that window the bench's random start holds ``scan_mode``
+high (13.05 to 58.55 ns) with ``mgmt_rst_n`` low:
+
+* the bench's management reset check counts reset cycles only while
+  ``scan_mode`` is low, so after two management clock edges in scan mode it
+  judges ``mgmt_rdata`` as if the reset had ended;
+* in scan mode the reset synchronizers hold every domain out of reset, as the
+  Specification (section Modes) requires, and with ``scan_en`` toggling at
+  random the management chain shifts bits into ``mgmt_rdata`` and
+  ``mgmt_ack``.
+
+The values that reach ``mgmt_rdata`` follow the order of the management
+chain, which the scan stitching sets by clock arrival. Run 14's order left
+zeros there, run 16's and run 19's do not. The bench is locked, so the run
+stays in ``signoff/pending``. The RTL bench, the synthesis netlist and the
+other 23 gate runs pass.
 
 Not done
 --------

@@ -112,3 +112,14 @@ Not run
   not yet measured.
 * The four timing checks were each not run alone. The run with the new
   constraint runs them together.
+
+Release run
+-----------
+
+In run 19 (``closing.rst``), a whole ``make release-run THREADS=8`` of
+commit 76d8af7 with the split exception and ``patience = 3``, the audits at
+SS ran beside each other and beside the other sign-off jobs. The
+``func`` audit took 36 minutes (23:00 to 23:37 UTC) and the ``shift`` audit
+41 (23:04 to 23:46), both under a quarter of the 180 minutes allowed. The
+shift audit's SDC was 0.26 MB. ``sdc``, ``clocks``, ``constrained`` and
+``exceptions`` passed.

@@ -137,3 +137,55 @@ What is open after run 14
   head cache), so the argument stays.
 * Shift capture cycles (``scan_en`` at 0 with every domain on ``scan_clk``)
   are not timed in any mode.
+
+Runs 17 to 19
+-------------
+
+These are the release runs of 1.1, each from a clean clone of the commit
+named with the lock folder beside it, through ``make release-run
+THREADS=8``.
+
+* **Run 17** (commit 7f8e2ed) stopped in sign-off, when the trial sign-off of
+  run 16 was stopped with a command that matched both runs' command lines.
+  It gave no verdict.
+* **Run 18** (commit 082641e, which lists the gate simulation miss of run 16
+  in ``signoff/pending``) stopped at the GDS on a full disk. The build
+  folders of earlier studies were removed.
+* **Run 19** (commit 76d8af7) ran from 22:30 to 23:49 UTC, 78 minutes:
+
+::
+
+  SIGNOFF OPEN amaryllis_arb (not signed off): 27 passed; open: gatesim; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  sign-off exit 0, own checks exit 0
+  handoff_compare: pass, 60 figures within 3.0 ps
+  FIGURE idle_power_pct 14.13
+  FIGURE core_insertion_ps 335.6
+  FIGURE core_skew_ps 45.7
+
+``lock`` passed with the testbench unchanged. The one open check is the
+resets run on the final netlist (``activity_gate.rst``, section Gate
+simulation of the resets run).
+
+=================================  ================  ================
+Figure                             Run 14            Run 19
+=================================  ================  ================
+Setup, func, SS                    +44.0 ps          +36.3 ps
+Hold, func, SS / FF                +40.9 / +9.7 ps   +40.1 / +11.1 ps
+Hold and removal, shift, FF        +9.7 / +34.9 ps   +11.1 / +34.8 ps
+Core insertion / skew              337.0 / 32.6 ps   335.6 / 45.7 ps
+Lane insertion, SS                 115.3 to 118.3    114.4 to 116.3
+Lane data spread, SS, worst        51.6 ps           32.9 ps
+Idle power ratio                   19.15%            14.13%
+IR drop VDD / VSS                  1.56 / 1.71%      1.37 / 1.46%
+Global routing overflow            29                0
+Coverage, lines / branches         98.45 / 98.74%    98.50 / 98.76%
+Mutants, first draw                27/30, 18/20      27/30, 17/20
+Cells, synthesis / placed          83,238 / 96,815   83,064 / 97,420
+SLVT share                         0.72%             0.80%
+Constraint audit, func / shift     32 / 37 min       36 / 41 min
+=================================  ================  ================
+
+The audit times count from the audit's command to its log, in a run of eight
+sign-off jobs. A CI check ran on the same machine during the run's first 22
+minutes. The
+patience of 3 gives each tool 180 minutes.

@@ -6,11 +6,12 @@ side (the A line, the B line, the retransmission feed and the snapshot feed),
 keeps the first copy of every message, puts each channel's packets back in
 sequence order with the replays filling the gaps, and hands one merged 128-bit
 stream to the message decoder on its east side. It is one flat block,
-`amaryllis_arb`, in ASAP7 at 850 MHz with seven SRAM macros. Release 1.0
-(commit 92ebe44, run 14) passed the sign-off command, but it is **not
-signed off**. The idle power check misses its limit, and the pass did not
-repeat on a later clean run. The open items are listed below and in
-`signoff/pending`.
+`amaryllis_arb`, in ASAP7 at 850 MHz with seven SRAM macros. Release 1.1
+(commit 76d8af7, run 19) meets every target of the specification that the
+sign-off command and the project's own checks judge, idle power included, but
+it is **not signed off**: the verdict is `SIGNOFF OPEN`, because one gate-level
+run fails on a check of the locked testbench (section Open items). The open
+items are listed below and in `signoff/pending`.
 
 ![routed layout](runs/routed.png)
 
@@ -21,79 +22,94 @@ is `doc/integration.rst`, and the design review table is
 
 ## Targets against results
 
-Figures come from the runs named; `runs/` has their records. Run 14 is the
-release run: commit 92ebe44 taken from a clean clone through
-`make release-run`, that is the layout to GDS, one whole sign-off run with
-`--record`, every own check, the hand-off views read back and the lane report
-(`runs/closing.rst`). It gave `SIGNOFF PASS amaryllis_arb: 27 passed` and
-every own check passed except the idle power ratio.
+Figures come from run 19 unless named; `runs/` has the records. Run 19 is the
+release run of 1.1: commit 76d8af7 taken from a clean clone with the lock
+beside it through `make release-run THREADS=8`, that is the layout to GDS,
+one whole sign-off run with `--record`, every own check, the hand-off views
+read back and the lane report (`runs/closing.rst`). It took 78 minutes.
 
 | Target (specification) | Limit | Measured | Source | Status |
 |---|---|---|---|---|
-| Core clock, slow corner, func | 850 MHz | setup +44.0 ps, hold +40.9 ps at SS | run 14, sign-off slack | met |
-| Hold at the fast corner, func | 0 ps | +9.7 ps | run 14, sign-off slack | met |
-| Shift mode, hold and removal | 0 ps | hold +9.7 ps, removal +34.9 ps (both at FF) | run 14, sign-off slack | met |
-| Intake, four full lanes | 100 Gb/s at least | 100.0 Gb/s | run 14, bench run `workload` | met |
-| Latency, header to first word | 14 core cycles at most | 9 | run 14, bench | met |
-| One channel on four full lanes | 0.92 words a cycle | 0.920, bench run `single_channel` passes | run 14 (rate measured at commit a5c9dba, `runs/bench.rst`) | met |
-| Lane insertion / skew / data spread | 120 / 25 / 60 ps | 115.3 to 118.3 / at most 3.6 / at most 51.6 ps at SS | run 14, `runs/lane_clocks.rst` | met |
-| Core insertion / skew | 350 / 80 ps | 337.0 / 32.6 ps at SS | run 14, core clock script | met |
-| Idle to load standard-cell power | 15% at most | 19.15% (1.510 of 7.881 mW) | run 14, idle power script (`runs/idle_power_report.rst`) | open |
-| SLVT share of cells | 25% at most | 0.72% | run 14, SLVT script | met |
-| Outline | 1.4:1, die at most 46,900 um2 | 1.400:1, die 255.80 x 183.33 um (46,895 um2) | run 14, outline script and sign-off goals | met |
+| Core clock, slow corner, func | 850 MHz | setup +36.3 ps, hold +40.1 ps at SS | run 19, sign-off slack | met |
+| Hold at the fast corner, func | 0 ps | +11.1 ps | run 19, sign-off slack | met |
+| Shift mode, hold and removal | 0 ps | hold +11.1 ps, removal +34.8 ps (both at FF) | run 19, sign-off slack | met |
+| Intake, four full lanes | 100 Gb/s at least | 100.0 Gb/s | run 19, bench run `workload` | met |
+| Latency, header to first word | 14 core cycles at most | 9, with no wake-up cycle | run 19, bench | met |
+| One channel on four full lanes | 0.92 words a cycle | `single_channel` passes | run 19, bench (rate measured at commit a5c9dba, `runs/bench.rst`) | met |
+| Lane insertion / skew / data spread | 120 / 25 / 60 ps | 114.4 to 116.3 / at most 2.7 / at most 32.9 ps at SS | run 19, `runs/lane_clocks.rst` | met |
+| Core insertion / skew | 350 / 80 ps | 335.6 / 45.7 ps at SS | run 19, core clock script | met |
+| Idle to load standard-cell power | 15% at most | 14.13% (1.136 of 8.040 mW) | run 19, idle power script (`runs/idle_power_report.rst`) | met |
+| SLVT share of cells | 25% at most | 0.80% | run 19, SLVT script | met |
+| Outline | 1.4:1, die at most 46,900 um2 | 1.400:1, die 255.80 x 183.33 um (46,895 um2) | run 19, outline script and sign-off goals | met |
 | Starting utilization | 54% | 54.39% with the scan flops | run 14, outline script | met |
-| Static IR drop per rail | 3% | 1.56% VDD, 1.71% VSS | run 14, sign-off ir | met |
-| Signal layers | M1 to M7, M8 and M9 power | as required | run 14, sign-off routing | met |
-| DRC, LVS | clean | LVS clean; no DRC marker outside the classes that stock blocks break, on 99 of 494 windows | run 14, sign-off lvs and drc | met |
-| Coverage | 90% of lines and branches | 98.45% lines, 98.74% branches, all runs | run 14, sign-off coverage | met |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 (first draw); second draw 25 of 30 on the frozen RTL | run 14; `runs/bench.rst` | first draw met, second open |
-| Size | about 50,000 instances | 83,238 cells after synthesis, 96,815 placed | run 14, sign-off size | missed, see `runs/first_synthesis.rst` |
-| Sign-off verdict | SIGNOFF PASS and every own check | SIGNOFF PASS; own check `idle_power_ratio` fails. The clean run of ee09ac9 gave SIGNOFF FAIL (see Release 1.0) | run 14 | open |
+| Static IR drop per rail | 3% | 1.37% VDD, 1.46% VSS | run 19, sign-off ir | met |
+| Signal layers | M1 to M7, M8 and M9 power | as required | run 19, sign-off routing | met |
+| Global routing | no overflow | 0 after the extra passes | run 19, router log | met |
+| DRC, LVS | clean | LVS clean; no DRC marker outside the classes that stock blocks break | run 19, sign-off lvs and drc | met |
+| Coverage | 90% of lines and branches | 98.50% lines, 98.76% branches | run 19, sign-off coverage | met |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 (first draw); second draw 25 of 30 on the frozen RTL | run 19; `runs/bench.rst` | first draw met, second open |
+| Equivalence | proven, no x as don't-care | EQUIVALENT | CI of 76d8af7, `runs/equivalence.rst` | met |
+| Size | about 50,000 instances | 83,064 cells after synthesis, 97,420 placed | run 19, sign-off size | missed, see `runs/first_synthesis.rst` |
+| Sign-off verdict | SIGNOFF PASS and every own check | SIGNOFF OPEN, 27 passed, open: gatesim; every own check passes | run 19 | open |
 
-## Release 1.0
+## Releases
 
 A release is named by its commit and the run that judged it.
 
 | Release | Commit | Run | Verdict |
 |---|---|---|---|
 | 1.0 | 92ebe44 | 14 | SIGNOFF PASS with idle power ratio open (19.15%); did not repeat on a clean run (see below) |
+| 1.1 | 76d8af7 | 19 | SIGNOFF OPEN: 27 passed, open: gatesim (the locked bench's reset check in scan mode); every own check passes, idle power 14.13% |
 
-Release 1.0 carries the results of run 14 above. **The block is not signed
-off**. Sign-off passed on run 14, but the project's own idle power check
-failed, and that item stays in `signoff/pending` with its best figure. The
-views are built by `make handoff` from a clean checkout (GDS, abstract
-LEF, Liberty models at SS and FF, netlist, SPEF at both corners, delivered
-`func` and `shift` constraints); `doc/integration.rst` gives what the chip needs, and `runs/handoff.rst` compares the views with
-the block's own timing (60 figures within 3 ps on run 14). The release run
-took 68 minutes on 8 threads.
+### Release 1.1
+
+Release 1.1 stops the core clock above the unit gates while the block is
+idle. The activity gate behind the core clock mux (Specification, section
+Clocking) was reviewed before its RTL was written (Design review, section
+Core activity gate, findings G1 to G7) and keeps the function cycle for cycle:
+every unit gives it a wake from flops, and an assertion in the RTL checks in
+every bench run that no unit gate opens behind it. Idle power fell from
+19.15% to 14.13% of load power, and the core tree above the gates from 626 to
+154 uW (`runs/activity_gate.rst`, `runs/idle_power_report.rst`). The window
+RAM now has a clock gate like the other six macros, which takes its idle power
+estimate from 2.42 to 0.13 mW. Beside it:
+
+* the slot manager's per-channel lookups are bounded to the channel count,
+  so equivalence no longer takes x as don't-care (`runs/equivalence.rst`);
+* M6 is derated 0.10 in global routing, which ends with no overflow
+  (`runs/congestion.rst`);
+* the shift-mode hold exception on the scan flops' data pins is split by
+  whether an input reaches the pin, and the configuration gives each
+  sign-off tool three times the default time (`runs/audit_time.rst`). In run
+  19 the constraint audit at SS took 36 minutes in `func` and 41 in `shift`,
+  against the 180 allowed;
+* the activity gate bench (`tests/`, `runs/gate_bench.rst`) is an extra
+  bench for coverage and mutants, and the locked testbench is unchanged.
+
+Run 19 was preceded by three runs of the same design. Run 16 is the trial on
+which the gate simulation miss was found. Runs 17 and 18 were release runs
+that stopped before a verdict, 17 in sign-off and 18 at the GDS on a full
+disk (`runs/closing.rst`).
 
 ### Clean run of ee09ac9
 
 Run 14's SIGNOFF PASS did not repeat. We ran `make signoff THREADS=8` on a
 clean clone of main at commit ee09ac9, with the lock folder beside the
-clone. Between 92ebe44 and ee09ac9 only the records, the README, the
-integration notes and `signoff/pending` changed. The run ended with this
-verdict:
-
-    SIGNOFF FAIL amaryllis_arb (not signed off): 24 passed; failed: clocks, sdc, constrained, exceptions
-
-All four failures have one cause. The constraint audit at SS did not finish
-within the time that sign-off allows it. The `func` audit took 55 minutes,
-and the `shift` audit had not finished after 60. The effective SDC of
-`shift` is 3.2 MB against 0.2 MB for `func`, because the hold exception on
-the scan flop data pins (`constraints/shift.sdc`) expands to a list of
-43,079 pins. Every figure that finished matched run 14, and `lock`, which
-was not applicable in run 14's clone, passed.
-
-A fix is in progress and has no result yet. Until a clean run passes
-again, release 1.0 rests on run 14 alone.
+clone, and the run ended with
+`SIGNOFF FAIL amaryllis_arb (not signed off): 24 passed; failed: clocks, sdc, constrained, exceptions`.
+All four failures had one cause: the constraint audit at SS did not finish
+within the 60 minutes that sign-off then allowed each tool (55 minutes in
+`func`, over 60 in `shift`). Every figure that finished matched run 14. The
+audit's time goes mostly into its searches from each input port and grows
+with the machine's load (`runs/audit_time.rst`); release 1.1 gives it three
+times the time, and run 19's audits finished in under a quarter of it.
 
 ## RTL freeze
 
 The RTL was frozen at commit 2f473c1. The outline at 54% starting
 utilization with the scan flops is a core of 253.64 x 181.17 um (45,952 um2)
-in a die of 255.80 x 183.33 um (46,895 um2), which the floorplan now keeps
-as fixed rows. Each RTL change since names what asks for it:
+in a die of 255.80 x 183.33 um (46,895 um2), which the floorplan keeps as
+fixed rows. Each RTL change since names what asks for it:
 
 * the release prefetch and keep (commits 9801145, a5c9dba) for the bench run
   `single_channel` (design review D2), with the review findings P1 to P5 in
@@ -101,12 +117,11 @@ as fixed rows. Each RTL change since names what asks for it:
 * the window tracker's channel flags bounded to the channel count (commit
   19c9568) for the equivalence argument on x;
 * the slot manager's per-channel lookups bounded the same way (commit
-  75f33d4), so that equivalence no longer takes x as don't-care
-  (`runs/equivalence.rst`);
-* the lane capture gates (commit 5b3f042) for the idle power ratio, taken
-  back in commit 5889e45 until the clock tree stage can build around them.
-
-Starting utilization moved from 54.04% to 54.39%.
+  75f33d4), so that equivalence no longer takes x as don't-care;
+* the core activity gate with its wake flops and the window RAM's clock gate
+  (commits 130e9f0, ede6117) for the idle power ratio, reviewed as G1 to G7;
+* the lane capture gates (commit 5b3f042), taken back in commit 5889e45 and
+  not used, since the ratio meets its limit without them.
 
 ## Building
 
@@ -132,38 +147,32 @@ committed files.
 
 ## Open items
 
-Each sign-off miss is a row of `signoff/pending` with its figure.
+Each sign-off miss is a row of `signoff/pending` with its reason.
 
-* Run 14's sign-off pass did not repeat on the clean run of ee09ac9, where
-  the constraint audit at SS ran out of time (section Release 1.0).
-* Idle power is 19.15% of load power against 15% on run 14, after four
-  attempts (unit gates; LVT trees with threshold recovery; RTL gates on five
-  units; runs 12a to 12d on the core gates and the trunk). The core clock
-  trunk above the unit gates is 41% of idle power, the lane trees 14%, and
-  leakage about a quarter (`runs/idle_power.rst`). The lane capture gates
-  are written but wait for the clock tree stage.
-* The second mutant draw (`--seed 2`) caught 25 of 30 on the frozen RTL
-  with the new cases, under the 26 of the bar, and was not repeated on the
-  changed RTL; sign-off runs the first draw, which passes. Its survivors and
-  why each stands are in `runs/bench.rst`.
-* Equivalence no longer takes x as don't-care and proves the placed
-  netlist in 25 s (`runs/equivalence.rst`), but run 14's layout was built
-  before the slot manager change and has not been rebuilt since.
-* Global routing ends with 29 overflows on M6 above the banks on run 14,
-  down from 3,275 on run 10, so detailed routing does not start from none.
-* The lane insertion is 115.3 to 118.3 ps on run 14 against 113.5 to 114.2
-  on run 10, and lane 3's data spread 51.6 ps against 42.3, inside the 120
-  and 60 ps budgets. Removal in shift mode fell from +40.2 to +34.9 ps.
+* **Gate simulation of the resets run.** On the final netlist,
+  `+test=resets +seed=10` fails from its random starts because the locked
+  testbench judges `mgmt_rdata` after a management reset while its own random
+  start still holds `scan_mode` high (13 to 58.5 ns). In scan mode the reset
+  synchronizers hold the domains out of reset, as the specification requires,
+  and the management chain shifts bits into `mgmt_rdata`. Run 14's chain order
+  left zeros there, run 19's does not. The RTL, the synthesis netlist and the
+  other 23 gate runs pass (`runs/activity_gate.rst`). The testbench is
+  locked, so the run stays listed and the verdict is `SIGNOFF OPEN`.
+* The free branch of the core clock draws 154 uW in the idle window against
+  the 120 uW aimed at, so the idle ratio has 0.87 points of margin. A lane
+  held in reset keeps the activity gate open (design review G7).
+* The second mutant draw (`--seed 2`) caught 25 of 30 on the frozen RTL,
+  under the 26 of the bar, and was not repeated, since the testbench is
+  locked; sign-off runs the first draw, which passes. Its survivors are in
+  `runs/bench.rst`. A mutant of the tracker's wake term survives the bench,
+  because the lane readers' wakes cover it (`runs/gate_bench.rst`).
+* Setup at SS is +36.3 ps on run 19 against +44.0 on run 14, on the window
+  RAM's read data into the tracker.
 * A shift capture cycle (`scan_en` at 0, every domain on `scan_clk`) is not
   timed in any mode, so the patterns must mask the registers that capture
   from another domain (`doc/integration.rst`, section Scan). Shift hold to
   scan flop data pins is not checked on register-launched paths
   (`constraints/shift.sdc`, with its reason).
-* Two details of the release change came after its review: a finish waits
-  one cycle for a word landing in an empty prefetch queue (written in
-  commit 35ed9f3), and the keep terms and prefetch gate were reworked for
-  timing (commit a5c9dba). The bench runs pass on them, but they were not
-  reviewed.
 * The SRAM timing views are typical only and the SRAMs are empty in the GDS.
 * The size is far over the planned 50,000 instances with `CHANNELS` at 48.
 * A single level has no flat timing across a hierarchy, so the project has no
