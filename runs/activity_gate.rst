@@ -105,8 +105,10 @@ other 23 gate runs pass.
 Not done
 --------
 
-* The lane capture gates (item 2 of the power work) were not taken up again.
-  The lane insertion has 1.7 ps to spare in run 14, and the ratio met the limit
-  without them.
+* The lane capture gates were not taken up again, although the ratio is
+  within a point of the limit. They would take the 292 lane capture flops
+  (110 uW idle) off the forwarded clocks, but the clock tree script must
+  first build each capture branch behind its gates within the 120 ps lane
+  insertion, of which run 19 uses 116.3 ps.
 * A lane held in reset keeps the activity gate open (finding G7). It is listed
   as a weakness.

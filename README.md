@@ -159,8 +159,10 @@ Each sign-off miss is a row of `signoff/pending` with its reason.
   other 23 gate runs pass (`runs/activity_gate.rst`). The testbench is
   locked, so the run stays listed and the verdict is `SIGNOFF OPEN`.
 * The free branch of the core clock draws 154 uW in the idle window against
-  the 120 uW aimed at, so the idle ratio has 0.87 points of margin. A lane
-  held in reset keeps the activity gate open (design review G7).
+  the 120 uW aimed at, so the idle ratio has 0.87 points of margin. The lane
+  capture gates, which would take about 110 uW more off the idle figure, were
+  not taken up again (`runs/activity_gate.rst`). A lane held in reset keeps
+  the activity gate open (design review G7).
 * The second mutant draw (`--seed 2`) caught 25 of 30 on the frozen RTL,
   under the 26 of the bar, and was not repeated, since the testbench is
   locked; sign-off runs the first draw, which passes. Its survivors are in
