@@ -368,12 +368,27 @@ module arb_tb;
     dec_ready <= random_inputs ? 1'(random_below(2)) : (random_below(100) < ready_percent);
   end
 
-  // Scan mode holds every domain out of reset, whatever the reset pins say. In the random start a
-  // netlist also shifts random bits into the output flops while scan_mode is high, so the output is
-  // not judged there until the resets release.
+  // SCAN WINDOW
+  // While scan_mode is high (or unknown) the outputs carry scan data, with no functional meaning, and
+  // no port rule holds (interface document, section Test ports). The one exception is the capture case
+  // of the resets run, which enters scan mode from a known state, never raises scan_en, and checks
+  // that packets still cross on scan_clk. Once scan_mode falls, every output check waits out the settle
+  // count that follows a reset.
+  bit scan_capture_case = 0;
+
+  function automatic bit in_scan_window();
+    return scan_mode !== 1'b0 && !scan_capture_case;
+  endfunction
+
+  // Scan mode holds every domain out of reset, whatever the reset pins say.
   always @(posedge core_clk) begin
-    if (core_rst_n !== 1'b1 && (scan_mode !== 1'b1 || random_inputs)) begin
-      core_reset_cycles = scan_mode === 1'b1 ? 0 : core_reset_cycles + 1;
+    if (in_scan_window()) begin
+      core_reset_cycles = 0;
+      core_settle = 2;
+      scoreboard.reset();
+      held_valid = 0;
+    end else if (core_rst_n !== 1'b1 && scan_mode !== 1'b1) begin
+      core_reset_cycles++;
       core_settle = 2;
       scoreboard.reset();
       held_valid = 0;
@@ -492,7 +507,12 @@ module arb_tb;
     end else begin
       core_reset_mgmt_cycles = 0;
     end
-    if (mgmt_rst_n !== 1'b1 && scan_mode !== 1'b1) begin
+    if (in_scan_window()) begin
+      // Scan data in the port's flops. Only a management reset after the window makes mgmt_rdata zero.
+      mgmt_reset_cycles = 0;
+      mgmt_settle = 2;
+      mgmt_fresh  = 0;
+    end else if (mgmt_rst_n !== 1'b1 && scan_mode !== 1'b1) begin
       mgmt_reset_cycles++;
       mgmt_settle = 2;
       mgmt_fresh  = 1;
@@ -720,6 +740,8 @@ module arb_tb;
   endfunction
 
   `include "arb_tb_tests.svh"
+  `include "arb_tb_gate_cases.svh"
+  `include "arb_tb_port_cases.svh"
 
   // MAIN
   initial begin
@@ -751,6 +773,8 @@ module arb_tb;
       lane_rst_n[lane] = 1'b0;
     end
     run_test();
+    gate_cases();
+    port_cases();
     finish_run();
   end
 

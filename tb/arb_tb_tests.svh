@@ -2106,6 +2106,7 @@
     // reset, so packets cross each lane to the output while all reset pins but mgmt_rst_n are low
     clocks_follow_core = 1;
     wait_core(4);
+    scan_capture_case = 1;
     scan_mode  = 1'b1;
     wait_core(2);
     core_rst_n = 1'b0;
@@ -2122,6 +2123,7 @@
 
     // Leaving scan mode with the pins still low resets every domain at once
     scan_mode = 1'b0;
+    scan_capture_case = 0;
     model.reset_core();
     forget_lanes();
     wait_core(8);
