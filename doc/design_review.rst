@@ -710,3 +710,42 @@ prefetch registers, since a change of ``follow_channel`` needs ``pop`` (with
 ``front_valid``) or ``resume_valid`` (with ``refill_landing`` or
 ``end_event.valid``). With the rings empty it is 0, so it does not hold the
 activity gate open. No fault was found.
+
+Testbench
+---------
+
+The first gate simulations of the activity gate layout found a fault in the
+testbench, not in the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - T1
+     - ``+test=resets +seed=10`` failed on the final netlists of runs 16 and
+       19, from the random starts, with ``mgmt_rdata`` nonzero after a
+       management reset and before any access. The bench judged the
+       management port whenever ``scan_mode`` was high, and its random start
+       holds ``scan_mode`` high from 13 to 58.5 ns. There the reset
+       synchronizers hold every domain out of reset and the management chain
+       shifts bits into the flops behind ``mgmt_rdata`` and ``mgmt_ack``. Run
+       14's chain order happened to leave zeros there.
+     - serious (a release could not be signed off; no design fault)
+     - While ``scan_mode`` is high the bench judges no output, except in the
+       resets run's capture case, which enters scan mode from a known state
+       with ``scan_en`` low. When it falls, each port check restarts with the
+       settle count of a reset, and ``mgmt_rdata`` must read 0 again only
+       after the next management reset. The interface document (section Scan
+       mode) states what the outputs carry in that window. A copy of the RTL
+       whose ``mgmt_rdata`` keeps its value through a management reset still
+       fails the resets run, and that copy is a fault of the sign-off
+       configuration.
+     - ``+test=resets`` with seeds 10, 1, 2, 3 and 13 on the synthesis netlist
+       and on the final netlist of run 19, from three random starts and from
+       all ones (``runs/gatesim_resets.rst``), and every release run's gate
+       simulation.

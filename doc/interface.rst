@@ -653,6 +653,37 @@ Specification, section Resets. At the ports:
 
 In ``shift`` the reset synchronizers hold every domain out of reset.
 
+Scan mode
+---------
+
+While ``scan_mode`` is high, every domain runs on ``scan_clk`` and the reset
+synchronizers hold every domain out of reset, whatever the reset pins say. The
+flops behind the outputs are scan flops, so ``dec_valid``, ``dec_data`` and the
+other ``dec_*`` outputs, ``mgmt_ack``, ``mgmt_rdata`` and ``scan_out`` carry scan
+data with no functional meaning. With ``scan_en`` high they change on every
+``scan_clk`` edge as the chains shift. No functional rule of this document holds
+in that window:
+
+* ``dec_valid`` may rise, and words may change while ``dec_ready`` is low.
+* ``mgmt_ack`` may rise without a request, and ``mgmt_rdata`` may take any value,
+  including after a management reset.
+* The lanes have no backpressure, so no input rule changes. Beats on the lanes
+  are shifted over, not taken.
+
+The chip must hold the decoder and the register master off the ports for the
+whole window. When ``scan_mode`` falls, the state is whatever the chains left,
+so every domain must be reset before functional use. The rules of section
+Resets, ``mgmt_rdata`` reading 0 until the next acknowledge among them, hold
+from the release of those resets. ``scan_en`` must be low whenever
+``scan_mode`` is low, because it opens every clock gate.
+
+The testbench judges no output while ``scan_mode`` is high and restarts every
+port check with the settle count of a reset once it falls. One case is the
+exception: in the resets run the bench enters scan mode from a known state and
+keeps ``scan_en`` low, so the block captures on ``scan_clk`` as it would in
+``func``, and checks that packets still cross every lane with the reset pins
+low. That checks the capture paths of the design and is not a port rule.
+
 Where requests meet
 -------------------
 

@@ -87,3 +87,42 @@ is low. With only the ``dec_valid`` check restarted, the netlist run still
 failed on ``mgmt_ack`` (4 errors), and the run with both checks restarted
 was built but not run. The synthesis netlist and the other starts of the
 netlist were not rerun with any changed bench.
+
+Scan window in the bench (release 1.2)
+--------------------------------------
+
+The resets run failed again on the final netlists of runs 16 and 19, from
+the random starts, with ``mgmt_rdata`` nonzero after a management reset and
+before any access (design review T1). The bench judged the management port
+whenever ``scan_mode`` was high, and its random start holds ``scan_mode``
+high from 13 to 58.5 ns, where the management chain shifts bits into the
+flops behind ``mgmt_rdata``. Commit e46411f makes every port check skip any
+window with ``scan_mode`` high, except the resets run's capture case, and
+restart with the reset settle count when it falls. ``mgmt_rdata`` must again
+read 0 only after the next management reset (interface document, section
+Scan mode).
+
+We ran sign-off's gate simulation on that commit against run 19's synthesis
+and final netlists, in a clone whose run list held only these runs::
+
+  signoff run signoff/amaryllis_arb.toml --only gatesim -j 4 --out .../gs/out
+
+=========================  =================  =================
+Run                        Synthesis netlist  Final netlist
+=========================  =================  =================
+resets, seed 10            pass (4 starts)    pass (4 starts)
+resets, seed 1             pass (4 starts)    pass (4 starts)
+resets, seed 2             pass (4 starts)    pass (4 starts)
+resets, seed 3             pass (4 starts)    pass (4 starts)
+resets, seed 13            pass (4 starts)    pass (4 starts)
+registers, seed 9          pass (4 starts)    pass (4 starts)
+=========================  =================  =================
+
+The four starts are sign-off's three random starts and all ones. The only
+failing item was the pending row of the seed 10 run, which sign-off asks to
+remove once nothing fails under it, and it is removed. The corrected check
+still fails on a bad input: an RTL copy whose ``mgmt_rdata`` keeps its value
+through a management reset fails the resets run with ``mgmt_rdata is
+00000100 after a mgmt reset, before any access``, and that copy is now the
+fault ``mgmt_rdata_reset`` of the sign-off configuration
+(``runs/faults.rst``).
