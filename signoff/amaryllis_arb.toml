@@ -142,3 +142,81 @@ reason = "the access state takes five of its eight codes, and no input leads fro
 module = "arb_release_engine"
 text = ["default: begin"]
 reason = "the sequencer state takes six of its eight codes, and no input leads from reset to the other two"
+
+# FAULTS
+# Each own check gets one bad input of the kind it exists to catch. The
+# layout faults damage a copy of the release build, so they run with
+# --release only.
+[[fault]]
+name = "slvt_netlist"
+build = "python3 tests/faults/swap_threshold.py build/final/amaryllis_arb.v R SL"
+command = "make slvt_share"
+says = "of cells are SLVT, over 25%"
+needs = ["build/final/amaryllis_arb.v"]
+release = true
+
+[[fault]]
+name = "wide_floorplan"
+build = "python3 tests/faults/widen_die.py build/floorplan/amaryllis_arb.def 25.6"
+command = "make floorplan_outline"
+says = "floorplan_outline: FAIL aspect"
+needs = ["build/floorplan/amaryllis_arb.def"]
+release = true
+
+[[fault]]
+name = "weak_core_clock_buffer"
+build = "python3 tests/faults/resize_cell.py build/final/amaryllis_arb.def clkbuf_1_0__f__* BUFx2_ASAP7_75t_R"
+command = "make core_clock_tree"
+says = "core_clock_tree: FAIL insertion"
+needs = ["build/final/amaryllis_arb.def", "build/final/amaryllis_arb_slow.spef"]
+release = true
+
+[[fault]]
+name = "weak_lane_clock_input"
+build = "python3 tests/faults/resize_cell.py build/final/amaryllis_arb.def lane1_clk_input* BUFx2_ASAP7_75t_R"
+command = "make lane_clock_table"
+says = "lane_clock_table: FAIL lane 1 slow insertion"
+needs = ["build/final/amaryllis_arb.def", "build/final/amaryllis_arb_slow.spef", "build/final/amaryllis_arb_fast.spef"]
+release = true
+
+[[fault]]
+name = "core_gate_always_on"
+build = "python3 tests/faults/tie_enable.py build/final/amaryllis_arb.v u_core_gate.u_icg"
+command = "make idle_power_ratio"
+says = "idle_power_ratio: FAIL idle power is"
+needs = ["build/final/amaryllis_arb.v", "build/final/amaryllis_arb.def", "build/final/amaryllis_arb_slow.spef"]
+release = true
+
+# The copy leaves out large built files that no fault lists, such as the
+# views, so the check takes the hand-off folder as it stands (-o) instead of
+# remaking it from the layout.
+[[fault]]
+name = "fast_model_from_slow"
+build = "cp --remove-destination build/handoff/amaryllis_arb_slow.lib build/handoff/amaryllis_arb_fast.lib"
+command = "make -o build/handoff/MANIFEST handoff-check"
+says = "handoff_compare: FAIL FF"
+needs = [
+  "build/handoff/amaryllis_arb.gds", "build/handoff/amaryllis_arb.v", "build/handoff/amaryllis_arb_slow.lib",
+  "build/handoff/amaryllis_arb_fast.lib", "build/handoff/amaryllis_arb_slow.spef", "build/handoff/amaryllis_arb_fast.spef",
+  "build/final/amaryllis_arb.def", "build/final/amaryllis_arb_slow.spef", "build/final/amaryllis_arb_fast.spef",
+]
+release = true
+
+[[fault]]
+name = "skipped_scan_flop"
+build = "python3 tests/faults/skip_scan_flop.py build/final/amaryllis_arb.v"
+command = "make scan_shift"
+says = "scan_shift: FAIL chain"
+needs = ["build/final/amaryllis_arb.v"]
+release = true
+
+[[fault]]
+name = "output_word_reset"
+patch = "tests/faults/output_word_reset.patch"
+command = "make reset_unknowns"
+says = "unknown decoder control"
+
+[[fault]]
+name = "mgmt_rdata_reset"
+patch = "tests/faults/mgmt_rdata_reset.patch"
+fails = "bench:run/test=resets,seed=10"
