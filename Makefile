@@ -230,17 +230,19 @@ picture: $(PICTURE)
 
 # SIGN-OFF
 # From a clean checkout this builds everything up to the GDS and the views,
-# runs the whole sign-off with --record, so that runs/signoff.csv takes this
-# run's figures, and then every own check of signoff/own.mk. A failure of
-# either part never stops the other: each exit status is kept and the target
-# fails at the end.
+# runs the whole sign-off and then every own check of signoff/own.mk. A failure
+# of either part never stops the other: each exit status is kept and the target
+# fails at the end. By default the run records its figures in runs/signoff.csv.
+# The release run applies the release bars instead and compares its figures
+# with that file.
 SIGNOFF_OUT := build/signoff/final
 SIGNOFF_LOG := build/signoff_final.log
 SIGNOFF_JOBS ?= 8
+SIGNOFF_FLAGS ?= --record
 
 signoff: $(GDS) $(VIEWS) $(DELIVERED_SDC) $(PICTURE)
 	@mkdir -p build
-	@{ $(SIGNOFF) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT) 2>&1; echo $$? > $(SIGNOFF_LOG).status; } \
+	@{ $(SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) 2>&1; echo $$? > $(SIGNOFF_LOG).status; } \
 	  | tee $(SIGNOFF_LOG); \
 	signoff_status=$$(cat $(SIGNOFF_LOG).status); \
 	$(MAKE) --no-print-directory own-checks; own_status=$$?; \
@@ -248,8 +250,9 @@ signoff: $(GDS) $(VIEWS) $(DELIVERED_SDC) $(PICTURE)
 	[ $$signoff_status -eq 0 ] && [ $$own_status -eq 0 ]
 
 # RELEASE RUN
-# Sign-off, the hand-off and its check, and the lane report, in one run. The
-# start, the end and the verdict lines go to build/release_run.log.
+# Sign-off at the release bars, the hand-off and its check, and the lane
+# report, in one run. The start, the end and the verdict lines go to
+# build/release_run.log.
 RELEASE_LOG := build/release_run.log
 
 release-run:
@@ -258,7 +261,7 @@ release-run:
 	@echo "release run start $$(date -u '+%Y-%m-%d %H:%M:%S') UTC, commit $$(git rev-parse --short HEAD)" | tee $(RELEASE_LOG)
 	@failed=; \
 	for target in signoff handoff-check lane-report; do \
-	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	  $(MAKE) --no-print-directory $$target SIGNOFF_FLAGS=--release || failed="$$failed $$target"; \
 	done; \
 	verdict=$$(grep -E "^SIGNOFF " $(SIGNOFF_LOG) 2> /dev/null | tail -1); \
 	{ echo "release run end $$(date -u '+%Y-%m-%d %H:%M:%S') UTC"; \
