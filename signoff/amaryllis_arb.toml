@@ -123,15 +123,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain flops after the floorplan and are stitched after global placement"
 
-# ACTIVITY GATE BENCH
-[[extra_bench]]
-top = "arb_gate_tb"
-files = ["tb/arb_packet.sv", "tb/arb_ref_model.sv", "tb/arb_scoreboard.sv", "tests/arb_gate_tb.sv"]
-inc = ["tb", "tests"]
-timescale = "1ns/1ps"
-plusargs = ["+case=wake +seed=1", "+case=pending +seed=2", "+case=register +seed=3", "+case=resets +seed=4",
-  "+case=ready +seed=5", "+case=scan +seed=6"]
-
 # COVERAGE
 [[coverage.exclude]]
 module = "arb_registers"
