@@ -101,8 +101,10 @@ Records
   split shift-mode exception on data pins and the sign-off patience.
 * ``activity_gate.rst``: runs 16a to 16c and 16, the core activity gate from
   the clock tree trials to the final layout.
-* ``gate_bench.rst``: the bench of the core activity gate, its cases and
-  the faults that each one catches.
+* ``gate_bench.rst``: the six cases of the core activity gate, now in the
+  main testbench, and the faults that each one catches.
+* ``faults.rst``: the faults of the sign-off configuration, one bad input
+  for each own check and one for the bench's management reset check.
 * ``bench.rst``: the top-level bench on the RTL by commit, up to the release
   change, with the heap fix, the closing-beat misses, the scan controls and
   both mutant draws.
