@@ -240,7 +240,9 @@ SIGNOFF_LOG := build/signoff_final.log
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?= --record
 
-signoff: $(GDS) $(VIEWS) $(DELIVERED_SDC) $(PICTURE)
+# The hand-off folder is made first, because the fault of the hand-off check
+# reads it.
+signoff: $(GDS) $(VIEWS) $(DELIVERED_SDC) $(PICTURE) $(HANDOFF_DIR)/MANIFEST
 	@mkdir -p build
 	@{ $(SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) 2>&1; echo $$? > $(SIGNOFF_LOG).status; } \
 	  | tee $(SIGNOFF_LOG); \
