@@ -106,8 +106,8 @@ Records
 * ``faults.rst``: the faults of the sign-off configuration, one bad input
   for each own check and one for the bench's management reset check.
 * ``bench.rst``: the top-level bench on the RTL by commit, up to the release
-  change, with the heap fix, the closing-beat misses, the scan controls and
-  both mutant draws.
+  change, with the heap fix, the closing-beat misses, the scan controls,
+  both mutant draws and the port cases of release 1.2.
 
 These files are generated from a final layout and now hold run 19:
 

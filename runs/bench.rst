@@ -207,8 +207,8 @@ show on the RTL.
 Mutant survivors and new cases
 ------------------------------
 
-Both draws were run on a copy of the branch whose run list leaves out
-``single_channel``, on the frozen RTL::
+The first round of survivor work ran both draws on a copy of the branch whose
+run list leaves out ``single_channel``, on the frozen RTL::
 
   signoff run signoff/amaryllis_arb.toml --only mutants -j 3 --out build/mut1b
   signoff run signoff/amaryllis_arb.toml --only mutants -j 3 --seed 2 --out build/mut2b
@@ -242,33 +242,231 @@ The new cases are these:
   stuck at 1, and draw 1's inverted ``body_room`` term in the lane reader,
   because the lane runs at the core rate there and fills the line assembly.
 
-What still survives, and why:
+The survivors of that round that were still open at release 1.1, and the
+cases added for them since, are in the next section.
 
-* No input at the ports can show them: draw 2's bit 7 of the early-block sum
-  (the sum never passes 88), its inverted FIFO entry clock (the entry takes the
-  same beat half a lane cycle early, before the pointer says it is there), and
-  draw 1's end pointer reset to 1 (only the first end arbitration after reset
-  changes, and a lane's end order does not reach the output).
-* Power only: draw 2's release reader clock held on (``reader_wake``) and
-  draw 1's free-list clock held on. A test on the gated clocks would need the
-  bench to look inside the block, which the sign-off bench rules forbid, and
-  the mutant netlist has no such names, so these are listed rather than tested.
-* Draw 1's release reader clock no longer forced on during reset. The reader
-  then clears only if it is busy when reset comes. From the all-ones start of
-  the mutant runs it is busy, and after traffic it is idle and already clear,
-  so no case shows it yet.
-* Not caught yet: draw 2's candidate line 2 of the release reader (at most two
-  line reservations a cycle). Probes of 1 to 9-beat packets behind a stalled
-  output left at one word a cycle either way, because the output never needs
-  more than two lines a cycle. Draw 2's heap pop hold (``list_after[0]``):
-  probes over 28 lengths of the first and second packet found no case where a
-  channel's second head was passed by more than the three heads the
-  specification allows, with or without the hold. Draw 1's lane 3 read-pointer
-  synchronizer held in reset, which needs the FIFO within three entries of
-  full at particular pointer values, and its one-beat header held across a
-  flush, which needs the flush to arrive between request and take.
+Port cases (release 1.2)
+------------------------
 
-Draw 2 therefore stays under its bar (25 of 30). Not run: the draws on the RTL
-of the release and lane capture changes, and coverage with all eleven runs on
-that RTL. The probes ran in the simulator on sign-off's mutated netlists and
-are not committed.
+We ran both draws on the release 1.1 bench (commit 5913254, twelve runs)
+before adding any case::
+
+  signoff run signoff/amaryllis_arb.toml --only mutants -j 4 --out build/mut1_base
+  signoff run signoff/amaryllis_arb.toml --only mutants -j 4 --seed 2 --out build/mut2_base
+
+Draw 1 caught 27 of 30 overall and 17 of 20 in control logic, draw 2 caught
+27 of 30 and 15 of 20. Both pass their bars. The survivors, by the numbers
+that the reports give them:
+
+=====  ======  =============================================================
+Draw   Number  Change
+=====  ======  =============================================================
+1      14      lane 3 read-pointer synchronizer, bit 1, second stage held in
+               reset while the write side runs (reset inverted)
+1      21      ``!rst_n`` term of the release reader's clock enable stuck at 0
+1      27      ``!beat_end`` stuck at 1 in the lane 0 reader's ``header_cut``
+1      94      free list clock enable stuck at 1
+1      100     ``ring_at_max[38]`` stuck at 0
+1      108     chain tail update of one channel stuck at 0
+2      8       ``candidate_line[n] < block_end`` stuck at 0 in the release
+               reader (fewer line reservations a cycle)
+2      12      lane 3 term of the register block's event clock enable stuck at 1
+2      19      clock of lane 3 FIFO entry 2 inverted
+2      92      ``req_op == OP_UNMARK`` stuck at 1 in the lane 1 reader
+2      93      ``queue_count >= 2`` stuck at 1 in the free list's
+               ``alloc_available``
+2      96      chain tail update of one channel stuck at 1
+2      100     ``number == c`` stuck at 0 in the ring-full lookup ``to_chain``
+2      106     ``!stage.marker`` stuck at 1 in the chain tail update
+=====  ======  =============================================================
+
+Chains on every channel
+~~~~~~~~~~~~~~~~~~~~~~~
+
+By our reading of the cases, only channels 33 and 40 filled their rings before
+this release (the ``sustained`` and ``stall`` runs), so a fault in the
+ring-full flag or the chain tail of any other channel went unseen. The
+``reorder`` run now ends with a case that chains on all 48 channels. It starts
+from the resets, as the gate cases do, and synchronizes every channel. Then,
+three channels at a time and one a lane, it holds ``dec_ready`` low, sends 44
+four-beat packets on each channel, checks that no word left, and lets the
+output drain. The headers of the three channels alternate at the tracker, so
+every chain link is written between ring entries of other channels. The held
+blocks (132) and the reservations of the packets in flight stay below the
+reserve, so nothing is refused.
+
+The first version sent 34 packets (two over the ring) on four channels at a
+time and killed none of the four chain mutants. We read this as the release
+side taking two or three ring entries of every channel into its packet and
+token queues before the stalled output stops it, so that the rings peaked at
+32 and at most one packet chained. A 33rd ring entry lands on the slot of the
+head, which the head cache holds, so it does no harm. With twelve packets over
+the ring size several packets chain on every channel.
+
+All four chain mutants are now caught in ``reorder`` seed 3, as the final
+reports give it. Rerun alone on the same mutant netlists, they fail like this:
+
+* draw 1 #100 (``ring_at_max[38]``) sends channel 38 out of sequence,
+  ``ch 38 seq 72 n 3 (4 beats, lane 2): out of sequence, message 10 must
+  leave next``,
+* draw 2 #100 (the ring-full lookup of channel 0) does the same on channel 0,
+* draw 1 #108 and draw 2 #96 (chain tail never or always updated) leave
+  ``8 accepted packets never left`` in a batch, and the run ends at the
+  watchdog.
+
+These mutants are the bad inputs on which the case was seen to fail.
+
+Cases tried and not kept
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+* **Cycle-exact rates in scan capture.** In scan capture every clock copies
+  ``core_clk``, so the timing of a packet is the same for every seed and we
+  meant to hold the span from the first header to the last word to the frozen
+  figure. At the core rate the lanes deliver 2.2 times their normal beat rate,
+  and the frozen RTL cannot be held there. One lane of 24 back-to-back
+  8-beat packets left six of them truncated (``CNT_LOST_MSGS`` 13), 4-beat
+  and 6-beat packets overflowed the FIFO, and four lanes of 8, 12 and 16-beat
+  packets lost packets too. No figure was recorded and the case was dropped.
+* **Cycle-exact spacing at lane speed.** The lane clocks start at a random
+  phase for each seed, so the spacing of output words under load is not one
+  figure, and the interface document fixes only order and content. We set up
+  no such check. The probes below show that draw 2's #8 and draw 1's #94
+  change only the cycle of some words, which such a check would need.
+
+Survivors and their reasons
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For each survivor we compared the port trace of the mutant (every word taken
+at the output with its time, and every verdict) with that of the unmutated
+netlist, on the baseline reports' mutant netlists with ``+trace``. Runs are
+named with their seeds.
+
+==========  ==========================  ========================================
+Mutant      Runs probed                 Port difference
+==========  ==========================  ========================================
+1 #14       sustained 4, resets 10      none
+1 #21       resets 10, aborts 7         none
+1 #27       resets 10                   none
+1 #94       release 12, stall 6         word timing only
+2 #8        release 12, reorder 3,      word timing only (release 12 and
+            stall 6, sustained 4        reorder 3)
+2 #12       errors 5                    none
+2 #19       sustained 4, resets 10      none
+2 #92       aborts 7                    none
+2 #93       sustained 4, stall 6,       none
+            release 12
+2 #106      sync 8, stall 6             none
+==========  ==========================  ========================================
+
+* **1 #14.** The full compare of lane 3's FIFO uses a read pointer one or
+  three places off whenever the read pointer is 2 to 5 modulo 8, so the FIFO
+  reads full at 13 to 15 entries or misses a full one. The 2-beat bursts of
+  the ``sustained`` run fill each FIFO to 14 of 16 entries from 16 pointer
+  positions and did not meet it. We did not find a burst that fills lane 3
+  to 15 entries at lane speed without a real overflow, and scan capture is
+  no help, since a lane cannot be held at the core rate. Not killed.
+* **1 #21.** The release reader's only reset flops, ``active`` and
+  ``next_valid``, are the terms of its idle flag, and that flag holds its
+  clock open. Whenever either flop is set, reset reaches it anyway, so no
+  input can show this mutant.
+* **1 #27.** A one-beat header that was requested before a flush and taken
+  after it leaves whole on the RTL and cut with the mutant. The interface
+  document (section Resets) allows either outcome for a packet whose end
+  beat passed the pins shortly before a lane reset, so no port rule can fail
+  it. The ``resets`` run's lookahead sweep did not reach this window at
+  seed 10.
+* **1 #94.** The free list clock held on lets its search keep swapping map
+  halves in idle cycles, so packets get other blocks, and the bank of each
+  line moves. At ``stall`` seed 6 a word leaves one cycle later at 26.22 us,
+  and the rest of the run shifts with it. Order and content are the same.
+* **2 #8.** Fewer line reservations a cycle leave a two-cycle gap at
+  15.52 us in ``release`` seed 12 under four lanes of 4-beat packets, and
+  move a word in ``reorder`` seed 3 at 22.82 us. The output still keeps up
+  with the lanes, so order, content and every counter are the same.
+* **2 #12.** The term only holds the event clock open. The event flops load
+  their inputs at every open edge and clear through the counter bump, so an
+  always open clock gives the same counts. Power only.
+* **2 #19.** The entry takes the same beat half a lane cycle early, before
+  the write pointer says it is there. No input can show it.
+* **2 #92.** A header's verdict never carries the kinds ``V_UNMARKED`` or
+  ``V_PASSED``, so the compare is redundant. The reader's own assertion
+  checks this.
+* **2 #93.** The writer may take the last queued block only while the queue
+  holds one block and the map is not empty. The queue refills one block a
+  cycle while both halves of the map hold free blocks. A verdict takes at
+  most one block every two cycles and four lanes open at most four blocks in
+  a burst, so the queue falls to two at the lowest. It can run lower only
+  when one half of the map is empty, that is, with about 128 blocks taken
+  from one half, and the 24-block reservation of every packet in flight
+  keeps the blocks held with four busy lanes near 136. We found no case.
+* **2 #106.** A marker's update of the chain tail is always overwritten
+  before a packet chains. A SKIP is refused at 31 or more ring entries, so an
+  in-order ring entry always follows a marker before the ring is full.
+
+Tracker wake term
+~~~~~~~~~~~~~~~~~
+
+At release 1.1 the activity gate assertion passed with the tracker's wake
+taken out of ``core_active`` (Activity gate cases, section Gate enable check).
+We found no port case that could fail without that wake, and we think none
+exists. Every tracker start comes from a requester that holds ``req_valid``
+until its grant and its pending flag until the verdict: a lane reader
+(``req_valid`` and ``pending``) or the register block (its access state stays
+out of idle until the verdict). Both are terms of the requester's own clock
+request, and its wake flop carries them one cycle on. The tracker's gates open
+in these cycles:
+
+* the window RAM gate on a waiting request, in the cycle that the request
+  register is loaded and after, which the requester's request of the cycle
+  before covers,
+* the start, stage 1 and stage 2 enables, while the requester still waits,
+* the write-back in the verdict cycle, in which the requester's pending flag
+  is still set.
+
+So one wake of the requester is high in every cycle in which the tracker's
+gates open. The tracker has no timers: window expiry and gap timeouts do not
+exist in this design, and the stall timeout sits in the lane reader. A flushed
+lane keeps its pending flag until the verdict, and a core reset enters
+``core_active`` directly. No port case exists for this mutant. We did not
+rerun the scratch copy with the tracker wake removed on the new bench.
+
+Results
+~~~~~~~
+
+We ran both draws again on the committed bench (e53a3e9), beside a design,
+bench and coverage run::
+
+  signoff run signoff/amaryllis_arb.toml --only mutants -j 3 --out build/mut1_final
+  signoff run signoff/amaryllis_arb.toml --only mutants -j 3 --seed 2 --out build/mut2_final
+  signoff run signoff/amaryllis_arb.toml --only design,bench,coverage -j 2 --out build/bench_final
+
+
+=====  ======================  ======================  =======================
+Draw   Overall, before/after   Control, before/after   Still surviving
+=====  ======================  ======================  =======================
+1      27 / 27 of 30           17 / 19 of 20           14, 21, 27, 94
+2      27 / 27 of 30           15 / 17 of 20           8, 12, 19, 92, 93, 106
+=====  ======================  ======================  =======================
+
+Both draws pass their bars (26 and 14). The bench passed all twelve runs
+(sign-off bench, 21 of 21 items). The chains case takes 15,978 core cycles,
+and ``reorder`` now runs 80,653 core cycles (95 us) against 64,429 (76 us)
+before. The twelve runs took 44 s of wall time together, against 23.6 s at
+release 1.1 (Activity gate cases), but the machine ran at a load of 9 to 13
+beside another 8-thread sign-off, and a first pass with the 34-packet case at
+a load near 9 took 34 s. Sign-off notes that over 40 s slows gate simulation
+and mutants, so the wall time should be measured again on a quiet machine.
+
+Coverage did not move. The last command gives 98.495% of lines (1,767 of
+1,794) and 98.759% of branches (716 of 725), the counts that the Activity gate
+cases record gives for release 1.1.
+
+Not run or not done:
+
+* gate simulation of the new case on the synthesis and final netlists,
+* a cycle-exact check of header spacing and line reads (see above), so
+  draw 2's #8 stays a survivor,
+* a case for draw 2's #93, which we could not reach,
+* the scratch copy with the tracker wake removed, on the new bench,
+* the draws at ``-j 4``; they ran at ``-j 3`` each to leave two cores for
+  the bench and coverage run.
