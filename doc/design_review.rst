@@ -748,4 +748,4 @@ testbench, not in the design.
      - ``+test=resets`` with seeds 10, 1, 2, 3 and 13 on the synthesis netlist
        and on the final netlist of run 19, from three random starts and from
        all ones (``runs/gatesim_resets.rst``), and every release run's gate
-       simulation.
+       simulation (runs 20 and 21 passed it).

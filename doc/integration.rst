@@ -5,9 +5,10 @@ AMARYLLIS-ARB integration notes
 ASAP7, with its supply pins on M9 and signal pins on M4 and M5 at its edges.
 These notes give what the chip needs to place, connect, clock and test it.
 The behaviour at the ports is in the Interface document and the design in the
-Specification. The sign-off figures and the open items come from run 19,
-release 1.1 (commit 76d8af7), built from a clean checkout and judged by one
-whole sign-off run (``runs/closing.rst``). The pin, clock and budget tables
+Specification. The sign-off figures and the open items come from run 21,
+release 1.2 (commit b79442e), built from a clean checkout and judged by one
+whole sign-off run at the release bars (``runs/closing.rst``). Its layout is
+run 19's (release 1.1), unchanged. The pin, clock and budget tables
 were measured on run 10 (the frozen RTL of commit 2f473c1, flow of commit
 cdd3b75), whose outline and pins run 19 keeps; the views of run 19 were
 read back against its own timing in ``runs/handoff.rst`` and
@@ -316,13 +317,13 @@ of which 16.88 mW in the SRAMs.
 Sign-off
 --------
 
-Run 19 was judged by one whole sign-off run with timing at SS, TT and FF in
-both modes, on parasitics extracted afresh, and by the project's own checks.
-The verdict was ``SIGNOFF OPEN amaryllis_arb (not signed off): 27 passed;
-open: gatesim``, and every own check passed.
+Run 21 was judged by one whole sign-off run at the release bars, with timing
+at SS, TT and FF in both modes, on parasitics extracted afresh, and by the
+project's own checks. The verdict was ``SIGNOFF PASS amaryllis_arb: 30 passed; not applicable: frozen, antenna, rebuilt, levels``, and every own check
+passed.
 
 ===============================  ==========================================
-Item                             Run 19
+Item                             Run 21
 ===============================  ==========================================
 setup, ``func``                  +36.3 ps at SS, +304 ps at FF
 hold, ``func``                   +40.1 ps at SS, +11.1 ps at FF
@@ -333,25 +334,23 @@ LVS                              clean
 DRC                              no marker outside the classes that stock
                                  blocks break, on 99 of 494 windows
 routing                          M2 to M7 for signals, M8 and M9 power only
-gate simulation                  23 of 24 runs on the final netlist; the
-                                 resets run fails on the testbench's check
-                                 in scan mode (see Open items)
+gate simulation                  every run on the synthesis and final
+                                 netlists
 ===============================  ==========================================
 
 Open items
 ----------
 
-* The block is not signed off: the resets run on the final netlist fails
-  because the locked testbench judges ``mgmt_rdata`` while its random start
-  holds ``scan_mode`` high, when the management chain shifts bits into it
-  (``runs/activity_gate.rst``). Everything else passes.
+* While ``scan_mode`` is high the outputs carry scan data, and no port rule
+  holds (Interface, section Scan mode). ``mgmt_rdata`` reads 0 again only
+  after the next management reset.
 * The SRAM timing views are typical only, so every SRAM path is an estimate,
   and the SRAMs have no layout in the GDS.
 * DRC ran on 99 of the die's 494 windows.
 * A capture cycle in scan is not timed, and the patterns rely on the masks
   of section Scan.
 * The power and IR figures of section Power come from run 10's analysis.
-  Run 19's sign-off gave 20.62 mW in all at TT and a static drop of 1.37% on
+  Run 21's sign-off gave 20.62 mW in all at TT and a static drop of 1.37% on
   ``VDD`` and 1.46% on ``VSS``.
 * The pin budgets above come from the flow's own timing of run 10. Sign-off's
   timing of that layout read the decoder and register port slacks up to

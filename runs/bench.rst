@@ -248,8 +248,8 @@ cases added for them since, are in the next section.
 Port cases (release 1.2)
 ------------------------
 
-We ran both draws on the release 1.1 bench (commit 5913254, twelve runs)
-before adding any case::
+We ran both draws on the bench of commit 5913254 (twelve runs, the activity
+gate cases folded in) before adding any case::
 
   signoff run signoff/amaryllis_arb.toml --only mutants -j 4 --out build/mut1_base
   signoff run signoff/amaryllis_arb.toml --only mutants -j 4 --seed 2 --out build/mut2_base
@@ -433,8 +433,15 @@ rerun the scratch copy with the tracker wake removed on the new bench.
 Results
 ~~~~~~~
 
-We ran both draws again on the committed bench (e53a3e9), beside a design,
-bench and coverage run::
+The release run of 1.2 (run 21, commit b79442e) carries the first version of
+the case, with 34 packets on four channels. On that bench both draws gave
+what they gave before any case (27 of 30 and 17 of 20, 27 of 30 and 15 of 20,
+reports ``mut1_after`` and ``mut2_after``), and run 21's own first draw
+agrees. The working version of the case (commit 7166cf0) came after the
+release commit and is not part of run 21.
+
+We ran both draws again on the working version, beside a design, bench and
+coverage run::
 
   signoff run signoff/amaryllis_arb.toml --only mutants -j 3 --out build/mut1_final
   signoff run signoff/amaryllis_arb.toml --only mutants -j 3 --seed 2 --out build/mut2_final
@@ -461,9 +468,15 @@ Coverage did not move. The last command gives 98.495% of lines (1,767 of
 1,794) and 98.759% of branches (716 of 725), the counts that the Activity gate
 cases record gives for release 1.1.
 
+Sign-off's gate simulation of the ``reorder`` run (seed 3) with the working
+version passed on run 21's synthesis and final netlists, from a clone of
+commit 9f18ca6 whose run list held only that run::
+
+  signoff run signoff/amaryllis_arb.toml --only gatesim -j 4 --out .../gsro/out
+  PASS  gatesim      2 of 2 items passed, 1480 s
+
 Not run or not done:
 
-* gate simulation of the new case on the synthesis and final netlists,
 * a cycle-exact check of header spacing and line reads (see above), so
   draw 2's #8 stays a survivor,
 * a case for draw 2's #93, which we could not reach,

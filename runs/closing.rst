@@ -189,3 +189,85 @@ The audit times count from the audit's command to its log, in a run of eight
 sign-off jobs. A CI check ran on the same machine during the run's first 22
 minutes. The
 patience of 3 gives each tool 180 minutes.
+
+Runs 20 and 21
+--------------
+
+These are the release runs of 1.2, each from a clean clone of the commit
+named with the lock folder beside it, through ``make release-run
+THREADS=8``, which now runs sign-off with ``--release``: every check runs,
+the faults included, and the figures are compared with ``signoff.csv``
+instead of being recorded. Neither changes an RTL, constraint or flow file,
+so the layout should repeat run 19.
+
+* **Run 20** (commit 5913254) ran from 03:08 to 05:47 UTC, 160 minutes, and
+  gave::
+
+    PASS  gatesim      24 of 24 items passed, 6993 s
+    PASS  mutants      2 of 2 items passed, 7749 s
+    ERROR faults       8 of 9 items passed, 695 s
+            error fast_model_from_slow: the command fails without the fault: Error: handoff_lef.tcl, 3 ORD-0001
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF FAIL amaryllis_arb (not signed off): 29 passed; failed: faults; not applicable: frozen, antenna, rebuilt, levels
+    sign-off exit 1, own checks exit 0
+    handoff_compare: pass, 60 figures within 3.0 ps
+
+  The hand-off fault runs the hand-off check on a copy of the build, first
+  clean and then with the fast model replaced. Its clean pass found no
+  hand-off folder, because the ``signoff`` target made the hand-off only
+  after sign-off, in the release run's next step. The fault's trial in
+  ``faults.rst`` had used run 19's build, which held the folder. The
+  ``signoff`` target now makes the hand-off folder first (commit a5e5845).
+  Every other check passed, and the gate simulation of the resets run passed
+  at every seed that sign-off runs. The record compare passed, and every
+  figure of the table below equals run 19's.
+
+* **Run 21** (commit b79442e) ran from 05:51 to 08:23 UTC, 152 minutes, and
+  gave::
+
+    PASS  bench        21 of 21 items passed, 865 s
+    PASS  coverage     5 of 5 items passed, 2513 s
+    PASS  gatesim      24 of 24 items passed, 5938 s
+    PASS  mutants      2 of 2 items passed, 6596 s
+    PASS  sdc          26 of 26 items passed, 7558 s
+    PASS  faults       9 of 9 items passed, 660 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS amaryllis_arb: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    sign-off exit 0, own checks exit 0
+    handoff_compare: pass, 60 figures within 3.0 ps
+    FIGURE idle_power_pct 14.13
+    FIGURE core_insertion_ps 335.6
+    FIGURE core_skew_ps 45.7
+
+  This is release 1.2. The final DEF of run 21 is byte for byte run 20's,
+  and its picture, drawn by ``flow/picture_placed.tcl``, equals the
+  committed ``routed.png`` of run 19. Every own check passed, the hand-off
+  views agreed with the block's timing, and the lane report is committed.
+
+=================================  ================  ================
+Figure                             Run 19            Runs 20 and 21
+=================================  ================  ================
+Setup, func, SS                    +36.3 ps          +36.3 ps
+Hold, func, SS / FF                +40.1 / +11.1 ps  +40.1 / +11.1 ps
+Hold and removal, shift, FF        +11.1 / +34.8 ps  +11.1 / +34.8 ps
+Core insertion / skew              335.6 / 45.7 ps   335.6 / 45.7 ps
+Lane insertion, SS                 114.4 to 116.3    114.4 to 116.3
+Idle power ratio                   14.13%            14.13%
+IR drop VDD / VSS                  1.37 / 1.46%      1.37 / 1.46%
+Global routing overflow            0                 0
+Coverage, lines / branches         98.50 / 98.76%    98.495 / 98.759%
+Mutants, first draw                27/30, 17/20      27/30, 17/20
+Cells, synthesis / placed          83,064 / 97,420   83,064 / 97,420
+SLVT share                         0.80%             0.80%
+Gate simulation                    23 of 24          24 of 24
+=================================  ================  ================
+
+Run 19's coverage had the extra gate bench beside the main one. Run 21's is
+the main testbench alone, with the gate cases folded in, and covers the same
+1,767 of 1,794 lines and 716 of 725 branches as that bench gave alone.
+
+Both runs took about twice run 19's 78 minutes. The constraint audits at SS
+took about 77 minutes (run 20) and about an hour (run 21), against 36 and 41
+in run 19, and power and gate simulation were slower too. Both ran beside a
+bench study of eight simulator jobs, at a load of 9 to 18 on 15 cores. The
+faults took 11 minutes of the run (``faults.rst``).

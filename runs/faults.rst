@@ -137,3 +137,37 @@ Not covered
 * The faults match cells of run 19's layout by name (the gated core tree's
   first-level buffer and the ``lane1_clk`` input buffer). After a new layout a
   script stops with an error if its pattern no longer matches exactly one cell.
+
+In the release runs
+-------------------
+
+Run 20 was the first whole release run with the faults. Eight were caught,
+and the hand-off fault ended in an error: its clean pass found no hand-off
+folder, because the ``signoff`` target made the hand-off only after sign-off.
+The trial above had used run 19's build, which held the folder. The target
+now makes the hand-off first, and run 21 caught all nine::
+
+  PASS  faults       9 of 9 items passed, 660 s
+
+Sign-off ran the clean passes side by side at ``-j 8``, from 08:06:37 UTC.
+Each fault's faulted pass started once the short clean passes had ended,
+at 08:07:11. The table gives the time from the check's start to the end of
+each faulted pass, read from the times of their logs, so a fault costs at
+most that:
+
+=======================  =======
+Fault                    Seconds
+=======================  =======
+wide_floorplan           36
+output_word_reset        35
+slvt_netlist             40
+weak_core_clock_buffer   47
+weak_lane_clock_input    51
+skipped_scan_flop        57
+fast_model_from_slow     98
+mgmt_rdata_reset         605
+core_gate_always_on      623
+=======================  =======
+
+The two long ones set the 660 s of the check, as in the trial.
+

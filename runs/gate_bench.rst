@@ -238,12 +238,13 @@ cover every cycle in which the tracker's gates open in that run. A mutant of
 that term can therefore survive. This check was not repeated for the folded
 cases.
 
-Not checked
------------
+Checked later, and not checked
+------------------------------
 
-* Mutants were not run with the folded cases.
-* Gate simulation was not run. The cases now run on both netlists there,
-  and on the final netlist the scan case shifts real chains, which the RTL
-  does not have.
+* Mutants with the folded cases were run after this record, by sign-off in
+  runs 20 and 21 and as both draws in ``bench.rst`` (section Port cases).
+* Gate simulation with the folded cases ran in runs 20 and 21 on both
+  netlists, where the scan case shifts real chains, and passed (24 of 24
+  items, ``closing.rst``).
 * Latency under the gate at the slow corner with clock tree delays is a
   timing question, outside the bench.
