@@ -12,7 +12,7 @@ include signoff/own.mk
 
 SIGNOFF := signoff run signoff/$(DESIGN).toml
 
-.PHONY: tools-present all synth floorplan place cts route final gds views handoff handoff-check lane-report picture signoff release-run early equiv check-floorplan ci \
+.PHONY: tools-present all synth floorplan place cts route eco final gds views handoff handoff-check lane-report picture picture-spares signoff release-run early equiv check-floorplan ci \
   clean versions FORCE
 .DELETE_ON_ERROR:
 
@@ -68,7 +68,7 @@ PLACED_DEF    := build/place/$(DESIGN).def
 PLACED_NETLIST := build/place/$(DESIGN).v
 
 $(GLOBAL_PLACED) build/place/$(DESIGN)_global.def &: $(call stamp,$(FLOORPLAN) $(FLOW_COMMON) \
-    flow/global_place.tcl flow/scan_stitch.tcl flow/scan_domains.tcl flow/checks.tcl flow/lane_fences.tcl)
+    flow/global_place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/scan_domains.tcl flow/checks.tcl flow/lane_fences.tcl)
 	$(call run_stage,place,flow/global_place.tcl)
 
 # Later stages take $(PLACED) as their input.
@@ -98,13 +98,24 @@ $(ROUTED) build/route/$(DESIGN).def &: $(call stamp,$(CTS) $(LAYOUT_COMMON) flow
 
 route: $(ROUTED)
 
+# TIMING ECO
+# The last setup, hold, slew and capacitance misses of the routed layout,
+# fixed against extracted parasitics. With nothing to fix it passes the
+# routed database on.
+ECO := build/eco/$(DESIGN).odb
+
+$(ECO) build/eco/$(DESIGN).def &: $(call stamp,$(ROUTED) $(LAYOUT_COMMON) flow/eco_timing.tcl)
+	$(call run_stage,eco,flow/eco_timing.tcl)
+
+eco: $(ECO)
+
 # FINAL LAYOUT
 FINAL     := build/final/$(DESIGN).odb
 FINAL_DEF := build/final/$(DESIGN).def
 FINAL_OUT := $(FINAL_DEF) build/final/$(DESIGN).v build/final/$(DESIGN).sdc \
   build/final/$(DESIGN)_slow.spef build/final/$(DESIGN)_fast.spef
 
-$(FINAL) $(FINAL_OUT) &: $(call stamp,$(ROUTED) $(LAYOUT_COMMON) flow/finish.tcl)
+$(FINAL) $(FINAL_OUT) &: $(call stamp,$(ECO) $(LAYOUT_COMMON) flow/finish.tcl)
 	$(call run_stage,final,flow/finish.tcl)
 
 final: $(FINAL)
@@ -218,6 +229,17 @@ lane-report: $(FINAL_OUT)
 	  $(LANE_REPORT_DIR)/lane_clock_table_slow.log $(LANE_REPORT_DIR)/lane_clock_table_fast.log || failed="$$failed report"; \
 	if [ -n "$$failed" ]; then echo "lane-report failed:$$failed"; exit 1; fi
 
+# SPARE CELLS PICTURE
+# The placed layout with each spare cluster marked and named.
+SPARES_PICTURE := build/place/$(DESIGN)_spares.png
+
+$(SPARES_PICTURE): $(call stamp,$(PLACED_DEF) flow/picture_spares.py)
+	@QT_QPA_PLATFORM=offscreen klayout -zz -r flow/picture_spares.py -rd def_file=$(PLACED_DEF) -rd png_file=$@ \
+	  > build/place/picture_spares.log 2>&1 || { tail -25 build/place/picture_spares.log; exit 1; }
+	@tail -1 build/place/picture_spares.log
+
+picture-spares: $(SPARES_PICTURE)
+
 # PICTURE
 PICTURE := build/final/$(DESIGN).png
 
@@ -302,7 +324,7 @@ versions:
 	@$(tool_versions)
 
 clean:
-	rm -rf build/stamps build/synth build/floorplan build/place build/cts build/route build/final build/views build/handoff \
+	rm -rf build/stamps build/synth build/floorplan build/place build/cts build/route build/eco build/final build/views build/handoff \
 	  build/libs build/equiv build/signoff build/*.log
 
 # MODELS

@@ -1000,6 +1000,132 @@ management and core clock pins on the north edge (``core_clk`` at its middle) an
 the scan pins near the north-west and south-west corners. Signals route on M1 to
 M7, and M8 and M9 carry power only.
 
+Spare cells
+~~~~~~~~~~~
+
+Clusters of spare cells stand in the layout for metal-only fixes after
+tape-out. The flow fixes them in place before global placement, so the logic is
+placed around them, and they appear in the final netlist, the GDS and LVS.
+
+**Contents.** One cluster holds the cells that the usual late fixes need: a wake
+or qualifier term (NAND2, NOR2, AOI21, OAI21), a missed enable or an inverted
+polarity (INV, XOR2), a select (AO22, since the library has no MUX2; with an INV
+it makes one), one more cycle of state (the design's own scan flop) and a strong
+buffer for a long net. All are RVT, so they leak least.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 56
+
+   * - Cell
+     - Count
+     - Use
+   * - ``SDFHx1_ASAP7_75t_R``
+     - 1
+     - a flop, the scan flop of every other register
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - qualifier and wake terms
+   * - ``INVx1``
+     - 2
+     - polarity, and the select of a mux
+   * - ``AOI21x1``, ``OAI21x1``
+     - 1 each
+     - an enable ANDed or ORed into a term
+   * - ``AO22x1``
+     - 1
+     - a 2:1 mux with one INV
+   * - ``XOR2x1``
+     - 1
+     - a change detect or a polarity on demand
+   * - ``BUFx8``
+     - 1
+     - a long net
+   * - ``TIELOx1``
+     - 1
+     - ties every input of the cluster
+
+A cluster is 13 cells in one row, 5.78 um wide and 1.56 um2.
+
+**Grid pitch.** A spare gate's output must reach the fix and still meet slew and
+timing at 850 MHz at SS. At the slow corner, with an input slew of 60 ps and the
+platform's average signal wire (0.173 fF/um), a ``NAND2x1`` gives:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Wire
+     - Output slew
+     - Delay
+   * - 25 um
+     - 92 ps
+     - 65 ps
+   * - 50 um
+     - 150 ps
+     - 93 ps
+   * - 75 um
+     - 210 ps
+     - 121 ps
+   * - 100 um
+     - 271 ps
+     - 148 ps
+
+We hold a spare's run to half the library's 320 ps slew limit and to about 8%
+of the period (100 ps), which gives 50 um. ``AO22x1`` is alike (143 ps and 107
+ps at 50 um). A longer run takes the cluster's ``BUFx8``, which drives 150 um
+in 74 ps with a 47 ps slew. The grid divides the core into 6 by 4 cells of
+42.3 x 45.3 um, no side over the 50 um pitch, with a cluster at each centre.
+Every point of a cell is then at most 21.1 + 22.6 = 43.7 um of wire from its
+cluster.
+
+**Placement.** Clusters go to these targets, each to the free row span nearest
+it within 50 um, outside macros with their halos, the window RAM's keep-out and
+the lane fences:
+
+* the 24 grid centres. A centre inside the lane strip is dropped, because the
+  fence clusters serve the strip, and so is one whose cluster would land within
+  half a pitch of one already placed;
+* each lane reader, at the centre of its cells in a trial global placement that
+  the flow runs first and then discards, since the readers are not fenced;
+* the activity gate's wake logic, the cells of the three levels ahead of the
+  gate's enable, found in the same trial placement;
+* the activity gate itself, at the ``core_clk`` pin, where the clock tree step
+  puts the core clock multiplexer, the free branch root and the gate;
+* each lane fence, at its centre. The fences are exclusive, so a cell that a
+  lane receiver fix needs later could not be placed inside from outside, and a
+  detour across the fence edge would cost the 60 ps data spread and the
+  capture branch's budget. The fence cluster's cells join the fence's group,
+  and its flop can be clocked from the lane's own clock.
+
+**Count and area.** Run 22 placed 28 clusters: 18 on the grid (four centres
+lie in the lane strip and two within half a pitch of the lane reader clusters),
+four at the lane readers, four in the fences, one at the wake logic and one at
+the ``core_clk`` pin. That is 364 cells and 43.7 um2, 0.10% of the core area
+and 0.31% of the 14,086 um2 of the function's cells. The 54% starting
+utilization stays a figure of the function's cells alone, and the floorplan
+check reports the spares beside it.
+
+**Ties.** One ``TIELOx1`` in each cluster drives every input of its cells, the
+flop's clock, data, scan input and scan enable included. Outputs are left open.
+With its clock held low, the flop draws no clock power and holds an unknown
+state that nothing reads. The gates, ties and tie nets are kept from repair.
+The flops are not, because the clock tree builder stops on a kept flop.
+
+**Scan.** An unused spare flop stays off the chains, and the scan shift check
+lists it by name. An ECO that uses one puts it on a chain of its clock domain:
+it cuts the link between two neighbouring flops of that chain, joins the
+spare's ``SI`` to the first one's ``QN`` and the spare's ``QN`` to the second
+one's ``SI``, and takes the scan enable from the first one's ``SE`` net. The
+chain then passes one more inversion, which the scan shift check traces. Its
+clock pin takes a leaf net of the same branch as those neighbours. Once any pin
+of a spare flop leaves its tie, the flop counts as used and must be on a chain.
+
+**Names.** Every spare cell is ``spare_<cluster>_<cell>`` and each tie net
+``spare_<cluster>_tie``. The clusters are ``grid_<row>_<column>``,
+``reader0`` to ``reader3``, ``fence0`` to ``fence3``, ``wake`` and ``gate``.
+Checks and ECO scripts find the spares by the prefix ``spare_``.
+
 Clock trees
 -----------
 

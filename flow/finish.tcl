@@ -1,6 +1,6 @@
 source flow/settings.tcl
 source flow/corners.tcl
-read_db build/route/$design.odb
+read_db build/eco/$design.odb
 source flow/modes.tcl
 source $platform/setRC.tcl
 

@@ -11,6 +11,10 @@ set_dont_use $dont_use
 # and global routing overflowed along that edge.
 source flow/lane_fences.tcl
 join_lane_fences
+
+# SPARE CELLS
+source flow/spares.tcl
+
 global_placement -timing_driven -density $place_density
 
 # SCAN CHAINS

@@ -7,9 +7,11 @@ set_dont_use $dont_use
 
 # SCAN ENABLE
 # The shift-mode exception on the scan flops' data pins holds only while
-# scan_en reaches every SE pin at 1 in that mode.
+# scan_en reaches every SE pin at 1 in that mode. Unused spare flops have
+# their SE tied low.
 set_mode shift
 foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "lib_pin_name == SE"] {
+  if {[string match ${spare_prefix}* [get_full_name $pin]]} continue
   if {[sta::pin_sim_logic_value $pin] ne "1"} { error "[get_full_name $pin] is not held at 1 in shift mode" }
 }
 set_mode func

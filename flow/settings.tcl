@@ -55,3 +55,25 @@ set supply_layers {M8 M9}
 
 # PLACEMENT
 set place_density 0.62
+
+# SPARE CELLS
+# A cluster for each grid cell of at most the pitch, each lane reader, each
+# lane fence, the activity gate and its wake logic.
+set spare_prefix spare_
+set spare_pitch 50.0                       ;# longest run of a spare gate's output at SS
+set spare_search 50.0                      ;# how far a cluster may move from its target
+set spare_cluster {
+  flop    SDFHx1_ASAP7_75t_R
+  nand2_0 NAND2x1_ASAP7_75t_R
+  nand2_1 NAND2x1_ASAP7_75t_R
+  nor2_0  NOR2x1_ASAP7_75t_R
+  nor2_1  NOR2x1_ASAP7_75t_R
+  inv_0   INVx1_ASAP7_75t_R
+  inv_1   INVx1_ASAP7_75t_R
+  aoi21   AOI21x1_ASAP7_75t_R
+  oai21   OAI21x1_ASAP7_75t_R
+  mux     AO22x1_ASAP7_75t_R
+  xor2    XOR2x1_ASAP7_75t_R
+  buffer  BUFx8_ASAP7_75t_R
+  tie     TIELOx1_ASAP7_75t_R
+}

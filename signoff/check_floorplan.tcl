@@ -221,18 +221,35 @@ foreach net_name {VDD VSS} {
 # SCAN
 # Every flop but the asynchronously cleared reset synchronizers is a scan
 # flop, and each scan enable is driven.
+# An unused spare flop, with its clock and inputs on a tie cell and its
+# output open, stays off the chains.
+proc unused_spare {inst} {
+  if {![string match spare_* [$inst getName]]} { return 0 }
+  foreach pin {CLK D SI SE} {
+    set net [[$inst findITerm $pin] getNet]
+    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} { return 0 }
+    if {![string match TIE* [[[[$net getFirstOutput] getInst] getMaster] getName]]} { return 0 }
+  }
+  set output [[$inst findITerm QN] getNet]
+  expr {$output eq "NULL" || [llength [$output getITerms]] == 1}
+}
 set plain {}
 set scan 0
+set spares 0
 set floating 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match DFFH* $master]} { lappend plain [$inst getName] }
   if {[string match SDFH* $master]} {
+    if {[unused_spare $inst]} {
+      incr spares
+      continue
+    }
     incr scan
     if {[[$inst findITerm SE] getNet] eq "NULL"} { incr floating }
   }
 }
-judge [expr {![llength $plain]}] "$scan scan flops, [llength $plain] plain [lrange $plain 0 2]"
+judge [expr {![llength $plain]}] "$scan scan flops, [llength $plain] plain [lrange $plain 0 2], $spares unused spare flops off the chains"
 judge [expr {$floating == 0}] "scan enables connected ($floating open)"
 
 # Each chain runs from its scan input through SI and QN pins, and any buffers

@@ -9,6 +9,8 @@ from netlist import Netlist
 
 CHAINS = 16
 PASS_THROUGH = re.compile(r"^(BUF|HB|INV|CKINV)")
+SPARE_PREFIX = "spare_"
+TIE = re.compile(r"^TIE(LO|HI)")
 
 
 def fail(text):
@@ -132,12 +134,32 @@ endmodule
 """
 
 
+# SPARES
+# A spare flop stays off the chains only while it is unused: its clock and
+# inputs hang on a tie cell and nothing reads its output. Once an ECO uses
+# it, it must be on a chain like any other flop.
+def tied(netlist, instance, pin):
+    net = netlist.pin_net(instance, pin)
+    return net is not None and any(TIE.match(netlist.masters[name]) for name, _ in netlist.connected(net))
+
+
+def unused_spare(netlist, instance):
+    if not instance.startswith(SPARE_PREFIX):
+        return False
+    if not all(tied(netlist, instance, pin) for pin in ("CLK", "D", "SI", "SE")):
+        return False
+    output = netlist.pin_net(instance, "QN")
+    return output is None or all(name == instance for name, _ in netlist.connected(output))
+
+
 # PREPARE
 def prepare(netlist_path, folder):
     if not os.path.isfile(netlist_path):
         fail(f"missing {netlist_path}")
     netlist = Netlist(netlist_path)
-    scan_flops = sum(1 for master in netlist.masters.values() if master.startswith("SDFH"))
+    spares = sorted(name for name, master in netlist.masters.items()
+                    if master.startswith("SDFH") and unused_spare(netlist, name))
+    scan_flops = sum(1 for master in netlist.masters.values() if master.startswith("SDFH")) - len(spares)
     chains = []
     for chain in range(CHAINS):
         found, problem = trace(netlist, chain)
@@ -152,11 +174,15 @@ def prepare(netlist_path, folder):
     longest = max(len(flops) for flops, _ in chains)
 
     os.makedirs(folder, exist_ok=True)
+    with open(os.path.join(folder, "spares.txt"), "w") as handle:
+        handle.write("".join(f"{name} off the chains: unused spare, clock and inputs tied, output open\n" for name in spares))
     with open(os.path.join(folder, "scan_shift_tb.sv"), "w") as handle:
         handle.write(testbench(longest + 256))
     with open(os.path.join(folder, "chains.json"), "w") as handle:
         json.dump([{"flops": len(flops), "inverters": inverters} for flops, inverters in chains], handle)
     print(f"scan_shift: {CHAINS} chains traced, {on_chains} flops, longest {longest}")
+    print(f"scan_shift: {len(spares)} unused spare flops off the chains (clock and inputs tied, output open), "
+          f"listed in {folder}/spares.txt")
 
 
 # JUDGE

@@ -1,0 +1,164 @@
+source flow/settings.tcl
+source flow/corners.tcl
+read_db build/route/$design.odb
+source flow/modes.tcl
+source $platform/setRC.tcl
+set_dont_use $dont_use
+file mkdir build/eco
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set scenes [concat $corners [lmap corner $corners { string cat shift_ $corner }]]
+
+# PARASITICS
+# Extracted as sign-off extracts them: the same rules, one process corner,
+# and a resistance on every via layer. V9 has none in the platform, so it
+# gets sign-off's value for the extraction and its own back before saving.
+proc extract {spef} {
+  set v9 [$::tech findLayer V9]
+  set saved [$v9 getResistance]
+  $v9 setResistance 6.3
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $spef
+  $v9 setResistance $saved
+  foreach corner $::corners {
+    read_spef -corner $corner $spef
+    read_spef -corner shift_$corner $spef
+  }
+}
+
+# MISSES
+# Worst slack and failing endpoints of each scene, with slew and capacitance.
+proc slacks {delay scene count limit} {
+  sta::redirect_string_begin
+  report_checks -path_delay $delay -scenes $scene -format end -group_path_count $count \
+    -endpoint_path_count 1 -slack_max $limit
+  set slacks {}
+  foreach line [split [sta::redirect_string_end] \n] {
+    if {[regexp {\s([-\d.]+)\s+\((MET|VIOLATED)\)\s*$} $line -> slack]} { lappend slacks $slack }
+  }
+  return $slacks
+}
+proc misses {} {
+  set result [dict create]
+  foreach scene $::scenes {
+    foreach {check delay} {setup max hold min} {
+      set worst [slacks $delay $scene 1 1e9]
+      if {![llength $worst]} { error "timing ECO: no $check paths reported in scene $scene" }
+      set failing [llength [slacks $delay $scene 1000000 -0.001]]
+      dict set result $scene $check [list [tcl::mathfunc::min {*}$worst] $failing]
+    }
+  }
+  dict set result slew [sta::max_slew_violation_count]
+  dict set result capacitance [sta::max_capacitance_violation_count]
+  return $result
+}
+
+proc report_misses {label result} {
+  foreach scene $::scenes {
+    foreach check {setup hold} {
+      lassign [dict get $result $scene $check] worst failing
+      puts [format "timing ECO %-6s %-10s %-5s worst %8.1f ps, %5d failing endpoints" $label $scene $check $worst $failing]
+    }
+  }
+  puts [format "timing ECO %-6s slew misses %d, capacitance misses %d" $label [dict get $result slew] [dict get $result capacitance]]
+}
+
+proc needs_fix {result} {
+  if {[dict get $result slew] || [dict get $result capacitance]} { return 1 }
+  foreach scene $::scenes {
+    foreach check {setup hold} {
+      if {[lindex [dict get $result $scene $check] 1] > 0} { return 1 }
+    }
+  }
+  return 0
+}
+
+extract build/eco/before.spef
+set before [misses]
+report_misses before $before
+
+if {![needs_fix $before]} {
+  puts "timing ECO: nothing to fix, the routed database passes on unchanged"
+} else {
+
+  # STARTING STATE
+  # Each cell's master and place, and each net's pins, to find what changed.
+  set start_master [dict create]
+  set locked {}
+  foreach inst [$block getInsts] {
+    dict set start_master [$inst getName] [[$inst getMaster] getName]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  proc net_pins {net} {
+    lsort [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
+  }
+  set start_pins [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    dict set start_pins [$net getName] [net_pins $net]
+  }
+
+  # REPAIR
+  # Against the extracted parasitics, with the scan ports free as in routing.
+  global_route -start_incremental
+  set scan_ports [get_ports {scan_mode scan_en scan_clk scan_in*}]
+  unset_case_analysis $scan_ports
+  repair_design
+  set_case_analysis 0 $scan_ports
+  repair_timing -setup -setup_margin 0
+  repair_timing -hold -hold_margin 0
+
+  # Resized cells may move, as new ones do.
+  set added 0
+  set resized 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $start_master $name]} {
+      incr added
+    } elseif {[dict get $start_master $name] ne [[$inst getMaster] getName]} {
+      incr resized
+      if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+  }
+
+  # WIRES
+  # Only nets whose pins changed, or whose cells moved or were resized, are
+  # routed again. Repair already drops the wires of the nets it changes.
+  set rerouted 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    set changed [expr {![dict exists $start_pins $name] || [dict get $start_pins $name] ne [net_pins $net]}]
+    if {!$changed} {
+      foreach iterm [$net getITerms] {
+        set inst_name [[$iterm getInst] getName]
+        if {[dict exists $start_master $inst_name] && [dict get $start_master $inst_name] ne [[[$iterm getInst] getMaster] getName]} {
+          set changed 1
+          break
+        }
+      }
+    }
+    if {!$changed} continue
+    incr rerouted
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  puts "timing ECO: $added cells added, $resized resized, $rerouted nets rerouted"
+  global_route -end_incremental -congestion_report_file build/eco/congestion.rpt
+  detailed_route -output_drc build/eco/drc.rpt -droute_end_iter 64 -droute_time_limit 1800 -verbose 1
+
+  # AFTER
+  extract build/eco/after.spef
+  report_misses after [misses]
+}
+
+write_db build/eco/$design.odb
+write_def build/eco/$design.def
