@@ -171,7 +171,8 @@ def row_order(table):
     units = [key for key in keys if key[0] == "registers"]
     units.sort(key=lambda key: -table["idle"]["rows"][key]["dynamic"] - table["idle"]["rows"][key]["leakage"])
     order += units
-    order += [key for key in (("hold buffers", "hold buffers"), ("logic", "logic")) if key in keys]
+    order += [key for key in (("hold buffers", "hold buffers"), ("spare cells", "spare cells"), ("logic", "logic"))
+              if key in keys]
     return order
 
 

@@ -82,6 +82,8 @@ foreach name $cells {
     }
   } elseif {[[$inst getMaster] isBlock]} {
     set group sram
+  } elseif {[string match spare_* $name]} {
+    set group "spare cells"
   } elseif {[[$inst getMaster] isSequential]} {
     set group registers
   } elseif {[regexp {^hold\d+$} $name]} {
