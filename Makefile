@@ -12,7 +12,7 @@ include signoff/own.mk
 
 SIGNOFF := signoff run signoff/$(DESIGN).toml
 
-.PHONY: tools-present all synth floorplan place cts route eco final gds views handoff handoff-check lane-report picture picture-spares signoff release-run early equiv check-floorplan ci \
+.PHONY: tools-present all synth floorplan place cts route eco final gds views handoff handoff-check lane-report picture picture-spares spare-reach signoff release-run early equiv check-floorplan ci \
   clean versions FORCE
 .DELETE_ON_ERROR:
 
@@ -239,6 +239,10 @@ $(SPARES_PICTURE): $(call stamp,$(PLACED_DEF) flow/picture_spares.py)
 	@tail -1 build/place/picture_spares.log
 
 picture-spares: $(SPARES_PICTURE)
+
+# How far each cell of the final layout lies from its nearest spare cluster.
+spare-reach: $(FINAL_DEF)
+	@python3 flow/spare_reach.py $(FINAL_DEF)
 
 # PICTURE
 PICTURE := build/final/$(DESIGN).png

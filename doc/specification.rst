@@ -1121,8 +1121,9 @@ chain then passes one more inversion, which the scan shift check traces. Its
 clock pin takes a leaf net of the same branch as those neighbours. Once any pin
 of a spare flop leaves its tie, the flop counts as used and must be on a chain.
 
-**Names.** Every spare cell is ``spare_<cluster>_<cell>`` and each tie net
-``spare_<cluster>_tie``. The clusters are ``grid_<row>_<column>``,
+**Names.** Every spare cell is ``spare_<cluster>_<cell>``, its tie cell
+``spare_<cluster>_tielo`` and each tie net ``spare_<cluster>_tie``, since a
+netlist cannot give a cell and a net one name. The clusters are ``grid_<row>_<column>``,
 ``reader0`` to ``reader3``, ``fence0`` to ``fence3``, ``wake`` and ``gate``.
 Checks and ECO scripts find the spares by the prefix ``spare_``.
 

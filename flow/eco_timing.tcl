@@ -84,15 +84,10 @@ if {![needs_fix $before]} {
 } else {
 
   # STARTING STATE
-  # Each cell's master and place, and each net's pins, to find what changed.
+  # Each cell's master and each net's pins, to find what changed.
   set start_master [dict create]
-  set locked {}
   foreach inst [$block getInsts] {
     dict set start_master [$inst getName] [[$inst getMaster] getName]
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
   }
   proc net_pins {net} {
     lsort [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
@@ -104,30 +99,48 @@ if {![needs_fix $before]} {
   }
 
   # REPAIR
-  # Against the extracted parasitics, with the scan ports free as in routing.
+  # Against the extracted parasitics, and only for the kinds of miss that
+  # were found: hold repair on a layout with no hold miss inserted some 2,000
+  # buffers. Slew is repaired with the scan ports free, as in routing.
   global_route -start_incremental
-  set scan_ports [get_ports {scan_mode scan_en scan_clk scan_in*}]
-  unset_case_analysis $scan_ports
-  repair_design
-  set_case_analysis 0 $scan_ports
-  repair_timing -setup -setup_margin 0
-  repair_timing -hold -hold_margin 0
+  if {[dict get $before slew] || [dict get $before capacitance]} {
+    set scan_ports [get_ports {scan_mode scan_en scan_clk scan_in*}]
+    unset_case_analysis $scan_ports
+    repair_design
+    set_case_analysis 0 $scan_ports
+  }
+  foreach check {setup hold} {
+    set failing 0
+    foreach scene $scenes {
+      incr failing [lindex [dict get $before $scene $check] 1]
+    }
+    if {$failing} { repair_timing -$check -${check}_margin 0 }
+  }
 
-  # Resized cells may move, as new ones do.
+  # LEGALIZE
+  # Unchanged cells are locked around the legalizer, so only new and resized
+  # cells move. Locked before the repair, they would not be resized either.
   set added 0
   set resized 0
+  set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $start_master $name]} {
       incr added
     } elseif {[dict get $start_master $name] ne [[$inst getMaster] getName]} {
       incr resized
-      if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
+  }
+  set removed 0
+  dict for {name master} $start_master {
+    if {[$block findInst $name] eq "NULL"} { incr removed }
   }
   detailed_placement
   foreach inst $locked {
-    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+    $inst setPlacementStatus PLACED
   }
 
   # WIRES
@@ -151,13 +164,15 @@ if {![needs_fix $before]} {
     incr rerouted
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
-  puts "timing ECO: $added cells added, $resized resized, $rerouted nets rerouted"
+  puts "timing ECO: $added cells added, $removed removed, $resized resized, $rerouted nets rerouted"
   global_route -end_incremental -congestion_report_file build/eco/congestion.rpt
   detailed_route -output_drc build/eco/drc.rpt -droute_end_iter 64 -droute_time_limit 1800 -verbose 1
 
   # AFTER
   extract build/eco/after.spef
-  report_misses after [misses]
+  set after [misses]
+  report_misses after $after
+  if {[needs_fix $after]} { puts "timing ECO: misses remain, see the table above" }
 }
 
 write_db build/eco/$design.odb

@@ -24,7 +24,7 @@ top = layout.top_cell()
 clusters = {}
 with open(def_file) as handle:
     for line in handle:
-        match = re.match(r"\s*- spare_(\w+?)_(flop|nand2_\d|nor2_\d|inv_\d|aoi21|oai21|mux|xor2|buffer|tie) \S+ .*\( (\d+) (\d+) \)", line)
+        match = re.match(r"\s*- spare_(\w+?)_(flop|nand2_\d|nor2_\d|inv_\d|aoi21|oai21|mux|xor2|buffer|tielo) \S+ .*\( (\d+) (\d+) \)", line)
         if match:
             x, y = int(match.group(3)), int(match.group(4))
             box = clusters.get(match.group(1))

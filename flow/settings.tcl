@@ -75,5 +75,5 @@ set spare_cluster {
   mux     AO22x1_ASAP7_75t_R
   xor2    XOR2x1_ASAP7_75t_R
   buffer  BUFx8_ASAP7_75t_R
-  tie     TIELOx1_ASAP7_75t_R
+  tielo   TIELOx1_ASAP7_75t_R
 }

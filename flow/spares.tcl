@@ -228,7 +228,7 @@ foreach {cluster target region} $targets {
       set type [[$iterm getMTerm] getSigType]
       if {$type in {POWER GROUND}} continue
       if {[$iterm isOutputSignal]} {
-        if {[[$inst getMaster] getName] eq [dict get $spare_cluster tie]} { $iterm connect $tie }
+        if {[[$inst getMaster] getName] eq [dict get $spare_cluster tielo]} { $iterm connect $tie }
       } else {
         $iterm connect $tie
       }
