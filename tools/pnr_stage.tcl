@@ -14,6 +14,11 @@ set stage $::env(FLOW_STAGE)
 # ANT-9700 says that the ASAP7 LEF has no antenna rules to check. LPN-0006
 # says that the timing model leaves out the crossing exceptions, so its
 # arcs between clocks are tighter than the block's own constraints.
+# Hold repair pads ends that already meet hold unless told not to; in the
+# timing ECO it mends misses only. With nothing but a single miss planted, it
+# added 2,175 buffers.
+set eco_repair_options {setup {} hold -hold_missed_only}
+
 switch -glob -- $stage {
   *detail_place.tcl { check_run -allow MPL-0036 {placement clocked} }
   *cts.tcl { check_run -allow {MPL-0036 STA-1122 STA-1556 CTS-9354} {placement clocked} }
