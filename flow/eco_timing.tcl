@@ -100,8 +100,9 @@ if {![needs_fix $before]} {
 
   # REPAIR
   # Against the extracted parasitics, and only for the kinds of miss that
-  # were found: hold repair on a layout with no hold miss inserted some 2,000
-  # buffers. Slew is repaired with the scan ports free, as in routing.
+  # were found. Slew is repaired with the scan ports free, as in routing. A
+  # tool may add options of its own to keep repair to the ends that miss.
+  if {![info exists eco_repair_options]} { set eco_repair_options {setup {} hold {}} }
   global_route -start_incremental
   if {[dict get $before slew] || [dict get $before capacitance]} {
     set scan_ports [get_ports {scan_mode scan_en scan_clk scan_in*}]
@@ -114,7 +115,7 @@ if {![needs_fix $before]} {
     foreach scene $scenes {
       incr failing [lindex [dict get $before $scene $check] 1]
     }
-    if {$failing} { repair_timing -$check -${check}_margin 0 }
+    if {$failing} { repair_timing -$check -${check}_margin 0 {*}[dict get $eco_repair_options $check] }
   }
 
   # LEGALIZE
