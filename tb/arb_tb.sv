@@ -370,7 +370,7 @@ module arb_tb;
 
   // SCAN WINDOW
   // While scan_mode is high (or unknown) the outputs carry scan data, with no functional meaning, and
-  // no port rule holds (interface document, section Test ports). The one exception is the capture case
+  // no port rule holds (Interface, section Scan mode). The one exception is the capture case
   // of the resets run, which enters scan mode from a known state, never raises scan_en, and checks
   // that packets still cross on scan_clk. Once scan_mode falls, every output check waits out the settle
   // count that follows a reset.
