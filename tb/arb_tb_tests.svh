@@ -869,6 +869,138 @@
       send_next(lane, 30 + lane, 1, 6, 10);
     end
     check_all("after overflow");
+
+    // Lane FIFO full flag at eight pointer positions
+    full_sweep();
+    rebase_counters();
+    for (int lane = 0; lane < 4; lane++) begin
+      send_next(lane, 30 + lane, 1, 6, 10);
+    end
+    check_all("after the full flag sweep");
+  endtask
+
+  // LANE FIFO FULL FLAG
+  // Full is set exactly when the writes lead by 16 the reads seen two lane edges before, which miss at most 5 reads.
+  // A burst of one-beat packets on all four lanes outruns the tracker and fills every FIFO. Each burst starts
+  // at the same phase of the lane and core clocks, so a correct FIFO takes the same beats from every burst,
+  // whatever its pointers. A fault in the full compare shows only at some pointer values, as beats dropped
+  // early or taken into a full FIFO. After each burst a trailer of one to eight spaced packets moves the
+  // pointers on by one modulo 8, so the bursts meet eight pointer positions.
+  localparam int FULL_BURST  = 24;        // one-beat packets a lane
+  localparam int FULL_ROUNDS = 8;
+
+  // Each lane has a dropped verdict kind of its own, so its counter counts the lane's FIFO writes.
+  int full_kind_counter[4] = '{'h19, 'h14, 'h15, 'h1A};
+
+  function automatic arb_packet full_packet(int lane);
+    case (lane)
+      0:       return make(channels, 0, 1, 1);     // bad channel
+      1:       return make(30, 0, 0, 1);           // heartbeat
+      2:       return make(30, 0, 300, 1);         // too long
+      default: return make(34, 0, 1, 1);           // channel not synchronized, on a replay lane
+    endcase
+  endfunction
+
+  // Waits for the next multiple of the common period of the core and lane clocks (376.32 ns).
+  task automatic wait_clock_alignment();
+    longint core_ps;
+    longint lane_ps;
+    longint common_ps;
+    longint now_ps;
+    longint a;
+    longint b;
+    longint rest;
+    core_ps = longint'(core_period * 1000.0);
+    lane_ps = longint'(LANE_PERIOD * 1000.0);
+    a = core_ps;
+    b = lane_ps;
+    while (b != 0) begin
+      rest = a % b;
+      a    = b;
+      b    = rest;
+    end
+    common_ps = core_ps / a * lane_ps;
+    now_ps    = longint'($realtime * 1000.0);
+    #(real'((now_ps / common_ps + 1) * common_ps - now_ps) / 1000.0);
+  endtask
+
+  task automatic full_burst(int lane);
+    @(negedge lane_clk[lane]);
+    repeat (FULL_BURST) begin
+      send(lane, full_packet(lane));
+    end
+  endtask
+
+  // Spaced packets, one lane after the other, so the last header before the next burst is lane 3's and the
+  // tracker's round-robin grant starts every burst from the same lane.
+  task automatic full_trailers(int trailer[4]);
+    for (int lane = 0; lane < 4; lane++) begin
+      repeat (trailer[lane]) begin
+        send(lane, full_packet(lane), 20);
+      end
+      wait_lanes();
+    end
+    wait_core(60);
+  endtask
+
+  // Verdicts, overflow runs and lost frames of each lane
+  task automatic read_full_counts(output bit [31:0] counts[4][3]);
+    for (int lane = 0; lane < 4; lane++) begin
+      read_register(12'(full_kind_counter[lane]), counts[lane][0]);
+      read_register(12'(arb_ref_model::CNT_OVERFLOW + lane), counts[lane][1]);
+      read_register(12'(arb_ref_model::CNT_FRAMES_LOST + lane), counts[lane][2]);
+    end
+  endtask
+
+  task automatic full_sweep();
+    bit [31:0] start[4][3];
+    bit [31:0] counts[4][3];
+    bit [31:0] taken;
+    int        reference[4][3];
+    int        trailer[4] = '{default: 1};
+    int        change;
+    full_trailers(trailer);
+    read_full_counts(start);
+
+    // Round 0 is the reference, and its verdicts set each lane's trailer
+    for (int round = 0; round <= FULL_ROUNDS; round++) begin
+      wait_clock_alignment();
+      fork
+        full_burst(0);
+        full_burst(1);
+        full_burst(2);
+        full_burst(3);
+      join
+      wait_lanes();
+      wait_core(300);
+      if (round == 0) begin
+        for (int lane = 0; lane < 4; lane++) begin
+          read_register(12'(full_kind_counter[lane]), taken);
+          trailer[lane] = 1 + ((start[lane][0] - taken) & 7);
+        end
+      end
+      full_trailers(trailer);
+
+      read_full_counts(counts);
+      for (int lane = 0; lane < 4; lane++) begin
+        for (int item = 0; item < 3; item++) begin
+          change = int'(counts[lane][item] - start[lane][item]);
+          if (round == 0) begin
+            reference[lane][item] = change;
+          end else begin
+            assert (change == reference[lane][item])
+              else fail($sformatf("lane %0d FIFO full check: round %0d gave %0d %s, round 0 gave %0d", lane, round,
+                                  change, item == 0 ? "verdicts" : item == 1 ? "overflow runs" : "lost frames",
+                                  reference[lane][item]));
+          end
+        end
+        if (round == 0) begin
+          assert (reference[lane][1] > 0)
+            else fail($sformatf("lane %0d FIFO full check: the burst no longer overflows the FIFO", lane));
+        end
+      end
+      start = counts;
+    end
   endtask
 
   // OUTPUT STALLS
