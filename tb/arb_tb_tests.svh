@@ -944,6 +944,8 @@
   endtask
 
   // Verdicts, overflow runs and lost frames of each lane
+  string full_count_name[3] = '{"verdicts", "overflow runs", "lost frames"};
+
   task automatic read_full_counts(output bit [31:0] counts[4][3]);
     for (int lane = 0; lane < 4; lane++) begin
       read_register(12'(full_kind_counter[lane]), counts[lane][0]);
@@ -990,8 +992,7 @@
           end else begin
             assert (change == reference[lane][item])
               else fail($sformatf("lane %0d FIFO full check: round %0d gave %0d %s, round 0 gave %0d", lane, round,
-                                  change, item == 0 ? "verdicts" : item == 1 ? "overflow runs" : "lost frames",
-                                  reference[lane][item]));
+                                  change, full_count_name[item], reference[lane][item]));
           end
         end
         if (round == 0) begin
