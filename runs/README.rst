@@ -110,7 +110,8 @@ Records
   for each own check and one for the bench's management reset check.
 * ``bench.rst``: the top-level bench on the RTL by commit, up to the release
   change, with the heap fix, the closing-beat misses, the scan controls,
-  both mutant draws and the port cases of release 1.2.
+  both mutant draws, the port cases of release 1.2 and the lane FIFO full
+  check of release 1.3.
 
 These files are generated from a final layout. ``signoff.csv`` and
 ``idle_power_report.rst`` hold run 19, whose figures runs 20 and 21 repeat.

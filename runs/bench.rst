@@ -483,3 +483,130 @@ Not run or not done:
 * the scratch copy with the tracker wake removed, on the new bench,
 * the draws at ``-j 4``; they ran at ``-j 3`` each to leave two cores for
   the bench and coverage run.
+
+Lane FIFO full check (release 1.3)
+----------------------------------
+
+Draw 1's survivor 14 holds the second stage of lane 3's read-pointer
+synchronizer, bit 1, in reset while the write side runs. The full compare
+then uses a read pointer one or three places off whenever the pointer is 2
+to 5 modulo 8, so the FIFO reads full at 13 or 15 entries or misses a full
+one. The overflow case of the ``errors`` run fills every FIFO to the top,
+but it checks its counters against bounds only, so a beat dropped early or
+written into a full FIFO went unseen.
+
+The full flag is computed in the lane clock from the read pointer after the
+two-stage synchronizer, that is from the reads that had been done two lane
+edges before. Full is therefore set exactly when the writes lead those reads
+by 16. Two lane periods (5.12 ns) hold at most five core edges, so up to five
+reads can be hidden and a FIFO can read full with 11 entries. A write is
+never taken at 16 entries.
+
+Why the check is at the ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We first wrote the check as a bench assertion on each FIFO's write and read
+strobes and full flag, through hierarchical references into ``dut``. The
+bench counted writes and reads, delayed the read count by two lane edges, and
+asserted that full equals (writes minus delayed reads equal to 16) and that
+no write is taken at 16 entries. In a scratch copy it held in all twelve runs
+on the unchanged RTL in the simulator, with at most four hidden reads, and it
+failed on mutant 14 applied by hand, in ``errors`` seed 5 and ``resets``
+seed 10::
+
+  27279524 ERROR errors: PROBE lane 3 full 1 written 457 reads 443 seen 442
+
+Sign-off cannot run it, for two reasons:
+
+* the design check fails a bench that reaches inside the design, here on the
+  scratch copy::
+
+    fail bench/inside: 1 places where the bench reaches inside the design: tb/arb_tb.sv:742 dut.g_lane
+
+* the mutant check simulates the mutated RTL as one flattened module
+  (``mutants/mutated.v``), in which the FIFO nets keep no names, so such a
+  bench would not build there, and a ``bind`` into ``arb_lane_fifo`` would
+  find no instance.
+
+The assertion therefore stays out of the repository, and the case below
+checks the same rule from the ports.
+
+The case
+~~~~~~~~
+
+The ``errors`` run now ends with a sweep. Each lane sends one-beat packets
+of a dropped verdict kind of its own (bad channel, heartbeat, too long, not
+synchronized), so the lane's verdict counter counts its FIFO writes. A burst
+of 24 such packets on all four lanes outruns the tracker and overflows every
+FIFO. Every burst starts at a multiple of 376.32 ns, the common period
+of the core and lane clocks, and the last header before it always comes from
+lane 3, so the block sees the same timing each time. A correct FIFO then
+takes the same beats from every burst, whatever its pointers. After each
+burst a trailer of one to eight spaced packets per lane moves the pointers
+on by one modulo 8. Round 0 is the reference and rounds 1 to 8 meet eight
+pointer positions. Each round's verdicts, overflow runs and lost frames per
+lane must equal round 0's, and round 0 must overflow every FIFO.
+
+In the simulator, the unchanged RTL passes the ``errors`` run at seeds 1 to
+20, and the scratch copy with mutant 14 fails it at every one of them. At
+seed 5 the first message is::
+
+  43188300 ERROR errors: lane 3 FIFO full check: round 1 gave 27 verdicts, round 0 gave 25
+
+Sign-off's draw 1 fails mutant 14 in the same run with the same counts.
+
+Results
+~~~~~~~
+
+We ran both draws on the new bench, one after the other with four cores::
+
+  signoff run signoff/amaryllis_arb.toml --only mutants -j 4 --out build/signoff/mut1
+  signoff run signoff/amaryllis_arb.toml --only mutants -j 4 --seed 2 --out build/signoff/mut2
+
+=====  ======================  ======================  =======================
+Draw   Overall, before/after   Control, before/after   Still surviving
+=====  ======================  ======================  =======================
+1      27 / 28 of 30           19 / 19 of 20           21, 27, 95
+2      27 / 27 of 30           17 / 17 of 20           8, 12, 19, 92, 93, 106
+=====  ======================  ======================  =======================
+
+The before figures are those of section Port cases (commit 7166cf0). Draw 1
+took 1,974 s and draw 2 1,873 s. Mutant 14 is caught in ``errors`` seed 5.
+Draw 1's control survivor now has number 95 and reads ``'!rst_n ||
+!store_ready' stuck at 1`` in the free list's ``unit_wake``, which holds the
+free list clock on, the change listed as 94 at release 1.2. Draw 2 did not
+move, since none of its survivors is in a FIFO. Its two FIFO mutants, an
+entry select bit and a lane 2 read-pointer synchronizer stage stuck at 1,
+are caught as before (in ``latency`` and ``errors``). Draw 1 ran on commit
+fa17d44 and draw 2 on 1b2a493, which changes only the wording of the case's
+messages.
+
+==============================  ==========  ==========  ==========
+Sign-off bench                  2f147e9     fa17d44     1b2a493
+==============================  ==========  ==========  ==========
+runs passing                    12 of 12    12 of 12    12 of 12
+``errors`` core cycles          31,402      54,981      54,981
+``errors`` alone                2.4 s       3.3 s       3.8 s
+all runs, as sign-off prints    54 s        56 s        60 s
+==============================  ==========  ==========  ==========
+
+The last row comes from ``signoff run signoff/amaryllis_arb.toml --only
+design,bench -j 4`` on 2f147e9 and fa17d44, and from ``--only bench -j 4`` on
+1b2a493 (folder ``build/signoff/bench``). Other jobs kept the machine at a
+load of about 10 during the 1b2a493 run, and we did not record the load of
+the first two. ``errors`` alone is the bench binary run by itself, with the
+same caveat. At a load of 10 the twelve runs of 2f147e9 and of 1b2a493, run
+one after the other, took 56.9 s and 59.1 s. The sweep adds about 1 s, and
+the bench stays over 40 s, before and after. The ``stall`` run of 2f147e9
+took 12.9 s by itself, about a quarter of the total, and no case was
+shortened for this release.
+
+Not run or not done:
+
+* gate simulation of the ``errors`` run with the sweep, on the synthesized
+  and final netlists (the sweep needs only the zero-delay timing that the
+  RTL has, but that was not checked),
+* coverage on the new bench,
+* the scratch assertion in Verilator (it ran in the other simulator only),
+* the sweep covers eight pointer positions, so a fault that shows only at
+  some values of the top two pointer bits may still pass it.
