@@ -184,23 +184,22 @@ has none since release 1.2. These remain open beside sign-off:
   capture gates, which would take about 110 uW more off the idle figure, were
   not taken up again (`runs/activity_gate.rst`). A lane held in reset keeps
   the activity gate open (design review G7).
-* Mutant survivors (`runs/bench.rst`, section Port cases). On the testbench
-  after release 1.2 (commit 7166cf0) the first draw leaves 3 of 30 and 1 of
-  20 in control logic, the second 3 of 30 and 3 of 20. Of the ten, five can
-  show at no port or only in power, one only in an outcome that the
-  interface allows near a lane reset, two change only the cycle of some
-  output words, which no port rule fixes, and two need states that no case
-  reaches yet: lane 3's FIFO at 13 to 15 entries at certain pointer values
-  (draw 1 #14), and the free-block queue run low while blocks remain in the
-  map (draw 2 #93). There is no cycle-exact check of header spacing or line
+* Mutant survivors (`runs/bench.rst`, sections Port cases and Lane FIFO
+  full check). With the lane FIFO full check (commit 1b2a493) the first draw
+  leaves 2 of 30 and 1 of 20 in control logic, the second 3 of 30 and 3 of
+  20. Of the nine, five can show at no port or only in power, one only in an
+  outcome that the interface allows near a lane reset, two change only the
+  cycle of some output words, which no port rule fixes, and one needs a state
+  that no case reaches yet: the free-block queue run low while blocks remain
+  in the map (draw 2 #93). There is no cycle-exact check of header spacing or line
   reads, because the lane clocks' phases change with the seed. The case that
   kills four chain mutants came after the release commit. Its gate
   simulation passed on run 21's netlists outside the release run. A mutant of the tracker's wake term cannot fail a
   port case, since each tracker start's requester holds its own wake until
   the verdict.
-* The testbench's twelve runs took 44 s of wall time on commit 7166cf0 on a
-  loaded machine, over the 40 s above which sign-off notes that gate
-  simulation and mutants slow down.
+* The testbench's twelve runs took 60 s of wall time on commit 1b2a493 on a
+  loaded machine (54 s on commit 2f147e9), over the 40 s above which sign-off
+  notes that gate simulation and mutants slow down.
 * Setup at SS is +36.3 ps on runs 19 to 21 against +44.0 on run 14, on the window
   RAM's read data into the tracker.
 * A shift capture cycle (`scan_en` at 0, every domain on `scan_clk`) is not
