@@ -137,6 +137,7 @@ foreach lane {0 1 2 3} {
     -location [list [expr {$mux_x / double($dbu) + 3.0}] [expr {$mux_y / double($dbu)}]] \
     -buffer_name lane${lane}_storage -net_name lane${lane}_storage]
   $group addInst [$block findInst [get_full_name $buffer]]
+  dict set storage_root $lane [$block findInst [get_full_name $buffer]]
   set_dont_touch $buffer
   set_dont_touch [get_nets [$lane_net getName]]
 }
@@ -202,6 +203,47 @@ while {1} {
 }
 puts [format "core trunk: %d buffers to SLVT, latest register at %.1f ps" $trunk_swaps $time]
 
+# LANE STORAGE TREES
+# Sign-off holds a lane's capture flops, its port registers, within 128 ps
+# of the mean arrival of all the lane's registers, most of which are FIFO
+# storage behind the entry gates. The storage trees vary by 15 to 25 ps from
+# one placement to the next, and in run 22 lane 0's mean came 131 ps after
+# its capture flops. Its buffers and gates therefore turn SLVT a level at a
+# time from the top, until the mean is within the target of the capture
+# flops. This estimate reads about 16 ps more than sign-off's extracted one.
+# The gates are swapped by master, as the clock gates above, since repair
+# keeps ICG cells out of its own choice.
+set lane_spread_target 128.0               ;# ps, mean register arrival after the earliest capture flop
+proc mean_arrival {pins} {
+  set times [lmap pin $pins { get_property $pin arrival_max_rise }]
+  expr {[tcl::mathop::+ {*}$times] / [llength $times]}
+}
+foreach lane {0 1 2 3} {
+  set lane_pins [all_registers -clock lane${lane}_clk -clock_pins]
+  set capture_pins [get_pins [format {g_lane\[%d\].u_rx.capture_*/CLK} $lane]]
+  set level [list [[[dict get $storage_root $lane] getFirstOutput] getNet]]
+  set swaps 0
+  while {[llength $level]} {
+    set capture [tcl::mathfunc::min {*}[lmap pin $capture_pins { get_property $pin arrival_max_rise }]]
+    set spread [expr {[mean_arrival $lane_pins] - $capture}]
+    if {$spread <= $lane_spread_target} break
+    set next {}
+    foreach net $level {
+      foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(BUF|ICG)\w+_L$} $master]} continue
+        $inst swapMaster [[ord::get_db] findMaster [regsub {_L$} $master _SL]]
+        incr swaps
+        lappend next [[$inst getFirstOutput] getNet]
+      }
+    }
+    set level $next
+  }
+  puts [format "lane %d storage tree: %d cells to SLVT, mean register arrival %.1f ps after the capture flops" $lane $swaps $spread]
+}
+
 # FREE BRANCH BALANCE
 # Small buffers right behind the free branch's root bring its mean arrival to
 # that of the gated registers. They run in the idle window, so they are the
@@ -223,10 +265,6 @@ proc tree_registers {net} {
     }
   }
   return $pins
-}
-proc mean_arrival {pins} {
-  set times [lmap pin $pins { get_property $pin arrival_max_rise }]
-  expr {[tcl::mathop::+ {*}$times] / [llength $times]}
 }
 set free_net [[[$block findInst [get_full_name $free_root]] getFirstOutput] getNet]
 set free_pins [tree_registers $free_net]
