@@ -208,12 +208,14 @@ puts [format "core trunk: %d buffers to SLVT, latest register at %.1f ps" $trunk
 # of the mean arrival of all the lane's registers, most of which are FIFO
 # storage behind the entry gates. The storage trees vary by 15 to 25 ps from
 # one placement to the next, and in run 22 lane 0's mean came 131 ps after
-# its capture flops. Its buffers and gates therefore turn SLVT a level at a
-# time from the top, until the mean is within the target of the capture
-# flops. This estimate reads about 16 ps more than sign-off's extracted one.
+# its capture flops. The tree's buffers above the entry gates, and then the
+# gates, therefore turn SLVT a level at a time from the top, until the mean
+# is within the target of the capture flops. This estimate reads about 16 ps
+# more than sign-off's extracted one. The branches below the gates stay LVT:
+# taken SLVT as well, they added 66 uW of leakage to the idle window.
 # The gates are swapped by master, as the clock gates above, since repair
 # keeps ICG cells out of its own choice.
-set lane_spread_target 128.0               ;# ps, mean register arrival after the earliest capture flop
+set lane_spread_target 135.0               ;# ps, mean register arrival after the earliest capture flop
 proc mean_arrival {pins} {
   set times [lmap pin $pins { get_property $pin arrival_max_rise }]
   expr {[tcl::mathop::+ {*}$times] / [llength $times]}
@@ -236,7 +238,7 @@ foreach lane {0 1 2 3} {
         if {![regexp {^(BUF|ICG)\w+_L$} $master]} continue
         $inst swapMaster [[ord::get_db] findMaster [regsub {_L$} $master _SL]]
         incr swaps
-        lappend next [[$inst getFirstOutput] getNet]
+        if {[string match BUF* $master]} { lappend next [[$inst getFirstOutput] getNet] }
       }
     }
     set level $next
