@@ -314,6 +314,34 @@ all seven                                          16.88 mW
 The block draws 23.40 mW in all under the workload (sign-off's power check),
 of which 16.88 mW in the SRAMs.
 
+Spare cells
+-----------
+
+From release 1.3 the layout holds 28 clusters of spare cells for metal-only
+fixes: 364 cells, 43.7 um2, 0.31% of the function's cell area (run 22). They
+are in the GDS and the netlist like any other cell,
+and need nothing from the chip. Each cluster is one row of abutted RVT cells:
+one ``SDFHx1`` scan flop, two ``NAND2x1``, two ``NOR2x1``, two ``INVx1``, one
+``AOI21x1``, one ``OAI21x1``, one ``AO22x1`` (a mux with an inverter), one
+``XOR2x1``, one ``BUFx8`` and one ``TIELOx1`` that ties every input.
+
+======================  =====  ==============================================
+Where                   Count  Clusters
+======================  =====  ==============================================
+50 um grid              18     ``grid_<row>_<column>``; none in the lane strip
+lane readers            4      ``reader0`` to ``reader3``
+lane receiver fences    4      ``fence0`` to ``fence3``, inside each fence
+activity gate           2      ``wake`` at its enable logic, ``gate`` at the
+                               ``core_clk`` pin
+======================  =====  ==============================================
+
+Every standard cell of the final layout lies within 48.4 um of a cluster
+(``runs/spares.rst``). Every spare cell is named ``spare_<cluster>_<cell>``.
+Outputs are open, and the flop's clock is tied low, so the spares draw only
+leakage. An unused spare flop is on no scan chain, so the chain lengths of
+section Scan are unchanged. A later ECO that uses one puts it on a chain of
+its domain and gives the new chain length.
+
 Sign-off
 --------
 

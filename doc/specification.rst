@@ -1136,6 +1136,12 @@ Clock trees
   and 25 ps skew, and the data delay from pin to flop across the lane's 73 inputs
   must spread by at most 60 ps. The multiplexer and the tree share the 120 ps, so
   the multiplexer is placed at the pin and the FIFO storage stays at the west edge.
+  Sign-off also holds the capture flops, the lane's port registers, within
+  128 ps (5% of the lane period) of the mean arrival of all the lane's
+  registers, most of which are FIFO storage. The storage tree therefore turns
+  SLVT a level at a time from its top until its mean lies within that of the
+  capture flops on the flow's estimate, which reads about 16 ps more than the
+  extracted tree.
 * **Core tree.** The root pin is at the middle of the north edge, where the
   clock multiplexer and the activity gate stand. The trunk runs from the
   activity gate to the centre of the core, balanced to the flops, clock gates
@@ -1172,9 +1178,10 @@ activity the testbench marks.
 Flops are RVT. Synthesis uses LVT where timing asks and SLVT for at most 25% of
 cells. After routing, logic cells with setup slack to spare move to a slower
 threshold, since an SLVT cell leaks about six times as much as its LVT twin at
-the slow corner. The clock trees are built of LVT buffers, and only the buffers
+the slow corner. The clock trees are built of LVT buffers. Only the buffers
 on the way to the latest core register are SLVT, to keep the core insertion
-within 350 ps.
+within 350 ps, and the upper levels of a lane storage tree where the lane's
+mean arrival needs it (section Clock trees).
 
 Latency and throughput
 ----------------------

@@ -91,8 +91,13 @@ Records
   the fence congestion.
 * ``idle_power.rst``: runs 12a to 12d, with the idle power breakdown of
   run 10 and the fixes tried against it.
-* ``closing.rst``: runs 13, 14 and 17 to 21, the closing runs from a clean clone
-  through ``make release-run``, with run 10 beside them.
+* ``closing.rst``: runs 13, 14 and 17 to 25, the closing runs from a clean clone
+  through ``make release-run``, with run 10 beside them, and the layouts of
+  release 1.3.
+* ``spares.rst``: the spare clusters of release 1.3, plan against placed,
+  their reach and leakage, with the picture ``spares.png``.
+* ``timing_eco.rst``: the timing ECO stage on release 1.3's routed layout and
+  on a copy with planted misses.
 * ``handoff.rst``: the hand-off views of run 10 read back as the chip would
   read them, against the block's own timing, and the same check on runs 14 and 19.
 * ``equivalence.rst``: equivalence without the don't-care on x, the slot

@@ -64,6 +64,33 @@ A release is named by its commit and the run that judged it.
 | 1.1 | 76d8af7 | 19 | SIGNOFF OPEN: 27 passed, open: gatesim (the locked bench's reset check in scan mode); every own check passes, idle power 14.13% |
 | 1.2 | b79442e | 21 | `SIGNOFF PASS amaryllis_arb: 30 passed; not applicable: frozen, antenna, rebuilt, levels`; every own check passes, at the release bars with the faults; layout of run 19 |
 
+### Release 1.3
+
+Release 1.3 adds spare cells to the layout and a timing ECO stage to the
+flow, and closes the layout again:
+
+* 28 spare clusters of 13 cells each, 364 cells and 43.7 um2 (0.31% of the
+  function's 14,086 um2 of cells and 0.10% of the core), are fixed before
+  global placement: 18 on a 50 um grid, one at each lane reader, one inside
+  each lane fence, one at the activity gate's wake logic and one at the
+  `core_clk` pin (Specification, section Floorplan, subsection Spare cells;
+  `runs/spares.rst`, with the picture `runs/spares.png`). Every cell of the
+  final layout lies within 48.4 um of a cluster. The 54% starting
+  utilization counts the function's cells alone.
+* The timing ECO stage (`flow/eco_timing.tcl`, `make eco`) reads the routed
+  layout's extracted parasitics at both corners, reports worst slack and
+  failing endpoints in both modes, and repairs and reroutes only what
+  misses. On release 1.3's layout it found nothing to fix; on a copy with
+  planted misses it mended -201.6 ps of setup and -23.3 ps of hold with 50
+  resized cells and 2 buffers (`runs/timing_eco.rst`).
+* A lane's FIFO storage tree turns SLVT above and at its entry gates where
+  the lane's mean register arrival lies too far after its capture flops,
+  which sign-off holds within 128 ps: the first layout with spares (run 22)
+  missed that by 3 ps on lane 0 (`runs/closing.rst`, runs 22 to 25).
+* The testbench's `errors` run ends with a lane FIFO full check, which kills
+  the first draw's mutant 14 (`runs/bench.rst`), and the chains case of
+  commit 7166cf0 enters this release.
+
 ### Release 1.2
 
 Release 1.2 changes no RTL, constraint or flow file, so its layout repeats
