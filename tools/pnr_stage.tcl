@@ -24,6 +24,7 @@ switch -glob -- $stage {
   *cts.tcl { check_run -allow {MPL-0036 STA-1122 STA-1556 CTS-9354} {placement clocked} }
   *route.tcl { check_run -allow {MPL-0036 STA-1122 STA-1556 DRT-9890 ANT-9700} {placement clocked routed antennas} }
   *eco_timing.tcl { check_run -allow {MPL-0036 STA-1122 STA-1556 DRT-9890 ANT-9700} {placement clocked routed antennas} }
+  *eco_metal.tcl { check_run -allow {MPL-0036 STA-1122 STA-1556 DRT-9890 ANT-9700} {placement power_grid clocked routed route_violations antennas} }
   *finish.tcl { check_run -allow {MPL-0036 STA-1122 STA-1556 DRT-9890 ANT-9700} {placement power_grid clocked routed route_violations antennas} }
   *views.tcl { check_run -allow {MPL-0036 STA-1122 STA-1556 LPN-0006} {} }
   default { check_run -allow MPL-0036 clocked }
