@@ -12,7 +12,7 @@ include signoff/own.mk
 
 SIGNOFF := signoff run signoff/$(DESIGN).toml
 
-.PHONY: tools-present all synth floorplan place cts route eco final gds views handoff handoff-check lane-report picture picture-spares spare-reach signoff release-run early equiv check-floorplan ci \
+.PHONY: tools-present all synth eco-src eco-synth eco-layout floorplan place cts route eco final gds views handoff handoff-check lane-report picture picture-spares spare-reach signoff release-run early equiv check-floorplan ci \
   clean versions FORCE
 .DELETE_ON_ERROR:
 
@@ -50,6 +50,39 @@ $(SYNTH_NETLIST): $(call stamp,$(RTL_FILES) constraints/func.sdc tools/synth.tcl
 	@grep -E "^(cells|area|vt) " build/synth/synth.log
 
 synth: $(SYNTH_NETLIST)
+
+# ECO SOURCES
+# An ECO's RTL and testbench changes are patches in eco/, applied to a copy
+# of the frozen sources, whose design description names the copies. The
+# frozen files stay as they are, so the base layout is rebuilt from them.
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_SRC := build/eco_src
+ECO_DESIGN := $(ECO_SRC)/design.json
+ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+
+$(ECO_DESIGN): $(call stamp,$(ECO_PATCHES) design.json $(RTL_FILES) $(wildcard tb/* models/*) flow/eco_sources.py)
+	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	@cp -r rtl tb models design.json $(ECO_SRC)/
+	@for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
+	@python3 flow/eco_sources.py $(ECO_SRC)
+
+eco-src: $(ECO_DESIGN)
+
+# ECO SYNTHESIS
+# The patched RTL, synthesized as the frozen RTL is, which the ECO layout is
+# proved equal to.
+ECO_SYNTH := build/eco_synth/$(DESIGN).v
+
+$(ECO_SYNTH): RTL_FILES = $(ECO_RTL_FILES)
+$(ECO_SYNTH): $(call stamp,$(ECO_DESIGN) constraints/func.sdc tools/synth.tcl tools/tools.mk)
+	@mkdir -p build/eco_synth
+	@rm -rf build/eco_synth/stages
+	@echo "synthesis of the ECO sources"
+	@$(call synthesize,$@,build/eco_synth/stages) > build/eco_synth/synth.log 2>&1 \
+	  || { tail -25 build/eco_synth/synth.log; exit 1; }
+	@grep -E "^(cells|area|vt) " build/eco_synth/synth.log
+
+eco-synth: $(ECO_SYNTH)
 
 # FLOORPLAN
 # Outline, macros, keep-outs, lane fences, pins, taps, power grid and scan flops.
@@ -119,6 +152,19 @@ $(FINAL) $(FINAL_OUT) &: $(call stamp,$(ECO) $(LAYOUT_COMMON) flow/finish.tcl)
 	$(call run_stage,final,flow/finish.tcl)
 
 final: $(FINAL)
+
+# METAL-ONLY ECO LAYOUT
+# The change lists of eco/ applied to the final layout, which must be the
+# recorded base (runs/eco_base.sha256): pins joined and cut, spare cells
+# only, no cell added, moved or resized. Not yet part of the sign-off.
+ECO_CHANGES := $(sort $(wildcard eco/*.tcl))
+ECO_LAYOUT  := build/eco_final/$(DESIGN).odb
+
+$(ECO_LAYOUT) build/eco_final/$(DESIGN).def &: $(call stamp,$(FINAL) $(FINAL_DEF) $(LAYOUT_COMMON) flow/eco_metal.tcl \
+    $(ECO_CHANGES) runs/eco_base.sha256)
+	$(call run_stage,eco_final,flow/eco_metal.tcl)
+
+eco-layout: $(ECO_LAYOUT)
 
 # GDS
 # Standard cells take their layout from the platform's GDS, streamed with its
@@ -328,7 +374,7 @@ versions:
 	@$(tool_versions)
 
 clean:
-	rm -rf build/stamps build/synth build/floorplan build/place build/cts build/route build/eco build/final build/views build/handoff \
+	rm -rf build/stamps build/synth build/floorplan build/place build/cts build/route build/eco build/final build/eco_final build/eco_src build/eco_synth build/views build/handoff \
 	  build/libs build/equiv build/signoff build/*.log
 
 # MODELS

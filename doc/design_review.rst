@@ -687,10 +687,121 @@ follows. The layout figures are those of run 15 (``runs/activity_gate.rst``).
        153 uW on run 15 against the 120 uW aimed at.
      - ``idle_power_ratio`` on run 15.
    * - G7
-     - Not changed. A lane held in reset keeps its reader's control gate open
-       in the frozen design too, and the idle limit assumes the feeds send
-       idles with their resets released. It stays a listed weakness.
-     - Not covered.
+     - Not changed in the frozen RTL. Release 1.4 prepares the fix as a
+       metal-only ECO on release 1.3's layout (section Lane held in reset):
+       a flag per lane on the reader's control clock lets the flush reach the
+       control gate and the activity gate only until the control registers
+       have taken it.
+     - Under review, findings E1 to E11 below; not yet released.
+
+Lane held in reset
+------------------
+
+The G7 fix (``eco/``) was reviewed once, by a reviewer who read only the
+Specification, the Interface, the proposed specification text, the RTL
+change, the ECO plan and the ECO change list. The findings stand below with
+their state on this commit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 10 22 18
+
+   * - ID
+     - Finding and failing case
+     - Kind
+     - Fix
+     - Covering test, state
+   * - E1
+     - The flag can be set at the edge at which ``lane_flush`` rises while
+       ``frame_seen`` misses it: the first header after an earlier reset
+       sits in the beat register, ``laneN_rst_n`` falls inside the sampling
+       window, the flag samples the flush with the old ``frame_seen = 0``,
+       and ``frame_seen`` is set by the start beat. ``flush_change`` is then
+       0 and the control gate stays closed for the whole reset, so
+       ``frame_seen`` stays set and the first start beat after the release
+       counts lost frames, which the Interface forbids.
+     - bug (asynchronous, rare)
+     - Set the flag only with the reader otherwise idle, for example
+       ``lane_flush & !frame_seen & !beat_valid``, within the cluster.
+     - An RTL assertion that a set flag implies ``!frame_seen`` while the
+       flush is high, and a bench case that asserts the reset on the first
+       header's edge. Open.
+   * - E2
+     - The first change list put the spare flop after the link's hold
+       buffers, with nothing between the flop and the next flop's SI, so
+       shift-mode hold at FF lost the buffers' delay.
+     - hazard
+     - The flop now takes frame_seen's QN and drives the old link.
+     - Scan shift check on the ECO netlist (21,550 flops, passed before
+       the change); shift hold at FF by sign-off. Change done, hold not yet
+       timed by sign-off.
+   * - E3
+     - The ECO plan named five cells and a tap at the flush net; the change
+       list takes the flush from the inverted copy at the control gate
+       through the cluster's second inverter, six cells.
+     - documentation
+     - Bring the plan in line with the change list.
+     - Open.
+   * - E4
+     - The change list cites a 4.4 ps setup miss that the plan says was not
+       timed.
+     - documentation
+     - Record the run: tapping the flush net at the reset synchronizer's
+       gate made the flow's own setup at SS -4.4 ps on lane 2's flush paths
+       into the reader; the tap near the reader gave +36.1 ps.
+     - Flow timing of the ECO layout. Recorded here.
+   * - E5
+     - The new paths to the activity gate's enable run from a gated leaf to
+       the root gate, and lane 3's reader is far from the gate.
+     - hazard
+     - Time them; use a grid cluster's buffer as a repeater where needed.
+     - The flow's own timing of the ECO layout met setup at SS (+36.1 ps);
+       sign-off timing not yet run.
+   * - E6
+     - The plan said the flop takes the leaf net nearest the cluster; the
+       change list takes frame_seen's clock net and did not check that it
+       lies below the reader's control gate.
+     - hazard
+     - The change list now traces that net back to
+       ``u_control_gate`` and stops otherwise.
+     - Done; the trace passed for all four lanes.
+   * - E7
+     - Scan chain bookkeeping: the chain that gains a flop, and the unused
+       spare list, are not stated.
+     - documentation
+     - The scan shift check derives both from the netlist.
+     - Scan shift check on the ECO netlist: 16 chains, 21,550 flops, 24
+       unused spares. Passed.
+   * - E8
+     - The spare flop's name does not match the RTL register, and it has
+       only QN.
+     - hazard
+     - None needed if the proof pairs it.
+     - Sign-off's equiv (against the resynthesized patched RTL) and rtl on
+       the ECO layout passed.
+   * - E9
+     - The flag samples the asynchronously asserted flush and drives both
+       gate enables through the XOR with no flop stage, and in scan capture
+       its D is constant, so some stuck-at faults are untestable.
+     - hazard
+     - A crossing entry with its reason and an MTBF estimate, and the
+       untestable faults listed.
+     - Open.
+   * - E10
+     - The verification record has a placeholder, the bench allows one to 24
+       cycles where the table gives exact counts, and cases are missing
+       (reset during a packet, core reset or scan mode with a lane held in
+       reset, gate simulation of the ECO netlist).
+     - documentation
+     - Fill the record and add the cases.
+     - Open.
+   * - E11
+     - The Core activity gate text still says direct terms are synchronizer
+       last stages or asynchronous resets, and a random start needs a core
+       reset.
+     - documentation
+     - Correct the specification text.
+     - Open.
 
 Release details after the last review
 -------------------------------------
