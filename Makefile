@@ -62,7 +62,7 @@ ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 
 $(ECO_DESIGN): $(call stamp,$(ECO_PATCHES) design.json $(RTL_FILES) $(wildcard tb/* models/*) flow/eco_sources.py)
 	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
-	@cp -r rtl tb models design.json $(ECO_SRC)/
+	@cp -r rtl tb models signoff design.json $(ECO_SRC)/
 	@for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
 	@python3 flow/eco_sources.py $(ECO_SRC)
 
