@@ -13,6 +13,9 @@ flops = {}
 for match in flop.finditer(text):
     pins = dict(re.findall(r"\.(\w+)\(([^()]*)\)", match.group(2)))
     si = re.search(r"\.SI\([^()]*\)", match.group(2))
+    # Unused spare flops leave QN open.
+    if not pins.get("QN", "").strip() or si is None:
+        continue
     flops[match.group(1)] = (pins["QN"].strip(), pins["SI"].strip(), match.start(2) + si.start(), match.start(2) + si.end())
 
 by_scan_input = {}
