@@ -50,6 +50,10 @@ Run    What                          Stage        WNS       TNS     Hold       O
 19     Release run, 76d8af7          final        +36.3     0       +11.1      0         0     97,420 placed
 20     Release run, 5913254          final        +36.3     0       +11.1      0         0     97,420 placed
 21     Release run, b79442e          final        +36.3     0       +11.1      0         0     97,420 placed
+22     Spares, timing ECO stage      sign-off     +28.8     0       +12.5      0         0     not taken
+23     Lane storage SLVT, deep       final        +20.7     0       +11.9      0         0 rt  not taken
+24     Lane storage SLVT, gates      final        +48.8     0       +12.8      0         0     98,038 placed
+25     Release run, edb22b5          sign-off     +48.8     0       +12.8      0         0     98,038 placed
 =====  ============================  ===========  ========  ======  =========  ========  ====  =================
 
 Run 5's hold figure is the worst of func at the three corners; shift mode
@@ -63,7 +67,9 @@ that stock blocks break too. Runs 11a and 11c stop at global routing, with
 the flow's own slack after threshold recovery; run 11b's slack is sign-off's
 ``--only slack``. Runs 15a to 15m give the route stage's own slack at
 the slow corner, setup after threshold recovery and hold after repair, and the
-first pass of global routing as overflow.
+first pass of global routing as overflow. Runs 22 and 23 give the timing ECO stage's own
+reading of the extracted routed layout, setup and hold; run 22's sign-off
+run failed the clocks check and was stopped before its record.
 
 The RTL is frozen at commit 2f473c1 (run 10), with a core of 253.64 x
 181.17 um (45,952 um2) and a die of 255.80 x 183.33 um (46,895 um2) at
@@ -118,10 +124,12 @@ Records
   both mutant draws, the port cases of release 1.2 and the lane FIFO full
   check of release 1.3.
 
-These files are generated from a final layout. ``signoff.csv`` and
-``idle_power_report.rst`` hold run 19, whose figures runs 20 and 21 repeat.
-``lane_clocks.rst`` holds run 21, and the picture of run 21's layout equals
-run 19's byte for byte:
+These files are generated from a final layout. ``signoff.csv`` holds run
+24 (the audit's four figures from run 21, which the placed layout of run 24
+repeats), ``lane_clocks.rst`` run 25 and ``routed.png`` run 24, whose final
+DEF run 25 repeats. ``idle_power_report.rst`` still holds run 19; run 25's
+idle figure is in ``closing.rst``. ``spares.png`` is generated from the
+placed layout of run 24:
 
 * ``signoff.csv``: sign-off's main figures, written by ``make signoff``
   through ``--record``. A release run compares its figures with them.

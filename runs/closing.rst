@@ -271,3 +271,86 @@ took about 77 minutes (run 20) and about an hour (run 21), against 36 and 41
 in run 19, and power and gate simulation were slower too. Both ran beside a
 bench study of eight simulator jobs, at a load of 9 to 18 on 15 cores. The
 faults took 11 minutes of the run (``faults.rst``).
+
+Runs 22 to 25
+-------------
+
+Release 1.3 adds spare clusters to the layout and a timing ECO stage to the
+flow (``spares.rst``, ``timing_eco.rst``), so the layout was closed again.
+
+* **Run 22** (commit 20fadce) is the first layout with spares. One whole
+  ``make signoff`` on it passed every check it reached but one; it was
+  stopped before the own checks and the record::
+
+    FAIL  clocks       24 of 25 items passed, 7299 s
+            fail port_skew/func/SS/lane0_clk: 0.13113 ns (at most 0.128), g_lane[0].u_rx.capture_data[35]$_DFF_P_/CLK at 0.09969, mean 0.2308; 73 of 73 port registers over
+
+  Sign-off holds a lane's capture flops within 5% of the lane period of the
+  mean arrival of all the lane's registers. Run 21 had 114.4 ps there on
+  lane 0. The mean is mostly the FIFO storage behind the entry gates, whose
+  trees moved by 15 to 25 ps between placements: a trial without the fence
+  clusters made lane 3 the late one instead, so the clusters were not the
+  cause. The first netlist of commit 30d5637 had also stopped sign-off's
+  netlist reader, because each cluster's tie cell and tie net shared a name;
+  commit 20fadce renamed the cell before run 22.
+* **Run 23** (commit df52e4a) turned a lane's storage tree SLVT a level at a
+  time, the entry gates and the branches below them included, until the
+  flow's estimate came within 128 ps. Lane 0 took 166 cells, and the idle
+  ratio rose to 14.56%, 66 uW of the rise being leakage below lane 0's
+  gates. Not taken.
+* **Run 24** (commit 217e977) stops at the entry gates, with a target of 135
+  ps on the estimate: 29 cells on lane 0 and none on the other lanes. The
+  flow's own reading of the port skew at SS fell from 122.0 to 107.4 ps on
+  lane 0. Its figures were recorded with ``signoff run --only
+  size,placement,routing,power,slack,bench --record`` (commit edb22b5); the
+  constraint audit's four figures stay run 21's, and the early sign-off of
+  the placed layout gave the same four values.
+* **Run 25** is the release run of commit edb22b5 from a clean clone
+  beside the lock, ``make release-run THREADS=8``, from 13:34 UTC. Its final
+  DEF is run 24's byte for byte (SHA-256 1db547a6...), which is the base
+  that ``runs/eco_base.sha256`` records for release 1.4. It gave::
+
+    PASS  clocks       25 of 25 items passed, 5258 s
+    PASS  gatesim      24 of 24 items passed, 6165 s
+    PASS  mutants      2 of 2 items passed, 6424 s
+    ERROR faults       7 of 9 items passed, 741 s
+            error weak_core_clock_buffer: the fault's build failed, which is no catch (...): resize_cell: 2 instances match clkbuf_1_0__f__*
+            error skipped_scan_flop: the fault's build failed, which is no catch (...): KeyError: 'QN'
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF FAIL amaryllis_arb (not signed off): 29 passed; failed: faults; not applicable: frozen, antenna, rebuilt, levels
+    sign-off exit 1, own checks exit 0
+    handoff_compare: pass, 60 figures within 3.0 ps
+    release run end 2026-12-25 15:50:29 UTC
+    failed targets: signoff
+
+  The run took 136 minutes. The hand-off views agreed with the block's
+  timing, and the lane report passed (``lane_clocks.rst``). Two faults never reached their checks. The skipped scan flop fault read
+  the QN pin of every scan flop, and an unused spare flop leaves it open.
+  The weak core clock buffer fault named ``clkbuf_1_0__f__*``, which now
+  also matches a buffer of a lane storage tree. Commit 622b9ec passes over
+  flops with an open QN and names the trunk buffer below the activity gate.
+  ``signoff run --release`` cannot be limited to ``faults``, so both were
+  run by hand on a copy of run 24's final layout, which carries the same
+  DEF: ``scan_shift: FAIL chain 4 splits or stops after 228 flops`` and
+  ``core_clock_tree: FAIL insertion 443.7 ps over 350 ps``, the lines each
+  fault expects. A release run of commit 622b9ec or later is still owed.
+
+=================================  ================  ================
+Figure                             Run 21            Run 25
+=================================  ================  ================
+Setup, func, SS                    +36.3 ps          +48.8 ps
+Hold, func, SS / FF                +40.1 / +11.1 ps  +35.6 / +12.8 ps
+Hold and removal, shift, FF        +11.1 / +34.8 ps  +12.8 / +31.6 ps
+Lane 0 port skew at SS (128 ps)    114.4 ps          118.2 ps
+Core insertion / skew              335.6 / 45.7 ps   330.2 / 32.2 ps
+Lane insertion, SS                 114.4 to 116.3    114.6 to 117.4
+Idle power ratio                   14.13%            14.07%
+IR drop VDD / VSS                  1.37 / 1.46%      1.38 / 1.43%
+Global routing overflow            0                 0
+Coverage, lines / branches         98.495 / 98.759%  98.495 / 98.759%
+Mutants, first draw                27/30, 17/20      28/30, 19/20
+Cells, synthesis / placed          83,064 / 97,420   83,064 / 98,038
+SLVT share                         0.80%             0.69%
+Gate simulation                    24 of 24          24 of 24
+=================================  ================  ================
+

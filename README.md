@@ -9,9 +9,14 @@ stream to the message decoder on its east side. It is one flat block,
 `amaryllis_arb`, in ASAP7 at 850 MHz with seven SRAM macros. Release 1.2
 (commit b79442e, run 21) is signed off: one whole release run from a clean
 clone, at the release bars and with the faults of the project's own checks,
-gave `SIGNOFF PASS`, and every own check passed. Its layout is run 19's,
-unchanged. `signoff/pending` lists no open item. What remains open besides is
-listed in section Open items.
+gave `SIGNOFF PASS`, and every own check passed. Release 1.3 (spare cells, a
+timing ECO stage) is not signed off yet: its release run (run 25, commit
+edb22b5) passed every check but `faults`, where two faults' own builds
+stopped on the new layout. Both are mended (commit 622b9ec) and were seen
+to catch their fault by hand; one release run of that commit remains. Work
+on release 1.4 (design review G7 as a metal-only ECO) has begun in `eco/`.
+`signoff/pending` lists no open item. What remains open besides is listed in
+section Open items.
 
 ![routed layout](runs/routed.png)
 
@@ -63,6 +68,7 @@ A release is named by its commit and the run that judged it.
 | 1.0 | 92ebe44 | 14 | SIGNOFF PASS with idle power ratio open (19.15%); did not repeat on a clean run (see below) |
 | 1.1 | 76d8af7 | 19 | SIGNOFF OPEN: 27 passed, open: gatesim (the locked bench's reset check in scan mode); every own check passes, idle power 14.13% |
 | 1.2 | b79442e | 21 | `SIGNOFF PASS amaryllis_arb: 30 passed; not applicable: frozen, antenna, rebuilt, levels`; every own check passes, at the release bars with the faults; layout of run 19 |
+| 1.3 (not released) | edb22b5 | 25 | `SIGNOFF FAIL amaryllis_arb (not signed off): 29 passed; failed: faults`; two fault builds stopped on the spare layout (mended in 622b9ec); every other check passed |
 
 ### Release 1.3
 
@@ -90,6 +96,39 @@ flow, and closes the layout again:
 * The testbench's `errors` run ends with a lane FIFO full check, which kills
   the first draw's mutant 14 (`runs/bench.rst`), and the chains case of
   commit 7166cf0 enters this release.
+
+Run 25, the release run of commit edb22b5 from a clean clone beside the lock,
+rebuilt run 24's final DEF byte for byte and gave
+`SIGNOFF FAIL amaryllis_arb (not signed off): 29 passed; failed: faults`.
+Seven of the nine faults were caught. The other two never reached their
+check, because their builds stopped on the new layout: the skipped scan flop
+fault read the QN pin of an unused spare flop, which is open, and the weak
+core clock buffer fault's pattern also matched a lane storage tree's buffer.
+Commit 622b9ec mends both; on run 24's layout the first then gives
+`scan_shift: FAIL chain 4 splits or stops after 228 flops` and the second
+`core_clock_tree: FAIL insertion 443.7 ps over 350 ps`, run by hand, as
+sign-off's `--release` cannot be limited to one check. Run 25's figures
+against run 21's:
+
+| Figure | Run 21 (release 1.2) | Run 25 |
+|---|---|---|
+| Setup, func, SS | +36.3 ps | +48.8 ps |
+| Hold, func, SS / FF | +40.1 / +11.1 ps | +35.6 / +12.8 ps |
+| Hold / removal, shift, FF | +11.1 / +34.8 ps | +12.8 / +31.6 ps |
+| Lane port skew at SS, worst lane (limit 128 ps) | 116.7 ps | 118.2 ps |
+| Core insertion / skew (350 / 80 ps) | 335.6 / 45.7 ps | 330.2 / 32.2 ps |
+| Lane insertion / skew / spread at SS (120 / 25 / 60 ps) | 114.4 to 116.3 / 2.7 / 32.9 | 114.6 to 117.4 / 4.4 / 43.0 |
+| Idle to load power (15%) | 14.13% | 14.07% |
+| SLVT share (25%) | 0.80% | 0.69% |
+| IR drop VDD / VSS (3%) | 1.37 / 1.46% | 1.38 / 1.43% |
+| Global routing overflow | 0 | 0 |
+| Coverage, lines / branches | 98.495 / 98.759% | 98.495 / 98.759% |
+| Mutants, first draw | 27/30, 17/20 | 28/30, 19/20 |
+| Cells, synthesis / placed | 83,064 / 97,420 | 83,064 / 98,038 (364 spares) |
+| Gate simulation | 24 of 24 | 24 of 24 |
+
+Insertion, skew, idle power and SLVT come from run 25's own checks, which
+all passed (`sign-off exit 1, own checks exit 0`); the rest are sign-off's.
 
 ### Release 1.2
 
@@ -210,7 +249,17 @@ has none since release 1.2. These remain open beside sign-off:
   the 120 uW aimed at, so the idle ratio has 0.87 points of margin. The lane
   capture gates, which would take about 110 uW more off the idle figure, were
   not taken up again (`runs/activity_gate.rst`). A lane held in reset keeps
-  the activity gate open (design review G7).
+  the activity gate open (design review G7). Its fix is prepared in `eco/`
+  as a metal-only ECO for release 1.4 (an RTL patch, a change list on the
+  spare cells, a bench patch and the plan); `make eco-layout` builds it on
+  release 1.3's layout, but the sign-off does not judge it yet, and its
+  review found a rare asynchronous case (E1) that the patch does not cover
+  (`doc/design_review.rst`, section Lane held in reset).
+* Reading the lane reader's RTL for the G7 fix showed a hazard of the frozen
+  design that no run has shown: the lane flush rises asynchronously, and if
+  it reaches `input_state` at an edge at which the registers that close a
+  packet do not take it, a packet in progress is never closed, and the lane
+  takes no header after its reset until a core reset. Not simulated.
 * Mutant survivors (`runs/bench.rst`, sections Port cases and Lane FIFO
   full check). With the lane FIFO full check (commit 1b2a493) the first draw
   leaves 2 of 30 and 1 of 20 in control logic, the second 3 of 30 and 3 of
@@ -224,11 +273,12 @@ has none since release 1.2. These remain open beside sign-off:
   simulation passed on run 21's netlists outside the release run. A mutant of the tracker's wake term cannot fail a
   port case, since each tracker start's requester holds its own wake until
   the verdict.
-* The testbench's twelve runs took 60 s of wall time on commit 1b2a493 on a
-  loaded machine (54 s on commit 2f147e9), over the 40 s above which sign-off
-  notes that gate simulation and mutants slow down.
-* Setup at SS is +36.3 ps on runs 19 to 21 against +44.0 on run 14, on the window
-  RAM's read data into the tracker.
+* The testbench's twelve runs took 43 s in release run 25 (60 s on commit
+  1b2a493 on a loaded machine), over the 40 s above which sign-off notes that
+  gate simulation and mutants slow down.
+* The lane port skew at SS is 118.2 ps on lane 0 in run 25 against sign-off's
+  128 ps, after the storage trees' SLVT step; the storage trees move by 15 to
+  25 ps from one placement to the next.
 * A shift capture cycle (`scan_en` at 0, every domain on `scan_clk`) is not
   timed in any mode, so the patterns must mask the registers that capture
   from another domain (`doc/integration.rst`, section Scan). Shift hold to
