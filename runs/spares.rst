@@ -9,10 +9,10 @@ them.
 
 .. image:: spares.png
 
-``spares.png`` is the placed layout of runs 22 and 24, whose placement is
-one, with each cluster marked in red
-and named, drawn by ``make picture-spares`` (``flow/picture_spares.py``). The
-dark boxes are the macros and the blue frames the lane fences.
+``spares.png`` is the placed layout of runs 22 and 24, which share one
+placement, with each cluster marked in red and named. ``make picture-spares``
+(``flow/picture_spares.py``) draws it. The dark boxes are the macros and the
+blue frames the lane fences.
 
 Plan against placed
 -------------------
