@@ -127,8 +127,8 @@ Records
 These files are generated from a final layout. ``signoff.csv`` holds run
 24 (the audit's four figures from run 21, which the placed layout of run 24
 repeats), ``lane_clocks.rst`` run 25 and ``routed.png`` run 24, whose final
-DEF run 25 repeats. ``idle_power_report.rst`` still holds run 19; run 25's
-idle figure is in ``closing.rst``. ``spares.png`` is generated from the
+DEF run 25 repeats, and ``idle_power_report.rst`` that layout too, with the
+spare cells in a row of their own. ``spares.png`` is generated from the
 placed layout of run 24:
 
 * ``signoff.csv``: sign-off's main figures, written by ``make signoff``
