@@ -12,7 +12,7 @@ include signoff/own.mk
 
 SIGNOFF := signoff run signoff/$(DESIGN).toml
 
-.PHONY: tools-present all synth eco-src eco-synth eco-layout floorplan place cts route eco final gds views handoff handoff-check lane-report picture picture-spares spare-reach signoff release-run early equiv check-floorplan ci \
+.PHONY: tools-present all synth eco-src eco-synth floorplan place cts route eco base final gds views handoff handoff-check lane-report picture picture-spares spare-reach signoff release-run early equiv check-floorplan ci \
   clean versions FORCE
 .DELETE_ON_ERROR:
 
@@ -62,7 +62,7 @@ ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 
 $(ECO_DESIGN): $(call stamp,$(ECO_PATCHES) design.json $(RTL_FILES) $(wildcard tb/* models/*) flow/eco_sources.py)
 	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
-	@cp -r rtl tb models signoff design.json $(ECO_SRC)/
+	@cp -r rtl tb models design.json $(ECO_SRC)/
 	@for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
 	@python3 flow/eco_sources.py $(ECO_SRC)
 
@@ -142,29 +142,32 @@ $(ECO) build/eco/$(DESIGN).def &: $(call stamp,$(ROUTED) $(LAYOUT_COMMON) flow/e
 
 eco: $(ECO)
 
+# BASE LAYOUT
+# The layout of the frozen design, release 1.3's, that the metal-only ECO
+# starts from.
+BASE     := build/base/$(DESIGN).odb
+BASE_DEF := build/base/$(DESIGN).def
+
+$(BASE) $(BASE_DEF) build/base/$(DESIGN).v &: $(call stamp,$(ECO) $(LAYOUT_COMMON) flow/finish.tcl)
+	$(call run_stage,base,flow/finish.tcl)
+
+base: $(BASE)
+
 # FINAL LAYOUT
+# The change lists of eco/ applied to the base, which must be the recorded
+# one (runs/eco_base.sha256): pins joined and cut, spare cells only, no cell
+# added, moved or resized.
+ECO_CHANGES := $(sort $(wildcard eco/*.tcl))
 FINAL     := build/final/$(DESIGN).odb
 FINAL_DEF := build/final/$(DESIGN).def
 FINAL_OUT := $(FINAL_DEF) build/final/$(DESIGN).v build/final/$(DESIGN).sdc \
   build/final/$(DESIGN)_slow.spef build/final/$(DESIGN)_fast.spef
 
-$(FINAL) $(FINAL_OUT) &: $(call stamp,$(ECO) $(LAYOUT_COMMON) flow/finish.tcl)
-	$(call run_stage,final,flow/finish.tcl)
+$(FINAL) $(FINAL_OUT) &: $(call stamp,$(BASE) $(BASE_DEF) $(LAYOUT_COMMON) flow/eco_metal.tcl $(ECO_CHANGES) \
+    runs/eco_base.sha256)
+	$(call run_stage,final,flow/eco_metal.tcl)
 
 final: $(FINAL)
-
-# METAL-ONLY ECO LAYOUT
-# The change lists of eco/ applied to the final layout, which must be the
-# recorded base (runs/eco_base.sha256): pins joined and cut, spare cells
-# only, no cell added, moved or resized. Not yet part of the sign-off.
-ECO_CHANGES := $(sort $(wildcard eco/*.tcl))
-ECO_LAYOUT  := build/eco_final/$(DESIGN).odb
-
-$(ECO_LAYOUT) build/eco_final/$(DESIGN).def &: $(call stamp,$(FINAL) $(FINAL_DEF) $(LAYOUT_COMMON) flow/eco_metal.tcl \
-    $(ECO_CHANGES) runs/eco_base.sha256)
-	$(call run_stage,eco_final,flow/eco_metal.tcl)
-
-eco-layout: $(ECO_LAYOUT)
 
 # GDS
 # Standard cells take their layout from the platform's GDS, streamed with its
@@ -314,7 +317,7 @@ SIGNOFF_FLAGS ?= --record
 
 # The hand-off folder is made first, because the fault of the hand-off check
 # reads it.
-signoff: $(GDS) $(VIEWS) $(DELIVERED_SDC) $(PICTURE) $(HANDOFF_DIR)/MANIFEST
+signoff: $(ECO_DESIGN) $(ECO_SYNTH) $(GDS) $(VIEWS) $(DELIVERED_SDC) $(PICTURE) $(HANDOFF_DIR)/MANIFEST
 	@mkdir -p build
 	@{ $(SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) 2>&1; echo $$? > $(SIGNOFF_LOG).status; } \
 	  | tee $(SIGNOFF_LOG); \
@@ -360,7 +363,7 @@ check-floorplan: $(PLACED_DEF) $(SYNTH_NETLIST)
 
 # CONTINUOUS INTEGRATION
 # Mutants repeat the bench about a hundred times, so they get eight cores.
-ci:
+ci: $(ECO_DESIGN)
 	$(SIGNOFF) -j 8 --only lock,design,bench,coverage,mutants
 	$(MAKE) place
 	$(MAKE) equiv early check-floorplan
@@ -374,7 +377,7 @@ versions:
 	@$(tool_versions)
 
 clean:
-	rm -rf build/stamps build/synth build/floorplan build/place build/cts build/route build/eco build/final build/eco_final build/eco_src build/eco_synth build/views build/handoff \
+	rm -rf build/stamps build/synth build/floorplan build/place build/cts build/route build/eco build/base build/final build/eco_src build/eco_synth build/views build/handoff \
 	  build/libs build/equiv build/signoff build/*.log
 
 # MODELS

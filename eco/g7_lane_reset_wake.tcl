@@ -1,7 +1,7 @@
 # G7: a lane held in reset closes the activity gate. Each lane reader gets a
 # flag on its control clock, and the flush reaches the reader's control gate
 # and the activity gate only while the flag differs from it:
-#   flush_seen   <= lane_flush & !frame_seen
+#   flush_seen   <= lane_flush & !frame_seen & !beat_valid
 #   flush_change  = lane_flush ^ flush_seen
 # Built from the lane reader's own spare cluster.
 
@@ -108,9 +108,10 @@ foreach lane {0 1 2 3} {
   set control_pin [enable_pin "g_lane\\\[$lane\\\].u_reader.u_control_gate.u_icg" $inverted]
   set activity_pin [enable_pin u_core_gate.u_icg $inverted]
   set frame_seen [flop_of "g_lane\\\[$lane\\\].u_reader.frame_seen"]
+  set beat_valid [flop_of "g_lane\\\[$lane\\\].u_reader.beat_valid"]
   set flop [eco_spare $cluster flop]
   set nand [eco_spare $cluster nand2_0]
-  set inv [eco_spare $cluster inv_0]
+  set nor [eco_spare $cluster nor2_0]
   set xor [eco_spare $cluster xor2]
   set buffer [eco_spare $cluster buffer]
   set inverter [eco_spare $cluster inv_1]
@@ -122,12 +123,14 @@ foreach lane {0 1 2 3} {
   eco_connect $inverter A [eco_pin_net {*}$control_pin]
   eco_connect $inverter Y [eco_new_net eco_g7_lane${lane}_flush]
 
-  # flush_seen <= lane_flush & !frame_seen, on frame_seen's own clock leaf
-  eco_connect $nand A eco_g7_lane${lane}_flush
-  eco_connect $nand B [eco_pin_net $frame_seen QN]
-  eco_connect $inv A [eco_new_net eco_g7_lane${lane}_flush_seen_n_next]
-  eco_connect $nand Y eco_g7_lane${lane}_flush_seen_n_next
-  eco_connect $inv Y [eco_new_net eco_g7_lane${lane}_flush_seen_next]
+  # flush_seen <= lane_flush & !frame_seen & !beat_valid, built as NOR(NAND(frame_seen QN, beat_valid QN),
+  # !lane_flush), on frame_seen's own clock leaf
+  eco_connect $nand A [eco_pin_net $frame_seen QN]
+  eco_connect $nand B [eco_pin_net $beat_valid QN]
+  eco_connect $nand Y [eco_new_net eco_g7_lane${lane}_reader_busy]
+  eco_connect $nor A eco_g7_lane${lane}_reader_busy
+  eco_connect $nor B [eco_pin_net {*}$control_pin]
+  eco_connect $nor Y [eco_new_net eco_g7_lane${lane}_flush_seen_next]
   eco_connect $flop D eco_g7_lane${lane}_flush_seen_next
   check_control_clock [eco_pin_net $frame_seen CLK] $lane
   eco_connect $flop CLK [eco_pin_net $frame_seen CLK]

@@ -1,9 +1,9 @@
 source flow/settings.tcl
 source flow/corners.tcl
-read_db build/final/$design.odb
+read_db build/base/$design.odb
 source flow/modes.tcl
 source $platform/setRC.tcl
-file mkdir build/eco_final
+file mkdir build/final
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -14,11 +14,11 @@ set dbu [$block getDbUnitsPerMicron]
 set record [open runs/eco_base.sha256]
 set wanted [lindex [gets $record] 0]
 close $record
-set found [lindex [exec sha256sum build/final/$design.def] 0]
+set found [lindex [exec sha256sum build/base/$design.def] 0]
 if {$found ne $wanted} {
-  error "metal ECO: the rebuilt base build/final/$design.def ($found) is not the recorded base ($wanted); a metal-only change applies to that base alone"
+  error "metal ECO: the rebuilt base build/base/$design.def ($found) is not the recorded base ($wanted); a metal-only change applies to that base alone"
 }
-puts "metal ECO: base build/final/$design.def is the recorded base $wanted"
+puts "metal ECO: base build/base/$design.def is the recorded base $wanted"
 
 # BASE CELLS
 # Every cell's master, place and orientation, to show afterwards that the
@@ -122,35 +122,45 @@ dict for {name flag} $touched {
   if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
 puts "metal ECO: [dict size $touched] nets rerouted"
-global_route -end_incremental -congestion_report_file build/eco_final/congestion.rpt
-detailed_route -output_drc build/eco_final/drc.rpt -droute_end_iter 64 -droute_time_limit 1800 -verbose 1
+global_route -end_incremental -congestion_report_file build/final/congestion.rpt
+detailed_route -output_drc build/final/drc.rpt -droute_end_iter 64 -droute_time_limit 1800 -verbose 1
 global_connect
 
 # CHECKS
 check_placement -verbose
 check_power_grid -net VDD
 check_power_grid -net VSS
-check_antennas -report_file build/eco_final/antenna.rpt
-drt::check_drc -output_file build/eco_final/drc_check.rpt
+check_antennas -report_file build/final/antenna.rpt
+drt::check_drc -output_file build/final/drc_check.rpt
 
 # SAVE
-write_db build/eco_final/$design.odb
-write_def build/eco_final/$design.def
-write_verilog build/eco_final/$design.v
-write_sdc build/eco_final/$design.sdc
+write_db build/final/$design.odb
+write_def build/final/$design.def
+write_verilog build/final/$design.v
+write_sdc build/final/$design.sdc
 
 # PARASITICS
 set_extraction_rules_file $platform/rcx_patterns.rules
 extract_parasitics -for_timing
 foreach corner {slow fast} {
-  write_spef build/eco_final/${design}_$corner.spef
+  write_spef build/final/${design}_$corner.spef
 }
 foreach corner $corners {
-  read_spef -corner $corner build/eco_final/${design}_$corner.spef
-  read_spef -corner shift_$corner build/eco_final/${design}_$corner.spef
+  read_spef -corner $corner build/final/${design}_$corner.spef
+  read_spef -corner shift_$corner build/final/${design}_$corner.spef
 }
 
 # TIMING
 report_worst_slack -max -digits 1
+report_tns -max -digits 1
 report_worst_slack -min -digits 1
+report_tns -min -digits 1
+report_checks -path_delay max -group_path_count 5 -corner slow -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -group_path_count 5 -corner fast -digits 1
 report_check_types -violators -max_slew -max_capacitance -max_fanout
+report_clock_skew -corner slow -digits 1
+report_clock_skew -hold -corner fast -digits 1
+foreach scene {shift_slow shift_fast} {
+  report_checks -path_delay min -scene $scene -group_path_count 3 -digits 1
+}
+report_design_area

@@ -1,5 +1,8 @@
 include = "signoff/amaryllis_arb.limits.toml"
-design = "design.json"
+
+# The design is the frozen one with the ECO patches of eco/ applied, in a
+# copy that make writes (Makefile, section ECO SOURCES).
+design = "build/eco_src/design.json"
 
 # The constraint audit is one single-threaded timer session a mode, against a
 # time-out of 60 minutes a tool. On run 14's layout it took 32 minutes (func)
@@ -13,9 +16,22 @@ patience = 3
 stage = "final"
 
 [files]
-synth = "build/synth/amaryllis_arb.v"
+synth = "build/eco_synth/amaryllis_arb.v"
 def = "build/$stage/amaryllis_arb.def"
 gds = "build/$stage/amaryllis_arb.gds"
+
+# METAL-ONLY ECO
+# The final layout is the base, release 1.3's layout rebuilt from the frozen
+# design, with the change lists of eco/ applied to it. Only metal may differ:
+# the same cells in the same places, fill included, the same pins and
+# outline. M8 and M9 and the vias up to them carry only the power grid, so
+# none of them may change. The grid's M1 rails and M2 to M7 straps share
+# their layers with signal wiring, and a reconnected pin gets a new M1 via,
+# so those layers are not frozen; base_layers holds the cells and fill.
+[frozen]
+start = "build/base/amaryllis_arb.def"
+keep = ["ports", "base_layers", "pins", "pin_order", "outline"]
+layers = ["V7", "M8", "V8", "M9"]
 
 # MODES
 [[mode]]
@@ -123,6 +139,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain flops after the floorplan and are stitched after global placement"
 
+# GATE BENCH
+# The main bench with a probe on the core activity gate, which has no port. It
+# judges how long a lane held in reset keeps the gate open.
+[[extra_bench]]
+top = "arb_gate_tb"
+files = ["tb/arb_packet.sv", "tb/arb_ref_model.sv", "tb/arb_scoreboard.sv", "tb/arb_tb.sv", "tb/arb_gate_probe.sv",
+         "tb/arb_gate_tb.sv"]
+inc = ["tb"]
+plusargs = ["+test=lane_held_in_reset +seed=14"]
+timescale = "1ns/1ps"
+
 # COVERAGE
 [[coverage.exclude]]
 module = "arb_registers"
@@ -206,10 +233,12 @@ release = true
 [[fault]]
 name = "output_word_reset"
 patch = "tests/faults/output_word_reset.patch"
+build = "make eco-src"
 command = "make reset_unknowns"
 says = "unknown decoder control"
 
 [[fault]]
 name = "mgmt_rdata_reset"
 patch = "tests/faults/mgmt_rdata_reset.patch"
+build = "make eco-src"
 fails = "bench:run/test=resets,seed=10"

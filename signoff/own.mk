@@ -12,7 +12,10 @@ OWN_CHECKS    := scan_shift reset_unknowns lane_clock_table core_clock_tree floo
   idle_power_ratio
 
 SRAM_MODELS := $(addprefix models/,$(addsuffix .sv,$(MACROS)))
-BENCH_FILES := tb/arb_packet.sv tb/arb_ref_model.sv tb/arb_scoreboard.sv tb/arb_tb.sv
+# The RTL and bench checks read the ECO sources (Makefile, section ECO
+# SOURCES), which equal the frozen ones where no patch applies.
+ECO_COPY := build/eco_src
+BENCH_FILES := $(addprefix $(ECO_COPY)/,tb/arb_packet.sv tb/arb_ref_model.sv tb/arb_scoreboard.sv tb/arb_tb.sv)
 # Bench timescale from design.json
 BENCH_TIMESCALE := $(shell python3 -c "import json; print(json.load(open('design.json'))['bench']['timescale'])")
 CELL_LIBERTY := $(foreach vt,RVT LVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA, \
@@ -46,9 +49,9 @@ scan_shift:
 # CONTROL OUTPUTS AFTER RESET
 # One run with every register unknown, then three with the SRAM contents
 # drawn at random instead.
-RESET_SOURCES := $(RTL_FILES) $(wildcard models/*.sv) signoff/checks/reset_unknowns_tb.sv
+RESET_SOURCES := $(addprefix $(ECO_COPY)/,$(RTL_FILES)) $(wildcard models/*.sv) signoff/checks/reset_unknowns_tb.sv
 
-reset_unknowns:
+reset_unknowns: $(ECO_COPY)/design.json
 	@mkdir -p build/checks/rtl
 	@$(call simulate,$(RESET_SOURCES),reset_unknowns_tb,1) > build/checks/rtl/reset_unknowns.log 2>&1 \
 	  || { grep -E "unknown|ERROR|rror" build/checks/rtl/reset_unknowns.log | head -12; exit 1; }
@@ -95,13 +98,13 @@ slvt_share:
 POWER_DIR := $(CHECK_DIR)/power
 POWER_RUN ?= build/$(CHECK_STAGE)
 POWER_COMMIT := $(shell git describe --always --dirty --abbrev=7 2>/dev/null)
-WORKLOAD_SOURCES := -Itb $(CHECK_DIR)/cells.v $(SRAM_MODELS) $(CHECK_NETLIST) $(BENCH_FILES) \
+WORKLOAD_SOURCES := -I$(ECO_COPY)/tb $(CHECK_DIR)/cells.v $(SRAM_MODELS) $(CHECK_NETLIST) $(BENCH_FILES) \
   signoff/checks/activity_window.sv
 WORKLOAD_ARGS := +test=workload +seed=1
 
 .PHONY: idle_power_windows power-report
 
-idle_power_windows:
+idle_power_windows: $(ECO_COPY)/design.json
 	@$(make_cell_models)
 	@rm -rf $(POWER_DIR) && mkdir -p $(POWER_DIR)
 	@$(call simulate,$(WORKLOAD_SOURCES),arb_tb activity_window,1) $(WORKLOAD_ARGS) \

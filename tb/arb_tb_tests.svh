@@ -13,6 +13,7 @@
       "registers":      begin start_run(); test_registers();       end
       "release":        begin start_run(); test_release();         end
       "resets":         test_resets();
+      "lane_held_in_reset": gate_held_resets();
       default:          fail($sformatf("no test named %s", test_name));
     endcase
   endtask
