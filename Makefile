@@ -16,7 +16,8 @@ SIGNOFF := signoff run signoff/$(DESIGN).toml
   clean versions FORCE
 .DELETE_ON_ERROR:
 
-all: place
+# The hand-off folder, from the ECO layout.
+all: handoff
 
 # CONTENT STAMPS
 # A stamp is rewritten only when its file's content changes, so a stage is

@@ -687,12 +687,13 @@ follows. The layout figures are those of run 15 (``runs/activity_gate.rst``).
        153 uW on run 15 against the 120 uW aimed at.
      - ``idle_power_ratio`` on run 15.
    * - G7
-     - Not changed in the frozen RTL. Release 1.4 prepares the fix as a
-       metal-only ECO on release 1.3's layout (section Lane held in reset):
-       a flag per lane on the reader's control clock lets the flush reach the
-       control gate and the activity gate only until the control registers
-       have taken it.
-     - Under review, findings E1 to E11 below; not yet released.
+     - Fixed in release 1.4 as a metal-only ECO on release 1.3's layout
+       (section Lane held in reset): a flag per lane on the reader's control
+       clock lets the flush reach the control gate and the activity gate only
+       until the control registers have taken it.
+     - Gate bench case ``lane_held_in_reset`` on the RTL and on the ECO
+       netlist (own check ``lane_reset_gate``), idle power with a lane held in
+       reset (own check ``idle_power_ratio``). Findings E1 to E11 below.
 
 Lane held in reset
 ------------------
@@ -721,11 +722,16 @@ their state on this commit.
        ``frame_seen`` stays set and the first start beat after the release
        counts lost frames, which the Interface forbids.
      - bug (asynchronous, rare)
-     - Set the flag only with the reader otherwise idle, for example
-       ``lane_flush & !frame_seen & !beat_valid``, within the cluster.
-     - An RTL assertion that a set flag implies ``!frame_seen`` while the
-       flush is high, and a bench case that asserts the reset on the first
-       header's edge. Open.
+     - The flag also waits for an empty beat register
+       (``lane_flush & !frame_seen & !beat_valid``), since ``frame_seen`` is
+       set only from a start beat there. In the cluster the NAND2 takes both
+       QN pins and a NOR2 replaces the first change list's inverter.
+     - Done in the RTL patch and the change list. The race needs two flops
+       that sample one edge differently, which neither the zero-delay RTL nor
+       the gate simulation can show; the gate bench asserts the reset on the
+       edge at which the first header sits in the beat register, which checks
+       the added term's function only. No RTL assertion was added, because in
+       zero-delay simulation it cannot fire with or without the fix.
    * - E2
      - The first change list put the spare flop after the link's hold
        buffers, with nothing between the flop and the next flop's SI, so
@@ -741,7 +747,7 @@ their state on this commit.
        through the cluster's second inverter, six cells.
      - documentation
      - Bring the plan in line with the change list.
-     - Open.
+     - Done (``eco/g7_lane_reset_wake.rst``).
    * - E4
      - The change list cites a 4.4 ps setup miss that the plan says was not
        timed.
@@ -786,7 +792,15 @@ their state on this commit.
      - hazard
      - A crossing entry with its reason and an MTBF estimate, and the
        untestable faults listed.
-     - Open.
+     - The flush enters through the existing reset entry of the sign-off
+       configuration (the FIFO's core-side reset synchronizer), whose reason
+       covers every register that samples its assertion, and sign-off's
+       crossings check passes on the ECO netlist. The Specification (Core
+       activity gate, Lane held in reset) gives the reasoning on
+       metastability: one sampling window a lane reset, a few resets a day,
+       and the whole core period to resolve; no figure was computed. The
+       stuck-at faults were not analysed, since the project has no fault
+       simulator. Open.
    * - E10
      - The verification record has a placeholder, the bench allows one to 24
        cycles where the table gives exact counts, and cases are missing
@@ -801,7 +815,9 @@ their state on this commit.
        reset.
      - documentation
      - Correct the specification text.
-     - Open.
+     - Done: the Specification names ``flush_change`` as the direct term and
+       says that it holds a gated register, and its Reset paragraph gives the
+       flag's state from a random start.
 
 Release details after the last review
 -------------------------------------

@@ -749,7 +749,7 @@ its enables directly:
      - Direct terms
    * - lane reader
      - its six gate enables
-     - ``fifo_valid``, ``lane_flush``
+     - ``fifo_valid``, ``flush_change``
    * - register block
      - its three gate enables
      - ``request_seen``, each lane's ``overflow_event``
@@ -772,7 +772,9 @@ free flop's next state with its state. No wake flop samples a synchronizer's
 first stage or an asynchronously cleared flop: a synchronizer's last stage
 reaches the enables as a direct term (``fifo_valid``, ``request_seen``, the
 overflow toggle), and the reset synchronizers' assertion enters as
-``!core_reset_n`` and ``lane_flush``. The wake flops have no reset, so at the
+``!core_reset_n`` and, through ``flush_change`` (below), as ``lane_flush``.
+``flush_change`` also holds the reader's flush flag, a gated register, which
+changes only at an edge that its reader's control gate passed. The wake flops have no reset, so at the
 edge at which the core leaves reset they load the reset terms of the enables and
 pass the edge after. ``dec_ready`` needs no term: the packer's output and skid
 gates can only open while ``u_word_gate`` was open at the edge before, so a word
@@ -794,6 +796,117 @@ needs is passed. While a unit gate's latch sits behind a closed activity gate,
 its clock input is low and the latch follows the enable, exactly as it does in
 the low phase of a running clock. The activity gate stays open one cycle longer
 than the last unit enable, which costs nothing in the idle window.
+
+**Lane held in reset.** A feed that is down holds its ``laneN_rst_n`` low, often
+through the whole overnight session, and the lane's ``fifo_flush`` (``lane_flush``
+at the reader) stays high all that time. The flush itself needs only a few core
+edges. The FIFO read side is reset on the free branch. Of the reader registers
+that the flush changes, every one except the frame reference ``frame_seen`` holds
+another term of ``control_active`` high until it has settled: ``beat_valid``,
+``input_state``, the abort of a packet in progress with its unmark request and
+its end to the store, ``abort_event`` and ``stall_count``. The reader therefore
+takes the flush into its gates only until a flag has followed it:
+
+::
+
+  flush_seen   <= lane_flush & !frame_seen & !beat_valid     (reader control clock)
+  flush_change  = lane_flush ^ flush_seen
+
+``flush_change`` takes the place of ``lane_flush`` in ``control_active`` and as
+the reader's direct wake term. ``lane_flush`` stays everywhere else, so the FIFO
+is flushed on both sides, a packet in progress is aborted as in section Aborts,
+and the tracker and the store see the same requests and ends in the same cycles
+as before.
+
+* **Assertion.** ``lane_flush`` rises asynchronously with the pin, so
+  ``flush_change`` rises at once and both the reader's control gate and the
+  activity gate pass the next edge. ``frame_seen`` and ``beat_valid`` clear at
+  that edge. The flag sets at the first edge at which both are already clear,
+  and ``flush_change`` falls. The reader's wake flop keeps the activity gate
+  open for one more edge.
+* **Held.** With the flag set, the lane adds nothing to ``core_active``. Beats at
+  the lane pins are ignored by the FIFO's write side, which is in reset, so they
+  wake nothing either.
+* **Release.** ``fifo_flush`` falls two to three core cycles after the lane's
+  write side leaves reset. ``flush_change`` rises again, the control gate passes
+  one edge, which clears the flag, and the wake flop holds the activity gate open
+  for one edge more. The lane thus wakes the core when its reset ends, and the
+  next reset finds the flag clear.
+
+With every other lane, the tracker, the store and the register port idle, the
+activity gate passes these edges. Edge 1 is the first rising edge of
+``core_clk`` that finds ``fifo_flush`` high, which in the RTL is the first edge
+after ``laneN_rst_n`` falls. For the release it is the first edge after
+``fifo_flush`` falls.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 56 22 22
+
+   * - Case
+     - Edges passed
+     - Enable low from
+   * - Reset asserted, lane between packets, a header taken since its last
+       reset
+     - 1 to 3
+     - after edge 3
+   * - Reset asserted, lane between packets, no header since its last reset
+     - 1 and 2
+     - after edge 2
+   * - Reset released
+     - 1 and 2
+     - after edge 2
+
+The rule to verify is: with the lane between packets and every other unit idle,
+the enable of ``u_core_gate`` is low after the third rising edge of ``core_clk``
+that finds ``fifo_flush`` high, and it stays low while the reset is held. When
+several lanes are reset, the count starts at the last of them. A packet in
+progress is aborted first, and its abort keeps the gates open through the
+reader's own terms and the tracker's and the store's handling of the cut packet,
+as any packet does. The gate then closes as it does after any packet.
+
+**Clock of the flag.** The flag is a reader register on the control clock
+(``u_control_gate``'s output), not a free flop. Its next state differs from its
+state only while ``flush_change`` is 1, because it sets only while ``frame_seen``
+is clear and ``frame_seen`` cannot be set while ``lane_flush`` is high (the edge
+at which the flush arrives is taken below). ``flush_change`` is a term of
+``u_control_gate``'s enable and a direct term of the activity gate's enable, so
+the flag gets every edge that it needs. Sharing the clock of ``frame_seen`` also
+means that it sets only at an edge that the reader's registers received. A free
+flop would toggle its clock pin through every idle window.
+
+**Reset.** The flag has no reset term. ``lane_flush`` is high whenever the core is
+in reset, because the FIFO read side is reset with the core, and ``frame_seen``
+and ``beat_valid`` clear at the first edge of the core reset, at which the
+control gate is open (its enable holds ``!rst_n``). The flag is set from the
+second edge on, well inside the 16 cycles of the shortest core reset, and from a
+random start as well.
+
+**Scan.** The flag is a scan flop of the core domain, on the core chain that
+holds ``frame_seen``, right behind it.
+
+**Asynchronous assertion.** The reader's registers sample ``lane_flush``
+directly, so at the edge at which the flush arrives some of them may take it and
+others not. Two cases concern the flag:
+
+* ``frame_seen`` misses the flush and is set by a header request at that edge,
+  while the flag takes the flush. A flag that set then would leave
+  ``flush_change`` low with ``frame_seen`` set, and if the request's own
+  registers took the flush, nothing would open the control gate again before the
+  release, so the first header after it would count lost frames. ``frame_seen``
+  is set only from a start beat in the beat register, so the flag also waits for
+  ``beat_valid`` to be clear, and at that edge it stays clear. It sets at the
+  first edge after both have cleared, as above.
+* The flag samples the flush while ``frame_seen`` and ``beat_valid`` are clear
+  and resolves late. Only the reader's control gate and the activity gate see
+  their enables move, and at that edge no register behind either gate has a next
+  state that differs from its state, so a shortened pulse changes nothing.
+
+The flag is the one new register that takes ``lane_flush`` in a single stage,
+as ``beat_valid``, ``input_state`` and ``frame_seen`` already do. Its sampling
+window is a few picoseconds an event, and an event is a lane reset, at most a few
+a day, so a metastable flag is far rarer than the same case at those registers,
+and it resolves within the core period of 1,176 ps.
 
 **Window RAM gate.** The window RAM's clock pin moves from ``core_clock`` to its
 own gate, as the other six macros have. The chip enable passes the round-robin

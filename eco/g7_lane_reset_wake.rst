@@ -9,12 +9,13 @@ two gate enables only while the flag differs from it:
 
 ::
 
-  flush_seen   <= lane_flush & !frame_seen
+  flush_seen   <= lane_flush & !frame_seen & !beat_valid
   flush_change  = lane_flush ^ flush_seen     (replaces lane_flush in control_active and wake)
 
 The behaviour, the cycle counts and the reasons for the flag's clock and reset
-are in ``g7_specification.rst``, which joins the Specification, section
-Clocking, subsection Core activity gate.
+are in the Specification, section Clocking, subsection Core activity gate,
+paragraph Lane held in reset. The term ``!beat_valid`` came from the review
+(design review, section Lane held in reset, row E1).
 
 Files
 -----
@@ -27,15 +28,16 @@ Files
      - Contents
    * - ``g7_lane_reset_wake.patch``
      - The RTL change, ``rtl/arb_lane_reader.sv`` only.
-   * - ``g7_bench.patch``
-     - The testbench case ``lane_held_in_reset``, the gate bench
-       (``tb/arb_gate_tb.sv`` with ``tb/arb_gate_probe.sv``) and its
-       ``[[extra_bench]]`` entry in ``signoff/amaryllis_arb.toml``.
-   * - ``g7_specification.rst``
-     - Text for the Specification.
+   * - ``g7_lane_reset_wake.tcl``
+     - The change list, which the metal-only ECO stage
+       (``flow/eco_metal.tcl``) sources on the base layout.
 
-Both patches apply with ``patch -p1`` at the root of a copy of the repository,
-RTL first. The frozen RTL, testbench and scripts stay as they are.
+``make eco-src`` applies the patch with ``patch -p1`` to a copy of the sources
+in ``build/eco_src``, whose design description names the copies, and sign-off,
+the bench and the own checks read that copy. The frozen RTL stays as it is, so
+the base layout is rebuilt from it. The testbench case ``lane_held_in_reset``,
+the gate bench (``tb/arb_gate_tb.sv`` with ``tb/arb_gate_probe.sv``) and its
+``[[extra_bench]]`` entry stand in the repository itself.
 
 Logic in gates
 --------------
@@ -63,14 +65,17 @@ list ``g7_lane_reset_wake.tcl`` makes them:
        paths into the reader.
    * - ``spare_readerN_nand2_0``
      - NAND2x1
-     - A: the ``inv_1`` output. B: ``QN`` of
-       ``g_lane[N].u_reader.frame_seen``, which is ``!frame_seen``.
-   * - ``spare_readerN_inv_0``
-     - INVx1
-     - A: the NAND2 output. Its output is ``lane_flush & !frame_seen``.
+     - A: ``QN`` of ``g_lane[N].u_reader.frame_seen`` (``!frame_seen``). B:
+       ``QN`` of ``g_lane[N].u_reader.beat_valid``. Its output is
+       ``frame_seen | beat_valid``.
+   * - ``spare_readerN_nor2_0``
+     - NOR2x1
+     - A: the NAND2 output. B: the inverted flush that feeds the control
+       gate's enable pin. Its output is
+       ``lane_flush & !frame_seen & !beat_valid``.
    * - ``spare_readerN_flop``
      - SDFHx1
-     - D: the INV output. CLK: a leaf net of the reader's control clock (see
+     - D: the NOR2 output. CLK: a leaf net of the reader's control clock (see
        below). SE: ``scan_en``. SI and QN: the scan chain (see below). QN
        (``!flush_seen``) also drives the XOR2.
    * - ``spare_readerN_xor2``
@@ -98,6 +103,9 @@ by tracing back from each gate's ``ENA`` pin to the lane's ``read_rst_n`` net
 ``scan_mode`` and the core reset). Every cell on the way from each pin to the
 enable has one load, apart from the last inverter of the control enable, whose
 second load is the reader's wake flop, as the RTL requires.
+The table gives the pins of the frozen design's synthesis netlist. The change
+list finds the pins of the routed base layout by the same trace, and on release
+1.3's layout it found ``_112915_/A`` and ``_113605_/B`` for lane 0, as above.
 
 .. list-table::
    :header-rows: 1
@@ -121,8 +129,9 @@ second load is the reader's wake flop, as the RTL requires.
 
 The routed netlist may carry repair buffers on these nets, so the ECO script
 must repeat the trace on the final netlist and stop unless it finds exactly one
-pin per lane and enable. Each cluster keeps its second NAND2, both NOR2, the
-AOI21, OAI21 and AO22, and the cluster beside the activity gate stays unused.
+pin per lane and enable. Each cluster keeps its second NAND2, its second NOR2,
+its first inverter, the AOI21, OAI21 and AO22, and the cluster beside the
+activity gate stays unused.
 The change list stops if the final netlist puts a pin on a gate whose output
 has other loads; such a layout needs a new plan.
 
@@ -169,7 +178,8 @@ Timing
 
 The new paths are:
 
-* ``frame_seen`` to the flop's D through NAND2 and INV, within one leaf group;
+* ``frame_seen`` and ``beat_valid`` to the flop's D through NAND2 and NOR2,
+  within the reader's control tree;
 * the flop's QN through the XOR2 to the control gate's enable, the same kind
   of path as the reader's other registers to that gate;
 * the flop's QN through the XOR2, the buffer and the wire to the activity gate

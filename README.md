@@ -228,8 +228,11 @@ project; `signoff/amaryllis_arb.toml` is its configuration and
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the flow through placement, equivalence of the placed netlist with the RTL, the early sign-off on the placed layout and the floorplan check |
+| `make` | everything from a clean checkout to the hand-off folder: the base layout, the ECO layout on it, its GDS and views |
 | `make synth`, `floorplan`, `place` | synthesis and the layout stages, each saving a database under `build/` |
-| `make cts`, `route`, `final`, `gds`, `views`, `picture` | clock trees, routing, final layout, GDS, LEF and Liberty views, layout picture |
+| `make cts`, `route`, `eco`, `base` | clock trees, routing, the timing ECO stage and the base layout: release 1.3's layout, rebuilt from the frozen RTL |
+| `make eco-src`, `eco-synth` | the frozen sources with the RTL patches of `eco/` applied, in `build/eco_src/`, and their synthesis netlist, which the sign-off reads |
+| `make final`, `gds`, `views`, `picture` | the final layout (the change lists of `eco/` applied to the base as a metal-only ECO), its GDS, LEF and Liberty views, layout picture |
 | `make handoff` | the GDS, LEF, Liberty models, netlist, SPEF and delivered SDCs in `build/handoff/` |
 | `make handoff-check`, `lane-report` | the views read back as the chip would (`runs/handoff.rst`), the lane clock table (`runs/lane_clocks.rst`) |
 | `make signoff` | everything from a clean checkout to GDS and the hand-off folder, then the whole sign-off run with `--record` and every own check of `signoff/own.mk`; fails at the end if either failed |
