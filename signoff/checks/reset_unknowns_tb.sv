@@ -8,9 +8,9 @@ module reset_unknowns_tb;
 
   // PINS
   logic         core_clk = 0;
-  logic         core_rst_n = 0;
+  logic         core_rst_n = 1;
   logic [3:0]   lane_clk = '0;
-  logic [3:0]   lane_rst_n = '0;
+  logic [3:0]   lane_rst_n = '1;
   logic [3:0]   lane_valid = '0;
   logic [63:0]  lane_data [4] = '{default: '0};
   logic [7:0]   lane_ctrl [4] = '{default: '0};
@@ -23,7 +23,7 @@ module reset_unknowns_tb;
   logic [3:0]   dec_lane;
   logic         dec_ready = 0;
   logic         mgmt_clk = 0;
-  logic         mgmt_rst_n = 0;
+  logic         mgmt_rst_n = 1;
   logic         mgmt_req = 0;
   logic         mgmt_we = 0;
   logic [11:0]  mgmt_addr = '0;
@@ -191,7 +191,13 @@ module reset_unknowns_tb;
   endtask
 
   initial begin
-    // Power-up, every reset at its minimum length
+    // Power-up, every reset at its minimum length. The resets fall just after
+    // time 0: a declaration's value is no falling edge, so the asynchronous
+    // clears would otherwise wait for the first clock edge.
+    #0.1;
+    core_rst_n = 1'b0;
+    lane_rst_n = '0;
+    mgmt_rst_n = 1'b0;
     fork
       core_reset();
       lane_reset(0);
