@@ -224,13 +224,16 @@ Chains                 Domain                     Flops   Output inverted
 0, 1                   lanes 0 and 1              1,248   no
 8, 9                   lanes 2 and 3              1,248   no
 3                      register port              81      yes
-2                      core                       1,489   yes
-4 to 7, 10 to 15       core                       1,490   no
+2                      core                       1,501   yes
+4, 6, 10, 13           core                       1,497   yes
+5, 7, 11, 12, 14, 15   core                       1,498   no
 =====================  =========================  ======  ==================
 
 Chains 0 to 7 enter and leave at the north-west pins and chains 8 to 15 at
-the south-west pins. The 21,462 flops were shifted end to end with a random
-stream on the final netlist by the own check ``scan_shift`` of run 10.
+the south-west pins. The 21,550 flops were shifted end to end with a random
+stream on the final netlist of release 1.4 by the own check ``scan_shift``
+(run 27). Release 1.4's metal-only ECO put four spare flops on chain 2, which
+had 1,497 flops in release 1.3 (section Release 1.4 ECO).
 
 A capture cycle (``scan_mode`` high, ``scan_en`` low) is not a timed mode of
 the block. Every clock multiplexer passes ``scan_clk`` while ``scan_mode`` is
@@ -341,6 +344,31 @@ Outputs are open, and the flop's clock is tied low, so the spares draw only
 leakage. An unused spare flop is on no scan chain, so the chain lengths of
 section Scan are unchanged. A later ECO that uses one puts it on a chain of
 its domain and gives the new chain length.
+
+Release 1.4 ECO
+---------------
+
+Release 1.4 fixes design review G7 (a lane held in reset kept the core
+clock's activity gate open) as a metal-only ECO on release 1.3's layout
+(``eco/``, record ``runs/eco_g7.rst``). It joins 24 spare cells, six from
+each lane reader's cluster (an inverter, a NAND2, a NOR2, the scan flop, the
+XOR2 and the BUFx8). The stage rerouted the 46 nets that it touched, and
+sign-off counts 47 nets whose wires differ. No cell was added, removed,
+moved or resized, and the power grid's M8 and M9 and the vias up to them are
+unchanged (sign-off ``frozen`` against the rebuilt base, run 27).
+
+For the chip:
+
+* The pins, their order, the outline and the LEF are unchanged: the LEF of
+  the ECO layout equals release 1.3's byte for byte (run 27 against run 26).
+* Each Liberty model keeps its pins and its arcs. Values move where a
+  port's arc goes through the core clock tree, which gained four sinks: at
+  most 4.2 ps at SS, on ``core_clk``'s own arcs, and 0.7 ps at FF.
+* The netlist gains four flops on scan chain 2 (section Scan), so a tester
+  program of release 1.3 needs the new chain length and each flag's place in
+  it. The unused spare flops fall from 28 to 24.
+* Nothing else differs at the ports: the fix changes only when the activity
+  gate closes and opens (Specification, section Clocking, Core activity gate).
 
 Sign-off
 --------
