@@ -160,6 +160,7 @@
 
   task automatic test_workload();
     int        load_cycles = 6000;
+    int        held_lane = -1;          // lane held in reset through the idle window, none by default
     realtime   idle_start;
     realtime   idle_end;
     int        ahead;
@@ -170,6 +171,10 @@
     bit [31:0] value;
     real       intake;
     void'($value$plusargs("load_cycles=%d", load_cycles));
+    void'($value$plusargs("idle_reset_lane=%d", held_lane));
+    if (held_lane < -1 || held_lane > 3) begin
+      fail($sformatf("+idle_reset_lane=%0d names no lane", held_lane));
+    end
     model.space_checks = 0;
     scoreboard.strict  = 0;
     for (int channel = 0; channel < channels; channel++) begin
@@ -214,10 +219,27 @@
     ready_percent = 100;
     drain("workload");
 
+    // Lane held in reset
+    // A feed that is down holds its lane reset low through the night. The window opens 100 core cycles
+    // after the reset falls, once the flush has crossed into the core and the gates have settled.
+    if (held_lane >= 0) begin
+      lane_rst_n[held_lane] = 1'b0;
+      lane_hold[held_lane]  = 1;
+      model.frame_valid[held_lane] = 0;
+      wait_core(100);
+      $display("workload: lane %0d held in reset through the idle window", held_lane);
+    end
+
     // Idle
     idle_start = $realtime;
     wait_core(int'(2000.0 / core_period));
     idle_end = $realtime;
+
+    if (held_lane >= 0) begin
+      lane_rst_n[held_lane] = 1'b1;
+      wait_lane_cycles(held_lane, 6);
+      lane_hold[held_lane] = 0;
+    end
 
     // Every packet is taken exactly once, whichever copy arrives first.
     read_register('h10, inorder);
