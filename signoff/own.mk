@@ -1,12 +1,13 @@
 # OWN SIGN-OFF CHECKS
 # Each target is named after its key in signoff/pending. The checks judge the
-# final layout unless CHECK_STAGE names another, such as place, whose
-# parasitics are then estimated from the placement.
+# final layout unless CHECK_STAGE names another. The base layout has
+# extracted parasitics of its own; those of an earlier stage, such as place,
+# are estimated from the placement.
 CHECK_STAGE   ?= final
 CHECK_DIR     := build/checks/$(CHECK_STAGE)
 CHECK_DEF     := build/$(CHECK_STAGE)/$(DESIGN).def
 CHECK_NETLIST := build/$(CHECK_STAGE)/$(DESIGN).v
-CHECK_SPEF    := $(if $(filter final,$(CHECK_STAGE)),build/final/$(DESIGN)_CORNER.spef)
+CHECK_SPEF    := $(if $(filter final base,$(CHECK_STAGE)),build/$(CHECK_STAGE)/$(DESIGN)_CORNER.spef)
 CHECK_SDC     := constraints/func.sdc
 OWN_CHECKS    := scan_shift reset_unknowns lane_clock_table core_clock_tree floorplan_outline slvt_share \
   idle_power_ratio
@@ -90,17 +91,21 @@ slvt_share:
 	@python3 signoff/checks/slvt_share.py $(CHECK_NETLIST)
 
 # IDLE POWER
-# The workload runs on the netlist three times: once to find its load and
-# idle windows, then once for each window, recording the activity from the
-# window's start and ending the run at its close. Power is taken at the slow
-# corner from the layout with each window's activity, and broken down by
-# clock tree, register unit, hold buffers, logic and threshold flavour.
+# The workload runs on the netlist to find its load and idle windows, and
+# again with one lane held in reset through its idle window (the held
+# window). Each window is then run once more, recording the activity from
+# the window's start and ending the run at its close. Power is taken at the
+# slow corner from the layout with each window's activity, and broken down by
+# clock tree, register unit, hold buffers, logic and threshold flavour. Both
+# idle windows are judged against the load window of the normal workload.
 POWER_DIR := $(CHECK_DIR)/power
 POWER_RUN ?= build/$(CHECK_STAGE)
 POWER_COMMIT := $(shell git describe --always --dirty --abbrev=7 2>/dev/null)
 WORKLOAD_SOURCES := -I$(ECO_COPY)/tb $(CHECK_DIR)/cells.v $(SRAM_MODELS) $(CHECK_NETLIST) $(BENCH_FILES) \
   signoff/checks/activity_window.sv
 WORKLOAD_ARGS := +test=workload +seed=1
+IDLE_RESET_LANE ?= 0
+HELD_ARGS := $(WORKLOAD_ARGS) +idle_reset_lane=$(IDLE_RESET_LANE)
 
 .PHONY: idle_power_windows power-report
 
@@ -109,12 +114,16 @@ idle_power_windows: $(ECO_COPY)/design.json
 	@rm -rf $(POWER_DIR) && mkdir -p $(POWER_DIR)
 	@$(call simulate,$(WORKLOAD_SOURCES),arb_tb activity_window,1) $(WORKLOAD_ARGS) \
 	  > $(POWER_DIR)/workload.log 2>&1; grep "^BENCH" $(POWER_DIR)/workload.log
-	@for window in load idle; do \
-	  limits=$$(python3 signoff/checks/idle_power_ratio.py window $$window $(POWER_DIR)/workload.log) \
+	@$(call simulate,$(WORKLOAD_SOURCES),arb_tb activity_window,1) $(HELD_ARGS) \
+	  > $(POWER_DIR)/workload_held.log 2>&1; grep "^BENCH" $(POWER_DIR)/workload_held.log
+	@for window in load idle held; do \
+	  workload=workload; arguments="$(WORKLOAD_ARGS)"; \
+	  if [ $$window = held ]; then workload=workload_held; arguments="$(HELD_ARGS)"; fi; \
+	  limits=$$(python3 signoff/checks/idle_power_ratio.py window $$window $(POWER_DIR)/$$workload.log) \
 	    || { echo "$$limits"; exit 1; }; \
 	  set -- $$limits; \
 	  $(call record_activity,$(WORKLOAD_SOURCES),arb_tb activity_window,1,$(POWER_DIR)/$$window.saif,arb_tb.dut,$$1) \
-	    $(WORKLOAD_ARGS) +activity_to_ns=$$2 > $(POWER_DIR)/$$window.log 2>&1; \
+	    $$arguments +activity_to_ns=$$2 > $(POWER_DIR)/$$window.log 2>&1; \
 	  test -s $(POWER_DIR)/$$window.saif || { echo "idle_power_ratio: FAIL no activity for $$window"; exit 1; }; \
 	  CHECK_CORNERS=slow ACTIVITY_SCOPE=arb_tb/dut ACTIVITY_FILE=$(POWER_DIR)/$$window.saif \
 	    POWER_JSON=$(POWER_DIR)/$$window.json POWER_CELLS=$(POWER_DIR)/$${window}_cells.json \

@@ -5,7 +5,8 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from idle_power_ratio import LIMIT_PCT, WINDOWS, breakdown, breakdown_tables, fail, read, rst_table
+from idle_power_ratio import LIMIT_PCT, WINDOWS, breakdown, breakdown_tables, fail, held_lane, held_table, read, \
+    rst_table
 
 # SRAM FIGURES
 # The specification's figure for each macro at 850 MHz, by instance path.
@@ -44,12 +45,12 @@ def sram_rows(folder):
     return rst_table(["Instance", "Role", "Specified mW", "Load mW", "Idle mW", "Idle leakage mW"], rows)
 
 
-def window_figures(folder):
-    text = read(f"{folder}/workload.log")
+def window_figures(folder, log="workload"):
+    text = read(f"{folder}/{log}.log")
     figures = dict(re.findall(r"^FIGURE (\w+) ([-\d.]+)\s*$", text, re.M))
     for name in ("load_start_ns", "load_end_ns", "idle_start_ns", "idle_end_ns"):
         if name not in figures:
-            fail(f"the workload run printed no {name}")
+            fail(f"the {log} run printed no {name}")
     passed = bool(re.search(r"^BENCH PASS\s*$", text, re.M))
     return {name: float(value) for name, value in figures.items()}, passed
 
@@ -57,20 +58,31 @@ def window_figures(folder):
 def report(folder, out, run, commit):
     table = breakdown(folder)
     groups, flavours = breakdown_tables(table)
+    held_groups, _ = breakdown_tables(held_table(table))
     figures, passed = window_figures(folder)
+    held_figures, held_passed = window_figures(folder, "workload_held")
+    lane = held_lane(folder)
     load_mw = table["load"]["reported"] * 1e3
     idle_mw = table["idle"]["reported"] * 1e3
+    held_mw = table["held"]["reported"] * 1e3
     percent = 100.0 * idle_mw / load_mw
+    held_percent = 100.0 * held_mw / load_mw
     verdict = "met" if percent <= LIMIT_PCT and passed else "not met"
     if not passed:
         verdict += " (the workload failed on this netlist, so its activity is not trusted)"
+    held_verdict = "met" if held_percent <= LIMIT_PCT and held_passed else "not met"
+    if not held_passed:
+        held_verdict += " (the held run failed on this netlist, so its activity is not trusted)"
 
     windows = rst_table(
-        ["Window", "From ns", "To ns", "Standard cells mW", "SRAMs mW (estimate)"],
+        ["Window", "From ns", "To ns", "Standard cells mW", "SRAMs mW (estimate)", "Idle / load %"],
         [["load", f"{figures['load_start_ns']:.1f}", f"{figures['load_end_ns']:.1f}", f"{load_mw:.3f}",
-          f"{table['load']['sram'] * 1e3:.3f}"],
+          f"{table['load']['sram'] * 1e3:.3f}", ""],
          ["idle", f"{figures['idle_start_ns']:.1f}", f"{figures['idle_end_ns']:.1f}", f"{idle_mw:.3f}",
-          f"{table['idle']['sram'] * 1e3:.3f}"]])
+          f"{table['idle']['sram'] * 1e3:.3f}", f"{percent:.2f}"],
+         [f"idle, lane {lane} in reset", f"{held_figures['idle_start_ns']:.1f}",
+          f"{held_figures['idle_end_ns']:.1f}", f"{held_mw:.3f}", f"{table['held']['sram'] * 1e3:.3f}",
+          f"{held_percent:.2f}"]])
 
     title = "Idle and load power"
     text = f"""{title}
@@ -87,6 +99,12 @@ the power analysis of the extracted layout at the slow corner (SS, 0.63 V,
 100 C). The specification limits standard-cell power in the idle window to
 {LIMIT_PCT:.0f}% of that in the load window.
 
+The workload runs a second time with lane {lane} held in reset from 100 core
+cycles before its idle window to the window's end (``+idle_reset_lane={lane}``),
+while the other feeds send idles, as a feed that is down overnight would
+hold it. That idle window is held to the same limit, against the load window
+of the normal run.
+
 Standard cells
 --------------
 
@@ -94,6 +112,9 @@ Standard cells
 
 Idle power is {percent:.2f}% of load power, against the limit of {LIMIT_PCT:.0f}%:
 {verdict}. The workload run {"passed" if passed else "failed"} on this netlist.
+
+With lane {lane} held in reset, idle power is {held_percent:.2f}% of load power: {held_verdict}.
+The held run {"passed" if held_passed else "failed"} on this netlist.
 
 Breakdown
 ---------
@@ -112,6 +133,10 @@ Leakage by threshold flavour, at the slow corner:
 
 {flavours}
 
+The same groups with lane {lane} held in reset through the idle window:
+
+{held_groups}
+
 SRAMs (estimate)
 ----------------
 
@@ -124,7 +149,8 @@ budgets for the grid analysis at full activity. Both are listed.
 """
     with open(out, "w") as handle:
         handle.write(text)
-    print(f"power_report: wrote {out}, idle {percent:.2f}% of load")
+    print(f"power_report: wrote {out}, idle {percent:.2f}% of load, {held_percent:.2f}% with lane {lane} "
+          f"held in reset")
 
 
 def main():
