@@ -1173,7 +1173,11 @@ forwarded clocks keep running), the lane trees down to their entry gates, and th
 core clock's free branch ahead of the activity gate (section Clocking). The arrival stamp is a packet count and stays still. No SRAM
 is enabled. Idle power must stay within 15% of standard-cell power under the
 sustained workload. We measure it from the workload run's idle window, whose
-activity the testbench marks.
+activity the testbench marks. The same limit holds with one lane held in reset
+through the idle window while the other feeds send idles, as a feed that is down
+overnight holds it. The testbench holds the lane named by ``+idle_reset_lane``
+from 100 core cycles before that window to its end, and both idle figures are
+taken against the load window of the run without it.
 
 Flops are RVT. Synthesis uses LVT where timing asks and SLVT for at most 25% of
 cells. After routing, logic cells with setup slack to spare move to a slower
