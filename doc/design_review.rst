@@ -693,6 +693,9 @@ follows. The layout figures are those of run 15 (``runs/activity_gate.rst``).
        control gate and the activity gate only until the control registers
        have taken it.
      - Under review, findings E1 to E11 below; not yet released.
+       ``idle_power_ratio`` holds lane 0 in reset through its idle window:
+       19.38% on release 1.3's layout, 14.06% on the ECO layout
+       (``runs/idle_power_lane_reset.rst``).
 
 Lane held in reset
 ------------------

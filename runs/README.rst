@@ -123,13 +123,17 @@ Records
   change, with the heap fix, the closing-beat misses, the scan controls,
   both mutant draws, the port cases of release 1.2 and the lane FIFO full
   check of release 1.3.
+* ``idle_power_lane_reset.rst``: the idle power check's second idle window,
+  with one lane held in reset, on release 1.3's layout and on the ECO layout
+  of release 1.4.
 
 These files are generated from a final layout. ``signoff.csv`` holds run
 24 (the audit's four figures from run 21, which the placed layout of run 24
 repeats), ``lane_clocks.rst`` run 25 and ``routed.png`` run 24, whose final
-DEF run 25 repeats, and ``idle_power_report.rst`` that layout too, with the
-spare cells in a row of their own. ``spares.png`` is generated from the
-placed layout of run 24:
+DEF run 25 repeats. ``idle_power_report.rst`` is generated from release
+1.4's ECO layout, with the spare cells in a row of their own and the idle
+window with lane 0 held in reset beside the normal one. ``spares.png`` is
+generated from the placed layout of run 24:
 
 * ``signoff.csv``: sign-off's main figures, written by ``make signoff``
   through ``--record``. A release run compares its figures with them.

@@ -46,6 +46,7 @@ own check, the hand-off views read back and the lane report
 | Lane insertion / skew / data spread | 120 / 25 / 60 ps | 114.4 to 116.3 / at most 2.7 / at most 32.9 ps at SS | run 21, `runs/lane_clocks.rst` | met |
 | Core insertion / skew | 350 / 80 ps | 335.6 / 45.7 ps at SS | run 21, core clock script | met |
 | Idle to load standard-cell power | 15% at most | 14.13% (1.136 of 8.040 mW) | run 21, idle power script (`runs/idle_power_report.rst`) | met |
+| The same with one lane held in reset | 15% at most | 19.38% on release 1.3's layout; 14.06% on release 1.4's ECO layout (lane 0) | idle power script, `runs/idle_power_lane_reset.rst` | missed by release 1.3 (design review G7); met on the ECO layout, not yet in a release run |
 | SLVT share of cells | 25% at most | 0.80% | run 21, SLVT script | met |
 | Outline | 1.4:1, die at most 46,900 um2 | 1.400:1, die 255.80 x 183.33 um (46,895 um2) | run 21, outline script and sign-off goals | met |
 | Starting utilization | 54% | 54.40% with the scan flops | run 21, outline script | met |
