@@ -692,8 +692,10 @@ follows. The layout figures are those of run 15 (``runs/activity_gate.rst``).
        clock lets the flush reach the control gate and the activity gate only
        until the control registers have taken it.
      - Gate bench case ``lane_held_in_reset`` on the RTL and on the ECO
-       netlist (own check ``lane_reset_gate``), idle power with a lane held in
-       reset (own check ``idle_power_ratio``). Findings E1 to E11 below.
+       netlist (own check ``lane_reset_gate``). ``idle_power_ratio`` holds
+       lane 0 in reset through its idle window: 19.38% on release 1.3's
+       layout, 14.06% on the ECO layout (``runs/idle_power_lane_reset.rst``).
+       Findings E1 to E11 below.
 
 Lane held in reset
 ------------------
