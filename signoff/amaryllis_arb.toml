@@ -207,6 +207,16 @@ says = "idle_power_ratio: FAIL idle power is"
 needs = ["build/final/amaryllis_arb.v", "build/final/amaryllis_arb.def", "build/final/amaryllis_arb_slow.spef"]
 release = true
 
+# Release 1.3's netlist in place of the ECO's keeps the activity gate open
+# behind a lane held in reset.
+[[fault]]
+name = "netlist_without_flush_flag"
+build = "cp --remove-destination build/base/amaryllis_arb.v build/final/amaryllis_arb.v"
+command = "make lane_reset_gate"
+says = "lane_reset_gate: FAIL netlist"
+needs = ["build/final/amaryllis_arb.v", "build/base/amaryllis_arb.v"]
+release = true
+
 # The copy leaves out large built files that no fault lists, such as the
 # views, so the check takes the hand-off folder as it stands (-o) instead of
 # remaking it from the layout.

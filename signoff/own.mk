@@ -9,7 +9,7 @@ CHECK_NETLIST := build/$(CHECK_STAGE)/$(DESIGN).v
 CHECK_SPEF    := $(if $(filter final,$(CHECK_STAGE)),build/final/$(DESIGN)_CORNER.spef)
 CHECK_SDC     := constraints/func.sdc
 OWN_CHECKS    := scan_shift reset_unknowns lane_clock_table core_clock_tree floorplan_outline slvt_share \
-  idle_power_ratio
+  idle_power_ratio lane_reset_gate
 
 SRAM_MODELS := $(addprefix models/,$(addsuffix .sv,$(MACROS)))
 # The RTL and bench checks read the ECO sources (Makefile, section ECO
@@ -62,6 +62,33 @@ reset_unknowns: $(ECO_COPY)/design.json
 	    || { grep -E "unknown|ERROR|rror" build/checks/rtl/reset_unknowns_$$seed.log | head -12; exit 1; }; \
 	  grep "samples" build/checks/rtl/reset_unknowns_$$seed.log; \
 	done
+
+# LANE HELD IN RESET
+# The gate bench's case on the patched RTL and on the netlist. The bench binds
+# its probe to ICGx1, the clock gate cell of the RTL. The layout resizes every
+# clock gate, so the netlist run also binds it to the netlist's own clock gate
+# cells. For a bad input, GATE_RTL_DIR=. takes the frozen RTL and
+# CHECK_STAGE=base the netlist of release 1.3.
+GATE_RTL_DIR ?= $(ECO_COPY)
+GATE_BENCH_FILES := -I$(ECO_COPY)/tb $(BENCH_FILES) $(addprefix $(ECO_COPY)/,tb/arb_gate_probe.sv tb/arb_gate_tb.sv)
+GATE_BENCH_ARGS := +test=lane_held_in_reset +seed=14
+GATE_RTL_SOURCES := $(addprefix $(GATE_RTL_DIR)/,$(RTL_FILES)) $(wildcard $(GATE_RTL_DIR)/models/*.sv) $(GATE_BENCH_FILES)
+GATE_NETLIST_SOURCES := $(CHECK_DIR)/cells.v $(SRAM_MODELS) $(CHECK_NETLIST) $(GATE_BENCH_FILES) \
+  $(CHECK_DIR)/gate_binds.sv
+GATE_RTL_LOG := build/checks/rtl/lane_reset_gate.log
+
+lane_reset_gate: $(ECO_COPY)/design.json
+	@mkdir -p build/checks/rtl $(CHECK_DIR)
+	@failed=0; \
+	$(call simulate,$(GATE_RTL_SOURCES),arb_gate_tb,1) $(GATE_BENCH_ARGS) > $(GATE_RTL_LOG) 2>&1; \
+	python3 signoff/checks/lane_reset_gate.py judge "RTL of $(GATE_RTL_DIR)" $$? $(GATE_RTL_LOG) || failed=1; \
+	{ $(make_cell_models) \
+	  && python3 signoff/checks/lane_reset_gate.py binds $(CHECK_NETLIST) $(CHECK_DIR)/gate_binds.sv \
+	  && $(call simulate,$(GATE_NETLIST_SOURCES),arb_gate_tb arb_gate_binds,1) $(GATE_BENCH_ARGS); } \
+	  > $(CHECK_DIR)/lane_reset_gate.log 2>&1; \
+	python3 signoff/checks/lane_reset_gate.py judge "netlist $(CHECK_NETLIST)" $$? $(CHECK_DIR)/lane_reset_gate.log \
+	  || failed=1; \
+	exit $$failed
 
 # LANE CLOCKS AND INPUTS
 lane_clock_table:
