@@ -458,6 +458,7 @@
   // the resets run for its traffic and port checks alone.
   localparam int HELD_CLOSE_EDGES    = 3;      // core edges from the reset to a closed gate
   localparam int HELD_RELEASE_WINDOW = 24;     // core cycles from the release to a closed gate
+  localparam int HELD_RELEASE_EDGES  = 2;      // edges the gate passes for a release into an idle
   localparam int HELD_CYCLES         = 1500;   // core cycles with the lanes held
   localparam int HELD_QUIET          = 60;     // core cycles an idle block takes to close the gate
 
@@ -523,7 +524,7 @@
 
   // Every held lane sends one packet while its reset is low, which the block must ignore, and the gated
   // clock stays still meanwhile.
-  task automatic gate_held_window(bit [3:0] lanes, string where);
+  task automatic gate_held_window(bit [3:0] lanes, string where, int cycles = HELD_CYCLES);
     longint edges = held_gated_edges;
     int     words = scoreboard.words;
     for (int lane = 0; lane < 4; lane++) begin
@@ -532,13 +533,13 @@
         lane_hold[lane] = 0;
       end
     end
-    wait_core(HELD_CYCLES / 2);
+    wait_core(cycles / 2);
     gate_expect(!(lane_busy(0) || lane_busy(1) || lane_busy(2) || lane_busy(3)),
                 $sformatf("%s: the lanes still send", where));
     for (int lane = 0; lane < 4; lane++) begin
       lane_hold[lane] = lanes[lane];
     end
-    wait_core(HELD_CYCLES / 2);
+    wait_core(cycles / 2);
     gate_expect(!probe_present || held_gated_edges == edges,
                 $sformatf("%s: %0d edges of the gated clock while the lanes were held in reset", where,
                           held_gated_edges - edges));
@@ -546,7 +547,8 @@
   endtask
 
   // Releases a held lane into an idle. The flush ends two to three core cycles after the write side
-  // leaves reset, and the gate must pass an edge for it and close again.
+  // leaves reset, and the gate must pass two edges for it, the one that clears the flag and the one that
+  // the reader's wake flop holds, and close again.
   task automatic gate_release_idle(int lane, string where);
     longint edges;
     int     open_last = 0;
@@ -561,7 +563,7 @@
       end
     end
     if (probe_present) begin
-      gate_expect(held_gated_edges > edges && open_last < HELD_RELEASE_WINDOW,
+      gate_expect(held_gated_edges - edges == HELD_RELEASE_EDGES && open_last < HELD_RELEASE_WINDOW,
                   $sformatf("%s: %0d edges passed in %0d core cycles after the release, enable last high in cycle %0d",
                             where, held_gated_edges - edges, HELD_RELEASE_WINDOW, open_last));
       $display("gate %s: %0d edges passed, enable low after cycle %0d", where, held_gated_edges - edges, open_last);
@@ -629,6 +631,306 @@
     check_all("all lanes released");
     gate_expect_closed("after the resets");
     gate_summary("one lane and then all four held in reset");
+  endtask
+
+  // HELD RESETS AROUND OTHER EVENTS
+  // The gate bench runs these after the case above. The main bench leaves them out, because its resets
+  // run has no room in the bench time.
+  localparam int HELD_SHORT_CYCLES = 400;    // core cycles with a lane held, in the cases below
+  localparam int HELD_SWEEP_EDGES  = 10;     // core edges swept after the first header's sampling edge
+
+  // Counts core edges from now until the activity gate's enable is low, up to the limit.
+  task automatic gate_count_close(int limit, output int closed);
+    closed = 0;
+    for (int edge_count = 1; edge_count <= limit && closed == 0; edge_count++) begin
+      @(posedge core_clk);
+      @(negedge core_clk);
+      if (probe_gate_enable === 1'b0) begin
+        closed = edge_count;
+      end
+    end
+  endtask
+
+  // After a core reset the store initializes and every lane that is not held leaves its flush, each of
+  // which wakes the core, so the gate must be closed by the end of a quiet window and not before.
+  task automatic gate_expect_settled(string where, string event_name);
+    int open_last = 0;
+    for (int cycle = 1; cycle <= HELD_QUIET; cycle++) begin
+      @(negedge core_clk);
+      if (probe_gate_enable !== 1'b0) begin
+        open_last = cycle;
+      end
+    end
+    gate_expect(open_last < HELD_QUIET, $sformatf("%s: activity gate enable still high %0d core cycles after %s",
+                                                  where, HELD_QUIET, event_name));
+    $display("gate %s: enable last high %0d core cycles after %s", where, open_last, event_name);
+  endtask
+
+  // The lane's reset falls just after a lane edge, and the packet it cuts is aborted in the model.
+  task automatic gate_assert_lane_reset(int lane);
+    lane_rst_n[lane] = 1'b0;
+    lane_hold[lane]  = 1;
+    model.frame_valid[lane] = 0;
+    if (open_packet[lane] != null) begin
+      void'(model.abort(open_packet[lane]));
+      open_packet[lane] = null;
+    end
+    current[lane] = null;
+  endtask
+
+  // A lane other than the held one that can synchronize a channel
+  function automatic int gate_sync_lane(int held);
+    return held == 0 ? 1 : 0;
+  endfunction
+
+  // After a core reset every channel is unsynchronized, so each lane's channel is synchronized again.
+  task automatic gate_resync(int held);
+    for (int index = 0; index < 4; index++) begin
+      gate_sync(40 + index, 32'(900 * index + 5000), gate_sync_lane(held));
+    end
+  endtask
+
+  // Waits for the packet to leave, which a cut packet does with dec_error, then for the gate to close
+  // as it does after any packet.
+  task automatic gate_expect_packet_closed(arb_packet packet, int first, string where);
+    int found = -1;
+    int closed;
+    for (int cycle = 0; cycle < 2000 && found < 0; cycle++) begin
+      for (int index = first; index < scoreboard.outcomes.size(); index++) begin
+        if (scoreboard.outcomes[index].key == packet.key()) begin
+          found = index;
+        end
+      end
+      if (found < 0) begin
+        @(posedge core_clk);
+      end
+    end
+    gate_expect(found >= 0, $sformatf("%s: the cut packet %s never left", where, packet.name()));
+    if (found >= 0) begin
+      gate_expect(scoreboard.outcomes[found].error, $sformatf("%s: the cut packet left without dec_error", where));
+    end
+    if (!probe_present) begin
+      return;
+    end
+    gate_count_close(HELD_QUIET, closed);
+    gate_expect(closed > 0, $sformatf("%s: activity gate enable still high %0d core cycles after the cut packet left",
+                                      where, HELD_QUIET));
+    $display("gate %s: enable %s after the cut packet left", where,
+             closed == 0 ? $sformatf("high through %0d core edges", HELD_QUIET) : $sformatf("low %0d core edges", closed));
+  endtask
+
+  // MID-PACKET
+  // The reset cuts an in-order packet on its ninth beat. The packet leaves truncated, and the gate then
+  // closes as after any packet and stays closed while the lane is held.
+  task automatic gate_held_mid_packet(int lane);
+    string     where = $sformatf("lane %0d held from mid-packet", lane);
+    arb_packet packet;
+    int        first = scoreboard.outcomes.size();
+    packet = send_next(lane, 40 + lane, 3, 24);
+    while (packet.beats_sampled < 9) begin
+      @(posedge lane_clk[lane]);
+    end
+    #(0.1);
+    gate_assert_lane_reset(lane);
+    gate_expect_packet_closed(packet, first, where);
+    gate_held_window(4'b1 << lane, where, HELD_SHORT_CYCLES);
+    gate_release_idle(lane, $sformatf("lane %0d released after the cut", lane));
+    gate_expect_closed($sformatf("lane %0d released after the cut", lane));
+    gate_wake_packet(lane, 40 + lane, random_below(GATE_PHASE_BINS), 6, $sformatf("%s, first packet after", where));
+    check_all(where);
+  endtask
+
+  // CORE RESET
+  // The core reset opens the gate whatever the lanes do. Once the store is initialized and the other
+  // lanes have left their flush, the held lane adds nothing, so the gate closes as on an idle block. No
+  // access is made until the window has passed.
+  task automatic gate_held_core_reset(int lane);
+    string where = $sformatf("core reset with lane %0d held", lane);
+    gate_hold(4'b1 << lane, $sformatf("lane %0d held before the core reset", lane));
+    gate_idle(100, where);
+    core_reset(16);
+    if (probe_present) begin
+      gate_expect_settled(where, "core_rst_n rose");
+    end
+    gate_held_window(4'b1 << lane, where, HELD_SHORT_CYCLES);
+    wait_ready(where);
+    gate_resync(lane);
+    gate_expect_closed(where);
+    gate_release_idle(lane, $sformatf("lane %0d released after the core reset", lane));
+    gate_expect_closed($sformatf("lane %0d released after the core reset", lane));
+    gate_wake_packet(lane, 40 + lane, random_below(GATE_PHASE_BINS), 5, $sformatf("%s, first packet after", where));
+    check_all(where);
+  endtask
+
+  // SCAN
+  // Shift with one lane held, then the exit through the resets, in which that lane stays held. Scan mode
+  // holds every domain out of reset, so the lane's flush falls in the window and rises again at the exit.
+  task automatic gate_held_scan(int lane);
+    string where = $sformatf("scan with lane %0d held", lane);
+    gate_hold(4'b1 << lane, $sformatf("lane %0d held before shift", lane));
+    gate_idle(100, where);
+
+    // Shift
+    @(negedge scan_clk);
+    scan_mode = 1'b1;
+    @(negedge scan_clk);
+    scan_en = 1'b1;
+    for (int cycle = 0; cycle < 100; cycle++) begin
+      scan_in = 16'(random_below(65536));
+      @(negedge scan_clk);
+    end
+
+    // Exit through the resets, the held lane's staying low
+    core_rst_n = 1'b0;
+    mgmt_rst_n = 1'b0;
+    for (int index = 0; index < 4; index++) begin
+      lane_rst_n[index] = 1'b0;
+    end
+    model.reset_core();
+    forget_lanes();
+    scan_en = 1'b0;
+    @(negedge scan_clk);
+    scan_mode = 1'b0;
+    scan_in   = '0;
+    fork
+      begin
+        repeat (16) @(posedge core_clk);
+        core_rst_n = 1'b1;
+      end
+      begin
+        repeat (8) @(posedge mgmt_clk);
+        mgmt_rst_n = 1'b1;
+      end
+      for (int index = 0; index < 4; index++) begin
+        if (index != lane) begin
+          repeat (8) @(posedge lane_clk[index]);
+          lane_rst_n[index] = 1'b1;
+        end
+      end
+    join
+
+    if (probe_present) begin
+      gate_expect_settled(where, "the last reset rose");
+    end
+    gate_held_window(4'b1 << lane, where, HELD_SHORT_CYCLES);
+    wait_ready(where);
+    expect_register(REG_ID, GATE_ID, {where, ": ID after the exit"});
+    gate_resync(lane);
+    gate_expect_closed(where);
+    gate_release_idle(lane, $sformatf("lane %0d released after shift", lane));
+    gate_expect_closed($sformatf("lane %0d released after shift", lane));
+    gate_wake_packet(lane, 40 + lane, random_below(GATE_PHASE_BINS), 5, $sformatf("%s, first packet after", where));
+    check_all(where);
+  endtask
+
+  // FIRST HEADER AT THE RESET
+  // After an earlier reset the lane sends one header, and the reset falls just after each core edge in
+  // turn from the one that samples it at the pins. A header that the flush drops before its request gets
+  // no verdict and no abort, so the lane was between packets and the gate must close after three edges.
+  // Otherwise the packet is cut and closes as any packet does. The header is requested only from the beat
+  // register, so the last pass that drops it is the one whose flush meets it there, at the edge that
+  // would request it; the sweep must contain both kinds of pass. In zero-delay RTL the flush reaches every
+  // reader register at that edge together, so the race in which frame_seen takes the start beat while the
+  // flag misses the flush cannot appear here. What is checked is that no pass leaves frame_seen set, which
+  // the first start beat after the release would count as lost frames. Which outcome a pass has is free,
+  // so the sweep's channels and counters are taken from the block afterwards.
+  task automatic gate_held_first_header(int lane);
+    string     where;
+    arb_packet packet;
+    int        closed;
+    string     outcome;
+    int        between = 0;
+    int        cut = 0;
+    int        last_dropped = -1;
+    bit [31:0] aborts_before;
+    bit [31:0] aborts_after;
+    bit [31:0] lost_before;
+    bit [31:0] lost_after;
+    bit [31:0] value;
+    int        wake_channel = 30;
+    gate_sync(wake_channel, 32'd70000, gate_sync_lane(lane));
+    for (int offset = 0; offset < HELD_SWEEP_EDGES; offset++) begin
+      int channel = 20 + offset;
+      where = $sformatf("lane %0d reset %0d core edges after the first header", lane, offset);
+      gate_sync(channel, 32'(1000 * offset + 80000), gate_sync_lane(lane));
+      model.loose[channel] = 1;
+      gate_lane_reset(lane, 8);
+      wait_core(60);
+      read_register(12'('h28 + lane), aborts_before);
+      wait_core(60);
+
+      packet = send_next(lane, channel, 2, 8);
+      while (packet.beats_sampled == 0) begin
+        @(posedge core_clk);
+      end
+      wait_core(offset);
+      #(0.05);
+      gate_assert_lane_reset(lane);
+      closed = 0;
+      if (probe_present) begin
+        gate_count_close(HELD_QUIET, closed);
+      end
+      drain(where);
+      wait_core(100);
+      gate_held_window(4'b1 << lane, where, HELD_SHORT_CYCLES);
+      read_register(12'('h28 + lane), aborts_after);
+      read_register(12'('h20 + lane), lost_before);
+      if (aborts_after == aborts_before) begin
+        between++;
+        last_dropped = offset;
+        gate_expect(cut == 0, $sformatf("%s: header dropped before its verdict after an earlier pass cut it", where));
+        gate_expect(!probe_present || (closed >= 1 && closed <= HELD_CLOSE_EDGES),
+                    $sformatf("%s: header dropped before its verdict, enable low after %0d core edges, expected %0d",
+                              where, closed, HELD_CLOSE_EDGES));
+      end else begin
+        cut++;
+        gate_expect(!probe_present || closed > 0,
+                    $sformatf("%s: activity gate enable still high %0d core cycles after the cut", where, HELD_QUIET));
+      end
+      if (probe_present) begin
+        outcome = aborts_after == aborts_before ? string'("dropped before its verdict") : string'("cut");
+        $display("gate %s: %s, enable %s", where, outcome,
+                 closed == 0 ? $sformatf("high through %0d core edges", HELD_QUIET)
+                             : $sformatf("low after %0d core edges", closed));
+      end
+
+      gate_release_idle(lane, $sformatf("lane %0d released", lane));
+      gate_expect_closed(where);
+      gate_wake_packet(lane, wake_channel, random_below(GATE_PHASE_BINS), 5, {where, ", first packet after"});
+      read_register(12'('h20 + lane), lost_after);
+      gate_expect(lost_after == lost_before, $sformatf("%s: the first header after the release counted %0d lost frames",
+                                                       where, lost_after - lost_before));
+    end
+
+    // Channels and counters from the block
+    for (int offset = 0; offset < HELD_SWEEP_EDGES; offset++) begin
+      adopt_channel(20 + offset);
+    end
+    read_register(REG_LOSS_CHANNEL, value);
+    model.loss_valid   = value[31];
+    model.loss_channel = value[7:0];
+    read_register(REG_LOSS_SEQ, value);
+    model.loss_seq = value;
+    rebase_counters();
+    check_all("first header sweep");
+    gate_expect(between > 0 && cut > 0, $sformatf("lane %0d: the sweep dropped %0d headers and cut %0d packets", lane,
+                                                  between, cut));
+    $display("gate first header sweep on lane %0d: %0d passes dropped the header and %0d cut it, beat register at %0d edges",
+             lane, between, cut, last_dropped);
+  endtask
+
+  task automatic gate_held_events();
+    int lane = random_below(4);
+    gate_case         = "lane held in reset, other events";
+    gate_start_cycles = core_cycles;
+    gate_held_mid_packet(lane);
+    lane = (lane + 1) % 4;
+    gate_held_core_reset(lane);
+    lane = (lane + 1) % 4;
+    gate_held_scan(lane);
+    lane = (lane + 1) % 4;
+    gate_held_first_header(lane);
+    gate_summary("mid-packet, core reset, shift and first header sweep");
   endtask
 
   // READY

@@ -13,7 +13,7 @@
       "registers":      begin start_run(); test_registers();       end
       "release":        begin start_run(); test_release();         end
       "resets":         test_resets();
-      "lane_held_in_reset": gate_held_resets();
+      "lane_held_in_reset": begin gate_held_resets(); gate_held_events(); end
       default:          fail($sformatf("no test named %s", test_name));
     endcase
   endtask
