@@ -725,7 +725,10 @@ their state on this commit.
        ``lane_flush & !frame_seen & !beat_valid``, within the cluster.
      - An RTL assertion that a set flag implies ``!frame_seen`` while the
        flush is high, and a bench case that asserts the reset on the first
-       header's edge. Open.
+       header's edge. The gate bench's first header sweep puts the reset on
+       that edge and checks the frame counter after the release, on the RTL
+       and on the ECO netlist. Zero-delay simulation cannot show the race
+       itself. The assertion is not written. Open.
    * - E2
      - The first change list put the spare flop after the link's hold
        buffers, with nothing between the flop and the next flop's SI, so
@@ -794,7 +797,10 @@ their state on this commit.
        reset, gate simulation of the ECO netlist).
      - documentation
      - Fill the record and add the cases.
-     - Open.
+     - Cases added to the gate bench (a cut packet, a core reset and a scan
+       shift with a lane held) and run on the ECO netlist by the own check
+       ``lane_reset_gate``. A release must pass exactly two edges. The ECO
+       plan's verification record was not reviewed again. Open.
    * - E11
      - The Core activity gate text still says direct terms are synchronizer
        last stages or asynchronous resets, and a random start needs a core

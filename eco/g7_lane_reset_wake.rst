@@ -193,14 +193,20 @@ idles:
 * the enable of ``u_core_gate`` must be low after the third core edge from the
   last reset, and the gated clock must pass no edge in the next 1,500 core
   cycles, while each held lane sends a packet that the block must ignore;
-* the single lane is released into an idle. The gate must pass at least one
-  edge and be closed again within 24 core cycles of the release. A packet then
+* the single lane is released into an idle. The gate must pass exactly two
+  edges and be closed again within 24 core cycles of the release. A packet then
   goes out on that lane and must leave within the cut-through band;
 * the four lanes are released with a packet waiting on each, whose header goes
   out on the first lane edge that may carry it, and all four must leave;
 * after each release every counter, the loss registers and ``FREE_BLOCKS`` are
   read back against the reference model, so a first header after the reset
   must count no lost frames. The bench's port checks run throughout.
+
+The gate bench then holds a lane across a cut packet, a core reset and a scan
+shift, and sweeps a reset over the edges after the first header that follows
+an earlier reset, which meets that header in the beat register (finding E1).
+The cases and their rules are in the run record Lane held in reset at gate
+level, section Cases.
 
 The gate has no port, so the case reads it through a probe. The main bench may
 not reach inside the design, and ``design.json`` already lists twelve runs, the
@@ -209,7 +215,10 @@ netlist for mutants, where the RTL's hierarchical names do not exist (a first
 gate bench that named ``bench.dut.u_core_gate`` stopped the mutants check with
 "the bench does not build"). The case therefore runs with its gate checks in a
 second bench, ``arb_gate_tb``, which instantiates the main bench and binds
-``arb_gate_probe`` to every clock gate cell. The one instance whose path names
+``arb_gate_probe`` to every ``ICGx1_ASAP7_75t_R``, the clock gate cell of the
+RTL. The layout resizes the clock gates, so the own check
+``lane_reset_gate`` binds the probe to the netlist's clock gate cells as well
+when it runs the case on a netlist. The one instance whose path names
 ``u_core_gate`` copies its enable and clock into the bench, and that path holds
 in the RTL and in a flattened netlist. The case fails unless exactly one such
 instance is found. Sign-off runs it from the ``[[extra_bench]]`` entry
@@ -321,4 +330,6 @@ the result compared with the patched RTL by the equivalence checker, as
 
 Not done here: the ECO on a routed database, its timing, the scan shift check
 with the longer chains, gate-level simulation of the ECO netlist and the ECO's
-own sign-off configuration.
+own sign-off configuration. Of gate-level simulation, only the lane held in
+reset case has since run on the ECO netlist, through the own check
+``lane_reset_gate``.

@@ -117,6 +117,10 @@ Records
   the clock tree trials to the final layout.
 * ``gate_bench.rst``: the six cases of the core activity gate, now in the
   main testbench, and the faults that each one catches.
+* ``lane_reset_gate.rst``: the lane held in reset on the release 1.4 RTL and
+  netlist, the gate bench's probe on a resized clock gate, and the cases with
+  a lane held across a cut packet, a core reset, scan shift and the first
+  header after a reset.
 * ``faults.rst``: the faults of the sign-off configuration, one bad input
   for each own check and one for the bench's management reset check.
 * ``bench.rst``: the top-level bench on the RTL by commit, up to the release
