@@ -730,10 +730,13 @@ their state on this commit.
        QN pins and a NOR2 replaces the first change list's inverter.
      - Done in the RTL patch and the change list. The race needs two flops
        that sample one edge differently, which neither the zero-delay RTL nor
-       the gate simulation can show; the gate bench asserts the reset on the
-       edge at which the first header sits in the beat register, which checks
-       the added term's function only. No RTL assertion was added, because in
-       zero-delay simulation it cannot fire with or without the fix.
+       the gate simulation can show. The gate bench's first header sweep puts
+       the reset on the edge at which the first header after an earlier reset
+       sits in the beat register, and checks the frame counter after the
+       release, on the RTL and on the ECO netlist (``lane_reset_gate``); that
+       checks the added term's function only. No RTL assertion was added,
+       because in zero-delay simulation it cannot fire with or without the
+       fix.
    * - E2
      - The first change list put the spare flop after the link's hold
        buffers, with nothing between the flop and the next flop's SI, so
@@ -810,7 +813,10 @@ their state on this commit.
        reset, gate simulation of the ECO netlist).
      - documentation
      - Fill the record and add the cases.
-     - Open.
+     - Cases added to the gate bench (a cut packet, a core reset and a scan
+       shift with a lane held) and run on the ECO netlist by the own check
+       ``lane_reset_gate``. A release must pass exactly two edges. The ECO
+       plan's verification record was not reviewed again. Open.
    * - E11
      - The Core activity gate text still says direct terms are synchronizer
        last stages or asynchronous resets, and a random start needs a core
