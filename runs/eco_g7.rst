@@ -1,0 +1,112 @@
+Metal-only ECO G7
+=================
+
+Release 1.4 fixes design review G7, a lane held in reset that kept the core
+clock's activity gate open, as a metal-only ECO on release 1.3's routed
+layout. The RTL change is ``eco/g7_lane_reset_wake.patch``, the change list
+``eco/g7_lane_reset_wake.tcl`` and the plan ``eco/g7_lane_reset_wake.rst``.
+The flow rebuilds the base from the frozen RTL (``make base``), checks its
+final DEF against ``runs/eco_base.sha256`` and applies the change list in the
+metal-only ECO stage (``flow/eco_metal.tcl``, ``make final``). The figures
+below come from run 27: that stage on the base rebuilt by run 25 (whose DEF
+equals the recorded one, SHA-256 1db547a6...), at four and at eight threads
+with the same DEF (SHA-256 89a2313f...), and partial sign-off runs of the
+result (``--only frozen,equiv,rtl,structure,crossings`` and ``--only
+size,placement,routing,power,slack,bench,clocks,electrical --record``), with
+the own checks.
+
+Change list
+-----------
+
+Per lane, six cells of the lane reader's spare cluster, 24 in all:
+
+=========================  ========  ==============================================
+Spare cell                 Cell      Connections
+=========================  ========  ==============================================
+``spare_readerN_inv_1``    INVx1     inverted flush at the control gate's pin in,
+                                     ``lane_flush`` out
+``spare_readerN_nand2_0``  NAND2x1   QN of ``frame_seen`` and of ``beat_valid``
+``spare_readerN_nor2_0``   NOR2x1    the NAND2 and the inverted flush, to the flop
+``spare_readerN_flop``     SDFHx1    ``flush_seen``, on ``frame_seen``'s clock
+                                     leaf, on the scan chain behind it
+``spare_readerN_xor2``     XOR2x1    ``!flush_change`` to the control gate's pin
+``spare_readerN_buffer``   BUFx8     ``!flush_change`` to the activity gate's pin
+=========================  ========  ==============================================
+
+The stage found every pin by query, made 84 connections (60 of them after
+cutting a pin from its old net), destroyed the
+wires of the 46 nets that it touched and routed them again. Detailed routing
+ended with no violation in four passes, and the router's own DRC and antenna
+checks found nothing.
+
+Frozen check
+------------
+
+Sign-off's ``frozen`` check compares the ECO layout with the rebuilt base
+(``[frozen]`` in ``signoff/amaryllis_arb.toml``): ports, base layers (the
+same cells in the same places, fill included), pin shapes, pin order and
+outline kept, and V7, M8, V8 and M9 unchanged. M1 to M7 carry the grid's
+rails and lower straps together with signal wiring, which a metal-only change
+must move, so they are not frozen.
+
+===================  =====
+Figure               ECO
+===================  =====
+cells_added          0
+cells_removed        0
+cells_resized        0
+cells_moved          0
+nets_rerouted        47
+===================  =====
+
+``equiv`` (against the synthesis of the patched RTL), ``rtl``, ``structure``
+and ``crossings`` passed in the same run.
+
+Slack
+-----
+
+Sign-off's worst slack in picoseconds, before (run 25, release 1.3's layout)
+and after (run 27):
+
+SLACK_TABLE
+
+Clocks, scan and power
+----------------------
+
+Own checks of run 27 on the ECO layout, against release 1.3's layout (run 25,
+or the base of run 27 where marked):
+
+===============================================  ===================  ===================
+Figure                                           Release 1.3          ECO
+===============================================  ===================  ===================
+Core insertion / skew at SS                      330.2 / 32.2 ps      334.6 / 36.3 ps
+Latest core sink                                 a bank SRAM's clock  lane 0's flag
+Lane insertion / skew / spread at SS, worst      117.4 / 4.4 / 43.0   117.4 / 4.4 / 43.0
+Scan flops on chains / chain 2 (base, run 27)    21,546 / 1,497       21,550 / 1,501
+Unused spare flops off the chains                28                   24
+SLVT share of cells                              0.69%                0.69%
+Idle ratio / with lane 0 held (base, run 27)     14.07% / 19.38%      14.05% / 14.06%
+``lane_reset_gate``, RTL / netlist (base)        fails                passes
+===============================================  ===================  ===================
+
+The four flags hang on lane readers' leaf nets and add four sinks to the core
+tree. The added pin and wire slowed lane 0's reader leaf, whose sinks now
+arrive at up to 334.6 ps (lane 0's flag), against release 1.3's latest sink,
+a bank SRAM's clock pin at 330.2 ps. Skew rose by 4.1 ps, within 350 and
+80 ps. All four
+flags went onto chain 2, which holds the four ``frame_seen`` registers, and
+``scan_shift`` shifted all 16 chains end to end.
+
+Idle power with and without a lane held in reset is in
+``idle_power_lane_reset.rst``: 19.38% on the base layout with lane 0 held,
+14.06% on the ECO layout, and 14.05% without a held lane (release 1.3:
+14.07%). The gate bench's lane reset cases on the ECO netlist are in
+``lane_reset_gate.rst``.
+
+Not run or not checked
+----------------------
+
+* The ECO touched no slew or capacitance limit, and the timing ECO stage was
+  not run on it: it stands before the base in the flow.
+* Run 27's sign-off runs were partial. The whole sign-off of the ECO layout
+  is the release run.

@@ -71,6 +71,37 @@ A release is named by its commit and the run that judged it.
 | 1.2 | b79442e | 21 | `SIGNOFF PASS amaryllis_arb: 30 passed; not applicable: frozen, antenna, rebuilt, levels`; every own check passes, at the release bars with the faults; layout of run 19 |
 | 1.3 (not released) | edb22b5 | 25 | `SIGNOFF FAIL amaryllis_arb (not signed off): 29 passed; failed: faults`; two fault builds stopped on the spare layout (mended in 622b9ec); every other check passed |
 
+### Release 1.4
+
+Release 1.4 fixes design review G7 as a metal-only ECO on release 1.3's
+layout. A lane held in reset kept its reader's control gate and the core
+activity gate open for as long as the reset lasted; each lane reader now has
+a flag (`flush_seen <= lane_flush & !frame_seen & !beat_valid`) that lets
+the flush into both gate enables only until the reader has taken it
+(Specification, section Clocking, Core activity gate).
+
+* The RTL change is a patch in `eco/`, which `make eco-src` applies to a
+  copy of the frozen sources. Sign-off, the testbench and the own checks read
+  that copy, and the frozen RTL still builds the base layout.
+* The flow rebuilds release 1.3's layout (`make base`), stops unless its DEF
+  is the recorded one (`runs/eco_base.sha256`), and applies the change list
+  in a metal-only ECO stage (`flow/eco_metal.tcl`), which connects 24 spare
+  cells (six at each lane reader), adds, moves and resizes none, and reroutes
+  only the touched nets. The final layout, the GDS, the views and the
+  hand-off folder come from it. The LEF is unchanged, and each Liberty model
+  keeps its pins and arcs (`doc/integration.rst`, section Release 1.4 ECO).
+* Sign-off judges the ECO layout against the rebuilt base in a `[frozen]`
+  section: no cell added, removed, resized or moved, 47 nets rerouted, V7
+  to M9 unchanged (`runs/eco_g7.rst`).
+* The idle power check has a second case with lane 0 held in reset through
+  the idle window: 19.38% on release 1.3's layout, 14.06% on the ECO layout
+  (`runs/idle_power_lane_reset.rst`). The own check `lane_reset_gate` runs
+  the gate bench's lane reset cases on the patched RTL and on the final
+  netlist (`runs/lane_reset_gate.rst`).
+* The fix was reviewed once more; its findings are rows E1 to E11 of the
+  design review, section Lane held in reset. E1, a rare asynchronous case
+  in the first version of the flag, is fixed by the `!beat_valid` term.
+
 ### Release 1.3
 
 Release 1.3 adds spare cells to the layout and a timing ECO stage to the
@@ -252,13 +283,12 @@ has none since release 1.2. These remain open beside sign-off:
 * The free branch of the core clock draws 154 uW in the idle window against
   the 120 uW aimed at, so the idle ratio has 0.87 points of margin. The lane
   capture gates, which would take about 110 uW more off the idle figure, were
-  not taken up again (`runs/activity_gate.rst`). A lane held in reset keeps
-  the activity gate open (design review G7). Its fix is prepared in `eco/`
-  as a metal-only ECO for release 1.4 (an RTL patch, a change list on the
-  spare cells, a bench patch and the plan); `make eco-layout` builds it on
-  release 1.3's layout, but the sign-off does not judge it yet, and its
-  review found a rare asynchronous case (E1) that the patch does not cover
-  (`doc/design_review.rst`, section Lane held in reset).
+  not taken up again (`runs/activity_gate.rst`). A lane held in reset kept
+  the activity gate open in release 1.3 (design review G7); release 1.4
+  fixes it as a metal-only ECO (`eco/`, `runs/eco_g7.rst`). Of the review's
+  findings (`doc/design_review.rst`, section Lane held in reset), E9 stays
+  open: the flag's untestable stuck-at faults were not analysed and no
+  metastability figure was computed.
 * Reading the lane reader's RTL for the G7 fix showed a hazard of the frozen
   design that no run has shown: the lane flush rises asynchronously, and if
   it reaches `input_state` at an edge at which the registers that close a
