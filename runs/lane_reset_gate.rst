@@ -121,12 +121,58 @@ release 1.3's netlist). The lines are cut after the first figures.
 The patched RTL also passed with bench seeds 1 to 8, where the beat register
 edge was 4 or 5 edges after the sampling edge.
 
+Coverage and mutants
+--------------------
+
+Commit c3a0637, ``signoff run signoff/amaryllis_arb.toml --only
+coverage,mutants -j 4`` with draw 1 and with ``--seed 2``, each in its own
+output folder. The figures in brackets are the main bench's alone, which is
+what binds at a release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.3
+     - This commit
+   * - coverage, lines
+     - 98.495%
+     - 98.497% (1,769 of 1,796)
+   * - coverage, branches
+     - 98.759%
+     - 98.759% (716 of 725)
+   * - mutants, draw 1, all and control
+     - 28 of 30, 19 of 20
+     - 28 of 30 (28), 20 of 20 (19)
+   * - mutants, draw 2, all and control
+     - 27 of 30, 17 of 20
+     - 28 of 30 (27), 17 of 20 (17)
+
+The gate bench catches the free list's ``unit_wake`` held on in draw 1 and
+lane 3's ``frames_lost_valid`` held at 1 in draw 2. The survivors are those of
+release 1.2, and none lies in the new flag logic:
+
+* draw 1: the ``!rst_n`` term of the store's ``reader_wake``, and ``!beat_end``
+  stuck at 1 in lane 0's ``header_cut``. The second turns a one-beat packet
+  whose requested header meets a flush into a cut packet, which the Interface
+  (section Resets) allows, so no port test can tell it apart;
+* draw 2: the release reader's ``candidate_line[n] < block_end``, the clock of
+  lane 3's FIFO entry gate, lane 1's ``req_op == OP_UNMARK``, the free list's
+  ``queue_count >= 2`` and the chain tail's ``!stage.marker``.
+
 Not checked
 -----------
 
 * The asynchronous race of finding E1, as above. It needs a reset that falls
   inside the sampling window of the reader's registers, which no zero-delay
-  simulation has.
+  simulation has. A scratch copy of the patched RTL with the flag's earlier
+  form (``lane_flush && !frame_seen``) also passes the whole case, with the
+  beat register pass closing after two edges instead of three, so the case
+  does not tell the E1 term apart.
+* The ECO's specification text still gives the flag as
+  ``lane_flush & !frame_seen``, and its table has no row for a header that
+  waits in the beat register when the flush comes (three edges here).
 * The netlist runs without delays and from unknown values, so the timing of
   the new paths to the gate enables is left to sign-off timing.
 * The Specification gives no count for a gate after a core reset or a scan
