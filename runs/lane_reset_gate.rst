@@ -124,9 +124,9 @@ edge was 4 or 5 edges after the sampling edge.
 Coverage and mutants
 --------------------
 
-Commit c3a0637, ``signoff run signoff/amaryllis_arb.toml --only
-coverage,mutants -j 4`` with draw 1 and with ``--seed 2``, each in its own
-output folder. The figures in brackets are the main bench's alone, which is
+Commit 82bac28 (the later commits change documents only), ``signoff run
+signoff/amaryllis_arb.toml --only coverage,mutants -j 4`` with draw 1 and
+with ``--seed 2``, each in its own output folder. The figures in brackets are the main bench's alone, which is
 what binds at a release.
 
 .. list-table::
