@@ -11,11 +11,11 @@ amaryllis_arb,core_area_um2,45951.6
 amaryllis_arb,die_area_um2,46895.4
 amaryllis_arb,excepted_endpoints,22143
 amaryllis_arb,exceptions,23
-amaryllis_arb,hold_slack_ns,0.01282
+amaryllis_arb,hold_slack_ns,0.01228
 amaryllis_arb,max_delays_ns,13.736
 amaryllis_arb,period_ns,1.176
-amaryllis_arb,power_mw,20.6014
-amaryllis_arb,setup_slack_ns,0.048771
-amaryllis_arb,synth_cells,83064
+amaryllis_arb,power_mw,20.6116
+amaryllis_arb,setup_slack_ns,0.048208
+amaryllis_arb,synth_cells,82798
 amaryllis_arb,timed_endpoints,88672
-amaryllis_arb,wire_length_um,797060
+amaryllis_arb,wire_length_um,797985
