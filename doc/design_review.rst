@@ -744,8 +744,8 @@ their state on this commit.
      - hazard
      - The flop now takes frame_seen's QN and drives the old link.
      - Scan shift check on the ECO netlist (21,550 flops, passed before
-       the change); shift hold at FF by sign-off. Change done, hold not yet
-       timed by sign-off.
+       the change, and 21,550 flops after it, run 27); shift hold at FF by
+       sign-off: +12.3 ps (run 27), as for the rest of the chain. Done.
    * - E3
      - The ECO plan named five cells and a tap at the flush net; the change
        list takes the flush from the inverted copy at the control gate
@@ -766,8 +766,11 @@ their state on this commit.
        the root gate, and lane 3's reader is far from the gate.
      - hazard
      - Time them; use a grid cluster's buffer as a repeater where needed.
-     - The flow's own timing of the ECO layout met setup at SS (+36.1 ps);
-       sign-off timing not yet run.
+     - Sign-off's slack check on the ECO layout passed, the worst paths
+       being release 1.3's (run 27). The new paths, timed one corner a
+       session by ``tests/eco/g7_paths.tcl``: setup at SS at least +63.0 ps
+       (lane 0, through the buffer to the activity gate), hold at FF at least
+       +42.3 ps (lane 3, into the flag). No repeater was needed.
    * - E6
      - The plan said the flop takes the leaf net nearest the cluster; the
        change list takes frame_seen's clock net and did not check that it
@@ -816,7 +819,9 @@ their state on this commit.
      - Cases added to the gate bench (a cut packet, a core reset and a scan
        shift with a lane held) and run on the ECO netlist by the own check
        ``lane_reset_gate``. A release must pass exactly two edges. The ECO
-       plan's verification record was not reviewed again. Open.
+       plan's verification section now points to the run records of the
+       ECO layout (``runs/eco_g7.rst``, ``runs/lane_reset_gate.rst``,
+       ``runs/idle_power_lane_reset.rst``). Done.
    * - E11
      - The Core activity gate text still says direct terms are synchronizer
        last stages or asynchronous resets, and a random start needs a core

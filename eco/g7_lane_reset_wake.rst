@@ -189,7 +189,8 @@ The new paths are:
 * ``u_write_reset_core`` stage 2 through the AO21 and the XOR2 to both enables,
   which replaces the path from the same flop through the inverter.
 
-None of them has been timed. Sign-off timing on the ECO layout judges them.
+On the ECO layout the tightest has +63.0 ps of setup at SS and the tightest
+hold +42.3 ps at FF (``tests/eco/g7_paths.tcl``, ``runs/eco_g7.rst``).
 
 Testbench
 ---------
@@ -338,8 +339,8 @@ the result compared with the patched RTL by the equivalence checker, as
    * - frozen synthesis netlist as it is
      - not proven (exit 2), 9 points rest on registers without a partner
 
-Not done here: the ECO on a routed database, its timing, the scan shift check
-with the longer chains, gate-level simulation of the ECO netlist and the ECO's
-own sign-off configuration. Of gate-level simulation, only the lane held in
-reset case has since run on the ECO netlist, through the own check
-``lane_reset_gate``.
+That trial predates the ``!beat_valid`` term. The ECO on release 1.3's routed
+layout, its sign-off, the scan shift check with the longer chain, the gate
+simulation of its netlist and idle power with a lane held in reset are
+recorded in ``runs/eco_g7.rst``, ``runs/lane_reset_gate.rst`` and
+``runs/idle_power_lane_reset.rst``.

@@ -68,7 +68,40 @@ Slack
 Sign-off's worst slack in picoseconds, before (run 25, release 1.3's layout)
 and after (run 27):
 
-SLACK_TABLE
+=====================  =======  =======  ======
+Check, mode, corner     Run 25   Run 27   Change
+=====================  =======  =======  ======
+setup, func, SS           48.8     48.2    -0.6
+setup, func, FF          309.2    309.8    +0.6
+hold, func, SS            35.6     35.6     0.0
+hold, func, FF            12.8     12.3    -0.5
+output hold, func, FF     58.6     58.0    -0.6
+removal, shift, SS        78.4     77.5    -0.9
+hold, shift, SS           33.8     34.0    +0.2
+removal, shift, FF        31.6     31.0    -0.6
+hold, shift, FF           12.8     12.3    -0.5
+=====================  =======  =======  ======
+
+The worst paths are those of release 1.3; the ECO moved each figure by less
+than a picosecond. The ECO stage's own reading of the extracted layout gave
+setup +36.1 ps before and after, and hold 13.4 ps before and 12.6 ps after.
+The lane port skew at SS stayed within sign-off's 128 ps: 118.2 ps on lane 0
+(run 25: 118.2 ps).
+
+The new paths themselves (``tests/eco/g7_paths.tcl``, one corner a session on
+the final layout with its extracted parasitics, run 27):
+
+=========================================  ==============  ==============
+Path                                       Setup, SS       Hold, FF
+=========================================  ==============  ==============
+into each flag's D, worst lane             +634.1 (0)      +42.3 (3)
+through each XOR2 to the control gate      +261.4 (1)      +168.6 (3)
+through each buffer to the activity gate   +63.0 (0)       +281.2 (3)
+=========================================  ==============  ==============
+
+Slack in picoseconds, with the worst lane in brackets. The tightest, lane 0's
+flush from the core reset synchronizer to the activity gate's enable, has
+63 ps.
 
 Clocks, scan and power
 ----------------------
