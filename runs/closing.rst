@@ -354,3 +354,25 @@ SLVT share                         0.80%             0.69%
 Gate simulation                    24 of 24          24 of 24
 =================================  ================  ================
 
+
+Run 26
+------
+
+Run 26 is the release run of commit ea5fd39, which carries the mended
+faults of commit 622b9ec, from a clean clone of main beside the lock through
+``make release-run THREADS=8``. Its final DEF equals runs 24 and 25's (SHA-256
+1db547a6..., ``eco_base.sha256``)::
+
+    release run start 2026-12-25 17:09:53 UTC, commit ea5fd39
+    PASS  faults       9 of 9 items passed, 891 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS amaryllis_arb: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    sign-off exit 0, own checks exit 0
+    handoff_compare: pass, 60 figures within 3.0 ps
+    release run end 2026-12-25 19:58:03 UTC
+    failed targets: none
+
+The run took 168 minutes, on a machine that also ran the partial sign-off
+runs and the checks of the release 1.4 work. Every figure equals run 25's,
+the first mutant draw included (28 of 30, 19 of 20). Release 1.3 is signed
+off.

@@ -70,6 +70,7 @@ A release is named by its commit and the run that judged it.
 | 1.1 | 76d8af7 | 19 | SIGNOFF OPEN: 27 passed, open: gatesim (the locked bench's reset check in scan mode); every own check passes, idle power 14.13% |
 | 1.2 | b79442e | 21 | `SIGNOFF PASS amaryllis_arb: 30 passed; not applicable: frozen, antenna, rebuilt, levels`; every own check passes, at the release bars with the faults; layout of run 19 |
 | 1.3 (not released) | edb22b5 | 25 | `SIGNOFF FAIL amaryllis_arb (not signed off): 29 passed; failed: faults`; two fault builds stopped on the spare layout (mended in 622b9ec); every other check passed |
+| 1.3 | ea5fd39 | 26 | `SIGNOFF PASS amaryllis_arb: 30 passed; not applicable: frozen, antenna, rebuilt, levels`; every own check passes, at the release bars with the faults (9 of 9 caught); layout of runs 24 and 25 |
 
 ### Release 1.4
 
@@ -161,6 +162,14 @@ against run 21's:
 
 Insertion, skew, idle power and SLVT come from run 25's own checks, which
 all passed (`sign-off exit 1, own checks exit 0`); the rest are sign-off's.
+
+Run 26, the release run of commit ea5fd39 (which carries commit 622b9ec's
+mended faults) from a clean clone beside the lock, rebuilt the same final DEF
+again and gave `SIGNOFF PASS amaryllis_arb: 30 passed; not applicable:
+frozen, antenna, rebuilt, levels`, with all nine faults caught, the record
+check 22 of 22, every own check passing, the hand-off views within 3.0 ps of
+the block's timing and the lane report passing. Its figures equal run 25's.
+Release 1.3 is signed off.
 
 ### Release 1.2
 
