@@ -10,11 +10,10 @@ stream to the message decoder on its east side. It is one flat block,
 (commit b79442e, run 21) is signed off: one whole release run from a clean
 clone, at the release bars and with the faults of the project's own checks,
 gave `SIGNOFF PASS`, and every own check passed. Release 1.3 (spare cells, a
-timing ECO stage) is not signed off yet: its release run (run 25, commit
-edb22b5) passed every check but `faults`, where two faults' own builds
-stopped on the new layout. Both are mended (commit 622b9ec) and were seen
-to catch their fault by hand; one release run of that commit remains. Work
-on release 1.4 (design review G7 as a metal-only ECO) has begun in `eco/`.
+timing ECO stage; commit ea5fd39, run 26) is signed off the same way.
+Release 1.4 fixes design review G7 as a metal-only ECO on release 1.3's
+layout (section Release 1.4). Its sign-off figures so far come from partial
+run 27 on the ECO layout; its release run is run 28 of commit f14c670.
 `signoff/pending` lists no open item. What remains open besides is listed in
 section Open items.
 
