@@ -695,7 +695,8 @@ follows. The layout figures are those of run 15 (``runs/activity_gate.rst``).
        netlist (own check ``lane_reset_gate``). ``idle_power_ratio`` holds
        lane 0 in reset through its idle window: 19.38% on release 1.3's
        layout, 14.06% on the ECO layout (``runs/idle_power_lane_reset.rst``).
-       Findings E1 to E11 below.
+       Both checks passed in release run 28 of release 1.4. Findings E1 to
+       E11 below.
 
 Lane held in reset
 ------------------

@@ -56,6 +56,7 @@ Run    What                          Stage        WNS       TNS     Hold       O
 25     Release run, edb22b5          sign-off     +48.8     0       +12.8      0         0     98,038 placed
 26     Release run, ea5fd39          sign-off     +48.8     0       +12.8      0         0     98,038 placed
 27     ECO G7 on run 25's base       sign-off     +48.2     0       +12.3      n/a       0 rt  98,038 placed
+28     Release run, f14c670          sign-off     +48.2     0       +12.3      0         0     98,038 placed
 =====  ============================  ===========  ========  ======  =========  ========  ====  =================
 
 Run 5's hold figure is the worst of func at the three corners; shift mode

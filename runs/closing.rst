@@ -376,3 +376,31 @@ The run took 168 minutes, on a machine that also ran the partial sign-off
 runs and the checks of the release 1.4 work. Every figure equals run 25's,
 the first mutant draw included (28 of 30, 19 of 20). Release 1.3 is signed
 off.
+
+Run 28
+------
+
+Run 28 is the release run of release 1.4, commit f14c670, from a clean clone
+of main beside the lock through ``make release-run THREADS=8``. The flow
+rebuilt the base from the frozen RTL, found its DEF equal to the recorded
+one (SHA-256 1db547a6...), and applied the G7 change list in the metal-only
+ECO stage, which gave the same final DEF as run 27 (SHA-256 89a2313f...).
+Sign-off judged that layout, with ``[frozen]`` against the base::
+
+    release run start 2026-12-25 19:37:12 UTC, commit f14c670
+    PASS  frozen       9 of 9 items passed, 698 s
+    PASS  faults       10 of 10 items passed, 1622 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS amaryllis_arb: 31 passed; not applicable: antenna, rebuilt, levels
+    idle_power_ratio: idle 14.05%, idle with lane 0 held in reset 14.06%, limit 15%
+    lane_reset_gate: PASS RTL of build/eco_src: ...
+    lane_reset_gate: PASS netlist build/final/amaryllis_arb.v: ...
+    sign-off exit 0, own checks exit 0
+    handoff_compare: pass, 60 figures within 3.0 ps
+    release run end 2026-12-25 22:05:07 UTC
+    failed targets: none
+
+The run took 148 minutes. The tenth fault, the base netlist in place of the
+ECO's, made ``lane_reset_gate`` fail on the netlist as it should. The figures
+against release 1.3 are in the README, section Release 1.4, and the ECO's
+own record in ``eco_g7.rst``. Release 1.4 is signed off.

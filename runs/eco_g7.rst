@@ -141,5 +141,11 @@ Not run or not checked
 
 * The ECO touched no slew or capacitance limit, and the timing ECO stage was
   not run on it: it stands before the base in the flow.
-* Run 27's sign-off runs were partial. The whole sign-off of the ECO layout
-  is the release run.
+* Run 27's sign-off runs were partial. Run 28, the release run of commit
+  f14c670, rebuilt the same ECO layout (the same DEF) and signed it off as a
+  whole: ``SIGNOFF PASS amaryllis_arb: 31 passed; not applicable: antenna,
+  rebuilt, levels``, with ``frozen`` judged (the figures above), every slack
+  figure of run 27, and every own check passing (``closing.rst``, Run 28).
+* The power grid's M1 to M7 are not frozen, because they carry signal
+  wiring that the change moves; ``base_layers`` holds the cells and fill, and
+  V7 to M9, the grid's own layers, are frozen.

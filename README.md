@@ -11,9 +11,9 @@ stream to the message decoder on its east side. It is one flat block,
 clone, at the release bars and with the faults of the project's own checks,
 gave `SIGNOFF PASS`, and every own check passed. Release 1.3 (spare cells, a
 timing ECO stage; commit ea5fd39, run 26) is signed off the same way.
-Release 1.4 fixes design review G7 as a metal-only ECO on release 1.3's
-layout (section Release 1.4). Its sign-off figures so far come from partial
-run 27 on the ECO layout; its release run is run 28 of commit f14c670.
+Release 1.4 (commit f14c670, run 28) fixes design review G7 as a
+metal-only ECO on release 1.3's layout and is signed off the same way, with
+sign-off's frozen check judged against the rebuilt base (section Release 1.4).
 `signoff/pending` lists no open item. What remains open besides is listed in
 section Open items.
 
@@ -26,38 +26,39 @@ is `doc/integration.rst`, and the design review table is
 
 ## Targets against results
 
-Figures come from run 21 unless named; `runs/` has the records. Run 21 is the
-release run of 1.2: commit b79442e taken from a clean clone with the lock
-beside it through `make release-run THREADS=8`, that is the layout to GDS,
-the hand-off folder, one whole sign-off run with `--release` (every check,
-the faults included, and the figures compared with `runs/signoff.csv`), every
-own check, the hand-off views read back and the lane report
-(`runs/closing.rst`). Its layout and every figure equal run 19's.
+Figures come from run 28 unless named; `runs/` has the records. Run 28 is the
+release run of 1.4: commit f14c670 taken from a clean clone with the lock
+beside it through `make release-run THREADS=8`, that is the base layout
+rebuilt from the frozen RTL, the metal-only ECO on it, the GDS, the hand-off
+folder, one whole sign-off run with `--release` (every check, the faults
+included, the ECO judged against the base, and the figures compared with
+`runs/signoff.csv`), every own check, the hand-off views read back and the
+lane report (`runs/closing.rst`).
 
 | Target (specification) | Limit | Measured | Source | Status |
 |---|---|---|---|---|
-| Core clock, slow corner, func | 850 MHz | setup +36.3 ps, hold +40.1 ps at SS | run 21, sign-off slack | met |
-| Hold at the fast corner, func | 0 ps | +11.1 ps | run 21, sign-off slack | met |
-| Shift mode, hold and removal | 0 ps | hold +11.1 ps, removal +34.8 ps (both at FF) | run 21, sign-off slack | met |
-| Intake, four full lanes | 100 Gb/s at least | 100.0 Gb/s | run 21, bench run `workload` | met |
-| Latency, header to first word | 14 core cycles at most | 9, with no wake-up cycle | run 21, bench | met |
+| Core clock, slow corner, func | 850 MHz | setup +48.2 ps, hold +35.6 ps at SS | run 28, sign-off slack | met |
+| Hold at the fast corner, func | 0 ps | +12.3 ps | run 28, sign-off slack | met |
+| Shift mode, hold and removal | 0 ps | hold +12.3 ps, removal +31.0 ps (both at FF) | run 28, sign-off slack | met |
+| Intake, four full lanes | 100 Gb/s at least | 100.0 Gb/s | run 28, bench run `workload` | met |
+| Latency, header to first word | 14 core cycles at most | 9, with no wake-up cycle | run 28, bench | met |
 | One channel on four full lanes | 0.92 words a cycle | `single_channel` passes | run 21, bench (rate measured at commit a5c9dba, `runs/bench.rst`) | met |
-| Lane insertion / skew / data spread | 120 / 25 / 60 ps | 114.4 to 116.3 / at most 2.7 / at most 32.9 ps at SS | run 21, `runs/lane_clocks.rst` | met |
-| Core insertion / skew | 350 / 80 ps | 335.6 / 45.7 ps at SS | run 21, core clock script | met |
-| Idle to load standard-cell power | 15% at most | 14.13% (1.136 of 8.040 mW) | run 21, idle power script (`runs/idle_power_report.rst`) | met |
-| The same with one lane held in reset | 15% at most | 19.38% on release 1.3's layout; 14.06% on release 1.4's ECO layout (lane 0) | idle power script, `runs/idle_power_lane_reset.rst` | missed by release 1.3 (design review G7); met on the ECO layout, not yet in a release run |
-| SLVT share of cells | 25% at most | 0.80% | run 21, SLVT script | met |
-| Outline | 1.4:1, die at most 46,900 um2 | 1.400:1, die 255.80 x 183.33 um (46,895 um2) | run 21, outline script and sign-off goals | met |
-| Starting utilization | 54% | 54.40% with the scan flops | run 21, outline script | met |
-| Static IR drop per rail | 3% | 1.37% VDD, 1.46% VSS | run 21, sign-off ir | met |
-| Signal layers | M1 to M7, M8 and M9 power | as required | run 21, sign-off routing | met |
-| Global routing | no overflow | 0 after the extra passes | run 21, router log | met |
-| DRC, LVS | clean | LVS clean; no DRC marker outside the classes that stock blocks break | run 21, sign-off lvs and drc | met |
-| Coverage | 90% of lines and branches | 98.49% of lines (1,767 of 1,794), 98.76% of branches (716 of 725), main testbench alone | run 21, sign-off coverage | met |
-| Mutants | 26 of 30, 14 of 20 in control | first draw 27 of 30, 17 of 20 (run 21); second draw (`--seed 2`) 27 of 30, 15 of 20 on the same testbench | run 21; `runs/bench.rst` | met |
+| Lane insertion / skew / data spread | 120 / 25 / 60 ps | 114.6 to 117.4 / at most 4.4 / at most 43.0 ps at SS | run 28, `runs/lane_clocks.rst` | met |
+| Core insertion / skew | 350 / 80 ps | 334.6 / 36.3 ps at SS | run 28, core clock script | met |
+| Idle to load standard-cell power | 15% at most | 14.05% (1.127 of 8.022 mW) | run 28, idle power script (`runs/idle_power_report.rst`) | met |
+| The same with one lane held in reset | 15% at most | 14.06% (1.128 of 8.022 mW, lane 0); release 1.3's layout gave 19.38% | run 28, idle power script; `runs/idle_power_lane_reset.rst` | met from release 1.4 |
+| SLVT share of cells | 25% at most | 0.69% | run 28, SLVT script | met |
+| Outline | 1.4:1, die at most 46,900 um2 | 1.400:1, die 255.80 x 183.33 um (46,895 um2) | run 28, outline script and sign-off goals | met |
+| Starting utilization | 54% | 54.40% with the scan flops | run 28, outline script | met |
+| Static IR drop per rail | 3% | 1.38% VDD, 1.43% VSS | run 28, sign-off ir | met |
+| Signal layers | M1 to M7, M8 and M9 power | as required | run 28, sign-off routing | met |
+| Global routing | no overflow | 0 after the extra passes; the ECO's incremental global routing left none either | run 28, router logs | met |
+| DRC, LVS | clean | LVS clean; no DRC marker outside the classes that stock blocks break | run 28, sign-off lvs and drc | met |
+| Coverage | 90% of lines and branches | 98.50% of lines (1,769 of 1,796), 98.76% of branches (716 of 725), main testbench alone | run 28, sign-off coverage | met |
+| Mutants | 26 of 30, 14 of 20 in control | first draw 28 of 30, 19 of 20 (run 28); second draw (`--seed 2`) 27 of 30, 17 of 20 with the main testbench alone, on this release's testbench | run 28; `runs/lane_reset_gate.rst` | met |
 | Equivalence | proven, no x as don't-care | EQUIVALENT | CI of 76d8af7, `runs/equivalence.rst` | met |
-| Size | about 50,000 instances | 83,064 cells after synthesis, 97,420 placed | run 21, sign-off size | missed, see `runs/first_synthesis.rst` |
-| Sign-off verdict | SIGNOFF PASS and every own check | `SIGNOFF PASS amaryllis_arb: 30 passed; not applicable: frozen, antenna, rebuilt, levels`; every own check passes | run 21 | met |
+| Size | about 50,000 instances | 82,798 cells after synthesis of the patched RTL, 98,038 placed | run 28, sign-off size | missed, see `runs/first_synthesis.rst` |
+| Sign-off verdict | SIGNOFF PASS and every own check | `SIGNOFF PASS amaryllis_arb: 31 passed; not applicable: antenna, rebuilt, levels`; every own check passes | run 28 | met |
 
 ## Releases
 
@@ -70,6 +71,7 @@ A release is named by its commit and the run that judged it.
 | 1.2 | b79442e | 21 | `SIGNOFF PASS amaryllis_arb: 30 passed; not applicable: frozen, antenna, rebuilt, levels`; every own check passes, at the release bars with the faults; layout of run 19 |
 | 1.3 (not released) | edb22b5 | 25 | `SIGNOFF FAIL amaryllis_arb (not signed off): 29 passed; failed: faults`; two fault builds stopped on the spare layout (mended in 622b9ec); every other check passed |
 | 1.3 | ea5fd39 | 26 | `SIGNOFF PASS amaryllis_arb: 30 passed; not applicable: frozen, antenna, rebuilt, levels`; every own check passes, at the release bars with the faults (9 of 9 caught); layout of runs 24 and 25 |
+| 1.4 | f14c670 | 28 | `SIGNOFF PASS amaryllis_arb: 31 passed; not applicable: antenna, rebuilt, levels`; `frozen` judged and passed (0 cells added, removed, resized or moved, 47 nets rerouted); every own check passes, idle power with a lane held in reset among them; faults 10 of 10 |
 
 ### Release 1.4
 
@@ -101,6 +103,38 @@ the flush into both gate enables only until the reader has taken it
 * The fix was reviewed once more; its findings are rows E1 to E11 of the
   design review, section Lane held in reset. E1, a rare asynchronous case
   in the first version of the flag, is fixed by the `!beat_valid` term.
+
+Run 28, the release run of commit f14c670 from a clean clone beside the
+lock through `make release-run THREADS=8`, rebuilt the base (its DEF equals
+the recorded one), applied the ECO and gave `SIGNOFF PASS amaryllis_arb: 31
+passed; not applicable: antenna, rebuilt, levels`, with all ten faults
+caught, the record check 22 of 22, every own check passing (`sign-off exit
+0, own checks exit 0`), the hand-off views within 3.0 ps of the block's
+timing and the lane report passing. Against release 1.3 (run 26):
+
+| Figure | Run 26 (release 1.3) | Run 28 |
+|---|---|---|
+| Frozen: cells added / removed / resized / moved, nets rerouted | not judged | 0 / 0 / 0 / 0, 47 |
+| Setup, func, SS / FF | +48.8 / +309.2 ps | +48.2 / +309.8 ps |
+| Hold, func, SS / FF | +35.6 / +12.8 ps | +35.6 / +12.3 ps |
+| Hold / removal, shift, FF | +12.8 / +31.6 ps | +12.3 / +31.0 ps |
+| Lane port skew at SS, worst lane (limit 128 ps) | 118.2 ps | 118.2 ps |
+| Core insertion / skew (350 / 80 ps) | 330.2 / 32.2 ps | 334.6 / 36.3 ps |
+| Lane insertion / skew / spread at SS (120 / 25 / 60 ps) | 114.6 to 117.4 / 4.4 / 43.0 | 114.6 to 117.4 / 4.4 / 43.0 |
+| Idle to load power (15%) | 14.07% | 14.05% |
+| Idle to load power, lane 0 held in reset (15%) | 19.38% (base of run 27) | 14.06% |
+| SLVT share (25%) | 0.69% | 0.69% |
+| IR drop VDD / VSS (3%) | 1.38 / 1.43% | 1.38 / 1.43% |
+| Scan flops on chains | 21,546 | 21,550 (four flags on chain 2) |
+| Coverage, lines / branches | 98.495 / 98.759% | 98.497 / 98.759% |
+| Mutants, first draw | 28/30, 19/20 | 28/30, 19/20 |
+| Cells, synthesis / placed | 83,064 / 98,038 | 82,798 from the patched RTL / 98,038 |
+| Gate simulation | 24 of 24 | 24 of 24 (synthesis of the patched RTL and the ECO netlist) |
+
+Insertion, skew, idle power, scan and SLVT come from run 28's own checks;
+the rest are sign-off's. The second mutant draw on the bench of this release
+(`--seed 2`, outside the release run) caught 27 of 30 and 17 of 20 with the
+main bench alone, as in release 1.3 (`runs/lane_reset_gate.rst`).
 
 ### Release 1.3
 
