@@ -55,7 +55,7 @@ lane report (`runs/closing.rst`).
 | Global routing | no overflow | 0 after the extra passes; the ECO's incremental global routing left none either | run 28, router logs | met |
 | DRC, LVS | clean | LVS clean; no DRC marker outside the classes that stock blocks break | run 28, sign-off lvs and drc | met |
 | Coverage | 90% of lines and branches | 98.50% of lines (1,769 of 1,796), 98.76% of branches (716 of 725), main testbench alone | run 28, sign-off coverage | met |
-| Mutants | 26 of 30, 14 of 20 in control | first draw 28 of 30, 19 of 20 (run 28); second draw (`--seed 2`) 27 of 30, 17 of 20 with the main testbench alone, on this release's testbench | run 28; `runs/lane_reset_gate.rst` | met |
+| Mutants | 26 of 30, 14 of 20 in control | first draw 28 of 30, 19 of 20 (run 28); second draw (`--seed 2`) 27 of 30, 17 of 20 with the main testbench alone, on commit 82bac28's testbench, which lacks only the workload's lane reset option | run 28; `runs/lane_reset_gate.rst` | met |
 | Equivalence | proven, no x as don't-care | EQUIVALENT | CI of 76d8af7, `runs/equivalence.rst` | met |
 | Size | about 50,000 instances | 82,798 cells after synthesis of the patched RTL, 98,038 placed | run 28, sign-off size | missed, see `runs/first_synthesis.rst` |
 | Sign-off verdict | SIGNOFF PASS and every own check | `SIGNOFF PASS amaryllis_arb: 31 passed; not applicable: antenna, rebuilt, levels`; every own check passes | run 28 | met |
@@ -133,8 +133,9 @@ timing and the lane report passing. Against release 1.3 (run 26):
 
 Insertion, skew, idle power, scan and SLVT come from run 28's own checks;
 the rest are sign-off's. The second mutant draw on the bench of this release
-(`--seed 2`, outside the release run) caught 27 of 30 and 17 of 20 with the
-main bench alone, as in release 1.3 (`runs/lane_reset_gate.rst`).
+(`--seed 2`, outside the release run, on commit 82bac28's bench, which
+lacks only the workload's lane reset option) caught 27 of 30 and 17 of 20
+with the main bench alone, as in release 1.3 (`runs/lane_reset_gate.rst`).
 
 ### Release 1.3
 
