@@ -5,11 +5,11 @@ AMARYLLIS-ARB integration notes
 ASAP7, with its supply pins on M9 and signal pins on M4 and M5 at its edges.
 These notes give what the chip needs to place, connect, clock and test it.
 The behaviour at the ports is in the Interface document and the design in the
-Specification. The sign-off figures and the open items come from run 21,
-release 1.2 (commit b79442e), built from a clean checkout and judged by one
+Specification. The sign-off figures and the open items come from run 28,
+release 1.4 (commit f14c670), built from a clean checkout and judged by one
 whole sign-off run at the release bars (``runs/closing.rst``). Its layout is
-run 19's (release 1.1), unchanged. The pin, clock and budget tables
-were measured on run 10 (the frozen RTL of commit 2f473c1, flow of commit
+release 1.3's with the metal-only ECO of section Release 1.4 ECO. The pin,
+clock and budget tables were measured on run 10 (the frozen RTL of commit 2f473c1, flow of commit
 cdd3b75), whose outline and pins run 19 keeps; the views of run 19 were
 read back against its own timing in ``runs/handoff.rst`` and
 ``runs/lane_clocks.rst``. Since run 10 the core clock passes an activity gate
@@ -373,19 +373,24 @@ For the chip:
 Sign-off
 --------
 
-Run 21 was judged by one whole sign-off run at the release bars, with timing
-at SS, TT and FF in both modes, on parasitics extracted afresh, and by the
-project's own checks. The verdict was ``SIGNOFF PASS amaryllis_arb: 30 passed; not applicable: frozen, antenna, rebuilt, levels``, and every own check
-passed.
+Release 1.4 (run 28, commit f14c670) was judged by one whole sign-off run at
+the release bars, with timing at SS, TT and FF in both modes, on parasitics
+extracted afresh, with the ECO layout compared against the rebuilt release
+1.3 base, and by the project's own checks. The verdict was ``SIGNOFF PASS
+amaryllis_arb: 31 passed; not applicable: antenna, rebuilt, levels``, and
+every own check passed.
 
 ===============================  ==========================================
-Item                             Run 21
+Item                             Run 28
 ===============================  ==========================================
-setup, ``func``                  +36.3 ps at SS, +304 ps at FF
-hold, ``func``                   +40.1 ps at SS, +11.1 ps at FF
-hold and removal, ``shift``      +11.1 ps and +34.8 ps at FF
-static IR drop                   1.37% ``VDD``, 1.46% ``VSS`` (limit 3%)
-idle power                       14.13% of load power (limit 15%)
+setup, ``func``                  +48.2 ps at SS, +309.8 ps at FF
+hold, ``func``                   +35.6 ps at SS, +12.3 ps at FF
+hold and removal, ``shift``      +12.3 ps and +31.0 ps at FF
+static IR drop                   1.38% ``VDD``, 1.43% ``VSS`` (limit 3%)
+idle power                       14.05% of load power, 14.06% with lane 0
+                                 held in reset (limit 15%)
+frozen against the base          0 cells added, removed, resized or moved,
+                                 47 nets rerouted
 LVS                              clean
 DRC                              no marker outside the classes that stock
                                  blocks break, on 99 of 494 windows
@@ -406,8 +411,8 @@ Open items
 * A capture cycle in scan is not timed, and the patterns rely on the masks
   of section Scan.
 * The power and IR figures of section Power come from run 10's analysis.
-  Run 21's sign-off gave 20.62 mW in all at TT and a static drop of 1.37% on
-  ``VDD`` and 1.46% on ``VSS``.
+  Run 28's sign-off gave 20.61 mW in all at TT and a static drop of 1.38% on
+  ``VDD`` and 1.43% on ``VSS``.
 * The pin budgets above come from the flow's own timing of run 10. Sign-off's
   timing of that layout read the decoder and register port slacks up to
   40 ps higher, for a reason not yet found.
