@@ -25,6 +25,8 @@ switch -glob -- $stage {
   *route.tcl { check_run -allow {MPL-0036 STA-1122 STA-1556 DRT-9890 ANT-9700} {placement clocked routed antennas} }
   *eco_timing.tcl { check_run -allow {MPL-0036 STA-1122 STA-1556 DRT-9890 ANT-9700} {placement clocked routed antennas} }
   *eco_metal.tcl { check_run -allow {MPL-0036 STA-1122 STA-1556 DRT-9890 ANT-9700} {placement power_grid clocked routed route_violations antennas} }
+  *eco_functional.tcl { check_run -allow {MPL-0036 STA-1122 STA-1556 DRT-9890 ANT-9700} {placement power_grid routed route_violations antennas} }
+  *eco_final.tcl { check_run -allow {MPL-0036 STA-1122 STA-1556 DRT-9890 ANT-9700} {placement power_grid clocked routed route_violations antennas} }
   *finish.tcl { check_run -allow {MPL-0036 STA-1122 STA-1556 DRT-9890 ANT-9700} {placement power_grid clocked routed route_violations antennas} }
   *views.tcl { check_run -allow {MPL-0036 STA-1122 STA-1556 LPN-0006} {} }
   default { check_run -allow MPL-0036 clocked }
