@@ -12,7 +12,7 @@ include signoff/own.mk
 
 SIGNOFF := signoff run signoff/$(DESIGN).toml
 
-.PHONY: tools-present all synth eco-src eco-synth floorplan place cts route eco base final gds views handoff handoff-check lane-report picture picture-spares spare-reach signoff release-run early equiv check-floorplan ci \
+.PHONY: tools-present all synth eco-src eco-synth floorplan place cts route eco base metal func final gds views handoff handoff-check lane-report picture picture-spares spare-reach signoff release-run early equiv check-floorplan ci \
   clean versions FORCE
 .DELETE_ON_ERROR:
 
@@ -154,19 +154,49 @@ $(BASE) $(BASE_DEF) build/base/$(DESIGN).v &: $(call stamp,$(ECO) $(LAYOUT_COMMO
 
 base: $(BASE)
 
+# RELEASE 1.4 LAYOUT
+# The metal-only change list of G7 applied to the base, which must be the
+# recorded one (runs/eco_base.sha256): pins joined and cut, spare cells only,
+# no cell added, moved or resized.
+METAL     := build/metal/$(DESIGN).odb
+METAL_DEF := build/metal/$(DESIGN).def
+
+$(METAL) $(METAL_DEF) &: $(call stamp,$(BASE) $(BASE_DEF) $(LAYOUT_COMMON) flow/eco_metal.tcl flow/eco_edit.tcl \
+    eco/g7_lane_reset_wake.tcl runs/eco_base.sha256)
+	$(call run_stage,metal,flow/eco_metal.tcl)
+
+metal: $(METAL)
+
+# FUNCTIONAL ECO
+# The change lists of G8 applied to release 1.4's layout, which must be the
+# recorded one (runs/eco_metal.sha256): new cells in the fillers beside their
+# loads, spare cells, and only the touched nets routed again. The timing ECO
+# stage then runs on the result as it does in every build.
+ECO_CHANGES := $(sort $(wildcard eco/g8_*.tcl))
+FUNC     := build/func/$(DESIGN).odb
+FUNC_ECO := build/func_eco/$(DESIGN).odb
+
+$(FUNC) build/func/$(DESIGN).def &: $(call stamp,$(METAL) $(METAL_DEF) $(LAYOUT_COMMON) flow/eco_functional.tcl \
+    flow/eco_edit.tcl $(ECO_CHANGES) runs/eco_metal.sha256)
+	$(call run_stage,func,flow/eco_functional.tcl)
+
+$(FUNC_ECO) build/func_eco/$(DESIGN).def &: $(call stamp,$(FUNC) $(LAYOUT_COMMON) flow/eco_timing.tcl)
+	@mkdir -p build/func_eco
+	@echo "flow/eco_timing.tcl on the functional ECO"
+	@TIMING_ECO_FROM=build/func TIMING_ECO_TO=build/func_eco $(call pnr_stage,flow/eco_timing.tcl) \
+	  > build/func_eco/eco_timing.log 2>&1 || { tail -25 build/func_eco/eco_timing.log; exit 1; }
+	@tail -1 build/func_eco/eco_timing.log
+
+func: $(FUNC_ECO)
+
 # FINAL LAYOUT
-# The change lists of eco/ applied to the base, which must be the recorded
-# one (runs/eco_base.sha256): pins joined and cut, spare cells only, no cell
-# added, moved or resized.
-ECO_CHANGES := $(sort $(wildcard eco/*.tcl))
 FINAL     := build/final/$(DESIGN).odb
 FINAL_DEF := build/final/$(DESIGN).def
 FINAL_OUT := $(FINAL_DEF) build/final/$(DESIGN).v build/final/$(DESIGN).sdc \
   build/final/$(DESIGN)_slow.spef build/final/$(DESIGN)_fast.spef
 
-$(FINAL) $(FINAL_OUT) &: $(call stamp,$(BASE) $(BASE_DEF) $(LAYOUT_COMMON) flow/eco_metal.tcl $(ECO_CHANGES) \
-    runs/eco_base.sha256)
-	$(call run_stage,final,flow/eco_metal.tcl)
+$(FINAL) $(FINAL_OUT) &: $(call stamp,$(FUNC_ECO) $(LAYOUT_COMMON) flow/eco_final.tcl)
+	$(call run_stage,final,flow/eco_final.tcl)
 
 final: $(FINAL)
 
@@ -378,7 +408,7 @@ versions:
 	@$(tool_versions)
 
 clean:
-	rm -rf build/stamps build/synth build/floorplan build/place build/cts build/route build/eco build/base build/final build/eco_src build/eco_synth build/views build/handoff \
+	rm -rf build/stamps build/synth build/floorplan build/place build/cts build/route build/eco build/base build/metal build/func build/func_eco build/final build/eco_src build/eco_synth build/views build/handoff \
 	  build/libs build/equiv build/signoff build/*.log
 
 # MODELS

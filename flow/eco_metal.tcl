@@ -3,7 +3,7 @@ source flow/corners.tcl
 read_db build/base/$design.odb
 source flow/modes.tcl
 source $platform/setRC.tcl
-file mkdir build/final
+file mkdir build/metal
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -28,78 +28,13 @@ foreach inst [$block getInsts] {
   dict set base_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
-# CHANGE LIST COMMANDS
-# A change list finds pins and nets by query and only joins and cuts pins.
-set touched [dict create]
-proc eco_inst {name} {
-  set inst [$::block findInst $name]
-  if {$inst eq "NULL"} { error "metal ECO: no cell $name" }
-  return $inst
-}
-proc eco_net {name} {
-  set net [$::block findNet $name]
-  if {$net eq "NULL"} { error "metal ECO: no net $name" }
-  return $net
-}
-proc eco_pin {inst_name pin} {
-  set iterm [[eco_inst $inst_name] findITerm $pin]
-  if {$iterm eq "NULL"} { error "metal ECO: no pin $pin on $inst_name" }
-  return $iterm
-}
-proc eco_pin_net {inst_name pin} {
-  set net [[eco_pin $inst_name $pin] getNet]
-  if {$net eq "NULL"} { error "metal ECO: $inst_name/$pin is not connected" }
-  $net getName
-}
-
-# A spare is unused while every input hangs on its cluster's tie net and
-# nothing reads its output.
-proc eco_spare {cluster cell} {
-  set name ${::spare_prefix}${cluster}_$cell
-  set inst [eco_inst $name]
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
-    if {[$iterm isInputSignal]} {
-      if {$net eq "NULL" || [$net getName] ne "${::spare_prefix}${cluster}_tie"} { error "metal ECO: spare $name is in use" }
-    } elseif {$net ne "NULL" && [llength [$net getITerms]] > 1} {
-      error "metal ECO: spare $name is in use"
-    }
-  }
-  # The layout keeps spares and their ties from repair; a used one is freed.
-  $inst setDoNotTouch 0
-  [eco_net ${::spare_prefix}${cluster}_tie] setDoNotTouch 0
-  return $name
-}
-proc eco_touch {net} {
-  if {$net ne "NULL" && ![$net isSpecial]} { dict set ::touched [$net getName] 1 }
-}
-proc eco_disconnect {inst_name pin} {
-  set iterm [eco_pin $inst_name $pin]
-  eco_touch [$iterm getNet]
-  $iterm disconnect
-  puts "metal ECO: cut $inst_name/$pin"
-}
-proc eco_connect {inst_name pin net_name} {
-  set iterm [eco_pin $inst_name $pin]
-  if {[$iterm getNet] ne "NULL"} { eco_disconnect $inst_name $pin }
-  set net [eco_net $net_name]
-  $iterm connect $net
-  eco_touch $net
-  puts "metal ECO: joined $inst_name/$pin to $net_name"
-}
-proc eco_new_net {name} {
-  if {[$::block findNet $name] ne "NULL"} { error "metal ECO: net $name exists already" }
-  odb::dbNet_create $::block $name
-  return $name
-}
+source flow/eco_edit.tcl
 
 # CHANGES
 global_route -start_incremental
-foreach change [lsort [glob -nocomplain eco/*.tcl]] {
-  puts "metal ECO: change list $change"
-  source $change
-}
+set change eco/g7_lane_reset_wake.tcl
+puts "metal ECO: change list $change"
+source $change
 
 # NOTHING PLACED
 set added {}
@@ -122,32 +57,32 @@ dict for {name flag} $touched {
   if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
 puts "metal ECO: [dict size $touched] nets rerouted"
-global_route -end_incremental -congestion_report_file build/final/congestion.rpt
-detailed_route -output_drc build/final/drc.rpt -droute_end_iter 64 -droute_time_limit 1800 -verbose 1
+global_route -end_incremental -congestion_report_file build/metal/congestion.rpt
+detailed_route -output_drc build/metal/drc.rpt -droute_end_iter 64 -droute_time_limit 1800 -verbose 1
 global_connect
 
 # CHECKS
 check_placement -verbose
 check_power_grid -net VDD
 check_power_grid -net VSS
-check_antennas -report_file build/final/antenna.rpt
-drt::check_drc -output_file build/final/drc_check.rpt
+check_antennas -report_file build/metal/antenna.rpt
+drt::check_drc -output_file build/metal/drc_check.rpt
 
 # SAVE
-write_db build/final/$design.odb
-write_def build/final/$design.def
-write_verilog build/final/$design.v
-write_sdc build/final/$design.sdc
+write_db build/metal/$design.odb
+write_def build/metal/$design.def
+write_verilog build/metal/$design.v
+write_sdc build/metal/$design.sdc
 
 # PARASITICS
 set_extraction_rules_file $platform/rcx_patterns.rules
 extract_parasitics -for_timing
 foreach corner {slow fast} {
-  write_spef build/final/${design}_$corner.spef
+  write_spef build/metal/${design}_$corner.spef
 }
 foreach corner $corners {
-  read_spef -corner $corner build/final/${design}_$corner.spef
-  read_spef -corner shift_$corner build/final/${design}_$corner.spef
+  read_spef -corner $corner build/metal/${design}_$corner.spef
+  read_spef -corner shift_$corner build/metal/${design}_$corner.spef
 }
 
 # TIMING

@@ -1,10 +1,15 @@
 source flow/settings.tcl
 source flow/corners.tcl
-read_db build/route/$design.odb
+
+# The flow's stage mends the routed layout; a functional ECO runs it again on
+# its own result, in folders that the environment names.
+set eco_from [expr {[info exists ::env(TIMING_ECO_FROM)] ? $::env(TIMING_ECO_FROM) : "build/route"}]
+set eco_to [expr {[info exists ::env(TIMING_ECO_TO)] ? $::env(TIMING_ECO_TO) : "build/eco"}]
+read_db $eco_from/$design.odb
 source flow/modes.tcl
 source $platform/setRC.tcl
 set_dont_use $dont_use
-file mkdir build/eco
+file mkdir $eco_to
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -75,7 +80,7 @@ proc needs_fix {result} {
   return 0
 }
 
-extract build/eco/before.spef
+extract $eco_to/before.spef
 set before [misses]
 report_misses before $before
 
@@ -166,15 +171,15 @@ if {![needs_fix $before]} {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
   puts "timing ECO: $added cells added, $removed removed, $resized resized, $rerouted nets rerouted"
-  global_route -end_incremental -congestion_report_file build/eco/congestion.rpt
-  detailed_route -output_drc build/eco/drc.rpt -droute_end_iter 64 -droute_time_limit 1800 -verbose 1
+  global_route -end_incremental -congestion_report_file $eco_to/congestion.rpt
+  detailed_route -output_drc $eco_to/drc.rpt -droute_end_iter 64 -droute_time_limit 1800 -verbose 1
 
   # AFTER
-  extract build/eco/after.spef
+  extract $eco_to/after.spef
   set after [misses]
   report_misses after $after
   if {[needs_fix $after]} { puts "timing ECO: misses remain, see the table above" }
 }
 
-write_db build/eco/$design.odb
-write_def build/eco/$design.def
+write_db $eco_to/$design.odb
+write_def $eco_to/$design.def

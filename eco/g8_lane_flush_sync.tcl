@@ -1,0 +1,213 @@
+# G8: each lane reader takes the flush through two flops on the free core
+# clock. The flush net, formed from the FIFO's core-side reset synchronizer,
+# keeps the FIFO's own read-side reset terms and feeds the first flop. Every
+# other pin it reached moves to the second flop's output, through a buffer or
+# an inverter as the pin took it:
+#   flush_meta <= lane_flush
+#   flush_sync <= flush_meta
+# The raw flush keeps only the beat register's valid flag from being set:
+#   beat_valid.D = D & !(lane_flush & fifo_read)
+
+# QUERIES
+proc flop_of {prefix} {
+  set found {}
+  foreach inst [$::block getInsts] {
+    if {[string first $prefix [$inst getName]] == 0 && [[$inst getMaster] isSequential]} { lappend found [$inst getName] }
+  }
+  if {[llength $found] != 1} { error "G8: [llength $found] flops named $prefix*" }
+  lindex $found 0
+}
+
+proc place_of {inst_name} {
+  lassign [[eco_inst $inst_name] getLocation] x y
+  list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]
+}
+
+# The scan link that leaves a flop: the first pin on its QN net that leads,
+# through buffers that repair put on the chain, to the next flop's SI.
+proc scan_link {flop} {
+  foreach first [[[eco_pin $flop QN] getNet] getITerms] {
+    if {![$first isInputSignal]} continue
+    set iterm $first
+    for {set depth 0} {$depth < 8} {incr depth} {
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        return [list [[$first getInst] getName] [[$first getMTerm] getName] [[$iterm getInst] getName]]
+      }
+      if {![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} break
+      set loads [lmap load [[[[$iterm getInst] getFirstOutput] getNet] getITerms] {
+        expr {[$load isInputSignal] ? $load : [continue]}
+      }]
+      if {[llength $loads] != 1} break
+      set iterm [lindex $loads 0]
+    }
+  }
+  return {}
+}
+
+# The chain flop nearest a place among those on a leaf of the free core
+# clock. The synchronizer must see the flush while the reader's gates and the
+# activity gate are shut, so it takes that flop's leaf and follows it on its
+# chain.
+proc free_neighbour {x_um y_um} {
+  set best {}
+  foreach inst [$::block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set clock [[$inst findITerm CLK] getNet]
+    if {$clock eq "NULL" || ![string match clknet_leaf_*_core_free* [$clock getName]]} continue
+    set enable [[$inst findITerm SE] getNet]
+    if {$enable eq "NULL" || [string match *_tie [$enable getName]]} continue
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x / double($::dbu) - $x_um) + abs($y / double($::dbu) - $y_um)}]
+    if {[llength $best] && $distance >= [lindex $best 0]} continue
+    if {![llength [scan_link [$inst getName]]]} continue
+    set best [list $distance [$inst getName]]
+  }
+  if {![llength $best]} { error "G8: no chain flop on the free core clock" }
+  lindex $best 1
+}
+
+# Every pin that the flush reaches through buffers and inverters, with the
+# polarity at which it takes it.
+proc flush_pins {net} {
+  set pins {}
+  set todo [list [list $net 0]]
+  set seen {}
+  while {[llength $todo]} {
+    lassign [lindex $todo 0] net inverted
+    set todo [lrange $todo 1 end]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|HB|INV)} $master]} {
+        lappend todo [list [[$inst getFirstOutput] getNet] [expr {$inverted ^ [string match INV* $master]}]]
+      } else {
+        lappend pins [list [$inst getName] [[$iterm getMTerm] getName] $inverted]
+      }
+    }
+  }
+  return $pins
+}
+
+# The registers and clock gates that a cell's output reaches through logic.
+proc endpoints {inst_name} {
+  set found {}
+  set todo [list [[eco_inst $inst_name] getFirstOutput]]
+  set seen {}
+  while {[llength $todo]} {
+    set iterm [lindex $todo 0]
+    set todo [lrange $todo 1 end]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} continue
+      set inst [$load getInst]
+      set master [$inst getMaster]
+      if {[$master isSequential] || [string match ICG* [$master getName]] || [$master isBlock]} {
+        lappend found [$inst getName]
+      } else {
+        lappend todo [$inst getFirstOutput]
+      }
+    }
+  }
+  lsort -unique $found
+}
+
+# CHANGE
+foreach lane {0 1 2 3} {
+  set reader "g_lane\\\[$lane\\\].u_reader"
+  set fifo "g_lane\\\[$lane\\\].u_rx.u_fifo."
+
+  # The flush: the one load of the synchronizer's inverted output
+  set stage [flop_of "${fifo}u_write_reset_core.stage2"]
+  set loads [lmap iterm [[[eco_pin $stage QN] getNet] getITerms] {
+    expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}
+  }]
+  if {[llength $loads] != 1} { error "G8: lane $lane's reset synchronizer drives [llength $loads] cells" }
+  set flush_gate [[lindex $loads 0] getName]
+  set flush [eco_pin_net $flush_gate Y]
+  lassign [place_of $flush_gate] gate_x gate_y
+
+  # Pins that reach only the FIFO's registers are its read-side reset and stay
+  set moved {}
+  set kept 0
+  foreach pin [flush_pins [eco_net $flush]] {
+    lassign $pin inst_name pin_name inverted
+    set ends [endpoints $inst_name]
+    if {![llength $ends]} { error "G8: the flush pin $inst_name/$pin_name reaches no register" }
+    set fifo_only 1
+    foreach end $ends {
+      if {[string first [string map {\\ {}} $fifo] [string map {\\ {}} $end]] != 0} { set fifo_only 0 }
+    }
+    if {$fifo_only} {
+      incr kept
+    } else {
+      lappend moved $pin
+    }
+  }
+
+  # Two new flops beside the gate, on the leaf and chain of the nearest free
+  # flop, and a buffer and an inverter for the moved pins
+  set neighbour [free_neighbour $gate_x $gate_y]
+  lassign [scan_link $neighbour] link_inst link_pin next_flop
+  set meta [eco_new_cell "$reader.flush_meta" SDFHx1_ASAP7_75t_R $gate_x $gate_y]
+  set sync [eco_new_cell "$reader.flush_sync" SDFHx1_ASAP7_75t_R $gate_x $gate_y]
+  set buffer [eco_new_cell "eco_g8_lane${lane}_flush_buffer" BUFx4f_ASAP7_75t_R $gate_x $gate_y]
+  set inverter [eco_new_cell "eco_g8_lane${lane}_flush_inverter" INVx2_ASAP7_75t_R $gate_x $gate_y]
+
+  eco_connect $meta D $flush
+  eco_connect $meta QN [eco_new_net eco_g8_lane${lane}_flush_meta_n]
+  eco_connect $sync D eco_g8_lane${lane}_flush_meta_n
+  eco_connect $sync QN [eco_new_net eco_g8_lane${lane}_flush_sync_q]
+  foreach flop [list $meta $sync] {
+    eco_connect $flop CLK [eco_pin_net $neighbour CLK]
+    eco_connect $flop SE [eco_pin_net $neighbour SE]
+  }
+  eco_connect $buffer A eco_g8_lane${lane}_flush_sync_q
+  eco_connect $buffer Y [eco_new_net eco_g8_lane${lane}_flush_sync]
+  eco_connect $inverter A eco_g8_lane${lane}_flush_sync_q
+  eco_connect $inverter Y [eco_new_net eco_g8_lane${lane}_flush_sync_n]
+  foreach pin $moved {
+    lassign $pin inst_name pin_name inverted
+    eco_connect $inst_name $pin_name [expr {$inverted ? "eco_g8_lane${lane}_flush_sync_n" : "eco_g8_lane${lane}_flush_sync"}]
+  }
+
+  # Scan order: neighbour, flush_meta, flush_sync, the neighbour's old next
+  eco_connect $meta SI [eco_pin_net $neighbour QN]
+  eco_connect $sync SI eco_g8_lane${lane}_flush_meta_n
+  eco_connect $link_inst $link_pin eco_g8_lane${lane}_flush_sync_q
+
+  # Valid flag: D & !(raw flush & fifo_read). The beat gate's enable is
+  # fifo_read. The reader's own spare cluster serves where it lies within
+  # 15 um of the flop; elsewhere two new cells go beside the flop, because
+  # fifo_read is the reader's tightest input and a long detour would cost it.
+  set beat_valid [flop_of "$reader.beat_valid"]
+  set fifo_read [eco_pin_net "$reader.u_beat_gate.u_icg" ENA]
+  set valid_next [eco_pin_net $beat_valid D]
+  lassign [place_of $beat_valid] valid_x valid_y
+  lassign [place_of ${::spare_prefix}reader${lane}_aoi21] spare_x spare_y
+  set detour [expr {abs($valid_x - $spare_x) + abs($valid_y - $spare_y)}]
+  if {$detour <= 15.0} {
+    set valid_inverter [eco_spare reader$lane inv_0]
+    set valid_gate [eco_spare reader$lane aoi21]
+    set source "spare cells of cluster reader$lane, [format %.1f $detour] um away"
+  } else {
+    set valid_inverter [eco_new_cell "eco_g8_lane${lane}_valid_inverter" INVx1_ASAP7_75t_R $valid_x $valid_y]
+    set valid_gate [eco_new_cell "eco_g8_lane${lane}_valid_gate" AOI21x1_ASAP7_75t_R $valid_x $valid_y]
+    set source "new cells, the cluster reader$lane lying [format %.1f $detour] um away"
+  }
+  eco_connect $valid_inverter A $valid_next
+  eco_connect $valid_inverter Y [eco_new_net eco_g8_lane${lane}_valid_next_n]
+  eco_connect $valid_gate A1 $flush
+  eco_connect $valid_gate A2 $fifo_read
+  eco_connect $valid_gate B eco_g8_lane${lane}_valid_next_n
+  eco_connect $valid_gate Y [eco_new_net eco_g8_lane${lane}_valid_next]
+  eco_connect $beat_valid D eco_g8_lane${lane}_valid_next
+
+  puts [format "G8: lane %d, flush from %s, %d pins kept for the FIFO, %d moved, synchronizer after %s before %s, valid gate from %s" \
+    $lane $flush_gate $kept [llength $moved] $neighbour $next_flop $source]
+}
