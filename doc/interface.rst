@@ -645,6 +645,13 @@ Specification, section Resets. At the ports:
   The store takes an end after the FIFO crossing and, for a short packet under
   load, after the packet's verdict, so a packet whose end beat passed the pins
   shortly before the reset may leave whole or cut. Either outcome is correct.
+* The lane's reader sees a lane reset two or three ``core_clk`` cycles after
+  ``laneN_rst_n`` falls, and reads the lane's FIFO again two ``core_clk`` cycles
+  after the FIFO's read side leaves reset (release 1.5; release 1.4's reader took
+  both at the first edge). The beats that the lane takes meanwhile wait in the FIFO, so the
+  rule above on when a lane takes beats is unchanged. The cut of a packet in
+  progress comes those cycles later, and a packet near the reset may leave whole
+  or cut, as above.
 * ``mgmt_req`` must be low during a management reset. The port takes a request
   from the fourth rising edge of ``mgmt_clk`` after ``mgmt_rst_n`` rises. An
   access that the core has already started when the management reset comes is

@@ -771,8 +771,9 @@ activity gate at the root there are about 800 ps. The change terms compare a
 free flop's next state with its state. No wake flop samples a synchronizer's
 first stage or an asynchronously cleared flop: a synchronizer's last stage
 reaches the enables as a direct term (``fifo_valid``, ``request_seen``, the
-overflow toggle), and the reset synchronizers' assertion enters as
-``!core_reset_n`` and, through ``flush_change`` (below), as ``lane_flush``.
+overflow toggle, and through ``flush_change`` (below) the reader's
+synchronized flush ``flush_sync``), and the core reset synchronizer's
+assertion enters as ``!core_reset_n``.
 ``flush_change`` also holds the reader's flush flag, a gated register, which
 changes only at an edge that its reader's control gate passed. The wake flops have no reset, so at the
 edge at which the core leaves reset they load the reset terms of the enables and
@@ -799,7 +800,8 @@ than the last unit enable, which costs nothing in the idle window.
 
 **Lane held in reset.** A feed that is down holds its ``laneN_rst_n`` low, often
 through the whole overnight session, and the lane's ``fifo_flush`` (``lane_flush``
-at the reader) stays high all that time. The flush itself needs only a few core
+at the reader, ``flush_sync`` behind the reader's synchronizer, section Resets)
+stays high all that time. The flush itself needs only a few core
 edges. The FIFO read side is reset on the free branch. Of the reader registers
 that the flush changes, every one except the frame reference ``frame_seen`` holds
 another term of ``control_active`` high until it has settled: ``beat_valid``,
@@ -809,28 +811,28 @@ takes the flush into its gates only until a flag has followed it:
 
 ::
 
-  flush_seen   <= lane_flush & !frame_seen & !beat_valid     (reader control clock)
-  flush_change  = lane_flush ^ flush_seen
+  flush_seen   <= flush_sync & !frame_seen & !beat_valid     (reader control clock)
+  flush_change  = flush_sync ^ flush_seen
 
-``flush_change`` takes the place of ``lane_flush`` in ``control_active`` and as
-the reader's direct wake term. ``lane_flush`` stays everywhere else, so the FIFO
-is flushed on both sides, a packet in progress is aborted as in section Aborts,
-and the tracker and the store see the same requests and ends in the same cycles
-as before.
+``flush_change`` takes the place of the flush in ``control_active`` and as the
+reader's direct wake term. ``flush_sync`` stays everywhere else, so a packet in
+progress is aborted as in section Aborts, and the tracker and the store see the
+same requests and ends as before.
 
-* **Assertion.** ``lane_flush`` rises asynchronously with the pin, so
-  ``flush_change`` rises at once and both the reader's control gate and the
-  activity gate pass the next edge. ``frame_seen`` and ``beat_valid`` clear at
-  that edge. The flag sets at the first edge at which both are already clear,
-  and ``flush_change`` falls. The reader's wake flop keeps the activity gate
-  open for one more edge.
+* **Assertion.** ``fifo_flush`` rises asynchronously with the pin. The reader's
+  synchronizer, on the free branch, takes it at edges 1 and 2, and then
+  ``flush_change`` rises and both the reader's control gate and the activity
+  gate pass edge 3. ``frame_seen`` and ``beat_valid`` clear at that edge. The
+  flag sets at the first edge at which both are already clear, and
+  ``flush_change`` falls. The reader's wake flop keeps the activity gate open
+  for one more edge.
 * **Held.** With the flag set, the lane adds nothing to ``core_active``. Beats at
   the lane pins are ignored by the FIFO's write side, which is in reset, so they
   wake nothing either.
 * **Release.** ``fifo_flush`` falls two to three core cycles after the lane's
-  write side leaves reset. ``flush_change`` rises again, the control gate passes
-  one edge, which clears the flag, and the wake flop holds the activity gate open
-  for one edge more. The lane thus wakes the core when its reset ends, and the
+  write side leaves reset, and ``flush_sync`` two edges later. ``flush_change``
+  rises again, the control gate passes one edge, which clears the flag, and the
+  wake flop holds the activity gate open for one edge more. The lane thus wakes the core when its reset ends, and the
   next reset finds the flag clear.
 
 With every other lane, the tracker, the store and the register port idle, the
@@ -848,18 +850,20 @@ after ``laneN_rst_n`` falls. For the release it is the first edge after
      - Enable low from
    * - Reset asserted, lane between packets, a header taken since its last
        reset
-     - 1 to 3
-     - after edge 3
+     - 3 to 5
+     - after edge 5
    * - Reset asserted, lane between packets, no header since its last reset
-     - 1 and 2
-     - after edge 2
+     - 3 and 4
+     - after edge 4
    * - Reset released
-     - 1 and 2
-     - after edge 2
+     - 3 and 4
+     - after edge 4
 
-The rule to verify is: with the lane between packets and every other unit idle,
-the enable of ``u_core_gate`` is low after the third rising edge of ``core_clk``
-that finds ``fifo_flush`` high, and it stays low while the reset is held. When
+Edges 1 and 2 reach only the free branch, where the synchronizer takes the
+flush. The rule to verify is: with the lane between packets and every other
+unit idle, the enable of ``u_core_gate`` is low after the fifth rising edge of
+``core_clk`` that finds ``fifo_flush`` high, and it stays low while the reset is
+held. When
 several lanes are reset, the count starts at the last of them. A packet in
 progress is aborted first, and its abort keeps the gates open through the
 reader's own terms and the tracker's and the store's handling of the cut packet,
@@ -868,45 +872,30 @@ as any packet does. The gate then closes as it does after any packet.
 **Clock of the flag.** The flag is a reader register on the control clock
 (``u_control_gate``'s output), not a free flop. Its next state differs from its
 state only while ``flush_change`` is 1, because it sets only while ``frame_seen``
-is clear and ``frame_seen`` cannot be set while ``lane_flush`` is high (the edge
-at which the flush arrives is taken below). ``flush_change`` is a term of
+is clear and ``frame_seen`` cannot be set while ``flush_sync`` is high. ``flush_change`` is a term of
 ``u_control_gate``'s enable and a direct term of the activity gate's enable, so
 the flag gets every edge that it needs. Sharing the clock of ``frame_seen`` also
 means that it sets only at an edge that the reader's registers received. A free
 flop would toggle its clock pin through every idle window.
 
-**Reset.** The flag has no reset term. ``lane_flush`` is high whenever the core is
-in reset, because the FIFO read side is reset with the core, and ``frame_seen``
-and ``beat_valid`` clear at the first edge of the core reset, at which the
-control gate is open (its enable holds ``!rst_n``). The flag is set from the
-second edge on, well inside the 16 cycles of the shortest core reset, and from a
-random start as well.
+**Reset.** The flag has no reset term. ``fifo_flush`` is high whenever the core
+is in reset, because the FIFO read side is reset with the core, so
+``flush_sync`` is high from the second edge of a core reset. ``frame_seen`` and
+``beat_valid`` clear at the first edge of the core reset, at which the control
+gate is open (its enable holds ``!rst_n``). The flag is set from the third edge
+on, well inside the 16 cycles of the shortest core reset, and from a random
+start as well.
 
 **Scan.** The flag is a scan flop of the core domain, on the core chain that
 holds ``frame_seen``, right behind it.
 
-**Asynchronous assertion.** The reader's registers sample ``lane_flush``
-directly, so at the edge at which the flush arrives some of them may take it and
-others not. Two cases concern the flag:
-
-* ``frame_seen`` misses the flush and is set by a header request at that edge,
-  while the flag takes the flush. A flag that set then would leave
-  ``flush_change`` low with ``frame_seen`` set, and if the request's own
-  registers took the flush, nothing would open the control gate again before the
-  release, so the first header after it would count lost frames. ``frame_seen``
-  is set only from a start beat in the beat register, so the flag also waits for
-  ``beat_valid`` to be clear, and at that edge it stays clear. It sets at the
-  first edge after both have cleared, as above.
-* The flag samples the flush while ``frame_seen`` and ``beat_valid`` are clear
-  and resolves late. Only the reader's control gate and the activity gate see
-  their enables move, and at that edge no register behind either gate has a next
-  state that differs from its state, so a shortened pulse changes nothing.
-
-The flag is the one new register that takes ``lane_flush`` in a single stage,
-as ``beat_valid``, ``input_state`` and ``frame_seen`` already do. Its sampling
-window is a few picoseconds an event, and an event is a lane reset, at most a few
-a day, so a metastable flag is far rarer than the same case at those registers,
-and it resolves within the core period of 1,176 ps.
+**Asynchronous assertion.** Up to release 1.4 the flag took ``lane_flush``
+itself, and so did the reader's other registers, so at the edge at which the
+flush arrived the flag could set while ``frame_seen`` missed the flush (design
+review, row E1); ``!beat_valid`` was added for that case. The flag now takes
+``flush_sync``, which every reader register sees at the same edge, so that case
+cannot arise. The ``!beat_valid`` term is kept, because removing it would have
+changed the gates of release 1.4 for nothing.
 
 **Window RAM gate.** The window RAM's clock pin moves from ``core_clock`` to its
 own gate, as the other six macros have. The chip enable passes the round-robin
@@ -1002,6 +991,42 @@ A reset of one domain alone does this:
 * **Management reset.** The handshake returns to idle and ``mgmt_ack`` goes low.
   Core registers and counters are untouched. An access that the core had already
   started completes there, and its acknowledge is dropped.
+
+**Asynchronous assertion.** A reset asserts asynchronously and the flops take it
+as a synchronous reset, so at the edge at which it arrives some of them may take
+it and others not. That is harmless where every register it reaches is reset by
+it and it is held for two edges or more, because at the next edge every one of
+them is in reset. The rule the design keeps is: a signal that asserts
+asynchronously to a clock reaches a register of that clock as data (at D, at an
+enable or select, or at a clock gate's enable) only if the register is reset by
+it and it is held for two edges, or through a two-flop synchronizer of that
+clock, or where a single flop takes it and each of its two outcomes is cleared
+by the synchronized copy. The own check ``reset_crossings`` finds these
+crossings in the netlist from its connections and judges each one by this rule.
+
+**Lane flush.** A lane's ``fifo_flush`` is its FIFO's read-side reset. It is
+high while the core is in reset, while the lane's write side is in reset, and
+for two to three core cycles after the write side leaves it, and it rises
+asynchronously with ``laneN_rst_n``. The lane reader takes it through a two-flop
+synchronizer on the free core clock (``flush_sync``), so every reader register
+and clock gate sees it at the same edge. The events are:
+
+1. ``fifo_flush`` rises. At the first core edge the FIFO's read registers, all
+   of which it resets, clear, and the read side is empty from then on. Where
+   they split on it, the read side can show a valid beat from a stale pointer
+   for one cycle. The raw flush keeps ``beat_valid`` from being set while it is
+   high, so no such beat enters the reader. That term reaches one flop and no
+   clock gate: at the edge at which the flush rises, the beat read then is
+   either kept or dropped, and the flush cuts it either way.
+2. At the second or third edge ``flush_sync`` rises. The reader, with nothing
+   left to read, aborts a packet in progress, keeps a requested header as a cut
+   packet and clears the frame reference, as in section Aborts.
+3. ``fifo_flush`` falls on a core edge, after the write side has left reset, and
+   ``flush_sync`` two edges later. Only then does the reader read the FIFO again,
+   and beats that the lane wrote meanwhile wait in it.
+
+The synchronizer adds two core cycles to a lane reset's path into the reader and
+nothing to a packet's latency.
 
 Modes
 -----

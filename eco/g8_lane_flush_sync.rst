@@ -1,0 +1,116 @@
+Lane flush synchronizer ECO
+===========================
+
+A lane's flush (``fifo_flush``, ``lane_flush`` at the reader) is its FIFO's
+read-side reset. It rises asynchronously to the core clock, and up to release
+1.4 the lane reader took it directly as data in ``input_state``, the request,
+abort, orphan and skip terms, ``next_flushed``, the frame reference, the G7
+flag and the enables of its control gate, its beat, request and line gates and
+the activity gate. At the edge at which it rises some of those registers can
+take it and others not. If ``input_state`` takes it and the registers that
+close a packet do not, the packet in progress is never closed and the lane
+takes no header until a core reset (design review, row G8).
+
+The change takes the flush into each reader through two flops on the free core
+clock, and the reader uses the synchronized flush everywhere:
+
+::
+
+  flush_meta <= lane_flush                  (free core clock)
+  flush_sync <= flush_meta
+  beat_valid set term: fifo_read & !lane_flush
+
+The FIFO keeps its own read-side reset. Its read registers take the flush at
+the first core edge, and where they split on it the read side can show a valid
+beat from a stale pointer for one cycle. The raw flush therefore stays in one
+term, the set of ``beat_valid``: a single flop, whose two outcomes at the first
+edge are both a state that the flush then clears, and no clock gate. The order
+of events, the inventory of every reset-domain crossing and the rule the design
+keeps are in the Specification, section Resets.
+
+Files
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - File
+     - Contents
+   * - ``g8_lane_flush_sync.patch``
+     - The RTL change, ``rtl/arb_lane_reader.sv`` only, applied after G7's.
+   * - ``g8_lane_flush_sync.tcl``
+     - The change list, which the functional ECO stage
+       (``flow/eco_functional.tcl``) sources on release 1.4's layout.
+
+Logic in gates
+--------------
+
+The flush is the output of one gate, the only load of the inverted output of
+``g_lane[N].u_rx.u_fifo.u_write_reset_core.stage2``. Through buffers and
+inverters it reaches two kinds of pin: those whose logic ends only at the
+FIFO's registers (the read pointers, the write-pointer and overflow
+synchronizers), which are the FIFO's own read-side reset and stay, and all
+others, which are the reader's uses and move. The change list tells them apart
+by tracing each pin's logic forward to the registers and clock gates it
+reaches.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 54
+
+   * - Cell
+     - Function
+     - Connections
+   * - ``g_lane[N].u_reader.flush_meta`` (new)
+     - SDFHx1
+     - D: the flush. CLK, SE: those of the nearest scan flop on a leaf of the
+       free core clock. SI: that flop's ``QN``.
+   * - ``g_lane[N].u_reader.flush_sync`` (new)
+     - SDFHx1
+     - D and SI: ``flush_meta``'s ``QN``. Its ``QN`` is ``flush_sync`` and
+       takes over the chain link that left the neighbour flop.
+   * - ``eco_g8_laneN_flush_buffer`` (new)
+     - BUFx4f
+     - ``flush_sync`` to every moved pin that took the flush true.
+   * - ``eco_g8_laneN_flush_inverter`` (new)
+     - INVx2
+     - ``!flush_sync`` to every moved pin that took it inverted.
+   * - ``spare_readerN_inv_0`` or ``eco_g8_laneN_valid_inverter``
+     - INVx1
+     - The inverted next state of ``beat_valid``.
+   * - ``spare_readerN_aoi21`` or ``eco_g8_laneN_valid_gate``
+     - AOI21x1
+     - A1: the flush. A2: ``fifo_read`` (the beat gate's enable). B: the
+       inverter. Its output drives ``beat_valid``'s D:
+       ``D & !(lane_flush & fifo_read)``.
+
+Each lane's flops, buffer and inverter go beside the gate that forms the flush.
+No spare cluster holds two flops, and the two stages of a synchronizer must sit
+side by side, so these are new cells. The valid flag's gate comes from the
+reader's own spare cluster where that lies within 15 um of ``beat_valid``
+(lanes 0 and 3), and from two new cells beside the flop where it does not
+(lanes 1 and 2, 46 and 35 um away), because ``fifo_read`` is among the
+reader's tightest inputs.
+
+Placement and routing
+---------------------
+
+The stage (``make func``) starts from release 1.4's final layout as the flow
+rebuilds it and stops with a plain message unless its DEF matches
+``runs/eco_metal.sha256``. A new cell goes into the nearest run of adjacent
+plain fillers of its own threshold that is wide enough; those fillers are
+removed and a one-site remainder is filled again. No placed cell moves, and
+the stage stops if one did, or if anything but the covered fillers went. It
+writes the list of removed fillers to ``build/func/displaced_fillers.txt``,
+which is sign-off's ``[frozen]`` exception. Only the touched nets are routed
+again, by incremental global and detailed routing, and the timing ECO stage
+then runs on the result, as it does on every routed layout.
+
+Scan
+----
+
+The two flops join the chain of the nearest scan flop on the free core clock,
+right behind it and in front of its old successor, and take its clock leaf.
+Chain lengths grow by two at each of the four insertion points; the scan
+shift check reads the chains from the netlist.
