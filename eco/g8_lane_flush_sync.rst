@@ -102,8 +102,10 @@ rebuilds it and stops with a plain message unless its DEF matches
 plain fillers of its own threshold that is wide enough; those fillers are
 removed and a one-site remainder is filled again. No placed cell moves, and
 the stage stops if one did, or if anything but the covered fillers went. It
-writes the list of removed fillers to ``build/func/displaced_fillers.txt``,
-which is sign-off's ``[frozen]`` exception. Only the touched nets are routed
+writes the list of removed fillers to ``build/func/displaced_fillers.txt``.
+Sign-off's ``[frozen]`` placement check passes fillers by, so they need no
+exception there; a first configuration that listed all 140 failed for naming
+changes that the check does not count. Only the touched nets are routed
 again, by incremental global and detailed routing, and the timing ECO stage
 then runs on the result, as it does on every routed layout.
 

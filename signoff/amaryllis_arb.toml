@@ -24,40 +24,14 @@ gds = "build/$stage/amaryllis_arb.gds"
 # The final layout is release 1.4's, the base with G7's metal-only change,
 # rebuilt by the flow, with G8's functional change on top. Every cell of 1.4
 # keeps its master and place, and the pins and outline stay. The new cells
-# sit where fillers were, so those fillers are gone: the list is what the
-# stage writes to build/func/displaced_fillers.txt. M8 and M9 and the vias
-# up to them carry only the power grid, as 1.4 froze them.
+# sit where fillers were; sign-off's placement check passes fillers by, so
+# the covered fillers need no exception (the stage lists them in
+# build/func/displaced_fillers.txt). M8 and M9 and the vias up to them carry
+# only the power grid, as 1.4 froze them.
 [frozen]
 start = "build/metal/amaryllis_arb.def"
 keep = ["ports", "placement", "pins", "pin_order", "outline"]
 layers = ["V7", "M8", "V8", "M9"]
-except = [
-  "FILLER_241_1303", "FILLER_241_1305", "FILLER_241_1307", "FILLER_241_1309", "FILLER_241_1311", "FILLER_241_1313",
-  "FILLER_241_1315", "FILLER_241_1317", "FILLER_241_1319", "FILLER_241_1321", "FILLER_241_1323", "FILLER_241_1325",
-  "FILLER_241_1327", "FILLER_242_1285", "FILLER_242_1287", "FILLER_242_1289", "FILLER_242_1291", "FILLER_242_1293",
-  "FILLER_242_1295", "FILLER_242_1297", "FILLER_242_1299", "FILLER_242_1301", "FILLER_242_1303", "FILLER_242_1305",
-  "FILLER_242_1307", "FILLER_242_1309", "FILLER_243_1291", "FILLER_243_1293", "FILLER_243_1295", "FILLER_243_1297",
-  "FILLER_243_1299", "FILLER_243_1301", "FILLER_338_585", "FILLER_338_587", "FILLER_338_589", "FILLER_338_591",
-  "FILLER_338_593", "FILLER_338_595", "FILLER_338_597", "FILLER_338_599", "FILLER_338_601", "FILLER_338_603",
-  "FILLER_338_605", "FILLER_338_607", "FILLER_338_609", "FILLER_340_587", "FILLER_340_589", "FILLER_340_591",
-  "FILLER_340_593", "FILLER_340_595", "FILLER_340_597", "FILLER_340_599", "FILLER_340_601", "FILLER_340_603",
-  "FILLER_340_605", "FILLER_340_607", "FILLER_340_609", "FILLER_340_611", "FILLER_341_586", "FILLER_341_588",
-  "FILLER_341_590", "FILLER_341_592", "FILLER_342_593", "FILLER_342_595", "FILLER_426_598", "FILLER_426_600",
-  "FILLER_426_602", "FILLER_426_604", "FILLER_426_606", "FILLER_426_608", "FILLER_428_608", "FILLER_428_610",
-  "FILLER_428_612", "FILLER_428_614", "FILLER_428_616", "FILLER_428_618", "FILLER_428_620", "FILLER_428_622",
-  "FILLER_428_624", "FILLER_428_626", "FILLER_428_628", "FILLER_428_630", "FILLER_428_632", "FILLER_430_602",
-  "FILLER_430_604", "FILLER_430_606", "FILLER_430_608", "FILLER_430_610", "FILLER_430_612", "FILLER_430_614",
-  "FILLER_430_616", "FILLER_430_618", "FILLER_430_620", "FILLER_430_622", "FILLER_430_624", "FILLER_430_626",
-  "FILLER_461_788", "FILLER_461_790", "FILLER_461_795", "FILLER_461_797", "FILLER_461_799", "FILLER_461_801",
-  "FILLER_466_902", "FILLER_466_904", "FILLER_467_900", "FILLER_467_902", "FILLER_467_904", "FILLER_467_906",
-  "FILLER_504_847", "FILLER_504_849", "FILLER_504_851", "FILLER_504_853", "FILLER_504_855", "FILLER_504_857",
-  "FILLER_504_859", "FILLER_504_861", "FILLER_504_863", "FILLER_504_865", "FILLER_504_867", "FILLER_504_869",
-  "FILLER_504_871", "FILLER_505_866", "FILLER_505_868", "FILLER_505_870", "FILLER_505_872", "FILLER_508_862",
-  "FILLER_508_864", "FILLER_509_855", "FILLER_509_857", "FILLER_509_859", "FILLER_509_861", "FILLER_509_863",
-  "FILLER_509_865", "FILLER_509_867", "FILLER_509_869", "FILLER_509_871", "FILLER_509_873", "FILLER_509_875",
-  "FILLER_509_877", "FILLER_509_879",
-]
-reason = "the fillers that the 20 new cells of G8 and their one-site remainders cover, and nothing else"
 
 # MODES
 [[mode]]
