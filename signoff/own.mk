@@ -10,7 +10,7 @@ CHECK_NETLIST := build/$(CHECK_STAGE)/$(DESIGN).v
 CHECK_SPEF    := $(if $(filter final base,$(CHECK_STAGE)),build/$(CHECK_STAGE)/$(DESIGN)_CORNER.spef)
 CHECK_SDC     := constraints/func.sdc
 OWN_CHECKS    := scan_shift reset_unknowns lane_clock_table core_clock_tree floorplan_outline slvt_share \
-  idle_power_ratio lane_reset_gate
+  idle_power_ratio lane_reset_gate reset_crossings
 
 SRAM_MODELS := $(addprefix models/,$(addsuffix .sv,$(MACROS)))
 # The RTL and bench checks read the ECO sources (Makefile, section ECO
@@ -90,6 +90,19 @@ lane_reset_gate: $(ECO_COPY)/design.json
 	python3 signoff/checks/lane_reset_gate.py judge "netlist $(CHECK_NETLIST)" $$? $(CHECK_DIR)/lane_reset_gate.log \
 	  || failed=1; \
 	exit $$failed
+
+# RESET CROSSINGS
+# Each reset synchronizer output and reset pin is traced, in the mode that
+# CHECK_SDC sets, to the registers, clock gates and macros that take it as
+# data. Entries of the accepted list are judged by argument, not proved.
+MACRO_LIBERTY := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+reset_crossings:
+	@mkdir -p $(CHECK_DIR)
+	@python3 signoff/checks/reset_crossings.py --netlist $(CHECK_NETLIST) --sdc $(CHECK_SDC) \
+	  --accepted signoff/checks/reset_crossings_accepted.toml --empty 'TAPCELL*' --empty 'FILLER*' --empty 'DECAP*' \
+	  $(addprefix --macro ,$(MACRO_LIBERTY)) $(CELL_LIBERTY) > $(CHECK_DIR)/reset_crossings.log 2>&1; \
+	  status=$$?; cat $(CHECK_DIR)/reset_crossings.log; exit $$status
 
 # LANE CLOCKS AND INPUTS
 lane_clock_table:
