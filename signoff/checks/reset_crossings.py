@@ -742,6 +742,7 @@ def judge(design, sources, accepted):
     analysis = Analysis(design, sources)
     rows = []
     faults = []
+    unreset_lists = []
     for source, found, values, consumers, settled in analysis.results:
         origin = source["name"].rsplit(".", 1)[0] if source["kind"] == "flop" else "the pin"
         for index, pin in found.get("clock", ()):
@@ -757,7 +758,7 @@ def judge(design, sources, accepted):
         for clock, members in sorted(by_clock.items()):
             synchronizers = 0
             copies = 0
-            unreset = 0
+            unreset = set()
             unsettled = set()
             for index in members:
                 name = display(design.cells[index][0])
@@ -778,7 +779,7 @@ def judge(design, sources, accepted):
                 elif index in settled:
                     continue
                 elif analysis.without_reset(index):
-                    unreset += 1
+                    unreset.add(name)
                 else:
                     unsettled.add(name)
 
@@ -788,7 +789,9 @@ def judge(design, sources, accepted):
             if copies:
                 notes.append(f"{copies} registered cop{'ies' if copies > 1 else 'y'}")
             if unreset:
-                notes.append(f"{unreset} without reset")
+                notes.append(f"{len(unreset)} without reset")
+                unreset_lists.append(f"{source['name']} in {clock}, {len(unreset)} without reset:\n    "
+                                     + "\n    ".join(grouped(unreset)))
             extra = f" ({', '.join(notes)})" if notes else ""
             if not unsettled:
                 kind = "synchronizer" if len(members) == synchronizers else "reset by it"
@@ -798,11 +801,12 @@ def judge(design, sources, accepted):
             if entry:
                 rows.append((source["name"], clock, len(members), "accepted by argument, not proved" + extra))
                 continue
-            rows.append((source["name"], clock, len(members), f"FAULT ({len(unsettled)} not reset)"))
+            notes.insert(0, f"{len(unsettled)} not reset")
+            rows.append((source["name"], clock, len(members), f"FAULT ({', '.join(notes)})"))
             faults.append(f"{source['name']} (output of {origin}) in {clock}: {len(unsettled)} of "
                           f"{len(members)} registers and gates take it and are not reset by it:\n    "
                           + "\n    ".join(grouped(unsettled)))
-    return rows, faults
+    return rows, faults, unreset_lists
 
 
 def load_accepted(path):
@@ -892,7 +896,7 @@ def main():
         sources = sorted(flop_sources(design), key=lambda source: source["name"]) + port_sources(design)
         if not sources:
             raise CheckError("no reset source found")
-        rows, faults = judge(design, sources, accepted)
+        rows, faults, unreset_lists = judge(design, sources, accepted)
     except (CheckError, LibertyError, OSError) as error:
         print(f"reset_crossings: FAIL {error}")
         sys.exit(1)
@@ -907,6 +911,8 @@ def main():
     print("without reset: registers and macros that no source sets to a constant. Their content after any "
           "reset is as unknown as at power-up, which the reset checks from an unknown start cover.")
     print("registered copy: a flop that samples resets alone and whose loads are all reset with it.")
+    for listing in unreset_lists:
+        print(f"without reset, {listing}")
     for entry in accepted:
         for source, registers in entry["applied"]:
             print(f"accepted by argument, not proved: {source} into {', '.join(sorted(registers))} "
