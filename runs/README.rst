@@ -133,6 +133,9 @@ Records
 * ``idle_power_lane_reset.rst``: the idle power check's second idle window,
   with one lane held in reset, on release 1.3's layout and on the ECO layout
   of release 1.4.
+* ``reset_crossings.rst``: the reset crossing check on release 1.4's final
+  netlist (the lane flush fails in every lane) and on the release 1.5
+  synthesis netlist, with its bad inputs.
 
 These files are generated from a final layout. ``signoff.csv`` holds run
 24 (the audit's four figures from run 21, which the placed layout of run 24
