@@ -909,7 +909,8 @@ def main():
           "enable while it is asserted. This is harmless because a reset synchronizer holds its output "
           "asserted for two edges or more of its clock, and a reset pin is held for its minimum length.")
     print("without reset: registers and macros that no source sets to a constant. Their content after any "
-          "reset is as unknown as at power-up, which the reset checks from an unknown start cover.")
+          "reset is as unknown as at power-up. The reset check from unknown registers covers that for the "
+          "core reset only.")
     print("registered copy: a flop that samples resets alone and whose loads are all reset with it.")
     for listing in unreset_lists:
         print(f"without reset, {listing}")
