@@ -61,21 +61,23 @@ ECO_SRC := build/eco_src
 ECO_DESIGN := $(ECO_SRC)/design.json
 ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 
-$(ECO_DESIGN): $(call stamp,$(ECO_PATCHES) design.json $(RTL_FILES) $(wildcard tb/* models/*) flow/eco_sources.py)
+$(ECO_DESIGN) $(ECO_SRC)/rtl.sha256 &: $(call stamp,$(ECO_PATCHES) design.json $(RTL_FILES) $(wildcard tb/* models/*) flow/eco_sources.py)
 	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
 	@cp -r rtl tb models design.json $(ECO_SRC)/
 	@for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
 	@python3 flow/eco_sources.py $(ECO_SRC)
+	@cd $(ECO_SRC) && sha256sum rtl/*.sv > rtl.sha256
 
 eco-src: $(ECO_DESIGN)
 
 # ECO SYNTHESIS
 # The patched RTL, synthesized as the frozen RTL is, which the ECO layout is
-# proved equal to.
+# proved equal to. The design description names the same files whatever the
+# patches do, so the copies' checksums stand for their content.
 ECO_SYNTH := build/eco_synth/$(DESIGN).v
 
 $(ECO_SYNTH): RTL_FILES = $(ECO_RTL_FILES)
-$(ECO_SYNTH): $(call stamp,$(ECO_DESIGN) constraints/func.sdc tools/synth.tcl tools/tools.mk)
+$(ECO_SYNTH): $(call stamp,$(ECO_DESIGN) $(ECO_SRC)/rtl.sha256 constraints/func.sdc tools/synth.tcl tools/tools.mk)
 	@mkdir -p build/eco_synth
 	@rm -rf build/eco_synth/stages
 	@echo "synthesis of the ECO sources"

@@ -9,31 +9,32 @@
    input  logic         store_ready,
  
    // FIFO READ SIDE
-@@ -149,6 +149,23 @@
+@@ -149,6 +149,24 @@
    logic            finish_done;
    logic            header_cut;
  
 +  // FLUSH SYNCHRONIZER
 +  // The flush is the FIFO read side's reset. It rises asynchronously to the core clock, so registers that
 +  // took it as data directly could see its rise at different edges, and a packet in progress could lose
-+  // its close while the input state was already cleared. The reader takes it through these two flops, on
-+  // the free clock so that they see it while the reader's gates are shut, and every register and clock
-+  // gate of the reader sees flush_sync at the same edge. The FIFO's read side empties at the first edge,
-+  // so by the time the reader sees the flush, two or three edges later, it has nothing left to read. The
-+  // flush falls on a core edge and flush_sync two edges later, while the reader reads nothing. A core reset
-+  // holds the flush high for longer than these two edges, so the flops need no reset.
-+  logic flush_meta;                         // first stage, may be metastable
++  // its close while the input state was already cleared. The reader takes it through this synchronizer,
++  // on the free clock so that it sees the flush while the reader's gates are shut, and every register and
++  // clock gate of the reader sees flush_sync at the same edge. The FIFO's read side empties at the first
++  // edge, so by the time the reader sees the flush it has nothing left to read. The flush falls on a core
++  // edge and flush_sync two edges later, while the reader reads nothing. A core reset holds the flush high
++  // for longer than the synchronizer's two edges, so it needs no reset of its own.
 +  logic flush_sync;                         // the flush, synchronized to the core clock
 +
-+  always_ff @(posedge clk_free) begin
-+    flush_meta <= lane_flush;
-+    flush_sync <= flush_meta;
-+  end
++  arb_sync u_flush_sync (
++    .clk  (clk_free),
++    .rst_n(1'b1),
++    .d    (lane_flush),
++    .q    (flush_sync)
++  );
 +
    assign beat_start = beat[64 + CTRL_START];
    assign beat_end   = beat[64 + CTRL_END];
    assign beat_empty = beat[64 + CTRL_EMPTY +: 3];
-@@ -192,27 +209,27 @@
+@@ -192,27 +210,27 @@
    // A header may be requested while the previous packet's lines still leave, once that packet's verdict
    // is settled. It joins the line assembly once the previous packet has handed its last line over.
    assign header_here    = beat_valid && beat_start && input_state != IN_BODY;
@@ -70,7 +71,7 @@
  
    // LINE ASSEMBLY
    assign asm_complete = asm_beats == 2'd2 || (asm_beats == 2'd1 && asm_last);
-@@ -221,7 +238,7 @@
+@@ -221,7 +239,7 @@
    assign load_high    = body_take && !packet_discarding && asm_beats == 2'd1 && !asm_last;
  
    // A requested header that was held across a flush starts a cut packet, unless it is also its end beat.
@@ -79,7 +80,7 @@
  
    // OUTPUT
    // An early packet that was cut holds its error line until the tracker says whether it was passed. Lines
-@@ -307,7 +324,7 @@
+@@ -307,7 +325,7 @@
    logic flush_seen;                         // the control registers have taken the flush
    logic flush_change;
  
@@ -88,7 +89,7 @@
    assign control_active = flush_change || fifo_valid || beat_valid || input_state != IN_IDLE ||
                            req_valid || pending || packet_live || asm_beats != 2'd0 || out_valid ||
                            finish_live || end_valid || frames_lost_valid || abort_event || orphan_event ||
-@@ -321,23 +338,27 @@
+@@ -321,23 +339,28 @@
    );
  
    // FLUSH FLAG
@@ -99,10 +100,10 @@
 -  // first edge frame_seen may still take a start beat that the flag's sample already misses; the flag
 -  // therefore also waits for an empty beat register, without which frame_seen cannot be set. The core
 -  // reset holds lane_flush high and clears frame_seen, so the flag needs no reset of its own.
-+  // flush changes that no other control term holds open. It also waits for an empty beat register,
-+  // without which frame_seen cannot be set; that term dates from when the reader took the asynchronous
-+  // flush directly and is kept. The core reset holds the flush high and clears frame_seen, so the flag
-+  // needs no reset of its own.
++  // flush changes that no other control term holds open. It also waits for an empty beat register, a
++  // term from when the reader took the asynchronous flush directly: a header held across the flush then
++  // keeps the flag clear until it has gone, which its pending verdict also does. The core reset holds
++  // the flush high and clears frame_seen, so the flag needs no reset of its own.
    always_ff @(posedge control_clk) begin
 -    flush_seen <= lane_flush && !frame_seen && !beat_valid;
 +    flush_seen <= flush_sync && !frame_seen && !beat_valid;
@@ -111,8 +112,9 @@
    // BEAT REGISTER CONTROL
 +  // The FIFO's read registers take the flush at its first edge, and where they split on it the read side
 +  // can show a valid beat from a stale pointer for one cycle. The unsynchronized flush keeps that beat out
-+  // of the beat register. It enters this one flop only, whose two outcomes at the first edge are both a
-+  // beat read before the flush or dropped with it, and no clock gate.
++  // of the beat register. It enters this one flop only and no clock gate. At the edge at which the flush
++  // rises the beat read then is kept or dropped, the states of a flush that comes one edge later or
++  // earlier.
    always_ff @(posedge control_clk) begin
      if (!rst_n) begin
        beat_valid <= 1'b0;
@@ -124,7 +126,7 @@
        beat_valid <= 1'b1;
      end else if (beat_take) begin
        beat_valid <= 1'b0;
-@@ -352,7 +373,7 @@
+@@ -352,7 +375,7 @@
        input_state <= IN_IDLE;
      end else if (consume_header) begin
        input_state <= beat_end || header_cut ? IN_IDLE : IN_BODY;
@@ -133,7 +135,7 @@
        input_state <= IN_IDLE;
      end else if (timeout_fire) begin
        input_state <= IN_SKIP;
-@@ -428,7 +449,7 @@
+@@ -428,7 +451,7 @@
            next_requested <= 1'b1;
            next_verdict   <= PV_WAIT;
          end
@@ -142,7 +144,7 @@
            next_flushed <= 1'b1;
          end
          if (verdict_header && next_requested) begin
-@@ -566,7 +587,7 @@
+@@ -566,7 +589,7 @@
          frames_lost <= frame_gap;
          frame_last  <= beat_frame;
          frame_seen  <= 1'b1;
@@ -151,7 +153,7 @@
          frame_seen <= 1'b0;
        end
      end
-@@ -587,9 +608,9 @@
+@@ -587,9 +610,9 @@
  
    // CHECKS
    // CORE ACTIVITY

@@ -1,10 +1,12 @@
-# G8: each lane reader takes the flush through two flops on the free core
-# clock. The flush net, formed from the FIFO's core-side reset synchronizer,
-# keeps the FIFO's own read-side reset terms and feeds the first flop. Every
-# other pin it reached moves to the second flop's output, through a buffer or
-# an inverter as the pin took it:
-#   flush_meta <= lane_flush
-#   flush_sync <= flush_meta
+# G8: each lane reader takes the flush through a two-flop synchronizer
+# (u_flush_sync) on the free core clock. The flush net, formed from the
+# FIFO's core-side reset synchronizer, keeps the FIFO's own read-side reset
+# terms and feeds the first flop. Every other pin it reached moves to the
+# second flop's output, through an inverter or a buffer as the pin took it:
+#   u_flush_sync.stage1 <= lane_flush
+#   u_flush_sync.stage2 <= u_flush_sync.stage1     (flush_sync)
+# The scan flop has only QN, so an inverter between the stages keeps each
+# flop holding the value of its register in the RTL.
 # The raw flush keeps only the beat register's valid flag from being set:
 #   beat_valid.D = D & !(lane_flush & fifo_read)
 
@@ -91,8 +93,13 @@ proc flush_pins {net} {
   return $pins
 }
 
-# The registers and clock gates that a cell's output reaches through logic.
+# The registers and clock gates that a cell's output reaches through logic;
+# a register or clock gate is its own.
 proc endpoints {inst_name} {
+  set master [[eco_inst $inst_name] getMaster]
+  if {[$master isSequential] || [string match ICG* [$master getName]] || [$master isBlock]} {
+    return [list $inst_name]
+  }
   set found {}
   set todo [list [[eco_inst $inst_name] getFirstOutput]]
   set seen {}
@@ -145,41 +152,59 @@ foreach lane {0 1 2 3} {
     }
     if {$fifo_only} {
       incr kept
-    } else {
-      lappend moved $pin
+      continue
     }
+    # A moved pin serves the reader: its logic ends in the reader, at the
+    # activity gate, or at the FIFO's read pointer through fifo_read, which
+    # the reader computes.
+    foreach end $ends {
+      set plain [string map {\\ {}} $end]
+      set fifo_plain [string map {\\ {}} $fifo]
+      if {[string first [string map {\\ {}} $reader] $plain] == 0 || $plain eq "u_core_gate.u_icg"
+          || $plain eq "${::spare_prefix}reader${lane}_flop"
+          || [string first "${fifo_plain}read_bin" $plain] == 0 || [string first "${fifo_plain}read_gray" $plain] == 0} continue
+      error "G8: the flush pin $inst_name/$pin_name also reaches $plain"
+    }
+    lappend moved $pin
   }
 
   # Two new flops beside the gate, on the leaf and chain of the nearest free
   # flop, and a buffer and an inverter for the moved pins
   set neighbour [free_neighbour $gate_x $gate_y]
   lassign [scan_link $neighbour] link_inst link_pin next_flop
-  set meta [eco_new_cell "$reader.flush_meta" SDFHx1_ASAP7_75t_R $gate_x $gate_y]
-  set sync [eco_new_cell "$reader.flush_sync" SDFHx1_ASAP7_75t_R $gate_x $gate_y]
-  set buffer [eco_new_cell "eco_g8_lane${lane}_flush_buffer" BUFx4f_ASAP7_75t_R $gate_x $gate_y]
+  set meta [eco_new_cell "$reader.u_flush_sync.stage1" SDFHx1_ASAP7_75t_R $gate_x $gate_y]
+  set sync [eco_new_cell "$reader.u_flush_sync.stage2" SDFHx1_ASAP7_75t_R $gate_x $gate_y]
+  set stage_inverter [eco_new_cell "eco_g8_lane${lane}_stage_inverter" INVx1_ASAP7_75t_R $gate_x $gate_y]
   set inverter [eco_new_cell "eco_g8_lane${lane}_flush_inverter" INVx2_ASAP7_75t_R $gate_x $gate_y]
+  set buffer [eco_new_cell "eco_g8_lane${lane}_flush_buffer" BUFx4f_ASAP7_75t_R $gate_x $gate_y]
+  lassign [place_of $meta] meta_x meta_y
+  lassign [place_of $sync] sync_x sync_y
+  set apart [expr {abs($meta_x - $sync_x) + abs($meta_y - $sync_y)}]
+  if {$apart > 5.0} { error "G8: lane $lane's synchronizer stages lie $apart um apart" }
 
   eco_connect $meta D $flush
   eco_connect $meta QN [eco_new_net eco_g8_lane${lane}_flush_meta_n]
-  eco_connect $sync D eco_g8_lane${lane}_flush_meta_n
-  eco_connect $sync QN [eco_new_net eco_g8_lane${lane}_flush_sync_q]
+  eco_connect $stage_inverter A eco_g8_lane${lane}_flush_meta_n
+  eco_connect $stage_inverter Y [eco_new_net eco_g8_lane${lane}_flush_meta]
+  eco_connect $sync D eco_g8_lane${lane}_flush_meta
+  eco_connect $sync QN [eco_new_net eco_g8_lane${lane}_flush_sync_n]
   foreach flop [list $meta $sync] {
     eco_connect $flop CLK [eco_pin_net $neighbour CLK]
     eco_connect $flop SE [eco_pin_net $neighbour SE]
   }
-  eco_connect $buffer A eco_g8_lane${lane}_flush_sync_q
-  eco_connect $buffer Y [eco_new_net eco_g8_lane${lane}_flush_sync]
-  eco_connect $inverter A eco_g8_lane${lane}_flush_sync_q
-  eco_connect $inverter Y [eco_new_net eco_g8_lane${lane}_flush_sync_n]
+  eco_connect $inverter A eco_g8_lane${lane}_flush_sync_n
+  eco_connect $inverter Y [eco_new_net eco_g8_lane${lane}_flush_sync]
+  eco_connect $buffer A eco_g8_lane${lane}_flush_sync_n
+  eco_connect $buffer Y [eco_new_net eco_g8_lane${lane}_flush_sync_low]
   foreach pin $moved {
     lassign $pin inst_name pin_name inverted
-    eco_connect $inst_name $pin_name [expr {$inverted ? "eco_g8_lane${lane}_flush_sync_n" : "eco_g8_lane${lane}_flush_sync"}]
+    eco_connect $inst_name $pin_name [expr {$inverted ? "eco_g8_lane${lane}_flush_sync_low" : "eco_g8_lane${lane}_flush_sync"}]
   }
 
-  # Scan order: neighbour, flush_meta, flush_sync, the neighbour's old next
+  # Scan order: neighbour, stage1, stage2, the neighbour's old next
   eco_connect $meta SI [eco_pin_net $neighbour QN]
   eco_connect $sync SI eco_g8_lane${lane}_flush_meta_n
-  eco_connect $link_inst $link_pin eco_g8_lane${lane}_flush_sync_q
+  eco_connect $link_inst $link_pin eco_g8_lane${lane}_flush_sync_n
 
   # Valid flag: D & !(raw flush & fifo_read). The beat gate's enable is
   # fifo_read. The reader's own spare cluster serves where it lies within
@@ -208,6 +233,6 @@ foreach lane {0 1 2 3} {
   eco_connect $valid_gate Y [eco_new_net eco_g8_lane${lane}_valid_next]
   eco_connect $beat_valid D eco_g8_lane${lane}_valid_next
 
-  puts [format "G8: lane %d, flush from %s, %d pins kept for the FIFO, %d moved, synchronizer after %s before %s, valid gate from %s" \
-    $lane $flush_gate $kept [llength $moved] $neighbour $next_flop $source]
+  puts [format "G8: lane %d, flush from %s, %d pins kept for the FIFO, %d moved, stages %.1f um apart, after %s before %s, valid gate from %s" \
+    $lane $flush_gate $kept [llength $moved] $apart $neighbour $next_flop $source]
 }
