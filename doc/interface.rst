@@ -645,10 +645,10 @@ Specification, section Resets. At the ports:
   The store takes an end after the FIFO crossing and, for a short packet under
   load, after the packet's verdict, so a packet whose end beat passed the pins
   shortly before the reset may leave whole or cut. Either outcome is correct.
-* The lane's reader sees a lane reset two or three ``core_clk`` cycles after
-  ``laneN_rst_n`` falls, and reads the lane's FIFO again two ``core_clk`` cycles
-  after the FIFO's read side leaves reset (release 1.5; release 1.4's reader took
-  both at the first edge). The beats that the lane takes meanwhile wait in the FIFO, so the
+* The lane's reader sees a lane reset on the third or fourth rising edge of
+  ``core_clk`` after ``laneN_rst_n`` falls, and reads the lane's FIFO again from
+  the third rising edge after the FIFO's read side leaves reset (release 1.5;
+  release 1.4's reader took both at the first edge). The beats that the lane takes meanwhile wait in the FIFO, so the
   rule above on when a lane takes beats is unchanged. The cut of a packet in
   progress comes those cycles later, and a packet near the reset may leave whole
   or cut, as above.

@@ -11,22 +11,24 @@ take it and others not. If ``input_state`` takes it and the registers that
 close a packet do not, the packet in progress is never closed and the lane
 takes no header until a core reset (design review, row G8).
 
-The change takes the flush into each reader through two flops on the free core
-clock, and the reader uses the synchronized flush everywhere:
+The change takes the flush into each reader through a two-flop synchronizer on
+the free core clock (``arb_sync`` instance ``u_flush_sync``), and the reader
+uses the synchronized flush everywhere:
 
 ::
 
-  flush_meta <= lane_flush                  (free core clock)
-  flush_sync <= flush_meta
+  u_flush_sync.stage1 <= lane_flush         (free core clock)
+  u_flush_sync.stage2 <= u_flush_sync.stage1, whose output is flush_sync
   beat_valid set term: fifo_read & !lane_flush
 
 The FIFO keeps its own read-side reset. Its read registers take the flush at
 the first core edge, and where they split on it the read side can show a valid
 beat from a stale pointer for one cycle. The raw flush therefore stays in one
-term, the set of ``beat_valid``: a single flop, whose two outcomes at the first
-edge are both a state that the flush then clears, and no clock gate. The order
-of events, the inventory of every reset-domain crossing and the rule the design
-keeps are in the Specification, section Resets.
+term, the set of ``beat_valid``: a single flop and no clock gate, whose two
+outcomes at the first edge are those of a flush one edge later or earlier. The
+order of events, the inventory of every reset-domain crossing and the rule the
+design keeps are in the Specification, section Resets, subsection Reset
+crossings.
 
 Files
 -----
@@ -53,7 +55,13 @@ FIFO's registers (the read pointers, the write-pointer and overflow
 synchronizers), which are the FIFO's own read-side reset and stay, and all
 others, which are the reader's uses and move. The change list tells them apart
 by tracing each pin's logic forward to the registers and clock gates it
-reaches.
+reaches, a register or gate on the pin itself included. A moved pin must end
+only in the reader, at the activity gate, or at the FIFO's read pointer
+through ``fifo_read``, which the reader computes and which takes
+``flush_sync`` in the RTL; the stage stops otherwise. So does it when the two
+stages of a synchronizer lie more than 5 um apart. Sign-off's ``equiv`` then
+proves the final netlist equal to the resynthesized patched RTL, register by
+register.
 
 .. list-table::
    :header-rows: 1
@@ -62,19 +70,25 @@ reaches.
    * - Cell
      - Function
      - Connections
-   * - ``g_lane[N].u_reader.flush_meta`` (new)
+   * - ``g_lane[N].u_reader.u_flush_sync.stage1`` (new)
      - SDFHx1
      - D: the flush. CLK, SE: those of the nearest scan flop on a leaf of the
        free core clock. SI: that flop's ``QN``.
-   * - ``g_lane[N].u_reader.flush_sync`` (new)
+   * - ``eco_g8_laneN_stage_inverter`` (new)
+     - INVx1
+     - The first stage's ``QN`` to the second stage's D. The scan flop has
+       only ``QN``, and the inverter keeps each stage holding the value of
+       its register in the RTL, which the equivalence check pairs.
+   * - ``g_lane[N].u_reader.u_flush_sync.stage2`` (new)
      - SDFHx1
-     - D and SI: ``flush_meta``'s ``QN``. Its ``QN`` is ``flush_sync`` and
-       takes over the chain link that left the neighbour flop.
-   * - ``eco_g8_laneN_flush_buffer`` (new)
-     - BUFx4f
-     - ``flush_sync`` to every moved pin that took the flush true.
+     - D: the inverter. SI: the first stage's ``QN``. Its ``QN``
+       (``!flush_sync``) takes over the chain link that left the neighbour
+       flop.
    * - ``eco_g8_laneN_flush_inverter`` (new)
      - INVx2
+     - ``flush_sync`` to every moved pin that took the flush true.
+   * - ``eco_g8_laneN_flush_buffer`` (new)
+     - BUFx4f
      - ``!flush_sync`` to every moved pin that took it inverted.
    * - ``spare_readerN_inv_0`` or ``eco_g8_laneN_valid_inverter``
      - INVx1
@@ -85,7 +99,7 @@ reaches.
        inverter. Its output drives ``beat_valid``'s D:
        ``D & !(lane_flush & fifo_read)``.
 
-Each lane's flops, buffer and inverter go beside the gate that forms the flush.
+Each lane's flops, inverters and buffer go beside the gate that forms the flush.
 No spare cluster holds two flops, and the two stages of a synchronizer must sit
 side by side, so these are new cells. The valid flag's gate comes from the
 reader's own spare cluster where that lies within 15 um of ``beat_valid``
