@@ -737,7 +737,8 @@ their state on this commit.
        release, on the RTL and on the ECO netlist (``lane_reset_gate``); that
        checks the added term's function only. No RTL assertion was added,
        because in zero-delay simulation it cannot fire with or without the
-       fix.
+       fix. From release 1.5 the flag takes the synchronized flush (G8), so
+       the race cannot arise.
    * - E2
      - The first change list put the spare flop after the link's hold
        buffers, with nothing between the flop and the next flop's SI, so
@@ -809,7 +810,10 @@ their state on this commit.
        metastability: one sampling window a lane reset, a few resets a day,
        and the whole core period to resolve; no figure was computed. The
        stuck-at faults were not analysed, since the project has no fault
-       simulator. Open.
+       simulator. From release 1.5 the flag and both gate enables take the
+       synchronized flush (G8), so the first half no longer holds; the
+       synchronizer's first stage has 988.8 ps to resolve at SS. Open: no
+       MTBF figure and no stuck-at analysis.
    * - E10
      - The verification record has a placeholder, the bench allows one to 24
        cycles where the table gives exact counts, and cases are missing
@@ -890,3 +894,112 @@ testbench, not in the design.
        and on the final netlist of run 19, from three random starts and from
        all ones (``runs/gatesim_resets.rst``), and every release run's gate
        simulation (runs 20 and 21 passed it).
+
+Lane flush synchronizer
+-----------------------
+
+The lane reader took its lane's flush, which rises asynchronously to the core
+clock, directly as data until release 1.4. Reading the reader's RTL found the
+hazard below (G8), and release 1.5 fixes it as a functional ECO on release
+1.4's layout (``eco/g8_lane_flush_sync.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 62 30
+
+   * - ID
+     - Finding and fix
+     - Shown by
+   * - G8
+     - ``lane_flush`` reached ``input_state``, the request, abort, orphan and
+       skip terms, ``next_flushed``, the frame reference, the G7 flag and five
+       clock gate enables. At the edge at which it rises some of them could
+       take it and others not; with ``input_state`` cleared and the packet's
+       close missed, the lane took no header until a core reset. Fix: the
+       reader takes the flush through ``u_flush_sync`` (``arb_sync`` on the
+       free core clock) and uses ``flush_sync`` everywhere; the raw flush
+       stays only in ``beat_valid``'s set term (Specification, section Resets,
+       subsections Lane flush and Reset crossings).
+     - The own check ``flush_split`` (split arrival of the flush, failing on
+       release 1.4's RTL) and the own check ``reset_crossings`` (failing on
+       release 1.4's final netlist, naming the lane flush of every lane).
+
+The change was reviewed once, by a reviewer who read only the Specification,
+the Interface and the change (the patch, the ECO plan and the change list).
+The findings stand below with their state on this commit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 10 22 18
+
+   * - ID
+     - Finding and failing case
+     - Kind
+     - Fix
+     - Covering test, state
+   * - F1
+     - The free branch inventory of section Core activity gate left out the
+       eight new flops, and its idle budget their clock pins.
+     - documentation
+     - Add the flush synchronizers to the list and the count.
+     - Done. Idle power with and without a lane held in reset is measured on
+       the release 1.5 layout by ``idle_power_ratio``.
+   * - F2
+     - The first patch wrote the two flops inline, while the Specification
+       puts every synchronizer behind ``arb_sync``, so a tool or check that
+       finds synchronizers by the wrapper would miss it.
+     - risk
+     - Instantiate ``arb_sync`` and name the ECO's flops after its stages.
+     - Done (``u_flush_sync``, with ``rst_n`` tied high because a core reset
+       holds the flush high). ``reset_crossings`` recognizes the synchronizer
+       by its structure, not its name.
+   * - F3
+     - ``beat_valid`` takes the raw flush, so at the edge at which the flush
+       rises it can go metastable, and its output reaches ``fifo_read``, the
+       control gate's enable and the header and body terms within a cycle.
+       The rule that allowed it was also worded wrongly: a beat kept at that
+       edge is handled at the next one like any beat before the flush (an end
+       beat closes its packet whole, a header may be requested and held), so
+       the flush does not "cut it either way".
+     - risk, documentation
+     - Reword the rule as the outcomes of a flush one edge later or earlier,
+       add the inventory to section Resets, and give the flop's resolution
+       time.
+     - Rule and inventory done. Resolution time: the worst setup slack from
+       ``beat_valid``'s output at SS is 263.6 ps (lane 1; 336.6 to 350.8 ps on
+       the others), against 988.8 ps for a synchronizer's first stage, on the
+       layout of commit e7f837c. No MTBF figure was computed, because the
+       project has no metastability data for the cells (as E9). Open.
+   * - F4
+     - The change list moved every flush pin that reaches beyond the FIFO
+       without checking where the moved pins end, judged a pin on a flop's
+       own D by that flop's loads, and did not check that the two stages sit
+       side by side; the plan named no equivalence proof.
+     - risk
+     - Stop unless each moved pin ends in the reader, at the activity gate or
+       at the FIFO's read pointer through ``fifo_read``; treat a register on
+       the pin as its own end; stop when the stages lie more than 5 um apart;
+       prove the result.
+     - Done in the change list (15, 14, 12 and 15 pins moved, 22, 18, 21 and
+       17 kept, stages 0.6 to 1.8 um apart). Sign-off's ``equiv`` against the
+       resynthesized patched RTL. The first layout failed it: its second
+       stage held the complement of ``flush_sync``, since the scan flop has
+       only QN, and the checker lost the pairing; an inverter between the
+       stages mended it.
+   * - F5
+     - The Interface gave the reader's view of a lane reset as two or three
+       cycles after the pin falls; with the synchronizer's two-edge
+       uncertainty it is the third or fourth rising edge.
+     - documentation
+     - Correct the Interface and section Resets.
+     - Done.
+   * - F6
+     - The flag's ``!beat_valid`` term was described as kept for nothing,
+       which invites its removal; the reviewer asked whether a header held
+       across the flush can set ``frame_seen`` under the flush.
+     - documentation
+     - Check the set term of ``frame_seen`` and state why the term stays.
+     - ``frame_seen`` is set only by ``request_header``, which takes
+       ``!flush_sync``, so it cannot be set under the flush. The term keeps
+       the flag clear while a held header waits, which its pending verdict
+       also does. The RTL comment and the Specification now say so. Done.

@@ -896,8 +896,10 @@ itself, and so did the reader's other registers, so at the edge at which the
 flush arrived the flag could set while ``frame_seen`` missed the flush (design
 review, row E1); ``!beat_valid`` was added for that case. The flag now takes
 ``flush_sync``, which every reader register sees at the same edge, so that case
-cannot arise. The ``!beat_valid`` term is kept, because removing it would have
-changed the gates of release 1.4 for nothing.
+cannot arise. The ``!beat_valid`` term stays: it keeps the flag clear while a
+header held across the flush waits in the beat register, which the header's
+pending verdict also does, and ``frame_seen`` cannot be set under the flush,
+because only a header request, which takes ``!flush_sync``, sets it.
 
 **Window RAM gate.** The window RAM's clock pin moves from ``core_clock`` to its
 own gate, as the other six macros have. The chip enable passes the round-robin
