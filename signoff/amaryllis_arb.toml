@@ -217,6 +217,16 @@ says = "lane_reset_gate: FAIL netlist"
 needs = ["build/final/amaryllis_arb.v", "build/base/amaryllis_arb.v"]
 release = true
 
+# Release 1.4's netlist in place of the final one takes the raw lane flush
+# into the readers' registers.
+[[fault]]
+name = "netlist_of_release_1_4"
+build = "cp --remove-destination build/metal/amaryllis_arb.v build/final/amaryllis_arb.v"
+command = "make reset_crossings"
+says = "reset_crossings: FAULT g_lane[0].u_rx.u_fifo.u_write_reset_core.stage2"
+needs = ["build/final/amaryllis_arb.v", "build/metal/amaryllis_arb.v"]
+release = true
+
 # The copy leaves out large built files that no fault lists, such as the
 # views, so the check takes the hand-off folder as it stands (-o) instead of
 # remaking it from the layout.
