@@ -119,20 +119,21 @@ slvt_share:
 
 # IDLE POWER
 # The workload runs on the netlist to find its load and idle windows, and
-# again with one lane held in reset through its idle window (the held
-# window). Each window is then run once more, recording the activity from
-# the window's start and ending the run at its close. Power is taken at the
-# slow corner from the layout with each window's activity, and broken down by
-# clock tree, register unit, hold buffers, logic and threshold flavour. Both
-# idle windows are judged against the load window of the normal workload.
+# again for each lane of IDLE_RESET_LANES with that lane held in reset
+# through its idle window (the lane's held window). Each window is then run
+# once more, recording the activity from the window's start and ending the
+# run at its close. Power is taken at the slow corner from the layout with
+# each window's activity, and broken down by clock tree, register unit, hold
+# buffers, logic and threshold flavour. Every idle window is judged against
+# the load window of the normal workload.
 POWER_DIR := $(CHECK_DIR)/power
 POWER_RUN ?= build/$(CHECK_STAGE)
 POWER_COMMIT := $(shell git describe --always --dirty --abbrev=7 2>/dev/null)
 WORKLOAD_SOURCES := -I$(ECO_COPY)/tb $(CHECK_DIR)/cells.v $(SRAM_MODELS) $(CHECK_NETLIST) $(BENCH_FILES) \
   signoff/checks/activity_window.sv
 WORKLOAD_ARGS := +test=workload +seed=1
-IDLE_RESET_LANE ?= 0
-HELD_ARGS := $(WORKLOAD_ARGS) +idle_reset_lane=$(IDLE_RESET_LANE)
+IDLE_RESET_LANES ?= 0 1 2 3
+HELD_WINDOWS := $(addprefix held_lane,$(IDLE_RESET_LANES))
 
 .PHONY: idle_power_windows power-report
 
@@ -141,11 +142,16 @@ idle_power_windows: $(ECO_COPY)/design.json
 	@rm -rf $(POWER_DIR) && mkdir -p $(POWER_DIR)
 	@$(call simulate,$(WORKLOAD_SOURCES),arb_tb activity_window,1) $(WORKLOAD_ARGS) \
 	  > $(POWER_DIR)/workload.log 2>&1; grep "^BENCH" $(POWER_DIR)/workload.log
-	@$(call simulate,$(WORKLOAD_SOURCES),arb_tb activity_window,1) $(HELD_ARGS) \
-	  > $(POWER_DIR)/workload_held.log 2>&1; grep "^BENCH" $(POWER_DIR)/workload_held.log
-	@for window in load idle held; do \
+	@for lane in $(IDLE_RESET_LANES); do \
+	  $(call simulate,$(WORKLOAD_SOURCES),arb_tb activity_window,1) $(WORKLOAD_ARGS) +idle_reset_lane=$$lane \
+	    > $(POWER_DIR)/workload_held_lane$$lane.log 2>&1; \
+	  verdict=$$(grep "^BENCH" $(POWER_DIR)/workload_held_lane$$lane.log) \
+	    || { echo "idle_power_ratio: FAIL the run with lane $$lane held ended without a verdict"; exit 1; }; \
+	  echo "lane $$lane held: $$verdict"; \
+	done
+	@for window in load idle $(HELD_WINDOWS); do \
 	  workload=workload; arguments="$(WORKLOAD_ARGS)"; \
-	  if [ $$window = held ]; then workload=workload_held; arguments="$(HELD_ARGS)"; fi; \
+	  case $$window in held_lane*) workload=workload_$$window; arguments="$$arguments +idle_reset_lane=$${window#held_lane}";; esac; \
 	  limits=$$(python3 signoff/checks/idle_power_ratio.py window $$window $(POWER_DIR)/$$workload.log) \
 	    || { echo "$$limits"; exit 1; }; \
 	  set -- $$limits; \
@@ -159,12 +165,13 @@ idle_power_windows: $(ECO_COPY)/design.json
 	done
 
 idle_power_ratio: idle_power_windows
-	@python3 signoff/checks/idle_power_ratio.py breakdown $(POWER_DIR) "$(POWER_RUN)" "$(POWER_COMMIT)"
-	@python3 signoff/checks/idle_power_ratio.py ratio $(POWER_DIR)
+	@python3 signoff/checks/idle_power_ratio.py breakdown $(POWER_DIR) "$(POWER_RUN)" "$(POWER_COMMIT)" $(IDLE_RESET_LANES)
+	@python3 signoff/checks/idle_power_ratio.py ratio $(POWER_DIR) $(IDLE_RESET_LANES)
 
 # IDLE AND LOAD POWER REPORT
 # The same windows written up as a record, with the SRAMs apart.
 POWER_REPORT ?= runs/idle_power_report.rst
 
 power-report: idle_power_windows
-	@python3 signoff/checks/power_report.py $(POWER_DIR) $(POWER_REPORT) "$(POWER_RUN)" "$(POWER_COMMIT)"
+	@python3 signoff/checks/power_report.py $(POWER_DIR) $(POWER_REPORT) "$(POWER_RUN)" "$(POWER_COMMIT)" \
+	  $(IDLE_RESET_LANES)

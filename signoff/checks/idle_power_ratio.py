@@ -6,9 +6,8 @@ from collections import defaultdict
 
 LIMIT_PCT = 15.0
 LEAST_ANNOTATED_PCT = 95.0
-# The held window is the idle window of the workload run with one lane held in reset.
-WINDOWS = {"load": ("load_start_ns", "load_end_ns"), "idle": ("idle_start_ns", "idle_end_ns"),
-           "held": ("idle_start_ns", "idle_end_ns")}
+WINDOWS = {"load": ("load_start_ns", "load_end_ns"), "idle": ("idle_start_ns", "idle_end_ns")}
+LANES = range(4)
 DOMAINS = ["core", "lane0", "lane1", "lane2", "lane3", "mgmt", "scan"]
 LEVELS = ["above gates", "gates", "below gates"]
 FLAVOURS = {"R": "RVT", "L": "LVT", "SL": "SLVT"}
@@ -29,13 +28,40 @@ def read(path):
         fail(str(error))
 
 
+# HELD WINDOWS
+# A lane's held window is the idle window of the workload run with that lane
+# held in reset, named held_lane0 to held_lane3.
+def held_window(lane):
+    return f"held_lane{lane}"
+
+
+def window_names(name):
+    found = re.fullmatch(r"held_lane(\d)", name)
+    if found and int(found.group(1)) in LANES:
+        return WINDOWS["idle"]
+    if name in WINDOWS:
+        return WINDOWS[name]
+    fail(f"no window is named {name}")
+
+
+def parse_lanes(arguments):
+    lanes = []
+    for argument in arguments:
+        if not argument.isdigit() or int(argument) not in LANES or int(argument) in lanes:
+            fail(f"{argument} is not a lane, or is given twice")
+        lanes.append(int(argument))
+    if not lanes:
+        fail("no lane to hold in reset")
+    return lanes
+
+
 # WINDOW
 # Prints a window's start in ps, as the simulator counts its activity from
 # there, and its end in ns, where the run is closed.
 def window(name, workload_log):
     text = read(workload_log)
     figures = dict(re.findall(r"^FIGURE (\w+) ([-\d.]+)\s*$", text, re.M))
-    start_name, end_name = WINDOWS[name]
+    start_name, end_name = window_names(name)
     if start_name not in figures or end_name not in figures:
         fail(f"the workload run printed no {start_name} or {end_name} (see {workload_log})")
     start = float(figures[start_name])
@@ -61,50 +87,55 @@ def standard_cell_power(power_json, power_log):
     return groups["Total"] - groups["Macro"] - groups["Pad"], groups["Macro"], share
 
 
-# HELD LANE
-# The lane that the held run kept in reset, from its log. The plusarg must
-# change nothing before the idle window, so both runs give the same load window.
-def held_lane(folder):
-    text = read(f"{folder}/workload_held.log")
+# HELD RUNS
+# Each held run must name the lane it was asked to hold. The plusarg must
+# change nothing before the idle window, so every run gives the same load window.
+def check_held_run(folder, lane):
+    log = f"{folder}/workload_{held_window(lane)}.log"
+    text = read(log)
     found = re.search(r"^workload: lane (\d) held in reset through the idle window\s*$", text, re.M)
-    if not found:
-        fail(f"the held run held no lane in reset (see {folder}/workload_held.log)")
+    if not found or int(found.group(1)) != lane:
+        fail(f"the run for lane {lane} did not hold that lane in reset (see {log})")
     normal = read(f"{folder}/workload.log")
     for name in WINDOWS["load"]:
         pattern = rf"^FIGURE {name} ([-\d.]+)\s*$"
         first, second = re.search(pattern, normal, re.M), re.search(pattern, text, re.M)
         if not first or not second or first.group(1) != second.group(1):
-            fail(f"the held run's {name} differs from the normal run's")
-    return int(found.group(1))
+            fail(f"the {name} of the run with lane {lane} held differs from the normal run's")
 
 
-def ratio(folder):
+def ratio(folder, lanes):
     power = {}
-    for name in WINDOWS:
+    for name in list(WINDOWS) + [held_window(lane) for lane in lanes]:
         cells, macros, share = standard_cell_power(f"{folder}/{name}.json", f"{folder}/{name}_power.log")
         power[name] = cells
         print(f"idle_power_ratio: {name} window, standard cells {cells * 1e3:.3f} mW, "
               f"SRAMs {macros * 1e3:.3f} mW, {share:.1f}% of pins annotated")
     if power["load"] <= 0:
         fail("no standard-cell power under load")
-    lane = held_lane(folder)
+    for lane in lanes:
+        check_held_run(folder, lane)
     percent = 100.0 * power["idle"] / power["load"]
-    held = 100.0 * power["held"] / power["load"]
+    held = {lane: 100.0 * power[held_window(lane)] / power["load"] for lane in lanes}
     print(f"FIGURE idle_power_pct {percent:.2f}")
-    print(f"FIGURE idle_power_lane_reset_pct {held:.2f}")
-    print(f"idle_power_ratio: idle {percent:.2f}%, idle with lane {lane} held in reset {held:.2f}%, "
+    for lane in lanes:
+        print(f"FIGURE idle_power_lane{lane}_reset_pct {held[lane]:.2f}")
+    print(f"FIGURE idle_power_lane_reset_pct {max(held.values()):.2f}")
+    each = ", ".join(f"lane {lane} {held[lane]:.2f}%" for lane in lanes)
+    print(f"idle_power_ratio: idle {percent:.2f}%, idle with one lane held in reset: {each}, "
           f"limit {LIMIT_PCT:.0f}%")
 
     # The activity is only the workload's while the workload passes.
     faults = []
-    for log in ("workload", "workload_held"):
+    for log in ["workload"] + [f"workload_{held_window(lane)}" for lane in lanes]:
         if not re.search(r"^BENCH PASS\s*$", read(f"{folder}/{log}.log"), re.M):
             faults.append(f"the workload failed on this netlist (see {folder}/{log}.log), so its activity is not trusted")
     if percent > LIMIT_PCT:
         faults.append(f"idle power is {percent:.2f}% of the power under load, over {LIMIT_PCT:.0f}%")
-    if held > LIMIT_PCT:
-        faults.append(f"idle power with lane {lane} held in reset is {held:.2f}% of the power under load, "
-                      f"over {LIMIT_PCT:.0f}%")
+    for lane in lanes:
+        if held[lane] > LIMIT_PCT:
+            faults.append(f"idle power with lane {lane} held in reset is {held[lane]:.2f}% of the power under load, "
+                          f"over {LIMIT_PCT:.0f}%")
     for fault in faults:
         print(f"idle_power_ratio: FAIL {fault}")
     if faults:
@@ -151,10 +182,10 @@ def group_rows(group, name):
     return [group, group]
 
 
-def breakdown(folder):
+def breakdown(folder, lanes):
     groups = read_groups(f"{folder}/groups.tsv")
     table = {}
-    for window_name in WINDOWS:
+    for window_name in list(WINDOWS) + [held_window(lane) for lane in lanes]:
         report = json.loads(read(f"{folder}/{window_name}.json"))
         cells = json.loads(read(f"{folder}/{window_name}_cells.json"))
         rows = defaultdict(lambda: {"cells": 0, "dynamic": 0.0, "leakage": 0.0, "free": 0})
@@ -254,38 +285,40 @@ def breakdown_tables(table):
     return groups, flavours
 
 
-# The held window's tables are those of the idle window with the held window in its place.
-def held_table(table):
-    return {"load": table["load"], "idle": table["held"]}
+# A held window's tables are those of the idle window with the held window in its place.
+def held_table(table, lane):
+    return {"load": table["load"], "idle": table[held_window(lane)]}
 
 
-def print_breakdown(folder, run, commit):
-    table = breakdown(folder)
+def print_breakdown(folder, run, commit, lanes):
+    table = breakdown(folder, lanes)
     groups, flavours = breakdown_tables(table)
-    held_groups, held_flavours = breakdown_tables(held_table(table))
-    lane = held_lane(folder)
     text = (f"Generated by signoff/checks/idle_power_ratio.py from the layout of {run} "
-            f"(commit {commit}), at the slow corner (SS).\n\n{groups}\n\n{flavours}\n\n"
-            f"Idle window with lane {lane} held in reset:\n\n{held_groups}\n\n{held_flavours}\n")
+            f"(commit {commit}), at the slow corner (SS).\n\n{groups}\n\n{flavours}\n")
+    for lane in lanes:
+        check_held_run(folder, lane)
+        held_groups, held_flavours = breakdown_tables(held_table(table, lane))
+        text += f"\nIdle window with lane {lane} held in reset:\n\n{held_groups}\n\n{held_flavours}\n"
     with open(f"{folder}/breakdown.rst", "w") as handle:
         handle.write(text)
     print(text, end="")
-    for name, label in (("idle", "idle"), ("held", f"idle with lane {lane} held in reset")):
+    labels = [("idle", "idle")] + [(held_window(lane), f"idle with lane {lane} held in reset") for lane in lanes]
+    for name, label in labels:
         ratio_pct = 100.0 * table[name]["cells"] / table["load"]["cells"]
         print(f"idle_power_ratio: groups add up to {table['load']['cells'] * 1e3:.3f} mW under load and "
               f"{table[name]['cells'] * 1e3:.3f} mW {label} ({ratio_pct:.2f}%)")
 
 
 def main():
-    if len(sys.argv) == 4 and sys.argv[1] == "window" and sys.argv[2] in WINDOWS:
+    if len(sys.argv) == 4 and sys.argv[1] == "window":
         window(sys.argv[2], sys.argv[3])
-    elif len(sys.argv) == 3 and sys.argv[1] == "ratio":
-        ratio(sys.argv[2])
-    elif len(sys.argv) == 5 and sys.argv[1] == "breakdown":
-        print_breakdown(*sys.argv[2:])
+    elif len(sys.argv) >= 3 and sys.argv[1] == "ratio":
+        ratio(sys.argv[2], parse_lanes(sys.argv[3:]))
+    elif len(sys.argv) >= 5 and sys.argv[1] == "breakdown":
+        print_breakdown(*sys.argv[2:5], parse_lanes(sys.argv[5:]))
     else:
-        sys.exit("usage: idle_power_ratio.py window load|idle|held WORKLOAD_LOG | ratio FOLDER | "
-                 "breakdown FOLDER RUN COMMIT")
+        sys.exit("usage: idle_power_ratio.py window load|idle|held_laneN WORKLOAD_LOG | ratio FOLDER LANE... | "
+                 "breakdown FOLDER RUN COMMIT LANE...")
 
 
 if __name__ == "__main__":

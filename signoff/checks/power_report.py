@@ -5,8 +5,8 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from idle_power_ratio import LIMIT_PCT, WINDOWS, breakdown, breakdown_tables, fail, held_lane, held_table, read, \
-    rst_table
+from idle_power_ratio import LIMIT_PCT, WINDOWS, breakdown, breakdown_tables, check_held_run, fail, held_table, \
+    held_window, parse_lanes, read, rst_table
 
 # SRAM FIGURES
 # The specification's figure for each macro at 850 MHz, by instance path.
@@ -55,34 +55,44 @@ def window_figures(folder, log="workload"):
     return {name: float(value) for name, value in figures.items()}, passed
 
 
-def report(folder, out, run, commit):
-    table = breakdown(folder)
+def report(folder, out, run, commit, lanes):
+    table = breakdown(folder, lanes)
     groups, flavours = breakdown_tables(table)
-    held_groups, _ = breakdown_tables(held_table(table))
     figures, passed = window_figures(folder)
-    held_figures, held_passed = window_figures(folder, "workload_held")
-    lane = held_lane(folder)
     load_mw = table["load"]["reported"] * 1e3
     idle_mw = table["idle"]["reported"] * 1e3
-    held_mw = table["held"]["reported"] * 1e3
     percent = 100.0 * idle_mw / load_mw
-    held_percent = 100.0 * held_mw / load_mw
     verdict = "met" if percent <= LIMIT_PCT and passed else "not met"
     if not passed:
         verdict += " (the workload failed on this netlist, so its activity is not trusted)"
-    held_verdict = "met" if held_percent <= LIMIT_PCT and held_passed else "not met"
-    if not held_passed:
-        held_verdict += " (the held run failed on this netlist, so its activity is not trusted)"
 
+    window_rows = [["load", f"{figures['load_start_ns']:.1f}", f"{figures['load_end_ns']:.1f}", f"{load_mw:.3f}",
+                    f"{table['load']['sram'] * 1e3:.3f}", ""],
+                   ["idle", f"{figures['idle_start_ns']:.1f}", f"{figures['idle_end_ns']:.1f}", f"{idle_mw:.3f}",
+                    f"{table['idle']['sram'] * 1e3:.3f}", f"{percent:.2f}"]]
+    held_lines = []
+    held_sections = []
+    held_percents = {}
+    for lane in lanes:
+        check_held_run(folder, lane)
+        name = held_window(lane)
+        held_figures, held_passed = window_figures(folder, f"workload_{name}")
+        held_mw = table[name]["reported"] * 1e3
+        held_percent = 100.0 * held_mw / load_mw
+        held_percents[lane] = held_percent
+        held_verdict = "met" if held_percent <= LIMIT_PCT and held_passed else "not met"
+        if not held_passed:
+            held_verdict += " (the held run failed on this netlist, so its activity is not trusted)"
+        window_rows.append([f"idle, lane {lane} in reset", f"{held_figures['idle_start_ns']:.1f}",
+                            f"{held_figures['idle_end_ns']:.1f}", f"{held_mw:.3f}",
+                            f"{table[name]['sram'] * 1e3:.3f}", f"{held_percent:.2f}"])
+        held_lines.append(f"* Lane {lane} held in reset: {held_percent:.2f}% of load power, {held_verdict}. "
+                          f"The run {'passed' if held_passed else 'failed'} on this netlist.")
+        held_groups, _ = breakdown_tables(held_table(table, lane))
+        held_sections.append(f"With lane {lane} held in reset through the idle window:\n\n{held_groups}")
     windows = rst_table(
-        ["Window", "From ns", "To ns", "Standard cells mW", "SRAMs mW (estimate)", "Idle / load %"],
-        [["load", f"{figures['load_start_ns']:.1f}", f"{figures['load_end_ns']:.1f}", f"{load_mw:.3f}",
-          f"{table['load']['sram'] * 1e3:.3f}", ""],
-         ["idle", f"{figures['idle_start_ns']:.1f}", f"{figures['idle_end_ns']:.1f}", f"{idle_mw:.3f}",
-          f"{table['idle']['sram'] * 1e3:.3f}", f"{percent:.2f}"],
-         [f"idle, lane {lane} in reset", f"{held_figures['idle_start_ns']:.1f}",
-          f"{held_figures['idle_end_ns']:.1f}", f"{held_mw:.3f}", f"{table['held']['sram'] * 1e3:.3f}",
-          f"{held_percent:.2f}"]])
+        ["Window", "From ns", "To ns", "Standard cells mW", "SRAMs mW (estimate)", "Idle / load %"], window_rows)
+    lane_list = ", ".join(str(lane) for lane in lanes)
 
     title = "Idle and load power"
     text = f"""{title}
@@ -99,11 +109,11 @@ the power analysis of the extracted layout at the slow corner (SS, 0.63 V,
 100 C). The specification limits standard-cell power in the idle window to
 {LIMIT_PCT:.0f}% of that in the load window.
 
-The workload runs a second time with lane {lane} held in reset from 100 core
-cycles before its idle window to the window's end (``+idle_reset_lane={lane}``),
-while the other feeds send idles, as a feed that is down overnight would
-hold it. That idle window is held to the same limit, against the load window
-of the normal run.
+The workload runs again once for each held lane (lanes {lane_list}), with
+that lane held in reset from 100 core cycles before its idle window to the window's end
+(``+idle_reset_lane=N``), while the other feeds send idles, as a feed that is
+down overnight would hold it. Each of those idle windows is held to the same
+limit, against the load window of the normal run.
 
 Standard cells
 --------------
@@ -113,8 +123,9 @@ Standard cells
 Idle power is {percent:.2f}% of load power, against the limit of {LIMIT_PCT:.0f}%:
 {verdict}. The workload run {"passed" if passed else "failed"} on this netlist.
 
-With lane {lane} held in reset, idle power is {held_percent:.2f}% of load power: {held_verdict}.
-The held run {"passed" if held_passed else "failed"} on this netlist.
+With one lane held in reset:
+
+{chr(10).join(held_lines)}
 
 Breakdown
 ---------
@@ -133,9 +144,9 @@ Leakage by threshold flavour, at the slow corner:
 
 {flavours}
 
-The same groups with lane {lane} held in reset through the idle window:
+The same groups for each held lane follow.
 
-{held_groups}
+{(chr(10) * 2).join(held_sections)}
 
 SRAMs (estimate)
 ----------------
@@ -149,14 +160,14 @@ budgets for the grid analysis at full activity. Both are listed.
 """
     with open(out, "w") as handle:
         handle.write(text)
-    print(f"power_report: wrote {out}, idle {percent:.2f}% of load, {held_percent:.2f}% with lane {lane} "
-          f"held in reset")
+    each = ", ".join(f"{held_percents[lane]:.2f}% with lane {lane}" for lane in lanes)
+    print(f"power_report: wrote {out}, idle {percent:.2f}% of load, {each} held in reset")
 
 
 def main():
-    if len(sys.argv) != 5:
-        sys.exit("usage: power_report.py FOLDER OUT RUN COMMIT")
-    report(*sys.argv[1:])
+    if len(sys.argv) < 6:
+        sys.exit("usage: power_report.py FOLDER OUT RUN COMMIT LANE...")
+    report(*sys.argv[1:5], parse_lanes(sys.argv[5:]))
 
 
 if __name__ == "__main__":
