@@ -110,12 +110,19 @@ if {![needs_fix $before]} {
     repair_design
     set_case_analysis 0 $scan_ports
   }
+
+  # Setup is repaired to 5 ps, because repair times the nets it changes on
+  # estimated wires. With a 0 ps aim, one planted case ended repair at +0.5 ps
+  # and read -1.3 ps once routed and extracted.
+  set margin {setup 5 hold 0}
   foreach check {setup hold} {
     set failing 0
     foreach scene $scenes {
       incr failing [lindex [dict get $before $scene $check] 1]
     }
-    if {$failing} { repair_timing -$check -${check}_margin 0 {*}[dict get $eco_repair_options $check] }
+    if {$failing} {
+      repair_timing -$check -${check}_margin [dict get $margin $check] {*}[dict get $eco_repair_options $check]
+    }
   }
 
   # LEGALIZE
