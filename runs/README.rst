@@ -106,7 +106,8 @@ Records
 * ``spares.rst``: the spare clusters of release 1.3, plan against placed,
   their reach and leakage, with the picture ``spares.png``.
 * ``timing_eco.rst``: the timing ECO stage on release 1.3's routed layout and
-  on a copy with planted misses.
+  on copies with planted misses, slew and capacitance among them, and its
+  setup margin.
 * ``handoff.rst``: the hand-off views of run 10 read back as the chip would
   read them, against the block's own timing, and the same check on runs 14 and 19.
 * ``equivalence.rst``: equivalence without the don't-care on x, the slot
