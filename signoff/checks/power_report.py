@@ -110,10 +110,10 @@ the power analysis of the extracted layout at the slow corner (SS, 0.63 V,
 {LIMIT_PCT:.0f}% of that in the load window.
 
 The workload runs again once for each held lane (lanes {lane_list}), with
-that lane held in reset from 100 core cycles before its idle window to the window's end
-(``+idle_reset_lane=N``), while the other feeds send idles, as a feed that is
-down overnight would hold it. Each of those idle windows is held to the same
-limit, against the load window of the normal run.
+that lane held in reset from 100 core cycles before its idle window to the
+window's end (``+idle_reset_lane=N``), while the other feeds send idles, as a
+feed that is down overnight would hold it. Each of those idle windows is held
+to the same limit, against the load window of the normal run.
 
 Standard cells
 --------------
