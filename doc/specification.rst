@@ -1289,8 +1289,9 @@ sustained workload. We measure it from the workload run's idle window, whose
 activity the testbench marks. The same limit holds with one lane held in reset
 through the idle window while the other feeds send idles, as a feed that is down
 overnight holds it. The testbench holds the lane named by ``+idle_reset_lane``
-from 100 core cycles before that window to its end, and both idle figures are
-taken against the load window of the run without it.
+from 100 core cycles before that window to its end. Each of the four lanes is
+held in its own run, and every idle figure is taken against the load window of
+the run without a held lane.
 
 Flops are RVT. Synthesis uses LVT where timing asks and SLVT for at most 25% of
 cells. After routing, logic cells with setup slack to spare move to a slower

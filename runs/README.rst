@@ -131,9 +131,9 @@ Records
   change, with the heap fix, the closing-beat misses, the scan controls,
   both mutant draws, the port cases of release 1.2 and the lane FIFO full
   check of release 1.3.
-* ``idle_power_lane_reset.rst``: the idle power check's second idle window,
-  with one lane held in reset, on release 1.3's layout and on the ECO layout
-  of release 1.4.
+* ``idle_power_lane_reset.rst``: the idle power check's idle windows with a
+  lane held in reset, first lane 0 and then each of the four lanes, on
+  release 1.3's layout and on the ECO layout of release 1.4.
 
 These files are generated from a final layout. ``signoff.csv`` holds run
 24 (the audit's four figures from run 21, which the placed layout of run 24
