@@ -134,10 +134,6 @@ then found and mended the misses:
 ::
 
    timing ECO before slew misses 376, capacitance misses 2
-   [INFO RSZ-0034] Found 7 slew violations.
-   [INFO RSZ-0036] Found 2 capacitance violations.
-   [INFO RSZ-0039] Resized 7 instances.
-   [INFO RSZ-0038] Inserted 4 buffers in 3 nets.
    timing ECO: 4 cells added, 0 removed, 8 resized, 19 nets rerouted
    timing ECO after  slew misses 0, capacitance misses 0
 
@@ -163,9 +159,10 @@ then found and mended the misses:
      - 0, 0
 
 Hold did not move (+36.3 ps at SS and +13.4 ps at FF in ``func``, +27.3 ps
-and +13.4 ps in ``shift``). Slew repair resized seven of the weakened
-drivers and buffered three nets, and setup repair resized one more. The four
-drivers left weak (``rebuffer3477`` and ``rebuffer7486`` as BUFx2,
+and +13.4 ps in ``shift``). Slew repair found seven nets over the slew
+limit and two over the capacitance limit. It resized seven of the weakened
+drivers and put 4 buffers on three nets, and setup repair resized one more.
+The four drivers left weak (``rebuffer3477`` and ``rebuffer7486`` as BUFx2,
 ``rebuffer3766`` and ``_093765_`` as CKINVDCx5p33) are within both limits
 and on paths that meet setup, which is why setup at SS ends 6.1 ps below the
 unplanted layout's +36.1 ps. Detailed routing took four passes (15, 5, 1 and
