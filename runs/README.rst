@@ -106,7 +106,8 @@ Records
 * ``spares.rst``: the spare clusters of release 1.3, plan against placed,
   their reach and leakage, with the picture ``spares.png``.
 * ``timing_eco.rst``: the timing ECO stage on release 1.3's routed layout and
-  on a copy with planted misses.
+  on copies with planted misses, slew and capacitance among them, and its
+  setup margin.
 * ``handoff.rst``: the hand-off views of run 10 read back as the chip would
   read them, against the block's own timing, and the same check on runs 14 and 19.
 * ``equivalence.rst``: equivalence without the don't-care on x, the slot
@@ -130,9 +131,9 @@ Records
   change, with the heap fix, the closing-beat misses, the scan controls,
   both mutant draws, the port cases of release 1.2 and the lane FIFO full
   check of release 1.3.
-* ``idle_power_lane_reset.rst``: the idle power check's second idle window,
-  with one lane held in reset, on release 1.3's layout and on the ECO layout
-  of release 1.4.
+* ``idle_power_lane_reset.rst``: the idle power check's idle windows with a
+  lane held in reset, first lane 0 and then each of the four lanes, on
+  release 1.3's layout and on the ECO layout of release 1.4.
 * ``reset_crossings.rst``: the reset crossing check on release 1.4's final
   netlist (the lane flush fails in every lane) and on the release 1.5
   synthesis netlist, with its bad inputs.
