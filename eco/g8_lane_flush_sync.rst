@@ -99,6 +99,38 @@ register.
        inverter. Its output drives ``beat_valid``'s D:
        ``D & !(lane_flush & fifo_read)``.
 
+Release 1.4's synthesis also used the raw flush, which is high whenever the
+core is in reset, as the reset of some reader registers, and let the FIFO's
+read pointer take its reset through gates that it shares with ``fifo_read``.
+The synchronized flush does neither, and the equivalence check of the first
+layout without the gates below listed exactly those registers:
+``frame_seen``, ``frames_lost_valid``, ``input_state[1]`` and
+``orphan_event`` in every lane, ``frame_last`` and ``frames_lost`` in lane 3,
+and bits of ``read_bin`` and ``read_gray`` in every lane. Each of them, in
+every lane, now takes its reset explicitly again:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 54
+
+   * - Cell
+     - Function
+     - Connections
+   * - ``eco_g8_laneN_reset_inverter`` (new)
+     - INVx2
+     - The core reset as the flush gate takes it (high in reset) to
+       ``core_reset_n``.
+   * - ``eco_g8_laneN_read_reset_inverter`` (new)
+     - INVx2
+     - The raw flush to the read side's ``read_rst_n``.
+   * - ``eco_g8_laneN_reset_gate_0`` to ``_19`` (new)
+     - AND2x2
+     - The old next state and ``core_reset_n`` into the D of ``frame_seen``,
+       ``frames_lost_valid``, ``input_state[1]``, ``orphan_event``,
+       ``frame_last[2:0]`` and ``frames_lost[2:0]``, and the old next state
+       and ``read_rst_n`` into the D of ``read_bin[4:0]`` and
+       ``read_gray[4:0]``, each beside its flop.
+
 Each lane's flops, inverters and buffer go beside the gate that forms the flush.
 No spare cluster holds two flops, and the two stages of a synchronizer must sit
 side by side, so these are new cells. The valid flag's gate comes from the

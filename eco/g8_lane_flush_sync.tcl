@@ -11,10 +11,16 @@
 #   beat_valid.D = D & !(lane_flush & fifo_read)
 
 # QUERIES
+set flop_names {}
 proc flop_of {prefix} {
+  if {![llength $::flop_names]} {
+    foreach inst [$::block getInsts] {
+      if {[[$inst getMaster] isSequential]} { lappend ::flop_names [$inst getName] }
+    }
+  }
   set found {}
-  foreach inst [$::block getInsts] {
-    if {[string first $prefix [$inst getName]] == 0 && [[$inst getMaster] isSequential]} { lappend found [$inst getName] }
+  foreach name $::flop_names {
+    if {[string first $prefix $name] == 0} { lappend found $name }
   }
   if {[llength $found] != 1} { error "G8: [llength $found] flops named $prefix*" }
   lindex $found 0
@@ -233,6 +239,46 @@ foreach lane {0 1 2 3} {
   eco_connect $valid_gate Y [eco_new_net eco_g8_lane${lane}_valid_next]
   eco_connect $beat_valid D eco_g8_lane${lane}_valid_next
 
-  puts [format "G8: lane %d, flush from %s, %d pins kept for the FIFO, %d moved, stages %.1f um apart, after %s before %s, valid gate from %s" \
-    $lane $flush_gate $kept [llength $moved] $apart $neighbour $next_flop $source]
+  # Resets carried by the flush. Release 1.4's synthesis let the raw flush,
+  # which is high whenever the core is in reset, also reset some reader
+  # registers, and let the FIFO's read pointer take its reset through gates
+  # that it shares with fifo_read. The synchronized flush does neither, so
+  # those registers take their reset explicitly again: the reader's on the
+  # core reset, the read pointer's on the raw flush. The equivalence check of
+  # the first layout without these gates listed frame_seen,
+  # frames_lost_valid, input_state[1] and orphan_event in every lane,
+  # frame_last and frames_lost in lane 3, and bits of read_bin and read_gray
+  # in every lane; all of them are gated in every lane.
+  set reset_asserted [eco_pin_net $flush_gate B]
+  set reset_inverter [eco_new_cell "eco_g8_lane${lane}_reset_inverter" INVx2_ASAP7_75t_R $gate_x $gate_y]
+  eco_connect $reset_inverter A $reset_asserted
+  eco_connect $reset_inverter Y [eco_new_net eco_g8_lane${lane}_core_reset_n]
+  set read_inverter [eco_new_cell "eco_g8_lane${lane}_read_reset_inverter" INVx2_ASAP7_75t_R $gate_x $gate_y]
+  eco_connect $read_inverter A $flush
+  eco_connect $read_inverter Y [eco_new_net eco_g8_lane${lane}_read_reset_n]
+  set gated 0
+  foreach {prefix reset} [list \
+      $reader.frame_seen core_reset_n $reader.frames_lost_valid core_reset_n \
+      "$reader.input_state\\\[1\\\]" core_reset_n $reader.orphan_event core_reset_n \
+      "$reader.frame_last\\\[0\\\]" core_reset_n "$reader.frame_last\\\[1\\\]" core_reset_n \
+      "$reader.frame_last\\\[2\\\]" core_reset_n "$reader.frames_lost\\\[0\\\]" core_reset_n \
+      "$reader.frames_lost\\\[1\\\]" core_reset_n "$reader.frames_lost\\\[2\\\]" core_reset_n \
+      "${fifo}read_bin\\\[0\\\]" read_reset_n "${fifo}read_bin\\\[1\\\]" read_reset_n \
+      "${fifo}read_bin\\\[2\\\]" read_reset_n "${fifo}read_bin\\\[3\\\]" read_reset_n \
+      "${fifo}read_bin\\\[4\\\]" read_reset_n "${fifo}read_gray\\\[0\\\]" read_reset_n \
+      "${fifo}read_gray\\\[1\\\]" read_reset_n "${fifo}read_gray\\\[2\\\]" read_reset_n \
+      "${fifo}read_gray\\\[3\\\]" read_reset_n "${fifo}read_gray\\\[4\\\]" read_reset_n] {
+    set flop [flop_of "${prefix}\$"]
+    lassign [place_of $flop] flop_x flop_y
+    set gate_name "eco_g8_lane${lane}_reset_gate_$gated"
+    eco_new_cell $gate_name AND2x2_ASAP7_75t_R $flop_x $flop_y
+    eco_connect $gate_name A [eco_pin_net $flop D]
+    eco_connect $gate_name B eco_g8_lane${lane}_$reset
+    eco_connect $gate_name Y [eco_new_net "eco_g8_lane${lane}_reset_next_$gated"]
+    eco_connect $flop D "eco_g8_lane${lane}_reset_next_$gated"
+    incr gated
+  }
+
+  puts [format "G8: lane %d, flush from %s, %d pins kept for the FIFO, %d moved, stages %.1f um apart, after %s before %s, valid gate from %s, %d resets gated" \
+    $lane $flush_gate $kept [llength $moved] $apart $neighbour $next_flop $source $gated]
 }
