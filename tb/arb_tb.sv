@@ -742,6 +742,7 @@ module arb_tb;
   `include "arb_tb_tests.svh"
   `include "arb_tb_gate_cases.svh"
   `include "arb_tb_port_cases.svh"
+  `include "arb_tb_split_cases.svh"
 
   // MAIN
   initial begin

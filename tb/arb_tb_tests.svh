@@ -14,6 +14,7 @@
       "release":        begin start_run(); test_release();         end
       "resets":         test_resets();
       "lane_held_in_reset": begin gate_held_resets(); gate_held_events(); end
+      "flush_split":    split_sweep();
       default:          fail($sformatf("no test named %s", test_name));
     endcase
   endtask
