@@ -456,7 +456,9 @@
   // behind the flush. The gate has no port. The gate bench (arb_gate_tb) copies its enable and its clock
   // into the probes below, and only there are the gate checks made. The main bench runs the case after
   // the resets run for its traffic and port checks alone.
-  localparam int HELD_CLOSE_EDGES    = 3;      // core edges from the reset to a closed gate
+  // The reader takes the flush through two flops of its own, so the gate closes two edges later than the
+  // three that the flag alone needs. Five is the worst case of the patched RTL at seeds 1 to 8 and 14.
+  localparam int HELD_CLOSE_EDGES    = 5;      // core edges from the reset to a closed gate
   localparam int HELD_RELEASE_WINDOW = 24;     // core cycles from the release to a closed gate
   localparam int HELD_RELEASE_EDGES  = 2;      // edges the gate passes for a release into an idle
   localparam int HELD_CYCLES         = 1500;   // core cycles with the lanes held
@@ -507,13 +509,7 @@
       return;
     end
 
-    for (int edge_count = 1; edge_count <= 8 && closed == 0; edge_count++) begin
-      @(posedge core_clk);
-      @(negedge core_clk);
-      if (probe_gate_enable === 1'b0) begin
-        closed = edge_count;
-      end
-    end
+    gate_count_close(8, closed);
     gate_expect(held_gated_edges > opened, $sformatf("%s: the flush passed no edge to the core", where));
     gate_expect(closed >= 1 && closed <= HELD_CLOSE_EDGES,
                 $sformatf("%s: activity gate enable %s after %0d core edges, expected low after %0d", where,
@@ -639,16 +635,19 @@
   localparam int HELD_SHORT_CYCLES = 400;    // core cycles with a lane held, in the cases below
   localparam int HELD_SWEEP_EDGES  = 10;     // core edges swept after the first header's sampling edge
 
-  // Counts core edges from now until the activity gate's enable is low, up to the limit.
+  // Counts core edges from now to the one after which the activity gate's enable stays low, through the
+  // whole limit, and gives 0 if it is still high at the end. The reader sees a flush two edges after it
+  // rises, so the enable can be low at the first edges and open after them.
   task automatic gate_count_close(int limit, output int closed);
-    closed = 0;
-    for (int edge_count = 1; edge_count <= limit && closed == 0; edge_count++) begin
+    int open_last = 0;
+    for (int edge_count = 1; edge_count <= limit; edge_count++) begin
       @(posedge core_clk);
       @(negedge core_clk);
-      if (probe_gate_enable === 1'b0) begin
-        closed = edge_count;
+      if (probe_gate_enable !== 1'b0) begin
+        open_last = edge_count;
       end
     end
+    closed = open_last < limit ? open_last + 1 : 0;
   endtask
 
   // After a core reset the store initializes and every lane that is not held leaves its flush, each of
@@ -824,16 +823,16 @@
   endtask
 
   // FIRST HEADER AT THE RESET
-  // After an earlier reset the lane sends one header, and the reset falls just after each core edge in
-  // turn from the one that samples it at the pins. A header that the flush drops before its request gets
-  // no verdict and no abort, so the lane was between packets and the gate must close after three edges.
-  // Otherwise the packet is cut and closes as any packet does. The header is requested only from the beat
-  // register, so the last pass that drops it is the one whose flush meets it there, at the edge that
-  // would request it; the sweep must contain both kinds of pass. In zero-delay RTL the flush reaches every
-  // reader register at that edge together, so the race in which frame_seen takes the start beat while the
-  // flag misses the flush cannot appear here. What is checked is that no pass leaves frame_seen set, which
-  // the first start beat after the release would count as lost frames. Which outcome a pass has is free,
-  // so the sweep's channels and counters are taken from the block afterwards.
+  // After an earlier reset the lane sends one header, and the reset falls just after each core edge in turn from
+  // the one that samples it at the pins. A header that the flush drops before its request gets no verdict and no
+  // abort, so the lane was between packets and the gate must close within HELD_CLOSE_EDGES. Otherwise the packet
+  // is cut and closes as any packet does. The header is requested only from the beat register, so the last pass
+  // that drops it is the one whose flush meets it there, at the edge that would request it; the sweep must
+  // contain both kinds of pass. In zero-delay RTL the flush reaches every reader register at that edge together,
+  // so the race in which frame_seen takes the start beat while the flag misses the flush cannot appear here (the
+  // split bench models it). What is checked is that no pass leaves frame_seen set, which the first start beat
+  // after the release would count as lost frames. Which outcome a pass has is free, so the sweep's channels and
+  // counters are taken from the block afterwards.
   task automatic gate_held_first_header(int lane);
     string     where;
     arb_packet packet;
