@@ -10,7 +10,7 @@ CHECK_NETLIST := build/$(CHECK_STAGE)/$(DESIGN).v
 CHECK_SPEF    := $(if $(filter final base,$(CHECK_STAGE)),build/$(CHECK_STAGE)/$(DESIGN)_CORNER.spef)
 CHECK_SDC     := constraints/func.sdc
 OWN_CHECKS    := scan_shift reset_unknowns lane_clock_table core_clock_tree floorplan_outline slvt_share \
-  idle_power_ratio lane_reset_gate
+  idle_power_ratio lane_reset_gate flush_split
 
 SRAM_MODELS := $(addprefix models/,$(addsuffix .sv,$(MACROS)))
 # The RTL and bench checks read the ECO sources (Makefile, section ECO
@@ -90,6 +90,24 @@ lane_reset_gate: $(ECO_COPY)/design.json
 	python3 signoff/checks/lane_reset_gate.py judge "netlist $(CHECK_NETLIST)" $$? $(CHECK_DIR)/lane_reset_gate.log \
 	  || failed=1; \
 	exit $$failed
+
+# FLUSH SPLIT
+# The split bench binds a model to each lane reader that lets its registers
+# take a rising flush at different core edges (runs/flush_split.rst), on the
+# patched RTL. The reader of release 1.5 has a flush synchronizer, whose two
+# flops the model then also splits. For a bad input, SPLIT_RTL_DIR names a
+# source folder with release 1.4's reader.
+SPLIT_RTL_DIR ?= $(ECO_COPY)
+SPLIT_BENCH_FILES := -I$(ECO_COPY)/tb $(BENCH_FILES) $(addprefix $(ECO_COPY)/,tb/arb_flush_split.sv tb/arb_flush_split_tb.sv)
+SPLIT_SOURCES = $(addprefix $(SPLIT_RTL_DIR)/,$(RTL_FILES)) $(wildcard $(SPLIT_RTL_DIR)/models/*.sv) $(SPLIT_BENCH_FILES)
+SPLIT_ARGS := +test=flush_split +seed=15
+SPLIT_LOG := build/checks/rtl/flush_split.log
+
+flush_split: $(ECO_COPY)/design.json
+	@mkdir -p build/checks/rtl
+	@synchronizer=$$(grep -qs flush_meta $(SPLIT_RTL_DIR)/rtl/arb_lane_reader.sv && echo -DSPLIT_FLUSH_SYNCHRONIZER); \
+	$(call simulate,$(SPLIT_SOURCES) $$synchronizer,arb_flush_split_tb,1) $(SPLIT_ARGS) > $(SPLIT_LOG) 2>&1; \
+	python3 signoff/checks/flush_split.py "RTL of $(SPLIT_RTL_DIR)" $$? $(SPLIT_LOG)
 
 # LANE CLOCKS AND INPUTS
 lane_clock_table:
