@@ -14,7 +14,7 @@
   localparam int SPLIT_WAIT_WINDOW = 24;      // core cycles after the pins sample the second header
   localparam int SPLIT_TAKE_LIMIT  = 400;     // core cycles for the packet after the reset to leave
   localparam int SPLIT_CHANNEL     = 32;      // lane N sends on channel SPLIT_CHANNEL + N
-  localparam int SPLIT_LISTED      = 12;      // failed subsets named in a situation's summary
+  localparam int SPLIT_LISTED      = 60;      // failed subsets named in a situation's summary
 
   localparam int SPLIT_BODY        = 0;
   localparam int SPLIT_WAITING     = 1;
@@ -51,6 +51,7 @@
 
   typedef struct {
     string      name;
+    string      detail;                         // the late registers of a random draw
     bit [127:0] late[SPLIT_UNITS];
   } split_subset_t;
 
@@ -69,6 +70,7 @@
     split_subset_t subset;
     string         late_names;
     subsets.delete();
+    subset.detail = "";
 
     subset.name = "none late";
     subset.late = '{default: '0};
@@ -118,7 +120,9 @@
           late_names = {late_names, " ", split_unit_name[unit]};
         end
       end
-      subset.name = $sformatf("random draw %0d, late:%s", draw, late_names);
+      subset.name   = $sformatf("random draw %0d", draw);
+      subset.detail = $sformatf(" (late:%s)", late_names);
+      $display("flush split, random draw %0d late:%s", draw, late_names);
       subsets.push_back(subset);
     end
   endtask
@@ -200,7 +204,8 @@
 
   // ONE PASS
   task automatic split_pass(int situation, int lane, split_subset_t subset, output bit failed);
-    string     where = $sformatf("%s, lane %0d, %s", split_situation_name(situation), lane, subset.name);
+    string     where = $sformatf("%s, lane %0d, %s%s", split_situation_name(situation), lane, subset.name,
+                                 subset.detail);
     int        channel = SPLIT_CHANNEL + lane;
     int        errors_before = errors + scoreboard.errors;
     int        first;
