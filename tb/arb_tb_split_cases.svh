@@ -218,6 +218,7 @@
     split_reach(situation, lane, found);
     if (!found) begin
       fail($sformatf("%s: the reader never reached the situation", where));
+      $display("flush split failed at %0t: %s", $realtime, where);
       failed = 1;
       return;
     end
@@ -257,11 +258,15 @@
     end
     if (found_at < 0) begin
       fail($sformatf("%s: the lane took no header after its reset (%s never left)", where, packet.name()));
+      $display("flush split failed at %0t: %s", $realtime, where);
       failed = 1;
       return;
     end
     split_check_lane(lane, where);
     failed = failed || errors + scoreboard.errors != errors_before;
+    if (failed) begin
+      $display("flush split failed at %0t: %s", $realtime, where);
+    end
   endtask
 
   // The lane's own counters and the free blocks after every pass. Every counter is read at the end of
