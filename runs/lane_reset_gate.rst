@@ -180,3 +180,75 @@ Not checked
   takes to close the gate, as in its other closing checks.
 * The gate bench runs at a release neither on RTL nor on a netlist. This check
   is the only gate-level run of the case.
+
+Release 1.5
+-----------
+
+Release 1.5's reader takes the flush through two flops of its own, so it
+sees the flush two core edges after the flush rises, and the activity gate
+opens and closes two edges later. The case used to count edges up to the
+first one that found the enable low. With the synchronizer that is the first
+edge after the reset, before the flush has reached the reader, and the run
+failed with ``the flush passed no edge to the core``. The case now counts up
+to the edge after which the enable stays low through the whole window (8
+edges after a reset, 60 after a cut packet), and ``HELD_CLOSE_EDGES`` is 5,
+the worst case below.
+
+We ran the RTL half of ``make lane_reset_gate`` (seed 14) and the same bench
+at seeds 1 to 8 on commit b9e4cc9, on the patched RTL and on release 1.4's
+RTL (the copy with the first patch alone, as in the flush split record). The
+netlist half needs release 1.5's layout, which does not exist yet, and was not
+run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure (seeds 1 to 8 and 14)
+     - Release 1.4 RTL
+     - Release 1.5 RTL
+   * - lane held between packets, a header taken since its last reset,
+       enable low after
+     - 3 edges
+     - 5 edges
+   * - lane held with no header since its last reset (seed 1, the lane held
+       before shift), enable low after
+     - 2 edges
+     - 4 edges
+   * - first header dropped before its verdict, enable low after
+     - 2 or 3 edges
+     - 4 edges
+   * - first header sweep, dropped and cut passes
+     - 5 and 5 (7 seeds), 6 and 4 (2 seeds)
+     - 4 and 6 (6 seeds), 5 and 5 (3 seeds)
+   * - release into an idle, edges passed
+     - 2
+     - 2
+   * - release into an idle, enable last high in core cycle
+     - 7 or 8
+     - 9 or 10
+   * - mid-packet, enable low after the cut packet left
+     - 2 edges
+     - 2 edges
+   * - core reset with a lane held, enable last high after ``core_rst_n``
+       rose
+     - 14 or 15 cycles
+     - 16 or 17 cycles
+
+A release still passes two edges, and the last open cycle moves from 8 to 10
+inside the 24-cycle window, so ``HELD_RELEASE_EDGES`` and
+``HELD_RELEASE_WINDOW`` stay as they were. Counted from the first edge that
+finds ``fifo_flush`` high, as the Specification counts (section Clocking, Core
+activity gate), the enable of release 1.5 is low after edge 5 with a header
+taken since the last reset and after edge 4 without. For the release the RTL
+gives edges 3 and 4 after ``fifo_flush`` falls, with the enable low after edge
+4. The bench measures the release from ``laneN_rst_n`` only, so that count is
+read from the RTL and not measured.
+
+With ``HELD_CLOSE_EDGES`` at 3 the patched RTL fails
+(``all lanes held in reset: activity gate enable low after 5 core edges,
+expected low after 3`` and the first header sweep's ``enable low after 4 core
+edges, expected 3``), and the frozen RTL still fails with ``GATE_RTL_DIR=.``
+(``lane 1 held in reset: activity gate enable still high after 8 core edges,
+expected low after 5``). Release 1.4's RTL passes with the new count and the
+old figures.
