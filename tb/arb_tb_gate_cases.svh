@@ -823,16 +823,17 @@
   endtask
 
   // FIRST HEADER AT THE RESET
-  // After an earlier reset the lane sends one header, and the reset falls just after each core edge in turn from
-  // the one that samples it at the pins. A header that the flush drops before its request gets no verdict and no
-  // abort, so the lane was between packets and the gate must close within HELD_CLOSE_EDGES. Otherwise the packet
-  // is cut and closes as any packet does. The header is requested only from the beat register, so the last pass
-  // that drops it is the one whose flush meets it there, at the edge that would request it; the sweep must
-  // contain both kinds of pass. In zero-delay RTL the flush reaches every reader register at that edge together,
-  // so the race in which frame_seen takes the start beat while the flag misses the flush cannot appear here (the
-  // split bench models it). What is checked is that no pass leaves frame_seen set, which the first start beat
-  // after the release would count as lost frames. Which outcome a pass has is free, so the sweep's channels and
-  // counters are taken from the block afterwards.
+  // After an earlier reset the lane sends one header, and the reset falls just after each core edge in
+  // turn from the one that samples it at the pins. A header that the flush drops before its request gets
+  // no verdict and no abort, so the lane was between packets and the gate must close within
+  // HELD_CLOSE_EDGES. Otherwise the packet is cut and closes as any packet does. The header is requested
+  // only from the beat register, so the last pass that drops it is the one whose flush meets it there,
+  // at the edge that would request it; the sweep must contain both kinds of pass. In zero-delay RTL the
+  // flush reaches every reader register at that edge together, so the race in which frame_seen takes the
+  // start beat while the flag misses the flush cannot appear here. What is checked is that no pass
+  // leaves frame_seen set, which the first start beat after the release would count as lost frames.
+  // Which outcome a pass has is free, so the sweep's channels and counters are taken from the block
+  // afterwards.
   task automatic gate_held_first_header(int lane);
     string     where;
     arb_packet packet;
