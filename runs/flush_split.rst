@@ -7,8 +7,8 @@ clock. In release 1.4 the lane reader took it directly into many registers
 and clock gate enables, so at the edge where it rises some of them could take
 it and others not. If ``input_state`` takes it and the registers that close a
 packet do not, the packet in progress is never closed and the lane takes no
-header until a core reset. Release 1.5 takes the flush through two flops on
-the free core clock (``flush_meta``, ``flush_sync``). The raw flush is left
+header until a core reset. Release 1.5 takes the flush through a two-flop
+synchronizer on the free core clock (``u_flush_sync``, output ``flush_sync``). The raw flush is left
 only in the set term of ``beat_valid``, so that a beat read in the cycle after
 the flush rises never enters the beat register.
 
@@ -67,7 +67,7 @@ frame counter          ``frame_seen``, ``frame_last``, ``frames_lost``,
                        ``frames_lost_valid``
 timeout and events     ``stall_count``, ``abort_event``, ``orphan_event``
 flush flag             ``flush_seen``
-free clock             ``wake_seen``, and in release 1.5 ``flush_meta`` and
+free clock             ``wake_seen``, and in release 1.5 ``u_flush_sync.stage1`` and
                        ``flush_sync``
 =====================  ==========================================================
 
@@ -117,8 +117,11 @@ lane that took no header stays so until one.
 Results
 -------
 
-Commit bb5c630, with ``THREADS=2`` on a machine at a load of 12. The release
-1.4 sources are a copy of ``rtl/``, ``tb/``, ``models/`` and ``design.json``
+Commit bb5c630, with ``THREADS=2`` on a machine at a load of 12; the passing
+run below was repeated after the synchronizer became an ``arb_sync`` instance
+(its stages ``u_flush_sync.stage1`` and ``stage2`` in the model), on the
+merge of this check with commit e7f837c, with the same summary and 47.8 s of
+wall time. The release 1.4 sources are a copy of ``rtl/``, ``tb/``, ``models/`` and ``design.json``
 with the first patch of ``eco/`` alone:
 
 ::
@@ -150,10 +153,10 @@ On release 1.5's RTL it passes:
 ::
 
   flush_split: PASS RTL of build/eco_src: 45 registers in the model, 372 passes, 0 failed, shadow checked at 178998 edges, 188435 core cycles
-    packet in progress: 124 subsets, 0 failed; registers the flush changed at its first edge: beat_valid, flush_meta
-    header waiting: 124 subsets, 0 failed; registers the flush changed at its first edge: beat_valid, flush_meta
+    packet in progress: 124 subsets, 0 failed; registers the flush changed at its first edge: beat_valid, u_flush_sync.stage1
+    header waiting: 124 subsets, 0 failed; registers the flush changed at its first edge: beat_valid, u_flush_sync.stage1
     header waiting: the header started its packet at the first edge in 124 passes and waited past it in 0
-    lane idle: 124 subsets, 0 failed; registers the flush changed at its first edge: flush_meta
+    lane idle: 124 subsets, 0 failed; registers the flush changed at its first edge: u_flush_sync.stage1
 
 .. list-table::
    :header-rows: 1
@@ -173,7 +176,7 @@ On release 1.5's RTL it passes:
      - 0 of 124
    * - registers the flush changed at its first edge
      - 9 (packet in progress and header waiting), 2 (lane idle)
-     - ``beat_valid`` and ``flush_meta``, only ``flush_meta`` on an idle lane
+     - ``beat_valid`` and ``u_flush_sync.stage1``, only ``u_flush_sync.stage1`` on an idle lane
    * - wall time of ``make flush_split``
      - 37.3 s
      - 42.9 s
@@ -227,7 +230,7 @@ What the model leaves out
   still waits after that edge needs contention at the store. A scratch probe,
   not kept, found it twice in 8,000 core cycles of release 1.5's RTL with all
   four lanes loaded, and the sweep does not reach it. On release 1.5 that
-  case can change only ``flush_meta``.
+  case can change only ``u_flush_sync.stage1``.
 * The first header after an earlier reset, waiting in the beat register with
   ``frame_seen`` clear (AMARYLLIS-ARB design review, section Lane held in
   reset, row E1), is not one of the situations.
