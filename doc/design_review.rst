@@ -966,9 +966,9 @@ The findings stand below with their state on this commit.
        add the inventory to section Resets, and give the flop's resolution
        time.
      - Rule and inventory done. Resolution time: the worst setup slack from
-       ``beat_valid``'s output at SS is 263.6 ps (lane 1; 336.6 to 350.8 ps on
-       the others), against 988.8 ps for a synchronizer's first stage, on the
-       layout of commit e7f837c. No MTBF figure was computed, because the
+       ``beat_valid``'s output at SS is 265.2 ps (lane 1; 305.8 to 321.5 ps on
+       the others), against 988.5 ps for a synchronizer's first stage, on the
+       layout of commit 34ad965. No MTBF figure was computed, because the
        project has no metastability data for the cells (as E9). Open.
    * - F4
      - The change list moved every flush pin that reaches beyond the FIFO

@@ -370,6 +370,37 @@ For the chip:
 * Nothing else differs at the ports: the fix changes only when the activity
   gate closes and opens (Specification, section Clocking, Core activity gate).
 
+Release 1.5 ECO
+---------------
+
+Release 1.5 fixes design review G8 (the lane reader took its lane's flush,
+which rises asynchronously to the core clock, directly into many registers)
+as a functional ECO on release 1.4's layout (``eco/``, record
+``runs/eco_g8.rst``). Each lane reader now takes the flush through a
+two-flop synchronizer on the free core clock. The ECO adds 112 logic cells
+(per lane the two flops, five inverters and buffers, 20 AND2 gates that
+restate resets that release 1.4's synthesis had carried on the flush, and for
+lanes 1 and 2 the valid flag's two gates) and 9 one-site fillers in place of
+404 fillers, and joins four spare cells. Every cell of release 1.4 keeps its
+master and place, and the power grid's M8 and M9 and the vias up to them are
+unchanged (sign-off ``frozen`` against the rebuilt release 1.4 layout).
+
+For the chip:
+
+* The pins, their order, the outline and the LEF are unchanged: the LEF
+  equals release 1.4's byte for byte (``make handoff`` of the layout of commit 34ad965
+  against run 28's).
+* Each Liberty model keeps its 566 pins and 1,052 arcs. At SS every value is
+  within 1 ps of release 1.4's except the setup arc of ``lane2_rst_n`` to
+  ``lane2_clk``, which moved by up to 11.6 ps with the rerouted nets near
+  lane 2's FIFO.
+* The netlist gains eight flops on the core's scan chains (section Scan), so
+  a tester program of release 1.4 needs the new chain lengths.
+* At the ports a lane reset reaches the reader on the third or fourth
+  ``core_clk`` edge after ``laneN_rst_n`` falls, two edges later than before,
+  and the reader reads its FIFO again two edges later after the reset ends
+  (Interface, section Resets). Packet latency is unchanged.
+
 Sign-off
 --------
 
