@@ -303,11 +303,12 @@ project; `signoff/amaryllis_arb.toml` is its configuration and
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the flow through placement, equivalence of the placed netlist with the RTL, the early sign-off on the placed layout and the floorplan check |
-| `make` | everything from a clean checkout to the hand-off folder: the base layout, the ECO layout on it, its GDS and views |
+| `make` | everything from a clean checkout to the hand-off folder: the base layout, the two ECO layouts on it, the GDS and views |
 | `make synth`, `floorplan`, `place` | synthesis and the layout stages, each saving a database under `build/` |
 | `make cts`, `route`, `eco`, `base` | clock trees, routing, the timing ECO stage and the base layout: release 1.3's layout, rebuilt from the frozen RTL |
+| `make metal`, `func` | release 1.4's layout (G7's metal-only change list on the base) and the functional ECO of release 1.5 on it (G8's change list, then the timing ECO stage) |
 | `make eco-src`, `eco-synth` | the frozen sources with the RTL patches of `eco/` applied, in `build/eco_src/`, and their synthesis netlist, which the sign-off reads |
-| `make final`, `gds`, `views`, `picture` | the final layout (the change lists of `eco/` applied to the base as a metal-only ECO), its GDS, LEF and Liberty views, layout picture |
+| `make final`, `gds`, `views`, `picture` | the final layout (checks, netlist and parasitics of the functional ECO's result), its GDS, LEF and Liberty views, layout picture |
 | `make handoff` | the GDS, LEF, Liberty models, netlist, SPEF and delivered SDCs in `build/handoff/` |
 | `make handoff-check`, `lane-report` | the views read back as the chip would (`runs/handoff.rst`), the lane clock table (`runs/lane_clocks.rst`) |
 | `make signoff` | everything from a clean checkout to GDS and the hand-off folder, then the whole sign-off run with `--record` and every own check of `signoff/own.mk`; fails at the end if either failed |
@@ -332,11 +333,20 @@ has none since release 1.2. These remain open beside sign-off:
   findings (`doc/design_review.rst`, section Lane held in reset), E9 stays
   open: the flag's untestable stuck-at faults were not analysed and no
   metastability figure was computed.
-* Reading the lane reader's RTL for the G7 fix showed a hazard of the frozen
-  design that no run has shown: the lane flush rises asynchronously, and if
-  it reaches `input_state` at an edge at which the registers that close a
-  packet do not take it, a packet in progress is never closed, and the lane
-  takes no header after its reset until a core reset. Not simulated.
+* The lane flush hazard that reading the reader's RTL found for G7 (a lane
+  flush split at its first edge could leave a packet unclosed and the lane
+  dead until a core reset) is closed by release 1.5 (design review G8): the
+  own check `flush_split` shows it on release 1.4's RTL and passes on release
+  1.5's, and `reset_crossings` fails release 1.4's netlist on the lane flush
+  and passes release 1.5's. What stays open of it: the raw flush still sets
+  nothing but blocks `beat_valid`'s set term, a single flop whose
+  metastability has 265.2 ps to resolve at SS, and no MTBF figure was
+  computed (review F3, with E9). The split model moves a register exactly one
+  edge, never splits the FIFO's own read side or the flush's fall, and runs
+  on the RTL only (`runs/flush_split.rst`). The FIFO read registers' stale
+  valid for one cycle after a split reaches the reader's control gate and the
+  activity gate as in every earlier release (Specification, section Resets,
+  subsection Reset crossings).
 * Mutant survivors (`runs/bench.rst`, sections Port cases and Lane FIFO
   full check). With the lane FIFO full check (commit 1b2a493) the first draw
   leaves 2 of 30 and 1 of 20 in control logic, the second 3 of 30 and 3 of
@@ -362,6 +372,8 @@ has none since release 1.2. These remain open beside sign-off:
   scan flop data pins is not checked on register-launched paths
   (`constraints/shift.sdc`, with its reason).
 * The SRAM timing views are typical only and the SRAMs are empty in the GDS.
-* The size is far over the planned 50,000 instances with `CHANNELS` at 48.
+* The requirements' estimate of about 50,000 placed instances is not met;
+  the first synthesis corrected the planned size to about 82,000 synthesized
+  cells at 48 channels (Specification, section Size), which the block holds.
 * A single level has no flat timing across a hierarchy, so the project has no
   flat-timing script.
