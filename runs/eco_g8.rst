@@ -50,3 +50,66 @@ fillers and nothing else, connected four spare cells (``inv_0`` and ``aoi21``
 of clusters reader0 and reader3), and routed 67 nets again. Detailed routing
 ended with no violation, and the timing ECO stage found nothing to fix
 (setup +36.1 ps at SS, hold +12.0 ps at FF on its own extraction).
+
+A first version of the change list, without the reset gates below, gave a
+layout that sign-off's ``equiv`` failed: 44 registers' next states differed
+from the resynthesized patched RTL (``frame_seen``, ``frames_lost_valid``,
+``input_state[1]`` and ``orphan_event`` in every lane, ``frame_last`` and
+``frames_lost`` in lane 3, and bits of ``read_bin`` and ``read_gray`` in
+every lane), and ``rtl`` listed the same 44. Release 1.4's synthesis had let
+the raw flush, which is high whenever the core is in reset, stand in for those
+registers' reset, and had given the FIFO's read pointer its reset through
+gates that it shares with ``fifo_read``. With the synchronized flush on those
+pins neither holds. The change list now gates the next state of all 20 such
+registers of each lane with the core reset (reader) or the raw flush (read
+pointer), 80 AND2 gates in all. Before that, a second stage that held the
+complement of ``flush_sync`` (the scan flop has only QN) had left the pairing
+of the two synchronizers open; an inverter between the stages mended it.
+
+With the gates the stage added 112 logic cells and 9 one-site fillers,
+removed 404 fillers, and routed 238 nets again; detailed routing ended with
+no violation, and the timing ECO stage found nothing to fix (setup +36.1 ps
+at SS, hold +12.7 ps at FF on its own extraction).
+
+Frozen check
+------------
+
+Sign-off's ``frozen`` check compares the final layout with release 1.4's
+layout as the flow rebuilds it (``[frozen]`` in
+``signoff/amaryllis_arb.toml``): ports, placement (no start cell moved or
+removed), pin shapes, pin order and outline kept, and V7, M8, V8 and M9
+unchanged, as 1.4 froze them. The placement item passes fillers by, so the
+404 covered fillers need no exception; a first configuration that listed the
+140 of the first layout failed for naming changes that the check does not
+count. Figures of the partial run on the layout of commit 34ad965
+(``--only equiv,rtl,frozen``):
+
+===================  =====
+Figure               G8
+===================  =====
+cells_added          112
+cells_removed        0
+cells_resized        0
+cells_moved          0
+nets_rerouted        244
+===================  =====
+
+``equiv`` (against the synthesis of the patched RTL, 21,594 registers) and
+``rtl`` passed in the same run.
+
+New paths
+---------
+
+The new paths (``tests/eco/g8_paths.tcl``, one corner a session on the
+final layout with its extracted parasitics, before the reset gates; the
+worst of the four lanes):
+
+===============================================  ==========  ==========
+Path                                             Setup, SS   Hold, FF
+===============================================  ==========  ==========
+into the first stage's D                         +752.9      +63.6
+first stage to second stage                      +1009.0     +25.4
+second stage through the inverter (true copy)    +227.5      +48.3
+second stage through the buffer (inverted copy)  +237.0      +62.1
+through the valid gate into ``beat_valid``       +231.6      +47.4
+===============================================  ==========  ==========
