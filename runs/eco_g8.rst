@@ -101,15 +101,15 @@ New paths
 ---------
 
 The new paths (``tests/eco/g8_paths.tcl``, one corner a session on the
-final layout with its extracted parasitics, before the reset gates; the
-worst of the four lanes):
+final layout of commit 34ad965 with its extracted parasitics; the worst of
+the four lanes, with that lane in parentheses):
 
-===============================================  ==========  ==========
-Path                                             Setup, SS   Hold, FF
-===============================================  ==========  ==========
-into the first stage's D                         +752.9      +63.6
-first stage to second stage                      +1009.0     +25.4
-second stage through the inverter (true copy)    +227.5      +48.3
-second stage through the buffer (inverted copy)  +237.0      +62.1
-through the valid gate into ``beat_valid``       +231.6      +47.4
-===============================================  ==========  ==========
+=================================================  ============  ============
+Path                                               Setup, SS     Hold, FF
+=================================================  ============  ============
+into the first stage's D                           +739.2 (0)    +67.0 (1)
+first stage to second stage                        +988.5 (1)    +28.5 (2)
+second stage through the inverter (true copy)      +219.7 (2)    +68.5 (0)
+second stage through the buffer (inverted copy)    +235.2 (3)    +48.3 (0)
+through the valid gate into ``beat_valid``         +233.0 (3)    +52.2 (1)
+=================================================  ============  ============

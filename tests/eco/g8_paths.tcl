@@ -12,10 +12,10 @@ foreach lane {0 1 2 3} {
   set valid_gate eco_g8_lane${lane}_valid_gate
   if {[llength [get_cells -quiet $valid_gate]] == 0} { set valid_gate spare_reader${lane}_aoi21 }
   foreach {what from through to} [list \
-      meta {} {} $reader.flush_meta/D \
-      sync {} {} $reader.flush_sync/D \
-      buffer $reader.flush_sync/CLK eco_g8_lane${lane}_flush_buffer/Y {} \
-      inverter $reader.flush_sync/CLK eco_g8_lane${lane}_flush_inverter/Y {} \
+      meta {} {} $reader.u_flush_sync.stage1/D \
+      sync {} {} $reader.u_flush_sync.stage2/D \
+      buffer $reader.u_flush_sync.stage2/CLK eco_g8_lane${lane}_flush_buffer/Y {} \
+      inverter $reader.u_flush_sync.stage2/CLK eco_g8_lane${lane}_flush_inverter/Y {} \
       valid {} $valid_gate/Y {}] {
     set options [list -path_delay $delay -group_path_count 1]
     if {$from ne ""} { lappend options -from [get_pins $from] }
