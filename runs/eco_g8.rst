@@ -66,7 +66,9 @@ pointer), 80 AND2 gates in all. Before that, a second stage that held the
 complement of ``flush_sync`` (the scan flop has only QN) had left the pairing
 of the two synchronizers open; an inverter between the stages mended it.
 
-With the gates the stage added 112 logic cells and 9 one-site fillers,
+With the gates (final DEF SHA-256 bed1f9c0..., the same in the working build
+and in the release run's clean build of commit 59cd021) the stage added 112
+logic cells and 9 one-site fillers,
 removed 404 fillers, and routed 238 nets again; detailed routing ended with
 no violation, and the timing ECO stage found nothing to fix (setup +36.1 ps
 at SS, hold +12.7 ps at FF on its own extraction).

@@ -73,6 +73,44 @@ A release is named by its commit and the run that judged it.
 | 1.3 | ea5fd39 | 26 | `SIGNOFF PASS amaryllis_arb: 30 passed; not applicable: frozen, antenna, rebuilt, levels`; every own check passes, at the release bars with the faults (9 of 9 caught); layout of runs 24 and 25 |
 | 1.4 | f14c670 | 28 | `SIGNOFF PASS amaryllis_arb: 31 passed; not applicable: antenna, rebuilt, levels`; `frozen` judged and passed (0 cells added, removed, resized or moved, 47 nets rerouted); every own check passes, idle power with a lane held in reset among them; faults 10 of 10 |
 
+### Release 1.5
+
+Release 1.5 fixes design review G8 as a functional ECO on release 1.4's
+layout. The lane reader took its lane's flush, which rises asynchronously to
+the core clock, directly into many registers and clock gate enables, so at
+the edge at which it rose some of them could take it and others not, and a
+packet in progress could be left unclosed with the lane dead until a core
+reset. Each reader now takes the flush through a two-flop synchronizer
+(`arb_sync`) on the free core clock, and the raw flush stays only in the set
+term of `beat_valid` (Specification, section Resets, subsections Lane flush
+and Reset crossings).
+
+* The RTL change is a second patch in `eco/`, applied after G7's. The flow
+  rebuilds release 1.3's base, applies G7's metal-only change list
+  (`make metal`), stops unless that layout is release 1.4's
+  (`runs/eco_metal.sha256`), and applies G8's change list in a functional ECO
+  stage (`flow/eco_functional.tcl`, `make func`): 112 new logic cells in the
+  fillers beside their loads and four spare cells, no cell of 1.4 moved,
+  removed or resized, only the touched nets routed again, and then the timing
+  ECO stage, which found nothing to fix (`eco/g8_lane_flush_sync.rst`,
+  `runs/eco_g8.rst`).
+* The first layout failed sign-off's equivalence check on 44 registers, whose
+  reset release 1.4's synthesis had carried on the raw flush; the change
+  list now restates those resets with 80 AND2 gates, and `equiv` and `rtl`
+  pass.
+* New own checks: `reset_crossings` traces every reset synchronizer output
+  and reset pin through the netlist to the registers and clock gates that
+  take it as data (fails on release 1.4's netlist, naming the lane flush of
+  every lane; `runs/reset_crossings.rst`), and `flush_split` lets each reader
+  register take the flush one edge late in a swept model bound to the RTL
+  (fails on release 1.4's RTL in 33 of 360 subsets, passes on 1.5's;
+  `runs/flush_split.rst`). The idle power check now holds each of the four
+  lanes in reset in turn (`runs/idle_power_lane_reset.rst`).
+* The timing ECO stage's slew and capacitance repair was shown on a planted
+  copy, and its setup repair now aims at 5 ps (`runs/timing_eco.rst`).
+* The change was reviewed once more; its findings are rows F1 to F6 of the
+  design review, section Lane flush synchronizer.
+
 ### Release 1.4
 
 Release 1.4 fixes design review G7 as a metal-only ECO on release 1.3's
