@@ -610,3 +610,16 @@ Not run or not done:
 * the scratch assertion in Verilator (it ran in the other simulator only),
 * the sweep covers eight pointer positions, so a fault that shows only at
   some values of the top two pointer bits may still pass it.
+
+Release 1.5
+-----------
+
+The second draw on release 1.5's bench and RTL (commit 59cd021's sources,
+with the flush split case in the bench files and the gate bench's new edge
+counts)::
+
+  signoff run signoff/amaryllis_arb.toml --only mutants -j 3 --seed 2
+
+caught 28 of 30 and 17 of 20 (27 of 30 and 17 of 20 with the main bench
+alone), as release 1.4's second draw did. Survivors: #8 and #19 of all, #93,
+#94 and #107 of the control logic. The first draw is the release run's.
