@@ -404,3 +404,60 @@ The run took 148 minutes. The tenth fault, the base netlist in place of the
 ECO's, made ``lane_reset_gate`` fail on the netlist as it should. The figures
 against release 1.3 are in the README, section Release 1.4, and the ECO's
 own record in ``eco_g7.rst``. Release 1.4 is signed off.
+
+Run 29
+------
+
+Run 29 is release 1.5's layout, built in the working tree at eight threads:
+release 1.4's layout rebuilt by the flow (its DEF equals
+``runs/eco_metal.sha256``), the functional ECO G8 on it (commit 34ad965's
+change list, ``runs/eco_g8.rst``) and the timing ECO stage, which found
+nothing to fix. Partial sign-off runs judged it: ``--only
+equiv,rtl,frozen`` (all passed; an earlier layout without the reset gates
+failed ``equiv`` on 44 registers) and ``--only
+size,placement,routing,power,slack,bench,clocks,electrical --record``, which
+passed and wrote 16 figures to ``signoff.csv``::
+
+    PASS  slack        45 of 45 items passed, 1497 s
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+
+Every own check passed on it, among them the new ``reset_crossings`` and
+``flush_split`` and the idle check with each lane held in reset (14.15% idle,
+14.15% to 14.16% held). The record run left out the constraint audit
+(``constrained`` and ``exceptions``), whose four figures in ``signoff.csv``
+stayed those of run 21.
+
+Run 30
+------
+
+Run 30 is the release run of commit 59cd021 from a clean clone beside the
+lock through ``make release-run THREADS=8``, with an empty ``HOME``. The flow
+rebuilt the base and release 1.4's layout, whose DEFs equal the recorded
+ones, and the functional ECO gave the same final DEF as run 29 (SHA-256
+bed1f9c0...)::
+
+    release run start 2026-12-26 02:04:18 UTC, commit 59cd021
+    PASS  frozen       9 of 9 items passed, 595 s
+    PASS  equiv        6 of 6 items passed, 883 s
+    PASS  faults       11 of 11 items passed, 1621 s
+    FAIL  record       21 of 22 items passed, 0 s
+            fail excepted_endpoints: 22151, recorded as 22143 (within 0.02)
+    SIGNOFF FAIL amaryllis_arb (not signed off): 30 passed; failed: record; not applicable: antenna, rebuilt, levels
+
+The own checks, the hand-off check and the lane report passed::
+
+    idle_power_ratio: idle 14.15%, idle with one lane held in reset: lane 0 14.16%, lane 1 14.16%, lane 2 14.16%, lane 3 14.15%, limit 15%
+    reset_crossings: PASS 34 sources, 34 rows, 0 faults, 12 s
+    flush_split: PASS RTL of build/eco_src: 45 registers in the model, 372 passes, 0 failed, ...
+    sign-off exit 1, own checks exit 0
+    handoff_compare: pass, 60 figures within 3.0 ps
+    release run end 2026-12-26 04:39:52 UTC
+    failed targets: signoff
+
+The run took 156 minutes. The eight flops of the flush synchronizers added eight endpoints that the
+constraints except, and the record held run 21's count because run 29 had
+not run the audit. Every other check passed. The audit's figures were
+recorded afterwards from the final layout (``--only
+constrained,exceptions --record``); release 1.5 waits for a release run of
+that commit.
+

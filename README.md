@@ -14,6 +14,10 @@ timing ECO stage; commit ea5fd39, run 26) is signed off the same way.
 Release 1.4 (commit f14c670, run 28) fixes design review G7 as a
 metal-only ECO on release 1.3's layout and is signed off the same way, with
 sign-off's frozen check judged against the rebuilt base (section Release 1.4).
+Release 1.5 (commit 59cd021, run 30) fixes design review G8 as a functional
+ECO on release 1.4's layout and is not signed off yet: its release run passed
+every check but the record comparison, whose constraint-audit figures had not
+been recorded for the new layout (section Release 1.5).
 `signoff/pending` lists no open item. What remains open besides is listed in
 section Open items.
 
@@ -26,39 +30,40 @@ is `doc/integration.rst`, and the design review table is
 
 ## Targets against results
 
-Figures come from run 28 unless named; `runs/` has the records. Run 28 is the
-release run of 1.4: commit f14c670 taken from a clean clone with the lock
+Figures come from run 30 unless named; `runs/` has the records. Run 30 is the
+release run of 1.5: commit 59cd021 taken from a clean clone with the lock
 beside it through `make release-run THREADS=8`, that is the base layout
-rebuilt from the frozen RTL, the metal-only ECO on it, the GDS, the hand-off
-folder, one whole sign-off run with `--release` (every check, the faults
-included, the ECO judged against the base, and the figures compared with
+rebuilt from the frozen RTL, release 1.4's metal-only ECO on it, the
+functional ECO of release 1.5 on that, the GDS, the hand-off folder, one
+whole sign-off run with `--release` (every check, the faults included, the
+ECO judged against release 1.4's layout, and the figures compared with
 `runs/signoff.csv`), every own check, the hand-off views read back and the
 lane report (`runs/closing.rst`).
 
 | Target (specification) | Limit | Measured | Source | Status |
 |---|---|---|---|---|
-| Core clock, slow corner, func | 850 MHz | setup +48.2 ps, hold +35.6 ps at SS | run 28, sign-off slack | met |
-| Hold at the fast corner, func | 0 ps | +12.3 ps | run 28, sign-off slack | met |
-| Shift mode, hold and removal | 0 ps | hold +12.3 ps, removal +31.0 ps (both at FF) | run 28, sign-off slack | met |
-| Intake, four full lanes | 100 Gb/s at least | 100.0 Gb/s | run 28, bench run `workload` | met |
-| Latency, header to first word | 14 core cycles at most | 9, with no wake-up cycle | run 28, bench | met |
+| Core clock, slow corner, func | 850 MHz | setup +48.3 ps, hold +35.6 ps at SS | run 30, sign-off slack | met |
+| Hold at the fast corner, func | 0 ps | +12.4 ps | run 30, sign-off slack | met |
+| Shift mode, hold and removal | 0 ps | hold +12.4 ps, removal +30.7 ps (both at FF) | run 30, sign-off slack | met |
+| Intake, four full lanes | 100 Gb/s at least | 100.0 Gb/s | run 30, bench run `workload` | met |
+| Latency, header to first word | 14 core cycles at most | 9, with no wake-up cycle | run 30, bench | met |
 | One channel on four full lanes | 0.92 words a cycle | `single_channel` passes | run 21, bench (rate measured at commit a5c9dba, `runs/bench.rst`) | met |
-| Lane insertion / skew / data spread | 120 / 25 / 60 ps | 114.6 to 117.4 / at most 4.4 / at most 43.0 ps at SS | run 28, `runs/lane_clocks.rst` | met |
-| Core insertion / skew | 350 / 80 ps | 334.6 / 36.3 ps at SS | run 28, core clock script | met |
-| Idle to load standard-cell power | 15% at most | 14.05% (1.127 of 8.022 mW) | run 28, idle power script (`runs/idle_power_report.rst`) | met |
-| The same with one lane held in reset | 15% at most | 14.06% (1.128 of 8.022 mW, lane 0); release 1.3's layout gave 19.38% | run 28, idle power script; `runs/idle_power_lane_reset.rst` | met from release 1.4 |
-| SLVT share of cells | 25% at most | 0.69% | run 28, SLVT script | met |
-| Outline | 1.4:1, die at most 46,900 um2 | 1.400:1, die 255.80 x 183.33 um (46,895 um2) | run 28, outline script and sign-off goals | met |
-| Starting utilization | 54% | 54.40% with the scan flops | run 28, outline script | met |
-| Static IR drop per rail | 3% | 1.38% VDD, 1.43% VSS | run 28, sign-off ir | met |
-| Signal layers | M1 to M7, M8 and M9 power | as required | run 28, sign-off routing | met |
-| Global routing | no overflow | 0 after the extra passes; the ECO's incremental global routing left none either | run 28, router logs | met |
-| DRC, LVS | clean | LVS clean; no DRC marker outside the classes that stock blocks break | run 28, sign-off lvs and drc | met |
-| Coverage | 90% of lines and branches | 98.50% of lines (1,769 of 1,796), 98.76% of branches (716 of 725), main testbench alone | run 28, sign-off coverage | met |
-| Mutants | 26 of 30, 14 of 20 in control | first draw 28 of 30, 19 of 20 (run 28); second draw (`--seed 2`) 27 of 30, 17 of 20 with the main testbench alone, on commit 82bac28's testbench, which lacks only the workload's lane reset option | run 28; `runs/lane_reset_gate.rst` | met |
-| Equivalence | proven, no x as don't-care | EQUIVALENT | CI of 76d8af7, `runs/equivalence.rst` | met |
-| Size | about 50,000 instances | 82,798 cells after synthesis of the patched RTL, 98,038 placed | run 28, sign-off size | missed, see `runs/first_synthesis.rst` |
-| Sign-off verdict | SIGNOFF PASS and every own check | `SIGNOFF PASS amaryllis_arb: 31 passed; not applicable: antenna, rebuilt, levels`; every own check passes | run 28 | met |
+| Lane insertion / skew / data spread | 120 / 25 / 60 ps | 114.6 to 117.4 / at most 4.4 / at most 43.0 ps at SS | run 30, `runs/lane_clocks.rst` | met |
+| Core insertion / skew | 350 / 80 ps | 334.8 / 36.5 ps at SS | run 30, core clock script | met |
+| Idle to load standard-cell power | 15% at most | 14.15% (1.138 of 8.044 mW) | run 30, idle power script (`runs/idle_power_report.rst`) | met |
+| The same with one lane held in reset | 15% at most | 14.15% to 14.16% with each of the four lanes held in turn; release 1.3's layout gave 19.38% to 19.47% | run 30, idle power script; `runs/idle_power_lane_reset.rst` | met from release 1.4 |
+| SLVT share of cells | 25% at most | 0.69% | run 30, SLVT script | met |
+| Outline | 1.4:1, die at most 46,900 um2 | 1.400:1, die 255.80 x 183.33 um (46,895 um2) | run 30, outline script and sign-off goals | met |
+| Starting utilization | 54% | 54.40% with the scan flops | run 30, outline script | met |
+| Static IR drop per rail | 3% | 1.38% VDD, 1.43% VSS | run 30, sign-off ir | met |
+| Signal layers | M1 to M7, M8 and M9 power | as required | run 30, sign-off routing | met |
+| Global routing | no overflow | 0 after the extra passes; the ECOs' incremental global routing left none either | run 30, router logs | met |
+| DRC, LVS | clean | LVS clean; no DRC marker outside the classes that stock blocks break | run 30, sign-off lvs and drc | met |
+| Coverage | 90% of lines and branches | 98.50% of lines (1,769 of 1,796), 98.76% of branches (716 of 725), main testbench alone | run 30, sign-off coverage | met |
+| Mutants | 26 of 30, 14 of 20 in control | first draw 29 of 30, 19 of 20 (run 30); second draw (`--seed 2`) 28 of 30, 17 of 20 (27 of 30, 17 of 20 with the main testbench alone), on commit 59cd021's sources | run 30; `runs/bench.rst`, section Release 1.5 | met |
+| Equivalence | proven, no x as don't-care | EQUIVALENT | CI of 76d8af7, `runs/equivalence.rst`; sign-off equiv of the ECO layout, run 30 | met |
+| Size | about 50,000 placed instances estimated; about 82,000 synthesized cells planned after the first synthesis (Specification, section Size) | 83,067 cells after synthesis of the patched RTL, 98,150 placed | run 30, sign-off size | the estimate missed, the corrected plan held |
+| Sign-off verdict | SIGNOFF PASS and every own check | `SIGNOFF FAIL amaryllis_arb (not signed off): 30 passed; failed: record; not applicable: antenna, rebuilt, levels`: the one miss is the record comparison, whose constraint-audit figures were never recorded for release 1.5 (excepted endpoints 22,151 against run 21's 22,143); every own check passes (`sign-off exit 1, own checks exit 0`) | run 30 | open |
 
 ## Releases
 
@@ -72,6 +77,7 @@ A release is named by its commit and the run that judged it.
 | 1.3 (not released) | edb22b5 | 25 | `SIGNOFF FAIL amaryllis_arb (not signed off): 29 passed; failed: faults`; two fault builds stopped on the spare layout (mended in 622b9ec); every other check passed |
 | 1.3 | ea5fd39 | 26 | `SIGNOFF PASS amaryllis_arb: 30 passed; not applicable: frozen, antenna, rebuilt, levels`; every own check passes, at the release bars with the faults (9 of 9 caught); layout of runs 24 and 25 |
 | 1.4 | f14c670 | 28 | `SIGNOFF PASS amaryllis_arb: 31 passed; not applicable: antenna, rebuilt, levels`; `frozen` judged and passed (0 cells added, removed, resized or moved, 47 nets rerouted); every own check passes, idle power with a lane held in reset among them; faults 10 of 10 |
+| 1.5 (not signed off) | 59cd021 | 30 | `SIGNOFF FAIL amaryllis_arb (not signed off): 30 passed; failed: record; not applicable: antenna, rebuilt, levels`; the record comparison failed on the constraint audit's excepted endpoints (22,151 against 22,143 recorded in run 21), which run 29 had not recorded; `frozen` judged and passed (112 cells added, 0 removed, resized or moved, 244 nets rerouted); faults 11 of 11; every own check passes, the new `reset_crossings` and `flush_split` among them; hand-off views within 3.0 ps; lane report passes |
 
 ### Release 1.5
 
@@ -110,6 +116,45 @@ and Reset crossings).
   copy, and its setup repair now aims at 5 ps (`runs/timing_eco.rst`).
 * The change was reviewed once more; its findings are rows F1 to F6 of the
   design review, section Lane flush synchronizer.
+
+Run 30, the release run of commit 59cd021 from a clean clone beside the lock
+through `make release-run THREADS=8`, rebuilt the base and release 1.4's
+layout (both DEFs equal the recorded ones), applied the functional ECO (its
+final DEF equals the working build's, SHA-256 bed1f9c0...) and gave
+`SIGNOFF FAIL amaryllis_arb (not signed off): 30 passed; failed: record`.
+Every check passed, `frozen` judged against release 1.4's layout and all
+eleven faults caught among them, except the record comparison: run 29, which
+recorded the new layout's figures, left out the constraint audit, so
+`runs/signoff.csv` still held run 21's audit figures, and the new flops added
+8 excepted endpoints (22,151 against 22,143). The audit's figures were then
+recorded from the final layout; a release run of that commit is the next
+step. Against release 1.4 (run 28):
+
+| Figure | Run 28 (release 1.4) | Run 30 |
+|---|---|---|
+| Frozen: cells added / removed / resized / moved, nets rerouted | 0 / 0 / 0 / 0, 47 (against 1.3) | 112 / 0 / 0 / 0, 244 (against 1.4) |
+| Setup, func, SS / FF | +48.2 / +309.8 ps | +48.3 / +309.1 ps |
+| Hold, func, SS / FF | +35.6 / +12.3 ps | +35.6 / +12.4 ps |
+| Hold / removal, shift, FF | +12.3 / +31.0 ps | +12.4 / +30.7 ps |
+| Lane port skew at SS, worst lane (limit 128 ps) | 118.2 ps | 118.2 ps |
+| Core insertion / skew (350 / 80 ps) | 334.6 / 36.3 ps | 334.8 / 36.5 ps |
+| Lane insertion / skew / spread at SS (120 / 25 / 60 ps) | 114.6 to 117.4 / 4.4 / 43.0 | 114.6 to 117.4 / 4.4 / 43.0 |
+| Idle to load power (15%) | 14.05% | 14.15% |
+| Idle to load power, a lane held in reset (15%) | 14.06% (lane 0) | 14.15% to 14.16% (each lane) |
+| SLVT share (25%) | 0.69% | 0.69% |
+| IR drop VDD / VSS (3%) | 1.38 / 1.43% | 1.38 / 1.43% |
+| Scan flops on chains | 21,550 | 21,558 |
+| Coverage, lines / branches | 98.497 / 98.759% | 98.497 / 98.759% |
+| Mutants, first draw | 28/30, 19/20 | 29/30, 19/20 |
+| Mutants, second draw (`--seed 2`) | 28/30, 17/20 | 28/30, 17/20 |
+| Cells, synthesis / placed | 82,798 / 98,038 | 83,067 / 98,150 |
+| Gate simulation | 24 of 24 | 24 of 24 |
+| Bench latency, header to first word | 9 cycles | 9 cycles |
+
+Insertion, skew, idle power, scan and SLVT come from run 30's own checks
+(the same figures as in run 29's, on the same layout); the rest are
+sign-off's. The second draw ran outside the release run, on the same
+sources.
 
 ### Release 1.4
 
