@@ -350,8 +350,29 @@ module arb_tb;
     repeat (cycles) @(posedge core_clk);
   endtask
 
+  // Waits on a lane clock go through these tasks, with a constant index in each branch. Written as
+  // @(posedge lane_clk[lane]), each such wait becomes a trigger of its own in the sign-off simulator, and
+  // every trigger is evaluated at every clock edge of the run.
+  task automatic wait_lane_rise(int lane);
+    case (lane)
+      0:       @(posedge lane_clk[0]);
+      1:       @(posedge lane_clk[1]);
+      2:       @(posedge lane_clk[2]);
+      default: @(posedge lane_clk[3]);
+    endcase
+  endtask
+
+  task automatic wait_lane_fall(int lane);
+    case (lane)
+      0:       @(negedge lane_clk[0]);
+      1:       @(negedge lane_clk[1]);
+      2:       @(negedge lane_clk[2]);
+      default: @(negedge lane_clk[3]);
+    endcase
+  endtask
+
   task automatic wait_lane_cycles(int lane, int cycles);
-    repeat (cycles) @(posedge lane_clk[lane]);
+    repeat (cycles) wait_lane_rise(lane);
   endtask
 
   // OUTPUT
@@ -634,7 +655,7 @@ module arb_tb;
         end
         repeat (lane_length) @(posedge lane_clk[0]);
         for (int lane = 0; lane < 4; lane++) begin
-          @(posedge lane_clk[lane]);
+          wait_lane_rise(lane);
           lane_rst_n[lane] = 1'b1;
         end
       end
@@ -690,9 +711,9 @@ module arb_tb;
       void'(model.abort(open_packet[lane]));
       open_packet[lane] = null;
     end
-    repeat (length) @(posedge lane_clk[lane]);
+    wait_lane_cycles(lane, length);
     lane_rst_n[lane] = 1'b1;
-    repeat (6) @(posedge lane_clk[lane]);
+    wait_lane_cycles(lane, 6);
     lane_hold[lane] = 0;
   endtask
 

@@ -171,7 +171,7 @@
     lane_hold[lane] = 1;
     packet = send_next(lane, channel, random_range(1, 4), beats);
     do begin
-      @(negedge lane_clk[lane]);
+      wait_lane_fall(lane);
     end while (gate_phase_bin($realtime + 1.5 * LANE_PERIOD) != bin);
     lane_hold[lane] = 0;
     wait_taken(packet, 0);
@@ -181,7 +181,7 @@
 
   // The lane's first beat after the release is sampled on its fourth edge.
   task automatic gate_lane_reset(int lane, int length = 8);
-    @(posedge lane_clk[lane]);
+    wait_lane_rise(lane);
     #(0.1);
     lane_rst_n[lane] = 1'b0;
     lane_hold[lane]  = 1;
@@ -191,14 +191,14 @@
       open_packet[lane] = null;
     end
     current[lane] = null;
-    repeat (length) @(posedge lane_clk[lane]);
+    wait_lane_cycles(lane, length);
     wait_core(16);
 
-    @(posedge lane_clk[lane]);
+    wait_lane_rise(lane);
     #(0.1);
     lane_rst_n[lane] = 1'b1;
-    repeat (2) @(posedge lane_clk[lane]);
-    @(negedge lane_clk[lane]);
+    wait_lane_cycles(lane, 2);
+    wait_lane_fall(lane);
     lane_hold[lane] = 0;
   endtask
 
@@ -495,7 +495,7 @@
     int     closed = 0;
     for (int lane = 0; lane < 4; lane++) begin
       if (lanes[lane]) begin
-        @(posedge lane_clk[lane]);
+        wait_lane_rise(lane);
         #(0.1);
         lane_rst_n[lane] = 1'b0;
         lane_hold[lane]  = 1;
@@ -552,7 +552,7 @@
   task automatic gate_release_idle(int lane, string where);
     longint edges;
     int     open_last = 0;
-    @(posedge lane_clk[lane]);
+    wait_lane_rise(lane);
     #(0.1);
     lane_rst_n[lane] = 1'b1;
     edges = held_gated_edges;
@@ -574,11 +574,11 @@
   // Releases a held lane with a packet waiting, whose header goes out on the first lane edge that may
   // carry it.
   task automatic gate_release_into_packet(int lane);
-    @(posedge lane_clk[lane]);
+    wait_lane_rise(lane);
     #(0.1);
     lane_rst_n[lane] = 1'b1;
-    repeat (2) @(posedge lane_clk[lane]);
-    @(negedge lane_clk[lane]);
+    wait_lane_cycles(lane, 2);
+    wait_lane_fall(lane);
     lane_hold[lane] = 0;
   endtask
 
@@ -728,7 +728,7 @@
     int        first = scoreboard.outcomes.size();
     packet = send_next(lane, 40 + lane, 3, 24);
     while (packet.beats_sampled < 9) begin
-      @(posedge lane_clk[lane]);
+      wait_lane_rise(lane);
     end
     #(0.1);
     gate_assert_lane_reset(lane);
@@ -803,7 +803,7 @@
       end
       for (int index = 0; index < 4; index++) begin
         if (index != lane) begin
-          repeat (8) @(posedge lane_clk[index]);
+          wait_lane_cycles(index, 8);
           lane_rst_n[index] = 1'b1;
         end
       end

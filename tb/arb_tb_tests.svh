@@ -132,7 +132,7 @@
         send(line, work_stream[index].copy(line));
         work_copies[index]++;
       end else begin
-        @(posedge lane_clk[line]);
+        wait_lane_rise(line);
       end
     end
   endtask
@@ -153,7 +153,7 @@
         send(lane, work_stream[index].copy(lane));
         work_copies[index]++;
       end else begin
-        @(posedge lane_clk[lane]);
+        wait_lane_rise(lane);
       end
     end
   endtask
@@ -948,7 +948,7 @@
   endtask
 
   task automatic full_burst(int lane);
-    @(negedge lane_clk[lane]);
+    wait_lane_fall(lane);
     repeat (FULL_BURST) begin
       send(lane, full_packet(lane));
     end
@@ -1913,7 +1913,7 @@
       start_traffic(4, 500, 12);
       wait_core(100 + 50 * lane);
       while (open_packet[lane] == null || open_packet[lane].beats_sampled < 6 || open_packet[lane].beats_sampled > 9) begin
-        @(posedge lane_clk[lane]);
+        wait_lane_rise(lane);
       end
       lane_reset(lane, 8);
       check_all($sformatf("lane %0d reset in mid-traffic", lane));
@@ -2184,17 +2184,17 @@
       for (int lane = 0; lane < 4; lane++) begin
         lane_rst_n[lane] = 1'b0;
         lane_hold[lane]  = 1;
-        repeat (8) @(posedge lane_clk[lane]);
+        wait_lane_cycles(lane, 8);
         if (round == 1) begin
-          @(posedge lane_clk[lane]);
+          wait_lane_rise(lane);
           #(0.1);
           lane_rst_n[lane] = 1'b1;
         end
-        @(negedge lane_clk[lane]);
+        wait_lane_fall(lane);
         packet = send_next(lane, 16 + lane, 2, 4);
         packets.push_back(packet);
         lane_hold[lane] = 0;
-        @(posedge lane_clk[lane]);
+        wait_lane_rise(lane);
         #(0.1);
         lane_rst_n[lane] = 1'b1;
         send_next(lane, 16 + lane, 2, 4, 4);
