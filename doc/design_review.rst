@@ -232,8 +232,8 @@ Second review
      - The stamp counts accepted packets in 12 bits and is compared modulo 4096.
        A stall cannot wrap it, because the buffer holds at most 256 packets.
      - ``+test=stall`` (the stamp brought close to the 4096 wrap, then a head
-       on every channel queued across it during an 80 us output stall, oldest
-       first)
+       on every channel queued across it during an output stall of 5,000 core
+       cycles, oldest first)
    * - S6
      - A lane clock that stops in mid-packet leaves the packet open for ever. A
        cut-through or run member behind it holds the release engine, and the

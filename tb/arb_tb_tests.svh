@@ -1185,7 +1185,8 @@
     check_all("heads completed out of stamp order");
     expect_release_order("heads out of stamp order", first, accepted_order);
 
-    // Heads of every channel queued across the wrap leave oldest first after a stall of 80 us
+    // Heads of every channel queued across the wrap leave oldest first after a stall of 5,000 core cycles,
+    // longer than the 4096 cycles in which a 12-bit stamp would wrap if it counted time
     ready_percent = 0;
     first = scoreboard.outcomes.size();
     // A channel with a second head sends a long first packet, so its re-entry comes while the output is busy
@@ -1199,7 +1200,7 @@
       packet = send_next(index % 4, order[index], 1, again ? 48 : 4, 4);
       wait_taken(packet, 20);
     end
-    wait_core(int'(80000.0 / core_period));
+    wait_core(5000);
     ready_percent = 100;
     check_all("heap order after a long stall");
     // Every first head leaves in age order. A second head waits for its channel to re-enter the heap,
