@@ -119,7 +119,9 @@
     drain("sync");
   endtask
 
-  // Lanes, output and register port quiet, and no word may leave.
+  // Lanes, output and register port quiet, and no word may leave. An idle block closes the activity gate
+  // within HELD_QUIET core cycles, as the gate bench checks, so an idle of 150 cycles or more starts the
+  // next step from a closed gate.
   task automatic gate_idle(int cycles, string where);
     int words_before = scoreboard.words;
     wait_core(cycles);
@@ -211,7 +213,7 @@
     gate_sync(channel, 32'd1000);
     for (int bin = 0; bin < GATE_PHASE_BINS; bin++) begin
       for (int lane = 0; lane < 4; lane++) begin
-        gate_idle(random_range(150, 500), "wake");
+        gate_idle(random_range(150, 250), "wake");
         gate_wake_packet(lane, channel, bin, random_range(4, 8), $sformatf("wake, lane %0d", lane));
       end
     end
@@ -249,10 +251,10 @@
     void'(send_new(1, 9, 1008, 4, 6));
     early_second = send_new(1, 9, 1012, 3, 5);
     wait_taken(early_second, 0);
-    gate_idle(3000, "gap pending");
+    gate_idle(600, "gap pending");
     expect_register('h11, 2, "CNT_EARLY with the gap pending");
     expect_register(REG_CH_BASE + 9, 1004, "CH_BASE[9] with the gap pending");
-    gate_idle(1500, "gap pending after the read");
+    gate_idle(300, "gap pending after the read");
 
     first  = scoreboard.outcomes.size();
     filler = send_new(2, 9, 1004, 4, 4);
@@ -298,7 +300,7 @@
                             GATE_STALL_TIMEOUT, GATE_STALL_TIMEOUT + GATE_CLOSE_MARGIN));
     end
     drain("stall timeout");
-    gate_idle(1000, "after the stall timeout");
+    gate_idle(200, "after the stall timeout");
     check_all("stall timeout");
     gate_wake_packet(0, 11, random_below(GATE_PHASE_BINS), 6, "first packet after the stall timeout");
     write_register(REG_TIMEOUT, 4096);
@@ -342,7 +344,7 @@
     gate_clear_acknowledges();
     for (int index = 0; index < 32; index++) begin
       bit [11:0] address = addresses[index % 4];
-      gate_idle(random_range(200, 700), "register");
+      gate_idle(random_range(150, 300), "register");
       case (address)
         'h10:            expected = 32'(model.low['h10]);
         'h1B:            expected = 32'(model.low['h1B]);
@@ -353,9 +355,9 @@
       gate_expect(value === expected, $sformatf("register %h reads %h after an idle, expected %h", address, value,
                                                 expected));
     end
-    gate_idle(500, "register write");
+    gate_idle(200, "register write");
     write_register(REG_COMMAND_VALUE, 32'h1234_5678);
-    gate_idle(500, "register write");
+    gate_idle(200, "register write");
     expect_register(REG_COMMAND_VALUE, 32'h1234_5678, "COMMAND_VALUE written after an idle");
     gate_expect(gate_ack_worst <= busy_worst,
                 $sformatf("an access after an idle took %0d mgmt cycles, %0d while busy", gate_ack_worst, busy_worst));
@@ -381,7 +383,7 @@
       where    = target == 0 ? "core reset during idle" : target == 5 ? "mgmt reset during idle"
                                                         : $sformatf("lane %0d reset during idle", lane);
       gate_sync(channel, 32'(5000 * target), lane % 2);
-      gate_idle(800, where);
+      gate_idle(200, where);
       if (target == 0) begin
         core_reset(16);
         wait_ready(where);
@@ -392,7 +394,7 @@
       end else begin
         gate_lane_reset(lane, 8);
       end
-      gate_idle(800, where);
+      gate_idle(200, where);
       expect_register(REG_ID, GATE_ID, {where, ": ID"});
       gate_wake_packet(lane, channel, random_below(GATE_PHASE_BINS), 6, where);
       check_all(where);
@@ -405,7 +407,7 @@
       where   = $sformatf("lane %0d reset as traffic resumes", lane);
       channel = 30 + lane;
       gate_sync(channel, 32'(700 * lane + 3), lane % 2);
-      gate_idle(800, where);
+      gate_idle(200, where);
       lane_hold[lane] = 1;
       first  = scoreboard.outcomes.size();
       packet = send_next(lane, channel, 2, 6);
@@ -417,7 +419,7 @@
 
     // Core reset with an access waiting across it
     where = "core reset as traffic resumes";
-    gate_idle(800, where);
+    gate_idle(200, where);
     fork
       core_reset(16);
       begin
@@ -433,9 +435,9 @@
 
     // Management reset two cycles into a read
     where = "mgmt reset as an access starts";
-    gate_idle(800, where);
+    gate_idle(200, where);
     write_register(REG_COMMAND_VALUE, 32'h0BAD_CAFE);
-    gate_idle(800, where);
+    gate_idle(200, where);
     fork
       access_until_reset(0, REG_COMMAND_VALUE, 0, value, completed);
       begin
@@ -951,7 +953,7 @@
     end
     wait_taken(packets[2], 40);
     gate_expect(dec_valid === 1'b1, "no word waits at the output while dec_ready is low");
-    gate_idle(4000, "dec_ready low");
+    gate_idle(600, "dec_ready low");
 
     // Single pulses
     while (model.pending() > 0 && pulses < 40) begin
@@ -964,7 +966,7 @@
       pulses++;
       gate_expect(scoreboard.words == taken_before + 1,
                   $sformatf("pulse %0d of dec_ready took %0d words", pulses, scoreboard.words - taken_before));
-      gate_idle(random_range(300, 900), "dec_ready low between pulses");
+      gate_idle(random_range(150, 300), "dec_ready low between pulses");
       if (model.pending() > 0) begin
         gate_expect(dec_valid === 1'b1, $sformatf("no word waits at the output after pulse %0d", pulses));
       end
@@ -982,7 +984,7 @@
   task automatic gate_scan();
     gate_restart("scan");
     gate_sync(13, 32'd40);
-    gate_idle(800, "before shift");
+    gate_idle(200, "before shift");
 
     // Shift
     @(negedge scan_clk);
@@ -1017,7 +1019,7 @@
     // Traffic after the exit
     gate_sync(13, 32'd41);
     for (int lane = 0; lane < 4; lane++) begin
-      gate_idle(400, "after shift");
+      gate_idle(150, "after shift");
       gate_wake_packet(lane, 13, random_below(GATE_PHASE_BINS), 5, $sformatf("after shift, lane %0d", lane));
     end
     check_all("after shift and traffic");
