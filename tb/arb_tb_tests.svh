@@ -873,6 +873,10 @@
     end
     wait_lanes();
     wait_quiet();
+    // A lane whose end beat was dropped holds its packet open until the stall timeout cuts it, 4096 core
+    // cycles after its last beat. The counters are read once that has happened, so that the abort does not
+    // fall between the reads below and the packets after them.
+    wait_core(4096);
     // Dropped beats hide frames and cut packets, so only bounds are known.
     foreach (model.low[address]) begin
       if (address >= 'h20 && address < 'h2C || address == 'h12 || address == 'h14) begin
