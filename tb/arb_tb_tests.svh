@@ -420,8 +420,10 @@
     wait_core(40);
     send(1, make(14, 1008, 40, 6));
     next_seq[14] = 1052;
+    // The run behind the first fill starts four lane cycles after it, or the two headers can meet the
+    // tracker in either order.
     for (int index = 0; index < 20; index++) begin
-      send_next(0, 14, 16, 4);
+      send_next(0, 14, 16, 4, index == 0 ? 4 : 0);
     end
     wait_lanes();
     send(2, make(14, 1560, 4, 5));
