@@ -473,15 +473,10 @@ module arb_tb;
   bit  mgmt_fresh = 0;                // no acknowledge since the last mgmt reset
   int  core_reset_mgmt_cycles = 0;
 
-  realtime master_free_time = -1.0;   // edge at which the last access saw mgmt_ack fall
-
-  // Back to back, the next request rises at the edge that saw mgmt_ack fall, as from a clocked master.
   task automatic register_access(input bit write, input bit [11:0] address, input bit [31:0] value,
                                  output bit [31:0] data);
     int waited = 0;
-    if ($realtime != master_free_time) begin
-      @(posedge mgmt_clk);
-    end
+    @(posedge mgmt_clk);
     mgmt_req   <= 1'b1;
     mgmt_we    <= write;
     mgmt_addr  <= address;
@@ -504,7 +499,6 @@ module arb_tb;
     if (waited >= ACK_LIMIT) begin
       fail($sformatf("acknowledge for address %h never dropped", address));
     end
-    master_free_time = $realtime;
     mgmt_we    <= 1'(random_below(2));
     mgmt_addr  <= 12'(random_below(4096));
     mgmt_wdata <= 32'(random_word());
