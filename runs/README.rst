@@ -128,8 +128,8 @@ Records
   for each own check and one for the bench's management reset check.
 * ``bench.rst``: the top-level bench on the RTL by commit, up to the release
   change, with the heap fix, the closing-beat misses, the scan controls,
-  both mutant draws, the port cases of release 1.2 and the lane FIFO full
-  check of release 1.3.
+  both mutant draws, the port cases of release 1.2, the lane FIFO full
+  check of release 1.3 and the bench time of release 1.5.
 * ``idle_power_lane_reset.rst``: the idle power check's second idle window,
   with one lane held in reset, on release 1.3's layout and on the ECO layout
   of release 1.4.

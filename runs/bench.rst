@@ -610,3 +610,156 @@ Not run or not done:
 * the scratch assertion in Verilator (it ran in the other simulator only),
 * the sweep covers eight pointer positions, so a fault that shows only at
   some values of the top two pointer bits may still pass it.
+
+Bench time (release 1.5)
+------------------------
+
+On commit 433fb7b sign-off's bench check passed but noted that the twelve runs
+took 41 s together, over the 40 s above which gate simulation and mutants slow
+down. The runs simulate 901 us in all. We counted where that time goes in a
+scratch copy of the bench with timers around the register task and the waits:
+
+* Register accesses take 460 us, half of the simulated time. The runs make
+  5,129 accesses of about nine mgmt cycles each, and most of them are the 30
+  counter reads behind every ``check_all``, ``check_counters`` and
+  ``rebase_counters``.
+* Fixed waits take 213 us. The largest are the 80 us stall of the ``stall``
+  run's heap-order case and the idles of the activity gate cases (about
+  80 us over six runs).
+* Simulation speed was 20 to 25 us a second, as fast with an idle block as
+  under traffic, so the cost goes with clock edges. Verilator evaluates every
+  trigger at every edge, and 99 of its 278 triggers came from the bench: each
+  ``@(posedge lane_clk[lane])`` written in a task with ``lane`` as a variable
+  became a trigger of its own at every place that calls the task.
+
+Changes
+~~~~~~~
+
+No case moved to another bench, and every check stays.
+
+=======  =============================================================  ================================
+Commit   Change                                                         Gain
+=======  =============================================================  ================================
+01050ca  Lane-clock waits go through ``wait_lane_rise`` and             wall time of the same runs
+         ``wait_lane_fall``, with a constant index in each branch.      44.5 s to 33.7 s, same logs
+8ff89c1  The heap-order stall lasts 5,000 core cycles, still longer     74 us
+         than the 4,096 in which a 12-bit stamp that counted time
+         would wrap (design review S5). The stamp counts packets.
+1b61a42  Idles of the activity gate cases are 150 to 600 core cycles    49 us
+         instead of 150 to 4,000. An idle block closes the gate within
+         the 60 cycles that the gate bench allows.
+6a6ec71  The ``errors`` run waits out the stall timeout after the FIFO  adds 4.8 us
+         overflow before it reads the counters.
+e6692fe  In the ``reorder`` run's two-fill case the run behind the      none
+         first fill starts four lane cycles after the filler.
+=======  =============================================================  ================================
+
+The wall times of 01050ca come from scratch builds of the bench with the
+timers, 433fb7b and 01050ca taking turns on the same machine, best of four
+passes of the twelve runs each.
+
+Two of these fix races that the bench had before. In the ``errors`` run a
+lane whose end beat the overflow dropped keeps its packet open until the
+stall timeout cuts it, 4,096 core cycles after its last beat. The counter
+reads that follow the overflow had taken slightly longer than that, so the
+abort was counted before ``rebase_counters`` read it. In the ``reorder``
+run lane 1's filler (seq 1008) and lane 0's next packet (seq 1052) started
+together, and at some seeds their headers were sampled 0.2 ns apart, which the
+reference model cannot order::
+
+  7318300 ERROR reorder: two fills with the output stalled: CNT_INORDER is 35, expected 34
+
+Both came up with commit f23f1c0, which raised the next register request at
+the edge that saw ``mgmt_ack`` fall, one mgmt cycle sooner (47 us less in
+all). The ``errors`` run failed at its listed seed, and the ``reorder`` run at
+seeds 2 and 7 in the simulator. Commit e707442 takes that change back, because
+it also moved the ``sustained`` run's traffic, and coverage lost the release
+engine's branch for a lane's waiting packet whose head equals the token head
+(main bench alone on e6692fe, lines 98.277% and branches 98.621%). With a
+probe in a scratch copy the simulator shows that the ``sustained`` run of
+433fb7b reaches that branch three times, each time with the token queue empty
+and a stale token head. We did not probe the other runs.
+
+Results
+~~~~~~~
+
+``signoff run signoff/amaryllis_arb.toml --only design,bench -j 4``, on
+433fb7b at a load average of 7 to 13 and on e707442 at a load average of
+about 3. Both passed 21 of 21 bench items. In the simulator every run of
+e707442 also passed at seeds 1 to 12.
+
+==================  ==============  ============  =================
+Run                 Simulated (us)  Sign-off (s)  Best of three (s)
+==================  ==============  ============  =================
+``workload``        31.4 / 31.4     1.57 / 1.17   1.55 / 1.23
+``latency``         20.6 / 20.6     0.84 / 0.70   0.87 / 0.67
+``single_channel``  43.4 / 34.5     2.16 / 1.23   1.92 / 1.24
+``reorder``         94.8 / 89.6     4.52 / 3.44   4.44 / 3.38
+``sustained``       79.0 / 79.0     3.84 / 3.06   3.82 / 3.08
+``errors``          64.7 / 69.6     2.64 / 2.21   2.65 / 2.20
+``stall``           164.3 / 81.4    8.39 / 3.09   7.89 / 3.17
+``aborts``          112.1 / 98.8    4.90 / 3.04   4.61 / 3.06
+``sync``            38.4 / 36.5     1.48 / 1.08   1.49 / 1.08
+``registers``       57.5 / 46.9     2.32 / 1.47   2.27 / 1.45
+``resets``          122.3 / 122.3   4.81 / 3.80   4.70 / 3.60
+``release``         72.8 / 72.8     3.20 / 2.49   3.17 / 2.45
+total               901.3 / 783.3   40.7 / 26.8   39.4 / 26.6
+==================  ==============  ============  =================
+
+Each cell gives 433fb7b, then e707442. The last column reruns the two
+sign-off builds of the bench by their ``.cmd`` files, taking turns, three
+passes each at a load average of about 3 (all three passes of 433fb7b took 39.5
+to 40.8 s, those of e707442 26.7 to 27.1 s). Sign-off printed the 40 s note for
+433fb7b and none for e707442. The simulated time of ``resets``, ``release``,
+``sustained``, ``workload`` and ``latency`` is unchanged, and they gain from the
+trigger change alone.
+
+The figures are unchanged: ``bench_intake_gbps=100``, ``bench_latency_cycles=9``,
+``bench_cycles=26674`` and the workload's load and idle windows.
+
+Coverage and mutants
+~~~~~~~~~~~~~~~~~~~~
+
+The gate bench (``arb_gate_tb``) fails its lane-held-in-reset checks on the
+RTL with both ECO patches. It does so in the simulator on 433fb7b and on
+e707442, with the same six errors, and in sign-off's coverage and mutant
+checks on e6692fe, each time with the same first message::
+
+  866812 ERROR lane_held_in_reset: lane 1 held in reset: the flush passed no edge to the core
+
+With the gate bench in the configuration, ``signoff run
+signoff/amaryllis_arb.toml --only coverage,mutants -j 4`` on e6692fe ended in
+ERROR for both checks, because every run must pass with no mutant on. We
+therefore ran the main bench alone, with a copy of
+``signoff/amaryllis_arb.toml`` without its ``[[extra_bench]]`` table (``signoff
+run COPY --only coverage,mutants -j 4`` and ``--only mutants --seed 2 -j 4``),
+on 433fb7b and on e707442.
+
+=================================  ========================  ========================
+Figure                             433fb7b                   e707442
+=================================  ========================  ========================
+coverage, lines                    98.499% (1,772 of 1,799)  98.499% (1,772 of 1,799)
+coverage, branches                 98.759% (716 of 725)      98.759% (716 of 725)
+mutants, draw 1, all and control   29 of 30, 19 of 20        29 of 30, 19 of 20
+mutants, draw 2, all and control   27 of 30, 17 of 20        27 of 30, 17 of 20
+=================================  ========================  ========================
+
+The uncovered points are the same on both commits. Release 1.4's figures
+(Lane held in reset at gate level, section Coverage and mutants) were
+measured on the RTL with the first patch alone, and the main bench alone
+gave 28 of 30 and 19 of 20 in draw 1 and 27 of 30 and 17 of 20 in draw 2.
+
+The survivors are the same mutants on both commits. In draw 1 they are the
+``!rst_n`` term of the store's ``reader_wake`` and the free list's
+``unit_wake`` held on. In draw 2 they are the release reader's
+``candidate_line[n] < block_end``, lane 3's ``frames_lost_valid`` held at 1,
+the clock of lane 3's FIFO entry gate, lane 1's ``req_op == OP_UNMARK``, the
+free list's ``queue_count >= 2`` and the chain tail's ``!stage.marker``. In
+release 1.4 the main bench left the same six in draw 2, and its gate bench
+caught ``frames_lost_valid``.
+
+Not run or not checked:
+
+* gate simulation of the changed runs on the synthesized and final netlists,
+* the gate bench, which fails before and after this change as above,
+* the bench time in CI.
