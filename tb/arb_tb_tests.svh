@@ -133,7 +133,7 @@
         send(line, work_stream[index].copy(line));
         work_copies[index]++;
       end else begin
-        @(posedge lane_clk[line]);
+        wait_lane_rise(line);
       end
     end
   endtask
@@ -154,7 +154,7 @@
         send(lane, work_stream[index].copy(lane));
         work_copies[index]++;
       end else begin
-        @(posedge lane_clk[lane]);
+        wait_lane_rise(lane);
       end
     end
   endtask
@@ -421,8 +421,10 @@
     wait_core(40);
     send(1, make(14, 1008, 40, 6));
     next_seq[14] = 1052;
+    // The run behind the first fill starts four lane cycles after it, or the two headers can meet the
+    // tracker in either order.
     for (int index = 0; index < 20; index++) begin
-      send_next(0, 14, 16, 4);
+      send_next(0, 14, 16, 4, index == 0 ? 4 : 0);
     end
     wait_lanes();
     send(2, make(14, 1560, 4, 5));
@@ -874,6 +876,10 @@
     end
     wait_lanes();
     wait_quiet();
+    // A lane whose end beat was dropped holds its packet open until the stall timeout cuts it, 4096 core
+    // cycles after its last beat. The counters are read once that has happened, so that the abort does not
+    // fall between the reads below and the packets after them.
+    wait_core(4096);
     // Dropped beats hide frames and cut packets, so only bounds are known.
     foreach (model.low[address]) begin
       if (address >= 'h20 && address < 'h2C || address == 'h12 || address == 'h14) begin
@@ -949,7 +955,7 @@
   endtask
 
   task automatic full_burst(int lane);
-    @(negedge lane_clk[lane]);
+    wait_lane_fall(lane);
     repeat (FULL_BURST) begin
       send(lane, full_packet(lane));
     end
@@ -1186,7 +1192,8 @@
     check_all("heads completed out of stamp order");
     expect_release_order("heads out of stamp order", first, accepted_order);
 
-    // Heads of every channel queued across the wrap leave oldest first after a stall of 80 us
+    // Heads of every channel queued across the wrap leave oldest first after a stall of 5,000 core cycles,
+    // longer than the 4096 cycles in which a 12-bit stamp would wrap if it counted time
     ready_percent = 0;
     first = scoreboard.outcomes.size();
     // A channel with a second head sends a long first packet, so its re-entry comes while the output is busy
@@ -1200,7 +1207,7 @@
       packet = send_next(index % 4, order[index], 1, again ? 48 : 4, 4);
       wait_taken(packet, 20);
     end
-    wait_core(int'(80000.0 / core_period));
+    wait_core(5000);
     ready_percent = 100;
     check_all("heap order after a long stall");
     // Every first head leaves in age order. A second head waits for its channel to re-enter the heap,
@@ -1914,7 +1921,7 @@
       start_traffic(4, 500, 12);
       wait_core(100 + 50 * lane);
       while (open_packet[lane] == null || open_packet[lane].beats_sampled < 6 || open_packet[lane].beats_sampled > 9) begin
-        @(posedge lane_clk[lane]);
+        wait_lane_rise(lane);
       end
       lane_reset(lane, 8);
       check_all($sformatf("lane %0d reset in mid-traffic", lane));
@@ -2185,17 +2192,17 @@
       for (int lane = 0; lane < 4; lane++) begin
         lane_rst_n[lane] = 1'b0;
         lane_hold[lane]  = 1;
-        repeat (8) @(posedge lane_clk[lane]);
+        wait_lane_cycles(lane, 8);
         if (round == 1) begin
-          @(posedge lane_clk[lane]);
+          wait_lane_rise(lane);
           #(0.1);
           lane_rst_n[lane] = 1'b1;
         end
-        @(negedge lane_clk[lane]);
+        wait_lane_fall(lane);
         packet = send_next(lane, 16 + lane, 2, 4);
         packets.push_back(packet);
         lane_hold[lane] = 0;
-        @(posedge lane_clk[lane]);
+        wait_lane_rise(lane);
         #(0.1);
         lane_rst_n[lane] = 1'b1;
         send_next(lane, 16 + lane, 2, 4, 4);
