@@ -443,6 +443,11 @@ has none since release 1.2. These remain open beside sign-off:
   simulation passed on run 21's netlists outside the release run. A mutant of the tracker's wake term cannot fail a
   port case, since each tracker start's requester holds its own wake until
   the verdict.
+* Release 1.5's commit 59cd021 carries the older bench, whose twelve runs
+  took 43 s in run 30, over the 40 s above which sign-off notes that gate
+  simulation and mutants slow down. Main after it runs them in about 27 s
+  with every case kept (`runs/bench.rst`, section Bench time (release 1.5)),
+  and the next release run takes that bench.
 * The lane port skew at SS is 118.2 ps on lane 0 in run 25 against sign-off's
   128 ps, after the storage trees' SLVT step; the storage trees move by 15 to
   25 ps from one placement to the next.
