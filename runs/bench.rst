@@ -775,3 +775,10 @@ Not run or not checked:
 * gate simulation of the changed runs on the synthesized and final netlists,
 * the gate bench, which fails before and after this change as above,
 * the bench time in CI.
+
+On main with both the flush split case and the faster bench (commit
+8c1c275), ``signoff run signoff/amaryllis_arb.toml -j 8 --only
+lock,design,bench,coverage,mutants`` passed every item: the twelve runs took
+26.5 s, coverage stayed at 98.497% of lines and 98.759% of branches, and the
+first draw caught 29 of 30 and 20 of 20. The second draw was not rerun on
+that commit.
