@@ -12,11 +12,11 @@ include signoff/own.mk
 
 SIGNOFF := signoff run signoff/$(DESIGN).toml
 
-.PHONY: tools-present all synth eco-src eco-synth floorplan place cts route eco base metal func final gds views handoff handoff-check lane-report picture picture-spares spare-reach signoff release-run early equiv check-floorplan ci \
+.PHONY: tools-present all synth floorplan place cts route eco final gds views handoff handoff-check lane-report picture picture-spares spare-reach signoff release-run early equiv check-floorplan ci \
   clean versions FORCE
 .DELETE_ON_ERROR:
 
-# The hand-off folder, from the ECO layout.
+# The hand-off folder.
 all: handoff
 
 # CONTENT STAMPS
@@ -51,41 +51,6 @@ $(SYNTH_NETLIST): $(call stamp,$(RTL_FILES) constraints/func.sdc tools/synth.tcl
 	@grep -E "^(cells|area|vt) " build/synth/synth.log
 
 synth: $(SYNTH_NETLIST)
-
-# ECO SOURCES
-# An ECO's RTL and testbench changes are patches in eco/, applied to a copy
-# of the frozen sources, whose design description names the copies. The
-# frozen files stay as they are, so the base layout is rebuilt from them.
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_SRC := build/eco_src
-ECO_DESIGN := $(ECO_SRC)/design.json
-ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
-
-$(ECO_DESIGN) $(ECO_SRC)/rtl.sha256 &: $(call stamp,$(ECO_PATCHES) design.json $(RTL_FILES) $(wildcard tb/* models/*) flow/eco_sources.py)
-	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
-	@cp -r rtl tb models design.json $(ECO_SRC)/
-	@for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
-	@python3 flow/eco_sources.py $(ECO_SRC)
-	@cd $(ECO_SRC) && sha256sum rtl/*.sv > rtl.sha256
-
-eco-src: $(ECO_DESIGN)
-
-# ECO SYNTHESIS
-# The patched RTL, synthesized as the frozen RTL is, which the ECO layout is
-# proved equal to. The design description names the same files whatever the
-# patches do, so the copies' checksums stand for their content.
-ECO_SYNTH := build/eco_synth/$(DESIGN).v
-
-$(ECO_SYNTH): RTL_FILES = $(ECO_RTL_FILES)
-$(ECO_SYNTH): $(call stamp,$(ECO_DESIGN) $(ECO_SRC)/rtl.sha256 constraints/func.sdc tools/synth.tcl tools/tools.mk)
-	@mkdir -p build/eco_synth
-	@rm -rf build/eco_synth/stages
-	@echo "synthesis of the ECO sources"
-	@$(call synthesize,$@,build/eco_synth/stages) > build/eco_synth/synth.log 2>&1 \
-	  || { tail -25 build/eco_synth/synth.log; exit 1; }
-	@grep -E "^(cells|area|vt) " build/eco_synth/synth.log
-
-eco-synth: $(ECO_SYNTH)
 
 # FLOORPLAN
 # Outline, macros, keep-outs, lane fences, pins, taps, power grid and scan flops.
@@ -145,60 +110,16 @@ $(ECO) build/eco/$(DESIGN).def &: $(call stamp,$(ROUTED) $(LAYOUT_COMMON) flow/e
 
 eco: $(ECO)
 
-# BASE LAYOUT
-# The layout of the frozen design, release 1.3's, that the metal-only ECO
-# starts from.
-BASE     := build/base/$(DESIGN).odb
-BASE_DEF := build/base/$(DESIGN).def
-
-$(BASE) $(BASE_DEF) build/base/$(DESIGN).v &: $(call stamp,$(ECO) $(LAYOUT_COMMON) flow/finish.tcl)
-	$(call run_stage,base,flow/finish.tcl)
-
-base: $(BASE)
-
-# RELEASE 1.4 LAYOUT
-# The metal-only change list of G7 applied to the base, which must be the
-# recorded one (runs/eco_base.sha256): pins joined and cut, spare cells only,
-# no cell added, moved or resized.
-METAL     := build/metal/$(DESIGN).odb
-METAL_DEF := build/metal/$(DESIGN).def
-
-$(METAL) $(METAL_DEF) &: $(call stamp,$(BASE) $(BASE_DEF) $(LAYOUT_COMMON) flow/eco_metal.tcl flow/eco_edit.tcl \
-    eco/g7_lane_reset_wake.tcl runs/eco_base.sha256)
-	$(call run_stage,metal,flow/eco_metal.tcl)
-
-metal: $(METAL)
-
-# FUNCTIONAL ECO
-# The change lists of G8 applied to release 1.4's layout, which must be the
-# recorded one (runs/eco_metal.sha256): new cells in the fillers beside their
-# loads, spare cells, and only the touched nets routed again. The timing ECO
-# stage then runs on the result as it does in every build.
-ECO_CHANGES := $(sort $(wildcard eco/g8_*.tcl))
-FUNC     := build/func/$(DESIGN).odb
-FUNC_ECO := build/func_eco/$(DESIGN).odb
-
-$(FUNC) build/func/$(DESIGN).def &: $(call stamp,$(METAL) $(METAL_DEF) $(LAYOUT_COMMON) flow/eco_functional.tcl \
-    flow/eco_edit.tcl $(ECO_CHANGES) runs/eco_metal.sha256)
-	$(call run_stage,func,flow/eco_functional.tcl)
-
-$(FUNC_ECO) build/func_eco/$(DESIGN).def &: $(call stamp,$(FUNC) $(LAYOUT_COMMON) flow/eco_timing.tcl)
-	@mkdir -p build/func_eco
-	@echo "flow/eco_timing.tcl on the functional ECO"
-	@TIMING_ECO_FROM=build/func TIMING_ECO_TO=build/func_eco $(call pnr_stage,flow/eco_timing.tcl) \
-	  > build/func_eco/eco_timing.log 2>&1 || { tail -25 build/func_eco/eco_timing.log; exit 1; }
-	@tail -1 build/func_eco/eco_timing.log
-
-func: $(FUNC_ECO)
-
 # FINAL LAYOUT
+# Fillers, the layout checks, the supply drop estimate, the netlist and the
+# extracted parasitics of the timing ECO stage's result.
 FINAL     := build/final/$(DESIGN).odb
 FINAL_DEF := build/final/$(DESIGN).def
 FINAL_OUT := $(FINAL_DEF) build/final/$(DESIGN).v build/final/$(DESIGN).sdc \
   build/final/$(DESIGN)_slow.spef build/final/$(DESIGN)_fast.spef
 
-$(FINAL) $(FINAL_OUT) &: $(call stamp,$(FUNC_ECO) $(LAYOUT_COMMON) flow/eco_final.tcl)
-	$(call run_stage,final,flow/eco_final.tcl)
+$(FINAL) $(FINAL_OUT) &: $(call stamp,$(ECO) $(LAYOUT_COMMON) flow/finish.tcl)
+	$(call run_stage,final,flow/finish.tcl)
 
 final: $(FINAL)
 
@@ -350,7 +271,7 @@ SIGNOFF_FLAGS ?= --record
 
 # The hand-off folder is made first, because the fault of the hand-off check
 # reads it.
-signoff: $(ECO_DESIGN) $(ECO_SYNTH) $(GDS) $(VIEWS) $(DELIVERED_SDC) $(PICTURE) $(HANDOFF_DIR)/MANIFEST
+signoff: $(SYNTH_NETLIST) $(GDS) $(VIEWS) $(DELIVERED_SDC) $(PICTURE) $(HANDOFF_DIR)/MANIFEST
 	@mkdir -p build
 	@{ $(SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) 2>&1; echo $$? > $(SIGNOFF_LOG).status; } \
 	  | tee $(SIGNOFF_LOG); \
@@ -396,7 +317,7 @@ check-floorplan: $(PLACED_DEF) $(SYNTH_NETLIST)
 
 # CONTINUOUS INTEGRATION
 # Mutants repeat the bench about a hundred times, so they get eight cores.
-ci: $(ECO_DESIGN)
+ci:
 	$(SIGNOFF) -j 8 --only lock,design,bench,coverage,mutants
 	$(MAKE) place
 	$(MAKE) equiv early check-floorplan
@@ -410,7 +331,7 @@ versions:
 	@$(tool_versions)
 
 clean:
-	rm -rf build/stamps build/synth build/floorplan build/place build/cts build/route build/eco build/base build/metal build/func build/func_eco build/final build/eco_src build/eco_synth build/views build/handoff \
+	rm -rf build/stamps build/synth build/floorplan build/place build/cts build/route build/eco build/final build/views build/handoff \
 	  build/libs build/equiv build/signoff build/*.log
 
 # MODELS

@@ -15,8 +15,8 @@ global_connect
 check_placement -verbose
 check_power_grid -net VDD
 check_power_grid -net VSS
-check_antennas -report_file build/base/antenna.rpt
-drt::check_drc -output_file build/base/drc.rpt
+check_antennas -report_file build/final/antenna.rpt
+drt::check_drc -output_file build/final/drc.rpt
 
 # SUPPLY DROP
 # The platform gives M8 and M9 no resistance, which stops the drop analysis.
@@ -33,10 +33,10 @@ analyze_power_grid -net VSS -corner slow -source_type BUMPS
 # SAVE
 # The database and DEF are written before extraction, which drops the
 # router's patches.
-write_db build/base/$design.odb
-write_def build/base/$design.def
-write_verilog build/base/$design.v
-write_sdc build/base/$design.sdc
+write_db build/final/$design.odb
+write_def build/final/$design.def
+write_verilog build/final/$design.v
+write_sdc build/final/$design.sdc
 
 # PARASITICS
 # ASAP7 has one set of extraction rules, so both corners read the same
@@ -45,11 +45,11 @@ write_sdc build/base/$design.sdc
 set_extraction_rules_file $platform/rcx_patterns.rules
 extract_parasitics -for_timing
 foreach corner {slow fast} {
-  write_spef build/base/${design}_$corner.spef
+  write_spef build/final/${design}_$corner.spef
 }
 foreach corner $corners {
-  read_spef -corner $corner build/base/${design}_$corner.spef
-  read_spef -corner shift_$corner build/base/${design}_$corner.spef
+  read_spef -corner $corner build/final/${design}_$corner.spef
+  read_spef -corner shift_$corner build/final/${design}_$corner.spef
 }
 
 # TIMING

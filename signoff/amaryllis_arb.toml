@@ -1,8 +1,6 @@
 include = "signoff/amaryllis_arb.limits.toml"
 
-# The design is the frozen one with the ECO patches of eco/ applied, in a
-# copy that make writes (Makefile, section ECO SOURCES).
-design = "build/eco_src/design.json"
+design = "design.json"
 
 # The constraint audit is one single-threaded timer session a mode, against a
 # time-out of 60 minutes a tool. On run 14's layout it took 32 minutes (func)
@@ -16,22 +14,9 @@ patience = 3
 stage = "final"
 
 [files]
-synth = "build/eco_synth/amaryllis_arb.v"
+synth = "build/synth/amaryllis_arb.v"
 def = "build/$stage/amaryllis_arb.def"
 gds = "build/$stage/amaryllis_arb.gds"
-
-# METAL-ONLY ECO
-# The final layout is release 1.4's, the base with G7's metal-only change,
-# rebuilt by the flow, with G8's functional change on top. Every cell of 1.4
-# keeps its master and place, and the pins and outline stay. The new cells
-# sit where fillers were; sign-off's placement check passes fillers by, so
-# the covered fillers need no exception (the stage lists them in
-# build/func/displaced_fillers.txt). M8 and M9 and the vias up to them carry
-# only the power grid, as 1.4 froze them.
-[frozen]
-start = "build/metal/amaryllis_arb.def"
-keep = ["ports", "placement", "pins", "pin_order", "outline"]
-layers = ["V7", "M8", "V8", "M9"]
 
 # MODES
 [[mode]]
@@ -207,24 +192,24 @@ says = "idle_power_ratio: FAIL idle power is"
 needs = ["build/final/amaryllis_arb.v", "build/final/amaryllis_arb.def", "build/final/amaryllis_arb_slow.spef"]
 release = true
 
-# Release 1.3's netlist in place of the ECO's keeps the activity gate open
-# behind a lane held in reset.
+# The lane 0 reader's flush flag held low keeps the activity gate open
+# behind a lane held in reset, as in release 1.3.
 [[fault]]
-name = "netlist_without_flush_flag"
-build = "cp --remove-destination build/base/amaryllis_arb.v build/final/amaryllis_arb.v"
+name = "flush_flag_tied_low"
+build = "python3 tests/faults/tie_data.py build/final/amaryllis_arb.v g_lane[0].u_reader.flush_seen"
 command = "make lane_reset_gate"
 says = "lane_reset_gate: FAIL netlist"
-needs = ["build/final/amaryllis_arb.v", "build/base/amaryllis_arb.v"]
+needs = ["build/final/amaryllis_arb.v"]
 release = true
 
-# Release 1.4's netlist in place of the final one takes the raw lane flush
-# into the readers' registers.
+# The lane 0 reader's frame flag taking the raw lane flush at D, as release
+# 1.4's reader took it.
 [[fault]]
-name = "netlist_of_release_1_4"
-build = "cp --remove-destination build/metal/amaryllis_arb.v build/final/amaryllis_arb.v"
+name = "raw_flush_into_reader"
+build = "python3 tests/faults/raw_flush_data.py build/final/amaryllis_arb.v g_lane[0].u_reader.frame_seen g_lane[0].u_reader.u_flush_sync.stage1"
 command = "make reset_crossings"
 says = "reset_crossings: FAULT g_lane[0].u_rx.u_fifo.u_write_reset_core.stage2"
-needs = ["build/final/amaryllis_arb.v", "build/metal/amaryllis_arb.v"]
+needs = ["build/final/amaryllis_arb.v"]
 release = true
 
 # The copy leaves out large built files that no fault lists, such as the
@@ -253,12 +238,10 @@ release = true
 [[fault]]
 name = "output_word_reset"
 patch = "tests/faults/output_word_reset.patch"
-build = "make eco-src"
 command = "make reset_unknowns"
 says = "unknown decoder control"
 
 [[fault]]
 name = "mgmt_rdata_reset"
 patch = "tests/faults/mgmt_rdata_reset.patch"
-build = "make eco-src"
 fails = "bench:run/test=resets,seed=10"

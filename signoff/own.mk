@@ -13,10 +13,10 @@ OWN_CHECKS    := scan_shift reset_unknowns lane_clock_table core_clock_tree floo
   idle_power_ratio lane_reset_gate reset_crossings flush_split
 
 SRAM_MODELS := $(addprefix models/,$(addsuffix .sv,$(MACROS)))
-# The RTL and bench checks read the ECO sources (Makefile, section ECO
-# SOURCES), which equal the frozen ones where no patch applies.
-ECO_COPY := build/eco_src
-BENCH_FILES := $(addprefix $(ECO_COPY)/,tb/arb_packet.sv tb/arb_ref_model.sv tb/arb_scoreboard.sv tb/arb_tb.sv)
+# The RTL and bench checks read the sources of the project's root unless a
+# check's own folder variable names another copy for a bad input.
+SOURCE_DIR := .
+BENCH_FILES := $(addprefix $(SOURCE_DIR)/,tb/arb_packet.sv tb/arb_ref_model.sv tb/arb_scoreboard.sv tb/arb_tb.sv)
 # Bench timescale from design.json
 BENCH_TIMESCALE := $(shell python3 -c "import json; print(json.load(open('design.json'))['bench']['timescale'])")
 CELL_LIBERTY := $(foreach vt,RVT LVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA, \
@@ -50,9 +50,9 @@ scan_shift:
 # CONTROL OUTPUTS AFTER RESET
 # One run with every register unknown, then three with the SRAM contents
 # drawn at random instead.
-RESET_SOURCES := $(addprefix $(ECO_COPY)/,$(RTL_FILES)) $(wildcard models/*.sv) signoff/checks/reset_unknowns_tb.sv
+RESET_SOURCES := $(addprefix $(SOURCE_DIR)/,$(RTL_FILES)) $(wildcard models/*.sv) signoff/checks/reset_unknowns_tb.sv
 
-reset_unknowns: $(ECO_COPY)/design.json
+reset_unknowns: $(SOURCE_DIR)/design.json
 	@mkdir -p build/checks/rtl
 	@$(call simulate,$(RESET_SOURCES),reset_unknowns_tb,1) > build/checks/rtl/reset_unknowns.log 2>&1 \
 	  || { grep -E "unknown|ERROR|rror" build/checks/rtl/reset_unknowns.log | head -12; exit 1; }
@@ -65,20 +65,20 @@ reset_unknowns: $(ECO_COPY)/design.json
 	done
 
 # LANE HELD IN RESET
-# The gate bench's case on the patched RTL and on the netlist. The bench binds
-# its probe to ICGx1, the clock gate cell of the RTL. The layout resizes every
+# The gate bench's case on the RTL and on the netlist. The bench binds its
+# probe to ICGx1, the clock gate cell of the RTL. The layout resizes every
 # clock gate, so the netlist run also binds it to the netlist's own clock gate
-# cells. For a bad input, GATE_RTL_DIR=. takes the frozen RTL and
-# CHECK_STAGE=base the netlist of release 1.3.
-GATE_RTL_DIR ?= $(ECO_COPY)
-GATE_BENCH_FILES := -I$(ECO_COPY)/tb $(BENCH_FILES) $(addprefix $(ECO_COPY)/,tb/arb_gate_probe.sv tb/arb_gate_tb.sv)
+# cells. For a bad input, GATE_RTL_DIR names a source folder with release
+# 1.3's lane reader.
+GATE_RTL_DIR ?= $(SOURCE_DIR)
+GATE_BENCH_FILES := -I$(SOURCE_DIR)/tb $(BENCH_FILES) $(addprefix $(SOURCE_DIR)/,tb/arb_gate_probe.sv tb/arb_gate_tb.sv)
 GATE_BENCH_ARGS := +test=lane_held_in_reset +seed=14
 GATE_RTL_SOURCES := $(addprefix $(GATE_RTL_DIR)/,$(RTL_FILES)) $(wildcard $(GATE_RTL_DIR)/models/*.sv) $(GATE_BENCH_FILES)
 GATE_NETLIST_SOURCES := $(CHECK_DIR)/cells.v $(SRAM_MODELS) $(CHECK_NETLIST) $(GATE_BENCH_FILES) \
   $(CHECK_DIR)/gate_binds.sv
 GATE_RTL_LOG := build/checks/rtl/lane_reset_gate.log
 
-lane_reset_gate: $(ECO_COPY)/design.json
+lane_reset_gate: $(SOURCE_DIR)/design.json
 	@mkdir -p build/checks/rtl $(CHECK_DIR)
 	@failed=0; \
 	$(call simulate,$(GATE_RTL_SOURCES),arb_gate_tb,1) $(GATE_BENCH_ARGS) > $(GATE_RTL_LOG) 2>&1; \
@@ -107,16 +107,16 @@ reset_crossings:
 # FLUSH SPLIT
 # The split bench binds a model to each lane reader that lets its registers
 # take a rising flush at different core edges (runs/flush_split.rst), on the
-# patched RTL. The reader of release 1.5 has a flush synchronizer, whose two
+# RTL. The reader of release 1.5 has a flush synchronizer, whose two
 # flops the model then also splits. For a bad input, SPLIT_RTL_DIR names a
 # source folder with release 1.4's reader.
-SPLIT_RTL_DIR ?= $(ECO_COPY)
-SPLIT_BENCH_FILES := -I$(ECO_COPY)/tb $(BENCH_FILES) $(addprefix $(ECO_COPY)/,tb/arb_flush_split.sv tb/arb_flush_split_tb.sv)
+SPLIT_RTL_DIR ?= $(SOURCE_DIR)
+SPLIT_BENCH_FILES := -I$(SOURCE_DIR)/tb $(BENCH_FILES) $(addprefix $(SOURCE_DIR)/,tb/arb_flush_split.sv tb/arb_flush_split_tb.sv)
 SPLIT_SOURCES = $(addprefix $(SPLIT_RTL_DIR)/,$(RTL_FILES)) $(wildcard $(SPLIT_RTL_DIR)/models/*.sv) $(SPLIT_BENCH_FILES)
 SPLIT_ARGS := +test=flush_split +seed=15
 SPLIT_LOG := build/checks/rtl/flush_split.log
 
-flush_split: $(ECO_COPY)/design.json
+flush_split: $(SOURCE_DIR)/design.json
 	@mkdir -p build/checks/rtl
 	@synchronizer=$$(grep -qs u_flush_sync $(SPLIT_RTL_DIR)/rtl/arb_lane_reader.sv && echo -DSPLIT_FLUSH_SYNCHRONIZER); \
 	$(call simulate,$(SPLIT_SOURCES) $$synchronizer,arb_flush_split_tb,1) $(SPLIT_ARGS) > $(SPLIT_LOG) 2>&1; \
@@ -160,7 +160,7 @@ slvt_share:
 POWER_DIR := $(CHECK_DIR)/power
 POWER_RUN ?= build/$(CHECK_STAGE)
 POWER_COMMIT := $(shell git describe --always --dirty --abbrev=7 2>/dev/null)
-WORKLOAD_SOURCES := -I$(ECO_COPY)/tb $(CHECK_DIR)/cells.v $(SRAM_MODELS) $(CHECK_NETLIST) $(BENCH_FILES) \
+WORKLOAD_SOURCES := -I$(SOURCE_DIR)/tb $(CHECK_DIR)/cells.v $(SRAM_MODELS) $(CHECK_NETLIST) $(BENCH_FILES) \
   signoff/checks/activity_window.sv
 WORKLOAD_ARGS := +test=workload +seed=1
 IDLE_RESET_LANES ?= 0 1 2 3
@@ -168,7 +168,7 @@ HELD_WINDOWS := $(addprefix held_lane,$(IDLE_RESET_LANES))
 
 .PHONY: idle_power_windows power-report
 
-idle_power_windows: $(ECO_COPY)/design.json
+idle_power_windows: $(SOURCE_DIR)/design.json
 	@$(make_cell_models)
 	@rm -rf $(POWER_DIR) && mkdir -p $(POWER_DIR)
 	@$(call simulate,$(WORKLOAD_SOURCES),arb_tb activity_window,1) $(WORKLOAD_ARGS) \
