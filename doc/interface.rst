@@ -242,14 +242,17 @@ lanes have no backpressure. Bytes are numbered from the bottom, so byte ``k`` is
      - not used
 
 A packet is 1 to 192 beats, from a start beat to an end beat. A one-beat packet
-has both bits on one beat. The header beat is part of the packet and is delivered
-with it. Sequence arithmetic is modulo 2^32. The lanes are taken at full rate only
-for packets of four beats or more.
+has both bits on one beat. Its header fields are taken whatever ``empty`` says, and
+``empty`` is passed on to ``dec_empty`` as on any end beat. The header beat is part
+of the packet and is delivered with it. Sequence arithmetic is modulo 2^32. The
+lanes are taken at full rate only for packets of four beats or more.
 
 Events counted per lane:
 
 * **Frame counter.** On each start beat after the first since a reset of the lane
   or the core, ``(frame - previous - 1) mod 8`` is added to ``CNT_FRAMES_LOST[L]``.
+  A start beat dropped for overflow is not checked, so the next start beat taken
+  counts its frame as lost.
 * **Overflow.** A beat that finds the lane FIFO full is dropped, and so is every
   later beat until a start beat that finds room. Each such run adds one to
   ``CNT_OVERFLOW[L]``. The packet that lost beats is then cut by the next start
@@ -262,6 +265,23 @@ Events counted per lane:
   packet adds one to ``CNT_ABORT[L]``, whatever its verdict.
 * **Orphan.** A beat outside any packet (no start beat before it) is dropped and
   adds one to ``CNT_ORPHAN[L]``.
+
+A stall is timed from the rising edge of ``laneN_clk`` that takes a beat of the
+packet to the edge that takes its next beat. A gap of ``TIMEOUT`` + 4 core cycles
+or more cuts the packet, a gap of ``TIMEOUT`` + 1 or less never does, and in
+between the outcome depends on the phase of the clocks. When the tracker or the
+store holds the lane back, the beat before the gap is taken late, which only
+shortens the gap. With the block otherwise idle and ``dec_ready`` high, the last
+segment of an in-order packet cut by a stall leaves ``TIMEOUT`` + 11 to
+``TIMEOUT`` + 14 core cycles after the edge that took its last beat, and a closing
+beat (section Output) ``TIMEOUT`` + 12 to ``TIMEOUT`` + 15.
+
+A lane clock that stops, as when its link fails, is seen as a stall. The packet in
+progress is cut after ``TIMEOUT`` without the beat taken at the last edge before
+the stop, even when that beat is its end beat. The beat waits in the capture flops
+and enters the FIFO at the first edge once the clock runs again. There it is
+discarded with the rest of the cut packet, unless it is a start beat, which starts
+a new packet.
 
 Verdicts
 --------
@@ -398,14 +418,29 @@ A word has two segments of one beat each:
 Packets of one channel leave strictly in sequence order, each message at most
 once. A packet can be followed by a later one of the same channel with a gap only
 where the gap was skipped by a SKIP command. Between channels, among heads whose
-packets are complete, the head accepted first goes first. That order is exact
-while the heads were accepted within 2047 packets of each other.
+packets are complete, the head accepted first goes first, except in two cases:
+
+* Packets are selected for the output before they leave. The packets already
+  selected when a head becomes complete leave before it, whatever their age. These
+  are at most 16 packets on their way to the output and one more head held for the
+  next selection. Each selected head also brings the packets of its channel that
+  leave right behind it (the early packets that its arrival completed and the
+  packets chained behind a full ring).
+* A younger head of another channel can be selected first within 8 core cycles
+  after a head becomes complete. For a head that was already complete when the
+  packet ahead of it in its own channel was selected, the window lasts up to 13
+  core cycles after that selection, and longer while the block fetches the next
+  heads of other channels at the same time (Specification, section Order between
+  channels).
+
+That order is exact while the heads were accepted within 2047 packets of each
+other.
 
 A truncated packet leaves with the beats that the block took in before the cut,
-and its last segment has ``dec_eop`` and ``dec_error`` set. If its last beat had
-already left when the truncation became known, one extra beat closes it: zero data,
-``dec_eop``, ``dec_error`` and ``dec_empty`` 7. A truncated packet always has at
-least its header beat.
+and its last segment has ``dec_eop`` and ``dec_error`` set and ``dec_empty`` 0. If
+its last beat had already left when the truncation became known, one extra beat
+closes it: zero data, ``dec_eop``, ``dec_error`` and ``dec_empty`` 7. A truncated
+packet always has at least its header beat.
 
 Register port
 -------------
@@ -426,10 +461,11 @@ a few cycles of each clock, and a channel access or command waits in addition fo
 its turn at the window tracker. A write returns ``mgmt_rdata`` 0.
 
 Registers are 32 bits at word addresses. Reads of unlisted addresses return 0 and
-writes to them or to read-only registers are ignored. Every counter is 32 bits,
-wraps, clears on a core reset and never loses an increment to a read. A counter
-shows an event two core cycles after the unit reports it, so a read that the core
-carries out within two cycles of the event may return the old value.
+writes to them or to read-only registers are ignored. Bits that a register does not
+list read 0 and ignore writes (for example ``TIMEOUT[31:20]``). Every counter is
+32 bits, wraps, clears on a core reset and never loses an increment to a read. A
+counter shows an event two core cycles after the unit reports it, so a read that
+the core carries out within two cycles of the event may return the old value.
 
 .. list-table::
    :header-rows: 1
@@ -455,7 +491,8 @@ carries out within two cycles of the event may return the old value.
      - ``TIMEOUT``
      - RW
      - 4096
-     - [19:0] lane stall timeout in core cycles, 0 turns it off
+     - [19:0] lane stall timeout in core cycles. At 0 no packet is cut, but
+       stalls are still counted (modulo 2^20)
    * - 0x003
      - ``COMMAND``
      - WO
@@ -610,9 +647,17 @@ as 0.
   ``COMMAND_VALUE`` should be the start of a packet and, on a synchronized channel,
   at or above its ``base``, or messages can be cut or leave twice.
 * The SKIP is refused (status bit 1) when the channel does not exist or when its
-  ring has fewer than two free slots, that is, when it holds 31 or more entries
-  (in-order packets and markers, the one leaving included). Nothing changes then.
-  Otherwise status bit 2 is set. Both bits keep their value until the next SKIP.
+  ring has fewer than two free slots, that is, when it holds 31 or more entries.
+  Nothing changes then. Otherwise status bit 2 is set. Both bits keep their value
+  until the next SKIP.
+* The ring holds the channel's in-order packets and markers until the release side
+  has passed them, with the packets that leave right behind them, on towards the
+  output. The packets already on their way there (up to 16, section Output) and
+  packets chained behind a full ring are not in it. A marker leaves the ring as
+  soon as the release side reaches it, because nothing leaves for it. With
+  ``dec_ready`` held low, a SKIP is therefore refused from 47 queued in-order
+  packets of one or two beats, 42 of three or four beats, 40 of eight beats and 38
+  of 24 beats.
 
 Loss record
 ~~~~~~~~~~~
@@ -645,6 +690,12 @@ Specification, section Resets. At the ports:
   The store takes an end after the FIFO crossing and, for a short packet under
   load, after the packet's verdict, so a packet whose end beat passed the pins
   shortly before the reset may leave whole or cut. Either outcome is correct.
+* The reset drops every beat still in the lane FIFO, and a packet in progress is
+  cut after the last beat that had crossed it. A packet cut by a start beat or a
+  193rd beat shortly before the reset can therefore leave with fewer beats than the
+  lane had taken before that cut. A packet whose start beat is still in the FIFO is
+  dropped without a count in ``CNT_ABORT``, and any of its beats that the lane
+  takes after the reset count as orphans.
 * The lane's reader sees a lane reset on the third or fourth rising edge of
   ``core_clk`` after ``laneN_rst_n`` falls, and reads the lane's FIFO again from
   the third rising edge after the FIFO's read side leaves reset (release 1.5;
@@ -724,11 +775,18 @@ Where requests meet
    * - abort while the header's verdict is outstanding
      - The abort takes effect when the verdict arrives, as for an accepted,
        early or dropped packet.
+   * - unmark of a cut early packet and a later header of the same lane
+     - The unmark reaches the tracker first, because a lane sends no further
+       header while its cut early packet waits for the unmark. A later copy of the
+       cut packet is therefore judged on the window that the unmark left.
    * - write to ``TIMEOUT`` during a lane stall
-     - Order is free. The stall is timed against the old or the new value, with the
-       cycles already counted.
+     - Order is free. The stall is counted from its start whatever ``TIMEOUT``
+       holds, also while it is 0. The packet is cut in the first stall cycle whose
+       count has reached the value in force, so a new value below the cycles
+       already counted cuts it at once.
    * - heads of two channels ready at once
-     - The head accepted first leaves first. Stamps are never equal.
+     - The head accepted first leaves first, outside the two cases of section
+       Output. Stamps are never equal.
    * - ``dec_ready`` held low
      - Nothing is lost while the buffer has room. In-order packets then wait in
        their rings and chains, and new packets are refused for space and counted.

@@ -614,13 +614,19 @@ younger head of another channel. This happens only in these cases:
   straight into the head cache, one cycle for each pending refill of a
   lower-numbered channel, and while the heap's arrival queue has fewer than
   three free places. Prefetch reads never delay it. Then the arrival path
-  follows.
+  follows. Verdicts come at least two cycles apart, so entry writes and direct
+  entries hold the read for at most two cycles in a row, and with no other refill
+  pending and room in the arrival queue the head is visible at most 13 cycles
+  after the finish (3, 2 and the arrival path's 8).
 * **Selected ahead.** Selection is made ahead of the output. A head that becomes
   releasable after a ring entry was selected leaves after that entry, its run
   and its chain, whatever their stamps. Between selection and the east port
-  there are at most the held register, two tokens, one record read, three
-  packets in the packet queue and the line reader's next and current packet.
-  Behind a stalled output this holds for as long as the stall lasts.
+  there are the held register, two tokens, three places shared by the record
+  read and the packet queue, the line reader's next and current packet, and the
+  packets whose lines wait in the packer's seven line slots and its output
+  word. With the output stalled this path holds 16 packets of one or two beats
+  besides the held register, and 7 packets of 24 beats. Behind a stalled output
+  this holds for as long as the stall lasts.
 
 Outside these windows order between channels is by oldest head arrival. In
 particular, a channel that finishes a ring entry keeps the output for its next
@@ -646,6 +652,24 @@ end the store has not taken. The outcome depends on the verdict:
 * An abort that comes while the header's verdict is outstanding takes effect when
   the verdict arrives. The reader holds the header line until then, so a truncated
   packet always has at least its first line.
+
+The stall timeout counts the core cycles in which the reader is in mid-packet with
+its beat register and the FIFO's read side both empty, and cuts the packet in the
+``TIMEOUT`` + 1st such cycle in a row. The 20-bit count runs whatever ``TIMEOUT``
+holds. A beat is written to the FIFO one lane cycle after the edge that takes it,
+and the pointer synchronizer offers it to the reader from the second core edge
+after that write. The reader takes it in that cycle and holds it one more in the
+beat register, so the count starts two cycles after the previous beat was offered,
+and the packet is cut when the next beat comes ``TIMEOUT`` + 3 cycles or more
+after it. The phase moves the gap between two offers by less than a cycle either
+way from the gap between their lane edges, so a gap at the pins of up to
+``TIMEOUT`` + 2 core cycles never cuts and one of ``TIMEOUT`` + 3 or more always
+does. A synchronizer that resolves one edge late moves each offer by a cycle,
+which widens both margins to the Interface's ``TIMEOUT`` + 1 and ``TIMEOUT`` + 4.
+The error line then takes the cut-through path to the east port, which in
+simulation puts the last segment 11.2 to 12.2 cycles after ``TIMEOUT`` from the
+edge of the last beat, and a closing beat one cycle later. The Interface adds the
+late synchronizer's cycle.
 
 The tracker answers an unmark request on a channel that is not synchronized as
 passed. This cannot happen from the ports, because only a core reset clears the
@@ -1534,10 +1558,12 @@ the cut-through of section Units and pipeline:
      - 11 to 13 core + 2 lane
 
 The FIFO entry is written at the end of the first lane cycle, so the synchronizer
-runs during the second one (2.2 core cycles). The figure measured from the pins is
-therefore 8.8 to 10.8 core cycles after the two lane cycles, which leaves three
-cycles of margin. The figure assumes the packet's beats come on consecutive lane
-cycles, so its second beat is in the FIFO before the verdict returns.
+runs during the second one (2.2 core cycles). Up to the edge at which the decoder
+takes the first word, the path is therefore 8.8 to 10.8 core cycles after the two
+lane cycles. The figure below ends one edge earlier, at 7.8 to 9.8 cycles, which
+leaves four cycles of margin. The figure assumes the packet's beats come on
+consecutive lane cycles, so its second beat is in the FIFO before the verdict
+returns.
 
 The rates behind the sustained figure, at four full lanes of ``b``-beat packets:
 
@@ -1569,9 +1595,11 @@ Writes never wait on any RAM, so acceptance wins over release.
 
 The testbench's ``workload`` run prints ``FIGURE intake_gbps`` (lane payload
 taken in over its load window with no loss to capacity), and its ``latency`` run
-prints ``FIGURE latency_cycles`` (header beat at the west pins to the first output
-word at the east pins, minus two lane cycles, in core cycles). The limits hold
-them to at least 100 and at most 14.
+prints ``FIGURE latency_cycles`` (in core cycles with no contention, from the
+rising edge of ``laneN_clk`` that takes the header beat to the rising edge of
+``core_clk`` that puts the first output word on the east pins, one edge before the
+decoder takes it, minus two lane cycles). The limits hold them to at least 100
+and at most 14.
 
 Protocol models
 ---------------
