@@ -139,6 +139,9 @@ Records
 * ``reset_crossings.rst``: the reset crossing check on release 1.4's final
   netlist (the lane flush fails in every lane) and on the release 1.5
   synthesis netlist, with its bad inputs.
+* ``interface_release_1_6.rst``: the port outcomes that the Interface and the
+  Specification gained for release 1.6, each with the RTL reading or the
+  scratch simulation behind it.
 
 These files are generated from a final layout. ``signoff.csv`` holds run
 24 (the audit's four figures from run 21, which the placed layout of run 24
