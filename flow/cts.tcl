@@ -159,9 +159,12 @@ estimate_parasitics -placement
 # CORE TRUNK
 # The core tree's gated branches run eight to ten levels deep, and built of
 # LVT alone its latest register came to 363 ps against the 350 ps budget.
-# The buffers on the way to the latest register therefore turn SLVT, the one
-# nearest the root first, since it also moves the rest of its branch, until
-# no register is later than the target. The estimate here reads 5 to 8 ps
+# The buffers and clock gates on the way to the latest register therefore
+# turn SLVT, the one nearest the root first, since it also moves the rest of
+# its branch, until no register is later than the target. Buffers alone ran
+# out 31 ps over the target on one placement of release 1.5's RTL, whose
+# extracted tree then came to 351.8 ps. The gates are swapped by master, as
+# repair keeps ICG cells out of its own choice. The estimate here reads 5 to 8 ps
 # later than the extracted tree, and the target stays well under the budget
 # so that the latest registers also come closer to the mean.
 set core_target 338.0                      ;# ps, latest core register
@@ -188,6 +191,7 @@ while {1} {
     set driver [[$net getFirstOutput] getInst]
     set master [[$driver getMaster] getName]
     if {[string match ICG* $master]} {
+      if {[string match *_L $master]} { set first $driver }
       set net [[$driver findITerm CLK] getNet]
       continue
     }
@@ -198,7 +202,12 @@ while {1} {
     set net [[$driver findITerm A] getNet]
   }
   if {$first eq "NULL"} break
-  replace_cell [$first getName] [regsub {_L$} [[$first getMaster] getName] _SL]
+  set master [regsub {_L$} [[$first getMaster] getName] _SL]
+  if {[string match ICG* $master]} {
+    $first swapMaster [[ord::get_db] findMaster $master]
+  } else {
+    replace_cell [$first getName] $master
+  }
   incr trunk_swaps
 }
 puts [format "core trunk: %d buffers to SLVT, latest register at %.1f ps" $trunk_swaps $time]
