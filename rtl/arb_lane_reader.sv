@@ -25,6 +25,7 @@ module arb_lane_reader import arb_pkg::*; #(parameter logic [1:0] LANE = 2'd0) (
   output logic         end_valid,
   output packet_end_e  end_kind,
   input  logic         end_ready,
+  input  logic         hold_cut,            // the output waits on this lane and it lags
 
   // CONFIGURATION AND EVENTS
   input  logic [19:0]  timeout_cycles,
@@ -136,6 +137,8 @@ module arb_lane_reader import arb_pkg::*; #(parameter logic [1:0] LANE = 2'd0) (
   logic            skip_take;
   logic            beat_take;
   logic            stall_cycle;
+  logic            stall_fire;
+  logic            hold_fire;
   logic            timeout_fire;
   logic            abort;
   logic            asm_complete;
@@ -215,7 +218,7 @@ module arb_lane_reader import arb_pkg::*; #(parameter logic [1:0] LANE = 2'd0) (
   assign consume_header = header_here && (!packet_live || handoff) &&
                           (next_requested || (request_free && !flush_sync && record_room));
   assign abort_start    = beat_valid && beat_start && input_state == IN_BODY && !flush_sync;
-  assign body_beat      = beat_valid && !beat_start && input_state == IN_BODY && !flush_sync;
+  assign body_beat      = beat_valid && !beat_start && input_state == IN_BODY && !flush_sync && !hold_fire;
   assign oversize       = body_beat && packet_beats == 8'(MAX_BEATS);
   assign body_room      = packet_discarding || asm_beats != 2'd2 || !out_valid;
   assign body_take      = body_beat && !oversize && body_room;
@@ -225,10 +228,14 @@ module arb_lane_reader import arb_pkg::*; #(parameter logic [1:0] LANE = 2'd0) (
 
   assign fifo_read = fifo_valid && store_ready && !flush_sync && (!beat_valid || beat_take);
 
-  // TIMEOUT
+  // TIMEOUT AND HOLD BOUND
+  // The store's hold flag names the lane, not the packet. It can only mean the current packet while no
+  // earlier one still owes its end, and a body beat that waits in the beat register is then left to the skip.
   assign stall_cycle  = input_state == IN_BODY && !beat_valid && !fifo_valid;
   assign stall_next   = stall_count + 1'b1;
-  assign timeout_fire = stall_cycle && !flush_sync && timeout_cycles != '0 && stall_count >= timeout_cycles;
+  assign stall_fire   = stall_cycle && !flush_sync && timeout_cycles != '0 && stall_count >= timeout_cycles;
+  assign hold_fire    = hold_cut && input_state == IN_BODY && !finish_live && !end_valid && !flush_sync;
+  assign timeout_fire = stall_fire || hold_fire;
 
   assign abort = (flush_sync && input_state == IN_BODY) || abort_start || oversize || timeout_fire;
 

@@ -16,6 +16,7 @@ package arb_pkg;
   localparam int RING_SLOTS   = 32;               // descriptor slots per channel
   localparam int STAMP_W      = 12;
   localparam int SEQ_LOW_W    = 16;               // sequence bits kept for run lookup
+  localparam int HOLD_SLACK   = 32;               // core cycles a lane read behind its writer may lag
 
   // LANE CONTROL BITS
   localparam int CTRL_START = 0;

@@ -41,6 +41,9 @@ module arb_release_reader import arb_pkg::*; import arb_store_pkg::*; (
   input  logic                           link_data_valid,
   input  record_t                        link_data,
 
+  // lane readers
+  output logic [LANES-1:0]               hold_cut,
+
   output logic                           idle
 );
 
@@ -83,6 +86,7 @@ module arb_release_reader import arb_pkg::*; import arb_store_pkg::*; (
   logic [3:0][2:0]    window_slot;
   logic               head_held;          // head block kept until the packet has ended
   logic               closed;             // the last line with a slot ends the packet
+  logic [8:0]         hold_count;         // cycles waiting on the lane's current packet
 
   // LINES AVAILABLE
   // Lines of a packet in flight are read once their bank write is done, or copied from the
@@ -313,10 +317,16 @@ module arb_release_reader import arb_pkg::*; import arb_store_pkg::*; (
       link_for_after <= 1'b0;
       head_held      <= 1'b0;
       closed         <= 1'b0;
+      hold_count     <= '0;
     end else if (finish) begin
       active <= 1'b0;
     end else if (active) begin
       current     <= snoop(current, end_event);
+      if (hold_restart) begin
+        hold_count <= '0;
+      end else if (current.inflight && hold_count != '1) begin
+        hold_count <= hold_count + 1'b1;
+      end
       line        <= line_after;
       closed      <= closes;
       unread      <= unread_next;
@@ -360,6 +370,32 @@ module arb_release_reader import arb_pkg::*; import arb_store_pkg::*; (
   end
 
   assign idle = !active && !next_valid;
+
+  // HOLD BOUND
+  // A packet read behind its writer holds the output until its end, so a lane that stalls or crawls
+  // would let the buffer fill behind it. The lane must write a line every 4.5 cycles, 3% under the lane
+  // rate, and is cut once it lags by HOLD_SLACK. The flag takes the state after this cycle's end event,
+  // so it is low in the cycle after the end, when the lane reader may already be in its next packet.
+  logic              hold_restart;
+  logic [LINE_W-1:0] hold_lines;
+  logic [8:0]        hold_allowed;
+  packet_t           after_end;
+
+  assign hold_restart = end_event.valid && end_event.lane == current.lane;
+  assign hold_lines   = record.valid ? record.lines : '0;
+  assign hold_allowed = {hold_lines, 2'b00} + 9'(hold_lines >> 1) + 9'(HOLD_SLACK);
+  assign after_end    = snoop(current, end_event);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold_cut <= '0;
+    end else begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        hold_cut[lane] <= active && after_end.inflight && after_end.lane == 2'(lane) && !hold_restart &&
+                          hold_count > hold_allowed;
+      end
+    end
+  end
 
   // CHECKS
   always_ff @(posedge clk) begin

@@ -19,6 +19,7 @@ module arb_store import arb_pkg::*; import arb_store_pkg::*; (
   input  logic [LANES-1:0]     end_valid,
   input  packet_end_e          end_kind [LANES],
   output logic [LANES-1:0]     end_ready,
+  output logic [LANES-1:0]     hold_cut,
 
   // decoder
   output logic                 dec_valid,
@@ -427,6 +428,7 @@ module arb_store import arb_pkg::*; import arb_store_pkg::*; (
     .link_grant     (link_grant),
     .link_data_valid(link_data_valid),
     .link_data      (read_data),
+    .hold_cut       (hold_cut),
     .idle           (reader_idle)
   );
 
