@@ -255,13 +255,26 @@ Events counted per lane:
   ``CNT_OVERFLOW[L]``. The packet that lost beats is then cut by the next start
   beat.
 * **Abort.** A packet is cut by a lane reset, by a start beat inside it, by a 193rd
-  beat (the packet keeps 192 beats and the rest up to its end beat is discarded)
-  or by a stall: the lane sends no beat for ``TIMEOUT`` core cycles in mid-packet.
-  After a stall the rest of the packet is discarded, up to its end beat or the
+  beat (the packet keeps 192 beats and the rest up to its end beat is discarded),
+  by a stall (the lane sends no beat for ``TIMEOUT`` core cycles in mid-packet)
+  or by falling behind while the output waits for it (below). After a stall or a
+  fall behind, the rest of the packet is discarded, up to its end beat or the
   next start beat, whichever comes first. Each cut
   packet adds one to ``CNT_ABORT[L]``, whatever its verdict.
 * **Orphan.** A beat outside any packet (no start beat before it) is dropped and
   adds one to ``CNT_ORPHAN[L]``.
+
+The output can wait for a lane. A packet that cuts through an idle block, or an
+early packet that its filler releases before its end beat has come, is read out
+while its lane still sends it, and packets leave whole (section Output). While
+the output waits on lane L, the lane must keep up with one line (two beats)
+every 4.5 core cycles. The count starts when the block begins to read the
+packet, or when the lane's previous packet ends if that is later, and the lane
+may fall up to 32 core cycles behind. A lane that falls further behind has its
+current packet cut as by a stall, whatever ``TIMEOUT`` holds, 0 included. Two
+lane cycles are 4.35 core cycles, so a lane that sends its beats back to back is
+never cut this way. Only a lane that stalls, slows down or loses its clock in
+mid-packet is.
 
 Verdicts
 --------
@@ -391,6 +404,10 @@ A word has two segments of one beat each:
 * Beats leave in packet order and every packet is contiguous. A packet may start in
   either segment, so a word can end one packet in segment 0 and start the next in
   segment 1.
+* A packet that leaves while its lane still sends it holds the output until its
+  end beat or its cut. Its lane must keep up with the pace given in section
+  Lanes, so it holds the output no longer than the same packet sent at lane rate,
+  plus about 45 core cycles.
 * ``dec_empty`` and ``dec_error`` mean something only on a segment with
   ``dec_eop``. ``dec_lane`` gives the lane whose copy of the packet left, on every
   segment of it.

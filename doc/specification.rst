@@ -131,6 +131,8 @@ Its lines are read behind its writer, and a line still waiting in the store's
 lane input register is copied from there straight into the output packer.
 Cut-through is kept for an otherwise idle block, because a long packet holds the
 output at lane speed until its end and the buffer would fill behind it under load.
+A lane that falls behind the lane rate meanwhile has its packet cut (section
+Packets read behind their writer).
 Otherwise the channel enters the heap when its head packet is complete, and the
 packet leaves at full output rate. A channel whose next ring entry is ready when
 the previous one is done keeps the output without going back through the heap,
@@ -359,6 +361,54 @@ so the head block of a packet read behind its writer is held until that end
 (finding 5). The blocks of a discarded packet are freed by a walker that follows
 its links through the free-list RAM, one block a read.
 
+Packets read behind their writer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A packet that cuts through, or a run member that is still being written, is read
+while its lane sends it and holds the output until its end. A lane that stalls,
+slows down or loses its clock would then hold back every other lane until the
+buffer fills, and the stall timeout does not prevent it. Its default of 4096
+cycles is far too long, and a lane that keeps each gap under ``TIMEOUT`` is
+never timed out at all.
+
+The line reader therefore times the lane it waits on. ``hold_count`` counts core
+cycles from the take of the packet and starts again when a packet of that lane
+ends at the writer. The lane lags when the count exceeds 4.5 cycles for each
+line that the writer has taken of the lane's current packet, plus ``HOLD_SLACK``
+(32). The line reader then raises ``hold_cut`` for the lane, and the lane reader
+cuts the packet it is in through the stall timeout's path. It takes the flag
+only while no earlier packet of the lane still owes its end, because the flag
+names a lane and not a packet. The flag is computed from the state after the
+cycle's end event, so it is already low in the cycle after that end. The whole
+path runs on the core clock, so it also acts on a lane whose clock has stopped.
+
+The pace and the slack are set as follows:
+
+* A lane that sends back to back writes a line every two lane cycles, which is
+  4.35 core cycles. Taking 4.5 leaves 3% for the lane and core clocks.
+* The slack covers the time from the take to the first line written and the
+  bank write arbitration at four full lanes.
+* A lane that stops after ``k`` beats is cut at most ``2.25 k + 32`` cycles after
+  the take. The cut line and the end reach the output about ten cycles later.
+
+The bound is set against three full lanes of four-beat packets on the other
+lanes, which bring one block every 2.9 core cycles. An in-order header needs 24
+unreserved blocks. The held packet reserves 24, and with one packet in flight on
+each of the three lanes (72), 136 blocks are left for complete packets waiting
+behind the output when no early packet holds blocks. With the full early share
+of 64 blocks, 72 are left. These last 394 and 209 cycles. Any lane that stops
+within its first 156 beats therefore costs the other lanes nothing when no early
+blocks are held, and within its first 74 beats with the full early share.
+
+A lane that runs at lane rate for most of 192 beats before it stops holds the
+output about as long as a healthy 192-beat packet, 416 cycles. That is longer
+than either figure, so a long packet that cuts through at four full lanes can
+still lead to refusals, whether or not its lane stalls at the end. This is why
+cut-through is kept for an otherwise idle block.
+
+A run member that was partly written before the take is given the lines it
+already has, so its lane may stall for up to 4.5 cycles a line before the cut.
+
 Ring and chains
 ~~~~~~~~~~~~~~~
 
@@ -571,8 +621,8 @@ Special cases:
   head is taken first when the output moves again. The prefetch queue keeps its
   words, and readiness and ``order_stamp`` are tested at the first finish after
   that.
-* **Truncated packet.** A packet aborted by a lane reset, a timeout, a start
-  beat or a 193rd beat stays a ring entry. It becomes ready when the writer takes
+* **Truncated packet.** A packet aborted by a lane reset, a timeout, the hold
+  bound, a start beat or a 193rd beat stays a ring entry. It becomes ready when the writer takes
   its end and leaves truncated as in section Aborts. The prefetched word does
   not change, because only the packet's lines and record do.
 * **Unmark.** An unmarked packet is an early packet, which has no ring entry,
@@ -631,8 +681,8 @@ Aborts
 ~~~~~~
 
 A packet is aborted by a lane reset, by the stall timeout (the FIFO stays empty in
-mid-packet for ``TIMEOUT`` core cycles), by a start beat inside it or by a 193rd
-beat. A lane reset flushes the FIFO and so aborts every packet of that lane whose
+mid-packet for ``TIMEOUT`` core cycles), by the hold bound of section Packets read
+behind their writer, by a start beat inside it or by a 193rd beat. A lane reset flushes the FIFO and so aborts every packet of that lane whose
 end the store has not taken. The outcome depends on the verdict:
 
 * An in-order packet is truncated. It leaves with the lines written, with
