@@ -265,6 +265,32 @@ module arb_release_reader import arb_pkg::*; import arb_store_pkg::*; (
     end
   end
 
+  // HOLD BOUND
+  // A packet read behind its writer holds the output until its end, so a lane that stalls or crawls
+  // would let the buffer fill behind it. The lane must write a line every 4.5 cycles, 3% under the lane
+  // rate, and is cut once it lags by HOLD_SLACK. The flag takes the state after this cycle's end event,
+  // so it is low in the cycle after the end, when the lane reader may already be in its next packet.
+  logic              hold_restart;
+  logic [LINE_W-1:0] hold_lines;
+  logic [8:0]        hold_allowed;
+  packet_t           after_end;
+
+  assign hold_restart = end_event.valid && end_event.lane == current.lane;
+  assign hold_lines   = record.valid ? record.lines : '0;
+  assign hold_allowed = {hold_lines, 2'b00} + 9'(hold_lines >> 1) + 9'(HOLD_SLACK);
+  assign after_end    = snoop(current, end_event);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold_cut <= '0;
+    end else begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        hold_cut[lane] <= active && after_end.inflight && after_end.lane == 2'(lane) && !hold_restart &&
+                          hold_count > hold_allowed;
+      end
+    end
+  end
+
   // NEXT PACKET
   // The next packet waits in a local register, so taking one from the queue does not
   // depend on this cycle's reads.
@@ -370,32 +396,6 @@ module arb_release_reader import arb_pkg::*; import arb_store_pkg::*; (
   end
 
   assign idle = !active && !next_valid;
-
-  // HOLD BOUND
-  // A packet read behind its writer holds the output until its end, so a lane that stalls or crawls
-  // would let the buffer fill behind it. The lane must write a line every 4.5 cycles, 3% under the lane
-  // rate, and is cut once it lags by HOLD_SLACK. The flag takes the state after this cycle's end event,
-  // so it is low in the cycle after the end, when the lane reader may already be in its next packet.
-  logic              hold_restart;
-  logic [LINE_W-1:0] hold_lines;
-  logic [8:0]        hold_allowed;
-  packet_t           after_end;
-
-  assign hold_restart = end_event.valid && end_event.lane == current.lane;
-  assign hold_lines   = record.valid ? record.lines : '0;
-  assign hold_allowed = {hold_lines, 2'b00} + 9'(hold_lines >> 1) + 9'(HOLD_SLACK);
-  assign after_end    = snoop(current, end_event);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      hold_cut <= '0;
-    end else begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        hold_cut[lane] <= active && after_end.inflight && after_end.lane == 2'(lane) && !hold_restart &&
-                          hold_count > hold_allowed;
-      end
-    end
-  end
 
   // CHECKS
   always_ff @(posedge clk) begin
