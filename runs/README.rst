@@ -139,6 +139,9 @@ Records
 * ``reset_crossings.rst``: the reset crossing check on release 1.4's final
   netlist (the lane flush fails in every lane) and on the release 1.5
   synthesis netlist, with its bad inputs.
+* ``hold_bound.rst``: the pace a lane must keep while the output waits on it,
+  with the scratch reproductions on release 1.5 and after the change, the
+  bench cases that change and the synthesis figures.
 
 These files are generated from a final layout. ``signoff.csv`` holds run
 24 (the audit's four figures from run 21, which the placed layout of run 24
