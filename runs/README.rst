@@ -142,6 +142,9 @@ Records
 * ``interface_release_1_6.rst``: the port outcomes that the Interface and the
   Specification gained for release 1.6, each with the RTL reading or the
   scratch simulation behind it.
+* ``hold_bound.rst``: the pace a lane must keep while the output waits on it,
+  with the scratch reproductions on release 1.5 and after the change, the
+  bench cases that change and the synthesis figures.
 
 These files are generated from a final layout. ``signoff.csv`` holds run
 24 (the audit's four figures from run 21, which the placed layout of run 24

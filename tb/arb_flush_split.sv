@@ -11,6 +11,7 @@ module arb_flush_split import arb_pkg::*; #(parameter logic [1:0] LANE = 2'd0) (
   input verdict_t    verdict,
   input logic        line_ready,
   input logic        end_ready,
+  input logic        hold_cut,
   input logic [19:0] timeout_cycles,
   input logic        test_enable
 );
@@ -38,6 +39,7 @@ module arb_flush_split import arb_pkg::*; #(parameter logic [1:0] LANE = 2'd0) (
     .end_valid        (),
     .end_kind         (),
     .end_ready        (end_ready),
+    .hold_cut         (hold_cut),
     .timeout_cycles   (timeout_cycles),
     .frames_lost      (),
     .frames_lost_valid(),
