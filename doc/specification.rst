@@ -312,7 +312,7 @@ Tables in flops
        block, refill flag
    * - head cache
      - per channel
-     - the ring head's ``marker``, ``head_block`` and ``run``
+     - the ring head's ``marker``, ``head_block`` and ``run``, and the waiting mark
    * - prefetch queue
      - 2
      - descriptor word of a ring entry behind the head of the prefetch channel
@@ -369,6 +369,14 @@ channel's head cache. The head cache holds each channel's ring head in flops. Wh
 the ring advances, the cache is refilled from the descriptor RAM in a cycle
 without a descriptor write, unless the new head came from the prefetch queue of
 section Prefetch of the next ring entries. Early packets take no descriptor slot.
+
+A head that enters the cache while its packet is still being written is marked
+as waiting (``cache_writing``), and its channel joins the heap when the writer
+takes the end of a ring packet with that channel and head block. Only a waiting
+head matches an end. The mark clears at that end and at the ring advance. A
+released head stays in the cache until its run and chain have been sequenced,
+and by then its blocks may be freed and handed to a later packet of the same
+channel, so the head block alone does not name the cached packet.
 
 When a channel's ring is full, further in-order packets of that channel are
 chained behind the last packet accepted, through the next-packet table, and the

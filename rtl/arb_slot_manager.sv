@@ -110,6 +110,7 @@ module arb_slot_manager import arb_pkg::*; import arb_store_pkg::*; (
   logic [CHANNELS-1:0][COUNT_W-1:0] ring_count;   // includes the entry being released
   logic [CHANNELS-1:0][SLOT_W-1:0]  ring_head;
   logic [CHANNELS-1:0]              cache_valid;
+  logic [CHANNELS-1:0]              cache_writing;  // cached head waits for its end event
   logic [CHANNELS-1:0]              refill_pending;
   ring_head_t                       cache [CHANNELS];
   logic [CHANNELS-1:0][BLOCK_W-1:0] chain_tail;
@@ -641,7 +642,9 @@ module arb_slot_manager import arb_pkg::*; import arb_store_pkg::*; (
 
   // RELEASABLE HEADS
   // A new head that is a marker or a complete packet goes to the heap at once; a head still
-  // being written goes when its end event comes.
+  // being written goes when its end event comes. Only a head that still waits for its end
+  // may match an end event. A released head stays cached while its run is sequenced, and its
+  // freed head block can by then belong to a later packet of the same channel.
   ready_t     ready_event;
   ready_t     ended_event;
   logic       resume_landing;
@@ -655,8 +658,7 @@ module arb_slot_manager import arb_pkg::*; import arb_store_pkg::*; (
     ready_event.channel = fill_channel;
     ready_event.stamp   = fill_entry.stamp;
     ended_event.valid   = end_event.valid && !end_event.discard && end_event.queued_in == QUEUE_RING
-                          && flag_of(cache_valid, end_event.channel) && !ended_entry.marker
-                          && ended_entry.head == end_event.head;
+                          && flag_of(cache_writing, end_event.channel) && ended_entry.head == end_event.head;
     ended_event.channel = end_event.channel;
     ended_event.stamp   = end_event.stamp;
   end
@@ -720,6 +722,7 @@ module arb_slot_manager import arb_pkg::*; import arb_store_pkg::*; (
       ring_count     <= '0;
       ring_head      <= '0;
       cache_valid    <= '0;
+      cache_writing  <= '0;
       refill_pending <= '0;
       stamp_count    <= '0;
     end else begin
@@ -734,15 +737,20 @@ module arb_slot_manager import arb_pkg::*; import arb_store_pkg::*; (
           ring_head[c]      <= ring_head[c] + 1'b1;
           refill_pending[c] <= ring_count[c] > 1 && !advancing_kept && !advancing_filled;
           if (!advancing_filled) begin
-            cache_valid[c] <= 1'b0;
+            cache_valid[c]   <= 1'b0;
+            cache_writing[c] <= 1'b0;
           end
+        end
+        if (ended_event.valid && end_event.channel == CH_W'(c)) begin
+          cache_writing[c] <= 1'b0;
         end
         if (refill_read && refill_channel == CH_W'(c)) begin
           refill_pending[c] <= 1'b0;
         end
         // a fill at the next finish wins over a kept advance's clear
         if (cache_fill && fill_channel == CH_W'(c)) begin
-          cache_valid[c] <= 1'b1;
+          cache_valid[c]   <= 1'b1;
+          cache_writing[c] <= !ready_event.valid;
         end
       end
     end
@@ -768,10 +776,12 @@ module arb_slot_manager import arb_pkg::*; import arb_store_pkg::*; (
   end
 
   // UNIT ACTIVITY
-  // Ring, early and chain state moves only on a verdict, a sequencer step or a ring refill.
-  // The stage, advance, refill and lookup flags keep the clock for the cycle that clears them.
+  // Ring, early and chain state moves only on a verdict, a sequencer step, a ring refill or
+  // the end of a cached head. The stage, advance, refill and lookup flags keep the clock for
+  // the cycle that clears them.
   assign unit_wake = !rst_n || verdict_valid || stage.valid || advance_valid || advancing || |refill_pending
-                     || refill_landing || capture_valid || run_remove || lookup_valid || |lookup_hit;
+                     || refill_landing || capture_valid || run_remove || lookup_valid || |lookup_hit
+                     || end_event.valid;
 
   // CORE ACTIVITY
   // The descriptor RAM's enable is late, so it has a wake flop of its own.
@@ -809,6 +819,7 @@ module arb_slot_manager import arb_pkg::*; import arb_store_pkg::*; (
       assert (!(advance_keep && !(advance_valid && follow_finish && follow_valid))) else $error("keep without a prefetched word");
       assert (!(prefetch_read && (desc_write || refill_read))) else $error("prefetch read on a busy port");
       assert (!(advancing && advancing_filled && !flag_of(cache_valid, advancing_channel))) else $error("filled head cache lost");
+      assert (!(cache_fill && flag_of(cache_writing, fill_channel))) else $error("cache fill over a head still being written");
     end
   end
 
