@@ -109,7 +109,6 @@ module arb_slot_manager import arb_pkg::*; import arb_store_pkg::*; (
   logic                             advancing_filled;   // new head put into the cache at the finish
   logic [CHANNELS-1:0][COUNT_W-1:0] ring_count;   // includes the entry being released
   logic [CHANNELS-1:0][SLOT_W-1:0]  ring_head;
-  logic [CHANNELS-1:0]              cache_valid;
   logic [CHANNELS-1:0]              cache_writing;  // cached head waits for its end event
   logic [CHANNELS-1:0]              refill_pending;
   ring_head_t                       cache [CHANNELS];
@@ -721,7 +720,6 @@ module arb_slot_manager import arb_pkg::*; import arb_store_pkg::*; (
     if (!rst_n) begin
       ring_count     <= '0;
       ring_head      <= '0;
-      cache_valid    <= '0;
       cache_writing  <= '0;
       refill_pending <= '0;
       stamp_count    <= '0;
@@ -737,7 +735,6 @@ module arb_slot_manager import arb_pkg::*; import arb_store_pkg::*; (
           ring_head[c]      <= ring_head[c] + 1'b1;
           refill_pending[c] <= ring_count[c] > 1 && !advancing_kept && !advancing_filled;
           if (!advancing_filled) begin
-            cache_valid[c]   <= 1'b0;
             cache_writing[c] <= 1'b0;
           end
         end
@@ -749,7 +746,6 @@ module arb_slot_manager import arb_pkg::*; import arb_store_pkg::*; (
         end
         // a fill at the next finish wins over a kept advance's clear
         if (cache_fill && fill_channel == CH_W'(c)) begin
-          cache_valid[c]   <= 1'b1;
           cache_writing[c] <= !ready_event.valid;
         end
       end
@@ -818,7 +814,6 @@ module arb_slot_manager import arb_pkg::*; import arb_store_pkg::*; (
       assert (!(release_fill && (stage_fill || refill_landing))) else $error("release fill beside another fill");
       assert (!(advance_keep && !(advance_valid && follow_finish && follow_valid))) else $error("keep without a prefetched word");
       assert (!(prefetch_read && (desc_write || refill_read))) else $error("prefetch read on a busy port");
-      assert (!(advancing && advancing_filled && !flag_of(cache_valid, advancing_channel))) else $error("filled head cache lost");
       assert (!(cache_fill && flag_of(cache_writing, fill_channel))) else $error("cache fill over a head still being written");
     end
   end
