@@ -534,19 +534,35 @@ cycle after the read.
 The queue is cleared when the prefetch channel changes, at a release with no
 word, and at a release with a word that cannot go into the head cache. A clear
 wins over everything else in its cycle: the word landing in that cycle is
-dropped, and so is the word of a read issued in that cycle. A read issued in a
-clearing cycle may address the new ring head, which the refill reads.
+dropped, and so is the word of a read issued in that cycle. A release with no
+word comes only when the ring holds no further entry or while the heap is not
+empty (see below), and a read issued then addresses the new ring head, which
+the refill reads.
 
 A prefetched entry is ready when it is a marker or when no lane has its packet
 in flight: no lane's write progress or waiting line has its head block, except a
 lane whose end the writer takes in this cycle. The test is made in the cycle of
 the finish, on the queue's first word.
 
-A finish of the prefetch channel is held back by one cycle when the queue is
-empty and a word lands in that cycle (``follow_wait``). The word is then tested
-in the next cycle instead of being dropped by a release and read back. Without
-this hold a channel that was kept on every cycle would drain its queue and fall
-back to the read back about once in three packets.
+A finish of the prefetch channel is held back (``follow_wait``) while the queue
+is empty and either a word lands in that cycle, or the heap is empty (nothing in
+its list, its place and compare stages or its arrival queue) and the ring holds
+an entry behind the head that is still to be read. The word is then tested once
+it has landed instead of being dropped by a release and read back.
+
+* Without the hold for a landing word, a channel that was kept on every cycle
+  would drain its queue and fall back to the read back about once in three
+  packets.
+* Without the hold for a read, a head taken from the heap or the bypass is
+  finished in the cycle it is taken, before any word of its successor can land,
+  and is released with no word. The successor then comes back by a refill and
+  the bypass and is released the same way, at four to five cycles an entry.
+  One channel on four full lanes brings a packet every 2.18 cycles, so it would
+  never be kept again and its ring and the buffer would fill.
+
+The hold for a read is left out while the heap is not empty, because the channel
+is then seldom kept against an older head, and every selection would wait up to
+three cycles for a word that goes unused.
 
 At the finish of a ring entry of the prefetch channel, the queue does this:
 

@@ -532,9 +532,11 @@ module arb_slot_manager import arb_pkg::*; import arb_store_pkg::*; (
   assign follow_valid = follow_count != '0 && (follow_word[0].marker || !follow_in_flight);
   assign follow_entry = follow_word[0];
 
-  // The engine holds a finish for one cycle when the next word lands now, which is
-  // cheaper than a release and its read back.
-  assign follow_wait  = follow_count == '0 && follow_landing;
+  // The engine holds a finish while the queue is empty and the next word lands now or, with
+  // no other head in the heap, is still to be read. A release with no word sends the next
+  // head through a refill and the bypass, where it is finished again before its own next
+  // word can land, so one channel on four full lanes would never be kept again.
+  assign follow_wait  = follow_count == '0 && (follow_landing || (prefetch_due && !heap_busy));
 
   // The gate opens on a wider condition taken from flops. The exact one passes through the
   // engine's keep decision and the port arbitration, too late for the gate's enable.
