@@ -1585,6 +1585,10 @@ The rates behind the sustained figure, at four full lanes of ``b``-beat packets:
 * Release selection: one ring entry a cycle for a kept channel while the
   prefetch queue holds a ready word, and one pop a cycle from the heap. Four-beat
   packets need one selection every 2.18 cycles.
+* Line reader: one packet a cycle, because its next-packet register is refilled
+  from the packet queue in the cycle it is loaded. A packet of two lines then
+  leaves room for reads that bank writes hold back, where one packet every two
+  cycles would give exactly one word a cycle.
 * Free-list RAM: one record write and at most one record read per packet, plus a
   link write and read for each further block, at most 0.92 per cycle
   (``b = 4``). A packet read behind its writer needs no record read.

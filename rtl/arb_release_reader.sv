@@ -262,13 +262,17 @@ module arb_release_reader import arb_pkg::*; import arb_store_pkg::*; (
   end
 
   // NEXT PACKET
-  // The next packet waits in a local register, so taking one from the queue does not
-  // depend on this cycle's reads.
+  // The next packet waits in a local register, which is refilled from the queue in the
+  // cycle it is loaded. Otherwise the reader would stay idle every other cycle on packets
+  // of two lines, too slow for one channel on four full lanes at lane phases where writes
+  // often hold a bank.
   logic    next_valid;
+  logic    next_load;
   packet_t next_packet;
   packet_t loaded;
 
-  assign packet_take = packet_valid && !next_valid;
+  assign next_load   = (!active || finish) && !cut_valid && next_valid;
+  assign packet_take = packet_valid && (!next_valid || next_load);
 
   always_comb begin
     if (cut_valid) begin
@@ -286,7 +290,7 @@ module arb_release_reader import arb_pkg::*; import arb_store_pkg::*; (
       next_valid <= 1'b0;
     end else if (packet_take) begin
       next_valid <= 1'b1;
-    end else if ((!active || finish) && !cut_valid) begin
+    end else if (next_load) begin
       next_valid <= 1'b0;
     end
     if (packet_take) begin
