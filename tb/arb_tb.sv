@@ -142,6 +142,9 @@ module arb_tb;
   // CLOCKS
   bit  lane_running[4] = '{default: 0};
   real lane_phase  [4] = '{default: 0.0};
+  real lane_period [4] = '{default: LANE_PERIOD};
+  real lane_edge   [4] = '{default: 0.0};   // time of the next toggle
+  real lane_slip   [4] = '{default: 0.0};   // added once to the next half period
 
   initial begin
     #(0.1);
@@ -164,12 +167,18 @@ module arb_tb;
       lane_clk[lane] = 0;
       #(0.2);
       #(lane_phase[lane]);
+      lane_edge[lane] = $realtime;
       forever begin
         if (clocks_follow_core) begin
           @(core_clk);
-          lane_clk[lane] = core_clk;
+          lane_clk[lane]  = core_clk;
+          lane_edge[lane] = $realtime;
         end else begin
-          #(LANE_PERIOD / 2);
+          // Edges are placed from the running sum, so a period a few ppm off the nominal one survives the
+          // rounding of each delay to the time precision.
+          lane_edge[lane] += lane_period[lane] / 2 + lane_slip[lane];
+          lane_slip[lane]  = 0.0;
+          #(lane_edge[lane] - $realtime);
           if (lane_running[lane] || lane_clk[lane]) begin
             lane_clk[lane] = ~lane_clk[lane];
           end
@@ -778,13 +787,6 @@ module arb_tb;
     for (int lane = 0; lane < 4; lane++) begin
       lane_phase[lane]   = real'(random_below(2560)) / 1000.0;
       lane_running[lane] = 1;
-    end
-    // One channel fed from all four lanes in turn keeps its sequence order at the tracker only while the
-    // lane clocks run nearly in phase.
-    if (test_name == "single_channel") begin
-      for (int lane = 1; lane < 4; lane++) begin
-        lane_phase[lane] = lane_phase[0] + 0.05 * lane;
-      end
     end
 
     // The resets fall before the first clock edge, so every synchronizer clears from whatever state it

@@ -3,7 +3,7 @@
     case (test_name)
       "workload":       begin start_run(); test_workload();        end
       "latency":        begin start_run(); test_latency();         end
-      "single_channel": begin start_run(); test_single_channel();  end
+      "single_channel": begin start_run(); load_one_channel();     end
       "reorder":        begin start_run(); test_reorder();         end
       "sustained":      begin start_run(); test_sustained();       end
       "errors":         begin start_run(); test_errors();          end
@@ -316,58 +316,6 @@
     $display("latency: %0d cases, %.2f to %.2f core cycles after two lane cycles", cases,
              real'(best_ps) / period_ps, real'(worst_ps) / period_ps);
     $display("FIGURE latency_cycles %0d", (worst_ps + period_ps - 1) / period_ps);
-  endtask
-
-  // ONE CHANNEL ON FOUR LANES
-  // Lane L carries every fourth packet from the L-th, and the lane clocks of this run are aligned, so the
-  // headers reach the tracker in sequence order. Nothing may be refused or lost to overflow.
-  localparam int ONE_CHANNEL_PACKETS = 2400;
-
-  task automatic test_single_channel();
-    bit [31:0] inorder;
-    bit [31:0] early;
-    bit [31:0] value;
-    bit [31:0] beyond;
-    int        refused = 0;
-    int        overflows = 0;
-    sync_channel(9, 32'hFFFF_F000, 1, 3);
-    drain("one channel on four lanes sync");
-    for (int index = 0; index < ONE_CHANNEL_PACKETS; index++) begin
-      send_next(index % 4, 9, random_range(1, 4), 4, index < 4 ? index : 0);
-    end
-    wait_lanes();
-    wait_core(200);
-
-    // A refused packet leaves a gap that nothing fills, so the rest of the checks would only repeat it.
-    read_register('h16, beyond);
-    for (int address = 'h17; address <= 'h18; address++) begin
-      read_register(12'(address), value);
-      refused += value;
-    end
-    for (int lane = 0; lane < 4; lane++) begin
-      read_register(12'('h24 + lane), value);
-      overflows += value;
-    end
-    if (refused != 0 || overflows != 0 || beyond != 0) begin
-      fail($sformatf("one channel on four lanes: %0d packets refused for space, %0d beyond the window, %0d overflows",
-                     refused, beyond, overflows));
-      return;
-    end
-
-    drain("one channel on four lanes");
-    read_register('h10, inorder);
-    read_register('h11, early);
-    if (inorder + early != model.low['h10] + model.low['h11]) begin
-      fail($sformatf("one channel on four lanes: %0d accepted in order and %0d early, %0d sent", inorder, early,
-                     model.low['h10] + model.low['h11]));
-    end
-    model.low['h10]  = inorder;
-    model.high['h10] = inorder;
-    model.low['h11]  = early;
-    model.high['h11] = early;
-    $display("one channel on four lanes: %0d packets, %0d taken early", ONE_CHANNEL_PACKETS, early);
-    check_all("one channel on four lanes");
-    check_channel(9, "one channel on four lanes");
   endtask
 
   // REORDER AND GAP FILL
