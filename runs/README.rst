@@ -139,6 +139,9 @@ Records
 * ``reset_crossings.rst``: the reset crossing check on release 1.4's final
   netlist (the lane flush fails in every lane) and on the release 1.5
   synthesis netlist, with its bad inputs.
+* ``bench_release_1_6_load.rst``: the bench cases of release 1.6 for a run
+  released behind a decoder stall and for one channel on four full lanes at
+  free lane phases, on release 1.5's RTL and on the mended slot manager.
 
 These files are generated from a final layout. ``signoff.csv`` holds run
 24 (the audit's four figures from run 21, which the placed layout of run 24
