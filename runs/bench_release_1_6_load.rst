@@ -133,9 +133,23 @@ single_channel, seeds 1 to 4 fail in round 0     fail on the rate
 other ten runs               pass, logs equal    pass
 ===========================  ==================  ====================
 
-The stall case adds about 13,100 core cycles (15 us) to the stall run
-(69,258 to 82,379). The single-channel run grows from 29,335 to 41,682 core
-cycles when all three rounds run.
+Sign-off bench, ``signoff run CONFIG --only bench -j 2`` with a copy of
+``signoff/amaryllis_arb.toml`` that reads ``design.json``:
+
+===================  ======================================================
+RTL                  Result
+===================  ======================================================
+31c927e (1.5)        19 of 21 items, fails ``single_channel`` (0.7665 words
+                     a cycle, refusals) and ``stall`` (the slot manager's
+                     assertion)
+d3d29bb              20 of 21 items, fails ``single_channel`` (0.9165 words
+                     a cycle in round 0)
+===================  ======================================================
+
+The stall case adds 13,121 core cycles to the stall run (69,258 to 82,379).
+The single-channel run grows from 29,335 to 41,682 core cycles when all
+three rounds run. On d3d29bb's sign-off build the two runs took 1.9 s and
+0.9 s.
 
 Not checked
 -----------
