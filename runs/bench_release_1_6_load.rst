@@ -70,8 +70,8 @@ the first packets cut through and the later ones leave from the buffer about
 
 On release 1.5, ``+test=single_channel +seed=11``::
 
-  one channel, round 0 (lane edges at 0, 326, 652, 978 ps): 2400 packets, 0.7665 words a cycle
-  ERROR single_channel: one channel, round 0 (lane edges at 0, 326, 652, 978 ps): 0.7665 words a cycle, below 0.919
+  one channel, round 0 (lane edges at 0, 326, 652, 978 ps): 2400 packets, 0.76648 words a cycle
+  ERROR single_channel: one channel, round 0 (lane edges at 0, 326, 652, 978 ps): 0.76648 words a cycle, below 0.919
   ERROR single_channel: one channel, round 0 (lane edges at 0, 326, 652, 978 ps): CNT_BEYOND 1131, CNT_EARLY_FULL 182, CNT_INORDER_FULL 1, overflows 0
 
 Seeds 1 to 5 fail in the first round (0.80 to 0.85 words a cycle, one
@@ -115,23 +115,41 @@ either way. A scratch copy with a first round of 12,000 packets gave 0.9190
 words a cycle (0.9186 with every lane at the same period), with the delay
 between 24 and 55 cycles and nothing refused.
 
+A later commit, 5142576, refills the release reader's next-packet register
+in the cycle it is loaded. On a copy of the RTL at 5142576 the stall case
+passes (seed 6), and the single-channel rounds come within 0.0003 of the
+offered load, with nothing refused. Seed 1 passes. Seeds 11, 2 and 3 fail
+by less than 0.00015 in one round each::
+
+  one channel, round 0 (lane edges at 0, 326, 652, 978 ps): 2400 packets, 0.91911 words a cycle
+  one channel, round 1 (lane edges at 0, 1315, 1760, 2187 ps): 1200 packets, 0.91887 words a cycle
+  ERROR single_channel: one channel, round 1 (lane edges at 0, 1315, 1760, 2187 ps): 0.91887 words a cycle, below 0.919
+  one channel, round 2 (lane edges at 0, 1338, 1933, 274 ps): 1200 packets, 0.91930 words a cycle
+
+At this length a round cannot separate such a block from the bar (section
+Not checked).
+
 Results
 -------
 
 Simulator runs (``+test=NAME +seed=N``, one or two threads):
 
-===========================  ==================  ====================
-Run                          31c927e (1.5)       RTL of d3d29bb
-===========================  ==================  ====================
-stall, seed 6                fail at start 100   pass, 9 starts
-stall, seeds 1 to 4          fail                pass
-single_channel, seed 11      fail in round 0     fail on the rate
-                             (0.7665, refusals)  (0.9165, 0.9207,
-                                                 0.9181)
-single_channel, seeds 1 to 4 fail in round 0     fail on the rate
-                                                 (0.9086 to 0.9222)
-other ten runs               pass, logs equal    pass
-===========================  ==================  ====================
+============================  ==================  ==================  ==================
+Run                           31c927e (1.5)       d3d29bb             5142576
+============================  ==================  ==================  ==================
+stall, seed 6                 fail at start 100   pass, 9 starts      pass, 9 starts
+stall, seeds 1 to 4           fail                pass                not run
+single_channel, seed 11       fail in round 0     fail on the rate    fail on the rate
+                              (0.7665, refusals)  (0.9165, 0.9207,    (0.91911, 0.91887,
+                                                  0.9181)             0.91930)
+single_channel, seeds 1 to 3  fail in round 0     fail on the rate    seed 1 passes,
+                                                  (0.9086 to 0.9222)  2 and 3 fail on
+                                                                      the rate
+single_channel, seeds 4 to 6  fail                seed 4 fails on     not run
+                                                  the rate, 5 and 6
+                                                  not run
+other ten runs                pass, logs equal    pass                not run
+============================  ==================  ==================  ==================
 
 Sign-off bench, ``signoff run CONFIG --only bench -j 2`` with a copy of
 ``signoff/amaryllis_arb.toml`` that reads ``design.json``:
@@ -154,11 +172,13 @@ three rounds run. On d3d29bb's sign-off build the two runs took 1.9 s and
 Not checked
 -----------
 
-* The single-channel case has not been seen to pass. On d3d29bb it fails on
-  the rate alone, and we keep it as a listed miss.
+* The single-channel case passes only with seed 1 on 5142576. It fails on
+  the rate alone on d3d29bb and 5142576, and we keep it as a listed miss.
 * The rate bar sits 0.013% under the offered load. Over a round of 1,200
   packets, a change of one core cycle in the output delay between the two
-  groups moves the figure by about 0.0005 words a cycle, so the bar holds
-  only for a block whose delay stays within about one cycle. A longer round
-  narrows this but costs bench time.
+  groups moves the figure by about 0.0005 words a cycle, and 0.0002 over
+  2,400 packets. The bar therefore holds only for a block whose delay stays
+  within a fraction of a cycle, which 5142576 misses by one or two cycles.
+  Rounds long enough to judge the bar at one cycle of delay change would
+  take about 4,000 packets each.
 * Coverage and the mutant draws were not run with the new cases.

@@ -215,9 +215,9 @@
       read_register(12'('h24 + lane), value);
       lost[3] += value;
     end
-    $display("%s: %0d packets, %.4f words a cycle", where, packets, rate);
+    $display("%s: %0d packets, %.5f words a cycle", where, packets, rate);
     if (rate < ONE_CHANNEL_RATE) begin
-      fail($sformatf("%s: %.4f words a cycle, below %.3f", where, rate, ONE_CHANNEL_RATE));
+      fail($sformatf("%s: %.5f words a cycle, below %.3f", where, rate, ONE_CHANNEL_RATE));
     end
     passed = lost[0] + lost[1] + lost[2] + lost[3] == 0;
     if (!passed) begin
