@@ -145,6 +145,9 @@ Records
 * ``hold_bound.rst``: the pace a lane must keep while the output waits on it,
   with the scratch reproductions on release 1.5 and after the change, the
   bench cases that change and the synthesis figures.
+* ``bench_release_1_6_load.rst``: the bench cases of release 1.6 for a run
+  released behind a decoder stall and for one channel on four full lanes at
+  free lane phases, on release 1.5's RTL and on the mended slot manager.
 
 These files are generated from a final layout. ``signoff.csv`` holds run
 24 (the audit's four figures from run 21, which the placed layout of run 24
