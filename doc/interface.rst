@@ -339,6 +339,9 @@ of messages seen in ``[base, base+224)``). The rules are tried in this order, wi
      - ``CNT_EARLY_FULL``
      - dropped
 
+The sum ``offset + n`` in rules 7 to 9 does not wrap, so a packet with a positive
+offset near 2^31 is beyond the window (rule 9), not a duplicate.
+
 A dropped packet changes no window, so a later copy can still fill its messages.
 Space for an in-order packet means at least 24 unreserved free blocks
 (``FREE_BLOCKS``), and every accepted packet reserves 24 until it ends. Space for an

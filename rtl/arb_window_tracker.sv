@@ -260,6 +260,8 @@ module arb_window_tracker import arb_pkg::*; (
   );
 
   // STAGE 2 REGISTERS
+  // The end offset of a positive offset near 2^31 has bit 31 set, so only a
+  // negative offset can lie wholly below the base.
   always_ff @(posedge clk_free) begin
     if (!rst_n) begin
       s2_valid <= 1'b0;
@@ -277,7 +279,7 @@ module arb_window_tracker import arb_pkg::*; (
     s2_marked       <= marked;
     s2_at_base      <= offset == '0;
     s2_below        <= offset[31];
-    s2_wholly_below <= end_offset[31] | (end_offset == '0);
+    s2_wholly_below <= offset[31] & (end_offset[31] | (end_offset == '0));
     s2_within       <= ~offset[31] & (end_offset <= 32'(WINDOW));
     s2_all_seen     <= &(word.bitmap | ~message_mask);
     s2_any_seen     <= |(word.bitmap & message_mask);
