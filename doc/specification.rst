@@ -718,16 +718,17 @@ multiplexer, because they are synchronizers or because they have no gate of thei
 own and change in cycles in which no unit gate is open:
 
 * per lane, the read side of the FIFO: the write-pointer synchronizers (10
-  flops), the read pointer (10), the overflow toggle synchronizer and its edge
-  flop (3) and the read-side reset synchronizer (2), and from release 1.5 the
-  reader's flush synchronizer ``u_flush_sync`` (2);
+  flops), the read pointer (10), the overflow toggle synchronizer with its edge
+  and event flops (4) and the read-side reset synchronizer (2), and from release
+  1.5 the reader's flush synchronizer ``u_flush_sync`` (2);
 * the core reset synchronizer (2) and the register-request synchronizer (2);
 * the free list's space flags and free-block count (11), the output packer's slot
   ring (head, count, landed, pending, 29) and the tracker's three stage valids;
 * the wake flops below.
 
-That is 147 flops of the frozen design, the 17 wake flops and, from release
-1.5, the 8 flops of the four flush synchronizers. Nothing else hangs on
+That is 147 flops of the frozen design, the 17 wake flops, from release
+1.5 the 8 flops of the four flush synchronizers and from release 1.6 the four
+overflow event flops. Nothing else hangs on
 ``core_clock``: the window RAM gets its own gate (below).
 
 **Gated branch.** The activity gate's output drives the clock pins of every unit
@@ -1047,6 +1048,15 @@ power-up, and the design does not use their content until it has written them
 again. Any other register that the signal reaches keeps state that depends on
 the split, and that is a fault.
 
+The same holds one register further on. Two registers that the signal resets
+can take it at different edges, and for that cycle they hold a combination that
+neither edge gives. A register that the signal does not reset must therefore
+not take a function of two or more of them while the signal is asserted. The
+lane FIFO's overflow toggle receiver registers its event (``dst_event``) for
+this reason. Its two level flops both take the flush, and their difference
+would otherwise reach ``overflow_seen`` in the register block, which only the
+core reset clears, and count an overflow run that never happened.
+
 A reset synchronizer output stays asserted from its input's fall until the
 second edge of its clock after the input rises again, so it is held for two
 edges or more, and each reset input has the minimum length of the table
@@ -1096,9 +1106,9 @@ run record Reset crossing check.
        (``g_lane[N].u_rx.u_fifo.u_write_reset_core.stage2``)
      - the write-side reset (so ``laneN_rst_n``, the core reset or
        ``store_ready`` low) or the core reset in the lane clock
-     - In ``core_clk``: the 23 read-side registers of the lane FIFO (read
+     - In ``core_clk``: the 24 read-side registers of the lane FIFO (read
        pointer in binary and Gray, the write pointer synchronizers, the
-       overflow toggle receiver), the first stage of the reader's ``u_flush_sync`` and the set term
+       overflow toggle receiver with its registered event), the first stage of the reader's ``u_flush_sync`` and the set term
        of the reader's ``beat_valid``.
      - Release 1.5: the FIFO registers are reset by it, ``u_flush_sync`` is a
        two-flop synchronizer, and ``beat_valid`` is
@@ -1191,6 +1201,11 @@ final netlist to it:
   second stage is used (the lane flush into the reader).
 * A register that samples resets alone is either such a first stage or a
   delayed copy whose loads are all reset with it (``write_open``).
+* A register or clock gate that the signal does not reset depends, while the
+  signal is asserted, on at most one register that the signal resets
+  (``dst_event`` of the overflow toggle receiver). The users of ``fifo_valid``
+  in section The raw flush in ``beat_valid`` are the argued exception. The
+  check does not test this point.
 * Into another clock a reset goes only to the asynchronous clear of that
   clock's reset synchronizer (``store_ready`` and the core reset into the lane
   write-side reset, the core reset into ``u_read_reset_lane``, the write-side

@@ -30,14 +30,16 @@ module arb_toggle_sync (
     .q    (dst_level)
   );
 
+  // The destination reset can rise asynchronously and reach dst_level and dst_level_seen at different
+  // edges. Their difference would then read as an event, so the event is registered and reset with them.
   always_ff @(posedge dst_clk) begin
     if (!dst_rst_n) begin
       dst_level_seen <= 1'b0;
+      dst_event      <= 1'b0;
     end else begin
       dst_level_seen <= dst_level;
+      dst_event      <= dst_level ^ dst_level_seen;
     end
   end
-
-  assign dst_event = dst_level ^ dst_level_seen;
 
 endmodule
