@@ -639,8 +639,10 @@ Specification, section Resets. At the ports:
 * After a core reset the block initializes its store, which is ready on the
   eighth or ninth rising edge of ``core_clk`` after ``core_rst_n`` rises. A lane
   takes beats from the fourth rising edge of ``laneN_clk`` after that and ignores
-  beats before the third. An access that overlapped the core reset is carried out
-  once the store is ready and acknowledged then.
+  beats before the third. An access overlaps the core reset when ``mgmt_ack`` has
+  not risen by the time ``core_rst_n`` falls. It is carried out once the store
+  is ready and acknowledged then, and ``mgmt_rdata`` may change before that
+  acknowledge.
 * A lane takes beats from the fourth rising edge of ``laneN_clk`` after
   ``laneN_rst_n`` rises and ignores beats before the third. Beats of a packet
   whose start beat was ignored count as orphans.
@@ -659,7 +661,8 @@ Specification, section Resets. At the ports:
   from the fourth rising edge of ``mgmt_clk`` after ``mgmt_rst_n`` rises. An
   access that the core has already started when the management reset comes is
   finished there without an acknowledge, so a write can still take effect.
-  ``mgmt_rdata`` reads 0 from a management reset until the next acknowledge.
+  ``mgmt_rdata`` reads 0 from a management reset until the next acknowledge,
+  unless a core reset withdraws an acknowledge first.
 
 In ``shift`` the reset synchronizers hold every domain out of reset.
 

@@ -951,7 +951,9 @@ therefore leaves reset on the third or fourth rising edge of its clock after its
 input rises. A lane's write side is also held in reset while the core is in reset
 and until the store reports ready. The lane FIFO carries each side's reset across
 to the other side with its own synchronizers, so a reset of either side alone
-leaves both sides empty.
+leaves both sides empty. The register port's management side sees the core
+reset, held until the store is ready, through a reset synchronizer in the
+management clock (``u_core_reset_mgmt``).
 
 The minimum lengths cover the chain of synchronizers and handshakes that each
 reset must clear, with margin:
@@ -987,8 +989,8 @@ A reset of one domain alone does this:
   registers return to their reset values, and the output stops where it is, so a
   packet in progress at the east port gets no ``dec_eop``. The lane write sides are
   held in reset until the store is ready, and beats that arrive meanwhile are
-  ignored. A register access in progress is carried out again once the store is
-  ready and is acknowledged then.
+  ignored. A register access whose acknowledge has not reached ``mgmt_ack`` is
+  withdrawn, carried out again once the store is ready and acknowledged then.
 * **Lane reset.** The lane's FIFO is flushed on both sides and its packets are
   aborted as in section Aborts. The other lanes, the tracker and the store go on.
   The frame counter check restarts, so the first start beat after the reset counts
@@ -1090,6 +1092,12 @@ run record Reset crossing check.
      - In ``mgmt_clk``: the 36 registers of the register port's management
        side. It reaches no core register.
      - Split, harmless. All 36 are reset by it.
+   * - Core reset in the management clock ``core_ready_mgmt`` (``u_core_reset_mgmt.stage2``)
+     - the core reset or ``store_ready`` low
+     - In ``mgmt_clk``: the acknowledge synchronizer ``u_ack_sync`` (2),
+       ``access_req`` and the set term of ``mgmt_ack``.
+     - ``u_ack_sync`` and ``access_req`` are reset by it, and ``mgmt_ack`` is
+       accepted by argument (below).
    * - Lane write-side reset (``g_lane_reset[N].u_write_reset.stage2``)
      - ``laneN_rst_n``, the core reset, or ``store_ready`` low
      - In ``laneN_clk``: the 23 write-side registers of the lane FIFO (write
@@ -1131,8 +1139,8 @@ Two more signals were examined and are not crossings:
   the core it goes to each reader's ``fifo_read``, to the register block and
   to the free list's own wake, all in ``core_clk``. It reaches the lane clocks
   only through the asynchronous clear of ``g_lane_reset[N].u_write_reset``,
-  the same way as the reset pins, so the write-side reset above is what the
-  lane clock sees.
+  and the management clock only through that of ``u_core_reset_mgmt``, the
+  same way as the reset pins, so the rows above are what those clocks see.
 * The activity gate's enable ``core_active`` is the OR of ``!core_reset_n``
   and the wakes of the readers, the tracker, the store and the register
   block. In release 1.5 every wake term comes from core flops (``wake_seen``,
@@ -1166,6 +1174,23 @@ control gate's enable and the reader's wake) can see that stale valid for one
 cycle too. ``fifo_read`` then moves a read pointer that the flush holds at
 zero, the stall counter is off by one cycle in a packet that ``flush_sync``
 aborts, and a gate that opens for one cycle only costs power.
+
+The core reset in ``mgmt_ack``
++++++++++++++++++++++++++++++++
+
+``mgmt_ack`` rises only while the register port's ``core_ready`` (the output
+of ``u_core_reset_mgmt``) is high, and ``core_ready`` enters that set term
+unsynchronized. An acknowledge that has already passed
+``u_ack_sync`` when the core reset comes would otherwise reach the pin at the
+next management edge, one edge after the reset had undone the access. At the
+first edge after ``core_ready`` falls, ``mgmt_ack`` either rises for an access
+that the core finished before the reset, as a reset one edge later would leave
+it, or stays low. ``access_req`` falls at that edge in both cases, so a raised
+acknowledge is never followed by a second request for the same access, and a
+withdrawn one is followed by the request again once ``core_ready`` rises. From
+the second edge ``mgmt_ack`` cannot rise until then. ``mgmt_rdata`` reads only
+``ack_seen`` of the registers that ``core_ready`` resets. This argument is not
+proved by the check, which accepts exactly this register.
 
 Shortened clock pulses
 ++++++++++++++++++++++
@@ -1208,13 +1233,14 @@ final netlist to it:
   check does not test this point.
 * Into another clock a reset goes only to the asynchronous clear of that
   clock's reset synchronizer (``store_ready`` and the core reset into the lane
-  write-side reset, the core reset into ``u_read_reset_lane``, the write-side
-  reset into ``u_write_reset_core``).
+  write-side reset and into ``u_core_reset_mgmt``, the core reset into
+  ``u_read_reset_lane``, the write-side reset into ``u_write_reset_core``).
 * A register without a reset is allowed where the design does not use its
   content until it has been written again after the reset. The reset check
   that starts from unknown registers shows this for the core reset.
-* An exception is listed with its argument in the check's accepted list. The
-  raw flush into ``beat_valid`` is the only one.
+* An exception is listed with its argument in the check's accepted list. There
+  are two: the raw flush into ``beat_valid`` and the core reset into
+  ``mgmt_ack``.
 
 Modes
 -----

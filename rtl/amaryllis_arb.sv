@@ -117,6 +117,17 @@ module amaryllis_arb import arb_pkg::*; (
     .rst_out_n(mgmt_reset_n)
   );
 
+  // The register port's management side sees the core reset through the asynchronous clear of this
+  // synchronizer, as the lane write sides do, and until the store is ready.
+  logic core_ready_mgmt;
+
+  arb_reset_sync u_core_reset_mgmt (
+    .clk      (mgmt_clock),
+    .rst_in_n (core_reset_n & store_ready),
+    .scan_mode(scan_mode),
+    .rst_out_n(core_ready_mgmt)
+  );
+
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane_reset
     // The write side stays in reset until the store is initialized. store_ready is
     // a core flop and enters the lane clock only through this synchronizer's
@@ -319,6 +330,7 @@ module amaryllis_arb import arb_pkg::*; (
   arb_reg_port u_reg_port (
     .clk         (mgmt_clock),
     .rst_n       (mgmt_reset_n),
+    .core_ready  (core_ready_mgmt),
     .mgmt_req    (mgmt_req),
     .mgmt_we     (mgmt_we),
     .mgmt_addr   (mgmt_addr),

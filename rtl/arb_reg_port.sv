@@ -2,6 +2,7 @@
 module arb_reg_port (
   input  logic        clk,                // management clock after the scan mux
   input  logic        rst_n,              // synchronized management reset
+  input  logic        core_ready,         // core out of reset with its store ready, synchronized to clk
   input  logic        mgmt_req,
   input  logic        mgmt_we,
   input  logic [11:0] mgmt_addr,
@@ -17,12 +18,16 @@ module arb_reg_port (
 );
 
   logic ack_seen;
+  logic ack_rst_n;
   logic start;
 
   // ACKNOWLEDGE FROM THE CORE
+  // A core reset clears the synchronizer, so an acknowledge still on its way is dropped.
+  assign ack_rst_n = rst_n & core_ready;
+
   arb_sync u_ack_sync (
     .clk  (clk),
-    .rst_n(rst_n),
+    .rst_n(ack_rst_n),
     .d    (access_ack),
     .q    (ack_seen)
   );
@@ -30,6 +35,11 @@ module arb_reg_port (
   assign start = mgmt_req && !access_req && !mgmt_ack;
 
   // HANDSHAKE
+  // A core reset withdraws the request, which starts again once the core is ready, so the access is
+  // carried out after the reset. core_ready also enters the set term of mgmt_ack unsynchronized, because
+  // an acknowledge already through the synchronizer would otherwise reach the pin one edge after the
+  // reset. mgmt_rdata reads only one of the registers that core_ready resets (ack_seen), so a split of
+  // that reset does not reach it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       access_req <= 1'b0;
@@ -42,8 +52,18 @@ module arb_reg_port (
 
       if (access_req && ack_seen) begin
         access_req <= 1'b0;
-        mgmt_ack   <= 1'b1;
+      end
+
+      if (access_req && ack_seen && core_ready) begin
+        mgmt_ack <= 1'b1;
+      end
+
+      if (ack_seen && !mgmt_ack) begin
         mgmt_rdata <= access_rdata;
+      end
+
+      if (!core_ready) begin
+        access_req <= 1'b0;
       end
 
       if (mgmt_ack && !mgmt_req && !ack_seen) begin
