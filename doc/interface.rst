@@ -691,7 +691,8 @@ from the release of those resets. ``scan_en`` must be low whenever
 ``scan_mode`` is low, because it opens every clock gate.
 
 The testbench judges no output while ``scan_mode`` is high and restarts every
-port check with the settle count of a reset once it falls. One case is the
+port check with the settle count of a reset once it falls. The RTL's assertions
+are off while ``scan_mode`` is high and until the core is reset after it. One case is the
 exception: in the resets run the bench enters scan mode from a known state and
 keeps ``scan_en`` low, so the block captures on ``scan_clk`` as it would in
 ``func``, and checks that packets still cross every lane with the reset pins

@@ -170,8 +170,24 @@ module amaryllis_arb import arb_pkg::*; (
     .clk_gated  (core_clock_gated)
   );
 
+  // CHECK ENABLE
+  // Scan shift leaves arbitrary state in every register, so the assertions stay off while scan_mode is
+  // high and until the core is reset after it. Only assertions read these, and synthesis removes them.
+  logic core_reset_seen;
+  logic check_enable;
+
   always_ff @(posedge core_clock) begin
-    if (!scan_mode) begin
+    if (scan_mode) begin
+      core_reset_seen <= 1'b0;
+    end else if (!core_reset_n) begin
+      core_reset_seen <= 1'b1;
+    end
+  end
+
+  assign check_enable = core_reset_seen && !scan_mode;
+
+  always_ff @(posedge core_clock) begin
+    if (check_enable) begin
       assert (!(|reader_clock_request || tracker_clock_request || store_clock_request || registers_clock_request)
               || core_active) else $error("a unit gate opens behind a closed activity gate");
     end
@@ -223,6 +239,7 @@ module amaryllis_arb import arb_pkg::*; (
       .fifo_data      (fifo_data),
       .fifo_flush     (fifo_flush),
       .overflow_event (overflow_event[lane]),
+      .check_enable   (check_enable),
       .scan_mode      (scan_mode),
       .test_enable    (scan_en)
     );
@@ -231,6 +248,7 @@ module amaryllis_arb import arb_pkg::*; (
       .clk              (core_clock_gated),
       .clk_free         (core_clock),
       .rst_n            (core_reset_n),
+      .check_enable     (check_enable),
       .lane_flush       (fifo_flush),
       .store_ready      (store_ready),
       .fifo_valid       (fifo_valid),
@@ -263,6 +281,7 @@ module amaryllis_arb import arb_pkg::*; (
     .clk             (core_clock_gated),
     .clk_free        (core_clock),
     .rst_n           (core_reset_n),
+    .check_enable    (check_enable),
     .req_valid       (tracker_req_valid),
     .req             (tracker_req),
     .req_ready       (tracker_req_ready),
@@ -288,6 +307,7 @@ module amaryllis_arb import arb_pkg::*; (
     .clk             (core_clock_gated),
     .clk_free        (core_clock),
     .rst_n           (core_reset_n),
+    .check_enable    (check_enable),
     .store_ready     (store_ready),
     .verdict_valid   (verdict_valid),
     .verdict         (verdict),
@@ -349,6 +369,7 @@ module amaryllis_arb import arb_pkg::*; (
     .clk              (core_clock_gated),
     .clk_free         (core_clock),
     .rst_n            (core_reset_n),
+    .check_enable     (check_enable),
     .store_ready      (store_ready),
     .test_enable      (scan_en),
     .access_req       (access_req),

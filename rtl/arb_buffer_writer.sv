@@ -3,6 +3,7 @@ module arb_buffer_writer import arb_pkg::*; import arb_store_pkg::*; (
   input  logic                          clk,
   input  logic                          clk_free,
   input  logic                          rst_n,
+  input  logic                          check_enable, // assertions only
   input  logic                          test_enable,
   output logic                          clock_request,
   output logic                          wake,
@@ -518,7 +519,7 @@ module arb_buffer_writer import arb_pkg::*; import arb_store_pkg::*; (
 
   // CHECKS
   always_ff @(posedge clk_free) begin
-    if (rst_n) begin
+    if (rst_n && check_enable) begin
       for (int lane = 0; lane < LANES; lane++) begin
         assert (!granted[lane] || current[lane].lines < LINE_W'(MAX_LINES)) else $error("packet longer than the buffer allows");
         assert (!(accepted.valid && accepted.lane == 2'(lane) && waiting[lane].valid && !(end_found && end_lane == 2'(lane))))

@@ -3,6 +3,7 @@ module arb_free_list import arb_pkg::*; import arb_store_pkg::*; (
   input  logic                       clk,
   input  logic                       clk_free,
   input  logic                       rst_n,
+  input  logic                       check_enable, // assertions only
   input  logic                       test_enable,
   output logic                       clock_request,
   output logic                       wake,
@@ -332,7 +333,7 @@ module arb_free_list import arb_pkg::*; import arb_store_pkg::*; (
   assign wake = wake_seen;
 
   always_ff @(posedge clk_free) begin
-    if (rst_n) begin
+    if (rst_n && check_enable) begin
       assert (!head_take || head_available) else $error("head block taken from an empty queue");
       assert (!alloc_take || alloc_available) else $error("block taken from an empty queue");
       assert (!(head_take && alloc_take && queue_count < 2)) else $error("last block taken twice");

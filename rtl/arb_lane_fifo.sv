@@ -16,6 +16,7 @@ module arb_lane_fifo import arb_pkg::*; (
   output logic        overflow_event,
 
   // TEST
+  input  logic        check_enable,         // assertions only
   input  logic        scan_mode,
   input  logic        test_enable
 );
@@ -167,7 +168,7 @@ module arb_lane_fifo import arb_pkg::*; (
 
   // CHECKS
   always_ff @(posedge rd_clk) begin
-    if (read_rst_n) begin
+    if (read_rst_n && check_enable) begin
       assert (!rd_read || rd_valid);
     end
   end

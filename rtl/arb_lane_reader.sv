@@ -3,6 +3,7 @@ module arb_lane_reader import arb_pkg::*; #(parameter logic [1:0] LANE = 2'd0) (
   input  logic         clk,
   input  logic         clk_free,            // ahead of the core activity gate
   input  logic         rst_n,
+  input  logic         check_enable,        // assertions only
   input  logic         lane_flush,          // core side of the lane FIFO is in reset, asserted asynchronously
   input  logic         store_ready,
 
@@ -625,7 +626,7 @@ module arb_lane_reader import arb_pkg::*; #(parameter logic [1:0] LANE = 2'd0) (
   assign wake = wake_seen || fifo_valid || flush_change;
 
   always_ff @(posedge clk_free) begin
-    if (rst_n) begin
+    if (rst_n && check_enable) begin
       assert (!(verdict_ours && !verdict_header && !verdict_unmark && verdict.kind <= V_PASSED));
     end
   end

@@ -17,6 +17,7 @@ module arb_lane_rx (
   output logic        overflow_event,
 
   // TEST
+  input  logic        check_enable,         // assertions only
   input  logic        scan_mode,
   input  logic        test_enable
 );
@@ -47,6 +48,7 @@ module arb_lane_rx (
     .rd_data       (fifo_data),
     .rd_flush      (fifo_flush),
     .overflow_event(overflow_event),
+    .check_enable  (check_enable),
     .scan_mode     (scan_mode),
     .test_enable   (test_enable)
   );

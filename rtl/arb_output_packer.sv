@@ -3,6 +3,7 @@ module arb_output_packer import arb_pkg::*; import arb_store_pkg::*; (
   input  logic                        clk,
   input  logic                        clk_free,
   input  logic                        rst_n,
+  input  logic                        check_enable, // assertions only
   input  logic                        test_enable,
   output logic                        clock_request,
   output logic                        wake,
@@ -432,7 +433,7 @@ module arb_output_packer import arb_pkg::*; import arb_store_pkg::*; (
 
   // CHECKS
   always_ff @(posedge clk_free) begin
-    if (rst_n) begin
+    if (rst_n && check_enable) begin
       assert (!(carry_valid && !carry.eop && line_valid[0] && line_meta[0].first)) else $error("packet starts inside another");
       assert (32'(reserve_count) <= 32'(space)) else $error("line slots overfilled");
       for (int bank = 0; bank < BANKS; bank++) begin

@@ -3,6 +3,7 @@ module arb_registers import arb_pkg::*; (
   input  logic                  clk,                // core clock after the activity gate
   input  logic                  clk_free,           // core clock ahead of the activity gate
   input  logic                  rst_n,              // synchronized core reset
+  input  logic                  check_enable,       // assertions only
   input  logic                  store_ready,
   input  logic                  test_enable,
 
@@ -438,7 +439,7 @@ module arb_registers import arb_pkg::*; (
 
   // CHECKS
   always_ff @(posedge clk_free) begin
-    if (rst_n) begin
+    if (rst_n && check_enable) begin
       assert (!(verdict_valid && (verdict.kind == V_SKIPPED || verdict.kind == V_REFUSED || verdict.kind == V_READ)) ||
               state == WAIT_VERDICT);
       assert (!tracker_req_valid || tracker_req.channel < 8'(CHANNELS));

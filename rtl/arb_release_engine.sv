@@ -2,6 +2,7 @@
 module arb_release_engine import arb_pkg::*; import arb_store_pkg::*; (
   input  logic                           clk,
   input  logic                           rst_n,
+  input  logic                           check_enable, // assertions only
 
   // heap
   input  logic                           front_valid,
@@ -454,7 +455,7 @@ module arb_release_engine import arb_pkg::*; import arb_store_pkg::*; (
 
   // CHECKS
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && check_enable) begin
       assert (!(queue_push && queue_count == 2'(PACKET_DEPTH) && !queue_pop)) else $error("packet queue overflow");
       assert (!(direct_valid && state != SEQ_IDLE)) else $error("cut-through while the sequencer is busy");
       assert (!(state == SEQ_RESULT && (lookup_hit & (lookup_hit - 1'b1)) != '0)) else $error("two run members");

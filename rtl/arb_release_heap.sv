@@ -3,6 +3,7 @@ module arb_release_heap import arb_pkg::*; import arb_store_pkg::*; (
   input  logic                              clk,
   input  logic                              clk_free,
   input  logic                              rst_n,
+  input  logic                              check_enable, // assertions only
   input  logic                              test_enable,
   output logic                              clock_request,
   output logic                              wake,
@@ -247,7 +248,7 @@ module arb_release_heap import arb_pkg::*; import arb_store_pkg::*; (
 
   // CHECKS
   always_ff @(posedge clk_free) begin
-    if (rst_n) begin
+    if (rst_n && check_enable) begin
       assert (!pop || front_valid) else $error("pop of an empty heap");
       assert (!(place_valid && list_valid[CHANNELS-1] && !pop)) else $error("heap overflow");
       assert (32'(arrival_count) + 32'(arrival_adds) <= ARRIVALS) else $error("heap arrivals overflow");

@@ -2,6 +2,7 @@
 module arb_release_reader import arb_pkg::*; import arb_store_pkg::*; (
   input  logic                           clk,
   input  logic                           rst_n,
+  input  logic                           check_enable, // assertions only
 
   // packets in release order
   input  logic                           packet_valid,
@@ -363,7 +364,7 @@ module arb_release_reader import arb_pkg::*; import arb_store_pkg::*; (
 
   // CHECKS
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && check_enable) begin
       assert (!(cut_valid && active)) else $error("cut-through while the reader is busy");
       assert (!(active && current.inflight && record_match && line > granted_lines + LINE_W'(pending.valid)))
         else $error("line taken before it reached the store");

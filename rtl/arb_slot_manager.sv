@@ -3,6 +3,7 @@ module arb_slot_manager import arb_pkg::*; import arb_store_pkg::*; (
   input  logic                                 clk,
   input  logic                                 clk_free,
   input  logic                                 rst_n,
+  input  logic                                 check_enable, // assertions only
   input  logic                                 test_enable,
   output logic                                 clock_request,
   output logic                                 wake,
@@ -790,7 +791,7 @@ module arb_slot_manager import arb_pkg::*; import arb_store_pkg::*; (
 
   // CHECKS
   always_ff @(posedge clk_free) begin
-    if (rst_n) begin
+    if (rst_n && check_enable) begin
       assert (!take_marker || count_of(ring_count, channel) <= COUNT_W'(RING_SLOTS - 2)) else $error("marker into a full ring");
       assert (!(advancing && count_of(ring_count, advancing_channel) == '0)) else $error("advance of an empty ring %0d", advancing_channel);
       assert (!(run_remove && (run_select == '0 || (run_select & (run_select - 1'b1)) != '0)))

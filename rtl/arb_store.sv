@@ -3,6 +3,7 @@ module arb_store import arb_pkg::*; import arb_store_pkg::*; (
   input  logic                 clk,                // core clock after the activity gate
   input  logic                 clk_free,           // core clock ahead of the activity gate
   input  logic                 rst_n,
+  input  logic                 check_enable,       // assertions only
   output logic                 store_ready,
 
   // window tracker
@@ -91,6 +92,7 @@ module arb_store import arb_pkg::*; import arb_store_pkg::*; (
     .clock_request    (clock_request_free_list),
     .wake             (wake_free_list),
     .rst_n            (rst_n),
+    .check_enable     (check_enable),
     .test_enable      (test_enable),
     .store_ready      (store_ready),
     .head_block       (head_block),
@@ -144,6 +146,7 @@ module arb_store import arb_pkg::*; import arb_store_pkg::*; (
     .clock_request  (clock_request_writer),
     .wake           (wake_writer),
     .rst_n          (rst_n),
+    .check_enable   (check_enable),
     .test_enable    (test_enable),
     .line_valid     (line_valid),
     .line           (line),
@@ -228,6 +231,7 @@ module arb_store import arb_pkg::*; import arb_store_pkg::*; (
     .clock_request  (clock_request_slots),
     .wake           (wake_slots),
     .rst_n          (rst_n),
+    .check_enable   (check_enable),
     .test_enable    (test_enable),
     .verdict_valid  (verdict_valid),
     .verdict        (verdict),
@@ -289,6 +293,7 @@ module arb_store import arb_pkg::*; import arb_store_pkg::*; (
     .clock_request(clock_request_heap),
     .wake         (wake_heap),
     .rst_n        (rst_n),
+    .check_enable (check_enable),
     .test_enable  (test_enable),
     .head_ready   (head_ready),
     .head_ended   (head_ended),
@@ -336,6 +341,7 @@ module arb_store import arb_pkg::*; import arb_store_pkg::*; (
   arb_release_engine u_engine (
     .clk             (clk_engine),
     .rst_n           (rst_n),
+    .check_enable    (check_enable),
     .front_valid     (front_valid),
     .front_channel   (front_channel),
     .pop             (pop),
@@ -399,6 +405,7 @@ module arb_store import arb_pkg::*; import arb_store_pkg::*; (
   arb_release_reader u_reader (
     .clk            (clk_reader),
     .rst_n          (rst_n),
+    .check_enable   (check_enable),
     .packet_valid   (packet_valid),
     .packet         (packet),
     .packet_take    (packet_take),
@@ -437,6 +444,7 @@ module arb_store import arb_pkg::*; import arb_store_pkg::*; (
     .clock_request(clock_request_packer),
     .wake         (wake_packer),
     .rst_n      (rst_n),
+    .check_enable(check_enable),
     .test_enable(test_enable),
     .reserve_count(reserve_count),
     .reserve_meta (reserve_meta),
@@ -471,7 +479,7 @@ module arb_store import arb_pkg::*; import arb_store_pkg::*; (
 
   // CHECKS
   always_ff @(posedge clk_free) begin
-    if (rst_n) begin
+    if (rst_n && check_enable) begin
       assert (!(verdict_valid && (verdict.kind == V_INORDER || verdict.kind == V_EARLY) && !head_available))
         else $error("no free block for an accepted packet");
     end

@@ -3,6 +3,7 @@ module arb_window_tracker import arb_pkg::*; (
   input  logic                clk,                // core clock after the activity gate
   input  logic                clk_free,           // core clock ahead of the activity gate
   input  logic                rst_n,
+  input  logic                check_enable,       // assertions only
   input  logic [LANES:0]      req_valid,          // requesters 0..3 are the lane readers, 4 is the register block
   input  tracker_req_t        req [LANES+1],
   output logic [LANES:0]      req_ready,
@@ -463,19 +464,23 @@ module arb_window_tracker import arb_pkg::*; (
   assign wake = wake_seen;
 
   // ASSERTIONS
+  logic checks_active;
+
+  assign checks_active = rst_n && check_enable;
+
   // RAM port and grants
-  assert property (@(posedge clk_free) disable iff (!rst_n) !(ram_read && write_now));
-  assert property (@(posedge clk_free) disable iff (!rst_n) !ram_ce || ram_clock_enable);
-  assert property (@(posedge clk_free) disable iff (!rst_n) (grant & ~req_valid) == '0);
-  assert property (@(posedge clk_free) disable iff (!rst_n) (grant & (grant - 1'b1)) == '0);
+  assert property (@(posedge clk_free) disable iff (!checks_active) !(ram_read && write_now));
+  assert property (@(posedge clk_free) disable iff (!checks_active) !ram_ce || ram_clock_enable);
+  assert property (@(posedge clk_free) disable iff (!checks_active) (grant & ~req_valid) == '0);
+  assert property (@(posedge clk_free) disable iff (!checks_active) (grant & (grant - 1'b1)) == '0);
 
   // one verdict per grant
-  assert property (@(posedge clk_free) disable iff (!rst_n)
+  assert property (@(posedge clk_free) disable iff (!checks_active)
                    verdict_valid == ($past(start, 3) && $past(rst_n, 2) && $past(rst_n, 1)));
 
   // window words
-  assert property (@(posedge clk_free) disable iff (!rst_n) !s1_valid || stop_found);
-  assert property (@(posedge clk_free) disable iff (!rst_n) !(s2_valid && s2_synced) || !s2_word.bitmap[0]);
-  assert property (@(posedge clk_free) disable iff (!rst_n) !(s3_valid && s3_write) || !s3_word.bitmap[0]);
+  assert property (@(posedge clk_free) disable iff (!checks_active) !s1_valid || stop_found);
+  assert property (@(posedge clk_free) disable iff (!checks_active) !(s2_valid && s2_synced) || !s2_word.bitmap[0]);
+  assert property (@(posedge clk_free) disable iff (!checks_active) !(s3_valid && s3_write) || !s3_word.bitmap[0]);
 
 endmodule
