@@ -373,6 +373,9 @@ of messages seen in ``[base, base+224)``). The rules are tried in this order, wi
      - ``CNT_EARLY_FULL``
      - dropped
 
+The sum ``offset + n`` in rules 7 to 9 does not wrap, so a packet with a positive
+offset near 2^31 is beyond the window (rule 9), not a duplicate.
+
 A dropped packet changes no window, so a later copy can still fill its messages.
 Space for an in-order packet means at least 24 unreserved free blocks
 (``FREE_BLOCKS``), and every accepted packet reserves 24 until it ends. Space for an
@@ -699,8 +702,10 @@ Specification, section Resets. At the ports:
 * After a core reset the block initializes its store, which is ready on the
   eighth or ninth rising edge of ``core_clk`` after ``core_rst_n`` rises. A lane
   takes beats from the fourth rising edge of ``laneN_clk`` after that and ignores
-  beats before the third. An access that overlapped the core reset is carried out
-  once the store is ready and acknowledged then.
+  beats before the third. An access overlaps the core reset when ``mgmt_ack`` has
+  not risen by the time ``core_rst_n`` falls. It is carried out once the store
+  is ready and acknowledged then, and ``mgmt_rdata`` may change before that
+  acknowledge.
 * A lane takes beats from the fourth rising edge of ``laneN_clk`` after
   ``laneN_rst_n`` rises and ignores beats before the third. Beats of a packet
   whose start beat was ignored count as orphans.
@@ -725,7 +730,8 @@ Specification, section Resets. At the ports:
   from the fourth rising edge of ``mgmt_clk`` after ``mgmt_rst_n`` rises. An
   access that the core has already started when the management reset comes is
   finished there without an acknowledge, so a write can still take effect.
-  ``mgmt_rdata`` reads 0 from a management reset until the next acknowledge.
+  ``mgmt_rdata`` reads 0 from a management reset until the next acknowledge,
+  unless a core reset withdraws an acknowledge first.
 
 In ``shift`` the reset synchronizers hold every domain out of reset.
 
@@ -754,7 +760,8 @@ from the release of those resets. ``scan_en`` must be low whenever
 ``scan_mode`` is low, because it opens every clock gate.
 
 The testbench judges no output while ``scan_mode`` is high and restarts every
-port check with the settle count of a reset once it falls. One case is the
+port check with the settle count of a reset once it falls. The RTL's assertions
+are off while ``scan_mode`` is high and until the core is reset after it. One case is the
 exception: in the resets run the bench enters scan mode from a known state and
 keeps ``scan_en`` low, so the block captures on ``scan_clk`` as it would in
 ``func``, and checks that packets still cross every lane with the reset pins
