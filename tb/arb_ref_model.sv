@@ -147,17 +147,19 @@ class arb_ref_model;
   endfunction
 
   // WINDOW RULES
+  // The offset is signed and offset + n is taken without a 32-bit wrap, so a positive offset whose end
+  // passes 2^31 is beyond the window and never wholly below it.
   function verdict_e classify(int c, bit [31:0] seq, int n);
     bit [31:0]  offset = seq - base[c];
-    bit [31:0]  reach  = seq + 32'(n) - base[c];
+    longint     start  = longint'($signed(offset));
     bit [223:0] mask;
-    if ($signed(reach) <= 0) begin
+    if (start + n <= 0) begin
       return V_DUPLICATE;
     end
-    if ($signed(offset) < 0) begin
+    if (start < 0) begin
       return V_PARTIAL;
     end
-    if (longint'(offset) + n > WINDOW) begin
+    if (start + n > WINDOW) begin
       return V_BEYOND;
     end
     mask = ((224'b1 << n) - 1) << offset;

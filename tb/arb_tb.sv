@@ -764,6 +764,7 @@ module arb_tb;
   `include "arb_tb_gate_cases.svh"
   `include "arb_tb_port_cases.svh"
   `include "arb_tb_split_cases.svh"
+  `include "arb_tb_port_fault_cases.svh"
 
   // MAIN
   initial begin
@@ -797,6 +798,7 @@ module arb_tb;
     run_test();
     gate_cases();
     port_cases();
+    port_fault_cases();
     finish_run();
   end
 
