@@ -3,6 +3,7 @@
   task automatic port_fault_cases();
     case (test_name)
       "errors":      fault_verdict_wrap();
+      "registers":   fault_access_across_reset();
       default:       ;
     endcase
   endtask
@@ -44,5 +45,92 @@
     check_channel(WRAP_CHANNEL, "verdicts near 2^31");
     gate_summary($sformatf("CNT_BEYOND +%0d, CNT_DUPLICATE +%0d", beyond - beyond_before,
                            duplicate - duplicate_before));
+  endtask
+
+  // REGISTER ACCESS ACROSS A CORE RESET
+  // The core reset falls step/2 core cycles after the request. An acknowledge before the eighth core edge
+  // after core_rst_n rises comes before the store can be ready.
+  localparam int  ACROSS_CHANNEL = 20;
+  localparam int  ACROSS_STEPS   = 48;
+  localparam real ACROSS_LONG_NS = 100.0;
+
+  realtime ack_rise_time = 0;
+
+  always @(posedge mgmt_ack) begin
+    ack_rise_time = $realtime;
+  end
+
+  task automatic fault_access_across_reset();
+    int early = 0;
+    int lost = 0;
+    int stale = 0;
+    int finished = 0;
+    gate_restart("access across a core reset");
+    for (int step = 0; step < ACROSS_STEPS; step++) begin
+      bit        write = step / 2 % 2 == 0;
+      real       hold = step / 4 % 2 == 1 ? ACROSS_LONG_NS : 16 * core_period + 0.001;
+      bit [31:0] written = 32'h0004_0000 + 32'(step);
+      bit [31:0] old_base = 32'(random_word()) | 32'h100;
+      bit [31:0] data;
+      bit [31:0] value;
+      realtime   fall_time;
+      realtime   rise_time;
+      realtime   ready_time;
+      realtime   ack_time;
+      string     where = $sformatf("%s, core reset %0d.%0d core cycles after the request, held %.3f ns",
+                                   write ? "TIMEOUT write" : "CH_BASE read", step / 2, step % 2 * 5, hold);
+
+      // Known base and TIMEOUT
+      sync_channel(ACROSS_CHANNEL, old_base - 4, 0, 4);
+      drain(where);
+      write_register(REG_TIMEOUT, 32'h1234);
+
+      // Access and reset
+      fork
+        begin
+          register_access(write, write ? REG_TIMEOUT : REG_CH_BASE + 12'(ACROSS_CHANNEL), written, data);
+          ack_time = ack_rise_time;
+        end
+        begin
+          wait (mgmt_req === 1'b1);
+          #(step * core_period / 2);
+          fall_time  = $realtime;
+          core_rst_n = 1'b0;
+          model.reset_core();
+          forget_lanes();
+          #(hold);
+          core_rst_n = 1'b1;
+          rise_time  = $realtime;
+          repeat (8) @(posedge core_clk);
+          ready_time = $realtime;
+        end
+      join
+      wait_ready(where);
+
+      // Judge
+      if (ack_time < fall_time) begin
+        finished++;
+        note($sformatf("%s: acknowledged before the reset fell", where));
+      end else if (ack_time < ready_time) begin
+        early++;
+        fail($sformatf("%s: acknowledged %.1f ns after core_rst_n fell, %.1f ns %s its release, before the store was ready",
+                       where, ack_time - fall_time, ack_time > rise_time ? ack_time - rise_time : rise_time - ack_time,
+                       ack_time > rise_time ? "after" : "before"));
+      end
+      if (write) begin
+        read_register(REG_TIMEOUT, value);
+        if (ack_time >= fall_time && value != written) begin
+          lost++;
+          fail($sformatf("%s: TIMEOUT reads %0d after the acknowledged write of %h", where, value, written));
+        end
+      end else if (ack_time >= fall_time && data != 0) begin
+        stale++;
+        fail($sformatf("%s: CH_BASE[%0d] read %h, the base before the reset, expected 0", where, ACROSS_CHANNEL, data));
+      end
+    end
+    write_register(REG_TIMEOUT, 4096);
+    check_all("access across a core reset");
+    gate_summary($sformatf("%0d accesses, %0d acknowledged before the store was ready, %0d writes lost, %0d reads of the old base, %0d acknowledged before the reset",
+                           ACROSS_STEPS, early, lost, stale, finished));
   endtask
 
