@@ -142,12 +142,15 @@ module arb_tb;
   // CLOCKS
   bit  lane_running[4] = '{default: 0};
   real lane_phase  [4] = '{default: 0.0};
+  bit  functional_clocks_stopped = 0;  // core and mgmt clocks held low
 
   initial begin
     #(0.1);
     forever begin
       #(core_period / 2);
-      core_clk = ~core_clk;
+      if (!functional_clocks_stopped || core_clk) begin
+        core_clk = ~core_clk;
+      end
     end
   end
 
@@ -182,7 +185,9 @@ module arb_tb;
     #(3.3);
     forever begin
       #(MGMT_PERIOD / 2);
-      mgmt_clk = ~mgmt_clk;
+      if (!functional_clocks_stopped || mgmt_clk) begin
+        mgmt_clk = ~mgmt_clk;
+      end
     end
   end
 

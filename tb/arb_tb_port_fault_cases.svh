@@ -1,9 +1,10 @@
   // PORT FAULT CASES
-  // Each runs last in its run, from a restarted block.
+  // Each runs last in its run, from a restarted block. The shift from power-up runs first in the resets run.
   task automatic port_fault_cases();
     case (test_name)
       "errors":      fault_verdict_wrap();
       "registers":   fault_access_across_reset();
+      "resets":      fault_shift_after_traffic();
       default:       ;
     endcase
   endtask
@@ -132,5 +133,97 @@
     check_all("access across a core reset");
     gate_summary($sformatf("%0d accesses, %0d acknowledged before the store was ready, %0d writes lost, %0d reads of the old base, %0d acknowledged before the reset",
                            ACROSS_STEPS, early, lost, stale, finished));
+  endtask
+
+  // SCAN SHIFT
+  // The RTL has no chains, so after traffic its registers keep their functional state through shift. Only
+  // the shift from power-up gives them arbitrary values while the synchronizers hold every domain out of
+  // reset, as chain data does in the netlist.
+  localparam int SHIFT_CYCLES  = 4000;
+  localparam int SHIFT_CHANNEL = 24;
+
+  task automatic stop_functional_clocks();
+    functional_clocks_stopped = 1;
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_running[lane] = 0;
+    end
+    wait (core_clk === 1'b0 && mgmt_clk === 1'b0);
+    for (int lane = 0; lane < 4; lane++) begin
+      wait (lane_clk[lane] === 1'b0);
+    end
+  endtask
+
+  task automatic shift_random(string where);
+    @(negedge scan_clk);
+    scan_mode = 1'b1;
+    @(negedge scan_clk);
+    scan_en = 1'b1;
+    for (int cycle = 0; cycle < SHIFT_CYCLES; cycle++) begin
+      scan_in = 16'(random_below(65536));
+      @(negedge scan_clk);
+    end
+    $display("%0t %s: %0d scan_clk cycles shifted", $realtime, where, SHIFT_CYCLES);
+  endtask
+
+  // Every domain resets as it leaves scan mode
+  task automatic leave_shift(string where);
+    core_rst_n = 1'b0;
+    mgmt_rst_n = 1'b0;
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_rst_n[lane] = 1'b0;
+    end
+    model.reset_core();
+    forget_lanes();
+    scan_en = 1'b0;
+    @(negedge scan_clk);
+    scan_mode = 1'b0;
+    scan_in   = '0;
+    functional_clocks_stopped = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_running[lane] = 1;
+    end
+    ready_percent = 100;
+    hold_resets(16, 8, 8);
+    wait_ready(where);
+    expect_register(REG_ID, 32'h414D_4131, {"ID ", where});
+    expect_register(REG_TIMEOUT, 4096, {"TIMEOUT ", where});
+    check_all(where);
+  endtask
+
+  // Called before the first clock edge, so no register has been reset
+  task automatic fault_shift_from_power_up();
+    bit [31:0] value;
+    functional_clocks_stopped = 1;
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_running[lane] = 0;
+    end
+    scan_mode  = 1'b1;
+    mgmt_req   = 1'b0;
+    mgmt_we    = 1'b0;
+    mgmt_addr  = '0;
+    mgmt_wdata = '0;
+    watchdog_ns += SHIFT_CYCLES * SCAN_PERIOD;
+    shift_random("shift from power-up");
+    leave_shift("after shift from power-up");
+    read_register(REG_CONFIG, value);
+    channels       = value[7:0];
+    model.channels = channels;
+    traffic_check("traffic after shift from power-up", SHIFT_CHANNEL);
+  endtask
+
+  task automatic fault_shift_after_traffic();
+    gate_restart("shift after traffic");
+    watchdog_ns += SHIFT_CYCLES * SCAN_PERIOD;
+    sync_four(SHIFT_CHANNEL);
+    drain("before the traffic");
+    ready_percent = 30;
+    start_traffic(SHIFT_CHANNEL, 200, 6);
+    wait_core(250);
+    stop_functional_clocks();
+    shift_random("shift after traffic");
+    leave_shift("after shift after traffic");
+    traffic_check("traffic after shift after traffic", SHIFT_CHANNEL);
+    gate_summary($sformatf("%0d shift cycles from power-up and %0d after traffic, traffic after the resets",
+                           SHIFT_CYCLES, SHIFT_CYCLES));
   endtask
 

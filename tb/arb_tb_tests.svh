@@ -12,7 +12,7 @@
       "sync":           begin start_run(); test_sync();            end
       "registers":      begin start_run(); test_registers();       end
       "release":        begin start_run(); test_release();         end
-      "resets":         test_resets();
+      "resets":         begin fault_shift_from_power_up(); test_resets(); end
       "lane_held_in_reset": begin gate_held_resets(); gate_held_events(); end
       "flush_split":    split_sweep();
       default:          fail($sformatf("no test named %s", test_name));
