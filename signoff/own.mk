@@ -108,10 +108,13 @@ reset_crossings:
 # The split bench binds a model to each lane reader that lets its registers
 # take a rising flush at different core edges (runs/flush_split.rst), on the
 # patched RTL. The reader of release 1.5 has a flush synchronizer, whose two
-# flops the model then also splits. For a bad input, SPLIT_RTL_DIR names a
-# source folder with release 1.4's reader.
+# flops the model then also splits. A second model lets one flop of each
+# lane's overflow receiver take the flush one edge late, for the case that
+# follows the sweep. For a bad input, SPLIT_RTL_DIR names a source folder
+# with release 1.4's reader.
 SPLIT_RTL_DIR ?= $(ECO_COPY)
-SPLIT_BENCH_FILES := -I$(ECO_COPY)/tb $(BENCH_FILES) $(addprefix $(ECO_COPY)/,tb/arb_flush_split.sv tb/arb_flush_split_tb.sv)
+SPLIT_BENCH_FILES := -I$(ECO_COPY)/tb $(BENCH_FILES) \
+  $(addprefix $(ECO_COPY)/,tb/arb_flush_split.sv tb/arb_overflow_split.sv tb/arb_flush_split_tb.sv)
 SPLIT_SOURCES = $(addprefix $(SPLIT_RTL_DIR)/,$(RTL_FILES)) $(wildcard $(SPLIT_RTL_DIR)/models/*.sv) $(SPLIT_BENCH_FILES)
 SPLIT_ARGS := +test=flush_split +seed=15
 SPLIT_LOG := build/checks/rtl/flush_split.log

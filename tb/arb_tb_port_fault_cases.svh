@@ -5,6 +5,7 @@
       "errors":      fault_verdict_wrap();
       "registers":   fault_access_across_reset();
       "resets":      fault_shift_after_traffic();
+      "flush_split": fault_overflow_reset_split();
       default:       ;
     endcase
   endtask
@@ -227,3 +228,107 @@
                            SHIFT_CYCLES, SHIFT_CYCLES));
   endtask
 
+  // LANE RESET AFTER AN ODD NUMBER OF OVERFLOW RUNS
+  // The split bench binds arb_overflow_split to the overflow receiver of each lane FIFO. At the first core
+  // edge of a lane flush it lets one of the two flops whose difference is the overflow event take the flush
+  // one edge late. The main bench has no model and never runs this case.
+  localparam int  OVERFLOW_TRIES   = 12;     // bursts to reach an odd number of overflow runs
+  localparam int  OVERFLOW_HOLD    = 8;      // lane cycles of each reset
+  localparam real OVERFLOW_LEAD_NS = 0.02;   // reset to the next rising core edge
+
+  bit    overflow_split_present = 0;             // set by the model
+  int    overflow_split_lane = -1;
+  int    overflow_split_late = 0;                // 1: dst_level_seen late, 2: synchronizer second stage late
+  bit    overflow_split_armed = 0;
+  bit    overflow_split_applied = 0;
+  bit    overflow_split_changed = 0;             // the late flop kept a 1 that the flush would have cleared
+  string overflow_late_name[3] = '{"none", "dst_level_seen", "u_sync.stage2"};
+
+  task automatic overflow_burst();
+    int length[4];
+    for (int lane = 0; lane < 4; lane++) begin
+      length[lane] = random_range(16, 40);
+    end
+    wait_lane_fall(0);
+    for (int lane = 0; lane < 4; lane++) begin
+      repeat (length[lane]) begin
+        send(lane, full_packet(lane));
+      end
+    end
+    wait_lanes();
+    wait_core(300);
+  endtask
+
+  task automatic fault_overflow_reset_split();
+    bit [31:0] start;
+    bit [31:0] value;
+    bit [31:0] counted;
+    int        failures = 0;
+    int        passes = 0;
+    gate_restart("lane reset after overflow runs");
+    if (!split_expected || !overflow_split_present) begin
+      fail("overflow split: no model is bound to the overflow receivers in this bench");
+      return;
+    end
+    watchdog_ns += 2_000_000;
+    for (int lane = 0; lane < 4; lane++) begin
+      gate_sync(40 + lane, 32'(700 * lane + 3000), lane % 2);
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int late = 0; late < 3; late++) begin
+        string where = $sformatf("overflow split, lane %0d, %s late", lane, overflow_late_name[late]);
+        int    tries = 0;
+        passes++;
+
+        // Odd number of overflow runs since the lane's last reset
+        read_register(12'(arb_ref_model::CNT_OVERFLOW + lane), start);
+        do begin
+          overflow_burst();
+          read_register(12'(arb_ref_model::CNT_OVERFLOW + lane), value);
+          tries++;
+        end while ((value - start) % 2 == 0 && tries < OVERFLOW_TRIES);
+        if ((value - start) % 2 == 0) begin
+          fail($sformatf("%s: %0d bursts gave no odd number of overflow runs", where, tries));
+          failures++;
+          continue;
+        end
+        rebase_counters();
+
+        // Lane reset alone, just before a rising core edge
+        overflow_split_lane    = lane;
+        overflow_split_late    = late;
+        overflow_split_applied = 0;
+        overflow_split_changed = 0;
+        overflow_split_armed   = 1;
+        @(posedge core_clk);
+        #(core_period - OVERFLOW_LEAD_NS);
+        gate_assert_lane_reset(lane);
+        wait_lane_cycles(lane, OVERFLOW_HOLD);
+        overflow_split_armed = 0;
+        wait_lane_rise(lane);
+        #(0.1);
+        lane_rst_n[lane] = 1'b1;
+        wait_lane_cycles(lane, 6);
+        lane_hold[lane] = 0;
+        wait_core(50);
+
+        // Judge
+        if (!overflow_split_applied || (late != 0 && !overflow_split_changed)) begin
+          fail($sformatf("%s: the model %s", where, overflow_split_applied ? "found no 1 to keep in the late flop"
+                                                                          : "found no first edge of the flush"));
+          failures++;
+        end
+        read_register(12'(arb_ref_model::CNT_OVERFLOW + lane), counted);
+        if (counted != value) begin
+          fail($sformatf("%s: CNT_OVERFLOW[%0d] went from %0d to %0d across the lane reset, after %0d overflow runs",
+                         where, lane, value, counted, value - start));
+          failures++;
+        end
+        rebase_counters();
+        void'(send_next(lane, 40 + lane, 1, 5));
+        check_all(where);
+      end
+    end
+    overflow_split_lane = -1;
+    gate_summary($sformatf("%0d lane resets after an odd number of overflow runs, %0d failed", passes, failures));
+  endtask
