@@ -66,8 +66,9 @@ The main bench runs were made with the simulator in four states, two
 threads, on the files of ``design.json`` and ``models/``, with the seeds of
 ``design.json``. The split bench ran as the own check ``flush_split`` runs
 it, with seed 15. The bench is commit 567b0fd. Release 1.5 is the RTL of
-commit 31c927e. The mended RTL is that bench merged with commits 7c0486a
-(tracker) and c0956f0 (overflow receiver) in a scratch clone.
+commit 31c927e. The mended RTL is that bench merged in a scratch clone with
+the four mends, commits 7c0486a (tracker), c0956f0 (overflow receiver),
+0201b92 (register port) and 8528f2b (assertions).
 
 On release 1.5:
 
@@ -97,8 +98,8 @@ The Verilator build of the sign-off bench failed from 16.5 cycles on.
 Case                              Release 1.5 RTL             Mended RTL
 ================================  ==========================  ==========================
 verdicts near 2^31                fails (+0 / +4)             passes (+3 / +1)
-access across a core reset        fails (14, 6, 8)            fails, not mended yet
-shift from power-up               fails (132,138 failures)    fails, not mended yet
+access across a core reset        fails (14, 6, 8)            passes (0, 0, 0)
+shift from power-up               fails (132,138 failures)    passes (no failure)
 shift after traffic               passes                      passes
 overflow split, 12 lane resets    fails (8 of 12)             passes (0 of 12)
 flush split sweep, 372 passes     0 failed                    0 failed
@@ -108,7 +109,8 @@ other nine main bench runs        pass                        pass
 In the sign-off bench (``signoff run COPY --only bench -j 2``, with a copy of
 ``signoff/amaryllis_arb.toml`` that names ``design.json``), release 1.5 with
 this bench failed the ``errors`` and ``registers`` runs and passed the other
-ten. The new cases add about 1.9 s to the twelve runs: ``errors`` took
+ten. On the mended RTL all twelve runs passed (``PASS bench 21 of 21 items
+passed``). The new cases add about 1.9 s to the twelve runs: ``errors`` took
 1.62 s instead of 1.11 s, ``registers`` 1.40 s instead of 0.80 s and
 ``resets`` 3.32 s instead of 2.53 s, each against a build of commit 31c927e
 at the same load.
@@ -119,10 +121,9 @@ Not checked
 * The sign-off bench builds the RTL with Verilator, whose registers start at
   zero, and there the shift from power-up passes on release 1.5. Run on the
   same build with ``+verilator+rand+reset+2`` added, the ``resets`` run stops
-  at 7 ns on ``arb_window_tracker.sv:471``. No run of ``design.json`` asks for
-  random start values, so sign-off's bench check does not catch this fault.
-* The mends of the register port and of the assertions were not available,
-  so those two cases were not seen to pass.
+  at 7 ns on ``arb_window_tracker.sv:471``, and on the mended RTL it passes.
+  No run of ``design.json`` asks for random start values, so sign-off's bench
+  check does not catch this fault.
 * Coverage, mutants and gate simulation of the new cases on a netlist were
   not run.
 * ``make flush_split`` was not run. The runs above used the same sources,
