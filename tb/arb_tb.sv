@@ -145,12 +145,15 @@ module arb_tb;
   real lane_period [4] = '{default: LANE_PERIOD};
   real lane_edge   [4] = '{default: 0.0};   // time of the next toggle
   real lane_slip   [4] = '{default: 0.0};   // added once to the next half period
+  bit  functional_clocks_stopped = 0;  // core and mgmt clocks held low
 
   initial begin
     #(0.1);
     forever begin
       #(core_period / 2);
-      core_clk = ~core_clk;
+      if (!functional_clocks_stopped || core_clk) begin
+        core_clk = ~core_clk;
+      end
     end
   end
 
@@ -191,7 +194,9 @@ module arb_tb;
     #(3.3);
     forever begin
       #(MGMT_PERIOD / 2);
-      mgmt_clk = ~mgmt_clk;
+      if (!functional_clocks_stopped || mgmt_clk) begin
+        mgmt_clk = ~mgmt_clk;
+      end
     end
   end
 
@@ -774,6 +779,7 @@ module arb_tb;
   `include "arb_tb_port_cases.svh"
   `include "arb_tb_split_cases.svh"
   `include "arb_tb_load_cases.svh"
+  `include "arb_tb_port_fault_cases.svh"
 
   // MAIN
   initial begin
@@ -801,6 +807,7 @@ module arb_tb;
     gate_cases();
     port_cases();
     load_cases();
+    port_fault_cases();
     finish_run();
   end
 
