@@ -86,8 +86,8 @@
   // the seed. The lanes also run a few ppm apart, so the phases drift through each round.
   localparam int  ONE_CHANNEL          = 9;
   localparam int  ONE_CHANNEL_ROUNDS   = 3;
-  localparam int  ONE_CHANNEL_FIRST    = 2400;    // packets of the first round
-  localparam int  ONE_CHANNEL_LATER    = 1200;    // packets of each later round
+  localparam int  ONE_CHANNEL_FIRST    = 12000;   // packets of the first round
+  localparam int  ONE_CHANNEL_LATER    = 12000;   // packets of each later round
   localparam real ONE_CHANNEL_SPACING  = 0.326;   // ns
   localparam real ONE_CHANNEL_RATE     = 0.919;   // words a core cycle, at least
   localparam int  ONE_CHANNEL_SETTLE   = 400;     // words left out of the rate
@@ -112,7 +112,9 @@
   // The mean rate is taken between the mean times of two groups of words, so that the jitter of single
   // words does not decide a bar that sits 0.013% under the offered load. The first group starts after
   // ONE_CHANNEL_SETTLE words, because the first packets cut through and the later ones leave about 14
-  // cycles later, from the buffer. The second group holds the last words of the round.
+  // cycles later, from the buffer. The second group holds the last words of the round. A round runs about
+  // 26,000 cycles, because the output delay moves by a few cycles with the lane phases, and over rounds of
+  // 1,200 packets that alone took the figure under the bar.
   function automatic real rate_mean();
     real first_time = 0.0;
     real last_time  = 0.0;
