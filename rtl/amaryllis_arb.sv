@@ -191,6 +191,7 @@ module amaryllis_arb import arb_pkg::*; (
   logic [LANES-1:0]       end_valid;
   packet_end_e            end_kind [LANES];
   logic [LANES-1:0]       end_ready;
+  logic [LANES-1:0]       record_closed;
 
   // LANES
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
@@ -236,6 +237,7 @@ module amaryllis_arb import arb_pkg::*; (
       .end_valid        (end_valid[lane]),
       .end_kind         (end_kind[lane]),
       .end_ready        (end_ready[lane]),
+      .record_closed    (record_closed[lane]),
       .timeout_cycles   (timeout_cycles),
       .frames_lost      (frames_lost[lane]),
       .frames_lost_valid(frames_lost_valid[lane]),
@@ -289,6 +291,7 @@ module amaryllis_arb import arb_pkg::*; (
     .end_valid       (end_valid),
     .end_kind        (end_kind),
     .end_ready       (end_ready),
+    .record_closed   (record_closed),
     .dec_valid       (dec_valid),
     .dec_data        (dec_data),
     .dec_sop         (dec_sop),

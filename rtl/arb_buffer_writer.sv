@@ -14,6 +14,7 @@ module arb_buffer_writer import arb_pkg::*; import arb_store_pkg::*; (
   input  logic [LANES-1:0]              end_valid,
   input  packet_end_e                   end_kind [LANES],
   output logic [LANES-1:0]              end_ready,
+  input  logic [LANES-1:0]              record_closed,
 
   // packets accepted one cycle earlier
   input  accepted_t                     accepted,
@@ -31,6 +32,8 @@ module arb_buffer_writer import arb_pkg::*; import arb_store_pkg::*; (
 
   // packet ends
   output end_event_t                    end_event,
+  output logic [RESERVE_W-1:0]          known_unused,        // reservation that closed packets no longer need
+  output logic [RESERVE_W-1:0]          known_unused_early,
   output logic                          loss_valid,
   output logic [CH_W-1:0]               loss_channel,
   output logic [31:0]                   loss_seq,
@@ -206,6 +209,27 @@ module arb_buffer_writer import arb_pkg::*; import arb_store_pkg::*; (
       end
       if (alloc_take) begin
         favour <= favour + 1'b1;
+      end
+    end
+  end
+
+  // KNOWN LENGTHS
+  // Once the reader holds all beats of a lane's oldest packet, the lines still on their way
+  // open at most one more block, so the rest of the reservation is reported before the end
+  // is taken. Without this a lane's next header can be judged while the previous packet
+  // still holds all 24 blocks.
+  always_comb begin
+    known_unused       = '0;
+    known_unused_early = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      automatic logic [INDEX_W:0] needed;
+      automatic logic [INDEX_W:0] spare;
+      needed = current[lane].blocks + (INDEX_W + 1)'(!current[lane].newest_last);
+      spare  = current[lane].valid && record_closed[lane] && needed < (INDEX_W + 1)'(MAX_BLOCKS)
+               ? (INDEX_W + 1)'(MAX_BLOCKS) - needed : '0;
+      known_unused = known_unused + RESERVE_W'(spare);
+      if (current[lane].queued_in == QUEUE_EARLY) begin
+        known_unused_early = known_unused_early + RESERVE_W'(spare);
       end
     end
   end

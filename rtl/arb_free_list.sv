@@ -21,6 +21,8 @@ module arb_free_list import arb_pkg::*; import arb_store_pkg::*; (
 
   // packet ends and discards
   input  end_event_t                 end_event,
+  input  logic [RESERVE_W-1:0]       known_unused,
+  input  logic [RESERVE_W-1:0]       known_unused_early,
   output logic                       walker_busy,
 
   // blocks freed by the release engine
@@ -169,7 +171,10 @@ module arb_free_list import arb_pkg::*; import arb_store_pkg::*; (
   // that the space flags follow it in the next cycle. A block taken by the writer comes out
   // of its packet's reservation and changes nothing here. Freed blocks and the unused part
   // of a reservation come back one cycle late, which only errs on the safe side.
-  logic [RESERVE_W-1:0] unreserved;
+  // A verdict may take its blocks out of a spare that the writer reports but the end has not
+  // yet returned, so the count can dip below zero for a few cycles. It is one bit wider than
+  // a block count and is compared only once the spare has been added.
+  logic [RESERVE_W:0]   unreserved;
   logic [RESERVE_W-1:0] early_blocks;
   logic [RESERVE_W:0]   unreserved_next;
   logic [RESERVE_W-1:0] early_next;
@@ -186,19 +191,18 @@ module arb_free_list import arb_pkg::*; import arb_store_pkg::*; (
   assign early_freed = (release_early ? 2'(release_free[0]) + 2'(release_free[1]) : 2'd0) + 2'(walker_free);
 
   always_comb begin
-    unreserved_next = (RESERVE_W + 1)'(unreserved) - (head_take ? (RESERVE_W + 1)'(RESERVE) : '0)
-                      + (RESERVE_W + 1)'(returned);
+    unreserved_next = unreserved - (head_take ? (RESERVE_W + 1)'(RESERVE) : '0) + (RESERVE_W + 1)'(returned);
     early_next      = early_blocks + (head_take && head_early ? RESERVE : '0) - early_returned;
   end
 
   always_ff @(posedge clk_unit) begin
     if (!rst_n) begin
-      unreserved     <= RESERVE_W'(BLOCKS);
+      unreserved     <= (RESERVE_W + 1)'(BLOCKS);
       early_blocks   <= '0;
       returned       <= '0;
       early_returned <= '0;
     end else begin
-      unreserved     <= RESERVE_W'(unreserved_next);
+      unreserved     <= unreserved_next;
       early_blocks   <= early_next;
       returned       <= RESERVE_W'(freed_count) + (end_event.valid ? unused : '0);
       early_returned <= RESERVE_W'(early_freed) + (end_event.valid && end_early ? unused : '0);
@@ -206,15 +210,20 @@ module arb_free_list import arb_pkg::*; import arb_store_pkg::*; (
   end
 
   // The space flags stay on the free clock, because the early table's room can change
-  // while this unit is idle.
+  // while this unit is idle. The writer's known unused reservation counts as free until
+  // the end returns it, and it drops out in the cycle the return arrives.
   logic                 inorder_space_next;
   logic                 early_space_next;
+  logic [RESERVE_W:0]   space_next;
+  logic [RESERVE_W-1:0] early_space_held;
   logic [RESERVE_W-1:0] free_blocks_next;
 
-  assign inorder_space_next = unreserved_next >= (RESERVE_W + 1)'(RESERVE);
-  assign early_space_next   = unreserved_next >= (RESERVE_W + 1)'(RESERVE)
-                              && early_next + RESERVE <= RESERVE_W'(EARLY_BLOCKS) && early_room_next;
-  assign free_blocks_next   = RESERVE_W'(unreserved_next);
+  assign space_next         = unreserved_next + (RESERVE_W + 1)'(known_unused);
+  assign early_space_held   = early_next - known_unused_early;
+  assign inorder_space_next = space_next >= (RESERVE_W + 1)'(RESERVE);
+  assign early_space_next   = space_next >= (RESERVE_W + 1)'(RESERVE)
+                              && early_space_held + RESERVE <= RESERVE_W'(EARLY_BLOCKS) && early_room_next;
+  assign free_blocks_next   = RESERVE_W'(space_next);
 
   always_ff @(posedge clk_free) begin
     if (!rst_n) begin
@@ -340,7 +349,8 @@ module arb_free_list import arb_pkg::*; import arb_store_pkg::*; (
       for (int i = 0; i < QUEUE_DEPTH; i++) begin
         assert (32'(queue_count) <= i || !freed_map[queue_block[i]]) else $error("queued block freed");
       end
-      assert (unreserved_next <= (RESERVE_W + 1)'(BLOCKS)) else $error("more blocks reserved than free");
+      assert (space_next <= (RESERVE_W + 1)'(BLOCKS)) else $error("more blocks reserved than free");
+      assert (known_unused_early <= early_next) else $error("more early blocks returned than held");
       assert (!(end_event.valid && end_event.discard) || !walker_active) else $error("discard while walking");
     end
   end

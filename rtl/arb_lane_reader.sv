@@ -25,6 +25,7 @@ module arb_lane_reader import arb_pkg::*; #(parameter logic [1:0] LANE = 2'd0) (
   output logic         end_valid,
   output packet_end_e  end_kind,
   input  logic         end_ready,
+  output logic         record_closed,       // the oldest packet with a store record has all its beats
 
   // CONFIGURATION AND EVENTS
   input  logic [19:0]  timeout_cycles,
@@ -257,6 +258,11 @@ module arb_lane_reader import arb_pkg::*; #(parameter logic [1:0] LANE = 2'd0) (
   assign handoff     = packet_live && packet_closed && packet_settled && asm_beats == 2'd0 && !finish_live &&
                        !(packet_discarding && out_valid);
   assign finish_done = finish_live && !out_finishing && !end_valid;
+
+  // An accepted packet that is closed has at most three lines between its beats and the
+  // banks, so the store can return most of its reservation before the end.
+  assign record_closed = end_valid || finish_live ||
+                         (packet_live && packet_closed && packet_verdict != PV_WAIT && packet_verdict != PV_DROP);
 
   // DATA REGISTERS
   arb_clock_gate u_beat_gate (

@@ -19,6 +19,7 @@ module arb_store import arb_pkg::*; import arb_store_pkg::*; (
   input  logic [LANES-1:0]     end_valid,
   input  packet_end_e          end_kind [LANES],
   output logic [LANES-1:0]     end_ready,
+  input  logic [LANES-1:0]     record_closed,
 
   // decoder
   output logic                 dec_valid,
@@ -67,6 +68,8 @@ module arb_store import arb_pkg::*; import arb_store_pkg::*; (
   logic                    alloc_available;
   logic                    alloc_take;
   end_event_t              end_event;
+  logic [RESERVE_W-1:0]    known_unused;
+  logic [RESERVE_W-1:0]    known_unused_early;
   logic                    walker_busy;
   logic [1:0]              release_free;
   logic [1:0][BLOCK_W-1:0] release_block;
@@ -101,6 +104,8 @@ module arb_store import arb_pkg::*; import arb_store_pkg::*; (
     .alloc_available  (alloc_available),
     .alloc_take       (alloc_take),
     .end_event        (end_event),
+    .known_unused     (known_unused),
+    .known_unused_early(known_unused_early),
     .walker_busy      (walker_busy),
     .release_free     (release_free),
     .release_block    (release_block),
@@ -151,6 +156,7 @@ module arb_store import arb_pkg::*; import arb_store_pkg::*; (
     .end_valid      (end_valid),
     .end_kind       (end_kind),
     .end_ready      (end_ready),
+    .record_closed  (record_closed),
     .accepted       (accepted),
     .alloc_block    (alloc_block),
     .alloc_available(alloc_available),
@@ -160,6 +166,8 @@ module arb_store import arb_pkg::*; import arb_store_pkg::*; (
     .link_write_data(link_write_data),
     .walker_busy    (walker_busy),
     .end_event      (end_event),
+    .known_unused   (known_unused),
+    .known_unused_early(known_unused_early),
     .loss_valid     (loss_valid),
     .loss_channel   (loss_channel),
     .loss_seq       (loss_seq),
