@@ -11,7 +11,7 @@ package arb_pkg;
   localparam int BLOCKS       = 256;
   localparam int BLOCK_LINES  = 4;
   localparam int MAX_BLOCKS   = MAX_LINES / BLOCK_LINES;   // 24, reserved per accepted packet
-  localparam int EARLY_BLOCKS = BLOCKS - 2 * LANES * MAX_BLOCKS;   // 64 blocks open to early packets
+  localparam int EARLY_BLOCKS = 2 * MAX_BLOCKS;   // 48 blocks open to early packets
   localparam int EARLY_SLOTS  = 64;               // shared early packet table
   localparam int RING_SLOTS   = 32;               // descriptor slots per channel
   localparam int STAMP_W      = 12;

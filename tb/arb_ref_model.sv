@@ -23,7 +23,7 @@ class arb_ref_model;
   localparam int WINDOW       = 224;
   localparam int BLOCKS       = 256;
   localparam int RESERVE      = 24;     // blocks held back for each packet being written
-  localparam int EARLY_BLOCKS = 64;
+  localparam int EARLY_BLOCKS = 48;
   localparam int EARLY_SLOTS  = 64;
   localparam int RING_SLOTS   = 32;
 
