@@ -341,10 +341,14 @@ of messages seen in ``[base, base+224)``). The rules are tried in this order, wi
 
 A dropped packet changes no window, so a later copy can still fill its messages.
 Space for an in-order packet means at least 24 unreserved free blocks
-(``FREE_BLOCKS``), and every accepted packet reserves 24 until it ends. Space for an
-early packet needs, in addition, that the blocks held or reserved by early packets
-stay within 64 after this one and that fewer than 64 early packets wait. A channel's
-ring and chains take any number of in-order packets while blocks last.
+(``FREE_BLOCKS``). Every accepted packet reserves 24 blocks until its end beat has
+been read and the previous packet of its lane has ended, and from then on the
+blocks it fills, plus one until its last line is written. Space for an early packet needs, in addition, that the blocks held
+or reserved by early packets stay within 48 after this one and that fewer than 64
+early packets wait. The early limit keeps 208 blocks for in-order packets and gap
+fillers, which four full lanes of 192-beat packets need while the output keeps up
+(Specification, section Blocks). A channel's ring and chains take any number of
+in-order packets while blocks last.
 
 Headers of all lanes and the register port's channel requests are handled one at
 a time, round-robin between the requests that wait. Each verdict sees the effect

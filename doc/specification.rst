@@ -343,15 +343,52 @@ line falls in it, so up to four lines are written per cycle. Only one of them ma
 open a new block, because the free list hands out one block and the free-list RAM
 takes one link a cycle. Writes win over release reads on a bank.
 
-Every accepted packet reserves 24 blocks (a 192-beat packet) at its verdict, and
-the unused part of the reservation returns when the packet ends. The tracker
-accepts an in-order packet only while at least 24 free blocks are unreserved. It
-accepts an early packet only if, in addition, the blocks held or reserved by early
-packets plus 24 stay within 64 and the early table has a free entry. Early packets
-therefore hold at most 64 blocks, and 192 blocks always remain for
-in-order packets and gap fillers. That covers the reservations of the eight
-packets that can be in flight at once (two per lane), so a packet that is marked
-seen is never cut for lack of space.
+Every accepted packet reserves 24 blocks (a 192-beat packet) at its verdict. Once
+the reader holds the last beat of the oldest packet that its lane still writes, at
+most three of that packet's lines are on their way to the banks, and they can open
+at most one more block. From then on the
+packet is counted by its blocks in use plus one, and by its blocks in use once its
+last line is written. The writer reports the rest of the reservation to the free
+list as known unused (``known_unused``), and it returns for good when the store
+takes the end. The tracker accepts an in-order packet only while at least 24 free
+blocks are unreserved. It accepts an early packet only if, in addition, the blocks
+held or reserved by early packets plus 24 stay within 48 and the early table has a
+free entry. A packet is counted at 24 blocks for as long as its length is unknown.
+A packet that is marked seen is therefore never cut for lack of space, whatever the
+output does.
+
+Early packets therefore hold at most 48 blocks, and 208 remain for in-order
+packets and gap fillers. We size this reserve for four full lanes of 192-beat
+packets, where the block runs store-and-forward. A lane completes such a packet
+every 491.5 ns (418 core cycles), and the output takes four of them in 384 cycles
+plus the few cycles between packets. A lane's complete packet has then left before
+the same lane completes its next one, and an in-order verdict meets at most:
+
+* one open packet on each of the other three lanes, 24 blocks each (72),
+* the last complete packet of each lane waiting for the output (96),
+* the spare block of each closed packet still being written (4),
+* short packets such as gap fillers waiting among them, a block each.
+
+With 48 early blocks that leaves 36 free blocks. The verdict finds its 24 while up
+to 12 blocks of short packets or output lag wait. One closed packet per lane
+must be counted by its real size for this to hold. A gap filler that has just
+ended would otherwise keep its 24 blocks beside its lane's next header, and the
+count would reach 264.
+
+A run released by a filler does not raise the sum, because its blocks stay in
+the early share until they are read. While a run leaves, its blocks are freed at
+one every four cycles, faster than four lanes complete blocks of 192-beat packets
+(one every 4.35 cycles). Shorter in-order packets take more blocks per line, but
+then no lane has a 24-block complete packet waiting. A run of 48 blocks takes 192
+cycles, during which four lanes of four-beat packets complete at most 88 one-block
+packets, and 88 blocks beside four open packets (96) stay well inside the reserve.
+
+The count assumes that the output keeps up: ``dec_ready`` is high, and no packet
+holds the output for longer than it takes at one word a cycle. Every four cycles of
+output lag leave one more block of 192-beat packets waiting, and the 12 spare
+blocks cover about 48 cycles of lag. A longer stall lets complete packets pile up, and
+in-order packets are then refused for space and counted (Interface, section
+Verdicts).
 
 A block is freed once its lines have been read and its packet has ended at the
 writer. In cut-through the last line can leave before the writer's end arrives,
