@@ -139,6 +139,9 @@ Records
 * ``reset_crossings.rst``: the reset crossing check on release 1.4's final
   netlist (the lane flush fails in every lane) and on the release 1.5
   synthesis netlist, with its bad inputs.
+* ``inorder_reserve.rst``: in-order packets refused at four full lanes
+  while early packets wait, on release 1.5 and after the mend, with the
+  synthesis slack of the new space paths.
 
 These files are generated from a final layout. ``signoff.csv`` holds run
 24 (the audit's four figures from run 21, which the placed layout of run 24
