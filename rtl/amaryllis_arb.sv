@@ -219,6 +219,7 @@ module amaryllis_arb import arb_pkg::*; (
   packet_end_e            end_kind [LANES];
   logic [LANES-1:0]       end_ready;
   logic [LANES-1:0]       hold_cut;
+  logic [LANES-1:0]       record_closed;
 
   // LANES
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
@@ -267,6 +268,7 @@ module amaryllis_arb import arb_pkg::*; (
       .end_kind         (end_kind[lane]),
       .end_ready        (end_ready[lane]),
       .hold_cut         (hold_cut[lane]),
+      .record_closed    (record_closed[lane]),
       .timeout_cycles   (timeout_cycles),
       .frames_lost      (frames_lost[lane]),
       .frames_lost_valid(frames_lost_valid[lane]),
@@ -323,6 +325,7 @@ module amaryllis_arb import arb_pkg::*; (
     .end_kind        (end_kind),
     .end_ready       (end_ready),
     .hold_cut        (hold_cut),
+    .record_closed   (record_closed),
     .dec_valid       (dec_valid),
     .dec_data        (dec_data),
     .dec_sop         (dec_sop),

@@ -148,6 +148,9 @@ Records
 * ``bench_release_1_6_load.rst``: the bench cases of release 1.6 for a run
   released behind a decoder stall and for one channel on four full lanes at
   free lane phases, on release 1.5's RTL and on the mended slot manager.
+* ``inorder_reserve.rst``: in-order packets refused at four full lanes
+  while early packets wait, on release 1.5 and after the mend, with the
+  synthesis slack of the new space paths.
 
 These files are generated from a final layout. ``signoff.csv`` holds run
 24 (the audit's four figures from run 21, which the placed layout of run 24
