@@ -40,6 +40,7 @@ module arb_flush_split import arb_pkg::*; #(parameter logic [1:0] LANE = 2'd0) (
     .end_kind         (),
     .end_ready        (end_ready),
     .hold_cut         (hold_cut),
+    .record_closed    (),
     .timeout_cycles   (timeout_cycles),
     .frames_lost      (),
     .frames_lost_valid(),
