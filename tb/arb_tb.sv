@@ -142,6 +142,7 @@ module arb_tb;
   // CLOCKS
   bit  lane_running[4] = '{default: 0};
   real lane_phase  [4] = '{default: 0.0};
+  real lane_shift  [4] = '{default: 0.0};   // ns added once to the next half period
 
   initial begin
     #(0.1);
@@ -169,7 +170,8 @@ module arb_tb;
           @(core_clk);
           lane_clk[lane] = core_clk;
         end else begin
-          #(LANE_PERIOD / 2);
+          #(LANE_PERIOD / 2 + lane_shift[lane]);
+          lane_shift[lane] = 0.0;
           if (lane_running[lane] || lane_clk[lane]) begin
             lane_clk[lane] = ~lane_clk[lane];
           end
@@ -764,6 +766,7 @@ module arb_tb;
   `include "arb_tb_gate_cases.svh"
   `include "arb_tb_port_cases.svh"
   `include "arb_tb_split_cases.svh"
+  `include "arb_tb_space_cases.svh"
 
   // MAIN
   initial begin

@@ -5,7 +5,7 @@
       "latency":        begin start_run(); test_latency();         end
       "single_channel": begin start_run(); test_single_channel();  end
       "reorder":        begin start_run(); test_reorder();         end
-      "sustained":      begin start_run(); test_sustained();       end
+      "sustained":      begin start_run(); test_sustained(); reserve_cases(); end
       "errors":         begin start_run(); test_errors();          end
       "stall":          begin start_run(); test_stall();           end
       "aborts":         begin start_run(); test_aborts();          end
@@ -1485,27 +1485,9 @@
     check_all("in-order packet reset while leaving");
     check_loss("in-order packet reset while leaving");
 
-    // A lane clock stops in mid-packet while its packet cuts through to the output. The default timeout
-    // aborts it, the other lanes go on, and their packets wait behind it within the buffer.
-    expect_register(REG_TIMEOUT, 4096, "TIMEOUT");
-    for (int channel = 24; channel < 28; channel++) begin
-      sync_channel(channel, 100, channel % 2, 1);
-    end
-    drain("lane clock stop sync");
-    packet = send_next(2, 24, 5, 30);
-    while (packet.beats_sampled < 10) begin
-      @(posedge core_clk);
-    end
-    lane_running[2] = 0;
-    for (int index = 0; index < 30; index++) begin
-      send_next(0, 25, 1, 8);
-      send_next(1, 26, 1, 8);
-      send_next(3, 27, 1, 8);
-    end
-    stop_lane(2, 4096 + 400, 1);
-    send_next(2, 24, 2, 4, 2);
-    check_all("lane clock stopped");
-    check_loss("lane clock stopped");
+    // A lane stalls, stops its clock or slows down under the packet that cuts through, while the other
+    // lanes run at full rate
+    lane_stall_cases();
 
     // Timeout off, then a short one
     write_register(REG_TIMEOUT, 0);
