@@ -191,7 +191,6 @@
     int        found;
     int        sent = 0;
     int        delivered = 0;
-    bit        cut_through;
     bit [31:0] timeout;
     bit [31:0] refused_before[3];
     bit [31:0] refused_after[3];
@@ -226,7 +225,6 @@
       lane_running[lane] = 0;
     end
     wait_core(20);
-    cut_through = scoreboard.in_packet;
 
     // Healthy lanes
     for (int index = 0; index < healthy; index++) begin
@@ -251,8 +249,8 @@
       refused[index] = int'(refused_after[index] - refused_before[index]);
     end
     found = outcome_of(packet, first);
-    $display("%s on lane %0d (TIMEOUT %0d, %0d beats taken, cut through %0d): %0d of %0d packets of the other lanes left, refused %0d in order, %0d early, %0d beyond",
-             where, lane, timeout, taken, cut_through, delivered, sent, refused[0], refused[1], refused[2]);
+    $display("%s on lane %0d (TIMEOUT %0d, %0d beats taken, left first %0d): %0d of %0d packets of the other lanes left, refused %0d in order, %0d early, %0d beyond",
+             where, lane, timeout, taken, found == first, delivered, sent, refused[0], refused[1], refused[2]);
     if (delivered != sent || refused.sum() != 0) begin
       fail($sformatf("%s: %0d of %0d packets of the other lanes left, %0d refused", where, delivered, sent,
                      refused.sum()));
@@ -301,10 +299,10 @@
     stall_case("lane idle in a packet", STALL_VALID_LOW, 1, 40, random_range(2, 30), 0, 500);
 
     // The lane goes on sending, with every gap about a third of TIMEOUT
-    stall_case("slow lane", STALL_SLOW_BEATS, 3, 4, 2, 700, 400);
+    stall_case("slow lane", STALL_SLOW_BEATS, 3, 4, 1, 700, 550);
 
     // One beat every 60 lane cycles, about 130 core cycles apart, against a TIMEOUT of 300
     write_register(REG_TIMEOUT, 300);
-    stall_case("slow lane at a short timeout", STALL_SLOW_BEATS, 0, 40, 2, 60, 600);
+    stall_case("slow lane at a short timeout", STALL_SLOW_BEATS, 0, 40, 1, 60, 600);
     stall_sync("lane stalls");
   endtask
