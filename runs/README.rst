@@ -139,6 +139,9 @@ Records
 * ``reset_crossings.rst``: the reset crossing check on release 1.4's final
   netlist (the lane flush fails in every lane) and on the release 1.5
   synthesis netlist, with its bad inputs.
+* ``bench_release_1_6_space.rst``: the cases of in-order space against held
+  early packets and of lane stalls under a cut-through packet, failing on
+  release 1.5's RTL.
 
 These files are generated from a final layout. ``signoff.csv`` holds run
 24 (the audit's four figures from run 21, which the placed layout of run 24
