@@ -151,6 +151,9 @@ Records
 * ``inorder_reserve.rst``: in-order packets refused at four full lanes
   while early packets wait, on release 1.5 and after the mend, with the
   synthesis slack of the new space paths.
+* ``bench_release_1_6_space.rst``: the cases of in-order space against held
+  early packets and of lane stalls under a cut-through packet, failing on
+  release 1.5's RTL.
 
 These files are generated from a final layout. ``signoff.csv`` holds run
 24 (the audit's four figures from run 21, which the placed layout of run 24

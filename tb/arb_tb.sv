@@ -780,6 +780,7 @@ module arb_tb;
   `include "arb_tb_split_cases.svh"
   `include "arb_tb_load_cases.svh"
   `include "arb_tb_port_fault_cases.svh"
+  `include "arb_tb_space_cases.svh"
 
   // MAIN
   initial begin
