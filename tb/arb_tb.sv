@@ -20,6 +20,10 @@ module arb_tb;
   localparam bit [11:0] REG_LOSS_CHANNEL   = 'h006;
   localparam bit [11:0] REG_LOSS_SEQ       = 'h007;
   localparam bit [11:0] REG_FREE_BLOCKS    = 'h008;
+  localparam bit [11:0] REG_CNT_DUPLICATE  = 'h012;
+  localparam bit [11:0] REG_CNT_BEYOND     = 'h016;
+  localparam bit [11:0] REG_CNT_EARLY_FULL = 'h017;
+  localparam bit [11:0] REG_CNT_INORDER_FULL = 'h018;
   localparam bit [11:0] REG_CH_BASE        = 'h100;
   localparam bit [11:0] REG_CH_STATE       = 'h200;
 

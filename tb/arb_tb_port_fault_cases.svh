@@ -10,9 +10,6 @@
     endcase
   endtask
 
-  localparam bit [11:0] REG_CNT_DUPLICATE = 'h012;
-  localparam bit [11:0] REG_CNT_BEYOND    = 'h016;
-
   // VERDICTS NEAR 2^31
   localparam int WRAP_CHANNEL = 36;
 
