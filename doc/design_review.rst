@@ -93,9 +93,9 @@ First review
        blocks within 2.6 us. The retransmitted fillers find no space and nothing
        is ever released.
      - serious
-     - Early packets may hold or reserve at most 64 blocks, and every accepted
-       packet reserves 24 at its verdict, so 192 blocks always remain for in-order
-       packets and fillers.
+     - Early packets may hold or reserve at most 48 blocks. A packet reserves 24
+       blocks until its lane's reader holds its last beat and then its blocks in
+       use, so 208 blocks remain for in-order packets and fillers.
      - ``+test=reorder`` (early packets on 16 channels up to the early limit,
        then the fillers and the refused packets again, every message leaves)
    * - R7
@@ -199,12 +199,18 @@ Second review
        back-to-back 192-beat in-order packets have eight accepted at once, needing
        192. Fillers and in-order packets are refused while the early ones wait.
      - serious
-     - Every accepted packet reserves 24 blocks at its verdict, and early packets
-       are capped at 64 blocks held or reserved, so 192 blocks are always kept for
-       in-order packets and fillers.
+     - Every accepted packet reserves 24 blocks at its verdict and is counted by
+       its blocks once its reader holds its last beat. Early packets are capped at
+       48 blocks, and the 208 left cover three open packets, one complete packet
+       per lane waiting for the output, the spare blocks and 12 blocks for fillers
+       and output lag (Specification, section Blocks).
      - ``+test=sustained`` (six 192-beat early packets, of which the early
        limit takes two, against four lanes of back-to-back 192-beat in-order
-       packets, none refused, then the fillers and the refused packets again)
+       packets, none refused, then the fillers and the refused packets again;
+       four trials from a core reset with new lane phases, in which two 192-beat
+       early packets wait while every lane sends six back-to-back 192-beat
+       packets and one lane sends their filler after its second or third, none
+       refused and all 27 left)
    * - S3
      - After a core reset no rule set a channel's first ``base``, and a gap that no
        replay ever fills stalled its channel for good.
@@ -241,10 +247,15 @@ Second review
      - serious
      - A reader whose FIFO stays empty in mid-packet for ``TIMEOUT`` core cycles
        (4096 by default) aborts the packet as a lane reset does and discards beats
-       up to the next start beat.
-     - ``+test=aborts`` (a lane clock stopped in a packet that cuts through,
-       cut by the default timeout while three other lanes keep sending, then
-       with the timeout off and at 200 core cycles)
+       up to the next start beat. While the output waits on a lane, the lane must
+       also write one line every 4.5 core cycles with 32 cycles of slack, or its
+       packet is cut the same way (Specification, section Packets read behind
+       their writer).
+     - ``+test=aborts`` (under the packet that cuts through: a stopped lane
+       clock, an idle lane and a lane with gaps of a third of ``TIMEOUT``, all
+       at the default ``TIMEOUT``, and one beat every 60 lane cycles at 300,
+       each with the other three lanes at full rate for the whole stall, none
+       refused)
 
 Protocol models
 ---------------
