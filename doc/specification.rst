@@ -1063,9 +1063,10 @@ A reset synchronizer output stays asserted from its input's fall until the
 second edge of its clock after the input rises again, so it is held for two
 edges or more, and each reset input has the minimum length of the table
 above. The counts below are those that the own check
-``reset_crossings`` printed for the synthesis netlist of the release 1.5
-sources (G7 and G8 patches) and for the final netlist of release 1.4, in the
-run record Reset crossing check.
+``reset_crossings`` printed for the synthesis netlist of the release 1.6
+sources at commit 8528f2b, in the run record Register port, verdict, overflow
+and assertion faults. Where a row names release 1.4, its figures are those of release 1.4's
+final netlist, in the run record Reset crossing check.
 
 .. list-table::
    :header-rows: 1
@@ -1080,7 +1081,7 @@ run record Reset crossing check.
      - In ``core_clk``: every core register with a reset, the lane FIFO read
        sides and the first stage of the readers' ``u_flush_sync`` through the lane flush, the
        activity gate and 18 unit clock gates (every enable is 1 while it is
-       asserted), and the window RAM's ``ce_in`` and ``addr_in``. 4,565
+       asserted), and the window RAM's ``ce_in`` and ``addr_in``. 4,569
        registers, gates and macros in all.
      - Split, harmless. Every register with a reset is reset by it. 1,119
        register bits have no reset (the store writer's line registers, the
@@ -1173,7 +1174,9 @@ The other users of ``fifo_valid`` (``fifo_read``, the stall counter, the
 control gate's enable and the reader's wake) can see that stale valid for one
 cycle too. ``fifo_read`` then moves a read pointer that the flush holds at
 zero, the stall counter is off by one cycle in a packet that ``flush_sync``
-aborts, and a gate that opens for one cycle only costs power.
+aborts, and a gate that opens for one cycle only costs power. A stall timeout
+that fires one cycle early cuts that packet before ``flush_sync`` does, and the
+packet is then cut and counted once, as the flush alone would leave it.
 
 The core reset in ``mgmt_ack``
 +++++++++++++++++++++++++++++++

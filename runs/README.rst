@@ -136,6 +136,10 @@ Records
 * ``idle_power_lane_reset.rst``: the idle power check's idle windows with a
   lane held in reset, first lane 0 and then each of the four lanes, on
   release 1.3's layout and on the ECO layout of release 1.4.
+* ``reset_and_verdict_faults.rst``: four RTL faults of release 1.5 (a register
+  access across a core reset, verdict rule 9 near 2^31, an overflow counted at
+  a lane reset, assertions in scan shift), each shown on release 1.5's RTL and
+  on the mended RTL, with the bench, synthesis and reset crossing figures.
 * ``reset_crossings.rst``: the reset crossing check on release 1.4's final
   netlist (the lane flush fails in every lane) and on the release 1.5
   synthesis netlist, with its bad inputs.
