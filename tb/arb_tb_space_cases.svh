@@ -1,5 +1,4 @@
   // SPACE AT FULL LANES
-  localparam bit [11:0] REG_CNT_BEYOND       = 'h016;
   localparam bit [11:0] REG_CNT_EARLY_FULL   = 'h017;
   localparam bit [11:0] REG_CNT_INORDER_FULL = 'h018;
   localparam int        RESERVE_TRIALS       = 4;
