@@ -233,8 +233,8 @@
   endtask
 
   // PENDING
-  // Two early packets wait behind a gap through a long idle, then a stall timeout cuts a packet while
-  // every lane is idle.
+  // Two early packets wait behind a gap through a long idle, then a stall timeout cuts a stored packet
+  // while every lane is idle.
   task automatic gate_pending();
     arb_packet early_second;
     arb_packet filler;
@@ -273,9 +273,12 @@
     next_seq[9] = 1015;
 
     // Stall timeout with the lanes idle
+    // The cut packet's header comes while lane 1 still writes a packet, so the cut packet is stored and
+    // forwarded. A packet that cut through would be cut by the lane pace long before the timeout.
     write_register(REG_TIMEOUT, GATE_STALL_TIMEOUT);
     gate_sync(11, 32'd2000);
     first = scoreboard.outcomes.size();
+    occupy_lane(1, 9);
     cut   = send_next(0, 11, 3, 8);
     cut.send_beats = 3;
     wait_taken(cut, 0);
@@ -294,6 +297,8 @@
       fail("stall timeout: the cut packet never closed");
     end else begin
       close_cycles = (scoreboard.outcomes[found].end_time - cut.last_time) / core_period;
+      gate_expect(scoreboard.outcomes[found].start_time >= cut.last_time + GATE_STALL_TIMEOUT * core_period,
+                  "stall timeout: the cut packet started to leave before the timeout");
       gate_expect(scoreboard.outcomes[found].error, "stall timeout: the cut packet left without dec_error");
       gate_expect(close_cycles >= GATE_STALL_TIMEOUT && close_cycles <= GATE_STALL_TIMEOUT + GATE_CLOSE_MARGIN,
                   $sformatf("stall timeout: closed after %.1f core cycles, expected %0d to %0d", close_cycles,

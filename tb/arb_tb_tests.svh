@@ -1310,16 +1310,29 @@
   endtask
 
   // ABORTS AND TIMEOUTS
-  // The pointer crossing and the reader add about 8 cycles between the last beat and the first stall
-  // cycle, and the cut line takes about as long again to the pins.
-  localparam int STALL_CLOSE  = 24;     // core cycles after TIMEOUT to the cut packet's last word
-  localparam int STALL_FOLLOW = 12;     // core cycles from that word to the next packet
-  localparam int REPLAY_SWEEP = 20;     // core cycles from the lane reset to the replay's header
+  localparam int  STALL_FOLLOW   = 12;     // core cycles from a cut packet's last word to the next packet
+  localparam int  REPLAY_SWEEP   = 20;     // core cycles from the lane reset to the replay's header
+  localparam int  GAP_TRIALS     = 4;      // packets on each side of the stall bound
+  localparam int  DEPART_TRIALS  = 8;
+  localparam int  DEPART_TIMEOUT = 20;
+  localparam int  DEPART_LOW     = 11;     // core cycles after TIMEOUT, last segment of a cut packet
+  localparam int  DEPART_HIGH    = 14;
+  localparam real PACE_LINE      = 4.5;    // core cycles a line while the output waits on a lane
+  localparam int  PACE_SLACK     = 32;
+  localparam int  READ_LEAD      = 3;      // store input register, packer slot and output register
+
+  // Settings at which a whole number of lane cycles comes closest inside each stall bound: 96 lane cycles
+  // are TIMEOUT + 0.98 core cycles at 208, and 92 are TIMEOUT + 4.27 at 196.
+  localparam int  GAP_WHOLE_TIMEOUT = 208;
+  localparam int  GAP_CUT_TIMEOUT   = 196;
 
   task automatic test_aborts();
     arb_packet packet;
     arb_packet fill;
     bit [31:0] value;
+    int        first;
+    int        found;
+    realtime   resumed_ns;
 
     // Lane 1: an early packet reset before its fill is unmarked and can come again
     sync_channel(20, 1000, 0, 10);
@@ -1437,44 +1450,100 @@
     // lanes run at full rate
     lane_stall_cases();
 
-    // Timeout off, then a short one
+    // Timeout off, then a short one. Both packets are stored, because a packet that cuts through is cut by the
+    // lane pace whatever TIMEOUT holds.
     write_register(REG_TIMEOUT, 0);
+    first = scoreboard.outcomes.size();
+    occupy_lane(0, HEALTHY_CHANNEL);
     packet = send_next(1, 26, 4, 30);
     while (packet.beats_sampled < 12) begin
       @(posedge core_clk);
     end
     stop_lane(1, 6000, 0);
+    resumed_ns = $realtime;
     check_all("lane clock stopped with the timeout off");
+    expect_stored(packet, first, resumed_ns, "lane clock stopped with the timeout off");
+
     write_register(REG_TIMEOUT, 200);
+    first = scoreboard.outcomes.size();
+    occupy_lane(1, HEALTHY_CHANNEL + 1);
     packet = send_next(3, 27, 4, 30);
     while (packet.beats_sampled < 7) begin
       @(posedge core_clk);
     end
+    resumed_ns = packet.last_time + 200 * core_period;
     stop_lane(3, 500, 1);
     send_next(3, 27, 2, 4, 2);
     check_all("lane clock stopped with a short timeout");
+    expect_stored(packet, first, resumed_ns, "lane clock stopped with a short timeout");
     expect_register(REG_TIMEOUT, 200, "TIMEOUT");
 
-    // The lane clock stops under the one packet that is cutting through to the output. The timeout may cut
-    // it no sooner than TIMEOUT cycles after its last beat, and the packets that the other lanes send during
-    // the stall must follow it out at once.
+    // Stall bounds on stored packets, with the lane clock running
+    for (int trial = 0; trial < GAP_TRIALS; trial++) begin
+      gap_trial(trial % 4, 0, trial);
+      gap_trial((trial + 2) % 4, 1, trial);
+    end
+    check_all("stall bounds");
+    check_loss("stall bounds");
+
+    // Departure of a packet that cuts through and stalls for good, at a TIMEOUT short enough that the timeout
+    // cuts it before the lane pace does. With two beats taken the cut comes after the first line has left,
+    // so a closing beat ends the packet.
+    write_register(REG_TIMEOUT, DEPART_TIMEOUT);
+    for (int trial = 0; trial < DEPART_TRIALS; trial++) begin
+      int  lane = trial % 4;
+      int  closing = trial % 2 == 0;
+      real depart;
+      first  = scoreboard.outcomes.size();
+      packet = send_next(lane, 24 + lane, 3, 8, 4);
+      packet.send_beats = closing ? 2 : 3;
+      wait_taken(packet, 0);
+      void'(model.abort(packet));
+      open_packet[lane] = null;
+      drain("stall departure");
+      found = outcome_of(packet, first);
+      if (found < 0) begin
+        fail($sformatf("stall departure: %s never left", packet.name()));
+        continue;
+      end
+      depart = (scoreboard.outcomes[found].end_time + core_period - packet.last_time) / core_period
+               - DEPART_TIMEOUT;
+      $display("stall departure on lane %0d, %0d beats: last word %.2f core cycles after TIMEOUT", lane,
+               packet.send_beats, depart);
+      if (scoreboard.outcomes[found].start_time >= packet.last_time + DEPART_TIMEOUT * core_period) begin
+        fail($sformatf("stall departure: %s did not cut through", packet.name()));
+      end
+      if (depart < DEPART_LOW + closing || depart > DEPART_HIGH + closing) begin
+        fail($sformatf("stall departure: %s closed %.2f core cycles after TIMEOUT, expected %0d to %0d",
+                       packet.name(), depart, DEPART_LOW + closing, DEPART_HIGH + closing));
+      end
+    end
+    check_all("stall departure");
+    check_loss("stall departure");
+
+    // The lane clock stops under the one packet that is cutting through to the output. The lane pace cuts
+    // it, long before TIMEOUT, and the packets that the other lanes send during the stall must follow it out
+    // at once.
     write_register(REG_TIMEOUT, 300);
     for (int trial = 0; trial < 4; trial++) begin
       int        lane = (trial + 1) % 4;
-      int        first = scoreboard.outcomes.size();
-      realtime   cut_ns;
-      realtime   stopped_ns;
+      int        taken;
+      int        length;
+      real       held;
+      real       low;
+      real       high;
+      first = scoreboard.outcomes.size();
       drain("cut-through stall");
       packet = send_next(lane, 24 + lane, 6, 64, 2);
       while (packet.beats_sampled < 20 + 3 * trial) begin
         @(posedge core_clk);
       end
       lane_running[lane] = 0;
+      taken = packet.beats_sampled;
       if (scoreboard.in_packet !== 1'b1) begin
         fail($sformatf("cut-through stall: %s is not leaving while its lane sends", packet.name()));
       end
       wait_core(4);
-      stopped_ns = packet.last_time;
       for (int other = 1; other < 4; other++) begin
         send_next((lane + other) % 4, 24 + (lane + other) % 4, 2, 6, 4);
       end
@@ -1485,14 +1554,29 @@
         fail("cut-through stall: packets missing");
         continue;
       end
-      cut_ns = scoreboard.outcomes[first].end_time - stopped_ns;
-      $display("cut-through stall on lane %0d: closed %.1f cycles after the last beat, next start %.1f later", lane,
-               cut_ns / core_period,
+
+      // The pace count starts with the read, which puts the first word on the pins within READ_LEAD cycles,
+      // and the cut line leaves within the departure time of a stall. The beat of the last edge before the
+      // stop stays in the capture flops, so the packet leaves with one beat less than its lane sent.
+      length = scoreboard.outcomes[first].length;
+      held   = (scoreboard.outcomes[first].end_time - scoreboard.outcomes[first].start_time) / core_period;
+      low    = PACE_LINE * (length / 2) + PACE_SLACK - READ_LEAD;
+      high   = PACE_LINE * ((length + 1) / 2) + PACE_SLACK + DEPART_HIGH;
+      $display("cut-through stall on lane %0d: %0d of %0d beats left, held the output %.1f core cycles, next start %.1f later",
+               lane, length, taken, held,
                (scoreboard.outcomes[first + 1].start_time - scoreboard.outcomes[first].end_time) / core_period);
       if (scoreboard.outcomes[first].key != packet.key() || !scoreboard.outcomes[first].error
-          || cut_ns < 300 * core_period || cut_ns > (300 + STALL_CLOSE) * core_period) begin
-        fail($sformatf("cut-through stall: %s closed %.1f ns after its last beat, error %0d", packet.name(),
-                       cut_ns, scoreboard.outcomes[first].error));
+          || length != taken - 1) begin
+        fail($sformatf("cut-through stall: %s left first with %0d beats and error %0d, its lane sent %0d",
+                       packet.name(), length, scoreboard.outcomes[first].error, taken));
+      end
+      if (held < low) begin
+        fail($sformatf("cut-through stall: %s held the output %.1f core cycles, cut before its lane fell %0d behind (%.1f)",
+                       packet.name(), held, PACE_SLACK, low));
+      end
+      if (held > high) begin
+        fail($sformatf("cut-through stall: %s held the output %.1f core cycles, more than %.1f", packet.name(),
+                       held, high));
       end
       if (scoreboard.outcomes[first + 1].start_time - scoreboard.outcomes[first].end_time
           > STALL_FOLLOW * core_period) begin
@@ -1513,6 +1597,66 @@
     end
     wait_core(cycles);
     lane_running[lane] = 1;
+  endtask
+
+  // The lane is still writing a packet when the next header's verdict comes, so the block is not idle and
+  // that header's packet is stored and forwarded.
+  task automatic occupy_lane(int lane, int channel);
+    arb_packet packet = send_next(lane, channel, 2, 24);
+    while (packet.beats_sampled < 4) begin
+      @(posedge core_clk);
+    end
+  endtask
+
+  function automatic void expect_stored(arb_packet packet, int first, realtime after, string where);
+    int found = outcome_of(packet, first);
+    if (found < 0) begin
+      fail($sformatf("%s: %s never left", where, packet.name()));
+    end else if (scoreboard.outcomes[found].start_time < after) begin
+      fail($sformatf("%s: %s started to leave while its lane was stalled", where, packet.name()));
+    end
+  endfunction
+
+  // A stored packet with valid low between two of its beats, the edges that take them gap lane cycles
+  // apart. The hold changes on falling edges, so each opening passes exactly one rising edge.
+  task automatic gap_trial(int lane, bit cut, int trial);
+    int        timeout = cut ? GAP_CUT_TIMEOUT : GAP_WHOLE_TIMEOUT;
+    int        gap = cut ? $ceil((timeout + 4) * core_period / LANE_PERIOD)
+                         : $floor((timeout + 1) * core_period / LANE_PERIOD);
+    int        opening = 3 + trial % 4;
+    int        first = scoreboard.outcomes.size();
+    int        found;
+    string     where = $sformatf("stall bound, gap of TIMEOUT %s", cut ? "+ 4 or more" : "+ 1 or less");
+    arb_packet packet;
+    write_register(REG_TIMEOUT, timeout);
+    occupy_lane((lane + 1) % 4, HEALTHY_CHANNEL + (lane + 1) % 4);
+    lane_hold[lane] = 1;
+    packet = send_next(lane, 24 + lane, 3, 12);
+
+    // Only one beat follows a gap that must cut. A packet that the gap does not cut is cut by the stall after
+    // that beat, and then leaves with it.
+    if (cut) begin
+      packet.send_beats = opening + 1;
+    end
+    wait_lane_fall(lane);
+    lane_hold[lane] = 0;
+    repeat (opening) wait_lane_fall(lane);
+    lane_hold[lane] = 1;
+    if (cut) begin
+      void'(model.abort(packet));
+      open_packet[lane] = null;
+    end
+    repeat (gap - 1) wait_lane_fall(lane);
+    lane_hold[lane] = 0;
+    drain(where);
+    expect_stored(packet, first, packet.header_time + gap * LANE_PERIOD, where);
+    found = outcome_of(packet, first);
+    if (cut && found >= 0 && scoreboard.outcomes[found].length != opening) begin
+      fail($sformatf("%s: %s left with %0d beats, %0d came before the gap", where, packet.name(),
+                     scoreboard.outcomes[found].length, opening));
+    end
+    $display("%s: lane %0d, %0d beats, then a gap of %.2f core cycles at TIMEOUT %0d", where, lane, opening,
+             gap * LANE_PERIOD / core_period, timeout);
   endtask
 
   // SYNCHRONIZATION AND SKIP
