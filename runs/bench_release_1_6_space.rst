@@ -131,6 +131,105 @@ configuration that takes ``design.json``) gives the same verdicts. On
 release 1.5 trial 0 of ``sustained`` and all four stall cases of ``aborts``
 fail. On the merged copy all four trials and all four stall cases pass.
 
+Older stall cases under the lane pace
+-------------------------------------
+
+Four older cases stalled a packet that cut through an idle block and expected
+the stall timeout to close it. Under the pace rule (Interface, section Lanes)
+such a packet is cut once its lane falls 32 core cycles behind one line every
+4.5 cycles, whatever ``TIMEOUT`` holds. On the merged RTL (commit 1e33644, with
+the second declaration of ``REG_CNT_BEYOND`` removed so that the bench builds)
+the ``reorder`` and ``aborts`` runs failed in the simulator::
+
+  ERROR reorder: stall timeout: closed after 48.7 core cycles, expected 500 to 530
+  ERROR output: ch 26 seq 12 n 4 (30 beats, lane 1) left with dec_error 1
+  ERROR aborts: cut-through stall: ch 25 seq 12 n 6 (64 beats, lane 1) closed 55.3 ns after its last beat, error 1
+
+The cases that exist to test the timeout now stall a stored packet. Its
+header comes while another lane is still writing a packet, so the block is not
+idle and the packet does not cut through. Each case also checks that the
+packet did not start to leave while its lane was stalled, so a packet that
+cuts through by mistake fails the case. The cut-through stalls keep their
+packet and are judged by the pace. The cases now read as follows:
+
+* The gate case of ``reorder`` (``TIMEOUT`` 500, valid low after 3 of 8
+  beats) keeps its bound of 500 to 530 cycles from the last beat to the last
+  word.
+* ``TIMEOUT`` 0 in ``aborts``: the stored packet waits through 6,000 cycles of
+  a stopped lane clock and leaves whole.
+* ``TIMEOUT`` 200 in ``aborts``: a stopped lane clock cuts the stored packet.
+* New stall bound trials, four on each side with the lane clock running and
+  3 to 6 beats before the gap. A gap of 96 lane cycles at ``TIMEOUT`` 208
+  (``TIMEOUT`` + 0.98 core cycles) must leave the packet whole. A gap of 92 at
+  196 (``TIMEOUT`` + 4.27) must cut it before the beat after the gap.
+* New departure trials. Eight packets cut through at ``TIMEOUT`` 20 and stall
+  for good after 2 or 3 beats, and the timeout cuts them before the pace
+  does. The last word must leave ``TIMEOUT`` + 11 to + 14 core cycles after
+  the last beat, or + 12 to + 15 with a closing beat.
+* The four cut-through stalls at ``TIMEOUT`` 300 now expect one beat fewer than
+  the lane sent, ``dec_error``, and an output hold of at least
+  4.5 x (full lines) + 32 - 3 and at most 4.5 x (lines) + 32 + 14 core cycles.
+  The read starts at most 3 cycles before the first word reaches the pins, and
+  the cut line leaves within the departure time of a stall. The counters and
+  the loss record are read as before.
+
+The reference model and the scoreboard hold no timing of their own. Each case
+tells the model which packet it aborts, so neither needed a change.
+
+=======================================  ======================  ======================
+Case (simulator, seed 7, reorder 3)      Commit 1e33644          Commit 4c32e54
+=======================================  ======================  ======================
+Gate case, ``TIMEOUT`` 500               closed 48.7 cycles      closed 519.8 cycles
+``TIMEOUT`` 0, stopped clock             cut                     whole
+Stall bound trials                       none                    8 of 8 pass
+Departure trials                         none                    11.18 to 12.16, closing
+                                                                 beat 12.27 to 13.17
+Cut-through stalls, output hold          47 to 55 cycles after   76, 86, 97 and 100 for
+                                         the last beat, fail     19 to 28 beats, pass
+=======================================  ======================  ======================
+
+The departure and hold figures are the extremes over seeds 1 to 9 of
+``aborts``, which all pass, as do seeds 1 to 3 of ``reorder``. Each changed
+check fails on a scratch copy (``aborts`` seed 7 unless named):
+
+==================================================  ===================================================
+Scratch copy                                        Result
+==================================================  ===================================================
+Release 1.5 RTL (commit 31c927e)                    4 cut-through stalls hold 337 to 358 cycles
+``HOLD_SLACK`` 48 or 16                             4 cut-through stalls hold 92 to 116, or 60 to 84
+Timeout cuts 1 cycle early                          7 of 8 departures at 10.18 to 11.75
+Timeout cuts 2 cycles early                         3 of 4 whole trials cut, 8 departures low
+Timeout cuts 2 or 3 cycles late                     2 or 4 of 4 packets not cut at the gap, 1 or 8
+                                                    departures high
+Timeout cuts at ``TIMEOUT`` 0                       the ``TIMEOUT`` 0 case, ``dec_error`` 1
+Bench gaps one lane cycle across each bound         4 whole trials cut, 4 packets not cut at the gap
+Gate case without the busy lane (``reorder`` 3)     closed after 48.7 cycles, left before the timeout
+==================================================  ===================================================
+
+A timeout that cuts one cycle late passes every check. It still meets the
+Interface's bounds, which leave room for the synchronizer cycle, so no port
+check can tell it apart.
+
+The sign-off bench (``signoff run signoff/amaryllis_arb.toml --only bench -j 2``
+on commit 4c32e54) passed 21 of 21 items in 353 s, most of it the build. The
+twelve runs took 23.5 s together, ``aborts`` 2.67 s (118,009 core cycles
+against 108,978 before) and ``reorder`` 1.98 s (76,368 against 75,908). The
+earlier counts are the simulator's on commit da293c7.
+
+Not checked:
+
+* The Interface gives the departure of a packet cut by a stall as
+  ``TIMEOUT`` + 11 to + 14 with the block otherwise idle. That holds for a
+  packet that cuts through. A stored packet is read only once it is cut, and
+  in the gate case it left 519.3 to 520.1 cycles after its last beat at
+  ``TIMEOUT`` 500 as the bench dates it, which is + 20.3 to + 21.1 at the edge
+  on which the decoder takes the word. That case keeps its bench bound of
+  + 30.
+* No case writes ``TIMEOUT`` during a stall, although the Interface gives the
+  outcome (section Where requests meet).
+* The lower bound on the output hold has 6.5 to 14 cycles of margin, so a pace
+  a few cycles short of 32 of slack would pass.
+
 Bench time
 ----------
 
