@@ -273,9 +273,10 @@ or more cuts the packet, a gap of ``TIMEOUT`` + 1 or less never does, and in
 between the outcome depends on the phase of the clocks. When the tracker or the
 store holds the lane back, the beat before the gap is taken late, which only
 shortens the gap. With the block otherwise idle and ``dec_ready`` high, the last
-segment of an in-order packet cut by a stall leaves ``TIMEOUT`` + 11 to
-``TIMEOUT`` + 14 core cycles after the edge that took its last beat, and a closing
-beat (section Output) ``TIMEOUT`` + 12 to ``TIMEOUT`` + 15.
+segment of a packet that cuts through and is cut by a stall leaves ``TIMEOUT`` +
+11 to ``TIMEOUT`` + 14 core cycles after the edge that took its last beat, and a
+closing beat (section Output) ``TIMEOUT`` + 12 to ``TIMEOUT`` + 15. A stored
+packet is read only once it is cut, so it leaves later.
 
 A lane clock that stops, as when its link fails, is seen as a stall. The packet in
 progress is cut after ``TIMEOUT``, or sooner by the pace rule below while the
@@ -516,8 +517,9 @@ the core carries out within two cycles of the event may return the old value.
      - ``TIMEOUT``
      - RW
      - 4096
-     - [19:0] lane stall timeout in core cycles. At 0 no packet is cut, but
-       stalls are still counted (modulo 2^20)
+     - [19:0] lane stall timeout in core cycles. At 0 the stall timeout cuts
+       no packet, though the lane pace still can (section Lanes), and stalls
+       are still counted (modulo 2^20)
    * - 0x003
      - ``COMMAND``
      - WO
