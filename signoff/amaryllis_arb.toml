@@ -90,7 +90,7 @@ reason = "each reset input is asserted asynchronously and released through its d
 scheme = "reset"
 from = ["u_core_reset.stage2", "u_store.u_free_list.store_ready", "g_lane_reset[*].u_write_reset.stage2", "g_lane[*].u_rx.u_fifo.u_read_reset_lane.stage2"]
 modes = ["func"]
-reason = "a domain's reset and the store's ready flag hold the other side of each lane in reset; they are asserted asynchronously and released through that side's reset synchronizer"
+reason = "a domain's reset and the store's ready flag hold the other side of each lane, and the register port's management side, in reset; they are asserted asynchronously and released through that side's reset synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
