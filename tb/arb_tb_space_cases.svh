@@ -303,3 +303,134 @@
     stall_case("slow lane at a short timeout", STALL_SLOW_BEATS, 0, 40, 1, 60, 600);
     stall_sync("lane stalls");
   endtask
+
+  // SPACE UNDER A CUT-THROUGH PACKET
+  // Lane 0 starts a 192-beat packet that cuts through, and from its header on the other lanes send four-beat
+  // packets back to back on four channels each. Two 192-beat early packets hold the early share on a channel of
+  // their own, and their filler comes once the load is over. Each trial starts from a core reset with new phases.
+  localparam int HOLD_TRIALS        = 4;
+  localparam int HOLD_EARLY_CHANNEL = 29;
+  localparam int HOLD_LOAD          = 120;    // packets a lane
+
+  task automatic hold_space_trial(string where, int early, int stop);
+    int        channel = STALL_CHANNEL;
+    int        errors_before;
+    int        first;
+    int        found;
+    int        sent = 0;
+    int        delivered = 0;
+    real       shift[4];
+    bit [31:0] base;
+    bit [31:0] refused_before[3];
+    bit [31:0] refused_after[3];
+    int        refused[3];
+    arb_packet packet;
+
+    for (int lane = 0; lane < 4; lane++) begin
+      shift[lane]     = real'(random_below(2560)) / 1000.0;
+      lane_slip[lane] = shift[lane];
+    end
+    core_reset();
+    wait_ready(where);
+
+    // Synchronize. Each channel starts past the packets that earlier cases left refused, because their keys
+    // stay with the scoreboard.
+    next_seq[channel] += 16;
+    void'(send_next(0, channel, 1, 4));
+    for (int lane = 1; lane < 4; lane++) begin
+      for (int index = 0; index < 4; index++) begin
+        next_seq[healthy_channel(lane, index)] += 16;
+        void'(send_next(lane % 2, healthy_channel(lane, index), 1, 4));
+      end
+    end
+    sync_channel(HOLD_EARLY_CHANNEL, next_seq[HOLD_EARLY_CHANNEL] + 16, 1, 1);
+    drain(where);
+    base = next_seq[HOLD_EARLY_CHANNEL];
+
+    // Early share
+    for (int offset = 1; offset <= early; offset++) begin
+      wait_taken(send_new(1, HOLD_EARLY_CHANNEL, base + offset, 1, 192));
+    end
+    read_refusals(refused_before);
+    errors_before        = errors_so_far();
+    first                = scoreboard.outcomes.size();
+    model.space_checks   = 0;
+    model.loose[channel] = 1;
+
+    // Held packet and full lanes
+    packet = send_next(0, channel, 5, 192);
+    if (stop > 0) begin
+      packet.send_beats = stop;
+    end
+    while (packet.beats_sampled < 1) begin
+      @(posedge core_clk);
+    end
+    for (int index = 0; index < HOLD_LOAD; index++) begin
+      for (int lane = 1; lane < 4; lane++) begin
+        void'(send_next(lane, healthy_channel(lane, index % 4), 1, 4));
+        sent++;
+      end
+    end
+    wait_settled(2000, packet, first);
+
+    // Judge the other lanes
+    for (int index = first; index < scoreboard.outcomes.size(); index++) begin
+      delivered += scoreboard.outcomes[index].channel >= HEALTHY_CHANNEL;
+    end
+    read_refusals(refused_after);
+    foreach (refused[index]) begin
+      refused[index] = int'(refused_after[index] - refused_before[index]);
+    end
+    found = outcome_of(packet, first);
+    $display("%s (lane phases moved %.2f %.2f %.2f %.2f ns): %0d of %0d packets of the other lanes left, refused %0d in order, %0d early, %0d beyond, held packet left with %0d of %0d beats",
+             where, shift[0], shift[1], shift[2], shift[3], delivered, sent, refused[0], refused[1], refused[2],
+             found < 0 ? 0 : scoreboard.outcomes[found].length, packet.send_beats);
+    if (delivered != sent || refused.sum() != 0) begin
+      fail($sformatf("%s: %0d of %0d packets of the other lanes left, %0d refused", where, delivered, sent,
+                     refused.sum()));
+    end
+
+    // Judge the held packet. A cut one leaves with dec_error and no more beats than its lane sent.
+    if (times_left(packet, first) != 1) begin
+      fail($sformatf("%s: %s left %0d times", where, packet.name(), times_left(packet, first)));
+    end else if (stop > 0 && !scoreboard.outcomes[found].error) begin
+      fail($sformatf("%s: %s left without dec_error", where, packet.name()));
+    end else if (scoreboard.outcomes[found].error && scoreboard.outcomes[found].length > packet.beats_sampled) begin
+      fail($sformatf("%s: %s left with %0d beats, its lane took %0d", where, packet.name(),
+                     scoreboard.outcomes[found].length, packet.beats_sampled));
+    end
+
+    open_packet[0] = null;
+    if (found >= 0) begin
+      model.count(arb_ref_model::CNT_OUTPUT);
+      if (scoreboard.outcomes[found].error) begin
+        model.truncate(packet);
+        model.count(arb_ref_model::CNT_ABORT);
+      end
+    end
+    model.forget(channel);
+    model.frontier[channel] = next_seq[channel];
+    model.loose[channel]    = 0;
+    model.space_checks      = 1;
+
+    // Filler of the early packets
+    if (early > 0) begin
+      void'(send_new(2, HOLD_EARLY_CHANNEL, base, 1, 4));
+      next_seq[HOLD_EARLY_CHANNEL] = base + 1 + early;
+    end
+    if (errors_so_far() != errors_before) begin
+      recover_core(where);
+      return;
+    end
+    check_all(where);
+  endtask
+
+  task automatic hold_space_cases();
+    for (int trial = 0; trial < HOLD_TRIALS; trial++) begin
+      hold_space_trial($sformatf("early share held, healthy packet, trial %0d", trial), 2, 0);
+    end
+    for (int trial = 0; trial < HOLD_TRIALS; trial++) begin
+      hold_space_trial($sformatf("early share held, lane stops, trial %0d", trial), 2, random_range(150, 190));
+    end
+    hold_space_trial("no early blocks, healthy packet", 0, 0);
+  endtask
