@@ -425,6 +425,7 @@ module arb_store import arb_pkg::*; import arb_store_pkg::*; (
     .waiting_line   (waiting_line),
     .bank_writing   (bank_writing),
     .end_event      (end_event),
+    .free_blocks    (free_blocks),
     .read_enable    (read_enable),
     .read_addr      (read_addr),
     .space          (space),
