@@ -278,7 +278,7 @@ segment of an in-order packet cut by a stall leaves ``TIMEOUT`` + 11 to
 beat (section Output) ``TIMEOUT`` + 12 to ``TIMEOUT`` + 15.
 
 A lane clock that stops, as when its link fails, is seen as a stall. The packet in
-progress is cut after ``TIMEOUT``, or sooner by the pace rule below while the
+progress is cut after ``TIMEOUT``, or sooner by the rules below while the
 output waits on the lane, without the beat taken at the last edge before
 the stop, even when that beat is its end beat. The beat waits in the capture flops
 and enters the FIFO at the first edge once the clock runs again. There it is
@@ -294,8 +294,8 @@ packet, or when the lane's previous packet ends if that is later, and the lane
 may fall up to 32 core cycles behind. A lane that falls further behind has its
 current packet cut as by a stall, whatever ``TIMEOUT`` holds, 0 included. Two
 lane cycles are 4.35 core cycles, so a lane that sends its beats back to back is
-never cut this way. Only a lane that stalls, slows down or loses its clock in
-mid-packet is.
+never cut for its pace. Whatever its pace, the lane's current packet is also cut
+as by a stall while ``FREE_BLOCKS`` is below 86 and the output waits on the lane.
 
 Verdicts
 --------

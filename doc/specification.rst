@@ -386,7 +386,9 @@ cycles, during which four lanes of four-beat packets complete at most 88 one-blo
 packets, and 88 blocks beside four open packets (96) stay well inside the reserve.
 
 The count assumes that the output keeps up: ``dec_ready`` is high, and no packet
-holds the output for longer than it takes at one word a cycle. Every four cycles of
+holds the output for longer than it takes at one word a cycle. A packet read behind
+its writer can hold it longer, but it is cut once fewer than 86 blocks are
+unreserved (section Packets read behind their writer). Every four cycles of
 output lag leave one more block of 192-beat packets waiting, and the 12 spare
 blocks cover about 48 cycles of lag. A longer stall lets complete packets pile up, and
 in-order packets are then refused for space and counted (Interface, section
@@ -428,20 +430,63 @@ The pace and the slack are set as follows:
 * A lane that stops after ``k`` beats is cut at most ``2.25 k + 32`` cycles after
   the take. The cut line and the end reach the output about ten cycles later.
 
-The bound is set against three full lanes of four-beat packets on the other
-lanes, which bring one block every 2.9 core cycles. An in-order header needs 24
-unreserved blocks. The held packet reserves 24, and with one packet in flight on
-each of the three lanes (72), 136 blocks are left for complete packets waiting
-behind the output when no early packet holds blocks. With the full early share
-of 64 blocks, 72 are left. These last 394 and 209 cycles. Any lane that stops
-within its first 156 beats therefore costs the other lanes nothing when no early
-blocks are held, and within its first 74 beats with the full early share.
+The pace does not bound the hold of a lane that keeps up. A healthy 192-beat
+packet at lane rate holds the output for about 416 cycles, while three full lanes
+of four-beat packets on the other lanes bring one block every 2.9 cycles. An
+in-order header needs 24 unreserved blocks, the held packet reserves 24, and each
+of the three lanes can hold a 24-block reservation for an open packet (72). That
+leaves 136 blocks for complete packets waiting behind the output when no early
+packet holds blocks, and 88 with the early share of 48 held. These last about 394
+and 255 cycles, both shorter than the hold.
 
-A lane that runs at lane rate for most of 192 beats before it stops holds the
-output about as long as a healthy 192-beat packet, 416 cycles. That is longer
-than either figure, so a long packet that cuts through at four full lanes can
-still lead to refusals, whether or not its lane stalls at the end. This is why
-cut-through is kept for an otherwise idle block.
+The line reader therefore also raises ``hold_cut`` for the lane it waits on while
+fewer than ``HOLD_SPACE`` (86) blocks are unreserved, whatever the lane's pace. The
+count is the free list's own (``FREE_BLOCKS``), including the spare that the writer
+already reports as known unused. It falls only at a verdict, by 24, so when the
+flag rises at least 62 blocks are unreserved and the header that caused it has
+its blocks. Until the cut frees blocks again:
+
+* a second lane's header can reserve 24 blocks,
+* the cut takes about 21 cycles to act (one cycle for the count's register, one
+  for the flag, 9 to 16 until the next packet starts to leave and about three
+  until its first block counts as free), in which the three lanes complete about
+  8 one-block packets,
+* each of the three lanes' closed packets keeps one spare block until its end (3).
+
+That leaves 86 - 24 - 24 - 11 = 27 blocks for the third lane's header, which needs
+24. The other 3 cover the blocks that the cut packet keeps until its end. The cut
+lane's own reservation comes back at the cut and covers its next header. Once
+the held packet has left, the output takes the waiting four-beat packets faster
+than three lanes bring them.
+
+We checked the rule at four full lanes: lane 0 sends a 192-beat packet that cuts
+through, the other three lanes send four-beat packets back to back on 12 channels
+from its header on, and the lane phases are drawn anew for each of 8 runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Case
+     - Without the space rule
+     - With the space rule
+   * - No early blocks, healthy packet
+     - nothing refused, at least 63 blocks unreserved
+     - nothing refused, cut after 158 to 162 beats
+   * - Early share held, healthy packet
+     - refusals in 8 of 8
+     - nothing refused, cut after 82 to 86 beats
+   * - Early share held, lane stops after 8 to 144 beats
+     - nothing refused
+     - nothing refused
+   * - Early share held, lane stops after 160 to 190 beats
+     - refusals in 8 of 8
+     - nothing refused
+
+In every case with the rule, at least 82 blocks stayed unreserved. A long packet
+that cuts through while the other lanes run at full rate can therefore leave
+cut, with ``dec_error``, even though its lane keeps up. This is why cut-through
+is kept for an otherwise idle block.
 
 A run member that was partly written before the take is given the lines it
 already has, so its lane may stall for up to 4.5 cycles a line before the cut.
