@@ -448,7 +448,7 @@ its blocks. Until the cut frees blocks again:
 
 * a second lane's header can reserve 24 blocks,
 * the cut takes about 21 cycles to act (one cycle for the count's register, one
-  for the flag, 9 to 16 until the next packet starts to leave and about three
+  for the flag, 8 to 16 until the next packet starts to leave and about three
   until its first block counts as free), in which the three lanes complete about
   8 one-block packets,
 * each of the three lanes' closed packets keeps one spare block until its end (3).
