@@ -154,6 +154,9 @@ Records
 * ``bench_release_1_6_space.rst``: the cases of in-order space against held
   early packets and of lane stalls under a cut-through packet, failing on
   release 1.5's RTL.
+* ``hold_space.rst``: in-order packets refused under a healthy or late-stopping
+  cut-through packet with the early share held, before and after the space
+  rule of the line reader, with the bench trials and synthesis figures.
 
 These files are generated from a final layout. ``signoff.csv`` holds run
 24 (the audit's four figures from run 21, which the placed layout of run 24
