@@ -249,13 +249,15 @@ Second review
        (4096 by default) aborts the packet as a lane reset does and discards beats
        up to the next start beat. While the output waits on a lane, the lane must
        also write one line every 4.5 core cycles with 32 cycles of slack, or its
-       packet is cut the same way (Specification, section Packets read behind
-       their writer).
+       packet is cut the same way. It is also cut while fewer than 86 blocks are
+       unreserved (Specification, section Packets read behind their writer).
      - ``+test=aborts`` (under the packet that cuts through: a stopped lane
        clock, an idle lane and a lane with gaps of a third of ``TIMEOUT``, all
        at the default ``TIMEOUT``, and one beat every 60 lane cycles at 300,
        each with the other three lanes at full rate for the whole stall, none
-       refused)
+       refused), ``+test=sustained`` (a 192-beat packet that cuts through,
+       whole or with its lane stopping after 150 to 190 beats, with the early
+       share held and three full lanes, none refused)
 
 Protocol models
 ---------------

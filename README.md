@@ -374,7 +374,12 @@ fixed rows. Each RTL change since names what asks for it:
 * the core activity gate with its wake flops and the window RAM's clock gate
   (commits 130e9f0, ede6117) for the idle power ratio, reviewed as G1 to G7;
 * the lane capture gates (commit 5b3f042), taken back in commit 5889e45 and
-  not used, since the ratio meets its limit without them.
+  not used, since the ratio meets its limit without them;
+* the lane reader's flush flag and flush synchronizer of releases 1.4 and 1.5
+  (design review G7 and G8), which were patches on the frozen RTL and are now
+  part of it;
+* release 1.6's mends of eight faults seen at the ports (section Release 1.6),
+  which made it a new run from the RTL.
 
 ## Building
 
@@ -386,18 +391,22 @@ project; `signoff/amaryllis_arb.toml` is its configuration and
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the flow through placement, equivalence of the placed netlist with the RTL, the early sign-off on the placed layout and the floorplan check |
-| `make` | everything from a clean checkout to the hand-off folder: the base layout, the two ECO layouts on it, the GDS and views |
+| `make` | everything from a clean checkout to the hand-off folder: synthesis, the layout stages, the GDS and views |
 | `make synth`, `floorplan`, `place` | synthesis and the layout stages, each saving a database under `build/` |
-| `make cts`, `route`, `eco`, `base` | clock trees, routing, the timing ECO stage and the base layout: release 1.3's layout, rebuilt from the frozen RTL |
-| `make metal`, `func` | release 1.4's layout (G7's metal-only change list on the base) and the functional ECO of release 1.5 on it (G8's change list, then the timing ECO stage) |
-| `make eco-src`, `eco-synth` | the frozen sources with the RTL patches of `eco/` applied, in `build/eco_src/`, and their synthesis netlist, which the sign-off reads |
-| `make final`, `gds`, `views`, `picture` | the final layout (checks, netlist and parasitics of the functional ECO's result), its GDS, LEF and Liberty views, layout picture |
+| `make cts`, `route`, `eco`, `final` | clock trees, routing, the timing ECO stage and the final layout (fillers, checks, netlist and parasitics) |
+| `make gds`, `views`, `picture` | the final layout's GDS, LEF and Liberty views, layout picture |
 | `make handoff` | the GDS, LEF, Liberty models, netlist, SPEF and delivered SDCs in `build/handoff/` |
 | `make handoff-check`, `lane-report` | the views read back as the chip would (`runs/handoff.rst`), the lane clock table (`runs/lane_clocks.rst`) |
 | `make signoff` | everything from a clean checkout to GDS and the hand-off folder, then the whole sign-off run with `--record` and every own check of `signoff/own.mk`; fails at the end if either failed |
 | `make release-run` | `signoff` with `--release` (every check and fault, figures compared with `runs/signoff.csv`), `handoff-check` and `lane-report` in one run, with start, end and verdict in `build/release_run.log` |
 | `make own-checks` | the own checks alone on the final layout |
 | `make model` | the two Murphi protocol models (outside CI; needs the Debian package rumur) |
+
+The ECO stages of releases 1.4 and 1.5 (`flow/eco_metal.tcl`,
+`flow/eco_functional.tcl`, `flow/eco_final.tcl`, `flow/eco_edit.tcl` and the
+patches and change lists in `eco/`) stay in the tree for reference. Nothing
+in the build or CI runs them now; they run at commit abcbd17, whose `make
+final` rebuilds release 1.3's layout and applies both.
 
 `build/` may be a link to a cache folder; every result is rebuilt from the
 committed files.
