@@ -10,6 +10,7 @@ from collections import defaultdict
 from cell_models import LibertyError, read_cells, read_text, to_verilog
 
 X = 2
+SHOWN = 6                   # source registers named per combined register
 SUFFIX = re.compile(r"\$_\w*$")
 BIT = re.compile(r"\[\d+\]$")
 
@@ -737,6 +738,50 @@ class Analysis:
     def without_reset(self, index):
         return self.design.cells[index][1].kind != "gate" and index not in self.ever_settled
 
+    def followers(self, values, index):
+        """Registers and gates whose next state or enable can follow this flop with the source asserted."""
+        design = self.design
+        found = set()
+        work = [net for pin, net in design.cells[index][2].items() if pin in design.cells[index][1].outputs]
+        seen = set(work)
+        while work:
+            net = work.pop()
+            for load, pin in design.fanout.get(net, ()):
+                name, master, pins = design.cells[load]
+                if master.kind == "logic":
+                    for output, function in master.functions.items():
+                        following = pins.get(output)
+                        if following is None or following in seen or values[following] != X \
+                                or pin not in function.variables:
+                            continue
+                        known = tuple(design.value_of(values, load, variable) for variable in function.variables)
+                        if function.depends(known, function.variables.index(pin)):
+                            seen.add(following)
+                            work.append(following)
+                elif master.kind == "flop":
+                    function = master.next_state
+                    if pin in master.data and not design.masked(load, pin):
+                        known = tuple(design.value_of(values, load, variable) for variable in function.variables)
+                        if function.depends(known, function.variables.index(pin)):
+                            found.add(load)
+                elif master.kind == "gate":
+                    if pin in master.data and all(design.value_of(values, load, test) != 1 for test in master.test):
+                        found.add(load)
+        return found
+
+    def combinations(self, values, settled):
+        """Registers and gates that the source does not reset, each with the two or more flops it resets that
+        they follow. Macros are left out."""
+        design = self.design
+        taken = defaultdict(set)
+        for index in settled:
+            if design.cells[index][1].kind != "flop":
+                continue
+            for load in self.followers(values, index):
+                if load not in settled:
+                    taken[load].add(index)
+        return {load: flops for load, flops in taken.items() if len(flops) > 1}
+
 
 def judge(design, sources, accepted):
     analysis = Analysis(design, sources)
@@ -754,8 +799,12 @@ def judge(design, sources, accepted):
             clears = len(found.get("asynchronous", ()))
             rows.append((source["name"], "-", 0, f"asynchronous pins only ({clears})"))
             continue
+        combined_by_clock = defaultdict(dict)
+        for load, flops in analysis.combinations(values, settled).items():
+            combined_by_clock[analysis.clocks.of_cell(load)][load] = flops
 
-        for clock, members in sorted(by_clock.items()):
+        for clock in sorted(set(by_clock) | set(combined_by_clock)):
+            members = by_clock.get(clock, [])
             synchronizers = 0
             copies = 0
             unreset = set()
@@ -792,29 +841,65 @@ def judge(design, sources, accepted):
                 notes.append(f"{len(unreset)} without reset")
                 unreset_lists.append(f"{source['name']} in {clock}, {len(unreset)} without reset:\n    "
                                      + "\n    ".join(grouped(unreset)))
+            failing = []
+            argued = False
+            if unsettled:
+                if accepted_for(accepted, "accepted", source["name"], clock, unsettled):
+                    argued = True
+                else:
+                    failing.append(f"{len(unsettled)} not reset")
+                    faults.append(f"{source['name']} (output of {origin}) in {clock}: {len(unsettled)} of "
+                                  f"{len(members)} registers and gates take it and are not reset by it:\n    "
+                                  + "\n    ".join(grouped(unsettled)))
+
+            combined = combined_by_clock.get(clock, {})
+            if combined:
+                registers = defaultdict(set)
+                for load in combined:
+                    registers[BIT.sub("", display(design.cells[load][0]))].add(load)
+                covered = accepted_combined(accepted, source["name"], clock, set(registers))
+                argued = argued or bool(covered)
+                open_loads = [load for name, loads in registers.items() if name not in covered for load in loads]
+                if len(open_loads) < len(combined):
+                    notes.append(f"{len(combined) - len(open_loads)} combined, accepted")
+                if open_loads:
+                    failing.append(f"{len(open_loads)} combined")
+                    lines = []
+                    for name in sorted(set(registers) - covered):
+                        loads = registers[name]
+                        label = grouped(display(design.cells[load][0]) for load in loads)[0]
+                        flops = grouped(display(design.cells[flop][0])
+                                        for flop in set().union(*(combined[load] for load in loads)))
+                        shown = ", ".join(flops[:SHOWN])
+                        if len(flops) > SHOWN:
+                            shown += f" and {len(flops) - SHOWN} more"
+                        lines.append(f"{label} from {shown}")
+                    faults.append(f"{source['name']} (output of {origin}) in {clock}: {len(open_loads)} registers "
+                                  f"and gates that it does not reset follow two or more registers that it "
+                                  f"resets:\n    " + "\n    ".join(lines))
+
             extra = f" ({', '.join(notes)})" if notes else ""
-            if not unsettled:
-                kind = "synchronizer" if len(members) == synchronizers else "reset by it"
-                rows.append((source["name"], clock, len(members), kind + extra))
-                continue
-            entry = accepted_for(accepted, source["name"], clock, unsettled)
-            if entry:
+            if failing:
+                rows.append((source["name"], clock, len(members), f"FAULT ({', '.join(failing + notes)})"))
+            elif argued:
                 rows.append((source["name"], clock, len(members), "accepted by argument, not proved" + extra))
-                continue
-            notes.insert(0, f"{len(unsettled)} not reset")
-            rows.append((source["name"], clock, len(members), f"FAULT ({', '.join(notes)})"))
-            faults.append(f"{source['name']} (output of {origin}) in {clock}: {len(unsettled)} of "
-                          f"{len(members)} registers and gates take it and are not reset by it:\n    "
-                          + "\n    ".join(grouped(unsettled)))
+            else:
+                kind = "synchronizer" if members and len(members) == synchronizers else "reset by it"
+                rows.append((source["name"], clock, len(members), kind + extra))
     return rows, faults, unreset_lists
 
 
 def load_accepted(path):
     try:
         with open(path, "rb") as handle:
-            entries = tomllib.load(handle).get("accepted", [])
+            listing = tomllib.load(handle)
     except (OSError, tomllib.TOMLDecodeError) as error:
         raise CheckError(f"accepted list: {error}")
+    entries = []
+    for part in ("accepted", "combined"):
+        for entry in listing.get(part, []):
+            entry["part"] = part
+            entries.append(entry)
     for entry in entries:
         for key in ("source", "clock", "registers", "reason", "citation"):
             if not entry.get(key):
@@ -823,21 +908,45 @@ def load_accepted(path):
         entry["pattern"] = re.compile(pattern + "$")
         entry["used"] = False
         entry["applied"] = []
+        entry["stale"] = []
     return entries
 
 
-def accepted_for(entries, source, clock, unsettled):
+def accepted_for(entries, part, source, clock, registers):
     for entry in entries:
+        if entry["part"] != part:
+            continue
         match = entry["pattern"].match(source)
         if not match or entry["clock"] != clock:
             continue
         lane = match.groupdict().get("lane") or ""
         listed = {register.replace("{lane}", lane) for register in entry["registers"]}
         entry["used"] = True
-        if listed == unsettled:
+        if listed == registers:
             entry["applied"].append((source, listed))
             return entry
     return None
+
+
+def accepted_combined(entries, source, clock, registers):
+    """The registers that entries accept. An entry that lists a register the check no longer finds fails."""
+    covered = set()
+    for entry in entries:
+        if entry["part"] != "combined":
+            continue
+        match = entry["pattern"].match(source)
+        if not match or entry["clock"] != clock:
+            continue
+        lane = match.groupdict().get("lane") or ""
+        listed = {register.replace("{lane}", lane) for register in entry["registers"]}
+        entry["used"] = True
+        stale = listed - registers
+        if stale:
+            entry["stale"].append((source, stale))
+            continue
+        entry["applied"].append((source, listed))
+        covered |= listed
+    return covered
 
 
 def grouped(names):
@@ -912,14 +1021,22 @@ def main():
           "reset is as unknown as at power-up. The reset check from unknown registers covers that for the "
           "core reset only.")
     print("registered copy: a flop that samples resets alone and whose loads are all reset with it.")
+    print("combined: a register or clock gate that the source does not reset, whose next state or enable can "
+          "follow two or more registers that it resets while it is asserted. Those registers can take the "
+          "source at different edges, and for that cycle they hold a combination that neither edge gives. "
+          "Macros are not judged for this.")
     for listing in unreset_lists:
         print(f"without reset, {listing}")
     for entry in accepted:
         for source, registers in entry["applied"]:
-            print(f"accepted by argument, not proved: {source} into {', '.join(sorted(registers))} "
+            way = "into" if entry["part"] == "accepted" else "combined in"
+            print(f"accepted by argument, not proved: {source} {way} {', '.join(sorted(registers))} "
                   f"in {entry['clock']}. {entry['reason']} ({entry['citation']})")
         if not entry["used"]:
             faults.append(f"accepted entry {entry['source']} in {entry['clock']} matches no source")
+        for source, registers in entry["stale"]:
+            faults.append(f"accepted entry {entry['source']} in {entry['clock']} lists registers that do not "
+                          f"combine {source}: {', '.join(sorted(registers))}")
     for fault in faults:
         print(f"reset_crossings: FAULT {fault}")
     elapsed = time.time() - started
