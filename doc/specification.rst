@@ -1368,7 +1368,7 @@ final netlist to it:
   signal is asserted, on at most one register that the signal resets
   (``dst_event`` of the overflow toggle receiver). The users of ``fifo_valid``
   in section The raw flush in ``beat_valid`` are the argued exception. The
-  check does not test this point.
+  check tests this point on registers and clock gates, not on macros.
 * Into another clock a reset goes only to the asynchronous clear of that
   clock's reset synchronizer (``store_ready`` and the core reset into the lane
   write-side reset and into ``u_core_reset_mgmt``, the core reset into
@@ -1377,8 +1377,9 @@ final netlist to it:
   content until it has been written again after the reset. The reset check
   that starts from unknown registers shows this for the core reset.
 * An exception is listed with its argument in the check's accepted list. There
-  are two: the raw flush into ``beat_valid`` and the core reset into
-  ``mgmt_ack``.
+  are four: the raw flush into ``beat_valid``, the core reset into
+  ``mgmt_ack``, and the lane flush through a stale ``fifo_valid`` into the
+  stall counter and its timeout and into the reader's wake and control gate.
 
 Modes
 -----
