@@ -769,16 +769,18 @@ class Analysis:
                         found.add(load)
         return found
 
-    def combinations(self, values, settled):
-        """Registers and gates that the source does not reset, each with the two or more flops it resets that
-        they follow. Macros are left out."""
+    def combinations(self, values, settled, found):
+        """Registers that another source resets, each with the two or more flops that this source resets and
+        that they follow."""
         design = self.design
+        cleared = {index for index, _ in found.get("asynchronous", ())}
+        judged = (self.ever_settled | self.source_cells) - settled - cleared
         taken = defaultdict(set)
         for index in settled:
             if design.cells[index][1].kind != "flop":
                 continue
             for load in self.followers(values, index):
-                if load not in settled:
+                if load in judged and design.cells[load][1].kind == "flop":
                     taken[load].add(index)
         return {load: flops for load, flops in taken.items() if len(flops) > 1}
 
@@ -800,7 +802,7 @@ def judge(design, sources, accepted):
             rows.append((source["name"], "-", 0, f"asynchronous pins only ({clears})"))
             continue
         combined_by_clock = defaultdict(dict)
-        for load, flops in analysis.combinations(values, settled).items():
+        for load, flops in analysis.combinations(values, settled, found).items():
             combined_by_clock[analysis.clocks.of_cell(load)][load] = flops
 
         for clock in sorted(set(by_clock) | set(combined_by_clock)):
@@ -874,9 +876,9 @@ def judge(design, sources, accepted):
                         if len(flops) > SHOWN:
                             shown += f" and {len(flops) - SHOWN} more"
                         lines.append(f"{label} from {shown}")
-                    faults.append(f"{source['name']} (output of {origin}) in {clock}: {len(open_loads)} registers "
-                                  f"and gates that it does not reset follow two or more registers that it "
-                                  f"resets:\n    " + "\n    ".join(lines))
+                    faults.append(f"{source['name']} (output of {origin}) in {clock}: registers that another "
+                                  f"source resets follow two or more registers that it resets "
+                                  f"({len(open_loads)} bits):\n    " + "\n    ".join(lines))
 
             extra = f" ({', '.join(notes)})" if notes else ""
             if failing:
@@ -1021,10 +1023,10 @@ def main():
           "reset is as unknown as at power-up. The reset check from unknown registers covers that for the "
           "core reset only.")
     print("registered copy: a flop that samples resets alone and whose loads are all reset with it.")
-    print("combined: a register or clock gate that the source does not reset, whose next state or enable can "
-          "follow two or more registers that it resets while it is asserted. Those registers can take the "
-          "source at different edges, and for that cycle they hold a combination that neither edge gives. "
-          "Macros are not judged for this.")
+    print("combined: a register that another source resets, whose next state can follow two or more registers "
+          "that the source resets while it is asserted. Those registers can take the source at different edges, "
+          "and the register keeps a combination that neither edge gives after the source is released. Registers "
+          "without reset, clock gates and macros are not judged for this.")
     for listing in unreset_lists:
         print(f"without reset, {listing}")
     for entry in accepted:

@@ -30,10 +30,6 @@ citation = "Specification, section Resets"
 [[combined]]
 source = "g_lane[{lane}].u_rx.u_fifo.u_write_reset_core.stage2"
 clock = "core_clk"
-registers = [
-  "g_lane[{lane}].u_reader.wake_seen",
-  "g_lane[{lane}].u_reader.u_control_gate.u_icg",
-  "u_core_gate.u_icg",
-]
-reason = "The reader's wake and the control gate's enable read fifo_valid. A stale valid from read registers split on the flush opens a gate for one cycle, which only costs power."
+registers = ["g_lane[{lane}].u_reader.wake_seen"]
+reason = "The reader's wake reads fifo_valid. A stale valid from read registers split on the flush raises it for one cycle, which holds the activity gate open one cycle longer and only costs power."
 citation = "Specification, section Resets"
