@@ -1187,12 +1187,16 @@ the split, and that is a fault.
 
 The same holds one register further on. Two registers that the signal resets
 can take it at different edges, and for that cycle they hold a combination that
-neither edge gives. A register that the signal does not reset must therefore
-not take a function of two or more of them while the signal is asserted. The
-lane FIFO's overflow toggle receiver registers its event (``dst_event``) for
-this reason. Its two level flops both take the flush, and their difference
-would otherwise reach ``overflow_seen`` in the register block, which only the
-core reset clears, and count an overflow run that never happened.
+neither edge gives. A register that another source resets keeps what it takes
+from that combination after the signal is released. Such a register may
+therefore follow at most one register that the signal resets while the signal
+is asserted. The lane FIFO's overflow toggle receiver registers its event
+(``dst_event``) for this reason. Its two level flops both take the flush, and
+their difference would otherwise reach ``overflow_seen`` in the register block,
+which only the core reset clears, and count an overflow run that never
+happened. Registers without reset and clock gates are not held to this. A
+register without reset is not used until it is written again, as above, and a
+clock gate holds no state.
 
 A reset synchronizer output stays asserted from its input's fall until the
 second edge of its clock after the input rises again, so it is held for two
@@ -1364,11 +1368,11 @@ final netlist to it:
   second stage is used (the lane flush into the reader).
 * A register that samples resets alone is either such a first stage or a
   delayed copy whose loads are all reset with it (``write_open``).
-* A register or clock gate that the signal does not reset depends, while the
-  signal is asserted, on at most one register that the signal resets
-  (``dst_event`` of the overflow toggle receiver). The users of ``fifo_valid``
-  in section The raw flush in ``beat_valid`` are the argued exception. The
-  check tests this point on registers and clock gates, not on macros.
+* A register that another source resets may follow at most one register that
+  the signal resets, while the signal is asserted (``dst_event`` of the
+  overflow toggle receiver). The users of ``fifo_valid`` in section The raw
+  flush in ``beat_valid`` are the argued exception. Registers without reset,
+  clock gates and macros are not judged on this point.
 * Into another clock a reset goes only to the asynchronous clear of that
   clock's reset synchronizer (``store_ready`` and the core reset into the lane
   write-side reset and into ``u_core_reset_mgmt``, the core reset into
@@ -1379,7 +1383,7 @@ final netlist to it:
 * An exception is listed with its argument in the check's accepted list. There
   are four: the raw flush into ``beat_valid``, the core reset into
   ``mgmt_ack``, and the lane flush through a stale ``fifo_valid`` into the
-  stall counter and its timeout and into the reader's wake and control gate.
+  stall counter and its timeout and into the reader's ``wake_seen``.
 
 Modes
 -----
