@@ -143,8 +143,8 @@ Records
 * ``reset_crossings.rst``: the reset crossing check on release 1.4's final
   netlist (the lane flush fails in every lane) and on the release 1.5
   synthesis netlist, with its bad inputs, and its test of registers that
-  combine two registers a source resets, on the release 1.5 and 1.6
-  synthesis netlists.
+  another source resets and that combine two registers a source resets, on
+  the release 1.5 and 1.6 synthesis netlists.
 * ``interface_release_1_6.rst``: the port outcomes that the Interface and the
   Specification gained for release 1.6, each with the RTL reading or the
   scratch simulation behind it.
