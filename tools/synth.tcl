@@ -40,7 +40,11 @@ read_sdc -read_dir /opt/signoff $::env(SDC)
 set_dont_touch [get_cells -hierarchical *u_icg]
 
 # BUILD
-synthesize -stages $::env(STAGES)
+# High effort builds at medium too and keeps the better. On release 1.6's RTL
+# it gave 82,653 cells and 23,216 um2 against 83,982 and 23,300 at medium,
+# with the same estimated margin, which brings the starting utilization back
+# under 54.5% in the frozen outline.
+synthesize -effort high -stages $::env(STAGES)
 
 # REPORTS
 report_results
