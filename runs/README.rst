@@ -59,6 +59,7 @@ Run    What                          Stage        WNS       TNS     Hold       O
 28     Release run, f14c670          sign-off     +48.2     0       +12.3      0         0     98,038 placed
 29     ECO G8 on release 1.4         sign-off     +48.3     0       +12.4      n/a       0 rt  98,150 placed
 30     Release run, 59cd021          sign-off     +48.3     0       +12.4      0         0     98,150 placed
+31     Release run, abcbd17          sign-off     +48.3     0       +12.4      0         0     98,150 placed
 =====  ============================  ===========  ========  ======  =========  ========  ====  =================
 
 Run 5's hold figure is the worst of func at the three corners; shift mode

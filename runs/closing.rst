@@ -461,3 +461,39 @@ recorded afterwards from the final layout (``--only
 constrained,exceptions --record``); release 1.5 waits for a release run of
 that commit.
 
+
+Run 31
+------
+
+Run 31 is the release run of commit abcbd17, release 1.5's design with the
+records, the faster bench and the constraint audit's figures recorded after
+run 30, from a clean clone beside the lock through ``make release-run
+THREADS=8``, with an empty ``HOME``. The flow rebuilt the base and release
+1.4's layout, and the functional ECO gave the same final DEF as runs 29 and
+30 (SHA-256 bed1f9c0...)::
+
+    release run start 2026-12-26 15:14:56 UTC, commit abcbd17
+    PASS  frozen       9 of 9 items passed, 434 s
+    PASS  equiv        6 of 6 items passed, 1067 s
+    PASS  bench        21 of 21 items passed, 1249 s
+    PASS  gatesim      24 of 24 items passed, 3824 s
+    PASS  mutants      2 of 2 items passed, 3927 s
+    PASS  faults       11 of 11 items passed, 876 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS amaryllis_arb: 31 passed; not applicable: antenna, rebuilt, levels
+
+The own checks, the hand-off check and the lane report passed::
+
+    idle_power_ratio: idle 14.15%, idle with one lane held in reset: lane 0 14.16%, lane 1 14.16%, lane 2 14.16%, lane 3 14.15%, limit 15%
+    reset_crossings: PASS 34 sources, 34 rows, 0 faults, 7 s
+    flush_split: PASS RTL of build/eco_src: 45 registers in the model, 372 passes, 0 failed, ...
+    sign-off exit 0, own checks exit 0
+    handoff_compare: pass, 60 figures within 3.0 ps
+    release run end 2026-12-26 16:53:02 UTC
+    failed targets: none
+
+The run took 98 minutes, against 156 for run 30, most of the difference in
+the bench and what repeats it (gate simulation and mutants). Its figures equal
+run 30's: setup +48.3 ps at SS, hold +12.4 ps at FF, power 20.63 mW, 83,067
+synthesized and 98,150 placed cells; the mutant draw caught 29 of 30 and 19
+of 20 in control. Release 1.5 is signed off by this run.
