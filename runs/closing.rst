@@ -497,3 +497,33 @@ the bench and what repeats it (gate simulation and mutants). Its figures equal
 run 30's: setup +48.3 ps at SS, hold +12.4 ps at FF, power 20.63 mW, 83,067
 synthesized and 98,150 placed cells; the mutant draw caught 29 of 30 and 19
 of 20 in control. Release 1.5 is signed off by this run.
+
+Release 1.6
+-----------
+
+Release 1.6 mends eight faults in the RTL, so its layout is a new run of the
+flow from synthesis, with the lane reader's two patches folded into the RTL.
+The runs below led to its release run.
+
+* **Run 32** is release 1.5's RTL taken through the new run (``make final
+  THREADS=4``), to try the flow without the ECO stages. The flow's own timing
+  gave setup +24.6 ps and hold +12.1 ps. The core clock check failed::
+
+      core_clock_tree: latest 351.8 ps at u_store.u_writer.g_bank[3].u_ram.u_ram/clk
+      core_clock_tree: FAIL insertion 351.8 ps over 350 ps
+
+  The tree step's SLVT walk towards the latest register had run out of LVT
+  buffers at 368.9 ps by its estimate, because the clock gates on the way were
+  passed over. With the gates taken SLVT as well (``flow/cts.tcl``), the same
+  layout's latest sink came to 346.1 ps and the check passed.
+* **Run 33** is the first layout of release 1.6's RTL at medium synthesis
+  effort (83,982 cells). Sign-off's ``--only slack,clocks,electrical`` gave
+  setup +31.1 ps at SS and hold +11.8 ps at FF, and the core clock reached
+  340.9 ps. The floorplan check failed, because the mends had added 0.2% of
+  cell area to the frozen outline::
+
+      FAIL start utilization 0.545 (0.54)
+      floorplan_outline: FAIL utilization 54.55%, not 54.0%
+
+  Synthesis at high effort gave 82,653 cells and 23,216 um2 (medium: 23,300)
+  at the same estimated margin, and run 34 takes it.
