@@ -1247,9 +1247,7 @@ A reset synchronizer output stays asserted from its input's fall until the
 second edge of its clock after the input rises again, so it is held for two
 edges or more, and each reset input has the minimum length of the table
 above. The counts below are those that the own check
-``reset_crossings`` printed for the synthesis netlist of the release 1.6
-sources at commit 8528f2b, in the run record Register port, verdict, overflow
-and assertion faults. Where a row names release 1.4, its figures are those of release 1.4's
+``reset_crossings`` printed for release 1.6's final netlist of run 34. Where a row names release 1.4, its figures are those of release 1.4's
 final netlist, in the run record Reset crossing check.
 
 .. list-table::
@@ -1265,9 +1263,9 @@ final netlist, in the run record Reset crossing check.
      - In ``core_clk``: every core register with a reset, the lane FIFO read
        sides and the first stage of the readers' ``u_flush_sync`` through the lane flush, the
        activity gate and 18 unit clock gates (every enable is 1 while it is
-       asserted), and the window RAM's ``ce_in`` and ``addr_in``. 4,569
+       asserted), and the window RAM's ``ce_in`` and ``addr_in``. 4,583
        registers, gates and macros in all.
-     - Split, harmless. Every register with a reset is reset by it. 1,119
+     - Split, harmless. Every register with a reset is reset by it. 1,128
        register bits have no reset (the store writer's line registers, the
        release engine's and release reader's working registers, the free-list
        queue contents, ``u_tracker.s1_forward``) and the window RAM may see a
