@@ -78,6 +78,7 @@ A release is named by its commit and the run that judged it.
 | 1.3 | ea5fd39 | 26 | `SIGNOFF PASS amaryllis_arb: 30 passed; not applicable: frozen, antenna, rebuilt, levels`; every own check passes, at the release bars with the faults (9 of 9 caught); layout of runs 24 and 25 |
 | 1.4 | f14c670 | 28 | `SIGNOFF PASS amaryllis_arb: 31 passed; not applicable: antenna, rebuilt, levels`; `frozen` judged and passed (0 cells added, removed, resized or moved, 47 nets rerouted); every own check passes, idle power with a lane held in reset among them; faults 10 of 10 |
 | 1.5 (not signed off) | 59cd021 | 30 | `SIGNOFF FAIL amaryllis_arb (not signed off): 30 passed; failed: record; not applicable: antenna, rebuilt, levels`; the record comparison failed on the constraint audit's excepted endpoints (22,151 against 22,143 recorded in run 21), which run 29 had not recorded; `frozen` judged and passed (112 cells added, 0 removed, resized or moved, 244 nets rerouted); faults 11 of 11; every own check passes, the new `reset_crossings` and `flush_split` among them; hand-off views within 3.0 ps; lane report passes |
+| 1.5 | abcbd17 | 31 | `SIGNOFF PASS amaryllis_arb: 31 passed; not applicable: antenna, rebuilt, levels`; the layout of run 30 (final DEF bed1f9c0...), with the audit's figures recorded and the faster bench; every own check passes, faults 11 of 11, hand-off views within 3.0 ps, lane report passes |
 
 ### Release 1.5
 
@@ -421,7 +422,8 @@ has none since release 1.2. These remain open beside sign-off:
   capture gates, which would take about 110 uW more off the idle figure, were
   not taken up again (`runs/activity_gate.rst`). A lane held in reset kept
   the activity gate open in release 1.3 (design review G7); release 1.4
-  fixes it as a metal-only ECO (`eco/`, `runs/eco_g7.rst`). Of the review's
+  fixed it as a metal-only ECO (`runs/eco_g7.rst`), and the fix is part of
+  the RTL since release 1.6. Of the review's
   findings (`doc/design_review.rst`, section Lane held in reset), E9 stays
   open: the flag's untestable stuck-at faults were not analysed and no
   metastability figure was computed.
@@ -452,11 +454,37 @@ has none since release 1.2. These remain open beside sign-off:
   simulation passed on run 21's netlists outside the release run. A mutant of the tracker's wake term cannot fail a
   port case, since each tracker start's requester holds its own wake until
   the verdict.
-* Release 1.5's commit 59cd021 carries the older bench, whose twelve runs
-  took 43 s in run 30, over the 40 s above which sign-off notes that gate
-  simulation and mutants slow down. Main after it runs them in about 27 s
-  with every case kept (`runs/bench.rst`, section Bench time (release 1.5)),
-  and the next release run takes that bench.
+* A packet read behind its writer is cut when its lane falls behind the
+  lane pace or while fewer than 86 blocks are unreserved, so under load a
+  healthy lane's long packet that cuts through can be cut (Interface,
+  section Lanes). The 86 blocks are derived with room to spare (the free
+  count never fell below 82 in the space cases); no case runs the space cut
+  with packets longer than four beats on the other lanes, early headers or
+  `dec_ready` low during the hold, or a run member read behind its writer,
+  and a run member waiting behind a stalled packet of its own lane is held
+  until that packet is cut or ends (`runs/hold_bound.rst`,
+  `runs/hold_space.rst`).
+* `single_channel` judges the rate over rounds of 12,000 packets, because the
+  output delay moves by a few cycles with the lane phases and rounds of 1,200
+  to 2,400 packets read 0.9183 to 0.9214 words a cycle on the mended RTL.
+  With those rounds, the activity gate's wake case that follows in the same
+  run found a phase bin with fewer than four cases at seed 1; the bench runs
+  seed 11, which passes (`runs/bench_release_1_6_load.rst`).
+* The scan shift case of the `resets` run fails on release 1.5's RTL only in
+  a four-state simulation; sign-off's two-state bench starts every register at
+  zero and passes it on both (`runs/bench_release_1_6_ports.rst`).
+* The stall departure bounds of the Interface hold for a packet that cuts
+  through; a stored packet left at `TIMEOUT` + 20.3 to + 21.1 cycles, and the
+  bench allows + 30. No case writes `TIMEOUT` during a stall
+  (`runs/bench_release_1_6_space.rst`).
+* The reset crossing check's combined-register part judges only registers
+  that another source resets. Registers without reset and clock gates that
+  follow two registers a reset clears are left to the older arguments; a
+  broader scope listed 14 such groups on release 1.6's synthesis netlist
+  (`runs/reset_crossings.rst`, section Combined registers).
+* The Blocks argument's bound of 48 cycles of output lag is derived, not
+  simulated, and the Murphi models count one block a packet and were not
+  changed for release 1.6 (`runs/inorder_reserve.rst`).
 * The lane port skew at SS is 118.2 ps on lane 0 in run 25 against sign-off's
   128 ps, after the storage trees' SLVT step; the storage trees move by 15 to
   25 ps from one placement to the next.
