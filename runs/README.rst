@@ -60,6 +60,8 @@ Run    What                          Stage        WNS       TNS     Hold       O
 29     ECO G8 on release 1.4         sign-off     +48.3     0       +12.4      n/a       0 rt  98,150 placed
 30     Release run, 59cd021          sign-off     +48.3     0       +12.4      0         0     98,150 placed
 31     Release run, abcbd17          sign-off     +48.3     0       +12.4      0         0     98,150 placed
+32     Release 1.5 RTL as a new run  final        +24.6     0       +12.1      not read  0 rt  not taken
+33     Release 1.6, medium effort    sign-off     +31.1     0       +11.8      not read  0 rt  not taken
 =====  ============================  ===========  ========  ======  =========  ========  ====  =================
 
 Run 5's hold figure is the worst of func at the three corners; shift mode
