@@ -164,6 +164,9 @@ Records
 * ``hold_space.rst``: in-order packets refused under a healthy or late-stopping
   cut-through packet with the early share held, before and after the space
   rule of the line reader, with the bench trials and synthesis figures.
+* ``handoff_release_1_6.rst``: the hand-off views of run 34, release 1.6's
+  new layout, read back against its own timing, with its pins, clock
+  arrivals, Liberty models and scan chains against release 1.5's.
 
 These files are generated from a final layout. ``signoff.csv`` holds run
 24 (the audit's four figures from run 21, which the placed layout of run 24
