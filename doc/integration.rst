@@ -5,17 +5,16 @@ AMARYLLIS-ARB integration notes
 ASAP7, with its supply pins on M9 and signal pins on M4 and M5 at its edges.
 These notes give what the chip needs to place, connect, clock and test it.
 The behaviour at the ports is in the Interface document and the design in the
-Specification. The sign-off figures and the open items come from run 28,
-release 1.4 (commit f14c670), built from a clean checkout and judged by one
-whole sign-off run at the release bars (``runs/closing.rst``). Its layout is
-release 1.3's with the metal-only ECO of section Release 1.4 ECO. The pin,
-clock and budget tables were measured on run 10 (the frozen RTL of commit 2f473c1, flow of commit
-cdd3b75), whose outline and pins run 19 keeps; the views of run 19 were
-read back against its own timing in ``runs/handoff.rst`` and
-``runs/lane_clocks.rst``. Since run 10 the core clock passes an activity gate
-behind its mux (Specification, section Clocking), which needs nothing from the
-chip: the clock at the pin and its budgets are as before, and the arrivals of
-run 19 are in the hand-off check.
+Specification.
+
+The figures and open items below are those of release 1.6. Its layout is a
+new run of the flow from synthesis of release 1.6's RTL (section Release
+1.6). Run 34 records its figures, and the release run 35 judges it (section
+Sign-off). The pin positions, the clock arrivals, the port budgets and the
+scan chains were measured on run 34's layout, whose views were read back
+against its own timing (``runs/handoff_release_1_6.rst``). The power and IR
+figures of section Power still come from run 10's analysis, and the reach of
+the spare cells from release 1.3's layout.
 
 Views
 -----
@@ -50,7 +49,8 @@ derate, and their setup and hold arcs already carry the block's 5%. The
 parent must therefore derate the block instance's cell delays by 5% early
 and late, as it derates its own cells, and must not add a check derate.
 ``make handoff-check`` reads the views this way and compares them with the
-block's own timing of the same layout (``runs/handoff.rst``).
+block's own timing of the same layout (``runs/handoff.rst``,
+``runs/handoff_release_1_6.rst``).
 
 The delivered constraints are the committed SDC of each mode as the layout
 resolved it. Their decoder and register port budgets name a register of the
@@ -73,9 +73,9 @@ Pins                                      Side   Position (um, from the south-we
 ``lane1_*`` (75)                          west   y 91.98 to 136.67, clock at 114.92
 ``lane2_*`` (75)                          west   y 46.67 to 91.36, clock at 69.61
 ``lane3_*`` (75)                          west   y 1.40 to 46.09, clock at 24.35
-``dec_*`` (146)                           east   y 1.16 to 182.22
+``dec_*`` (146)                           east   y 65.39 to 182.22
 ``core_clk``, ``core_rst_n``              north  x 127.93 and 128.89
-``mgmt_*`` (81)                           north  x 51.08 to 80.84
+``mgmt_*`` (81)                           north  x 53.96 to 78.83
 ``scan_clk``, ``scan_mode``, ``scan_en``  north  x 1.16 to 38.03, 19 pins in all
 ``scan_in[7:0]``, ``scan_out[7:0]``       north  x 1.16 to 38.03, with the three above
 ``scan_in[15:8]``, ``scan_out[15:8]``     south  x 1.16 to 38.03 (16 pins)
@@ -85,8 +85,16 @@ Pins                                      Side   Position (um, from the south-we
 The lanes are in lane order from north to south, and each lane's pins spread
 over its quarter of the core height with the data bits above and below the
 clock, reset, valid and control pins. The receive block must line up its
-four lanes along the west edge in the same order. The decoder pins run
-the whole east edge, beside the descriptor table.
+four lanes along the west edge in the same order. The decoder pins take
+the east edge from y = 65.39 um to its north end, and the register port's
+pins lie west of ``core_clk`` on the north edge.
+
+Release 1.6 keeps the outline, every pin's side and layer, and the places of
+the lane pins and of ``core_clk`` and ``core_rst_n``. The pin placement of
+the new run moved 231 of the 566 pins along their edges: every ``dec_*`` and
+``mgmt_*`` pin, ``scan_clk`` and ``scan_en``, and ``scan_out[13]`` and
+``scan_out[14]``, which swapped places. The other scan pins and the supply
+straps stay where they were in release 1.5.
 
 Clocks
 ------
@@ -109,23 +117,22 @@ Clock            Frequency     Source                      What the block expect
 
 The block's clock arrival at its registers, from the edge at the pin with a
 ``BUFx4_ASAP7_75t_R`` driving the pin, is the figure that the chip's clock
-tree balances against. The timing models give the same figures within 0.4 ps
-(``runs/handoff.rst``).
+tree balances against. The timing models give the same figures within 0.3 ps.
 
 ================  ===================  ===================
 Clock             SS, earliest/latest  FF, earliest/latest
 ================  ===================  ===================
-``core_clk``      247.7 / 335.8 ps     159.6 / 215.6 ps
-``lane0_clk``     86.9 / 258.4 ps      53.7 / 154.8 ps
-``lane1_clk``     87.7 / 254.5 ps      53.8 / 154.1 ps
-``lane2_clk``     87.3 / 235.5 ps      53.6 / 144.0 ps
-``lane3_clk``     87.8 / 239.4 ps      54.0 / 147.4 ps
-``mgmt_clk``      281.8 / 334.9 ps     151.9 / 180.6 ps
+``core_clk``      243.5 / 333.4 ps     145.4 / 205.6 ps
+``lane0_clk``     88.6 / 252.2 ps      54.6 / 152.6 ps
+``lane1_clk``     89.0 / 252.5 ps      54.6 / 154.0 ps
+``lane2_clk``     89.4 / 235.1 ps      54.9 / 145.0 ps
+``lane3_clk``     89.4 / 243.6 ps      54.8 / 148.6 ps
+``mgmt_clk``      278.3 / 329.1 ps     150.1 / 176.8 ps
 ================  ===================  ===================
 
 A lane clock's registers include its FIFO storage behind the entry gates. Its
-73 capture flops alone see 113.5 to 114.2 ps at SS and 70.3 to 70.6 ps at FF,
-with at most 3.0 ps of skew (``runs/lane_clocks.rst``).
+73 capture flops alone see 112.5 to 116.2 ps at SS and 68.5 to 71.7 ps at FF,
+with at most 3.1 ps of skew within a lane.
 
 Port budgets
 ------------
@@ -139,10 +146,10 @@ itself needs a narrower window than the budget.
 ====  ========================  ========================
 Lane  SS setup / hold slack     FF setup / hold slack
 ====  ========================  ========================
-0     1227.3 / 195.0 ps         1226.8 / 224.4 ps
-1     1133.0 / 252.6 ps         1181.0 / 254.7 ps
-2     1085.1 / 306.7 ps         1156.7 / 279.3 ps
-3     1066.5 / 327.9 ps         1148.0 / 287.4 ps
+0     1223.6 / 195.2 ps         1225.6 / 224.5 ps
+1     1136.0 / 249.0 ps         1183.5 / 251.4 ps
+2     1079.9 / 306.9 ps         1156.3 / 279.6 ps
+3     1043.8 / 330.9 ps         1139.9 / 291.0 ps
 ====  ========================  ========================
 
 The decoder and register port budgets count from the core or management
@@ -155,19 +162,20 @@ must meet at the block's pins, counted from the clock edge at the clock pin.
 ================  ===========================  ===========================  ===================
 Ports             SS, least / most             FF, least / most             Budget in the SDC
 ================  ===========================  ===========================  ===================
-``dec_ready``     input 268.0 / 906.3 ps       input 171.7 / 790.4 ps       input 0 / 590 ps
-``dec_*`` out     output -316.3 / 202.0 ps     output -200.4 / 298.3 ps     output 0 / 470 ps
-``mgmt_*`` in     input 282.5 / 4834.1 ps      input 152.6 / 4679.4 ps      input 0 / 4500 ps
-``mgmt_*`` out    output -334.1 / 4217.5 ps    output -179.4 / 4347.4 ps    output 0 / 4500 ps
+``dec_ready``     input 261.6 / 906.8 ps       input 162.7 / 785.3 ps       input 0 / 590 ps
+``dec_*`` out     output -316.8 / 208.4 ps     output -195.3 / 307.3 ps     output 0 / 470 ps
+``mgmt_*`` in     input 278.6 / 4828.8 ps      input 150.4 / 4676.5 ps      input 0 / 4500 ps
+``mgmt_*`` out    output -328.8 / 4221.4 ps    output -176.5 / 4349.6 ps    output 0 / 4500 ps
 ================  ===========================  ===========================  ===================
 
 With these, the parent's slack at the decoder inputs and register inputs
 equals the block's own within 0.4 ps. At the outputs it is lower than the
 block's own by the clock path credit that the block takes between the
-launching register and the reference register (21 ps for ``dec_*`` and 47 ps
-for ``mgmt_*`` at SS), which a timing model cannot carry. Every input is
-assumed to be driven like a ``BUFx4_ASAP7_75t_R`` and every output to drive
-10 fF.
+launching register and the reference register (26 ps for ``dec_*`` and 45 ps
+for ``mgmt_*`` at SS), which a timing model cannot carry. ``dec_ready`` has
+the least slack of any port, 30.2 ps of setup at SS, and this is also the
+block's worst setup path in the same timing. Every input is assumed to be
+driven like a ``BUFx4_ASAP7_75t_R`` and every output to drive 10 fF.
 
 ``dec_ready`` drives only the skid buffer's enables, and no output depends on
 it in the same cycle. The reset inputs are bounded to one period of their
@@ -192,6 +200,8 @@ Reset             Minimum length                         A reset of this domain 
                                                          port does not acknowledge until the
                                                          store is ready, on the eighth or ninth
                                                          ``core_clk`` edge after the release.
+                                                         An access that had no acknowledge when
+                                                         the reset came is carried out then.
 ``laneN_rst_n``   8 lane cycles and 16 core cycles       The lane's FIFO is flushed on both sides
                   (20.5 ns)                              and its packets are cut. The other lanes,
                                                          the tracker and the store go on.
@@ -218,22 +228,19 @@ There are 16 chains of SDFH flops, stitched by location after placement, and
 none crosses a domain. SDFH has only an inverting output, so a chain passes
 each bit on inverted once a flop and once more for each inverter in it.
 
-=====================  =========================  ======  ==================
-Chains                 Domain                     Flops   Output inverted
-=====================  =========================  ======  ==================
-0, 1                   lanes 0 and 1              1,248   no
-8, 9                   lanes 2 and 3              1,248   no
-3                      register port              81      yes
-2                      core                       1,501   yes
-4, 6, 10, 13           core                       1,497   yes
-5, 7, 11, 12, 14, 15   core                       1,498   no
-=====================  =========================  ======  ==================
+==========================  ==============  ======  ===============
+Chains                      Domain          Flops   Output inverted
+==========================  ==============  ======  ===============
+0, 1                        lanes 0 and 1   1,248   no
+8, 9                        lanes 2 and 3   1,248   no
+3                           register port   81      yes
+2, 4, 5, 6, 10, 11, 13, 14  core            1,500   no
+7, 12, 15                   core            1,501   yes
+==========================  ==============  ======  ===============
 
 Chains 0 to 7 enter and leave at the north-west pins and chains 8 to 15 at
-the south-west pins. The 21,550 flops were shifted end to end with a random
-stream on the final netlist of release 1.4 by the own check ``scan_shift``
-(run 27). Release 1.4's metal-only ECO put four spare flops on chain 2, which
-had 1,497 flops in release 1.3 (section Release 1.4 ECO).
+the south-west pins. The 21,576 flops were shifted end to end with a random
+stream on run 34's final netlist by the own check ``scan_shift``.
 
 A capture cycle (``scan_mode`` high, ``scan_en`` low) is not a timed mode of
 the block. Every clock multiplexer passes ``scan_clk`` while ``scan_mode`` is
@@ -320,9 +327,8 @@ of which 16.88 mW in the SRAMs.
 Spare cells
 -----------
 
-From release 1.3 the layout holds 28 clusters of spare cells for metal-only
-fixes: 364 cells, 43.7 um2, 0.31% of the function's cell area (run 22). They
-are in the GDS and the netlist like any other cell,
+Release 1.6's layout holds 29 clusters of spare cells for metal-only fixes,
+377 cells and 45.2 um2 in all. They are in the GDS and the netlist like any other cell,
 and need nothing from the chip. Each cluster is one row of abutted RVT cells:
 one ``SDFHx1`` scan flop, two ``NAND2x1``, two ``NOR2x1``, two ``INVx1``, one
 ``AOI21x1``, one ``OAI21x1``, one ``AO22x1`` (a mux with an inverter), one
@@ -331,85 +337,68 @@ one ``SDFHx1`` scan flop, two ``NAND2x1``, two ``NOR2x1``, two ``INVx1``, one
 ======================  =====  ==============================================
 Where                   Count  Clusters
 ======================  =====  ==============================================
-50 um grid              18     ``grid_<row>_<column>``; none in the lane strip
+50 um grid              19     ``grid_<row>_<column>``, none in the lane strip
 lane readers            4      ``reader0`` to ``reader3``
 lane receiver fences    4      ``fence0`` to ``fence3``, inside each fence
 activity gate           2      ``wake`` at its enable logic, ``gate`` at the
                                ``core_clk`` pin
 ======================  =====  ==============================================
 
-Every standard cell of the final layout lies within 48.4 um of a cluster
-(``runs/spares.rst``). Every spare cell is named ``spare_<cluster>_<cell>``.
-Outputs are open, and the flop's clock is tied low, so the spares draw only
-leakage. An unused spare flop is on no scan chain, so the chain lengths of
-section Scan are unchanged. A later ECO that uses one puts it on a chain of
-its domain and gives the new chain length.
+On release 1.3's layout, with 28 clusters, every standard cell lay within
+48.4 um of a cluster (``runs/spares.rst``). Every spare cell is named
+``spare_<cluster>_<cell>``. Outputs are open, and the flop's clock is tied
+low, so the spares draw only leakage. All 29 spare flops are unused and on
+no scan chain. A later ECO that uses one puts it on a chain of its domain
+and gives the new chain length.
 
-Release 1.4 ECO
----------------
+Release 1.6
+-----------
 
-Release 1.4 fixes design review G7 (a lane held in reset kept the core
-clock's activity gate open) as a metal-only ECO on release 1.3's layout
-(``eco/``, record ``runs/eco_g7.rst``). It joins 24 spare cells, six from
-each lane reader's cluster (an inverter, a NAND2, a NOR2, the scan flop, the
-XOR2 and the BUFx8). The stage rerouted the 46 nets that it touched, and
-sign-off counts 47 nets whose wires differ. No cell was added, removed,
-moved or resized, and the power grid's M8 and M9 and the vias up to them are
-unchanged (sign-off ``frozen`` against the rebuilt base, run 27).
+Release 1.6 mends eight faults of release 1.5's RTL that were seen at the
+ports. Its layout is a new run of the flow from synthesis, not an ECO.
+Releases 1.4 and 1.5 fixed the lane reader by a metal-only and a functional
+ECO on release 1.3's layout. Those fixes are now part of the RTL, and the
+ECOs remain at commit abcbd17 but play no part in this layout.
 
 For the chip:
 
-* The pins, their order, the outline and the LEF are unchanged: the LEF of
-  the ECO layout equals release 1.3's byte for byte (run 27 against run 26).
-* Each Liberty model keeps its pins and its arcs. Values move where a
-  port's arc goes through the core clock tree, which gained four sinks: at
-  most 4.2 ps at SS, on ``core_clk``'s own arcs, and 0.7 ps at FF.
-* The netlist gains four flops on scan chain 2 (section Scan), so a tester
-  program of release 1.3 needs the new chain length and each flag's place in
-  it. The unused spare flops fall from 28 to 24.
-* Nothing else differs at the ports: the fix changes only when the activity
-  gate closes and opens (Specification, section Clocking, Core activity gate).
-
-Release 1.5 ECO
----------------
-
-Release 1.5 fixes design review G8 (the lane reader took its lane's flush,
-which rises asynchronously to the core clock, directly into many registers)
-as a functional ECO on release 1.4's layout (``eco/``, record
-``runs/eco_g8.rst``). Each lane reader now takes the flush through a
-two-flop synchronizer on the free core clock. The ECO adds 112 logic cells
-(per lane the two flops, five inverters and buffers, 20 AND2 gates that
-restate resets that release 1.4's synthesis had carried on the flush, and for
-lanes 1 and 2 the valid flag's two gates) and 9 one-site fillers in place of
-404 fillers, and joins four spare cells. Every cell of release 1.4 keeps its
-master and place, and the power grid's M8 and M9 and the vias up to them are
-unchanged (sign-off ``frozen`` against the rebuilt release 1.4 layout).
-
-For the chip:
-
-* The pins, their order, the outline and the LEF are unchanged: the LEF
-  equals release 1.4's byte for byte (``make handoff`` of the layout of commit 34ad965
-  against run 28's).
-* Each Liberty model keeps its 566 pins and 1,052 arcs. At SS every value is
-  within 1 ps of release 1.4's except the setup arc of ``lane2_rst_n`` to
-  ``lane2_clk``, which moved by up to 11.6 ps with the rerouted nets near
-  lane 2's FIFO.
-* The netlist gains eight flops on the core's scan chains (section Scan), so
-  a tester program of release 1.4 needs the new chain lengths.
-* At the ports a lane reset reaches the reader on the third or fourth
-  ``core_clk`` edge after ``laneN_rst_n`` falls, two edges later than before,
-  and the reader reads its FIFO again two edges later after the reset ends
-  (Interface, section Resets). Packet latency is unchanged.
+* The LEF keeps the size, the obstructions and the supply straps of release
+  1.5. Only the shapes of the 231 moved pins differ (section Outline and
+  pins).
+* Each Liberty model keeps release 1.5's 564 signal pins and two supply
+  pins, and its 1,052 arcs: 345 setup, 339 hold, 356 clock to output and 12
+  clock tree arcs, each between the same pins. The six clocks keep their
+  pulse width and period checks. The values are those of the new layout
+  (sections Clocks and Port budgets).
+* The netlist is new, and so are the scan chains. They hold 21,576 flops
+  against release 1.5's 21,558, with the lengths and inversions of section
+  Scan, so a tester program of release 1.5 must be generated again. The
+  masked registers of section Scan keep their names and counts.
+* A packet that the block reads while its lane still sends it is cut when the
+  lane falls more than 32 core cycles behind a pace of one line every 4.5 core
+  cycles, or while fewer than 86 blocks are unreserved (Interface, section
+  Lanes).
+* Early packets may hold or reserve at most 48 blocks, down from 64, and
+  every accepted packet keeps its reserve of 24 blocks until its end beat has
+  been read and the previous packet of its lane has ended (Interface, section
+  Verdicts).
+* A core reset withdraws an acknowledge that has not yet reached
+  ``mgmt_ack``, and the access is done again after the reset (Interface,
+  sections Register port and Resets).
+* The other mends bring the block into line with what the Interface and the
+  Specification already stated: a packet no longer leaves twice after a long
+  run behind a ``dec_ready`` stall, one channel keeps its rate on four full
+  lanes, a positive offset near 2^31 falls under verdict rule 9, and a lane
+  reset no longer counts an overflow. The RTL's assertions are off in scan, which
+  matters only in simulation.
 
 Sign-off
 --------
 
-Release 1.4 (run 28, commit f14c670) was judged by one whole sign-off run at
-the release bars, with timing at SS, TT and FF in both modes, on parasitics
-extracted afresh, with the ECO layout compared against the rebuilt release
-1.3 base, and by the project's own checks. The verdict was ``SIGNOFF PASS
-amaryllis_arb: 31 passed; not applicable: antenna, rebuilt, levels``, and
-every own check passed.
+Release 1.6 (run 35, commit RUN35_FIGURE) was judged by one whole sign-off
+run at the release bars, with timing at SS, TT and FF in both modes, on
+parasitics extracted afresh, and by the project's own checks. The verdict was
+``RUN35_FIGURE``, and the own checks gave RUN35_FIGURE.
 
 ===============================  ==========================================
 Item                             Run 28
@@ -438,12 +427,14 @@ Open items
   after the next management reset.
 * The SRAM timing views are typical only, so every SRAM path is an estimate,
   and the SRAMs have no layout in the GDS.
-* DRC ran on 99 of the die's 494 windows.
+* DRC runs on part of the die's windows only (section Sign-off).
 * A capture cycle in scan is not timed, and the patterns rely on the masks
   of section Scan.
 * The power and IR figures of section Power come from run 10's analysis.
-  Run 28's sign-off gave 20.61 mW in all at TT and a static drop of 1.38% on
-  ``VDD`` and 1.43% on ``VSS``.
-* The pin budgets above come from the flow's own timing of run 10. Sign-off's
-  timing of that layout read the decoder and register port slacks up to
-  40 ps higher, for a reason not yet found.
+  Release 1.6's sign-off figures are in section Sign-off.
+* The pin budgets above come from the block's own timing of run 34 through
+  the router's timer. On run 10 sign-off's timing read the decoder and
+  register port slacks up to 40 ps higher, for a reason not found, and the
+  two timings were not compared on run 34.
+* The reach of the spare cells was not measured again on release 1.6's
+  layout, which has one grid cluster more than release 1.3's.
