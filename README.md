@@ -80,6 +80,40 @@ A release is named by its commit and the run that judged it.
 | 1.5 (not signed off) | 59cd021 | 30 | `SIGNOFF FAIL amaryllis_arb (not signed off): 30 passed; failed: record; not applicable: antenna, rebuilt, levels`; the record comparison failed on the constraint audit's excepted endpoints (22,151 against 22,143 recorded in run 21), which run 29 had not recorded; `frozen` judged and passed (112 cells added, 0 removed, resized or moved, 244 nets rerouted); faults 11 of 11; every own check passes, the new `reset_crossings` and `flush_split` among them; hand-off views within 3.0 ps; lane report passes |
 | 1.5 | abcbd17 | 31 | `SIGNOFF PASS amaryllis_arb: 31 passed; not applicable: antenna, rebuilt, levels`; the layout of run 30 (final DEF bed1f9c0...), with the audit's figures recorded and the faster bench; every own check passes, faults 11 of 11, hand-off views within 3.0 ps, lane report passes |
 
+### Release 1.6
+
+Release 1.6 mends eight faults that legal input at the ports could bring
+out in release 1.5. Each has a case in the testbench that fails on release
+1.5's RTL and passes on 1.6's (`runs/bench_release_1_6_load.rst`,
+`runs/bench_release_1_6_space.rst`, `runs/bench_release_1_6_ports.rst`).
+
+| Fault in release 1.5 | Mend (Specification section) | Bench case |
+|---|---|---|
+| A packet left twice after a long run released behind a decoder stall, | an end event matches a channel's cached head only while that head is still being written (Ring and chains) | `stall` (run of twelve two-block packets behind a 400-cycle decoder stall, nine stall starts) |
+| One channel on four full lanes fell behind at about half of all lane phases and lost the channel | a finish waits for the next ring entry's prefetch read while the heap is empty, and the next-packet register refills in the cycle it is loaded (Prefetch and rate) | `single_channel` (three rounds of 12,000 packets at free lane phases a few ppm apart, 326 ps apart among them) |
+| In-order packets were refused at four full lanes while early packets held their share | a reservation counts as its blocks in use once the reader holds the packet's last beat, and early packets may hold 48 blocks (Blocks) | `sustained` (four trials of 192-beat packets beside held early packets) |
+| A lane that stalled, slowed or lost its clock inside a cut-through packet held the output until the buffer filled | a lane read behind its writer must write a line every 4.5 core cycles with 32 cycles of slack, and is cut while fewer than 86 blocks are unreserved (Packets read behind their writer) | `aborts` (stopped clock, idle lane, slow lanes, each beside three full lanes), `sustained` (192-beat cut-through with the early share held) |
+| A register access across a core reset was acknowledged with its effect undone | a core reset withdraws every acknowledge not yet at `mgmt_ack`, and the access runs again after it (Register port) | `registers` (48 reset offsets) |
+| Verdict rule 9 near 2^31 counted a duplicate | a packet is wholly below only with a negative offset; the reference model takes the offset signed (Window tracker) | `errors` |
+| A lane reset could count an overflow that never happened | the overflow event is a register that the flush resets with the toggle receiver, and the reset crossing rule covers registers that follow two split registers (Resets) | split bench of the own check `flush_split` |
+| RTL assertions stopped a simulation of scan shift | assertions are off while `scan_mode` is high and until the next core reset (simulation only) | `resets` (shift from power-up and after traffic) |
+
+The Interface states the new limits at the ports: the lane pace and the
+space cut (section Lanes), the early limit of 48 blocks (section Verdicts) and
+the register port across a core reset (section Register port). It also gains
+the port outcomes that it had left open (`runs/interface_release_1_6.rst`).
+Design review rows R6, S2 and S6 state the new fixes. The own check
+`reset_crossings` also judges registers that another source resets and that
+follow two or more registers a reset clears (`runs/reset_crossings.rst`,
+section Combined registers).
+
+The layout is a new run from synthesis (section Building): the RTL of
+releases 1.4 and 1.5, once patches on the frozen RTL, is now the RTL, and
+no ECO stage runs. Synthesis runs at high effort, which keeps the starting
+utilization at 54.37% in the frozen outline (medium effort gave 54.55%), and
+the core trunk's SLVT step also takes the clock gates on the way to the
+latest register (`runs/closing.rst`, runs 32 to 34).
+
 ### Release 1.5
 
 Release 1.5 fixes design review G8 as a functional ECO on release 1.4's
@@ -128,8 +162,12 @@ eleven faults caught among them, except the record comparison: run 29, which
 recorded the new layout's figures, left out the constraint audit, so
 `runs/signoff.csv` still held run 21's audit figures, and the new flops added
 8 excepted endpoints (22,151 against 22,143). The audit's figures were then
-recorded from the final layout; a release run of that commit is the next
-step. Against release 1.4 (run 28):
+recorded from the final layout, and run 31, the release run of commit
+abcbd17 (the same layout, the recorded figures and the faster bench), gave
+`SIGNOFF PASS amaryllis_arb: 31 passed; not applicable: antenna, rebuilt,
+levels`, with every own check, the hand-off check and the lane report
+passing (`runs/closing.rst`). Release 1.5 is signed off. Against release 1.4
+(run 28):
 
 | Figure | Run 28 (release 1.4) | Run 30 |
 |---|---|---|
