@@ -520,6 +520,11 @@ has none since release 1.2. These remain open beside sign-off:
   follow two registers a reset clears are left to the older arguments; a
   broader scope listed 14 such groups on release 1.6's synthesis netlist
   (`runs/reset_crossings.rst`, section Combined registers).
+* Near the space limit under load the reference model refuses in-order
+  packets that the block accepts (a scratch case with the output held gave
+  `CNT_INORDER is 212, expected 211`), so the bench's space cases tell the
+  model not to judge space then. Which side is off was not settled
+  (`runs/bench.rst`, section Mutant survivors of release 1.6).
 * The Blocks argument's bound of 48 cycles of output lag is derived, not
   simulated, and the Murphi models count one block a packet and were not
   changed for release 1.6 (`runs/inorder_reserve.rst`).
