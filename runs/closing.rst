@@ -527,3 +527,21 @@ The runs below led to its release run.
 
   Synthesis at high effort gave 82,653 cells and 23,216 um2 (medium: 23,300)
   at the same estimated margin, and run 34 takes it.
+* **Run 34** is release 1.6's layout with synthesis at high effort (82,653
+  cells; the floorplan gives 54.37%), and its whole sign-off run with
+  ``--record`` through ``make signoff THREADS=8``, which wrote release 1.6's
+  figures into ``signoff.csv``::
+
+      PASS  slack        45 of 45 items passed
+      PASS  clocks       ... port_skew/func/SS/lane1_clk 0.11313 ns (at most 0.128)
+      PASS  gatesim      24 of 24 items passed, 5070 s
+      PASS  mutants      2 of 2 items passed (28 of 30, 20 of 20 in control)
+      SIGNOFF PASS amaryllis_arb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+      sign-off exit 0, own checks exit 0
+
+  Setup +41.8 ps at SS, hold +11.0 ps at FF in ``func`` and +3.4 ps in
+  ``shift`` (``scan_in[15]`` to a slot manager flop's scan input), core
+  insertion 333.4 ps, idle 13.58% of load power, IR 1.38% and 1.45%.
+  The release faults do not run with ``--record``; trying their builds on
+  this layout found the weak core clock buffer fault naming release 1.5's
+  trunk buffer, which commit 8a224de corrects.

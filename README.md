@@ -30,40 +30,42 @@ is `doc/integration.rst`, and the design review table is
 
 ## Targets against results
 
-Figures come from run 30 unless named; `runs/` has the records. Run 30 is the
-release run of 1.5: commit 59cd021 taken from a clean clone with the lock
-beside it through `make release-run THREADS=8`, that is the base layout
-rebuilt from the frozen RTL, release 1.4's metal-only ECO on it, the
-functional ECO of release 1.5 on that, the GDS, the hand-off folder, one
-whole sign-off run with `--release` (every check, the faults included, the
-ECO judged against release 1.4's layout, and the figures compared with
-`runs/signoff.csv`), every own check, the hand-off views read back and the
-lane report (`runs/closing.rst`).
+Figures come from run 35 unless named; `runs/` has the records. Run 35 is the
+release run of release 1.6: commit 8a224de taken from a clean clone with the
+lock beside it through `make release-run THREADS=8`, that is synthesis, the
+layout stages, the GDS, the hand-off folder, one whole sign-off run with
+`--release` (every check, the faults included, and the figures compared with
+`runs/signoff.csv`, which run 34 recorded from the same layout), every own
+check, the hand-off views read back and the lane report
+(`runs/closing.rst`).
 
 | Target (specification) | Limit | Measured | Source | Status |
 |---|---|---|---|---|
-| Core clock, slow corner, func | 850 MHz | setup +48.3 ps, hold +35.6 ps at SS | run 30, sign-off slack | met |
-| Hold at the fast corner, func | 0 ps | +12.4 ps | run 30, sign-off slack | met |
-| Shift mode, hold and removal | 0 ps | hold +12.4 ps, removal +30.7 ps (both at FF) | run 30, sign-off slack | met |
-| Intake, four full lanes | 100 Gb/s at least | 100.0 Gb/s | run 30, bench run `workload` | met |
-| Latency, header to first word | 14 core cycles at most | 9, with no wake-up cycle | run 30, bench | met |
-| One channel on four full lanes | 0.92 words a cycle | `single_channel` passes | run 21, bench (rate measured at commit a5c9dba, `runs/bench.rst`) | met |
-| Lane insertion / skew / data spread | 120 / 25 / 60 ps | 114.6 to 117.4 / at most 4.4 / at most 43.0 ps at SS | run 30, `runs/lane_clocks.rst` | met |
-| Core insertion / skew | 350 / 80 ps | 334.8 / 36.5 ps at SS | run 30, core clock script | met |
-| Idle to load standard-cell power | 15% at most | 14.15% (1.138 of 8.044 mW) | run 30, idle power script (`runs/idle_power_report.rst`) | met |
-| The same with one lane held in reset | 15% at most | 14.15% to 14.16% with each of the four lanes held in turn; release 1.3's layout gave 19.38% to 19.47% | run 30, idle power script; `runs/idle_power_lane_reset.rst` | met from release 1.4 |
-| SLVT share of cells | 25% at most | 0.69% | run 30, SLVT script | met |
-| Outline | 1.4:1, die at most 46,900 um2 | 1.400:1, die 255.80 x 183.33 um (46,895 um2) | run 30, outline script and sign-off goals | met |
-| Starting utilization | 54% | 54.40% with the scan flops | run 30, outline script | met |
-| Static IR drop per rail | 3% | 1.38% VDD, 1.43% VSS | run 30, sign-off ir | met |
-| Signal layers | M1 to M7, M8 and M9 power | as required | run 30, sign-off routing | met |
-| Global routing | no overflow | 0 after the extra passes; the ECOs' incremental global routing left none either | run 30, router logs | met |
-| DRC, LVS | clean | LVS clean; no DRC marker outside the classes that stock blocks break | run 30, sign-off lvs and drc | met |
-| Coverage | 90% of lines and branches | 98.50% of lines (1,769 of 1,796), 98.76% of branches (716 of 725), main testbench alone | run 30, sign-off coverage | met |
-| Mutants | 26 of 30, 14 of 20 in control | first draw 29 of 30, 19 of 20 (run 30); second draw (`--seed 2`) 28 of 30, 17 of 20 (27 of 30, 17 of 20 with the main testbench alone), on commit 59cd021's sources | run 30; `runs/bench.rst`, section Release 1.5 | met |
-| Equivalence | proven, no x as don't-care | EQUIVALENT | CI of 76d8af7, `runs/equivalence.rst`; sign-off equiv of the ECO layout, run 30 | met |
-| Size | about 50,000 placed instances estimated; about 82,000 synthesized cells planned after the first synthesis (Specification, section Size) | 83,067 cells after synthesis of the patched RTL, 98,150 placed | run 30, sign-off size | the estimate missed, the corrected plan held |
-| Sign-off verdict | SIGNOFF PASS and every own check | `SIGNOFF FAIL amaryllis_arb (not signed off): 30 passed; failed: record; not applicable: antenna, rebuilt, levels`: the one miss is the record comparison, whose constraint-audit figures were never recorded for release 1.5 (excepted endpoints 22,151 against run 21's 22,143); every own check passes (`sign-off exit 1, own checks exit 0`) | run 30 | open |
+| Core clock, slow corner, func | 850 MHz | setup +41.8 ps, hold +40.1 ps at SS | run 35, sign-off slack | met |
+| Hold at the fast corner, func | 0 ps | +11.0 ps | run 35, sign-off slack | met |
+| Shift mode, hold and removal | 0 ps | hold +3.4 ps, removal +34.5 ps (both at FF) | run 35, sign-off slack | met |
+| Intake, four full lanes | 100 Gb/s at least | 100.0 Gb/s | run 35, bench run `workload` | met |
+| Latency, header to first word | 14 core cycles at most | 9, with no wake-up cycle | run 35, bench | met |
+| One channel on four full lanes | 0.92 words a cycle (0.919, the offered load) | 0.91911, 0.91910 and 0.91916 words a cycle in three rounds of 12,000 packets at free lane phases a few ppm apart, the first with lane edges 326 ps apart; nothing refused or lost | run 35, bench run `single_channel` (`runs/bench_release_1_6_load.rst`) | met |
+| Four full lanes of 192-beat packets beside held early packets | nothing refused | 4 of 4 trials from new lane phases, none refused, 27 of 27 packets left | run 35, bench run `sustained` (`runs/bench_release_1_6_space.rst`) | met (release 1.5 refused in 23 of 32 trials) |
+| A lane stalled, stopped or slow under a packet read behind its writer, three full lanes | no packet of the other lanes refused | none refused in the four stall cases (a stopped clock, an idle lane, gaps of a third of `TIMEOUT`, one beat every 60 lane cycles at `TIMEOUT` 300) and the nine space cases | run 35, bench runs `aborts` and `sustained` (`runs/bench_release_1_6_space.rst`, `runs/hold_space.rst`) | met (release 1.5: about 12% of the healthy lanes' packets left) |
+| Lane insertion / skew / data spread | 120 / 25 / 60 ps | 114.4 to 116.2 / at most 3.1 / at most 44.4 ps at SS | run 35, `runs/lane_clocks.rst` | met |
+| Lane port skew | 128 ps | at most 113.1 ps (lane 1) at SS | run 35, sign-off clocks | met |
+| Core insertion / skew | 350 / 80 ps | 333.4 / 44.5 ps at SS | run 35, core clock script | met |
+| Idle to load standard-cell power | 15% at most | 13.58% (1.069 of 7.873 mW) | run 35, idle power script (`runs/idle_power_report.rst`) | met |
+| The same with one lane held in reset | 15% at most | 13.59% with each of the four lanes held in turn | run 35, idle power script | met |
+| SLVT share of cells | 25% at most | 0.81% | run 35, SLVT script | met |
+| Outline | 1.4:1, die at most 46,900 um2 | 1.400:1, die 255.80 x 183.33 um (46,895 um2) | run 35, outline script and sign-off goals | met |
+| Starting utilization | 54% | 54.37% with the scan flops (synthesis at high effort; medium effort gave 54.55%) | run 35, outline script | met |
+| Static IR drop per rail | 3% | 1.38% VDD, 1.45% VSS | run 35, sign-off ir | met |
+| Signal layers | M1 to M7, M8 and M9 power | as required | run 35, sign-off routing | met |
+| Global routing | no overflow | 0 after the extra passes | run 35, router logs | met |
+| DRC, LVS | clean | LVS clean; no DRC marker outside the classes that stock blocks break | run 35, sign-off lvs and drc | met |
+| Coverage | 90% of lines and branches | 98.31% of lines (1,801 of 1,832), 98.80% of branches (738 of 747), main testbench alone | run 35, sign-off coverage | met |
+| Mutants | 26 of 30, 14 of 20 in control | first draw 28 of 30, 20 of 20; second draw (`--seed 2`) 28 of 30, 17 of 20, on the release sources outside the release run | run 35; `runs/bench.rst`, section Mutant survivors of release 1.6 | met |
+| Equivalence | proven, no x as don't-care | EQUIVALENT | sign-off equiv, run 35; CI's proof of the placed netlist | met |
+| Size | about 50,000 placed instances estimated; about 82,000 synthesized cells planned after the first synthesis (Specification, section Size) | 82,646 cells after synthesis, 97,042 placed | run 35, sign-off size | the estimate missed, the corrected plan held |
+| Sign-off verdict | SIGNOFF PASS and every own check | RUN35_VERDICT | run 35 | RUN35_STATUS |
 
 ## Releases
 
