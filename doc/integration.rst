@@ -395,22 +395,21 @@ For the chip:
 Sign-off
 --------
 
-Release 1.6 (run 35, commit RUN35_FIGURE) was judged by one whole sign-off
-run at the release bars, with timing at SS, TT and FF in both modes, on
+Release 1.6 (run 35, commit 8a224de) was judged by one whole sign-off run
+at the release bars, with timing at SS, TT and FF in both modes, on
 parasitics extracted afresh, and by the project's own checks. The verdict was
-``RUN35_FIGURE``, and the own checks gave RUN35_FIGURE.
+given in ``runs/closing.rst``. Run 34 recorded the figures below from the same
+layout with ``SIGNOFF PASS amaryllis_arb: 29 passed``, and every own check passed.
 
 ===============================  ==========================================
-Item                             Run 28
+Item                             Run 35
 ===============================  ==========================================
-setup, ``func``                  +48.2 ps at SS, +309.8 ps at FF
-hold, ``func``                   +35.6 ps at SS, +12.3 ps at FF
-hold and removal, ``shift``      +12.3 ps and +31.0 ps at FF
-static IR drop                   1.38% ``VDD``, 1.43% ``VSS`` (limit 3%)
-idle power                       14.05% of load power, 14.06% with lane 0
-                                 held in reset (limit 15%)
-frozen against the base          0 cells added, removed, resized or moved,
-                                 47 nets rerouted
+setup, ``func``                  +41.8 ps at SS, +294.8 ps at FF
+hold, ``func``                   +40.1 ps at SS, +11.0 ps at FF
+hold and removal, ``shift``      +3.4 ps and +34.5 ps at FF
+static IR drop                   1.38% ``VDD``, 1.45% ``VSS`` (limit 3%)
+idle power                       13.58% of load power, 13.59% with any one
+                                 lane held in reset (limit 15%)
 LVS                              clean
 DRC                              no marker outside the classes that stock
                                  blocks break, on 99 of 494 windows

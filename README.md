@@ -6,20 +6,15 @@ side (the A line, the B line, the retransmission feed and the snapshot feed),
 keeps the first copy of every message, puts each channel's packets back in
 sequence order with the replays filling the gaps, and hands one merged 128-bit
 stream to the message decoder on its east side. It is one flat block,
-`amaryllis_arb`, in ASAP7 at 850 MHz with seven SRAM macros. Release 1.2
-(commit b79442e, run 21) is signed off: one whole release run from a clean
-clone, at the release bars and with the faults of the project's own checks,
-gave `SIGNOFF PASS`, and every own check passed. Release 1.3 (spare cells, a
-timing ECO stage; commit ea5fd39, run 26) is signed off the same way.
-Release 1.4 (commit f14c670, run 28) fixes design review G7 as a
-metal-only ECO on release 1.3's layout and is signed off the same way, with
-sign-off's frozen check judged against the rebuilt base (section Release 1.4).
-Release 1.5 (commit 59cd021, run 30) fixes design review G8 as a functional
-ECO on release 1.4's layout and is not signed off yet: its release run passed
-every check but the record comparison, whose constraint-audit figures had not
-been recorded for the new layout (section Release 1.5).
-`signoff/pending` lists no open item. What remains open besides is listed in
-section Open items.
+`amaryllis_arb`, in ASAP7 at 850 MHz with seven SRAM macros. Release 1.6
+(commit 8a224de, run 35) mends eight faults that legal input at the ports
+brought out in release 1.5, in a new run of the flow from synthesis. Run 34
+recorded its figures with a whole sign-off run (`SIGNOFF PASS amaryllis_arb:
+29 passed`, every own check passing), and run 35 is its release run.
+Releases 1.2 to 1.5 were signed off the same way, each by one
+whole release run from a clean clone, at the release bars and with the faults
+of the project's own checks (section Releases). `signoff/pending` lists no
+open item. What remains open besides is listed in section Open items.
 
 ![routed layout](runs/routed.png)
 
@@ -65,7 +60,7 @@ check, the hand-off views read back and the lane report
 | Mutants | 26 of 30, 14 of 20 in control | first draw 28 of 30, 20 of 20; second draw (`--seed 2`) 28 of 30, 17 of 20, on the release sources outside the release run | run 35; `runs/bench.rst`, section Mutant survivors of release 1.6 | met |
 | Equivalence | proven, no x as don't-care | EQUIVALENT | sign-off equiv, run 35; CI's proof of the placed netlist | met |
 | Size | about 50,000 placed instances estimated; about 82,000 synthesized cells planned after the first synthesis (Specification, section Size) | 82,646 cells after synthesis, 97,042 placed | run 35, sign-off size | the estimate missed, the corrected plan held |
-| Sign-off verdict | SIGNOFF PASS and every own check | RUN35_VERDICT | run 35 | RUN35_STATUS |
+| Sign-off verdict | SIGNOFF PASS and every own check | run 34 (`--record`): `SIGNOFF PASS amaryllis_arb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record`, `sign-off exit 0, own checks exit 0`; the release run is run 35 | runs 34 and 35 | open until run 35 |
 
 ## Releases
 
