@@ -476,19 +476,17 @@ has none since release 1.2. These remain open beside sign-off:
   valid for one cycle after a split reaches the reader's control gate and the
   activity gate as in every earlier release (Specification, section Resets,
   subsection Reset crossings).
-* Mutant survivors (`runs/bench.rst`, sections Port cases and Lane FIFO
-  full check). With the lane FIFO full check (commit 1b2a493) the first draw
-  leaves 2 of 30 and 1 of 20 in control logic, the second 3 of 30 and 3 of
-  20. Of the nine, five can show at no port or only in power, one only in an
-  outcome that the interface allows near a lane reset, two change only the
-  cycle of some output words, which no port rule fixes, and one needs a state
-  that no case reaches yet: the free-block queue run low while blocks remain
-  in the map (draw 2 #93). There is no cycle-exact check of header spacing or line
-  reads, because the lane clocks' phases change with the seed. The case that
-  kills four chain mutants came after the release commit. Its gate
-  simulation passed on run 21's netlists outside the release run. A mutant of the tracker's wake term cannot fail a
-  port case, since each tracker start's requester holds its own wake until
-  the verdict.
+* Mutant survivors (`runs/bench.rst`, section Mutant survivors of release
+  1.6). The first draw leaves 2 of 30 (the register port's held address bit
+  and the reader wake term, neither analysed for the ports) and none of 20 in
+  control; the second leaves 2 of 30 and 3 of 20, the same sites as release
+  1.5's second draw. Of those five, four show at no port (a redundant term, a
+  clock edge of a FIFO entry read before it is overwritten, the chain tail
+  after a marker, the release reader's line reservation, which changes only
+  word timing) and one (the free-block queue run low while blocks remain in
+  the map) needs a state that no case reaches. There is no cycle-exact check
+  of output word timing, because the lane clocks' phases change with the
+  seed.
 * A packet read behind its writer is cut when its lane falls behind the
   lane pace or while fewer than 86 blocks are unreserved, so under load a
   healthy lane's long packet that cuts through can be cut (Interface,
