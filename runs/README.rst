@@ -62,6 +62,7 @@ Run    What                          Stage        WNS       TNS     Hold       O
 31     Release run, abcbd17          sign-off     +48.3     0       +12.4      0         0     98,150 placed
 32     Release 1.5 RTL as a new run  final        +24.6     0       +12.1      not read  0 rt  not taken
 33     Release 1.6, medium effort    sign-off     +31.1     0       +11.8      not read  0 rt  not taken
+34     Release 1.6, record run       sign-off     +41.8     0       +3.4       0         0     97,042 placed
 =====  ============================  ===========  ========  ======  =========  ========  ====  =================
 
 Run 5's hold figure is the worst of func at the three corners; shift mode
@@ -75,7 +76,8 @@ that stock blocks break too. Runs 11a and 11c stop at global routing, with
 the flow's own slack after threshold recovery; run 11b's slack is sign-off's
 ``--only slack``. Runs 15a to 15m give the route stage's own slack at
 the slow corner, setup after threshold recovery and hold after repair, and the
-first pass of global routing as overflow. Runs 22 and 23 give the timing ECO stage's own
+first pass of global routing as overflow. Run 32 gives the flow's own timing
+and run 33 sign-off's ``--only slack``. Runs 22 and 23 give the timing ECO stage's own
 reading of the extracted routed layout, setup and hold; run 22's sign-off
 run failed the clocks check and was stopped before its record.
 
