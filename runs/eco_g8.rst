@@ -20,19 +20,19 @@ Change list
 
 Per lane (stage log, ``build/func/eco_functional.log``):
 
-=====  ===========  ==========  =========  =====================  =========================
-Lane   Flush pins   Flush pins  Stages     Chain: after the flop  Valid gate
+=====  ===========  ==========  =========  ======================  =========================
+Lane   Flush pins   Flush pins  Stages     Chain: after the flop   Valid gate
        kept (FIFO)  moved       apart
-=====  ===========  ==========  =========  =====================  =========================
-0      22           15          1.8 um     lane 0's write-pointer  spare cells of reader0,
-                                           synchronizer, bit 4     13.3 um from the flop
-1      18           14          0.9 um     lane 1's write-pointer  new cells (reader1 lies
-                                           synchronizer, bit 1     46.4 um away)
-2      21           12          0.6 um     lane 2's overflow edge  new cells (reader2 lies
-                                           flop                    34.8 um away)
-3      17           15          1.2 um     lane 2's write-pointer  spare cells of reader3,
-                                           synchronizer, bit 2     5.1 um from the flop
-=====  ===========  ==========  =========  =====================  =========================
+=====  ===========  ==========  =========  ======================  =========================
+0      22           15          1.8 um     lane 0's write-pointer   spare cells of reader0,
+                                           synchronizer, bit 4      13.3 um from the flop
+1      18           14          0.9 um     lane 1's write-pointer   new cells (reader1 lies
+                                           synchronizer, bit 1      46.4 um away)
+2      21           12          0.6 um     lane 2's overflow edge   new cells (reader2 lies
+                                           flop                     34.8 um away)
+3      17           15          1.2 um     lane 2's write-pointer   spare cells of reader3,
+                                           synchronizer, bit 2      5.1 um from the flop
+=====  ===========  ==========  =========  ======================  =========================
 
 The kept pins are the FIFO's own read-side reset terms (read pointer,
 write-pointer and overflow synchronizers), whose logic ends only at FIFO
