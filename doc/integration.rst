@@ -398,8 +398,9 @@ Sign-off
 Release 1.6 (run 35, commit 8a224de) was judged by one whole sign-off run
 at the release bars, with timing at SS, TT and FF in both modes, on
 parasitics extracted afresh, and by the project's own checks. The verdict was
-given in ``runs/closing.rst``. Run 34 recorded the figures below from the same
-layout with ``SIGNOFF PASS amaryllis_arb: 29 passed``, and every own check passed.
+``SIGNOFF PASS amaryllis_arb: 30 passed; not applicable: frozen, antenna,
+rebuilt, levels``, and every own check passed. Run 34 recorded the same
+figures from the same layout.
 
 ===============================  ==========================================
 Item                             Run 35

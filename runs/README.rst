@@ -63,6 +63,7 @@ Run    What                          Stage        WNS       TNS     Hold       O
 32     Release 1.5 RTL as a new run  final        +24.6     0       +12.1      not read  0 rt  not taken
 33     Release 1.6, medium effort    sign-off     +31.1     0       +11.8      not read  0 rt  not taken
 34     Release 1.6, record run       sign-off     +41.8     0       +3.4       0         0     97,042 placed
+35     Release run, 8a224de          sign-off     +41.8     0       +3.4       0         0     97,042 placed
 =====  ============================  ===========  ========  ======  =========  ========  ====  =================
 
 Run 5's hold figure is the worst of func at the three corners; shift mode

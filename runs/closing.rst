@@ -545,3 +545,26 @@ The runs below led to its release run.
   The release faults do not run with ``--record``; trying their builds on
   this layout found the weak core clock buffer fault naming release 1.5's
   trunk buffer, which commit 8a224de corrects.
+* **Run 35** is the release run of commit 8a224de from a clean clone beside
+  the lock through ``make release-run THREADS=8``, with an empty ``HOME``. The
+  flow rebuilt run 34's layout byte for byte (final DEF SHA-256
+  11e737b1...)::
+
+      release run start 2026-12-26 19:06:48 UTC, commit 8a224de
+      PASS  bench        21 of 21 items passed, 1636 s
+      PASS  gatesim      24 of 24 items passed, 4381 s
+      PASS  mutants      2 of 2 items passed, 4482 s
+      PASS  faults       11 of 11 items passed, 1219 s
+      PASS  record       22 of 22 items passed, 0 s
+      SIGNOFF PASS amaryllis_arb: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+      idle_power_ratio: idle 13.58%, idle with one lane held in reset: lane 0 13.59%, lane 1 13.59%, lane 2 13.59%, lane 3 13.59%, limit 15%
+      reset_crossings: PASS 36 sources, 36 rows, 0 faults, 47 s
+      flush_split: PASS RTL of .: 45 registers in the model, 372 passes, 0 failed, ...
+      sign-off exit 0, own checks exit 0
+      handoff_compare: pass, 60 figures within 3.0 ps
+      release run end 2026-12-26 20:55:10 UTC
+      failed targets: none
+
+  The run took 108 minutes. Its mutant draw caught 28 of 30 and 19 of 20 in
+  control, where run 34's caught 20 of 20 (``bench.rst``). Release 1.6 is
+  signed off by this run.

@@ -8,9 +8,10 @@ sequence order with the replays filling the gaps, and hands one merged 128-bit
 stream to the message decoder on its east side. It is one flat block,
 `amaryllis_arb`, in ASAP7 at 850 MHz with seven SRAM macros. Release 1.6
 (commit 8a224de, run 35) mends eight faults that legal input at the ports
-brought out in release 1.5, in a new run of the flow from synthesis. Run 34
-recorded its figures with a whole sign-off run (`SIGNOFF PASS amaryllis_arb:
-29 passed`, every own check passing), and run 35 is its release run.
+brought out in release 1.5, in a new run of the flow from synthesis, and is
+signed off: its release run from a clean clone gave `SIGNOFF PASS
+amaryllis_arb: 30 passed; not applicable: frozen, antenna, rebuilt, levels`,
+and every own check, the hand-off check and the lane report passed.
 Releases 1.2 to 1.5 were signed off the same way, each by one
 whole release run from a clean clone, at the release bars and with the faults
 of the project's own checks (section Releases). `signoff/pending` lists no
@@ -57,10 +58,10 @@ check, the hand-off views read back and the lane report
 | Global routing | no overflow | 0 after the extra passes | run 35, router logs | met |
 | DRC, LVS | clean | LVS clean; no DRC marker outside the classes that stock blocks break | run 35, sign-off lvs and drc | met |
 | Coverage | 90% of lines and branches | 98.31% of lines (1,801 of 1,832), 98.80% of branches (738 of 747), main testbench alone | run 35, sign-off coverage | met |
-| Mutants | 26 of 30, 14 of 20 in control | first draw 28 of 30, 20 of 20; second draw (`--seed 2`) 28 of 30, 17 of 20, on the release sources outside the release run | run 35; `runs/bench.rst`, section Mutant survivors of release 1.6 | met |
+| Mutants | 26 of 30, 14 of 20 in control | first draw 28 of 30, 19 of 20 (run 34: 28 of 30, 20 of 20); second draw (`--seed 2`) 28 of 30, 17 of 20, on the release sources outside the release run | run 35; `runs/bench.rst`, section Mutant survivors of release 1.6 | met |
 | Equivalence | proven, no x as don't-care | EQUIVALENT | sign-off equiv, run 35; CI's proof of the placed netlist | met |
 | Size | about 50,000 placed instances estimated; about 82,000 synthesized cells planned after the first synthesis (Specification, section Size) | 82,646 cells after synthesis, 97,042 placed | run 35, sign-off size | the estimate missed, the corrected plan held |
-| Sign-off verdict | SIGNOFF PASS and every own check | run 34 (`--record`): `SIGNOFF PASS amaryllis_arb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record`, `sign-off exit 0, own checks exit 0`; the release run is run 35 | runs 34 and 35 | open until run 35 |
+| Sign-off verdict | SIGNOFF PASS and every own check | `SIGNOFF PASS amaryllis_arb: 30 passed; not applicable: frozen, antenna, rebuilt, levels`, faults 11 of 11, record 22 of 22, `sign-off exit 0, own checks exit 0`, hand-off views within 3.0 ps, lane report passes | run 35 | met |
 
 ## Releases
 
@@ -76,6 +77,7 @@ A release is named by its commit and the run that judged it.
 | 1.4 | f14c670 | 28 | `SIGNOFF PASS amaryllis_arb: 31 passed; not applicable: antenna, rebuilt, levels`; `frozen` judged and passed (0 cells added, removed, resized or moved, 47 nets rerouted); every own check passes, idle power with a lane held in reset among them; faults 10 of 10 |
 | 1.5 (not signed off) | 59cd021 | 30 | `SIGNOFF FAIL amaryllis_arb (not signed off): 30 passed; failed: record; not applicable: antenna, rebuilt, levels`; the record comparison failed on the constraint audit's excepted endpoints (22,151 against 22,143 recorded in run 21), which run 29 had not recorded; `frozen` judged and passed (112 cells added, 0 removed, resized or moved, 244 nets rerouted); faults 11 of 11; every own check passes, the new `reset_crossings` and `flush_split` among them; hand-off views within 3.0 ps; lane report passes |
 | 1.5 | abcbd17 | 31 | `SIGNOFF PASS amaryllis_arb: 31 passed; not applicable: antenna, rebuilt, levels`; the layout of run 30 (final DEF bed1f9c0...), with the audit's figures recorded and the faster bench; every own check passes, faults 11 of 11, hand-off views within 3.0 ps, lane report passes |
+| 1.6 | 8a224de | 35 | `SIGNOFF PASS amaryllis_arb: 30 passed; not applicable: frozen, antenna, rebuilt, levels`; a new layout from synthesis, recorded by run 34 (final DEF 11e737b1..., the same in both runs); faults 11 of 11, record 22 of 22; every own check passes; hand-off views within 3.0 ps; lane report passes |
 
 ### Release 1.6
 
@@ -478,8 +480,9 @@ has none since release 1.2. These remain open beside sign-off:
   subsection Reset crossings).
 * Mutant survivors (`runs/bench.rst`, section Mutant survivors of release
   1.6). The first draw leaves 2 of 30 (the register port's held address bit
-  and the reader wake term, neither analysed for the ports) and none of 20 in
-  control; the second leaves 2 of 30 and 3 of 20, the same sites as release
+  and the reader wake term, neither analysed for the ports) and, in run 35,
+  1 of 20 in control (the free list's wake term, which run 34's draw caught);
+  the second leaves 2 of 30 and 3 of 20, the same sites as release
   1.5's second draw. Of those five, four show at no port (a redundant term, a
   clock edge of a FIFO entry read before it is overwritten, the chain tail
   after a marker, the release reader's line reservation, which changes only
