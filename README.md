@@ -111,7 +111,7 @@ releases 1.4 and 1.5, once patches on the frozen RTL, is now the RTL, and
 no ECO stage runs. Synthesis runs at high effort, which keeps the starting
 utilization at 54.37% in the frozen outline (medium effort gave 54.55%), and
 the core trunk's SLVT step also takes the clock gates on the way to the
-latest register (`runs/closing.rst`, runs 32 to 34).
+latest register (`runs/closing.rst`, runs 32 to 35).
 
 ### Release 1.5
 
