@@ -17,7 +17,7 @@ package arb_pkg;
   localparam int STAMP_W      = 12;
   localparam int SEQ_LOW_W    = 16;               // sequence bits kept for run lookup
   localparam int HOLD_SLACK   = 32;               // core cycles a lane read behind its writer may lag
-  localparam int HOLD_SPACE   = 86;               // free blocks below which that lane is cut
+  localparam int CUT_SPACE    = BLOCKS;           // unreserved blocks a packet needs to cut through
 
   // LANE CONTROL BITS
   localparam int CTRL_START = 0;

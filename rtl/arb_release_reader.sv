@@ -18,9 +18,6 @@ module arb_release_reader import arb_pkg::*; import arb_store_pkg::*; (
   input  logic [BANKS-1:0]               bank_writing,
   input  end_event_t                     end_event,
 
-  // free list
-  input  logic [8:0]                     free_blocks,    // unreserved
-
   // bank reads
   output logic [BANKS-1:0]               read_enable,
   output logic [BLOCK_W-1:0]             read_addr,
@@ -274,15 +271,11 @@ module arb_release_reader import arb_pkg::*; import arb_store_pkg::*; (
   // would let the buffer fill behind it. The lane must write a line every 4.5 cycles, 3% under the lane
   // rate, and is cut once it lags by HOLD_SLACK. The flag takes the state after this cycle's end event,
   // so it is low in the cycle after the end, when the lane reader may already be in its next packet.
-  // The lane is also cut while fewer than HOLD_SPACE blocks are unreserved, whatever its pace, because a
-  // healthy 192-beat packet at lane rate holds the output long enough for three full lanes to fill the buffer.
   logic              hold_restart;
   logic [LINE_W-1:0] hold_lines;
   logic [8:0]        hold_allowed;
   packet_t           after_end;
-  logic              space_low;
 
-  assign space_low    = free_blocks < 9'(HOLD_SPACE);
   assign hold_restart = end_event.valid && end_event.lane == current.lane;
   assign hold_lines   = record.valid ? record.lines : '0;
   assign hold_allowed = {hold_lines, 2'b00} + 9'(hold_lines >> 1) + 9'(HOLD_SLACK);
@@ -294,7 +287,7 @@ module arb_release_reader import arb_pkg::*; import arb_store_pkg::*; (
     end else begin
       for (int lane = 0; lane < LANES; lane++) begin
         hold_cut[lane] <= active && after_end.inflight && after_end.lane == 2'(lane) && !hold_restart &&
-                          (hold_count > hold_allowed || space_low);
+                          hold_count > hold_allowed;
       end
     end
   end

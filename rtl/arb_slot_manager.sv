@@ -29,6 +29,7 @@ module arb_slot_manager import arb_pkg::*; import arb_store_pkg::*; (
   // cut-through
   input  logic                                 release_idle,
   input  logic                                 heap_busy,
+  input  logic [8:0]                           free_blocks,    // unreserved
   output logic                                 cut_valid,
   output logic [1:0]                           cut_lane,
   output logic [BLOCK_W-1:0]                   cut_head,
@@ -173,9 +174,11 @@ module arb_slot_manager import arb_pkg::*; import arb_store_pkg::*; (
     end
   endfunction
 
-  // A packet leaves by cut-through only when nothing else is buffered or being written,
-  // because it holds the output at lane speed until its end: a long one cut through under
-  // load would let the buffer fill behind it.
+  // A packet leaves by cut-through only when nothing else is buffered, reserved or being
+  // written, because it holds the output at lane speed until its end. In that time three
+  // full lanes complete up to 162 one-block packets and hold three open reservations (72),
+  // which fit beside the blocks the held packet still keeps only in an otherwise empty
+  // buffer. Early packets waiting for their filler are the blocks the other terms miss.
   logic          lanes_idle;
 
   always_comb begin
@@ -223,7 +226,8 @@ module arb_slot_manager import arb_pkg::*; import arb_store_pkg::*; (
   assign enqueue  = (take_inorder && !to_chain) || take_marker;
   assign direct   = count_of(ring_count, channel) == '0
                     || (count_of(ring_count, channel) == 1 && advancing && advancing_channel == channel);
-  assign cut      = take_inorder && count_of(ring_count, channel) == '0 && release_idle && !heap_busy && lanes_idle;
+  assign cut      = take_inorder && count_of(ring_count, channel) == '0 && release_idle && !heap_busy && lanes_idle
+                    && free_blocks >= 9'(CUT_SPACE);
 
   assign cut_valid = cut;
   assign cut_lane  = verdict.lane;
