@@ -49,6 +49,7 @@ module arb_release_engine import arb_pkg::*; import arb_store_pkg::*; (
   input  logic [LANES-1:0][BLOCK_W-1:0]  waiting_head,
   input  run_t [LANES-1:0]               waiting_run,
   input  end_event_t                     end_event,
+  input  logic [8:0]                     free_blocks,    // unreserved
 
   // free-list RAM
   output logic                           fetch_read,
@@ -122,6 +123,41 @@ module arb_release_engine import arb_pkg::*; import arb_store_pkg::*; (
   logic                 chain_info_valid;
   run_t                 chain_info;
 
+  // PARKED RUN
+  // A run member or chained packet still being written would hold the output at lane rate
+  // until its end, and three full lanes can fill the buffer meanwhile unless it holds nothing
+  // else. Such a packet is parked instead: the sequencer serves other channels and takes the
+  // run up again at the packet's end. Its ring entry is not finished, so its channel stays
+  // out of the heap. One run can be parked; a second such packet is read behind its writer.
+  logic                   parked;
+  logic                   park_in_chain;    // parked at a chained packet
+  logic [CH_W-1:0]        park_channel;
+  logic [EARLY_SLOTS-1:0] park_selected;
+  logic                   park_chain_valid;
+  logic [BLOCK_W-1:0]     park_chain_head;
+  logic [BLOCK_W-1:0]     park_head;
+  logic                   park_ended;
+  logic                   park_run;
+  logic                   park_chain;
+  logic                   resume_park;
+  logic                   room_behind;
+
+  function automatic logic writing(input logic [BLOCK_W-1:0] head);
+    writing = 1'b0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if ((progress[lane].valid && progress[lane].head == head && !(end_event.valid && end_event.lane == 2'(lane)))
+          || (waiting_valid[lane] && waiting_head[lane] == head)) begin
+        writing = 1'b1;
+      end
+    end
+  endfunction
+
+  assign room_behind = free_blocks >= 9'(CUT_SPACE - MAX_BLOCKS);
+  assign park_run    = state == SEQ_RUN && token_space && !parked && !room_behind && writing(run_head);
+  assign park_chain  = state == SEQ_CHAIN && saved_chain_valid && token_space && !parked && !room_behind
+                       && writing(saved_chain_head);
+  assign resume_park = state == SEQ_IDLE && parked && park_ended && !direct_valid;
+
   function automatic logic [EARLY_SLOTS-1:0] one_hot(input logic [EARLY_W-1:0] index);
     return EARLY_SLOTS'(1) << index;
   endfunction
@@ -149,7 +185,7 @@ module arb_release_engine import arb_pkg::*; import arb_store_pkg::*; (
   logic finish_direct;
   logic finish_chain;
 
-  assign held_taken    = state == SEQ_IDLE && !direct_valid && held_valid && token_space;
+  assign held_taken    = state == SEQ_IDLE && !direct_valid && held_valid && token_space && !resume_park;
   assign held_free     = !held_valid || held_taken;
   assign follow_older  = follow_valid && !(order_valid && older(order_stamp, follow_entry.stamp));
   assign finish_held   = held_taken && !held.run.valid && !(!held.marker && chain_valid)
@@ -157,7 +193,7 @@ module arb_release_engine import arb_pkg::*; import arb_store_pkg::*; (
   assign finish_direct = state == SEQ_IDLE && direct_valid && !direct_run.valid && !held_valid;
   assign finish_chain  = state == SEQ_CHAIN && !saved_chain_valid && !held_valid
                          && !(follow_wait && follow_channel == channel);
-  assign load_allowed  = (state == SEQ_IDLE && !held_valid) || finish_held || finish_chain;
+  assign load_allowed  = (state == SEQ_IDLE && !held_valid && !resume_park) || finish_held || finish_chain;
   assign keep          = follow_older && ((finish_held && follow_channel == held_channel)
                                           || (finish_direct && follow_channel == direct_channel)
                                           || (finish_chain && follow_channel == channel));
@@ -216,7 +252,7 @@ module arb_release_engine import arb_pkg::*; import arb_store_pkg::*; (
         end
       end
       SEQ_RUN: begin
-        if (token_space) begin
+        if (token_space && !park_run) begin
           token_in.head      = run_head;
           token_in.queued_in = QUEUE_EARLY;
           token_push         = 1'b1;
@@ -229,7 +265,7 @@ module arb_release_engine import arb_pkg::*; import arb_store_pkg::*; (
       SEQ_CHAIN: begin
         if (!saved_chain_valid) begin
           advance_valid = !(follow_wait && follow_channel == channel);
-        end else if (token_space) begin
+        end else if (token_space && !park_chain) begin
           token_in.head      = saved_chain_head;
           token_in.queued_in = QUEUE_CHAIN;
           token_push         = 1'b1;
@@ -248,7 +284,13 @@ module arb_release_engine import arb_pkg::*; import arb_store_pkg::*; (
     end else begin
       case (state)
         SEQ_IDLE: begin
-          if (direct_valid) begin
+          if (resume_park) begin
+            channel           <= park_channel;
+            selected          <= park_selected;
+            saved_chain_valid <= park_chain_valid;
+            saved_chain_head  <= park_chain_head;
+            state             <= park_in_chain ? SEQ_CHAIN : SEQ_RUN;
+          end else if (direct_valid) begin
             channel           <= direct_channel;
             saved_chain_valid <= 1'b0;
             selected          <= one_hot(direct_run.index);
@@ -268,7 +310,9 @@ module arb_release_engine import arb_pkg::*; import arb_store_pkg::*; (
           end
         end
         SEQ_RUN: begin
-          if (token_space) begin
+          if (park_run) begin
+            state <= SEQ_IDLE;
+          end else if (token_space) begin
             key   <= run_end;
             state <= SEQ_LOOKUP;
           end
@@ -287,6 +331,8 @@ module arb_release_engine import arb_pkg::*; import arb_store_pkg::*; (
             if (advance_valid) begin
               state <= SEQ_IDLE;
             end
+          end else if (park_chain) begin
+            state <= SEQ_IDLE;
           end else if (token_space) begin
             saved_chain_valid <= chain_valid;
             saved_chain_head  <= chain_head;
@@ -303,6 +349,27 @@ module arb_release_engine import arb_pkg::*; import arb_store_pkg::*; (
           state <= SEQ_IDLE;
         end
       endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      parked <= 1'b0;
+    end else if (park_run || park_chain) begin
+      parked <= 1'b1;
+    end else if (resume_park) begin
+      parked <= 1'b0;
+    end
+    if (park_run || park_chain) begin
+      park_in_chain    <= park_chain;
+      park_channel     <= channel;
+      park_selected    <= selected;
+      park_chain_valid <= saved_chain_valid;
+      park_chain_head  <= saved_chain_head;
+      park_head        <= park_chain ? saved_chain_head : run_head;
+      park_ended       <= 1'b0;
+    end else if (parked && end_event.valid && end_event.head == park_head) begin
+      park_ended <= 1'b1;
     end
   end
 
@@ -451,7 +518,7 @@ module arb_release_engine import arb_pkg::*; import arb_store_pkg::*; (
     end
   end
 
-  assign idle = state == SEQ_IDLE && !held_valid && token_count == '0 && !reading && queue_count == '0;
+  assign idle = state == SEQ_IDLE && !held_valid && token_count == '0 && !reading && queue_count == '0 && !parked;
 
   // CHECKS
   always_ff @(posedge clk) begin
@@ -460,6 +527,9 @@ module arb_release_engine import arb_pkg::*; import arb_store_pkg::*; (
       assert (!(direct_valid && state != SEQ_IDLE)) else $error("cut-through while the sequencer is busy");
       assert (!(state == SEQ_RESULT && (lookup_hit & (lookup_hit - 1'b1)) != '0)) else $error("two run members");
       assert (!(resume_valid && !resume_ready)) else $error("bypass head with no room");
+      assert (!(parked && end_event.valid && end_event.discard && end_event.head == park_head))
+        else $error("parked packet discarded");
+      assert (!(direct_valid && parked)) else $error("cut-through beside a parked run");
       assert (!(keep && !advance_valid)) else $error("keep without a finish");
       assert (!(advance_valid && held_free && !(finish_held || finish_direct || finish_chain)))
         else $error("finish terms disagree with the advance");

@@ -392,6 +392,7 @@ module arb_store import arb_pkg::*; import arb_store_pkg::*; (
     .waiting_head    (waiting_head),
     .waiting_run     (waiting_run),
     .end_event       (end_event),
+    .free_blocks     (free_blocks),
     .fetch_read      (fetch_read),
     .fetch_addr      (fetch_addr),
     .fetch_grant     (fetch_grant),
