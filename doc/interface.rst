@@ -275,8 +275,10 @@ store holds the lane back, the beat before the gap is taken late, which only
 shortens the gap. With the block otherwise idle and ``dec_ready`` high, the last
 segment of a packet that cuts through and is cut by a stall leaves ``TIMEOUT`` +
 11 to ``TIMEOUT`` + 14 core cycles after the edge that took its last beat, and a
-closing beat (section Output) ``TIMEOUT`` + 12 to ``TIMEOUT`` + 15. A stored
-packet is read only once it is cut, so it leaves later.
+closing beat (section Output) ``TIMEOUT`` + 12 to ``TIMEOUT`` + 15. These times
+count to the ``core_clk`` edge at which the decoder takes the word, which is one
+edge after the edge that puts it on the pins. A stored packet is read only once
+it is cut, so it leaves later.
 
 A lane clock that stops, as when its link fails, is seen as a stall. The packet in
 progress is cut after ``TIMEOUT``, or sooner by the rules below while the

@@ -822,10 +822,14 @@ way from the gap between their lane edges, so a gap at the pins of up to
 ``TIMEOUT`` + 2 core cycles never cuts and one of ``TIMEOUT`` + 3 or more always
 does. A synchronizer that resolves one edge late moves each offer by a cycle,
 which widens both margins to the Interface's ``TIMEOUT`` + 1 and ``TIMEOUT`` + 4.
-The error line then takes the cut-through path to the east port, which in
-simulation puts the last segment 11.2 to 12.2 cycles after ``TIMEOUT`` from the
-edge of the last beat, and a closing beat one cycle later. The Interface adds the
-late synchronizer's cycle.
+The error line then takes the cut-through path to the east port. In simulation
+the decoder takes the last segment 11.2 to 12.2 cycles after ``TIMEOUT`` from the
+edge of the last beat, and a closing beat one cycle later. These times count to
+the ``core_clk`` edge at which the decoder takes the word, one edge after the
+edge that puts it on the pins, where the latency figure ends. The Interface adds
+the late synchronizer's cycle. The testbench's ``aborts`` run dates each output
+word by the edge that puts it on the pins and adds one cycle, so it checks the
+Interface's bounds at the decoder's edge.
 
 The tracker answers an unmark request on a channel that is not synchronized as
 passed. This cannot happen from the ports, because only a core reset clears the
