@@ -249,15 +249,20 @@ Second review
        (4096 by default) aborts the packet as a lane reset does and discards beats
        up to the next start beat. While the output waits on a lane, the lane must
        also write one line every 4.5 core cycles with 32 cycles of slack, or its
-       packet is cut the same way. It is also cut while fewer than 86 blocks are
-       unreserved (Specification, section Packets read behind their writer).
+       packet is cut the same way. A lane that keeps this pace is not cut for
+       buffer space. A packet cuts through only while every block is
+       unreserved, so the buffer has room for what three full lanes bring
+       during the hold. A long run member released while it is still being
+       written is not covered by that count (Specification, section Packets
+       read behind their writer).
      - ``+test=aborts`` (under the packet that cuts through: a stopped lane
        clock, an idle lane and a lane with gaps of a third of ``TIMEOUT``, all
        at the default ``TIMEOUT``, and one beat every 60 lane cycles at 300,
        each with the other three lanes at full rate for the whole stall, none
-       refused), ``+test=sustained`` (a 192-beat packet that cuts through,
-       whole or with its lane stopping after 150 to 190 beats, with the early
-       share held and three full lanes, none refused)
+       refused), ``+test=sustained`` (a 192-beat packet beside three full
+       lanes of four-beat packets, with the block idle, with ``dec_ready`` low
+       for 250 core cycles and with the early share held, leaving whole with
+       none refused)
 
 Protocol models
 ---------------
@@ -360,8 +365,9 @@ RTL and first synthesis
      - A 192-beat packet cut through while other lanes are busy holds the output
        at lane speed for its whole length, and the buffer fills behind it.
      - minor
-     - Cut-through only when the heap is empty, the release side is idle and no
-       other packet is being written or waits to be written.
+     - Cut-through only when the heap is empty, the release side is idle, no
+       other packet is being written or waits to be written and every block is
+       unreserved.
      - ``+test=sustained`` (four lanes of back-to-back 192-beat packets, none
        refused), ``+test=latency`` (each packet cuts through an idle block)
    * - D4

@@ -351,6 +351,22 @@ low, so the spares draw only leakage. All 29 spare flops are unused and on
 no scan chain. A later ECO that uses one puts it on a chain of its domain
 and gives the new chain length.
 
+Release 1.7
+-----------
+
+Release 1.7 changes one rule of release 1.6's RTL at the ports. The views,
+figures and open items in these notes are those of release 1.6's layout.
+
+* Release 1.6 also cut a packet read while its lane still sends it whenever
+  fewer than 86 blocks were unreserved, whatever the lane's pace. In release
+  1.7 a lane that keeps the pace of section Release 1.6 is not cut for buffer
+  space.
+* A packet cuts through only while no block is reserved (``FREE_BLOCKS`` reads
+  256). Otherwise it is stored and leaves after its end beat. The latency
+  figure is for an idle block, which meets this condition.
+* The Interface, section Lanes, names one case of a long early packet read
+  while its lane sends it, for which the buffer's room has not been shown.
+
 Release 1.6
 -----------
 
@@ -376,8 +392,7 @@ For the chip:
   masked registers of section Scan keep their names and counts.
 * A packet that the block reads while its lane still sends it is cut when the
   lane falls more than 32 core cycles behind a pace of one line every 4.5 core
-  cycles, or while fewer than 86 blocks are unreserved (Interface, section
-  Lanes).
+  cycles (Interface, section Lanes).
 * Early packets may hold or reserve at most 48 blocks, down from 64, and
   every accepted packet keeps its reserve of 24 blocks until its end beat has
   been read and the previous packet of its lane has ended (Interface, section

@@ -290,15 +290,23 @@ a new packet.
 
 The output can wait for a lane. A packet that cuts through an idle block, or an
 early packet that its filler releases before its end beat has come, is read out
-while its lane still sends it, and packets leave whole (section Output). While
-the output waits on lane L, the lane must keep up with one line (two beats)
-every 4.5 core cycles. The count starts when the block begins to read the
-packet, or when the lane's previous packet ends if that is later, and the lane
-may fall up to 32 core cycles behind. A lane that falls further behind has its
-current packet cut as by a stall, whatever ``TIMEOUT`` holds, 0 included. Two
-lane cycles are 4.35 core cycles, so a lane that sends its beats back to back is
-never cut for its pace. Whatever its pace, the lane's current packet is also cut
-as by a stall while ``FREE_BLOCKS`` is below 86 and the output waits on the lane.
+while its lane still sends it, and packets leave whole (section Output). A packet
+cuts through only while no block is reserved (``FREE_BLOCKS`` reads 256) and
+nothing else is being written or waits to leave. Otherwise it is stored and
+leaves after its end beat. While the output waits on lane L, the lane must keep
+up with one line (two beats) every 4.5 core cycles. The count starts when the
+block begins to read the packet, or when the lane's previous packet ends if that
+is later, and the lane may fall up to 32 core cycles behind. A lane that falls
+further behind has its current packet cut as by a stall, whatever ``TIMEOUT``
+holds, 0 included. Two lane cycles are 4.35 core cycles, so a lane that sends
+its beats back to back is never cut for its pace, and a lane that keeps the pace
+is never cut for buffer space.
+
+For one case of an early packet read this way, the buffer's room has not been
+shown. With the early share held, complete packets waiting and three other lanes
+at full rate, a 192-beat early packet released while its lane sends it at the
+pace bound may hold the output long enough for packets of the other lanes to be
+refused for space (Specification, section Packets read behind their writer).
 
 Verdicts
 --------

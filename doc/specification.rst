@@ -126,13 +126,14 @@ finding 3).
 
 Every kept packet is written to the reorder buffer. A packet accepted in order on
 a channel with nothing queued leaves by cut-through when the heap is empty, the
-release side is idle and no lane is writing or holding another accepted packet.
-Its lines are read behind its writer, and a line still waiting in the store's
-lane input register is copied from there straight into the output packer.
-Cut-through is kept for an otherwise idle block, because a long packet holds the
-output at lane speed until its end and the buffer would fill behind it under load.
-A lane that falls behind the lane rate meanwhile has its packet cut (section
-Packets read behind their writer).
+release side is idle, no lane is writing or holding another accepted packet and
+no block is reserved. Its lines are read behind its writer, and a line still
+waiting in the store's lane input register is copied from there straight into
+the output packer. Cut-through is kept for an otherwise idle block, because a
+long packet holds the output at lane speed until its end, and only an empty
+buffer has room for what the other lanes bring meanwhile. A lane that falls
+behind the lane pace has its packet cut (section Packets read behind their
+writer).
 Otherwise the channel enters the heap when its head packet is complete, and the
 packet leaves at full output rate. A channel whose next ring entry is ready when
 the previous one is done keeps the output without going back through the heap,
@@ -387,8 +388,8 @@ packets, and 88 blocks beside four open packets (96) stay well inside the reserv
 
 The count assumes that the output keeps up: ``dec_ready`` is high, and no packet
 holds the output for longer than it takes at one word a cycle. A packet read behind
-its writer can hold it longer, but it is cut once fewer than 86 blocks are
-unreserved (section Packets read behind their writer). Every four cycles of
+its writer can hold it longer, up to the hold bound of section Packets read behind
+their writer, which also gives the blocks used meanwhile. Every four cycles of
 output lag leave one more block of 192-beat packets waiting, and the 12 spare
 blocks cover about 48 cycles of lag. A longer stall lets complete packets pile up, and
 in-order packets are then refused for space and counted (Interface, section
@@ -430,66 +431,52 @@ The pace and the slack are set as follows:
 * A lane that stops after ``k`` beats is cut at most ``2.25 k + 32`` cycles after
   the take. The cut line and the end reach the output about ten cycles later.
 
-The pace does not bound the hold of a lane that keeps up. A healthy 192-beat
-packet at lane rate holds the output for about 416 cycles, while three full lanes
-of four-beat packets on the other lanes bring one block every 2.9 cycles. An
-in-order header needs 24 unreserved blocks, the held packet reserves 24, and each
-of the three lanes can hold a 24-block reservation for an open packet (72). That
-leaves 136 blocks for complete packets waiting behind the output when no early
-packet holds blocks, and 88 with the early share of 48 held. These last about 394
-and 255 cycles, both shorter than the hold.
-
-The line reader therefore also raises ``hold_cut`` for the lane it waits on while
-fewer than ``HOLD_SPACE`` (86) blocks are unreserved, whatever the lane's pace. The
-count is the free list's own (``FREE_BLOCKS``), including the spare that the writer
-already reports as known unused. It falls only at a verdict, by 24, so when the
-flag rises at least 62 blocks are unreserved and the header that caused it has
-its blocks. Until the cut frees blocks again:
-
-* a second lane's header can reserve 24 blocks,
-* the cut takes about 21 cycles to act (one cycle for the count's register, one
-  for the flag, 8 to 16 until the next packet starts to leave and about three
-  until its first block counts as free), in which the three lanes complete about
-  8 one-block packets,
-* each of the three lanes' closed packets keeps one spare block until its end (3).
-
-That leaves 86 - 24 - 24 - 11 = 27 blocks for the third lane's header, which needs
-24. The other 3 cover the blocks that the cut packet keeps until its end. The cut
-lane's own reservation comes back at the cut and covers its next header. Once
-the held packet has left, the output takes the waiting four-beat packets faster
-than three lanes bring them.
-
-We checked the rule at four full lanes: lane 0 sends a 192-beat packet that cuts
-through, the other three lanes send four-beat packets back to back on 12 channels
-from its header on, and the lane phases are drawn anew for each of 8 runs.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 30 30
-
-   * - Case
-     - Without the space rule
-     - With the space rule
-   * - No early blocks, healthy packet
-     - nothing refused, at least 63 blocks unreserved
-     - nothing refused, cut after 158 to 162 beats
-   * - Early share held, healthy packet
-     - refusals in 8 of 8
-     - nothing refused, cut after 82 to 86 beats
-   * - Early share held, lane stops after 8 to 144 beats
-     - nothing refused
-     - nothing refused
-   * - Early share held, lane stops after 160 to 190 beats
-     - refusals in 8 of 8
-     - nothing refused
-
-In every case with the rule, at least 82 blocks stayed unreserved. A long packet
-that cuts through while the other lanes run at full rate can therefore leave
-cut, with ``dec_error``, even though its lane keeps up. This is why cut-through
-is kept for an otherwise idle block.
-
 A run member that was partly written before the take is given the lines it
 already has, so its lane may stall for up to 4.5 cycles a line before the cut.
+
+A lane that keeps the pace is never cut, whatever the buffer holds. What the
+other lanes bring during its hold is covered instead by the last condition for
+cut-through in section Units and pipeline, that every block is unreserved
+(``FREE_BLOCKS`` reads 256, ``CUT_SPACE`` = ``BLOCKS``). Early packets that wait
+for their filler hold blocks that the other conditions do not see. While they
+wait, a packet accepted in order is stored and leaves after its end, and the
+output serves the complete packets of the other channels meanwhile. The latency
+figure assumes an idle block, which meets this condition.
+
+We size the rule for three full lanes of four-beat packets beside the held
+packet, which is the worst case because such packets take one block per four
+beats:
+
+* A 192-beat packet that keeps the pace holds the output for at most
+  96 x 4.5 + 32 = 464 core cycles from its take, which comes about 5 cycles after
+  the edge that takes its header.
+* Each of the three lanes begins a packet every 8.7 core cycles, so during the
+  hold they complete at most 162 one-block packets.
+* Each of the three lanes holds one open reservation of 24 blocks (72).
+* The held packet frees each block once it has been read, except its head block,
+  which is held until its end. At the end of the hold it keeps at most three
+  blocks.
+
+That is 3 + 162 + 72 = 237 of the 256 blocks, and the other 19 cover timing
+differences. Only an otherwise empty buffer has this room. With two early
+packets holding the early share (48 blocks), the same packet at lane rate holds
+the output for about 418 cycles, in which the three lanes complete 144 one-block
+packets, so reading it behind its writer would need about 48 + 3 + 72 + 144 =
+267 blocks. No threshold on ``FREE_BLOCKS`` while the packet is read can make that
+case lossless, so the packet is stored instead. With ``dec_ready`` low the
+buffer fills at the lanes' rate whether or not a packet cuts through (Interface,
+section Where requests meet).
+
+A run member that its filler releases while it is still being written is read
+behind its writer whatever the buffer holds. With the early share held and
+complete packets waiting, a 192-beat run member at the pace bound beside three
+full lanes is therefore not covered by the count above, and packets of the other
+lanes could be refused for space. No testbench case runs it.
+
+The testbench's ``sustained`` run checks the rule with a 192-beat packet beside
+three full lanes of four-beat packets, once with the block idle, once with
+``dec_ready`` low for 250 core cycles and once with the early share held. In
+each trial the packet must leave whole and nothing may be refused.
 
 Ring and chains
 ~~~~~~~~~~~~~~~
