@@ -252,9 +252,10 @@ Second review
        packet is cut the same way. A lane that keeps this pace is not cut for
        buffer space. A packet cuts through only while every block is
        unreserved, so the buffer has room for what three full lanes bring
-       during the hold. A long run member released while it is still being
-       written is not covered by that count (Specification, section Packets
-       read behind their writer).
+       during the hold. A run member or chained packet still being written is
+       read behind its writer only under the same count; otherwise its run is
+       parked until its end while the output serves other channels
+       (Specification, section Packets read behind their writer).
      - ``+test=aborts`` (under the packet that cuts through: a stopped lane
        clock, an idle lane and a lane with gaps of a third of ``TIMEOUT``, all
        at the default ``TIMEOUT``, and one beat every 60 lane cycles at 300,

@@ -364,8 +364,10 @@ figures and open items in these notes are those of release 1.6's layout.
 * A packet cuts through only while no block is reserved (``FREE_BLOCKS`` reads
   256). Otherwise it is stored and leaves after its end beat. The latency
   figure is for an idle block, which meets this condition.
-* The Interface, section Lanes, names one case of a long early packet read
-  while its lane sends it, for which the buffer's room has not been shown.
+* An early or chained packet whose turn comes while its lane still sends it is
+  read then only while no other block is reserved. Otherwise its channel waits
+  for its end beat and the output serves other channels meanwhile (Interface,
+  sections Lanes and Output).
 
 Release 1.6
 -----------

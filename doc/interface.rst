@@ -289,11 +289,14 @@ discarded with the rest of the cut packet, unless it is a start beat, which star
 a new packet.
 
 The output can wait for a lane. A packet that cuts through an idle block, or an
-early packet that its filler releases before its end beat has come, is read out
-while its lane still sends it, and packets leave whole (section Output). A packet
-cuts through only while no block is reserved (``FREE_BLOCKS`` reads 256) and
-nothing else is being written or waits to leave. Otherwise it is stored and
-leaves after its end beat. While the output waits on lane L, the lane must keep
+early packet or chained packet whose turn comes before its end beat has come, is
+read out while its lane still sends it, and packets leave whole (section Output).
+A packet cuts through only while no block is reserved (``FREE_BLOCKS`` reads 256)
+and nothing else is being written or waits to leave. Otherwise it is stored and
+leaves after its end beat. An early or chained packet is read this way only while
+no other block is reserved (``FREE_BLOCKS`` reads at least 232, its own 24
+blocks aside). Otherwise its channel waits for its end beat, and the output
+serves the other channels meanwhile. While the output waits on lane L, the lane must keep
 up with one line (two beats) every 4.5 core cycles. The count starts when the
 block begins to read the packet, or when the lane's previous packet ends if that
 is later, and the lane may fall up to 32 core cycles behind. A lane that falls
@@ -302,11 +305,10 @@ holds, 0 included. Two lane cycles are 4.35 core cycles, so a lane that sends
 its beats back to back is never cut for its pace, and a lane that keeps the pace
 is never cut for buffer space.
 
-For one case of an early packet read this way, the buffer's room has not been
-shown. With the early share held, complete packets waiting and three other lanes
-at full rate, a 192-beat early packet released while its lane sends it at the
-pace bound may hold the output long enough for packets of the other lanes to be
-refused for space (Specification, section Packets read behind their writer).
+Only one channel waits this way at a time. An early or chained packet of a
+second channel whose turn comes while the first still waits is read while its
+lane sends it, and for that case the buffer's room has not been shown
+(Specification, section Packets read behind their writer).
 
 Verdicts
 --------
@@ -461,7 +463,9 @@ packets are complete, the head accepted first goes first, except in two cases:
   are at most 16 packets on their way to the output and one more head held for the
   next selection. Each selected head also brings the packets of its channel that
   leave right behind it (the early packets that its arrival completed and the
-  packets chained behind a full ring).
+  packets chained behind a full ring). When one of these is still being sent
+  by its lane and its channel waits for its end beat (section Lanes), heads of
+  other channels are selected until then.
 * A younger head of another channel can be selected first within 8 core cycles
   after a head becomes complete. For a head that was already complete when the
   packet ahead of it in its own channel was selected, the window lasts up to 13

@@ -467,11 +467,20 @@ case lossless, so the packet is stored instead. With ``dec_ready`` low the
 buffer fills at the lanes' rate whether or not a packet cuts through (Interface,
 section Where requests meet).
 
-A run member that its filler releases while it is still being written is read
-behind its writer whatever the buffer holds. With the early share held and
-complete packets waiting, a 192-beat run member at the pace bound beside three
-full lanes is therefore not covered by the count above, and packets of the other
-lanes could be refused for space. No testbench case runs it.
+A run member or chained packet can still be being written when the sequencer
+reaches it. The same count applies, with its own reservation already taken, so
+the sequencer reads it behind its writer only while ``FREE_BLOCKS`` is at least
+``CUT_SPACE`` - 24 (232). Otherwise it parks the run: it keeps the run's place
+(channel, selected early entry, saved chain) in registers of its own, goes back
+to idle and serves the heads of other channels. The parked channel's ring entry
+is not finished, so the channel stays out of the heap and its order holds. The
+end event of the parked packet resumes the run ahead of any new head, and the
+packet is then read from the buffer at full rate. While a run is parked the
+release side is not idle, so no packet cuts through.
+
+There is one set of park registers. A second run that meets a packet still being
+written while one run is parked reads that packet behind its writer as before,
+and the count above does not cover that case.
 
 The testbench's ``sustained`` run checks the rule with a 192-beat packet beside
 three full lanes of four-beat packets, once with the block idle, once with
