@@ -305,60 +305,105 @@
   endtask
 
   // SPACE UNDER A CUT-THROUGH PACKET
-  // Lane 0 starts a 192-beat packet that cuts through, and from its header on the other lanes send four-beat
-  // packets back to back on four channels each. Two 192-beat early packets hold the early share on a channel of
-  // their own, and their filler comes once the load is over. Each trial starts from a core reset with new phases.
-  localparam int HOLD_TRIALS        = 4;
+  // Lane L sends a 192-beat in-order packet while the other lanes are idle, and from its header on they send
+  // four-beat packets back to back on four channels each. Each trial starts from a core reset with new lane
+  // phases, the lanes 1 to 50 ppm fast against the core, and synchronizes its channels by SKIP.
+  localparam int HOLD_TRIALS        = 8;
+  localparam int HOLD_STOP_TRIALS   = 4;
   localparam int HOLD_EARLY_CHANNEL = 29;
   localparam int HOLD_LOAD          = 120;    // packets a lane
+  localparam int HOLD_READY_LOW     = 250;    // core cycles from the long packet's header
 
-  task automatic hold_space_trial(string where, int early, int stop);
-    int        channel = STALL_CHANNEL;
+  // Trial draws come from a generator of their own, seeded from the run's seed, so that a run on other RTL
+  // meets the same lanes, phases and rates whatever went before.
+  bit [63:0] hold_random;
+
+  task automatic hold_skip(int channel, string where);
+    next_seq[channel] += 16;
+    release_skip(channel, next_seq[channel], where);
+  endtask
+
+  task automatic read_losses(int lane, output bit [31:0] values[4]);
+    read_register(12'(arb_ref_model::CNT_ABORT + lane), values[0]);
+    read_register(12'(arb_ref_model::CNT_LOST_MSGS), values[1]);
+    read_register(REG_LOSS_CHANNEL, values[2]);
+    read_register(REG_LOSS_SEQ, values[3]);
+  endtask
+
+  task automatic hold_space_trial(string where, int early, bit stops, int ready_low);
+    int        long_lane;
+    int        count;
+    int        stop = 0;
+    int        channel;
     int        errors_before;
     int        first;
     int        found;
+    int        beats_left;
     int        sent = 0;
     int        delivered = 0;
+    real       ppm[4];
     real       shift[4];
+    bit [63:0] saved_random;
     bit [31:0] base;
+    bit [31:0] timeout;
     bit [31:0] refused_before[3];
     bit [31:0] refused_after[3];
+    bit [31:0] losses_before[4];
+    bit [31:0] losses_after[4];
     int        refused[3];
     arb_packet packet;
 
+    // Draws
+    saved_random = random_state;
+    random_state = hold_random;
+    long_lane    = random_below(4);
+    count        = random_range(1, 224);
+    if (stops) begin
+      stop = random_range(150, 190);
+    end
     for (int lane = 0; lane < 4; lane++) begin
-      shift[lane]     = real'(random_below(2560)) / 1000.0;
-      lane_slip[lane] = shift[lane];
+      ppm[lane]   = real'(random_range(10, 500)) / 10.0;
+      shift[lane] = real'(random_below(2560)) / 1000.0;
+    end
+    hold_random  = random_state;
+    random_state = saved_random;
+    channel      = STALL_CHANNEL + long_lane;
+
+    // Lane rates and phases
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_period[lane] = LANE_PERIOD * core_period * 0.85 / (1.0 + ppm[lane] * 1.0e-6);
+      lane_slip[lane]   = shift[lane];
     end
     core_reset();
     wait_ready(where);
 
-    // Synchronize. Each channel starts past the packets that earlier cases left refused, because their keys
-    // stay with the scoreboard.
-    next_seq[channel] += 16;
-    void'(send_next(0, channel, 1, 4));
-    for (int lane = 1; lane < 4; lane++) begin
+    // Synchronize
+    hold_skip(channel, where);
+    for (int other = 1; other < 4; other++) begin
       for (int index = 0; index < 4; index++) begin
-        next_seq[healthy_channel(lane, index)] += 16;
-        void'(send_next(lane % 2, healthy_channel(lane, index), 1, 4));
+        hold_skip(healthy_channel((long_lane + other) % 4, index), where);
       end
     end
-    sync_channel(HOLD_EARLY_CHANNEL, next_seq[HOLD_EARLY_CHANNEL] + 16, 1, 1);
-    drain(where);
-    base = next_seq[HOLD_EARLY_CHANNEL];
+    if (early > 0) begin
+      hold_skip(HOLD_EARLY_CHANNEL, where);
+    end
+    expect_register(REG_FREE_BLOCKS, 256, {where, ": FREE_BLOCKS"});
+    read_register(REG_TIMEOUT, timeout);
 
     // Early share
+    base = next_seq[HOLD_EARLY_CHANNEL];
     for (int offset = 1; offset <= early; offset++) begin
-      wait_taken(send_new(1, HOLD_EARLY_CHANNEL, base + offset, 1, 192));
+      wait_taken(send_new((long_lane + 1) % 4, HOLD_EARLY_CHANNEL, base + offset, 1, 192));
     end
     read_refusals(refused_before);
+    read_losses(long_lane, losses_before);
     errors_before        = errors_so_far();
     first                = scoreboard.outcomes.size();
     model.space_checks   = 0;
     model.loose[channel] = 1;
 
-    // Held packet and full lanes
-    packet = send_next(0, channel, 5, 192);
+    // Long packet and full lanes
+    packet = send_next(long_lane, channel, count, 192);
     if (stop > 0) begin
       packet.send_beats = stop;
     end
@@ -366,12 +411,19 @@
       @(posedge core_clk);
     end
     for (int index = 0; index < HOLD_LOAD; index++) begin
-      for (int lane = 1; lane < 4; lane++) begin
-        void'(send_next(lane, healthy_channel(lane, index % 4), 1, 4));
+      for (int other = 1; other < 4; other++) begin
+        void'(send_next((long_lane + other) % 4, healthy_channel((long_lane + other) % 4, index % 4), 1, 4));
         sent++;
       end
     end
-    wait_settled(2000, packet, first);
+    if (ready_low > 0) begin
+      ready_percent = 0;
+      wait_core(ready_low);
+      ready_percent = 100;
+    end
+
+    // A stopped packet can wait for the stall timeout, so the wait outlasts TIMEOUT.
+    wait_settled(stop > 0 ? int'(timeout) + 1000 : 2000, packet, first);
 
     // Judge the other lanes
     for (int index = first; index < scoreboard.outcomes.size(); index++) begin
@@ -381,31 +433,45 @@
     foreach (refused[index]) begin
       refused[index] = int'(refused_after[index] - refused_before[index]);
     end
-    found = outcome_of(packet, first);
-    $display("%s (lane phases moved %.2f %.2f %.2f %.2f ns): %0d of %0d packets of the other lanes left, refused %0d in order, %0d early, %0d beyond, held packet left with %0d of %0d beats",
-             where, shift[0], shift[1], shift[2], shift[3], delivered, sent, refused[0], refused[1], refused[2],
-             found < 0 ? 0 : scoreboard.outcomes[found].length, packet.send_beats);
+    read_losses(long_lane, losses_after);
+    found      = outcome_of(packet, first);
+    beats_left = found < 0 ? 0 : scoreboard.outcomes[found].length;
+    $display("%s (lane %0d, n %0d, TIMEOUT %0d, lanes %.1f %.1f %.1f %.1f ppm fast, phases moved %.2f %.2f %.2f %.2f ns): %0d of %0d packets of the other lanes left, refused %0d in order, %0d early, %0d beyond, long packet left with %0d of %0d beats%s, CNT_ABORT[%0d] +%0d, CNT_LOST_MSGS +%0d",
+             where, long_lane, count, timeout, ppm[0], ppm[1], ppm[2], ppm[3], shift[0], shift[1], shift[2], shift[3],
+             delivered, sent, refused[0], refused[1], refused[2], beats_left, packet.send_beats,
+             found >= 0 && scoreboard.outcomes[found].error ? " and dec_error" : "", long_lane,
+             losses_after[0] - losses_before[0], losses_after[1] - losses_before[1]);
     if (delivered != sent || refused.sum() != 0) begin
       fail($sformatf("%s: %0d of %0d packets of the other lanes left, %0d refused", where, delivered, sent,
                      refused.sum()));
     end
 
-    // Judge the held packet. A cut one leaves with dec_error and no more beats than its lane sent.
+    // Judge the long packet. A healthy one leaves whole and counts no loss. A stopped one is cut and leaves
+    // with dec_error and no more beats than its lane sent.
     if (times_left(packet, first) != 1) begin
       fail($sformatf("%s: %s left %0d times", where, packet.name(), times_left(packet, first)));
+    end else if (stop == 0 && (scoreboard.outcomes[found].error || beats_left != 192)) begin
+      fail($sformatf("%s: %s left with %0d of 192 beats%s", where, packet.name(), beats_left,
+                     scoreboard.outcomes[found].error ? " and dec_error" : ""));
     end else if (stop > 0 && !scoreboard.outcomes[found].error) begin
       fail($sformatf("%s: %s left without dec_error", where, packet.name()));
-    end else if (scoreboard.outcomes[found].error && scoreboard.outcomes[found].length > packet.beats_sampled) begin
-      fail($sformatf("%s: %s left with %0d beats, its lane took %0d", where, packet.name(),
-                     scoreboard.outcomes[found].length, packet.beats_sampled));
+    end else if (scoreboard.outcomes[found].error && beats_left > packet.beats_sampled) begin
+      fail($sformatf("%s: %s left with %0d beats, its lane took %0d", where, packet.name(), beats_left,
+                     packet.beats_sampled));
+    end
+    if (stop == 0 && (losses_after[0] != losses_before[0] || losses_after[1] != losses_before[1]
+                      || losses_after[2] != losses_before[2] || losses_after[3] != losses_before[3])) begin
+      fail($sformatf("%s: loss recorded, CNT_ABORT[%0d] %0d to %0d, CNT_LOST_MSGS %0d to %0d, LOSS_CHANNEL %h to %h, LOSS_SEQ %0d to %0d",
+                     where, long_lane, losses_before[0], losses_after[0], losses_before[1], losses_after[1],
+                     losses_before[2], losses_after[2], losses_before[3], losses_after[3]));
     end
 
-    open_packet[0] = null;
+    open_packet[long_lane] = null;
     if (found >= 0) begin
       model.count(arb_ref_model::CNT_OUTPUT);
       if (scoreboard.outcomes[found].error) begin
         model.truncate(packet);
-        model.count(arb_ref_model::CNT_ABORT);
+        model.count(arb_ref_model::CNT_ABORT + long_lane);
       end
     end
     model.forget(channel);
@@ -415,7 +481,7 @@
 
     // Filler of the early packets
     if (early > 0) begin
-      void'(send_new(2, HOLD_EARLY_CHANNEL, base, 1, 4));
+      void'(send_new((long_lane + 2) % 4, HOLD_EARLY_CHANNEL, base, 1, 4));
       next_seq[HOLD_EARLY_CHANNEL] = base + 1 + early;
     end
     if (errors_so_far() != errors_before) begin
@@ -426,11 +492,26 @@
   endtask
 
   task automatic hold_space_cases();
+    hold_random  = 64'hD1B5_4A32_D192_ED03 ^ 64'(seed);
+    watchdog_ns += 400_000;
+    expect_register(REG_TIMEOUT, 4096, "TIMEOUT");
+
     for (int trial = 0; trial < HOLD_TRIALS; trial++) begin
-      hold_space_trial($sformatf("early share held, healthy packet, trial %0d", trial), 2, 0);
+      hold_space_trial($sformatf("idle block, healthy packet, trial %0d", trial), 0, 0, 0);
     end
     for (int trial = 0; trial < HOLD_TRIALS; trial++) begin
-      hold_space_trial($sformatf("early share held, lane stops, trial %0d", trial), 2, random_range(150, 190));
+      hold_space_trial($sformatf("dec_ready low, healthy packet, trial %0d", trial), 0, 0, HOLD_READY_LOW);
     end
-    hold_space_trial("no early blocks, healthy packet", 0, 0);
+    for (int trial = 0; trial < HOLD_TRIALS; trial++) begin
+      hold_space_trial($sformatf("early share held, healthy packet, trial %0d", trial), 2, 0, 0);
+    end
+
+    // With the early share held the packet is stored rather than cut through, and the stall timeout cuts it.
+    for (int trial = 0; trial < HOLD_STOP_TRIALS; trial++) begin
+      hold_space_trial($sformatf("early share held, lane stops, trial %0d", trial), 2, 1, 0);
+    end
+
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_period[lane] = LANE_PERIOD;
+    end
   endtask
