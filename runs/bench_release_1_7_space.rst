@@ -121,6 +121,13 @@ The runs were made one at a time.
   ``sustained`` seed 4.
 * Mended RTL with the bench of commit 3615ab2: ``sustained`` seed 4.
 
+The sign-off bench (``signoff run signoff/amaryllis_arb.toml --only bench``
+on commit 686d043) passed 21 of 21 items in 488 s, most of it the build, with
+another sign-off running on the machine. The twelve runs took 30.2 s together
+against the 40 s budget, ``sustained`` 10.3 s for 383,672 core cycles
+(451 us). The record of release 1.6 gives 23.5 s for the twelve runs and
+2.4 s for ``sustained`` before these cases.
+
 Not run or not checked
 ----------------------
 
@@ -129,4 +136,5 @@ Not run or not checked
   packet's header, not on the lane edge that takes it.
 * Lanes slower than the core's nominal ratio, and drift beyond 50 ppm.
 * The order and latency of the short packets while the long packet is stored.
-* Gate simulation, coverage and mutants with these cases.
+* Gate simulation, coverage and mutants with these cases. The netlist runs
+  repeat ``sustained``, which now takes four times as long.
