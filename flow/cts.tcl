@@ -149,10 +149,14 @@ detailed_placement
 # slow corner. SRAM clock pins stay on their enable gates, and the tree
 # balances them with the registers. Hanging the SRAMs higher up the tree for
 # an early read loaded the upper nets with their 25 fF pins and pushed the
-# registers below those nets past the 350 ps insertion budget.
+# registers below those nets past the 350 ps insertion budget. Leaf clusters
+# are filled up to 64 sinks, the most the tree builder takes. Left to its own
+# size on the placement of release 1.7, it made about half as many sinks per
+# leaf, 1,082 core tree buffers against 640 on release 1.6 and one level more,
+# and the latest core register came to 361.7 ps with its whole path SLVT.
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-  -max_skew $tree_max_skew
+  -max_skew $tree_max_skew -sink_clustering_size 64
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
