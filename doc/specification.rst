@@ -482,6 +482,12 @@ There is one set of park registers. A second run that meets a packet still being
 written while one run is parked reads that packet behind its writer as before,
 and the count above does not cover that case.
 
+The testbench's ``reorder`` run checks the parked run with a 192-beat run member
+beside three full lanes of four-beat packets and another early packet holding
+blocks, at lane rate and at the pace bound, and with two runs that meet members
+still being written at the same time. Every packet must leave once and whole, in
+channel order, with nothing refused.
+
 The testbench's ``sustained`` run checks the rule with a 192-beat packet beside
 three full lanes of four-beat packets, once with the block idle, once with
 ``dec_ready`` low for 250 core cycles and once with the early share held. In
