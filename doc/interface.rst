@@ -294,16 +294,16 @@ read out while its lane still sends it, and packets leave whole (section Output)
 A packet cuts through only while no block is reserved (``FREE_BLOCKS`` reads 256)
 and nothing else is being written or waits to leave. Otherwise it is stored and
 leaves after its end beat. An early or chained packet is read this way only while
-no other block is reserved (``FREE_BLOCKS`` reads at least 232, its own 24
-blocks aside). Otherwise its channel waits for its end beat, and the output
-serves the other channels meanwhile. While the output waits on lane L, the lane must keep
-up with one line (two beats) every 4.5 core cycles. The count starts when the
-block begins to read the packet, or when the lane's previous packet ends if that
-is later, and the lane may fall up to 32 core cycles behind. A lane that falls
+no other block is reserved (``FREE_BLOCKS`` reads at least 232, its own 24 blocks
+aside). Otherwise its channel waits for its end beat, and the output serves the
+other channels meanwhile. While the output waits on lane L, the lane must keep up
+with one line (two beats) every 4.5 core cycles. The count starts when the block
+begins to read the packet, or when the lane's previous packet ends if that is
+later, and the lane may fall up to 32 core cycles behind. A lane that falls
 further behind has its current packet cut as by a stall, whatever ``TIMEOUT``
-holds, 0 included. Two lane cycles are 4.35 core cycles, so a lane that sends
-its beats back to back is never cut for its pace, and a lane that keeps the pace
-is never cut for buffer space.
+holds, 0 included. Two lane cycles are 4.35 core cycles, so a lane that sends its
+beats back to back is never cut for its pace, and a lane that keeps the pace is
+never cut for buffer space.
 
 Only one channel waits this way at a time. An early or chained packet of a
 second channel whose turn comes while the first still waits is read while its
