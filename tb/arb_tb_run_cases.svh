@@ -10,6 +10,14 @@
   localparam int PAIR_TRIALS      = 4;
   localparam int PAIR_CHANNEL     = 38;     // and the next one
   localparam int PAIR_LOAD        = 20;
+  localparam int CHAIN_TRIALS     = 2;
+  localparam int CHAIN_CHANNEL    = 40;     // full ring, then the chained packet
+  localparam int CHAIN_EARLY      = 41;     // and the next one, for the two aborted early packets
+  localparam int CHAIN_RING_FILL  = 49;     // 32 ring slots, 16 packets inside the release side, one chained
+  localparam int CHAIN_ABORT_AT   = 190;    // beats of the long early packet before the next start beat
+  localparam int CHAIN_RISE       = 25;     // core cycles from the chained header to dec_ready high
+  localparam int CHAIN_PAUSE      = 300;    // core cycles the chained packet's lane stays idle
+  localparam int CHAIN_LOAD       = 70;     // four-beat packets on each of the other lanes
 
   int  free_minimum;
   bit  free_polling;
@@ -309,11 +317,140 @@
     check_all(where);
   endtask
 
+  // CHAINED PACKET ACCEPTED BEHIND A DISCARD
+  // A chained packet is accepted while its lane's previous packet still owes its end, and that end waits
+  // while the free list walks another lane's discarded packet. dec_ready stays low until the chained
+  // header has been judged, so the 32-slot ring is full then, and one-line ring packets let the sequencer
+  // reach the chain before the walk ends. The chained packet's lane pauses after its header, so a packet
+  // read behind its writer would fall behind the pace. If the release side takes in more packets while
+  // dec_ready is low, the chained packet lands in the ring instead and the case passes without its aim.
+  task automatic chain_wait_trial(int trial);
+    int        errors_before;
+    int        first;
+    int        sent = 0;
+    int        delivered = 0;
+    int        found;
+    int        ring_left = 0;
+    real       shift[4];
+    bit [31:0] counts_before[5];
+    bit [31:0] counts_after[5];
+    arb_packet long_early;
+    arb_packet short_early;
+    arb_packet chained;
+    arb_packet ring[$];
+    string     where = $sformatf("chained packet behind a discard, trial %0d", trial);
+
+    for (int lane = 0; lane < 4; lane++) begin
+      shift[lane]     = real'(random_below(2560)) / 1000.0;
+      lane_slip[lane] = shift[lane];
+    end
+    core_reset();
+    wait_ready(where);
+
+    // Synchronize
+    for (int index = 0; index < 3; index++) begin
+      next_seq[CHAIN_CHANNEL + index] += 16;
+      void'(send_next(index % 2, CHAIN_CHANNEL + index, 1, 4));
+    end
+    for (int position = 0; position < 3; position++) begin
+      for (int index = 0; index < 4; index++) begin
+        next_seq[run_load_channel(position, index)] += 16;
+        void'(send_next(index % 2, run_load_channel(position, index), 1, 4));
+      end
+    end
+    drain(where);
+    read_run_counts(counts_before);
+    errors_before      = errors_so_far();
+    first              = scoreboard.outcomes.size();
+    model.space_checks = 0;
+
+    // Full ring
+    ready_percent = 0;
+    for (int index = 0; index < CHAIN_RING_FILL; index++) begin
+      ring.push_back(send_next(2, CHAIN_CHANNEL, 1, 2, 1));
+    end
+    wait_taken(ring[$], 6);
+
+    // Two early packets cut by the next start beat on their lanes, at the same lane cycle
+    long_early = make(CHAIN_EARLY, next_seq[CHAIN_EARLY] + 5, 1, 192);
+    long_early.send_beats = CHAIN_ABORT_AT;
+    send(0, long_early);
+    short_early = make(CHAIN_EARLY + 1, next_seq[CHAIN_EARLY + 1] + 5, 1, 40);
+    short_early.send_beats = 20;
+    send(1, short_early, CHAIN_ABORT_AT - 20);
+    chained = send_next(1, CHAIN_CHANNEL, 1, 192);
+
+    // Load from the abort on
+    for (int index = 0; index < CHAIN_LOAD; index++) begin
+      for (int position = 0; position < 3; position++) begin
+        int lane = position == 0 ? 0 : position + 1;
+        void'(send_next(lane, run_load_channel(position, index % 4), 1, 4,
+                        index == 0 && position > 0 ? CHAIN_ABORT_AT : 0));
+        sent++;
+      end
+    end
+
+    // Pause the chained packet's lane, then let the output go
+    while (chained.beats_sampled < 1) begin
+      @(posedge core_clk);
+    end
+    wait_lane_fall(1);
+    lane_hold[1] = 1;
+    wait_core(CHAIN_RISE);
+    ready_percent = 100;
+    wait_core(CHAIN_PAUSE - CHAIN_RISE);
+    wait_lane_fall(1);
+    lane_hold[1] = 0;
+    wait_settled(2000, chained, first);
+
+    // Judge
+    for (int index = first; index < scoreboard.outcomes.size(); index++) begin
+      delivered += scoreboard.outcomes[index].channel >= RUN_LOAD_CHANNEL
+                   && scoreboard.outcomes[index].channel < RUN_LOAD_CHANNEL + 12;
+    end
+    foreach (ring[index]) begin
+      ring_left += times_left(ring[index], first) == 1;
+    end
+    read_run_counts(counts_after);
+    found = outcome_of(chained, first);
+    $display("%s (lane phases moved %.2f %.2f %.2f %.2f ns): %0d of %0d load packets left, ring packets left %0d of %0d, refused %0d, CNT_ABORT rose by %0d, CNT_LOST_MSGS by %0d, chained packet left %0d times with %0d of 192 beats, error %0d",
+             where, shift[0], shift[1], shift[2], shift[3], delivered, sent, ring_left, CHAIN_RING_FILL,
+             refusals(counts_before, counts_after), counts_after[3] - counts_before[3],
+             counts_after[4] - counts_before[4], times_left(chained, first),
+             found < 0 ? 0 : scoreboard.outcomes[found].length, found < 0 ? 0 : scoreboard.outcomes[found].error);
+    if (delivered != sent || refusals(counts_before, counts_after) != 0) begin
+      fail($sformatf("%s: %0d of %0d load packets left, %0d refused", where, delivered, sent,
+                     refusals(counts_before, counts_after)));
+    end
+    if (ring_left != CHAIN_RING_FILL) begin
+      fail($sformatf("%s: %0d of %0d ring packets left once", where, ring_left, CHAIN_RING_FILL));
+    end
+    if (counts_after[3] - counts_before[3] != 2 || counts_after[4] != counts_before[4]) begin
+      fail($sformatf("%s: CNT_ABORT rose by %0d for two aborted early packets, CNT_LOST_MSGS by %0d", where,
+                     counts_after[3] - counts_before[3], counts_after[4] - counts_before[4]));
+    end
+    if (times_left(chained, first) != 1) begin
+      fail($sformatf("%s: %s left %0d times", where, chained.name(), times_left(chained, first)));
+    end else if (scoreboard.outcomes[found].error || scoreboard.outcomes[found].length != 192) begin
+      fail($sformatf("%s: %s left with %0d beats, dec_error %0d", where, chained.name(),
+                     scoreboard.outcomes[found].length, scoreboard.outcomes[found].error));
+    end
+    model.space_checks = 1;
+    if (errors_so_far() != errors_before) begin
+      recover_core(where);
+      return;
+    end
+    check_all(where);
+  endtask
+
   task automatic run_member_cases();
     for (int trial = 0; trial < RUN_TRIALS; trial++) begin
       run_member_trial(trial);
     end
     for (int trial = 0; trial < PAIR_TRIALS; trial++) begin
       run_pair_trial(trial);
+    end
+    for (int trial = 0; trial < CHAIN_TRIALS; trial++) begin
+      chain_wait_trial(trial);
     end
   endtask
