@@ -131,3 +131,88 @@ Not checked
 * Which run waits in the two-run case is seen only from output timing,
   not from inside the block.
 * Gate-level simulation was not run.
+
+Chained packet accepted behind a discard
+----------------------------------------
+
+Sign-off's mutant check left one survivor in the parked-run logic:
+``waiting_valid[lane] && waiting_head[lane] == head`` in
+``rtl/arb_release_engine.sv`` line 149, stuck at 0 where it feeds
+``park_chain``. With it, a chained packet that is accepted but still waits
+for its writer when the sequencer reaches it is read behind its writer
+instead of being parked.
+
+That state is rare. A packet is chained only while its channel's ring holds
+32 entries, so the sequencer reaches it at least 31 ring advances after its
+verdict, and it waits for its writer only until its lane's previous packet
+ends. A normal end comes within a few cycles of the next verdict. A
+discarded packet (an aborted early packet) ends only while the free list's
+walker is idle, and a walk of a 24-block discard takes up to about 200
+cycles while three lanes load, so a chained packet behind such a discard
+can still be waiting when its turn comes. The mutant then lets the output
+wait on its lane, and a lane that pauses longer than the pace allows has
+the packet cut, which the Interface rules out while ``FREE_BLOCKS`` is below
+232.
+
+Two trials were added at the end of the ``reorder`` run. Each starts from a
+core reset with new lane phases:
+
+* ``dec_ready`` goes low and lane 2 sends 49 one-line packets of one
+  channel, which fill its 32-slot ring beside the 16 packets that the
+  release side takes in and chain the last one,
+* lane 0 sends a 192-beat early packet and lane 1 a 40-beat early packet,
+  both cut by the next start beat at lane cycle 190,
+* the next start beat on lane 1 is a 192-beat in-order packet of the full
+  ring's channel, so it is chained, and lane 1 pauses for 300 core cycles
+  after its header,
+* ``dec_ready`` rises 25 core cycles after that header, and lanes 0, 2 and
+  3 send 70 four-beat packets each on four channels a lane.
+
+A trial passes when every packet leaves exactly once and whole, nothing is
+refused, ``CNT_ABORT`` rises by 2 for the two early packets and
+``CNT_LOST_MSGS`` does not move.
+
+=============================================  ===========  ==============================================
+RTL                                            Trials       Seen
+=============================================  ===========  ==============================================
+8b27888                                        8 of 8       chained packet whole, nothing refused
+8b27888 without the waiting term in            0 of 8       chained packet leaves with 2 of 192 beats and
+``park_chain``                                              ``dec_error``, ``CNT_ABORT`` rises by 3 and
+                                                            ``CNT_LOST_MSGS`` by 1
+=============================================  ===========  ==============================================
+
+The figures are from simulator runs of ``+test=reorder`` with seeds 3, 21,
+33 and 47 on copies of 8b27888's ``rtl/`` and ``models/`` with the
+testbench of this commit. The second row is a scratch copy with the term
+replaced by a constant 0 in the ``park_chain`` condition only. Typical
+lines, seed 3::
+
+  chained packet behind a discard, trial 0 (lane phases moved 2.07 1.28 2.15 0.15 ns): 210 of 210 load packets left, ring packets left 49 of 49, refused 0, CNT_ABORT rose by 2, CNT_LOST_MSGS by 0, chained packet left 1 times with 192 of 192 beats, error 0
+  chained packet behind a discard, trial 0 (lane phases moved 2.07 1.28 2.15 0.15 ns): 210 of 210 load packets left, ring packets left 49 of 49, refused 0, CNT_ABORT rose by 3, CNT_LOST_MSGS by 1, chained packet left 1 times with 2 of 192 beats, error 1
+
+The first line is 8b27888 and the second the mutant. A scratch copy of
+8b27888 with probe displays in the release engine showed the chained packet
+waiting at its turn, with fewer than 232 unreserved blocks, in both trials
+of seed 3. The same probe over the twelve runs of ``design.json`` before the
+case was added found no chained packet waiting at its turn, the longest
+wait for a writer was 4 cycles, and no chained packet was reached sooner
+than 88 cycles after its verdict.
+
+With this testbench on 8b27888 the twelve runs of ``design.json`` all print
+``BENCH PASS`` in the simulator. The ``reorder`` run (seed 3) grew from
+138,391 to 149,437 core cycles and took 1.5 to 1.8 s of wall time, and the
+``stall`` run took 1.4 s.
+
+Not checked:
+
+* The bench was not run in Verilator, so its time against the 40 s budget
+  is not measured, and sign-off's mutant check was not run again.
+* The ring is full at the chained verdict only while the release side takes
+  in exactly 16 one-line packets with ``dec_ready`` low. This was seen with
+  the probe, not checked by the bench.
+* In a scratch form of the case without the pause on lane 1, the chained
+  packet, sent back to back, was cut on 8b27888 as well, with
+  ``CNT_OVERFLOW[1]`` at 1. Its lines wait behind the discard's end, so the
+  16-beat lane FIFO fills during the walk. This was seen once (seed 1) and
+  is not covered by the bench.
+* The case was not run on release 1.6 or eb7c890, nor at gate level.
