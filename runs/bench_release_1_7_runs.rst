@@ -147,7 +147,7 @@ That state is rare. A packet is chained only while its channel's ring holds
 verdict, and it waits for its writer only until its lane's previous packet
 ends. A normal end comes within a few cycles of the next verdict. A
 discarded packet (an aborted early packet) ends only while the free list's
-walker is idle, and a walk of a 24-block discard takes up to about 200
+walker is idle, and a walk of a 24-block discard took up to 211
 cycles while three lanes load, so a chained packet behind such a discard
 can still be waiting when its turn comes. The mutant then lets the output
 wait on its lane, and a lane that pauses longer than the pace allows has
@@ -200,7 +200,7 @@ than 88 cycles after its verdict.
 
 With this testbench on 8b27888 the twelve runs of ``design.json`` all print
 ``BENCH PASS`` in the simulator. The ``reorder`` run (seed 3) grew from
-138,391 to 149,437 core cycles and took 1.5 to 1.8 s of wall time, and the
+138,391 to 149,437 core cycles and took 1.5 to 1.9 s of wall time, and the
 ``stall`` run took 1.4 s.
 
 Not checked:
