@@ -64,6 +64,10 @@ Run    What                          Stage        WNS       TNS     Hold       O
 33     Release 1.6, medium effort    sign-off     +31.1     0       +11.8      not read  0 rt  not taken
 34     Release 1.6, record run       sign-off     +41.8     0       +3.4       0         0     97,042 placed
 35     Release run, 8a224de          sign-off     +41.8     0       +3.4       0         0     97,042 placed
+36     Release 1.7 RTL, first runs   final        +27.9     0       +6.5       not read  0 rt  not taken
+37     Release 1.7, record run       sign-off     +25.8     0       +10.7      0         0     98,273 placed
+38     Release run, 8b27888          sign-off     +25.8     0       +10.7      0         0     98,273 placed
+39     Chained packet case           bench        n/a       n/a     n/a        n/a       n/a   not a layout
 =====  ============================  ===========  ========  ======  =========  ========  ====  =================
 
 Run 5's hold figure is the worst of func at the three corners; shift mode
@@ -78,7 +82,8 @@ the flow's own slack after threshold recovery; run 11b's slack is sign-off's
 ``--only slack``. Runs 15a to 15m give the route stage's own slack at
 the slow corner, setup after threshold recovery and hold after repair, and the
 first pass of global routing as overflow. Run 32 gives the flow's own timing
-and run 33 sign-off's ``--only slack``. Runs 22 and 23 give the timing ECO stage's own
+and run 33 sign-off's ``--only slack``. Run 36 gives the timing ECO stage's own
+reading of run 36b. Runs 22 and 23 give the timing ECO stage's own
 reading of the extracted routed layout, setup and hold; run 22's sign-off
 run failed the clocks check and was stopped before its record.
 
@@ -108,7 +113,7 @@ Records
   the fence congestion.
 * ``idle_power.rst``: runs 12a to 12d, with the idle power breakdown of
   run 10 and the fixes tried against it.
-* ``closing.rst``: runs 13, 14 and 17 to 25, the closing runs from a clean clone
+* ``closing.rst``: runs 13, 14 and 17 to 38, the closing runs from a clean clone
   through ``make release-run``, with run 10 beside them, and the layouts of
   release 1.3.
 * ``spares.rst``: the spare clusters of release 1.3, plan against placed,
@@ -172,11 +177,17 @@ Records
 * ``handoff_release_1_6.rst``: the hand-off views of run 34, release 1.6's
   new layout, read back against its own timing, with its pins, clock
   arrivals, Liberty models and scan chains against release 1.5's.
+* ``bench_release_1_7_space.rst``: a healthy 192-beat packet beside three
+  full lanes (block idle, ``dec_ready`` low, early share held) and a lane that
+  stops beside the held early share, on release 1.6's RTL and on the mended
+  RTL.
+* ``bench_release_1_7_runs.rst``: a run member still being written beside
+  three full lanes, and two runs that meet such members together, on release
+  1.6's RTL, on the RTL without the space cut and with the parked run.
 
 These files are generated from a final layout. ``signoff.csv`` holds run
-24 (the audit's four figures from run 21, which the placed layout of run 24
-repeats), ``lane_clocks.rst`` run 25 and ``routed.png`` run 24, whose final
-DEF run 25 repeats. ``idle_power_report.rst`` is generated from release
+37, ``lane_clocks.rst`` and ``routed.png`` run 38, whose final DEF is run
+37's. ``idle_power_report.rst`` is generated from release
 1.4's ECO layout, with the spare cells in a row of their own and the idle
 window with lane 0 held in reset beside the normal one. ``spares.png`` is
 generated from the placed layout of run 24:

@@ -568,3 +568,100 @@ The runs below led to its release run.
   The run took 108 minutes. Its mutant draw caught 28 of 30 and 19 of 20 in
   control, where run 34's caught 20 of 20 (``bench.rst``). Release 1.6 is
   signed off by this run.
+
+Release 1.7
+-----------
+
+Release 1.7 mends the space cut of packets read behind their writer and adds
+the parked run, so its layout is again a new run of the flow from synthesis.
+The runs below led to its release run.
+
+* **Run 36** is the first layouts of release 1.7's RTL through ``make final
+  THREADS=8``: 36a with the cut-through condition alone (commit eb7c890),
+  36b with the parked run as well (commit 1d16f95, 82,552 synthesized cells).
+  The flow's own timing of 36b gave setup +27.9 ps at SS and hold +6.5 ps at
+  FF in ``shift``. The own checks failed on the core clock::
+
+      core_clock_tree: latest 360.8 ps at u_store.u_packer.g_slot[2].data[111]$_DFF_P_/CLK
+      core_clock_tree: 4497 sinks arrive after 350.0 ps
+      core_clock_tree: FAIL insertion 360.8 ps over 350 ps
+
+  The tree step's SLVT walk had taken 128 cells and ended at 361.7 ps with
+  the whole path to the latest register SLVT. The tree builder had made
+  1,082 core tree buffers with leaves of at most 44 sinks, where release
+  1.6's tree had 640 with leaves of up to 58, and the lane storage trees
+  190 buffers against 101. The same tree step run again on release 1.6's
+  placed database gave 640 and 101 once more, so the change came with the
+  new placement. Filling the leaf clusters up to 64 sinks, the most the
+  builder takes, gave 755 core tree buffers and 341.4 ps in the stage's
+  estimate after 192 SLVT cells; clusters of 48 gave 671 buffers but
+  355.5 ps, and 48 with a 60 um diameter 956 buffers and 383.7 ps.
+  ``flow/cts.tcl`` takes 64. A sign-off run of 36b with the physical checks
+  was stopped by the machine's memory limit while other runs shared it, after
+  size, structure, placement, crossings and equiv had passed.
+* **Run 37** is release 1.7's layout with the tree step's new cluster size
+  (commit 965837f; DRC-free routing, setup +22.5 ps and hold +12.0 ps in the
+  timing ECO stage's reading). Every own check passed on it (core insertion
+  327.2 ps, skew 28.9 ps, idle 14.12% of load power, SLVT 1.36%, start
+  utilization 54.46%), and sign-off ran in three parts. Bench, coverage,
+  lock and design passed (bench 21 of 21, coverage 98.1% of lines and 98.6%
+  of branches by the main bench). The record part ran with ``--record`` on
+  the checks whose figures ``signoff.csv`` keeps, the constraint audit among
+  them, and wrote release 1.7's figures there::
+
+      PASS  bench        21 of 21 items passed, 613 s
+      PASS  slack        45 of 45 items passed, 685 s
+      PASS  routing      6 of 6 items passed, 1170 s
+      PASS  constrained  19 of 19 items passed, 3021 s
+      PASS  exceptions   3 of 3 items passed, 3021 s
+      PASS  clocks       25 of 25 items passed, 3021 s
+      SIGNOFF PARTIAL amaryllis_arb (not signed off): 13 passed; not applicable: record; not run: ...
+
+  Setup +25.8 ps at SS, hold +10.7 ps at FF in both modes, removal +28.2 ps,
+  lane port skew at most 114.7 ps, 82,545 synthesized and 98,273 placed
+  cells, 89,154 timed and 22,263 excepted endpoints. Gate simulation and the
+  mutant draw ran in a part of their own, beside the record part::
+
+      PASS  gatesim      24 of 24 items passed, 5968 s
+      PASS  mutants      2 of 2 items passed, 6394 s
+
+  The draw caught 28 of 30 and 19 of 20 in control. Its survivors are the
+  register port's held address bit and the reader wake term, as in release
+  1.6, and in control the parked run's test of a chained packet that waits
+  for its writer (``bench.rst``, section Mutant survivors of release 1.7).
+* **Run 38** is the release run of commit 8b27888 from a clean clone beside
+  the lock through ``make release-run THREADS=8``, with an empty ``HOME``. The
+  flow rebuilt run 37's layout byte for byte (final DEF SHA-256
+  7e2eb31f...)::
+
+      release run start 2026-12-27 00:21:10 UTC, commit 8b27888
+      PASS  bench        21 of 21 items passed, 2582 s
+      PASS  gatesim      24 of 24 items passed, 5254 s
+      PASS  mutants      2 of 2 items passed, 5515 s
+      PASS  faults       11 of 11 items passed, 742 s
+      PASS  record       22 of 22 items passed, 0 s
+      SIGNOFF PASS amaryllis_arb: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+      idle_power_ratio: idle 14.12%, idle with one lane held in reset: lane 0 14.12%, lane 1 14.12%, lane 2 14.13%, lane 3 14.12%, limit 15%
+      reset_crossings: PASS 36 sources, 36 rows, 0 faults, 54 s
+      flush_split: PASS RTL of .: 45 registers in the model, 372 passes, 0 failed, ...
+      sign-off exit 0, own checks exit 0
+      handoff_compare: pass, 60 figures within 3.0 ps
+      release run end 2026-12-27 02:20:02 UTC
+      failed targets: none
+
+  The run took 119 minutes, against 108 for run 35, most of the difference
+  in gate simulation, which repeats the longer ``sustained`` run. IR drop was
+  1.33% on VDD and 1.48% on VSS, coverage 98.12% of lines and 98.56% of
+  branches. Its mutant draw caught 28 of 30 and 18 of 20 in control, where
+  run 37's caught 19 of 20 (``bench.rst``). Release 1.7 is signed off by this
+  run.
+* **Run 39** is sign-off's lock, design, bench and coverage checks on the
+  commit after the release records, whose ``reorder`` run has the chained
+  packet case that kills survivor 103::
+
+      PASS  bench        21 of 21 items passed, 628 s
+      PASS  coverage     5 of 5 items passed, 840 s
+
+  The twelve runs took 32.4 s of simulator time together, and coverage
+  stayed at 98.12% of lines and 98.56% of branches. Mutants, gate
+  simulation and the other checks were not run on that commit.

@@ -6,13 +6,13 @@ side (the A line, the B line, the retransmission feed and the snapshot feed),
 keeps the first copy of every message, puts each channel's packets back in
 sequence order with the replays filling the gaps, and hands one merged 128-bit
 stream to the message decoder on its east side. It is one flat block,
-`amaryllis_arb`, in ASAP7 at 850 MHz with seven SRAM macros. Release 1.6
-(commit 8a224de, run 35) mends eight faults that legal input at the ports
-brought out in release 1.5, in a new run of the flow from synthesis, and is
+`amaryllis_arb`, in ASAP7 at 850 MHz with seven SRAM macros. Release 1.7
+(commit 8b27888, run 38) mends a fault that legal input at the ports brought
+out in release 1.6, in a new run of the flow from synthesis, and is
 signed off: its release run from a clean clone gave `SIGNOFF PASS
 amaryllis_arb: 30 passed; not applicable: frozen, antenna, rebuilt, levels`,
 and every own check, the hand-off check and the lane report passed.
-Releases 1.2 to 1.5 were signed off the same way, each by one
+Releases 1.2 to 1.6 were signed off the same way, each by one
 whole release run from a clean clone, at the release bars and with the faults
 of the project's own checks (section Releases). `signoff/pending` lists no
 open item. What remains open besides is listed in section Open items.
@@ -26,42 +26,44 @@ is `doc/integration.rst`, and the design review table is
 
 ## Targets against results
 
-Figures come from run 35 unless named; `runs/` has the records. Run 35 is the
-release run of release 1.6: commit 8a224de taken from a clean clone with the
+Figures come from run 38 unless named; `runs/` has the records. Run 38 is the
+release run of release 1.7: commit 8b27888 taken from a clean clone with the
 lock beside it through `make release-run THREADS=8`, that is synthesis, the
 layout stages, the GDS, the hand-off folder, one whole sign-off run with
 `--release` (every check, the faults included, and the figures compared with
-`runs/signoff.csv`, which run 34 recorded from the same layout), every own
+`runs/signoff.csv`, which run 37 recorded from the same layout), every own
 check, the hand-off views read back and the lane report
 (`runs/closing.rst`).
 
 | Target (specification) | Limit | Measured | Source | Status |
 |---|---|---|---|---|
-| Core clock, slow corner, func | 850 MHz | setup +41.8 ps, hold +40.1 ps at SS | run 35, sign-off slack | met |
-| Hold at the fast corner, func | 0 ps | +11.0 ps | run 35, sign-off slack | met |
-| Shift mode, hold and removal | 0 ps | hold +3.4 ps, removal +34.5 ps (both at FF) | run 35, sign-off slack | met |
-| Intake, four full lanes | 100 Gb/s at least | 100.0 Gb/s | run 35, bench run `workload` | met |
-| Latency, header to first word | 14 core cycles at most | 9, with no wake-up cycle | run 35, bench | met |
-| One channel on four full lanes | 0.92 words a cycle (0.919, the offered load) | 0.91911, 0.91910 and 0.91916 words a cycle in three rounds of 12,000 packets at free lane phases a few ppm apart, the first with lane edges 326 ps apart; nothing refused or lost | run 35, bench run `single_channel` (`runs/bench_release_1_6_load.rst`) | met |
-| Four full lanes of 192-beat packets beside held early packets | nothing refused | 4 of 4 trials from new lane phases, none refused, 27 of 27 packets left | run 35, bench run `sustained` (`runs/bench_release_1_6_space.rst`) | met (release 1.5 refused in 23 of 32 trials) |
-| A lane stalled, stopped or slow under a packet read behind its writer, three full lanes | no packet of the other lanes refused | none refused in the four stall cases (a stopped clock, an idle lane, gaps of a third of `TIMEOUT`, one beat every 60 lane cycles at `TIMEOUT` 300) and the nine space cases | run 35, bench runs `aborts` and `sustained` (`runs/bench_release_1_6_space.rst`, `runs/hold_space.rst`) | met (release 1.5: about 12% of the healthy lanes' packets left) |
-| Lane insertion / skew / data spread | 120 / 25 / 60 ps | 114.4 to 116.2 / at most 3.1 / at most 44.4 ps at SS | run 35, `runs/lane_clocks.rst` | met |
-| Lane port skew | 128 ps | at most 113.1 ps (lane 1) at SS | run 35, sign-off clocks | met |
-| Core insertion / skew | 350 / 80 ps | 333.4 / 44.5 ps at SS | run 35, core clock script | met |
-| Idle to load standard-cell power | 15% at most | 13.58% (1.069 of 7.873 mW) | run 35, idle power script (`runs/idle_power_report.rst`) | met |
-| The same with one lane held in reset | 15% at most | 13.59% with each of the four lanes held in turn | run 35, idle power script | met |
-| SLVT share of cells | 25% at most | 0.81% | run 35, SLVT script | met |
-| Outline | 1.4:1, die at most 46,900 um2 | 1.400:1, die 255.80 x 183.33 um (46,895 um2) | run 35, outline script and sign-off goals | met |
-| Starting utilization | 54% | 54.37% with the scan flops (synthesis at high effort; medium effort gave 54.55%) | run 35, outline script | met |
-| Static IR drop per rail | 3% | 1.38% VDD, 1.45% VSS | run 35, sign-off ir | met |
-| Signal layers | M1 to M7, M8 and M9 power | as required | run 35, sign-off routing | met |
-| Global routing | no overflow | 0 after the extra passes | run 35, router logs | met |
-| DRC, LVS | clean | LVS clean; no DRC marker outside the classes that stock blocks break | run 35, sign-off lvs and drc | met |
-| Coverage | 90% of lines and branches | 98.31% of lines (1,801 of 1,832), 98.80% of branches (738 of 747), main testbench alone | run 35, sign-off coverage | met |
-| Mutants | 26 of 30, 14 of 20 in control | first draw 28 of 30, 19 of 20 (run 34: 28 of 30, 20 of 20); second draw (`--seed 2`) 28 of 30, 17 of 20, on the release sources outside the release run | run 35; `runs/bench.rst`, section Mutant survivors of release 1.6 | met |
-| Equivalence | proven, no x as don't-care | EQUIVALENT | sign-off equiv, run 35; CI's proof of the placed netlist | met |
-| Size | about 50,000 placed instances estimated; about 82,000 synthesized cells planned after the first synthesis (Specification, section Size) | 82,646 cells after synthesis, 97,042 placed | run 35, sign-off size | the estimate missed, the corrected plan held |
-| Sign-off verdict | SIGNOFF PASS and every own check | `SIGNOFF PASS amaryllis_arb: 30 passed; not applicable: frozen, antenna, rebuilt, levels`, faults 11 of 11, record 22 of 22, `sign-off exit 0, own checks exit 0`, hand-off views within 3.0 ps, lane report passes | run 35 | met |
+| Core clock, slow corner, func | 850 MHz | setup +25.8 ps, hold +38.2 ps at SS | run 38, sign-off slack | met |
+| Hold at the fast corner, func | 0 ps | +10.7 ps | run 38, sign-off slack | met |
+| Shift mode, hold and removal | 0 ps | hold +10.7 ps, removal +28.2 ps (both at FF) | run 38, sign-off slack | met |
+| Intake, four full lanes | 100 Gb/s at least | 100.0 Gb/s | run 38, bench run `workload` | met |
+| Latency, header to first word | 14 core cycles at most | 9, with no wake-up cycle | run 38, bench | met |
+| One channel on four full lanes | 0.92 words a cycle (0.919, the offered load) | 0.91911, 0.91910 and 0.91916 words a cycle in three rounds of 12,000 packets at free lane phases a few ppm apart, the first with lane edges 326 ps apart; nothing refused or lost | run 38, bench run `single_channel` (`runs/bench_release_1_6_load.rst`) | met |
+| Four full lanes of 192-beat packets beside held early packets | nothing refused | 4 of 4 trials from new lane phases, none refused, 27 of 27 packets left | run 38, bench run `sustained` (`runs/bench_release_1_6_space.rst`) | met (release 1.5 refused in 23 of 32 trials) |
+| A healthy 192-beat packet beside three full lanes of four-beat packets | leaves whole, nothing lost or refused | 24 of 24 trials (8 each with the block idle, with `dec_ready` low for 250 cycles and with the early share held), 192 beats, no loss, none refused | run 38, bench run `sustained` (`runs/bench_release_1_7_space.rst`) | met (release 1.6 cut it after 158 to 162 beats, or 82 to 86 with the early share held) |
+| A run member still being written beside three full lanes | nothing lost or refused | 6 of 6 trials under load and 4 of 4 with two runs at once, every packet whole, none refused | run 38, bench run `reorder` (`runs/bench_release_1_7_runs.rst`) | met (release 1.6 cut the member after 38 to 60 beats) |
+| A lane stalled, stopped or slow under a packet read behind its writer, three full lanes | no packet of the other lanes refused | none refused in the four stall cases (a stopped clock, an idle lane, gaps of a third of `TIMEOUT`, one beat every 60 lane cycles at `TIMEOUT` 300) and the four cases of a lane that stops beside the held early share | run 38, bench runs `aborts` and `sustained` (`runs/bench_release_1_6_space.rst`, `runs/bench_release_1_7_space.rst`) | met (release 1.5: about 12% of the healthy lanes' packets left) |
+| Lane insertion / skew / data spread | 120 / 25 / 60 ps | 114.7 to 115.9 / at most 3.2 / at most 41.3 ps at SS | run 38, `runs/lane_clocks.rst` | met |
+| Lane port skew | 128 ps | at most 114.7 ps (lane 1) at SS | run 38, sign-off clocks | met |
+| Core insertion / skew | 350 / 80 ps | 327.2 / 28.9 ps at SS | run 38, core clock script | met |
+| Idle to load standard-cell power | 15% at most | 14.12% (1.129 of 7.998 mW) | run 38, idle power script | met |
+| The same with one lane held in reset | 15% at most | 14.12% to 14.13% with each of the four lanes held in turn | run 38, idle power script | met |
+| SLVT share of cells | 25% at most | 1.36% | run 38, SLVT script | met |
+| Outline | 1.4:1, die at most 46,900 um2 | 1.400:1, die 255.80 x 183.33 um (46,895 um2) | run 38, outline script and sign-off goals | met |
+| Starting utilization | 54% | 54.46% with the scan flops (synthesis at high effort) | run 38, outline script | met |
+| Static IR drop per rail | 3% | 1.33% VDD, 1.48% VSS | run 38, sign-off ir | met |
+| Signal layers | M1 to M7, M8 and M9 power | as required | run 38, sign-off routing | met |
+| Global routing | no overflow | 0 after the extra passes | run 38, router logs | met |
+| DRC, LVS | clean | LVS clean; no DRC marker outside the classes that stock blocks break | run 38, sign-off lvs and drc | met |
+| Coverage | 90% of lines and branches | 98.12% of lines (1,830 of 1,865), 98.56% of branches (752 of 763), main testbench alone | run 38, sign-off coverage | met |
+| Mutants | 26 of 30, 14 of 20 in control | first draw 28 of 30, 18 of 20 (run 37: 28 of 30, 19 of 20); the second draw was not run on release 1.7 | run 38; `runs/bench.rst`, section Mutant survivors of release 1.7 | met |
+| Equivalence | proven, no x as don't-care | EQUIVALENT | sign-off equiv, run 38; CI's proof of the placed netlist | met |
+| Size | about 50,000 placed instances estimated; about 82,000 synthesized cells planned after the first synthesis (Specification, section Size) | 82,545 cells after synthesis, 98,273 placed | run 38, sign-off size | the estimate missed, the corrected plan held |
+| Sign-off verdict | SIGNOFF PASS and every own check | `SIGNOFF PASS amaryllis_arb: 30 passed; not applicable: frozen, antenna, rebuilt, levels`, faults 11 of 11, record 22 of 22, `sign-off exit 0, own checks exit 0`, hand-off views within 3.0 ps, lane report passes | run 38 | met |
 
 ## Releases
 
@@ -78,6 +80,61 @@ A release is named by its commit and the run that judged it.
 | 1.5 (not signed off) | 59cd021 | 30 | `SIGNOFF FAIL amaryllis_arb (not signed off): 30 passed; failed: record; not applicable: antenna, rebuilt, levels`; the record comparison failed on the constraint audit's excepted endpoints (22,151 against 22,143 recorded in run 21), which run 29 had not recorded; `frozen` judged and passed (112 cells added, 0 removed, resized or moved, 244 nets rerouted); faults 11 of 11; every own check passes, the new `reset_crossings` and `flush_split` among them; hand-off views within 3.0 ps; lane report passes |
 | 1.5 | abcbd17 | 31 | `SIGNOFF PASS amaryllis_arb: 31 passed; not applicable: antenna, rebuilt, levels`; the layout of run 30 (final DEF bed1f9c0...), with the audit's figures recorded and the faster bench; every own check passes, faults 11 of 11, hand-off views within 3.0 ps, lane report passes |
 | 1.6 | 8a224de | 35 | `SIGNOFF PASS amaryllis_arb: 30 passed; not applicable: frozen, antenna, rebuilt, levels`; a new layout from synthesis, recorded by run 34 (final DEF 11e737b1..., the same in both runs); faults 11 of 11, record 22 of 22; every own check passes; hand-off views within 3.0 ps; lane report passes |
+| 1.7 | 8b27888 | 38 | `SIGNOFF PASS amaryllis_arb: 30 passed; not applicable: frozen, antenna, rebuilt, levels`; a new layout from synthesis, recorded by run 37 (final DEF 7e2eb31f...); faults 11 of 11, record 22 of 22; every own check passes; hand-off views within 3.0 ps; lane report passes |
+
+### Release 1.7
+
+Release 1.7 mends one fault that legal input at the ports brought out in
+release 1.6. A packet that the block read while its lane still sent it was
+also cut while fewer than 86 blocks were unreserved, whatever the lane's
+pace, so beside three full lanes a healthy 192-beat packet that cut through
+left with 158 to 162 of its beats (82 to 86 with the early share held) and
+its messages were counted lost, although the buffer had room. The space cut
+is gone, and a lane that keeps the lane pace is never cut. What the other
+lanes bring during the hold is covered instead where the hold begins
+(Specification, section Packets read behind their writer):
+
+* a packet cuts through only while every block is unreserved, so early
+  packets that wait for their filler keep a new packet from cutting through,
+  and it is stored and leaves after its end while the output serves the
+  other lanes;
+* a run member or chained packet that is still being written when its turn
+  comes is read behind its writer only under the same count, and otherwise
+  the sequencer parks the run, serves other channels and takes the run up
+  again at that packet's end. One run can be parked at a time.
+
+| Fault in release 1.6 | Mend (Specification section) | Bench case |
+|---|---|---|
+| A healthy long packet read behind its writer was cut while fewer than 86 blocks were unreserved | the space cut is gone; cut-through needs an empty buffer (Units and pipeline, Packets read behind their writer) | `sustained` (a 192-beat packet beside three full lanes: block idle, `dec_ready` low for 250 cycles, early share held; 8 phase sets each) |
+| A run member still being written held the output whatever the buffer held | the run is parked until the member's end unless the buffer holds nothing else (Packets read behind their writer) | `reorder` (a 192-beat run member under three full lanes with another early packet holding blocks, six trials; two runs meeting members in flight together, four trials) |
+
+Both bench cases fail on release 1.6's RTL (the long packet leaves with 158
+to 162 of its 192 beats, or 82 to 86 with the early share held; the run
+member is cut after 38 to 60 beats) and pass on release 1.7's
+(`runs/bench_release_1_7_space.rst`, `runs/bench_release_1_7_runs.rst`).
+The run member case also fails on the RTL with the space cut removed and no
+parked run, where 4 to 6 in-order and 10 to 14 early packets were refused in
+every trial. The Interface states the new rules at the ports (section Lanes
+and section Output), and the stall departure bounds now name the edge at
+which the decoder takes the word (section Lanes). Design review rows S6 and
+D3 state the new fixes.
+
+The layout is a new run from synthesis. On its placement the clock tree
+builder, left to its own cluster size, made leaves of about half as many
+sinks as on release 1.6, one level deeper, and the latest core register
+came to 360.8 ps against the 350 ps budget. The tree step now fills leaf
+clusters up to 64 sinks, and the core clock reaches its latest register at
+327.2 ps (`runs/closing.rst`, runs 36 to 38). The weak core clock buffer
+fault names the new synthesis's trunk buffer.
+
+After the release run the `reorder` run gained a case of a chained packet
+accepted while its lane's previous packet, a discard, waits for the free
+list's walker, so that the run is parked at a chained packet that still waits
+for its writer. It kills the release run's control survivor #103 (the
+mutation made by hand in a scratch copy fails 8 of 8 trials, the RTL passes
+all eight) and passes the bench and coverage checks of run 39
+(`runs/bench.rst`, section Mutant survivors of release 1.7). The sign-off
+draw and gate simulation have not run on it.
 
 ### Release 1.6
 
@@ -91,7 +148,7 @@ out in release 1.5. Each has a case in the testbench that fails on release
 | A packet left twice after a long run released behind a decoder stall, | an end event matches a channel's cached head only while that head is still being written (Ring and chains) | `stall` (run of twelve two-block packets behind a 400-cycle decoder stall, nine stall starts) |
 | One channel on four full lanes fell behind at about half of all lane phases and lost the channel | a finish waits for the next ring entry's prefetch read while the heap is empty, and the next-packet register refills in the cycle it is loaded (Prefetch and rate) | `single_channel` (three rounds of 12,000 packets at free lane phases a few ppm apart, 326 ps apart among them) |
 | In-order packets were refused at four full lanes while early packets held their share | a reservation counts as its blocks in use once the reader holds the packet's last beat, and early packets may hold 48 blocks (Blocks) | `sustained` (four trials of 192-beat packets beside held early packets) |
-| A lane that stalled, slowed or lost its clock inside a cut-through packet held the output until the buffer filled | a lane read behind its writer must write a line every 4.5 core cycles with 32 cycles of slack, and is cut while fewer than 86 blocks are unreserved (Packets read behind their writer) | `aborts` (stopped clock, idle lane, slow lanes, each beside three full lanes), `sustained` (192-beat cut-through with the early share held) |
+| A lane that stalled, slowed or lost its clock inside a cut-through packet held the output until the buffer filled | a lane read behind its writer must write a line every 4.5 core cycles with 32 cycles of slack, and is cut while fewer than 86 blocks are unreserved (Packets read behind their writer; release 1.7 removes the space cut) | `aborts` (stopped clock, idle lane, slow lanes, each beside three full lanes), `sustained` (192-beat cut-through with the early share held) |
 | A register access across a core reset was acknowledged with its effect undone | a core reset withdraws every acknowledge not yet at `mgmt_ack`, and the access runs again after it (Register port) | `registers` (48 reset offsets) |
 | Verdict rule 9 near 2^31 counted a duplicate | a packet is wholly below only with a negative offset; the reference model takes the offset signed (Window tracker) | `errors` |
 | A lane reset could count an overflow that never happened | the overflow event is a register that the flush resets with the toggle receiver, and the reset crossing rule covers registers that follow two split registers (Resets) | split bench of the own check `flush_split` |
@@ -417,7 +474,8 @@ fixed rows. Each RTL change since names what asks for it:
   (design review G7 and G8), which were patches on the frozen RTL and are now
   part of it;
 * release 1.6's mends of eight faults seen at the ports (section Release 1.6),
-  which made it a new run from the RTL.
+  which made it a new run from the RTL;
+* release 1.7's cut-through condition and parked run (section Release 1.7).
 
 ## Building
 
@@ -490,16 +548,30 @@ has none since release 1.2. These remain open beside sign-off:
   the map) needs a state that no case reaches. There is no cycle-exact check
   of output word timing, because the lane clocks' phases change with the
   seed.
-* A packet read behind its writer is cut when its lane falls behind the
-  lane pace or while fewer than 86 blocks are unreserved, so under load a
-  healthy lane's long packet that cuts through can be cut (Interface,
-  section Lanes). The 86 blocks are derived with room to spare (the free
-  count never fell below 82 in the space cases); no case runs the space cut
-  with packets longer than four beats on the other lanes, early headers or
-  `dec_ready` low during the hold, or a run member read behind its writer,
-  and a run member waiting behind a stalled packet of its own lane is held
-  until that packet is cut or ends (`runs/hold_bound.rst`,
-  `runs/hold_space.rst`).
+* A lane that keeps the lane pace is never cut, and what the other lanes
+  bring while the output waits on it is covered where reading behind the
+  writer begins: cut-through needs an empty buffer, and a run member or
+  chained packet still being written is read behind its writer only while
+  nothing else holds blocks, otherwise its run is parked. The count behind
+  it (Specification, section Packets read behind their writer) is derived,
+  and the bench runs it with four-beat packets on the other lanes only. One
+  run can be parked at a time; a second run member or chained packet still
+  being written while one run is parked is read behind its writer, and for
+  that case the buffer's room is not shown (`reorder` runs it, with 40
+  short packets on the other lanes). No case parks a run at a chained
+  packet (the `stall` run did so once in a scratch probe), and a run member
+  waiting behind a stalled packet of its own lane is held until that packet
+  is cut or ends (`runs/bench_release_1_7_space.rst`,
+  `runs/bench_release_1_7_runs.rst`).
+* A lane whose aborted early packet is discarded while the free list's
+  walker frees another lane's 24-block discard waits for that walk (up to
+  211 cycles under load) before its next packet can end. In a scratch case
+  whose chained packet followed back to back, the lane's 16-beat FIFO
+  overflowed and the packet was cut (`CNT_OVERFLOW` 1, seen once at seed 1).
+  It was not analysed further and is not in the bench. The bench's chained
+  packet case relies on the release side taking in exactly 16 one-line
+  packets while `dec_ready` is low; with more it passes without reaching the
+  parked chain (`runs/bench_release_1_7_runs.rst`).
 * `single_channel` judges the rate over rounds of 12,000 packets, because the
   output delay moves by a few cycles with the lane phases and rounds of 1,200
   to 2,400 packets read 0.9183 to 0.9214 words a cycle on the mended RTL.
@@ -510,8 +582,9 @@ has none since release 1.2. These remain open beside sign-off:
   a four-state simulation; sign-off's two-state bench starts every register at
   zero and passes it on both (`runs/bench_release_1_6_ports.rst`).
 * The stall departure bounds of the Interface hold for a packet that cuts
-  through; a stored packet left at `TIMEOUT` + 20.3 to + 21.1 cycles, and the
-  bench allows + 30. No case writes `TIMEOUT` during a stall
+  through and count to the edge at which the decoder takes the word; a stored
+  packet was taken at `TIMEOUT` + 20.3 to + 21.1 cycles, and the bench allows
+  + 30. No case writes `TIMEOUT` during a stall
   (`runs/bench_release_1_6_space.rst`).
 * The reset crossing check's combined-register part judges only registers
   that another source resets. Registers without reset and clock gates that
