@@ -7,14 +7,16 @@ These notes give what the chip needs to place, connect, clock and test it.
 The behaviour at the ports is in the Interface document and the design in the
 Specification.
 
-The figures and open items below are those of release 1.6. Its layout is a
-new run of the flow from synthesis of release 1.6's RTL (section Release
-1.6). Run 34 records its figures, and the release run 35 judges it (section
-Sign-off). The pin positions, the clock arrivals, the port budgets and the
-scan chains were measured on run 34's layout, whose views were read back
-against its own timing (``runs/handoff_release_1_6.rst``). The power and IR
-figures of section Power still come from run 10's analysis, and the reach of
-the spare cells from release 1.3's layout.
+The figures and open items below are those of release 1.7 (commit 8b27888).
+Its layout is a new run of the flow from synthesis of release 1.7's RTL
+(section Release 1.7). Run 37 records its figures, and the release run 38,
+which rebuilt the same layout from a clean clone, judges it (section
+Sign-off). Every figure was read from run 38's build: the pin positions from
+its final DEF and LEF, the clock arrivals, lane slacks and port budgets from
+its hand-off check and lane report, the scan chains from the own check
+``scan_shift``, and the power and IR figures from sign-off's power and IR
+checks. The reach of the spare cells was measured on its final DEF
+(``runs/handoff_release_1_7.rst``).
 
 Views
 -----
@@ -50,7 +52,7 @@ parent must therefore derate the block instance's cell delays by 5% early
 and late, as it derates its own cells, and must not add a check derate.
 ``make handoff-check`` reads the views this way and compares them with the
 block's own timing of the same layout (``runs/handoff.rst``,
-``runs/handoff_release_1_6.rst``).
+``runs/handoff_release_1_7.rst``).
 
 The delivered constraints are the committed SDC of each mode as the layout
 resolved it. Their decoder and register port budgets name a register of the
@@ -73,9 +75,9 @@ Pins                                      Side   Position (um, from the south-we
 ``lane1_*`` (75)                          west   y 91.98 to 136.67, clock at 114.92
 ``lane2_*`` (75)                          west   y 46.67 to 91.36, clock at 69.61
 ``lane3_*`` (75)                          west   y 1.40 to 46.09, clock at 24.35
-``dec_*`` (146)                           east   y 65.39 to 182.22
+``dec_*`` (146)                           east   y 1.84 to 182.22
 ``core_clk``, ``core_rst_n``              north  x 127.93 and 128.89
-``mgmt_*`` (81)                           north  x 53.96 to 78.83
+``mgmt_*`` (81)                           north  x 51.37 to 78.92
 ``scan_clk``, ``scan_mode``, ``scan_en``  north  x 1.16 to 38.03, 19 pins in all
 ``scan_in[7:0]``, ``scan_out[7:0]``       north  x 1.16 to 38.03, with the three above
 ``scan_in[15:8]``, ``scan_out[15:8]``     south  x 1.16 to 38.03 (16 pins)
@@ -85,16 +87,9 @@ Pins                                      Side   Position (um, from the south-we
 The lanes are in lane order from north to south, and each lane's pins spread
 over its quarter of the core height with the data bits above and below the
 clock, reset, valid and control pins. The receive block must line up its
-four lanes along the west edge in the same order. The decoder pins take
-the east edge from y = 65.39 um to its north end, and the register port's
-pins lie west of ``core_clk`` on the north edge.
-
-Release 1.6 keeps the outline, every pin's side and layer, and the places of
-the lane pins and of ``core_clk`` and ``core_rst_n``. The pin placement of
-the new run moved 231 of the 566 pins along their edges: every ``dec_*`` and
-``mgmt_*`` pin, ``scan_clk`` and ``scan_en``, and ``scan_out[13]`` and
-``scan_out[14]``, which swapped places. The other scan pins and the supply
-straps stay where they were in release 1.5.
+four lanes along the west edge in the same order. The decoder pins spread
+over the whole east edge, and the register port's pins lie west of
+``core_clk`` on the north edge.
 
 Clocks
 ------
@@ -117,22 +112,22 @@ Clock            Frequency     Source                      What the block expect
 
 The block's clock arrival at its registers, from the edge at the pin with a
 ``BUFx4_ASAP7_75t_R`` driving the pin, is the figure that the chip's clock
-tree balances against. The timing models give the same figures within 0.3 ps.
+tree balances against. The timing models give the same figures within 0.4 ps.
 
 ================  ===================  ===================
 Clock             SS, earliest/latest  FF, earliest/latest
 ================  ===================  ===================
-``core_clk``      243.5 / 333.4 ps     145.4 / 205.6 ps
-``lane0_clk``     88.6 / 252.2 ps      54.6 / 152.6 ps
-``lane1_clk``     89.0 / 252.5 ps      54.6 / 154.0 ps
-``lane2_clk``     89.4 / 235.1 ps      54.9 / 145.0 ps
-``lane3_clk``     89.4 / 243.6 ps      54.8 / 148.6 ps
-``mgmt_clk``      278.3 / 329.1 ps     150.1 / 176.8 ps
+``core_clk``      248.0 / 327.2 ps     151.9 / 204.2 ps
+``lane0_clk``     89.1 / 247.8 ps      55.3 / 150.9 ps
+``lane1_clk``     89.3 / 252.9 ps      54.8 / 151.2 ps
+``lane2_clk``     88.7 / 240.6 ps      54.4 / 146.3 ps
+``lane3_clk``     88.7 / 249.4 ps      54.6 / 152.4 ps
+``mgmt_clk``      282.0 / 333.8 ps     152.0 / 179.4 ps
 ================  ===================  ===================
 
 A lane clock's registers include its FIFO storage behind the entry gates. Its
-73 capture flops alone see 112.5 to 116.2 ps at SS and 68.5 to 71.7 ps at FF,
-with at most 3.1 ps of skew within a lane.
+73 capture flops alone see 112.5 to 115.9 ps at SS and 68.2 to 71.5 ps at FF,
+with at most 3.2 ps of skew within a lane.
 
 Port budgets
 ------------
@@ -146,10 +141,10 @@ itself needs a narrower window than the budget.
 ====  ========================  ========================
 Lane  SS setup / hold slack     FF setup / hold slack
 ====  ========================  ========================
-0     1223.6 / 195.2 ps         1225.6 / 224.5 ps
-1     1136.0 / 249.0 ps         1183.5 / 251.4 ps
-2     1079.9 / 306.9 ps         1156.3 / 279.6 ps
-3     1043.8 / 330.9 ps         1139.9 / 291.0 ps
+0     1228.8 / 193.0 ps         1227.9 / 223.1 ps
+1     1141.1 / 243.7 ps         1186.0 / 250.1 ps
+2     1083.4 / 311.9 ps         1157.9 / 279.4 ps
+3     1062.6 / 321.6 ps         1147.6 / 285.1 ps
 ====  ========================  ========================
 
 The decoder and register port budgets count from the core or management
@@ -162,20 +157,22 @@ must meet at the block's pins, counted from the clock edge at the clock pin.
 ================  ===========================  ===========================  ===================
 Ports             SS, least / most             FF, least / most             Budget in the SDC
 ================  ===========================  ===========================  ===================
-``dec_ready``     input 261.6 / 906.8 ps       input 162.7 / 785.3 ps       input 0 / 590 ps
-``dec_*`` out     output -316.8 / 208.4 ps     output -195.3 / 307.3 ps     output 0 / 470 ps
-``mgmt_*`` in     input 278.6 / 4828.8 ps      input 150.4 / 4676.5 ps      input 0 / 4500 ps
-``mgmt_*`` out    output -328.8 / 4221.4 ps    output -176.5 / 4349.6 ps    output 0 / 4500 ps
+``dec_ready``     input 261.7 / 905.4 ps       input 163.5 / 786.8 ps       input 0 / 590 ps
+``dec_*`` out     output -315.4 / 208.3 ps     output -196.8 / 306.5 ps     output 0 / 470 ps
+``mgmt_*`` in     input 282.5 / 4833.4 ps      input 152.4 / 4678.9 ps      input 0 / 4500 ps
+``mgmt_*`` out    output -333.4 / 4217.5 ps    output -178.9 / 4347.6 ps    output 0 / 4500 ps
 ================  ===========================  ===========================  ===================
 
 With these, the parent's slack at the decoder inputs and register inputs
 equals the block's own within 0.4 ps. At the outputs it is lower than the
 block's own by the clock path credit that the block takes between the
-launching register and the reference register (26 ps for ``dec_*`` and 45 ps
-for ``mgmt_*`` at SS), which a timing model cannot carry. ``dec_ready`` has
-the least slack of any port, 30.2 ps of setup at SS, and this is also the
-block's worst setup path in the same timing. Every input is assumed to be
-driven like a ``BUFx4_ASAP7_75t_R`` and every output to drive 10 fF.
+launching register and the reference register (29.6 ps for ``dec_*`` and
+45.5 ps for ``mgmt_*`` at SS), which a timing model cannot carry.
+``dec_ready`` has the least setup slack of any port, 53.0 ps at SS. The
+block's worst setup path lies inside it, at 22.5 ps in the same timing and
+25.8 ps in sign-off's, where it runs from the window RAM into the tracker.
+Every input is assumed to be driven like a ``BUFx4_ASAP7_75t_R`` and every
+output to drive 10 fF.
 
 ``dec_ready`` drives only the skid buffer's enables, and no output depends on
 it in the same cycle. The reset inputs are bounded to one period of their
@@ -234,13 +231,13 @@ Chains                      Domain          Flops   Output inverted
 0, 1                        lanes 0 and 1   1,248   no
 8, 9                        lanes 2 and 3   1,248   no
 3                           register port   81      yes
-2, 4, 5, 6, 10, 11, 13, 14  core            1,500   no
-7, 12, 15                   core            1,501   yes
+2, 4, 6, 10, 12, 14         core            1,508   no
+5, 7, 11, 13, 15            core            1,509   yes
 ==========================  ==============  ======  ===============
 
 Chains 0 to 7 enter and leave at the north-west pins and chains 8 to 15 at
-the south-west pins. The 21,576 flops were shifted end to end with a random
-stream on run 34's final netlist by the own check ``scan_shift``.
+the south-west pins. The 21,666 flops were shifted end to end with a random
+stream on run 38's final netlist by the own check ``scan_shift``.
 
 A capture cycle (``scan_mode`` high, ``scan_en`` low) is not a timed mode of
 the block. Every clock multiplexer passes ``scan_clk`` while ``scan_mode`` is
@@ -285,8 +282,8 @@ Register                                                 Domain      Source     
 =======================================================  ==========  ==========  =====
 
 The first four rows are repeated for each lane, so 411 flops are masked in
-all. The names are those of the final netlist, which keeps the RTL
-hierarchy in its instance names.
+all, as counted by name in run 38's final netlist. The names are those of
+the final netlist, which keeps the RTL hierarchy in its instance names.
 
 Power
 -----
@@ -297,14 +294,14 @@ pins are the twelve M9 straps of each rail, 1.6 um wide and running the full
 core height, each rail's straps at a 21.6 um pitch (``VDD`` from x = 242.48
 um westwards, ``VSS`` 2.6 um to the west of each ``VDD`` strap).
 
-Sign-off's static IR analysis assumed a flip-chip feed: a 12 um bump for each
+Sign-off's static IR analysis assumes a flip-chip feed: a 12 um bump for each
 rail on a 43.2 um grid, on every other M9 strap of that rail, each bump
 feeding its strap at three points, 24 bumps a rail in all. ``VDD`` bumps
 stand at x = 5.68 um and every 43.2 um to 221.68 um, ``VSS`` bumps at x =
 24.68 um and every 43.2 um to 240.68 um, both at y = 21.6, 64.8, 108.0 and
-151.2 um, with the outer feed points 6 um above and below. The
+151.2 um, with the outer feed points 6 um above and below. On run 38 the
 analysis fed 0.7 V with the workload's power of every instance and found a
-worst static drop of 1.60% on ``VDD`` and 1.68% on ``VSS``, against a limit
+worst static drop of 1.33% on ``VDD`` and 1.48% on ``VSS``, against a limit
 of 3%. A chip that feeds the block more sparsely must repeat the analysis.
 
 The SRAMs took these figures in that analysis. They are sign-off's power of
@@ -314,60 +311,89 @@ Specification's section Power and idle estimates for 850 MHz.
 ======================================  =========  =======
 SRAM                                    Macro      Power
 ======================================  =========  =======
-window RAM (``u_tracker``)              64x256     4.25 mW
+window RAM (``u_tracker``)              64x256     2.23 mW
 bank 0 to 3 (``u_store.u_writer``)      256x128    2.51, 2.51, 2.50, 2.49 mW
 descriptor table (``u_store.u_slots``)  2048x39    1.73 mW
 free list (``u_store.u_free_list``)     256x32     0.89 mW
-all seven                                          16.88 mW
+all seven                                          14.86 mW
 ======================================  =========  =======
 
-The block draws 23.40 mW in all under the workload (sign-off's power check),
-of which 16.88 mW in the SRAMs.
+The block draws 20.54 mW in all under the workload (sign-off's power check),
+of which 14.86 mW in the SRAMs. Both the power and the IR figures are
+estimates, because the SRAMs' power is only what their Liberty views give.
 
 Spare cells
 -----------
 
-Release 1.6's layout holds 29 clusters of spare cells for metal-only fixes,
-377 cells and 45.2 um2 in all. They are in the GDS and the netlist like any other cell,
-and need nothing from the chip. Each cluster is one row of abutted RVT cells:
-one ``SDFHx1`` scan flop, two ``NAND2x1``, two ``NOR2x1``, two ``INVx1``, one
-``AOI21x1``, one ``OAI21x1``, one ``AO22x1`` (a mux with an inverter), one
-``XOR2x1``, one ``BUFx8`` and one ``TIELOx1`` that ties every input.
+Release 1.7's layout holds 28 clusters of spare cells for metal-only fixes,
+364 cells and 43.7 um2 in all. They are in the GDS and the netlist like any
+other cell, and need nothing from the chip. Each cluster is one row of
+abutted RVT cells: one ``SDFHx1`` scan flop, two ``NAND2x1``, two ``NOR2x1``,
+two ``INVx1``, one ``AOI21x1``, one ``OAI21x1``, one ``AO22x1`` (a mux with
+an inverter), one ``XOR2x1``, one ``BUFx8`` and one ``TIELOx1`` that ties
+every input.
 
 ======================  =====  ==============================================
 Where                   Count  Clusters
 ======================  =====  ==============================================
-50 um grid              19     ``grid_<row>_<column>``, none in the lane strip
+50 um grid              18     ``grid_<row>_<column>``, none in the lane strip
 lane readers            4      ``reader0`` to ``reader3``
 lane receiver fences    4      ``fence0`` to ``fence3``, inside each fence
 activity gate           2      ``wake`` at its enable logic, ``gate`` at the
                                ``core_clk`` pin
 ======================  =====  ==============================================
 
-On release 1.3's layout, with 28 clusters, every standard cell lay within
-48.4 um of a cluster (``runs/spares.rst``). Every spare cell is named
-``spare_<cluster>_<cell>``. Outputs are open, and the flop's clock is tied
-low, so the spares draw only leakage. All 29 spare flops are unused and on
-no scan chain. A later ECO that uses one puts it on a chain of its domain
-and gives the new chain length.
+The grid point ``grid_1_2`` gets no cluster in this layout, because it lies
+within half a pitch of ``wake``. On run 38's layout every standard cell lies
+within 50.5 um of a cluster, counted as the Manhattan distance from the
+cell's origin to the cluster's centre, and 99% lie within 42.1 um. Three
+cells lie beyond 50 um. Every spare cell is named ``spare_<cluster>_<cell>``.
+Outputs are open, and the flop's clock is tied low, so the spares draw only
+leakage. All 28 spare flops are unused and on no scan chain. A later ECO
+that uses one puts it on a chain of its domain and gives the new chain
+length.
 
 Release 1.7
 -----------
 
-Release 1.7 changes one rule of release 1.6's RTL at the ports. The views,
-figures and open items in these notes are those of release 1.6's layout.
+Release 1.7 mends one fault of release 1.6's RTL at the ports. Its layout is
+a new run of the flow from synthesis, not an ECO. The Interface states the
+rules at the ports (sections Lanes and Output).
 
-* Release 1.6 also cut a packet read while its lane still sends it whenever
-  fewer than 86 blocks were unreserved, whatever the lane's pace. In release
-  1.7 a lane that keeps the pace of section Release 1.6 is not cut for buffer
-  space.
-* A packet cuts through only while no block is reserved (``FREE_BLOCKS`` reads
-  256). Otherwise it is stored and leaves after its end beat. The latency
-  figure is for an idle block, which meets this condition.
-* An early or chained packet whose turn comes while its lane still sends it is
-  read then only while no other block is reserved. Otherwise its channel waits
-  for its end beat and the output serves other channels meanwhile (Interface,
-  sections Lanes and Output).
+For the chip:
+
+* A packet that the block reads while its lane still sends it is no longer
+  cut for buffer space. Release 1.6 cut it whenever fewer than 86 blocks
+  were unreserved, whatever the lane's pace.
+* A packet cuts through only into an empty buffer (``FREE_BLOCKS`` reads
+  256) while nothing else is being written or waits to leave. Otherwise it
+  is stored and leaves after its end beat. The latency figure is for an idle
+  block, which meets this condition.
+* A run member or chained packet that is still being written when its turn
+  comes is read behind its writer only while no other block is reserved
+  (``FREE_BLOCKS`` reads at least 232, its own 24 blocks aside). Otherwise
+  its channel waits for the packet's end beat, and the output serves other
+  channels meanwhile.
+* The LEF keeps the outline, the obstructions, the supply straps and every
+  pin's side and layer. The pin placement of the new run moved 234 of the
+  566 pins along their edges: all 146 ``dec_*`` pins, 78 of the 81
+  ``mgmt_*`` pins (all but ``mgmt_addr[2]``, ``mgmt_addr[3]`` and
+  ``mgmt_rdata[12]``), ``scan_clk``, ``scan_en`` and ``scan_mode``, and
+  ``scan_out[8]`` to ``scan_out[12]``, ``scan_out[14]`` and ``scan_out[15]``,
+  which trade places among themselves on the south edge. The lane pins,
+  ``core_clk``, ``core_rst_n`` and the other scan pins keep their places.
+  The two LEFs differ only in the shapes of the moved pins.
+* Each Liberty model keeps release 1.6's 564 signal pins and two supply
+  pins, and its 1,052 arcs: 345 setup, 339 hold, 356 clock to output and 12
+  clock tree arcs, each between the same pins. The six clocks keep their
+  pulse width and period checks. The values are those of the new layout
+  (sections Clocks and Port budgets).
+* The netlist and the SPEF are new, and so are the scan chains. They hold
+  21,666 flops against release 1.6's 21,576, with the lengths and
+  inversions of section Scan, so a tester program of release 1.6 must be
+  generated again. The masked registers of section Scan keep their names and
+  counts.
+* The layout holds one spare cluster fewer (section Spare cells).
 
 Release 1.6
 -----------
@@ -376,22 +402,21 @@ Release 1.6 mends eight faults of release 1.5's RTL that were seen at the
 ports. Its layout is a new run of the flow from synthesis, not an ECO.
 Releases 1.4 and 1.5 fixed the lane reader by a metal-only and a functional
 ECO on release 1.3's layout. Those fixes are now part of the RTL, and the
-ECOs remain at commit abcbd17 but play no part in this layout.
+ECOs remain at commit abcbd17 but play no part in its layout. Run 35
+(commit 8a224de) signed release 1.6 off.
 
 For the chip:
 
-* The LEF keeps the size, the obstructions and the supply straps of release
-  1.5. Only the shapes of the 231 moved pins differ (section Outline and
-  pins).
-* Each Liberty model keeps release 1.5's 564 signal pins and two supply
-  pins, and its 1,052 arcs: 345 setup, 339 hold, 356 clock to output and 12
-  clock tree arcs, each between the same pins. The six clocks keep their
-  pulse width and period checks. The values are those of the new layout
-  (sections Clocks and Port budgets).
-* The netlist is new, and so are the scan chains. They hold 21,576 flops
-  against release 1.5's 21,558, with the lengths and inversions of section
-  Scan, so a tester program of release 1.5 must be generated again. The
-  masked registers of section Scan keep their names and counts.
+* The LEF kept the size, the obstructions and the supply straps of release
+  1.5. The pin placement of the new run moved 231 of the 566 pins along
+  their edges: every ``dec_*`` and ``mgmt_*`` pin, ``scan_clk`` and
+  ``scan_en``, and ``scan_out[13]`` and ``scan_out[14]``, which swapped
+  places.
+* Each Liberty model kept release 1.5's pins and arcs, each between the same
+  pins, with the values of release 1.6's layout.
+* The netlist was new, and so were the scan chains. They held 21,576 flops
+  against release 1.5's 21,558, so a tester program of release 1.5 had to be
+  generated again. The masked registers kept their names and counts.
 * A packet that the block reads while its lane still sends it is cut when the
   lane falls more than 32 core cycles behind a pace of one line every 4.5 core
   cycles (Interface, section Lanes).
@@ -412,21 +437,22 @@ For the chip:
 Sign-off
 --------
 
-Release 1.6 (run 35, commit 8a224de) was judged by one whole sign-off run
+Release 1.7 (run 38, commit 8b27888) was judged by one whole sign-off run
 at the release bars, with timing at SS, TT and FF in both modes, on
-parasitics extracted afresh, and by the project's own checks. The verdict was
-``SIGNOFF PASS amaryllis_arb: 30 passed; not applicable: frozen, antenna,
-rebuilt, levels``, and every own check passed. Run 34 recorded the same
-figures from the same layout.
+parasitics extracted afresh, and by the project's own checks. Run 38 built
+the layout afresh from a clean clone, and its final DEF matches run 37's
+byte for byte (SHA-256 7e2eb31f...). The verdict was ``SIGNOFF PASS amaryllis_arb: 30
+passed; not applicable: frozen, antenna, rebuilt, levels``, and every own
+check passed. Run 37 recorded the same figures from the same layout.
 
 ===============================  ==========================================
-Item                             Run 35
+Item                             Run 38
 ===============================  ==========================================
-setup, ``func``                  +41.8 ps at SS, +294.8 ps at FF
-hold, ``func``                   +40.1 ps at SS, +11.0 ps at FF
-hold and removal, ``shift``      +3.4 ps and +34.5 ps at FF
-static IR drop                   1.38% ``VDD``, 1.45% ``VSS`` (limit 3%)
-idle power                       13.58% of load power, 13.59% with any one
+setup, ``func``                  +25.8 ps at SS, +303.8 ps at FF
+hold, ``func``                   +38.2 ps at SS, +10.7 ps at FF
+hold and removal, ``shift``      +10.7 ps and +28.2 ps at FF
+static IR drop                   1.33% ``VDD``, 1.48% ``VSS`` (limit 3%)
+idle power                       14.12% of load power, 14.13% with any one
                                  lane held in reset (limit 15%)
 LVS                              clean
 DRC                              no marker outside the classes that stock
@@ -443,15 +469,19 @@ Open items
   holds (Interface, section Scan mode). ``mgmt_rdata`` reads 0 again only
   after the next management reset.
 * The SRAM timing views are typical only, so every SRAM path is an estimate,
-  and the SRAMs have no layout in the GDS.
+  and the SRAMs have no layout in the GDS. The power and IR figures of
+  section Power are estimates as well.
 * DRC runs on part of the die's windows only (section Sign-off).
 * A capture cycle in scan is not timed, and the patterns rely on the masks
   of section Scan.
-* The power and IR figures of section Power come from run 10's analysis.
-  Release 1.6's sign-off figures are in section Sign-off.
-* The pin budgets above come from the block's own timing of run 34 through
-  the router's timer. On run 10 sign-off's timing read the decoder and
-  register port slacks up to 40 ps higher, for a reason not found, and the
-  two timings were not compared on run 34.
-* The reach of the spare cells was not measured again on release 1.6's
-  layout, which has one grid cluster more than release 1.3's.
+* Only one channel waits for a packet's end at a time. An early or chained
+  packet of a second channel whose turn comes while the first still
+  waits is read behind its writer, and for that case the buffer's room has
+  not been shown (Interface, section Lanes).
+* The pin budgets above come from the block's own timing of run 38 through
+  the router's timer. Sign-off's timing of the same layout reads the worst
+  decoder output slacks higher, by 28.4 ps (setup) and 26.9 ps (hold) at SS
+  and by 18.6 ps and 18.3 ps at FF, and ``dec_ready`` 6.8 ps higher at FF.
+  The cause has not been looked into. Sign-off reports only the worst path
+  of each kind, so the register port and ``dec_ready`` at SS were not
+  compared.
