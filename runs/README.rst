@@ -177,6 +177,8 @@ Records
 * ``handoff_release_1_6.rst``: the hand-off views of run 34, release 1.6's
   new layout, read back against its own timing, with its pins, clock
   arrivals, Liberty models and scan chains against release 1.5's.
+* ``handoff_release_1_7.rst``: release 1.7's hand-off figures read from run
+  38 against run 35, and the spare reach of run 38's layout.
 * ``bench_release_1_7_space.rst``: a healthy 192-beat packet beside three
   full lanes (block idle, ``dec_ready`` low, early share held) and a lane that
   stops beside the held early share, on release 1.6's RTL and on the mended

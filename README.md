@@ -127,6 +127,13 @@ clusters up to 64 sinks, and the core clock reaches its latest register at
 327.2 ps (`runs/closing.rst`, runs 36 to 38). The weak core clock buffer
 fault names the new synthesis's trunk buffer.
 
+For the chip, the outline, every pin's side and layer and the Liberty pins
+and arcs (564 signal and 2 supply pins, 1,052 arcs) stay; 234 of the 566 pins
+moved along their edges (every `dec_*` pin, 78 of the 81 `mgmt_*` pins,
+`scan_clk`, `scan_en`, `scan_mode` and seven `scan_out` pins), and the
+netlist and scan chains are new (`doc/integration.rst`, section Release 1.7;
+`runs/handoff_release_1_7.rst`).
+
 After the release run the `reorder` run gained a case of a chained packet
 accepted while its lane's previous packet, a discard, waits for the free
 list's walker, so that the run is parked at a chained packet that still waits
