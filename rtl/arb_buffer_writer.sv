@@ -29,7 +29,6 @@ module arb_buffer_writer import arb_pkg::*; import arb_store_pkg::*; (
   output logic                          link_write,
   output logic [BLOCK_W-1:0]            link_write_addr,
   output record_t                       link_write_data,
-  input  logic                          walker_busy,
 
   // packet ends
   output end_event_t                    end_event,
@@ -303,7 +302,8 @@ module arb_buffer_writer import arb_pkg::*; import arb_store_pkg::*; (
 
   // END OF PACKET
   // One packet ends a cycle, in a cycle without a link write, so the record write has the
-  // free-list RAM to itself. Its lines must all have left the input register.
+  // free-list RAM to itself. Its lines must all have left the input register. A discard
+  // writes no record, and the free list uses that cycle to join it to the discard walk.
   logic [1:0]       end_pointer;
   logic             end_found;
   logic [1:0]       end_lane;
@@ -339,8 +339,7 @@ module arb_buffer_writer import arb_pkg::*; import arb_store_pkg::*; (
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      can_end[lane] = end_valid[lane] && current[lane].valid && !in_valid[lane] && !link_busy
-                      && (end_kind[lane] != END_DISCARD || !walker_busy);
+      can_end[lane] = end_valid[lane] && current[lane].valid && !in_valid[lane] && !link_busy;
     end
     end_found = 1'b0;
     end_lane  = '0;

@@ -24,7 +24,6 @@ module arb_free_list import arb_pkg::*; import arb_store_pkg::*; (
   input  end_event_t                 end_event,
   input  logic [RESERVE_W-1:0]       known_unused,
   input  logic [RESERVE_W-1:0]       known_unused_early,
-  output logic                       walker_busy,
 
   // blocks freed by the release engine
   input  logic [1:0]                 release_free,
@@ -241,6 +240,10 @@ module arb_free_list import arb_pkg::*; import arb_store_pkg::*; (
   // DISCARD WALKER
   // An unmarked early packet is freed block by block along its links. A block is freed in
   // the cycle its link is read, and the last block when the walk reaches it.
+  // A discard that ends during a walk is joined to it: its head block is written into the
+  // link of the walk's last block, which the walk has not read yet, and the walk then ends
+  // at the new packet's last block. A discard therefore never waits for the walker, and the
+  // early share bounds the walk to 48 blocks.
   logic               walker_active;
   logic               walker_wait;
   logic [BLOCK_W-1:0] walker_current;
@@ -249,18 +252,23 @@ module arb_free_list import arb_pkg::*; import arb_store_pkg::*; (
   logic               walker_grant;
   logic               walker_data_valid;
   logic               walker_at_last;
+  logic               walker_ending;
+  logic               discard;
+  logic               join_walk;
 
-  assign walker_busy       = walker_active;
   assign walker_at_last    = walker_current == walker_last;
+  assign walker_ending     = walker_active && !walker_wait && walker_at_last;
   assign walker_read       = walker_active && !walker_wait && !walker_at_last;
-  assign walker_free       = walker_grant || (walker_active && !walker_wait && walker_at_last);
+  assign walker_free       = walker_grant || walker_ending;
   assign walker_free_block = walker_current;
+  assign discard           = end_event.valid && end_event.discard;
+  assign join_walk         = discard && walker_active && !walker_ending;
 
   always_ff @(posedge clk_unit) begin
     if (!rst_n) begin
       walker_active <= 1'b0;
       walker_wait   <= 1'b0;
-    end else if (end_event.valid && end_event.discard) begin
+    end else if (discard && !join_walk) begin
       walker_active  <= 1'b1;
       walker_wait    <= 1'b0;
       walker_current <= end_event.head;
@@ -273,7 +281,9 @@ module arb_free_list import arb_pkg::*; import arb_store_pkg::*; (
         walker_wait    <= 1'b0;
         walker_current <= read_data.link;
       end
-      if (!walker_wait && walker_at_last) begin
+      if (join_walk) begin
+        walker_last <= end_event.last_block;
+      end else if (walker_ending) begin
         walker_active <= 1'b0;
       end
     end
@@ -281,17 +291,26 @@ module arb_free_list import arb_pkg::*; import arb_store_pkg::*; (
 
   // LINK RAM PORT
   // Writes never wait. Reads are served in the order reader, fetch, walker.
+  logic               ram_write;
   logic               ram_ce;
   logic [BLOCK_W-1:0] ram_addr;
+  record_t            ram_wdata;
   logic [31:0]        ram_rdata;
   logic [2:0]         read_owner;
 
   always_comb begin
-    reader_grant = !link_write && reader_read;
-    fetch_grant  = !link_write && !reader_read && fetch_read;
-    walker_grant = !link_write && !reader_read && !fetch_read && walker_read;
-    ram_ce       = link_write || reader_read || fetch_read || walker_read;
-    ram_addr     = link_write   ? link_write_addr :
+    ram_write      = link_write || join_walk;
+    ram_wdata      = link_write_data;
+    if (join_walk) begin
+      ram_wdata      = '0;
+      ram_wdata.link = end_event.head;
+    end
+    reader_grant = !ram_write && reader_read;
+    fetch_grant  = !ram_write && !reader_read && fetch_read;
+    walker_grant = !ram_write && !reader_read && !fetch_read && walker_read;
+    ram_ce       = ram_write || reader_read || fetch_read || walker_read;
+    ram_addr     = join_walk    ? walker_last     :
+                   link_write   ? link_write_addr :
                    reader_read  ? reader_addr     :
                    fetch_read   ? fetch_addr      : walker_current;
   end
@@ -300,9 +319,9 @@ module arb_free_list import arb_pkg::*; import arb_store_pkg::*; (
     .clk        (clk),
     .test_enable(test_enable),
     .ce         (ram_ce),
-    .we         (link_write),
+    .we         (ram_write),
     .addr       (ram_addr),
-    .wdata      (link_write_data),
+    .wdata      (ram_wdata),
     .rdata      (ram_rdata)
   );
 
@@ -352,7 +371,8 @@ module arb_free_list import arb_pkg::*; import arb_store_pkg::*; (
       end
       assert (space_next <= (RESERVE_W + 1)'(BLOCKS)) else $error("more blocks reserved than free");
       assert (known_unused_early <= early_next) else $error("more early blocks returned than held");
-      assert (!(end_event.valid && end_event.discard) || !walker_active) else $error("discard while walking");
+      assert (!(join_walk && link_write)) else $error("discard joined in a cycle with a link write");
+      assert (!(walker_active && walker_wait && walker_at_last)) else $error("walker read the last block");
     end
   end
 

@@ -17,7 +17,11 @@ package arb_pkg;
   localparam int STAMP_W      = 12;
   localparam int SEQ_LOW_W    = 16;               // sequence bits kept for run lookup
   localparam int HOLD_SLACK   = 32;               // core cycles a lane read behind its writer may lag
-  localparam int CUT_SPACE    = BLOCKS;           // unreserved blocks a packet needs to cut through
+  // A packet read behind its writer holds the output for up to 464 cycles. Three full lanes
+  // of four-beat packets then complete 162 one-block packets and keep three reservations
+  // open, and the held packet keeps three blocks.
+  localparam int HOLD_PACKETS = 162;
+  localparam int CUT_SPACE    = 3 + HOLD_PACKETS + 3 * MAX_BLOCKS;   // 237 unreserved blocks to cut through
 
   // LANE CONTROL BITS
   localparam int CTRL_START = 0;

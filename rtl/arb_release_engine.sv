@@ -123,23 +123,37 @@ module arb_release_engine import arb_pkg::*; import arb_store_pkg::*; (
   logic                 chain_info_valid;
   run_t                 chain_info;
 
-  // PARKED RUN
+  // PARKED RUNS
   // A run member or chained packet still being written would hold the output at lane rate
-  // until its end, and three full lanes can fill the buffer meanwhile unless it holds nothing
-  // else. Such a packet is parked instead: the sequencer serves other channels and takes the
-  // run up again at the packet's end. Its ring entry is not finished, so its channel stays
-  // out of the heap. One run can be parked; a second such packet is read behind its writer.
+  // until its end, and three full lanes can fill the buffer meanwhile unless it has the room
+  // a cut-through packet needs. Such a packet is parked instead: the sequencer keeps the
+  // run's place in a park entry, serves other channels and takes the run up again after the
+  // packet's end. Its ring entry is not finished, so its channel stays out of the heap.
+  // Packets still being written are at most two a lane, and every park is followed by an
+  // idle cycle that resumes an ended entry, so nine entries never run out.
+  localparam int PARK_SLOTS = 2 * LANES + 1;
+  localparam int PARK_W     = $clog2(PARK_SLOTS);
+
+  typedef struct packed {
+    logic                 in_chain;         // parked at a chained packet
+    logic [CH_W-1:0]      channel;
+    logic [EARLY_W-1:0]   index;            // selected early entry
+    logic                 chain_valid;
+    logic [BLOCK_W-1:0]   chain_head;
+    logic [BLOCK_W-1:0]   head;             // the packet being written
+  } park_t;
+
+  park_t [PARK_SLOTS-1:0] park_entry;
+  logic [PARK_SLOTS-1:0]  park_used;
+  logic [PARK_SLOTS-1:0]  park_ended;
   logic                   parked;
-  logic                   park_in_chain;    // parked at a chained packet
-  logic [CH_W-1:0]        park_channel;
-  logic [EARLY_SLOTS-1:0] park_selected;
-  logic                   park_chain_valid;
-  logic [BLOCK_W-1:0]     park_chain_head;
-  logic [BLOCK_W-1:0]     park_head;
-  logic                   park_ended;
   logic                   park_run;
   logic                   park_chain;
+  logic                   park_room;
+  logic [PARK_W-1:0]      park_slot;
   logic                   resume_park;
+  logic [PARK_W-1:0]      resume_slot;
+  logic                   resume_found;
   logic                   room_behind;
 
   function automatic logic writing(input logic [BLOCK_W-1:0] head);
@@ -152,11 +166,38 @@ module arb_release_engine import arb_pkg::*; import arb_store_pkg::*; (
     end
   endfunction
 
+  function automatic logic [EARLY_W-1:0] index_of(input logic [EARLY_SLOTS-1:0] bits);
+    index_of = '0;
+    for (int i = 0; i < EARLY_SLOTS; i++) begin
+      if (bits[i]) begin
+        index_of = index_of | EARLY_W'(i);
+      end
+    end
+  endfunction
+
+  always_comb begin
+    park_room    = 1'b0;
+    park_slot    = '0;
+    resume_found = 1'b0;
+    resume_slot  = '0;
+    for (int slot = PARK_SLOTS - 1; slot >= 0; slot--) begin
+      if (!park_used[slot]) begin
+        park_room = 1'b1;
+        park_slot = PARK_W'(slot);
+      end
+      if (park_used[slot] && park_ended[slot]) begin
+        resume_found = 1'b1;
+        resume_slot  = PARK_W'(slot);
+      end
+    end
+  end
+
+  assign parked      = |park_used;
   assign room_behind = free_blocks >= 9'(CUT_SPACE - MAX_BLOCKS);
-  assign park_run    = state == SEQ_RUN && token_space && !parked && !room_behind && writing(run_head);
-  assign park_chain  = state == SEQ_CHAIN && saved_chain_valid && token_space && !parked && !room_behind
+  assign park_run    = state == SEQ_RUN && token_space && !room_behind && writing(run_head);
+  assign park_chain  = state == SEQ_CHAIN && saved_chain_valid && token_space && !room_behind
                        && writing(saved_chain_head);
-  assign resume_park = state == SEQ_IDLE && parked && park_ended && !direct_valid;
+  assign resume_park = state == SEQ_IDLE && resume_found && !direct_valid;
 
   function automatic logic [EARLY_SLOTS-1:0] one_hot(input logic [EARLY_W-1:0] index);
     return EARLY_SLOTS'(1) << index;
@@ -285,11 +326,11 @@ module arb_release_engine import arb_pkg::*; import arb_store_pkg::*; (
       case (state)
         SEQ_IDLE: begin
           if (resume_park) begin
-            channel           <= park_channel;
-            selected          <= park_selected;
-            saved_chain_valid <= park_chain_valid;
-            saved_chain_head  <= park_chain_head;
-            state             <= park_in_chain ? SEQ_CHAIN : SEQ_RUN;
+            channel           <= park_entry[resume_slot].channel;
+            selected          <= one_hot(park_entry[resume_slot].index);
+            saved_chain_valid <= park_entry[resume_slot].chain_valid;
+            saved_chain_head  <= park_entry[resume_slot].chain_head;
+            state             <= park_entry[resume_slot].in_chain ? SEQ_CHAIN : SEQ_RUN;
           end else if (direct_valid) begin
             channel           <= direct_channel;
             saved_chain_valid <= 1'b0;
@@ -354,22 +395,26 @@ module arb_release_engine import arb_pkg::*; import arb_store_pkg::*; (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      parked <= 1'b0;
+      park_used <= '0;
     end else if (park_run || park_chain) begin
-      parked <= 1'b1;
+      park_used[park_slot] <= 1'b1;
     end else if (resume_park) begin
-      parked <= 1'b0;
+      park_used[resume_slot] <= 1'b0;
+    end
+    for (int slot = 0; slot < PARK_SLOTS; slot++) begin
+      if ((park_run || park_chain) && park_slot == PARK_W'(slot)) begin
+        park_ended[slot] <= 1'b0;
+      end else if (park_used[slot] && end_event.valid && end_event.head == park_entry[slot].head) begin
+        park_ended[slot] <= 1'b1;
+      end
     end
     if (park_run || park_chain) begin
-      park_in_chain    <= park_chain;
-      park_channel     <= channel;
-      park_selected    <= selected;
-      park_chain_valid <= saved_chain_valid;
-      park_chain_head  <= saved_chain_head;
-      park_head        <= park_chain ? saved_chain_head : run_head;
-      park_ended       <= 1'b0;
-    end else if (parked && end_event.valid && end_event.head == park_head) begin
-      park_ended <= 1'b1;
+      park_entry[park_slot].in_chain    <= park_chain;
+      park_entry[park_slot].channel     <= channel;
+      park_entry[park_slot].index       <= index_of(selected);
+      park_entry[park_slot].chain_valid <= saved_chain_valid;
+      park_entry[park_slot].chain_head  <= saved_chain_head;
+      park_entry[park_slot].head        <= park_chain ? saved_chain_head : run_head;
     end
   end
 
@@ -527,8 +572,11 @@ module arb_release_engine import arb_pkg::*; import arb_store_pkg::*; (
       assert (!(direct_valid && state != SEQ_IDLE)) else $error("cut-through while the sequencer is busy");
       assert (!(state == SEQ_RESULT && (lookup_hit & (lookup_hit - 1'b1)) != '0)) else $error("two run members");
       assert (!(resume_valid && !resume_ready)) else $error("bypass head with no room");
-      assert (!(parked && end_event.valid && end_event.discard && end_event.head == park_head))
-        else $error("parked packet discarded");
+      assert (!((park_run || park_chain) && !park_room)) else $error("no park entry left");
+      for (int slot = 0; slot < PARK_SLOTS; slot++) begin
+        assert (!(park_used[slot] && end_event.valid && end_event.discard && end_event.head == park_entry[slot].head))
+          else $error("parked packet discarded");
+      end
       assert (!(direct_valid && parked)) else $error("cut-through beside a parked run");
       assert (!(keep && !advance_valid)) else $error("keep without a finish");
       assert (!(advance_valid && held_free && !(finish_held || finish_direct || finish_chain)))

@@ -174,11 +174,9 @@ module arb_slot_manager import arb_pkg::*; import arb_store_pkg::*; (
     end
   endfunction
 
-  // A packet leaves by cut-through only when nothing else is buffered, reserved or being
-  // written, because it holds the output at lane speed until its end. In that time three
-  // full lanes complete up to 162 one-block packets and hold three open reservations (72),
-  // which fit beside the blocks the held packet still keeps only in an otherwise empty
-  // buffer. Early packets waiting for their filler are the blocks the other terms miss.
+  // A packet leaves by cut-through only when the release side is idle, no lane is writing
+  // and the buffer has room for what three full lanes bring while the packet holds the
+  // output at lane speed. Early packets waiting for their filler may hold the rest.
   logic          lanes_idle;
 
   always_comb begin

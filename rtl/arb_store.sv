@@ -72,7 +72,6 @@ module arb_store import arb_pkg::*; import arb_store_pkg::*; (
   end_event_t              end_event;
   logic [RESERVE_W-1:0]    known_unused;
   logic [RESERVE_W-1:0]    known_unused_early;
-  logic                    walker_busy;
   logic [1:0]              release_free;
   logic [1:0][BLOCK_W-1:0] release_block;
   logic                    release_early;
@@ -109,7 +108,6 @@ module arb_store import arb_pkg::*; import arb_store_pkg::*; (
     .end_event        (end_event),
     .known_unused     (known_unused),
     .known_unused_early(known_unused_early),
-    .walker_busy      (walker_busy),
     .release_free     (release_free),
     .release_block    (release_block),
     .release_early    (release_early),
@@ -168,7 +166,6 @@ module arb_store import arb_pkg::*; import arb_store_pkg::*; (
     .link_write     (link_write),
     .link_write_addr(link_write_addr),
     .link_write_data(link_write_data),
-    .walker_busy    (walker_busy),
     .end_event      (end_event),
     .known_unused   (known_unused),
     .known_unused_early(known_unused_early),
