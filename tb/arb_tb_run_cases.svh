@@ -40,11 +40,11 @@
     free_poll_busy = 0;
   endtask
 
-  // One idle lane cycle after every RUN_PACE_BEATS beats, a line every 4.5 core cycles. The hold changes on
-  // falling edges, so each idle passes exactly one rising edge.
-  task automatic pace_bound(int lane, arb_packet packet);
+  // One idle lane cycle after every given number of beats. RUN_PACE_BEATS gives a line every 4.5 core cycles.
+  // The hold changes on falling edges, so each idle passes exactly one rising edge.
+  task automatic pace_bound(int lane, arb_packet packet, int beats = RUN_PACE_BEATS);
     forever begin
-      wait_lane_cycles(lane, RUN_PACE_BEATS);
+      wait_lane_cycles(lane, beats);
       if (packet.beats_sampled + 1 >= packet.send_beats) begin
         break;
       end

@@ -4,7 +4,7 @@
       "workload":       begin start_run(); test_workload();        end
       "latency":        begin start_run(); test_latency();         end
       "single_channel": begin start_run(); load_one_channel();     end
-      "reorder":        begin start_run(); test_reorder(); run_member_cases(); end
+      "reorder":        begin start_run(); test_reorder(); run_member_cases(); park_cases(); end
       "sustained":      begin start_run(); test_sustained(); reserve_cases(); hold_space_cases(); end
       "errors":         begin start_run(); test_errors();          end
       "stall":          begin start_run(); test_stall();           end
