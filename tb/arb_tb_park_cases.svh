@@ -26,12 +26,11 @@
 
   // Lane 3's early packet holds 24 blocks for the whole trial. With dec_ready low, lane 2 fills the ring of
   // a second channel and lane 1 then sends a 192-beat packet of that channel, which is chained. dec_ready
-  // rises soon after its header, the chained packet's turn comes while lane 1 still sends it, and with
-  // fewer than 232 blocks unreserved its channel waits for its end. Late in that packet lane 0 sends a
-  // 192-beat early packet of a third channel and lane 3 its filler, so the filler's run meets a member still
-  // being written while the first channel waits. Lanes 1 to 3 then send four-beat packets back to back on
-  // four channels each. With after_chained set, the early packet and its filler wait until the chained
-  // packet has left, and nothing may be refused whichever release sees it.
+  // rises soon after its header, so the chained packet's turn comes while lane 1 still sends it, and beside
+  // the held blocks its channel waits for its end. Late in that packet lane 0 sends a 192-beat early packet
+  // of a third channel and lane 3 its filler, so the filler's run meets a member still being written while
+  // the first channel waits. Lanes 1 to 3 then send four-beat packets back to back on four channels each.
+  // With after_chained set, the early packet and its filler wait until the chained packet has left.
   task automatic park_trial(string where, bit paced, bit after_chained);
     int        errors_before;
     int        first;
