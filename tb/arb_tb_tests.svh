@@ -2,7 +2,7 @@
   task automatic run_test();
     case (test_name)
       "workload":       begin start_run(); test_workload();        end
-      "latency":        begin start_run(); test_latency();         end
+      "latency":        begin start_run(); test_latency(); cut_cases(); end
       "single_channel": begin start_run(); load_one_channel();     end
       "reorder":        begin start_run(); test_reorder(); run_member_cases(); end
       "sustained":      begin start_run(); test_sustained(); reserve_cases(); hold_space_cases(); end
