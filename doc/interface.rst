@@ -288,15 +288,25 @@ and enters the FIFO at the first edge once the clock runs again. There it is
 discarded with the rest of the cut packet, unless it is a start beat, which starts
 a new packet.
 
-The output can wait for a lane. A packet that cuts through an idle block, or an
-early packet or chained packet whose turn comes before its end beat has come, is
-read out while its lane still sends it, and packets leave whole (section Output).
-A packet cuts through only while no block is reserved (``FREE_BLOCKS`` reads 256)
-and nothing else is being written or waits to leave. Otherwise it is stored and
-leaves after its end beat. An early or chained packet is read this way only while
-no other block is reserved (``FREE_BLOCKS`` reads at least 232, its own 24 blocks
-aside). Otherwise its channel waits for its end beat, and the output serves the
-other channels meanwhile. While the output waits on lane L, the lane must keep up
+The output can wait for a lane. A packet that cuts through, or an early packet
+or chained packet whose turn comes before its end beat has come, is read out
+while its lane still sends it, and packets leave whole (section Output). An
+in-order packet cuts through when all of these hold as its header is judged:
+
+* its channel has nothing queued,
+* no other packet is being written, waits to leave or is leaving, and no
+  channel waits for an end beat (below),
+* ``FREE_BLOCKS`` reads at least 237 before the packet's own blocks are
+  reserved.
+
+Early packets that wait for their filler can therefore hold up to 19 blocks,
+and the packet still cuts through and meets the latency figure (Specification,
+section Latency and throughput). Otherwise the packet is stored and leaves
+after its end beat. An early or chained packet is
+read while its lane sends it only while ``FREE_BLOCKS`` reads at least 213 with
+its own blocks reserved. Otherwise its channel waits for its end beat, and the
+output serves the other channels meanwhile. Any number of channels can wait
+this way at once. While the output waits on lane L, the lane must keep up
 with one line (two beats) every 4.5 core cycles. The count starts when the block
 begins to read the packet, or when the lane's previous packet ends if that is
 later, and the lane may fall up to 32 core cycles behind. A lane that falls
@@ -304,11 +314,6 @@ further behind has its current packet cut as by a stall, whatever ``TIMEOUT``
 holds, 0 included. Two lane cycles are 4.35 core cycles, so a lane that sends its
 beats back to back is never cut for its pace, and a lane that keeps the pace is
 never cut for buffer space.
-
-Only one channel waits this way at a time. An early or chained packet of a
-second channel whose turn comes while the first still waits is read while its
-lane sends it, and for that case the buffer's room has not been shown
-(Specification, section Packets read behind their writer).
 
 Verdicts
 --------
@@ -824,6 +829,10 @@ Where requests meet
      - The unmark reaches the tracker first, because a lane sends no further
        header while its cut early packet waits for the unmark. A later copy of the
        cut packet is therefore judged on the window that the unmark left.
+   * - discards of cut early packets on two lanes close together
+     - Both are discarded, and neither lane's next packet waits for the other
+       lane's blocks to be freed. The blocks return to ``FREE_BLOCKS`` as they
+       are freed, those of the earlier end first.
    * - write to ``TIMEOUT`` during a lane stall
      - Order is free. The stall is counted from its start whatever ``TIMEOUT``
        holds, also while it is 0. The packet is cut in the first stall cycle whose
