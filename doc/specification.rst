@@ -126,14 +126,13 @@ finding 3).
 
 Every kept packet is written to the reorder buffer. A packet accepted in order on
 a channel with nothing queued leaves by cut-through when the heap is empty, the
-release side is idle, no lane is writing or holding another accepted packet and
-no block is reserved. Its lines are read behind its writer, and a line still
-waiting in the store's lane input register is copied from there straight into
-the output packer. Cut-through is kept for an otherwise idle block, because a
-long packet holds the output at lane speed until its end, and only an empty
-buffer has room for what the other lanes bring meanwhile. A lane that falls
-behind the lane pace has its packet cut (section Packets read behind their
-writer).
+release side is idle with no run parked, no lane is writing or holding another
+accepted packet and at least ``CUT_SPACE`` (237) blocks are unreserved. Its
+lines are read behind its writer, and a line still waiting in the store's lane
+input register is copied from there straight into the output packer. A long
+packet holds the output at lane speed until its end, and ``CUT_SPACE`` is the
+room that the other lanes need meanwhile. A lane that falls behind the lane
+pace has its packet cut (section Packets read behind their writer).
 Otherwise the channel enters the heap when its head packet is complete, and the
 packet leaves at full output rate. A channel whose next ring entry is ready when
 the previous one is done keeps the output without going back through the heap,
@@ -236,8 +235,10 @@ Free-list word and packet record (free-list RAM)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each block owns one word. Bits 7:0 hold the link to the next block of the packet,
-written when the writer opens that block. The word of a packet's head block also
-holds the packet record, written once when the writer takes the packet's end:
+written when the writer opens that block. The free list also writes the link of
+the last block of a discard walk when it joins another discard to it (section
+Blocks). The word of a packet's head block also holds the packet record,
+written once when the writer takes the packet's end:
 
 .. list-table::
    :header-rows: 1
@@ -323,6 +324,11 @@ Tables in flops
      - 2 per lane
      - channel, queue kind, head block, stamp, second block, block being filled,
        blocks and lines written, flags of the newest line, run, ``seq``, ``n``
+   * - park table
+     - 9
+     - ``used``, ``ended``, channel, selected early entry, saved chain head and
+       its valid bit, head block of the parked packet, parked at a chained
+       packet
 
 Free blocks are not chained through the RAM. A search moves one free block a cycle
 from the map into the allocation queue, taken from the half of the map that the
@@ -399,7 +405,16 @@ A block is freed once its lines have been read and its packet has ended at the
 writer. In cut-through the last line can leave before the writer's end arrives,
 so the head block of a packet read behind its writer is held until that end
 (finding 5). The blocks of a discarded packet are freed by a walker that follows
-its links through the free-list RAM, one block a read.
+its links through the free-list RAM, one block a read. The walker's reads come
+after every other read of that RAM, so a walk can take many cycles under load.
+A discard that ends while the walker is busy is therefore joined to the
+walk instead of waiting for it. The free list writes the new packet's head
+block into the link of the walk's last block, which the walker has not read
+yet, and the walk then ends at the new packet's last block. The RAM is free for
+that write, because a discard writes no record in its end cycle. A discard that
+ends in the cycle in which the walker frees its last block starts a new walk.
+The blocks of a discarded packet count as held, and as early share, until the
+walker frees them, so a walk covers at most 48 blocks.
 
 Packets read behind their writer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -436,12 +451,11 @@ already has, so its lane may stall for up to 4.5 cycles a line before the cut.
 
 A lane that keeps the pace is never cut, whatever the buffer holds. What the
 other lanes bring during its hold is covered instead by the last condition for
-cut-through in section Units and pipeline, that every block is unreserved
-(``FREE_BLOCKS`` reads 256, ``CUT_SPACE`` = ``BLOCKS``). Early packets that wait
-for their filler hold blocks that the other conditions do not see. While they
-wait, a packet accepted in order is stored and leaves after its end, and the
-output serves the complete packets of the other channels meanwhile. The latency
-figure assumes an idle block, which meets this condition.
+cut-through in section Units and pipeline, that at least ``CUT_SPACE`` blocks
+are unreserved. Early packets that wait for their filler hold blocks that the
+other conditions do not see. While they hold more than the count below leaves
+them, a packet accepted in order is stored and leaves after its end, and the
+output serves the complete packets of the other channels meanwhile.
 
 We size the rule for three full lanes of four-beat packets beside the held
 packet, which is the worst case because such packets take one block per four
@@ -457,36 +471,49 @@ beats:
   which is held until its end. At the end of the hold it keeps at most three
   blocks.
 
-That is 3 + 162 + 72 = 237 of the 256 blocks, and the other 19 cover timing
-differences. Only an otherwise empty buffer has this room. With two early
-packets holding the early share (48 blocks), the same packet at lane rate holds
-the output for about 418 cycles, in which the three lanes complete 144 one-block
-packets, so reading it behind its writer would need about 48 + 3 + 72 + 144 =
-267 blocks. No threshold on ``FREE_BLOCKS`` while the packet is read can make that
-case lossless, so the packet is stored instead. With ``dec_ready`` low the
-buffer fills at the lanes' rate whether or not a packet cuts through (Interface,
+That is 3 + 162 + 72 = 237 blocks, which is ``CUT_SPACE``. The other 19 of the
+256 blocks are left to early packets that wait for their filler, so that a
+gap waiting for the other line or a replay does not make the in-order packets
+of other channels store-and-forward. With two early packets holding the
+early share (48 blocks), the same packet at lane rate holds the output for
+about 418 cycles, in which the three lanes complete 144 one-block packets, so
+reading it behind its writer would need about 48 + 3 + 72 + 144 = 267 blocks.
+No threshold on ``FREE_BLOCKS`` while the packet is read can make that case
+lossless, so the packet is stored instead. With ``dec_ready`` low the buffer
+fills at the lanes' rate whether or not a packet cuts through (Interface,
 section Where requests meet).
 
 A run member or chained packet can still be being written when the sequencer
 reaches it. The same count applies, with its own reservation already taken, so
 the sequencer reads it behind its writer only while ``FREE_BLOCKS`` is at least
-``CUT_SPACE`` - 24 (232). Otherwise it parks the run: it keeps the run's place
-(channel, selected early entry, saved chain) in registers of its own, goes back
-to idle and serves the heads of other channels. The parked channel's ring entry
-is not finished, so the channel stays out of the heap and its order holds. The
-end event of the parked packet resumes the run ahead of any new head, and the
-packet is then read from the buffer at full rate. While a run is parked the
-release side is not idle, so no packet cuts through.
+``CUT_SPACE`` - 24 (213). Otherwise it parks the run, whatever else is parked:
+it keeps the run's place in the lowest free entry of the park table (section
+Tables in flops), goes back to idle and serves the heads of other channels. The
+parked channel's ring entry is not finished, so the channel stays out of the
+heap and its order holds. The end event of a parked packet marks its entry
+ended. Whenever the sequencer is idle it resumes the lowest ended entry ahead
+of any new head, and the packet is then read from the buffer at full rate.
+While a run is parked the release side is not idle, so no packet cuts through.
+Any number of runs can be parked, and no packet is read behind its writer with
+less room than the count above.
 
-There is one set of park registers. A second run that meets a packet still being
-written while one run is parked reads that packet behind its writer as before,
-and the count above does not cover that case.
+The table has ``PARK_SLOTS`` = 2 x ``LANES`` + 1 = 9 entries. An entry that
+has not ended holds a packet still being written, and a lane has at most two
+of those (the packet it writes and the accepted one behind it), so at most
+eight entries wait for an end. Every park is followed at once by an idle
+cycle, in which an ended entry is resumed if there is one. The table therefore
+holds at most eight entries before a park, and an assertion fires if a park
+finds it full.
 
 The testbench's ``reorder`` run checks the parked run with a 192-beat run member
 beside three full lanes of four-beat packets and another early packet holding
 blocks, at lane rate and at the pace bound, and with two runs that meet members
-still being written at the same time. Every packet must leave once and whole, in
-channel order, with nothing refused.
+still being written at the same time. It also parks a second run while a
+chained packet's channel waits: late in a chained 192-beat packet, a 192-beat
+early packet of another channel and its filler arrive while three lanes send
+four-beat packets back to back and another early packet holds 24 blocks, once
+with the early packet sent back to back and once at the lane pace. Every packet
+must leave once and whole, in channel order, with nothing refused.
 
 The testbench's ``sustained`` run checks the rule with a 192-beat packet beside
 three full lanes of four-beat packets, once with the block idle, once with
@@ -840,6 +867,10 @@ synchronized flag and it also clears the readers.
 The store removes an unmarked packet's early entry on the verdict and frees its
 blocks on the reader's discard. The entry must go at once, because another copy of
 the packet can be accepted before the discard reaches the store (finding 2).
+The writer takes a discard's end as it takes any other end, whatever the walker
+is doing, and a discard that meets a busy walker is joined to its walk (section
+Blocks). The lane's next packet therefore follows at once, and its FIFO does
+not fill behind the discard.
 
 A truncated packet whose written lines have all left before the abort was known
 is closed by one extra beat of zeros with ``dec_eop``, ``dec_error`` and a
@@ -1738,8 +1769,10 @@ Latency and throughput
 ----------------------
 
 An in-order packet's first beat must leave the east side within 14 core cycles
-plus two lane cycles of reaching the west pins, without contention. The path is
-the cut-through of section Units and pipeline:
+plus two lane cycles of reaching the west pins, without contention. Early
+packets of other channels that wait for their filler are not contention while
+at least ``CUT_SPACE`` blocks stay unreserved, because the packet then still
+cuts through. The path is the cut-through of section Units and pipeline:
 
 .. list-table::
    :header-rows: 1
