@@ -250,12 +250,13 @@ Second review
        up to the next start beat. While the output waits on a lane, the lane must
        also write one line every 4.5 core cycles with 32 cycles of slack, or its
        packet is cut the same way. A lane that keeps this pace is not cut for
-       buffer space. A packet cuts through only while every block is
-       unreserved, so the buffer has room for what three full lanes bring
+       buffer space. A packet cuts through only while at least ``CUT_SPACE``
+       (237) blocks are unreserved, the room for what three full lanes bring
        during the hold. A run member or chained packet still being written is
-       read behind its writer only under the same count; otherwise its run is
-       parked until its end while the output serves other channels
-       (Specification, section Packets read behind their writer).
+       read behind its writer only under the same count (213 blocks with its
+       own reserved). Otherwise its run is parked until its end, whatever else
+       is parked, while the output serves other channels (Specification,
+       section Packets read behind their writer).
      - ``+test=aborts`` (under the packet that cuts through: a stopped lane
        clock, an idle lane and a lane with gaps of a third of ``TIMEOUT``, all
        at the default ``TIMEOUT``, and one beat every 60 lane cycles at 300,
@@ -263,7 +264,9 @@ Second review
        refused), ``+test=sustained`` (a 192-beat packet beside three full
        lanes of four-beat packets, with the block idle, with ``dec_ready`` low
        for 250 core cycles and with the early share held, leaving whole with
-       none refused)
+       none refused), ``+test=reorder`` (a 192-beat run member still being
+       written beside three full lanes, and a second run parked while a
+       chained packet's channel waits, every packet whole, none refused)
 
 Protocol models
 ---------------
@@ -367,8 +370,8 @@ RTL and first synthesis
        at lane speed for its whole length, and the buffer fills behind it.
      - minor
      - Cut-through only when the heap is empty, the release side is idle, no
-       other packet is being written or waits to be written and every block is
-       unreserved.
+       other packet is being written or waits to be written and at least
+       ``CUT_SPACE`` (237) blocks are unreserved.
      - ``+test=sustained`` (four lanes of back-to-back 192-beat packets, none
        refused), ``+test=latency`` (each packet cuts through an idle block)
    * - D4
