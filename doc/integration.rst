@@ -7,7 +7,7 @@ These notes give what the chip needs to place, connect, clock and test it.
 The behaviour at the ports is in the Interface document and the design in the
 Specification.
 
-The figures and open items below are those of release 1.7 (commit 8b27888).
+The figures below are those of release 1.7 (commit 8b27888).
 Its layout is a new run of the flow from synthesis of release 1.7's RTL
 (section Release 1.7). Run 37 records its figures, and the release run 38,
 which rebuilt the same layout from a clean clone, judges it (section
@@ -353,6 +353,31 @@ leakage. All 28 spare flops are unused and on no scan chain. A later ECO
 that uses one puts it on a chain of its domain and gives the new chain
 length.
 
+Release 1.8
+-----------
+
+Release 1.8 mends three faults of release 1.7's RTL that were seen at the
+ports. No pin change is planned. The Interface states the rules at the ports
+(sections Lanes and Where requests meet).
+
+For the chip:
+
+* An in-order packet cuts through when its channel has nothing queued, no
+  other packet is being written, waits to leave or is leaving, no channel
+  waits for an end beat and ``FREE_BLOCKS`` reads at least 237. Early packets
+  that wait for their filler may therefore hold up to 19 blocks, and the
+  packet still cuts through and meets the latency figure (Specification,
+  section Latency and throughput). With more held it is stored and leaves
+  after its end beat.
+* A run member or chained packet that is still being written when its turn
+  comes is read behind its writer only while ``FREE_BLOCKS`` reads at least
+  213 with its own blocks reserved. Otherwise its channel waits for the
+  packet's end beat, and any number of channels can wait this way at once.
+* A lane's discarded packet no longer waits while the blocks of another
+  discard are freed, so the lane's next packet follows at once. A lane that
+  sends packets of four beats or more at the lane rate does not overflow its
+  FIFO behind a discard.
+
 Release 1.7
 -----------
 
@@ -365,15 +390,15 @@ For the chip:
 * A packet that the block reads while its lane still sends it is no longer
   cut for buffer space. Release 1.6 cut it whenever fewer than 86 blocks
   were unreserved, whatever the lane's pace.
-* A packet cuts through only into an empty buffer (``FREE_BLOCKS`` reads
-  256) while nothing else is being written or waits to leave. Otherwise it
-  is stored and leaves after its end beat. The latency figure is for an idle
-  block, which meets this condition.
-* A run member or chained packet that is still being written when its turn
-  comes is read behind its writer only while no other block is reserved
-  (``FREE_BLOCKS`` reads at least 232, its own 24 blocks aside). Otherwise
-  its channel waits for the packet's end beat, and the output serves other
-  channels meanwhile.
+* A packet cut through only into an empty buffer (``FREE_BLOCKS`` read
+  256) while nothing else was being written or waited to leave, and was
+  otherwise stored. Release 1.8 lets early packets that wait for their
+  filler hold up to 19 blocks beside it.
+* A run member or chained packet still being written when its turn came was
+  read behind its writer only while ``FREE_BLOCKS`` read at least 232, and
+  otherwise its channel waited for the packet's end beat. One channel could
+  wait at a time. Release 1.8 sets the bound to 213 and lets any number of
+  channels wait.
 * The LEF keeps the outline, the obstructions, the supply straps and every
   pin's side and layer. The pin placement of the new run moved 234 of the
   566 pins along their edges: all 146 ``dec_*`` pins, 78 of the 81
@@ -474,10 +499,6 @@ Open items
 * DRC runs on part of the die's windows only (section Sign-off).
 * A capture cycle in scan is not timed, and the patterns rely on the masks
   of section Scan.
-* Only one channel waits for a packet's end at a time. An early or chained
-  packet of a second channel whose turn comes while the first still
-  waits is read behind its writer, and for that case the buffer's room has
-  not been shown (Interface, section Lanes).
 * The pin budgets above come from the block's own timing of run 38 through
   the router's timer. Sign-off's timing of the same layout reads the worst
   decoder output slacks higher, by 28.4 ps (setup) and 26.9 ps (hold) at SS
