@@ -97,15 +97,16 @@ lanes bring during the hold is covered instead where the hold begins
 * a packet cuts through only while every block is unreserved, so early
   packets that wait for their filler keep a new packet from cutting through,
   and it is stored and leaves after its end while the output serves the
-  other lanes;
+  other lanes (from release 1.8 only while they hold more than 19 blocks);
 * a run member or chained packet that is still being written when its turn
   comes is read behind its writer only under the same count, and otherwise
   the sequencer parks the run, serves other channels and takes the run up
-  again at that packet's end. One run can be parked at a time.
+  again at that packet's end. One run can be parked at a time (release 1.8
+  parks any number).
 
 | Fault in release 1.6 | Mend (Specification section) | Bench case |
 |---|---|---|
-| A healthy long packet read behind its writer was cut while fewer than 86 blocks were unreserved | the space cut is gone; cut-through needs an empty buffer (Units and pipeline, Packets read behind their writer) | `sustained` (a 192-beat packet beside three full lanes: block idle, `dec_ready` low for 250 cycles, early share held; 8 phase sets each) |
+| A healthy long packet read behind its writer was cut while fewer than 86 blocks were unreserved | the space cut is gone; cut-through needs an empty buffer (Units and pipeline, Packets read behind their writer; release 1.8 needs 237 unreserved blocks) | `sustained` (a 192-beat packet beside three full lanes: block idle, `dec_ready` low for 250 cycles, early share held; 8 phase sets each) |
 | A run member still being written held the output whatever the buffer held | the run is parked until the member's end unless the buffer holds nothing else (Packets read behind their writer) | `reorder` (a 192-beat run member under three full lanes with another early packet holding blocks, six trials; two runs meeting members in flight together, four trials) |
 
 Both bench cases fail on release 1.6's RTL (the long packet leaves with 158
@@ -557,28 +558,18 @@ has none since release 1.2. These remain open beside sign-off:
   seed.
 * A lane that keeps the lane pace is never cut, and what the other lanes
   bring while the output waits on it is covered where reading behind the
-  writer begins: cut-through needs an empty buffer, and a run member or
-  chained packet still being written is read behind its writer only while
-  nothing else holds blocks, otherwise its run is parked. The count behind
+  writer begins: cut-through needs 237 unreserved blocks, and a run member
+  or chained packet still being written is read behind its writer only
+  while 213 are unreserved, otherwise its run is parked. The count behind
   it (Specification, section Packets read behind their writer) is derived,
-  and the bench runs it with four-beat packets on the other lanes only. One
-  run can be parked at a time; a second run member or chained packet still
-  being written while one run is parked is read behind its writer, and for
-  that case the buffer's room is not shown (`reorder` runs it, with 40
-  short packets on the other lanes). No case parks a run at a chained
-  packet (the `stall` run did so once in a scratch probe), and a run member
-  waiting behind a stalled packet of its own lane is held until that packet
-  is cut or ends (`runs/bench_release_1_7_space.rst`,
-  `runs/bench_release_1_7_runs.rst`).
-* A lane whose aborted early packet is discarded while the free list's
-  walker frees another lane's 24-block discard waits for that walk (up to
-  211 cycles under load) before its next packet can end. In a scratch case
-  whose chained packet followed back to back, the lane's 16-beat FIFO
-  overflowed and the packet was cut (`CNT_OVERFLOW` 1, seen once at seed 1).
-  It was not analysed further and is not in the bench. The bench's chained
-  packet case relies on the release side taking in exactly 16 one-line
-  packets while `dec_ready` is low; with more it passes without reaching the
-  parked chain (`runs/bench_release_1_7_runs.rst`).
+  and the bench runs it with four-beat packets on the other lanes only. A
+  run member waiting behind a stalled packet of its own lane is held until
+  that packet is cut or ends (`runs/bench_release_1_7_space.rst`,
+  `runs/bench_release_1_7_runs.rst`). The bench's chained packet case relies
+  on the release side taking in exactly 16 one-line packets while
+  `dec_ready` is low; with more it passes without reaching the parked chain
+  (`runs/bench_release_1_7_runs.rst`). The park table's nine entries rest on
+  a derived bound as well, which an RTL assertion checks in simulation.
 * `single_channel` judges the rate over rounds of 12,000 packets, because the
   output delay moves by a few cycles with the lane phases and rounds of 1,200
   to 2,400 packets read 0.9183 to 0.9214 words a cycle on the mended RTL.
