@@ -870,7 +870,13 @@ the packet can be accepted before the discard reaches the store (finding 2).
 The writer takes a discard's end as it takes any other end, whatever the walker
 is doing, and a discard that meets a busy walker is joined to its walk (section
 Blocks). The lane's next packet therefore follows at once, and its FIFO does
-not fill behind the discard.
+not fill behind the discard. The testbench's ``aborts`` run checks this beside
+two full lanes of four-beat packets. One lane's 192-beat early packet and,
+a few lane cycles later, another lane's 48-beat early packet are both cut,
+either by the next start beat or by lane resets that rise together, and the
+second lane then sends a 64-beat packet and 60 four-beat packets back to back.
+Every packet must leave whole and in order, with no overflow counted and
+nothing refused.
 
 A truncated packet whose written lines have all left before the abort was known
 is closed by one extra beat of zeros with ``dec_eop``, ``dec_error`` and a
