@@ -509,11 +509,12 @@ The testbench's ``reorder`` run checks the parked run with a 192-beat run member
 beside three full lanes of four-beat packets and another early packet holding
 blocks, at lane rate and at the pace bound, and with two runs that meet members
 still being written at the same time. It also parks a second run while a
-chained packet's channel waits: late in a chained 192-beat packet, a 192-beat
-early packet of another channel and its filler arrive while three lanes send
-four-beat packets back to back and another early packet holds 24 blocks, once
-with the early packet sent back to back and once at the lane pace. Every packet
-must leave once and whole, in channel order, with nothing refused.
+chained packet's channel waits. Another early packet holds 24 blocks, and late
+in a chained 192-beat packet whose channel waits for its end, a 192-beat early
+packet of a third channel and its filler arrive. Three lanes then send
+four-beat packets back to back. The early packet is sent back to back in one
+trial and at the lane pace in the other. Every packet must leave once and
+whole, in channel order, with nothing refused.
 
 The testbench's ``sustained`` run checks the rule with a 192-beat packet beside
 three full lanes of four-beat packets, once with the block idle, once with
