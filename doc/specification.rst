@@ -1854,6 +1854,13 @@ rising edge of ``laneN_clk`` that takes the header beat to the rising edge of
 decoder takes it, minus two lane cycles). The limits hold them to at least 100
 and at most 14.
 
+The ``latency`` run also cuts packets through beside a waiting early packet.
+In each of twelve trials an early packet of 2 to 16 beats waits for its filler
+(``FREE_BLOCKS`` reads 254 or 255), and after 60 to 600 idle core cycles one
+lane sends an in-order packet of another channel, of 192 beats or of 4 to 12.
+The packet must meet the figure and leave whole with nothing refused, and once
+the filler has come ``FREE_BLOCKS`` must read 256 again.
+
 Protocol models
 ---------------
 
