@@ -373,7 +373,9 @@ RTL and first synthesis
        other packet is being written or waits to be written and at least
        ``CUT_SPACE`` (237) blocks are unreserved.
      - ``+test=sustained`` (four lanes of back-to-back 192-beat packets, none
-       refused), ``+test=latency`` (each packet cuts through an idle block)
+       refused), ``+test=latency`` (each packet cuts through an idle block,
+       and twelve packets cut through beside an early packet that waits for
+       its filler)
    * - D4
      - The first synthesis gave 86,524 cells at 64 channels against about 50,000
        placed instances.
