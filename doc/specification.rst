@@ -453,9 +453,10 @@ A lane that keeps the pace is never cut, whatever the buffer holds. What the
 other lanes bring during its hold is covered instead by the last condition for
 cut-through in section Units and pipeline, that at least ``CUT_SPACE`` blocks
 are unreserved. Early packets that wait for their filler hold blocks that the
-other conditions do not see. While they hold more than the count below leaves
-them, a packet accepted in order is stored and leaves after its end, and the
-output serves the complete packets of the other channels meanwhile.
+other conditions do not see. When they hold more than the 19 blocks that the
+count below leaves, a packet accepted in order is stored and leaves after its
+end, and the output serves the complete packets of the other channels
+meanwhile.
 
 We size the rule for three full lanes of four-beat packets beside the held
 packet, which is the worst case because such packets take one block per four
