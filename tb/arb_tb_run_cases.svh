@@ -318,12 +318,13 @@
   endtask
 
   // CHAINED PACKET ACCEPTED BEHIND A DISCARD
-  // A chained packet is accepted while its lane's previous packet still owes its end, and that end waits
-  // while the free list walks another lane's discarded packet. dec_ready stays low until the chained
-  // header has been judged, so the 32-slot ring is full then, and one-line ring packets let the sequencer
-  // reach the chain before the walk ends. The chained packet's lane pauses after its header, so a packet
-  // read behind its writer would fall behind the pace. If the release side takes in more packets while
-  // dec_ready is low, the chained packet lands in the ring instead and the case passes without its aim.
+  // A chained packet follows a discarded early packet on its lane while another lane's discard is walked.
+  // dec_ready stays low until the chained header has been judged, which keeps the 32-slot ring full. The
+  // chained packet's lane then pauses after its header. The sequencer reaches the chain while that packet
+  // is still being written and the buffer is short of room, and its channel must wait for the packet's
+  // end. A packet read behind its writer would fall behind the pace and be cut. If the release side takes
+  // in more packets while dec_ready is low, the chained packet lands in the ring instead and the case
+  // passes without its aim.
   task automatic chain_wait_trial(int trial);
     int        errors_before;
     int        first;
