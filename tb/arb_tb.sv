@@ -785,6 +785,7 @@ module arb_tb;
   `include "arb_tb_load_cases.svh"
   `include "arb_tb_port_fault_cases.svh"
   `include "arb_tb_space_cases.svh"
+  `include "arb_tb_discard_cases.svh"
 
   // MAIN
   initial begin

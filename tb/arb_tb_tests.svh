@@ -8,7 +8,7 @@
       "sustained":      begin start_run(); test_sustained(); reserve_cases(); hold_space_cases(); end
       "errors":         begin start_run(); test_errors();          end
       "stall":          begin start_run(); test_stall();           end
-      "aborts":         begin start_run(); test_aborts();          end
+      "aborts":         begin start_run(); test_aborts(); discard_cases(); end
       "sync":           begin start_run(); test_sync();            end
       "registers":      begin start_run(); test_registers();       end
       "release":        begin start_run(); test_release();         end
