@@ -787,6 +787,7 @@ module arb_tb;
   `include "arb_tb_space_cases.svh"
   `include "arb_tb_park_cases.svh"
   `include "arb_tb_cut_cases.svh"
+  `include "arb_tb_discard_cases.svh"
 
   // MAIN
   initial begin
