@@ -302,7 +302,6 @@ module arb_free_list import arb_pkg::*; import arb_store_pkg::*; (
     ram_write      = link_write || join_walk;
     ram_wdata      = link_write_data;
     if (join_walk) begin
-      ram_wdata      = '0;
       ram_wdata.link = end_event.head;
     end
     reader_grant = !ram_write && reader_read;

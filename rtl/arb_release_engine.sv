@@ -118,7 +118,7 @@ module arb_release_engine import arb_pkg::*; import arb_store_pkg::*; (
   logic [CH_W-1:0]      channel;
   logic                 saved_chain_valid;
   logic [BLOCK_W-1:0]   saved_chain_head;
-  logic [EARLY_SLOTS-1:0] selected;
+  logic [EARLY_W-1:0]   selected;         // early entry of the run member
   logic [SEQ_LOW_W-1:0] key;
   logic                 chain_info_valid;
   run_t                 chain_info;
@@ -127,41 +127,54 @@ module arb_release_engine import arb_pkg::*; import arb_store_pkg::*; (
   // A run member or chained packet still being written would hold the output at lane rate
   // until its end, and three full lanes can fill the buffer meanwhile unless it has the room
   // a cut-through packet needs. Such a packet is parked instead: the sequencer keeps the
-  // run's place in a park entry, serves other channels and takes the run up again after the
-  // packet's end. Its ring entry is not finished, so its channel stays out of the heap.
-  // Packets still being written are at most two a lane, and every park is followed by an
-  // idle cycle that resumes an ended entry, so nine entries never run out.
-  localparam int PARK_SLOTS = 2 * LANES + 1;
-  localparam int PARK_W     = $clog2(PARK_SLOTS);
-
+  // run's place in its lane's park entry, serves other channels and takes the run up again
+  // after the packet's end. Its ring entry is not finished, so its channel stays out of the
+  // heap. A packet that still waits behind its lane's current packet is held for the few
+  // cycles until it is current, so that each lane parks one packet at a time. A lane whose
+  // entry has ended and is not yet taken up swaps it for its next parked packet.
   typedef struct packed {
     logic                 in_chain;         // parked at a chained packet
     logic [CH_W-1:0]      channel;
     logic [EARLY_W-1:0]   index;            // selected early entry
     logic                 chain_valid;
     logic [BLOCK_W-1:0]   chain_head;
-    logic [BLOCK_W-1:0]   head;             // the packet being written
   } park_t;
 
-  park_t [PARK_SLOTS-1:0] park_entry;
-  logic [PARK_SLOTS-1:0]  park_used;
-  logic [PARK_SLOTS-1:0]  park_ended;
+  park_t [LANES-1:0]      park_entry;
+  logic [LANES-1:0]       park_used;
+  logic [LANES-1:0]       park_ended;
   logic                   parked;
   logic                   park_run;
   logic                   park_chain;
-  logic                   park_room;
-  logic [PARK_W-1:0]      park_slot;
+  logic                   park_swap;
+  logic [1:0]             park_lane;
+  logic                   hold_run;
+  logic                   hold_chain;
   logic                   resume_park;
-  logic [PARK_W-1:0]      resume_slot;
   logic                   resume_found;
+  logic [1:0]             resume_lane;
+  park_t                  restore;
   logic                   room_behind;
+  logic                   run_current;
+  logic [1:0]             run_lane;
+  logic                   chain_current;
+  logic [1:0]             chain_lane;
 
-  function automatic logic writing(input logic [BLOCK_W-1:0] head);
-    writing = 1'b0;
+  // lane now writing the packet, not counting one that ends this cycle
+  function automatic logic [2:0] current_lane(input logic [BLOCK_W-1:0] head);
+    current_lane = '0;
     for (int lane = 0; lane < LANES; lane++) begin
-      if ((progress[lane].valid && progress[lane].head == head && !(end_event.valid && end_event.lane == 2'(lane)))
-          || (waiting_valid[lane] && waiting_head[lane] == head)) begin
-        writing = 1'b1;
+      if (progress[lane].valid && progress[lane].head == head && !(end_event.valid && end_event.lane == 2'(lane))) begin
+        current_lane = {1'b1, 2'(lane)};
+      end
+    end
+  endfunction
+
+  function automatic logic waiting_behind(input logic [BLOCK_W-1:0] head);
+    waiting_behind = 1'b0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (waiting_valid[lane] && waiting_head[lane] == head) begin
+        waiting_behind = 1'b1;
       end
     end
   endfunction
@@ -175,36 +188,37 @@ module arb_release_engine import arb_pkg::*; import arb_store_pkg::*; (
     end
   endfunction
 
+  assign {run_current, run_lane}     = current_lane(run_head);
+  assign {chain_current, chain_lane} = current_lane(saved_chain_head);
+
   always_comb begin
-    park_room    = 1'b0;
-    park_slot    = '0;
     resume_found = 1'b0;
-    resume_slot  = '0;
-    for (int slot = PARK_SLOTS - 1; slot >= 0; slot--) begin
-      if (!park_used[slot]) begin
-        park_room = 1'b1;
-        park_slot = PARK_W'(slot);
-      end
-      if (park_used[slot] && park_ended[slot]) begin
+    resume_lane  = '0;
+    for (int lane = LANES - 1; lane >= 0; lane--) begin
+      if (park_used[lane] && park_ended[lane]) begin
         resume_found = 1'b1;
-        resume_slot  = PARK_W'(slot);
+        resume_lane  = 2'(lane);
       end
     end
   end
 
   assign parked      = |park_used;
   assign room_behind = free_blocks >= 9'(CUT_SPACE - MAX_BLOCKS);
-  assign park_run    = state == SEQ_RUN && token_space && !room_behind && writing(run_head);
-  assign park_chain  = state == SEQ_CHAIN && saved_chain_valid && token_space && !room_behind
-                       && writing(saved_chain_head);
+  assign hold_run    = state == SEQ_RUN && !room_behind && waiting_behind(run_head);
+  assign hold_chain  = state == SEQ_CHAIN && saved_chain_valid && !room_behind && waiting_behind(saved_chain_head);
+  assign park_run    = state == SEQ_RUN && token_space && !room_behind && run_current;
+  assign park_chain  = state == SEQ_CHAIN && saved_chain_valid && token_space && !room_behind && chain_current;
+  assign park_lane   = state == SEQ_CHAIN ? chain_lane : run_lane;
+  assign park_swap   = (park_run || park_chain) && park_used[park_lane];
   assign resume_park = state == SEQ_IDLE && resume_found && !direct_valid;
+  assign restore     = park_entry[state == SEQ_IDLE ? resume_lane : park_lane];
 
   function automatic logic [EARLY_SLOTS-1:0] one_hot(input logic [EARLY_W-1:0] index);
     return EARLY_SLOTS'(1) << index;
   endfunction
 
   assign entry_channel  = front_channel;
-  assign run_select     = selected;
+  assign run_select     = one_hot(selected);
   assign lookup_channel = channel;
   assign lookup_key     = key;
 
@@ -293,7 +307,7 @@ module arb_release_engine import arb_pkg::*; import arb_store_pkg::*; (
         end
       end
       SEQ_RUN: begin
-        if (token_space && !park_run) begin
+        if (token_space && !park_run && !hold_run) begin
           token_in.head      = run_head;
           token_in.queued_in = QUEUE_EARLY;
           token_push         = 1'b1;
@@ -306,7 +320,7 @@ module arb_release_engine import arb_pkg::*; import arb_store_pkg::*; (
       SEQ_CHAIN: begin
         if (!saved_chain_valid) begin
           advance_valid = !(follow_wait && follow_channel == channel);
-        end else if (token_space && !park_chain) begin
+        end else if (token_space && !park_chain && !hold_chain) begin
           token_in.head      = saved_chain_head;
           token_in.queued_in = QUEUE_CHAIN;
           token_push         = 1'b1;
@@ -326,15 +340,15 @@ module arb_release_engine import arb_pkg::*; import arb_store_pkg::*; (
       case (state)
         SEQ_IDLE: begin
           if (resume_park) begin
-            channel           <= park_entry[resume_slot].channel;
-            selected          <= one_hot(park_entry[resume_slot].index);
-            saved_chain_valid <= park_entry[resume_slot].chain_valid;
-            saved_chain_head  <= park_entry[resume_slot].chain_head;
-            state             <= park_entry[resume_slot].in_chain ? SEQ_CHAIN : SEQ_RUN;
+            channel           <= restore.channel;
+            selected          <= restore.index;
+            saved_chain_valid <= restore.chain_valid;
+            saved_chain_head  <= restore.chain_head;
+            state             <= restore.in_chain ? SEQ_CHAIN : SEQ_RUN;
           end else if (direct_valid) begin
             channel           <= direct_channel;
             saved_chain_valid <= 1'b0;
-            selected          <= one_hot(direct_run.index);
+            selected          <= direct_run.index;
             if (direct_run.valid) begin
               state <= SEQ_RUN;
             end
@@ -342,7 +356,7 @@ module arb_release_engine import arb_pkg::*; import arb_store_pkg::*; (
             channel           <= held_channel;
             saved_chain_valid <= !held.marker && chain_valid;
             saved_chain_head  <= chain_head;
-            selected          <= one_hot(held.run.index);
+            selected          <= held.run.index;
             if (held.run.valid) begin
               state <= SEQ_RUN;
             end else if ((!held.marker && chain_valid) || (follow_wait && follow_channel == held_channel)) begin
@@ -351,9 +365,15 @@ module arb_release_engine import arb_pkg::*; import arb_store_pkg::*; (
           end
         end
         SEQ_RUN: begin
-          if (park_run) begin
+          if (park_swap) begin
+            channel           <= restore.channel;
+            selected          <= restore.index;
+            saved_chain_valid <= restore.chain_valid;
+            saved_chain_head  <= restore.chain_head;
+            state             <= restore.in_chain ? SEQ_CHAIN : SEQ_RUN;
+          end else if (park_run) begin
             state <= SEQ_IDLE;
-          end else if (token_space) begin
+          end else if (token_space && !hold_run) begin
             key   <= run_end;
             state <= SEQ_LOOKUP;
           end
@@ -364,7 +384,7 @@ module arb_release_engine import arb_pkg::*; import arb_store_pkg::*; (
           end
         end
         SEQ_RESULT: begin
-          selected <= lookup_hit;
+          selected <= index_of(lookup_hit);
           state    <= |lookup_hit ? SEQ_RUN : SEQ_CHAIN;
         end
         SEQ_CHAIN: begin
@@ -372,9 +392,15 @@ module arb_release_engine import arb_pkg::*; import arb_store_pkg::*; (
             if (advance_valid) begin
               state <= SEQ_IDLE;
             end
+          end else if (park_swap) begin
+            channel           <= restore.channel;
+            selected          <= restore.index;
+            saved_chain_valid <= restore.chain_valid;
+            saved_chain_head  <= restore.chain_head;
+            state             <= restore.in_chain ? SEQ_CHAIN : SEQ_RUN;
           end else if (park_chain) begin
             state <= SEQ_IDLE;
-          end else if (token_space) begin
+          end else if (token_space && !hold_chain) begin
             saved_chain_valid <= chain_valid;
             saved_chain_head  <= chain_head;
             state             <= SEQ_WAIT;
@@ -382,7 +408,7 @@ module arb_release_engine import arb_pkg::*; import arb_store_pkg::*; (
         end
         SEQ_WAIT: begin
           if (chain_info_valid) begin
-            selected <= one_hot(chain_info.index);
+            selected <= chain_info.index;
             state    <= chain_info.valid ? SEQ_RUN : SEQ_CHAIN;
           end
         end
@@ -395,26 +421,29 @@ module arb_release_engine import arb_pkg::*; import arb_store_pkg::*; (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      park_used <= '0;
-    end else if (park_run || park_chain) begin
-      park_used[park_slot] <= 1'b1;
-    end else if (resume_park) begin
-      park_used[resume_slot] <= 1'b0;
-    end
-    for (int slot = 0; slot < PARK_SLOTS; slot++) begin
-      if ((park_run || park_chain) && park_slot == PARK_W'(slot)) begin
-        park_ended[slot] <= 1'b0;
-      end else if (park_used[slot] && end_event.valid && end_event.head == park_entry[slot].head) begin
-        park_ended[slot] <= 1'b1;
+      park_used  <= '0;
+      park_ended <= '0;
+    end else begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if ((park_run || park_chain) && park_lane == 2'(lane)) begin
+          park_used[lane]  <= 1'b1;
+          park_ended[lane] <= 1'b0;
+        end else begin
+          if (resume_park && resume_lane == 2'(lane)) begin
+            park_used[lane] <= 1'b0;
+          end
+          if (park_used[lane] && end_event.valid && end_event.lane == 2'(lane)) begin
+            park_ended[lane] <= 1'b1;
+          end
+        end
       end
     end
     if (park_run || park_chain) begin
-      park_entry[park_slot].in_chain    <= park_chain;
-      park_entry[park_slot].channel     <= channel;
-      park_entry[park_slot].index       <= index_of(selected);
-      park_entry[park_slot].chain_valid <= saved_chain_valid;
-      park_entry[park_slot].chain_head  <= saved_chain_head;
-      park_entry[park_slot].head        <= park_chain ? saved_chain_head : run_head;
+      park_entry[park_lane].in_chain    <= park_chain;
+      park_entry[park_lane].channel     <= channel;
+      park_entry[park_lane].index       <= selected;
+      park_entry[park_lane].chain_valid <= saved_chain_valid;
+      park_entry[park_lane].chain_head  <= saved_chain_head;
     end
   end
 
@@ -572,9 +601,10 @@ module arb_release_engine import arb_pkg::*; import arb_store_pkg::*; (
       assert (!(direct_valid && state != SEQ_IDLE)) else $error("cut-through while the sequencer is busy");
       assert (!(state == SEQ_RESULT && (lookup_hit & (lookup_hit - 1'b1)) != '0)) else $error("two run members");
       assert (!(resume_valid && !resume_ready)) else $error("bypass head with no room");
-      assert (!((park_run || park_chain) && !park_room)) else $error("no park entry left");
-      for (int slot = 0; slot < PARK_SLOTS; slot++) begin
-        assert (!(park_used[slot] && end_event.valid && end_event.discard && end_event.head == park_entry[slot].head))
+      assert (!((park_run || park_chain) && park_used[park_lane] && !park_ended[park_lane]))
+        else $error("second park on a lane");
+      for (int lane = 0; lane < LANES; lane++) begin
+        assert (!(park_used[lane] && !park_ended[lane] && end_event.valid && end_event.discard && end_event.lane == 2'(lane)))
           else $error("parked packet discarded");
       end
       assert (!(direct_valid && parked)) else $error("cut-through beside a parked run");
