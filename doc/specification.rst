@@ -324,11 +324,10 @@ Tables in flops
      - 2 per lane
      - channel, queue kind, head block, stamp, second block, block being filled,
        blocks and lines written, flags of the newest line, run, ``seq``, ``n``
-   * - park table
-     - 9
+   * - park entries
+     - 1 per lane
      - ``used``, ``ended``, channel, selected early entry, saved chain head and
-       its valid bit, head block of the parked packet, parked at a chained
-       packet
+       its valid bit, parked at a chained packet
 
 Free blocks are not chained through the RAM. A search moves one free block a cycle
 from the map into the allocation queue, taken from the half of the map that the
@@ -487,24 +486,32 @@ section Where requests meet).
 A run member or chained packet can still be being written when the sequencer
 reaches it. The same count applies, with its own reservation already taken, so
 the sequencer reads it behind its writer only while ``FREE_BLOCKS`` is at least
-``CUT_SPACE`` - 24 (213). Otherwise it parks the run, whatever else is parked:
-it keeps the run's place in the lowest free entry of the park table (section
-Tables in flops), goes back to idle and serves the heads of other channels. The
-parked channel's ring entry is not finished, so the channel stays out of the
-heap and its order holds. The end event of a parked packet marks its entry
-ended. Whenever the sequencer is idle it resumes the lowest ended entry ahead
-of any new head, and the packet is then read from the buffer at full rate.
-While a run is parked the release side is not idle, so no packet cuts through.
-Any number of runs can be parked, and no packet is read behind its writer with
+``CUT_SPACE`` - 24 (213). Otherwise it parks the run in the park entry of the
+packet's lane (section Tables in flops), whatever other lanes have parked, goes
+back to idle and serves the heads of other channels. The parked channel's ring
+entry is not finished, so the channel stays out of the heap and its order
+holds. The next end event of that lane marks the entry ended. Whenever the
+sequencer is idle it resumes an ended entry, lowest lane first, ahead of any
+new head, and the packet is then read from the buffer at full rate. While a run
+is parked the release side is not idle, so no packet cuts through. Every lane
+can have a run parked at once, and no packet is read behind its writer with
 less room than the count above.
 
-The table has ``PARK_SLOTS`` = 2 x ``LANES`` + 1 = 9 entries. An entry that
-has not ended holds a packet still being written, and a lane has at most two
-of those (the packet it writes and the accepted one behind it), so at most
-eight entries wait for an end. Every park is followed at once by an idle
-cycle, in which an ended entry is resumed if there is one. The table therefore
-holds at most eight entries before a park, and an assertion fires if a park
-finds it full.
+One entry a lane is enough, because a parked packet is always the packet that
+its lane is writing, and its end is therefore the lane's next end event. Below
+213 blocks, a packet that still waits behind its lane's current packet (the
+writer's ``waiting`` record) is held instead. The sequencer stays in its state,
+pushes no token and parks nothing until the lane's current packet ends and the
+held packet becomes current (``hold_run``, ``hold_chain``). The hold lasts a
+few cycles, because a lane's next packet is judged only after the end beat of
+its current packet has left the lane FIFO, so only the last lines and the end
+of that packet remain to be written. A lane's ended entry is taken up at the
+next idle cycle. If the sequencer stays busy in runs and chains until it parks
+the same lane's next packet, it swaps (``park_swap``): the new packet takes the
+entry and the sequencer goes on at once with the ended run. Two assertions
+check this in simulation. One fires on a park into an entry that has not ended
+("second park on a lane"), the other on a discard on a lane whose entry has not
+ended ("parked packet discarded").
 
 The testbench's ``reorder`` run checks the parked run with a 192-beat run member
 beside three full lanes of four-beat packets and another early packet holding
