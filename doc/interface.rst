@@ -305,9 +305,12 @@ section Latency and throughput). Otherwise the packet is stored and leaves
 after its end beat. An early or chained packet is
 read while its lane sends it only while ``FREE_BLOCKS`` reads at least 213 with
 its own blocks reserved. Otherwise its channel waits for its end beat, and the
-output serves the other channels meanwhile. Any number of channels can wait
-this way at once. While the output waits on lane L, the lane must keep up
-with one line (two beats) every 4.5 core cycles. The count starts when the block
+output serves the other channels meanwhile. A channel for each lane can wait
+this way at once. When such a packet's turn comes while its lane's previous
+packet is still being written, the block first waits for that packet's end,
+which follows its end beat within a few core cycles. While the output waits
+on lane L, the lane must keep up with one line (two beats) every 4.5 core
+cycles. The count starts when the block
 begins to read the packet, or when the lane's previous packet ends if that is
 later, and the lane may fall up to 32 core cycles behind. A lane that falls
 further behind has its current packet cut as by a stall, whatever ``TIMEOUT``
