@@ -254,9 +254,10 @@ Second review
        (237) blocks are unreserved, the room for what three full lanes bring
        during the hold. A run member or chained packet still being written is
        read behind its writer only under the same count (213 blocks with its
-       own reserved). Otherwise its run is parked until its end, whatever else
-       is parked, while the output serves other channels (Specification,
-       section Packets read behind their writer).
+       own reserved). Otherwise its run is parked in its lane's entry until
+       its end, while the output serves other channels, and a packet that
+       still waits behind its lane's current packet is held until it is
+       current (Specification, section Packets read behind their writer).
      - ``+test=aborts`` (under the packet that cuts through: a stopped lane
        clock, an idle lane and a lane with gaps of a third of ``TIMEOUT``, all
        at the default ``TIMEOUT``, and one beat every 60 lane cycles at 300,
