@@ -372,7 +372,7 @@ For the chip:
 * A run member or chained packet that is still being written when its turn
   comes is read behind its writer only while ``FREE_BLOCKS`` reads at least
   213 with its own blocks reserved. Otherwise its channel waits for the
-  packet's end beat, and any number of channels can wait this way at once.
+  packet's end beat, and a channel for each lane can wait this way at once.
 * A lane's discarded packet no longer waits while the blocks of another
   discard are freed, so the lane's next packet follows at once. A lane that
   sends packets of four beats or more at the lane rate does not overflow its
@@ -397,8 +397,8 @@ For the chip:
 * A run member or chained packet still being written when its turn came was
   read behind its writer only while ``FREE_BLOCKS`` read at least 232, and
   otherwise its channel waited for the packet's end beat. One channel could
-  wait at a time. Release 1.8 sets the bound to 213 and lets any number of
-  channels wait.
+  wait at a time. Release 1.8 sets the bound to 213 and lets a channel wait
+  for each lane.
 * The LEF keeps the outline, the obstructions, the supply straps and every
   pin's side and layer. The pin placement of the new run moved 234 of the
   566 pins along their edges: all 146 ``dec_*`` pins, 78 of the 81
