@@ -102,7 +102,7 @@ lanes bring during the hold is covered instead where the hold begins
   comes is read behind its writer only under the same count, and otherwise
   the sequencer parks the run, serves other channels and takes the run up
   again at that packet's end. One run can be parked at a time (release 1.8
-  parks any number).
+  parks one a lane).
 
 | Fault in release 1.6 | Mend (Specification section) | Bench case |
 |---|---|---|
@@ -568,8 +568,11 @@ has none since release 1.2. These remain open beside sign-off:
   `runs/bench_release_1_7_runs.rst`). The bench's chained packet case relies
   on the release side taking in exactly 16 one-line packets while
   `dec_ready` is low; with more it passes without reaching the parked chain
-  (`runs/bench_release_1_7_runs.rst`). The park table's nine entries rest on
-  a derived bound as well, which an RTL assertion checks in simulation.
+  (`runs/bench_release_1_7_runs.rst`). One park entry a lane rests on a
+  derived argument as well, which two RTL assertions check in simulation.
+  The hold of a packet behind its lane's current packet is bounded only by an
+  estimate of under 20 cycles (6 seen), not proven
+  (`runs/bench_release_1_8_chain_wait.rst`).
 * `single_channel` judges the rate over rounds of 12,000 packets, because the
   output delay moves by a few cycles with the lane phases and rounds of 1,200
   to 2,400 packets read 0.9183 to 0.9214 words a cycle on the mended RTL.
