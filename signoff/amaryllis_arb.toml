@@ -167,11 +167,11 @@ needs = ["build/floorplan/amaryllis_arb.def"]
 release = true
 
 # The core trunk's first buffer below the activity gate hangs from net
-# _022673_, the gate's output. The net's number comes from synthesis, so the
+# _022621_, the gate's output. The net's number comes from synthesis, so the
 # name changes with every new synthesis.
 [[fault]]
 name = "weak_core_clock_buffer"
-build = "python3 tests/faults/resize_cell.py build/final/amaryllis_arb.def clkbuf_1_0__f__022673_ BUFx2_ASAP7_75t_R"
+build = "python3 tests/faults/resize_cell.py build/final/amaryllis_arb.def clkbuf_1_0__f__022621_ BUFx2_ASAP7_75t_R"
 command = "make core_clock_tree"
 says = "core_clock_tree: FAIL insertion"
 needs = ["build/final/amaryllis_arb.def", "build/final/amaryllis_arb_slow.spef"]
