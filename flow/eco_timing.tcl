@@ -70,6 +70,18 @@ proc report_misses {label result} {
   puts [format "timing ECO %-6s slew misses %d, capacitance misses %d" $label [dict get $result slew] [dict get $result capacitance]]
 }
 
+# Hold that passes by less than the aim is repaired as well. A shift-mode scan
+# input path came out of routing at +0.8 ps, which leaves no room for the
+# difference between this extraction and sign-off's.
+set hold_aim 5.0                           ;# ps
+
+proc close_hold {result} {
+  foreach scene $::scenes {
+    if {[lindex [dict get $result $scene hold] 0] < $::hold_aim} { return 1 }
+  }
+  return 0
+}
+
 proc needs_fix {result} {
   if {[dict get $result slew] || [dict get $result capacitance]} { return 1 }
   foreach scene $::scenes {
@@ -77,7 +89,7 @@ proc needs_fix {result} {
       if {[lindex [dict get $result $scene $check] 1] > 0} { return 1 }
     }
   }
-  return 0
+  return [close_hold $result]
 }
 
 extract $eco_to/before.spef
@@ -119,13 +131,13 @@ if {![needs_fix $before]} {
   # Setup is repaired to 5 ps, because repair times the nets it changes on
   # estimated wires. With a 0 ps aim, one planted case ended repair at +0.5 ps
   # and read -1.3 ps once routed and extracted.
-  set margin {setup 5 hold 0}
+  set margin [list setup 5 hold $hold_aim]
   foreach check {setup hold} {
     set failing 0
     foreach scene $scenes {
       incr failing [lindex [dict get $before $scene $check] 1]
     }
-    if {$failing} {
+    if {$failing || ($check eq "hold" && [close_hold $before])} {
       repair_timing -$check -${check}_margin [dict get $margin $check] {*}[dict get $eco_repair_options $check]
     }
   }
