@@ -106,6 +106,14 @@ this ``tb/``. Every run was one simulator call with top
   and at seed 2 with the default count.
 * Mended RTL: the same four, then the twelve runs of ``design.json``.
 
+The RTL as released
+-------------------
+
+The park entries were rebuilt after these runs (commit 33ac03c); the
+cut-through condition is unchanged. The 48 trials ran again on that RTL in the
+simulator (``+test=latency +cut_trials=12`` at seeds 2, 21, 22 and 23) and all
+passed, the first word 7.86 to 8.79 core cycles after two lane cycles.
+
 Not run or not checked
 ----------------------
 

@@ -77,6 +77,14 @@ each, alternated, was 2.06 to 3.85 s (median 2.34 s) with f23defb's
 testbench and 2.48 to 3.20 s (median 2.99 s) with aac330c's, so the case
 adds about 0.65 s.
 
+The RTL as released
+-------------------
+
+The park entries were rebuilt after these runs (commit 33ac03c); the discard
+path is unchanged. ``+test=aborts`` at seeds 7 and 101 to 107 ran again on
+that RTL in the simulator: all 32 trials passed, ``CNT_OVERFLOW`` +0 on every
+lane and the 64-beat packet whole.
+
 Not checked
 -----------
 

@@ -107,6 +107,16 @@ two trials (``+park_trials=0``), took 4.43, 4.53 and 4.63 s against 3.20,
 3.93 and 3.49 s, and 174,174 core cycles against 149,590. The two trials
 therefore add about 24,600 core cycles and 0.7 to 1.2 s.
 
+The RTL as released
+-------------------
+
+The park entries were rebuilt after these runs, one entry a lane in place of
+the nine-entry table of b4cc3c4 (commit 33ac03c). The scratch trials ran
+again on that RTL with this bench in the simulator
+(``+test=reorder +park_trials=4`` at seeds 3, 21 and 33): 24 of 24 trials
+passed, every one with ``CNT_INORDER_FULL`` +0 and 0 of 419 packets left
+behind.
+
 Not checked
 -----------
 
