@@ -12,7 +12,7 @@
 # the repair margin.
 set recovery_margin 20.0                   ;# ps
 set recovery_slack 25.0                    ;# least slack through a cell to try it, ps
-set recovery_passes 3
+set recovery_passes 6                      ;# the third pass still moved 800 cells on one placement
 set slower {SL L L R}
 
 proc worst_pin_slack {name} {
