@@ -186,6 +186,22 @@ Records
 * ``bench_release_1_7_runs.rst``: a run member still being written beside
   three full lanes, and two runs that meet such members together, on release
   1.6's RTL, on the RTL without the space cut and with the parked run.
+* ``bench_release_1_8_park.rst``: a second run member read behind its writer
+  while a chained packet's channel waits, beside three full lanes, on release
+  1.7's RTL and on the mended RTL.
+* ``bench_release_1_8_cut.rst``: an in-order packet on an idle block beside an
+  early packet that waits for its filler, 48 trials on release 1.7's RTL and
+  on the mended RTL.
+* ``bench_release_1_8_discard.rst``: a discard that ends while the free list
+  walks another lane's discard, cut by a start beat or by lane resets, on
+  release 1.7's RTL and on the mended RTL.
+* ``bench_release_1_8_chain_wait.rst``: why the ``park_chain`` mutant of
+  release 1.7 cannot be reached on release 1.8, and what the chained-packet
+  case checks now.
+* ``bench_release_1_8_swap.rst``: the park entry swap and the hold of a packet
+  still waiting behind its lane's current packet, which no input at the ports
+  was seen to reach, with the scratch trials and the mutants that the bench
+  cannot tell from the RTL.
 
 These files are generated from a final layout. ``signoff.csv`` holds run
 37, ``lane_clocks.rst`` and ``routed.png`` run 38, whose final DEF is run
