@@ -7,16 +7,14 @@ These notes give what the chip needs to place, connect, clock and test it.
 The behaviour at the ports is in the Interface document and the design in the
 Specification.
 
-The figures below are those of release 1.7 (commit 8b27888).
-Its layout is a new run of the flow from synthesis of release 1.7's RTL
-(section Release 1.7). Run 37 records its figures, and the release run 38,
-which rebuilt the same layout from a clean clone, judges it (section
-Sign-off). Every figure was read from run 38's build: the pin positions from
-its final DEF and LEF, the clock arrivals, lane slacks and port budgets from
-its hand-off check and lane report, the scan chains from the own check
-``scan_shift``, and the power and IR figures from sign-off's power and IR
-checks. The reach of the spare cells was measured on its final DEF
-(``runs/handoff_release_1_7.rst``).
+The figures below are those of release 1.8, whose layout is a new run of
+the flow from synthesis of release 1.8's RTL (section Release 1.8). They
+come from run 40, the layout that release run 41 rebuilds. Every figure was
+read from run 40's build: the pin positions from its final DEF and LEF, the
+clock arrivals, lane slacks and port budgets from its hand-off check and
+lane report, the scan chains from its final netlist, and the power and IR
+figures from sign-off's power and IR checks. The reach of the spare cells
+was measured on its final DEF (``runs/handoff_release_1_8.rst``).
 
 Views
 -----
@@ -52,7 +50,7 @@ parent must therefore derate the block instance's cell delays by 5% early
 and late, as it derates its own cells, and must not add a check derate.
 ``make handoff-check`` reads the views this way and compares them with the
 block's own timing of the same layout (``runs/handoff.rst``,
-``runs/handoff_release_1_7.rst``).
+``runs/handoff_release_1_8.rst``).
 
 The delivered constraints are the committed SDC of each mode as the layout
 resolved it. Their decoder and register port budgets name a register of the
@@ -75,9 +73,9 @@ Pins                                      Side   Position (um, from the south-we
 ``lane1_*`` (75)                          west   y 91.98 to 136.67, clock at 114.92
 ``lane2_*`` (75)                          west   y 46.67 to 91.36, clock at 69.61
 ``lane3_*`` (75)                          west   y 1.40 to 46.09, clock at 24.35
-``dec_*`` (146)                           east   y 1.84 to 182.22
+``dec_*`` (146)                           east   y 1.55 to 181.36
 ``core_clk``, ``core_rst_n``              north  x 127.93 and 128.89
-``mgmt_*`` (81)                           north  x 51.37 to 78.92
+``mgmt_*`` (81)                           north  x 58.48 to 75.85
 ``scan_clk``, ``scan_mode``, ``scan_en``  north  x 1.16 to 38.03, 19 pins in all
 ``scan_in[7:0]``, ``scan_out[7:0]``       north  x 1.16 to 38.03, with the three above
 ``scan_in[15:8]``, ``scan_out[15:8]``     south  x 1.16 to 38.03 (16 pins)
@@ -117,17 +115,17 @@ tree balances against. The timing models give the same figures within 0.4 ps.
 ================  ===================  ===================
 Clock             SS, earliest/latest  FF, earliest/latest
 ================  ===================  ===================
-``core_clk``      248.0 / 327.2 ps     151.9 / 204.2 ps
-``lane0_clk``     89.1 / 247.8 ps      55.3 / 150.9 ps
-``lane1_clk``     89.3 / 252.9 ps      54.8 / 151.2 ps
-``lane2_clk``     88.7 / 240.6 ps      54.4 / 146.3 ps
-``lane3_clk``     88.7 / 249.4 ps      54.6 / 152.4 ps
-``mgmt_clk``      282.0 / 333.8 ps     152.0 / 179.4 ps
+``core_clk``      262.4 / 349.9 ps     157.3 / 215.2 ps
+``lane0_clk``     88.0 / 252.8 ps      54.0 / 154.7 ps
+``lane1_clk``     88.4 / 237.6 ps      54.3 / 144.9 ps
+``lane2_clk``     89.4 / 240.1 ps      54.9 / 145.9 ps
+``lane3_clk``     89.2 / 253.2 ps      54.8 / 152.5 ps
+``mgmt_clk``      299.6 / 354.4 ps     160.6 / 189.4 ps
 ================  ===================  ===================
 
 A lane clock's registers include its FIFO storage behind the entry gates. Its
-73 capture flops alone see 112.5 to 115.9 ps at SS and 68.2 to 71.5 ps at FF,
-with at most 3.2 ps of skew within a lane.
+73 capture flops alone see 111.7 to 117.5 ps at SS and 67.7 to 72.7 ps at FF,
+with at most 3.9 ps of skew within a lane.
 
 Port budgets
 ------------
@@ -141,10 +139,10 @@ itself needs a narrower window than the budget.
 ====  ========================  ========================
 Lane  SS setup / hold slack     FF setup / hold slack
 ====  ========================  ========================
-0     1228.8 / 193.0 ps         1227.9 / 223.1 ps
-1     1141.1 / 243.7 ps         1186.0 / 250.1 ps
-2     1083.4 / 311.9 ps         1157.9 / 279.4 ps
-3     1062.6 / 321.6 ps         1147.6 / 285.1 ps
+0     1226.2 / 192.4 ps         1225.2 / 222.9 ps
+1     1146.2 / 243.1 ps         1188.4 / 248.7 ps
+2     1100.8 / 289.3 ps         1166.2 / 268.2 ps
+3     1084.2 / 309.1 ps         1157.4 / 278.6 ps
 ====  ========================  ========================
 
 The decoder and register port budgets count from the core or management
@@ -157,20 +155,21 @@ must meet at the block's pins, counted from the clock edge at the clock pin.
 ================  ===========================  ===========================  ===================
 Ports             SS, least / most             FF, least / most             Budget in the SDC
 ================  ===========================  ===========================  ===================
-``dec_ready``     input 261.7 / 905.4 ps       input 163.5 / 786.8 ps       input 0 / 590 ps
-``dec_*`` out     output -315.4 / 208.3 ps     output -196.8 / 306.5 ps     output 0 / 470 ps
-``mgmt_*`` in     input 282.5 / 4833.4 ps      input 152.4 / 4678.9 ps      input 0 / 4500 ps
-``mgmt_*`` out    output -333.4 / 4217.5 ps    output -178.9 / 4347.6 ps    output 0 / 4500 ps
+``dec_ready``     input 279.1 / 924.4 ps       input 173.1 / 796.6 ps       input 0 / 590 ps
+``dec_*`` out     output -334.4 / 190.9 ps     output -206.6 / 296.9 ps     output 0 / 470 ps
+``mgmt_*`` in     input 300.2 / 4853.7 ps      input 161.2 / 4688.8 ps      input 0 / 4500 ps
+``mgmt_*`` out    output -353.7 / 4199.8 ps    output -188.8 / 4338.8 ps    output 0 / 4500 ps
 ================  ===========================  ===========================  ===================
 
 With these, the parent's slack at the decoder inputs and register inputs
 equals the block's own within 0.4 ps. At the outputs it is lower than the
 block's own by the clock path credit that the block takes between the
-launching register and the reference register (29.6 ps for ``dec_*`` and
-45.5 ps for ``mgmt_*`` at SS), which a timing model cannot carry.
-``dec_ready`` has the least setup slack of any port, 53.0 ps at SS. The
-block's worst setup path lies inside it, at 22.5 ps in the same timing and
-25.8 ps in sign-off's, where it runs from the window RAM into the tracker.
+launching register and the reference register (26.3 ps for ``dec_*`` and
+48.3 ps for ``mgmt_*`` at SS), which a timing model cannot carry.
+``dec_ready`` has the least setup slack of any port, 33.4 ps at SS. The
+block's worst setup path lies inside it, at 23.7 ps in the same timing and
+32.5 ps in sign-off's, where it runs into the counters of the register
+block.
 Every input is assumed to be driven like a ``BUFx4_ASAP7_75t_R`` and every
 output to drive 10 fF.
 
@@ -231,13 +230,14 @@ Chains                      Domain          Flops   Output inverted
 0, 1                        lanes 0 and 1   1,248   no
 8, 9                        lanes 2 and 3   1,248   no
 3                           register port   81      yes
-2, 4, 6, 10, 12, 14         core            1,508   no
-5, 7, 11, 13, 15            core            1,509   yes
+2, 5, 10                    core            1,503   yes
+4, 6, 7, 11 to 15           core            1,504   no
 ==========================  ==============  ======  ===============
 
 Chains 0 to 7 enter and leave at the north-west pins and chains 8 to 15 at
-the south-west pins. The 21,666 flops were shifted end to end with a random
-stream on run 38's final netlist by the own check ``scan_shift``.
+the south-west pins. The 21,614 flops and the inverters between them were
+counted by tracing each chain from its scan output to its scan input in run
+40's final netlist.
 
 A capture cycle (``scan_mode`` high, ``scan_en`` low) is not a timed mode of
 the block. Every clock multiplexer passes ``scan_clk`` while ``scan_mode`` is
@@ -282,7 +282,7 @@ Register                                                 Domain      Source     
 =======================================================  ==========  ==========  =====
 
 The first four rows are repeated for each lane, so 411 flops are masked in
-all, as counted by name in run 38's final netlist. The names are those of
+all, as counted by name in run 40's final netlist. The names are those of
 the final netlist, which keeps the RTL hierarchy in its instance names.
 
 Power
@@ -299,9 +299,9 @@ rail on a 43.2 um grid, on every other M9 strap of that rail, each bump
 feeding its strap at three points, 24 bumps a rail in all. ``VDD`` bumps
 stand at x = 5.68 um and every 43.2 um to 221.68 um, ``VSS`` bumps at x =
 24.68 um and every 43.2 um to 240.68 um, both at y = 21.6, 64.8, 108.0 and
-151.2 um, with the outer feed points 6 um above and below. On run 38 the
+151.2 um, with the outer feed points 6 um above and below. On run 40 the
 analysis fed 0.7 V with the workload's power of every instance and found a
-worst static drop of 1.33% on ``VDD`` and 1.48% on ``VSS``, against a limit
+worst static drop of 1.36% on ``VDD`` and 1.43% on ``VSS``, against a limit
 of 3%. A chip that feeds the block more sparsely must repeat the analysis.
 
 The SRAMs took these figures in that analysis. They are sign-off's power of
@@ -318,14 +318,14 @@ free list (``u_store.u_free_list``)     256x32     0.89 mW
 all seven                                          14.86 mW
 ======================================  =========  =======
 
-The block draws 20.54 mW in all under the workload (sign-off's power check),
+The block draws 20.44 mW in all under the workload (sign-off's power check),
 of which 14.86 mW in the SRAMs. Both the power and the IR figures are
 estimates, because the SRAMs' power is only what their Liberty views give.
 
 Spare cells
 -----------
 
-Release 1.7's layout holds 28 clusters of spare cells for metal-only fixes,
+Release 1.8's layout holds 28 clusters of spare cells for metal-only fixes,
 364 cells and 43.7 um2 in all. They are in the GDS and the netlist like any
 other cell, and need nothing from the chip. Each cluster is one row of
 abutted RVT cells: one ``SDFHx1`` scan flop, two ``NAND2x1``, two ``NOR2x1``,
@@ -343,12 +343,15 @@ activity gate           2      ``wake`` at its enable logic, ``gate`` at the
                                ``core_clk`` pin
 ======================  =====  ==============================================
 
-The grid point ``grid_1_2`` gets no cluster in this layout, because it lies
-within half a pitch of ``wake``. On run 38's layout every standard cell lies
-within 50.5 um of a cluster, counted as the Manhattan distance from the
-cell's origin to the cluster's centre, and 99% lie within 42.1 um. Three
-cells lie beyond 50 um. Every spare cell is named ``spare_<cluster>_<cell>``.
-Outputs are open, and the flop's clock is tied low, so the spares draw only
+The grid points ``grid_2_1`` and ``grid_3_1`` get no cluster in this layout,
+because they lie within half a pitch of ``wake`` and ``reader0``. On run 40's
+layout every standard cell lies within 55.6 um of a cluster, counted as the
+Manhattan distance from the cell's origin to the cluster's centre, and 99%
+lie within 42.8 um. Of the 105 cells beyond 50 um, 104 lie along the north
+edge between x = 47 and 62 um, at the west end of the register port pins,
+with ``reader0`` or ``fence0`` nearest. A fix there needs the cluster's
+``BUFx8`` to keep the spare's slew (Specification, section Spare cells).
+Every spare cell is named ``spare_<cluster>_<cell>``. Outputs are open, and the flop's clock is tied low, so the spares draw only
 leakage. All 28 spare flops are unused and on no scan chain. A later ECO
 that uses one puts it on a chain of its domain and gives the new chain
 length.
@@ -357,8 +360,9 @@ Release 1.8
 -----------
 
 Release 1.8 mends three faults of release 1.7's RTL that were seen at the
-ports. No pin change is planned. The Interface states the rules at the ports
-(sections Lanes and Where requests meet).
+ports. Its layout is a new run of the flow from synthesis, not an ECO. The
+Interface states the rules at the ports (sections Lanes and Where requests
+meet).
 
 For the chip:
 
@@ -377,6 +381,27 @@ For the chip:
   discard are freed, so the lane's next packet follows at once. A lane that
   sends packets of four beats or more at the lane rate does not overflow its
   FIFO behind a discard.
+* The LEF keeps the outline, the obstructions, the supply straps and every
+  pin's side and layer. The pin placement of the new run moved 237 of the
+  566 pins along their edges: all 146 ``dec_*`` pins, all 81 ``mgmt_*``
+  pins, ``scan_clk``, ``scan_en`` and ``scan_mode``, which trade places among
+  themselves on the north edge, and ``scan_out[8]`` to ``scan_out[12]``,
+  ``scan_out[14]`` and ``scan_out[15]``, which trade places among themselves
+  on the south edge. The lane pins, ``core_clk``, ``core_rst_n`` and the
+  other scan pins keep their places. The two LEFs differ only in the shapes
+  of the moved pins.
+* Each Liberty model keeps release 1.7's 564 signal pins and two supply
+  pins, and its 1,052 arcs: 345 setup, 339 hold, 356 clock to output and 12
+  clock tree arcs, each between the same pins. The six clocks keep their
+  pulse width and period checks. The values are those of the new layout
+  (sections Clocks and Port budgets).
+* The netlist and the SPEF are new, and so are the scan chains. They hold
+  21,614 flops against release 1.7's 21,666, with the lengths and
+  inversions of section Scan, so a tester program of release 1.7 must be
+  generated again. The masked registers of section Scan keep their names and
+  counts.
+* The layout keeps 28 spare clusters, two of them at other grid points
+  (section Spare cells).
 
 Release 1.7
 -----------
@@ -387,7 +412,7 @@ rules at the ports (sections Lanes and Output).
 
 For the chip:
 
-* A packet that the block reads while its lane still sends it is no longer
+* A packet that the block read while its lane still sent it was no longer
   cut for buffer space. Release 1.6 cut it whenever fewer than 86 blocks
   were unreserved, whatever the lane's pace.
 * A packet cut through only into an empty buffer (``FREE_BLOCKS`` read
@@ -399,26 +424,23 @@ For the chip:
   otherwise its channel waited for the packet's end beat. One channel could
   wait at a time. Release 1.8 sets the bound to 213 and lets a channel wait
   for each lane.
-* The LEF keeps the outline, the obstructions, the supply straps and every
+* The LEF kept the outline, the obstructions, the supply straps and every
   pin's side and layer. The pin placement of the new run moved 234 of the
   566 pins along their edges: all 146 ``dec_*`` pins, 78 of the 81
   ``mgmt_*`` pins (all but ``mgmt_addr[2]``, ``mgmt_addr[3]`` and
   ``mgmt_rdata[12]``), ``scan_clk``, ``scan_en`` and ``scan_mode``, and
   ``scan_out[8]`` to ``scan_out[12]``, ``scan_out[14]`` and ``scan_out[15]``,
-  which trade places among themselves on the south edge. The lane pins,
-  ``core_clk``, ``core_rst_n`` and the other scan pins keep their places.
-  The two LEFs differ only in the shapes of the moved pins.
-* Each Liberty model keeps release 1.6's 564 signal pins and two supply
-  pins, and its 1,052 arcs: 345 setup, 339 hold, 356 clock to output and 12
-  clock tree arcs, each between the same pins. The six clocks keep their
-  pulse width and period checks. The values are those of the new layout
-  (sections Clocks and Port budgets).
-* The netlist and the SPEF are new, and so are the scan chains. They hold
-  21,666 flops against release 1.6's 21,576, with the lengths and
-  inversions of section Scan, so a tester program of release 1.6 must be
-  generated again. The masked registers of section Scan keep their names and
+  which traded places among themselves on the south edge. The lane pins,
+  ``core_clk``, ``core_rst_n`` and the other scan pins kept their places.
+  The two LEFs differed only in the shapes of the moved pins.
+* Each Liberty model kept release 1.6's 564 signal pins and two supply
+  pins, and its 1,052 arcs, each between the same pins, with the values of
+  release 1.7's layout.
+* The netlist and the SPEF were new, and so were the scan chains. They held
+  21,666 flops against release 1.6's 21,576, so a tester program of release
+  1.6 had to be generated again. The masked registers kept their names and
   counts.
-* The layout holds one spare cluster fewer (section Spare cells).
+* The layout held 28 spare clusters, one fewer than release 1.6's.
 
 Release 1.6
 -----------
@@ -462,29 +484,23 @@ For the chip:
 Sign-off
 --------
 
-Release 1.7 (run 38, commit 8b27888) was judged by one whole sign-off run
-at the release bars, with timing at SS, TT and FF in both modes, on
-parasitics extracted afresh, and by the project's own checks. Run 38 built
-the layout afresh from a clean clone, and its final DEF matches run 37's
-byte for byte (SHA-256 7e2eb31f...). The verdict was ``SIGNOFF PASS amaryllis_arb: 30
-passed; not applicable: frozen, antenna, rebuilt, levels``, and every own
-check passed. Run 37 recorded the same figures from the same layout.
+Release 1.8 is judged by release run 41, which rebuilds run 40's layout
+from a clean clone. A whole sign-off run on run 40's layout, with timing at
+SS, TT and FF in both modes on parasitics extracted afresh, gave the
+figures below (``runs/handoff_release_1_8.rst``).
 
 ===============================  ==========================================
-Item                             Run 38
+Item                             Run 40
 ===============================  ==========================================
-setup, ``func``                  +25.8 ps at SS, +303.8 ps at FF
-hold, ``func``                   +38.2 ps at SS, +10.7 ps at FF
-hold and removal, ``shift``      +10.7 ps and +28.2 ps at FF
-static IR drop                   1.33% ``VDD``, 1.48% ``VSS`` (limit 3%)
-idle power                       14.12% of load power, 14.13% with any one
-                                 lane held in reset (limit 15%)
+setup, ``func``                  +32.5 ps at SS, +279.5 ps at FF
+hold, ``func``                   +41.1 ps at SS, +11.1 ps at FF
+hold and removal, ``shift``      +8.0 ps and +30.0 ps at FF
+static IR drop                   1.36% ``VDD``, 1.43% ``VSS`` (limit 3%)
 LVS                              clean
 DRC                              no marker outside the classes that stock
                                  blocks break, on 99 of 494 windows
-routing                          M2 to M7 for signals, M8 and M9 power only
-gate simulation                  every run on the synthesis and final
-                                 netlists
+routing                          M7 and below for signals, M8 and M9 power
+                                 only
 ===============================  ==========================================
 
 Open items
@@ -499,10 +515,9 @@ Open items
 * DRC runs on part of the die's windows only (section Sign-off).
 * A capture cycle in scan is not timed, and the patterns rely on the masks
   of section Scan.
-* The pin budgets above come from the block's own timing of run 38 through
+* The pin budgets above come from the block's own timing of run 40 through
   the router's timer. Sign-off's timing of the same layout reads the worst
-  decoder output slacks higher, by 28.4 ps (setup) and 26.9 ps (hold) at SS
-  and by 18.6 ps and 18.3 ps at FF, and ``dec_ready`` 6.8 ps higher at FF.
-  The cause has not been looked into. Sign-off reports only the worst path
-  of each kind, so the register port and ``dec_ready`` at SS were not
-  compared.
+  decoder output slacks higher, by 47.1 ps (setup) and 30.8 ps (hold) at SS
+  and by 21.5 ps and 15.1 ps at FF, and the ``dec_ready`` hold slack higher
+  by 30.5 ps at SS and 29.5 ps at FF. The other port slacks of the two
+  timings agree within 9.3 ps. The cause has not been looked into.
