@@ -12,9 +12,10 @@ the flow from synthesis of release 1.8's RTL (section Release 1.8). They
 come from run 40, the layout that release run 41 rebuilds. Every figure was
 read from run 40's build: the pin positions from its final DEF and LEF, the
 clock arrivals, lane slacks and port budgets from its hand-off check and
-lane report, the scan chains from its final netlist, and the power and IR
-figures from sign-off's power and IR checks. The reach of the spare cells
-was measured on its final DEF (``runs/handoff_release_1_8.rst``).
+lane report, the scan chains from the own check ``scan_shift``, and the
+power and IR figures from sign-off's power and IR checks. The reach of the
+spare cells was measured on its final DEF
+(``runs/handoff_release_1_8.rst``).
 
 Views
 -----
@@ -235,9 +236,8 @@ Chains                      Domain          Flops   Output inverted
 ==========================  ==============  ======  ===============
 
 Chains 0 to 7 enter and leave at the north-west pins and chains 8 to 15 at
-the south-west pins. The 21,614 flops and the inverters between them were
-counted by tracing each chain from its scan output to its scan input in run
-40's final netlist.
+the south-west pins. The 21,614 flops were shifted end to end with a random
+stream on run 40's final netlist by the own check ``scan_shift``.
 
 A capture cycle (``scan_mode`` high, ``scan_en`` low) is not a timed mode of
 the block. Every clock multiplexer passes ``scan_clk`` while ``scan_mode`` is
@@ -485,9 +485,11 @@ Sign-off
 --------
 
 Release 1.8 is judged by release run 41, which rebuilds run 40's layout
-from a clean clone. A whole sign-off run on run 40's layout, with timing at
-SS, TT and FF in both modes on parasitics extracted afresh, gave the
-figures below (``runs/handoff_release_1_8.rst``).
+from a clean clone. A sign-off run of the 21 layout and timing checks on
+run 40's layout, with timing at SS, TT and FF in both modes on parasitics
+extracted afresh, passed every one and gave the figures below. Its bench,
+coverage, mutant, gate simulation and fault checks were not run
+(``runs/handoff_release_1_8.rst``).
 
 ===============================  ==========================================
 Item                             Run 40

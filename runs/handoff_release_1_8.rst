@@ -21,24 +21,28 @@ and the lane report ``lane_clock_table: pass``. The figures came from:
   (``make handoff-check``), and the port budgets at the pins from the
   constraints that it wrote for the parent,
 * lane slacks and capture flop arrivals from the lane report,
+* chain lengths and inversions from the own check ``scan_shift``,
 * power and IR drop from sign-off's power and IR checks, and the power of
   each SRAM from the instance power that the IR check was fed,
 * sign-off slacks from the endpoint slacks that its timing wrote for each
   mode and corner,
 * the spare reach from ``make spare-reach`` on the final DEF.
 
-The sign-off run on run 40's layout was still going when these figures were
-read. Its slack, IR, power, LVS, DRC and routing checks had passed, and its
-verdict and the own checks that follow it had not been given.
+The sign-off run on run 40's layout ran the layout and timing checks
+alone and ended::
+
+    SIGNOFF PARTIAL amaryllis_arb (not signed off): 21 passed; not applicable: record; not run: lock, design, bench, coverage, mutants, gatesim, frozen, antenna, rebuilt, levels, goals, faults
+
+The own check ``scan_shift`` that followed it ended ``scan_shift: pass, 16
+chains`` with 21,614 flops. The other own checks were still running when
+these figures were read.
 
 A scratch script traced each scan chain from its scan output through the
 scan inputs of its flops to its scan input, counting flops and inverters.
 On run 38's netlist it gave the lengths and inversions that ``scan_shift``
 had reported for run 38, and on a copy of run 40's netlist with one scan
 input moved to another net by hand it counted 21,611 flops. On run 40's
-netlist it gives the chains of the Scan section, with the lengths and
-inversions that ``scan_shift`` reported on an earlier routing of the same
-placement.
+netlist it gives the same lengths and inversions as ``scan_shift``.
 
 Short scratch scripts compared the two releases: the ``PINS`` sections of
 both final DEFs, both LEFs pin by pin and without their ``RECT`` lines, and
@@ -120,9 +124,9 @@ Not checked
 
 * The hand-off check, the lane report and the spare reach were not run
   again. Their figures are those of run 40's own logs.
-* The sign-off verdict on run 40, its bench, gate simulation, coverage and
-  mutant checks, and the own checks on run 40's layout (``scan_shift``, the
-  idle power ratio, the core clock tree among them) were not read. They
+* Sign-off's bench, gate simulation, coverage, mutant and fault checks
+  were not run on run 40, and its own checks other than ``scan_shift`` (the
+  idle power ratio and the core clock tree among them) were not read. They
   are left to release run 41.
 * Sign-off's timing reads the decoder output slacks higher than the
   router's timer on the same layout, by up to 47.1 ps, and the
