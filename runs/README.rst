@@ -68,6 +68,8 @@ Run    What                          Stage        WNS       TNS     Hold       O
 37     Release 1.7, record run       sign-off     +25.8     0       +10.7      0         0     98,273 placed
 38     Release run, 8b27888          sign-off     +25.8     0       +10.7      0         0     98,273 placed
 39     Chained packet case           bench        n/a       n/a     n/a        n/a       n/a   not a layout
+40     Release 1.8, record run       sign-off     +32.5     0       +8.0       0         0     97,272 placed
+41     Release run, 9a6ad81          sign-off     RUN41_ROW
 =====  ============================  ===========  ========  ======  =========  ========  ====  =================
 
 Run 5's hold figure is the worst of func at the three corners; shift mode
@@ -179,6 +181,8 @@ Records
   arrivals, Liberty models and scan chains against release 1.5's.
 * ``handoff_release_1_7.rst``: release 1.7's hand-off figures read from run
   38 against run 35, and the spare reach of run 38's layout.
+* ``handoff_release_1_8.rst``: release 1.8's hand-off figures read from run
+  40 against run 38, and the spare reach of run 40's layout.
 * ``bench_release_1_7_space.rst``: a healthy 192-beat packet beside three
   full lanes (block idle, ``dec_ready`` low, early share held) and a lane that
   stops beside the held early share, on release 1.6's RTL and on the mended
@@ -204,8 +208,8 @@ Records
   cannot tell from the RTL.
 
 These files are generated from a final layout. ``signoff.csv`` holds run
-37, ``lane_clocks.rst`` and ``routed.png`` run 38, whose final DEF is run
-37's. ``idle_power_report.rst`` is generated from release
+40, ``lane_clocks.rst`` and ``routed.png`` run 41, whose final DEF is run
+40's. ``idle_power_report.rst`` is generated from release
 1.4's ECO layout, with the spare cells in a row of their own and the idle
 window with lane 0 held in reset beside the normal one. ``spares.png`` is
 generated from the placed layout of run 24:

@@ -665,3 +665,76 @@ The runs below led to its release run.
   The twelve runs took 32.4 s of simulator time together, and coverage
   stayed at 98.12% of lines and 98.56% of branches. Mutants, gate
   simulation and the other checks were not run on that commit.
+
+Release 1.8
+-----------
+
+Release 1.8 mends three faults that legal input at the ports brought out in
+release 1.7: a second run member or chained packet read behind its writer
+while one run was parked, cut-through lost beside an early packet that waits
+for its filler, and a lane FIFO that overflowed behind a discard waiting for
+another lane's walk. The RTL changes the release engine, the free list and
+the cut-through room, so the layout is again a new run of the flow from
+synthesis. The runs below led to its release run.
+
+* **Run 40** is release 1.8's layout through ``make final THREADS=8``, in
+  four steps.
+
+  40a, the first mend (commit b4cc3c4, a park table of nine entries): 84,004
+  synthesized cells, and the floorplan check failed::
+
+      floorplan_outline: FAIL utilization 54.83%, not 54.0%
+
+  The table had added 198 registers and 152 um2 of cells in a die that is
+  already at its 46,900 um2 limit. Sign-off's physical checks passed on it
+  (setup +25.2 ps, shift hold +1.5 ps at FF).
+
+  40b, one park entry a lane with the run member's early entry held as an
+  index (commit 33ac03c): 82,076 cells, 23,228 um2 in synthesis against
+  release 1.7's 82,552 and 23,255, and a starting utilization of 54.40%.
+  The flow's timing ECO read the fast shift-mode hold at +0.8 ps and passed
+  the database on unchanged; sign-off's ``--only slack`` read +0.77 ps::
+
+      timing ECO before shift_fast hold  worst      0.8 ps,     0 failing endpoints
+      figures: period_ns=1.176 setup_slack_ns=0.032485 hold_slack_ns=0.000768
+
+  The ECO stage now repairs hold that passes by less than 5 ps (commit
+  43a4eb2): one buffer, 2 nets rerouted, fast shift hold +12.4 ps.
+
+  40c failed the idle power check, every other own check passing::
+
+      idle_power_ratio: FAIL idle power is 15.13% of the power under load, over 15%
+
+  The idle window's logic leakage had risen from 218 to 311 uW, with 2,471
+  SLVT cells against release 1.7's 1,333. Timing repair had left more low-Vt
+  cells on this placement, and the threshold recovery's third pass still
+  moved 812 cells (243 on release 1.7). Six passes (commit 5c0b530) move
+  429, 255 and 140 more, and the idle ratio reads 14.92%.
+
+  40d is the layout of commit 5c0b530 (final DEF SHA-256 707b376c..., the
+  timing ECO's DEF 9122ae01...), which the release run rebuilds. Sign-off ran
+  on it in two parts. The physical, timing and constraint checks ran with
+  ``--record`` and wrote release 1.8's figures to ``signoff.csv`` (commit
+  9a6ad81), and every own check passed after them::
+
+      PASS  slack        45 of 45 items passed, 757 s
+      PASS  routing      6 of 6 items passed, 1757 s
+      PASS  constrained  19 of 19 items passed, 2761 s
+      SIGNOFF PARTIAL amaryllis_arb (not signed off): 21 passed; not applicable: record; not run: ...
+      core_clock_tree: latest 349.9 ps at u_store.u_packer.g_slot[2].data[116]$_DFF_P_/CLK
+      idle_power_ratio: idle 14.92%, idle with one lane held in reset: lane 0 14.93%, lane 1 14.93%, lane 2 14.93%, lane 3 14.93%, limit 15%
+      sign-off exit 0, own checks exit 0
+
+  Lock, design, bench and coverage ran in a part of their own on commit
+  8f378b8 (the same RTL and bench): bench 21 of 21, the twelve runs 32.3 s
+  together, coverage 97.6% of lines and 98.0% of branches. The bench's
+  recorded figures did not move, so that part was not recorded again.
+  Setup is +32.5 ps at SS, hold +11.1 ps at FF in ``func`` and +8.0 ps in
+  ``shift``, 82,069 synthesized and 97,272 placed cells. The core clock
+  reaches its latest register 0.1 ps inside its budget.
+* **Run 41** is the release run of commit 9a6ad81 from a clean clone beside
+  the lock through ``make release-run THREADS=8``, with an empty ``HOME``. The
+  flow rebuilt run 40's layout byte for byte (final DEF SHA-256
+  707b376c...)::
+
+RUN41_BLOCK

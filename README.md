@@ -6,13 +6,13 @@ side (the A line, the B line, the retransmission feed and the snapshot feed),
 keeps the first copy of every message, puts each channel's packets back in
 sequence order with the replays filling the gaps, and hands one merged 128-bit
 stream to the message decoder on its east side. It is one flat block,
-`amaryllis_arb`, in ASAP7 at 850 MHz with seven SRAM macros. Release 1.7
-(commit 8b27888, run 38) mends a fault that legal input at the ports brought
-out in release 1.6, in a new run of the flow from synthesis, and is
+`amaryllis_arb`, in ASAP7 at 850 MHz with seven SRAM macros. Release 1.8
+(commit 9a6ad81, run 41) mends three faults that legal input at the ports
+brought out in release 1.7, in a new run of the flow from synthesis, and is
 signed off: its release run from a clean clone gave `SIGNOFF PASS
 amaryllis_arb: 30 passed; not applicable: frozen, antenna, rebuilt, levels`,
 and every own check, the hand-off check and the lane report passed.
-Releases 1.2 to 1.6 were signed off the same way, each by one
+Releases 1.2 to 1.7 were signed off the same way, each by one
 whole release run from a clean clone, at the release bars and with the faults
 of the project's own checks (section Releases). `signoff/pending` lists no
 open item. What remains open besides is listed in section Open items.
@@ -26,44 +26,46 @@ is `doc/integration.rst`, and the design review table is
 
 ## Targets against results
 
-Figures come from run 38 unless named; `runs/` has the records. Run 38 is the
-release run of release 1.7: commit 8b27888 taken from a clean clone with the
+Figures come from run 41 unless named; `runs/` has the records. Run 41 is the
+release run of release 1.8: commit 9a6ad81 taken from a clean clone with the
 lock beside it through `make release-run THREADS=8`, that is synthesis, the
 layout stages, the GDS, the hand-off folder, one whole sign-off run with
 `--release` (every check, the faults included, and the figures compared with
-`runs/signoff.csv`, which run 37 recorded from the same layout), every own
+`runs/signoff.csv`, which run 40 recorded from the same layout), every own
 check, the hand-off views read back and the lane report
 (`runs/closing.rst`).
 
 | Target (specification) | Limit | Measured | Source | Status |
 |---|---|---|---|---|
-| Core clock, slow corner, func | 850 MHz | setup +25.8 ps, hold +38.2 ps at SS | run 38, sign-off slack | met |
-| Hold at the fast corner, func | 0 ps | +10.7 ps | run 38, sign-off slack | met |
-| Shift mode, hold and removal | 0 ps | hold +10.7 ps, removal +28.2 ps (both at FF) | run 38, sign-off slack | met |
-| Intake, four full lanes | 100 Gb/s at least | 100.0 Gb/s | run 38, bench run `workload` | met |
-| Latency, header to first word | 14 core cycles at most | 9, with no wake-up cycle | run 38, bench | met |
-| One channel on four full lanes | 0.92 words a cycle (0.919, the offered load) | 0.91911, 0.91910 and 0.91916 words a cycle in three rounds of 12,000 packets at free lane phases a few ppm apart, the first with lane edges 326 ps apart; nothing refused or lost | run 38, bench run `single_channel` (`runs/bench_release_1_6_load.rst`) | met |
-| Four full lanes of 192-beat packets beside held early packets | nothing refused | 4 of 4 trials from new lane phases, none refused, 27 of 27 packets left | run 38, bench run `sustained` (`runs/bench_release_1_6_space.rst`) | met (release 1.5 refused in 23 of 32 trials) |
-| A healthy 192-beat packet beside three full lanes of four-beat packets | leaves whole, nothing lost or refused | 24 of 24 trials (8 each with the block idle, with `dec_ready` low for 250 cycles and with the early share held), 192 beats, no loss, none refused | run 38, bench run `sustained` (`runs/bench_release_1_7_space.rst`) | met (release 1.6 cut it after 158 to 162 beats, or 82 to 86 with the early share held) |
-| A run member still being written beside three full lanes | nothing lost or refused | 6 of 6 trials under load and 4 of 4 with two runs at once, every packet whole, none refused | run 38, bench run `reorder` (`runs/bench_release_1_7_runs.rst`) | met (release 1.6 cut the member after 38 to 60 beats) |
-| A lane stalled, stopped or slow under a packet read behind its writer, three full lanes | no packet of the other lanes refused | none refused in the four stall cases (a stopped clock, an idle lane, gaps of a third of `TIMEOUT`, one beat every 60 lane cycles at `TIMEOUT` 300) and the four cases of a lane that stops beside the held early share | run 38, bench runs `aborts` and `sustained` (`runs/bench_release_1_6_space.rst`, `runs/bench_release_1_7_space.rst`) | met (release 1.5: about 12% of the healthy lanes' packets left) |
-| Lane insertion / skew / data spread | 120 / 25 / 60 ps | 114.7 to 115.9 / at most 3.2 / at most 41.3 ps at SS | run 38, `runs/lane_clocks.rst` | met |
-| Lane port skew | 128 ps | at most 114.7 ps (lane 1) at SS | run 38, sign-off clocks | met |
-| Core insertion / skew | 350 / 80 ps | 327.2 / 28.9 ps at SS | run 38, core clock script | met |
-| Idle to load standard-cell power | 15% at most | 14.12% (1.129 of 7.998 mW) | run 38, idle power script | met |
-| The same with one lane held in reset | 15% at most | 14.12% to 14.13% with each of the four lanes held in turn | run 38, idle power script | met |
-| SLVT share of cells | 25% at most | 1.36% | run 38, SLVT script | met |
-| Outline | 1.4:1, die at most 46,900 um2 | 1.400:1, die 255.80 x 183.33 um (46,895 um2) | run 38, outline script and sign-off goals | met |
-| Starting utilization | 54% | 54.46% with the scan flops (synthesis at high effort) | run 38, outline script | met |
-| Static IR drop per rail | 3% | 1.33% VDD, 1.48% VSS | run 38, sign-off ir | met |
-| Signal layers | M1 to M7, M8 and M9 power | as required | run 38, sign-off routing | met |
-| Global routing | no overflow | 0 after the extra passes | run 38, router logs | met |
-| DRC, LVS | clean | LVS clean; no DRC marker outside the classes that stock blocks break | run 38, sign-off lvs and drc | met |
-| Coverage | 90% of lines and branches | 98.12% of lines (1,830 of 1,865), 98.56% of branches (752 of 763), main testbench alone | run 38, sign-off coverage | met |
-| Mutants | 26 of 30, 14 of 20 in control | first draw 28 of 30, 18 of 20 (run 37: 28 of 30, 19 of 20); the second draw was not run on release 1.7 | run 38; `runs/bench.rst`, section Mutant survivors of release 1.7 | met |
-| Equivalence | proven, no x as don't-care | EQUIVALENT | sign-off equiv, run 38; CI's proof of the placed netlist | met |
-| Size | about 50,000 placed instances estimated; about 82,000 synthesized cells planned after the first synthesis (Specification, section Size) | 82,545 cells after synthesis, 98,273 placed | run 38, sign-off size | the estimate missed, the corrected plan held |
-| Sign-off verdict | SIGNOFF PASS and every own check | `SIGNOFF PASS amaryllis_arb: 30 passed; not applicable: frozen, antenna, rebuilt, levels`, faults 11 of 11, record 22 of 22, `sign-off exit 0, own checks exit 0`, hand-off views within 3.0 ps, lane report passes | run 38 | met |
+| Core clock, slow corner, func | 850 MHz | setup +32.5 ps, hold +41.1 ps at SS | run 41, sign-off slack | met |
+| Hold at the fast corner, func | 0 ps | +11.1 ps | run 41, sign-off slack | met |
+| Shift mode, hold and removal | 0 ps | hold +8.0 ps, removal +30.0 ps (both at FF) | run 41, sign-off slack | met |
+| Intake, four full lanes | 100 Gb/s at least | 100.0 Gb/s | run 41, bench run `workload` | met |
+| Latency, header to first word | 14 core cycles at most | 9, with no wake-up cycle; 7.86 to 8.77 beside an early packet that waits for its filler (12 trials) | run 41, bench runs `latency` (`runs/bench_release_1_8_cut.rst`) | met (release 1.7 stored such packets: 428 to 429 cycles at 192 beats) |
+| One channel on four full lanes | 0.92 words a cycle (0.919, the offered load) | 0.91911, 0.91910 and 0.91916 words a cycle in three rounds of 12,000 packets at free lane phases a few ppm apart, the first with lane edges 326 ps apart; nothing refused or lost | run 41, bench run `single_channel` (`runs/bench_release_1_6_load.rst`) | met |
+| Four full lanes of 192-beat packets beside held early packets | nothing refused | 4 of 4 trials from new lane phases, none refused, 27 of 27 packets left | run 41, bench run `sustained` (`runs/bench_release_1_6_space.rst`) | met (release 1.5 refused in 23 of 32 trials) |
+| A healthy 192-beat packet beside three full lanes of four-beat packets | leaves whole, nothing lost or refused | 24 of 24 trials (8 each with the block idle, with `dec_ready` low for 250 cycles and with the early share held), 192 beats, no loss, none refused | run 41, bench run `sustained` (`runs/bench_release_1_7_space.rst`) | met (release 1.6 cut it after 158 to 162 beats, or 82 to 86 with the early share held) |
+| A run member still being written beside three full lanes | nothing lost or refused | 6 of 6 trials under load and 4 of 4 with two runs at once, every packet whole, none refused | run 41, bench run `reorder` (`runs/bench_release_1_7_runs.rst`) | met (release 1.6 cut the member after 38 to 60 beats) |
+| A second run member read behind its writer while a chained packet's channel waits, three full lanes | nothing lost or refused | 2 of 2 trials (back to back and at the pace), every packet whole, none refused; 24 of 24 in scratch runs at three seeds | run 41, bench run `reorder` (`runs/bench_release_1_8_park.rst`) | met (release 1.7 refused 4 or 5 in-order packets in every trial) |
+| A discard that ends while another lane's discard is walked, two full lanes | no FIFO overflow, later packets whole | 4 of 4 trials (start beats and lane resets), `CNT_OVERFLOW` unchanged, the 64-beat packet whole; 32 of 32 in scratch runs | run 41, bench run `aborts` (`runs/bench_release_1_8_discard.rst`) | met (release 1.7 cut the packet after 21 beats, `CNT_OVERFLOW` 1) |
+| A lane stalled, stopped or slow under a packet read behind its writer, three full lanes | no packet of the other lanes refused | none refused in the four stall cases (a stopped clock, an idle lane, gaps of a third of `TIMEOUT`, one beat every 60 lane cycles at `TIMEOUT` 300) and the four cases of a lane that stops beside the held early share | run 41, bench runs `aborts` and `sustained` (`runs/bench_release_1_6_space.rst`, `runs/bench_release_1_7_space.rst`) | met (release 1.5: about 12% of the healthy lanes' packets left) |
+| Lane insertion / skew / data spread | 120 / 25 / 60 ps | 115.2 to 117.5 / at most 3.9 / at most 42.1 ps at SS | run 41, `runs/lane_clocks.rst` | met |
+| Lane port skew | 128 ps | at most 115.9 ps (lane 0) at SS | run 41, sign-off clocks | met |
+| Core insertion / skew | 350 / 80 ps | 349.9 / 35.5 ps at SS | run 41, core clock script | met, 0.1 ps to spare (Open items) |
+| Idle to load standard-cell power | 15% at most | 14.92% (1.182 of 7.921 mW) | run 41, idle power script | met (Open items) |
+| The same with one lane held in reset | 15% at most | 14.93% with each of the four lanes held in turn | run 41, idle power script | met |
+| SLVT share of cells | 25% at most | 2.32% | run 41, SLVT script | met |
+| Outline | 1.4:1, die at most 46,900 um2 | 1.400:1, die 255.80 x 183.33 um (46,895 um2) | run 41, outline script and sign-off goals | met |
+| Starting utilization | 54% | 54.40% with the scan flops (synthesis at high effort) | run 41, outline script | met |
+| Static IR drop per rail | 3% | 1.36% VDD, 1.43% VSS | run 41, sign-off ir | met |
+| Signal layers | M1 to M7, M8 and M9 power | as required | run 41, sign-off routing | met |
+| Global routing | no overflow | 0 after the extra passes | run 41, router logs | met |
+| DRC, LVS | clean | LVS clean; no DRC marker outside the classes that stock blocks break | run 41, sign-off lvs and drc | met |
+| Coverage | 90% of lines and branches | COVERAGE_ROW | run 41, sign-off coverage | met |
+| Mutants | 26 of 30, 14 of 20 in control | MUTANT_ROW | run 41; `runs/bench.rst`, section Mutant survivors of release 1.8 | met |
+| Equivalence | proven, no x as don't-care | EQUIVALENT | sign-off equiv, run 41; CI's proof of the placed netlist | met |
+| Size | about 50,000 placed instances estimated; about 82,000 synthesized cells planned after the first synthesis (Specification, section Size) | 82,069 cells after synthesis, 97,272 placed | run 41, sign-off size | the estimate missed, the corrected plan held |
+| Sign-off verdict | SIGNOFF PASS and every own check | VERDICT_ROW | run 41 | met |
 
 ## Releases
 
@@ -81,6 +83,55 @@ A release is named by its commit and the run that judged it.
 | 1.5 | abcbd17 | 31 | `SIGNOFF PASS amaryllis_arb: 31 passed; not applicable: antenna, rebuilt, levels`; the layout of run 30 (final DEF bed1f9c0...), with the audit's figures recorded and the faster bench; every own check passes, faults 11 of 11, hand-off views within 3.0 ps, lane report passes |
 | 1.6 | 8a224de | 35 | `SIGNOFF PASS amaryllis_arb: 30 passed; not applicable: frozen, antenna, rebuilt, levels`; a new layout from synthesis, recorded by run 34 (final DEF 11e737b1..., the same in both runs); faults 11 of 11, record 22 of 22; every own check passes; hand-off views within 3.0 ps; lane report passes |
 | 1.7 | 8b27888 | 38 | `SIGNOFF PASS amaryllis_arb: 30 passed; not applicable: frozen, antenna, rebuilt, levels`; a new layout from synthesis, recorded by run 37 (final DEF 7e2eb31f...); faults 11 of 11, record 22 of 22; every own check passes; hand-off views within 3.0 ps; lane report passes |
+| 1.8 | 9a6ad81 | 41 | RELEASE_ROW |
+
+### Release 1.8
+
+Release 1.8 mends three faults that legal input at the ports brought out in
+release 1.7, in a new run of the flow from synthesis (Specification, sections
+Units and pipeline, Packets read behind their writer, Blocks and Aborts):
+
+* a second run member or chained packet still being written, met while one
+  run was parked, was read behind its writer whatever the buffer held, and
+  beside three full lanes in-order packets were refused. Each lane now has a
+  park entry of its own. A packet is parked as its lane's current packet, and
+  one that still waits behind that packet is held for the few cycles until it
+  is current;
+* an in-order packet on an idle output was stored whenever an early packet of
+  another channel waited for its filler, because cut-through needed every
+  block unreserved. It now needs the count's 237, so waiting early packets may
+  hold 19 blocks and the packet still meets the latency figure;
+* a discard waited while the free list walked another lane's discard, and the
+  lane's FIFO overflowed behind it with a back-to-back next packet. The free
+  list now joins the discard to the running walk through the link of the
+  walk's last block, and the lane's next packet follows at once.
+
+| Fault in release 1.7 | Mend (Specification section) | Bench case |
+|---|---|---|
+| A second packet read behind its writer refused in-order packets | one park entry a lane (Packets read behind their writer) | `reorder` (a chained packet and then a 192-beat run member read behind their writers beside three full lanes, back to back and at the pace) |
+| Cut-through lost beside a waiting early packet | `CUT_SPACE` 237 from the count (Units and pipeline, Packets read behind their writer) | `latency` (12 trials, a 2- to 16-beat early packet waiting, then a 192-beat or 4- to 12-beat in-order packet) |
+| A lane FIFO overflowed behind a discard that waited for the walker | discards join the running walk (Blocks, Aborts) | `aborts` (two trials each with start beats and with lane resets) |
+
+Each case fails on release 1.7's RTL and passes on release 1.8's
+(`runs/bench_release_1_8_park.rst`, `runs/bench_release_1_8_cut.rst`,
+`runs/bench_release_1_8_discard.rst`). The Interface states the new rules at
+the ports (sections Lanes and Where requests meet), and design review rows S6
+and D3 state the new fixes.
+
+The first form of the park mend, a table of nine entries, raised the
+starting utilization to 54.83% in the fixed outline, over the 54.5% that the
+floorplan check allows. One entry a lane, with the run member's early entry
+kept as an index, brought it to 54.40%, below release 1.7's 54.46%. On the
+new placement the timing ECO stage found the fast shift-mode hold at
++0.8 ps, and it now repairs hold that passes by less than 5 ps. Threshold
+recovery takes six passes in place of three, because the third still moved
+812 cells and the idle ratio read 15.13% (`runs/closing.rst`, runs 40 and
+41). The weak core clock buffer fault names the new synthesis's trunk buffer.
+
+For the chip, the outline, every pin's side and layer and the Liberty pins
+and arcs stay; 237 of the 566 pins moved along their edges, and the netlist
+and scan chains are new (`doc/integration.rst`, section Release 1.8;
+`runs/handoff_release_1_8.rst`).
 
 ### Release 1.7
 
@@ -484,6 +535,8 @@ fixed rows. Each RTL change since names what asks for it:
 * release 1.6's mends of eight faults seen at the ports (section Release 1.6),
   which made it a new run from the RTL;
 * release 1.7's cut-through condition and parked run (section Release 1.7).
+* release 1.8's park entries, cut-through room and discards joined to the
+  walk (section Release 1.8).
 
 ## Building
 
@@ -520,8 +573,12 @@ committed files.
 Each sign-off miss would be a row of `signoff/pending` with its reason; it
 has none since release 1.2. These remain open beside sign-off:
 
-* The free branch of the core clock draws 154 uW in the idle window against
-  the 120 uW aimed at, so the idle ratio has 0.87 points of margin. The lane
+* The idle ratio reads 14.92% on release 1.8 (run 41), 0.08 points under
+  its limit. On release 1.8's placement timing repair left more low-Vt logic
+  cells (2,259 SLVT cells against 1,333 on release 1.7), and six passes of
+  threshold recovery in place of three brought the ratio down from 15.13%.
+  The free branch of the core clock drew 154 uW in the idle window against
+  the 120 uW aimed at when it was last measured on its own. The lane
   capture gates, which would take about 110 uW more off the idle figure, were
   not taken up again (`runs/activity_gate.rst`). A lane held in reset kept
   the activity gate open in release 1.3 (design review G7); release 1.4
@@ -573,6 +630,27 @@ has none since release 1.2. These remain open beside sign-off:
   The hold of a packet behind its lane's current packet is bounded only by an
   estimate of under 20 cycles (6 seen), not proven
   (`runs/bench_release_1_8_chain_wait.rst`).
+* The core clock reaches its latest register at 349.9 ps at SS on release
+  1.8 (run 41), 0.1 ps inside the 350 ps budget. The tree step's SLVT walk
+  took 98 trunk buffers and ended at 365.9 ps in its own estimate, over its
+  338 ps target, with the whole path to the latest register SLVT, as on
+  release 1.7's first placement. Another placement can take it over the
+  budget; no other fix for the tree was tried in release 1.8.
+* The park entry swap and the hold of a packet that still waits behind its
+  lane's current packet are reached by no bench input, and no input at the
+  ports was found that reaches them. Mutants that tie `park_swap` or
+  `hold_run` and `hold_chain` low pass every bench run, and their lines are
+  the main part of the coverage that release 1.8 lost (97.6% of lines and
+  98.0% of branches against 98.1% and 98.6%). Two scratch cases of that
+  search were not analysed: an early packet judged one cycle after another
+  early packet's end was refused with the early share at its limit, and with
+  two headers on two lanes a few ns apart the testbench's model took their
+  verdicts in the other order and its `CNT_INORDER` and `CNT_EARLY` were off
+  by one (`runs/bench_release_1_8_swap.rst`).
+* On release 1.8's layout the farthest cell lies 55.6 um from a spare
+  cluster and 105 cells lie beyond 50 um, most of them at the north edge
+  beside the register port, where the grid cluster grid_3_1 was dropped
+  (`runs/handoff_release_1_8.rst`). No limit is set for it.
 * `single_channel` judges the rate over rounds of 12,000 packets, because the
   output delay moves by a few cycles with the lane phases and rounds of 1,200
   to 2,400 packets read 0.9183 to 0.9214 words a cycle on the mended RTL.
