@@ -69,7 +69,7 @@ Run    What                          Stage        WNS       TNS     Hold       O
 38     Release run, 8b27888          sign-off     +25.8     0       +10.7      0         0     98,273 placed
 39     Chained packet case           bench        n/a       n/a     n/a        n/a       n/a   not a layout
 40     Release 1.8, record run       sign-off     +32.5     0       +8.0       0         0     97,272 placed
-41     Release run, 9a6ad81          sign-off     RUN41_ROW
+41     Release run, 9a6ad81          sign-off     +32.5     0       +8.0       0         0     97,272 placed
 =====  ============================  ===========  ========  ======  =========  ========  ====  =================
 
 Run 5's hold figure is the worst of func at the three corners; shift mode

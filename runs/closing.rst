@@ -737,4 +737,27 @@ synthesis. The runs below led to its release run.
   flow rebuilt run 40's layout byte for byte (final DEF SHA-256
   707b376c...)::
 
-RUN41_BLOCK
+      release run start 2026-12-27 06:44:00 UTC, commit 9a6ad81
+      PASS  bench        21 of 21 items passed, 1702 s
+      PASS  gatesim      24 of 24 items passed, 5367 s
+      PASS  mutants      2 of 2 items passed, 5733 s
+      PASS  faults       11 of 11 items passed, 1159 s
+      PASS  record       22 of 22 items passed, 0 s
+      SIGNOFF PASS amaryllis_arb: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+      core_clock_tree: latest 349.9 ps at u_store.u_packer.g_slot[2].data[116]$_DFF_P_/CLK
+      idle_power_ratio: idle 14.92%, idle with one lane held in reset: lane 0 14.93%, lane 1 14.93%, lane 2 14.93%, lane 3 14.93%, limit 15%
+      reset_crossings: PASS 36 sources, 36 rows, 0 faults, 67 s
+      flush_split: PASS RTL of .: 45 registers in the model, 372 passes, 0 failed, ...
+      sign-off exit 0, own checks exit 0
+      handoff_compare: pass, 60 figures within 3.0 ps
+      release run end 2026-12-27 08:58:33 UTC
+      failed targets: none
+
+  The run took 135 minutes, against 119 for run 38, while a CI run of the
+  same commit shared the machine for its first 31 minutes (``.ci/run`` on a
+  clean clone with an empty ``HOME``, exit 0 in 1,875 s). IR drop was 1.36%
+  on VDD and 1.43% on VSS, coverage 97.64% of lines and 97.96% of branches,
+  and the twelve bench runs took 36.2 s together. Its mutant draw caught 28
+  of 30 and 18 of 20 in control, where the CI run's caught 19 of 20
+  (``bench.rst``, section Mutant survivors of release 1.8). Release 1.8 is
+  signed off by this run.

@@ -61,11 +61,11 @@ check, the hand-off views read back and the lane report
 | Signal layers | M1 to M7, M8 and M9 power | as required | run 41, sign-off routing | met |
 | Global routing | no overflow | 0 after the extra passes | run 41, router logs | met |
 | DRC, LVS | clean | LVS clean; no DRC marker outside the classes that stock blocks break | run 41, sign-off lvs and drc | met |
-| Coverage | 90% of lines and branches | COVERAGE_ROW | run 41, sign-off coverage | met |
-| Mutants | 26 of 30, 14 of 20 in control | MUTANT_ROW | run 41; `runs/bench.rst`, section Mutant survivors of release 1.8 | met |
+| Coverage | 90% of lines and branches | 97.64% of lines (1,858 of 1,903), 97.96% of branches (767 of 783), main testbench alone; the park swap and hold lines are the new gaps (Open items) | run 41, sign-off coverage | met |
+| Mutants | 26 of 30, 14 of 20 in control | first draw 28 of 30, 18 of 20 (CI run of the same commit: 28 of 30, 19 of 20); the second draw was not run on release 1.8 | run 41; `runs/bench.rst`, section Mutant survivors of release 1.8 | met |
 | Equivalence | proven, no x as don't-care | EQUIVALENT | sign-off equiv, run 41; CI's proof of the placed netlist | met |
 | Size | about 50,000 placed instances estimated; about 82,000 synthesized cells planned after the first synthesis (Specification, section Size) | 82,069 cells after synthesis, 97,272 placed | run 41, sign-off size | the estimate missed, the corrected plan held |
-| Sign-off verdict | SIGNOFF PASS and every own check | VERDICT_ROW | run 41 | met |
+| Sign-off verdict | SIGNOFF PASS and every own check | `SIGNOFF PASS amaryllis_arb: 30 passed; not applicable: frozen, antenna, rebuilt, levels`, faults 11 of 11, record 22 of 22, `sign-off exit 0, own checks exit 0`, hand-off views within 3.0 ps, lane report passes | run 41 | met |
 
 ## Releases
 
@@ -83,7 +83,7 @@ A release is named by its commit and the run that judged it.
 | 1.5 | abcbd17 | 31 | `SIGNOFF PASS amaryllis_arb: 31 passed; not applicable: antenna, rebuilt, levels`; the layout of run 30 (final DEF bed1f9c0...), with the audit's figures recorded and the faster bench; every own check passes, faults 11 of 11, hand-off views within 3.0 ps, lane report passes |
 | 1.6 | 8a224de | 35 | `SIGNOFF PASS amaryllis_arb: 30 passed; not applicable: frozen, antenna, rebuilt, levels`; a new layout from synthesis, recorded by run 34 (final DEF 11e737b1..., the same in both runs); faults 11 of 11, record 22 of 22; every own check passes; hand-off views within 3.0 ps; lane report passes |
 | 1.7 | 8b27888 | 38 | `SIGNOFF PASS amaryllis_arb: 30 passed; not applicable: frozen, antenna, rebuilt, levels`; a new layout from synthesis, recorded by run 37 (final DEF 7e2eb31f...); faults 11 of 11, record 22 of 22; every own check passes; hand-off views within 3.0 ps; lane report passes |
-| 1.8 | 9a6ad81 | 41 | RELEASE_ROW |
+| 1.8 | 9a6ad81 | 41 | `SIGNOFF PASS amaryllis_arb: 30 passed; not applicable: frozen, antenna, rebuilt, levels`; a new layout from synthesis, recorded by run 40 (final DEF 707b376c...); faults 11 of 11, record 22 of 22; every own check passes; hand-off views within 3.0 ps; lane report passes |
 
 ### Release 1.8
 
@@ -601,6 +601,14 @@ has none since release 1.2. These remain open beside sign-off:
   valid for one cycle after a split reaches the reader's control gate and the
   activity gate as in every earlier release (Specification, section Resets,
   subsection Reset crossings).
+* Mutant survivors of release 1.8 (`runs/bench.rst`, section Mutant
+  survivors of release 1.8): the register port's held address bit (#17) and
+  the reader wake term (#21) as before, the free list's wake term (#94), and
+  the writer's end pointer reset to 1 (#109), which changes only what the
+  Interface leaves free (the order of two channels' heads within 8 cycles,
+  which of two truncations taken in one cycle the loss registers hold, and
+  word timing), so no case was added for it. The second draw was not run on
+  release 1.8.
 * Mutant survivors (`runs/bench.rst`, section Mutant survivors of release
   1.6). The first draw leaves 2 of 30 (the register port's held address bit
   and the reader wake term, neither analysed for the ports) and, in run 35,
